@@ -63,6 +63,9 @@ public:
 
     int shown(int player) const { return sequencer_[player].shown(); }
 
+    // True from a cue or still command until the field boundary that takes its clip
+    bool cue_pending(int player) const { return base_pending_[player]; }
+
     // Re-phase of the raster: key every player out now, and let none show a field before
     // the first field start at least 40 lines later
     void rephase();

@@ -70,12 +70,14 @@ struct Harness {
     long long total_compared[3] = {0, 0, 0};
     long long total_mismatches[3] = {0, 0, 0};
 
-    // Acceptance uploads: a ring in the memory left free by the preloaded clips.
-    // The clips that each player shows or has been cued to stay protected.
+    // Acceptance uploads: slots in the memory left free by the preloaded clips.
+    // The clip that each player shows, the one it leaves at a pending cue and the
+    // newest upload stay protected.
     uint32_t upload_start = 0;
     uint32_t upload_end = 0;
     uint32_t upload_cursor = 0;
-    int upload_wraps = 0;
+    int upload_next_slot = 0;
+    std::vector<int> upload_slot_uses;
     std::vector<Upload> uploads;
     uint32_t cued_base[kPlayers][2] = {};
 
@@ -389,8 +391,8 @@ int acceptance_setup(int active_lines, int seed, int clip_fields, int noise_fiel
     }
 }
 
-// Encode the next upload and place it in the ring, clear of every clip that a
-// player shows or is cued to. Its words enter the model's image at once, because
+// Encode the next upload and place it in a free slot, clear of every clip that a
+// player shows or leaves at a pending cue and of the newest upload. Its words enter the model's image at once, because
 // no player reads them before its cue.
 int upload_prepare(int index, int* base, int* words)
 {
@@ -406,36 +408,51 @@ int upload_prepare(int index, int* base, int* words)
         for (int field = 0; field < spec.fields; ++field)
             encoded.push_back(encode_field(generate_field(spec, field)));
 
-        // Find a base from the cursor, wrapping to a new offset so that no base repeats
-        // The newest upload is complete but may not be cued yet, so it stays
-        // protected as well as every cued one
+        // Six slots: at most five clips are protected at once (the three players' shown
+        // clips, the clip that a pending cue leaves and the newest upload), so one slot
+        // is always free. The largest upload, a two-field zone plate, takes 433,412
+        // words and a slot 447,146 with the upload area of the acceptance clips.
+        // A slot's base moves by an even offset below 8,192 words at each use, so that
+        // no base repeats: the model keeps the clips it has read by their base.
+        constexpr int kSlots = 6;
+        constexpr uint32_t kOffsetSpan = 8192;
+        uint32_t slot_words = ((h.upload_end - h.upload_start) / kSlots) & ~1u;
+        if (h.upload_slot_uses.empty())
+            h.upload_slot_uses.assign(kSlots, 0);
         auto protected_range = [&](uint32_t first, uint32_t end) {
-            if (!h.uploads.empty()) {
-                const Upload& newest = h.uploads.back();
-                if (first < newest.end && newest.base < end)
+            auto overlaps = [&](uint32_t base) {
+                for (const Upload& upload : h.uploads)
+                    if (upload.base == base && first < upload.end && upload.base < end)
+                        return true;
+                return false;
+            };
+            if (!h.uploads.empty() && overlaps(h.uploads.back().base))
+                return true;
+            for (int player = 0; player < kPlayers; ++player) {
+                if (overlaps(h.cued_base[player][0]))
+                    return true;
+                if (h.players->cue_pending(player) && overlaps(h.cued_base[player][1]))
                     return true;
             }
-            for (const Upload& upload : h.uploads)
-                for (const auto& cued : h.cued_base)
-                    for (uint32_t cued_base : cued)
-                        if (cued_base == upload.base && first < upload.end && upload.base < end)
-                            return true;
             return false;
         };
-        // Pack uploads back to back, because a banked clip spans several times its
-        // words and six cued uploads would fill the upload area
-        for (int attempt = 0; attempt < 256; ++attempt) {
+        for (int attempt = 0; attempt < kSlots; ++attempt) {
+            int slot = (h.upload_next_slot + attempt) % kSlots;
+            uint32_t slot_start = h.upload_start + static_cast<uint32_t>(slot) * slot_words;
+            uint32_t slot_end = slot_start + slot_words;
+            uint32_t offset = 2 * static_cast<uint32_t>((h.upload_slot_uses[slot] * 1031) % (kOffsetSpan / 2));
             MemoryImage scratch;
-            Layout layout = place_clip(encoded, h.upload_cursor, Placement::packed, scratch);
-            if (layout.end > h.upload_end) {
-                ++h.upload_wraps;
-                h.upload_cursor = h.upload_start + static_cast<uint32_t>((h.upload_wraps * 2 * 1031) % 8192);
-                continue;
+            Layout layout = place_clip(encoded, slot_start + offset, Placement::packed, scratch);
+            if (layout.end > slot_end) {
+                std::printf("harness: upload %d takes %u words, more than a slot of %u from offset %u\n", index,
+                            layout.end - slot_start - offset, slot_words, offset);
+                break;
             }
-            if (protected_range(h.upload_cursor, layout.end)) {
-                h.upload_cursor = (layout.end + 2) & ~1u;
+            if (protected_range(slot_start, slot_end))
                 continue;
-            }
+            h.upload_cursor = slot_start + offset;
+            ++h.upload_slot_uses[slot];
+            h.upload_next_slot = (slot + 1) % kSlots;
 
             // Take it, and drop the words of every older upload that it covers
             Upload upload;
@@ -455,7 +472,6 @@ int upload_prepare(int index, int* base, int* words)
             }
             *base = static_cast<int>(upload.base);
             *words = static_cast<int>(count);
-            h.upload_cursor = (layout.end + 2) & ~1u;
             h.uploads.push_back(std::move(upload));
             return 0;
         }
