@@ -21,12 +21,29 @@ TEST_TARGETS += release-selftest
 RELEASE_STEPS := release-summary release-crossings release-checks release-bitstream release-xcheck \
 	release-xcheck-bad release-netlist release-netlist-bad release-coverage
 
+# The full-length simulations take hours, so they run beside the other steps
+RELEASE_SIMULATIONS := tbtop-full tbtop-acceptance
+RELEASE_SIMULATION_LOG := $(RELEASE_BUILD)/simulations.log
+
 # Run every step even when an earlier one fails, then list the failures
 release:
-	@failed=""; for step in $(RELEASE_STEPS); do \
+	@mkdir -p $(RELEASE_BUILD) && rm -f $(RELEASE_BUILD)/simulations.failed
+	@$(MAKE) --no-print-directory $(TBTOP_LIBS)
+	@echo "release: starting $(RELEASE_SIMULATIONS) beside the other steps, log $(RELEASE_SIMULATION_LOG)"
+	@{ failed_runs="none"; for run in $(RELEASE_SIMULATIONS); do \
+		$(MAKE) --no-print-directory $$run || failed_runs="$$failed_runs $$run"; done; \
+		echo "$$failed_runs" > $(RELEASE_BUILD)/simulations.failed; } > $(RELEASE_SIMULATION_LOG) 2>&1 & \
+	simulations=$$!; \
+	failed=""; for step in $(RELEASE_STEPS); do \
 		echo "release: === $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "release: === $(RELEASE_SIMULATIONS), waiting"; \
+	wait $$simulations; \
+	grep -E '^tbtop: (.* took|FAIL)|^tb_top: .*(passed|failed)|^[0-9]+ passed' $(RELEASE_SIMULATION_LOG); \
+	if [ ! -s $(RELEASE_BUILD)/simulations.failed ]; then failed="$$failed simulations(no result)"; \
+	elif [ "$$(cat $(RELEASE_BUILD)/simulations.failed)" != "none" ]; then \
+		failed="$$failed $$(cut -d' ' -f2- $(RELEASE_BUILD)/simulations.failed)"; fi; \
 	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
 	echo "release: PASS, every step passed"
 

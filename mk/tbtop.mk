@@ -28,7 +28,7 @@ tbtop-force:
 
 # The CI groups and the case groups share one build and run side by side
 TEST_TARGETS += tbtop-test+tbtop-cases
-FULL_TARGETS += tbtop-full
+# tbtop-full and tbtop-acceptance run within the release target
 
 # Model libraries, built in this area with the model's own makefile
 $(TBTOP_LIBS): tbtop-force

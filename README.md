@@ -25,7 +25,7 @@ Outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage |
+| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage, and beside them the full field pair (`tbtop-full`) and the 120-field acceptance run (`tbtop-acceptance`), about four hours |
 | `make full` | Every area's full-size target (full 540-line fields, out-of-context runs, coverage) |
 | `make model` | The two Murphi models and their failing variants (needs the Debian package `rumur`) |
 | `make tbtop-full`, `make tbtop-acceptance` | One full 1080i field, and the 120-field acceptance run, in the top-level testbench |
