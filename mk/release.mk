@@ -21,7 +21,7 @@ TEST_TARGETS += release-selftest
 RELEASE_STEPS := release-summary release-crossings release-checks release-bitstream release-xcheck \
 	release-xcheck-bad release-netlist release-netlist-bad release-coverage
 
-# The full-length simulations take hours, so they run beside the other steps
+# The full-length simulations take hours, so they run side by side and beside the other steps
 RELEASE_SIMULATIONS := tbtop-full tbtop-acceptance
 RELEASE_SIMULATION_LOG := $(RELEASE_BUILD)/simulations.log
 
@@ -30,8 +30,14 @@ release:
 	@mkdir -p $(RELEASE_BUILD) && rm -f $(RELEASE_BUILD)/simulations.failed
 	@$(MAKE) --no-print-directory $(TBTOP_LIBS)
 	@echo "release: starting $(RELEASE_SIMULATIONS) beside the other steps, log $(RELEASE_SIMULATION_LOG)"
-	@{ failed_runs="none"; for run in $(RELEASE_SIMULATIONS); do \
-		$(MAKE) --no-print-directory $$run || failed_runs="$$failed_runs $$run"; done; \
+	@{ rm -f $(RELEASE_BUILD)/simulation.*.status; \
+		$(MAKE) --no-print-directory $(TBTOP_BUILD)/full/tb_top; \
+		for run in $(RELEASE_SIMULATIONS); do \
+			{ $(MAKE) --no-print-directory -o $(TBTOP_BUILD)/full/tb_top $$run; echo $$? > $(RELEASE_BUILD)/simulation.$$run.status; } & \
+		done; wait; \
+		failed_runs="none"; for run in $(RELEASE_SIMULATIONS); do \
+			[ "$$(cat $(RELEASE_BUILD)/simulation.$$run.status 2>/dev/null)" = 0 ] || failed_runs="$$failed_runs $$run"; \
+		done; \
 		echo "$$failed_runs" > $(RELEASE_BUILD)/simulations.failed; } > $(RELEASE_SIMULATION_LOG) 2>&1 & \
 	simulations=$$!; \
 	failed=""; for step in $(RELEASE_STEPS); do \
