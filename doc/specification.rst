@@ -916,10 +916,12 @@ during the hold take effect at the first eligible boundary.
    Line 564 (parity 1)    789         Shows field 7
    =====================  ==========  ===============================================
 
-A re-phase that keeps the raster's line number (a phase step of less than a
-line) is not seen by the scheduler. The pixel path still keys every player out
-for the rest of that field, and the players go on with their next fields at
-the next field start.
+A re-phase by less than a line either keeps the raster's line number or moves
+the raster on to the next line, which the scheduler cannot tell from a normal
+line step. The scheduler does not see such a re-phase, so no field is
+abandoned and no player is held off. The pixel path still keys every player
+out from the re-phase to the next first active line of a field, and from that
+line the players show the fields that the scheduler latched as usual.
 
 Host bridge and import
 ----------------------

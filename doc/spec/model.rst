@@ -354,6 +354,11 @@ then on, a playing player resumes with the field after the one that it
 abandoned, and no player shows a field before the first field start at least
 40 lines after the re-phase line, under the parity rule.
 
+A re-phase that keeps the line number or moves the raster on to the next line
+is no jump for the scheduler. You then leave the players alone and key every
+player out from the re-phase line to the next first active line of a field,
+as the pixel path does.
+
 The model does not know when the card declares the loss or re-phases, so the
 testbench takes both moments from the card. After a link pull it leaves the
 words around them out of the comparison.

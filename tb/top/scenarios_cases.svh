@@ -220,6 +220,7 @@
     bit  following = 1'b0;
     int  rephase_from_line, rephase_from_position, rephase_to_line;
     bit  case_rephased = 1'b0;
+    bit  case_stepped = 1'b0;
     real line_started = 0.0;
 
     initial begin
@@ -233,10 +234,23 @@
                     rephase_from_line = previous;
                     rephase_from_position = int'(($realtime - line_started) / PIXEL_PS);
                     rephase_to_line = int'(card.core.timing.line);
+                end
+
+                // A re-phase onto the line after the cut one is a normal line step for the
+                // scheduler, so only the pixel path keys the players out, up to the next
+                // first active line.
+                if (card.core.timing.restart && rephase_to_line != previous % FRAME_LINES + 1) begin
                     case_rephased = 1'b1;
                     following = 1'b0;
                     cases_card_rephase(rephase_to_line);
                 end else begin
+                    if (card.core.timing.restart) begin
+                        case_stepped = 1'b1;
+                        $display("tb_top:   re-phase from line %0d position %0d onto the next line, not a jump",
+                                 rephase_from_line, rephase_from_position);
+                        if (rephase_to_line >= (field_of(rephase_to_line) == 1 ? 21 : ACTIVE_LINES + 44))
+                            for (int p = 0; p < 4; p++) cases_key_out(p, rephase_to_line);
+                    end
                     cases_card_line(int'(card.core.timing.line));
                 end
             end
@@ -246,6 +260,7 @@
 
     task automatic follow_card();
         case_rephased = 1'b0;
+        case_stepped = 1'b0;
         following = 1'b1;
         cases_follow_card();
         cases_card_line(int'(card.core.timing.line));
@@ -740,7 +755,7 @@
         if (!case_rephased) begin
             following = 1'b0;
             cases_card_in_step();
-            where = "in step, no re-phase";
+            where = case_stepped ? "onto the next line, not a jump" : "in step, no re-phase";
         end else begin
             where = $sformatf("output line %0d position %0d (%s) to input line %0d (%s)", rephase_from_line,
                               rephase_from_position, is_active_line(rephase_from_line) ? "active" : "blanking",
