@@ -84,6 +84,10 @@ struct Harness {
     // Raster line at which the card re-phased, for the model's players
     int rephase_line = -1;
 
+    // Raster line from which every player is keyed out to the end of its field
+    int key_out_line = -1;
+    bool keyed_out = false;
+
     // The model follows the input, waits to finish the line that a pixel reset cut,
     // or runs the raster free from line 1 until the re-phase
     enum class Raster { following, reset_pending, free_running };
@@ -135,7 +139,7 @@ void build_model()
     h.model = std::make_unique<ProgramModel>(
         h.rate,
         [](int player, int line, Line422& samples) {
-            if (cases_keyed_out(player, line))
+            if (harness->keyed_out || cases_keyed_out(player, line))
                 return false;
             return harness->players->line(player, line, samples);
         },
@@ -144,6 +148,12 @@ void build_model()
         if (line == harness->rephase_line) {
             harness->players->rephase();
             harness->rephase_line = -1;
+        }
+        if (line == 1 || line == harness->active_lines + 24)
+            harness->keyed_out = false;
+        if (line == harness->key_out_line) {
+            harness->keyed_out = true;
+            harness->key_out_line = -1;
         }
         if (cases_line(line))
             harness->players->raster_line(line);
@@ -156,6 +166,8 @@ void build_model()
     h.expected_words = 0;
     h.skip_to_line = false;
     h.raster = Harness::Raster::following;
+    h.key_out_line = -1;
+    h.keyed_out = false;
 }
 
 void place_reset_cut();
@@ -705,6 +717,10 @@ void scoreboard_restart() { restart_scoreboards(); }
 
 // Key the model's players out from a raster line, as the card does at a re-phase
 void model_rephase_at(int line) { harness->rephase_line = line; }
+
+// Key every player out from a raster line to the end of its field, as the pixel path
+// does at a re-phase that the scheduler takes for a normal line step
+void model_key_out_at(int line) { harness->key_out_line = line; }
 int scoreboard_cuts(int link) { return static_cast<int>(harness->scoreboard[link].cuts()); }
 
 // Mask the content of lines first to last (the EAV and line number still count)

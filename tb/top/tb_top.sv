@@ -25,6 +25,7 @@ module tb_top #(
     import "DPI-C" function void scoreboard_ignore(int first, int last);
     import "DPI-C" function void harness_plant(int fault);
     import "DPI-C" function void model_rephase_at(int line);
+    import "DPI-C" function void model_key_out_at(int line);
     import "DPI-C" function void model_pixel_reset(int line, int output_line);
     import "DPI-C" function void model_rephase(int from_line, int to_line);
     import "DPI-C" function void model_link_locked();
@@ -831,6 +832,11 @@ module tb_top #(
     int rephase_line = 0;
     bit rephased = 1'b0;
 
+    // Keep the raster line of the last pixel clock, sampled away from the edge, so that a
+    // re-phase can be told from a normal line step
+    int raster_line_before = 1;
+    always @(negedge card.core.clk_pixel) raster_line_before = int'(card.core.timing.line);
+
     task automatic link_pull();
         int start_failures;
         logic [31:0] status, genlock_before, genlock_after;
@@ -864,7 +870,16 @@ module tb_top #(
             begin
                 @(posedge card.core.timing.restart iff rephase_armed);
                 rephase_line = int'(card.core.timing.line);
-                if (compare_rephase) model_rephase_at(rephase_line);
+
+                // Hold the players off only where the scheduler sees a jump
+                if (rephase_line == raster_line_before || rephase_line == raster_line_before % FRAME_LINES + 1) begin
+                    $display("tb_top:   re-phase from line %0d onto line %0d, not a jump", raster_line_before,
+                             rephase_line);
+                    if (compare_rephase && rephase_line >= (rephase_line < ACTIVE_LINES + 24 ? 21 : ACTIVE_LINES + 44))
+                        model_key_out_at(rephase_line);
+                end else if (compare_rephase) begin
+                    model_rephase_at(rephase_line);
+                end
                 rephased = 1'b1;
             end
         join_none
