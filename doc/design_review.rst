@@ -61,9 +61,8 @@ First review
        to 50 and back relocks within two fields and plays bit-exact. A
        60.00-field input is reported in STATUS bit 11 and never taken for 50
        (group ``cases_unsupported``). After that input returns to 59.94 the
-       card relocks within two fields with no underrun, but the program and
-       clean output 2 differ from the model, a listed miss whose cause is
-       not traced.
+       card relocks within two fields and plays bit-exact (run record "Return
+       from a 60.00-field input").
    * - R4
      - serious
      - After a late row the lane resumed at the next row, which is predicted

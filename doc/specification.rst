@@ -1458,10 +1458,10 @@ exist.
      - Passing in the unit tests. Relock 7.08 ms after 59.94 to 50 and 6.91
        ms after 50 to 59.94, and 60.00 fields reported as unsupported with
        the outputs kept at the last rate (run record "Link rate decision").
-       At the top level the change to 50 relocks in 5.44 ms and plays
-       bit-exact. Back at 59.94, and after the clock returns before the
-       data, the raw player underruns as after every re-phase (see the link
-       return row)
+       At the top level the change to 50 and back, the clock returning 9 ms
+       before the data and the return from 60.00 fields to 59.94 relock in
+       5.97, 6.66, 3.75 and 6.05 ms and play bit-exact (run record "Return
+       from a 60.00-field input")
    * - Active words that imitate an EAV and a line number word, in every
        active line and in every fourth
      - R1, R3
@@ -1525,7 +1525,7 @@ exist.
      - R3
      - ``make tbtop-cases`` (group ``cases_unsupported``),
        ``make tbtop-cases-full`` (group ``cases_rate``)
-     - Passing in ``cases_unsupported``
+     - Passing in both groups
    * - Status LEDs
      - Interface decisions
      - Checks in the case groups

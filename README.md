@@ -101,7 +101,6 @@ other release steps, and in testbench files and documents.
 | 120-field acceptance run | Not completed. Run 6 compared 61 fields bit-exact on all three links, 21 of them with four raw players, before the machine's disk filled and stopped it at 1,065 ms (run record "Acceptance runs") |
 | Release 1.0 | Not made, because the acceptance run and the release timing rule are open |
 | Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 158 to 167 MHz against 167 (run record "Host write rate runs"), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on seeds 2 and 4 all the same. |
-| Top-level rate group after a 60.00-field input | After the input returns to 59.94 the card relocks within two fields with no underrun, but the program and clean output 2 differ from the model in every active word of the compared fields (listed miss, cause not traced) |
 
 ## Known issues
 
@@ -134,17 +133,20 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    clips (upload 43 of run 7, about field 26), so host writes do not yet run
    the whole time. Uploads are cued at most every other field, paused while a
    cue waits, and read back only where no later upload covered them.
-4. After a 60.00-field input, which is reported as unsupported, and the
-   return to 59.94, the card relocks within two fields with no underrun, but
-   the program and clean output 2 differ from the model in every active word
-   of the compared fields while clean output 1 matches (listed miss of the
-   rate group of `make tbtop-cases-full`, cause not traced).
+4. The case groups see a re-phase only when the raster line number changes,
+   so after a re-phase that keeps the line number the model does not key its
+   players out for the rest of that active field. Those lines lie outside
+   every compared field. After a pixel-domain reset the harness takes every
+   re-phase for a jump (`model_rephase`), so a re-phase onto the same or the
+   next line there would hold the model's players 40 lines while the card's
+   players play on. No run has hit that case.
 5. A re-phase after a link pull is compared from a field start after the
    relock, and the active words between the lock and the re-phase that ends a
    free-running raster are not compared, because the background then carries
-   the input at no known phase. A re-phase that keeps the raster's line
-   number is not seen by the scheduler, so the players are keyed out only
-   for the rest of that field. The bound of two lines for reads in flight at
+   the input at no known phase. A re-phase by less than a line keeps the
+   raster's line number or moves it on by one, which the scheduler takes for
+   a normal line, so the players are keyed out only up to the next first
+   active line. The bound of two lines for reads in flight at
    the lane flush has no testbench assertion.
 6. The rate decision keys on header words that active video cannot imitate.
    A one-bit slip of pair 3 between the last two header words can still let
