@@ -74,7 +74,7 @@ Every group starts from power-up. The host queues a resynchronization and a read
 
 ### Cases from the specification
 
-The case groups (`tb/top/scenarios_cases.svh`, model glue in `tb/top/cases.cpp`) write the clips straight into the SDRAM models, lock the link and start the model, so they reach their cases about 7 ms after power-up. Every player command goes through a monitor that stamps it when it reaches the scheduler and hands it to the model at the boundary where the scheduler latches it, so a command near a boundary is compared at the boundary that the card chose, and the monitor reports a command lost in the latch clock. An underrun seen in the pixel path keys the player out of the model for the rest of the field, and the line of the underrun is left out of the comparison. While the link is away the model's players follow the card's own raster lines, and the model takes over again at the re-phase line.
+The case groups (`tb/top/scenarios_cases.svh`, model glue in `tb/top/cases.cpp`) write the clips straight into the SDRAM models, lock the link and start the model, so they reach their cases about 7 ms after power-up. Every player command goes through a monitor that stamps it when it reaches the scheduler and hands it to the model at the boundary where the scheduler latches it, so a command near a boundary is compared at the boundary that the card chose, and the monitor reports a command lost in the latch clock. An underrun seen in the pixel path keys the player out of the model for the rest of the field, and the line of the underrun is left out of the comparison. While the link is away the model's players follow the card's own raster lines, and the model takes over again at the re-phase line. A re-phase onto the next line is a normal line step for the scheduler, so there the model keeps its players' fields and only keys them out up to the next first active line, as the pixel path does.
 
 | Group | Cases |
 |---|---|
@@ -102,7 +102,7 @@ player's underrun count must stay zero.
 | Memory | Keyshapes, bars and text clips for players 0 to 2 (`+clip_fields`, 8 in the make target) and four noise clips, player 3's of `+noise_fields` fields (23) and the other three one field shorter, every noise row stored raw. Player 3's noise clip ends at the top of memory, so its index and rows use the top address bits. The clips are written straight into the SDRAM models (`+preload`) and fill 90.48% of the 2^25 words; the setup fails below 90% |
 | Uploads | From the first cue to the last field, the host writes two-field clips (bars, keyshapes, text and zone plate in turn) through the bridge into the memory left free, one after the other, each in the next of six equal slots that holds no protected clip, packed from an offset that changes at each use of the slot so that no base repeats. Once an upload is complete in the packet stream, it is cued on players 0 to 2 in turn, at most every other field, in the middle third of a field and behind at most 600 queued bridge words, so the card takes it at the next boundary. The clip that a player shows or is cued to, the clip that it leaves until the model's next field boundary takes a pending cue, and the newest upload are protected: at most five, so a slot is always free. The largest upload, a two-field zone plate of 433,412 words, fits a slot of 447,146 |
 | Four raw players | At field 40, players 0 to 2 are cued to their noise clips, so all four players play raw rows for `+noise_fields` fields while the uploads go on |
-| Link pull | After field 88 and a program delay measurement, the link is pulled mid-line at a random point, held over, restored at a random phase and relocked. The testbench catches the card's raster re-phase (`restart` of the raster), keys the model's players out on the same line and compares again from two lines later, so the keyed-out lines and the field at which the players resume are compared. The lines from the pull to the re-phase are not compared |
+| Link pull | After field 88 and a program delay measurement, the link is pulled mid-line at a random point, held over, restored at a random phase and relocked. The testbench catches the card's raster re-phase (`restart` of the raster), keys the model's players out on the same line and compares again from two lines later, so the keyed-out lines and the field at which the players resume are compared. A re-phase onto the same or the next line is no jump for the scheduler, and there the model's players are keyed out only up to the next first active line. The lines from the pull to the re-phase are not compared |
 | End | Underrun counts, least slack of every player, every word of the uploads that no later upload covered read back from the parts, output line lengths, SDRAM timing |
 
 The testbench passes `ACTIVE_LINES` to the top, which hands it to every unit that counts lines.
