@@ -39,6 +39,7 @@ Both monitors now tell a re-phase onto the same or the next line from a jump. Fo
 | `cases_rate`, return from 60.00 to 59.94, words wrong over two fields (program, clean 1, clean 2) | 15,367, 0, 15,368 | 0, 0, 0 |
 | `make tbtop-cases-full` (`TBTOP_CASES_JOBS=2`) | one listed miss | 33 passed, 0 failed, no listed miss, planted faults 11 and 12 caught, 1,418 s of runs |
 | `make tbtop-cases` (`TBTOP_CASES_JOBS=2`) | not run | 42 passed, 0 failed, no listed miss, 931 s of runs |
+| Groups, planted faults and delay seeds of `make tbtop-test`, run alone from the same binary and tallied with `tb/top/tally.py` | not run | 50 passed, 0 failed, no listed miss, three planted faults caught, program delay spread 18 ps |
 | Link pull with `+compare_rephase`, seed 2 (re-phase from line 9 onto line 9), words wrong over three fields on each link | 23,052 | 0 |
 | The same, seeds 1, 3, 4 and 5 | not run | seeds 1, 3 and 5 in step with no re-phase, seed 4 from line 5 onto line 5, all exact |
 
