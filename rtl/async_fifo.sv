@@ -2,7 +2,8 @@
 
 module async_fifo #(
     parameter int WIDTH = 18,
-    parameter int ADDRESS_WIDTH = 10
+    parameter int ADDRESS_WIDTH = 10,
+    parameter bit REGISTER_POP_POINTER = 1'b0
 ) (
     input  logic                     write_clk,
     input  logic                     write_reset,
@@ -126,7 +127,19 @@ module async_fifo #(
     end
   end
 
-  assign pop_pointer_seen = from_gray(pop_gray_sync);
+  // Convert the synchronized pop pointer in a register of its own where the
+  // write side must be fast. The level then sees each pop one write clock
+  // later, which only delays room and never overstates it.
+  if (REGISTER_POP_POINTER) begin : registered_pop_pointer
+    always_ff @(posedge write_clk or posedge write_flush) begin
+      if (write_flush)
+        pop_pointer_seen <= '0;
+      else
+        pop_pointer_seen <= from_gray(pop_gray_sync);
+    end
+  end else begin : direct_pop_pointer
+    assign pop_pointer_seen = from_gray(pop_gray_sync);
+  end
 
   // Read side. The RAM output (ram_data) is copied into a register before
   // the consumer sees it, so no path runs from the block RAM output through

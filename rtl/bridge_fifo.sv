@@ -27,7 +27,7 @@ module bridge_fifo #(
 
     output logic        rx_valid,
     input  logic        rx_ready,
-    output logic [19:0] rx_data,
+    output logic [26:0] rx_data,
     output logic        crossing_flush,
     output logic        crossing_flush_decoder,
     output logic        crossing_flush_import,
@@ -129,37 +129,90 @@ module bridge_fifo #(
         .read_level  (rx_read_level_unused)
     );
 
-    // Register the received word for the packet decoder, so that the block
-    // RAM output drives no decode logic. A skid register behind it takes the
-    // popped word while the decoder holds the output, so the FIFO pops on
-    // local flip-flops alone and the decoder's ready never reaches the FIFO
-    // pointers. Both stages are cleared at once by either reset, and the
-    // FIFO's read side stays empty while it is flushed, so the reset release
-    // is safe on the memory clock.
+    // Register the received word twice on its way to the packet decoder.
+    // The first stage sits beside the block RAMs and the second beside the
+    // decoder, which on the card lies about 50 columns away. Each stage has a
+    // skid register, so the ready that crosses that distance is a flop and
+    // the decoder's ready reaches only the second stage. Every stage is
+    // cleared at once by either reset, and the FIFO's read side stays empty
+    // while it is flushed, so the reset release is safe on the memory clock.
     logic        skid_valid;
     logic [19:0] skid_data;
+    logic        staged_valid;
+    logic [19:0] staged_data;
+    logic        staged_free;
+    logic        staged_take;
+    logic        spare_valid;
+    logic [26:0] spare_data;
+    logic [26:0] staged_word;
     logic        output_free;
 
-    assign output_free = !rx_valid || rx_ready;
     assign rx_fifo_pop = rx_fifo_valid && !skid_valid;
+    assign staged_free = !staged_valid || !spare_valid;
+    assign staged_take = staged_valid && !spare_valid;
+    assign output_free = !rx_valid || rx_ready;
 
+    // Hold the popped word beside the block RAMs
     always_ff @(posedge clk_memory or posedge crossing_reset) begin
         if (crossing_reset) begin
-            rx_valid   <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (output_free) begin
-            rx_valid   <= skid_valid || rx_fifo_pop;
-            skid_valid <= 1'b0;
+            staged_valid <= 1'b0;
+            skid_valid   <= 1'b0;
+        end else if (staged_free) begin
+            staged_valid <= skid_valid || rx_fifo_pop;
+            skid_valid   <= 1'b0;
         end else if (rx_fifo_pop) begin
             skid_valid <= 1'b1;
         end
     end
 
+    // Load each skid register at every transfer into it, because it is read
+    // only while it is marked valid
+    always_ff @(posedge clk_memory) begin
+        if (staged_free)
+            staged_data <= skid_valid ? skid_data : rx_fifo_data;
+        if (rx_fifo_pop)
+            skid_data <= rx_fifo_data;
+    end
+
+    // Decode the header fields, so that the decoder's state logic tests flags
+    logic [3:0] staged_type;
+    logic       staged_whole;
+    logic       staged_write;
+    logic       staged_memory;
+
+    assign staged_type   = staged_data[15:12];
+    assign staged_whole  = !staged_data[16];
+    assign staged_write  = staged_type == 4'h1;
+    assign staged_memory = staged_type == 4'h3 && staged_data[11:8] == 4'h0;
+
+    assign staged_word[19:0] = staged_data;
+    assign staged_word[20]   = staged_whole && staged_write;
+    assign staged_word[21]   = staged_whole && staged_type == 4'h2 && staged_data[11:10] == 2'b00;
+    assign staged_word[22]   = staged_whole && staged_type == 4'h2 && staged_data[11:10] != 2'b00;
+    assign staged_word[23]   = staged_whole && staged_memory;
+    assign staged_word[24]   = !staged_whole
+                               || (!staged_data[17] && !staged_write && !staged_memory && staged_type != 4'h2);
+    assign staged_word[25]   = staged_data[7:0] == 8'h00;
+    assign staged_word[26]   = staged_data[15:9] == 7'h00;
+
+    // Hand the word to the decoder
+    always_ff @(posedge clk_memory or posedge crossing_reset) begin
+        if (crossing_reset) begin
+            rx_valid    <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (output_free) begin
+            rx_valid    <= spare_valid || staged_take;
+            spare_valid <= 1'b0;
+        end else if (staged_take) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk_memory) begin
         if (output_free)
-            rx_data <= skid_valid ? skid_data : rx_fifo_data;
-        if (!output_free && rx_fifo_pop)
-            skid_data <= rx_fifo_data;
+            rx_data <= spare_valid ? spare_data : staged_word;
+        if (staged_take)
+            spare_data <= staged_word;
     end
 
     // Register the answer words on their way to the answer FIFO, which sits

@@ -265,7 +265,7 @@ module core #(
         .sdram_dq_out(sdram_dq_out), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_in(sdram_dq_in));
 
     // Host side
-    logic rx_valid, rx_ready, crossing_flush, tx_valid, tx_ready; logic [19:0] rx_data; logic [15:0] tx_data;
+    logic rx_valid, rx_ready, crossing_flush, tx_valid, tx_ready; logic [26:0] rx_data; logic [15:0] tx_data;
     logic crossing_flush_decoder, crossing_flush_import;
     bridge_fifo #(.INPUT_STAGES(2), .OUTPUT_STAGES(1)) bridge (
         .clk_bridge(clk_bridge), .reset_bridge(reset_bridge), .clk_memory(clk_memory), .reset_memory(reset_memory),

@@ -6,7 +6,7 @@ module packet_decoder (
 
     input  logic        rx_valid,
     output logic        rx_ready,
-    input  logic [19:0] rx_data,
+    input  logic [26:0] rx_data,
     input  logic        crossing_flush,
 
     output logic        tx_valid,
@@ -89,10 +89,25 @@ module packet_decoder (
         endcase
     end
 
-    // Take the whole-word marks that the bridge FIFO sets
-    assign is_marker   = rx_data[17];
-    assign is_second   = rx_data[18];
-    assign is_stuffing = rx_data[19];
+    // Take the whole-word marks and header flags that the bridge FIFO sets
+    logic is_write_header;
+    logic is_bus_read;
+    logic is_unmapped_read;
+    logic is_memory_header;
+    logic is_bad_header;
+    logic is_count_zero;
+    logic is_high_zero;
+
+    assign is_marker        = rx_data[17];
+    assign is_second        = rx_data[18];
+    assign is_stuffing      = rx_data[19];
+    assign is_write_header  = rx_data[20];
+    assign is_bus_read      = rx_data[21];
+    assign is_unmapped_read = rx_data[22];
+    assign is_memory_header = rx_data[23];
+    assign is_bad_header    = rx_data[24];
+    assign is_count_zero    = rx_data[25];
+    assign is_high_zero     = rx_data[26];
 
     // Accept words only in states that consume them, and none during a flush.
     // The sixth part waits while a memory word is still pending for the
@@ -185,43 +200,26 @@ module packet_decoder (
                 HEADER:
                     if (take) begin
                         header_address <= word[11:0];
-                        if (partial) begin
+                        if (is_bad_header) begin
                             protocol_error <= 1'b1;
                             marker_seen    <= 1'b0;
                             state          <= DISCARD;
                         end else if (is_marker) begin
                             state <= RESYNC_CHECK;
-                        end else begin
-                            case (word[15:12])
-                                4'h1: state <= WRITE_LOW;
-                                4'h2: begin
-                                    // Read unmapped addresses as zero without a bus cycle
-                                    if (word[11:10] != 2'b00) begin
-                                        value        <= '0;
-                                        answer_index <= '0;
-                                        state        <= ANSWER;
-                                    end else begin
-                                        register_read <= 1'b1;
-                                        state         <= READ_WAIT;
-                                    end
-                                end
-                                4'h3: begin
-                                    if (word[11:8] != 4'h0) begin
-                                        protocol_error <= 1'b1;
-                                        marker_seen    <= 1'b0;
-                                        state          <= DISCARD;
-                                    end else begin
-                                        words_left <= {1'b0, word[7:0]} + 9'd1;
-                                        last_word  <= word[7:0] == 8'd0;
-                                        state      <= ADDRESS_LOW;
-                                    end
-                                end
-                                default: begin
-                                    protocol_error <= 1'b1;
-                                    marker_seen    <= 1'b0;
-                                    state          <= DISCARD;
-                                end
-                            endcase
+                        end else if (is_write_header) begin
+                            state <= WRITE_LOW;
+                        end else if (is_memory_header) begin
+                            words_left <= {1'b0, word[7:0]} + 9'd1;
+                            last_word  <= is_count_zero;
+                            state      <= ADDRESS_LOW;
+                        end else if (is_unmapped_read) begin
+                            // Read unmapped addresses as zero without a bus cycle
+                            value        <= '0;
+                            answer_index <= '0;
+                            state        <= ANSWER;
+                        end else if (is_bus_read) begin
+                            register_read <= 1'b1;
+                            state         <= READ_WAIT;
                         end
                     end
 
@@ -281,7 +279,7 @@ module packet_decoder (
                         word_address[24:16] <= packet_word[8:0];
                         part_index          <= '0;
                         last_part           <= 1'b0;
-                        if (packet_word[15:9] != 7'd0) begin
+                        if (stuffing_due || !is_high_zero) begin
                             protocol_error <= 1'b1;
                             marker_seen    <= 1'b0;
                             state          <= DISCARD;

@@ -26,7 +26,7 @@ module prefetch_buffer #(
     logic [ADDRESS_WIDTH:0] read_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    async_fifo #(.WIDTH(108), .ADDRESS_WIDTH(ADDRESS_WIDTH)) fifo (
+    async_fifo #(.WIDTH(108), .ADDRESS_WIDTH(ADDRESS_WIDTH), .REGISTER_POP_POINTER(1'b1)) fifo (
       .write_clk   (clk_memory),
       .write_reset (reset_memory),
       .write_valid (buffer_write[lane]),

@@ -45,7 +45,7 @@ module bridge_memory_side (
 );
 
     logic        rx_valid, rx_ready, crossing_flush, tx_valid, tx_ready;
-    logic [19:0] rx_data;
+    logic [26:0] rx_data;
     logic [15:0] tx_data;
     logic        import_valid, import_ready, import_last, import_close, import_idle;
     logic [24:0] import_address;

@@ -27,7 +27,7 @@ module bridge_tb;
     logic        bridge_data_oe, bridge_wr_n, bridge_rd_n, bridge_oe_n, bridge_reset_n;
 
     logic        rx_valid, rx_ready;
-    logic [19:0] rx_data;
+    logic [26:0] rx_data;
     logic        crossing_flush;
     logic        tx_valid, tx_ready;
     logic [15:0] tx_data;
