@@ -199,10 +199,11 @@ their I/O cells, which either reset presets at once, so the bridge hands over
 no word in the first clock of the reset. The words already in the crossing are
 lost, and the host must resend after any loss, starting with a
 resynchronization packet. The top-level
-testbench measured the first host word at the packet decoder 14.0 memory
-clocks after a memory reset ended and 36.8 after a bridge reset, and the first
-row word at a lane 29.0 decode clocks after a decode reset (run record "Domain
-reset runs").
+testbench measured the first host word at the packet decoder 16.0 memory
+clocks after a memory reset ended and 42.8 after a bridge reset, and the first
+row word at a lane 29.0 decode clocks after a decode reset (`make tbtop-test`
+at commit 98f4f94, run J of the run record "Whole-card closure
+runs").
 
 The SCLK resets come only with the board reset or a loss of video PLL lock,
 never with RESET_REQUEST. Their effects above are those of the units and

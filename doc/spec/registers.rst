@@ -11,6 +11,15 @@ of at most 32 words for the scheduler, and it hands register accesses to the
 register bus. Register answers go back to the bridge through a second
 dual-clock FIFO.
 
+Each received word passes two registers on ``clk_memory`` between the receive
+FIFO and the decoder. In the routed card the decoder has been placed up to
+50 columns from the FIFO's block RAMs, so one register is placed at each end,
+and each has a skid register. The ready signal that crosses the distance is then a flop, and
+the decoder's own ready drives only the register beside it. That register also
+holds the header fields of the word decoded as flags (register write, bus
+read, unmapped read, memory write, malformed header, zero word count, valid
+high address half), so the decoder chooses its next packet state from flags.
+
 Registers hold 32 bits, and a register address counts registers, not bytes.
 The packet header carries 12 address bits, and the register bus decodes the
 low 10. A write to an address from 0x400 to 0xFFF is ignored and a read
@@ -536,16 +545,16 @@ each is caught by its named test.
                                                                  window
    ========  ==================================================  ===============================================
 
-.. table:: Synthesis of each unit alone (``make bridge-synth``, Yosys 0.69, run record "Host write rate runs")
+.. table:: Synthesis of each unit alone (``make bridge-synth``, Yosys 0.69, commit 98f4f94)
 
    ==============  =====  =====  =====  ===========  =====
    Unit            LUT4   CCU2C  FF     LUT RAM      EBR
    ==============  =====  =====  =====  ===========  =====
-   bridge_fifo     225    49     390    4 DPR16X4    5
-   packet_decoder  303    23     307    0            0
+   bridge_fifo     282    56     448    4 DPR16X4    5
+   packet_decoder  257    23     307    0            0
    register_bus    1,850  41     1,237  0            0
    import_dma      245    73     375    8 DPR16X4    3
-   flash_writer    661    28     191    32 DPR16X4   0
+   flash_writer    505    28     249    32 DPR16X4   0
    ==============  =====  =====  =====  ===========  =====
 
 ``make bridge-ooc`` places and routes each unit alone with nextpnr-ecp5
@@ -554,29 +563,31 @@ clock a third above its own (166.67 MHz for the memory clock, 133.33 MHz for
 the bridge clock, 99 MHz for the pixel clock). It also places the bridge FIFO,
 the packet decoder and the import DMA together (``bridge_memory_side``),
 connected as in the core, because the decoder's ready, the received word and
-the DMA's idle test run between them. The bridge FIFO and group rows come
-from the run with the receive FIFO of 4,096 words (run record "Host write rate
-runs"). With it the group misses its memory-clock target on seed 1 and
-reaches 161.11 and 167.20 MHz on seeds 2 and 3, where it reached 170.15,
-167.59 and 163.61 MHz on seeds 1 to 3 before. The flash writer rows come from the run with the
-reload register and the jump table guard (run record "Field update runs"), and
-the register bus rows from commit 8803122, after the settings commit and the
-least slack were added (run record "Settings commit, LEDs and least slack").
+the DMA's idle test run between them. The rows of the bridge FIFO, packet
+decoder, register bus, import DMA and group come from commit 98f4f94, with the
+second receive register stage (run J of the run record "Whole-card closure
+runs"). The group misses its memory-clock target on the receive FIFO's block
+RAM output (4.26 ns clock to output without its output register) and in the
+import DMA's buffer, not in the decoder. The flash writer row comes from the
+run with the reload register and the jump table guard (run record "Field
+update runs"). Since commit 64da958 its MISO sample register is placed in its
+I/O cell, which an out-of-context run cannot pack, so ``make bridge-ooc`` now
+stops at the flash writer and the group is run on its own.
 
 .. table:: Out-of-context maximum frequency (``make bridge-ooc``, seed 1)
 
    ==================  ==========  ===========  ==========
    Unit                Clock       Achieved     Target
    ==================  ==========  ===========  ==========
-   bridge_fifo         clk_bridge  163.11 MHz   133.33 MHz
-   bridge_fifo         clk_memory  184.33 MHz   166.67 MHz
-   packet_decoder      clk_memory  198.29 MHz   166.67 MHz
-   register_bus        clk_memory  179.28 MHz   166.67 MHz
-   register_bus        clk_pixel   410.00 MHz   99 MHz
-   import_dma          clk_memory  175.25 MHz   166.67 MHz
+   bridge_fifo         clk_bridge  151.06 MHz   133.33 MHz
+   bridge_fifo         clk_memory  172.00 MHz   166.67 MHz
+   packet_decoder      clk_memory  207.21 MHz   166.67 MHz
+   register_bus        clk_memory  179.82 MHz   166.67 MHz
+   register_bus        clk_pixel   423.55 MHz   99 MHz
+   import_dma          clk_memory  183.52 MHz   166.67 MHz
    flash_writer        clk_memory  167.59 MHz   166.67 MHz
-   bridge_memory_side  clk_bridge  147.10 MHz   133.33 MHz
-   bridge_memory_side  clk_memory  158.15 MHz   166.67 MHz, missed
+   bridge_memory_side  clk_bridge  151.08 MHz   133.33 MHz
+   bridge_memory_side  clk_memory  155.09 MHz   166.67 MHz, missed
    ==================  ==========  ===========  ==========
 
 Out of context, nextpnr times no I/O and no path between two clocks. The

@@ -64,9 +64,12 @@ inputs changes.
 The figures below come from the runs named with them. The release run of
 commit 2292c30 (run record "Release run of commit 2292c30") placed and routed
 the card on seeds 1 to 4 and ran every other release step in a clean clone.
-The head of main differs from that commit in the flash writer's write decode
-(commit ec9f1e9), which was placed and routed again but not put through the
-other release steps, and in testbench files and documents.
+The head differs from that commit in the flash writer's write decode (commit
+ec9f1e9) and in the second receive register stage and the prefetch buffers'
+registered pop pointer (commit 98f4f94). Commit 98f4f94 was placed and routed
+on seeds 1 to 4 (run J of "Whole-card closure runs") and put through the CI
+tests, the crossing check and the I/O register check, but not through the
+other release steps.
 
 ### Met
 
@@ -90,17 +93,16 @@ other release steps, and in testbench files and documents.
 | Four-state run: no unknown control output after reset | `make release-xcheck` at 2292c30 (16 output groups known in 8,000 samples), and its planted unknowns caught |
 | Netlist smoke test passes on the synthesized netlist and fails on a planted fault | `make release-netlist release-netlist-bad` at 2292c30 |
 | Line coverage of the top-level testbench: 95.9% (682 of 711 line points) over fifteen CI groups | `make release-coverage` at 2292c30, run record "Line coverage of the top-level testbench" |
-| Every clock met on two seeds of each of the last two netlists: seeds 2 and 4 at commit 2292c30 (memory clock 129.30 and 127.37 MHz, no hold violation) and the committed seed 1 at commit ec9f1e9 (133.92 MHz) | run record "Release run of commit 2292c30" |
+| Release timing rule: at commit 98f4f94 the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (memory clock 134.77, 129.43 and 128.60 MHz); seed 2 did not finish routing in 46 minutes | `scripts/release/run_seeds.sh` and `scripts/release/timing_summary.py`, run J of "Whole-card closure runs" |
 | I/O budgets for the SDRAM, bridge, LVDS receiver and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| Release timing rule (committed seed and one other) | Not shown at the head. With the flash writer's write decode (commit ec9f1e9) the committed seed 1 meets every clock (memory 133.92 MHz), seeds 2 and 4 miss the memory clock (121.79 and 120.22 MHz, the packet decoder's last-word flag and a lane buffer), and seed 3 did not finish routing. At commit 2292c30 seeds 2 and 4 met every clock and seed 1 reached 123.72 MHz. Run G (commit cf17b91) met every clock on all four seeds. |
 | 120-field acceptance run | Not completed. Run 6 compared 61 fields bit-exact on all three links, 21 of them with four raw players, before the machine's disk filled and stopped it at 1,065 ms (run record "Acceptance runs") |
-| Release 1.0 | Not made, because the acceptance run and the release timing rule are open |
-| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 158 to 167 MHz against 167 (run record "Host write rate runs"), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on seeds 2 and 4 all the same. |
+| Release 1.0 | Not made, because the acceptance run is open and the other release steps were not run on commit 98f4f94 |
+| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs", on the receive FIFO's block RAM output and the import DMA's buffer), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on seeds 1, 3 and 4 of commit 98f4f94 all the same. |
 | Top-level rate group after a 60.00-field input | After the input returns to 59.94 the card relocks within two fields with no underrun, but the program and clean output 2 differ from the model in every active word of the compared fields (listed miss, cause not traced) |
 
 ## Known issues
@@ -108,25 +110,27 @@ other release steps, and in testbench files and documents.
 Each entry gives the weakness, what shows it, and its state. Entries found by
 tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 
-1. The release timing rule is not shown at the head. With the flash
-   writer's write decode (commit ec9f1e9) the committed seed 1 reaches
-   133.92 MHz on the memory clock, seeds 2 and 4 miss (121.79 and 120.22 MHz,
-   the packet decoder's last-word flag from the receive FIFO and a lane
-   buffer), and seed 3 did not finish routing. At commit 2292c30 seeds 2 and
-   4 met every clock and the committed seed missed by 0.08 ns on the flash
-   writer (run record "Release run of commit 2292c30"). Run G of "Whole-card
-   closure runs" (commit cf17b91) met every clock on all four seeds. The
-   memory clock's worst endpoints sit within 0.5 ns of the period on every
-   seed, so placement decides which seeds meet. The register bus's guard
+1. The release timing rule is met at commit 98f4f94 by the committed seed 1
+   and seeds 3 and 4, but seed 2 did not finish routing (stopped after 46
+   minutes with 183,000 arcs left), and seed 3 took 28 minutes. Some seeds
+   route slowly or not at all under router1. On seed 3 of commit 57d3abe a
+   router2 diagnosis put the last overused wires in the controller region's
+   corner (X24-31, Y8-15), which the raster and totals logic shares with the
+   controller, and beside the bridge receive FIFO. The memory clock's worst
+   endpoints still sit within 0.7 ns of the period on every routed seed: the
+   flash writer's opcode decode into the MOSI register (7.72 ns), the
+   controller's column and bank decision into its scan index (7.56 ns) and the
+   underrun totals' gray conversion (7.48 ns). The register bus's guard
    window still takes the scheduler's line flags and boundary, and its commit
    the decoder's write strobe, through logic without a register of its own,
    because a register there would move the window's tail or every write by a
-   clock. Some seeds route slowly or not at all within 30 minutes (seed 3 of
-   this run, seed 2 of run M1).
+   clock.
 2. Out of context, the scheduler reaches 151 to 161 MHz, the bridge
-   memory-side group 158 to 167 MHz and `link_rx` 180 MHz, short of the
+   memory-side group 155 to 167 MHz and `link_rx` 180 MHz, short of the
    third above their clocks that the flow aims for, and one lane run
-   (chroma, seed 3) 111.53 MHz against 120.
+   (chroma, seed 3) 111.53 MHz against 120. `make bridge-ooc` stops at the
+   flash writer, whose MISO register in its I/O cell cannot be packed out of
+   context, and the prefetch buffers have no out-of-context target.
 3. The 120-field acceptance run has not completed (run record "Acceptance
    runs"). It needs about four hours on this machine, and Verilator 5.046
    refuses `--savable` with `--timing`, so it cannot be run in pieces. Its
@@ -225,3 +229,13 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 25. CI took 13 min 22 s at commit 798662d on a shared machine. The
     top-level area (its CI groups and case groups side by side) sets that
     time.
+26. `scripts/endpoint_paths.py` names a group after the cells that synthesis
+    named. Yosys recodes a state machine into one-hot flip-flops named after
+    neighbouring nets, so the packet decoder's state showed as `last_word`,
+    and the group's endpoints must be traced before a fix is chosen.
+    `scripts/release/timing_summary.py` prints 0 hold violations for a seed
+    that did not finish, although it marks that seed FAIL.
+27. Since commit 98f4f94 a host word reaches the packet decoder one memory
+    clock later, and the prefetch buffers report room one memory clock after
+    each pop. The first host word after a memory reset is taken after 16.0
+    memory clocks (14.0 before).

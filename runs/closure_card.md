@@ -341,3 +341,93 @@ The placement is in `closure_latch_seed1.png`.
 - Seeds 2 to 4 were not run, so the spread of run H is not known for this tree. The decode clock meets its target by 0.83 MHz only.
 - `scripts/endpoint_paths.py` was not run, so whether the field latch still appears among the memory clock's worst groups was not read.
 - Hold, the netlist smoke test, coverage and the bitstream were not run.
+
+## Run J
+
+Run J is the netlist of commit 98f4f94, synthesized with `make synth` and placed and routed on seeds 1 to 4 side by side with `scripts/release/run_seeds.sh build/top/top.json build/release/pnr 1 2 3 4`, as `make release-seeds` does. The machine was shared with other jobs (load average about 11 on 15 cores).
+
+### Cause and fix
+
+The starting point was commit 57d3abe (RTL of ec9f1e9), whose seeds 2 and 4 missed the memory clock at 121.79 and 120.22 MHz. Their worst paths both crossed the die between the bridge's receive FIFO and the packet decoder. On seed 2 the received word register lay at X87/Y74 and the decoder at X38/Y57, so the word reached the decoder's state after 3.25 ns of routing. One of the decoder's one-hot state flip-flops had been pulled to X94/Y76, because it drove the FIFO side's clock enables through the decoder's ready, and its path back into the decoder took 3.47 ns. On seed 4 the crossing flush reached the FIFO side's enables through the decoder's ready (3.26 ns for the one long hop):
+
+```
+endpoint_paths: memory_clk, period 8.00 ns, 15407 endpoints, worst 8.15 ns, 1 over the period   (seed 2)
+    8.15 ns     1 endpoints  core.bridge.rx_data -> core.packets.last_word
+    7.96 ns     1 endpoints  core.buffers.lane_buffer[5] -> core.buffers.lane_buffer[5]
+    7.93 ns    11 endpoints  core.packets.last_word -> core.packets.last_word
+endpoint_paths: memory_clk, period 8.00 ns, 15407 endpoints, worst 8.32 ns, 6 over the period   (seed 4)
+    8.32 ns    16 endpoints  core.bridge.flush_level_decoder -> core.bridge.rx_data
+    8.10 ns    20 endpoints  core.bridge.flush_level_decoder -> core.bridge.skid_data
+```
+
+The group name `last_word` is misleading. Synthesis recodes the decoder's state into eleven one-hot flip-flops and names them after neighbouring nets, so the 11 endpoints of `last_word -> last_word` are the state bits and not the last-word flag. Replicating `last_word` would not have helped.
+
+The bridge FIFO now registers the word twice on the memory clock (`rtl/bridge_fifo.sv`), once beside the block RAMs and once beside the decoder, each with a skid register. The ready between the two stages is a flop, and the decoder's ready drives only the second stage. The second stage also decodes the header fields into seven flags, which the decoder's header and address states test in place of the 16-bit compares (`rtl/packet_decoder.sv`). The stage adds one memory clock between the FIFO and the decoder.
+
+The lane buffer path ran from the synchronized pop pointer through its gray-to-binary conversion (three LUTs), the level subtraction and the ready compare. The prefetch buffers now convert the pointer in a register of its own (`REGISTER_POP_POINTER` of `rtl/async_fifo.sv`), so their write side sees each pop one memory clock later. The other FIFOs keep the direct conversion.
+
+### Results
+
+| Clock | Target (MHz) | 57d3abe seed 1 | Seed 2 | Seed 3 | Seed 4 | Run J seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `memory_clk` | 125.00 | 133.92 | 121.79 FAIL | not routed | 120.22 FAIL | 134.77 | not routed | 129.43 | 128.60 |
+| `decode_clk` | 90.00 | 99.39 | 101.40 | not routed | 102.98 | 103.79 | not routed | 102.85 | 104.85 |
+| `pixel_clk` | 74.25 | 102.66 | 107.42 | not routed | 96.09 | 106.84 | not routed | 108.73 | 97.30 |
+| `left_sclk` | 148.50 | 267.59 | 258.80 | not routed | 274.73 | 280.82 | not routed | 246.00 | 253.68 |
+| `right_sclk` | 148.50 | 207.86 | 175.38 | not routed | 193.35 | 211.51 | not routed | 199.04 | 191.72 |
+| `bridge_clk_global` | 100.00 | 147.41 | 150.99 | not routed | 149.99 | 147.45 | not routed | 148.26 | 136.31 |
+| Hold violations | | 0 | 0 | | 0 | 0 | | 0 | 0 |
+| Seconds | | 759 | 683 | stopped | 683 | 867 | stopped at 2,792 | 1,670 | 728 |
+
+`scripts/release/timing_summary.py` over the four seeds of run J ends with `PASS, committed seed 1 and seed(s) 3, 4 meet every clock with no hold violation` and lists seed 2 as FAIL (exit status 143, no report). The release timing rule is met at commit 98f4f94. The 57d3abe figures come from the clean clone of that commit, whose seed 3 was still routing with about 100,000 arcs left when this record was written.
+
+The decoder and the lane buffers no longer appear among the memory clock's groups within 1 ns of the period:
+
+```
+endpoint_paths: memory_clk, period 8.00 ns, 15639 endpoints, worst 7.36 ns, 0 over the period   (seed 1)
+    7.36 ns     1 endpoints  core.video.totals -> core.video.totals
+    7.36 ns     1 endpoints  core.registers.data_code_valid -> core.registers.data_code_valid
+    7.32 ns     1 endpoints  core.flash.held_opcode -> flash_mosi
+endpoint_paths: memory_clk, period 8.00 ns, 15639 endpoints, worst 7.67 ns, 0 over the period   (seed 3)
+    7.67 ns     2 endpoints  core.flash.held_opcode -> flash_mosi
+    7.56 ns     3 endpoints  core.deadlines.decide_next -> core.memory.scan_index
+    7.48 ns     1 endpoints  core.video.totals -> core.video.totals
+    7.45 ns     4 endpoints  core.bridge.receive_fifo -> core.bridge.receive_fifo
+endpoint_paths: memory_clk, period 8.00 ns, 15639 endpoints, worst 7.72 ns, 0 over the period   (seed 4)
+    7.72 ns     1 endpoints  core.flash.held_opcode -> flash_mosi
+```
+
+The remaining groups over 7.3 ns are the flash writer's opcode decode into the MOSI register (13 LUTs, short routing), the controller's column and bank decision into its scan index, and the underrun totals' gray conversion in `core.video.totals`. None was changed in this run.
+
+### Seed 3 and seed 2 routing
+
+Seed 3 of commit 57d3abe did not finish routing with router1. Its placement was repeated alone (same wire length, 255,943, at the last refinement step) and routed with `--router router2 --router2-heatmap` as a diagnosis. Router2 routed it in 335 s, at 105.60 MHz on the memory clock, so it is not a replacement for router1. Its congestion maps put the overused wires of the first iterations over the whole die, and the last ones (iterations 15 to 32) in the controller region's corner at X24-31, Y8-15 and beside the bridge receive FIFO at X104-111, Y80-87. The nets overused last were the controller's scan and stage logic, the link receiver's byte registers and the receive FIFO's write level. In seed 1 of run J the controller region holds 1,905 logic cells and 1,670 flip-flops on 357 tiles (67% and 58%), 721 of those logic cells from the raster and totals logic (`core.video`). No change was made for it. Seed 2 of run J routed at about 2 minutes per 1,000 arcs with 183,000 arcs left after 46 minutes and was stopped, so its placement was not read.
+
+### Checks on commit 98f4f94
+
+`make tbtop-test` was run alone, and the other targets with `scripts/run_test_targets.sh 3` over the areas tbtop (`tbtop-cases`), memory_path, flash, bridge, memory (`memory-test`) and lint, which ended with `9 passed, 0 failed`.
+
+| Check | Result |
+|---|---|
+| `make bridge-test` | 16 passed, 0 failed |
+| `make bridge-test-planted` | every planted fault caught |
+| `make memory-test` | passed |
+| `make memory-path-test` | passed, worst case with no underrun and a least slack of 7,409 memory clocks |
+| `make flash-test`, `make flash-test-planted` | passed, every planted fault caught |
+| `make tbtop-test` | 50 passed, 0 failed, no listed miss, three planted faults caught |
+| `make tbtop-cases` | 42 passed, 0 failed |
+| `make lint` | passed |
+| `scripts/check_crossings.py` on seed 1 | `PASS, 33 listed crossings within their bounds` |
+| `scripts/check_ioregs.py` on seed 1 | all 171 SDRAM pins registered in their I/O cells |
+
+The top-level testbench now measures the first host word at the packet decoder 16.0 memory clocks after a memory reset ends and 42.8 after a bridge reset, where it measured 14.0 and 36.8 before.
+
+Out of context (`make bridge-ooc`, seed 1) the bridge FIFO reaches 172.00 MHz and the packet decoder 207.21 MHz on the memory clock against 166.67. The bridge memory-side group reaches 155.09 MHz and misses, on the receive FIFO's block RAM output (6.45 ns) and the import DMA's buffer, as before this change. `make bridge-ooc` stops at the flash writer, whose MISO register with `syn_useioff` cannot be packed out of context. The prefetch buffer has no out-of-context target and was not timed alone.
+
+### Not run or not checked
+
+- The bitstream, the four-state run, the netlist smoke test and coverage were not run on this commit.
+- The crossing check read seed 1 only.
+- `timing_summary.py` prints 0 hold violations for seed 2, which has no routed result, while it marks that seed FAIL.
+
+The placement of seed 1 is in `closure_receive_stage_seed1.png`.
