@@ -157,7 +157,7 @@ MEMORY_OOC_UNITS := sdram_ctrl scheduler
 sdram_ctrl_OOC_SOURCES := rtl/sdram_ctrl.sv
 scheduler_OOC_SOURCES := rtl/scheduler.sv
 
-.PHONY: memory-ooc-sdram_ctrl memory-ooc-scheduler
+.PHONY: memory-ooc-sdram_ctrl memory-ooc-scheduler memory-ooc-prefetch_buffer
 .PRECIOUS: $(MEMORY_BUILD)/ooc/%/synth.sha256 $(MEMORY_BUILD)/ooc/%/netlist.json
 
 $(MEMORY_BUILD)/ooc/%/synth.sha256: memory-force
@@ -196,7 +196,34 @@ memory-ooc-sdram_ctrl: $(foreach seed,$(MEMORY_SEEDS),$(MEMORY_BUILD)/ooc/sdram_
 memory-ooc-scheduler: $(foreach seed,$(MEMORY_SEEDS),$(MEMORY_BUILD)/ooc/scheduler/seed$(seed).report.json)
 	@python3 $(MEMORY_TB)/ooc_summary.py $(MEMORY_FMAX) $(MEMORY_BUILD)/ooc/scheduler/stat.txt $^
 
-memory-ooc: $(foreach unit,$(MEMORY_OOC_UNITS),memory-ooc-$(unit))
+# The prefetch buffers have a decode-clock side, which is timed a third above
+# its own clock (120 MHz) while the memory side takes the 167 MHz target
+PREFETCH_OOC := $(MEMORY_BUILD)/ooc/prefetch_buffer
+PREFETCH_OOC_SOURCES := rtl/prefetch_buffer.sv rtl/async_fifo.sv
+
+$(PREFETCH_OOC)/netlist.json: $(PREFETCH_OOC_SOURCES)
+	@mkdir -p $(@D)
+	@echo "memory: synthesizing prefetch_buffer"
+	@yosys -q -l $(@D)/yosys.log -p "read_slang $(abspath $(PREFETCH_OOC_SOURCES)) --top prefetch_buffer; \
+		synth_ecp5 -top prefetch_buffer -json $@.new; tee -q -o $(@D)/stat.txt stat" > /dev/null
+	@mv $@.new $@
+
+$(PREFETCH_OOC)/clocks.py: mk/memory.mk
+	@mkdir -p $(@D)
+	@printf 'for name, mhz in (("clk_memory", $(MEMORY_FMAX)), ("clk_decode", 120)):\n    ctx.addClock(name, mhz)\n' > $@
+
+$(PREFETCH_OOC)/seed%.report.json: $(PREFETCH_OOC)/netlist.json $(PREFETCH_OOC)/clocks.py
+	@echo "memory: placing and routing prefetch_buffer out of context, seed $*"
+	@nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< --pre-pack $(@D)/clocks.py \
+		--placer static --seed $* --report $@.new --log $(@D)/seed$*.nextpnr.log --quiet > /dev/null 2>&1; \
+	 test -s $@.new || { echo "memory: FAIL, nextpnr wrote no report, see $(@D)/seed$*.nextpnr.log"; exit 1; }
+	@mv $@.new $@
+
+memory-ooc-prefetch_buffer: $(foreach seed,$(MEMORY_SEEDS),$(PREFETCH_OOC)/seed$(seed).report.json)
+	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD)$$" $(PREFETCH_OOC)/stat.txt | sed 's/^ */memory: /'
+	@python3 $(MEMORY_TB)/ooc_clock_summary.py $^
+
+memory-ooc: $(foreach unit,$(MEMORY_OOC_UNITS),memory-ooc-$(unit)) memory-ooc-prefetch_buffer
 
 # Prove the controller equal, register for register, to an earlier commit's,
 # for a restructure that must keep every command on the same clock. The

@@ -130,7 +130,7 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    third above their clocks that the flow aims for, and one lane run
    (chroma, seed 3) 111.53 MHz against 120. `make bridge-ooc` stops at the
    flash writer, whose MISO register in its I/O cell cannot be packed out of
-   context, and the prefetch buffers have no out-of-context target.
+   context.
 3. The 120-field acceptance run has not completed (run record "Acceptance
    runs"). It needs about four hours on this machine, and Verilator 5.046
    refuses `--savable` with `--timing`, so it cannot be run in pieces. Its

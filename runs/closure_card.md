@@ -422,7 +422,14 @@ Seed 3 of commit 57d3abe did not finish routing with router1. Its placement was 
 
 The top-level testbench now measures the first host word at the packet decoder 16.0 memory clocks after a memory reset ends and 42.8 after a bridge reset, where it measured 14.0 and 36.8 before.
 
-Out of context (`make bridge-ooc`, seed 1) the bridge FIFO reaches 172.00 MHz and the packet decoder 207.21 MHz on the memory clock against 166.67. The bridge memory-side group reaches 155.09 MHz and misses, on the receive FIFO's block RAM output (6.45 ns) and the import DMA's buffer, as before this change. `make bridge-ooc` stops at the flash writer, whose MISO register with `syn_useioff` cannot be packed out of context. The prefetch buffer has no out-of-context target and was not timed alone.
+Out of context (`make bridge-ooc`, seed 1) the bridge FIFO reaches 172.00 MHz and the packet decoder 207.21 MHz on the memory clock against 166.67. The bridge memory-side group reaches 155.09 MHz and misses, on the receive FIFO's block RAM output (6.45 ns) and the import DMA's buffer, as before this change. `make bridge-ooc` stops at the flash writer, whose MISO register with `syn_useioff` cannot be packed out of context.
+
+The prefetch buffers had no out-of-context target. `make memory-ooc-prefetch_buffer` now places and routes all twelve alone (36 block RAMs, 845 LUT4, 2,784 flip-flops) on seeds 1 to 4 at 167 MHz on the memory clock and 120 MHz on the decode clock, and `tb/unit/sdram_ctrl/ooc_clock_summary.py` judges each clock against its own constraint. The same synthesis and nextpnr options run by hand on the files of commit 57d3abe, at 166.67 MHz, gave the "before" column, and the summary script failed on those reports as it must (`ooc: FAIL, the committed seed misses a clock`).
+
+| Clock | Target (MHz) | 57d3abe seed 1 | Seed 2 | 98f4f94 seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| `clk_memory` | 167.00 | 148.35 | 148.70 | 195.62 | 196.93 | 204.12 | 201.33 |
+| `clk_decode` | 120.00 | 163.24 | 169.03 | 170.07 | 178.22 | 173.25 | 174.98 |
 
 ### Not run or not checked
 
