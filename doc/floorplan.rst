@@ -90,7 +90,11 @@ are estimates, within 0.05 ns of nextpnr's critical path on the runs compared
 in the run record "Whole-card closure runs", and they group the endpoints by
 the units where each path starts and ends. Net names in the routed netlist
 follow the nets that Yosys kept, so a group is named after a net near the
-path and not always after the register that launches it.
+path and not always after the register that launches it. A state machine that
+Yosys recodes into one-hot flip-flops takes the names of neighbouring nets, as
+the packet decoder's state did (``last_word``). To see the cells of a group,
+print its worst path with ``scripts/endpoint_paths.py DELAYS --clock
+memory_clk --paths 3 --match NAME`` on the ``net_delays.json`` of the seed.
 
 Checking the regions
 --------------------

@@ -113,7 +113,8 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 1. The release timing rule is met at commit 98f4f94 by the committed seed 1
    and seeds 3 and 4, but seed 2 did not finish routing (stopped after 46
    minutes with 183,000 arcs left), and seed 3 took 28 minutes. Some seeds
-   route slowly or not at all under router1. On seed 3 of commit 57d3abe a
+   route slowly or not at all under router1. On seed 3 of commit 57d3abe
+   (1,531 s against 683 to 759 s for the other seeds) a
    router2 diagnosis put the last overused wires in the controller region's
    corner (X24-31, Y8-15), which the raster and totals logic shares with the
    controller, and beside the bridge receive FIFO. The memory clock's worst

@@ -370,16 +370,16 @@ The lane buffer path ran from the synchronized pop pointer through its gray-to-b
 
 | Clock | Target (MHz) | 57d3abe seed 1 | Seed 2 | Seed 3 | Seed 4 | Run J seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| `memory_clk` | 125.00 | 133.92 | 121.79 FAIL | not routed | 120.22 FAIL | 134.77 | not routed | 129.43 | 128.60 |
-| `decode_clk` | 90.00 | 99.39 | 101.40 | not routed | 102.98 | 103.79 | not routed | 102.85 | 104.85 |
-| `pixel_clk` | 74.25 | 102.66 | 107.42 | not routed | 96.09 | 106.84 | not routed | 108.73 | 97.30 |
-| `left_sclk` | 148.50 | 267.59 | 258.80 | not routed | 274.73 | 280.82 | not routed | 246.00 | 253.68 |
-| `right_sclk` | 148.50 | 207.86 | 175.38 | not routed | 193.35 | 211.51 | not routed | 199.04 | 191.72 |
-| `bridge_clk_global` | 100.00 | 147.41 | 150.99 | not routed | 149.99 | 147.45 | not routed | 148.26 | 136.31 |
-| Hold violations | | 0 | 0 | | 0 | 0 | | 0 | 0 |
-| Seconds | | 759 | 683 | stopped | 683 | 867 | stopped at 2,792 | 1,670 | 728 |
+| `memory_clk` | 125.00 | 133.92 | 121.79 FAIL | 130.24 | 120.22 FAIL | 134.77 | not routed | 129.43 | 128.60 |
+| `decode_clk` | 90.00 | 99.39 | 101.40 | 107.84 | 102.98 | 103.79 | not routed | 102.85 | 104.85 |
+| `pixel_clk` | 74.25 | 102.66 | 107.42 | 94.14 | 96.09 | 106.84 | not routed | 108.73 | 97.30 |
+| `left_sclk` | 148.50 | 267.59 | 258.80 | 247.40 | 274.73 | 280.82 | not routed | 246.00 | 253.68 |
+| `right_sclk` | 148.50 | 207.86 | 175.38 | 211.01 | 193.35 | 211.51 | not routed | 199.04 | 191.72 |
+| `bridge_clk_global` | 100.00 | 147.41 | 150.99 | 142.73 | 149.99 | 147.45 | not routed | 148.26 | 136.31 |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 | | 0 | 0 |
+| Seconds | | 759 | 683 | 1,531 | 683 | 867 | stopped at 2,792 | 1,670 | 728 |
 
-`scripts/release/timing_summary.py` over the four seeds of run J ends with `PASS, committed seed 1 and seed(s) 3, 4 meet every clock with no hold violation` and lists seed 2 as FAIL (exit status 143, no report). The release timing rule is met at commit 98f4f94. The 57d3abe figures come from the clean clone of that commit, whose seed 3 was still routing with about 100,000 arcs left when this record was written.
+`scripts/release/timing_summary.py` over the four seeds of run J ends with `PASS, committed seed 1 and seed(s) 3, 4 meet every clock with no hold violation` and lists seed 2 as FAIL (exit status 143, no report). The release timing rule is met at commit 98f4f94. The 57d3abe figures come from a clean clone of that commit, run at the same time. Its seed 3 finished routing after 1,531 s and met every clock, so that commit met the rule too, with seeds 1 and 3, and the decoder still led seed 3's list (`core.packets.last_word -> core.packets.last_word`, 7.68 ns). Run J adds a third seed and takes the decoder and the lane buffers off every list.
 
 The decoder and the lane buffers no longer appear among the memory clock's groups within 1 ns of the period:
 
@@ -401,7 +401,7 @@ The remaining groups over 7.3 ns are the flash writer's opcode decode into the M
 
 ### Seed 3 and seed 2 routing
 
-Seed 3 of commit 57d3abe did not finish routing with router1. Its placement was repeated alone (same wire length, 255,943, at the last refinement step) and routed with `--router router2 --router2-heatmap` as a diagnosis. Router2 routed it in 335 s, at 105.60 MHz on the memory clock, so it is not a replacement for router1. Its congestion maps put the overused wires of the first iterations over the whole die, and the last ones (iterations 15 to 32) in the controller region's corner at X24-31, Y8-15 and beside the bridge receive FIFO at X104-111, Y80-87. The nets overused last were the controller's scan and stage logic, the link receiver's byte registers and the receive FIFO's write level. In seed 1 of run J the controller region holds 1,905 logic cells and 1,670 flip-flops on 357 tiles (67% and 58%), 721 of those logic cells from the raster and totals logic (`core.video`). No change was made for it. Seed 2 of run J routed at about 2 minutes per 1,000 arcs with 183,000 arcs left after 46 minutes and was stopped, so its placement was not read.
+Seed 3 of commit ec9f1e9 was stopped in routing after 25 minutes, and the same seed of commit 57d3abe (the same RTL) took 1,531 s where the other seeds took 683 to 759. Its placement was repeated alone (same wire length, 255,943, at the last refinement step) and routed with `--router router2 --router2-heatmap` as a diagnosis. Router2 routed it in 335 s, at 105.60 MHz on the memory clock, so it is not a replacement for router1. Its congestion maps put the overused wires of the first iterations over the whole die, and the last ones (iterations 15 to 32) in the controller region's corner at X24-31, Y8-15 and beside the bridge receive FIFO at X104-111, Y80-87. The nets overused last were the controller's scan and stage logic, the link receiver's byte registers and the receive FIFO's write level. In seed 1 of run J the controller region holds 1,905 logic cells and 1,670 flip-flops on 357 tiles (67% and 58%), 721 of those logic cells from the raster and totals logic (`core.video`). No change was made for it. Seed 2 of run J routed at about 2 minutes per 1,000 arcs with 183,000 arcs left after 46 minutes and was stopped, so its placement was not read.
 
 ### Checks on commit 98f4f94
 
