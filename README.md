@@ -119,9 +119,12 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    corner (X24-31, Y8-15), which the raster and totals logic shares with the
    controller, and beside the bridge receive FIFO. The memory clock's worst
    endpoints still sit within 0.7 ns of the period on every routed seed: the
-   flash writer's opcode decode into the MOSI register (7.72 ns), the
+   flash writer's opcode decode into its sequencer (7.72 ns), the
    controller's column and bank decision into its scan index (7.56 ns) and the
-   underrun totals' gray conversion (7.48 ns). The register bus's guard
+   underrun totals' gray conversion (7.48 ns). With the opcode decoded into
+   registered flags (commit b3c5684, run K) seeds 2 to 4 met the memory clock
+   at 138.58 to 141.24 MHz, but the committed seed did not finish routing in
+   45 minutes, so the change was reverted (commit 4b3758e). The register bus's guard
    window still takes the scheduler's line flags and boundary, and its commit
    the decoder's write strobe, through logic without a register of its own,
    because a register there would move the window's tail or every write by a

@@ -433,8 +433,50 @@ The prefetch buffers had no out-of-context target. `make memory-ooc-prefetch_buf
 
 ### Not run or not checked
 
-- The bitstream, the four-state run, the netlist smoke test and coverage were not run on this commit.
+- Line coverage was not run on this commit. The bitstream of seed 1 packed (`ecppack --compress`, 1,259,363 bytes). `make release-xcheck` and `make release-xcheck-bad` passed (16 output groups known in all 8,000 samples, both planted unknowns caught), and `make release-netlist` passed on this netlist (`5 passed, 0 failed`). `make release-netlist-bad` ran later on the netlist of run K and was stopped by a signal from outside during its compile, so the smoke test was not seen to fail on its planted fault at this commit.
 - The crossing check read seed 1 only.
 - `timing_summary.py` prints 0 hold violations for seed 2, which has no routed result, while it marks that seed FAIL.
 
 The placement of seed 1 is in `closure_receive_stage_seed1.png`.
+
+## Run K
+
+Run K is the netlist of commit b3c5684, which adds one change to run J: the flash writer classifies the opcode into registered flags as it captures the held command (`rtl/flash_writer.sv`), so the sequencer's start and refusal take flags instead of the opcode decode. It was synthesized with `make synth` and placed and routed on seeds 1 to 4 with `scripts/release/run_seeds.sh build/top/top.json build/release/pnr_k 1 2 3 4`.
+
+### Cause and fix
+
+On seeds 3 and 4 of run J the worst memory-clock group was the flash writer's held opcode into the sequencer's registers (7.67 and 7.72 ns, 13 LUTs over short routing). The endpoint named `flash_mosi` in the report is a sequencer register named after the MOSI logic that it feeds. The opcode classification now sits between the packet decoder's held data and the flags, where the decoder already holds the word for at least two clocks before the write strobe. `make flash-test` (30 passed, 0 failed), `make flash-test-planted` (every planted fault caught) and `make bridge-test` (16 passed) passed on it.
+
+### Results
+
+| Clock | Target (MHz) | Run J seed 1 | Seed 2 | Seed 3 | Seed 4 | Run K seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `memory_clk` | 125.00 | 134.77 | not routed | 129.43 | 128.60 | not routed | 139.70 | 141.24 | 138.58 |
+| `decode_clk` | 90.00 | 103.79 | not routed | 102.85 | 104.85 | not routed | 102.98 | 100.05 | 104.88 |
+| `pixel_clk` | 74.25 | 106.84 | not routed | 108.73 | 97.30 | not routed | 112.32 | 111.97 | 108.19 |
+| `left_sclk` | 148.50 | 280.82 | not routed | 246.00 | 253.68 | not routed | 261.23 | 258.26 | 276.40 |
+| `right_sclk` | 148.50 | 211.51 | not routed | 199.04 | 191.72 | not routed | 218.48 | 197.16 | 166.28 |
+| `bridge_clk_global` | 100.00 | 147.45 | not routed | 148.26 | 136.31 | not routed | 150.53 | 136.20 | 148.15 |
+| Hold violations | | 0 | | 0 | 0 |  | 0 | 0 | 0 |
+| Seconds | | 867 | stopped at 2,792 | 1,670 | 728 | stopped at 2,703 | 700 | 708 | 739 |
+
+Seeds 2 to 4 have about 1 ns of memory-clock slack, and no group is within 0.8 ns of the period:
+
+```
+endpoint_paths: memory_clk, period 8.00 ns, 15644 endpoints, worst 7.16 ns, 0 over the period   (seed 2)
+    7.16 ns     5 endpoints  core.memory.next_command -> core.memory.address_q
+    7.05 ns     1 endpoints  core.video.totals -> core.video.totals
+endpoint_paths: memory_clk, period 8.00 ns, 15644 endpoints, worst 7.02 ns, 0 over the period   (seed 3)
+endpoint_paths: memory_clk, period 8.00 ns, 15644 endpoints, worst 7.16 ns, 0 over the period   (seed 4)
+    7.16 ns     1 endpoints  core.memory.activate_next -> core.memory.scan_index
+```
+
+The committed seed 1 did not finish routing. Router1 slowed to about 2 minutes per 1,000 arcs with 117,800 arcs left and was stopped after 45 minutes, so `scripts/release/timing_summary.py` ends with `FAIL` for seed 1 and the release timing rule is not met by this netlist, although the three other seeds meet every clock with more margin than any seed of run J. The flash writer change was therefore reverted in commit 4b3758e, and the branch keeps the netlist of run J, which meets the rule. The change is worth taking again together with a fix for the slow routing, which decides the result more than any path now.
+
+The placement of seed 2 is in `closure_flash_flags_seed2.png`.
+
+### Not run or not checked
+
+- The top-level testbench, the crossing check, the four-state run and coverage were not run on commit b3c5684.
+- `make release-netlist-bad` was started on this netlist and was stopped by a signal from outside during its compile.
+- The bitstream and the netlist smoke test were not run on this netlist.
