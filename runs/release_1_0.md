@@ -1,0 +1,62 @@
+# Release 1.0 run (commit dc80676)
+
+`make release` was run once on commit dc80676 in a fresh clone of the
+repository with an empty build folder, started at 05:28 on 2026-12-22. It
+synthesized the card, placed and routed it on seeds 1 to 4 side by side
+(`--placer static`, the controller region, `--detailed-timing-report`), and
+ran the timing summary with hold, the clock crossing check with the clock
+trees' arrival times, the pin, clock and I/O register checks, the bitstream,
+the four-state run and its planted unknowns, the netlist smoke test and its
+planted fault, line coverage over the fifteen CI groups, and beside them the
+full field pair and the 120-field acceptance run. The VERSION register reads
+0x00010000 (1.0).
+
+The RTL of commit dc80676 is that of commit ec9f1e9. An earlier release run
+of commit 1e0e1d6 in a clean clone failed the crossing check, because the
+catch-all pixel-to-memory row of the crossing list took the status holding
+register's endpoints before its own row, which then found none. Commit
+dc80676 puts that row first and runs the two simulations side by side; the
+run of commit 1e0e1d6 was stopped.
+
+## Timing
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `memory_clk` | 125.00 | 133.92 | 121.79 FAIL | 130.24 | 120.22 FAIL |
+| `decode_clk` | 90.00 | 99.39 | 101.40 | 107.84 | 102.98 |
+| `pixel_clk` | 74.25 | 102.66 | 107.42 | 94.14 | 96.09 |
+| `left_sclk` | 148.50 | 267.59 | 258.80 | 247.40 | 274.73 |
+| `right_sclk` | 148.50 | 207.86 | 175.38 | 211.01 | 193.35 |
+| `bridge_clk_global` | 100.00 | 147.41 | 150.99 | 142.73 | 149.99 |
+| Hold violations | | 0 | 0 | 0 | 0 |
+| Place and route time | | 686 s | 605 s | 1,334 s | 613 s |
+
+```
+timing_summary: PASS, committed seed 1 and seed(s) 3 meet every clock with no hold violation
+```
+
+The release timing rule is met: the committed seed 1 and seed 3 meet every
+clock with no hold violation, and all four seeds are reported. Seeds 2 and 4
+miss the memory clock on the packet decoder's one-hot state fed from the
+receive FIFO's data and on a prefetch buffer's pop pointer, the paths that
+run J of "Whole-card closure runs" took apart after this run. The figures
+equal those of the same netlist in that record's run of commit 57d3abe, as
+nextpnr gives the same result for the same netlist, seed and options.
+
+The card uses 50,843 of 83,640 logic cells (`TRELLIS_COMB`, 60%), 31,909
+flip-flops after packing, 81 DP16KD, 25 MULT18X18D and all 4 PLLs. The
+placement of seed 1 is the one in `release_ec9f1e9_seed1.png` (same netlist
+and seed).
+
+## Other steps
+
+| Step | Result |
+|---|---|
+| Clock crossings, seed 1 | PASS, 33 listed crossings within their bounds, clock skew and 0.50 ns allowance included for the fixed-phase rows |
+| Pins, clocks, I/O registers | PASS, 13 clocks at their targets, 171 of 171 SDRAM pins in their I/O cells |
+| Bitstream, seed 1 | packed, 1,257,710 bytes |
+| Four-state run | PASS, 16 output groups known in all 8,000 samples; both planted unknowns caught (`vcxo_steer`, `request_q`) |
+| Netlist smoke test | 5 passed, 0 failed; the planted fault (bridge data bit 3 tied low) caught |
+| Line coverage | PASS, 95.9% (683 of 712 line points); the fifteen runs' checks 94 passed, 0 failed |
+| Full field pair (`tbtop-full`) | 5 passed, 0 failed, 703 s |
+| 120-field acceptance run (`tbtop-acceptance`) | running at the time of this record |
