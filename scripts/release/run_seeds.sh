@@ -1,7 +1,11 @@
 #!/bin/sh
 # Place and route on several seeds at once
 # Usage: run_seeds.sh NETLIST.json OUTPUT_DIR SEED...
+# A seed that has not finished in SEED_TIMEOUT seconds (default 5400) is
+# stopped and recorded with exit status 124, which the timing summary fails.
 set -eu
+
+timeout_seconds=${SEED_TIMEOUT:-5400}
 
 netlist=$1
 output=$2
@@ -24,8 +28,10 @@ for seed in "$@"; do
     (
         start=$(date +%s)
         status=0
-        scripts/pnr.sh "$netlist" "$directory" "$seed" --detailed-timing-report \
+        timeout "$timeout_seconds" scripts/pnr.sh "$netlist" "$directory" "$seed" --detailed-timing-report \
             > "$directory/pnr.out" 2>&1 || status=$?
+        [ "$status" != 124 ] || echo "run_seeds: seed $seed stopped after $timeout_seconds s without finishing" \
+            | tee -a "$directory/pnr.out"
         echo $(( $(date +%s) - start )) > "$directory/seconds"
         echo "$status" > "$directory/status"
         echo "$stamp" > "$directory/inputs.sha256"

@@ -37,6 +37,9 @@ def read_seed(directory, clocks):
     figures["hold violations"] = hold
     if hold:
         problems.append(f"{hold} hold violations")
+    if not ends or not os.path.exists(status_path) or open(status_path).read().strip() != "0":
+        # A run that did not finish has no hold figure to report
+        figures["hold violations"] = "not reported"
     if any("allow-fail" in line or "allow-unconstrained" in line for line in lines[:5]):
         problems.append("run used an allow option")
 
