@@ -1511,10 +1511,11 @@ exist.
        scheduler bench run ``scheduler_rephase``, top-level link pull and
        pixel reset, ``make tbtop-cases`` and ``make tbtop-cases-full``
        (groups ``cases_rephase``)
-     - Passing at the unit and model level. Failing at the top level: after
-       a re-phase the raw player underruns in every field, and a player
-       that resumes on a field start of the wrong parity differs from the
-       model (run record "Top-level case runs")
+     - Passing. At the top level ``make tbtop-cases-full`` gave 33 passed
+       and 0 failed at commit 8764c98, with the re-phase onto the same or
+       the next raster line taken as a normal line step (run record "Return
+       from a 60.00-field input"). The acceptance run's link pull at 540
+       lines has not been reached with that bench
    * - Settings commit: staged keyer settings and held commands at one
        boundary, commits inside and outside the guard window, two commits
        before one boundary

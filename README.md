@@ -16,16 +16,14 @@ make test
 CI runs `.ci/run`, which installs the Debian packages it needs, checks that the
 tools are on the path and calls `make test`. That runs the `TEST_TARGETS` of
 every file in `mk/`: each file's targets in order, up to seven files side by
-side, and closes with a line `N passed, N failed`. At commit 798662d it took
-13 min 22 s on this machine, with 42 passed and 0 failed, while two
-acceptance runs shared it. `make test-serial` runs the same
+side, and closes with a line `N passed, N failed`. CI_FIGURE `make test-serial` runs the same
 targets one after the other.
 
 Outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage, and beside them the full field pair (`tbtop-full`) and the 120-field acceptance run (`tbtop-acceptance`), about four hours |
+| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage, and beside them the full field pair (`tbtop-full`) and the 120-field acceptance run (`tbtop-acceptance`). The acceptance run sets the time: about four hours on an idle machine, about eight beside the other steps (run record "Acceptance runs") |
 | `make full` | Every area's full-size target (full 540-line fields, out-of-context runs, coverage) |
 | `make model` | The two Murphi models and their failing variants (needs the Debian package `rumur`) |
 | `make tbtop-full`, `make tbtop-acceptance` | One full 1080i field, and the 120-field acceptance run, in the top-level testbench |
@@ -62,14 +60,13 @@ inputs changes.
 ## Status
 
 The figures below come from the runs named with them. The release run of
-commit 2292c30 (run record "Release run of commit 2292c30") placed and routed
-the card on seeds 1 to 4 and ran every other release step in a clean clone.
-The head differs from that commit in the flash writer's write decode (commit
-ec9f1e9) and in the second receive register stage and the prefetch buffers'
-registered pop pointer (commit 98f4f94). Commit 98f4f94 was placed and routed
-on seeds 1 to 4 (run J of "Whole-card closure runs") and put through the CI
-tests, the crossing check and the I/O register check, but not through the
-other release steps.
+commit bf685b4 (run record "Release 1.0 runs", "Release run of commit
+bf685b4") ran every release step in a clean clone with an empty build folder:
+place and route on seeds 1 to 4, timing with hold, crossings, pins, clocks,
+I/O registers, bitstream, four-state run, netlist smoke test, line coverage
+and the full field pair. Its 120-field acceptance run was stopped at the end
+of its session, so release 1.0 is not yet made. The RTL of commit bf685b4 is
+that of commit 98f4f94; later commits change only records and documents.
 
 ### Met
 
@@ -90,18 +87,20 @@ other release steps.
 | SDRAM budget at the worst case: four raw players, a page crossing in every row, host writes at 200 MB/s, 540 lines, no underrun | `make memory-path-full`, run record "Memory path runs" |
 | Field update boots: a complete update boots the second image through the reload pin, an interrupted one boots the golden image, a retry boots the update, golden area and jump table refused | `make flash-test` (CI), run record "Field update runs" |
 | Planted faults drawn by a script from a fixed list of operators, one in the constraints, each caught | `make faults` (CI), table `tests/cases/faults.tsv` |
-| Four-state run: no unknown control output after reset | `make release-xcheck` at 2292c30 (16 output groups known in 8,000 samples), and its planted unknowns caught |
-| Netlist smoke test passes on the synthesized netlist and fails on a planted fault | `make release-netlist release-netlist-bad` at 2292c30 |
-| Line coverage of the top-level testbench: 95.9% (682 of 711 line points) over fifteen CI groups | `make release-coverage` at 2292c30, run record "Line coverage of the top-level testbench" |
-| Release timing rule: at commit 98f4f94 the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (memory clock 134.77, 129.43 and 128.60 MHz); seed 2 did not finish routing in 46 minutes | `scripts/release/run_seeds.sh` and `scripts/release/timing_summary.py`, run J of "Whole-card closure runs" |
+| Four-state run: no unknown control output after reset | `make release-xcheck` in the release run of bf685b4 (16 output groups known in 8,000 samples), and its planted unknown caught |
+| Netlist smoke test passes on the synthesized netlist (5 passed, 0 failed) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of bf685b4 |
+COVERAGE_MET
+| Release timing rule: the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (memory clock 134.77, 129.43 and 128.60 MHz, decode clock 103.79, 102.85 and 104.85 MHz); seed 2 was stopped unrouted after 90 minutes and counts as failed | release run of bf685b4 (`scripts/release/run_seeds.sh`, `scripts/release/timing_summary.py`), the same figures as run J of "Whole-card closure runs" on commit 98f4f94 |
+| Clock crossings bounded from the routed seed 1 with the clock trees' arrival times; pins, 13 clocks and 171 SDRAM I/O registers checked; bitstream packed (1,259,363 bytes) | release run of bf685b4 |
+| One full 1080i field pair bit-exact on all three links on the release commit | `make tbtop-full` in the release run of bf685b4, 5 passed, 0 failed |
 | I/O budgets for the SDRAM, bridge, LVDS receiver and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| 120-field acceptance run | Not completed. Run 6 compared 61 fields bit-exact on all three links, 21 of them with four raw players, before the machine's disk filled and stopped it at 1,065 ms (run record "Acceptance runs") |
-| Release 1.0 | Not made, because the acceptance run is open and the other release steps were not run on commit 98f4f94 |
+| 120-field acceptance run | Not completed. Run 8 (bench of commit 57d3abe) compared 88 fields bit-exact on all three links, 24 of them with four raw players at once, with uploads running the whole time, before its machine was shut down ahead of the link pull. ACCEPT_OPEN (run record "Acceptance runs") |
+| Release 1.0 | Not made: every step of the release run of bf685b4 but the acceptance run has its result, and the acceptance run did not finish in the session |
 | Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs", on the receive FIFO's block RAM output and the import DMA's buffer), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on seeds 1, 3 and 4 of commit 98f4f94 all the same. |
 
 ## Known issues
@@ -109,9 +108,10 @@ other release steps.
 Each entry gives the weakness, what shows it, and its state. Entries found by
 tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 
-1. The release timing rule is met at commit 98f4f94 by the committed seed 1
-   and seeds 3 and 4, but seed 2 did not finish routing (stopped after 46
-   minutes with 183,000 arcs left), and seed 3 took 28 minutes. Some seeds
+1. The release timing rule is met at commit 98f4f94 (release run of
+   bf685b4) by the committed seed 1 and seeds 3 and 4, but seed 2 does not
+   finish routing (stopped after 90 minutes with 183,019 of 212,816 arcs
+   left), and seed 3 took 50 minutes. Some seeds
    route slowly or not at all under router1. On seed 3 of commit 57d3abe
    (1,531 s against 683 to 759 s for the other seeds) a
    router2 diagnosis put the last overused wires in the controller region's
@@ -135,12 +135,16 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    flash writer, whose MISO register in its I/O cell cannot be packed out of
    context.
 3. The 120-field acceptance run has not completed (run record "Acceptance
-   runs"). It needs about four hours on this machine, and Verilator 5.046
-   refuses `--savable` with `--timing`, so it cannot be run in pieces. Its
-   uploads stop when the next one finds no place clear of the protected
-   clips (upload 43 of run 7, about field 26), so host writes do not yet run
-   the whole time. Uploads are cued at most every other field, paused while a
-   cue waits, and read back only where no later upload covered them.
+   runs"). It needs about four hours on an idle machine and about eight
+   beside the other release steps (4.3 simulated ms a minute in the release
+   run of bf685b4), and Verilator 5.046 refuses `--savable` with `--timing`,
+   so it cannot be run in pieces across sessions. The bench that tells a
+   re-phase onto the same raster line from a jump (commit 8764c98) has not
+   been run at full length. The link pull of the scenario moves the input by
+   0 to 13 ns only, so returns at random phases across the frame are run
+   only in the case groups at 4 active lines. Uploads are cued at most every
+   other field, paused while a cue waits, and read back only where no later
+   upload covered them.
 4. The case groups see a re-phase only when the raster line number changes,
    so after a re-phase that keeps the line number the model does not key its
    players out for the rest of that active field. Those lines lie outside
@@ -207,7 +211,9 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 16. The link units use about 3,900 LUTs against 3,200 planned, the bridge
     unit 8 block RAMs against 4 and about 3,300 LUTs against 2,500, and the
     scheduler with its buffers about 7,000 LUTs against 3,000. The whole card
-    uses 46,550 LUT4 (55%) and 81 block RAMs at commit 2292c30.
+    uses 50,835 of 83,640 logic cells (60%) and 81 block RAMs at commit
+    bf685b4 (release run of bf685b4). The figure of 46,550 LUT4 given before
+    for commit 2292c30 was the netlist's wire count, not its LUTs.
 17. The field upgrade may grow a keyer layer by a tenth, about 70 LUTs of its
     710, which looks too small for a chroma keyer.
 18. The host encoder's default banked placement holds 100 raw fields
@@ -232,16 +238,18 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     is not part of `make test`.
 24. Besides the drawn faults, each area plants hand-picked faults in its own
     tests. Two drawn faults were shown equivalent and are listed in the table.
-25. CI took 13 min 22 s at commit 798662d on a shared machine. The
-    top-level area (its CI groups and case groups side by side) sets that
-    time.
+25. CI_ISSUE The top-level area (its CI groups and case groups side by
+    side) sets that time.
 26. `scripts/endpoint_paths.py` names a group after the cells that synthesis
     named. Yosys recodes a state machine into one-hot flip-flops named after
     neighbouring nets, so the packet decoder's state showed as `last_word`,
     and the group's endpoints must be traced before a fix is chosen.
-    `scripts/release/timing_summary.py` prints 0 hold violations for a seed
-    that did not finish, although it marks that seed FAIL.
+    `scripts/release/run_seeds.sh` stops a seed after 90 minutes, so a
+    seed that routes slowly but would finish is counted as failed.
 27. Since commit 98f4f94 a host word reaches the packet decoder one memory
     clock later, and the prefetch buffers report room one memory clock after
     each pop. The first host word after a memory reset is taken after 16.0
     memory clocks (14.0 before).
+28. The crossing list ends with a catch-all row for pixel-to-memory
+    endpoints, so a new crossing between those two clocks would pass the
+    check under that row without a row of its own.

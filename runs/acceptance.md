@@ -11,7 +11,8 @@ of all three outputs is compared with the model. The run needs about 2,080
 simulated milliseconds, about four hours at the 6 to 8 simulated milliseconds
 a minute that the machine gave while it was shared.
 
-No run has completed the 120 fields. The runs below found four faults in the
+No run has completed the 120 fields. Runs 8 to 11 below were stopped when the
+machine was shut down; run 12 was stopped at the end of its session. The runs below found four faults in the
 scenario, each fixed before the next run. Runs 6 and 7 stopped when the
 machine's disk filled with build folders, at 1,065 and 693 simulated
 milliseconds.
@@ -36,3 +37,27 @@ Not yet shown by any run: the 120 fields, the link pull and restore at full
 size in this scenario, and the upload read-back at the end. The link pull at
 full size was run in the top-level `link` group and the case groups at 4
 active lines, and one full 540-line field pair in `make tbtop-full`.
+
+## Runs 8 to 12
+
+| Run | Commit of the bench | Ended | Fields compared, all words exact | Notes |
+|---|---|---|---|---|
+| 8 | 57d3abe | stopped after field 88 (machine shut down) | 88: fields 0 to 39, 24 with four raw noise players at once, 24 after | The uploads were placed in six slots since 57d3abe and ran the whole time (upload 134 cued at field 88). 29,673,600 words on each link after the raw stretch, none wrong. No underrun was shown before the link pull. The run was measuring the program delay before the link pull when the machine was shut down. |
+| 9 | b8f35bb | stopped before the link pull (machine shut down) | not read | Started to show the bench that tells a re-phase onto the same or next raster line from a jump (commit 8764c98) at full length. |
+| 10 | dc80676 | stopped (machine shut down) | not read | The acceptance step of the release run of commit dc80676 (release record, "Release run of commit dc80676"). |
+| 11 | b8f35bb | stopped after a speed measurement | none | A build with profile-guided optimization ran 7 to 15% faster; not used. |
+| 12 | bf685b4 | stopped at the end of its session | see below | The acceptance step of the release run of commit bf685b4. |
+
+The logs of runs 8 to 11 were lost with the machine; the figures of run 8 are
+those read from its log while it ran. Run 8's bench predates commit 8764c98,
+so it could have failed after the link pull on a re-phase onto the same
+raster line (runs/rate_return.md); that was not reached.
+
+Run 12 ran at about 4.3 simulated milliseconds a minute beside the other
+release steps, so the 2,080 simulated milliseconds need about eight hours, more
+than a session. Verilator refuses `--savable` together with `--timing`, so the
+run cannot be saved and continued in a later session. The run has to be
+started at the beginning of a session with the machine otherwise idle, where
+the 6.1 to 6.6 s of CPU per simulated millisecond measured in "Speed of the
+testbench" of the top-level testbench record give about four hours.
+

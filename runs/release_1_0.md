@@ -1,4 +1,60 @@
-# Release 1.0 run (commit dc80676)
+# Release 1.0 runs
+
+Neither release run below has completed: in both, every step but the 120-field
+acceptance run finished, and the acceptance run was stopped first. The
+release of 1.0 therefore still needs `make release` to run to its end. The
+VERSION register reads 0x00010000 (1.0) at both commits.
+
+## Release run of commit bf685b4
+
+`make release` was run on commit bf685b4 in a fresh clone of the repository
+with an empty build folder, started at 11:26 on 2026-12-22. The RTL of commit
+bf685b4 is that of commit 98f4f94, the netlist of run J in "Whole-card closure
+runs". Commit bf685b4 stops a seed that has not finished in 90 minutes and
+counts it as failed.
+
+### Timing
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `memory_clk` | 125.00 | 134.77 | not routed | 129.43 | 128.60 |
+| `decode_clk` | 90.00 | 103.79 | not routed | 102.85 | 104.85 |
+| `pixel_clk` | 74.25 | 106.84 | not routed | 108.73 | 97.30 |
+| `left_sclk` | 148.50 | 280.82 | not routed | 246.00 | 253.68 |
+| `right_sclk` | 148.50 | 211.51 | not routed | 199.04 | 191.72 |
+| `bridge_clk_global` | 100.00 | 147.45 | not routed | 148.26 | 136.31 |
+| Hold violations | | 0 | not reported | 0 | 0 |
+| Place and route time | | 1,344 s | stopped at 5,400 s | 3,015 s | 1,148 s |
+
+```
+run_seeds: seed 2 stopped after 5400 s without finishing
+timing_summary: PASS, committed seed 1 and seed(s) 3, 4 meet every clock with no hold violation
+```
+
+The release timing rule is met: the committed seed 1 and seeds 3 and 4 meet
+every clock with no hold violation. Seed 2 was still in the router after 90
+minutes, with 183,019 of its 212,816 arcs still to route at router iteration
+60,000, its last log line, and counts as failed; the same seed did not finish in 46
+minutes in run J. The clock figures of seeds 1, 3 and 4 equal those of run J.
+
+The card uses 50,835 of 83,640 logic cells (`TRELLIS_COMB`, 60%), 32,085
+flip-flops (38%), 304 distributed RAM write ports, 81 of 208 DP16KD, 25 of 156
+MULT18X18D and all 4 PLLs. The placement of seed 1 is in
+`release_bf685b4_seed1.png`.
+
+### Other steps
+
+| Step | Result |
+|---|---|
+| Clock crossings, seed 1 | PASS, 33 listed crossings within their bounds, clock skew and 0.50 ns allowance included for the fixed-phase rows |
+| Pins, clocks, I/O registers | PASS, 230 port bits placed, 13 clocks at their targets, 171 of 171 SDRAM pins in their I/O cells |
+| Bitstream, seed 1 | packed, 1,259,363 bytes |
+| Four-state run | PASS, 16 output groups known in all 8,000 samples; the planted unknown in the genlock power-on counter caught on `vcxo_steer` |
+| Netlist smoke test | 5 passed, 0 failed on the synthesized netlist; the planted fault (bridge data bit 3 tied low) caught with 2 passed, 3 failed |
+| Full field pair (`tbtop-full`) | 5 passed, 0 failed, 1,143 s |
+| 120-field acceptance run (`tbtop-acceptance`) | ACCEPT_ROW |
+
+## Release run of commit dc80676
 
 `make release` was run once on commit dc80676 in a fresh clone of the
 repository with an empty build folder, started at 05:28 on 2026-12-22. It
@@ -18,7 +74,7 @@ register's endpoints before its own row, which then found none. Commit
 dc80676 puts that row first and runs the two simulations side by side; the
 run of commit 1e0e1d6 was stopped.
 
-## Timing
+### Timing
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -48,7 +104,7 @@ flip-flops after packing, 81 DP16KD, 25 MULT18X18D and all 4 PLLs. The
 placement of seed 1 is the one in `release_ec9f1e9_seed1.png` (same netlist
 and seed).
 
-## Other steps
+### Other steps
 
 | Step | Result |
 |---|---|
@@ -59,4 +115,4 @@ and seed).
 | Netlist smoke test | 5 passed, 0 failed; the planted fault (bridge data bit 3 tied low) caught |
 | Line coverage | PASS, 95.9% (683 of 712 line points); the fifteen runs' checks 94 passed, 0 failed |
 | Full field pair (`tbtop-full`) | 5 passed, 0 failed, 703 s |
-| 120-field acceptance run (`tbtop-acceptance`) | running at the time of this record |
+| 120-field acceptance run (`tbtop-acceptance`) | no result: stopped when the machine was shut down, log lost (run 10 of the acceptance record) |

@@ -51,7 +51,11 @@ a clock ahead, which the packet decoder allows, is the next fix. Run G of
 before the field latch and strobe preset changes and the larger receive FIFO.
 
 The card uses 46,550 LUT4 (55%), 32,311 flip-flops, 81 DP16KD, 25
-MULT18X18D and all 4 PLLs.
+MULT18X18D and all 4 PLLs. Correction: the figure of 46,550 was read from the wrong
+line of the synthesis statistics, the netlist's wire count; the logic cells
+of the same card are about 50,800 of 83,640 (60%), as the release runs of
+commits dc80676 and bf685b4 report from nextpnr (run record "Release 1.0
+runs").
 
 ## Other steps
 

@@ -172,6 +172,13 @@ unconnected, and the pixel path resumes reading at the next field start. At 540
 lines this shows only when the re-phase falls within 40 lines before a field
 boundary, which a random return phase hits about once in fourteen.
 
+Later runs traced this mismatch to the testbench, not to the unconnected hold:
+the link pull took a re-phase onto the same raster line (line 9 onto line 9
+with seed 2) for a jump and held the model's players off for 40 lines, while
+the card, as the specification gives for a step of less than a line, played
+on. With the bench of commit 8764c98 the same run compared every word exact
+(run record "Return from a 60.00-field input").
+
 A second 4-line run stopped after the link return, because the returned link
 was in step with the held raster, so the raster was not re-phased and the
 testbench waited for a re-phase that never came. It now waits six lines after
