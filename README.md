@@ -16,7 +16,9 @@ make test
 CI runs `.ci/run`, which installs the Debian packages it needs, checks that the
 tools are on the path and calls `make test`. That runs the `TEST_TARGETS` of
 every file in `mk/`: each file's targets in order, up to seven files side by
-side, and closes with a line `N passed, N failed`. CI_FIGURE `make test-serial` runs the same
+side, and closes with a line `N passed, N failed`. At commit bf685b4 it took
+22 min 40 s in a fresh clone with an empty HOME, with 42 passed and 0 failed,
+while a release run shared the machine. `make test-serial` runs the same
 targets one after the other.
 
 Outside CI:
@@ -89,7 +91,7 @@ that of commit 98f4f94; later commits change only records and documents.
 | Planted faults drawn by a script from a fixed list of operators, one in the constraints, each caught | `make faults` (CI), table `tests/cases/faults.tsv` |
 | Four-state run: no unknown control output after reset | `make release-xcheck` in the release run of bf685b4 (16 output groups known in 8,000 samples), and its planted unknown caught |
 | Netlist smoke test passes on the synthesized netlist (5 passed, 0 failed) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of bf685b4 |
-COVERAGE_MET
+| Line coverage of the top-level testbench: 96.1% (688 of 716 line points) over fifteen CI groups | `make release-coverage` in the release run of bf685b4 |
 | Release timing rule: the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (memory clock 134.77, 129.43 and 128.60 MHz, decode clock 103.79, 102.85 and 104.85 MHz); seed 2 was stopped unrouted after 90 minutes and counts as failed | release run of bf685b4 (`scripts/release/run_seeds.sh`, `scripts/release/timing_summary.py`), the same figures as run J of "Whole-card closure runs" on commit 98f4f94 |
 | Clock crossings bounded from the routed seed 1 with the clock trees' arrival times; pins, 13 clocks and 171 SDRAM I/O registers checked; bitstream packed (1,259,363 bytes) | release run of bf685b4 |
 | One full 1080i field pair bit-exact on all three links on the release commit | `make tbtop-full` in the release run of bf685b4, 5 passed, 0 failed |
@@ -99,7 +101,7 @@ COVERAGE_MET
 
 | Item | Best figure and cause |
 |---|---|
-| 120-field acceptance run | Not completed. Run 8 (bench of commit 57d3abe) compared 88 fields bit-exact on all three links, 24 of them with four raw players at once, with uploads running the whole time, before its machine was shut down ahead of the link pull. ACCEPT_OPEN (run record "Acceptance runs") |
+| 120-field acceptance run | Not completed. Run 8 (bench of commit 57d3abe) compared 88 fields bit-exact on all three links, 24 of them with four raw players at once, with uploads running the whole time, before its machine was shut down ahead of the link pull. The acceptance step of the release run of bf685b4 compared 71 fields (85,749,400 words on each link) with none wrong before the end of its session stopped it at 1,206 ms. (run record "Acceptance runs") |
 | Release 1.0 | Not made: every step of the release run of bf685b4 but the acceptance run has its result, and the acceptance run did not finish in the session |
 | Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs", on the receive FIFO's block RAM output and the import DMA's buffer), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on seeds 1, 3 and 4 of commit 98f4f94 all the same. |
 
@@ -238,7 +240,8 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     is not part of `make test`.
 24. Besides the drawn faults, each area plants hand-picked faults in its own
     tests. Two drawn faults were shown equivalent and are listed in the table.
-25. CI_ISSUE The top-level area (its CI groups and case groups side by
+25. CI took 22 min 40 s at commit bf685b4 while a release run shared
+    the machine, against an aim of 20. The top-level area (its CI groups and case groups side by
     side) sets that time.
 26. `scripts/endpoint_paths.py` names a group after the cells that synthesis
     named. Yosys recodes a state machine into one-hot flip-flops named after

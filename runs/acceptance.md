@@ -46,14 +46,14 @@ active lines, and one full 540-line field pair in `make tbtop-full`.
 | 9 | b8f35bb | stopped before the link pull (machine shut down) | not read | Started to show the bench that tells a re-phase onto the same or next raster line from a jump (commit 8764c98) at full length. |
 | 10 | dc80676 | stopped (machine shut down) | not read | The acceptance step of the release run of commit dc80676 (release record, "Release run of commit dc80676"). |
 | 11 | b8f35bb | stopped after a speed measurement | none | A build with profile-guided optimization ran 7 to 15% faster; not used. |
-| 12 | bf685b4 | stopped at the end of its session | see below | The acceptance step of the release run of commit bf685b4. |
+| 12 | bf685b4 | stopped at 1,206 ms at the end of its session | 71, 85,749,400 words on each link, none wrong, the last with four raw noise players | The acceptance step of the release run of commit bf685b4. |
 
 The logs of runs 8 to 11 were lost with the machine; the figures of run 8 are
 those read from its log while it ran. Run 8's bench predates commit 8764c98,
 so it could have failed after the link pull on a re-phase onto the same
 raster line (runs/rate_return.md); that was not reached.
 
-Run 12 ran at about 4.3 simulated milliseconds a minute beside the other
+Run 12 ran at 4.3 to 4.7 simulated milliseconds a minute beside the other
 release steps, so the 2,080 simulated milliseconds need about eight hours, more
 than a session. Verilator refuses `--savable` together with `--timing`, so the
 run cannot be saved and continued in a later session. The run has to be

@@ -52,7 +52,8 @@ MULT18X18D and all 4 PLLs. The placement of seed 1 is in
 | Four-state run | PASS, 16 output groups known in all 8,000 samples; the planted unknown in the genlock power-on counter caught on `vcxo_steer` |
 | Netlist smoke test | 5 passed, 0 failed on the synthesized netlist; the planted fault (bridge data bit 3 tied low) caught with 2 passed, 3 failed |
 | Full field pair (`tbtop-full`) | 5 passed, 0 failed, 1,143 s |
-| 120-field acceptance run (`tbtop-acceptance`) | ACCEPT_ROW |
+| Line coverage | PASS, 96.1% (688 of 716 line points); the fifteen runs' checks 94 passed, 0 failed |
+| 120-field acceptance run (`tbtop-acceptance`) | stopped at 1,206 simulated ms (about field 71) by the end of its session: 71 fields compared, 85,749,400 words on each link, none wrong, the last ones with four raw noise players at once (run 12 of the acceptance record) |
 
 ## Release run of commit dc80676
 
