@@ -1333,9 +1333,11 @@ exist.
        writes running and the link pulled and restored
      - Requirements
      - ``make tbtop-acceptance``
-     - Not completed. It takes about four hours on the fast build, and the
-       runs so far compared their fields bit-exact with no underrun up to
-       the point where they stopped (run record "Acceptance runs")
+     - Passing in the release run of commit 4016f43: 120 fields at 59.94,
+       every word of all three links exact, no underrun, 8 passed and 0
+       failed, 5 h 48 min on the fast build (run record "Acceptance runs",
+       run 13). Its link is restored 0 to 13 ns from its own timeline, so
+       no re-phase happened at 540 lines
    * - Program delay constant, measured at the pins after every lock
      - Requirements, R8, S5
      - Top-level testbench, link unit test ``same_bit_any_phase``, SCLK
@@ -1515,7 +1517,9 @@ exist.
        and 0 failed at commit 8764c98, with the re-phase onto the same or
        the next raster line taken as a normal line step (run record "Return
        from a 60.00-field input"). The acceptance run's link pull at 540
-       lines has not been reached with that bench
+       lines passed with that bench in the release run of 4016f43, but
+       restored the link 0 to 13 ns from its own timeline, so it caused no
+       re-phase
    * - Settings commit: staged keyer settings and held commands at one
        boundary, commits inside and outside the guard window, two commits
        before one boundary

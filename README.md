@@ -25,7 +25,7 @@ Outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage, and beside them the full field pair (`tbtop-full`) and the 120-field acceptance run (`tbtop-acceptance`). The acceptance run sets the time: about four hours on an idle machine, about eight beside the other steps (run record "Acceptance runs") |
+| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage, and beside them the full field pair (`tbtop-full`) and the 120-field acceptance run (`tbtop-acceptance`). The acceptance run sets the time: 5 h 51 min for the whole release run of 4016f43 with no other job on the machine (run record "Release 1.0 runs") |
 | `make full` | Every area's full-size target (full 540-line fields, out-of-context runs, coverage) |
 | `make model` | The two Murphi models and their failing variants (needs the Debian package `rumur`) |
 | `make tbtop-full`, `make tbtop-acceptance` | One full 1080i field, and the 120-field acceptance run, in the top-level testbench |
@@ -61,14 +61,15 @@ inputs changes.
 
 ## Status
 
-The figures below come from the runs named with them. The release run of
-commit bf685b4 (run record "Release 1.0 runs", "Release run of commit
-bf685b4") ran every release step in a clean clone with an empty build folder:
-place and route on seeds 1 to 4, timing with hold, crossings, pins, clocks,
-I/O registers, bitstream, four-state run, netlist smoke test, line coverage
-and the full field pair. Its 120-field acceptance run was stopped at the end
-of its session, so release 1.0 is not yet made. The RTL of commit bf685b4 is
-that of commit 98f4f94; later commits change only records and documents.
+Release 1.0 is the release run of commit 4016f43 (run record "Release 1.0
+runs", "Release run of commit 4016f43"): `make release` ran to its end in a
+clean clone with an empty build folder and every step passed. Place and route
+on seeds 1 to 4 met every clock with no hold violation on all four seeds;
+crossings, pins, clocks, I/O registers, bitstream, four-state run, netlist
+smoke test, line coverage, the full field pair and the 120-field acceptance
+run passed. The RTL of commit 4016f43 is that of commit 98f4f94; the commits
+after bf685b4 change only records and documents. The figures below come from
+the runs named with them.
 
 ### Met
 
@@ -89,31 +90,33 @@ that of commit 98f4f94; later commits change only records and documents.
 | SDRAM budget at the worst case: four raw players, a page crossing in every row, host writes at 200 MB/s, 540 lines, no underrun | `make memory-path-full`, run record "Memory path runs" |
 | Field update boots: a complete update boots the second image through the reload pin, an interrupted one boots the golden image, a retry boots the update, golden area and jump table refused | `make flash-test` (CI), run record "Field update runs" |
 | Planted faults drawn by a script from a fixed list of operators, one in the constraints, each caught | `make faults` (CI), table `tests/cases/faults.tsv` |
-| Four-state run: no unknown control output after reset | `make release-xcheck` in the release run of bf685b4 (16 output groups known in 8,000 samples), and its planted unknown caught |
-| Netlist smoke test passes on the synthesized netlist (5 passed, 0 failed) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of bf685b4 |
-| Line coverage of the top-level testbench: 96.1% (688 of 716 line points) over fifteen CI groups | `make release-coverage` in the release run of bf685b4 |
-| Release timing rule: the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation (memory clock 134.77, 129.43 and 128.60 MHz, decode clock 103.79, 102.85 and 104.85 MHz); seed 2 was stopped unrouted after 90 minutes and counts as failed | release run of bf685b4 (`scripts/release/run_seeds.sh`, `scripts/release/timing_summary.py`), the same figures as run J of "Whole-card closure runs" on commit 98f4f94 |
-| Clock crossings bounded from the routed seed 1 with the clock trees' arrival times; pins, 13 clocks and 171 SDRAM I/O registers checked; bitstream packed (1,259,363 bytes) | release run of bf685b4 |
-| One full 1080i field pair bit-exact on all three links on the release commit | `make tbtop-full` in the release run of bf685b4, 5 passed, 0 failed |
+| Four-state run: no unknown control output after reset | `make release-xcheck` in the release runs of bf685b4 and 4016f43 (16 output groups known in 8,000 samples), and its planted unknown caught |
+| Netlist smoke test passes on the synthesized netlist (5 passed, 0 failed) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release runs of bf685b4 and 4016f43 |
+| Line coverage of the top-level testbench: 96.1% (688 of 716 line points) over fifteen CI groups | `make release-coverage` in the release runs of bf685b4 and 4016f43 |
+| Release timing rule: all four seeds meet every clock with no hold violation (memory clock 134.77, 134.41, 129.43 and 128.60 MHz, decode clock 103.79, 99.22, 102.85 and 104.85 MHz on seeds 1 to 4) | release run of 4016f43 (`scripts/release/run_seeds.sh`, `scripts/release/timing_summary.py`); seeds 1, 3 and 4 give the figures of run J of "Whole-card closure runs" on commit 98f4f94 |
+| 120-field acceptance run: every word of all three outputs exact in 120 fields at 59.94 (144,656,591 words on the program link, 144,656,590 on each clean link), no lane underrun, 24 fields with four raw noise players at once, 183 uploads through the bridge (33,392,676 words) with 48 cued and played, the link pulled and restored with relock after 5.12 ms and the program delay unchanged after the return | `make tbtop-acceptance` in the release run of 4016f43, 8 passed, 0 failed, run 13 of "Acceptance runs" |
+| Clock crossings bounded from the routed seed 1 with the clock trees' arrival times; pins, 13 clocks and 171 SDRAM I/O registers checked; bitstream packed (1,259,363 bytes) | release runs of bf685b4 and 4016f43 |
+| One full 1080i field pair bit-exact on all three links on the release commit | `make tbtop-full` in the release run of 4016f43, 5 passed, 0 failed |
 | I/O budgets for the SDRAM, bridge, LVDS receiver and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| 120-field acceptance run | Not completed. Run 8 (bench of commit 57d3abe) compared 88 fields bit-exact on all three links, 24 of them with four raw players at once, with uploads running the whole time, before its machine was shut down ahead of the link pull. The acceptance step of the release run of bf685b4 compared 71 fields (85,749,400 words on each link) with none wrong before the end of its session stopped it at 1,206 ms. (run record "Acceptance runs") |
-| Release 1.0 | Not made: every step of the release run of bf685b4 but the acceptance run has its result, and the acceptance run did not finish in the session |
-| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs", on the receive FIFO's block RAM output and the import DMA's buffer), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on seeds 1, 3 and 4 of commit 98f4f94 all the same. |
+| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs", on the receive FIFO's block RAM output and the import DMA's buffer), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds in the release run of 4016f43 all the same. |
+| Link restored at a random phase across the frame in the 540-line acceptance run | The acceptance run restores the link 0 to 13 ns from its own timeline, so the raster stays in step and no re-phase happens at 540 lines (run 13 of "Acceptance runs"); returns at random phases across the frame pass only in the case groups at 4 active lines (`make tbtop-cases-full`, 14 returns) |
 
 ## Known issues
 
 Each entry gives the weakness, what shows it, and its state. Entries found by
 tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 
-1. The release timing rule is met at commit 98f4f94 (release run of
-   bf685b4) by the committed seed 1 and seeds 3 and 4, but seed 2 does not
-   finish routing (stopped after 90 minutes with 183,019 of 212,816 arcs
-   left), and seed 3 took 50 minutes. Some seeds
+1. The release timing rule is met at commit 98f4f94 on all four seeds
+   (release run of 4016f43), but seed 2 took 5,315 s, 85 s inside the
+   90-minute limit of `scripts/release/run_seeds.sh`, with 4,776 s in the
+   router, on an otherwise idle machine; in the release run of bf685b4, with
+   other jobs on the machine, it was stopped unrouted at that limit with
+   183,019 of 212,816 arcs left, and seed 3 took 50 minutes. Some seeds
    route slowly or not at all under router1. On seed 3 of commit 57d3abe
    (1,531 s against 683 to 759 s for the other seeds) a
    router2 diagnosis put the last overused wires in the controller region's
@@ -136,17 +139,19 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    (chroma, seed 3) 111.53 MHz against 120. `make bridge-ooc` stops at the
    flash writer, whose MISO register in its I/O cell cannot be packed out of
    context.
-3. The 120-field acceptance run has not completed (run record "Acceptance
-   runs"). It needs about four hours on an idle machine and about eight
-   beside the other release steps (4.3 simulated ms a minute in the release
-   run of bf685b4), and Verilator 5.046 refuses `--savable` with `--timing`,
-   so it cannot be run in pieces across sessions. The bench that tells a
-   re-phase onto the same raster line from a jump (commit 8764c98) has not
-   been run at full length. The link pull of the scenario moves the input by
-   0 to 13 ns only, so returns at random phases across the frame are run
-   only in the case groups at 4 active lines. Uploads are cued at most every
-   other field, paused while a cue waits, and read back only where no later
-   upload covered them.
+3. The 120-field acceptance run passed once (run 13 of "Acceptance runs",
+   release run of 4016f43) and took 5 h 48 min, more than the five hours
+   aimed for, so it fits a session only
+   when started at its beginning on an idle machine; Verilator 5.046 refuses
+   `--savable` with `--timing`, so it cannot be run in pieces. Its link pull
+   restores the input 0 to 13 ns from its own timeline, so the raster stayed
+   in step and no re-phase happened at 540 lines; the bench that tells a
+   re-phase onto the same raster line from a jump (commit 8764c98) was
+   therefore not exercised by it, and returns at random phases across the
+   frame run only in the case groups at 4 active lines. The words between
+   the pull and the relock are counted but not compared. Uploads are cued at
+   most every other field, paused while a cue waits, and read back only where
+   no later upload covered them (5 uploads, 915,774 words in run 13).
 4. The case groups see a re-phase only when the raster line number changes,
    so after a re-phase that keeps the line number the model does not key its
    players out for the rest of that active field. Those lines lie outside

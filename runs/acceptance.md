@@ -8,10 +8,12 @@ Two-field clips are uploaded through the bridge the whole time and cued under
 the write-before-cue rule, all four players play raw noise from field 40, and
 the link is pulled and restored at a random point after field 88. Every field
 of all three outputs is compared with the model. The run needs about 2,080
-simulated milliseconds, about four hours at the 6 to 8 simulated milliseconds
-a minute that the machine gave while it was shared.
+simulated milliseconds; run 13 took 5 h 48 min for them, at 4.8 to 6.9
+simulated milliseconds a minute.
 
-No run has completed the 120 fields. Runs 8 to 11 below were stopped when the
+Run 13, the acceptance step of the release run of commit 4016f43, completed
+the 120 fields with every field of all three outputs exact and no underrun
+("Run 13" below). Runs 8 to 11 below were stopped when the
 machine was shut down; run 12 was stopped at the end of its session. The runs below found four faults in the
 scenario, each fixed before the next run. Runs 6 and 7 stopped when the
 machine's disk filled with build folders, at 1,065 and 693 simulated
@@ -33,8 +35,8 @@ are read only at the end of the scenario, which neither run reached, but an
 underrun keys its player out against the model, so none happened in the
 compared fields.
 
-Not yet shown by any run: the 120 fields, the link pull and restore at full
-size in this scenario, and the upload read-back at the end. The link pull at
+Not shown by runs 1 to 12: the 120 fields, the link pull and restore at full
+size in this scenario, and the upload read-back at the end. Run 13 shows them. The link pull at
 full size was run in the top-level `link` group and the case groups at 4
 active lines, and one full 540-line field pair in `make tbtop-full`.
 
@@ -61,3 +63,35 @@ started at the beginning of a session with the machine otherwise idle, where
 the 6.1 to 6.6 s of CPU per simulated millisecond measured in "Speed of the
 testbench" of the top-level testbench record give about four hours.
 
+
+## Run 13
+
+`make release` on commit 4016f43 in a fresh clone, started at 17:27 on
+2026-12-22 (release record "Release 1.0 runs", "Release run of commit
+4016f43"). The acceptance run ran beside the other release steps until about
+20:14 and alone after that, with no other job on the machine.
+
+| Figure | Value |
+|---|---|
+| Result | 8 passed, 0 failed; `tb_top: acceptance passed at 2046.041 ms` |
+| Wall time | 20,856 s (5 h 48 min) for 2,079.5 simulated ms, 20,835 s of CPU on one thread; 4.8 to 6.9 simulated ms a minute |
+| Fields | 120 input fields from the first cue at 59.94, 540 active lines; four raw noise players at once from input field 40 for 24 fields |
+| Words compared, all exact | link 0 (program) 144,656,591, link 1 and link 2 (clean) 144,656,590 each, 0 wrong |
+| Lines between the pull and the relock | 148,893,531 words on link 0 with 283,465 differing, 148,893,529 on each clean link with 0 differing; these lines are not compared (see below) |
+| Lane underruns | 0 on all four players, read before the link pull and at the end |
+| Least slack (LEAST_SLACK) | players 0 to 3: 6,884, 6,397, 5,791 and 5,176 memory clocks |
+| Host writes | 183 uploads sent through the bridge (33,392,676 memory words), 48 cued and played under the write-before-cue rule; the bridge moved 201,434,180 words to the card and 89,427 to the host |
+| Read-back | 915,774 words of the 5 uploads left whole at the end found in the parts, 0 unwritten, 0 wrong |
+| Link pull | pulled after input field 88 mid-line, holdover with steering held and no output line broken, relocked after 5.12 ms (limit two fields, 33.4 ms); `raster in step with the returned link at line 763, no re-phase` |
+| Program delay | 3,460,233 to 3,460,571 ps before the pull; after the return 3,460,232 to 3,460,571 ps (256.666 to 256.691 pixel clocks), the same as after the first lock (3,460,402 ps) |
+| SDRAM and bridge | 0 SDRAM timing violations, 0 bridge errors, 0 output line breaks since the return |
+
+The link was restored 0 to 13 ns later than its own timeline, so the raster
+stayed in step with it and no re-phase happened; returns at random phases
+across the frame run in the case groups at 4 active lines
+(`make tbtop-cases`, `make tbtop-cases-full`), not in this run. The words
+between the pull and the relock carry the background input at no predicted
+phase, so they are counted but not compared; the 283,465 differing words of
+link 0 lie there; the clean links match in those lines too. The first two fields after the return were compared
+(`after the link return`, 2,472,557 words on each link, none wrong), and
+every field after them.

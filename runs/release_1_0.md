@@ -1,9 +1,79 @@
 # Release 1.0 runs
 
-Neither release run below has completed: in both, every step but the 120-field
-acceptance run finished, and the acceptance run was stopped first. The
-release of 1.0 therefore still needs `make release` to run to its end. The
-VERSION register reads 0x00010000 (1.0) at both commits.
+The release run of commit 4016f43 below is release 1.0: `make release` ran
+to its end in a clean clone with an empty build folder and printed
+`release: PASS, every step passed`. The two earlier runs below it did not
+complete: in both, every step but the 120-field acceptance run finished, and
+the acceptance run was stopped first. The VERSION register reads 0x00010000
+(1.0) at all three commits.
+
+## Release run of commit 4016f43
+
+`make release` was run on commit 4016f43 in a fresh clone of the repository
+with an empty build folder, started at 17:27 on 2026-12-22, with no other job
+on the machine. The RTL of commit 4016f43 is that of commit 98f4f94 (run J in
+"Whole-card closure runs"); the commits after bf685b4 change only records and
+documents. The VERSION register reads 0x00010000 (1.0), read back through the
+bridge in the netlist smoke test.
+
+### Timing
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `memory_clk` | 125.00 | 134.77 | 134.41 | 129.43 | 128.60 |
+| `decode_clk` | 90.00 | 103.79 | 99.22 | 102.85 | 104.85 |
+| `pixel_clk` | 74.25 | 106.84 | 112.45 | 108.73 | 97.30 |
+| `left_sclk` | 148.50 | 280.82 | 288.85 | 246.00 | 253.68 |
+| `right_sclk` | 148.50 | 211.51 | 187.30 | 199.04 | 191.72 |
+| `bridge_clk_global` | 100.00 | 147.45 | 145.20 | 148.26 | 136.31 |
+| Hold violations | | 0 | 0 | 0 | 0 |
+| Place and route time | | 1,044 s | 5,315 s | 1,948 s | 818 s |
+
+```
+run_seeds: seed 2 finished with exit status 0 in 5315 s
+Info: Router1 time 4775.76s
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+```
+
+All four seeds meet every clock with no hold violation. Seeds 1, 3 and 4 give
+the figures of the release run of bf685b4, as nextpnr gives the same result
+for the same netlist, seed and options. Seed 2, which that run stopped at the
+90-minute limit, finished here 85 s inside it, after 4,776 s in the router:
+with the machine otherwise idle every seed ran faster (seed 1 in 1,044 s
+against 1,344 s, seed 3 in 1,948 s against 3,015 s). Seed 2 is still the
+slow seed that known issue 1 of the README describes, and a load like that of
+the bf685b4 run would stop it again.
+
+The utilization is that of the release run of bf685b4 (same netlist): 50,835
+of 83,640 logic cells (60%), 81 DP16KD, 25 MULT18X18D, all 4 PLLs. The
+placement picture of seed 1 written by this run is byte for byte the one
+committed as `release_bf685b4_seed1.png`, so it is not committed again.
+
+### Other steps
+
+| Step | Result |
+|---|---|
+| Clock crossings, seed 1 | PASS, 33 listed crossings within their bounds, clock skew and 0.50 ns allowance included for the fixed-phase rows; 1,181 endpoints launched and captured on different clocks |
+| Pins, clocks, I/O registers | PASS, 230 port bits placed, 13 clocks at their targets, 171 of 171 SDRAM pins in their I/O cells |
+| Bitstream, seed 1 | packed, 1,259,363 bytes |
+| Four-state run | PASS, 16 output groups known in all 8,000 samples; both planted unknowns caught (`vcxo_steer` 4,042 of 8,000 samples unknown, `request_q`) |
+| Netlist smoke test | 5 passed, 0 failed on the synthesized netlist (IDENTIFICATION 0x434c5053, VERSION 0x00010000, a player register written and read back); the planted fault (bridge data bit 3 tied low) caught with 2 passed, 3 failed |
+| Line coverage | PASS, 96.1% (688 of 716 line points); the fifteen runs' checks 94 passed, 0 failed; coverage runs 1,062 s |
+| Full field pair (`tbtop-full`) | 5 passed, 0 failed, 1,006 s; 800,096 host words written during playback found in the parts, no underrun, no SDRAM timing violation |
+| 120-field acceptance run (`tbtop-acceptance`) | 8 passed, 0 failed, 20,856 s: 120 input fields, every field of all three links exact, no underrun (run 13 of the acceptance record) |
+
+The run ended at about 23:18, 5 h 51 min after it started:
+
+```
+tbtop: acceptance took 20856 s
+tb_top: acceptance passed at 2046.041 ms
+8 passed, 0 failed
+release: PASS, every step passed
+```
+
+The acceptance run simulated 2,079.5 ms in 20,839 s of CPU on one thread,
+about 6 simulated ms a minute. Its figures are in run 13 of "Acceptance
+runs".
 
 ## Release run of commit bf685b4
 
