@@ -597,8 +597,9 @@ does not name reads zero. Reset values are those after a memory-domain reset.
      - VERSION
      - R
      - 31:0
-     - 0x00010000
-     - Major version in 31:16, minor in 15:0
+     - 0x00010001
+     - Major version in 31:16, minor in 15:0. The golden image reads
+       0x00010000
    * - 0x002
      - STATUS
      - R
@@ -723,6 +724,20 @@ does not name reads zero. Reset values are those after a memory-domain reset.
      - 0
      - 0
      - Layer p enable, staged
+   * - 0x019+16p
+     - KEY_SOURCE
+     - RW
+     - 0
+     - 0
+     - Key source of layer p, staged: 0 the player's stored key lane, 1 the
+       chroma key formed from the player's fill
+   * - 0x01A+16p
+     - KEY_COLOUR
+     - RW
+     - 9:0, 25:16
+     - 167, 105
+     - Chroma-key colour of layer p, staged: Cb0 (9:0) and Cr0 (25:16). The
+       reset value 0x006900A7 is BT.709 100% green at 10 bits
    * - 0x100
      - FLASH_COMMAND
      - RW
@@ -792,13 +807,23 @@ a memory-domain reset. The other bits are current.
    23:16   Loss count that you read from STATUS
    ======  ==============================================================================
 
-The keyer settings (KEY_CLIP, KEY_GAIN, OPACITY, LAYER_ENABLE, CONTROL and
-OUTPUT_SELECT) are staged. A write changes the staged value and a read returns
-it. They reach the outputs only when you write SETTINGS_COMMIT, together with
-the commands that you wrote with COMMAND bit 3 set, and they take effect at
-one field boundary with those commands. The guard window, the read-back of
-SETTINGS_COMMIT and the effect of resets are given in "Settings commit" in
-the specification.
+The keyer settings (KEY_CLIP, KEY_GAIN, OPACITY, LAYER_ENABLE, KEY_SOURCE,
+KEY_COLOUR, CONTROL and OUTPUT_SELECT) are staged. A write changes the staged
+value and a read returns it. They reach the outputs only when you write
+SETTINGS_COMMIT, together with the commands that you wrote with COMMAND bit 3
+set, and they take effect at one field boundary with those commands. The
+guard window, the read-back of SETTINGS_COMMIT and the effect of resets are
+given in "Settings commit" in the specification.
+
+To key a player on a colour, stage its layer's KEY_COLOUR, KEY_CLIP (the
+tolerance) and KEY_GAIN (the softness), set KEY_SOURCE to 1 and commit. The
+distance, its widths and the way that clip and gain act on it are given in
+"Chroma key" in the specification. The first field that uses the chroma key
+is the one that starts at the commit's boundary, and the field before it
+still uses the old source, colour, clip and gain throughout. The clean
+outputs are not affected by KEY_SOURCE or KEY_COLOUR. They carry the player's
+fill and stored key in either case, and the program delay is the same for
+both sources.
 
 Flash writer
 ~~~~~~~~~~~~
@@ -889,6 +914,14 @@ the outcome wherever two requests can meet on one address or resource.
    * - Two commits before one boundary
      - The later keyer set wins. The held commands of both are released and
        combine like two command writes.
+   * - A KEY_SOURCE or KEY_COLOUR write and a field boundary
+     - No effect on the outputs at that boundary, because the write changes
+       only the staged value. The value takes effect with the next commit,
+       at the same boundary as the rest of the keyer set of that commit.
+   * - A KEY_SOURCE or KEY_COLOUR write between a commit and its boundary
+     - Not part of that commit when the commit has been performed, and part
+       of it when the commit is still held in the guard window, as for every
+       staged setting.
    * - A held and a direct command to one player
      - The held command reaches the scheduler when the commit is performed,
        after every direct command written before that, including one written

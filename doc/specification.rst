@@ -686,6 +686,70 @@ as decoded), aligned with the program to within one pixel clock. A keyed-out
 player gives black with key zero. Keyer settings and clean selections take
 effect only through a commit, as given in "Settings commit".
 
+Chroma key
+~~~~~~~~~~
+
+Each layer takes its key sample K from one of two sources, chosen by
+KEY_SOURCE. With KEY_SOURCE 0 the key is the player's stored key lane, and
+the layer is exactly that of release 1.0. With KEY_SOURCE 1 the key is a
+distance D in the CbCr plane between the player's own fill and the key colour
+(Cb0, Cr0) in KEY_COLOUR. The key is zero on the key colour and grows away
+from it, so the player's fill is transparent where it matches the key colour
+and opaque far from it.
+
+The distance is formed from the co-sited 4:2:2 pair as the layer receives it
+from the pixel path, before chroma interpolation. Count the pixels of a player
+line from 0 at its first active pixel. Pair k holds pixels 2k and 2k+1, with
+Cb = c[2k] and Cr = c[2k+1], where c is the player's chroma sample at the
+layer input. On a pixel whose samples were not taken, c is black (512). For
+each pair:
+
+* eb = Cb - Cb0 and er = Cr - Cr0, as 11-bit signed values (-1023 to 1023)
+* mb = eb when eb >= 0, and -eb - 1 when eb < 0 (0 to 1023), and mr likewise
+  from er
+* D = max(mb, mr) + (min(mb, mr) >> 1), as an 11-bit unsigned value (0 to
+  1,534)
+
+Note that mb and mr are one's complement magnitudes, so a negative difference
+gives one less than its absolute value. The shift truncates. Both pixels of a
+pair use the same D, which never wraps.
+
+The key of pixel i is then
+
+* K = D of the pair that holds pixel i, when the pixel path took the
+  player's samples for pixel i
+* K = 0 when it did not
+
+The pixel path takes a player's samples only while the player plays and its
+three lanes deliver them, so K is zero wherever the player is keyed out,
+stopped, underrun or flushed, and in the blanking. Without this gate a
+keyed-out player's black fill would lie far from a green key colour and go to
+air opaque. Note that an underrun can begin on pixel 2k+1. Pixel 2k then keeps
+the D of its pair, formed with Cr = 512, and pixel 2k+1 gets K = 0. The stored
+key is zero on every pixel that was not taken, so the gate holds for both
+sources.
+
+From K on, both sources use the keyer formula above. K - C is formed as a
+12-bit signed value (-1,023 to 1,534), so the distance is never clipped before
+the gain. For the chroma key the clip C is the tolerance and the gain G the
+softness. A pixel is transparent while D <= C, and opaque (k = 1,023) once D
+reaches C + ceil(1023 x 256 / G) for a gain G above zero. The reset key
+colour is BT.709 100% green at 10 bits (Cb0 167, Cr0 105). With it the key
+colour itself gives D = 0, black fill (Cb 512, Cr 512) gives D = 579 and
+magenta (Cb 857, Cr 919) gives D = 1,159. A clip of 60 with a gain of 512
+keys the green out, ramps over distances 61 to 571, and is opaque from 572.
+
+KEY_SOURCE and KEY_COLOUR are keyer settings like KEY_CLIP and KEY_GAIN. They
+are staged, and a commit brings them to the layer at the same field boundary
+as the rest of the keyer set (see "Settings commit"), so a layer never shows
+a field with a new source and an old clip, or the reverse.
+
+The clean outputs carry the player's fill and stored key as in release 1.0,
+whichever source the layer uses. The chroma key reaches the layer's alpha on
+the same clock as the stored key. The pixel path latency (26 pixel clocks),
+the program delay (256 pixel clocks) and the alignment of the clean outputs
+are therefore those of release 1.0 for either source, in both rates.
+
 Player control
 --------------
 
@@ -731,8 +795,9 @@ UNDERRUN_COUNT counts the event.
 Settings commit
 ~~~~~~~~~~~~~~~
 
-The keyer settings are KEY_CLIP, KEY_GAIN, OPACITY and LAYER_ENABLE of every
-layer, CONTROL and OUTPUT_SELECT. A write to one of them changes only its
+The keyer settings are KEY_CLIP, KEY_GAIN, OPACITY, LAYER_ENABLE, KEY_SOURCE
+and KEY_COLOUR of every layer, CONTROL and OUTPUT_SELECT, 225 bits in all. A
+write to one of them changes only its
 staged value, and a read returns the staged value. They reach the keyers only
 through a commit, together with any held player commands, so that a change of
 several layers and players shows at one field boundary.
@@ -843,6 +908,8 @@ returns.
    KEY_GAIN            256 (unity)
    OPACITY             1,024 (unity)
    LAYER_ENABLE        0 (every layer off)
+   KEY_SOURCE          0 (stored key lane)
+   KEY_COLOUR          0x006900A7 (Cb0 167, Cr0 105)
    CONTROL             0 (background black)
    OUTPUT_SELECT       player 0 on clean 1, player 1 on clean 2
    ==================  ======================================
@@ -984,7 +1051,7 @@ recovery steps are in :doc:`spec/registers`.
    Address      Name                Use
    ===========  ==================  ===================================================
    0x000        IDENTIFICATION      Constant 0x434C5053
-   0x001        VERSION             0x00010000
+   0x001        VERSION             0x00010001 (0x00010000 in the golden image)
    0x002        STATUS              Link, genlock, import and memory status
    0x003        STICKY_CLEAR        Clears the sticky flags
    0x004        CONTROL             Background enable
@@ -1003,6 +1070,8 @@ recovery steps are in :doc:`spec/registers`.
    0x016+16p    KEY_GAIN            Key gain G of layer p
    0x017+16p    OPACITY             Opacity O of layer p
    0x018+16p    LAYER_ENABLE        Layer p enable
+   0x019+16p    KEY_SOURCE          Key source of layer p
+   0x01A+16p    KEY_COLOUR          Chroma-key colour of layer p
    0x100        FLASH_COMMAND       Flash writer command and status
    0x101        FLASH_ADDRESS       Flash byte address
    0x102        FLASH_BOUNDARY      First byte above the golden image

@@ -111,18 +111,19 @@ TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt
 LINT_TARGETS += pixel-lint
 
 # Out-of-context place and route, pixel clock at 100 MHz and memory clock at 125 MHz
-PIXEL_OOC_UNITS := keyer_layer chroma_interpolator chroma_decimator crosspoint pixel_path
+PIXEL_OOC_UNITS := keyer_layer chroma_distance chroma_interpolator chroma_decimator crosspoint pixel_path
+PIXEL_OOC_RTL := $(PIXEL_RTL) rtl/chroma_distance.sv
 PIXEL_SEED ?= 1
 PIXEL_OOC := $(PIXEL_BUILD)/ooc
 
-$(PIXEL_OOC)/inputs.sha256: $(PIXEL_RTL)
+$(PIXEL_OOC)/inputs.sha256: $(PIXEL_OOC_RTL)
 	$(pixel_stamp)
 
 .SECONDARY: $(foreach u,$(PIXEL_OOC_UNITS),$(PIXEL_OOC)/$(u).netlist.json)
 
 $(PIXEL_OOC)/%.netlist.json: $(PIXEL_OOC)/inputs.sha256
 	@echo "pixel: synthesizing $*"
-	@yosys -q -l $(@D)/$*.yosys.log -p "read_slang $(abspath $(PIXEL_RTL)) --top $*; synth_ecp5 -top $* -json $@; tee -o $(@D)/$*.stat.txt stat" > /dev/null
+	@yosys -q -l $(@D)/$*.yosys.log -p "read_slang $(abspath $(PIXEL_OOC_RTL)) --top $*; synth_ecp5 -top $* -json $@; tee -o $(@D)/$*.stat.txt stat" > /dev/null
 
 $(PIXEL_OOC)/clocks.py:
 	@mkdir -p $(@D)

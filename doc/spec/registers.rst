@@ -111,7 +111,8 @@ Register map
    Address    Name                Access  Bits    Reset         Meaning
    =========  ==================  ======  ======  ============  =================================================
    0x000      IDENTIFICATION      R       31:0    0x434C5053    Constant ("CLPS")
-   0x001      VERSION             R       31:0    0x00010000    Major version in 31:16, minor in 15:0
+   0x001      VERSION             R       31:0    0x00010001    Major version in 31:16, minor in 15:0.
+                                                                0x00010000 in the golden image
    0x002      STATUS              R       31:0    see below     Card status
    0x003      STICKY_CLEAR        W       31:0    0             Clears sticky flags (see below), reads zero
    0x004      CONTROL             RW      0       0             Background enable (staged)
@@ -142,6 +143,10 @@ Register map
    0x016+16p  KEY_GAIN            RW      11:0    256           Key gain G, 256 is unity (staged)
    0x017+16p  OPACITY             RW      10:0    1024          Opacity O, 1024 is unity (staged)
    0x018+16p  LAYER_ENABLE        RW      0       0             Layer p enable (staged)
+   0x019+16p  KEY_SOURCE          RW      0       0             Key source of layer p: 0 stored key lane,
+                                                                1 chroma key (staged)
+   0x01A+16p  KEY_COLOUR          RW      9:0     167           Key colour Cb0 of layer p (staged)
+                                          25:16   105           Key colour Cr0 of layer p (staged)
    0x100      FLASH_COMMAND       RW      see     0             Flash writer command and status
                                           below
    0x101      FLASH_ADDRESS       RW      23:0    0             Flash byte address
@@ -203,8 +208,8 @@ A write to COMMAND with bit 3 clear sends the command and the current
 CLIP_ADDRESS of that player to the scheduler in the next memory clock. With
 bit 3 set the command and the address are held in the register bus until the
 next commit. A command takes effect at a field boundary, and the keyer
-settings (KEY_CLIP, KEY_GAIN, OPACITY, LAYER_ENABLE, CONTROL and
-OUTPUT_SELECT) take effect only through a commit, as given in "Player
+settings (KEY_CLIP, KEY_GAIN, OPACITY, LAYER_ENABLE, KEY_SOURCE, KEY_COLOUR,
+CONTROL and OUTPUT_SELECT) take effect only through a commit, as given in "Player
 control" and "Settings commit" in the specification, which also gives the
 guard window and the read-back of SETTINGS_COMMIT. While the import-lost flag
 is set, a cue is dropped and sets the cue-refused flag. The other commands
@@ -224,6 +229,27 @@ takes, the pixel path captures the committed set in the memory domain and
 sends it to the pixel domain through a holding register and a toggle
 handshake, with the count of the commits it carries. The pixel path applies
 the set when it arrives and returns the count through the pixel status.
+
+.. table:: Committed keyer set
+
+   ==============  ===========  ======
+   Setting         Bits a copy  Total
+   ==============  ===========  ======
+   KEY_CLIP        10           40
+   KEY_GAIN        12           48
+   OPACITY         11           44
+   LAYER_ENABLE    1            4
+   KEY_SOURCE      1            4
+   KEY_COLOUR      20           80
+   CONTROL         1            1
+   OUTPUT_SELECT   4            4
+   All                          225
+   ==============  ===========  ======
+
+The first six settings have one copy a layer. KEY_SOURCE and KEY_COLOUR are
+new in release 1.1 and add 21 bits a layer to the 141 bits of release 1.0.
+The golden image (release 1.0) has no such registers. There they read zero
+and ignore writes, so read VERSION before you select the chroma key.
 
 Flash writer
 ------------
@@ -324,7 +350,7 @@ Clock crossings
    Reset of either side         bridge and memory,      Asserted at once, released after two clocks of
                                 both                    each side, and a synchronous flush level of four
                                                         memory clocks for the decoder and the import DMA
-   Keyer settings (141 bits)    memory, pixel           Holding register, toggle request through three
+   Keyer settings (225 bits)    memory, pixel           Holding register, toggle request through three
                                                         flops, acknowledge through two
    Pixel status (47 bits)       pixel, memory           Holding register, toggle request and acknowledge
                                                         through three flops each
