@@ -52,6 +52,35 @@ The first run of the whole pixel path reached only 109.8 MHz. Its critical path 
 
 The critical path of the pixel clock is now in a keyer layer. On seed 1 of commit 4bb52e2 it is the rounding, addition and clip of the mix (7.45 ns), and on commit a53af95 it was the opacity limit feeding the unregistered opacity multiplier (7.19 ns, of which 3.07 ns in the multiplier). Both have more than 2.5 ns of slack at 100 MHz.
 
+## Chroma-key distance for release 1.1
+
+A keyer layer of release 1.1 may use at most 781 LUT4, 6 multipliers and no EBR, a tenth above the 710 LUT4 of release 1.0, and must still reach 100 MHz alone. The distance of the chroma key was synthesized alone before the layer was changed, with the same Yosys and nextpnr-ecp5 commands as the other units. You can repeat the committed row with `make pixel-ooc`, or with the single target `build/pixel/ooc/seed1/chroma_distance.report.json`, on commit 90df957.
+
+The first form kept one subtractor for Cb and one for Cr. It took 105 LUT4, far over what a tenth leaves for the distance and the source select together. nextpnr adds about four logic cells to every carry chain (carry in and carry out), so each chain that is saved counts more than its bits. Because Cb and Cr reach the layer on alternate clocks, the committed `chroma_distance` shares one subtractor between them and keeps the Cb magnitude for a clock. This gives the same D on every pixel and saves 16 LUT4.
+
+| Form (seed 1) | LUT4 | FF | Fmax (MHz) |
+|---|---|---|---|
+| max + min/2, two subtractors | 105 | 47 | 208.9 |
+| max + min/2, one shared subtractor (committed) | 89 | 47 | 215.5 |
+| max + min/4, two subtractors | 104 | 47 | 208.1 |
+| max only, one shared subtractor | 64 | 45 | 269.2 |
+| mb + mr, one shared subtractor | 56 | 47 | 262.1 |
+
+Only the committed row comes from `make pixel-ooc`. The other rows come from edited copies of the module, which are not kept, run through the same `synth_ecp5` and `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1` commands. A quarter of the smaller magnitude costs the same as a half, so it is no cheaper alternative. The larger magnitude alone and the sum of both are cheaper, but they change the shape of the tolerance from a near circle to a square or a diamond.
+
+The layer can pay for the distance itself. Each mix output rounds with `(w + 512) >>> 10` and then adds the video below, which is two carry chains. Adding `w >>> 10` and bit 9 of `w` to the video below gives the same value in one chain. A Yosys `sat -prove` over every fill, below, alpha and key input showed both forms equal for Y, Cb, Cr and the key, and failed as expected when the rounding bit was removed. The proof was run from a throwaway file and is not yet a project check. Trial layers, also from edited copies, gave the figures below.
+
+| Layer trial (seed 1) | LUT4 | FF | MULT18X18D | Fmax (MHz) |
+|---|---|---|---|---|
+| Release 1.0 layer | 710 | 725 | 6 | 154.8 |
+| 1.0 layer, one chain per mix output | 640 | 725 | 6 | 184.8 |
+| Chroma key added, two chains per mix output | 810 | 774 | 6 | 162.5 |
+| Chroma key added, one chain per mix output | 741 | 774 | 6 | 181.0 |
+
+The trial with the chroma key had the distance, a four-clock delay on the stored key in place of four stages of the alpha delay, the source select and the 12-bit clip subtraction. It is under the bar by 40 LUT4 only with the single-chain mix. Its stored-key path was not simulated, so the trial says nothing yet about bit-exactness.
+
+The committed module was compared with the formula in a throwaway Verilator testbench, over 119,000 pixels with random key colours, keyed-out lines and samples that stop on either pixel of a pair. It found no mismatch, and a copy that took the magnitude in two's complement failed on 71,069 pixels. The pixel unit benches do not yet test the module.
+
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis for these runs, so hold was not checked. The units were placed alone, without the lanes, the raster or the I/O ring around them, so the figures say nothing about routing congestion in the full design.
