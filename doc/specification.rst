@@ -714,20 +714,22 @@ Note that mb and mr are one's complement magnitudes, so a negative difference
 gives one less than its absolute value. The shift truncates. Both pixels of a
 pair use the same D, which never wraps.
 
-The key of pixel i is then
+With KEY_SOURCE 1 the key of both pixels of pair k is then
 
-* K = D of the pair that holds pixel i, when the pixel path took the
-  player's samples for pixel i
-* K = 0 when it did not
+* K = D, when the pixel path took the player's samples for pixel 2k and for
+  pixel 2k+1
+* K = 0 otherwise, for both pixels
 
 The pixel path takes a player's samples only while the player plays and its
 three lanes deliver them, so K is zero wherever the player is keyed out,
 stopped, underrun or flushed, and in the blanking. Without this gate a
 keyed-out player's black fill would lie far from a green key colour and go to
-air opaque. Note that an underrun can begin on pixel 2k+1. Pixel 2k then keeps
-the D of its pair, formed with Cr = 512, and pixel 2k+1 gets K = 0. The stored
-key is zero on every pixel that was not taken, so the gate holds for both
-sources.
+air opaque. An underrun, flush or re-phase can begin on pixel 2k+1. Pixel 2k
+then gives K = 0 as well, because its pair's D was formed with Cr = 512 and
+would otherwise show a partly opaque pixel of the wrong colour. Reading starts
+only at pixel 0 of a field and only ever stops, so the take flag of pixel 2k+1
+is 0 whenever either pixel of the pair was not taken. The stored key is zero on
+every pixel that was not taken, so the gate holds for both sources.
 
 From K on, both sources use the keyer formula above. K - C is formed as a
 12-bit signed value (-1,023 to 1,534), so the distance is never clipped before
