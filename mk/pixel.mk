@@ -2,7 +2,7 @@
 
 PIXEL_BUILD := $(abspath $(BUILD))/pixel
 PIXEL_TB := tb/unit/pixel
-PIXEL_RTL := rtl/video_filters.sv rtl/keyer_layer.sv rtl/crosspoint.sv rtl/underrun_counter.sv rtl/underrun_totals.sv \
+PIXEL_RTL := rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/keyer_layer.sv rtl/crosspoint.sv rtl/underrun_counter.sv rtl/underrun_totals.sv \
 	rtl/pixel_path.sv
 PIXEL_COMMON := $(PIXEL_TB)/harness.hpp $(PIXEL_TB)/reference.hpp model/pixel.hpp model/pixel.cpp
 PIXEL_VERILATOR := verilator --cc --exe --build -j 8 -O2 -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
@@ -20,7 +20,7 @@ endef
 
 $(PIXEL_BUILD)/filters/inputs.sha256: rtl/video_filters.sv $(PIXEL_TB)/filters_harness.sv $(PIXEL_TB)/test_filters.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
-$(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp $(PIXEL_COMMON)
+$(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
 $(PIXEL_BUILD)/crosspoint/inputs.sha256: rtl/crosspoint.sv $(PIXEL_TB)/test_crosspoint.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
@@ -112,7 +112,7 @@ LINT_TARGETS += pixel-lint
 
 # Out-of-context place and route, pixel clock at 100 MHz and memory clock at 125 MHz
 PIXEL_OOC_UNITS := keyer_layer chroma_distance chroma_interpolator chroma_decimator crosspoint pixel_path
-PIXEL_OOC_RTL := $(PIXEL_RTL) rtl/chroma_distance.sv
+PIXEL_OOC_RTL := $(PIXEL_RTL)
 PIXEL_SEED ?= 1
 PIXEL_OOC := $(PIXEL_BUILD)/ooc
 

@@ -16,17 +16,22 @@ module chroma_distance (
 
     // Track the pair phase, pixel 0 of a line being Cb
     logic odd_in, odd_1;
-    logic [2:0] valid_delay;
+    logic valid_1, valid_2;
+    logic pair_taken;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             odd_in <= 1'b0;
             odd_1 <= 1'b0;
-            valid_delay <= '0;
+            valid_1 <= 1'b0;
+            valid_2 <= 1'b0;
+            pair_taken <= 1'b0;
         end else begin
             odd_in <= player_active && !odd_in;
             odd_1 <= odd_in;
-            valid_delay <= {valid_delay[1:0], player_valid};
+            valid_1 <= player_valid;
+            valid_2 <= valid_1;
+            if (odd_1) pair_taken <= valid_1 && valid_2;
         end
     end
 
@@ -59,7 +64,7 @@ module chroma_distance (
         if (odd_1) pair_distance <= {1'b0, larger} + {2'b00, smaller_half};
     end
 
-    // Force zero on pixels that were not taken
-    always_ff @(posedge clk) distance <= valid_delay[2] ? pair_distance : 11'd0;
+    // Force zero on both pixels of a pair unless both were taken
+    always_ff @(posedge clk) distance <= pair_taken ? pair_distance : 11'd0;
 
 endmodule

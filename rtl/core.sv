@@ -121,6 +121,7 @@ module core #(
     logic [1:0] clean1_select, clean2_select;
     logic [3:0][9:0] key_clip; logic [3:0][11:0] key_gain; logic [3:0][10:0] key_opacity; logic [3:0] layer_enable;
     logic [3:0][15:0] layer_gain;
+    logic [3:0] key_source; logic [3:0][19:0] key_colour;
     logic [7:0] committed_count, commits_applied;
     logic field_last_line, field_first_line, field_boundary, field_latched;
     for (genvar p = 0; p < 4; p++) begin : gain
@@ -155,6 +156,7 @@ module core #(
         .lane_valid(lane_valid), .lane_data(lane_data), .lane_pop(lane_pop),
         .player_playing(player_on_air), .player_restart(player_restart),
         .layer_enable(layer_enable), .layer_clip(key_clip), .layer_gain(layer_gain), .layer_opacity(key_opacity),
+        .layer_key_source(key_source), .layer_key_colour(key_colour),
         .background_enable(background_enable), .clean_1_select(clean1_select), .clean_2_select(clean2_select),
         .committed_count(committed_count), .field_latched(field_latched), .commits_applied(commits_applied),
         .underrun_count(player_underruns),
@@ -332,7 +334,7 @@ module core #(
         .seen_genlock_locked(seen_genlock_locked),
         .background_enable(background_enable), .clean1_select(clean1_select), .clean2_select(clean2_select),
         .key_clip(key_clip), .key_gain(key_gain), .key_opacity(key_opacity), .layer_enable(layer_enable),
-        .committed_count(committed_count));
+        .key_source(key_source), .key_colour(key_colour), .committed_count(committed_count));
 
     flash_writer flash (.clk_memory(clk_memory), .reset_memory(reset_memory),
         .flash_register_write(flash_register_write), .flash_register_read(flash_register_read),

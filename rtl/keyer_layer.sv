@@ -8,8 +8,12 @@ module keyer_layer (
     input  logic [9:0]  clip,
     input  logic [15:0] gain,
     input  logic [10:0] opacity,
+    input  logic        key_source,
+    input  logic [9:0]  key_cb,
+    input  logic [9:0]  key_cr,
 
     input  logic        player_active,
+    input  logic        player_valid,
     input  logic [9:0]  player_y,
     input  logic [9:0]  player_c,
     input  logic [9:0]  player_key,
@@ -49,10 +53,38 @@ module keyer_layer (
         .out_key    (fill_key)
     );
 
-    // Subtract the clip level
-    logic signed [10:0] key_offset;
+    // Form the chroma key from the co-sited pair
+    logic [10:0] distance;
 
-    always_ff @(posedge clk) key_offset <= $signed({1'b0, player_key}) - $signed({1'b0, clip});
+    chroma_distance chroma_key (
+        .clk           (clk),
+        .reset         (reset),
+        .key_cb        (key_cb),
+        .key_cr        (key_cr),
+        .player_active (player_active),
+        .player_valid  (player_valid),
+        .player_c      (player_c),
+        .distance      (distance)
+    );
+
+    // Delay the stored key to meet the distance. The five key registers
+    // after the select take the rest of the player's lead, so both sources
+    // reach alpha together and the layer keeps the latency of release 1.0.
+    localparam int STORED_DELAY = PLAYER_LEAD - 5;
+    logic [9:0] stored_delay [STORED_DELAY];
+
+    always_ff @(posedge clk) begin
+        stored_delay[0] <= player_key;
+        for (int i = 1; i < STORED_DELAY; i++) stored_delay[i] <= stored_delay[i - 1];
+    end
+
+    // Select the key source and subtract the clip level
+    logic [10:0]        key_selected;
+    logic signed [11:0] key_offset;
+
+    assign key_selected = key_source ? distance : {1'b0, stored_delay[STORED_DELAY - 1]};
+
+    always_ff @(posedge clk) key_offset <= $signed({1'b0, key_selected}) - $signed({2'b00, clip});
 
     // Apply the gain, 256 being unity
     logic signed [27:0] key_gained;
@@ -84,15 +116,6 @@ module keyer_layer (
 
     always_ff @(posedge clk) alpha_early <= enable ? 10'((key_scaled + 21'd512) >> 10) : 10'd0;
 
-    // Delay alpha to meet the fill
-    localparam int ALPHA_DELAY = PLAYER_LEAD - 5;
-    logic [9:0] alpha_delay [ALPHA_DELAY];
-
-    always_ff @(posedge clk) begin
-        alpha_delay[0] <= alpha_early;
-        for (int i = 1; i < ALPHA_DELAY; i++) alpha_delay[i] <= alpha_delay[i - 1];
-    end
-
     // Form the differences from the video below
     logic [9:0]         alpha;
     logic signed [10:0] difference_y, difference_cb, difference_cr;
@@ -100,7 +123,7 @@ module keyer_layer (
     logic [9:0]         below_y_1, below_cb_1, below_cr_1, below_key_1;
 
     always_ff @(posedge clk) begin
-        alpha <= alpha_delay[ALPHA_DELAY - 1];
+        alpha <= alpha_early;
         difference_y <= $signed({1'b0, fill_y}) - $signed({1'b0, below_y});
         difference_cb <= $signed({1'b0, fill_cb}) - $signed({1'b0, below_cb});
         difference_cr <= $signed({1'b0, fill_cr}) - $signed({1'b0, below_cr});
@@ -128,19 +151,18 @@ module keyer_layer (
     end
 
     // Round, add to the video below and clip
-    function automatic logic [9:0] mix(input logic [9:0] below, input logic signed [21:0] weighted);
-        logic signed [12:0] sum;
-        sum = $signed({3'b000, below}) + 13'((weighted + 22'sd512) >>> 10);
-        if (sum < 0) return 10'd0;
-        if (sum > 13'sd1023) return 10'd1023;
-        return sum[9:0];
-    endfunction
+    logic [9:0] mixed_y, mixed_cb, mixed_cr, mixed_key;
+
+    keyer_mix_video mix_y (.below(below_y_2), .weighted(weighted_y), .mixed(mixed_y));
+    keyer_mix_video mix_cb (.below(below_cb_2), .weighted(weighted_cb), .mixed(mixed_cb));
+    keyer_mix_video mix_cr (.below(below_cr_2), .weighted(weighted_cr), .mixed(mixed_cr));
+    keyer_mix_key mix_key (.below(below_key_2), .weighted(weighted_key), .mixed(mixed_key));
 
     always_ff @(posedge clk) begin
-        out_y <= mix(below_y_2, weighted_y);
-        out_cb <= mix(below_cb_2, weighted_cb);
-        out_cr <= mix(below_cr_2, weighted_cr);
-        out_key <= below_key_2 + 10'((weighted_key + 20'd512) >> 10);
+        out_y <= mixed_y;
+        out_cb <= mixed_cb;
+        out_cr <= mixed_cr;
+        out_key <= mixed_key;
     end
 
     // Carry the active flag of the video below

@@ -28,6 +28,8 @@ module pixel_path #(
     input  logic [3:0][9:0]    layer_clip,
     input  logic [3:0][15:0]   layer_gain,
     input  logic [3:0][10:0]   layer_opacity,
+    input  logic [3:0]         layer_key_source,
+    input  logic [3:0][19:0]   layer_key_colour,
     input  logic               background_enable,
     input  logic [1:0]         clean_1_select,
     input  logic [1:0]         clean_2_select,
@@ -74,13 +76,16 @@ module pixel_path #(
         logic [3:0][9:0]   layer_clip;
         logic [3:0][15:0]  layer_gain;
         logic [3:0][10:0]  layer_opacity;
+        logic [3:0]        layer_key_source;
+        logic [3:0][19:0]  layer_key_colour;
         logic              background_enable;
         logic [1:0]        clean_1_select;
         logic [1:0]        clean_2_select;
     } settings_t;
 
     // Concatenate in field order
-    localparam settings_t SETTINGS_RESET = {8'd0, 4'b0000, {4{10'd0}}, {4{16'd256}}, {4{11'd1024}}, 1'b0, 2'd0, 2'd1};
+    localparam settings_t SETTINGS_RESET = {8'd0, 4'b0000, {4{10'd0}}, {4{16'd256}}, {4{11'd1024}}, 4'b0000,
+                                            {4{10'd105, 10'd167}}, 1'b0, 2'd0, 2'd1};
 
     settings_t  settings_boundary;
     settings_t  settings_holding;
@@ -123,7 +128,8 @@ module pixel_path #(
 
             if (field_latched)
                 settings_boundary <= {committed_count, layer_enable, layer_clip, layer_gain, layer_opacity,
-                                      background_enable, clean_1_select, clean_2_select};
+                                      layer_key_source, layer_key_colour, background_enable, clean_1_select,
+                                      clean_2_select};
 
             if (field_latched || reset_ended) begin
                 send_wanted <= 1'b1;
@@ -247,6 +253,7 @@ module pixel_path #(
     logic [11:0]      lane_missed;
     logic [3:0][9:0]  player_y, player_c, player_key;
     logic [3:0]       player_active;
+    logic [3:0]       player_valid;
 
     for (genvar p = 0; p < 4; p++) begin : readers
         logic [2:0][17:0] head;
@@ -279,11 +286,13 @@ module pixel_path #(
                 reading[p] <= 1'b0;
                 player_restart[p] <= 1'b0;
                 player_active[p] <= 1'b0;
+                player_valid[p] <= 1'b0;
             end else begin
                 // Key every player out when the raster is re-phased
                 reading[p] <= reading_now && !underrun[p] && !restart_seen;
                 if (underrun[p]) player_restart[p] <= ~player_restart[p];
                 player_active[p] <= window_active[p];
+                player_valid[p] <= take[p];
             end
         end
 
@@ -357,7 +366,11 @@ module pixel_path #(
             .clip          (settings_applied.layer_clip[p]),
             .gain          (settings_applied.layer_gain[p]),
             .opacity       (settings_applied.layer_opacity[p]),
+            .key_source    (settings_applied.layer_key_source[p]),
+            .key_cb        (settings_applied.layer_key_colour[p][9:0]),
+            .key_cr        (settings_applied.layer_key_colour[p][19:10]),
             .player_active (player_active[p]),
+            .player_valid  (player_valid[p]),
             .player_y      (player_y[p]),
             .player_c      (player_c[p]),
             .player_key    (player_key[p]),

@@ -67,11 +67,13 @@ module register_bus #(
     output logic [PLAYERS-1:0][11:0] key_gain,
     output logic [PLAYERS-1:0][10:0] key_opacity,
     output logic [PLAYERS-1:0]       layer_enable,
+    output logic [PLAYERS-1:0]       key_source,
+    output logic [PLAYERS-1:0][19:0] key_colour,
     output logic [7:0]               committed_count
 );
 
     localparam logic [31:0] IDENTIFICATION = 32'h434C5053;
-    localparam logic [31:0] VERSION        = 32'h0001_0000;
+    localparam logic [31:0] VERSION        = 32'h0001_0001;
 
     localparam logic [9:0] ADDRESS_ID             = 10'h000;
     localparam logic [9:0] ADDRESS_VERSION        = 10'h001;
@@ -84,6 +86,9 @@ module register_bus #(
     localparam logic [9:0] ADDRESS_IMPORT_PENDING = 10'h008;
     localparam logic [9:0] ADDRESS_RESET_REQUEST  = 10'h009;
     localparam logic [9:0] ADDRESS_COMMIT         = 10'h00A;
+
+    // BT.709 100% green at 10 bits, Cr0 above Cb0
+    localparam logic [19:0] KEY_COLOUR_RESET = {10'd105, 10'd167};
 
     localparam logic [2:0] COMMAND_CUE  = 3'd1;
     localparam logic [2:0] COMMAND_PLAY = 3'd2;
@@ -100,6 +105,8 @@ module register_bus #(
     logic [PLAYERS-1:0][11:0]  gain_value;
     logic [PLAYERS-1:0][10:0]  opacity_value;
     logic [PLAYERS-1:0]        enable_value;
+    logic [PLAYERS-1:0]        source_value;
+    logic [PLAYERS-1:0][19:0]  colour_value;
     logic [PLAYERS-1:0][23:0]  clip_address;
     logic [PLAYERS-1:0][2:0]   last_command;
     logic                      cue_refused;
@@ -113,6 +120,8 @@ module register_bus #(
     logic [PLAYERS-1:0][11:0]  committed_gain;
     logic [PLAYERS-1:0][10:0]  committed_opacity;
     logic [PLAYERS-1:0]        committed_enable;
+    logic [PLAYERS-1:0]        committed_source;
+    logic [PLAYERS-1:0][19:0]  committed_colour;
 
     // Decode the address
     logic       player_space;
@@ -137,6 +146,8 @@ module register_bus #(
     logic               select_gain;
     logic               select_opacity;
     logic               select_enable;
+    logic               select_key_source;
+    logic               select_key_colour;
     logic               select_sticky_clear;
     logic               select_reset_request;
     logic               select_control;
@@ -156,6 +167,8 @@ module register_bus #(
         select_gain          <= player_space && player_register == 4'h6;
         select_opacity       <= player_space && player_register == 4'h7;
         select_enable        <= player_space && player_register == 4'h8;
+        select_key_source    <= player_space && player_register == 4'h9;
+        select_key_colour    <= player_space && player_register == 4'hA;
         select_sticky_clear  <= register_address == ADDRESS_STICKY_CLEAR;
         select_reset_request <= register_address == ADDRESS_RESET_REQUEST;
         select_control       <= register_address == ADDRESS_CONTROL;
@@ -316,6 +329,8 @@ module register_bus #(
             gain_value           <= {PLAYERS{12'd256}};
             opacity_value        <= {PLAYERS{11'd1024}};
             enable_value         <= '0;
+            source_value         <= '0;
+            colour_value         <= {PLAYERS{KEY_COLOUR_RESET}};
             clip_address         <= '0;
             last_command         <= '0;
             cue_refused          <= 1'b0;
@@ -343,6 +358,8 @@ module register_bus #(
             committed_gain       <= {PLAYERS{12'd256}};
             committed_opacity    <= {PLAYERS{11'd1024}};
             committed_enable     <= '0;
+            committed_source     <= '0;
+            committed_colour     <= {PLAYERS{KEY_COLOUR_RESET}};
             committed_count      <= '0;
         end else begin
             player_command_valid <= '0;
@@ -366,6 +383,8 @@ module register_bus #(
                 committed_gain       <= gain_value;
                 committed_opacity    <= opacity_value;
                 committed_enable     <= enable_value;
+                committed_source     <= source_value;
+                committed_colour     <= colour_value;
                 committed_count      <= commits_written;
                 release_second       <= 1'b1;
                 for (int p = 0; p < PLAYERS; p++) begin
@@ -442,6 +461,10 @@ module register_bus #(
                             opacity_value[p] <= register_write_data[10:0];
                         if (select_enable)
                             enable_value[p] <= register_write_data[0];
+                        if (select_key_source)
+                            source_value[p] <= register_write_data[0];
+                        if (select_key_colour)
+                            colour_value[p] <= {register_write_data[25:16], register_write_data[9:0]};
 
                         if (select_command && !(data_cue && import_lost) && command_code_valid) begin
                             last_command[p] <= register_write_data[2:0];
@@ -483,7 +506,7 @@ module register_bus #(
     // so that the read mux only ORs the selected values and no address
     // compare comes in front of it
     localparam int FIXED_REGISTERS = 11;
-    localparam int PLAYER_REGISTERS = 9;
+    localparam int PLAYER_REGISTERS = 11;
 
     logic [FIXED_REGISTERS-1:0]  read_fixed;
     logic [PLAYER_REGISTERS-1:0] read_player;
@@ -559,6 +582,8 @@ module register_bus #(
         player_value[6] = {20'd0, gain_value[index]};
         player_value[7] = {21'd0, opacity_value[index]};
         player_value[8] = {31'd0, enable_value[index]};
+        player_value[9] = {31'd0, source_value[index]};
+        player_value[10] = {6'd0, colour_value[index][19:10], 6'd0, colour_value[index][9:0]};
 
         // Combine the selected values, at most one of which is selected
         read_value = '0;
@@ -600,6 +625,8 @@ module register_bus #(
     assign key_gain          = committed_gain;
     assign key_opacity       = committed_opacity;
     assign layer_enable      = committed_enable;
+    assign key_source        = committed_source;
+    assign key_colour        = committed_colour;
 
     assign seen_link_locked    = status_link_locked;
     assign seen_holdover       = status_holdover;

@@ -87,6 +87,8 @@ module bridge_tb;
     logic [PLAYERS-1:0][11:0] key_gain;
     logic [PLAYERS-1:0][10:0] key_opacity;
     logic [PLAYERS-1:0]       layer_enable;
+    logic [PLAYERS-1:0]       key_source;
+    logic [PLAYERS-1:0][19:0] key_colour;
     logic [7:0]               committed_count;
 
     // Flag the last and first lines of a field as the scheduler does

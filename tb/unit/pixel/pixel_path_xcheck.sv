@@ -23,6 +23,8 @@ module pixel_path_xcheck;
     logic [3:0][9:0]    layer_clip = '0;
     logic [3:0][15:0]   layer_gain = {4{16'd256}};
     logic [3:0][10:0]   layer_opacity = {4{11'd1024}};
+    logic [3:0]         layer_key_source = 4'b1010;
+    logic [3:0][19:0]   layer_key_colour = {4{10'd105, 10'd167}};
     logic               background_enable = 1'b1;
     logic [1:0]         clean_1_select = 2'd2, clean_2_select = 2'd3;
     logic [7:0]         committed_count = 8'd1;
