@@ -48,7 +48,7 @@ TEST_TARGETS += bridge-lint bridge-test
 LINT_TARGETS += bridge-lint
 
 # Each planted fault edits one RTL line in a copy and must make its named test fail
-BRIDGE_FAULTS := nofence noepoch noguard noflush nostuff noclose oneburst nowindow nohold
+BRIDGE_FAULTS := nofence noepoch noguard noflush nostuff noclose oneburst nowindow nohold nocolour
 
 nofence_FILE := rtl/packet_decoder.sv
 nofence_EDIT := s/if (import_quiet \&\& !import_valid \&\& !crossing_flush) begin/if (1'b1) begin/
@@ -85,6 +85,10 @@ nowindow_EXPECT := FAILED settings commit, held commands and guard window
 nohold_FILE := rtl/packet_decoder.sv
 nohold_EDIT := s/register_write <= (header_address\[11:10\] == 2'b00);/register_write <= (header_address[11:10] == 2'b00); header_address <= header_address ^ 12'h001;/
 nohold_EXPECT := register_bus: write address or data changed in the clock of the write
+
+nocolour_FILE := rtl/register_bus.sv
+nocolour_EDIT := s/committed_colour     <= colour_value;/committed_colour     <= committed_colour;/
+nocolour_EXPECT := FAILED register writes and reads
 
 $(BRIDGE_BUILD)/planted/%/result: $(BRIDGE_BUILD)/unit/inputs.sha256
 	@echo "bridge: planting fault $*"

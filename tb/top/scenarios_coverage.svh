@@ -17,7 +17,7 @@
     // Read every register once and check what the group left in it
     task automatic coverage_register_reads();
         int start_failures;
-        int unnamed [10] = '{12'h00B, 12'h00F, 12'h019, 12'h01F, 12'h050, 12'h0FF, 12'h104, 12'h13F, 12'h180, 12'h3FF};
+        int unnamed [10] = '{12'h00B, 12'h00F, 12'h01B, 12'h01F, 12'h050, 12'h0FF, 12'h104, 12'h13F, 12'h180, 12'h3FF};
         logic [31:0] value, status;
         bit got;
         start_failures = failures.size();
@@ -25,7 +25,7 @@
 
         // Fixed registers
         expect_register(12'h000, 32'h434C5053, "IDENTIFICATION");
-        expect_register(12'h001, 32'h00010000, "VERSION");
+        expect_register(12'h001, 32'h00010001, "VERSION");
         register_read(12'h002, status, got);
         check(got && status[0] && status[8] && status[10] && !status[5],
               $sformatf("STATUS shows link, memory ready and genlock (0x%08x)", status));
@@ -54,6 +54,8 @@
             expect_register(12'h016 + 16 * p, 32'(stage_gain[p]), $sformatf("KEY_GAIN %0d", p));
             expect_register(12'h017 + 16 * p, 32'(stage_opacity[p]), $sformatf("OPACITY %0d", p));
             expect_register(12'h018 + 16 * p, 32'(stage_enable[p]), $sformatf("LAYER_ENABLE %0d", p));
+            expect_register(12'h019 + 16 * p, 32'h0, $sformatf("KEY_SOURCE %0d", p));
+            expect_register(12'h01A + 16 * p, 32'h006900A7, $sformatf("KEY_COLOUR %0d", p));
         end
 
         // Flash writer registers before any command
@@ -64,7 +66,7 @@
 
         // Check the unnamed addresses
         register_write(12'h00B, 32'hFFFFFFFF);
-        register_write(12'h019, 32'hFFFFFFFF);
+        register_write(12'h01B, 32'hFFFFFFFF);
         register_write(12'h050, 32'hFFFFFFFF);
         register_write(12'h104, 32'hFFFFFFFF);
         foreach (unnamed[i]) expect_register(unnamed[i], 32'h0, "unnamed address");

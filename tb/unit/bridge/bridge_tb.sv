@@ -565,7 +565,7 @@ module bridge_tb;
             check(from_card[0] == 16'h2000, "identification header");
             check({from_card[2], from_card[1]} == 32'h434C5053, "identification value");
             check(from_card[3] == 16'h2001, "version header");
-            check({from_card[5], from_card[4]} == 32'h0001_0000, "version value");
+            check({from_card[5], from_card[4]} == 32'h0001_0001, "version value");
         end
         drain_host_input();
         expect_register(STATUS, 32'h0000_0120, 32'h0000_01E0);
@@ -601,6 +601,8 @@ module bridge_tb;
             register_write_packet(base + 12'h6, 32'(300 + p));
             register_write_packet(base + 12'h7, 32'(900 + p));
             register_write_packet(base + 12'h8, 32'(p % 2));
+            register_write_packet(base + 12'h9, 32'hFFFF_FFFE | 32'((p + 1) % 2));
+            register_write_packet(base + 12'hA, {6'h3F, 10'(200 + p), 6'h3F, 10'(300 + p)});
         end
         register_write_packet(12'h800, 32'hFFFF_FFFF);
 
@@ -616,6 +618,8 @@ module bridge_tb;
             expect_register(base + 12'h6, 32'(300 + p));
             expect_register(base + 12'h7, 32'(900 + p));
             expect_register(base + 12'h8, 32'(p % 2));
+            expect_register(base + 12'h9, 32'((p + 1) % 2));
+            expect_register(base + 12'hA, {6'd0, 10'(200 + p), 6'd0, 10'(300 + p)});
         end
         expect_register(12'h800, 32'h0000_0000);
         expect_register(12'h3FF, 32'h0000_0000);
@@ -633,7 +637,8 @@ module bridge_tb;
               "staged control and selects kept off the committed outputs");
         for (int p = 0; p < PLAYERS; p++)
             check(key_clip[p] == 10'd0 && key_gain[p] == 12'd256 && key_opacity[p] == 11'd1024
-                  && layer_enable[p] == 1'b0, $sformatf("staged layer %0d kept off the committed outputs", p));
+                  && layer_enable[p] == 1'b0 && key_source[p] == 1'b0 && key_colour[p] == {10'd105, 10'd167},
+                  $sformatf("staged layer %0d kept off the committed outputs", p));
         register_write_packet(12'h00A, 32'h1);
         expect_register(12'h00A, 32'h0000_0001);
         check(background_enable == 1'b1, "background enable output");
@@ -643,6 +648,8 @@ module bridge_tb;
             check(key_gain[p] == 12'(300 + p), $sformatf("key gain %0d output", p));
             check(key_opacity[p] == 11'(900 + p), $sformatf("opacity %0d output", p));
             check(layer_enable[p] == 1'(p % 2), $sformatf("layer enable %0d output", p));
+            check(key_source[p] == 1'((p + 1) % 2), $sformatf("key source %0d output", p));
+            check(key_colour[p] == {10'(200 + p), 10'(300 + p)}, $sformatf("key colour %0d output", p));
         end
 
         // Check pixel-domain status in the memory domain
@@ -1359,14 +1366,19 @@ module bridge_tb;
 
         // A memory reset returns both sets to reset values and drops held commands
         register_write_packet(12'h016, 32'd900);
+        register_write_packet(12'h019, 32'd1);
+        register_write_packet(12'h01A, 32'h0123_0321);
         register_write_packet(12'h00A, 32'h1);
         register_write_packet(12'h051, 32'hA);
         settle(20);
         pulse_reset_memory(3);
         settle(50);
         check(key_gain[0] == 12'd256 && committed_count == 8'd0, "committed set after a memory reset");
+        check(key_source[0] == 1'b0 && key_colour[0] == {10'd105, 10'd167}, "committed key source and colour after a memory reset");
         recover_import();
         expect_register(12'h016, 32'd256);
+        expect_register(12'h019, 32'd0);
+        expect_register(12'h01A, 32'h0069_00A7);
         expect_register(12'h051, 32'd0);
         expect_register(12'h00A, {16'd0, commits_applied, 7'd0, commits_applied != 8'd0});
         field_line <= 11'd100;
