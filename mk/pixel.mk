@@ -107,7 +107,43 @@ pixel-lint:
 	@verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module pixel_path $(PIXEL_RTL)
 	@echo "pixel: lint clean"
 
-TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt
+# The one-chain mix rounding must equal the rounding of release 1.0 on every
+# input, and each planted wrong rounding must break the proof
+PIXEL_PROOF = yosys -q -l $(2) -p "read_slang $(1) $(PIXEL_TB)/mix_rounding_proof.sv --top mix_rounding_proof; \
+	prep -top mix_rounding_proof; flatten; sat -prove same 1 -verify -show-inputs" > /dev/null 2>&1
+PIXEL_PROOF_PLANTS := video key
+PIXEL_PROOF_video := /21:10/s/weighted\[9\]}/weighted[8]}/
+PIXEL_PROOF_key := /19:10/s/weighted\[9\]}/weighted[8]}/
+
+.PHONY: pixel-proof pixel-proof-planted
+
+pixel-proof:
+	@mkdir -p $(PIXEL_BUILD)/proof
+	@echo "pixel: proving the mix rounding of rtl/keyer_mix.sv equal to release 1.0"
+	@$(call PIXEL_PROOF,rtl/keyer_mix.sv,$(PIXEL_BUILD)/proof/proof.log) \
+		|| { echo "pixel: FAIL, mix rounding proof failed or did not run"; tail -20 $(PIXEL_BUILD)/proof/proof.log; exit 1; }
+	@grep -q "SAT proof finished - no model found: SUCCESS" $(PIXEL_BUILD)/proof/proof.log \
+		|| { echo "pixel: FAIL, no proof result in the log"; exit 1; }
+	@echo "pixel: mix rounding proved equal for Y, Cb, Cr and the key"
+
+# Move the rounding bit of one output in a copy and expect a counterexample
+define pixel_proof_plant
+	@sed -e '$(PIXEL_PROOF_$(1))' rtl/keyer_mix.sv > $(PIXEL_BUILD)/proof/keyer_mix_$(1).sv
+	@! cmp -s rtl/keyer_mix.sv $(PIXEL_BUILD)/proof/keyer_mix_$(1).sv \
+		|| { echo "pixel: FAIL, planted $(1) rounding did not apply"; exit 1; }
+	@! $(call PIXEL_PROOF,$(PIXEL_BUILD)/proof/keyer_mix_$(1).sv,$(PIXEL_BUILD)/proof/planted_$(1).log) \
+		|| { echo "pixel: FAIL, the proof passed with the $(1) rounding bit moved"; exit 1; }
+	@grep -q "SAT proof finished - model found: FAIL" $(PIXEL_BUILD)/proof/planted_$(1).log \
+		|| { echo "pixel: FAIL, the planted $(1) proof stopped without a counterexample"; exit 1; }
+	@echo "pixel: planted $(1) rounding caught by a counterexample"
+
+endef
+
+pixel-proof-planted:
+	@mkdir -p $(PIXEL_BUILD)/proof
+	$(foreach plant,$(PIXEL_PROOF_PLANTS),$(call pixel_proof_plant,$(plant)))
+
+TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt pixel-proof pixel-proof-planted
 LINT_TARGETS += pixel-lint
 
 # Out-of-context place and route, pixel clock at 100 MHz and memory clock at 125 MHz
