@@ -177,7 +177,7 @@ edge and a missing arrival file both fail.
      - 8.0
      - 1.53 (the clear by the pixel reset synchronizer was added after that
        run and is not yet measured)
-   * - Keyer settings and commit count (``pixel_path``), request,
+   * - Keyer settings and commit count (``pixel_path``, 249 bits), request,
        acknowledge, holding register, pixel reset synchronizer
      - memory, pixel
      - pixel, memory

@@ -248,6 +248,11 @@ the set when it arrives and returns the count through the pixel status.
 
 The first six settings have one copy a layer. KEY_SOURCE and KEY_COLOUR are
 new in release 1.1 and add 21 bits a layer to the 141 bits of release 1.0.
+The holding register that takes the set into the pixel domain is wider than
+the set. It carries 249 bits: the 225 setting bits, four more bits of each
+gain (the layers take KEY_GAIN zero-extended to 16 bits) and the 8-bit count
+of the commits that the set carries. Release 1.0 crossed 165 bits in the same
+way. A crossing check or a routed-delay bound must cover all 249.
 The golden image (release 1.0) has no such registers. There they read zero
 and ignore writes, so read VERSION before you select the chroma key.
 
@@ -350,7 +355,7 @@ Clock crossings
    Reset of either side         bridge and memory,      Asserted at once, released after two clocks of
                                 both                    each side, and a synchronous flush level of four
                                                         memory clocks for the decoder and the import DMA
-   Keyer settings (225 bits)    memory, pixel           Holding register, toggle request through three
+   Keyer settings (249 bits)    memory, pixel           Holding register, toggle request through three
                                                         flops, acknowledge through two
    Pixel status (47 bits)       pixel, memory           Holding register, toggle request and acknowledge
                                                         through three flops each
