@@ -81,6 +81,38 @@ The trial with the chroma key had the distance, a four-clock delay on the stored
 
 The committed module was compared with the formula in a throwaway Verilator testbench, over 119,000 pixels with random key colours, keyed-out lines and samples that stop on either pixel of a pair. It found no mismatch, and a copy that took the magnitude in two's complement failed on 71,069 pixels. The pixel unit benches do not yet test the module.
 
+## Keyer layer with the chroma key (release 1.1)
+
+The layer of release 1.1 takes its key from the stored key lane or from `chroma_distance`, which forms D from the co-sited pair at the layer input. Both pixels of a pair get D only when the take flags of both were set. The source select sits four clocks after the player register, where the distance is ready. The stored key is delayed by those four clocks, and the four-stage alpha delay of release 1.0 is gone, so both sources reach alpha on the clock that release 1.0 used. The clip subtraction is 12 bits wide. Each mix output adds the video below and rounds in one carry chain (`keyer_mix_video` and `keyer_mix_key`), because the rounding bit enters as a carry below the low bit.
+
+The release 1.1 rows come from `make pixel-ooc` (seed 1) on commit 2f6dbed. The release 1.0 rows were made with the same Yosys and nextpnr commands on the pixel RTL of commit 4016f43, copied out of git into a scratch folder. Its keyer layer gives exactly the figures of the results table above.
+
+| Unit (seed 1) | Release | LUT4 | FF | MULT18X18D | EBR | Fmax (MHz) |
+|---|---|---|---|---|---|---|
+| keyer_layer | 1.0 | 710 | 725 | 6 | 0 | 154.8 |
+| keyer_layer | 1.1 | 687 | 773 | 6 | 0 | 182.8 |
+| Four layers | 1.0 | 2,840 | 2,900 | 24 | 0 | |
+| Four layers | 1.1 | 2,748 | 3,092 | 24 | 0 | |
+| chroma_distance | 1.1 | 90 | 47 | 0 | 0 | 209.6 |
+| pixel_path, pixel clock | 1.0 | 4,914 | 5,688 | 24 | 0 | 122.8 |
+| pixel_path, pixel clock | 1.1 | 4,829 | 6,136 | 24 | 0 | 125.1 |
+| pixel_path, memory clock | 1.0 | | | | | 177.1 |
+| pixel_path, memory clock | 1.1 | | | | | 171.2 |
+
+The bar of a layer is 781 LUT4 (3,124 for four), 6 multipliers, no EBR and 100 MHz. The layer meets it with 94 LUT4 to spare and is 23 LUT4 smaller than the layer of release 1.0. Yosys maps it to 129 CCU2C and 347 LUT4, against 159 CCU2C and 294 LUT4 in release 1.0, so the carry chains saved by the mix pay for the distance and the select. The layer gains 48 flip-flops: 47 in the distance and one bit of the clip subtraction. The stored-key delay takes the 40 flip-flops of the old alpha delay. The pixel path gains 448 flip-flops, of which 252 are the 84 new setting bits in its three copies of the keyer set (boundary capture, holding register and applied set).
+
+The critical path of the layer is unchanged in kind. It runs from the alpha register through the Y mix multiplier:
+
+```
+Info: Max frequency for clock 'clk': 182.85 MHz (PASS at 100.00 MHz)
+Info:      logic  3.07  4.61 Source difference_y_MULT18X18D_A9.P20
+Info:      setup  0.00  5.47 Source weighted_y_TRELLIS_FF_Q_11.M
+```
+
+In the pixel path the worst pixel-clock path runs from the raster line register through the first-line compare and a player's take flag into the reset input of its sample register (7.99 ns). The settings crossing has 1.59 ns of routed delay into the pixel domain on seed 1.
+
+The one-chain rounding is now a project check. `make pixel-proof` runs a Yosys `sat -prove` of `keyer_mix_video` and `keyer_mix_key` against the rounding of release 1.0 over every fill, below, alpha and key input. `make pixel-proof-planted` moves the rounding bit of each form in a copy and requires a counterexample. Both are in CI.
+
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis for these runs, so hold was not checked. The units were placed alone, without the lanes, the raster or the I/O ring around them, so the figures say nothing about routing congestion in the full design.
