@@ -109,7 +109,7 @@ Info:      logic  3.07  4.61 Source difference_y_MULT18X18D_A9.P20
 Info:      setup  0.00  5.47 Source weighted_y_TRELLIS_FF_Q_11.M
 ```
 
-In the pixel path the worst pixel-clock path runs from the raster line register through the first-line compare and a player's take flag into the reset input of its sample register (7.99 ns). The settings crossing has 1.59 ns of routed delay into the pixel domain on seed 1.
+On the three other seeds (`make pixel-ooc-seeds`) the pixel path reaches 125.8, 115.7 and 119.6 MHz on the pixel clock and 173.4, 185.7 and 181.0 MHz on the memory clock. In the pixel path the worst pixel-clock path on seed 1 runs from the raster line register through the first-line compare and a player's take flag into the reset input of its sample register (7.99 ns). The settings crossing has 1.59 ns of routed delay into the pixel domain on seed 1.
 
 The one-chain rounding is now a project check. `make pixel-proof` runs a Yosys `sat -prove` of `keyer_mix_video` and `keyer_mix_key` against the rounding of release 1.0 over every fill, below, alpha and key input. `make pixel-proof-planted` moves the rounding bit of each form in a copy and requires a counterexample. Both are in CI.
 
