@@ -32,8 +32,8 @@ Units and clocks
    Background and program filters,           1      pixel             4:2:2 to 4:4:4, 4:4:4 to 4:2:2,
    crosspoint (``video_filters``,                                     clean output selection
    ``crosspoint``)
-   Keyer layer (``keyer_layer``)             4      pixel             Chroma interpolation, key gain and
-                                                                      clip, mix, alignment
+   Keyer layer (``keyer_layer``,             4      pixel             Chroma interpolation, chroma key,
+   ``chroma_distance``, ``keyer_mix``)                                key gain and clip, mix, alignment
    Link transmitter (``link_tx``)            3      SCLK, pixel       Program on the left, clean 1 and 2
                                                                       on the right
    Decode lane (``decode_lane``)             12     decode            Row decoder of one component of one
