@@ -756,6 +756,10 @@ module flash_tb;
         logic [31:0] value;
 
         stop_after_failure = $test$plusargs("stop_after_failure");
+
+        // Accept test bitstreams with fewer frames than the device
+        if ($test$plusargs("short_images"))
+            configuration.full_device = 1'b0;
         if (!$value$plusargs("factory=%s", path)) $fatal(1, "+factory= missing");
         load_factory(path);
         if (!$value$plusargs("image_a=%s", path)) $fatal(1, "+image_a= missing");
