@@ -3,8 +3,9 @@
 FLASH_BUILD := $(abspath $(BUILD))/flash
 FLASH_TB := tb/unit/flash
 FLASH_RTL := rtl/flash_writer.sv
-FLASH_TB_FILES := tb/unit/bridge/usrmclk_model.sv $(FLASH_TB)/flash_memory_model.sv \
-	$(FLASH_TB)/configuration_model.sv $(FLASH_TB)/flash_tb.sv
+FLASH_MODEL := $(FLASH_TB)/configuration_model.sv
+FLASH_TB_FILES := tb/unit/bridge/usrmclk_model.sv $(FLASH_TB)/flash_memory_model.sv $(FLASH_MODEL) \
+	$(FLASH_TB)/flash_tb.sv
 FLASH_TOOL := scripts/update_image.py
 FLASH_VERILATOR := verilator --binary --timing --assert -j 8 -O2 -Wno-fatal -Wno-DECLFILENAME \
 	-Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL
@@ -77,7 +78,7 @@ flash-test: $(FLASH_BUILD)/unit/flash_tb $(FLASH_CASES)
 TEST_TARGETS += flash-test
 
 # Each planted fault edits one line in a copy, and its named test must be the first to fail
-FLASH_FAULTS := noguard nobusy recordfirst nojump noidle
+FLASH_FAULTS := noguard nobusy recordfirst nojump noidle nocrc
 
 noguard_FLASH_FILE := rtl/flash_writer.sv
 noguard_FLASH_EDIT := s/(new_modifies \&\& flash_address < GOLDEN_BOUNDARY)/1'b0/
@@ -99,10 +100,14 @@ noidle_FLASH_FILE := rtl/flash_writer.sv
 noidle_FLASH_EDIT := s/ \&\& !reload_request \&\& flash_idle) begin/ \&\& !reload_request) begin/
 noidle_FLASH_EXPECT := FAILED reload key refused
 
+nocrc_FLASH_FILE := $(FLASH_MODEL)
+nocrc_FLASH_EDIT := s/good  = stored == expected;/good  = 1'b1;/
+nocrc_FLASH_EXPECT := FAILED corrupted image A falls back to the golden image
+
 $(FLASH_BUILD)/planted/%/result: $(FLASH_BUILD)/unit/inputs.sha256 $(FLASH_TOOL) $(FLASH_CASES)
 	@echo "flash: planting fault $*"
-	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/scripts
-	@cp $(FLASH_RTL) $(@D)/rtl/ && cp $(FLASH_TOOL) $(@D)/scripts/
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/scripts $(@D)/$(FLASH_TB)
+	@cp $(FLASH_RTL) $(@D)/rtl/ && cp $(FLASH_TOOL) $(@D)/scripts/ && cp $(FLASH_MODEL) $(@D)/$(FLASH_TB)/
 	@sed -i -e "$($*_FLASH_EDIT)" $(@D)/$($*_FLASH_FILE)
 	@if cmp -s $($*_FLASH_FILE) $(@D)/$($*_FLASH_FILE); then echo "flash: fault $* did not apply"; exit 1; fi
 	@for image in a b; do \
@@ -110,7 +115,8 @@ $(FLASH_BUILD)/planted/%/result: $(FLASH_BUILD)/unit/inputs.sha256 $(FLASH_TOOL)
 		&& python3 $(@D)/$(FLASH_TOOL) $(FLASH_BUILD)/cases/image_$$image.bin --short --boot -o $(@D)/boot_$$image.txt \
 		|| exit 1; done > $(@D)/tool.log
 	@$(FLASH_VERILATOR) --top-module flash_tb -Mdir $(@D)/obj -o $(@D)/flash_tb \
-		$(@D)/$(FLASH_RTL) $(FLASH_TB_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+		$(@D)/$(FLASH_RTL) $(subst $(FLASH_MODEL),$(@D)/$(FLASH_MODEL),$(FLASH_TB_FILES)) > $(@D)/build.log 2>&1 \
+		|| { tail -30 $(@D)/build.log; exit 1; }
 	@$(@D)/flash_tb $(FLASH_ARGUMENTS) $(foreach f,$(FLASH_SEQUENCES),+$(f)=$(@D)/$(f).txt) \
 		+stop_after_failure > $(@D)/run.log 2>&1 || true
 	@if grep -qF "$($*_FLASH_EXPECT)" $(@D)/run.log; then \

@@ -13,13 +13,14 @@ NETLIST_MODELS := $(filter-out %/BB.sv,$(RELEASE_MODELS))
 
 .PHONY: release release-timing release-seeds release-summary release-crossings release-checks \
 	endpoint-report release-bitstream release-xcheck release-xcheck-bad release-netlist release-netlist-bad \
-	release-coverage coverage-runs release-selftest
+	release-coverage coverage-runs release-selftest release-golden release-update-image release-images \
+	release-field-update
 
 FULL_TARGETS += release
 TEST_TARGETS += release-selftest
 
 RELEASE_STEPS := release-summary release-crossings release-checks release-bitstream release-xcheck \
-	release-xcheck-bad release-netlist release-netlist-bad release-coverage
+	release-xcheck-bad release-netlist release-netlist-bad release-coverage release-images release-field-update
 
 # The full-length simulations take hours, so they run side by side and beside the other steps
 RELEASE_SIMULATIONS := tbtop-full tbtop-acceptance
@@ -252,3 +253,73 @@ release-coverage: coverage-runs
 # Check the release checks themselves on inputs that must fail
 release-selftest:
 	@python3 scripts/release/selftest.py
+
+# Field update images. The golden image is release 1.0 (commit 4016f43) exported with git
+# and placed and routed by its own release flow on its committed seed. Its plain pack must
+# be release 1.0's bitstream, whose SHA-256 is recorded here.
+GOLDEN_COMMIT := 4016f43
+GOLDEN_PLAIN_BYTES := 1259363
+GOLDEN_PLAIN_SHA256 := 08a4bdea4dbd3d64f74dffa7d690f42f949f70847f307d18e9f507c42e086c88
+IMAGE_BUILD := $(RELEASE_BUILD)/images
+GOLDEN_SOURCE := $(IMAGE_BUILD)/golden_source
+GOLDEN_ROUTED := $(GOLDEN_SOURCE)/build/release/pnr/seed1
+
+# Read the VERSION constant of a register bus source as plain hex digits
+version_of = $$(sed -n "s/.*localparam logic \[31:0\] VERSION *= *32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(1) | tr -d _ | tr a-f A-F)
+
+release-golden:
+	@mkdir -p $(GOLDEN_SOURCE)
+	@echo "release: exporting commit $(GOLDEN_COMMIT) and running its place and route of seed 1"
+	@git archive $(GOLDEN_COMMIT) | tar -x -C $(GOLDEN_SOURCE)
+	@$(MAKE) --no-print-directory -C $(GOLDEN_SOURCE) release-seeds RELEASE_SEEDS=1 BUILD=build
+	@[ "$$(cat $(GOLDEN_ROUTED)/status 2>/dev/null)" = 0 ] || { echo "release: FAIL the golden seed did not route"; exit 1; }
+	@version=$(call version_of,$(GOLDEN_SOURCE)/rtl/register_bus.sv); [ "$$version" = 00010000 ] \
+		|| { echo "release: FAIL the golden sources give VERSION $$version"; exit 1; }
+	@ecppack --compress $(GOLDEN_ROUTED)/top.config $(IMAGE_BUILD)/golden_plain.bit
+	@[ "$$(stat -c %s $(IMAGE_BUILD)/golden_plain.bit)" = $(GOLDEN_PLAIN_BYTES) ] \
+		&& echo "$(GOLDEN_PLAIN_SHA256)  $(IMAGE_BUILD)/golden_plain.bit" | sha256sum --check --quiet \
+		|| { echo "release: FAIL the rebuilt golden image does not pack to release 1.0's bitstream"; exit 1; }
+	@echo "release: the rebuild packs to release 1.0's $(GOLDEN_PLAIN_BYTES)-byte bitstream"
+	@ecppack --compress --bootaddr 0x810000 $(GOLDEN_ROUTED)/top.config $(IMAGE_BUILD)/golden.bit
+	@python3 scripts/update_image.py $(IMAGE_BUILD)/golden.bit --inspect
+
+# The second image is the committed seed of this release. FIELD_UPDATE_CONFIG can point
+# at another routed configuration, such as the golden one, to try the bench without it.
+FIELD_UPDATE_CONFIG ?= $(RELEASE_COMMITTED)/top.config
+FIELD_UPDATE_VERSION ?= 00010001
+
+release-update-image:
+	@mkdir -p $(IMAGE_BUILD)
+	@[ "$(FIELD_UPDATE_CONFIG)" != "$(RELEASE_COMMITTED)/top.config" ] || $(MAKE) --no-print-directory release-seeds
+	@version=$(call version_of,rtl/register_bus.sv); [ "$$version" = $(FIELD_UPDATE_VERSION) ] \
+		|| { echo "release: FAIL the sources give VERSION $$version, the second image must give $(FIELD_UPDATE_VERSION)"; exit 1; }
+	@echo "release: packing the second image from $(FIELD_UPDATE_CONFIG)"
+	@ecppack --compress --bootaddr 0x000000 $(FIELD_UPDATE_CONFIG) $(IMAGE_BUILD)/update.bit
+	@python3 scripts/update_image.py $(IMAGE_BUILD)/update.bit --inspect
+
+# Write the whole flash, check it against the flash map and catch its planted faults
+release-images: release-golden release-update-image
+	$(call flash_image_check,$(IMAGE_BUILD)/golden.bit,$(IMAGE_BUILD)/update.bit,$(IMAGE_BUILD))
+
+# Write the second image through the flash writer from a card that holds the golden image,
+# one case a run, three at a time
+FIELD_UPDATE_CASES := complete erase program record reload
+FIELD_UPDATE_BUILD := $(abspath $(IMAGE_BUILD))/bench
+
+release-field-update: release-images $(FLASH_BUILD)/unit/flash_tb
+	@mkdir -p $(FIELD_UPDATE_BUILD)
+	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/golden.bit --factory -o $(FIELD_UPDATE_BUILD)/factory.bin
+	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --reload -o $(FIELD_UPDATE_BUILD)/sequence.txt
+	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --boot -o $(FIELD_UPDATE_BUILD)/boot.txt
+	@echo "release: running the field update bench, cases $(FIELD_UPDATE_CASES)"
+	@printf '%s\n' $(FIELD_UPDATE_CASES) | xargs -P 3 -I{} sh -c 'start=$$(date +%s); \
+		$(FLASH_BUILD)/unit/flash_tb +whole_image={} +limit_ms=30000 +factory=$(FIELD_UPDATE_BUILD)/factory.bin \
+		+image_a=$(abspath $(IMAGE_BUILD))/update.bit +sequence_a=$(FIELD_UPDATE_BUILD)/sequence.txt \
+		+boot_a=$(FIELD_UPDATE_BUILD)/boot.txt +flash_image=$(abspath $(IMAGE_BUILD))/flash.bin \
+		> $(FIELD_UPDATE_BUILD)/{}.log 2>&1; \
+		echo "release: field update case {} took $$(( $$(date +%s) - start )) s, $$(grep -E "^[0-9]+ passed" $(FIELD_UPDATE_BUILD)/{}.log || echo "no tally")"'
+	@failed=""; for name in $(FIELD_UPDATE_CASES); do \
+		grep -q "^[1-9][0-9]* passed, 0 failed$$" $(FIELD_UPDATE_BUILD)/$$name.log || failed="$$failed $$name"; done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL field update cases:$$failed"; \
+		grep -h "^FAILED" $(addprefix $(FIELD_UPDATE_BUILD)/,$(addsuffix .log,$(FIELD_UPDATE_CASES))) | head -20; exit 1; fi
+	@echo "release: every field update case passed"

@@ -91,6 +91,7 @@ module configuration_model #(
     int          length;
 
     function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] value);
+        /* verilator no_inline_task */
         logic feedback;
         for (int bit_number = 7; bit_number >= 0; bit_number--) begin
             feedback = crc[15] ^ value[bit_number];
@@ -100,6 +101,7 @@ module configuration_model #(
     endfunction
 
     function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] value);
+        /* verilator no_inline_task */
         crc ^= {24'd0, value};
         for (int bit_number = 0; bit_number < 8; bit_number++)
             crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
@@ -128,15 +130,17 @@ module configuration_model #(
 
     // Compare the stored CRC-16 with the running one, then restart it
     task automatic check_crc(input string what, output logic good);
-        logic [15:0] expected;
-        logic [7:0]  high, low;
+        logic [15:0] expected, stored;
+        logic [7:0]  value;
         expected = crc16;
-        next_byte(high);
-        next_byte(low);
-        good  = {high, low} == expected;
+        for (int index = 0; index < 2; index++) begin
+            next_byte(value);
+            stored = {stored[7:0], value};
+        end
+        good  = stored == expected;
         crc16 = '0;
         if (!good)
-            last_reason = $sformatf("CRC-16 of %s is %04x, stored %02x%02x", what, expected, high, low);
+            last_reason = $sformatf("CRC-16 of %s is %04x, stored %04x", what, expected, stored);
     endtask
 
     // Read bytes until the preamble has passed
@@ -310,12 +314,9 @@ module configuration_model #(
                     ebr_writes++;
                 end
                 8'h7E: begin
-                    next_byte(value);
-                    for (int index = 0; index < 3; index++) begin
-                        next_byte(value);
-                        jump_target = (jump_target << 8) | int'(value);
-                    end
-                    jumped = 1'b1;
+                    next_word(word);
+                    jump_target = int'(word[23:0]);
+                    jumped      = 1'b1;
                     break;
                 end
                 8'h5E: begin
@@ -342,39 +343,46 @@ module configuration_model #(
     endtask
 
     // Configure from an address, falling back through the jump table
+    // Every load goes through one call so that the simulator builds the loader once.
     task automatic configure(input int address);
         logic loaded, jumped;
-        int   next_boot, target, unused;
+        int   next_boot, target, attempt, from;
 
         configuring = 1'b1;
         done        = 1'b0;
         configurations++;
-        load(address, loaded, next_boot, jumped, unused);
-        if (jumped) begin
-            loaded      = 1'b0;
-            last_reason = $sformatf("jump command at %06x", address);
-        end
-        if (loaded) begin
-            loaded_address = address;
-            last_reason    = "";
-        end else begin
-            fallbacks++;
-            $display("       configuration: %s, reading the jump table", last_reason);
-            load(JUMP_TABLE, loaded, next_boot, jumped, target);
-            if (jumped) begin
-                load(target, loaded, next_boot, jumped, unused);
-                loaded = loaded && !jumped;
-            end else if (loaded) begin
-                loaded      = 1'b0;
-                last_reason = "a bitstream in place of the jump table";
+        from   = address;
+        loaded = 1'b0;
+        for (attempt = 0; attempt < 3 && !loaded; attempt++) begin
+            load(from, loaded, next_boot, jumped, target);
+            if (attempt == 1) begin
+                // The jump table must hold a jump and nothing else
+                if (!jumped) begin
+                    if (loaded)
+                        last_reason = "a bitstream in place of the jump table";
+                    loaded = 1'b0;
+                    break;
+                end
+                from = target;
+            end else if (jumped || !loaded) begin
+                if (jumped)
+                    last_reason = $sformatf("jump command at %06x", from);
+                loaded = 1'b0;
+                if (attempt == 2)
+                    break;
+                fallbacks++;
+                $display("       configuration: %s, reading the jump table", last_reason);
+                from = JUMP_TABLE;
             end
-            loaded_address = loaded ? target : -1;
         end
         if (loaded) begin
-            boot_address = next_boot;
+            loaded_address = from;
+            boot_address   = next_boot;
+            last_reason    = "";
             $display("       configuration: loaded the image at %06x (%0d frames, %0d block RAM writes, control %08x), next boot address %06x",
                      loaded_address, loaded_frames, loaded_ebr_writes, loaded_control, boot_address);
         end else begin
+            loaded_address = -1;
             failures++;
             $display("       configuration: FAILED, %s, device stays unconfigured", last_reason);
         end
@@ -382,10 +390,23 @@ module configuration_model #(
         configuring = 1'b0;
     endtask
 
+    // Power-on and PROGRAMN both hand their start address to one configuring process
+    logic power_on_request = 1'b0;
+    logic reload_request   = 1'b0;
+
     task automatic power_on();
-        boot_address = 0;
-        configure(0);
+        boot_address     = 0;
+        configuring      = 1'b1;
+        power_on_request = 1'b1;
+        wait (!power_on_request);
     endtask
+
+    initial forever begin
+        wait (power_on_request || reload_request);
+        configure(power_on_request ? 0 : boot_address);
+        power_on_request = 1'b0;
+        reload_request   = 1'b0;
+    end
 
     // Take a PROGRAMN pulse that outlasts the acceptance time
     initial forever begin
@@ -396,7 +417,8 @@ module configuration_model #(
             configuring = 1'b1;
             done        = 1'b0;
             wait (programn === 1'b1);
-            configure(boot_address);
+            reload_request = 1'b1;
+            wait (!reload_request);
         end else if (programn !== 1'b0) begin
             short_pulses++;
         end

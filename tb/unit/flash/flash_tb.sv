@@ -13,6 +13,7 @@ module flash_tb;
     localparam int          RELOAD_CLOCKS  = 1250;
     localparam logic [31:0] RELOAD_KEY     = 32'h424F_4F54;
     localparam int          FLASH_BYTES    = 'h100_0000;
+    localparam int          SPARE_BLOCK    = 'hF0_0000;
 
     logic        clk_memory = 1'b0;
     logic        host_reset = 1'b1;
@@ -294,11 +295,42 @@ module flash_tb;
 
     typedef enum { RUN_COMPLETE, RUN_RESET, RUN_STOP } run_end_t;
 
-    // Run a sequence, optionally ending it at the given command of the given step
+    // Hand every sequence to one runner process, so that the simulator builds its body once
+    string      run_name;
+    run_end_t   run_ending;
+    string      run_stop_step;
+    logic [7:0] run_stop_opcode;
+    int         run_stop_count;
+    int         run_reset_delay;
+    logic       run_completed;
+    logic       run_pending = 1'b0;
+
     task automatic run_sequence(input string name, input run_end_t ending = RUN_COMPLETE,
                                 input string stop_step = "", input logic [7:0] stop_opcode = 0,
                                 input int stop_count = 0, input int reset_delay = 0,
                                 output logic completed);
+        run_name        = name;
+        run_ending      = ending;
+        run_stop_step   = stop_step;
+        run_stop_opcode = stop_opcode;
+        run_stop_count  = stop_count;
+        run_reset_delay = reset_delay;
+        run_pending     = 1'b1;
+        wait (!run_pending);
+        completed = run_completed;
+    endtask
+
+    initial forever begin
+        wait (run_pending);
+        execute_sequence(run_name, run_ending, run_stop_step, run_stop_opcode, run_stop_count, run_reset_delay,
+                         run_completed);
+        run_pending = 1'b0;
+    end
+
+    // Run a sequence, optionally ending it at the given command of the given step
+    task automatic execute_sequence(input string name, input run_end_t ending, input string stop_step,
+                                    input logic [7:0] stop_opcode, input int stop_count, input int reset_delay,
+                                    output logic completed);
         string       operation;
         string       step;
         int          register_address;
@@ -315,6 +347,10 @@ module flash_tb;
                 "step": begin
                     void'($sscanf(sequences[name][line_number], "step %s", step));
                     $display("       step %s of %s", step, name);
+                    if (ending == RUN_STOP && step == stop_step && stop_count == 0) begin
+                        $display("       host stops before step %s, line %0d", step, line_number + 1);
+                        return;
+                    end
                 end
 
                 "write": begin
@@ -406,6 +442,51 @@ module flash_tb;
         chip.golden_changes     = 0;
     endfunction
 
+    // CRC-32 of a file from its preamble, as the configuration model signs what it loads
+    function automatic logic [31:0] image_signature(input string name, input int length);
+        logic [31:0] crc = 32'hFFFF_FFFF;
+        int          start = -1;
+        for (int i = 0; i + 3 < images[name].size() && start < 0; i++)
+            if ({images[name][i], images[name][i + 1], images[name][i + 2], images[name][i + 3]} == 32'hFFFF_BDB3)
+                start = i;
+        if (start < 0 || start + length > images[name].size())
+            return 32'h0;
+        for (int i = start; i < start + length; i++) begin
+            crc ^= {24'd0, images[name][i]};
+            for (int bit_number = 0; bit_number < 8; bit_number++)
+                crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+        end
+        return ~crc;
+    endfunction
+
+    // Compare the whole flash with a file, byte for byte
+    string        flash_image_path = "";
+    byte unsigned expected [FLASH_BYTES];
+
+    task automatic compare_flash();
+        int handle, count, differences, first;
+        if (flash_image_path == "")
+            return;
+        handle = $fopen(flash_image_path, "rb");
+        check(handle != 0, $sformatf("cannot open %s", flash_image_path));
+        if (handle == 0)
+            return;
+        count = $fread(expected, handle);
+        $fclose(handle);
+        check(count == FLASH_BYTES, $sformatf("%s holds %0d bytes", flash_image_path, count));
+        differences = 0;
+        first       = -1;
+        for (int location = 0; location < FLASH_BYTES; location++)
+            if (chip.read_byte(location) != expected[location]) begin
+                differences++;
+                if (first < 0)
+                    first = location;
+            end
+        $display("       flash against %s: %0d bytes differ", flash_image_path, differences);
+        check(differences == 0, $sformatf("%0d flash bytes differ from the flash image, the first at %06x",
+                                          differences, first));
+    endtask
+
     // Tests
 
     task automatic flash_ready();
@@ -453,9 +534,99 @@ module flash_tb;
             check(completed, "boot check did not complete");
         end
         check_loaded(BOOT_ADDRESS, "after the reload");
+        check_signature(name);
         check(configuration.boot_address == 0, "second image does not return to address 0");
         check(golden_damage() == 0, "golden area changed");
         check_model_clean(0);
+        compare_flash();
+        end_test();
+    endtask
+
+    function automatic void check_signature(input string name);
+        check(configuration.loaded_signature == image_signature(name, configuration.loaded_length),
+              $sformatf("the loaded %0d bytes differ from image %s", configuration.loaded_length, name));
+    endfunction
+
+    // A reload asked for while the flash erases or programs waits for a status read that shows it idle
+    task automatic test_reload_busy(input int expected_address);
+        logic [31:0] value, status;
+        int          pulses;
+        begin_test("reload refused while the flash erases or programs, taken once it is idle");
+        clear_model_counts();
+        pulses = reload_pulses;
+        flash_ready();
+
+        register_write('h101, SPARE_BLOCK);
+        command(8'h06, 0, status);
+        command(8'hD8, 0, status);
+        check(!status[1], "erase of the spare block refused");
+        check(chip.busy(), "flash not busy after the erase command");
+        register_write('h103, RELOAD_KEY);
+        register_read('h103, value);
+        check(value[2:0] == 3'b010, $sformatf("key during an erase: FLASH_RELOAD reads %08x", value));
+
+        // Program erased bytes, which leaves the page as it was but keeps the flash busy
+        flash_ready();
+        for (int i = 0; i < 64; i++)
+            register_write('h140 + i, 32'hFFFF_FFFF);
+        register_write('h101, SPARE_BLOCK);
+        command(8'h06, 0, status);
+        command(8'h02, 256, status);
+        check(!status[1], "page program of the spare block refused");
+        check(chip.busy(), "flash not busy after the page program");
+        register_write('h103, RELOAD_KEY);
+        register_read('h103, value);
+        check(value[2:0] == 3'b010, $sformatf("key during a page program: FLASH_RELOAD reads %08x", value));
+        repeat (RELOAD_CLOCKS + 20) @(posedge clk_memory);
+        check(reload_pulses == pulses, "a refused key started a reload");
+
+        host_reload();
+        check(reload_pulses == pulses + 1, "the key was not taken once the flash was idle");
+        check_loaded(expected_address, "after the reload");
+        check(golden_damage() == 0, "golden area changed");
+        check_model_clean(0);
+        end_test();
+    endtask
+
+    // A flash fault after the update: the boot check stops, a forced reload falls back
+    task automatic test_corrupted(input string name);
+        logic completed;
+        int   location, pulses, fallbacks;
+        begin_test($sformatf("corrupted image %s falls back to the golden image", name));
+        location = IMAGE_ADDRESS + images[name].size() / 2;
+        chip.memory[location] = chip.read_byte(location) ^ 8'h10;
+        $display("       bit 4 of the flash byte at %06x inverted", location);
+        pulses      = reload_pulses;
+        expect_stop = 1'b1;
+        run_sequence({"boot ", name}, RUN_COMPLETE, "", 0, 0, 0, completed);
+        expect_stop = 1'b0;
+        check(!completed, "boot check passed");
+        check(reload_pulses == pulses, "boot check started a reload");
+        power_cycle();
+        check_loaded(0, "at power-on");
+        fallbacks = configuration.fallbacks;
+        host_reload();
+        check_loaded(0, "after the forced reload");
+        check(configuration.fallbacks == fallbacks + 1, "the jump table was not used");
+        check(golden_damage() == 0, "golden area changed");
+        end_test();
+    endtask
+
+    // Stopped after the record: the golden image boots at power-on, the boot check starts the image
+    task automatic test_stopped_before_reload(input string name);
+        logic completed;
+        int   pulses;
+        begin_test($sformatf("update with image %s stopped after the boot record, before the reload", name));
+        clear_model_counts();
+        pulses = reload_pulses;
+        run_sequence(name, RUN_STOP, "reload", 0, 0, 0, completed);
+        check(!completed, "sequence was not interrupted");
+        check(record_valid(), "no valid boot record");
+        check(image_mismatches(name) == 0, $sformatf("%0d image bytes differ", image_mismatches(name)));
+        check(reload_pulses == pulses, "a reload was started");
+        power_cycle();
+        check_loaded(0, "at power-on");
+        check(golden_damage() == 0, "golden area changed");
         end_test();
     endtask
 
@@ -523,6 +694,7 @@ module flash_tb;
         run_sequence({"boot ", name}, RUN_COMPLETE, "", 0, 0, 0, completed);
         check(completed, "boot check did not complete");
         check_loaded(BOOT_ADDRESS, "after the boot check");
+        check_signature(name);
         check_model_clean(0);
         end_test();
     endtask
@@ -751,29 +923,139 @@ module flash_tb;
         end_test();
     endtask
 
-    initial begin
+    task automatic load_inputs(input string name, input string suffix);
         string path;
+        if (!$value$plusargs({"image_", suffix, "=%s"}, path)) $fatal(1, "+image_%s= missing", suffix);
+        load_image(name, path);
+        if (!$value$plusargs({"sequence_", suffix, "=%s"}, path)) $fatal(1, "+sequence_%s= missing", suffix);
+        load_sequence(name, path);
+        if (!$value$plusargs({"boot_", suffix, "=%s"}, path)) $fatal(1, "+boot_%s= missing", suffix);
+        load_sequence({"boot ", name}, path);
+    endtask
+
+    // Run a test plan, calling each test from one place so that the simulator builds it once
+    task automatic run_plan(input string plan [$]);
+        string      kind, name, key, title, stop_step;
+        run_end_t   ending;
+        logic [7:0] stop_opcode;
+        int         stop_count, reset_delay, aborted;
+        logic       incomplete;
+        foreach (plan[index]) begin
+            name = "";
+            void'($sscanf(plan[index], "%s %s", kind, name));
+            case (kind)
+                "power_on":          test_power_on();
+                "golden_refused":    test_golden_refused();
+                "busy_refused":      test_busy_refused();
+                "jump_refused":      test_jump_table_refused();
+                "reload_refused":    test_reload_refused();
+                "reload_unanswered": test_reload_unanswered();
+                "complete":          test_complete(name);
+                "return":            test_return_to_golden();
+                "reload_busy":       test_reload_busy(BOOT_ADDRESS);
+                "corrupted":         test_corrupted(name);
+                "stopped":           test_stopped_before_reload(name);
+                "boot":              test_boot_sequence(name);
+                "after":             test_after_interruption(name, 1'b1);
+                "after_complete":    test_after_interruption(name, 1'b0);
+                "interrupted": begin
+                    void'($sscanf(plan[index], "%s %s %s", kind, name, key));
+                    case (key)
+                        "program": begin
+                            title = $sformatf("memory reset while image %s is programmed", name);
+                            ending      = RUN_RESET;
+                            stop_step   = "program";
+                            stop_opcode = 8'h02;
+                            reset_delay = 5000;
+                            aborted     = 1;
+                            incomplete  = 1'b1;
+                            stop_count = name == "U" ? 1000 : 20;
+                        end
+                        "erase_stop": begin
+                            title = $sformatf("host stops while image %s is erased", name);
+                            ending      = RUN_STOP;
+                            stop_step   = "erase";
+                            stop_opcode = 8'hD8;
+                            stop_count  = 1;
+                            reset_delay = 0;
+                            aborted     = 0;
+                            incomplete  = 1'b1;
+                        end
+                        "erase": begin
+                            title = "memory reset while a block erase runs";
+                            ending      = RUN_RESET;
+                            stop_step   = "erase";
+                            stop_opcode = 8'hD8;
+                            reset_delay = 800;
+                            aborted     = 0;
+                            incomplete  = 1'b1;
+                            stop_count = name == "U" ? 3 : 1;
+                        end
+                        "record": begin
+                            title = "memory reset while the boot record is programmed";
+                            ending      = RUN_RESET;
+                            stop_step   = "record";
+                            stop_opcode = 8'h02;
+                            stop_count  = 1;
+                            reset_delay = 900;
+                            aborted     = 1;
+                            incomplete  = 1'b0;
+                        end
+                        "before_record": begin
+                            title = "host stops before the boot record";
+                            ending      = RUN_STOP;
+                            stop_step   = "record";
+                            stop_opcode = 8'h00;
+                            stop_count  = 0;
+                            reset_delay = 0;
+                            aborted     = 0;
+                            incomplete  = 1'b0;
+                        end
+                        default: $fatal(1, "unknown interruption %s", key);
+                    endcase
+                    test_interrupted(title, name, ending, stop_step, stop_opcode, stop_count, reset_delay, aborted,
+                                     incomplete);
+                end
+                default: $fatal(1, "unknown test %s", kind);
+            endcase
+        end
+    endtask
+
+    // Short images exercise every writer rule
+    string short_plan [$] = '{
+        "power_on", "golden_refused", "busy_refused", "jump_refused", "reload_refused", "reload_unanswered",
+        "complete A", "return", "reload_busy",
+        "interrupted B program", "after B", "complete B",
+        "interrupted A erase_stop", "after A", "complete A",
+        "interrupted B erase", "after B", "complete B",
+        "interrupted A record", "after_complete A", "complete A",
+        "interrupted B before_record", "after_complete B", "complete B",
+        "stopped A", "boot A",
+        "corrupted A", "complete A",
+        "boot A"
+    };
+
+    // The release's own second image, one case a run because each update takes minutes
+    string whole_plans [string][$] = '{
+        "complete": '{"power_on", "complete U", "return", "reload_busy", "return", "corrupted U", "complete U"},
+        "erase":    '{"power_on", "interrupted U erase", "after U", "complete U"},
+        "program":  '{"power_on", "interrupted U program", "after U", "complete U"},
+        "record":   '{"power_on", "interrupted U before_record", "after_complete U", "complete U"},
+        "reload":   '{"power_on", "stopped U", "boot U"}
+    };
+
+    initial begin
+        string       path, name;
         logic [31:0] value;
 
         stop_after_failure = $test$plusargs("stop_after_failure");
+        if (!$value$plusargs("factory=%s", path)) $fatal(1, "+factory= missing");
+        load_factory(path);
+        void'($value$plusargs("flash_image=%s", flash_image_path));
 
         // Accept test bitstreams with fewer frames than the device
         if ($test$plusargs("short_images"))
             configuration.full_device = 1'b0;
-        if (!$value$plusargs("factory=%s", path)) $fatal(1, "+factory= missing");
-        load_factory(path);
-        if (!$value$plusargs("image_a=%s", path)) $fatal(1, "+image_a= missing");
-        load_image("A", path);
-        if (!$value$plusargs("image_b=%s", path)) $fatal(1, "+image_b= missing");
-        load_image("B", path);
-        if (!$value$plusargs("sequence_a=%s", path)) $fatal(1, "+sequence_a= missing");
-        load_sequence("A", path);
-        if (!$value$plusargs("sequence_b=%s", path)) $fatal(1, "+sequence_b= missing");
-        load_sequence("B", path);
-        if (!$value$plusargs("boot_a=%s", path)) $fatal(1, "+boot_a= missing");
-        load_sequence("boot A", path);
-        if (!$value$plusargs("boot_b=%s", path)) $fatal(1, "+boot_b= missing");
-        load_sequence("boot B", path);
 
         configuration.power_on();
         repeat (4) @(posedge clk_memory);
@@ -785,42 +1067,28 @@ module flash_tb;
         check(value == 32'h0080_0000, $sformatf("FLASH_BOUNDARY reads %08x", value));
         end_test();
 
-        test_power_on();
-        test_golden_refused();
-        test_busy_refused();
-        test_jump_table_refused();
-        test_reload_refused();
-        test_reload_unanswered();
-
-        test_complete("A");
-        test_return_to_golden();
-
-        test_interrupted("memory reset while image B is programmed", "B", RUN_RESET, "program", 8'h02, 20, 5000, 1, 1);
-        test_after_interruption("B", 1'b1);
-        test_complete("B");
-
-        test_interrupted("host stops while image A is erased", "A", RUN_STOP, "erase", 8'hD8, 1, 0, 0, 1);
-        test_after_interruption("A", 1'b1);
-        test_complete("A");
-
-        test_interrupted("memory reset while a block erase runs", "B", RUN_RESET, "erase", 8'hD8, 1, 800, 0, 1);
-        test_after_interruption("B", 1'b1);
-        test_complete("B");
-
-        test_interrupted("memory reset while the boot record is programmed", "A", RUN_RESET, "record", 8'h02, 1, 900, 1, 0);
-        test_after_interruption("A", 1'b0);
-        test_complete("A");
-
-        test_boot_sequence("A");
+        if ($value$plusargs("whole_image=%s", name)) begin
+            if (!whole_plans.exists(name))
+                $fatal(1, "unknown whole image case %s", name);
+            load_inputs("U", "a");
+            run_plan(whole_plans[name]);
+        end else begin
+            load_inputs("A", "a");
+            load_inputs("B", "b");
+            run_plan(short_plan);
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
 
     // Watchdog
+    int limit_ms = 2000;
+
     initial begin
-        #2s;
-        $display("FAILED watchdog: simulation ran past 2 s");
+        void'($value$plusargs("limit_ms=%d", limit_ms));
+        repeat (limit_ms) #1ms;
+        $display("FAILED watchdog: simulation ran past %0d ms", limit_ms);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
     end
