@@ -302,9 +302,10 @@ release-images: release-golden release-update-image
 	$(call flash_image_check,$(IMAGE_BUILD)/golden.bit,$(IMAGE_BUILD)/update.bit,$(IMAGE_BUILD))
 
 # Write the second image through the flash writer from a card that holds the golden image,
-# one case a run, three at a time
+# one case a run, three at a time by default
 FIELD_UPDATE_CASES := complete erase program record reload
 FIELD_UPDATE_BUILD := $(abspath $(IMAGE_BUILD))/bench
+FIELD_UPDATE_JOBS ?= 3
 
 release-field-update: release-images $(FLASH_BUILD)/unit/flash_tb
 	@mkdir -p $(FIELD_UPDATE_BUILD)
@@ -312,7 +313,7 @@ release-field-update: release-images $(FLASH_BUILD)/unit/flash_tb
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --reload -o $(FIELD_UPDATE_BUILD)/sequence.txt
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --boot -o $(FIELD_UPDATE_BUILD)/boot.txt
 	@echo "release: running the field update bench, cases $(FIELD_UPDATE_CASES)"
-	@printf '%s\n' $(FIELD_UPDATE_CASES) | xargs -P 3 -I{} sh -c 'start=$$(date +%s); \
+	@printf '%s\n' $(FIELD_UPDATE_CASES) | xargs -P $(FIELD_UPDATE_JOBS) -I{} sh -c 'start=$$(date +%s); \
 		$(FLASH_BUILD)/unit/flash_tb +whole_image={} +limit_ms=30000 +factory=$(FIELD_UPDATE_BUILD)/factory.bin \
 		+image_a=$(abspath $(IMAGE_BUILD))/update.bit +sequence_a=$(FIELD_UPDATE_BUILD)/sequence.txt \
 		+boot_a=$(FIELD_UPDATE_BUILD)/boot.txt +flash_image=$(abspath $(IMAGE_BUILD))/flash.bin \

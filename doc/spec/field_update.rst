@@ -3,12 +3,14 @@ Field update
 
 The card keeps two bitstreams in its 128 Mbit configuration flash. The golden
 image sits at the bottom, is written when the card is built, and is what the
-ECP5 loads at every power-on. The second image, which carries the field
-upgrade, sits above it and is the only bitstream that you write in the field,
-through the flash writer registers (FLASH_COMMAND, FLASH_ADDRESS,
-FLASH_BOUNDARY, FLASH_RELOAD and FLASH_PAGE in "Host interface and register
-map"). A short boot record, written after the second image has been read back,
-says that the second image is complete.
+ECP5 loads at every power-on. It is release 1.0 (VERSION reads 0x00010000),
+rebuilt from its own sources. The second image is release 1.1 (VERSION reads
+0x00010001), which adds the chroma-key source. It sits above the golden image
+and is the only bitstream that you write in the field, through the flash
+writer registers (FLASH_COMMAND, FLASH_ADDRESS, FLASH_BOUNDARY, FLASH_RELOAD
+and FLASH_PAGE in "Host interface and register map"). A short boot record,
+written after the second image has been read back, says that the second image
+is complete. Both images use the same pins and clock constraints.
 
 You start the second image from the host. While the golden image runs, you
 check the boot record and every byte of the second image, and then write the
@@ -18,6 +20,12 @@ that the golden image carries, which is the start of the second image. If the
 second image fails to load, the ECP5 falls back through the jump table in the
 last page of the flash to the golden image. An update that stops at any point
 therefore leaves a card that boots the golden image.
+
+The board has no button on PROGRAMN. The guarded FLASH_RELOAD is the only way
+to reload the card without a power cycle, because the writer refuses the key
+while the flash may be erasing or programming, and a device that reconfigures
+then reads nothing and stays unconfigured. A reload button, if a later board
+has one, must be a user input to the same guarded reload.
 
 Flash layout
 ------------
@@ -45,14 +53,12 @@ refuses every page program and erase whose address is below FLASH_BOUNDARY
 are multiples of 64 KB, and a page program wraps inside its page, so no
 accepted command can change a protected byte.
 
-The uncompressed bitstream of the LFE5U-85F grows with the block RAM contents
-that it initializes. ``ecppack`` wrote 2,106,211 bytes for the routed whole
-card and 1,927,725 bytes for a design without block RAM (run record "Field
-update runs"). The whole card's bitstream fills 8,228 pages and, behind the
-erased page, 33 blocks of 64 KB, about a quarter of the 8,257,280-byte second
-image area and of the golden area. A compressed bitstream of the whole card is
-1,274,819 bytes, so you can compress either image, but plan for the
-uncompressed size.
+Both images are packed compressed. Release 1.0 packs to 1,259,364 bytes
+with its boot address, which fills 4,920 pages and, behind the erased page,
+20 blocks of 64 KB, about a sixth of the 8,257,280-byte second image area.
+The size of a compressed bitstream depends on the design, and the
+uncompressed bitstream of the whole card is 2,106,211 bytes, so the areas
+leave room for either.
 
 Boot record
 ~~~~~~~~~~~
@@ -100,32 +106,103 @@ address 0 ("Invalid offset: 0x0").
    40-255  0xFF                             Erased
    ======  ===============================  ==============================================
 
-Boot path
----------
+Building the images
+-------------------
 
-The images are packed with these boot addresses:
+The release builds both images and the whole flash contents:
 
 .. code-block:: sh
 
-   ecppack --bootaddr 0x810000 golden.config golden.bit
-   ecppack --bootaddr 0x000000 second.config second.bit
-   scripts/update_image.py golden.bit --factory -o factory.bin
+   make release-images
 
-``ecppack`` refuses a boot address that is not a multiple of 64 KB. With
-``--bootaddr`` the routed whole card differs from a plain pack in nine bytes:
-control register 0 changes from 0x40000000 to 0x40100000, and the boot
-address bits and their frame CRCs change. ``factory.bin`` is the whole 16 MB
-flash (golden image at 0x000100, jump table at 0xFFFF00, 0xFF elsewhere), and
-you program it with a flash programmer when the card is built.
+This step runs the following, and you can run each command by hand:
+
+#. It exports the sources of release 1.0 (commit 4016f43) with
+   ``git archive`` into the build folder and runs that tree's own
+   ``make release-seeds`` on its committed seed 1. Because nextpnr gives the
+   same result for the same netlist, seed and options, the routed
+   configuration is that of release 1.0, and the step checks that its plain
+   pack (``ecppack --compress``) is release 1.0's bitstream of 1,259,363 bytes
+   by its SHA-256. It also checks that the exported register bus gives VERSION
+   0x00010000.
+#. It packs the golden image with the boot address of the second image area:
+   ``ecppack --compress --bootaddr 0x810000``.
+#. It packs the second image from seed 1 of this release's own place and
+   route: ``ecppack --compress --bootaddr 0x000000``, after checking that
+   the register bus gives VERSION 0x00010001. This file (``update.bit``) is
+   the one that the host loads.
+#. It writes the whole flash (``flash.bin``) and checks it against the flash
+   map, range by range:
+
+   .. code-block:: sh
+
+      scripts/update_image.py update.bit --flash-image golden.bit -o flash.bin
+      scripts/update_image.py update.bit --check-flash flash.bin --golden golden.bit
+
+#. It plants four faults and expects the check to refuse each one: the second
+   image one page early, the golden image at address 0, a corrupted second
+   image and a golden image packed without the boot address.
+
+Program ``flash.bin`` with a flash programmer when the card is built.
+``scripts/update_image.py golden.bit --factory -o factory.bin`` writes the
+same contents without the boot record and the second image.
+
+The outputs are in ``build/release/images``:
+
+.. table:: Image files
+
+   ==================  ================================================================
+   File                Contents
+   ==================  ================================================================
+   ``golden.bit``      Release 1.0, boot address 0x810000
+   ``update.bit``      This release, boot address 0x000000, for the host to load
+   ``flash.bin``       The whole 16 MB flash: golden image, boot record, second image
+                       and jump table
+   ``check.log``       The flash map check, one line a range
+   ==================  ================================================================
+
+``ecppack`` refuses a boot address that is not a multiple of 64 KB. The boot
+address adds one byte to the release 1.0 bitstream, because control register
+0 changes from 0x40000000 to 0x40100000 and the boot address bits and their
+frame CRCs change the compressed frames.
+
+Bitstream checks
+~~~~~~~~~~~~~~~~
+
+``scripts/update_image.py`` refuses any file that is not a complete bitstream
+for the card, and every mode but ``--factory`` and ``--flash-image`` refuses a
+bitstream whose reload does not go to 0x000000. ``--factory`` and
+``--flash-image`` refuse a golden image whose reload does not go to 0x810000.
+``--inspect`` prints what a bitstream holds. The tool reads the bitstream as
+the device does, following the description in Project Trellis, "Bitstream
+format", and ``ecppack``'s output:
+
+* It finds the preamble (FF FF BD B3), within the first 1,024 bytes when it
+  reads a flash image.
+* It walks the commands that ``ecppack`` writes and stops at any other. The
+  IDCODE must be the LFE5U-85F's (0x41113043), and the frame command must
+  carry 13,294 frames with a CRC-16 after each.
+* It checks every CRC-16 (polynomial 0x8005, no reflection, starting at
+  zero), which covers the commands since the last check or CRC reset, and
+  the dummy byte after each frame.
+* It decodes compressed frames (144 bytes each, with a prefix code over the
+  dictionary of the bitstream) and reads the boot address from bit 1135 of
+  frames 514, 516, 518, 522, 524, 526, 528 and 530, which hold flash
+  address bits 16 to 23 in that order.
+* The reload goes to that boot address only when bit 20 (multiboot) of
+  control register 0 is set, and to 0x000000 otherwise.
+
+Boot path
+---------
 
 A card then boots as follows:
 
 #. At power-on the ECP5 reads from 0x000000 and loads the golden image.
-#. The host runs the boot check (``scripts/update_image.py second.bit --boot``).
+#. The host runs the boot check (``scripts/update_image.py update.bit --boot``).
    It identifies the card and the flash, reads the boot record and compares
    it with the record of the file, and reads the second image back page by
-   page. This takes about 1.1 s at the writer's 15.6 MHz SPI clock for the
-   whole card's bitstream, plus the time in the bridge.
+   page. This takes about 0.65 s at the writer's 15.6 MHz SPI clock for a
+   bitstream of 1.26 MB, plus the time in the bridge.
 #. If every word matches, the host reads the flash status until it is idle and
    writes the reload key 0x424F4F54 to FLASH_RELOAD. If anything differs, the
    sequence stops and the card stays on the golden image.
@@ -138,8 +215,8 @@ A card then boots as follows:
 Every output stops while the device reconfigures, so start a reload only
 while the card is off air, for example right after power-on. The load time
 depends on the configuration clock that ``ecppack --freq`` sets and on
-compression. The uncompressed whole card is 16.8 Mbit, which takes about
-0.27 s at 62 MHz and 7 s at 2.4 MHz. Because the card never rewrites the
+compression. The compressed release 1.0 bitstream is 10.1 Mbit, which takes
+about 0.16 s at 62 MHz and 4.2 s at 2.4 MHz. Because the card never rewrites the
 golden image, its boot address, FLASH_RELOAD and ``reload_n`` must be in the
 golden image when the card ships.
 
@@ -153,9 +230,9 @@ refused bit of FLASH_RELOAD. Program and erase commands written while the
 pulse runs are refused.
 
 ``reload_n`` is an open-drain output: the pad is driven low during the pulse
-and floats otherwise, with its pull-up enabled, so a PROGRAMN button or the
-programming cable can drive the same line. The tristate control comes straight
-from a register in the pad's I/O cell. If the pulse ends and the card still
+and floats otherwise, with its pull-up enabled, so the programming cable can
+drive the same line. The tristate control comes straight from a register in
+the pad's I/O cell. If the pulse ends and the card still
 answers, the board has not reconfigured the device, and FLASH_RELOAD bit 3
 says so.
 
@@ -177,6 +254,8 @@ When an update goes wrong
    Record written but the update started from the  The reload goes to the golden image, because the
    second image                                    second image points at 0x000000. Run the boot
                                                    check from there to start the new second image.
+   Update stopped after the record, before the     The card stays on the golden image until you run
+   reload                                          the boot check, which then starts the new image.
    Key written while the flash may be busy, or     Refused. The pin stays high.
    without a status read since reset
    Jump table damaged as well                      The device stays unconfigured after a failed
@@ -199,11 +278,16 @@ dual-boot note. The vendor's sysCONFIG usage guide was not available and was
 not read.
 
 * A PROGRAMN pulse makes the device load from the boot address of the image
-  that runs, while a power-on always loads from 0x000000.
+  that runs, while a power-on always loads from 0x000000. The boot address is
+  the one in frames 514 to 530 and takes effect only with the multiboot bit of
+  control register 0, as ``ecppack --bootaddr`` writes them.
 * The device finds the bitstream behind an erased page at the boot address.
-* A bitstream without a preamble, or one that fails a CRC check, makes the
-  device read the jump table in the last page and load from the address in it,
-  and address 0x000000 is accepted there.
+* A bitstream without a preamble, one that fails a CRC-16 check, one with
+  another IDCODE or an unknown command, and one that runs into more than
+  4,096 dummy bytes (an erased tail) make the device read the jump table in
+  the last page and load from the address in it, and address 0x000000 is
+  accepted there. The limit of 4,096 dummy bytes belongs to the model, and
+  the device may wait longer before it gives up.
 * The device accepts a PROGRAMN low time of 10 us, and its user pins float
   while it reconfigures. The pad's own pull-up is not active then, so the
   board must pull the PROGRAMN line up with a resistor of its own, or the line
@@ -307,24 +391,52 @@ ports against a flash model and a model of the configuration logic. The flash
 model keeps its data, reports write-in-progress for 20 us after a page program
 and 100 to 300 us after an erase, ignores every command but read status while
 busy, and acts on a program or erase only when the select rises at a byte
-boundary. Its contents start as the factory image that
-``scripts/update_image.py --factory`` writes from a 3,000-byte golden test
-image, plus a pattern in the last 64 KB below the boundary. Two test images
-of 9,001 and 66,000 bytes are turned into update and boot check sequences by
-``scripts/update_image.py``. The testbench checks that no protected byte
-changes, and that the flash model saw no command while busy, no unknown opcode
-and no select with the clock high.
+boundary. The testbench checks that no protected byte changes, and that the
+flash model saw no command while busy, no unknown opcode and no select with
+the clock high.
 
 The configuration model is a testbench model of the assumed ECP5 behaviour
 above, not of the device. It holds the memory domain in reset and owns the
 flash pins while it loads. It reads the flash with the read command (0x03) at
-100 MHz on the same pins, so a read while the flash is busy returns nothing. It
-takes a PROGRAMN low of at least 1 us, loads from the boot address of the
-running image, and falls back through the jump table. The test images stand in
-for bitstreams: after the comment and the preamble they carry the boot address,
-the payload length, the payload and a CRC-32, which the model checks in place
-of the bitstream's own frame CRCs. The model searches for the preamble in the
-first 1,024 bytes.
+100 MHz on the same pins, so a read while the flash is busy returns nothing.
+It takes a PROGRAMN low of at least 1 us. It reads a real bitstream as the
+update tool does (section "Bitstream checks"): the preamble within 1,024
+bytes, the IDCODE, every CRC-16, the compressed frames, control register 0
+and the boot address bits. It then loads from the boot address of the
+running image and falls back through the jump table. It signs what it loaded
+with a CRC-32 from the preamble to program DONE, which the testbench compares
+with the file.
+
+The CI run uses small inputs. The golden image is a real ``ecppack`` bitstream
+of a small design (``tests/cases/field_update_blink.sv``), placed and routed
+in the run and packed with boot address 0x810000, so every power-on reads
+280,428 bytes. The two update images of 9,001 and 66,000 bytes are written by
+``tb/unit/flash/make_test_image.py`` in the same format with fewer frames (99
+and 741), and the model and the tool accept them only with their short-image
+switches (``+short_images``, ``--short``). ``make flash-image-test`` runs the
+flash image check of section "Building the images" on the small design with
+its four planted faults.
+
+``make release-field-update`` runs the same testbench on the release's own
+images, outside CI. The flash starts as the factory contents of the golden
+image, the host writes ``update.bit`` through the writer, and after every
+complete update the whole flash is compared byte for byte with ``flash.bin``.
+The cases run as five simulations, three at a time:
+
+.. table:: Field update cases on the release images
+
+   ============  ======================================================================
+   Case          Tests
+   ============  ======================================================================
+   complete      Complete update, reload from the second image, reload refused during
+                 an erase and a page program and taken once idle, corrupted image,
+                 retry
+   erase         Memory reset 800 clocks into the third block erase, then a retry
+   program       Memory reset 5,000 clocks into the 1,000th page program, then a retry
+   record        Host stops before the boot record, then a retry
+   reload        Host stops after the boot record, before the reload, then the boot
+                 check
+   ============  ======================================================================
 
 .. table:: Field update tests (run record "Field update runs")
 
@@ -342,9 +454,14 @@ first 1,024 bytes.
                                                      erase, while a read runs: refused, no pulse
    Reload pulse that the device does not answer      Pulse of exactly 1,250 clocks, commands       pass
                                                      refused during it, bit 3 set after it
-   Complete update (A, B, A, B, A)                   Image bytes, valid record, reload boots the   pass
-                                                     second image, which points back at 0
+   Complete update                                   Image bytes, valid record, reload boots the   pass
+                                                     second image (signature of the file), which
+                                                     points back at 0, whole flash equal to the
+                                                     flash image on the release images
    Reload from the second image                      Golden image loaded without the jump table    pass
+   Reload refused while the flash is busy            Key refused during a block erase and during   pass
+                                                     a page program, no pulse, then taken after
+                                                     a status read, second image loaded
    Memory reset while image B is programmed          Reset 5,000 clocks into the 20th page,        pass
                                                      writer idle and a command taken in the
                                                      first clock after the reset, no valid
@@ -353,13 +470,20 @@ first 1,024 bytes.
    Memory reset while a block erase runs             Flash still busy after the reset, the boot    pass
                                                      check waits for it
    Memory reset while the boot record is programmed  Image complete but no valid record            pass
+   Host stops before the boot record                 Image complete, no valid record               pass
    After each interruption                           Boot check stops without a reload, power      pass
                                                      cycle loads the golden image, a forced
                                                      reload falls back through the jump table
                                                      (or boots the complete image of the last
-                                                     case)
+                                                     two cases)
    Retry after each interruption                     Complete update as above, through the golden  pass
                                                      image when the second image ran
+   Host stops after the boot record                  Valid record, no reload, power cycle loads    pass
+                                                     the golden image, the boot check then
+                                                     starts the second image
+   Corrupted image                                   One flash bit inverted: the boot check        pass
+                                                     stops, a forced reload fails a frame CRC-16
+                                                     and falls back to the golden image
    Power cycle and boot check                        Golden image at power-on, the boot check      pass
                                                      starts the second image
    Golden area refused                               Program and erase at 0x7FFF00, 0x7FFFFF,      pass
@@ -369,17 +493,19 @@ first 1,024 bytes.
    Command and address written while busy            Second command refused, address kept          pass
    ================================================  ============================================  ======
 
-``make flash-test-planted`` plants five faults in copies and checks that each
+``make flash-test-planted`` plants six faults in copies and checks that each
 one is caught by its named test: the golden guard removed from the writer
 (golden area refused), the jump table guard removed (jump table block
 refused), the flash idle condition removed from the key (reload key refused),
-the busy refusal removed (command and address written while busy), and the
-boot record written before the image in the update tool (memory reset while
-image B is programmed).
+the busy refusal removed (command and address written while busy), the boot
+record written before the image in the update tool (memory reset while image
+B is programmed), and the CRC-16 check removed from the configuration model
+(corrupted image).
 
 Not covered: the register bus and the bridge in front of the writer, the
 ``reload_n`` pad and its I/O register (checked only for a known level in the
-four-state run of the card), the real ECP5 configuration logic and bitstream
-format, the delay of the SPI clock through ``USRMCLK`` and the board, the
-flash's real timing, flashes with 4-byte addresses, a power loss in the middle
-of a page program, and any test on hardware.
+four-state run of the card), the real ECP5 configuration logic, the meaning
+of any configuration bit other than the boot address, the delay of the SPI
+clock through ``USRMCLK`` and the board, the flash's real timing, flashes with
+4-byte addresses, a power loss in the middle of a page program, and any test
+on hardware.

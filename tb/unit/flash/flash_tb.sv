@@ -75,6 +75,7 @@ module flash_tb;
         test_name     = name;
         test_failures = 0;
         $display("RUN    %s", name);
+        $fflush();
     endtask
 
     function automatic void check(input logic condition, input string message);
@@ -157,6 +158,8 @@ module flash_tb;
     endtask
 
     // Factory contents: golden image and jump table, with a pattern just below the boundary
+    // on the short images. The release images leave it out to compare the whole flash.
+    bit guard_pattern = 1'b1;
     byte unsigned factory_bytes [FLASH_BYTES];
     byte unsigned protected_bytes [int];
 
@@ -180,8 +183,9 @@ module flash_tb;
         for (int location = 0; location < FLASH_BYTES; location++)
             if (factory_bytes[location] != 8'hFF)
                 protected_bytes[location] = factory_bytes[location];
-        for (int location = 'h7F_0000; location < 'h80_0000; location++)
-            protected_bytes[location] = pattern_byte(location);
+        if (guard_pattern)
+            for (int location = 'h7F_0000; location < 'h80_0000; location++)
+                protected_bytes[location] = pattern_byte(location);
         foreach (protected_bytes[location])
             chip.memory[location] = protected_bytes[location];
         $display("loaded factory image %s, %0d protected bytes", path, protected_bytes.size());
@@ -347,6 +351,7 @@ module flash_tb;
                 "step": begin
                     void'($sscanf(sequences[name][line_number], "step %s", step));
                     $display("       step %s of %s", step, name);
+                    $fflush();
                     if (ending == RUN_STOP && step == stop_step && stop_count == 0) begin
                         $display("       host stops before step %s, line %0d", step, line_number + 1);
                         return;
@@ -962,17 +967,17 @@ module flash_tb;
                     void'($sscanf(plan[index], "%s %s %s", kind, name, key));
                     case (key)
                         "program": begin
-                            title = $sformatf("memory reset while image %s is programmed", name);
+                            title       = $sformatf("memory reset while image %s is programmed", name);
                             ending      = RUN_RESET;
                             stop_step   = "program";
                             stop_opcode = 8'h02;
                             reset_delay = 5000;
                             aborted     = 1;
                             incomplete  = 1'b1;
-                            stop_count = name == "U" ? 1000 : 20;
+                            stop_count  = name == "U" ? 1000 : 20;
                         end
                         "erase_stop": begin
-                            title = $sformatf("host stops while image %s is erased", name);
+                            title       = $sformatf("host stops while image %s is erased", name);
                             ending      = RUN_STOP;
                             stop_step   = "erase";
                             stop_opcode = 8'hD8;
@@ -982,17 +987,17 @@ module flash_tb;
                             incomplete  = 1'b1;
                         end
                         "erase": begin
-                            title = "memory reset while a block erase runs";
+                            title       = "memory reset while a block erase runs";
                             ending      = RUN_RESET;
                             stop_step   = "erase";
                             stop_opcode = 8'hD8;
                             reset_delay = 800;
                             aborted     = 0;
                             incomplete  = 1'b1;
-                            stop_count = name == "U" ? 3 : 1;
+                            stop_count  = name == "U" ? 3 : 1;
                         end
                         "record": begin
-                            title = "memory reset while the boot record is programmed";
+                            title       = "memory reset while the boot record is programmed";
                             ending      = RUN_RESET;
                             stop_step   = "record";
                             stop_opcode = 8'h02;
@@ -1002,7 +1007,7 @@ module flash_tb;
                             incomplete  = 1'b0;
                         end
                         "before_record": begin
-                            title = "host stops before the boot record";
+                            title       = "host stops before the boot record";
                             ending      = RUN_STOP;
                             stop_step   = "record";
                             stop_opcode = 8'h00;
@@ -1049,6 +1054,7 @@ module flash_tb;
         logic [31:0] value;
 
         stop_after_failure = $test$plusargs("stop_after_failure");
+        guard_pattern      = !$test$plusargs("whole_image");
         if (!$value$plusargs("factory=%s", path)) $fatal(1, "+factory= missing");
         load_factory(path);
         void'($value$plusargs("flash_image=%s", flash_image_path));
