@@ -64,8 +64,8 @@ def crc16(crc, data):
     return crc
 
 
+# Decode one compressed frame, which starts on a byte boundary, and give its stored length
 def decompress_frame(data, offset, frame_bytes, dictionary):
-    """Decode one compressed frame, which starts on a byte boundary, and return it with its stored length."""
     window = data[offset:offset + 2 * frame_bytes]
     bits = bin(int.from_bytes(window, "big") | (1 << 8 * len(window)))[3:]
     frame = bytearray()
@@ -87,9 +87,8 @@ def decompress_frame(data, offset, frame_bytes, dictionary):
     return bytes(frame), (position + 7) // 8
 
 
+# Walk the commands of a bitstream as the device does, checking every CRC-16
 class Bitstream:
-    """Walk the command stream of an ECP5 bitstream and check every CRC, as the device does."""
-
     def __init__(self, data, start=0, window=None, full_device=True):
         self.data = data
         self.idcode = None
@@ -380,8 +379,8 @@ def whole_flash(golden, image):
     return flash
 
 
+# Byte ranges of the flash map with their contents, None for erased
 def flash_map(golden, image):
-    """Every byte range of the flash map with the bytes that it must hold, None for erased."""
     record = boot_record(image, IMAGE_ADDRESS)
     golden_end = GOLDEN_ADDRESS + len(golden)
     image_end = IMAGE_ADDRESS + len(image)

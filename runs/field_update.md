@@ -2,6 +2,62 @@
 
 The flash writer (`rtl/flash_writer.sv`) was run through its register ports in Verilator 5.046 against the flash model in `tb/unit/flash`, with register sequences written by `scripts/update_image.py`. The bitstream figures come from `ecppack` and `ecpmulti` (Project Trellis 1.4-12-ge821bcb) on the routed whole card, seed 1, from the `top` snapshot in the build folder.
 
+## Release images and the real bitstream format (commits 4c2c7e5 to RECORDCOMMIT)
+
+These runs rebuilt release 1.0 as the golden image, taught the update tool and the configuration model the real ECP5 bitstream, and ran the field update bench on whole images. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1, `ecppack` 1.4-12-ge821bcb and Verilator 5.046, on a machine shared with other jobs at a load average of 22 to 35 on 15 cores.
+
+### Golden image
+
+The sources of commit 4016f43 were exported with `git archive` into the build folder and that tree's own `make release-seeds RELEASE_SEEDS=1` was run. Its synthesized netlist has the same SHA-256 as release 1.0's (`795302436092…`), seed 1 routed in 1,176 s, and its `top.config` is byte for byte release 1.0's seed 1. The plain pack is release 1.0's bitstream:
+
+```
+-rw-r--r-- 1 root root 1259363 Dec 23 06:05 plain.bit
+plain pack identical to release 1.0
+08a4bdea4dbd3d64f74dffa7d690f42f949f70847f307d18e9f507c42e086c88  plain.bit
+update_image: IDCODE 0x41113043, control 0 0x40100000, 13294 compressed frames, 81 block RAM writes, next boot address 0x810000
+```
+
+`make release-golden` now makes this check against the recorded size and SHA-256, and the golden image packed with `--bootaddr 0x810000` is 1,259,364 bytes. The boot address moves the compressed frames behind it by a few bits, so 22,887 bytes differ from the plain pack.
+
+### Bitstream format
+
+The boot address was located by unpacking a small design packed with and without `--bootaddr 0x810000` (`ecpunpack`). The only difference is `word: BOOTADDR 10000001` in tile `MIB_R95C5:EFB1_PICB1`, whose bits the Trellis database gives as bit 1 of frame offsets 46, 48, 50, 54, 56, 58, 60 and 62, counted from the tile's frame 468 and bit 1134. Packs with 0x010000 and 0x800000 each change one byte, 2,320 bytes (16 frames) apart, which puts address bit 16 in frame 514 and bit 23 in frame 530. Control register 0 carries the multiboot flag (0x00100000) with any `--bootaddr`, 0 included.
+
+The tool's parser read every bitstream at hand without a CRC-16 failure: the small design plain and compressed, with and without boot addresses, and release 1.0's seed 1 with its 81 block RAM writes. The uncompressed frame CRC covers the dummy byte after the previous frame's CRC, as `ecppack` writes it. Parsing the whole card takes 1.4 s.
+
+### Flash image check
+
+`make flash-image-test` (CI) places and routes the small design in about 3 s, packs it as a golden and a second image, writes the whole flash and checks it in 10 s. The check passes on the written image and fails on each planted fault:
+
+```
+flash: caught: update_image: 0x810000 to 0x8100ff erased page at the boot address FAIL, 240 bytes differ, the first at 0x810001 (0x00 for 0xff)
+flash: caught: update_image: 0x000000 to 0x0000ff erased page at address 0 FAIL, 240 bytes differ, the first at 0x000001 (0x00 for 0xff)
+flash: caught: update_image: not a bitstream for this card: CRC-16 of frame 6637 at 0x223c8 is 0x4786, stored 0xff00
+flash: caught: update_image: the bitstream boots 0x000000 on a reload, expected 0x810000
+```
+
+`make release-images` ran the same check on the rebuilt golden image and, as a stand-in second image, release 1.0's routed configuration packed with `--bootaddr 0x000000` (`FIELD_UPDATE_CONFIG` pointed at it and `FIELD_UPDATE_VERSION=00010000`), because the 1.1 design was not routed in this branch. All eleven ranges, the three read-backs and the record fields passed, and the four faults were caught, the corrupted image at frame 7771.
+
+### Flash bench
+
+The configuration model now reads the real format, so the CI bench boots the small design's golden bitstream (280,428 bytes) at every power-on and fallback, and the update test images are short bitstreams of 99 and 741 frames in the same format. The first build of the extended bench did not finish: g++ compiled one generated file of 61.6 MB for 28 minutes before it was stopped. Verilator had inlined the model's byte reader, with its two CRCs, into every call of the loader and every call of the configuration task, and every test task into the test list. The model now loads through one call in one process, the CRC functions are not inlined, and the testbench calls each test from one place in a table-driven plan.
+
+| Flash bench build | Largest generated file | Build |
+|---|---|---|
+| First extended bench | 61.6 MB | stopped after 28 min |
+| One loader call, CRC functions not inlined, one call a test | 2.6 MB | 60 s |
+
+`make flash-test` then gave 40 passed, 0 failed in 834 ms of simulated time and 211 s of simulation at 3.9 ms/s. The corrupted image test shows the CRC at work:
+
+```
+       bit 4 of the flash byte at 811294 inverted
+       sequence boot A stops at line 1197 in step check-image
+       configuration: CRC-16 of frame 49 at 8111a7 is e2f7, stored d908, reading the jump table
+PASS   corrupted image A falls back to the golden image
+```
+
+BENCHRESULTS
+
 ## Boot path and reload pin (commits 3eecf56 to 94ac7d1)
 
 These runs added the reload pin, the jump table guard and the configuration model, and traced the unknown flash chip select of the four-state run. The synthesis, pack and out-of-context runs read the RTL of commit 6496de4, which the later commits change only in comments and alignment. Tools were Verilator 5.046, Icarus 13, Yosys 0.69 and nextpnr-ecp5 0.11.1 with `ecppack` and `ecpmulti` 1.4-12-ge821bcb.
