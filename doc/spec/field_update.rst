@@ -340,9 +340,9 @@ The boot check (``--boot``) runs Identify, then reads the record and every
 page of the image back against the file, and ends with the Reload step.
 
 With the flash timing assumed from a W25Q128-class data sheet (page program
-at most 3 ms, 64 KB erase at most 2 s), the whole card's bitstream takes at
-most 66 s to erase and 25 s to program. Shifting the pages out and back takes
-another 2.2 s at 15.6 MHz. The time spent in the bridge and in the host's USB
+at most 3 ms, 64 KB erase at most 2 s), a bitstream of 4,920 pages in 20
+blocks takes at most 40 s to erase and 15 s to program. Shifting the pages
+out and back takes another 1.3 s at 15.6 MHz. The time spent in the bridge and in the host's USB
 stack is not included.
 
 When a step fails

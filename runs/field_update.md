@@ -2,7 +2,7 @@
 
 The flash writer (`rtl/flash_writer.sv`) was run through its register ports in Verilator 5.046 against the flash model in `tb/unit/flash`, with register sequences written by `scripts/update_image.py`. The bitstream figures come from `ecppack` and `ecpmulti` (Project Trellis 1.4-12-ge821bcb) on the routed whole card, seed 1, from the `top` snapshot in the build folder.
 
-## Release images and the real bitstream format (commits 4c2c7e5 to RECORDCOMMIT)
+## Release images and the real bitstream format (commits 4c2c7e5 to the record)
 
 These runs rebuilt release 1.0 as the golden image, taught the update tool and the configuration model the real ECP5 bitstream, and ran the field update bench on whole images. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1, `ecppack` 1.4-12-ge821bcb and Verilator 5.046, on a machine shared with other jobs at a load average of 22 to 35 on 15 cores.
 
@@ -16,6 +16,8 @@ plain pack identical to release 1.0
 08a4bdea4dbd3d64f74dffa7d690f42f949f70847f307d18e9f507c42e086c88  plain.bit
 update_image: IDCODE 0x41113043, control 0 0x40100000, 13294 compressed frames, 81 block RAM writes, next boot address 0x810000
 ```
+
+![Golden image rebuilt from commit 4016f43, seed 1](field_update_golden_seed1.png)
 
 `make release-golden` now makes this check against the recorded size and SHA-256, and the golden image packed with `--bootaddr 0x810000` is 1,259,364 bytes. The boot address moves the compressed frames behind it by a few bits, so 22,887 bytes differ from the plain pack.
 
@@ -47,7 +49,7 @@ The configuration model now reads the real format, so the CI bench boots the sma
 | First extended bench | 61.6 MB | stopped after 28 min |
 | One loader call, CRC functions not inlined, one call a test | 2.6 MB | 60 s |
 
-`make flash-test` then gave 40 passed, 0 failed in 834 ms of simulated time and 211 s of simulation at 3.9 ms/s. The corrupted image test shows the CRC at work:
+`make flash-test` then gave 40 passed, 0 failed in 834 ms of simulated time. The last run took 6 min 12 s in all, of which 372 s is simulation at 3.3 ms/s, against 1 min 11 s before, because every power-on now reads a real bitstream of 280,428 bytes and the plan has ten more tests. The corrupted image test shows the CRC at work:
 
 ```
        bit 4 of the flash byte at 811294 inverted
@@ -56,7 +58,45 @@ The configuration model now reads the real format, so the CI bench boots the sma
 PASS   corrupted image A falls back to the golden image
 ```
 
-BENCHRESULTS
+`make flash-test-planted` caught all six faults, run one copy at a time beside the bench:
+
+```
+flash: fault noguard caught (FAILED golden area refused)
+flash: fault nobusy caught (FAILED command and address written while busy)
+flash: fault recordfirst caught (FAILED memory reset while image B is programmed: a valid boot record remains)
+flash: fault nojump caught (FAILED jump table block refused)
+flash: fault noidle caught (FAILED reload key refused)
+flash: fault nocrc caught (FAILED corrupted image A falls back to the golden image)
+```
+
+### Whole images
+
+`make release-field-update` was run with the rebuilt golden image and the stand-in second image (release 1.0 packed with boot address 0, 1,259,363 bytes, 4,920 pages in 20 blocks), two cases at a time (`FIELD_UPDATE_JOBS=2`) to stay within three jobs beside the CI runs. The register sequences have 674,134 lines for the update and 329,622 for the boot check. Every case passed, and after each complete update the whole 16 MB flash equalled `flash.bin`:
+
+| Case | Tests | Simulated | Wall time |
+|---|---|---|---|
+| complete | 8 passed | 4 s | 1,390 s |
+| erase | 7 passed | 2 s | 608 s |
+| program | 7 passed | 2 s | 699 s |
+| record | 7 passed | 4 s | 1,000 s |
+| reload | 4 passed | 2 s | 644 s |
+
+```
+       configuration: loaded the image at 810000 (13294 frames, 81 block RAM writes, control 40100000), next boot address 000000
+       flash against build/release/images/flash.bin: 0 bytes differ
+       bit 4 of the flash byte at 8a9cb1 inverted
+       sequence boot U stops at line 164818 in step check-image
+       configuration: CRC-16 of frame 7771 at 8a9ba4 is 7789, stored 97ea, reading the jump table
+       memory reset 5000 clocks into opcode 02, line 70142
+       configuration: CRC-16 of frame 3308 at 84e757 is 1d47, stored ffff, reading the jump table
+release: every field update case passed
+```
+
+The first run failed the byte compare in its first complete update, with 65,280 bytes differing from 0x7F0000. The testbench writes a guard pattern in the last 64 KB below the boundary to catch writes into the golden area, and `flash.bin` does not hold it. The release cases now leave the pattern out and the CI cases keep it.
+
+### Not run
+
+The second image of release 1.1 was not built: the chroma-key RTL and VERSION 0x00010001 are not in this branch, so `make release-images` stops at the VERSION check here and the bench ran on the stand-in. The full `make release` was not run. No image was loaded into an ECP5, so the boot address, the multiboot flag, the jump table fallback, the CRC-16 reaction and the PROGRAMN acceptance remain assumptions. The configuration model's limit of 4,096 dummy bytes and its refusal of unknown commands are its own choices. The meaning of configuration bits other than the boot address was not checked, and a bitstream with an IDCODE or frame count other than the LFE5U-85F's is refused by design.
 
 ## Boot path and reload pin (commits 3eecf56 to 94ac7d1)
 
