@@ -270,6 +270,7 @@ version_of = $$(sed -n "s/.*localparam logic \[31:0\] VERSION *= *32'h\([0-9A-Fa
 release-golden:
 	@mkdir -p $(GOLDEN_SOURCE)
 	@echo "release: exporting commit $(GOLDEN_COMMIT) and running its place and route of seed 1"
+	@find $(GOLDEN_SOURCE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	@git archive $(GOLDEN_COMMIT) | tar -x -C $(GOLDEN_SOURCE)
 	@$(MAKE) --no-print-directory -C $(GOLDEN_SOURCE) release-seeds RELEASE_SEEDS=1 BUILD=build
 	@[ "$$(cat $(GOLDEN_ROUTED)/status 2>/dev/null)" = 0 ] || { echo "release: FAIL the golden seed did not route"; exit 1; }
@@ -290,9 +291,9 @@ FIELD_UPDATE_VERSION ?= 00010001
 
 release-update-image:
 	@mkdir -p $(IMAGE_BUILD)
-	@[ "$(FIELD_UPDATE_CONFIG)" != "$(RELEASE_COMMITTED)/top.config" ] || $(MAKE) --no-print-directory release-seeds
 	@version=$(call version_of,rtl/register_bus.sv); [ "$$version" = $(FIELD_UPDATE_VERSION) ] \
 		|| { echo "release: FAIL the sources give VERSION $$version, the second image must give $(FIELD_UPDATE_VERSION)"; exit 1; }
+	@[ "$(FIELD_UPDATE_CONFIG)" != "$(RELEASE_COMMITTED)/top.config" ] || $(MAKE) --no-print-directory release-seeds
 	@echo "release: packing the second image from $(FIELD_UPDATE_CONFIG)"
 	@ecppack --compress --bootaddr 0x000000 $(FIELD_UPDATE_CONFIG) $(IMAGE_BUILD)/update.bit
 	@python3 scripts/update_image.py $(IMAGE_BUILD)/update.bit --inspect
