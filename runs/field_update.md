@@ -19,7 +19,7 @@ update_image: IDCODE 0x41113043, control 0 0x40100000, 13294 compressed frames, 
 
 ![Golden image rebuilt from commit 4016f43, seed 1](field_update_golden_seed1.png)
 
-`make release-golden` now makes this check against the recorded size and SHA-256, and the golden image packed with `--bootaddr 0x810000` is 1,259,364 bytes. The boot address moves the compressed frames behind it by a few bits, so 22,887 bytes differ from the plain pack.
+`make release-golden` now makes this check against the recorded size and SHA-256, and the golden image packed with `--bootaddr 0x810000` is 1,259,364 bytes. With a wrong SHA-256 given on the command line the step stopped with `release: FAIL the rebuilt golden image does not pack to release 1.0's bitstream`, and `make release-update-image` stops in this branch with `release: FAIL the sources give VERSION 00010000, the second image must give 00010001`. The boot address moves the compressed frames behind it by a few bits, so 22,887 bytes differ from the plain pack.
 
 ### Bitstream format
 
