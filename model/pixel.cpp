@@ -66,6 +66,38 @@ void program_filter(const uint16_t* cb, const uint16_t* cr, uint16_t* chroma)
     }
 }
 
+int chroma_distance(int cb, int cr, int key_cb, int key_cr)
+{
+    // Take one's complement magnitudes, so that -1 and 0 both give 0
+    auto magnitude = [](int difference) { return difference >= 0 ? difference : -difference - 1; };
+    int blue = magnitude(cb - key_cb);
+    int red = magnitude(cr - key_cr);
+    return std::max(blue, red) + (std::min(blue, red) >> 1);
+}
+
+void layer_key(const Line422& line, const bool* valid, const LayerSettings& settings, uint16_t* key)
+{
+    if (settings.key_source == KeySource::stored) {
+        for (int pixel = 0; pixel < kActiveWidth; ++pixel)
+            key[pixel] = valid[pixel] ? line.k[pixel] : 0;
+        return;
+    }
+
+    // Give both pixels of a pair the distance of Cb at the even and Cr at the odd sample
+    for (int pixel = 0; pixel < kActiveWidth; pixel += 2) {
+        int distance = chroma_distance(line.c[pixel], line.c[pixel + 1], settings.key_cb, settings.key_cr);
+        key[pixel] = static_cast<uint16_t>(valid[pixel] ? distance : 0);
+        key[pixel + 1] = static_cast<uint16_t>(valid[pixel + 1] ? distance : 0);
+    }
+}
+
+void layer_key(const Line422& line, bool valid, const LayerSettings& settings, uint16_t* key)
+{
+    bool flags[kActiveWidth];
+    std::fill(std::begin(flags), std::end(flags), valid);
+    layer_key(line, flags, settings, key);
+}
+
 int key_gain(int key, const LayerSettings& settings)
 {
     long product = static_cast<long>(key - settings.clip) * settings.gain;
@@ -106,7 +138,9 @@ Line422 compose_program(const Line422& background, bool link_lost, const PlayerL
     // Lay players 0 to 3 over the background in turn
     Line444 fill;
     for (int player = 0; player < kPlayers; ++player) {
-        to_444(players[player].on_air ? players[player].line : black_line(0), fill);
+        const Line422& samples = players[player].on_air ? players[player].line : black_line(0);
+        to_444(samples, fill);
+        layer_key(samples, players[player].on_air, settings.layer[player], fill.k);
         keyer_layer(fill, settings.layer[player], mix);
     }
 

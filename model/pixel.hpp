@@ -24,10 +24,19 @@ struct Line444 {
     uint16_t k[kActiveWidth];
 };
 
+// Key colour at reset: BT.709 100% green at 10 bits
+constexpr uint16_t kKeyCb = 167;
+constexpr uint16_t kKeyCr = 105;
+
+enum class KeySource : uint8_t { stored = 0, chroma = 1 };
+
 struct LayerSettings {
     uint16_t clip = 0;       // C, 10 bits
     uint16_t gain = 256;     // G, 256 is unity
     uint16_t opacity = 1024; // O, 1024 is unity and larger values act as 1024
+    KeySource key_source = KeySource::stored;
+    uint16_t key_cb = kKeyCb; // Cb0
+    uint16_t key_cr = kKeyCr; // Cr0
 };
 
 struct PixelSettings {
@@ -52,12 +61,24 @@ void to_444(const Line422& line, Line444& out);
 // 4:4:4 back to 4:2:2 with (1, 2, 1) / 4 at each co-sited pixel, ends repeated
 void program_filter(const uint16_t* cb, const uint16_t* cr, uint16_t* chroma);
 
+// Distance of a Cb, Cr pair from the key colour, 0 to 1534
+int chroma_distance(int cb, int cr, int key_cb, int key_cr);
+
+// Key that enters the clip stage for each pixel of a player line as the layer receives it.
+// The chroma key of a pixel is the distance of its co-sited pair, zero where the sample
+// is not valid.
+void layer_key(const Line422& line, const bool* valid, const LayerSettings& settings, uint16_t* key);
+
+// The same for a line that is valid throughout, or keyed out throughout
+void layer_key(const Line422& line, bool valid, const LayerSettings& settings, uint16_t* key);
+
 int key_gain(int key, const LayerSettings& settings);
 int key_alpha(int gained_key, int opacity);
 int mix_sample(int below, int fill, int alpha);
 int mix_key(int key_below, int alpha);
 
-// Mix one 4:4:4 fill and key over the result of the layer below, in place
+// Mix one 4:4:4 fill over the result of the layer below, in place. The fill's key is the
+// one that enters the clip stage (layer_key), not the stored key.
 void keyer_layer(const Line444& fill, const LayerSettings& settings, Line444& below);
 
 // Program active line: background (black and key zero when the link is lost), four layers,

@@ -113,7 +113,7 @@ def reference_decoder(build):
     print("model: independent Python decoder on every clip type and lane", flush=True)
     script = os.path.join(MODEL, "tests", "reference_decoder.py")
     passed = failed = 0
-    for clip in ("noise", "bars", "zoneplate", "keyshapes", "text", "still"):
+    for clip in ("noise", "bars", "zoneplate", "keyshapes", "text", "still", "keygreen", "keyskin"):
         for lane in ("luma", "chroma", "key"):
             folder = os.path.join(build, "reference", "%s_%s" % (clip, lane))
             made = run([os.path.join(build, "codec_vectors"), "--type", clip, "--lane", lane,

@@ -412,3 +412,5 @@ TEST_CASE(codec_round_trip_zoneplate) { round_trip_rows(ClipType::zoneplate); }
 TEST_CASE(codec_round_trip_keyshapes) { round_trip_rows(ClipType::keyshapes); }
 TEST_CASE(codec_round_trip_text) { round_trip_rows(ClipType::text); }
 TEST_CASE(codec_round_trip_still) { round_trip_rows(ClipType::still); }
+TEST_CASE(codec_round_trip_keygreen) { round_trip_rows(ClipType::keygreen); }
+TEST_CASE(codec_round_trip_keyskin) { round_trip_rows(ClipType::keyskin); }

@@ -14,7 +14,7 @@ int main(int argc, char** argv)
         options.check_known({"type", "seed", "fields", "first-field", "rows", "out"});
         ClipSpec spec;
         if (!parse_clip_type(options.text("type"), spec.type) || !options.has("out")) {
-            std::cerr << "usage: clipgen --type noise|bars|zoneplate|keyshapes|text|still --out FILE\n"
+            std::cerr << "usage: clipgen --type noise|bars|zoneplate|keyshapes|text|still|keygreen|keyskin --out FILE\n"
                          "         [--seed N] [--fields N] [--first-field N] [--rows N]\n";
             return 2;
         }

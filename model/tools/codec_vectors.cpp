@@ -15,7 +15,7 @@ namespace {
 
 void usage()
 {
-    std::cerr << "usage: codec_vectors --type noise|bars|zoneplate|keyshapes|text|still\n"
+    std::cerr << "usage: codec_vectors --type noise|bars|zoneplate|keyshapes|text|still|keygreen|keyskin\n"
                  "         --lane luma|chroma|key --out DIR [--seed N] [--field N] [--rows N] [--trace]\n";
 }
 

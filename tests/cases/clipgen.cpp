@@ -191,6 +191,69 @@ Pixel still_pixel(const ClipSpec& spec, int line, int x)
     return {luma, cb, cr, key};
 }
 
+// A subject in front of a flat backing of the given colour. The subject is laid out
+// across the width and spans every line, so that a short field taken from the top of the
+// frame still crosses its soft edges, hairlines and skin. The stored key is the matte.
+Pixel keyed_pixel(const ClipSpec& spec, int time, int line, int x, double backing_cb, double backing_cr)
+{
+    // Light the backing unevenly and add grain to its chroma
+    double shade = value_noise(spec.seed, 5, x + 7.0 * time, line, 400);
+    double grain_cb = unit(hash(spec.seed, 6, static_cast<uint64_t>(time), static_cast<uint64_t>(line),
+                                static_cast<uint64_t>(x))) * 12 - 6;
+    double grain_cr = unit(hash(spec.seed, 7, static_cast<uint64_t>(time), static_cast<uint64_t>(line),
+                                static_cast<uint64_t>(x))) * 12 - 6;
+    Pixel pixel{600 + 120 * shade, backing_cb + 16 * (shade - 0.5) + grain_cb,
+                backing_cr + 12 * (0.5 - shade) + grain_cr, 0};
+
+    // Blend one layer of the subject over what lies below it
+    auto lay = [&pixel](double cover, double y, double cb, double cr) {
+        cover = std::min(1.0, std::max(0.0, cover));
+        pixel.y += (y - pixel.y) * cover;
+        pixel.cb += (cb - pixel.cb) * cover;
+        pixel.cr += (cr - pixel.cr) * cover;
+        pixel.key += (1023 - pixel.key) * cover;
+    };
+
+    // Two figures with soft edges, whose width breathes with the line and the field
+    for (int figure = 0; figure < 2; ++figure) {
+        double centre = 560 + 820 * figure + 6.0 * time;
+        double half = 150 + 60 * std::sin(line / 37.0 + figure + 0.3 * time);
+        double edge = std::abs(x - centre) - half;
+        double softness = figure ? 3.0 : 28.0;
+        double cover = smooth_step(0.5 - edge / softness);
+        if (cover <= 0)
+            continue;
+
+        // A face of skin tones with a shirt below it, and a gradient of skin hues across it
+        double across = (x - centre) / half;
+        double skin_cb = 440 - 18 * across;
+        double skin_cr = 600 + 14 * across;
+        bool shirt = (line + 90 * figure) % 240 >= 150;
+        if (shirt)
+            lay(cover, 380, 700, 450);
+        else
+            lay(cover, 640 - 40 * across * across, skin_cb, skin_cr);
+    }
+
+    // Strands of hair one and two pixels wide, drifting across the backing
+    for (int strand = 0; strand < 6; ++strand) {
+        double origin = 120 + 300 * strand + 11 * unit(hash(spec.seed, 8, static_cast<uint64_t>(strand)));
+        double path = origin + 40 * std::sin(line / (23.0 + 5 * strand) + 0.5 * time) + 0.2 * line;
+        double width = strand & 1 ? 2.0 : 1.0;
+        double cover = std::max(0.0, std::min(1.0, width / 2 + 0.5 - std::abs(x - path)));
+        lay(cover * 0.9, 220, 480, 560);
+    }
+
+    // A band of grain over the whole frame at one column range, stored raw in places
+    if (x >= 1760 && x < 1840) {
+        uint64_t value = hash(spec.seed, 9, static_cast<uint64_t>(time), static_cast<uint64_t>(line),
+                              static_cast<uint64_t>(x));
+        lay(0.5 + 0.5 * unit(value), static_cast<double>(value & 1023), static_cast<double>((value >> 10) & 1023),
+            static_cast<double>((value >> 20) & 1023));
+    }
+    return pixel;
+}
+
 Pixel clip_pixel(const ClipSpec& spec, int field, int line, int x)
 {
     int time = spec.type == ClipType::still ? 0 : field;
@@ -207,6 +270,10 @@ Pixel clip_pixel(const ClipSpec& spec, int field, int line, int x)
         return text_pixel(spec, time, line, x);
     case ClipType::still:
         return still_pixel(spec, line, x);
+    case ClipType::keygreen:
+        return keyed_pixel(spec, time, line, x, kGreenBackingCb, kGreenBackingCr);
+    case ClipType::keyskin:
+        return keyed_pixel(spec, time, line, x, kSkinBackingCb, kSkinBackingCr);
     }
     return {};
 }
@@ -228,6 +295,10 @@ const char* clip_type_name(ClipType type)
         return "text";
     case ClipType::still:
         return "still";
+    case ClipType::keygreen:
+        return "keygreen";
+    case ClipType::keyskin:
+        return "keyskin";
     }
     return "?";
 }

@@ -8,12 +8,18 @@
 
 namespace clipstore {
 
-enum class ClipType { noise, bars, zoneplate, keyshapes, text, still };
+// keygreen is a subject on a green backing (BT.709 100% green), keyskin the same subject
+// on a backing close to its skin tones
+enum class ClipType { noise, bars, zoneplate, keyshapes, text, still, keygreen, keyskin };
 
-constexpr int kClipTypes = 6;
-const ClipType kAllClipTypes[kClipTypes] = {ClipType::noise,     ClipType::bars,
-                                            ClipType::zoneplate, ClipType::keyshapes,
-                                            ClipType::text,      ClipType::still};
+constexpr int kClipTypes = 8;
+const ClipType kAllClipTypes[kClipTypes] = {ClipType::noise,     ClipType::bars,  ClipType::zoneplate,
+                                            ClipType::keyshapes, ClipType::text,  ClipType::still,
+                                            ClipType::keygreen,  ClipType::keyskin};
+
+// Backing colours of the keyed clips, which are the key colours that their tests set
+constexpr uint16_t kGreenBackingCb = 167, kGreenBackingCr = 105;
+constexpr uint16_t kSkinBackingCb = 450, kSkinBackingCr = 590;
 
 const char* clip_type_name(ClipType type);
 bool parse_clip_type(const std::string& name, ClipType& type);
