@@ -7,7 +7,7 @@ PIXEL_RTL := rtl/video_filters.sv rtl/keyer_layer.sv rtl/crosspoint.sv rtl/under
 PIXEL_COMMON := $(PIXEL_TB)/harness.hpp $(PIXEL_TB)/reference.hpp model/pixel.hpp model/pixel.cpp
 PIXEL_VERILATOR := verilator --cc --exe --build -j 8 -O2 -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
 	-CFLAGS "-O2 -std=c++20 -I$(abspath $(PIXEL_TB)) -I$(abspath model)"
-PIXEL_TESTS := filters keyer crosspoint pixel_path
+PIXEL_TESTS := filters keyer distance crosspoint pixel_path
 
 .PHONY: pixel-test pixel-test-corrupt pixel-full pixel-coverage pixel-lint pixel-ooc pixel-ooc-seeds
 
@@ -21,6 +21,8 @@ endef
 $(PIXEL_BUILD)/filters/inputs.sha256: rtl/video_filters.sv $(PIXEL_TB)/filters_harness.sv $(PIXEL_TB)/test_filters.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
 $(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp $(PIXEL_COMMON)
+	$(pixel_stamp)
+$(PIXEL_BUILD)/distance/inputs.sha256: rtl/chroma_distance.sv $(PIXEL_TB)/test_distance.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
 $(PIXEL_BUILD)/crosspoint/inputs.sha256: rtl/crosspoint.sv $(PIXEL_TB)/test_crosspoint.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
@@ -40,6 +42,8 @@ $(PIXEL_BUILD)/filters/test_filters: $(PIXEL_BUILD)/filters/inputs.sha256
 	$(call pixel_verilate,filters_harness)
 $(PIXEL_BUILD)/keyer/test_keyer: $(PIXEL_BUILD)/keyer/inputs.sha256
 	$(call pixel_verilate,keyer_layer)
+$(PIXEL_BUILD)/distance/test_distance: $(PIXEL_BUILD)/distance/inputs.sha256
+	$(call pixel_verilate,chroma_distance)
 $(PIXEL_BUILD)/crosspoint/test_crosspoint: $(PIXEL_BUILD)/crosspoint/inputs.sha256
 	$(call pixel_verilate,crosspoint)
 # Short fields of four rows in CI, full fields of 540 rows outside it
@@ -81,7 +85,7 @@ pixel-full: $(PIXEL_BUILD)/pixel_path_full/test_pixel_path
 	@python3 $(PIXEL_TB)/run_tests.py --args "--line-length 2640" $<
 
 # Line coverage of the pixel RTL over the Verilator unit tests, outside CI
-PIXEL_TOPS := filters:filters_harness keyer:keyer_layer crosspoint:crosspoint pixel_path:pixel_path
+PIXEL_TOPS := filters:filters_harness keyer:keyer_layer distance:chroma_distance crosspoint:crosspoint pixel_path:pixel_path
 
 pixel-coverage: $(foreach t,$(PIXEL_TESTS),$(PIXEL_BUILD)/$(t)/inputs.sha256)
 	@rm -rf $(PIXEL_BUILD)/coverage && mkdir -p $(PIXEL_BUILD)/coverage

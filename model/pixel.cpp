@@ -137,10 +137,13 @@ Line422 compose_program(const Line422& background, bool link_lost, const PlayerL
 
     // Lay players 0 to 3 over the background in turn
     Line444 fill;
+    bool valid[kActiveWidth];
     for (int player = 0; player < kPlayers; ++player) {
-        const Line422& samples = players[player].on_air ? players[player].line : black_line(0);
+        Line422 samples = taken_samples(players[player]);
+        for (int pixel = 0; pixel < kActiveWidth; ++pixel)
+            valid[pixel] = players[player].on_air && pixel < players[player].taken;
         to_444(samples, fill);
-        layer_key(samples, players[player].on_air, settings.layer[player], fill.k);
+        layer_key(samples, valid, settings.layer[player], fill.k);
         keyer_layer(fill, settings.layer[player], mix);
     }
 
@@ -151,6 +154,17 @@ Line422 compose_program(const Line422& background, bool link_lost, const PlayerL
     return program;
 }
 
-Line422 clean_output(const PlayerLine& player) { return player.on_air ? player.line : black_line(0); }
+Line422 taken_samples(const PlayerLine& player)
+{
+    Line422 samples = player.on_air ? player.line : black_line(0);
+    for (int pixel = std::max(0, player.taken); pixel < kActiveWidth; ++pixel) {
+        samples.y[pixel] = kBlackLuma;
+        samples.c[pixel] = kBlackChroma;
+        samples.k[pixel] = 0;
+    }
+    return samples;
+}
+
+Line422 clean_output(const PlayerLine& player) { return taken_samples(player); }
 
 }  // namespace clipstore

@@ -47,6 +47,8 @@ struct PixelSettings {
 struct PlayerLine {
     bool on_air = false;
     Line422 line;
+    // Samples from this pixel on were not taken, as after an underrun in mid-line
+    int taken = kActiveWidth;
 };
 
 Line422 black_line(uint16_t key);
@@ -85,6 +87,10 @@ void keyer_layer(const Line444& fill, const LayerSettings& settings, Line444& be
 // program filter
 Line422 compose_program(const Line422& background, bool link_lost, const PlayerLine* players,
                         const PixelSettings& settings);
+
+// Samples of one player as the layer and the clean outputs receive them: black with key
+// zero where they were not taken
+Line422 taken_samples(const PlayerLine& player);
 
 // Clean output of one player; a player that is keyed out gives black with key zero
 Line422 clean_output(const PlayerLine& player);

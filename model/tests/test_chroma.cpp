@@ -308,3 +308,36 @@ TEST_CASE(chroma_keyed_clips)
                       && chroma_distance(line.c[2 * pair], line.c[2 * pair + 1], kSkinBackingCb, kSkinBackingCr) < 40;
     CHECK(close_skin > 50);
 }
+
+TEST_CASE(chroma_underrun_in_pair)
+{
+    // Samples stop on the odd pixel of a pair: the even pixel keeps the distance of its
+    // pair formed with black Cr, the odd one has key zero
+    PlayerLine players[kPlayers];
+    players[0].on_air = true;
+    players[0].line = flat_line(500, 857, 919, 1023);
+    players[0].taken = 1001;
+    Line422 samples = taken_samples(players[0]);
+    CHECK_EQUAL(samples.c[1000], 857);
+    CHECK_EQUAL(samples.c[1001], 512);
+    CHECK_EQUAL(samples.y[1001], 64);
+    CHECK_EQUAL(samples.k[1001], 0);
+    CHECK_EQUAL(clean_output(players[0]).c[1001], 512);
+
+    PixelSettings pixel;
+    pixel.layer[0] = chroma_settings(0, 256);
+    Line422 background = flat_line(900, 512, 512, 0);
+    Line422 program = compose_program(background, false, players, pixel);
+    // D of the last pair is 690 + (407 >> 1) = 893 with Cr 512, so alpha 893 on pixel 1000
+    CHECK_EQUAL(chroma_distance(857, 512, kKeyCb, kKeyCr), 893);
+    CHECK_EQUAL(program.y[998], 500);
+    CHECK_EQUAL(program.y[1000], mix_sample(900, 500, key_alpha(893, 1024)));
+    CHECK_EQUAL(program.y[1001], 900);
+    CHECK_EQUAL(program.k[1001], 0);
+
+    // Stopping on an even pixel gates the whole pair
+    players[0].taken = 1000;
+    program = compose_program(background, false, players, pixel);
+    CHECK_EQUAL(program.y[999], 500);
+    CHECK_EQUAL(program.y[1000], 900);
+}

@@ -30,6 +30,9 @@ struct LayerSettings {
     int clip = 0;
     int gain = 256;
     int opacity = 1024;
+    int key_source = 0;
+    int key_cb = clipstore::kKeyCb;
+    int key_cr = clipstore::kKeyCr;
 };
 
 inline clipstore::Line422 to_model(const Video422 &in) {
@@ -67,6 +70,9 @@ inline clipstore::LayerSettings to_model(const LayerSettings &s) {
     out.clip = static_cast<uint16_t>(s.clip);
     out.gain = static_cast<uint16_t>(s.gain);
     out.opacity = static_cast<uint16_t>(s.opacity);
+    out.key_source = s.key_source ? clipstore::KeySource::chroma : clipstore::KeySource::stored;
+    out.key_cb = static_cast<uint16_t>(s.key_cb);
+    out.key_cr = static_cast<uint16_t>(s.key_cr);
     return out;
 }
 
@@ -89,10 +95,20 @@ inline Video422 black_line() { return from_model(clipstore::black_line(0)); }
 
 inline int mix_key(int below, int alpha) { return clipstore::mix_key(below, alpha); }
 
-// One layer over the video below; a layer that is off shows the model an off-air player
-inline Video444 key_layer(const Video444 &below, const Video422 &player, const LayerSettings &s) {
+// One layer over the video below; a layer that is off shows the model an off-air player.
+// Samples from pixel `taken` on were not taken, and the player gives black there.
+inline Video444 key_layer(const Video444 &below, const Video422 &player, const LayerSettings &s,
+                          int taken = kWidth) {
+    clipstore::PlayerLine line;
+    line.on_air = s.enable;
+    line.line = to_model(player);
+    line.taken = taken;
+    clipstore::Line422 samples = clipstore::taken_samples(line);
+    bool valid[kWidth];
+    for (int n = 0; n < kWidth; n++) valid[n] = s.enable && n < taken;
     clipstore::Line444 fill, mixed = to_model(below);
-    clipstore::to_444(s.enable ? to_model(player) : clipstore::black_line(0), fill);
+    clipstore::to_444(samples, fill);
+    clipstore::layer_key(samples, valid, to_model(s), fill.k);
     clipstore::keyer_layer(fill, to_model(s), mixed);
     return from_model(mixed);
 }
@@ -100,12 +116,14 @@ inline Video444 key_layer(const Video444 &below, const Video422 &player, const L
 // Background, four layers and the program filter
 inline Video422 program_line(const Video422 &background, bool background_enable,
                              const std::array<Video422, 4> &players,
-                             const std::array<LayerSettings, 4> &settings) {
+                             const std::array<LayerSettings, 4> &settings,
+                             const std::array<int, 4> &taken = {kWidth, kWidth, kWidth, kWidth}) {
     clipstore::PlayerLine model_players[4];
     clipstore::PixelSettings model_settings;
     for (int p = 0; p < 4; p++) {
         model_players[p].on_air = settings[p].enable;
         model_players[p].line = to_model(players[p]);
+        model_players[p].taken = taken[p];
         model_settings.layer[p] = to_model(settings[p]);
     }
     return from_model(clipstore::compose_program(to_model(background), !background_enable, model_players,
