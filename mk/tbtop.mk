@@ -4,7 +4,7 @@ TBTOP_BUILD := $(abspath $(BUILD))/tbtop
 TBTOP_MODELS := $(sort $(wildcard tb/models/ecp5/*.sv)) tb/models/oscillator.sv tb/models/vcxo.sv \
 	tb/models/link_source.sv tb/models/link_sink.sv tb/models/bridge_chip.sv \
 	tb/models/sdram_part.sv tb/models/sdram_channel.sv tb/unit/flash/flash_memory_model.sv
-TBTOP_BENCH := tb/top/tb_top.sv tb/top/harness.cpp tb/top/cases.cpp
+TBTOP_BENCH := tb/top/tb_top.sv tb/top/harness.cpp tb/top/cases.cpp tb/top/chroma.cpp
 TBTOP_INCLUDES = $(sort $(wildcard tb/top/*.svh)) tb/top/cases.hpp
 
 TBTOP_RTL = $(sort $(wildcard rtl/*.sv))
@@ -171,8 +171,8 @@ TEST_TARGETS += tbtop-links
 
 # Cases from the specification, each group from power-up, side by side. The CI groups
 # take a few minutes each; the full set adds random link returns and the rate changes.
-TBTOP_CASES := cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported
-TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate
+TBTOP_CASES := cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported chroma
+TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate chroma_links
 # Register reads, crosspoint selections, malformed packets and the flash writer at the pins
 TBTOP_COVERAGE_GROUPS := coverage
 TBTOP_CASES_JOBS ?= 4
@@ -196,10 +196,12 @@ endef
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),40,2)
 
-# Planted faults of the case checks: the model takes every command one boundary late, and
-# the fenced word is left stale in the parts. Each must fail its named check.
+# Planted faults of the case checks: the model takes every command one boundary late, the
+# fenced word is left stale in the parts, and the model keys layer 1 on a colour one code
+# off the card's. Each must fail its named check.
 TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED \
-	12:cases_protocol:fenced.clip:.link.0.bit-exact.*FAILED
+	12:cases_protocol:fenced.clip:.link.0.bit-exact.*FAILED \
+	21:chroma:chroma.keys.on.four.layers:.link.0.bit-exact.*FAILED
 
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)

@@ -263,6 +263,8 @@ bool cases_keyed_out(int player, int line)
     return false;
 }
 
+PixelSettings& cases_staged() { return glue->staged; }
+
 extern "C" {
 
 // Add the scenario clips to the model's image and to the sets that the bench writes

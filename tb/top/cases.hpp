@@ -18,3 +18,6 @@ bool cases_masked(int line);
 
 // True when the scenario has keyed a player out of a model line, as an underrun does
 bool cases_keyed_out(int player, int line);
+
+// Keyer set that the scenario has staged, which the next commit takes
+clipstore::PixelSettings& cases_staged();
