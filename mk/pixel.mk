@@ -6,7 +6,7 @@ PIXEL_RTL := rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/ke
 	rtl/pixel_path.sv
 PIXEL_COMMON := $(PIXEL_TB)/harness.hpp $(PIXEL_TB)/reference.hpp model/pixel.hpp model/pixel.cpp
 PIXEL_VERILATOR := verilator --cc --exe --build -j 8 -O2 -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
-	-CFLAGS "-O2 -std=c++20 -I$(abspath $(PIXEL_TB)) -I$(abspath model)"
+	-CFLAGS "-O2 -std=c++20 -I$(abspath $(PIXEL_TB)) -I$(abspath model) -I$(abspath tests/cases)"
 PIXEL_TESTS := filters keyer distance crosspoint pixel_path
 
 .PHONY: pixel-test pixel-test-corrupt pixel-full pixel-coverage pixel-lint pixel-ooc pixel-ooc-seeds
@@ -20,7 +20,8 @@ endef
 
 $(PIXEL_BUILD)/filters/inputs.sha256: rtl/video_filters.sv $(PIXEL_TB)/filters_harness.sv $(PIXEL_TB)/test_filters.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
-$(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp $(PIXEL_COMMON)
+$(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp \
+	tests/cases/clipgen.cpp tests/cases/clipgen.hpp $(PIXEL_COMMON)
 	$(pixel_stamp)
 $(PIXEL_BUILD)/distance/inputs.sha256: rtl/chroma_distance.sv $(PIXEL_TB)/test_distance.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)

@@ -83,11 +83,13 @@ void layer_key(const Line422& line, const bool* valid, const LayerSettings& sett
         return;
     }
 
-    // Give both pixels of a pair the distance of Cb at the even and Cr at the odd sample
+    // Give both pixels of a pair the distance of Cb at the even and Cr at the odd sample, and
+    // zero to both unless both were taken
     for (int pixel = 0; pixel < kActiveWidth; pixel += 2) {
         int distance = chroma_distance(line.c[pixel], line.c[pixel + 1], settings.key_cb, settings.key_cr);
-        key[pixel] = static_cast<uint16_t>(valid[pixel] ? distance : 0);
-        key[pixel + 1] = static_cast<uint16_t>(valid[pixel + 1] ? distance : 0);
+        bool taken = valid[pixel] && valid[pixel + 1];
+        key[pixel] = static_cast<uint16_t>(taken ? distance : 0);
+        key[pixel + 1] = key[pixel];
     }
 }
 

@@ -67,8 +67,8 @@ void program_filter(const uint16_t* cb, const uint16_t* cr, uint16_t* chroma);
 int chroma_distance(int cb, int cr, int key_cb, int key_cr);
 
 // Key that enters the clip stage for each pixel of a player line as the layer receives it.
-// The chroma key of a pixel is the distance of its co-sited pair, zero where the sample
-// is not valid.
+// The chroma key of a pixel is the distance of its co-sited pair, zero on both pixels of a
+// pair unless both samples are valid.
 void layer_key(const Line422& line, const bool* valid, const LayerSettings& settings, uint16_t* key);
 
 // The same for a line that is valid throughout, or keyed out throughout

@@ -154,7 +154,8 @@ TEST_CASE(chroma_valid_gate)
     for (int n = 0; n < kActiveWidth; ++n)
         valid[n] = n < 1001;
     layer_key(magenta, valid, settings, key);
-    CHECK_EQUAL(key[1000], 1159);
+    CHECK_EQUAL(key[999], 1159);
+    CHECK_EQUAL(key[1000], 0);
     CHECK_EQUAL(key[1001], 0);
     CHECK_EQUAL(key[1919], 0);
     settings.key_source = KeySource::stored;
@@ -311,8 +312,8 @@ TEST_CASE(chroma_keyed_clips)
 
 TEST_CASE(chroma_underrun_in_pair)
 {
-    // Samples stop on the odd pixel of a pair: the even pixel keeps the distance of its
-    // pair formed with black Cr, the odd one has key zero
+    // Samples stop on the odd pixel of a pair: its distance is formed with black Cr, and
+    // both pixels of the pair get key zero
     PlayerLine players[kPlayers];
     players[0].on_air = true;
     players[0].line = flat_line(500, 857, 919, 1023);
@@ -328,10 +329,11 @@ TEST_CASE(chroma_underrun_in_pair)
     pixel.layer[0] = chroma_settings(0, 256);
     Line422 background = flat_line(900, 512, 512, 0);
     Line422 program = compose_program(background, false, players, pixel);
-    // D of the last pair is 690 + (407 >> 1) = 893 with Cr 512, so alpha 893 on pixel 1000
+    // The half-black pair would have given 690 + (407 >> 1) = 893, a partly opaque pixel
     CHECK_EQUAL(chroma_distance(857, 512, kKeyCb, kKeyCr), 893);
-    CHECK_EQUAL(program.y[998], 500);
-    CHECK_EQUAL(program.y[1000], mix_sample(900, 500, key_alpha(893, 1024)));
+    CHECK_EQUAL(program.y[999], 500);
+    CHECK_EQUAL(program.y[1000], 900);
+    CHECK_EQUAL(program.k[1000], 0);
     CHECK_EQUAL(program.y[1001], 900);
     CHECK_EQUAL(program.k[1001], 0);
 

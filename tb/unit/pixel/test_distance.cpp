@@ -152,8 +152,8 @@ int main(int argc, char **argv) {
     tally.check(captured[1][0] == 1533, "Cb and Cr 0 from key colour 1023, 1023 gives 1,533");
     tally.check(captured[5][10] == 0 && captured[5][12] == 0 && captured[5][14] == 1,
                 "on the key colour 0, one below it 0, one above it 1");
-    tally.check(captured[7][1000] != 0 && captured[7][1001] == 0,
-                "samples that stop on an odd pixel leave the even pixel its distance");
+    tally.check(captured[7][998] != 0 && captured[7][1000] == 0 && captured[7][1001] == 0,
+                "samples that stop on an odd pixel give key zero to both pixels of the pair");
 
     return tally.finish();
 }

@@ -4,6 +4,7 @@
 #include <vector>
 
 #include "Vkeyer_layer.h"
+#include "clipgen.hpp"
 #include "harness.hpp"
 #include "reference.hpp"
 
@@ -20,6 +21,10 @@ struct Case {
     LayerSettings settings;
     Video422 player;
     Video444 below;
+    // Samples from this pixel on are not taken, and settings change this many clocks
+    // before the first player sample
+    int taken = kWidth;
+    int settings_lead = kGap;
 };
 
 Line random_line(std::mt19937 &random, int low, int high) {
@@ -38,8 +43,40 @@ Case make_case(std::mt19937 &random, const std::string &name, LayerSettings sett
     return c;
 }
 
+// Chroma lines that step through the corners of the CbCr plane and around the key colour
+Line corner_chroma(int key_cb, int key_cr) {
+    const int points[][2] = {{0, 0},          {1023, 1023},       {0, 1023},          {1023, 0},
+                             {512, 512},      {key_cb, key_cr},   {key_cb - 1, key_cr}, {key_cb + 1, key_cr},
+                             {key_cb, key_cr + 1}, {key_cb - 1, key_cr - 1}};
+    constexpr int kPoints = sizeof(points) / sizeof(points[0]);
+    Line c(kWidth);
+    for (int pair = 0; pair < kWidth / 2; pair++) {
+        const int *point = points[pair % kPoints];
+        c[2 * pair] = std::min(1023, std::max(0, point[0]));
+        c[2 * pair + 1] = std::min(1023, std::max(0, point[1]));
+    }
+    return c;
+}
+
+// One row of a keyed test clip as the player's samples
+Video422 clip_row(clipstore::ClipType type, int row) {
+    clipstore::ClipSpec spec{type, 5, 2, 540};
+    clipstore::Line422 line;
+    clipstore::generate_row(spec, 0, row, line.y, line.c, line.k);
+    return from_model(line);
+}
+
+// Black with key zero where the samples were not taken, as the pixel path gives them
+void stop_samples(Case &c) {
+    for (int n = c.taken; n < kWidth; n++) {
+        c.player.y[n] = kBlackY;
+        c.player.c[n] = kBlackC;
+        c.player.key[n] = 0;
+    }
+}
+
 struct Slot {
-    bool player_active = false, below_active = false;
+    bool player_active = false, player_valid = false, below_active = false;
     int player_y = 0, player_c = 0, player_key = 0;
     int below_y = 0, below_cb = 0, below_cr = 0, below_key = 0;
     const LayerSettings *settings = nullptr;
@@ -78,18 +115,88 @@ int main(int argc, char **argv) {
         cases.push_back(make_case(random, "random " + std::to_string(i), s, 0, 1023));
     }
 
+    // Chroma keys: the keyed clips on their own backings, then the corners of the CbCr plane
+    auto chroma = [&](int clip, int gain, int opacity, int key_cb, int key_cr) {
+        LayerSettings s = settings(true, clip, gain, opacity);
+        s.key_source = 1;
+        s.key_cb = key_cb;
+        s.key_cr = key_cr;
+        return s;
+    };
+    size_t first_chroma = cases.size();
+    Case green = make_case(random, "chroma: green backing", chroma(40, 512, 1024, 167, 105), 0, 1023);
+    green.player = clip_row(clipstore::ClipType::keygreen, 0);
+    cases.push_back(green);
+    Case skin = make_case(random, "chroma: skin-tone backing", chroma(30, 768, 1024, 450, 590), 0, 1023);
+    skin.player = clip_row(clipstore::ClipType::keyskin, 3);
+    cases.push_back(skin);
+    const int corners[][2] = {{0, 0}, {1023, 1023}, {0, 1023}, {1023, 0}};
+    for (const auto &corner : corners) {
+        Case c = make_case(random, "chroma: corners, key colour " + std::to_string(corner[0]) + ", " +
+                                       std::to_string(corner[1]),
+                           chroma(0, 256, 1024, corner[0], corner[1]), 0, 1023);
+        c.player.c = corner_chroma(corner[0], corner[1]);
+        cases.push_back(c);
+    }
+
+    // Chroma keys at the limits of clip, gain and opacity
+    cases.push_back(make_case(random, "chroma: largest clip and gain", chroma(1023, 65535, 1024, 512, 512), 0, 0));
+    cases.push_back(make_case(random, "chroma: largest register gain", chroma(0, 4095, 1024, 167, 105), 0, 0));
+    cases.push_back(make_case(random, "chroma: gain zero", chroma(0, 0, 1024, 167, 105), 0, 0));
+    cases.push_back(make_case(random, "chroma: gain one", chroma(0, 1, 1024, 0, 0), 0, 0));
+    cases.push_back(make_case(random, "chroma: opacity half", chroma(100, 300, 512, 300, 700), 0, 0));
+    cases.push_back(make_case(random, "chroma: opacity above unity", chroma(0, 256, 2047, 600, 200), 0, 0));
+    cases.push_back(make_case(random, "chroma: layer off", chroma(0, 4095, 1024, 167, 105), 0, 0));
+    cases.back().settings.enable = false;
+
+    // Samples that stop on an even and an odd pixel, and a player that is keyed out
+    Case stop_even = make_case(random, "chroma: samples stop on pixel 700", chroma(0, 512, 1024, 167, 105), 0, 1023);
+    stop_even.taken = 700;
+    cases.push_back(stop_even);
+    Case stop_odd = make_case(random, "chroma: samples stop on pixel 1001", chroma(0, 512, 1024, 167, 105), 0, 1023);
+    stop_odd.taken = 1001;
+    cases.push_back(stop_odd);
+    Case stored_odd = make_case(random, "stored: samples stop on pixel 1001", settings(true, 0, 512, 1024), 0, 1023);
+    stored_odd.taken = 1001;
+    cases.push_back(stored_odd);
+    Case keyed_out = make_case(random, "chroma: keyed-out black fill over green", chroma(60, 512, 1024, 167, 105), 0, 0);
+    keyed_out.taken = 0;
+    cases.push_back(keyed_out);
+
+    // Source switches with settings changed just before the first player sample
+    Case to_stored = make_case(random, "switch to stored one clock before the line", settings(true, 0, 256, 1024), 0, 1023);
+    to_stored.player.c = corner_chroma(167, 105);
+    to_stored.settings_lead = 1;
+    cases.push_back(to_stored);
+    Case to_chroma = make_case(random, "switch to chroma one clock before the line", chroma(0, 256, 1024, 167, 105), 0, 1023);
+    to_chroma.player.c = corner_chroma(167, 105);
+    to_chroma.settings_lead = 1;
+    cases.push_back(to_chroma);
+    Case colour_change = make_case(random, "key colour changed three clocks before the line",
+                                   chroma(20, 400, 1024, 900, 100), 0, 1023);
+    colour_change.settings_lead = 3;
+    cases.push_back(colour_change);
+    for (int i = 0; i < 4; i++) {
+        LayerSettings s = chroma(static_cast<int>(random() % 1024), static_cast<int>(random() % 4096),
+                                 static_cast<int>(random() % 1025), static_cast<int>(random() % 1024),
+                                 static_cast<int>(random() % 1024));
+        cases.push_back(make_case(random, "chroma: random " + std::to_string(i), s, 0, 1023));
+    }
+    for (size_t n = first_chroma; n < cases.size(); n++) stop_samples(cases[n]);
+
     // Lay out the input timeline, the player leading the video below
     std::vector<Slot> timeline;
     std::vector<long> below_start;
     for (const Case &c : cases) {
         long start = static_cast<long>(timeline.size()) + kGap;
         timeline.resize(start + kWidth + kPlayerLead + 1);
-        for (long t = static_cast<long>(timeline.size()) - kWidth - kPlayerLead - kGap - 1; t < static_cast<long>(timeline.size()); t++) {
+        for (long t = start - c.settings_lead; t < static_cast<long>(timeline.size()); t++) {
             if (t >= 0) timeline[t].settings = &c.settings;
         }
         for (int i = 0; i < kWidth; i++) {
             Slot &p = timeline[start + i];
             p.player_active = true;
+            p.player_valid = i < c.taken;
             p.player_y = c.player.y[i];
             p.player_c = c.player.c[i];
             p.player_key = c.player.key[i];
@@ -134,13 +241,19 @@ int main(int argc, char **argv) {
     dut->reset = 0;
     std::printf("keyer: driving %zu lines\n", cases.size());
     long origin = cycle;
+    const LayerSettings *held = &cases.front().settings;
     for (const Slot &s : timeline) {
-        const LayerSettings &ls = s.settings ? *s.settings : cases.back().settings;
+        if (s.settings) held = s.settings;
+        const LayerSettings &ls = *held;
         dut->enable = ls.enable;
         dut->clip = ls.clip;
         dut->gain = ls.gain;
         dut->opacity = ls.opacity;
+        dut->key_source = ls.key_source;
+        dut->key_cb = ls.key_cb;
+        dut->key_cr = ls.key_cr;
         dut->player_active = s.player_active;
+        dut->player_valid = s.player_valid;
         dut->player_y = s.player_y;
         dut->player_c = s.player_c;
         dut->player_key = s.player_key;
@@ -159,7 +272,7 @@ int main(int argc, char **argv) {
 
     for (size_t n = 0; n < cases.size() && n < captured.size(); n++) {
         const Case &c = cases[n];
-        Video444 want = key_layer(c.below, c.player, c.settings);
+        Video444 want = key_layer(c.below, c.player, c.settings, c.taken);
         if (tally.corrupt) want.key[kWidth / 2] ^= 1;
         const Video444 &got = captured[n];
         std::string where;
@@ -192,6 +305,27 @@ int main(int argc, char **argv) {
         saturated = captured[3].key[i] == mix_key(cases[3].below.key[i], 1023);
     }
     tally.check(saturated, "gain saturation keys every pixel fully");
+
+    // Chroma cases against their plain meaning
+    auto find = [&](const std::string &name) {
+        for (size_t n = 0; n < cases.size(); n++) {
+            if (cases[n].name == name) return n;
+        }
+        return cases.size();
+    };
+    tally.check(unchanged(find("chroma: gain zero")), "chroma key with gain zero leaves the video below unchanged");
+    tally.check(unchanged(find("chroma: largest clip and gain")),
+                "chroma key with clip 1023 at the largest gain keys out only distances up to 1023");
+    tally.check(unchanged(find("chroma: layer off")), "a layer that is off with a chroma key leaves the video below");
+    tally.check(unchanged(find("chroma: keyed-out black fill over green")),
+                "keyed-out black fill under a green chroma key leaves the video below");
+    size_t corner = find("chroma: corners, key colour 0, 0");
+    bool far = corner < captured.size();
+    for (int pair = 1; far && pair < kWidth / 2; pair += 10) {
+        far = captured[corner].key[2 * pair] == mix_key(cases[corner].below.key[2 * pair], 1023) &&
+              std::abs(captured[corner].y[2 * pair] - cases[corner].player.y[2 * pair]) <= 1;
+    }
+    tally.check(far, "Cb and Cr 1023 from key colour 0, 0 keyed fully, never wrapped");
 
     return tally.finish();
 }

@@ -114,6 +114,16 @@ Video422 shown_line(const FieldPlan &plan, size_t field, int player, int row) {
     return line;
 }
 
+// Pixels of a row whose samples the pixel path takes for a player
+int taken_count(const FieldPlan &plan, int player, int row) {
+    if (!plan.playing[player]) return 0;
+    if (plan.pixel_reset_row >= 0 && row > plan.pixel_reset_row) return 0;
+    if (plan.restart_row >= 0 && row >= plan.restart_row) return 0;
+    Point stop = fault_point(plan.fault[player]);
+    if (row < stop.row) return kWidth;
+    return row == stop.row ? stop.pixel : 0;
+}
+
 struct Output {
     Video422 program, clean_1, clean_2;
     int line = 0;
@@ -150,7 +160,18 @@ int main(int argc, char **argv) {
         s.opacity = opacity;
         return s;
     };
-    std::vector<FieldPlan> plans(10);
+    auto chroma = [](bool enable, int clip, int gain, int opacity, int key_cb, int key_cr) {
+        LayerSettings s;
+        s.enable = enable;
+        s.clip = clip;
+        s.gain = gain;
+        s.opacity = opacity;
+        s.key_source = 1;
+        s.key_cb = key_cb;
+        s.key_cr = key_cr;
+        return s;
+    };
+    std::vector<FieldPlan> plans(14);
     plans[0].name = "all four playing";
     plans[0].playing = {true, true, true, true};
     plans[0].settings = {settings(true, 64, 300, 1024), settings(true, 0, 256, 700), settings(true, 200, 512, 1024),
@@ -210,6 +231,36 @@ int main(int argc, char **argv) {
     plans[9].settings = plans[0].settings;
     plans[9].restart_row = 2;
 
+    // Chroma keys: all four layers, faults under them, and the sources switched at each boundary
+    plans[10].name = "chroma keys on all four layers";
+    plans[10].playing = {true, true, true, true};
+    plans[10].settings = {chroma(true, 60, 512, 1024, 167, 105), chroma(true, 0, 256, 700, 0, 0),
+                          chroma(true, 300, 4095, 1024, 1023, 1023), chroma(true, 100, 300, 400, 0, 1023)};
+    plans[10].select_1 = 3;
+    plans[10].select_2 = 0;
+    plans[11].name = "chroma keys, player 1 starved, player 2 stopped";
+    plans[11].parity = 1;
+    plans[11].playing = {true, true, false, true};
+    plans[11].fault[1] = Fault::starved_chroma;
+    plans[11].queued_early = 2;
+    plans[11].settings = {chroma(true, 60, 512, 1024, 167, 105), chroma(true, 60, 512, 1024, 167, 105),
+                          chroma(true, 60, 512, 1024, 167, 105), chroma(true, 60, 512, 1024, 167, 105)};
+    plans[11].select_1 = 1;
+    plans[11].select_2 = 2;
+    plans[12].name = "sources swapped, short luma row on chroma player 0, player 3 starved";
+    plans[12].playing = {true, true, true, true};
+    plans[12].fault[0] = Fault::short_luma_row;
+    plans[12].fault[3] = Fault::starved_player;
+    plans[12].settings = {chroma(true, 0, 1024, 1024, 1023, 0), settings(true, 0, 256, 700),
+                          chroma(true, 0, 256, 1024, 512, 512), settings(true, 100, 256, 400)};
+    plans[13].name = "sources swapped back";
+    plans[13].parity = 1;
+    plans[13].playing = {true, true, true, true};
+    plans[13].settings = {settings(true, 64, 300, 1024), chroma(true, 0, 256, 700, 300, 700),
+                          settings(true, 200, 512, 1024), chroma(true, 20, 2048, 1024, 167, 105)};
+    plans[13].select_1 = 0;
+    plans[13].select_2 = 3;
+
     // Raster lines of a field: the boundary, a blank line, the active rows and a last blank line
     struct RasterLine {
         int field_index, number, row;
@@ -264,8 +315,13 @@ int main(int argc, char **argv) {
         // rows after the reset keep the field's settings
         const FieldPlan &plan = plans[f];
         std::array<Video422, 4> shown;
-        for (int p = 0; p < 4; p++) shown[p] = shown_line(plan, f, p, row);
-        Video422 want = program_line(video_for(f, kBackground, row), plan.background_enable, shown, plan.settings);
+        std::array<int, 4> taken;
+        for (int p = 0; p < 4; p++) {
+            shown[p] = shown_line(plan, f, p, row);
+            taken[p] = taken_count(plan, p, row);
+        }
+        Video422 want =
+            program_line(video_for(f, kBackground, row), plan.background_enable, shown, plan.settings, taken);
         if (tally.corrupt && row == 1) want.y[kWidth - 1] ^= 1;
         FieldResult &result = results[f];
         result.lines++;
@@ -300,13 +356,17 @@ int main(int argc, char **argv) {
     // Load the committed set of one field on the memory side, with its commit count
     auto load_settings = [&](const FieldPlan &plan) {
         uint64_t clip = 0, gain = 0, opacity = 0;
-        int enable = 0;
+        int enable = 0, source = 0;
         for (int p = 0; p < 4; p++) {
             harness::put_bits(clip, 10 * p, 10, plan.settings[p].clip);
             harness::put_bits(gain, 16 * p, 16, plan.settings[p].gain);
             harness::put_bits(opacity, 11 * p, 11, plan.settings[p].opacity);
+            harness::put_bits(dut->layer_key_colour, 20 * p, 10, plan.settings[p].key_cb);
+            harness::put_bits(dut->layer_key_colour, 20 * p + 10, 10, plan.settings[p].key_cr);
             enable |= plan.settings[p].enable << p;
+            source |= plan.settings[p].key_source << p;
         }
+        dut->layer_key_source = source;
         dut->layer_enable = enable;
         dut->layer_clip = clip;
         dut->layer_gain = gain;
