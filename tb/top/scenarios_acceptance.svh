@@ -178,6 +178,7 @@
         clear_framing();
         uploading = 1'b1;
         fork uploader(); join_none
+        fork acceptance_chroma_keys(); join_none
 
         // Play clips and uploads, then every player raw for a stretch
         run_and_check(RAW_STRETCH_FIELD, "before the raw stretch", longint'(2200) * FRAME_LINES / 2 * (RAW_STRETCH_FIELD - 2));

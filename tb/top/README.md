@@ -87,7 +87,18 @@ The case groups (`tb/top/scenarios_cases.svh`, model glue in `tb/top/cases.cpp`)
 | cases_rate | Rate change from 59.94 to 50 and back, the clock pair back 9 ms before the data, and a 60.00-field input after a lock, each followed by compared fields |
 | coverage | Every register of the map read once and checked against the value the group left in it, unnamed addresses and addresses from 0x400 (read zero, writes ignored), each player on both clean outputs through one commit a field, seven malformed packets each with a register write in the discard, and the flash writer with the SPI flash model: identification, a page programmed above the boundary and read back, a command and an address written while busy, programs and erases refused below the boundary and in the jump table, unlisted opcodes refused, a sector erase, and `FLASH_RELOAD` with a wrong key and the right one, measuring the pulse on `reload_n` |
 
-The packets that the case groups build stuff every 0xF5A5 after the header with 0x0000. Two planted faults (`+plant=11`, the model takes every command one boundary late, and `+plant=12`, the fenced word is left stale) run in `make tbtop-cases-full`.
+### Chroma keys
+
+The chroma groups (`tb/top/scenarios_chroma.svh`, model glue in `tb/top/chroma.cpp`) start like the case groups and reuse their command, commit and underrun monitors. Two keyed clips of two fields are written into the SDRAM models beside the case clips: `keygreen` (a subject with soft edges, hairlines, skin tones and a band of grain on a BT.709 green backing) on player 0 and `keyskin` (the same subject on a backing of Cb 450, Cr 590, close to its skin tones) on player 1. Players 2 and 3 show the bars and the zone plate. Every KEY_SOURCE and KEY_COLOUR write is staged in the model beside the other keyer settings and taken at the boundary of its commit.
+
+| Group | Cases |
+|---|---|
+| chroma | The program delay and each clean output's EAV offset from the program's, measured over a frame with stored keys and again with chroma keys on all four layers. Both delays must lie within 500 ps of the 3,460,401 ps of release 1.0 and of each other, and each clean offset must stay within 100 ps of its value with stored keys and within one pixel clock of the program. Then stored and chroma keys side by side with the raw noise clip under a chroma key, every layer's source swapped by a commit six memory clocks before a boundary, a source and colour written a few clocks before a boundary without a commit (read back staged, no effect), a mid-field commit of that source with a held cue, a stopped player and a mid-line underrun from a decode-domain reset under green chroma keys with clip 60 and gain 512. Every part is compared at all three links |
+| chroma_links | The first part of `chroma`, then a rate change from 59.94 to 50 and back and a link pull and return, each followed by compared fields with chroma keys on all four layers |
+
+The acceptance run turns chroma keys on for layers 0 and 2 (green and mid grey) from input field 20 to input field 104, so the raw stretch and the link pull run with chroma keys on those layers and stored keys on layers 1 and 3. The commit is written in the middle third of a field, and the model takes the new sources in the vertical blanking after the boundary.
+
+The packets that the case groups build stuff every 0xF5A5 after the header with 0x0000. Three planted faults (`+plant=11`, the model takes every command one boundary late, `+plant=12`, the fenced word is left stale, and `+plant=21`, the model keys layer 1 on a colour one Cb code off the card's) run in `make tbtop-cases-full`.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
@@ -116,8 +127,8 @@ The testbench passes `ACTIVE_LINES` to the top, which hands it to every unit tha
 | `make tbtop-test TBTOP_FLAVOUR=cifast` | The same groups on the fast build, with their logs in `build/tbtop/cifast` | no |
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
 | `make tbtop-acceptance` | The acceptance scenario on the fast build | no |
-| `make tbtop-cases` | The CI case groups and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
-| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, and the rate group | no |
+| `make tbtop-cases` | The CI case groups, the chroma group and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
+| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group and the chroma_links group | no |
 
 A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, and an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up.
 
@@ -130,4 +141,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+preload`, `+compare_rephase` (the link scenario's return compared as in the acceptance run), `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, a case group or a chroma group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+preload`, `+compare_rephase` (the link scenario's return compared as in the acceptance run), `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
