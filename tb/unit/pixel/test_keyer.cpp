@@ -130,6 +130,15 @@ int main(int argc, char **argv) {
     Case skin = make_case(random, "chroma: skin-tone backing", chroma(30, 768, 1024, 450, 590), 0, 1023);
     skin.player = clip_row(clipstore::ClipType::keyskin, 3);
     cases.push_back(skin);
+    Case bars = make_case(random, "chroma: bars, yellow keyed out", chroma(20, 1024, 1024, 176, 543), 0, 1023);
+    bars.player = clip_row(clipstore::ClipType::bars, 0);
+    cases.push_back(bars);
+    Case zone = make_case(random, "chroma: zone plate, grey keyed out", chroma(100, 384, 1024, 512, 512), 0, 1023);
+    zone.player = clip_row(clipstore::ClipType::zoneplate, 200);
+    cases.push_back(zone);
+    Case noise = make_case(random, "chroma: noise clip", chroma(300, 600, 900, 167, 105), 0, 1023);
+    noise.player = clip_row(clipstore::ClipType::noise, 5);
+    cases.push_back(noise);
     const int corners[][2] = {{0, 0}, {1023, 1023}, {0, 1023}, {1023, 0}};
     for (const auto &corner : corners) {
         Case c = make_case(random, "chroma: corners, key colour " + std::to_string(corner[0]) + ", " +

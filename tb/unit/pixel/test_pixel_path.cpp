@@ -36,6 +36,8 @@ struct FieldPlan {
     int memory_reset_row = -1;
     // Row before which the raster is re-phased, in the horizontal blanking
     int restart_row = -1;
+    // Load this field's set a few clocks before the scheduler's latch at its own boundary
+    bool late_load = false;
 };
 
 // Active rows per field, which the build sets to match the RTL, and pixel clocks per line
@@ -260,6 +262,7 @@ int main(int argc, char **argv) {
                           settings(true, 200, 512, 1024), chroma(true, 20, 2048, 1024, 167, 105)};
     plans[13].select_1 = 0;
     plans[13].select_2 = 3;
+    plans[13].late_load = true;
 
     // Raster lines of a field: the boundary, a blank line, the active rows and a last blank line
     struct RasterLine {
@@ -489,6 +492,7 @@ int main(int argc, char **argv) {
             bool start = x == 0;
             // Play the scheduler at the boundary: its latch, playing flags, then the lanes' first rows
             if (rl.row == -1 && (rl.number == 1 || rl.number == kField2Start)) {
+                if (x == 16 && plan.late_load) load_settings(plan);
                 if (x == 20) latch_due = true;
                 if (x == 100) {
                     int playing = 0;
@@ -507,7 +511,8 @@ int main(int argc, char **argv) {
             // Change the committed set in the middle of the first active line, for the next field
             if (rl.row == 0 && x == active_start)
                 applied_counts[rl.field_index] = dut->commits_applied;
-            if (rl.row == 0 && x == active_start + 960 && rl.field_index + 1 < static_cast<int>(plans.size()))
+            if (rl.row == 0 && x == active_start + 960 && rl.field_index + 1 < static_cast<int>(plans.size()) &&
+                !plans[rl.field_index + 1].late_load)
                 load_settings(plans[rl.field_index + 1]);
             // Reset one domain alone in the middle of the line
             if (rl.row >= 0 && rl.row == plan.pixel_reset_row) {
