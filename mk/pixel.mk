@@ -148,7 +148,40 @@ pixel-proof-planted:
 	@mkdir -p $(PIXEL_BUILD)/proof
 	$(foreach plant,$(PIXEL_PROOF_PLANTS),$(call pixel_proof_plant,$(plant)))
 
-TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt pixel-proof pixel-proof-planted
+# Planted chroma-key faults, each in a copy of one RTL file, which its bench must catch:
+# magnitudes in two's complement, each pixel of a pair gated alone, a distance wrapped to
+# ten bits before the clip
+PIXEL_CHROMA_PLANTS := twos pixelgate wrap
+PIXEL_CHROMA_twos_FILE := rtl/chroma_distance.sv
+PIXEL_CHROMA_twos_EDIT := s/? ~difference\[9:0\]/? -difference[9:0]/
+PIXEL_CHROMA_twos_BENCH := distance:chroma_distance
+PIXEL_CHROMA_pixelgate_FILE := rtl/chroma_distance.sv
+PIXEL_CHROMA_pixelgate_EDIT := s/if (odd_1) pair_taken <= valid_1 \&\& valid_2;/pair_taken <= valid_2;/
+PIXEL_CHROMA_pixelgate_BENCH := distance:chroma_distance
+PIXEL_CHROMA_wrap_FILE := rtl/keyer_layer.sv
+PIXEL_CHROMA_wrap_EDIT := s/key_source ? distance :/key_source ? (distance \& 11'h3FF) :/
+PIXEL_CHROMA_wrap_BENCH := keyer:keyer_layer
+PIXEL_PLANTED := $(PIXEL_BUILD)/planted
+
+# Build a bench from the sources in its stamp with one file swapped for its planted copy.
+# The target file is never written, so every plant runs each time.
+$(PIXEL_PLANTED)/%/caught: $(PIXEL_BUILD)/distance/inputs.sha256 $(PIXEL_BUILD)/keyer/inputs.sha256
+	@mkdir -p $(@D)
+	@sed -e "$(PIXEL_CHROMA_$*_EDIT)" $(PIXEL_CHROMA_$*_FILE) > $(@D)/$(notdir $(PIXEL_CHROMA_$*_FILE))
+	@! cmp -s $(PIXEL_CHROMA_$*_FILE) $(@D)/$(notdir $(PIXEL_CHROMA_$*_FILE)) \
+		|| { echo "pixel: FAIL, planted $* did not apply"; exit 1; }
+	@$(PIXEL_VERILATOR) --top-module $(lastword $(subst :, ,$(PIXEL_CHROMA_$*_BENCH))) -Mdir $(@D)/obj -o $(@D)/test \
+		$$(cut -d' ' -f3 $(PIXEL_BUILD)/$(firstword $(subst :, ,$(PIXEL_CHROMA_$*_BENCH)))/inputs.sha256 \
+			| grep -E '\.(sv|cpp)$$' | sed 's|^$(PIXEL_CHROMA_$*_FILE)$$|$(@D)/$(notdir $(PIXEL_CHROMA_$*_FILE))|') \
+		> $(@D)/build.log 2>&1 || { echo "pixel: FAIL, planted $* does not build"; tail -5 $(@D)/build.log; exit 1; }
+	@$(@D)/test > $(@D)/run.log 2>&1; grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(@D)/run.log \
+		|| { echo "pixel: FAIL, planted $* passed its bench or gave no tally"; exit 1; }
+	@echo "pixel: planted $* caught: $$(tail -1 $(@D)/run.log), first $$(grep -m1 '^FAIL' $(@D)/run.log)"
+
+.PHONY: pixel-chroma-planted
+pixel-chroma-planted: $(foreach plant,$(PIXEL_CHROMA_PLANTS),$(PIXEL_PLANTED)/$(plant)/caught)
+
+TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt pixel-proof pixel-proof-planted pixel-chroma-planted
 LINT_TARGETS += pixel-lint
 
 # Out-of-context place and route, pixel clock at 100 MHz and memory clock at 125 MHz
