@@ -171,7 +171,8 @@ TEST_TARGETS += tbtop-links
 
 # Cases from the specification, each group from power-up, side by side. The CI groups
 # take a few minutes each; the full set adds random link returns and the rate changes.
-TBTOP_CASES := cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported chroma
+# The chroma group is the longest, so it starts first
+TBTOP_CASES := chroma cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported
 TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate chroma_links
 # Register reads, crosspoint selections, malformed packets and the flash writer at the pins
 TBTOP_COVERAGE_GROUPS := coverage

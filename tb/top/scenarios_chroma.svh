@@ -120,7 +120,6 @@
         stage_key(3, 1, 512, 512);
         stage_clean_outputs(0, 1);
         commit();
-        wait_lines(FRAME_LINES + 4);
 
         compare_fields(2, "chroma keys on four layers");
         measure_timing("chroma", chroma_delay);
@@ -197,13 +196,11 @@
         scenario_end("stored and chroma keys mixed", start_failures);
     endtask
 
-    // A stopped or underrun player under a chroma key must leave the layer below
+    // An underrun or stopped player under a chroma key must leave the layer below
     task automatic chroma_keyed_out();
         int start_failures;
         longint compared_before, mismatches_before;
-        start_failures = failures.size();
         $display("tb_top: keyed-out players under chroma keys");
-        note_underruns();
 
         // Black fill lies 579 from green, which clip 60 and gain 512 would make opaque
         wait_input_line(8);
@@ -214,19 +211,21 @@
             stage_key(p, 1, GREEN_CB, GREEN_CR);
         end
         commit();
-        wait_lines(FRAME_LINES + 4);
-        link_totals(compared_before, mismatches_before);
+        wait_lines(FRAME_LINES / 2 + 4);
+
+        // An underrun in mid-line from a decode-domain reset, every player then keyed out
+        case_underrun();
 
         // Stop player 0 and run a field of it keyed out
+        start_failures = failures.size();
+        note_underruns();
+        link_totals(compared_before, mismatches_before);
         case_command(0, 5);
         wait_lines(FRAME_LINES + 4);
         run_and_check(1, "stopped player under a chroma key", longint'(1100) * FRAME_LINES * 9 / 10);
         check_sequence("stop under chroma keys", compared_before, mismatches_before);
         check_underruns(0, 0, "stop under chroma keys");
         scenario_end("stop under chroma keys", start_failures);
-
-        // An underrun in mid-line and a decode-domain reset, with every layer on its chroma key
-        case_underrun();
     endtask
 
     // The chroma keys through a rate change, in both directions

@@ -93,7 +93,7 @@ The chroma groups (`tb/top/scenarios_chroma.svh`, model glue in `tb/top/chroma.c
 
 | Group | Cases |
 |---|---|
-| chroma | The program delay and each clean output's EAV offset from the program's, measured over a frame with stored keys and again with chroma keys on all four layers. Both delays must lie within 500 ps of the 3,460,401 ps of release 1.0 and of each other, and each clean offset must stay within 100 ps of its value with stored keys and within one pixel clock of the program. Then stored and chroma keys side by side with the raw noise clip under a chroma key, every layer's source swapped by a commit six memory clocks before a boundary, a source and colour written a few clocks before a boundary without a commit (read back staged, no effect), a mid-field commit of that source with a held cue, a stopped player and a mid-line underrun from a decode-domain reset under green chroma keys with clip 60 and gain 512. Every part is compared at all three links |
+| chroma | The program delay and each clean output's EAV offset from the program's, measured over a frame with stored keys and again with chroma keys on all four layers. Both delays must lie within 500 ps of the 3,460,401 ps of release 1.0 and of each other, and each clean offset must stay within 100 ps of its value with stored keys and within one pixel clock of the program. Then stored and chroma keys side by side with the raw noise clip under a chroma key, every layer's source swapped by a commit six memory clocks before a boundary, a source and colour written a few clocks before a boundary without a commit (read back staged, no effect), a mid-field commit of that source with a held cue, then a mid-line underrun from a decode-domain reset and a stopped player under green chroma keys with clip 60 and gain 512. Every part is compared at all three links |
 | chroma_links | The first part of `chroma`, then a rate change from 59.94 to 50 and back and a link pull and return, each followed by compared fields with chroma keys on all four layers |
 
 The acceptance run turns chroma keys on for layers 0 and 2 (green and mid grey) from input field 20 to input field 104, so the raw stretch and the link pull run with chroma keys on those layers and stored keys on layers 1 and 3. The commit is written in the middle third of a field, and the model takes the new sources in the vertical blanking after the boundary.
