@@ -194,7 +194,18 @@ of the frame.
                           translucent key band
    ``still``      2       One frame of layered value noise with grain and a soft
                           rounded-rectangle key
+   ``keygreen``   8       Two figures of skin tones and a shirt, one with soft and
+                          one with hard edges, drifting hairlines of one and two
+                          pixels and a band of grain, on a BT.709 green backing
+                          (Cb 167, Cr 105) with uneven light and chroma grain. The
+                          key is the subject's matte
+   ``keyskin``    8       The same subject on a backing of Cb 450, Cr 590, close to
+                          its skin tones
    =============  ======  ===========================================================
+
+The subject of the keyed clips is laid out across the width and spans every
+line, so a short field of four rows still crosses its edges, hairlines and
+skin. Their backings are the key colours that the tests set.
 
 Compression
 ~~~~~~~~~~~
@@ -248,6 +259,15 @@ and the four players' lines, and returns the program line in 4:2:2 with its
 key. ``clean_output`` gives a clean output line. The steps are also available
 on their own.
 
+Each layer's key enters the clip stage through ``layer_key``. With the stored
+source it is the player's key lane. With the chroma source it is the distance
+of each co-sited Cb, Cr pair from the layer's key colour, given to both pixels
+of the pair, and zero on both unless the pixel path took both samples. A
+``PlayerLine`` can stop in mid-line (``taken``), as after an underrun, and
+``taken_samples`` gives its samples as the layer and the clean outputs receive
+them, black with key zero from that pixel on. The key colour of
+``LayerSettings`` resets to Cb 167, Cr 105, and the source to the stored key.
+
 .. table:: Pixel path functions
 
    ==============================  ============================================================
@@ -257,6 +277,9 @@ on their own.
    ``program_filter``              4:2:2 chroma from 4:4:4 with the (1, 2, 1) filter
    ``key_gain``, ``key_alpha``     Gained and clipped key, and alpha with opacity
    ``mix_sample``, ``mix_key``     One mixed fill sample and key sample
+   ``chroma_distance``             Distance of a Cb, Cr pair from the key colour, 0 to 1,534
+   ``layer_key``                   Key of every pixel of a player line that enters the clip
+   ``taken_samples``               A player's samples, black where they were not taken
    ``keyer_layer``                 One layer over the line below, in place
    ``compose_program``             Background, four layers and the program filter
    ``clean_output``                A player's fill and key, or black with key zero
@@ -473,6 +496,26 @@ a script from a list of operators.
                                                                                                 ``alpha_round``,
                                                                                                 ``opacity_saturation``
    ``keyer_layers_directed``              Layer order, keyed-out player, lost link              ``layer_order``
+   ``chroma_defaults``                    Reset source and key colour (0x006900A7)              ``chroma_default_colour``
+   ``chroma_distance_directed``           On and next to the key colour, black and magenta      ``chroma_twos_complement``,
+                                          over green, the corners of the CbCr plane             ``chroma_quarter``
+   ``chroma_distance_whole_plane``        Every Cb, Cr pair against seven key colours,          ``chroma_twos_complement``,
+                                          checked with an 11-bit form of the formula            ``chroma_quarter``
+   ``chroma_key_pairs``                   Pixels 2k and 2k+1 share the distance of their pair,  ``chroma_pair_order``,
+                                          stored source passes the key lane                     ``chroma_source_select``
+   ``chroma_valid_gate``                  Keyed-out black fill over green, samples that stop    ``chroma_ungated``,
+                                          in mid-line, a keyed-out player with chroma keys      ``chroma_program_gate``,
+                                                                                                ``chroma_wrap``,
+                                                                                                ``chroma_half_pair``,
+                                                                                                ``chroma_default_colour``
+   ``chroma_clip_stage``                  The distance whole in the clip subtraction, both      ``chroma_wrap``
+                                          clamps, magenta opaque and green clear
+   ``chroma_sources_mixed``               Stored and chroma keys on alternate layers against    ``chroma_pair_order``,
+                                          the layers one by one, clean outputs' stored key      ``chroma_source_select``
+   ``chroma_keyed_clips``                 Backing, edge, hairline and skin pixels of both       ``chroma_clip_backing``
+                                          keyed clips, and the same clip from the same seed
+   ``chroma_underrun_in_pair``            Samples that stop on pixel 2k+1 give both pixels      ``chroma_half_pair``
+                                          key zero
    ``filter_interpolation_edges``         Taps, clipping and repeated ends                      ``interpolation_wrap``
    ``filter_program_edges``               (1, 2, 1) filter at both ends                         ``filter_edge``
    ``link_words_directed``                Control words, parity and CRC values                  ``crc_polynomial``,
