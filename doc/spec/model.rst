@@ -219,7 +219,9 @@ over stored words, and escapes are counted in coded rows only. Every field of
 every clip round-tripped exactly through a banked memory image. The last set
 places four noise clips of two fields (seeds 101 to 104) in one image, as
 the four players would play them, and every one of their rows is raw. The
-report took 8.6 s on 15 cores, and the whole target 22 s.
+report took 8.6 s on 15 cores, and the whole target 22 s. The rows of the
+keyed clips come from ``clip_report`` run alone at commit b54f341, seed 1,
+which gave every other row unchanged and round-tripped every field exactly.
 
 .. table:: Compression per lane (run ``make model-cpp-full``, seed 1)
 
@@ -244,6 +246,12 @@ report took 8.6 s on 15 cores, and the whole target 22 s.
    still       2       luma    88,148        2.47   0%        2
    still       2       chroma  30,042        7.26   0%        4
    still       2       key     24,362        8.95   0%        166
+   keygreen    8       luma    197,006       4.43   0%        67,671
+   keygreen    8       chroma  387,240       2.25   0%        62,924
+   keygreen    8       key     198,204       4.40   0%        60,500
+   keyskin     8       luma    197,006       4.43   0%        67,671
+   keyskin     8       chroma  370,466       2.36   0%        50,444
+   keyskin     8       key     198,204       4.40   0%        60,500
    noise x4    8       each    872,640       1.00   100%      0
    ==========  ======  ======  ============  =====  ========  =======
 
