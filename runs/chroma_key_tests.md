@@ -6,12 +6,14 @@ The chroma key was checked at three levels against the model, which was written 
 
 | Run | Result |
 |---|---|
-| `make model-cpp-test` (run with `--jobs 1`) | 135 passed, 0 failed. The unit tests give 54 passed, with nine chroma cases (every Cb, Cr pair against seven key colours, the corners of the plane, the valid gate, a stop on the odd pixel of a pair, the clip stage from -1,023 to 1,534 and the keyed clips). The nine chroma faults of `model/tests/mutants.txt` are all killed |
+| `make model-cpp-test` (runner with `--jobs 3`, commit 1e3c045) | 136 passed, 0 failed. The unit tests give 54 passed, with nine chroma cases (every Cb, Cr pair against seven key colours, the corners of the plane, the valid gate, a stop on the odd pixel of a pair, the clip stage from -1,023 to 1,534 and the keyed clips). The ten chroma faults of `model/tests/mutants.txt` are all killed |
 | `make pixel-test` | 366 passed, 0 failed: filters 61, keyer 146, distance 23, crosspoint 32, pixel path 100, four-state run 4 |
 | `make pixel-test-corrupt` | every bench catches its spoiled expected value |
 | `make pixel-chroma-planted` | three planted faults caught (table below) |
+| `make pixel-coverage` (commit 1e3c045) | 96.0% of the pixel RTL's lines (317 of 327). Every line of `chroma_distance` and `keyer_layer` is hit. The negative clamp of `keyer_mix` is never hit |
 | `tb_top +scenarios=chroma +limit_ms=40` | 10 passed, 0 failed, 33 ms simulated in 511 s of CPU |
 | `tb_top +scenarios=chroma_links +limit_ms=160 +returns=4` (commit 5ea22b3) | 10 passed, 0 failed, 50 ms simulated in 832 s |
+| `make tbtop-cases TBTOP_CASES_JOBS=3` | 52 passed, 0 failed, no listed miss, 1,596 s of runs three at a time on a shared machine, the chroma group among them |
 
 The keyer bench drives rows of the `keygreen`, `keyskin`, bars, zone plate and noise clips through the chroma key, key colours and fills at the corners of the CbCr plane, clip, gain and opacity at their limits, samples that stop on pixel 700 and on pixel 1001, a keyed-out player under a green key with clip 60 and gain 512, and source and colour changes one and three clocks before a line. The pixel path bench adds four fields with chroma keys: all four layers, a starved and a stopped player, a short luma row that stops player 0 on pixel 1,919 under a chroma key, and the sources swapped at each boundary, the last set loaded a few clocks before the scheduler's latch.
 
@@ -55,4 +57,4 @@ The chroma group was first run on the release 1.0 layer, which ignores KEY_SOURC
 
 ## Not run or not checked
 
-The acceptance run with chroma keys on layers 0 and 2 from input field 20 to 104 was built but not run, because it needs the full-field build and many hours. `make tbtop-test`, `make release-coverage` and `make pixel-coverage` were not run on this branch. The chroma_links group ran one link return, not four, because the group calls `case_return` once. The clean outputs' alignment was measured at 59.94 only, and at 50 fields the chroma_links group compares the words but does not measure the delay.
+The acceptance run with chroma keys on layers 0 and 2 from input field 20 to 104 was built but not run, because it needs the full-field build and many hours. `make tbtop-test`, `make tbtop-cases-full` as a target and `make release-coverage` were not run on this branch. The chroma_links group and plant 21 were run directly from the CI build instead. The chroma_links group ran one link return, not four, because the group calls `case_return` once. The clean outputs' alignment was measured at 59.94 only, and at 50 fields the chroma_links group compares the words but does not measure the delay.
