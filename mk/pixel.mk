@@ -6,8 +6,8 @@ PIXEL_RTL := rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/ke
 	rtl/pixel_path.sv
 PIXEL_COMMON := $(PIXEL_TB)/harness.hpp $(PIXEL_TB)/reference.hpp model/pixel.hpp model/pixel.cpp
 PIXEL_VERILATOR := verilator --cc --exe --build -j 8 -O2 -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
-	-CFLAGS "-O2 -std=c++20 -I$(abspath $(PIXEL_TB)) -I$(abspath model)"
-PIXEL_TESTS := filters keyer crosspoint pixel_path
+	-CFLAGS "-O2 -std=c++20 -I$(abspath $(PIXEL_TB)) -I$(abspath model) -I$(abspath tests/cases)"
+PIXEL_TESTS := filters keyer distance crosspoint pixel_path
 
 .PHONY: pixel-test pixel-test-corrupt pixel-full pixel-coverage pixel-lint pixel-ooc pixel-ooc-seeds
 
@@ -20,7 +20,10 @@ endef
 
 $(PIXEL_BUILD)/filters/inputs.sha256: rtl/video_filters.sv $(PIXEL_TB)/filters_harness.sv $(PIXEL_TB)/test_filters.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
-$(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp $(PIXEL_COMMON)
+$(PIXEL_BUILD)/keyer/inputs.sha256: rtl/video_filters.sv rtl/chroma_distance.sv rtl/keyer_mix.sv rtl/keyer_layer.sv $(PIXEL_TB)/test_keyer.cpp \
+	tests/cases/clipgen.cpp tests/cases/clipgen.hpp $(PIXEL_COMMON)
+	$(pixel_stamp)
+$(PIXEL_BUILD)/distance/inputs.sha256: rtl/chroma_distance.sv $(PIXEL_TB)/test_distance.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
 $(PIXEL_BUILD)/crosspoint/inputs.sha256: rtl/crosspoint.sv $(PIXEL_TB)/test_crosspoint.cpp $(PIXEL_COMMON)
 	$(pixel_stamp)
@@ -40,6 +43,8 @@ $(PIXEL_BUILD)/filters/test_filters: $(PIXEL_BUILD)/filters/inputs.sha256
 	$(call pixel_verilate,filters_harness)
 $(PIXEL_BUILD)/keyer/test_keyer: $(PIXEL_BUILD)/keyer/inputs.sha256
 	$(call pixel_verilate,keyer_layer)
+$(PIXEL_BUILD)/distance/test_distance: $(PIXEL_BUILD)/distance/inputs.sha256
+	$(call pixel_verilate,chroma_distance)
 $(PIXEL_BUILD)/crosspoint/test_crosspoint: $(PIXEL_BUILD)/crosspoint/inputs.sha256
 	$(call pixel_verilate,crosspoint)
 # Short fields of four rows in CI, full fields of 540 rows outside it
@@ -81,7 +86,7 @@ pixel-full: $(PIXEL_BUILD)/pixel_path_full/test_pixel_path
 	@python3 $(PIXEL_TB)/run_tests.py --args "--line-length 2640" $<
 
 # Line coverage of the pixel RTL over the Verilator unit tests, outside CI
-PIXEL_TOPS := filters:filters_harness keyer:keyer_layer crosspoint:crosspoint pixel_path:pixel_path
+PIXEL_TOPS := filters:filters_harness keyer:keyer_layer distance:chroma_distance crosspoint:crosspoint pixel_path:pixel_path
 
 pixel-coverage: $(foreach t,$(PIXEL_TESTS),$(PIXEL_BUILD)/$(t)/inputs.sha256)
 	@rm -rf $(PIXEL_BUILD)/coverage && mkdir -p $(PIXEL_BUILD)/coverage
@@ -143,7 +148,40 @@ pixel-proof-planted:
 	@mkdir -p $(PIXEL_BUILD)/proof
 	$(foreach plant,$(PIXEL_PROOF_PLANTS),$(call pixel_proof_plant,$(plant)))
 
-TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt pixel-proof pixel-proof-planted
+# Planted chroma-key faults, each in a copy of one RTL file, which its bench must catch:
+# magnitudes in two's complement, each pixel of a pair gated alone, a distance wrapped to
+# ten bits before the clip
+PIXEL_CHROMA_PLANTS := twos pixelgate wrap
+PIXEL_CHROMA_twos_FILE := rtl/chroma_distance.sv
+PIXEL_CHROMA_twos_EDIT := s/? ~difference\[9:0\]/? -difference[9:0]/
+PIXEL_CHROMA_twos_BENCH := distance:chroma_distance
+PIXEL_CHROMA_pixelgate_FILE := rtl/chroma_distance.sv
+PIXEL_CHROMA_pixelgate_EDIT := s/if (odd_1) pair_taken <= valid_1 \&\& valid_2;/pair_taken <= valid_2;/
+PIXEL_CHROMA_pixelgate_BENCH := distance:chroma_distance
+PIXEL_CHROMA_wrap_FILE := rtl/keyer_layer.sv
+PIXEL_CHROMA_wrap_EDIT := s/key_source ? distance :/key_source ? (distance \& 11'h3FF) :/
+PIXEL_CHROMA_wrap_BENCH := keyer:keyer_layer
+PIXEL_PLANTED := $(PIXEL_BUILD)/planted
+
+# Build a bench from the sources in its stamp with one file swapped for its planted copy.
+# The target file is never written, so every plant runs each time.
+$(PIXEL_PLANTED)/%/caught: $(PIXEL_BUILD)/distance/inputs.sha256 $(PIXEL_BUILD)/keyer/inputs.sha256
+	@mkdir -p $(@D)
+	@sed -e "$(PIXEL_CHROMA_$*_EDIT)" $(PIXEL_CHROMA_$*_FILE) > $(@D)/$(notdir $(PIXEL_CHROMA_$*_FILE))
+	@! cmp -s $(PIXEL_CHROMA_$*_FILE) $(@D)/$(notdir $(PIXEL_CHROMA_$*_FILE)) \
+		|| { echo "pixel: FAIL, planted $* did not apply"; exit 1; }
+	@$(PIXEL_VERILATOR) --top-module $(lastword $(subst :, ,$(PIXEL_CHROMA_$*_BENCH))) -Mdir $(@D)/obj -o $(@D)/test \
+		$$(cut -d' ' -f3 $(PIXEL_BUILD)/$(firstword $(subst :, ,$(PIXEL_CHROMA_$*_BENCH)))/inputs.sha256 \
+			| grep -E '\.(sv|cpp)$$' | sed 's|^$(PIXEL_CHROMA_$*_FILE)$$|$(@D)/$(notdir $(PIXEL_CHROMA_$*_FILE))|') \
+		> $(@D)/build.log 2>&1 || { echo "pixel: FAIL, planted $* does not build"; tail -5 $(@D)/build.log; exit 1; }
+	@$(@D)/test > $(@D)/run.log 2>&1; grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(@D)/run.log \
+		|| { echo "pixel: FAIL, planted $* passed its bench or gave no tally"; exit 1; }
+	@echo "pixel: planted $* caught: $$(tail -1 $(@D)/run.log), first $$(grep -m1 '^FAIL' $(@D)/run.log)"
+
+.PHONY: pixel-chroma-planted
+pixel-chroma-planted: $(foreach plant,$(PIXEL_CHROMA_PLANTS),$(PIXEL_PLANTED)/$(plant)/caught)
+
+TEST_TARGETS += pixel-lint pixel-test pixel-test-corrupt pixel-proof pixel-proof-planted pixel-chroma-planted
 LINT_TARGETS += pixel-lint
 
 # Out-of-context place and route, pixel clock at 100 MHz and memory clock at 125 MHz

@@ -66,6 +66,40 @@ void program_filter(const uint16_t* cb, const uint16_t* cr, uint16_t* chroma)
     }
 }
 
+int chroma_distance(int cb, int cr, int key_cb, int key_cr)
+{
+    // Take one's complement magnitudes, so that -1 and 0 both give 0
+    auto magnitude = [](int difference) { return difference >= 0 ? difference : -difference - 1; };
+    int blue = magnitude(cb - key_cb);
+    int red = magnitude(cr - key_cr);
+    return std::max(blue, red) + (std::min(blue, red) >> 1);
+}
+
+void layer_key(const Line422& line, const bool* valid, const LayerSettings& settings, uint16_t* key)
+{
+    if (settings.key_source == KeySource::stored) {
+        for (int pixel = 0; pixel < kActiveWidth; ++pixel)
+            key[pixel] = valid[pixel] ? line.k[pixel] : 0;
+        return;
+    }
+
+    // Give both pixels of a pair the distance of Cb at the even and Cr at the odd sample, and
+    // zero to both unless both were taken
+    for (int pixel = 0; pixel < kActiveWidth; pixel += 2) {
+        int distance = chroma_distance(line.c[pixel], line.c[pixel + 1], settings.key_cb, settings.key_cr);
+        bool taken = valid[pixel] && valid[pixel + 1];
+        key[pixel] = static_cast<uint16_t>(taken ? distance : 0);
+        key[pixel + 1] = key[pixel];
+    }
+}
+
+void layer_key(const Line422& line, bool valid, const LayerSettings& settings, uint16_t* key)
+{
+    bool flags[kActiveWidth];
+    std::fill(std::begin(flags), std::end(flags), valid);
+    layer_key(line, flags, settings, key);
+}
+
 int key_gain(int key, const LayerSettings& settings)
 {
     long product = static_cast<long>(key - settings.clip) * settings.gain;
@@ -105,8 +139,13 @@ Line422 compose_program(const Line422& background, bool link_lost, const PlayerL
 
     // Lay players 0 to 3 over the background in turn
     Line444 fill;
+    bool valid[kActiveWidth];
     for (int player = 0; player < kPlayers; ++player) {
-        to_444(players[player].on_air ? players[player].line : black_line(0), fill);
+        Line422 samples = taken_samples(players[player]);
+        for (int pixel = 0; pixel < kActiveWidth; ++pixel)
+            valid[pixel] = players[player].on_air && pixel < players[player].taken;
+        to_444(samples, fill);
+        layer_key(samples, valid, settings.layer[player], fill.k);
         keyer_layer(fill, settings.layer[player], mix);
     }
 
@@ -117,6 +156,17 @@ Line422 compose_program(const Line422& background, bool link_lost, const PlayerL
     return program;
 }
 
-Line422 clean_output(const PlayerLine& player) { return player.on_air ? player.line : black_line(0); }
+Line422 taken_samples(const PlayerLine& player)
+{
+    Line422 samples = player.on_air ? player.line : black_line(0);
+    for (int pixel = std::max(0, player.taken); pixel < kActiveWidth; ++pixel) {
+        samples.y[pixel] = kBlackLuma;
+        samples.c[pixel] = kBlackChroma;
+        samples.k[pixel] = 0;
+    }
+    return samples;
+}
+
+Line422 clean_output(const PlayerLine& player) { return taken_samples(player); }
 
 }  // namespace clipstore
