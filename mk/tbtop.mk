@@ -17,7 +17,8 @@ TBTOP_LIMIT_MS ?= 60
 
 # The third argument gives extra options, +define+TBTOP_FAST for the fast board
 # models of long runs (sampled link input, see tb/top/README.md)
-TBTOP_VERILATOR = verilator --binary --timing -j 8 -O2 --timescale 1ps/1ps \
+TBTOP_BUILD_JOBS ?= 8
+TBTOP_VERILATOR = verilator --binary --timing -j $(TBTOP_BUILD_JOBS) -O2 --timescale 1ps/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	--top-module tb_top -GACTIVE_LINES=$(1) -GFRAMES=$(2) $(3) +incdir+$(abspath tb/top) \
 	-CFLAGS "-O2 -std=c++17 -I$(abspath model) -I$(abspath tests/cases)" \
@@ -45,7 +46,11 @@ $(TBTOP_BUILD)/%/inputs.sha256: tbtop-force $(TBTOP_LIBS)
 
 # Build one size: ci (short fields, bit-level links), cifast (short fields, fast
 # models) or full (540 active lines, fast models)
-TBTOP_FAST := +define+TBTOP_FAST
+# The fast builds leave out Verilator's zero-delay scheduling, which took a third
+# of their run time. No wait in their models can round to zero, and a #0 at run
+# time stops the run with a ZERODLY error. The bit-level build keeps it, because
+# its DELAYF waits zero time at tap 0.
+TBTOP_FAST := +define+TBTOP_FAST --no-sched-zero-delay
 
 $(TBTOP_BUILD)/ci/tb_top: $(TBTOP_BUILD)/ci/inputs.sha256
 	@echo "tbtop: building the testbench, $(TBTOP_ACTIVE_LINES) active lines, $(words $(TBTOP_RTL)) RTL files"

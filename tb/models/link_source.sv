@@ -43,6 +43,7 @@ module link_source #(
         edge_time = 1000.0 + real'($urandom_range(20000));
         forever begin
             real nominal, ppm, period;
+            longint ahead_ps;
             int line, position;
             int slot;
             nominal = rate ? 74.25e6 / 1.001 : 74.25e6;
@@ -57,8 +58,10 @@ module link_source #(
             current_position = position;
             made++;
 
-            // Stay two words ahead of the pins
-            if (edge_time - period * 2.0 > $realtime) #(longint'(edge_time - period * 2.0) - longint'($realtime));
+            // Stay two words ahead of the pins. Skip a wait that rounds to zero,
+            // because the fast build is compiled without zero-delay scheduling.
+            ahead_ps = longint'(edge_time - period * 2.0) - longint'($realtime);
+            if (ahead_ps > 0) #(ahead_ps);
             edge_time += period + jump_ps;
             jump_ps = 0.0;
         end

@@ -841,11 +841,13 @@ module tb_top #(
         int start_failures;
         logic [31:0] status, genlock_before, genlock_after;
         real pulled, restored, relocked, held_shortest, held_longest;
+        longint pause_ps;
         bit got;
         start_failures = failures.size();
         $display("tb_top: link pull and restore");
         wait_input_line(ACTIVE_LINES + 30);
-        #(longint'($urandom_range(29000)) * 1000);
+        pause_ps = longint'($urandom_range(29000)) * 1000;
+        if (pause_ps > 0) #(pause_ps);
         clear_framing();
         link_connected = 1'b0;
         pulled = $realtime;

@@ -54,6 +54,19 @@ phase. Outside the cycles next to a tap step every word must match, and a
 sampling point planted one bit late must fail. `make tbtop-test
 TBTOP_FLAVOUR=cifast` runs the CI scenario on the fast models.
 
+The fast builds (`cifast` and `full`) are also compiled with Verilator's
+`--no-sched-zero-delay`. Verilator 5.046 otherwise evaluates most processes of
+the design in its active region, so that a `#0` wait can run between them, and
+that region is evaluated several times in every time step. No wait in
+the fast build's models or in the scenarios that it runs can round to zero
+(the mixer link skips a wait that rounds to zero, and the link pull skips a
+pause of zero). A `#0` reached at run time stops the run with a `ZERODLY`
+error, so it can never pass unnoticed. If you add a computed delay to a
+scenario, make sure it can never be zero. The case groups keep waits that can
+round to zero and run only on the bit-level build, which keeps the zero-delay
+scheduling because its DELAYF waits zero time at tap 0.
+`TBTOP_BUILD_JOBS` (8 by default) sets the compile jobs of every build.
+
 ## Scenarios
 
 Every group starts from power-up. The host queues a resynchronization and a read of the identification register before the board reset ends, so the read meets the first cycles after the resets. The link is connected from time zero.
