@@ -49,8 +49,10 @@ $(TBTOP_BUILD)/%/inputs.sha256: tbtop-force $(TBTOP_LIBS)
 # The fast builds leave out Verilator's zero-delay scheduling, which took a third
 # of their run time. No wait in their models can round to zero, and a #0 at run
 # time stops the run with a ZERODLY error. The bit-level build keeps it, because
-# its DELAYF waits zero time at tap 0.
-TBTOP_FAST := +define+TBTOP_FAST --no-sched-zero-delay
+# its DELAYF waits zero time at tap 0. Link-time optimization lets the compiler
+# inline part of Verilator's scheduler into the evaluation loop.
+TBTOP_FAST := +define+TBTOP_FAST --no-sched-zero-delay \
+	-CFLAGS -flto=$(TBTOP_BUILD_JOBS) -LDFLAGS "-O2 -flto=$(TBTOP_BUILD_JOBS)"
 
 $(TBTOP_BUILD)/ci/tb_top: $(TBTOP_BUILD)/ci/inputs.sha256
 	@echo "tbtop: building the testbench, $(TBTOP_ACTIVE_LINES) active lines, $(words $(TBTOP_RTL)) RTL files"

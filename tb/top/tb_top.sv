@@ -974,8 +974,27 @@ module tb_top #(
 
     `include "scenarios_resets.svh"
     `include "scenarios_acceptance.svh"
+
+    // Leave the case and coverage groups out of the fast builds, which never run
+    // them, because their watchers and waits cost a fifth of every time step
+`ifndef TBTOP_FAST
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
+`else
+    bit case_group = 1'b0;
+
+    task automatic run_cases();
+        int start_failures;
+        start_failures = failures.size();
+        case_group = 1'b1;
+        check(1'b0, "case and coverage groups run on the bit-level build only");
+        scenario_end("case group", start_failures);
+    endtask
+
+    task automatic run_coverage();
+        run_cases();
+    endtask
+`endif
 
     // Run the CI scenario
     string scenarios;

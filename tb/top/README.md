@@ -57,14 +57,20 @@ TBTOP_FLAVOUR=cifast` runs the CI scenario on the fast models.
 The fast builds (`cifast` and `full`) are also compiled with Verilator's
 `--no-sched-zero-delay`. Verilator 5.046 otherwise evaluates most processes of
 the design in its active region, so that a `#0` wait can run between them, and
-that region is evaluated several times in every time step. No wait in
-the fast build's models or in the scenarios that it runs can round to zero
-(the mixer link skips a wait that rounds to zero, and the link pull skips a
-pause of zero). A `#0` reached at run time stops the run with a `ZERODLY`
-error, so it can never pass unnoticed. If you add a computed delay to a
-scenario, make sure it can never be zero. The case groups keep waits that can
-round to zero and run only on the bit-level build, which keeps the zero-delay
-scheduling because its DELAYF waits zero time at tap 0.
+that region is evaluated several times in every time step. No wait in the fast
+build's models or in the scenarios that it runs can round to zero (the mixer
+link skips a wait that rounds to zero, and the link pull skips a pause of
+zero). A `#0` reached at run time stops the run with a `ZERODLY` error, so it
+can never pass unnoticed. If you add a computed delay to a scenario of the fast
+build, make sure it can never be zero. The bit-level build keeps the zero-delay
+scheduling, because its DELAYF waits zero time at tap 0.
+
+The fast builds leave out the case and coverage groups, whose watchers and
+waits are evaluated in every time step whether a case group runs or not.
+Asking a fast build for one of them fails with `case and coverage groups run
+on the bit-level build only`. They are also linked with link-time
+optimization (`-flto`), which lets the compiler inline part of Verilator's
+scheduler into the evaluation loop. The run record "Acceptance run speed" gives the gain of each step.
 `TBTOP_BUILD_JOBS` (8 by default) sets the compile jobs of every build.
 
 ## Scenarios
