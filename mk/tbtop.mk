@@ -70,12 +70,31 @@ $(TBTOP_BUILD)/cifast/tb_top: $(TBTOP_BUILD)/cifast/inputs.sha256
 		$(TBTOP_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
 
+# The full build is compiled twice: once instrumented, to record the profile of
+# the first milliseconds of the acceptance run, and then optimized with that
+# profile, which takes about a fifth off the run time. Both compiles use the
+# same object folder, because the profile files are named after the objects.
+TBTOP_PROFILE_MS ?= 12
+TBTOP_PROFILE_ARGS = $(filter-out +limit_ms=%,$(TBTOP_ACCEPTANCE_ARGS)) +limit_ms=$(TBTOP_PROFILE_MS)
+
 $(TBTOP_BUILD)/full/tb_top: $(TBTOP_BUILD)/full/inputs.sha256
-	@echo "tbtop: building the full-field testbench with fast models"
-	@rm -rf $(@D)/obj
-	@$(call TBTOP_VERILATOR,540,1,$(TBTOP_FAST)) -Mdir $(@D)/obj -o $@ \
+	@echo "tbtop: building the full-field testbench with fast models, instrumented"
+	@rm -rf $(@D)/obj $(@D)/profile
+	@$(call TBTOP_VERILATOR,540,1,$(TBTOP_FAST) -CFLAGS -fprofile-generate=$(@D)/profile \
+		-LDFLAGS -fprofile-generate=$(@D)/profile) -Mdir $(@D)/obj -o $(@D)/tb_top_profile \
 		$(TBTOP_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
+	@echo "tbtop: recording the profile of the first $(TBTOP_PROFILE_MS) ms of the acceptance run"
+	@$(@D)/tb_top_profile +seed=1 +verilator+seed+1 $(TBTOP_PROFILE_ARGS) > $(@D)/profile.log 2>&1; \
+	grep -q '^tb_top: time limit of $(TBTOP_PROFILE_MS) ms reached' $(@D)/profile.log \
+		|| { tail -20 $(@D)/profile.log; echo "tbtop: FAIL, the profile run stopped early"; exit 1; }
+	@echo "tbtop: building the full-field testbench with its profile"
+	@find $(@D)/obj \( -name '*.o' -o -name '*.a' -o -name '*.gch' \) -delete
+	@rm -f $(@D)/tb_top_profile
+	@$(call TBTOP_VERILATOR,540,1,$(TBTOP_FAST) -CFLAGS "-fprofile-use=$(@D)/profile -fprofile-correction") \
+		-Mdir $(@D)/obj -o $@ $(TBTOP_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) >> $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+	@grep -c 'profile count data file not found' $(@D)/build.log | sed 's/^/tbtop: objects without a profile: /'
 
 # Run the scenario groups side by side, each from power-up, and the planted faults
 # beside them. Every failed check must be a listed miss, and every planted fault

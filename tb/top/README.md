@@ -70,7 +70,15 @@ waits are evaluated in every time step whether a case group runs or not.
 Asking a fast build for one of them fails with `case and coverage groups run
 on the bit-level build only`. They are also linked with link-time
 optimization (`-flto`), which lets the compiler inline part of Verilator's
-scheduler into the evaluation loop. The run record "Acceptance run speed" gives the gain of each step.
+scheduler into the evaluation loop.
+
+The full build is compiled twice. The first compile is instrumented and runs
+the first 12 ms of the acceptance scenario (`TBTOP_PROFILE_MS`), and the second
+is optimized with the profile that this run leaves (`-fprofile-use`). The
+profile run must reach its time limit, or the build fails. The whole build
+took nine minutes with three compile jobs on a loaded machine, about five more
+than without the profile. The cifast build has no profile.
+The run record "Acceptance run speed" gives the gain of each step.
 `TBTOP_BUILD_JOBS` (8 by default) sets the compile jobs of every build.
 
 ## Scenarios
