@@ -17,7 +17,8 @@ TBTOP_LIMIT_MS ?= 60
 
 # The third argument gives extra options, +define+TBTOP_FAST for the fast board
 # models of long runs (sampled link input, see tb/top/README.md)
-TBTOP_VERILATOR = verilator --binary --timing -j 8 -O2 --timescale 1ps/1ps \
+TBTOP_BUILD_JOBS ?= 8
+TBTOP_VERILATOR = verilator --binary --timing -j $(TBTOP_BUILD_JOBS) -O2 --timescale 1ps/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	--top-module tb_top -GACTIVE_LINES=$(1) -GFRAMES=$(2) $(3) +incdir+$(abspath tb/top) \
 	-CFLAGS "-O2 -std=c++17 -I$(abspath model) -I$(abspath tests/cases)" \
@@ -45,7 +46,13 @@ $(TBTOP_BUILD)/%/inputs.sha256: tbtop-force $(TBTOP_LIBS)
 
 # Build one size: ci (short fields, bit-level links), cifast (short fields, fast
 # models) or full (540 active lines, fast models)
-TBTOP_FAST := +define+TBTOP_FAST
+# The fast builds leave out Verilator's zero-delay scheduling, which took a third
+# of their run time. No wait in their models can round to zero, and a #0 at run
+# time stops the run with a ZERODLY error. The bit-level build keeps it, because
+# its DELAYF waits zero time at tap 0. Link-time optimization lets the compiler
+# inline part of Verilator's scheduler into the evaluation loop.
+TBTOP_FAST := +define+TBTOP_FAST --no-sched-zero-delay \
+	-CFLAGS -flto=$(TBTOP_BUILD_JOBS) -LDFLAGS "-O2 -flto=$(TBTOP_BUILD_JOBS)"
 
 $(TBTOP_BUILD)/ci/tb_top: $(TBTOP_BUILD)/ci/inputs.sha256
 	@echo "tbtop: building the testbench, $(TBTOP_ACTIVE_LINES) active lines, $(words $(TBTOP_RTL)) RTL files"
@@ -63,12 +70,31 @@ $(TBTOP_BUILD)/cifast/tb_top: $(TBTOP_BUILD)/cifast/inputs.sha256
 		$(TBTOP_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
 
+# The full build is compiled twice: once instrumented, to record the profile of
+# the first milliseconds of the acceptance run, and then optimized with that
+# profile, which takes about a fifth off the run time. Both compiles use the
+# same object folder, because the profile files are named after the objects.
+TBTOP_PROFILE_MS ?= 12
+TBTOP_PROFILE_ARGS = $(filter-out +limit_ms=%,$(TBTOP_ACCEPTANCE_ARGS)) +limit_ms=$(TBTOP_PROFILE_MS)
+
 $(TBTOP_BUILD)/full/tb_top: $(TBTOP_BUILD)/full/inputs.sha256
-	@echo "tbtop: building the full-field testbench with fast models"
-	@rm -rf $(@D)/obj
-	@$(call TBTOP_VERILATOR,540,1,$(TBTOP_FAST)) -Mdir $(@D)/obj -o $@ \
+	@echo "tbtop: building the full-field testbench with fast models, instrumented"
+	@rm -rf $(@D)/obj $(@D)/profile
+	@$(call TBTOP_VERILATOR,540,1,$(TBTOP_FAST) -CFLAGS -fprofile-generate=$(@D)/profile \
+		-LDFLAGS -fprofile-generate=$(@D)/profile) -Mdir $(@D)/obj -o $(@D)/tb_top_profile \
 		$(TBTOP_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
+	@echo "tbtop: recording the profile of the first $(TBTOP_PROFILE_MS) ms of the acceptance run"
+	@$(@D)/tb_top_profile +seed=1 +verilator+seed+1 $(TBTOP_PROFILE_ARGS) > $(@D)/profile.log 2>&1; \
+	grep -q '^tb_top: time limit of $(TBTOP_PROFILE_MS) ms reached' $(@D)/profile.log \
+		|| { tail -20 $(@D)/profile.log; echo "tbtop: FAIL, the profile run stopped early"; exit 1; }
+	@echo "tbtop: building the full-field testbench with its profile"
+	@find $(@D)/obj \( -name '*.o' -o -name '*.a' -o -name '*.gch' \) -delete
+	@rm -f $(@D)/tb_top_profile
+	@$(call TBTOP_VERILATOR,540,1,$(TBTOP_FAST) -CFLAGS "-fprofile-use=$(@D)/profile -fprofile-correction") \
+		-Mdir $(@D)/obj -o $@ $(TBTOP_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) >> $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+	@grep -c 'profile count data file not found' $(@D)/build.log | sed 's/^/tbtop: objects without a profile: /'
 
 # Run the scenario groups side by side, each from power-up, and the planted faults
 # beside them. Every failed check must be a listed miss, and every planted fault

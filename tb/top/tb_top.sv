@@ -841,11 +841,13 @@ module tb_top #(
         int start_failures;
         logic [31:0] status, genlock_before, genlock_after;
         real pulled, restored, relocked, held_shortest, held_longest;
+        longint pause_ps;
         bit got;
         start_failures = failures.size();
         $display("tb_top: link pull and restore");
         wait_input_line(ACTIVE_LINES + 30);
-        #(longint'($urandom_range(29000)) * 1000);
+        pause_ps = longint'($urandom_range(29000)) * 1000;
+        if (pause_ps > 0) #(pause_ps);
         clear_framing();
         link_connected = 1'b0;
         pulled = $realtime;
@@ -972,9 +974,28 @@ module tb_top #(
 
     `include "scenarios_resets.svh"
     `include "scenarios_acceptance.svh"
+    `include "scenarios_chroma.svh"
+
+    // Leave the case and coverage groups out of the fast builds, which never run
+    // them, because their watchers and waits cost a fifth of every time step
+`ifndef TBTOP_FAST
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
-    `include "scenarios_chroma.svh"
+`else
+    bit case_group = 1'b0;
+
+    task automatic run_cases();
+        int start_failures;
+        start_failures = failures.size();
+        case_group = 1'b1;
+        check(1'b0, "case and coverage groups run on the bit-level build only");
+        scenario_end("case group", start_failures);
+    endtask
+
+    task automatic run_coverage();
+        run_cases();
+    endtask
+`endif
 
     // Run the CI scenario
     string scenarios;

@@ -54,6 +54,33 @@ phase. Outside the cycles next to a tap step every word must match, and a
 sampling point planted one bit late must fail. `make tbtop-test
 TBTOP_FLAVOUR=cifast` runs the CI scenario on the fast models.
 
+The fast builds (`cifast` and `full`) are also compiled with Verilator's
+`--no-sched-zero-delay`. Verilator 5.046 otherwise evaluates most processes of
+the design in its active region, so that a `#0` wait can run between them, and
+that region is evaluated several times in every time step. No wait in the fast
+build's models or in the scenarios that it runs can round to zero (the mixer
+link skips a wait that rounds to zero, and the link pull skips a pause of
+zero). A `#0` reached at run time stops the run with a `ZERODLY` error, so it
+can never pass unnoticed. If you add a computed delay to a scenario of the fast
+build, make sure it can never be zero. The bit-level build keeps the zero-delay
+scheduling, because its DELAYF waits zero time at tap 0.
+
+The fast builds leave out the case and coverage groups, whose watchers and
+waits are evaluated in every time step whether a case group runs or not.
+Asking a fast build for one of them fails with `case and coverage groups run
+on the bit-level build only`. They are also linked with link-time
+optimization (`-flto`), which lets the compiler inline part of Verilator's
+scheduler into the evaluation loop.
+
+The full build is compiled twice. The first compile is instrumented and runs
+the first 12 ms of the acceptance scenario (`TBTOP_PROFILE_MS`), and the second
+is optimized with the profile that this run leaves (`-fprofile-use`). The
+profile run must reach its time limit, or the build fails. The whole build
+took nine minutes with three compile jobs on a loaded machine, about five more
+than without the profile. The cifast build has no profile.
+The run record "Acceptance run speed" gives the gain of each step.
+`TBTOP_BUILD_JOBS` (8 by default) sets the compile jobs of every build.
+
 ## Scenarios
 
 Every group starts from power-up. The host queues a resynchronization and a read of the identification register before the board reset ends, so the read meets the first cycles after the resets. The link is connected from time zero.
