@@ -626,6 +626,59 @@ so a link whose clock returns long before its data still relocks within two
 fields of the data's return. STATUS bit 4 (training failed) is set after
 every failed attempt and cleared by a lock.
 
+Link loss and relock
+~~~~~~~~~~~~~~~~~~~~
+
+While the link is away, the raster runs on its own lines and positions at the
+held steering, so every output line keeps its length and its place in the
+frame. The players go on with their fields at the raster's own field
+boundaries, and the clean outputs carry their players' fill and key as
+before. Only the program's background changes, and only the program's active
+words can be unspecified. Every control word of every link (EAV, line number,
+training, filler and SAV) follows the raster, and a line check always covers
+the active words that were sent in the line before it.
+
+While the link is locked, the background of output line L at pixel clock p is
+the input word of line L at pixel clock p. The table gives the outputs from a
+pull to the relock. Pixel clocks are counted from the first input word that
+the pull tears, at the receiver pins.
+
+.. table:: Outputs from a link pull to the relock
+
+   ==============================  ===================================================  =================================
+   Stretch                         Program                                              Clean outputs and players
+   ==============================  ===================================================  =================================
+   Pull to loss, at most 128       Background from whatever the receiver decodes.       As before the pull
+   pixel clocks                    Active words from 4 pixel clocks before the torn
+                                   word to 132 after it are unspecified
+   Loss to lock                    Players over black (luma 64, chroma 512, key 0)      As before the pull
+   Lock to the first line check    Active words unspecified, because the background     As before the pull
+   (less than a line and 217       carries the input at no known phase
+   pixel clocks)
+   Line check in step              Nothing is cut. From the next line the background    As before the pull
+                                   is the input again
+   Line check out of step          The line is cut and the input's line starts at       Cut in the same way. The players
+   (re-phase)                      once, as "Re-phase" describes                        are keyed out as "Re-phase"
+                                                                                        describes
+   ==============================  ===================================================  =================================
+
+The receiver declares the loss at the end of the 64-clock window of its
+clock-pair check in which fewer than 60 edges arrived. A pull late in a
+window leaves enough edges for that window, so the loss can take up to two
+windows (128 pixel clocks). The four pixel clocks on each side of the
+unspecified words cover the reach of the chroma interpolation and the program
+filter.
+
+The first line check after the lock decides between the two ends. The raster
+is in step when the input's line starts exactly at the end of the raster's
+line, which happens when the link returns within a few nanoseconds of its old
+timeline. Any other return re-phases the raster, even by a single pixel
+clock. A pull therefore leaves at most 136 unspecified active words at the
+loss and at most 3,840 at the lock (two lines' active words), all on the
+program. The top-level testbench compares every other word of the three
+links through the pull, the holdover and the relock, and counts the
+unspecified words that it passes.
+
 Program delay
 -------------
 
@@ -885,10 +938,8 @@ The line in progress is cut and the new line starts at once. Its line check
 covers the active words of the cut line that were sent, or the whole line
 before it when the cut came ahead of the first active word.
 
-From the moment the link locks until the re-phase, which is less than a line
-and 217 pixel clocks, the background of the free-running raster carries the
-input's words at no known phase, so the active words of that stretch are not
-specified.
+The program's active words between the lock and the re-phase are not
+specified, as "Link loss and relock" says.
 
 The scheduler sees the re-phase as a jump of the raster line number, and a
 pixel-domain reset as a jump to line 1. At a jump the fields in progress are

@@ -94,6 +94,10 @@ public:
     void restart();
     const Line& last_line() const { return line_; }
 
+    // Words of the line in progress taken so far, -1 while not locked, and its active words
+    int position() const { return locked_ ? clock_ : -1; }
+    const std::vector<uint32_t>& partial_active() const { return building_.active; }
+
     long lines() const { return lines_; }
     long errors() const { return errors_; }
     long crc_checked() const { return crc_checked_; }

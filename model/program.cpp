@@ -1,6 +1,7 @@
 // Program path stream model
 #include "program.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <stdexcept>
 
@@ -33,6 +34,40 @@ void ProgramModel::push_input(uint32_t word)
 
 void ProgramModel::input_lost() { input_.restart(); }
 
+int ProgramModel::lose_input(int back, int window, int margin)
+{
+    int position = input_.position();
+    if (position < 0 || last_line_ == 0) {
+        input_.restart();
+        return 0;
+    }
+
+    // Keep the background words that arrived whole, and black from the torn word on
+    int torn = position - back;
+    int start = active_start(program_.rate());
+    Line422 background = black_line(0);
+    const std::vector<uint32_t>& active = input_.partial_active();
+    for (int n = 0; n < static_cast<int>(active.size()) && start + n < torn; ++n) {
+        background.y[n] = static_cast<uint16_t>(active[static_cast<size_t>(n)] & 1023);
+        background.c[n] = static_cast<uint16_t>((active[static_cast<size_t>(n)] >> 10) & 1023);
+        background.k[n] = static_cast<uint16_t>((active[static_cast<size_t>(n)] >> 20) & 1023);
+    }
+    input_.restart();
+
+    // Open the window, reaching back into the line before when it starts there
+    int before = 0;
+    open_first_ = torn - margin;
+    open_end_ = torn + window + margin;
+    if (open_first_ < 0 && !vertical_blanking(last_line_, active_lines_)) {
+        before = -open_first_;
+        check_from_sent_ = true;
+    }
+    build_line(next_line(last_line_, active_lines_), &background);
+    open_first_ = 0;
+    open_end_ = 0;
+    return before;
+}
+
 void ProgramModel::holdover_line()
 {
     if (last_line_ == 0)
@@ -46,6 +81,34 @@ void ProgramModel::free_run()
     program_.restart_check();
     for (LinkFramer& framer : clean_)
         framer.restart_check();
+}
+
+void ProgramModel::key_out_last(const int* keyed_from, std::vector<uint32_t> (&active)[3])
+{
+    if (!last_holdover_)
+        throw std::runtime_error("only a holdover line can be keyed out again");
+    PlayerLine players[kPlayers];
+    bool on_raster = !vertical_blanking(last_line_, active_lines_);
+    for (int player = 0; player < kPlayers; ++player) {
+        if (!on_raster || !source_ || !source_(player, last_line_, players[player].line))
+            continue;
+        players[player].on_air = true;
+        for (int n = std::max(keyed_from[player], 0); n < kActiveWidth; ++n) {
+            players[player].line.y[n] = kBlackLuma;
+            players[player].line.c[n] = kBlackChroma;
+            players[player].line.k[n] = 0;
+        }
+    }
+
+    // Frame the active words alone, as the line's control words do not change
+    Line422 lines[3];
+    lines[0] = compose_program(black_line(0), true, players, settings);
+    for (int output = 0; output < 2; ++output)
+        lines[output + 1] = clean_output(players[settings.clean_source[output] & 3]);
+    for (int link = 0; link < 3; ++link) {
+        active[link].assign(kActiveWidth, 0);
+        line_active_words(last_line_, &lines[link], active[link].data(), active_lines_);
+    }
 }
 
 bool ProgramModel::pop(OutputWords& words)
@@ -88,15 +151,25 @@ void ProgramModel::build_line(int number, const Line422* background)
     if (first_line_ == 0)
         first_line_ = number;
     last_line_ = number;
-    for (size_t clock = 0; clock < program.size(); ++clock) {
+    last_holdover_ = background == nullptr;
+    int start = active_start(program_.rate());
+    bool opened = false;
+    for (int clock = 0; clock < static_cast<int>(program.size()); ++clock) {
         OutputWords words;
         uint32_t mask = mask_check_ && clock == 2 ? 0 : 0xFFFFFFFF;
-        words.program = ExpectedWord{program[clock], mask};
-        words.clean[0] = ExpectedWord{clean[0][clock], mask};
-        words.clean[1] = ExpectedWord{clean[1][clock], mask};
+        words.program = ExpectedWord{program[static_cast<size_t>(clock)], mask};
+        words.clean[0] = ExpectedWord{clean[0][static_cast<size_t>(clock)], mask};
+        words.clean[1] = ExpectedWord{clean[1][static_cast<size_t>(clock)], mask};
+        if (clock == 2)
+            words.program.sent_check = check_from_sent_;
+        if (active && clock >= start && clock >= open_first_ && clock < open_end_) {
+            words.program.mask = 0;
+            opened = true;
+        }
         queue_.push_back(words);
     }
     mask_check_ = false;
+    check_from_sent_ = opened;
 }
 
 void LinkScoreboard::actual(uint32_t word)
@@ -115,6 +188,21 @@ void LinkScoreboard::drop_expected_after(long total)
     }
 }
 
+void LinkScoreboard::replace_last(const std::vector<uint32_t>& values)
+{
+    auto word = expected_.rbegin();
+    for (auto value = values.rbegin(); value != values.rend() && word != expected_.rend(); ++value, ++word)
+        word->value = *value;
+}
+
+long LinkScoreboard::open_last(long count)
+{
+    long opened = 0;
+    for (auto word = expected_.rbegin(); word != expected_.rend() && opened < count; ++word, ++opened)
+        word->mask = 0;
+    return opened;
+}
+
 void LinkScoreboard::mismatch(const std::string& what, uint32_t word, uint32_t expected)
 {
     if (messages_.size() < 32) {
@@ -129,7 +217,8 @@ void LinkScoreboard::mismatch(const std::string& what, uint32_t word, uint32_t e
 // Start the next segment, after the gap that the cut prescribes
 void LinkScoreboard::start_gap(Cut cut, uint16_t check)
 {
-    ++cuts_;
+    if (cut != Cut::in_step)
+        ++cuts_;
     segment_start_ = expected_taken_;
     check_pending_ = true;
     check_ = check;
@@ -203,7 +292,7 @@ void LinkScoreboard::compare()
         if (position == 2 && check_pending_) {
             expected = ExpectedWord{line_check_word(check_), 0xFFFFFFFF};
             check_pending_ = false;
-        } else if (position == 2 && unknown_active_) {
+        } else if (position == 2 && (unknown_active_ || expected.sent_check)) {
             expected = ExpectedWord{line_check_word(running_crc_), 0xFFFFFFFF};
         }
         if (unknown_active_ && position >= line_length_ - kActiveWidth)
@@ -216,10 +305,14 @@ void LinkScoreboard::compare()
             && (word & kControlBit) != 0)
             wrong = true;
 
+        // Only a reset cuts at a word that the model cannot place, so elsewhere a word that
+        // differs before a cut is an error
+        bool cut_pending = !cut_at_.empty() && cut_at_.front().second == Cut::reset;
+
         // The first word that differs before a pending cut is the cut. The line
         // check after it covers the active words sent before it, or the whole line
         // before when the cut came ahead of the first active word.
-        if (wrong && !cut_at_.empty()) {
+        if (wrong && cut_pending) {
             while (expected_taken_ < cut_at_.front().first) {
                 expected_.pop_front();
                 ++expected_taken_;
@@ -238,6 +331,8 @@ void LinkScoreboard::compare()
         if (position >= line_length_ - kActiveWidth)
             running_crc_ = crc16_update(running_crc_, word);
 
+        if (expected.mask == 0)
+            ++unknown_;
         expected_.pop_front();
         ++expected_taken_;
         actual_.pop_front();

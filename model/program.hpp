@@ -15,6 +15,10 @@ namespace clipstore {
 struct ExpectedWord {
     uint32_t value = 0;
     uint32_t mask = 0xFFFFFFFF;
+
+    // A line check that must cover the active words as they were sent, because some of
+    // them were open
+    bool sent_check = false;
 };
 
 struct OutputWords {
@@ -44,12 +48,23 @@ public:
     // Link loss: stop following the input and relock at its next EAV when it returns
     void input_lost();
 
+    // Link pulled: finish the input line in progress over black from the word that the
+    // pull tears, `back` words before the last word taken. The program's active words
+    // from `margin` words before that word to `window` + `margin` words after it are left
+    // open, and so is the next line check. Returns the number of words at the end of the
+    // line before that the window also opens.
+    int lose_input(int back, int window, int margin);
+
     // Queue the next output line of the raster on holdover, over black with key zero
     void holdover_line();
 
     // Run the raster free from line 1 after a pixel-domain reset: the next holdover
     // line is line 1, and its line check is that of a transmitter just out of reset
     void free_run();
+
+    // Active words of the last line, a holdover line, built again with player p keyed
+    // out from active sample keyed_from[p] on: the program's and both clean outputs'
+    void key_out_last(const int* keyed_from, std::vector<uint32_t> (&active)[3]);
 
     // Leave the next line check open, for the first line after a re-phase
     void mask_next_check() { mask_check_ = true; }
@@ -73,6 +88,10 @@ private:
     int first_line_ = 0;
     int last_line_ = 0;
     bool mask_check_ = true;
+    bool check_from_sent_ = false;
+    bool last_holdover_ = false;
+    int open_first_ = 0;
+    int open_end_ = 0;
 };
 
 // How the design's stream may leave one segment of lines for the next
@@ -85,6 +104,9 @@ enum class Cut {
     // Re-phase: the line in progress stops and the next segment starts at once. Its
     // first line check covers the active words sent before the cut.
     rephase,
+    // Relock in step with the raster: nothing is cut, and the words from here on are
+    // known again. The next line check covers the active words as they were sent.
+    in_step,
 };
 
 // Compare a link stream from the design with expected words, in order. The stream is
@@ -96,13 +118,21 @@ public:
     void expect(const ExpectedWord& word) { expected_.push_back(word); ++expected_total_; }
     void actual(uint32_t word);
 
-    // End the expected segment after the words given so far. The design may cut its
-    // last line at any word, and must then continue as the cut prescribes.
+    // End the expected segment after the words given so far. After a reset the design
+    // may cut its last line at any word, and a re-phase cuts it at exactly that point.
+    // The design must then continue as the cut prescribes.
     void expect_cut(Cut cut);
 
     // Take back the expected words after the first `total` given, which the design
     // never sent because it cut the stream before them
     void drop_expected_after(long total);
+
+    // Leave the last `count` words given open. Returns the number opened, short when some
+    // were compared already.
+    long open_last(long count);
+
+    // Give the last words given new values, as far back as they are not compared yet
+    void replace_last(const std::vector<uint32_t>& values);
 
     // Leave the active words of the segment open from the next word compared on,
     // and take the line checks after them from the words sent. The background of a
@@ -115,6 +145,9 @@ public:
     long compared() const { return compared_; }
     long mismatches() const { return mismatches_; }
     long cuts() const { return cuts_; }
+
+    // Words compared under an open mask, which the design may send with any value
+    long unknown() const { return unknown_; }
     const std::vector<std::string>& messages() const { return messages_; }
 
 private:
@@ -143,6 +176,8 @@ private:
     long compared_ = 0;
     long mismatches_ = 0;
     long cuts_ = 0;
+    long unknown_ = 0;
+    bool open_check_ = false;
     std::vector<std::string> messages_;
 };
 

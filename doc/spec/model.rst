@@ -343,25 +343,36 @@ which the card may take either boundary.
 Link loss and re-phase
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When the testbench pulls the input link, you call ``input_lost``, so that the
-model forgets the line in progress and relocks at the next EAV without an
-error. While the link is away, ``holdover_line`` queues the next line of the
-output raster over black with key zero, and the players go on with their
-fields. When the card re-phases onto the returning link, you call
-``ClipPlayers::rephase`` and ``ProgramModel::mask_next_check`` before the
-model builds the first line of the new phase. Every player is keyed out from
-then on, a playing player resumes with the field after the one that it
-abandoned, and no player shows a field before the first field start at least
-40 lines after the re-phase line, under the parity rule.
+When the testbench pulls the input link, you call ``lose_input`` with the
+number of words that the source runs ahead of its pins, the longest time the
+card may take to declare the loss and the reach of the chroma filters. The
+model finishes the input line in progress over black from the torn word on,
+opens the program's active words across that window and the next line check,
+and forgets the input, so that it relocks at the next EAV without an error.
+It returns the number of words at the end of the line before that the window
+also covers, which you open in the program's scoreboard with
+``LinkScoreboard::open_last``. While the link is away, ``holdover_line``
+queues the next line of the output raster over black with key zero, each once
+the card has started it, and the players go on with their fields.
 
-A re-phase that keeps the line number or moves the raster on to the next line
-is no jump for the scheduler. You then leave the players alone and key every
-player out from the re-phase line to the next first active line of a field,
-as the pixel path does.
+When the link locks, the program's scoreboard leaves the active words open
+(``unknown_active``) up to the raster's first line check. If that check is in
+step, the harness queues the holdover lines up to it, marks the point with
+``expect_cut(Cut::in_step)`` and follows the input from the EAV of the next
+line, with nothing cut. Otherwise the card re-phases, and the harness treats
+it as after a pixel-domain reset (below). When the re-phase is a jump, it
+calls ``ClipPlayers::rephase``, so every player is keyed out, a playing player
+resumes with the field after the one that it abandoned, and no player shows a
+field before the first field start at least 40 lines after the re-phase line,
+under the parity rule. A re-phase that keeps the line number or moves the
+raster on to the next line is no jump for the scheduler. The harness then
+leaves the players alone and keys every player out from the re-phase line to
+the next first active line of a field, as the pixel path does.
 
-The model does not know when the card declares the loss or re-phases, so the
-testbench takes both moments from the card. After a link pull it leaves the
-words around them out of the comparison.
+The model does not know when the card declares the loss, locks or re-phases,
+so the testbench takes each moment from the card. An open word counts as
+compared, and ``LinkScoreboard::unknown`` counts it apart. A line check that
+follows open active words is taken from the words sent (``sent_check``).
 
 A pixel-domain reset is followed word for word. The testbench tells the
 harness the raster line that the reset cut and, at the re-phase, the line that
@@ -383,9 +394,10 @@ next line follows at once. The reset cuts the output line at the transmitters,
 which run 27 pixel clocks behind the raster, so the harness places the cut
 after that output line as soon as it is built and takes back any line built
 after it. When the link locks while the raster runs free, the harness calls
-``LinkScoreboard::unknown_active``: the active words up to the re-phase are
-left open, a control word in an active position is taken as the cut, and the
-line checks are taken from the words sent.
+``LinkScoreboard::unknown_active`` on the program's scoreboard: the active
+words up to the re-phase are left open, a control word in an active position
+is taken as the cut, and the line checks are taken from the words sent. The
+clean outputs do not carry the background, so their words stay specified.
 The scoreboard gives the first line check of the new segment from the words
 sent before the cut: 0xFFFF after a reset, and after a re-phase the check of
 the active words of the cut line that were sent, or of the whole line before

@@ -65,10 +65,12 @@ struct Harness {
     bool mask_next_check = false;
     int plant = 0;
     long program_words = 0;
+    long words_since_pull = -1;
 
     // Totals over every scoreboard since the start
     long long total_compared[3] = {0, 0, 0};
     long long total_mismatches[3] = {0, 0, 0};
+    long long total_unknown[3] = {0, 0, 0};
 
     // Acceptance uploads: slots in the memory left free by the preloaded clips.
     // The clip that each player shows, the one it leaves at a pending cue and the
@@ -80,9 +82,6 @@ struct Harness {
     std::vector<int> upload_slot_uses;
     std::vector<Upload> uploads;
     uint32_t cued_base[kPlayers][2] = {};
-
-    // Raster line at which the card re-phased, for the model's players
-    int rephase_line = -1;
 
     // Raster line from which every player is keyed out to the end of its field
     int key_out_line = -1;
@@ -145,10 +144,6 @@ void build_model()
         },
         h.active_lines);
     h.model->line_hook = [](int line) {
-        if (line == harness->rephase_line) {
-            harness->players->rephase();
-            harness->rephase_line = -1;
-        }
         if (line == 1 || line == harness->active_lines + 24)
             harness->keyed_out = false;
         if (line == harness->key_out_line) {
@@ -261,6 +256,7 @@ void restart_scoreboards()
     for (int link = 0; link < 3; ++link) {
         h.total_compared[link] += h.scoreboard[link].compared();
         h.total_mismatches[link] += h.scoreboard[link].mismatches();
+        h.total_unknown[link] += h.scoreboard[link].unknown();
         h.scoreboard[link] = LinkScoreboard(line_clocks(h.rate));
         h.reported[link] = 0;
     }
@@ -390,7 +386,8 @@ int acceptance_setup(int active_lines, int seed, int clip_fields, int noise_fiel
         h.runs = h.image.runs();
         h.players = std::make_unique<ClipPlayers>(h.image, active_lines);
         build_model();
-        if (h.image.size() < (1u << 25) * 9 / 10)
+        // Short fields leave most of the memory to the uploads
+        if (active_lines == kProductActiveLines && h.image.size() < (1u << 25) * 9 / 10)
             throw std::runtime_error("the clips fill less than 90% of the memory");
         std::printf("harness: %zu memory words in %zu runs, %.2f%% of the memory, uploads in 0x%06x to 0x%06x\n",
                     h.image.size(), h.runs.size(), 100.0 * static_cast<double>(h.image.size()) / (1u << 25),
@@ -621,14 +618,14 @@ void model_link_locked()
     Harness& h = *harness;
     if (!h.model_running || h.raster != Harness::Raster::free_running)
         return;
-    for (auto& board : h.scoreboard)
-        board.unknown_active();
-    std::printf("harness: link locked, active words open until the re-phase\n");
+    h.scoreboard[0].unknown_active();
+    std::printf("harness: link locked, program active words open until the re-phase\n");
 }
 
-// The raster was re-phased from output line `from_line` to `to_line`. Only the
-// re-phase that ends a free-running raster is modelled.
-void model_rephase(int from_line, int to_line)
+// The raster was re-phased from output line `from_line`, after its word
+// `from_position`, to `to_line`. Only the re-phase that ends a free-running raster
+// is modelled.
+void model_rephase(int from_line, int from_position, int to_line)
 {
     Harness& h = *harness;
     if (!h.model_running || h.raster != Harness::Raster::free_running)
@@ -643,18 +640,101 @@ void model_rephase(int from_line, int to_line)
         h.model->holdover_line();
     }
     feed_expected();
-    for (auto& board : h.scoreboard)
+
+    // Cut the line after its word `from_position`. Layer p's window runs 3p clocks behind
+    // the raster, and every player is keyed out three clocks after the re-phase, so the
+    // last 3p - 1 words sent show player p keyed out.
+    int length = line_clocks(h.rate);
+    int sent = from_position + 1;
+    int keyed_from[kPlayers];
+    for (int player = 0; player < kPlayers; ++player)
+        keyed_from[player] = sent - 3 * player + 1 - active_start(h.rate);
+    std::vector<uint32_t> active[3];
+    h.model->key_out_last(keyed_from, active);
+    for (int link = 0; link < 3; ++link) {
+        LinkScoreboard& board = h.scoreboard[link];
+        board.drop_expected_after(board.expected_total() - (length - sent));
+        if (sent > active_start(h.rate))
+            board.replace_last(std::vector<uint32_t>(active[link].begin(),
+                                                     active[link].begin() + (sent - active_start(h.rate))));
         board.expect_cut(Cut::rephase);
-    h.players->rephase();
+    }
     h.model->input_lost();
     h.raster = Harness::Raster::following;
-    std::printf("harness: re-phase from line %d to line %d\n", from_line, to_line);
+
+    // The scheduler takes a re-phase onto the same or the next line for a line step,
+    // so only the pixel path keys the players out, up to the next first active line
+    bool step = to_line == from_line || to_line == next_line(from_line, h.active_lines);
+    int first_active = to_line < h.active_lines + 24 ? 21 : h.active_lines + 44;
+    if (!step)
+        h.players->rephase();
+    else if (to_line >= first_active)
+        h.key_out_line = to_line;
+    std::printf("harness: re-phase from line %d to line %d%s\n", from_line, to_line, step ? ", a line step" : "");
 
     // Follow the input again from the start of the new line
     if (h.input_number[1] == to_line)
         for (uint32_t word : h.input_words[1])
             h.model->push_input(word);
     if (h.input_number[1] == to_line || h.input_number[0] == to_line)
+        for (uint32_t word : h.input_words[0])
+            h.model->push_input(word);
+}
+
+// The link was pulled: finish the input line in progress over black and run the
+// raster on holdover. The source makes each word three words before it is due at
+// the pins, so the pull tears the third word back, and the receiver declares the
+// loss within two windows of its clock-pair check.
+void model_link_pull()
+{
+    Harness& h = *harness;
+    if (!h.model_running || h.raster != Harness::Raster::following)
+        return;
+    h.words_since_pull = 0;
+
+    // Keep following the input through the pull, as the acceptance bench of release 1.0
+    // did, so that the comparison is seen to catch it
+    if (h.plant == 13) {
+        std::printf("harness: planted fault 13, the model follows the input through the pull\n");
+        return;
+    }
+    constexpr int kTornBack = 4;
+    constexpr int kLossWords = 128;
+    constexpr int kFilterReach = 4;
+    feed_expected();
+    int before = h.model->lose_input(kTornBack, kLossWords, kFilterReach);
+    long opened = h.scoreboard[0].open_last(before);
+    feed_expected();
+    h.raster = Harness::Raster::free_running;
+    std::printf("harness: link pulled in line %d, holdover from there, %ld words of the line before opened\n",
+                h.model->last_line(), opened);
+    if (opened < before)
+        std::printf("harness: %ld words before the pull were compared before it\n", before - opened);
+}
+
+// The raster relocked in step with the returned link: follow the input again from
+// line `line` with nothing cut
+void model_in_step(int line)
+{
+    Harness& h = *harness;
+    if (!h.model_running || h.raster != Harness::Raster::free_running)
+        return;
+    for (int guard = 0; next_line(h.model->last_line(), h.active_lines) != line; ++guard) {
+        if (guard > 2 * frame_lines(h.active_lines)) {
+            std::printf("harness: relock in step at line %d, which the raster never reaches\n", line);
+            return;
+        }
+        h.model->holdover_line();
+    }
+    feed_expected();
+    h.scoreboard[0].expect_cut(Cut::in_step);
+    h.model->input_lost();
+    h.raster = Harness::Raster::following;
+    std::printf("harness: relocked in step at line %d\n", line);
+    if (h.input_number[1] == line)
+        for (uint32_t word : h.input_words[1])
+            h.model->push_input(word);
+    if (h.input_number[1] == line || h.input_number[0] == line)
         for (uint32_t word : h.input_words[0])
             h.model->push_input(word);
 }
@@ -704,6 +784,10 @@ static void take_output_word(int link, unsigned int word)
     // Flip one program bit once, so that the scoreboard is seen to catch it
     if (link == 0 && h.plant == 1 && h.scoreboard[0].aligned() && ++h.program_words == 20000)
         word ^= 0x100;
+
+    // Flip one program bit on holdover, two lines after the pull
+    if (link == 0 && h.words_since_pull >= 0 && ++h.words_since_pull == 5000 && h.plant == 14)
+        word ^= 0x100;
     h.scoreboard[link].actual(word);
 
     // Build a free-running line once the design has started it
@@ -715,12 +799,6 @@ static void take_output_word(int link, unsigned int word)
 
 void scoreboard_restart() { restart_scoreboards(); }
 
-// Key the model's players out from a raster line, as the card does at a re-phase
-void model_rephase_at(int line) { harness->rephase_line = line; }
-
-// Key every player out from a raster line to the end of its field, as the pixel path
-// does at a re-phase that the scheduler takes for a normal line step
-void model_key_out_at(int line) { harness->key_out_line = line; }
 int scoreboard_cuts(int link) { return static_cast<int>(harness->scoreboard[link].cuts()); }
 
 // Mask the content of lines first to last (the EAV and line number still count)
@@ -731,6 +809,12 @@ void scoreboard_ignore(int first, int last)
 }
 
 void harness_plant(int fault) { harness->plant = fault; }
+
+long long scoreboard_unknown(int link)
+{
+    Harness& h = *harness;
+    return h.total_unknown[link] + h.scoreboard[link].unknown();
+}
 
 void scoreboard_totals(int link, long long* compared, long long* mismatches)
 {

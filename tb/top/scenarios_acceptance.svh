@@ -10,9 +10,9 @@
     import "DPI-C" function int upload_word(int upload, int run, int offset, int channel);
     import "DPI-C" function void model_cue(int player, int base);
 
-    localparam int ACCEPTANCE_FIELDS = 120;
-    localparam int RAW_STRETCH_FIELD = 40;
-    localparam int LINK_PULL_FIELD = 88;
+    // Field count, and the fields at which the raw stretch and the two link pulls start
+    int  acceptance_fields = 120;
+    initial void'($value$plusargs("acceptance_fields=%d", acceptance_fields));
 
     int  noise_fields = 23;
     int  input_fields = 0;
@@ -62,8 +62,10 @@
     // ahead of the cue are few. The cue follows the upload's writes in the packet
     // stream, so the card takes it only after they are complete, well before the
     // next field boundary.
+    // No cue goes out while the link is away, because the input's line numbers, which
+    // place the command window, need not match the raster's until the re-phase.
     function automatic bit cue_due();
-        return cue_owed && !raw_stretch && input_fields >= last_cue_field + 2 && in_command_window();
+        return cue_owed && !raw_stretch && !link_away && input_fields >= last_cue_field + 2 && in_command_window();
     endfunction
 
     task automatic cue_owed_upload();
@@ -159,12 +161,15 @@
     endtask
 
     task automatic acceptance();
-        int start_failures, fields_left;
+        int start_failures, fields_left, raw_stretch_field, link_pull_field, in_step_field;
         logic [31:0] slack;
         longint compared [3], mismatches [3];
         start_failures = failures.size();
+        raw_stretch_field = acceptance_fields / 3;
+        link_pull_field = acceptance_fields * 11 / 15;
+        in_step_field = acceptance_fields * 5 / 6;
         $display("tb_top: acceptance, %0d fields from the first cue, uploads through the bridge throughout",
-                 ACCEPTANCE_FIELDS);
+                 acceptance_fields);
         write_settings();
         drain_host();
         wait_commit_applied();
@@ -180,7 +185,7 @@
         fork uploader(); join_none
 
         // Play clips and uploads, then every player raw for a stretch
-        run_and_check(RAW_STRETCH_FIELD, "before the raw stretch", longint'(2200) * FRAME_LINES / 2 * (RAW_STRETCH_FIELD - 2));
+        run_and_check(raw_stretch_field, "before the raw stretch", longint'(2200) * FRAME_LINES / 2 * (raw_stretch_field - 2));
         while (!in_command_window()) wait_lines(8);
         raw_stretch = 1'b1;
         $display("tb_top:   four raw players from input field %0d", input_fields);
@@ -188,23 +193,30 @@
         run_and_check(noise_fields + 1, "four raw players", longint'(2200) * FRAME_LINES / 2 * noise_fields);
         raw_stretch = 1'b0;
 
-        // Uploads again, then the link pull and the rest of the fields after the return
-        run_and_check(LINK_PULL_FIELD - input_fields, "after the raw stretch", 0);
+        // Uploads again, then a pull of two fields or more, returned at a random phase
+        run_and_check(link_pull_field - input_fields, "after the raw stretch", 0);
         check_underruns(0, 0, "before the link pull");
         program_delay();
-        after_return_fields = 2;
-        compare_rephase = 1'b1;
-        link_pull();
-        clear_framing();
-        fields_left = ACCEPTANCE_FIELDS - input_fields;
-        run_and_check(fields_left, "to the last field", longint'(2200) * FRAME_LINES / 2 * (fields_left - 1));
+        link_pull_return(FRAME_LINES + $urandom_range(FRAME_LINES / 2), 1'b0);
+        program_delay();
+
+        // A short pull returned in step, then the rest of the fields
+        if (in_step_field > input_fields) run_and_check(in_step_field - input_fields, "after the first return", 0);
+        link_pull_return(12, 1'b1);
+        program_delay();
+        fields_left = acceptance_fields - input_fields;
+        if (fields_left > 0)
+            run_and_check(fields_left, "to the last field", longint'(2200) * FRAME_LINES / 2 * (fields_left - 1));
         uploading = 1'b0;
 
-        // Totals, underruns, slack and the uploads in the parts
+        // Every word since the first cue, with the unknown ones counted apart
         for (int link = 0; link < 3; link++) begin
             scoreboard_totals(link, compared[link], mismatches[link]);
-            $display("tb_top:   link %0d: %0d words compared in the checked fields, %0d wrong (%0d and %0d with the disturbed lines)",
-                     link, checked_words[link], checked_wrong[link], compared[link], mismatches[link]);
+            $display("tb_top:   link %0d: %0d words compared in the checked fields, %0d wrong; %0d since the first cue, %0d wrong, %0d unknown",
+                     link, checked_words[link], checked_wrong[link], compared[link], mismatches[link],
+                     scoreboard_unknown(link));
+            check(mismatches[link] == 0, $sformatf("link %0d: every word since the first cue as predicted (%0d wrong)",
+                                                   link, mismatches[link]));
         end
         check_underruns(0, 0, "acceptance");
         for (int p = 0; p < 4; p++) begin
@@ -215,7 +227,7 @@
                  uploads_sent, upload_words_sent, uploads_cued, input_fields);
         check(uploads_cued >= 6, $sformatf("uploads cued and played (%0d)", uploads_cued));
         check_uploads();
-        check(output_breaks() == 0, $sformatf("output lines unbroken since the return (%0d breaks)", output_breaks()));
+        check(output_breaks() == 0, $sformatf("output lines unbroken since the last return (%0d breaks)", output_breaks()));
         check(sdram_violations() == 0, $sformatf("no SDRAM timing violation (%0d)", sdram_violations()));
         scenario_end("acceptance", start_failures);
     endtask

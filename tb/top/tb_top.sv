@@ -24,10 +24,8 @@ module tb_top #(
     import "DPI-C" function void scoreboard_restart();
     import "DPI-C" function void scoreboard_ignore(int first, int last);
     import "DPI-C" function void harness_plant(int fault);
-    import "DPI-C" function void model_rephase_at(int line);
-    import "DPI-C" function void model_key_out_at(int line);
     import "DPI-C" function void model_pixel_reset(int line, int output_line);
-    import "DPI-C" function void model_rephase(int from_line, int to_line);
+    import "DPI-C" function void model_rephase(int from_line, int from_position, int to_line);
     import "DPI-C" function void model_link_locked();
     import "DPI-C" function int scoreboard_cuts(int link);
 
@@ -821,100 +819,6 @@ module tb_top #(
         scenario_end({"reset of the ", names[domain], " domain"}, start_failures);
     endtask
 
-    // Pull the input link mid-line, hold over, and restore it at another phase.
-    // With compare_rephase set, the model keys its players out on the line at which
-    // the card's raster re-phases, and the comparison starts again two lines later,
-    // so the keyed-out lines are compared too.
-    int after_return_fields = 3;
-    bit rephase_armed = 1'b0;
-    bit compare_rephase = 1'b0;
-    initial if ($test$plusargs("compare_rephase")) compare_rephase = 1'b1;
-    int rephase_line = 0;
-    bit rephased = 1'b0;
-
-    // Keep the raster line of the last pixel clock, sampled away from the edge, so that a
-    // re-phase can be told from a normal line step
-    int raster_line_before = 1;
-    always @(negedge card.core.clk_pixel) raster_line_before = int'(card.core.timing.line);
-
-    task automatic link_pull();
-        int start_failures;
-        logic [31:0] status, genlock_before, genlock_after;
-        real pulled, restored, relocked, held_shortest, held_longest;
-        bit got;
-        start_failures = failures.size();
-        $display("tb_top: link pull and restore");
-        wait_input_line(ACTIVE_LINES + 30);
-        #(longint'($urandom_range(29000)) * 1000);
-        clear_framing();
-        link_connected = 1'b0;
-        pulled = $realtime;
-        wait_lines(6);
-        register_read(12'h002, status, got);
-        check(got && !status[0] && status[3], $sformatf("link lost and holdover (STATUS 0x%08x)", status));
-        register_read(12'h006, genlock_before, got);
-        wait_lines(6);
-        register_read(12'h006, genlock_after, got);
-        check(genlock_before[15:0] == genlock_after[15:0],
-              $sformatf("steering held (%0d, %0d)", genlock_before[15:0], genlock_after[15:0]));
-        held_shortest = program_sink.shortest_period;
-        held_longest = program_sink.longest_period;
-        check(output_breaks() == 0, $sformatf("outputs keep their raster on holdover (%0d breaks)", output_breaks()));
-        check(held_longest < 13468.0 * 1.001 * 1.0002 && held_shortest > 13468.0 * 1.001 * 0.9998,
-              $sformatf("output clock within the VCXO pull (%0.1f to %0.1f ps)", held_shortest, held_longest));
-
-        // Restore at a new phase, and catch the re-phase of the card's raster
-        rephased = 1'b0;
-        rephase_armed = 1'b1;
-        fork
-            begin
-                @(posedge card.core.timing.restart iff rephase_armed);
-                rephase_line = int'(card.core.timing.line);
-
-                // Hold the players off only where the scheduler sees a jump
-                if (rephase_line == raster_line_before || rephase_line == raster_line_before % FRAME_LINES + 1) begin
-                    $display("tb_top:   re-phase from line %0d onto line %0d, not a jump", raster_line_before,
-                             rephase_line);
-                    if (compare_rephase && rephase_line >= (rephase_line < ACTIVE_LINES + 24 ? 21 : ACTIVE_LINES + 44))
-                        model_key_out_at(rephase_line);
-                end else if (compare_rephase) begin
-                    model_rephase_at(rephase_line);
-                end
-                rephased = 1'b1;
-            end
-        join_none
-        mixer.jump_ps = real'($urandom_range(13000));
-        link_connected = 1'b1;
-        restored = $realtime;
-        poll_status(0, 40000, ready, status);
-        relocked = $realtime;
-        check(ready, $sformatf("relocked after %0.2f ms", (relocked - restored) * 1.0e-9));
-        check(relocked - restored < 33.4e9, "relock within two product fields (33.4 ms)");
-        // A raster still in step with the returned link is not re-phased, and its
-        // players are not keyed out. The re-phase comes at the next input line after
-        // the lock, so six lines after the lock is seen decide between the two.
-        if (compare && compare_rephase) begin
-            fork
-                wait (rephased);
-                wait_lines(6);
-            join_any
-            rephase_armed = 1'b0;
-            if (rephased) begin
-                $display("tb_top:   raster re-phased to line %0d at %0.3f ms", rephase_line, $realtime * 1.0e-9);
-            end else begin
-                rephase_line = mixer.current_line;
-                $display("tb_top:   raster in step with the returned link at line %0d, no re-phase", rephase_line);
-            end
-            restart_at(rephase_line + 2 > FRAME_LINES ? rephase_line + 2 - FRAME_LINES : rephase_line + 2);
-            run_and_check(after_return_fields, "after the link return", longint'(1100) * FRAME_LINES * (after_return_fields - 1));
-        end else if (compare) begin
-            wait_lines(45);
-            restart_at(next_field_start());
-            run_and_check(after_return_fields, "after the link return", longint'(1100) * FRAME_LINES * (after_return_fields - 2));
-        end
-        scenario_end("link pull and restore", start_failures);
-    endtask
-
     // Program delay, pin to pin, over one frame after each lock
     real delays [$];
 
@@ -961,7 +865,8 @@ module tb_top #(
         if (!card.pixel_reset) raster_line_seen = int'(card.core.line);
         if (!card.pixel_reset) output_line_seen = int'(card.core.program_tx.line_now);
         if (!card.pixel_reset && compare && card.core.timing.check && !card.core.timing.in_step)
-            model_rephase(int'(card.core.timing.line), int'(card.core.timing.pending_line));
+            model_rephase(int'(card.core.timing.line), int'(card.core.timing.position),
+                          int'(card.core.timing.pending_line));
     end
 
     always @(posedge card.pixel_reset)
@@ -971,6 +876,7 @@ module tb_top #(
         if (compare) model_link_locked();
 
     `include "scenarios_resets.svh"
+    `include "scenarios_pull.svh"
     `include "scenarios_acceptance.svh"
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
@@ -1032,7 +938,9 @@ module tb_top #(
             reset_first_access(1);
         end
         if (scenarios == "link") begin
-            link_pull();
+            link_pull_return(12, 1'b1);
+            program_delay();
+            link_pull_return(FRAME_LINES, 1'b0);
             program_delay();
         end
 

@@ -70,7 +70,7 @@ Every group starts from power-up. The host queues a resynchronization and a read
 | resets_first | Resets the decode, bridge, pixel and memory domains in turn with host writes running. The host queues a resynchronization, a register write and read, a memory write burst and a STATUS read so that they wait at the port when the reset ends (and a cue after a loss, which must be refused). Checks the answers, the burst in the parts, the registers that the reset changes and the outputs after the decode and bridge resets, and counts every transfer that a port takes in reset |
 | cueloop | As play, with the loop command written in the same field as the cue |
 | delay | Power-up, lock and program delay only, run with seeds 2 and 3 so that the delay is compared over three sets of PLL and divider start phases |
-| link pull and restore | Drops all five pairs mid-line, checks holdover, held steering, unbroken raster and output clock period, restores the link 0 to 13 ns later than its own timeline, measures the relock time and compares the outputs again |
+| link pull and return | Drops all five pairs at a random line and pixel for 12 lines while the players run and returns them 0 to 13 ns later than their own timeline, then pulls the link for one frame and returns it at a random line and pixel of the frame. Checks the loss, holdover, held steering, unbroken raster and output clock period, the relock and the first line check within two product fields, no underrun, and every word of all three links through both pulls (see "Link pull") |
 
 ### Cases from the specification
 
@@ -102,16 +102,44 @@ player's underrun count must stay zero.
 | Memory | Keyshapes, bars and text clips for players 0 to 2 (`+clip_fields`, 8 in the make target) and four noise clips, player 3's of `+noise_fields` fields (23) and the other three one field shorter, every noise row stored raw. Player 3's noise clip ends at the top of memory, so its index and rows use the top address bits. The clips are written straight into the SDRAM models (`+preload`) and fill 90.48% of the 2^25 words; the setup fails below 90% |
 | Uploads | From the first cue to the last field, the host writes two-field clips (bars, keyshapes, text and zone plate in turn) through the bridge into the memory left free, one after the other, each in the next of six equal slots that holds no protected clip, packed from an offset that changes at each use of the slot so that no base repeats. Once an upload is complete in the packet stream, it is cued on players 0 to 2 in turn, at most every other field, in the middle third of a field and behind at most 600 queued bridge words, so the card takes it at the next boundary. The clip that a player shows or is cued to, the clip that it leaves until the model's next field boundary takes a pending cue, and the newest upload are protected: at most five, so a slot is always free. The largest upload, a two-field zone plate of 433,412 words, fits a slot of 447,146 |
 | Four raw players | At field 40, players 0 to 2 are cued to their noise clips, so all four players play raw rows for `+noise_fields` fields while the uploads go on |
-| Link pull | After field 88 and a program delay measurement, the link is pulled mid-line at a random point, held over, restored at a random phase and relocked. The testbench catches the card's raster re-phase (`restart` of the raster), keys the model's players out on the same line and compares again from two lines later, so the keyed-out lines and the field at which the players resume are compared. A re-phase onto the same or the next line is no jump for the scheduler, and there the model's players are keyed out only up to the next first active line. The lines from the pull to the re-phase are not compared |
+| Link pull | After field 88 and a program delay measurement, the link is pulled at a random line and pixel for one to one and a half frames while the four players run and the uploads go on, and returned at a random line and pixel of the frame, so the raster re-phases at full size. After field 100 it is pulled for 12 lines and returned in step with its own timeline. No upload is cued while the link is away. Every word of all three links is compared through both pulls as "Link pull" below describes, and the program delay is measured after each return |
 | End | Underrun counts, least slack of every player, every word of the uploads that no later upload covered read back from the parts, output line lengths, SDRAM timing |
 
 The testbench passes `ACTIVE_LINES` to the top, which hands it to every unit that counts lines.
+`+acceptance_fields=` shortens the scenario, with the raw stretch, the long
+pull and the short pull at the same fractions of the run (a third, 11/15 and
+5/6). With short fields the clips need not fill 90% of the memory.
+
+### Link pull
+
+A link pull is compared word for word, with no restart of the scoreboards.
+The testbench tells the harness when it pulls the link, and the harness
+finishes the model's input line over black from the word that the pull tears
+and runs the model's raster on holdover from there, one line over black with
+key zero each time the card starts one. Because the mixer model makes each
+word three words ahead of its pins, the torn word is the third before the
+last one made. The program's active words from 4 words before it to 132 after
+it are left open, since the card may take up to 128 pixel clocks to declare
+the loss (the check "loss declared ... after the pull" holds it to that).
+When the link locks, the program's active words are left open up to the
+raster's first line check. An in-step check hands the model back to the input
+at the next line, and a re-phase cuts every link as after a pixel reset and
+keys the players out as the specification's "Re-phase" says. Open words are
+counted apart, printed for each link, and held to 2 x 1,920 + 2 x 136 on the
+program and none on the clean links.
+
+Two planted faults show that the comparison catches a wrong prediction and a
+wrong word on holdover. `+plant=13` makes the model follow the input through
+the pull, as the acceptance bench of release 1.0 did, and `+plant=14` flips
+one program bit 5,000 words after the pull. Each fails the check "bit-exact
+through the pull and the return". `make tbtop-test` runs the second with the
+link group.
 
 ## Running
 
 | Target | What it does | In CI |
 |---|---|---|
-| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with three planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
+| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with four planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
 | `make tbtop-links` | Checks the link source, sinks and gearbox cells word for word, and fails on a skewed pair and on swapped gearbox bits | yes |
 | `make tbtop-test TBTOP_FLAVOUR=cifast` | The same groups on the fast build, with their logs in `build/tbtop/cifast` | no |
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
@@ -119,7 +147,7 @@ The testbench passes `ACTIVE_LINES` to the top, which hands it to every unit tha
 | `make tbtop-cases` | The CI case groups and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
 | `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, and the rate group | no |
 
-A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, and an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up.
+A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, and a flipped program bit on holdover (`+plant=14`), which the comparison through the link pull must report.
 
 `make release-coverage` builds the bench with `--coverage-line` and runs every
 group of `tbtop-test` (the delay group with seeds 2 and 3), every CI case group
@@ -130,4 +158,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+preload`, `+compare_rephase` (the link scenario's return compared as in the acceptance run), `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
