@@ -663,12 +663,14 @@ void model_rephase(int from_line, int from_position, int to_line)
     h.raster = Harness::Raster::following;
 
     // The scheduler takes a re-phase onto the same or the next line for a line step,
-    // so only the pixel path keys the players out, up to the next first active line
+    // so only the pixel path keys the players out, up to the next first active line.
+    // A re-phase onto a field's first active line keys nothing out, because the players
+    // start reading again at its first active pixel.
     bool step = to_line == from_line || to_line == next_line(from_line, h.active_lines);
     int first_active = to_line < h.active_lines + 24 ? 21 : h.active_lines + 44;
     if (!step)
         h.players->rephase();
-    else if (to_line >= first_active)
+    else if (to_line > first_active)
         h.key_out_line = to_line;
     std::printf("harness: re-phase from line %d to line %d%s\n", from_line, to_line, step ? ", a line step" : "");
 

@@ -40,7 +40,8 @@
 
     function automatic string raster_place(int line, int position);
         string where;
-        where = active_raster_line(line) && position >= 280 ? "active video" : "blanking";
+        where = "blanking";
+        if (active_raster_line(line) && position >= 280) where = "active video";
         return $sformatf("line %0d position %0d (field %0d, %s)", line, position, line >= ACTIVE_LINES + 24 ? 2 : 1,
                          where);
     endfunction
@@ -58,7 +59,8 @@
         longint middle_compared [3], middle_mismatches [3];
         start_failures = failures.size();
         pixel_ps = LINE_PS / 2200.0;
-        how = in_phase ? "in step with its own timeline" : "at a random phase";
+        how = "at a random phase";
+        if (in_phase) how = "in step with its own timeline";
         $display("tb_top: link pull for %0d lines, returned %s", away_lines, how);
         for (int link = 0; link < 3; link++) begin
             scoreboard_totals(link, start_compared[link], start_mismatches[link]);
@@ -115,10 +117,15 @@
         check(return_seen && return_at - restored < 33.4e9,
               $sformatf("raster re-phased %0.2f ms after the return (two product fields, 33.4 ms)",
                         (return_at - restored) * 1.0e-9));
-        if (return_seen)
-            $display("tb_top:   %s from raster %s to line %0d (%s)", return_in_step ? "in step" : "re-phased",
-                     raster_place(return_from_line, return_from_position), return_to_line,
-                     active_raster_line(return_to_line) ? "active" : "blanking");
+        if (return_seen) begin
+            string kind, to_kind;
+            kind = "re-phased";
+            if (return_in_step) kind = "in step";
+            to_kind = "blanking";
+            if (active_raster_line(return_to_line)) to_kind = "active";
+            $display("tb_top:   %s from raster %s to line %0d (%s)", kind,
+                     raster_place(return_from_line, return_from_position), return_to_line, to_kind);
+        end
         link_away = 1'b0;
         check(output_breaks() <= (return_in_step ? 0 : 3),
               $sformatf("output lines broken only at the re-phase (%0d breaks)", output_breaks()));
