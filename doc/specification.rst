@@ -643,24 +643,32 @@ the input word of line L at pixel clock p. The table gives the outputs from a
 pull to the relock. Pixel clocks are counted from the first input word that
 the pull tears, at the receiver pins.
 
-.. table:: Outputs from a link pull to the relock
+.. list-table:: Outputs from a link pull to the relock
+   :header-rows: 1
+   :widths: 26 46 28
 
-   ==============================  ===================================================  =================================
-   Stretch                         Program                                              Clean outputs and players
-   ==============================  ===================================================  =================================
-   Pull to loss, at most 128       Background from whatever the receiver decodes.       As before the pull
-   pixel clocks                    Active words from 4 pixel clocks before the torn
-                                   word to 132 after it are unspecified
-   Loss to lock                    Players over black (luma 64, chroma 512, key 0)      As before the pull
-   Lock to the first line check    Active words unspecified, because the background     As before the pull
-   (less than a line and 217       carries the input at no known phase
-   pixel clocks)
-   Line check in step              Nothing is cut. From the next line the background    As before the pull
-                                   is the input again
-   Line check out of step          The line is cut and the input's line starts at       Cut in the same way. The players
-   (re-phase)                      once, as "Re-phase" describes                        are keyed out as "Re-phase"
-                                                                                        describes
-   ==============================  ===================================================  =================================
+   * - Stretch
+     - Program
+     - Clean outputs and players
+   * - Pull to loss, at most 128 pixel clocks
+     - Background from whatever the receiver decodes. Active words from 4
+       pixel clocks before the torn word to 132 after it are unspecified
+     - As before the pull
+   * - Loss to lock
+     - Players over black (luma 64, chroma 512, key 0)
+     - As before the pull
+   * - Lock to the first line check (less than a line and 217 pixel clocks)
+     - Active words unspecified, because the background carries the input
+       at no known phase
+     - As before the pull
+   * - Line check in step
+     - Nothing is cut. From the next line the background is the input again
+     - As before the pull
+   * - Line check out of step (re-phase)
+     - The line is cut after the word in progress and the input's line
+       starts at once, as "Re-phase" describes
+     - Cut in the same way. The players are keyed out as "Re-phase"
+       describes
 
 The receiver declares the loss at the end of the 64-clock window of its
 clock-pair check in which fewer than 60 edges arrived. A pull late in a
@@ -671,9 +679,9 @@ filter.
 
 The first line check after the lock decides between the two ends. The raster
 is in step when the input's line starts exactly at the end of the raster's
-line, which happens when the link returns within a few nanoseconds of its old
-timeline. Any other return re-phases the raster, even by a single pixel
-clock. A pull therefore leaves at most 136 unspecified active words at the
+line. That can only happen when the link returns within about a pixel clock
+of its old timeline, after the drift of the held VCXO. Any other return
+re-phases the raster, even by a single pixel clock. A pull therefore leaves at most 136 unspecified active words at the
 loss and at most 3,840 at the lock (two lines' active words), all on the
 program. The top-level testbench compares every other word of the three
 links through the pull, the holdover and the relock, and counts the
@@ -937,6 +945,12 @@ line and position at the next input line number. This is a planned restart.
 The line in progress is cut and the new line starts at once. Its line check
 covers the active words of the cut line that were sent, or the whole line
 before it when the cut came ahead of the first active word.
+
+Every player is keyed out three pixel clocks after the re-phase, while the
+higher layers still work on the cut line, because layer p runs 3p pixel
+clocks behind the raster. The last 3p - 1 words of the cut line therefore
+show player p keyed out (none for player 0, and 2, 5 and 8 words for players
+1 to 3), on the program and on a clean output that carries that player.
 
 The program's active words between the lock and the re-phase are not
 specified, as "Link loss and relock" says.

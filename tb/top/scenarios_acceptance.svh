@@ -194,7 +194,7 @@
         raw_stretch = 1'b0;
 
         // Uploads again, then a pull of two fields or more, returned at a random phase
-        run_and_check(link_pull_field - input_fields, "after the raw stretch", 0);
+        if (link_pull_field > input_fields) run_and_check(link_pull_field - input_fields, "after the raw stretch", 0);
         check_underruns(0, 0, "before the link pull");
         program_delay();
         link_pull_return(FRAME_LINES + $urandom_range(FRAME_LINES / 2), 1'b0);

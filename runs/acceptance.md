@@ -95,3 +95,41 @@ phase, so they are counted but not compared; the 283,465 differing words of
 link 0 lie there; the clean links match in those lines too. The first two fields after the return were compared
 (`after the link return`, 2,472,557 words on each link, none wrong), and
 every field after them.
+
+## What run 13 left out around the link pull
+
+The totals that run 13 printed with the disturbed lines (148,893,531 words on
+link 0, 283,465 of them differing) hold every word that the scoreboards
+compared from the first cue, while the checked totals hold only the words
+inside the windows of `run_and_check`. The scenario restarted the scoreboards
+once, in the link pull, two lines after the line at which the raster was
+found in step with the returned link (line 765). The 4,236,940 words between
+the two totals (1,926 lines) are not the work of that restart. They are the
+lines that the scoreboards compared outside any window:
+
+| Stretch | Lines, from the log |
+|---|---|
+| Wait for the command window and the three cues before the raw stretch | about 190 |
+| Program delay measurement before the pull (`FRAME_LINES` + 3) | 1,128 |
+| Link pull, from its wait for input line 570 to the restart at line 765 | about 610 |
+
+All 283,465 differing words lie in the link pull, between the loss and the
+relock. The mixer model keeps making words on its own timeline while it is
+disconnected, and the harness kept pushing them into the model, so the model
+went on mixing the players over the input's background. The card replaced
+the background with black from the loss until the link locked again, 5.12 ms
+after the return. Every program word in those lines where the players do not
+cover the background differed, and the clean links, which carry no
+background, matched. Planted fault 13 of the top-level testbench restores
+that behaviour of the model, and its run at 4 active lines shows the same
+split (runs/link_pull.md).
+
+The scenario now pulls the link for one to one and a half frames at a random
+line and pixel after field 88 and returns it at a random line and pixel, so
+the raster re-phases at full size, and pulls it for 12 lines after field 100
+with a return in step with its own timeline. The scoreboards are never
+restarted. The harness follows the pull, the holdover, the lock and the
+re-phase word for word, as the specification's "Link loss and relock" says,
+and the run prints the words that the specification leaves unknown. No full
+run of the new scenario has been made. Its runs at 4 active lines are in
+runs/link_pull.md.
