@@ -248,7 +248,7 @@
                         case_stepped = 1'b1;
                         $display("tb_top:   re-phase from line %0d position %0d onto the next line, not a jump",
                                  rephase_from_line, rephase_from_position);
-                        if (rephase_to_line >= (field_of(rephase_to_line) == 1 ? 21 : ACTIVE_LINES + 44))
+                        if (rephase_to_line > (field_of(rephase_to_line) == 1 ? 21 : ACTIVE_LINES + 44))
                             for (int p = 0; p < 4; p++) cases_key_out(p, rephase_to_line);
                     end
                     cases_card_line(int'(card.core.timing.line));
@@ -730,16 +730,25 @@
         logic [31:0] status;
         real restored, relocked;
         string where;
+        longint start_compared [3], start_mismatches [3], start_unknown [3];
         start_failures = failures.size();
         rephase_index++;
         $display("tb_top: link return %0d, the input %0.2f lines later than before", rephase_index, jump_lines);
         note_underruns();
+        for (int link = 0; link < 3; link++) begin
+            scoreboard_totals(link, start_compared[link], start_mismatches[link]);
+            start_unknown[link] = scoreboard_unknown(link);
+        end
 
-        // Pull the link at a random point of a line and let the players follow the card
+        // Pull the link at a random point of a line and let the players follow the card.
+        // The model runs its raster on holdover and is compared word for word.
         wait_input_line(1 + $urandom_range(FRAME_LINES - 1));
         #(longint'($urandom_range(29000)) * 1000);
         follow_card();
+        link_returned = 1'b0;
+        link_away = 1'b1;
         link_connected = 1'b0;
+        model_link_pull();
         wait_lines(2);
         mixer.jump_ps = jump_lines * LINE_PS;
         wait_lines(6);
@@ -747,11 +756,13 @@
         check(answered && !status[0] && status[3], $sformatf("link lost and holdover (STATUS 0x%08x)", status));
         check(led[0], "link LED starts its holdover blink on");
         link_connected = 1'b1;
+        link_returned = 1'b1;
         restored = $realtime;
         poll_status(0, 40000, ready, status);
         relocked = $realtime;
         check(ready, $sformatf("relocked after %0.2f ms", (relocked - restored) * 1.0e-9));
         wait_lines(2);
+        link_away = 1'b0;
         if (!case_rephased) begin
             following = 1'b0;
             cases_card_in_step();
@@ -765,7 +776,16 @@
         end
         $display("tb_top:   re-phase %0d: %s", rephase_index, where);
         wait_lines(45);
-        compare_fields(4, $sformatf("after return %0d", rephase_index));
+        run_and_check(4, $sformatf("after return %0d", rephase_index), longint'(1100) * FRAME_LINES * 4 * 9 / 10);
+        check_underruns(0, 0, $sformatf("after return %0d", rephase_index));
+        for (int link = 0; link < 3; link++) begin
+            longint compared, mismatches;
+            scoreboard_totals(link, compared, mismatches);
+            check(mismatches == start_mismatches[link],
+                  $sformatf("return %0d: link %0d bit-exact from the pull on, %0d words (%0d wrong, %0d unknown)",
+                            rephase_index, link, compared - start_compared[link], mismatches - start_mismatches[link],
+                            scoreboard_unknown(link) - start_unknown[link]));
+        end
         for (int p = 0; p < 4; p++) begin
             logic [31:0] slack;
             register_read(12'h014 + 16 * p, slack, answered);

@@ -66,6 +66,7 @@ players out for the rest of the field while the card showed them from line
 | `link`, seed 1 | CI | 12 lines in step, then a frame at a random phase | 10 passed, 0 failed |
 | `resets_mp`, seed 1 | CI | pixel-domain reset and re-phase | 8 passed, 0 failed, clean links compared through the lock |
 | `link +plant=14`, seed 1 | CI | both pulls | fault caught in both pulls (1 wrong each) |
+| `link +plant=13`, seed 1 | CI | 12 lines in step (stopped after it) | model following the input through the pull, as in release 1.0: 55,477 of 611,600 program words wrong, none on the clean links |
 | `acceptance +acceptance_fields=60`, seed 1 | fast | frame at a random phase at field 44, 12 lines in step at field 50 | every word of all three links exact since the first cue, 641 program words unknown, no underrun, 741 uploads |
 
 From the CI run of the `link` group, seed 1:
