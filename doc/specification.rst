@@ -651,15 +651,16 @@ the pull tears, at the receiver pins.
      - Program
      - Clean outputs and players
    * - Pull to loss, at most 128 pixel clocks
-     - Background from whatever the receiver decodes. Active words from 4
-       pixel clocks before the torn word to 132 after it are unspecified
+     - Background from whatever the receiver decodes. Active words of an
+       active line from 4 pixel clocks before the torn word to 132 after it
+       are unspecified
      - As before the pull
    * - Loss to lock
      - Players over black (luma 64, chroma 512, key 0)
      - As before the pull
    * - Lock to the first line check (less than a line and 217 pixel clocks)
-     - Active words unspecified, because the background carries the input
-       at no known phase
+     - Active words of active lines unspecified, because the background
+       carries the input at no known phase
      - As before the pull
    * - Line check in step
      - Nothing is cut. From the next line the background is the input again
@@ -1401,8 +1402,13 @@ exist.
      - Passing in the release run of commit 4016f43: 120 fields at 59.94,
        every word of all three links exact, no underrun, 8 passed and 0
        failed, 5 h 48 min on the fast build (run record "Acceptance runs",
-       run 13). Its link is restored 0 to 13 ns from its own timeline, so
-       no re-phase happened at 540 lines
+       run 13). Its link was restored 0 to 13 ns from its own timeline, so
+       no re-phase happened at 540 lines, and the lines from the pull to
+       the relock were not judged. The scenario now adds a pull of one to
+       one and a half frames returned at a random line and pixel and
+       compares every word through both pulls. It has not run at 540 lines.
+       At 4 active lines and 60 fields every word of all three links was
+       exact with 641 program words unknown (run record "Link pull runs")
    * - Program delay constant, measured at the pins after every lock
      - Requirements, R8, S5
      - Top-level testbench, link unit test ``same_bit_any_phase``, SCLK
@@ -1515,9 +1521,11 @@ exist.
        pins give no way to hold one channel's completion back.
    * - Relock within two fields
      - R1, R2
-     - Top-level testbench (link pull and restore), link unit test
+     - Top-level testbench (link pull and return), link unit test
        ``loss_and_return``
-     - Passing, 5.60 ms at the top level
+     - Passing. At 4 active lines the top level relocked 4.78 to 6.18 ms
+       after the return, and its first line check came in the same line
+       (run record "Link pull runs")
    * - Rate change and a broken data pair with a running clock
      - R3, S4
      - Link unit tests ``rate_change``, ``clock_before_data``,
@@ -1584,7 +1592,9 @@ exist.
        from a 60.00-field input"). The acceptance run's link pull at 540
        lines passed with that bench in the release run of 4016f43, but
        restored the link 0 to 13 ns from its own timeline, so it caused no
-       re-phase
+       re-phase. The returns of the link group and of ``cases_rephase`` are
+       now compared word for word from the pull on (run record "Link pull
+       runs")
    * - Settings commit: staged keyer settings and held commands at one
        boundary, commits inside and outside the guard window, two commits
        before one boundary

@@ -162,6 +162,7 @@ void ProgramModel::build_line(int number, const Line422* background)
         words.clean[1] = ExpectedWord{clean[1][static_cast<size_t>(clock)], mask};
         if (clock == 2)
             words.program.sent_check = check_from_sent_;
+        words.program.background = active && clock >= start;
         if (active && clock >= start && clock >= open_first_ && clock < open_end_) {
             words.program.mask = 0;
             opened = true;
@@ -295,7 +296,7 @@ void LinkScoreboard::compare()
         } else if (position == 2 && (unknown_active_ || expected.sent_check)) {
             expected = ExpectedWord{line_check_word(running_crc_), 0xFFFFFFFF};
         }
-        if (unknown_active_ && position >= line_length_ - kActiveWidth)
+        if (unknown_active_ && expected.background)
             expected.mask = 0;
         bool wrong = ((word ^ expected.value) & expected.mask) != 0;
 

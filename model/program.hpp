@@ -19,6 +19,9 @@ struct ExpectedWord {
     // A line check that must cover the active words as they were sent, because some of
     // them were open
     bool sent_check = false;
+
+    // A program word that carries the background, an active word of an active line
+    bool background = false;
 };
 
 struct OutputWords {
@@ -134,7 +137,7 @@ public:
     // Give the last words given new values, as far back as they are not compared yet
     void replace_last(const std::vector<uint32_t>& values);
 
-    // Leave the active words of the segment open from the next word compared on,
+    // Leave the words that carry the background open from the next word compared on,
     // and take the line checks after them from the words sent. The background of a
     // free-running raster carries the input at no known phase once the link locks.
     void unknown_active() { unknown_active_ = true; }

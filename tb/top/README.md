@@ -81,7 +81,7 @@ The case groups (`tb/top/scenarios_cases.svh`, model glue in `tb/top/cases.cpp`)
 | cases_commands | Cue in raster field 1 and in field 2, a play that keys out after its last field, a loop of three fields, a still, a cut, and commands that reach the scheduler 100, 30, 10 and 4 memory clocks before a boundary, compared over the whole sequence |
 | cases_faults | A decode-domain reset aimed at the middle of an active line (keyed-out lines and the next fields exact), a playing row overwritten through the bridge with a two-word row and put back, then four raw noise players with every row in bank 0 crossing into bank 1 while the host keeps the bridge full of memory writes: the rate that the card takes at the bus against 492 words a line, every word counted at the scheduler, bus and buffer counters and `LEAST_SLACK` reported |
 | cases_protocol | PC2 (a cue right behind the last write of its clip, over stale content, close before a boundary), PC9 (a bridge-domain reset with clip writes in the crossing, the rest sent without a resynchronization), and stuffed 0xF5A5 words, a data pair 0xF5A5 0xC3C3 inside a memory write during a discard, and a resynchronization inside a packet |
-| cases_rephase | The link pulled and returned with the input moved by a random number of lines, `+returns=` times, each followed by four compared fields, with the re-phase line, the field and the position of the output recorded |
+| cases_rephase | The link pulled and returned with the input moved by a random number of lines, `+returns=` times, each compared word for word from the pull on as "Link pull" describes and followed by four compared fields, with the re-phase line, the field and the position of the output recorded |
 | cases_commit | Staged keyer settings with held commands, writes that straddle a boundary, commits mid-field, inside the guard window, a few clocks before a boundary and just before the window opens, and two commits before one boundary |
 | cases_unsupported | A 60.00-field input from power-up: STATUS bit 11, no lock, held steering, never taken for 50, outputs kept on the local raster at 59.94 |
 | cases_rate | Rate change from 59.94 to 50 and back, the clock pair back 9 ms before the data, and a 60.00-field input after a lock, each followed by compared fields |
