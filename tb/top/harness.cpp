@@ -88,7 +88,8 @@ struct Harness {
     bool keyed_out = false;
 
     // The model follows the input, waits to finish the line that a pixel reset cut,
-    // or runs the raster free from line 1 until the re-phase
+    // or runs the raster free until the relock, from line 1 after a pixel reset and
+    // from the line in progress after a link pull
     enum class Raster { following, reset_pending, free_running };
     Raster raster = Raster::following;
     int reset_line = 0;

@@ -10,7 +10,7 @@
     import "DPI-C" function int upload_word(int upload, int run, int offset, int channel);
     import "DPI-C" function void model_cue(int player, int base);
 
-    // Field count, and the fields at which the raw stretch and the two link pulls start
+    // Fields from the first cue
     int  acceptance_fields = 120;
     initial void'($value$plusargs("acceptance_fields=%d", acceptance_fields));
 
@@ -61,9 +61,9 @@
     // Cue the newest complete upload, at most every other field, once the writes
     // ahead of the cue are few. The cue follows the upload's writes in the packet
     // stream, so the card takes it only after they are complete, well before the
-    // next field boundary.
-    // No cue goes out while the link is away, because the input's line numbers, which
-    // place the command window, need not match the raster's until the re-phase.
+    // next field boundary. No cue goes out while the link is away, because the input's
+    // line numbers, which place the command window, need not match the raster's until
+    // the re-phase.
     function automatic bit cue_due();
         return cue_owed && !raw_stretch && !link_away && input_fields >= last_cue_field + 2 && in_command_window();
     endfunction
@@ -165,6 +165,8 @@
         logic [31:0] slack;
         longint compared [3], mismatches [3];
         start_failures = failures.size();
+
+        // Place the raw stretch and both pulls at the same fractions of a shorter run
         raw_stretch_field = acceptance_fields / 3;
         link_pull_field = acceptance_fields * 11 / 15;
         in_step_field = acceptance_fields * 5 / 6;
