@@ -4,7 +4,8 @@ These runs make the top-level testbench follow a link pull word for word,
 from the pull through the holdover and the relock to the re-phase, instead of
 leaving the lines between the pull and the relock out of the comparison. They
 ran in Verilator 5.046 at 4 active lines on the CI build (bit-level links) and
-the fast build, from the branch's own tree.
+the fast build, and once at 100 active lines on the fast build, from the
+branch's own tree.
 
 ## Cause
 
@@ -64,7 +65,11 @@ players out for the rest of the field while the card showed them from line
 | `link`, seed 1, before the fixes | CI | frame at a random phase, then 12 lines in step | re-phase from line 51 position 1250 (active video) to line 47. Program exact with 388 unknown words, clean links 14,040 and 1,456 wrong after the cut |
 | `link`, seeds 1 and 2 | fast | frame at a random phase, then 12 lines in step | random-phase pulls exact on all links (388 and 232 unknown program words). Seed 1's in-step return re-phased onto line 21 and failed as above |
 | `link`, seed 1 | CI | 12 lines in step, then a frame at a random phase | 10 passed, 0 failed |
+| `link`, seed 2 | CI | 12 lines, returned within 13 ns but re-phased onto the same line 45, then a frame at a random phase | 10 passed, 0 failed, no word left unknown |
+| `link` at 100 active lines, seed 1 | fast | 12 lines in step, then 245 lines returned 110 lines and 1,124 pixels later | 10 passed, 0 failed. The re-phase cut line 111 after position 1124, in active video with all four players on air, and the clean links matched the keyed-out tails of players 2 and 3 |
+| `cases_rephase`, seed 1, 2 returns | CI | returns 30.68 and 17.48 lines later | 6 passed, 0 failed, every word from each pull on exact, 252 program words unknown a return |
 | `resets_mp`, seed 1 | CI | pixel-domain reset and re-phase | 8 passed, 0 failed, clean links compared through the lock |
+| `resets_first`, seed 1 | CI | resets of every domain with the first access queued | 10 passed, 0 failed |
 | `link +plant=14`, seed 1 | CI | both pulls | fault caught in both pulls (1 wrong each) |
 | `link +plant=13`, seed 1 | CI | 12 lines in step (stopped after it) | model following the input through the pull, as in release 1.0: 55,477 of 611,600 program words wrong, none on the clean links |
 | `acceptance +acceptance_fields=60`, seed 1 | fast | frame at a random phase at field 44, 12 lines in step at field 50 | every word of all three links exact since the first cue, 641 program words unknown, no underrun, 741 uploads |
@@ -86,21 +91,21 @@ tb_top:   link 0 through the pull and the return: 713030 words compared, 22 of t
 | Figure, 4 active lines | Before | After |
 |---|---|---|
 | Words judged from the pull to the relock | none | all, on every link |
-| Program words left unknown in a pull | a field and more | 22 to 388 |
+| Program words left unknown in a pull | a field and more | 0 to 388 |
 | Clean-link words left unknown in a pull | a field and more | none |
 | Loss declared after the pull | not measured | 17 to 72 pixel clocks |
+| Return to the first line check | 5.12 ms, judged only by a later field | 4.78 to 8.26 ms, every word judged |
 
 ## Not run or not checked
 
 - No run at 540 active lines. The acceptance scenario with its two pulls has
   not run at full size.
-- At 4 active lines only 8 of 53 lines are active, and every re-phase after
-  the fixes landed in a blanking line, so the keyed-out tail of a cut in
-  active video was seen only in the failed first run, on the clean links of
-  players 2 and 3 (5 and 8 words). The program's words of the cut line are
-  open anyway, because the re-phase always comes within the stretch from the
-  lock, and no clean output carried player 1, so its tail of 2 words is
-  derived from the RTL and not seen.
+- At 4 active lines only 8 of 53 lines are active, and every re-phase there
+  after the fixes landed in a blanking line. A cut in active video with the
+  players on air was run once, at 100 active lines. The program's words of
+  the cut line are open anyway, because the re-phase always comes within the
+  stretch from the lock, and no clean output carried player 1, so its tail of
+  2 words is derived from the RTL and not seen.
 - The case group `cases_rephase` still restarts its comparison at the field
   start after each return.
 - A re-phase onto the same line after the first active pixel of a field's
