@@ -1523,9 +1523,9 @@ exist.
      - R1, R2
      - Top-level testbench (link pull and return), link unit test
        ``loss_and_return``
-     - Passing. At 4 active lines the top level relocked 4.78 to 6.18 ms
-       after the return, and its first line check came in the same line
-       (run record "Link pull runs")
+     - Passing. At 4 and 100 active lines the top level relocked 4.78 to
+       8.26 ms after the return, and its first line check came in the same
+       line (run record "Link pull runs")
    * - Rate change and a broken data pair with a running clock
      - R3, S4
      - Link unit tests ``rate_change``, ``clock_before_data``,
