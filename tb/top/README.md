@@ -118,15 +118,17 @@ finishes the model's input line over black from the word that the pull tears
 and runs the model's raster on holdover from there, one line over black with
 key zero each time the card starts one. Because the mixer model makes each
 word three words ahead of its pins, the torn word is the third before the
-last one made. The program's active words from 4 words before it to 132 after
-it are left open, since the card may take up to 128 pixel clocks to declare
-the loss (the check "loss declared ... after the pull" holds it to that).
-When the link locks, the program's active words are left open up to the
-raster's first line check. An in-step check hands the model back to the input
-at the next line, and a re-phase cuts every link as after a pixel reset and
-keys the players out as the specification's "Re-phase" says. Open words are
-counted apart, printed for each link, and held to 2 x 1,920 + 2 x 136 on the
-program and none on the clean links.
+last one made. The program's words in the loss window of the specification's
+"Link loss and relock" are left open, and the check "loss declared ... after
+the pull" holds the card to that window. When the link locks, the program's
+words that carry the background are left open up to the raster's first line
+check. An in-step check hands the model back to the input at the next line.
+At a re-phase the testbench gives the harness the raster's line and position,
+and every link is cut after that word, with the players' keyed-out tail of the
+specification's "Re-phase". Open words are counted apart and printed for each
+link. The check "unknown words within the specified stretches" allows the
+loss window and two lines' active words a pull on the program, and none on
+the clean links.
 
 Two planted faults show that the comparison catches a wrong prediction and a
 wrong word on holdover. `+plant=13` makes the model follow the input through
