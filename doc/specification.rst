@@ -682,11 +682,11 @@ The first line check after the lock decides between the two ends. The raster
 is in step when the input's line starts exactly at the end of the raster's
 line. That can only happen when the link returns within about a pixel clock
 of its old timeline, after the drift of the held VCXO. Any other return
-re-phases the raster, even by a single pixel clock. A pull therefore leaves at most 136 unspecified active words at the
-loss and at most 3,840 at the lock (two lines' active words), all on the
-program. The top-level testbench compares every other word of the three
-links through the pull, the holdover and the relock, and counts the
-unspecified words that it passes.
+re-phases the raster, even by a single pixel clock. A pull therefore leaves
+at most 136 unspecified active words at the loss and at most 3,840 at the
+lock (two lines' active words), all on the program. The top-level testbench
+compares every other word of the three links through the pull, the holdover
+and the relock, and counts the unspecified words that it passes.
 
 Program delay
 -------------

@@ -47,8 +47,8 @@
     endfunction
 
     // Pull the link at a random point of the frame for `away_lines` lines while the
-    // players run, and return it at a random line and pixel of the frame, or in step
-    // with its own timeline. Every word of all three links is compared across it.
+    // players run, and return it at a random line and pixel of the frame, or within
+    // 13 ns of its own timeline. Every word of all three links is compared across it.
     task automatic link_pull_return(int away_lines, bit in_phase, int after_fields = 2);
         int start_failures, cuts_before [3];
         logic [31:0] status, genlock_before, genlock_after;
