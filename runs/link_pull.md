@@ -68,6 +68,7 @@ players out for the rest of the field while the card showed them from line
 | `link`, seed 2 | CI | 12 lines, returned within 13 ns but re-phased onto the same line 45, then a frame at a random phase | 10 passed, 0 failed, no word left unknown |
 | `link` at 100 active lines, seed 1 | fast | 12 lines in step, then 245 lines returned 110 lines and 1,124 pixels later | 10 passed, 0 failed. The re-phase cut line 111 after position 1124, in active video with all four players on air, and the clean links matched the keyed-out tails of players 2 and 3 |
 | `cases_rephase`, seed 1, 2 returns | CI | returns 30.68 and 17.48 lines later | 6 passed, 0 failed, every word from each pull on exact, 252 program words unknown a return |
+| `cases_rephase`, seed 2, 4 returns | CI | returns re-phased from lines 6, 5, 42 and 52 | 8 passed, 0 failed, every word from each pull on exact, none unknown |
 | `resets_mp`, seed 1 | CI | pixel-domain reset and re-phase | 8 passed, 0 failed, clean links compared through the lock |
 | `resets_first`, seed 1 | CI | resets of every domain with the first access queued | 10 passed, 0 failed |
 | `link +plant=14`, seed 1 | CI | both pulls | fault caught in both pulls (1 wrong each) |
