@@ -1407,8 +1407,9 @@ exist.
        the relock were not judged. The scenario now adds a pull of one to
        one and a half frames returned at a random line and pixel and
        compares every word through both pulls. It has not run at 540 lines.
-       At 4 active lines and 60 fields every word of all three links was
-       exact with 641 program words unknown (run record "Link pull runs")
+       At 4 active lines and 60 fields (seed 2) every word of all three
+       links was exact with 253 program words unknown, and no player underran
+       (run record "Link pull runs")
    * - Program delay constant, measured at the pins after every lock
      - Requirements, R8, S5
      - Top-level testbench, link unit test ``same_bit_any_phase``, SCLK
@@ -1523,7 +1524,7 @@ exist.
      - R1, R2
      - Top-level testbench (link pull and return), link unit test
        ``loss_and_return``
-     - Passing. At 4 and 100 active lines the top level relocked 4.78 to
+     - Passing. At 4 and 100 active lines the top level relocked 4.62 to
        8.26 ms after the return, and its first line check came in the same
        line (run record "Link pull runs")
    * - Rate change and a broken data pair with a running clock

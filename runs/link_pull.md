@@ -73,7 +73,9 @@ players out for the rest of the field while the card showed them from line
 | `resets_first`, seed 1 | CI | resets of every domain with the first access queued | 10 passed, 0 failed |
 | `link +plant=14`, seed 1 | CI | both pulls | fault caught in both pulls (1 wrong each) |
 | `link +plant=13`, seed 1 | CI | 12 lines in step (stopped after it) | model following the input through the pull, as in release 1.0: 55,477 of 611,600 program words wrong, none on the clean links |
-| `acceptance +acceptance_fields=60`, seed 1 | fast | frame at a random phase at field 44, 12 lines in step at field 50 | every word of all three links exact since the first cue, 641 program words unknown, no underrun, 741 uploads |
+| `acceptance +acceptance_fields=60`, seed 1 | fast | frame at a random phase at field 44, 12 lines in step at field 50 | every word of all three links exact since the first cue, 641 program words unknown, no underrun, 741 uploads. 10 passed, 1 failed: the window after the raw stretch held no field in the shortened run, which the scenario now skips |
+| `acceptance +acceptance_fields=60`, seed 2 | fast | frame returned 46 lines and 1,964 pixels later, re-phased from line 22 position 1964 (active video), then 12 lines in step | 11 passed, 0 failed. Every word of all three links exact since the first cue (4,234,667 on the program), 253 program words and 1 word on each clean link unknown (the first line check after the model starts), no underrun, 726 uploads, 17 cued |
+| `link`, seed 3 | CI | 12 lines in step, then a frame returned 14 lines and 1,076 pixels later | 10 passed, 0 failed, relocked 4.62 and 6.07 ms after the returns |
 
 From the CI run of the `link` group, seed 1:
 
@@ -95,15 +97,15 @@ tb_top:   link 0 through the pull and the return: 713030 words compared, 22 of t
 | Program words left unknown in a pull | a field and more | 0 to 388 |
 | Clean-link words left unknown in a pull | a field and more | none |
 | Loss declared after the pull | not measured | 17 to 72 pixel clocks |
-| Return to the first line check | 5.12 ms, judged only by a later field | 4.78 to 8.26 ms, every word judged |
+| Return to the first line check | 5.12 ms, judged only by a later field | 4.62 to 8.26 ms, every word judged |
 
 ## Not run or not checked
 
 - No run at 540 active lines. The acceptance scenario with its two pulls has
   not run at full size.
-- At 4 active lines only 8 of 53 lines are active, and every re-phase there
-  after the fixes landed in a blanking line. A cut in active video with the
-  players on air was run once, at 100 active lines. The program's words of
+- At 4 active lines only 8 of 53 lines are active, and most re-phases land in
+  blanking lines. A cut in active video with the players on air was run
+  twice, at 100 active lines and in the acceptance run of seed 2. The program's words of
   the cut line are open anyway, because the re-phase always comes within the
   stretch from the lock, and no clean output carried player 1, so its tail of
   2 words is derived from the RTL and not seen.
