@@ -626,6 +626,68 @@ so a link whose clock returns long before its data still relocks within two
 fields of the data's return. STATUS bit 4 (training failed) is set after
 every failed attempt and cleared by a lock.
 
+Link loss and relock
+~~~~~~~~~~~~~~~~~~~~
+
+While the link is away, the raster runs on its own lines and positions at the
+held steering, so every output line keeps its length and its place in the
+frame. The players go on with their fields at the raster's own field
+boundaries, and the clean outputs carry their players' fill and key as
+before. Only the program's background changes, and only the program's active
+words can be unspecified. Every control word of every link (EAV, line number,
+training, filler and SAV) follows the raster, and a line check always covers
+the active words that were sent in the line before it.
+
+While the link is locked, the background of output line L at pixel clock p is
+the input word of line L at pixel clock p. The table gives the outputs from a
+pull to the relock. Pixel clocks are counted from the first input word that
+the pull tears, at the receiver pins.
+
+.. list-table:: Outputs from a link pull to the relock
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Stretch
+     - Program
+     - Clean outputs and players
+   * - Pull to loss, at most 128 pixel clocks
+     - Background from whatever the receiver decodes. Active words of an
+       active line from 4 pixel clocks before the torn word to 132 after it
+       are unspecified
+     - As before the pull
+   * - Loss to lock
+     - Players over black (luma 64, chroma 512, key 0)
+     - As before the pull
+   * - Lock to the first line check (less than a line and 217 pixel clocks)
+     - Active words of active lines unspecified, because the background
+       carries the input at no known phase
+     - As before the pull
+   * - Line check in step
+     - Nothing is cut. From the next line the background is the input again
+     - As before the pull
+   * - Line check out of step (re-phase)
+     - The line is cut after the word in progress and the input's line
+       starts at once, as "Re-phase" describes
+     - Cut in the same way. The players are keyed out as "Re-phase"
+       describes
+
+The receiver declares the loss at the end of the 64-clock window of its
+clock-pair check in which fewer than 60 edges arrived. A pull late in a
+window leaves enough edges for that window, so the loss can take up to two
+windows (128 pixel clocks). The four pixel clocks on each side of the
+unspecified words cover the reach of the chroma interpolation and the program
+filter.
+
+The first line check after the lock decides between the two ends. The raster
+is in step when the input's line starts exactly at the end of the raster's
+line. That can only happen when the link returns within about a pixel clock
+of its old timeline, after the drift of the held VCXO. Any other return
+re-phases the raster, even by a single pixel clock. A pull therefore leaves
+at most 136 unspecified active words at the loss and at most 3,840 at the
+lock (two lines' active words), all on the program. The top-level testbench
+compares every other word of the three links through the pull, the holdover
+and the relock, and counts the unspecified words that it passes.
+
 Program delay
 -------------
 
@@ -954,10 +1016,14 @@ The line in progress is cut and the new line starts at once. Its line check
 covers the active words of the cut line that were sent, or the whole line
 before it when the cut came ahead of the first active word.
 
-From the moment the link locks until the re-phase, which is less than a line
-and 217 pixel clocks, the background of the free-running raster carries the
-input's words at no known phase, so the active words of that stretch are not
-specified.
+Every player is keyed out three pixel clocks after the re-phase, while the
+higher layers still work on the cut line, because layer p runs 3p pixel
+clocks behind the raster. The last 3p - 1 words of the cut line therefore
+show player p keyed out (none for player 0, and 2, 5 and 8 words for players
+1 to 3), on the program and on a clean output that carries that player.
+
+The program's active words between the lock and the re-phase are not
+specified, as "Link loss and relock" says.
 
 The scheduler sees the re-phase as a jump of the raster line number, and a
 pixel-domain reset as a jump to line 1. At a jump the fields in progress are
@@ -1407,8 +1473,14 @@ exist.
      - Passing in the release run of commit 4016f43: 120 fields at 59.94,
        every word of all three links exact, no underrun, 8 passed and 0
        failed, 5 h 48 min on the fast build (run record "Acceptance runs",
-       run 13). Its link is restored 0 to 13 ns from its own timeline, so
-       no re-phase happened at 540 lines
+       run 13). Its link was restored 0 to 13 ns from its own timeline, so
+       no re-phase happened at 540 lines, and the lines from the pull to
+       the relock were not judged. The scenario now adds a pull of one to
+       one and a half frames returned at a random line and pixel and
+       compares every word through both pulls. It has not run at 540 lines.
+       At 4 active lines and 60 fields (seed 2) every word of all three
+       links was exact with 253 program words unknown, and no player underran
+       (run record "Link pull runs")
    * - Program delay constant, measured at the pins after every lock
      - Requirements, R8, S5
      - Top-level testbench, link unit test ``same_bit_any_phase``, SCLK
@@ -1521,9 +1593,11 @@ exist.
        pins give no way to hold one channel's completion back.
    * - Relock within two fields
      - R1, R2
-     - Top-level testbench (link pull and restore), link unit test
+     - Top-level testbench (link pull and return), link unit test
        ``loss_and_return``
-     - Passing, 5.60 ms at the top level
+     - Passing. At 4 and 100 active lines the top level relocked 4.62 to
+       8.26 ms after the return, and its first line check came in the same
+       line (run record "Link pull runs")
    * - Rate change and a broken data pair with a running clock
      - R3, S4
      - Link unit tests ``rate_change``, ``clock_before_data``,
@@ -1590,7 +1664,9 @@ exist.
        from a 60.00-field input"). The acceptance run's link pull at 540
        lines passed with that bench in the release run of 4016f43, but
        restored the link 0 to 13 ns from its own timeline, so it caused no
-       re-phase
+       re-phase. The returns of the link group and of ``cases_rephase`` are
+       now compared word for word from the pull on (run record "Link pull
+       runs")
    * - Settings commit: staged keyer settings and held commands at one
        boundary, commits inside and outside the guard window, two commits
        before one boundary
