@@ -209,6 +209,14 @@ the line number of `$finish`, which the edit of `tb_top.sv` moved).
 | Program delay after three power-ups | 3,460,402, 3,460,408 and 3,460,420 ps (spread 18 ps) | the same |
 | `make tbtop-full` | 5 passed, 0 failed, 3,706,766 words on link 0 and 3,706,765 on each clean link, 0 wrong, 0 underruns, 800,096 host words found in the parts, 4,905,373 bridge words to the card, 0 SDRAM violations | Log identical on all three builds |
 
+The bit-level CI build takes the two waits of the first step and none of the
+options. The same eleven runs on it (`make tbtop-test` on the ci flavour, built
+from db4fce1 and from cf36b14 and run side by side) gave identical logs, 50
+passed and 0 failed on both, in 2,843 and 2,875 s of CPU. `make tbtop-links`
+on cf36b14 gave 3 passed, 0 failed, 28,865 words of the sampled receiver path
+with none wrong and 32 that differ next to a tap step, as recorded before, and
+caught its three planted faults.
+
 A case group asked of the fast build of cf36b14
 (`+scenarios=cases_commands`) ends with `case and coverage groups run on the
 bit-level build only FAILED` and `1 passed, 1 failed`.
@@ -227,3 +235,6 @@ bit-level build only FAILED` and `1 passed, 1 failed`.
   time.
 - `--threads` was tried only before the other changes, and not on an idle
   machine.
+- The case groups (`make tbtop-cases`, `make tbtop-cases-full`) and the
+  coverage run were not run. Their bench is the bit-level build, which changed
+  only in the mixer link's wait above.

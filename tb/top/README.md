@@ -76,7 +76,7 @@ The full build is compiled twice. The first compile is instrumented and runs
 the first 12 ms of the acceptance scenario (`TBTOP_PROFILE_MS`), and the second
 is optimized with the profile that this run leaves (`-fprofile-use`). The
 profile run must reach its time limit, or the build fails. The whole build
-took nine minutes with three compile jobs on a loaded machine, about five more
+took nine minutes with three compile jobs on a loaded machine, about six more
 than without the profile. The cifast build has no profile.
 The run record "Acceptance run speed" gives the gain of each step.
 `TBTOP_BUILD_JOBS` (8 by default) sets the compile jobs of every build.
