@@ -163,12 +163,12 @@ could run ahead in a thread of its own. None of the three was changed.
 
 ## Speed
 
-Every comparison below ran the old and the new build side by side, so both saw
-the same machine load. The machine was shared with other jobs throughout, at a
+Each row that compares two builds ran them side by side, so both saw the same
+machine load. The machine was shared with other jobs throughout, at a
 load of 20 to 48 on 15 cores, so the wall times are long and vary, and the CPU
 times are the better measure.
 
-| Run, side by side | Load | Before | After |
+| Run | Load | Before | After |
 |---|---|---|---|
 | Acceptance slice, 10 to 28 ms, db4fce1 against zero-delay scheduling left out | 20 to 29 | 10.99 s CPU, 18.7 s wall a simulated ms | 7.58 s CPU, 14.5 s wall |
 | Acceptance slice, 5 to 19 ms, db4fce1 against cf36b14 | 20 to 38 | 11.45 s CPU, 24.9 s wall a simulated ms (2.41 ms a minute) | 5.46 s CPU, 14.3 s wall (4.20 ms a minute) |
