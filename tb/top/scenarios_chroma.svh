@@ -41,6 +41,43 @@
         $display("tb_top:   %0d words of keyed clips written into the SDRAM models", words);
     endtask
 
+    // Chroma keys on layers 0 and 2 for part of the acceptance run, stored keys elsewhere
+    localparam int CHROMA_ON_FIELD = 20, CHROMA_OFF_FIELD = 104;
+
+    task automatic acceptance_key_sources(int source);
+        int boundary;
+        logic [31:0] commit_state;
+
+        // Commit in the middle third of a field, so that the next boundary takes the set
+        while (!in_command_window()) wait_lines(8);
+        boundary = next_field_start();
+        register_write(12'h019, 32'(source));
+        register_write(12'h01A, (32'(GREEN_CR) << 16) | 32'(GREEN_CB));
+        register_write(12'h039, 32'(source));
+        register_write(12'h03A, (32'd512 << 16) | 32'd512);
+        register_write(12'h00A, 32'h1);
+        $display("tb_top:   %s keys on layers 0 and 2 committed for input line %0d, input field %0d",
+                 source ? "chroma" : "stored", boundary, input_fields);
+
+        // Hand the model the set in the vertical blanking after that boundary
+        wait_input_line(boundary + 2);
+        model_key_source(0, source, GREEN_CB, GREEN_CR);
+        model_key_source(2, source, 512, 512);
+        register_read(12'h00A, commit_state, answered);
+        check(answered && !commit_state[0],
+              $sformatf("%s keys on layers 0 and 2 applied at their boundary (0x%08x)", source ? "chroma" : "stored",
+                        commit_state));
+    endtask
+
+    task automatic acceptance_chroma_keys();
+        wait (input_fields >= CHROMA_ON_FIELD);
+        acceptance_key_sources(1);
+        wait (input_fields >= CHROMA_OFF_FIELD);
+        acceptance_key_sources(0);
+    endtask
+
+    // Keep the chroma groups out of the fast builds, which run only the acceptance keys
+`ifndef TBTOP_FAST
     // Whole-sequence check over the words compared since `compared_before`
     task automatic check_sequence(string what, longint compared_before, longint mismatches_before);
         longint compared_after, mismatches_after;
@@ -261,41 +298,6 @@
         scenario_end($sformatf("rate change to %s with chroma keys", to_5994 ? "59.94" : "50"), start_failures);
     endtask
 
-    // Chroma keys on layers 0 and 2 for part of the acceptance run, stored keys elsewhere
-    localparam int CHROMA_ON_FIELD = 20, CHROMA_OFF_FIELD = 104;
-
-    task automatic acceptance_key_sources(int source);
-        int boundary;
-        logic [31:0] commit_state;
-
-        // Commit in the middle third of a field, so that the next boundary takes the set
-        while (!in_command_window()) wait_lines(8);
-        boundary = next_field_start();
-        register_write(12'h019, 32'(source));
-        register_write(12'h01A, (32'(GREEN_CR) << 16) | 32'(GREEN_CB));
-        register_write(12'h039, 32'(source));
-        register_write(12'h03A, (32'd512 << 16) | 32'd512);
-        register_write(12'h00A, 32'h1);
-        $display("tb_top:   %s keys on layers 0 and 2 committed for input line %0d, input field %0d",
-                 source ? "chroma" : "stored", boundary, input_fields);
-
-        // Hand the model the set in the vertical blanking after that boundary
-        wait_input_line(boundary + 2);
-        model_key_source(0, source, GREEN_CB, GREEN_CR);
-        model_key_source(2, source, 512, 512);
-        register_read(12'h00A, commit_state, answered);
-        check(answered && !commit_state[0],
-              $sformatf("%s keys on layers 0 and 2 applied at their boundary (0x%08x)", source ? "chroma" : "stored",
-                        commit_state));
-    endtask
-
-    task automatic acceptance_chroma_keys();
-        wait (input_fields >= CHROMA_ON_FIELD);
-        acceptance_key_sources(1);
-        wait (input_fields >= CHROMA_OFF_FIELD);
-        acceptance_key_sources(0);
-    endtask
-
     // Groups
     task automatic run_chroma();
         case_group = 1'b1;
@@ -325,3 +327,11 @@
             default: failures.push_back({"unknown chroma group ", scenarios});
         endcase
     endtask
+`else
+    task automatic run_chroma();
+        int start_failures;
+        start_failures = failures.size();
+        check(1'b0, "chroma groups run on the bit-level build only");
+        scenario_end("chroma group", start_failures);
+    endtask
+`endif
