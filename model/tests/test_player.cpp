@@ -289,6 +289,7 @@ TEST_CASE(scoreboard_follows_cuts)
         board.expect_cut(Cut::reset);
         for (uint32_t word : free_lines)
             board.expect(ExpectedWord{word});
+        board.drop_expected_after(board.expected_total() - (clocks - cut));
         board.expect_cut(Cut::rephase);
         for (uint32_t word : new_line)
             board.expect(ExpectedWord{word});
@@ -305,4 +306,49 @@ TEST_CASE(scoreboard_follows_cuts)
     // No training word, and the re-phased line carrying the check of a whole line
     CHECK(run(design(0, true)).mismatches() > 0);
     CHECK(run(design(5, false)).mismatches() > 0);
+}
+
+TEST_CASE(scoreboard_relocks_in_step)
+{
+    const int active = 4;
+    const Rate rate = Rate::fields5994;
+    const int clocks = line_clocks(rate);
+
+    // Expected: line 22 over black, then line 23 from the input after an in-step relock
+    Line422 black = black_line(0), input = black_line(0);
+    for (int n = 0; n < kActiveWidth; ++n)
+        input.y[n] = static_cast<uint16_t>(100 + n % 700);
+    LinkFramer expected(rate, active), sent(rate, active);
+    std::vector<uint32_t> expected_words, sent_words;
+    expected.frame_line(22, &black, expected_words);
+    expected.frame_line(23, &black, expected_words);
+    sent.frame_line(22, &input, sent_words);
+    sent.frame_line(23, &black, sent_words);
+
+    // Open the background of line 22 and hand over at line 23, whose check covers the
+    // words sent
+    auto run = [&](const std::vector<uint32_t>& words) {
+        LinkScoreboard board(clocks);
+        board.expect(ExpectedWord{expected_words[0]});
+        board.unknown_active();
+        for (int clock = 1; clock < 2 * clocks; ++clock) {
+            ExpectedWord word{expected_words[static_cast<size_t>(clock)]};
+            word.background = clock >= active_start(rate) && clock < clocks;
+            board.expect(word);
+            if (clock == clocks - 1)
+                board.expect_cut(Cut::in_step);
+        }
+        for (uint32_t word : words)
+            board.actual(word);
+        return board;
+    };
+    LinkScoreboard good = run(sent_words);
+    CHECK_EQUAL(good.mismatches(), 0L);
+    CHECK_EQUAL(good.cuts(), 0L);
+    CHECK_EQUAL(good.unknown(), static_cast<long>(kActiveWidth));
+
+    // A control word that differs before the relock is an error, not a cut
+    std::vector<uint32_t> wrong = sent_words;
+    wrong[3] = filler_word();
+    CHECK(run(wrong).mismatches() > 0);
 }
