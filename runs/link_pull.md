@@ -29,8 +29,8 @@ The specification now gives every output word from the pull to the relock
   runs the raster on holdover. The program's active words from 4 words before
   the torn word to 132 after it are open, because the card may take two
   64-clock windows of its clock-pair check to declare the loss.
-- From the lock, the program's active words are open up to the raster's first
-  line check. An in-step check hands the model back to the input at the next
+- From the lock, the program's words that carry the background (active words
+  of active lines) are open up to the raster's first line check. An in-step check hands the model back to the input at the next
   line, with nothing cut.
 - A re-phase is cut after the exact word that the raster was in, which the
   testbench takes from the raster. The scoreboards no longer take the first
@@ -50,7 +50,7 @@ compared one segment out of place:
 
 ```
 harness: link 1 word 909846: got 0x80080040, expected 0x4c000000
-tb_top:   link 1 bit-exact through the pull and the return (156325 wrong)  FAILED
+tb_top:   link 1 bit-exact through the pull and the return (14040 wrong)   FAILED
 ```
 
 The first run of the in-step pull after that fix re-phased from line 21
@@ -99,6 +99,11 @@ tb_top:   link 0 through the pull and the return: 713030 words compared, 22 of t
 | Loss declared after the pull | not measured | 17 to 72 pixel clocks |
 | Return to the first line check | 5.12 ms, judged only by a later field | 4.62 to 8.26 ms, every word judged |
 
+The model's own tests (`make model-cpp-test`) passed with 110 results and
+every planted model fault caught, after the test `scoreboard_follows_cuts`
+was given the exact re-phase cut and the test `scoreboard_relocks_in_step`
+was added.
+
 ## Not run or not checked
 
 - No run at 540 active lines. The acceptance scenario with its two pulls has
@@ -109,8 +114,13 @@ tb_top:   link 0 through the pull and the return: 713030 words compared, 22 of t
   the cut line are open anyway, because the re-phase always comes within the
   stretch from the lock, and no clean output carried player 1, so its tail of
   2 words is derived from the RTL and not seen.
-- The case group `cases_rephase` still restarts its comparison at the field
-  start after each return.
+- `make tbtop-test` and `make tbtop-cases` were not run as targets, because
+  they start more simulations at once than this machine had room for. Their
+  groups that the change touches (`link`, `resets_mp`, `resets_first`,
+  `cases_rephase` and the planted fault 14) were run alone, and
+  `tb/top/tally.py` passed over the `link` log and the planted fault.
+- The case groups other than `cases_rephase`, the `play` and `cueloop`
+  groups and the full-size `tbtop-full` were not run.
 - A re-phase onto the same line after the first active pixel of a field's
   first active line was not run. The lanes would meet a row that was partly
   read, which can count an underrun.
