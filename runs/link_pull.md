@@ -71,7 +71,7 @@ players out for the rest of the field while the card showed them from line
 | `cases_rephase`, seed 2, 4 returns | CI | returns re-phased from lines 6, 5, 42 and 52 | 8 passed, 0 failed, every word from each pull on exact, none unknown |
 | `resets_mp`, seed 1 | CI | pixel-domain reset and re-phase | 8 passed, 0 failed, clean links compared through the lock |
 | `resets_first`, seed 1 | CI | resets of every domain with the first access queued | 10 passed, 0 failed |
-| `play`, `cases_commands`, `cases_faults`, `cases_protocol`, `cases_commit`, `coverage`, seed 1 | CI | none | 6, 5, 7, 7, 5 and 9 passed, 0 failed |
+| `play`, `cases_commands`, `cases_faults`, `cases_protocol`, `cases_commit`, `cases_unsupported`, `coverage`, seed 1 | CI | none | 6, 5, 7, 7, 5, 3 and 9 passed, 0 failed |
 | `link +plant=14`, seed 1 | CI | both pulls | fault caught in both pulls (1 wrong each) |
 | `link +plant=13`, seed 1 | CI | 12 lines in step (stopped after it) | model following the input through the pull, as in release 1.0: 55,477 of 611,600 program words wrong, none on the clean links |
 | `acceptance +acceptance_fields=60`, seed 1 | fast | frame at a random phase at field 44, 12 lines in step at field 50 | every word of all three links exact since the first cue, 641 program words unknown, no underrun, 741 uploads. 10 passed, 1 failed: the window after the raw stretch held no field in the shortened run, which the scenario now skips |
