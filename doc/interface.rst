@@ -925,6 +925,13 @@ the outcome wherever two requests can meet on one address or resource.
        complete before the resynchronization are written, the rest is not,
        and the import DMA closes its open burst there. The next word is read
        as a header.
+   * - A partial word (one byte enable low) anywhere in the stream
+     - Malformed, and protocol error is set. A register write that contains
+       it is not performed. In a memory write, the memory words that were
+       complete before it are written, the rest is not, and the import DMA
+       closes its open burst there. The decoder then drops words up to the
+       next resynchronization packet, and a partial 0xF5A5 or 0xC3C3 neither
+       begins nor ends one.
    * - A stuffed 0xF5A5 in register or memory write data or address
      - Taken as data, and the stuffing word 0x0000 is dropped. A discard
        never ends inside a packet.

@@ -193,16 +193,39 @@ define tbtop_cases_run
 	@python3 tb/top/tally.py --logs $(TBTOP_BUILD)/ci --groups $(1) --misses tb/top/known_misses.txt
 endef
 
+# Link, bridge and genlock limit cases: partial host words and the SCLK aligner's slip in CI,
+# the slipped and broken data pairs and the genlock pull range outside it
+TBTOP_LINKS := links_partial
+TBTOP_LINKS_FULL := links_pairs links_range
+
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
-	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),40,2)
+	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS) $(TBTOP_LINKS),40,2)
 
 # Planted faults of the case checks: the model takes every command one boundary late, and
 # the fenced word is left stale in the parts. Each must fail its named check.
 TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED \
 	12:cases_protocol:fenced.clip:.link.0.bit-exact.*FAILED
 
+# Planted faults of the link cases, as fault:group:time limit in ms:check. The runs stop
+# at the limit once the check has failed.
+TBTOP_LINKS_PLANTS := 41:links_partial:20:register.write.with.a.partial.word.not.performed.*FAILED \
+	42:links_pairs:90:after.the.slip:.locked.*FAILED \
+	43:links_pairs:40:link.lost.and.holdover.with.the.pair.broken.*FAILED \
+	44:links_range:60:locked.*after.the.return.*FAILED \
+	45:links_partial:20:aligner.slipped.CLKDIVF.once.*FAILED
+
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)
+	$(call tbtop_cases_run,$(TBTOP_LINKS_FULL),300,2)
+	@echo "tbtop: running $(words $(TBTOP_LINKS_PLANTS)) planted faults of the link cases"
+	@printf '%s\n' $(TBTOP_LINKS_PLANTS) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
+		plant={}; fault=$${plant%%:*}; rest=$${plant#*:}; group=$${rest%%:*}; rest=$${rest#*:}; \
+		limit=$${rest%%:*}; pattern=$${rest#*:}; \
+		timeout 3600 $< +seed=$(TBTOP_SEED) +verilator+seed+$(TBTOP_SEED) +limit_ms=$$limit +plant=$$fault \
+			+scenarios=$$group > $(TBTOP_BUILD)/ci/plant_case$$fault.log 2>&1; \
+		if grep -qE "$$pattern" $(TBTOP_BUILD)/ci/plant_case$$fault.log; then \
+			echo "tbtop: planted fault $$fault caught: $$(grep -m1 -oE "$$pattern" $(TBTOP_BUILD)/ci/plant_case$$fault.log)"; \
+		else echo "tbtop: FAIL planted fault $$fault in $$group not caught"; exit 255; fi'
 	@for plant in $(TBTOP_CASES_PLANTS); do \
 		fault=$${plant%%:*}; rest=$${plant#*:}; group=$${rest%%:*}; pattern=$${rest#*:}; \
 		echo "tbtop: planted fault $$fault in $$group"; \

@@ -404,6 +404,11 @@ The decoder takes packets strictly in stream order, one at a time.
                                                        next word is a header.
    A resynchronization inside a memory write           The memory words completed before it are written, the rest is
                                                        not, protocol error is set, and the next word is a header.
+   A partial word inside a register write              The write is not performed, protocol error is set, and the
+                                                       decoder drops words up to the next resynchronization packet.
+   A partial word inside a memory write                The memory words completed before it are written, the rest is
+                                                       not, protocol error is set, and the decoder drops words up to
+                                                       the next resynchronization packet.
    A stuffed 0xF5A5 in memory write data or address    Taken as data. The stuffing word is not counted.
    A host read and a host write of one memory word     Not ordered, as given in "Clip memory" in the specification.
    while a clip plays
@@ -459,6 +464,10 @@ decoder then drops words until a resynchronization packet:
 * a 0xF5A5, as a header or as a packet word, followed by any word that the
   table does not name;
 * any word whose byte enables are not both set, including a stuffing word.
+
+A partial word is a word with one of its byte enables low. The bridge sends
+one when the host writes an odd number of bytes, so a host that loses a byte
+has its next packet refused rather than shifted by a byte.
 
 The words that make a packet malformed are part of the discard. When the
 word after a packet word 0xF5A5 is itself 0xF5A5, it can begin the

@@ -28,14 +28,22 @@ module bridge_chip #(
     longint      words_to_host = 0;
     int          errors = 0;
 
+    // Byte enables of the partial words, by their place in the stream to the card.
+    // A word is found by the count of words queued before it, so that a cleared
+    // queue leaves no entry behind for later words.
+    longint      words_queued = 0;
+    longint      partial_place [$];
+    logic [1:0]  partial_enables [$];
+
     oscillator #(.NOMINAL_HZ(100.0e6), .OFFSET_PPM(OFFSET_PPM), .DRIFT_PPM(DRIFT_PPM), .DRIFT_PERIOD_US(700.0))
         bridge_oscillator (.run(reset_n !== 1'b0), .clock(clock));
 
     // Bus drive, as decided at the last clock edge
     logic        drive = 1'b0;
     logic [15:0] drive_data = '0;
+    logic [1:0]  drive_enables = 2'b11;
     assign data = drive ? drive_data : 'z;
-    assign byte_enable = drive ? 2'b11 : 'z;
+    assign byte_enable = drive ? drive_enables : 'z;
 
     int read_stall = 0, write_stall = 0;
 
@@ -44,9 +52,22 @@ module bridge_chip #(
         txe_n = 1'b1;
     end
 
+    // Byte enables of the word at the head of the queue
+    function automatic logic [1:0] head_enables();
+        longint head;
+        head = words_queued - longint'(to_card.size());
+        while (partial_place.size() != 0 && partial_place[0] < head) begin
+            void'(partial_place.pop_front());
+            void'(partial_enables.pop_front());
+        end
+        if (to_card.size() != 0 && partial_place.size() != 0 && partial_place[0] == head) return partial_enables[0];
+        return 2'b11;
+    endfunction
+
     always @(posedge clock) begin
         logic moved_to_card, moved_to_host, next_rxf_n, next_txe_n, next_drive;
         logic [15:0] next_data;
+        logic [1:0]  next_enables;
 
         // Move words at this edge with the strobes as they stood before it
         moved_to_card = !rd_n && !rxf_n && !oe_n;
@@ -78,15 +99,18 @@ module bridge_chip #(
         next_txe_n = write_stall > 0;
         next_drive = !oe_n;
         next_data = to_card.size() != 0 ? to_card[0] : 16'h0000;
+        next_enables = head_enables();
 
         // Change the outputs a clock-to-output time after the edge
 `ifdef TBTOP_FAST
         {pending_rxf_n, pending_txe_n, pending_drive, pending_data} <= {next_rxf_n, next_txe_n, next_drive, next_data};
+        pending_enables <= next_enables;
 `else
         rxf_n <= #(CLOCK_TO_OUTPUT_PS) next_rxf_n;
         txe_n <= #(CLOCK_TO_OUTPUT_PS) next_txe_n;
         drive <= #(CLOCK_TO_OUTPUT_PS) next_drive;
         drive_data <= #(CLOCK_TO_OUTPUT_PS) next_data;
+        drive_enables <= #(CLOCK_TO_OUTPUT_PS) next_enables;
 `endif
     end
 
@@ -96,11 +120,22 @@ module bridge_chip #(
     // falling edge is a time step already.
     logic        pending_rxf_n = 1'b1, pending_txe_n = 1'b1, pending_drive = 1'b0;
     logic [15:0] pending_data = '0;
-    always @(negedge clock) {rxf_n, txe_n, drive, drive_data} <= {pending_rxf_n, pending_txe_n, pending_drive, pending_data};
+    logic [1:0]  pending_enables = 2'b11;
+    always @(negedge clock) {rxf_n, txe_n, drive, drive_data, drive_enables} <=
+        {pending_rxf_n, pending_txe_n, pending_drive, pending_data, pending_enables};
 `endif
 
     function automatic void send(logic [15:0] word);
         to_card.push_back(word);
+        words_queued++;
+    endfunction
+
+    // Queue a word with only some of its byte enables set, as the chip sends the last
+    // word of a transfer with an odd number of bytes
+    function automatic void send_partial(logic [15:0] word, logic [1:0] enables);
+        partial_place.push_back(words_queued);
+        partial_enables.push_back(enables);
+        send(word);
     endfunction
 
 endmodule

@@ -37,6 +37,13 @@ module link_source #(
     // A jump moves every later word, as a different source would on reconnection
     real jump_ps = 0.0;
 
+    // Faults of the source, all off by default: a frequency offset added to the
+    // oscillator's own, a data pair whose bits come late by whole bits, and a
+    // broken data pair that stays low while the clock pair runs
+    real        extra_ppm = 0.0;
+    int         slip_bits [4] = '{0, 0, 0, 0};
+    logic [3:0] broken = 4'b0000;
+
     initial begin
         real edge_time;
         start_phase = 6.2831853 * real'($urandom_range(1000)) / 1000.0;
@@ -46,7 +53,7 @@ module link_source #(
             int line, position;
             int slot;
             nominal = rate ? 74.25e6 / 1.001 : 74.25e6;
-            ppm = OFFSET_PPM + DRIFT_PPM * $sin(start_phase + 6.2831853 * edge_time / (DRIFT_PERIOD_US * 1.0e6));
+            ppm = OFFSET_PPM + extra_ppm + DRIFT_PPM * $sin(start_phase + 6.2831853 * edge_time / (DRIFT_PERIOD_US * 1.0e6));
             period = 1.0e12 / (nominal * (1.0 + ppm * 1.0e-6));
             slot = int'(made % RING);
             ring_word[slot] = mixer_word(line, position);
@@ -85,7 +92,7 @@ module link_source #(
                     logic value;
                     real at;
                     if (pair == 4) value = bit_index < 4;
-                    else           value = ring_word[slot][8 * pair + bit_index];
+                    else           value = pair_bit(pair, index, bit_index);
                     value = value & connected;
                     if (value != pin) begin
                         at = ring_time[slot] + real'(skew_ps[pair]) + real'(bit_index) * ring_period[slot] / 8.0;
@@ -97,6 +104,14 @@ module link_source #(
             end
         end
     end
+
+    // Bit of a data pair in a word, taken from an earlier word when the pair slips
+    function automatic logic pair_bit(int pair, longint index, int bit_index);
+        longint place;
+        place = index * 8 + longint'(bit_index) - longint'(slip_bits[pair]);
+        if (place < 0 || broken[pair]) return 1'b0;
+        return ring_word[int'((place / 8) % RING)][8 * pair + int'(place % 8)];
+    endfunction
 
     // Level of a pair at a time, as the bit-level lane would have driven it. The
     // lane changes a pin at the rounded start time of each bit.
@@ -115,7 +130,7 @@ module link_source #(
                 if (bit_index < 7 && real'(longint'(start + real'(bit_index + 1) * step)) < at) bit_index++;
                 while (bit_index > 0 && real'(longint'(start + real'(bit_index) * step)) >= at) bit_index--;
                 if (pair == 4) return bit_index < 4 && connected;
-                return ring_word[slot][8 * pair + bit_index] & connected;
+                return pair_bit(pair, index, bit_index) & connected;
             end
         end
         return 1'b0;

@@ -974,6 +974,7 @@ module tb_top #(
     `include "scenarios_acceptance.svh"
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
+    `include "scenarios_links.svh"
 
     // Run the CI scenario
     string scenarios;
@@ -1000,6 +1001,7 @@ module tb_top #(
         harness_plant(plant);
         power_up();
         if (scenarios.substr(0, 4) == "cases") run_cases();
+        else if (scenarios.substr(0, 4) == "links") run_links();
         else if (scenarios == "coverage") run_coverage();
         else if (scenarios == "delay") begin
             link_lock();

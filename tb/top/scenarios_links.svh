@@ -1,0 +1,398 @@
+// Link, bridge and genlock limit cases
+
+    // Count the SCLK aligner's slips from power-up
+    int aligner_slips = 0;
+
+    always @(posedge card.clocks.left_align.alignwd) aligner_slips++;
+
+    // Read STATUS, again after a resynchronization if the read is lost
+    task automatic read_status(output logic [31:0] status);
+        bit got;
+        register_read(12'h002, status, got);
+        if (!got) status_after_loss(status, got);
+        if (!got) status = '0;
+    endtask
+
+    // SCLK aligner: move the left divider one ECLK off its phase and let the aligner slip it back
+    task automatic case_aligner_slip();
+        int start_failures, slips_before;
+        logic [31:0] status;
+        longint start;
+        start_failures = failures.size();
+        $display("tb_top: left SCLK moved one ECLK off its phase, aligner slip");
+        slips_before = aligner_slips;
+        check(card.clocks.left_sclk_aligned, "left SCLK aligned before the move");
+
+        // Hold the divider for one ECLK, as a divider released on the other edge would
+        if (plant != 45) begin
+            @(negedge card.clocks.left_eclk);
+            card.clocks.left_divider.hold = 1'b1;
+        end
+        start = longint'($realtime);
+        wait_lines(1);
+        while (!card.clocks.left_sclk_aligned && longint'($realtime) - start < 100_000_000) #100_000;
+        $display("tb_top:   %0d aligner slips, aligned again after %0.2f us", aligner_slips - slips_before,
+                 real'(longint'($realtime) - start) * 1.0e-6);
+        check(aligner_slips - slips_before == 1, $sformatf("aligner slipped CLKDIVF once (%0d)", aligner_slips - slips_before));
+        check(card.clocks.left_sclk_aligned, "left SCLK aligned again within 100 us");
+
+        // The receiver may lose a few lines while the SCLK is off, so allow a relock
+        poll_status(0, 40000, ready, status);
+        check(ready && status[9], $sformatf("link locked and SCLK phase aligned in STATUS (0x%08x)", status));
+        scenario_end("SCLK aligner slip", start_failures);
+    endtask
+
+    // Partial host words
+    //
+    // A word with one byte enable low is malformed wherever it stands. The chip sends the last
+    // word of a transfer with an odd number of bytes that way.
+    localparam int PARTIAL_BASE = SCRATCH_BASE + 24'hA000;
+    localparam int PARTIAL_REGISTER = 12'h015 + 16 * 3;
+
+    function automatic void send_partial(logic [15:0] word, logic [1:0] enables);
+        if (plant == 41) bridge.send(word);
+        else             bridge.send_partial(word, enables);
+    endfunction
+
+    // Check and clear the protocol-error flag after a malformed packet
+    task automatic protocol_error_seen(string what);
+        logic [31:0] status;
+        read_status(status);
+        check(status[7], $sformatf("%s: protocol error set (STATUS 0x%08x)", what, status));
+        register_write(12'h003, 32'h80);
+        read_status(status);
+        check(!status[7], $sformatf("%s: protocol error cleared (STATUS 0x%08x)", what, status));
+    endtask
+
+    task automatic case_partial_words();
+        int start_failures, whole, later;
+        logic [31:0] kept, read_back, words_before, words_after, held;
+        logic [31:0] word [3];
+        bit written;
+        start_failures = failures.size();
+        $display("tb_top: partial host words in a register write, a memory write, a header and a discard");
+        register_read(PARTIAL_REGISTER, kept, answered);
+
+        // Register write whose high data word has only its low byte enable
+        send_word(16'h1000 | 16'(PARTIAL_REGISTER));
+        send_packet_word(16'h0123);
+        send_partial(16'h0000, 2'b01);
+        resynchronize();
+        register_read(PARTIAL_REGISTER, read_back, answered);
+        check(answered && read_back == kept,
+              $sformatf("register write with a partial word not performed (0x%08x, was 0x%08x)", read_back, kept));
+        protocol_error_seen("partial word in a register write");
+
+        // Memory write of four words whose third word has a partial second part
+        register_read(12'h007, words_before, answered);
+        send_word(16'h3003);
+        send_packet_word(16'(PARTIAL_BASE));
+        send_packet_word(16'(PARTIAL_BASE >> 16));
+        for (int i = 0; i < 4; i++)
+            for (int part = 0; part < 6; part++) begin
+                logic [15:0] value;
+                value = 16'(16'h0A00 + 16 * i + part);
+                if (i == 2 && part == 1) send_partial(value, 2'b10);
+                else                     send_packet_word(value);
+            end
+        resynchronize();
+        register_write(12'h004, 32'h1);
+        register_read(12'h007, words_after, answered);
+        check(answered && words_after - words_before == 2,
+              $sformatf("memory write cut at the partial word: %0d words taken", words_after - words_before));
+        whole = 0;
+        later = 0;
+        for (int i = 0; i < 4; i++)
+            for (int channel = 0; channel < 3; channel++) begin
+                logic [31:0] expected;
+                expected = {16'(16'h0A00 + 16 * i + 2 * channel + 1), 16'(16'h0A00 + 16 * i + 2 * channel)};
+                held = sdram_word(channel, PARTIAL_BASE + i, written);
+                if (i < 2 && written && held == expected) whole++;
+                if (i >= 2 && written) later++;
+            end
+        check(whole == 6 && later == 0,
+              $sformatf("the two words before the partial word written, none after (%0d of 6, %0d)", whole, later));
+        protocol_error_seen("partial word in a memory write");
+
+        // A register write header with one byte enable, and its data discarded
+        send_partial(16'h1000 | 16'(PARTIAL_REGISTER), 2'b01);
+        send_packet_word(16'h0456);
+        send_packet_word(16'h0000);
+        resynchronize();
+        register_read(PARTIAL_REGISTER, read_back, answered);
+        check(answered && read_back == kept, $sformatf("partial header: write discarded (0x%08x)", read_back));
+        protocol_error_seen("partial header");
+
+        // A partial 0xF5A5 in a discard does not begin the resynchronization
+        send_word(16'h7000);
+        send_partial(16'hF5A5, 2'b01);
+        send_word(16'hC3C3);
+        send_word(16'h1000 | 16'(PARTIAL_REGISTER));
+        send_packet_word(16'h0789);
+        send_packet_word(16'h0000);
+        resynchronize();
+        register_read(PARTIAL_REGISTER, read_back, answered);
+        check(answered && read_back == kept, $sformatf("partial 0xF5A5 does not end a discard (0x%08x)", read_back));
+        protocol_error_seen("discard with a partial 0xF5A5");
+
+        // The next whole packet is taken
+        register_write(PARTIAL_REGISTER, kept + 1);
+        register_read(PARTIAL_REGISTER, read_back, answered);
+        check(answered && read_back == kept + 1, $sformatf("whole register write taken after the resynchronization (0x%08x)",
+                                                         read_back));
+        register_write(PARTIAL_REGISTER, kept);
+        check(bridge.errors == 0, "bridge bus cycles well formed");
+        scenario_end("partial host words", start_failures);
+    endtask
+
+    // Wait while a link fault stays, reading STATUS every millisecond
+    task automatic watch_fault(real hold_ms, output bit locked_seen, output bit failed_seen, output bit holdover_seen,
+                               output logic [31:0] status);
+        real started;
+        started = $realtime;
+        locked_seen = 1'b0;
+        failed_seen = 1'b0;
+        holdover_seen = 1'b0;
+        while ($realtime - started < hold_ms * 1.0e9) begin
+            #1_000_000_000;
+            read_status(status);
+            locked_seen |= status[0];
+            failed_seen |= status[4];
+            holdover_seen |= status[3];
+        end
+    endtask
+
+    // Wait for the lock after a fault has gone, and compare two fields from the next field start
+    task automatic relock_and_compare(string what, real returned);
+        logic [31:0] status;
+        poll_status(0, 40000, ready, status);
+        check(ready && $realtime - returned < 33.4e9,
+              $sformatf("%s: locked %0.2f ms after the return (STATUS 0x%08x)", what, ($realtime - returned) * 1.0e-9,
+                        status));
+        wait_lines(2);
+        if (following) begin
+            following = 1'b0;
+            cases_card_in_step();
+        end
+        wait_lines(45);
+        compare_fields(2, what);
+    endtask
+
+    // One data pair slips by whole bits while the link is locked
+    task automatic case_pair_slip(int pair, int bits, real hold_ms);
+        int start_failures;
+        logic [31:0] status;
+        bit locked_seen, failed_seen, holdover_seen;
+        real returned;
+        start_failures = failures.size();
+        $display("tb_top: data pair %0d slips by %0d bit for %0.1f ms", pair, bits, hold_ms);
+        note_underruns();
+        wait_input_line(ACTIVE_LINES + 30);
+        follow_card();
+        mixer.slip_bits[pair] = bits;
+        wait_lines(6);
+        read_status(status);
+        check(!status[0] && status[3], $sformatf("link lost and holdover after the slip (STATUS 0x%08x)", status));
+        watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
+        check(!locked_seen, "no lock while the pair slips");
+        check(failed_seen, $sformatf("training failed reported while the pair slips (STATUS 0x%08x)", status));
+        check(output_breaks() == 0, $sformatf("outputs keep their raster (%0d breaks)", output_breaks()));
+        if (plant != 42) mixer.slip_bits[pair] = 0;
+        returned = $realtime;
+        relock_and_compare("after the slip", returned);
+        mixer.slip_bits[pair] = 0;
+        scenario_end($sformatf("slip of data pair %0d", pair), start_failures);
+    endtask
+
+    // One data pair breaks while its clock pair runs on
+    task automatic case_broken_pair(int pair, real hold_ms);
+        int start_failures;
+        logic [31:0] status;
+        bit locked_seen, failed_seen, holdover_seen;
+        real returned;
+        start_failures = failures.size();
+        $display("tb_top: data pair %0d broken for %0.1f ms with the clock pair running", pair, hold_ms);
+        note_underruns();
+        wait_input_line(12);
+        follow_card();
+        if (plant != 43) mixer.broken[pair] = 1'b1;
+        wait_lines(6);
+        read_status(status);
+        check(!status[0] && status[3], $sformatf("link lost and holdover with the pair broken (STATUS 0x%08x)", status));
+        watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
+        check(!locked_seen, "no lock while the pair is broken");
+        check(failed_seen, $sformatf("training failed reported while the pair is broken (STATUS 0x%08x)", status));
+        check(status[1] && !status[11], $sformatf("link present and rate supported (STATUS 0x%08x)", status));
+        check(output_breaks() == 0, $sformatf("outputs keep their raster (%0d breaks)", output_breaks()));
+        mixer.broken[pair] = 1'b0;
+        returned = $realtime;
+        relock_and_compare("after the pair returned", returned);
+        scenario_end($sformatf("broken data pair %0d", pair), start_failures);
+    endtask
+
+    // Genlock pull range
+    //
+    // The VCXO model pulls +-50 ppm around its own centre (+12 ppm), as the steering budget
+    // assumes. Offsets below are the link's frequency against that centre, before the
+    // mixer's own drift of +-3 ppm.
+    localparam real VCXO_CENTRE_PPM = 12.0;
+    localparam real VCXO_PULL_PPM = 50.0;
+    localparam real MIXER_OWN_PPM = 7.0;
+
+    function automatic string ppm_text(real ppm);
+        return $sformatf("%s%0.0f ppm", ppm >= 0.0 ? "+" : "", ppm);
+    endfunction
+
+    function automatic real mixer_ppm();
+        return MIXER_OWN_PPM + mixer.extra_ppm;
+    endfunction
+
+    // Connect the link to a source at another frequency and phase, as a new mixer would be
+    task automatic change_source(real against_centre_ppm);
+        link_connected = 1'b0;
+        wait_lines(4);
+        mixer.extra_ppm = VCXO_CENTRE_PPM + against_centre_ppm - MIXER_OWN_PPM;
+        mixer.jump_ps = real'($urandom_range(13000));
+        wait_lines(2);
+        link_connected = 1'b1;
+    endtask
+
+    task automatic case_pull_inside(real against_centre_ppm);
+        int start_failures;
+        logic [31:0] status, steering;
+        real returned;
+        string rate;
+        start_failures = failures.size();
+        rate = vcxo_rate_select ? "59.94" : "50";
+        $display("tb_top: link at %s from the VCXO centre at %s fields", ppm_text(against_centre_ppm), rate);
+        note_underruns();
+        follow_card();
+        change_source(against_centre_ppm);
+        returned = $realtime;
+        poll_status(0, 40000, ready, status);
+        register_read(12'h006, steering, answered);
+        check(ready && $realtime - returned < 33.4e9,
+              $sformatf("locked %0.2f ms after the return (STATUS 0x%08x, steering %0d)",
+                        ($realtime - returned) * 1.0e-9, status, steering[15:0]));
+        wait_lines(2);
+        if (following) begin
+            following = 1'b0;
+            cases_card_in_step();
+        end
+        wait_lines(45);
+        $display("tb_top:   VCXO %0.2f ppm, mixer %0.2f ppm before its drift, steering %0d", vcxo_ppm, mixer_ppm(),
+                 steering[15:0]);
+        check(vcxo_ppm - VCXO_CENTRE_PPM > against_centre_ppm - 4.0 && vcxo_ppm - VCXO_CENTRE_PPM < against_centre_ppm + 4.0,
+              $sformatf("VCXO pulled to the link (%0.2f ppm from its centre)", vcxo_ppm - VCXO_CENTRE_PPM));
+        compare_fields(2, $sformatf("%s at %s", ppm_text(against_centre_ppm), rate));
+        scenario_end($sformatf("pull range %s at %s", ppm_text(against_centre_ppm), rate), start_failures);
+    endtask
+
+    // Beyond the pull the loop cannot lock: the card must say so and keep its raster
+    task automatic case_pull_beyond(real against_centre_ppm, real hold_ms, real back_ppm);
+        int start_failures;
+        logic [31:0] status, steering;
+        bit locked_seen, failed_seen, holdover_seen;
+        real returned, period_low, period_high, nominal_ps;
+        string rate;
+        start_failures = failures.size();
+        rate = vcxo_rate_select ? "59.94" : "50";
+        $display("tb_top: link at %s from the VCXO centre at %s fields, beyond the pull", ppm_text(against_centre_ppm), rate);
+        note_underruns();
+        follow_card();
+        change_source(against_centre_ppm);
+        clear_framing();
+        watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
+        register_read(12'h006, steering, answered);
+        $display("tb_top:   VCXO %0.2f ppm, steering %0d, STATUS 0x%08x", vcxo_ppm, steering[15:0], status);
+        check(!locked_seen, "no lock beyond the pull range");
+        check(failed_seen, $sformatf("training failed reported beyond the pull range (STATUS 0x%08x)", status));
+        check(status[1] && !status[11], $sformatf("link present and rate supported (STATUS 0x%08x)", status));
+        check(output_breaks() == 0, $sformatf("outputs keep their raster (%0d breaks)", output_breaks()));
+        nominal_ps = vcxo_rate_select ? 13468.0 * 1.001 : 13468.0;
+        period_low = nominal_ps / (1.0 + (VCXO_CENTRE_PPM + VCXO_PULL_PPM + 1.0) * 1.0e-6);
+        period_high = nominal_ps / (1.0 + (VCXO_CENTRE_PPM - VCXO_PULL_PPM - 1.0) * 1.0e-6);
+        check(program_sink.shortest_period > period_low && program_sink.longest_period < period_high,
+              $sformatf("output clock within the VCXO pull (%0.1f to %0.1f ps)", program_sink.shortest_period,
+                        program_sink.longest_period));
+
+        // A source inside the range locks again without help from the host
+        change_source(back_ppm);
+        returned = $realtime;
+        relock_and_compare($sformatf("back inside the pull at %s", rate), returned);
+        scenario_end($sformatf("beyond the pull range %s at %s", ppm_text(against_centre_ppm), rate), start_failures);
+    endtask
+
+    // Change the link rate with the source at the VCXO centre, and compare after the relock
+    task automatic change_rate(bit to_5994);
+        int start_failures;
+        logic [31:0] status;
+        real changed;
+        start_failures = failures.size();
+        $display("tb_top: link rate to %s fields", to_5994 ? "59.94" : "50");
+        note_underruns();
+        follow_card();
+        mixer.extra_ppm = VCXO_CENTRE_PPM - MIXER_OWN_PPM;
+        set_mixer_rate(to_5994, to_5994);
+        changed = $realtime;
+        model_start();
+        model_settings();
+        poll_status(0, 60000, ready, status);
+        check(ready && status[2] == to_5994, $sformatf("locked at the new rate after %0.2f ms (STATUS 0x%08x)",
+                                                       ($realtime - changed) * 1.0e-9, status));
+        wait_lines(2);
+        if (following) begin
+            following = 1'b0;
+            cases_card_in_step();
+        end
+        wait_lines(45);
+        compare_fields(2, $sformatf("at %s fields", to_5994 ? "59.94" : "50"));
+        scenario_end($sformatf("rate change to %s", to_5994 ? "59.94" : "50"), start_failures);
+    endtask
+
+    // Groups
+    task automatic run_links();
+        case_group = 1'b1;
+        if (cases_setup(ACTIVE_LINES) != 0) begin
+            failures.push_back("case clips could not be built");
+            return;
+        end
+
+        // Narrow the VCXO to the pull of the steering budget before genlock first pulls
+        if (scenarios == "links_range") card_vcxo.pull_ppm = plant == 44 ? 40.0 : VCXO_PULL_PPM;
+
+        cases_bring_up();
+        case (scenarios)
+            "links_partial": begin
+                program_delay();
+                case_aligner_slip();
+                program_delay();
+                start_model();
+                loop_players();
+                wait_lines(FRAME_LINES + 4);
+                case_partial_words();
+                compare_fields(1, "around the partial words");
+            end
+            "links_pairs": begin
+                start_model();
+                loop_players();
+                wait_lines(FRAME_LINES + 4);
+                case_pair_slip(1, 1, 10.0);
+                case_broken_pair(2, 10.0);
+            end
+            "links_range": begin
+                start_model();
+                loop_players();
+                wait_lines(FRAME_LINES + 4);
+                case_pull_inside(45.0);
+                case_pull_beyond(56.0, 12.0, -45.0);
+                case_pull_beyond(-56.0, 12.0, 0.0);
+                change_rate(1'b0);
+                case_pull_inside(-45.0);
+                case_pull_beyond(-56.0, 12.0, 45.0);
+                case_pull_beyond(56.0, 12.0, 0.0);
+                change_rate(1'b1);
+            end
+            default: failures.push_back({"unknown link group ", scenarios});
+        endcase
+    endtask
