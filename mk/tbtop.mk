@@ -193,13 +193,12 @@ define tbtop_cases_run
 	@python3 tb/top/tally.py --logs $(TBTOP_BUILD)/ci --groups $(1) --misses tb/top/known_misses.txt
 endef
 
-# Link, bridge and genlock limit cases: partial host words and the SCLK aligner's slip in CI,
-# the slipped and broken data pairs and the genlock pull range outside it
-TBTOP_LINKS := links_partial
-TBTOP_LINKS_FULL := links_pairs links_range
+# Link and genlock limit cases, outside CI: the SCLK aligner's slip, slipped and broken data
+# pairs, and the genlock pull range. The partial host words run in cases_protocol.
+TBTOP_LINKS_FULL := links_aligner links_pairs links_range
 
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
-	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS) $(TBTOP_LINKS),40,2)
+	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),40,2)
 
 # Planted faults of the case checks: the model takes every command one boundary late, and
 # the fenced word is left stale in the parts. Each must fail its named check.
@@ -208,11 +207,11 @@ TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED
 
 # Planted faults of the link cases, as fault:group:time limit in ms:check. The runs stop
 # at the limit once the check has failed.
-TBTOP_LINKS_PLANTS := 41:links_partial:20:register.write.with.a.partial.word.not.performed.*FAILED \
-	42:links_pairs:90:after.the.slip:.locked.*FAILED \
-	43:links_pairs:40:link.lost.and.holdover.with.the.pair.broken.*FAILED \
+TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.not.performed.*FAILED \
+	42:links_pairs:90:after.the.slip.of.pair.3:.locked.*FAILED \
+	43:links_pairs:50:link.lost.and.holdover.with.the.pair.broken.*FAILED \
 	44:links_range:60:locked.*after.the.return.*FAILED \
-	45:links_partial:20:aligner.slipped.CLKDIVF.once.*FAILED
+	45:links_aligner:20:aligner.slipped.CLKDIVF.once.*FAILED
 
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)

@@ -247,6 +247,46 @@ integral and drops the proportional term, so the steering word keeps its last
 filtered value, and the raster runs on at the held frequency. The loop, its
 integral and the steering output are reset only at power-on.
 
+A line whose line check fails also counts as a bad line. Without this rule a
+fault that spares the timing words would never be noticed. For example, a
+slip of data pair 2 by one bit leaves the EAV, line number and SAV of the
+vertical blanking lines whole, because their bits 23:16 are zero, and puts
+the damaged background on air in every active line.
+
+Faults on one data pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A data pair whose bits arrive whole bits late or early, because the mixer's
+serializer slipped, cannot be centred by its DELAYF, which takes up only
+-0.75 to +0.84 ns of skew. A data pair that breaks while the clock pair runs
+on has no eye at all. Either fault ends the lock within three lines, and
+genlock holds over. The receiver qualifies the clock pair again and decides
+the rate, which the header search can still do with a pair one bit off or
+stuck at zero, and every sweep then finds no eye on that pair. STATUS bit 4
+is set after each failed attempt, and the attempt is retried every 4 ms as
+given in "Lock time". Once the pair is whole again, the next attempt locks,
+within about 7.2 ms of the pair's return, and the raster is re-phased if the
+input moved.
+
+Pull range
+~~~~~~~~~~
+
+The VCXO pulls +-50 ppm about its own centre over the steering range, and the
+loop needs +-30 ppm of it, as the steering budget in :doc:`../interface`
+derives. A link anywhere inside the pull locks as it would at the centre,
+with the steering word further from 32,768 (about 655 steps a ppm).
+
+A link beyond the pull cannot be followed. The integral and the steering word
+stop at their limits (GENLOCK reads 65,535 for a fast link and 0 for a slow
+one), the clock pair's edge keeps moving through the word, and genlock never
+reports phase lock. A pull-in that has not reached phase lock 4 ms after it
+started therefore counts as a failed training attempt. STATUS bit 4 is set,
+genlock holds over at the limit, and the attempt is retried as given in "Lock
+time". The outputs keep their raster at the limit of the pull. Link locked
+stays low, and bit 11 stays clear because the rate is supported. When the
+link comes back inside the pull, the next attempt locks without any action
+from the host.
+
 Program delay
 -------------
 

@@ -1261,6 +1261,7 @@
                 case_fenced_cue();
                 case_bridge_reset_import();
                 case_stuffing();
+                case_partial_words();
             end
             "cases_rephase": begin
                 loop_players();

@@ -5,6 +5,11 @@
 
     always @(posedge card.clocks.left_align.alignwd) aligner_slips++;
 
+    // Log every change of the receiver's lock in the link groups
+    always @(card.core.rx_locked)
+        if (scenarios.substr(0, 4) == "links")
+            $display("tb_top:   receiver %s at %0.3f ms", card.core.rx_locked ? "locked" : "lost", $realtime * 1.0e-9);
+
     // Read STATUS, again after a resynchronization if the read is lost
     task automatic read_status(output logic [31:0] status);
         bit got;
@@ -142,6 +147,7 @@
                                                          read_back));
         register_write(PARTIAL_REGISTER, kept);
         check(bridge.errors == 0, "bridge bus cycles well formed");
+        compare_fields(1, "around the partial words");
         scenario_end("partial host words", start_failures);
     endtask
 
@@ -175,10 +181,16 @@
             cases_card_in_step();
         end
         wait_lines(45);
+        read_status(status);
+        check(status[0], $sformatf("%s: still locked before the comparison (STATUS 0x%08x)", what, status));
         compare_fields(2, what);
+        read_status(status);
+        check(status[0], $sformatf("%s: still locked after the comparison (STATUS 0x%08x)", what, status));
     endtask
 
-    // One data pair slips by whole bits while the link is locked
+    // One data pair slips by whole bits while the link is locked. Pair 3 carries the flags
+    // of the timing words, so they fail. Pair 2 leaves the timing words of a short field
+    // intact and fails only the line check.
     task automatic case_pair_slip(int pair, int bits, real hold_ms);
         int start_failures;
         logic [31:0] status;
@@ -192,14 +204,15 @@
         mixer.slip_bits[pair] = bits;
         wait_lines(6);
         read_status(status);
-        check(!status[0] && status[3], $sformatf("link lost and holdover after the slip (STATUS 0x%08x)", status));
+        check(!status[0] && status[3],
+              $sformatf("pair %0d slipped: link lost and holdover (STATUS 0x%08x)", pair, status));
         watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
-        check(!locked_seen, "no lock while the pair slips");
-        check(failed_seen, $sformatf("training failed reported while the pair slips (STATUS 0x%08x)", status));
+        check(!locked_seen, $sformatf("pair %0d slipped: no lock while it slips", pair));
+        check(failed_seen, $sformatf("pair %0d slipped: training failed reported (STATUS 0x%08x)", pair, status));
         check(output_breaks() == 0, $sformatf("outputs keep their raster (%0d breaks)", output_breaks()));
         if (plant != 42) mixer.slip_bits[pair] = 0;
         returned = $realtime;
-        relock_and_compare("after the slip", returned);
+        relock_and_compare($sformatf("after the slip of pair %0d", pair), returned);
         mixer.slip_bits[pair] = 0;
         scenario_end($sformatf("slip of data pair %0d", pair), start_failures);
     endtask
@@ -308,10 +321,14 @@
         check(!locked_seen, "no lock beyond the pull range");
         check(failed_seen, $sformatf("training failed reported beyond the pull range (STATUS 0x%08x)", status));
         check(status[1] && !status[11], $sformatf("link present and rate supported (STATUS 0x%08x)", status));
+        check(answered && steering[15:0] == (against_centre_ppm > 0.0 ? 16'd65535 : 16'd0),
+              $sformatf("steering at its limit on the side of the link (%0d)", steering[15:0]));
         check(output_breaks() == 0, $sformatf("outputs keep their raster (%0d breaks)", output_breaks()));
+
+        // The sinks time each word to the picosecond, so allow a picosecond either way
         nominal_ps = vcxo_rate_select ? 13468.0 * 1.001 : 13468.0;
-        period_low = nominal_ps / (1.0 + (VCXO_CENTRE_PPM + VCXO_PULL_PPM + 1.0) * 1.0e-6);
-        period_high = nominal_ps / (1.0 + (VCXO_CENTRE_PPM - VCXO_PULL_PPM - 1.0) * 1.0e-6);
+        period_low = nominal_ps / (1.0 + (VCXO_CENTRE_PPM + VCXO_PULL_PPM) * 1.0e-6) - 1.0;
+        period_high = nominal_ps / (1.0 + (VCXO_CENTRE_PPM - VCXO_PULL_PPM) * 1.0e-6) + 1.0;
         check(program_sink.shortest_period > period_low && program_sink.longest_period < period_high,
               $sformatf("output clock within the VCXO pull (%0.1f to %0.1f ps)", program_sink.shortest_period,
                         program_sink.longest_period));
@@ -363,22 +380,18 @@
 
         cases_bring_up();
         case (scenarios)
-            "links_partial": begin
+            "links_aligner": begin
                 program_delay();
                 case_aligner_slip();
                 program_delay();
-                start_model();
-                loop_players();
-                wait_lines(FRAME_LINES + 4);
-                case_partial_words();
-                compare_fields(1, "around the partial words");
             end
             "links_pairs": begin
                 start_model();
                 loop_players();
                 wait_lines(FRAME_LINES + 4);
-                case_pair_slip(1, 1, 10.0);
-                case_broken_pair(2, 10.0);
+                case_pair_slip(3, 1, 10.0);
+                case_broken_pair(0, 10.0);
+                case_pair_slip(2, 1, 6.0);
             end
             "links_range": begin
                 start_model();

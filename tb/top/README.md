@@ -6,10 +6,10 @@ The testbench runs the whole card (`rtl/top.sv` and everything under it) in Veri
 
 | Model | File | Behaviour |
 |---|---|---|
-| VCXO | `tb/models/vcxo.sv` | 74.25 or 74.25/1.001 MHz from `vcxo_rate_select`, +12 ppm at mid steering, pulled linearly by ±100 ppm from `vcxo_steer` through an RC filter of 16 us. Feeds both video PLL inputs |
+| VCXO | `tb/models/vcxo.sv` | 74.25 or 74.25/1.001 MHz from `vcxo_rate_select`, +12 ppm at mid steering, pulled linearly by ±100 ppm from `vcxo_steer` through an RC filter of 16 us (±50 ppm in `links_range`, set through `pull_ppm` at time zero). Feeds both video PLL inputs |
 | System oscillator | `tb/models/oscillator.sv` | 25 MHz at -20 ppm, drifting ±15 ppm on a 900 us sine |
-| Bridge chip | `tb/models/bridge_chip.sv` | FT600-class 245 synchronous FIFO, 100 MHz at +35 ppm drifting ±10 ppm, outputs 3 ns after its clock edge, random stalls of RXF_N and TXE_N, flags strobes that break the bus cycles of the interface guide |
-| Mixer link | `tb/models/link_source.sv` | Bit-level transmitter of the background link at 594 Mb/s a pair from its own clock (+7 ppm, drifting ±3 ppm), skews of 120, -210, 330, -60 and 0 ps on data pairs 0 to 3 and the clock pair. Words come from the model's `LinkFramer` |
+| Bridge chip | `tb/models/bridge_chip.sv` | FT600-class 245 synchronous FIFO, 100 MHz at +35 ppm drifting ±10 ppm, outputs 3 ns after its clock edge, random stalls of RXF_N and TXE_N, flags strobes that break the bus cycles of the interface guide. `send_partial` queues a word with one byte enable low, as the chip sends the last word of an odd number of bytes |
+| Mixer link | `tb/models/link_source.sv` | Bit-level transmitter of the background link at 594 Mb/s a pair from its own clock (+7 ppm, drifting ±3 ppm), skews of 120, -210, 330, -60 and 0 ps on data pairs 0 to 3 and the clock pair. Words come from the model's `LinkFramer`. A scenario can add a frequency offset (`extra_ppm`), make a data pair's bits come whole bits late (`slip_bits`) and break a data pair, which then stays low (`broken`) |
 | Output receivers | `tb/models/link_sink.sv` | Rebuild each word of the program and clean links from the bit centres that follow each rising edge of the clock pair, check the line length and record EAV times |
 | SDRAM | `tb/models/sdram_part.sv`, `sdram_channel.sv` | Three channels of two x16 parts that check every command against the part's timing. Read data returns 6.85 ns after the part's clock edge (assumed access time, trace and input buffer) |
 | Configuration flash | `tb/unit/flash/flash_memory_model.sv` | SPI NOR flash with JEDEC identification 0xEF4018, write enable latch, page program of 20 us and erases of 100 to 300 us, clocked from the `USRMCLK` model's output. Counts selects, programs, erases, aborted and unknown commands and changes below 0x800000 or in the jump table. `reload_n` has the board's pull-up |
@@ -80,14 +80,40 @@ The case groups (`tb/top/scenarios_cases.svh`, model glue in `tb/top/cases.cpp`)
 |---|---|
 | cases_commands | Cue in raster field 1 and in field 2, a play that keys out after its last field, a loop of three fields, a still, a cut, and commands that reach the scheduler 100, 30, 10 and 4 memory clocks before a boundary, compared over the whole sequence |
 | cases_faults | A decode-domain reset aimed at the middle of an active line (keyed-out lines and the next fields exact), a playing row overwritten through the bridge with a two-word row and put back, then four raw noise players with every row in bank 0 crossing into bank 1 while the host keeps the bridge full of memory writes: the rate that the card takes at the bus against 492 words a line, every word counted at the scheduler, bus and buffer counters and `LEAST_SLACK` reported |
-| cases_protocol | PC2 (a cue right behind the last write of its clip, over stale content, close before a boundary), PC9 (a bridge-domain reset with clip writes in the crossing, the rest sent without a resynchronization), and stuffed 0xF5A5 words, a data pair 0xF5A5 0xC3C3 inside a memory write during a discard, and a resynchronization inside a packet |
+| cases_protocol | PC2 (a cue right behind the last write of its clip, over stale content, close before a boundary), PC9 (a bridge-domain reset with clip writes in the crossing, the rest sent without a resynchronization), stuffed 0xF5A5 words, a data pair 0xF5A5 0xC3C3 inside a memory write during a discard, a resynchronization inside a packet, and partial host words (from `scenarios_links.svh`): a register write whose high data word has only its low byte enable, a memory write of four words cut by a partial part in the third word (two words written and counted, two not), a register write header with one byte enable, and a partial 0xF5A5 followed by 0xC3C3 inside a discard, each followed by the protocol-error flag and its clear, and one compared field |
 | cases_rephase | The link pulled and returned with the input moved by a random number of lines, `+returns=` times, each followed by four compared fields, with the re-phase line, the field and the position of the output recorded |
 | cases_commit | Staged keyer settings with held commands, writes that straddle a boundary, commits mid-field, inside the guard window, a few clocks before a boundary and just before the window opens, and two commits before one boundary |
 | cases_unsupported | A 60.00-field input from power-up: STATUS bit 11, no lock, held steering, never taken for 50, outputs kept on the local raster at 59.94 |
 | cases_rate | Rate change from 59.94 to 50 and back, the clock pair back 9 ms before the data, and a 60.00-field input after a lock, each followed by compared fields |
 | coverage | Every register of the map read once and checked against the value the group left in it, unnamed addresses and addresses from 0x400 (read zero, writes ignored), each player on both clean outputs through one commit a field, seven malformed packets each with a register write in the discard, and the flash writer with the SPI flash model: identification, a page programmed above the boundary and read back, a command and an address written while busy, programs and erases refused below the boundary and in the jump table, unlisted opcodes refused, a sector erase, and `FLASH_RELOAD` with a wrong key and the right one, measuring the pulse on `reload_n` |
 
-The packets that the case groups build stuff every 0xF5A5 after the header with 0x0000. Two planted faults (`+plant=11`, the model takes every command one boundary late, and `+plant=12`, the fenced word is left stale) run in `make tbtop-cases-full`.
+The packets that the case groups build stuff every 0xF5A5 after the header with 0x0000. The planted faults of the case and link groups run in `make tbtop-cases-full`, and each must fail the check named in the table.
+
+| Plant | Fault | Check that must fail |
+|---|---|---|
+| 11 | The model takes every command one boundary late | cases_commands: the whole command sequence bit-exact |
+| 12 | The fenced word is left stale | cases_protocol: fenced clip, link 0 bit-exact |
+| 41 | The bridge chip sends its partial words with both byte enables set | cases_protocol: register write with a partial word not performed |
+| 42 | The slipped pair 3 stays slipped after its return | links_pairs: locked after the slip of pair 3 |
+| 43 | Pair 0 is never broken | links_pairs: link lost and holdover with the pair broken |
+| 44 | The VCXO pulls only ±40 ppm | links_range: locked after the return at +45 ppm |
+| 45 | The left divider is not moved | links_aligner: aligner slipped CLKDIVF once |
+
+### Link, bridge and genlock limits
+
+The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with the clips written into the SDRAM models and the model started after the lock. While the link is away, the model's players follow the card's raster as in the case groups, and the outputs are compared again from the next field start after the relock.
+
+| Group | Cases |
+|---|---|
+| links_aligner | The left divider held for one ECLK after the lock, so that the SCLK aligner must slip it back with ALIGNWD, with the program delay measured before and after |
+| links_pairs | Data pair 3 slipped by one bit for 10 ms, data pair 0 broken with the clock pair running for 10 ms, and data pair 2 slipped by one bit for 6 ms. Each must end the lock, set STATUS bit 4 while the fault stays, keep the output raster, and lock again within two fields of the pair's return, with two fields compared |
+| links_range | With the VCXO narrowed to ±50 ppm, the link moved to +45 and -45 ppm from the VCXO centre at both rates (the mixer drifts ±3 ppm on top), each locked within two fields and compared over two fields with the VCXO checked against the link. Beyond the pull, at +56 and -56 ppm at both rates for 12 ms each: no lock, STATUS bit 4 set, the output raster unbroken and its clock within the pull, and a lock without host action when a source inside the range returns |
+
+| Group | Simulated | Wall time |
+|---|---|---|
+| links_aligner | 14 ms | 4 min |
+| links_pairs | 60 ms | 17 min |
+| links_range | 170 ms | 50 min |
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
@@ -117,7 +143,7 @@ The testbench passes `ACTIVE_LINES` to the top, which hands it to every unit tha
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
 | `make tbtop-acceptance` | The acceptance scenario on the fast build | no |
 | `make tbtop-cases` | The CI case groups and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
-| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, and the rate group | no |
+| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the three link groups and the planted faults of the case and link groups | no |
 
 A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, and an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up.
 
