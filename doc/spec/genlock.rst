@@ -247,26 +247,34 @@ integral and drops the proportional term, so the steering word keeps its last
 filtered value, and the raster runs on at the held frequency. The loop, its
 integral and the steering output are reset only at power-on.
 
-A line whose line check fails also counts as a bad line. Without this rule a
-fault that spares the timing words would never be noticed. For example, a
-slip of data pair 2 by one bit leaves the EAV, line number and SAV of the
-vertical blanking lines whole, because their bits 23:16 are zero, and puts
-the damaged background on air in every active line.
+A line whose line check fails also counts as a bad line, so that a fault
+that spares the timing words still ends the lock. A slip of data pair 2 by
+one bit, for example, damages every active word but leaves the timing words
+of the vertical blanking lines whole, because their bits 23:16 and those of
+the words before them are zero. Without the rule, whether such a slip ends
+the lock would depend on the picture.
 
 Faults on one data pair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A data pair whose bits arrive whole bits late or early, because the mixer's
-serializer slipped, cannot be centred by its DELAYF, which takes up only
--0.75 to +0.84 ns of skew. A data pair that breaks while the clock pair runs
-on has no eye at all. Either fault ends the lock within three lines, and
-genlock holds over. The receiver qualifies the clock pair again and decides
-the rate, which the header search can still do with a pair one bit off or
-stuck at zero, and every sweep then finds no eye on that pair. STATUS bit 4
-is set after each failed attempt, and the attempt is retried every 4 ms as
-given in "Lock time". Once the pair is whole again, the next attempt locks,
-within about 7.2 ms of the pair's return, and the raster is re-phased if the
-input moved.
+A data pair whose bits arrive a whole bit late, because the mixer's
+serializer slipped, fails the timing words or the line check, and the
+receiver declares the data lost within three lines. Genlock holds over, and
+the receiver trains again. The sweep finds the pair's eye a bit (67 taps)
+lower in its DELAYF, where the training bytes are whole again, so the card
+locks with the slip taken up, within the relock budget. When the pair
+returns to its place, the same happens once more. With the clock pair at tap
+97, the data pairs park near tap 97 and have room below them for a late slip
+of one bit.
+
+A pair that slips a whole bit early would need about 164 taps, more than the
+127 that DELAYF has, and a data pair that breaks while the clock pair runs on
+has no eye at all. Either fault ends the lock in the same way, but every
+sweep then finds no eye on that pair. The header search still decides the
+rate, because it accepts a pair one bit off or stuck at zero. STATUS bit 4 is
+set after each failed attempt, and the attempt is retried every 4 ms as given
+in "Lock time". Once the pair is whole again, the next attempt locks, within
+about 7.2 ms of its return.
 
 Pull range
 ~~~~~~~~~~

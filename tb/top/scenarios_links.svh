@@ -8,7 +8,7 @@
     // Log every change of the receiver's lock in the link groups
     always @(card.core.rx_locked)
         if (scenarios.substr(0, 4) == "links")
-            $display("tb_top:   receiver %s at %0.3f ms", card.core.rx_locked ? "locked" : "lost", $realtime * 1.0e-9);
+            $display("tb_top:   receiver %0s at %0.3f ms", card.core.rx_locked ? "locked" : "lost", $realtime * 1.0e-9);
 
     // Read STATUS, again after a resynchronization if the read is lost
     task automatic read_status(output logic [31:0] status);
@@ -173,7 +173,7 @@
         logic [31:0] status;
         poll_status(0, 40000, ready, status);
         check(ready && $realtime - returned < 33.4e9,
-              $sformatf("%s: locked %0.2f ms after the return (STATUS 0x%08x)", what, ($realtime - returned) * 1.0e-9,
+              $sformatf("%s: locked %0.2f ms after the change (STATUS 0x%08x)", what, ($realtime - returned) * 1.0e-9,
                         status));
         wait_lines(2);
         if (following) begin
@@ -188,33 +188,71 @@
         check(status[0], $sformatf("%s: still locked after the comparison (STATUS 0x%08x)", what, status));
     endtask
 
-    // One data pair slips by whole bits while the link is locked. Pair 3 carries the flags
-    // of the timing words, so they fail. Pair 2 leaves the timing words of a short field
-    // intact and fails only the line check.
-    task automatic case_pair_slip(int pair, int bits, real hold_ms);
-        int start_failures;
+    // Wait for the loss that a fault on a pair must cause within three lines
+    task automatic loss_seen(string what);
         logic [31:0] status;
-        bit locked_seen, failed_seen, holdover_seen;
-        real returned;
+        wait_lines(6);
+        read_status(status);
+        check(!status[0] && status[3], $sformatf("%s: link lost and holdover (STATUS 0x%08x)", what, status));
+    endtask
+
+    // A data pair late by a whole bit is taken up by its delay at the next training, so the
+    // card locks again with the slip in place and locks once more when the pair is back
+    task automatic case_pair_slip_late(int pair);
+        int start_failures, tap_before;
+        string what;
+        real slipped;
         start_failures = failures.size();
-        $display("tb_top: data pair %0d slips by %0d bit for %0.1f ms", pair, bits, hold_ms);
+        what = $sformatf("pair %0d late by a bit", pair);
+        tap_before = int'(card.core.receiver.delay_tap[pair]);
+        $display("tb_top: data pair %0d slips one bit late, delay at tap %0d", pair, tap_before);
         note_underruns();
         wait_input_line(ACTIVE_LINES + 30);
         follow_card();
-        mixer.slip_bits[pair] = bits;
-        wait_lines(6);
-        read_status(status);
-        check(!status[0] && status[3],
-              $sformatf("pair %0d slipped: link lost and holdover (STATUS 0x%08x)", pair, status));
-        watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
-        check(!locked_seen, $sformatf("pair %0d slipped: no lock while it slips", pair));
-        check(failed_seen, $sformatf("pair %0d slipped: training failed reported (STATUS 0x%08x)", pair, status));
-        check(output_breaks() == 0, $sformatf("outputs keep their raster (%0d breaks)", output_breaks()));
+        mixer.slip_bits[pair] = 1;
+        slipped = $realtime;
+        loss_seen(what);
+        relock_and_compare(what, slipped);
+        $display("tb_top:   pair %0d delay moved from tap %0d to tap %0d", pair, tap_before,
+                 card.core.receiver.delay_tap[pair]);
+        check(int'(card.core.receiver.delay_tap[pair]) < tap_before - 40,
+              $sformatf("%s: delay moved about a bit (%0d taps)", what, tap_before - int'(card.core.receiver.delay_tap[pair])));
+
+        // Put the pair back in its place
+        what = $sformatf("pair %0d back in place", pair);
+        wait_input_line(ACTIVE_LINES + 30);
+        follow_card();
         if (plant != 42) mixer.slip_bits[pair] = 0;
-        returned = $realtime;
-        relock_and_compare($sformatf("after the slip of pair %0d", pair), returned);
+        slipped = $realtime;
+        loss_seen(what);
+        relock_and_compare(what, slipped);
         mixer.slip_bits[pair] = 0;
-        scenario_end($sformatf("slip of data pair %0d", pair), start_failures);
+        scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
+    endtask
+
+    // A data pair early by a whole bit needs more delay than its DELAYF has, so every
+    // training attempt fails until the pair is back in its place
+    task automatic case_pair_slip_early(int pair, real hold_ms);
+        int start_failures;
+        logic [31:0] status;
+        bit locked_seen, failed_seen, holdover_seen;
+        string what;
+        start_failures = failures.size();
+        what = $sformatf("pair %0d early by a bit", pair);
+        $display("tb_top: data pair %0d slips one bit early for %0.1f ms", pair, hold_ms);
+        note_underruns();
+        wait_input_line(ACTIVE_LINES + 30);
+        follow_card();
+        mixer.slip_bits[pair] = -1;
+        loss_seen(what);
+        watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
+        check(!locked_seen, $sformatf("%s: no lock while it slips", what));
+        check(failed_seen, $sformatf("%s: training failed reported (STATUS 0x%08x)", what, status));
+        check(status[1] && !status[11], $sformatf("%s: link present and rate supported (STATUS 0x%08x)", what, status));
+        check(output_breaks() == 0, $sformatf("%s: outputs keep their raster (%0d breaks)", what, output_breaks()));
+        mixer.slip_bits[pair] = 0;
+        relock_and_compare($sformatf("after pair %0d came back", pair), $realtime);
+        scenario_end($sformatf("data pair %0d one bit early", pair), start_failures);
     endtask
 
     // One data pair breaks while its clock pair runs on
@@ -229,9 +267,7 @@
         wait_input_line(12);
         follow_card();
         if (plant != 43) mixer.broken[pair] = 1'b1;
-        wait_lines(6);
-        read_status(status);
-        check(!status[0] && status[3], $sformatf("link lost and holdover with the pair broken (STATUS 0x%08x)", status));
+        loss_seen($sformatf("pair %0d broken", pair));
         watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
         check(!locked_seen, "no lock while the pair is broken");
         check(failed_seen, $sformatf("training failed reported while the pair is broken (STATUS 0x%08x)", status));
@@ -389,9 +425,10 @@
                 start_model();
                 loop_players();
                 wait_lines(FRAME_LINES + 4);
-                case_pair_slip(3, 1, 10.0);
-                case_broken_pair(0, 10.0);
-                case_pair_slip(2, 1, 6.0);
+                case_pair_slip_late(3);
+                case_pair_slip_early(3, 8.0);
+                case_broken_pair(0, 8.0);
+                case_pair_slip_late(2);
             end
             "links_range": begin
                 start_model();
