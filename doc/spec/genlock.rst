@@ -261,11 +261,11 @@ A data pair whose bits arrive a whole bit late, because the mixer's
 serializer slipped, fails the timing words or the line check, and the
 receiver declares the data lost within three lines. Genlock holds over, and
 the receiver trains again. The sweep finds the pair's eye a bit (67 taps)
-lower in its DELAYF, where the training bytes are whole again, so the card
-locks with the slip taken up, within the relock budget. When the pair
-returns to its place, the same happens once more. With the clock pair at tap
-97, the data pairs park near tap 97 and have room below them for a late slip
-of one bit.
+lower in its DELAYF, where the training bytes are whole again. Part of that
+eye lies below tap 0, so the pair parks in the part that remains, with less
+margin than the receiver budget in :doc:`../interface` derives, and the card
+locks with the slip taken up within the relock budget. When the pair returns
+to its place, the same happens once more.
 
 A pair that slips a whole bit early would need about 164 taps, more than the
 127 that DELAYF has, and a data pair that breaks while the clock pair runs on

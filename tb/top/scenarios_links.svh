@@ -5,10 +5,16 @@
 
     always @(posedge card.clocks.left_align.alignwd) aligner_slips++;
 
-    // Log every change of the receiver's lock in the link groups
+    // Log every change of the receiver's lock and of genlock's phase lock in the link groups
     always @(card.core.rx_locked)
         if (scenarios.substr(0, 4) == "links")
             $display("tb_top:   receiver %0s at %0.3f ms", card.core.rx_locked ? "locked" : "lost", $realtime * 1.0e-9);
+
+    always @(card.core.phase_locked)
+        if (scenarios.substr(0, 4) == "links")
+            $display("tb_top:   genlock phase %0s at %0.3f ms, error %0d taps, steering %0d",
+                     card.core.phase_locked ? "locked" : "unlocked", $realtime * 1.0e-9,
+                     $signed(card.core.loop.phase_error), card.core.loop.steering);
 
     // Read STATUS, again after a resynchronization if the read is lost
     task automatic read_status(output logic [31:0] status);
@@ -63,10 +69,10 @@
     task automatic protocol_error_seen(string what);
         logic [31:0] status;
         read_status(status);
-        check(status[7], $sformatf("%s: protocol error set (STATUS 0x%08x)", what, status));
+        check(status[7], $sformatf("%0s: protocol error set (STATUS 0x%08x)", what, status));
         register_write(12'h003, 32'h80);
         read_status(status);
-        check(!status[7], $sformatf("%s: protocol error cleared (STATUS 0x%08x)", what, status));
+        check(!status[7], $sformatf("%0s: protocol error cleared (STATUS 0x%08x)", what, status));
     endtask
 
     task automatic case_partial_words();
@@ -173,7 +179,7 @@
         logic [31:0] status;
         poll_status(0, 40000, ready, status);
         check(ready && $realtime - returned < 33.4e9,
-              $sformatf("%s: locked %0.2f ms after the change (STATUS 0x%08x)", what, ($realtime - returned) * 1.0e-9,
+              $sformatf("%0s: locked %0.2f ms after the change (STATUS 0x%08x)", what, ($realtime - returned) * 1.0e-9,
                         status));
         wait_lines(2);
         if (following) begin
@@ -182,26 +188,29 @@
         end
         wait_lines(45);
         read_status(status);
-        check(status[0], $sformatf("%s: still locked before the comparison (STATUS 0x%08x)", what, status));
+        check(status[0], $sformatf("%0s: still locked before the comparison (STATUS 0x%08x)", what, status));
         compare_fields(2, what);
         read_status(status);
-        check(status[0], $sformatf("%s: still locked after the comparison (STATUS 0x%08x)", what, status));
+        check(status[0], $sformatf("%0s: still locked after the comparison (STATUS 0x%08x)", what, status));
     endtask
 
     // Wait for the loss that a fault on a pair must cause within three lines
-    task automatic loss_seen(string what);
+    task automatic loss_seen(string what, output bit lost);
         logic [31:0] status;
         wait_lines(6);
         read_status(status);
-        check(!status[0] && status[3], $sformatf("%s: link lost and holdover (STATUS 0x%08x)", what, status));
+        lost = !status[0] && status[3];
+        check(lost, $sformatf("%0s: link lost and holdover (STATUS 0x%08x)", what, status));
     endtask
 
     // A data pair late by a whole bit is taken up by its delay at the next training, so the
     // card locks again with the slip in place and locks once more when the pair is back
     task automatic case_pair_slip_late(int pair);
         int start_failures, tap_before;
+        logic [31:0] status;
         string what;
         real slipped;
+        bit lost;
         start_failures = failures.size();
         what = $sformatf("pair %0d late by a bit", pair);
         tap_before = int'(card.core.receiver.delay_tap[pair]);
@@ -211,12 +220,29 @@
         follow_card();
         mixer.slip_bits[pair] = 1;
         slipped = $realtime;
-        loss_seen(what);
+        loss_seen(what, lost);
+
+        // A card that keeps its lock loses it later at a point that depends on the picture,
+        // so put the pair back, let the link settle and leave the rest of the case out
+        if (!lost) begin
+            $display("tb_top:   lock kept with pair %0d slipped, the rest of the case is not run", pair);
+            mixer.slip_bits[pair] = 0;
+            #20_000_000_000;
+            poll_status(0, 40000, ready, status);
+            check(ready, $sformatf("pair %0d back in place: locked again (STATUS 0x%08x)", pair, status));
+            wait_lines(2);
+            if (following) begin
+                following = 1'b0;
+                cases_card_in_step();
+            end
+            scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
+            return;
+        end
         relock_and_compare(what, slipped);
         $display("tb_top:   pair %0d delay moved from tap %0d to tap %0d", pair, tap_before,
                  card.core.receiver.delay_tap[pair]);
-        check(int'(card.core.receiver.delay_tap[pair]) < tap_before - 40,
-              $sformatf("%s: delay moved about a bit (%0d taps)", what, tap_before - int'(card.core.receiver.delay_tap[pair])));
+        check(int'(card.core.receiver.delay_tap[pair]) < tap_before - 16,
+              $sformatf("%0s: delay moved down (%0d taps)", what, tap_before - int'(card.core.receiver.delay_tap[pair])));
 
         // Put the pair back in its place
         what = $sformatf("pair %0d back in place", pair);
@@ -224,7 +250,7 @@
         follow_card();
         if (plant != 42) mixer.slip_bits[pair] = 0;
         slipped = $realtime;
-        loss_seen(what);
+        loss_seen(what, lost);
         relock_and_compare(what, slipped);
         mixer.slip_bits[pair] = 0;
         scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
@@ -235,7 +261,7 @@
     task automatic case_pair_slip_early(int pair, real hold_ms);
         int start_failures;
         logic [31:0] status;
-        bit locked_seen, failed_seen, holdover_seen;
+        bit locked_seen, failed_seen, holdover_seen, lost;
         string what;
         start_failures = failures.size();
         what = $sformatf("pair %0d early by a bit", pair);
@@ -244,12 +270,12 @@
         wait_input_line(ACTIVE_LINES + 30);
         follow_card();
         mixer.slip_bits[pair] = -1;
-        loss_seen(what);
+        loss_seen(what, lost);
         watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
-        check(!locked_seen, $sformatf("%s: no lock while it slips", what));
-        check(failed_seen, $sformatf("%s: training failed reported (STATUS 0x%08x)", what, status));
-        check(status[1] && !status[11], $sformatf("%s: link present and rate supported (STATUS 0x%08x)", what, status));
-        check(output_breaks() == 0, $sformatf("%s: outputs keep their raster (%0d breaks)", what, output_breaks()));
+        check(!locked_seen, $sformatf("%0s: no lock while it slips", what));
+        check(failed_seen, $sformatf("%0s: training failed reported (STATUS 0x%08x)", what, status));
+        check(status[1] && !status[11], $sformatf("%0s: link present and rate supported (STATUS 0x%08x)", what, status));
+        check(output_breaks() == 0, $sformatf("%0s: outputs keep their raster (%0d breaks)", what, output_breaks()));
         mixer.slip_bits[pair] = 0;
         relock_and_compare($sformatf("after pair %0d came back", pair), $realtime);
         scenario_end($sformatf("data pair %0d one bit early", pair), start_failures);
@@ -259,7 +285,7 @@
     task automatic case_broken_pair(int pair, real hold_ms);
         int start_failures;
         logic [31:0] status;
-        bit locked_seen, failed_seen, holdover_seen;
+        bit locked_seen, failed_seen, holdover_seen, lost;
         real returned;
         start_failures = failures.size();
         $display("tb_top: data pair %0d broken for %0.1f ms with the clock pair running", pair, hold_ms);
@@ -267,7 +293,7 @@
         wait_input_line(12);
         follow_card();
         if (plant != 43) mixer.broken[pair] = 1'b1;
-        loss_seen($sformatf("pair %0d broken", pair));
+        loss_seen($sformatf("pair %0d broken", pair), lost);
         watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
         check(!locked_seen, "no lock while the pair is broken");
         check(failed_seen, $sformatf("training failed reported while the pair is broken (STATUS 0x%08x)", status));
@@ -289,7 +315,7 @@
     localparam real MIXER_OWN_PPM = 7.0;
 
     function automatic string ppm_text(real ppm);
-        return $sformatf("%s%0.0f ppm", ppm >= 0.0 ? "+" : "", ppm);
+        return $sformatf("%0s%0.0f ppm", ppm >= 0.0 ? "+" : "", ppm);
     endfunction
 
     function automatic real mixer_ppm();
@@ -313,7 +339,7 @@
         string rate;
         start_failures = failures.size();
         rate = vcxo_rate_select ? "59.94" : "50";
-        $display("tb_top: link at %s from the VCXO centre at %s fields", ppm_text(against_centre_ppm), rate);
+        $display("tb_top: link at %0s from the VCXO centre at %0s fields", ppm_text(against_centre_ppm), rate);
         note_underruns();
         follow_card();
         change_source(against_centre_ppm);
@@ -333,8 +359,8 @@
                  steering[15:0]);
         check(vcxo_ppm - VCXO_CENTRE_PPM > against_centre_ppm - 4.0 && vcxo_ppm - VCXO_CENTRE_PPM < against_centre_ppm + 4.0,
               $sformatf("VCXO pulled to the link (%0.2f ppm from its centre)", vcxo_ppm - VCXO_CENTRE_PPM));
-        compare_fields(2, $sformatf("%s at %s", ppm_text(against_centre_ppm), rate));
-        scenario_end($sformatf("pull range %s at %s", ppm_text(against_centre_ppm), rate), start_failures);
+        compare_fields(2, $sformatf("%0s at %0s", ppm_text(against_centre_ppm), rate));
+        scenario_end($sformatf("pull range %0s at %0s", ppm_text(against_centre_ppm), rate), start_failures);
     endtask
 
     // Beyond the pull the loop cannot lock: the card must say so and keep its raster
@@ -346,7 +372,7 @@
         string rate;
         start_failures = failures.size();
         rate = vcxo_rate_select ? "59.94" : "50";
-        $display("tb_top: link at %s from the VCXO centre at %s fields, beyond the pull", ppm_text(against_centre_ppm), rate);
+        $display("tb_top: link at %0s from the VCXO centre at %0s fields, beyond the pull", ppm_text(against_centre_ppm), rate);
         note_underruns();
         follow_card();
         change_source(against_centre_ppm);
@@ -372,8 +398,8 @@
         // A source inside the range locks again without help from the host
         change_source(back_ppm);
         returned = $realtime;
-        relock_and_compare($sformatf("back inside the pull at %s", rate), returned);
-        scenario_end($sformatf("beyond the pull range %s at %s", ppm_text(against_centre_ppm), rate), start_failures);
+        relock_and_compare($sformatf("back inside the pull at %0s", rate), returned);
+        scenario_end($sformatf("beyond the pull range %0s at %0s", ppm_text(against_centre_ppm), rate), start_failures);
     endtask
 
     // Change the link rate with the source at the VCXO centre, and compare after the relock
@@ -382,7 +408,7 @@
         logic [31:0] status;
         real changed;
         start_failures = failures.size();
-        $display("tb_top: link rate to %s fields", to_5994 ? "59.94" : "50");
+        $display("tb_top: link rate to %0s fields", to_5994 ? "59.94" : "50");
         note_underruns();
         follow_card();
         mixer.extra_ppm = VCXO_CENTRE_PPM - MIXER_OWN_PPM;
@@ -390,6 +416,9 @@
         changed = $realtime;
         model_start();
         model_settings();
+        wait_lines(8);
+        read_status(status);
+        check(!status[0] && status[3], $sformatf("link lost and holdover at the rate change (STATUS 0x%08x)", status));
         poll_status(0, 60000, ready, status);
         check(ready && status[2] == to_5994, $sformatf("locked at the new rate after %0.2f ms (STATUS 0x%08x)",
                                                        ($realtime - changed) * 1.0e-9, status));
@@ -399,8 +428,8 @@
             cases_card_in_step();
         end
         wait_lines(45);
-        compare_fields(2, $sformatf("at %s fields", to_5994 ? "59.94" : "50"));
-        scenario_end($sformatf("rate change to %s", to_5994 ? "59.94" : "50"), start_failures);
+        compare_fields(2, $sformatf("at %0s fields", to_5994 ? "59.94" : "50"));
+        scenario_end($sformatf("rate change to %0s", to_5994 ? "59.94" : "50"), start_failures);
     endtask
 
     // Groups
