@@ -975,5 +975,8 @@ field boundary and the overwrite of a playing row. Word stuffing and a
 resynchronization inside a packet are tested in ``make bridge-test`` only.
 The top-level testbench stuffs every packet that it sends, but its data is
 not chosen to contain 0xF5A5.
+Partial words are tested at the pins in the top-level case group
+``cases_protocol``: in a register write, in a memory write, as a header and
+as a 0xF5A5 inside a discard (run record "Link limit case runs").
 The settings commit, LEAST_SLACK and the LEDs were tested in their unit
 benches only (run record "Settings commit, LEDs and least slack").

@@ -106,14 +106,16 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 | Group | Cases |
 |---|---|
 | links_aligner | The left divider held for one ECLK after the lock, so that the SCLK aligner must slip it back with ALIGNWD, with the program delay measured before and after |
-| links_pairs | Data pair 3 slipped by one bit for 10 ms, data pair 0 broken with the clock pair running for 10 ms, and data pair 2 slipped by one bit for 6 ms. Each must end the lock, set STATUS bit 4 while the fault stays, keep the output raster, and lock again within two fields of the pair's return, with two fields compared |
+| links_pairs | Data pair 3 one bit late, which must end the lock within six lines, relock with the slip taken up by the pair's delay and compare two fields exact, then relock and compare again when the pair is back in place. Data pair 3 one bit early for 8 ms and data pair 0 broken with the clock pair running for 8 ms, each of which must end the lock, fail every training attempt with STATUS bit 4 set and the raster kept, and lock within two fields of the pair's return with two fields compared. Data pair 2 one bit late, which must end the lock through the line check |
 | links_range | With the VCXO narrowed to ±50 ppm, the link moved to +45 and -45 ppm from the VCXO centre at both rates (the mixer drifts ±3 ppm on top), each locked within two fields and compared over two fields with the VCXO checked against the link. Beyond the pull, at +56 and -56 ppm at both rates for 12 ms each: no lock, STATUS bit 4 set, the output raster unbroken and its clock within the pull, and a lock without host action when a source inside the range returns |
 
 | Group | Simulated | Wall time |
 |---|---|---|
-| links_aligner | 14 ms | 4 min |
-| links_pairs | 60 ms | 17 min |
-| links_range | 170 ms | 50 min |
+| links_aligner | 14 ms | 3 min |
+| links_pairs | 75 ms | 20 min |
+| links_range | 158 ms | 41 min |
+
+The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 

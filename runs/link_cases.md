@@ -1,0 +1,56 @@
+# Link limit case runs
+
+Four behaviours of the card were not reached by any top-level group: a host word with one byte enable low, the SCLK aligner's slip, a fault on one data pair of the mixer link, and the ends of the genlock pull range. The bridge chip model, the mixer link source and the VCXO model gained the means to cause each of them (`send_partial`, `slip_bits`, `broken`, `extra_ppm`, `pull_ppm`), each off by default, and the cases were added in `tb/top/scenarios_links.svh`. The partial words run in the CI group `cases_protocol`, and the groups `links_aligner`, `links_pairs` and `links_range` run in `make tbtop-cases-full`. All runs below are on the CI build (4 active lines, bit-level link), seed 1, at the commit that added this record.
+
+## Partial words and the aligner
+
+The specification called a partial word malformed but did not say what happens to the register write or the memory words around it. It now gives the outcome that the decoder already had: the register write is not performed, the memory words completed before the partial word are written and counted, and the decoder drops words up to the next resynchronization, in which a partial 0xF5A5 or 0xC3C3 does not count. All four partial-word cases passed in `cases_protocol`, which ended at 20.4 ms of simulated time instead of 19.6 ms.
+
+```
+tb_top:   register write with a partial word not performed (0x00000078, was 0x00000078)     ok
+tb_top:   memory write cut at the partial word: 2 words taken                  ok
+tb_top:   the two words before the partial word written, none after (6 of 6, 0)     ok
+tb_top:   partial 0xF5A5 does not end a discard (0x00000078)                   ok
+```
+
+Holding the left divider for one ECLK after the lock makes the aligner slip it back with one ALIGNWD pulse, 29.7 us later. The receiver loses its lock while the SCLK is off and locks again 5.45 ms later, and the program delay after the relock is that of the first lock within 26 ps (3,460,377 ps before and 3,460,403 ps after, the middle of each frame's range).
+
+## Faults on one data pair
+
+A data pair one bit late was expected to fail training, because the receiver budget gives a usable skew of -0.75 to +0.84 ns. The sweep instead found the training bytes whole a bit lower in the pair's DELAYF and locked. Pair 3 moved from tap 48 to tap 13, on the part of its eye that lies above tap 0, and every word of the two compared fields was exact with the slip in place. The genlock guide now describes this, and notes that the margin is smaller than the budget derives. A pair one bit early and a broken pair with the clock pair running fail every training attempt and set STATUS bit 4, and the card relocks 9.7 ms and 9.6 ms after the pair is whole again.
+
+A slip of data pair 2 leaves the timing words whole in the vertical blanking lines. The receiver kept its lock and put the damaged background on air, and lost it only some lines later, when three EAVs in a row failed by chance. The line checks fail in every line, but `link_rx` only pulses `crc_error`, and nothing counts it. The genlock guide now counts a line with a failed line check as a bad line. The RTL does not, so the case is a listed miss, and the rest of it is not run while the miss stands.
+
+## Pull range
+
+The VCXO model pulls ±100 ppm, twice the ±50 ppm that the steering budget assumes and that the loop gains are set for, so `links_range` narrows it to ±50 ppm. At +45 and -45 ppm from the VCXO centre (plus the mixer's own ±3 ppm) the card locked at both rates and both fields after each lock were exact. Beyond the pull, at ±56 ppm, the steering word stopped at its limit, the outputs kept their raster within the pull, and the card never locked, as expected. It also never told the host: `link_rx` waits in its pull-in state for phase lock with no time limit, so no attempt ever fails and STATUS bit 4 stays clear. The specification now says that a pull-in counts as a failed attempt after 4 ms, which R3 of the design review asks for ("the host is told"), and the four checks are listed misses.
+
+```
+tb_top:   VCXO 62.00 ppm, steering 65535, STATUS 0x00000306
+tb_top:   no lock beyond the pull range                                        ok
+tb_top:   training failed reported beyond the pull range (STATUS 0x00000306) FAILED
+```
+
+| Case | Rate | Lock after the change | Steering | Compared |
+|---|---|---|---|---|
+| +45 ppm | 59.94 | 7.16 ms | 60,096 | exact |
+| +56 ppm, then -45 ppm | 59.94 | 17.01 ms after the return | | exact |
+| -56 ppm, then centre | 59.94 | 7.20 ms, lost 2.22 ms later | | 15,368 words wrong on the program |
+| -45 ppm | 50 | 8.39 ms | 1,346 | exact |
+| -56 ppm, then +45 ppm | 50 | 11.49 ms after the return | | exact |
+
+The return from the lower limit to the VCXO centre at 59.94 locked after 7.20 ms and lost the lock 2.22 ms later, so the receiver relocked during the comparison and the program showed black background for two fields. The cause was not traced. The returns from a limit are the largest pull-in steps of the group (50 to 95 ppm against the 45 ppm of the loop's pull-in figure), and this one is listed as a miss.
+
+## Planted faults
+
+| Plant | Fault | Caught by |
+|---|---|---|
+| 41 | Partial words sent whole | cases_protocol: register write with a partial word not performed (0x00000123) |
+| 42 | Pair 3 left slipped | links_pairs: pair 3 back in place, link lost and holdover |
+| 43 | Pair 0 never broken | links_pairs: pair 0 broken, link lost and holdover |
+| 44 | VCXO pull of ±40 ppm | links_range: locked after the return at +45 ppm |
+| 45 | Left divider not moved | links_aligner: aligner slipped CLKDIVF once (0) |
+
+## Not run or not checked
+
+`make tbtop-cases-full` was not run as a whole, because its other groups take several hours on the shared machine. The three link groups and the plants were run alone from the same binary with the target's arguments, and `tb/top/tally.py` was run over their logs. `make tbtop-cases` was not run either, only `cases_protocol` from it. The fast build was not run with the new source faults. The header search with pair 3 one bit off, which the early slip relies on, was seen to decide the rate but was not checked apart. The false lock after the return from the lower limit was not traced to the loop or to the receiver.
