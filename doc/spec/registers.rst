@@ -466,8 +466,9 @@ decoder then drops words until a resynchronization packet:
 * any word whose byte enables are not both set, including a stuffing word.
 
 A partial word is a word with one of its byte enables low. The bridge sends
-one when the host writes an odd number of bytes, so a host that loses a byte
-has its next packet refused rather than shifted by a byte.
+one as the last word of a transfer with an odd number of bytes. Because the
+decoder refuses it, a stream that has lost a byte is dropped up to the next
+resynchronization rather than read with its bytes shifted.
 
 The words that make a packet malformed are part of the discard. When the
 word after a packet word 0xF5A5 is itself 0xF5A5, it can begin the

@@ -52,7 +52,7 @@ module bridge_chip #(
         txe_n = 1'b1;
     end
 
-    // Byte enables of the word at the head of the queue
+    // Find the head word's byte enables
     function automatic logic [1:0] head_enables();
         longint head;
         head = words_queued - longint'(to_card.size());

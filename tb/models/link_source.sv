@@ -37,9 +37,8 @@ module link_source #(
     // A jump moves every later word, as a different source would on reconnection
     real jump_ps = 0.0;
 
-    // Faults of the source, all off by default: a frequency offset added to the
-    // oscillator's own, a data pair whose bits come late by whole bits, and a
-    // broken data pair that stays low while the clock pair runs
+    // Source faults, all off by default. A broken data pair stays low while the
+    // clock pair runs, and a positive slip makes a pair's bits late.
     real        extra_ppm = 0.0;
     int         slip_bits [4] = '{0, 0, 0, 0};
     logic [3:0] broken = 4'b0000;
@@ -105,7 +104,7 @@ module link_source #(
         end
     end
 
-    // Bit of a data pair in a word, taken from an earlier word when the pair slips
+    // Pick a data pair's bit, shifted by its slip
     function automatic logic pair_bit(int pair, longint index, int bit_index);
         longint place;
         place = index * 8 + longint'(bit_index) - longint'(slip_bits[pair]);

@@ -1,11 +1,11 @@
 // Link, bridge and genlock limit cases
 
-    // Count the SCLK aligner's slips from power-up
+    // Count aligner slips
     int aligner_slips = 0;
 
     always @(posedge card.clocks.left_align.alignwd) aligner_slips++;
 
-    // Log every change of the receiver's lock and of genlock's phase lock in the link groups
+    // Log receiver and genlock lock
     always @(card.core.rx_locked)
         if (scenarios.substr(0, 4) == "links")
             $display("tb_top:   receiver %0s at %0.3f ms", card.core.rx_locked ? "locked" : "lost", $realtime * 1.0e-9);
@@ -16,7 +16,7 @@
                      card.core.phase_locked ? "locked" : "unlocked", $realtime * 1.0e-9,
                      $signed(card.core.loop.phase_error), card.core.loop.steering);
 
-    // Read STATUS, again after a resynchronization if the read is lost
+    // Read STATUS after any loss
     task automatic read_status(output logic [31:0] status);
         bit got;
         register_read(12'h002, status, got);
@@ -24,7 +24,7 @@
         if (!got) status = '0;
     endtask
 
-    // SCLK aligner: move the left divider one ECLK off its phase and let the aligner slip it back
+    // Move the left SCLK one ECLK
     task automatic case_aligner_slip();
         int start_failures, slips_before;
         logic [31:0] status;
@@ -47,7 +47,7 @@
         check(aligner_slips - slips_before == 1, $sformatf("aligner slipped CLKDIVF once (%0d)", aligner_slips - slips_before));
         check(card.clocks.left_sclk_aligned, "left SCLK aligned again within 100 us");
 
-        // The receiver may lose a few lines while the SCLK is off, so allow a relock
+        // Allow a relock, because the receiver loses lines while the SCLK is off
         poll_status(0, 40000, ready, status);
         check(ready && status[9], $sformatf("link locked and SCLK phase aligned in STATUS (0x%08x)", status));
         scenario_end("SCLK aligner slip", start_failures);
@@ -65,7 +65,7 @@
         else             bridge.send_partial(word, enables);
     endfunction
 
-    // Check and clear the protocol-error flag after a malformed packet
+    // Check and clear protocol error
     task automatic protocol_error_seen(string what);
         logic [31:0] status;
         read_status(status);
@@ -84,7 +84,7 @@
         $display("tb_top: partial host words in a register write, a memory write, a header and a discard");
         register_read(PARTIAL_REGISTER, kept, answered);
 
-        // Register write whose high data word has only its low byte enable
+        // Send a partial high data word
         send_word(16'h1000 | 16'(PARTIAL_REGISTER));
         send_packet_word(16'h0123);
         send_partial(16'h0000, 2'b01);
@@ -94,7 +94,7 @@
               $sformatf("register write with a partial word not performed (0x%08x, was 0x%08x)", read_back, kept));
         protocol_error_seen("partial word in a register write");
 
-        // Memory write of four words whose third word has a partial second part
+        // Cut a memory write in its third word
         register_read(12'h007, words_before, answered);
         send_word(16'h3003);
         send_packet_word(16'(PARTIAL_BASE));
@@ -125,7 +125,7 @@
               $sformatf("the two words before the partial word written, none after (%0d of 6, %0d)", whole, later));
         protocol_error_seen("partial word in a memory write");
 
-        // A register write header with one byte enable, and its data discarded
+        // Send a partial header
         send_partial(16'h1000 | 16'(PARTIAL_REGISTER), 2'b01);
         send_packet_word(16'h0456);
         send_packet_word(16'h0000);
@@ -134,7 +134,7 @@
         check(answered && read_back == kept, $sformatf("partial header: write discarded (0x%08x)", read_back));
         protocol_error_seen("partial header");
 
-        // A partial 0xF5A5 in a discard does not begin the resynchronization
+        // Send a partial 0xF5A5 in a discard
         send_word(16'h7000);
         send_partial(16'hF5A5, 2'b01);
         send_word(16'hC3C3);
@@ -146,7 +146,7 @@
         check(answered && read_back == kept, $sformatf("partial 0xF5A5 does not end a discard (0x%08x)", read_back));
         protocol_error_seen("discard with a partial 0xF5A5");
 
-        // The next whole packet is taken
+        // Send a whole packet after them
         register_write(PARTIAL_REGISTER, kept + 1);
         register_read(PARTIAL_REGISTER, read_back, answered);
         check(answered && read_back == kept + 1, $sformatf("whole register write taken after the resynchronization (0x%08x)",
@@ -157,7 +157,7 @@
         scenario_end("partial host words", start_failures);
     endtask
 
-    // Wait while a link fault stays, reading STATUS every millisecond
+    // Watch STATUS during a fault
     task automatic watch_fault(real hold_ms, output bit locked_seen, output bit failed_seen, output bit holdover_seen,
                                output logic [31:0] status);
         real started;
@@ -174,7 +174,7 @@
         end
     endtask
 
-    // Wait for the lock after a fault has gone, and compare two fields from the next field start
+    // Relock and compare two fields
     task automatic relock_and_compare(string what, real returned);
         logic [31:0] status;
         poll_status(0, 40000, ready, status);
@@ -194,7 +194,7 @@
         check(status[0], $sformatf("%0s: still locked after the comparison (STATUS 0x%08x)", what, status));
     endtask
 
-    // Wait for the loss that a fault on a pair must cause within three lines
+    // Check the loss after six lines
     task automatic loss_seen(string what, output bit lost);
         logic [31:0] status;
         wait_lines(6);
@@ -244,7 +244,7 @@
         check(int'(card.core.receiver.delay_tap[pair]) < tap_before - 16,
               $sformatf("%0s: delay moved down (%0d taps)", what, tap_before - int'(card.core.receiver.delay_tap[pair])));
 
-        // Put the pair back in its place
+        // Put the pair back
         what = $sformatf("pair %0d back in place", pair);
         wait_input_line(ACTIVE_LINES + 30);
         follow_card();
@@ -281,7 +281,7 @@
         scenario_end($sformatf("data pair %0d one bit early", pair), start_failures);
     endtask
 
-    // One data pair breaks while its clock pair runs on
+    // Break one data pair
     task automatic case_broken_pair(int pair, real hold_ms);
         int start_failures;
         logic [31:0] status;
@@ -322,7 +322,7 @@
         return MIXER_OWN_PPM + mixer.extra_ppm;
     endfunction
 
-    // Connect the link to a source at another frequency and phase, as a new mixer would be
+    // Change to another source
     task automatic change_source(real against_centre_ppm);
         link_connected = 1'b0;
         wait_lines(4);
@@ -363,7 +363,7 @@
         scenario_end($sformatf("pull range %0s at %0s", ppm_text(against_centre_ppm), rate), start_failures);
     endtask
 
-    // Beyond the pull the loop cannot lock: the card must say so and keep its raster
+    // Drive the link beyond the pull
     task automatic case_pull_beyond(real against_centre_ppm, real hold_ms, real back_ppm);
         int start_failures;
         logic [31:0] status, steering;
@@ -395,14 +395,14 @@
               $sformatf("output clock within the VCXO pull (%0.1f to %0.1f ps)", program_sink.shortest_period,
                         program_sink.longest_period));
 
-        // A source inside the range locks again without help from the host
+        // Return inside the pull
         change_source(back_ppm);
         returned = $realtime;
         relock_and_compare($sformatf("back inside the pull at %0s", rate), returned);
         scenario_end($sformatf("beyond the pull range %0s at %0s", ppm_text(against_centre_ppm), rate), start_failures);
     endtask
 
-    // Change the link rate with the source at the VCXO centre, and compare after the relock
+    // Change the link rate
     task automatic change_rate(bit to_5994);
         int start_failures;
         logic [31:0] status;
@@ -440,7 +440,7 @@
             return;
         end
 
-        // Narrow the VCXO to the pull of the steering budget before genlock first pulls
+        // Narrow the VCXO to the budget's pull before genlock first pulls
         if (scenarios == "links_range") card_vcxo.pull_ppm = plant == 44 ? 40.0 : VCXO_PULL_PPM;
 
         cases_bring_up();
