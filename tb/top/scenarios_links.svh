@@ -315,7 +315,13 @@
     localparam real MIXER_OWN_PPM = 7.0;
 
     function automatic string ppm_text(real ppm);
-        return $sformatf("%0s%0.0f ppm", ppm >= 0.0 ? "+" : "", ppm);
+        if (ppm >= 0.0) return $sformatf("+%0.0f ppm", ppm);
+        return $sformatf("%0.0f ppm", ppm);
+    endfunction
+
+    function automatic string rate_text(bit fields5994);
+        if (fields5994) return "59.94";
+        return "50";
     endfunction
 
     function automatic real mixer_ppm();
@@ -338,7 +344,7 @@
         real returned;
         string rate;
         start_failures = failures.size();
-        rate = vcxo_rate_select ? "59.94" : "50";
+        rate = rate_text(vcxo_rate_select);
         $display("tb_top: link at %0s from the VCXO centre at %0s fields", ppm_text(against_centre_ppm), rate);
         note_underruns();
         follow_card();
@@ -371,7 +377,7 @@
         real returned, period_low, period_high, nominal_ps;
         string rate;
         start_failures = failures.size();
-        rate = vcxo_rate_select ? "59.94" : "50";
+        rate = rate_text(vcxo_rate_select);
         $display("tb_top: link at %0s from the VCXO centre at %0s fields, beyond the pull", ppm_text(against_centre_ppm), rate);
         note_underruns();
         follow_card();
@@ -408,7 +414,7 @@
         logic [31:0] status;
         real changed;
         start_failures = failures.size();
-        $display("tb_top: link rate to %0s fields", to_5994 ? "59.94" : "50");
+        $display("tb_top: link rate to %0s fields", rate_text(to_5994));
         note_underruns();
         follow_card();
         mixer.extra_ppm = VCXO_CENTRE_PPM - MIXER_OWN_PPM;
@@ -428,8 +434,8 @@
             cases_card_in_step();
         end
         wait_lines(45);
-        compare_fields(2, $sformatf("at %0s fields", to_5994 ? "59.94" : "50"));
-        scenario_end($sformatf("rate change to %0s", to_5994 ? "59.94" : "50"), start_failures);
+        compare_fields(2, $sformatf("at %0s fields", rate_text(to_5994)));
+        scenario_end($sformatf("rate change to %0s", rate_text(to_5994)), start_failures);
     endtask
 
     // Groups

@@ -50,6 +50,10 @@ tb_top:   genlock phase locked at 85.184 ms, error -1 taps, steering 32648
 
 The returns from a limit are the largest pull-in steps of the group (50 to 95 ppm against the 45 ppm of the loop's pull-in figure). The lock test of 8 taps for 0.22 ms does not show that the frequency has settled, and this return is listed as a miss.
 
+## Tally
+
+`tb/top/tally.py` over the logs of `cases_protocol`, `links_aligner`, `links_pairs` and `links_range` gave 29 passed and 0 failed with 5 known misses. The groups took 14, 75 and 169 ms of simulated time (212, 1,182 and 2,862 s) with three simulations sharing a loaded machine.
+
 ## Planted faults
 
 | Plant | Fault | Caught by |
