@@ -1,6 +1,6 @@
 # Link limit case runs
 
-Four behaviours of the card were not reached by any top-level group: a host word with one byte enable low, the SCLK aligner's slip, a fault on one data pair of the mixer link, and the ends of the genlock pull range. The bridge chip model, the mixer link source and the VCXO model gained the means to cause each of them (`send_partial`, `slip_bits`, `broken`, `extra_ppm`, `pull_ppm`), each off by default, and the cases were added in `tb/top/scenarios_links.svh`. The partial words run in the CI group `cases_protocol`, and the groups `links_aligner`, `links_pairs` and `links_range` run in `make tbtop-cases-full`. All runs below are on the CI build (4 active lines, bit-level link), seed 1, at the commit that added this record.
+Four behaviours of the card were not reached by any top-level group: a host word with one byte enable low, the SCLK aligner's slip, a fault on one data pair of the mixer link, and the ends of the genlock pull range. The bridge chip model, the mixer link source and the VCXO model gained the means to cause each of them (`send_partial`, `slip_bits`, `broken`, `extra_ppm`, `pull_ppm`), each off by default, and the cases were added in `tb/top/scenarios_links.svh`. The partial words run in the CI group `cases_protocol`, and the groups `links_aligner`, `links_pairs` and `links_range` run in `make tbtop-cases-full`. All runs below are on the CI build (4 active lines, bit-level link), seed 1. The link groups and plants ran on the testbench of commit 85e7d0d and `cases_protocol` on that of commit 7946928, whose partial-word cases are the same. Later commits changed only comments, log text and the list of misses.
 
 ## Partial words and the aligner
 
