@@ -180,13 +180,14 @@ TBTOP_CASES_JOBS ?= 4
 .PHONY: tbtop-cases tbtop-cases-full
 FULL_TARGETS += tbtop-cases-full
 
+# Allow each group two hours, because links_range alone took 48 minutes on a loaded machine
 define tbtop_cases_run
 	@echo "tbtop: running $(words $(1)) case groups, $(TBTOP_CASES_JOBS) at a time"
 	@start=$$(date +%s); \
 	printf '%s\n' $(1) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
 		group={}; name=$${group%_[0-9]}; seed=$${group##*_}; case $$seed in [0-9]) ;; *) seed=$(TBTOP_SEED);; esac; \
 		echo "tbtop: $$group started"; \
-		timeout 3600 $< +seed=$$seed +verilator+seed+$$seed +limit_ms=$(2) +returns=$(3) +scenarios=$$name \
+		timeout 7200 $< +seed=$$seed +verilator+seed+$$seed +limit_ms=$(2) +returns=$(3) +scenarios=$$name \
 			> $(TBTOP_BUILD)/ci/$$group.log 2>&1; \
 		echo "tbtop: $$group ended at $$(grep -E "^tb_top: [0-9.]+ ms" $(TBTOP_BUILD)/ci/$$group.log | tail -1 | cut -d" " -f2-3)"'; \
 	echo "tbtop: case runs took $$(( $$(date +%s) - start )) s"
