@@ -17,7 +17,7 @@ Holding the left divider for one ECLK after the lock makes the aligner slip it b
 
 ## Faults on one data pair
 
-A data pair one bit late was expected to fail training, because the receiver budget gives a usable skew of -0.75 to +0.84 ns. The sweep instead found the training bytes whole a bit lower in the pair's DELAYF and locked. The card locked 4.97 ms after the slip, with pair 3 moved from tap 48 to tap 13 on the part of its eye that lies above tap 0, and every word of the two compared fields was exact with the slip in place. Putting the pair back cost another relock of 4.75 ms. The genlock guide now describes this, and notes that the margin is smaller than the budget derives. A pair one bit early and a broken pair with the clock pair running fail every training attempt and set STATUS bit 4, and the card locked 1.61 ms and 1.55 ms after the pair was whole again.
+A data pair one bit late was expected to fail training, because the receiver budget gives a usable skew of -0.75 to +0.84 ns. The sweep instead found the training bytes whole a bit lower in the pair's DELAYF. The card locked 4.97 ms after the slip, with pair 3 moved from tap 48 to tap 13 on the part of its eye that lies above tap 0, and every word of the two compared fields was exact with the slip in place. Putting the pair back cost another relock of 4.75 ms. The genlock guide now describes this, and notes that the margin is smaller than the budget derives. A pair one bit early and a broken pair with the clock pair running fail every training attempt and set STATUS bit 4, and the card locked 1.61 ms and 1.55 ms after the pair was whole again.
 
 A slip of data pair 2 leaves the timing words whole in the vertical blanking lines. The receiver kept its lock and put the damaged background on air, and lost it only some lines later, when three EAVs in a row failed by chance. The line checks fail in every line, but `link_rx` only pulses `crc_error`, and nothing counts it. The genlock guide now counts a line with a failed line check as a bad line. The RTL does not, so the case is a listed miss, and the rest of it is not run while the miss stands.
 
