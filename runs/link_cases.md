@@ -19,11 +19,11 @@ Holding the left divider for one ECLK after the lock makes the aligner slip it b
 
 A data pair one bit late was expected to fail training, because the receiver budget gives a usable skew of -0.75 to +0.84 ns. The sweep instead found the training bytes whole a bit lower in the pair's DELAYF. The card locked 4.97 ms after the slip, with pair 3 moved from tap 48 to tap 13 on the part of its eye that lies above tap 0, and every word of the two compared fields was exact with the slip in place. Putting the pair back cost another relock of 4.75 ms. The genlock guide now describes this, and notes that the margin is smaller than the budget derives. A pair one bit early and a broken pair with the clock pair running fail every training attempt and set STATUS bit 4, and the card locked 1.61 ms and 1.55 ms after the pair was whole again.
 
-A slip of data pair 2 leaves the timing words whole in the vertical blanking lines. The receiver kept its lock and put the damaged background on air, and lost it only some lines later, when three EAVs in a row failed by chance. The line checks fail in every line, but `link_rx` only pulses `crc_error`, and nothing counts it. The genlock guide now counts a line with a failed line check as a bad line. The RTL does not, so the case is a listed miss, and the rest of it is not run while the miss stands.
+A slip of data pair 2 leaves the timing words whole in the vertical blanking lines. The receiver kept its lock and put the damaged background on air. In an earlier run of the same case it lost the lock 1.6 ms after the slip, which the timing words alone can cause only when three EAVs in a row fail. The line checks fail in every line, but `link_rx` only pulses `crc_error`, and nothing counts it. The genlock guide now counts a line with a failed line check as a bad line. The RTL does not, so the case is a listed miss, and the rest of it is not run while the miss stands.
 
 ## Pull range
 
-The VCXO model pulls ±100 ppm, twice the ±50 ppm that the steering budget assumes and that the loop gains are set for, so `links_range` narrows it to ±50 ppm. At +45 and -45 ppm from the VCXO centre (plus the mixer's own ±3 ppm) the card locked at both rates and both fields after each lock were exact. Beyond the pull, at ±56 ppm, the steering word stopped at its limit, the outputs kept their raster within the pull, and the card never locked, as expected. It also never told the host: `link_rx` waits in its pull-in state for phase lock with no time limit, so no attempt ever fails and STATUS bit 4 stays clear. The specification now says that a pull-in counts as a failed attempt after 4 ms, which R3 of the design review asks for ("the host is told"), and the four checks are listed misses.
+The VCXO model pulls ±100 ppm, twice the ±50 ppm that the steering budget assumes and that the loop gains are set for, so `links_range` narrows it to ±50 ppm. At +45 and -45 ppm from the VCXO centre (plus the mixer's own ±3 ppm) the card locked at both rates and both fields after each lock were exact. Beyond the pull, at ±56 ppm, the steering word stopped at its limit, the outputs kept their raster within the pull, and the card never locked, as expected. It also never told the host: `link_rx` waits in its pull-in state for phase lock with no time limit, so no attempt ever fails and STATUS bit 4 stays clear. The specification now says that a pull-in counts as a failed attempt after 4 ms, which finding R3 of "Design review" asks for (the host is told), and the four checks are listed misses.
 
 ```
 tb_top:   VCXO 62.00 ppm, steering 65535, STATUS 0x00000306
