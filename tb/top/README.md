@@ -94,8 +94,8 @@ The packets that the case groups build stuff every 0xF5A5 after the header with 
 | 11 | The model takes every command one boundary late | cases_commands: the whole command sequence bit-exact |
 | 12 | The fenced word is left stale | cases_protocol: fenced clip, link 0 bit-exact |
 | 41 | The bridge chip sends its partial words with both byte enables set | cases_protocol: register write with a partial word not performed |
-| 42 | The slipped pair 3 stays slipped after its return | links_pairs: locked after the slip of pair 3 |
-| 43 | Pair 0 is never broken | links_pairs: link lost and holdover with the pair broken |
+| 42 | Pair 3 stays one bit late when it should be put back | links_pairs: pair 3 back in place, link lost and holdover |
+| 43 | Pair 0 is never broken | links_pairs: pair 0 broken, link lost and holdover |
 | 44 | The VCXO pulls only ±40 ppm | links_range: locked after the return at +45 ppm |
 | 45 | The left divider is not moved | links_aligner: aligner slipped CLKDIVF once |
 
@@ -116,6 +116,8 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 | links_range | 169 ms | 48 min |
 
 The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
+
+Three of the cases miss the specification and are listed in `known_misses.txt`: the slip of pair 2 keeps the lock, no failed attempt is reported beyond the pull range, and the lock is lost again after the return from the lower steering limit. The run record "Link limit case runs" gives their causes.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
