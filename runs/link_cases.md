@@ -54,6 +54,8 @@ The returns from a limit are the largest pull-in steps of the group (50 to 95 pp
 
 `tb/top/tally.py` over the logs of `cases_protocol`, `links_aligner`, `links_pairs` and `links_range` gave 29 passed and 0 failed with 5 known misses. The groups took 14, 75 and 169 ms of simulated time (212, 1,182 and 2,862 s) with three simulations sharing a loaded machine.
 
+`make tbtop-cases TBTOP_CASES_JOBS=3` at commit c961285, with the partial words in `cases_protocol`, gave 43 passed and 0 failed with no listed miss, in 893 s of runs (`cases_protocol` 371 s).
+
 ## Planted faults
 
 | Plant | Fault | Caught by |
@@ -66,4 +68,4 @@ The returns from a limit are the largest pull-in steps of the group (50 to 95 pp
 
 ## Not run or not checked
 
-`make tbtop-cases-full` was not run as a whole, because its other groups take several hours on the shared machine. The three link groups and the plants were run alone from the same binary with the target's arguments, and `tb/top/tally.py` was run over their logs. `make tbtop-cases` was not run either, only `cases_protocol` from it. The fast build was not run with the new source faults. The header search with pair 3 one bit off, which the early slip relies on, was seen to decide the rate but was not checked apart.
+`make tbtop-cases-full` was not run as a whole, because its other groups take several hours on the shared machine. The three link groups and the plants were run alone from the same binary with the target's arguments, and `tb/top/tally.py` was run over their logs. The fast build was not run with the new source faults. The header search with pair 3 one bit off, which the early slip relies on, was seen to decide the rate but was not checked apart.
