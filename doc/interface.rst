@@ -958,6 +958,13 @@ the outcome wherever two requests can meet on one address or resource.
        complete before the resynchronization are written, the rest is not,
        and the import DMA closes its open burst there. The next word is read
        as a header.
+   * - A partial word (one byte enable low) anywhere in the stream
+     - Malformed, and protocol error is set. A register write that contains
+       it is not performed. In a memory write, the memory words that were
+       complete before it are written, the rest is not, and the import DMA
+       closes its open burst there. The decoder then drops words up to the
+       next resynchronization packet, and a partial 0xF5A5 or 0xC3C3 neither
+       begins nor ends one.
    * - A stuffed 0xF5A5 in register or memory write data or address
      - Taken as data, and the stuffing word 0x0000 is dropped. A discard
        never ends inside a packet.
@@ -1001,5 +1008,8 @@ field boundary and the overwrite of a playing row. Word stuffing and a
 resynchronization inside a packet are tested in ``make bridge-test`` only.
 The top-level testbench stuffs every packet that it sends, but its data is
 not chosen to contain 0xF5A5.
+Partial words are tested at the pins in the top-level case group
+``cases_protocol``: in a register write, in a memory write, as a header and
+as a 0xF5A5 inside a discard (run record "Link limit case runs").
 The settings commit, LEAST_SLACK and the LEDs were tested in their unit
 benches only (run record "Settings commit, LEDs and least slack").

@@ -207,18 +207,23 @@ TBTOP_CASES_JOBS ?= 4
 .PHONY: tbtop-cases tbtop-cases-full
 FULL_TARGETS += tbtop-cases-full
 
+# Allow each group two hours, because links_range alone took 48 minutes on a loaded machine
 define tbtop_cases_run
 	@echo "tbtop: running $(words $(1)) case groups, $(TBTOP_CASES_JOBS) at a time"
 	@start=$$(date +%s); \
 	printf '%s\n' $(1) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
 		group={}; name=$${group%_[0-9]}; seed=$${group##*_}; case $$seed in [0-9]) ;; *) seed=$(TBTOP_SEED);; esac; \
 		echo "tbtop: $$group started"; \
-		timeout 3600 $< +seed=$$seed +verilator+seed+$$seed +limit_ms=$(2) +returns=$(3) +scenarios=$$name \
+		timeout 7200 $< +seed=$$seed +verilator+seed+$$seed +limit_ms=$(2) +returns=$(3) +scenarios=$$name \
 			> $(TBTOP_BUILD)/ci/$$group.log 2>&1; \
 		echo "tbtop: $$group ended at $$(grep -E "^tb_top: [0-9.]+ ms" $(TBTOP_BUILD)/ci/$$group.log | tail -1 | cut -d" " -f2-3)"'; \
 	echo "tbtop: case runs took $$(( $$(date +%s) - start )) s"
 	@python3 tb/top/tally.py --logs $(TBTOP_BUILD)/ci --groups $(1) --misses tb/top/known_misses.txt
 endef
+
+# Link and genlock limit cases, outside CI: the SCLK aligner's slip, slipped and broken data
+# pairs, and the genlock pull range. The partial host words run in cases_protocol.
+TBTOP_LINKS_FULL := links_aligner links_pairs links_range
 
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),40,2)
@@ -230,8 +235,26 @@ TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED
 	12:cases_protocol:fenced.clip:.link.0.bit-exact.*FAILED \
 	21:chroma:chroma.keys.on.four.layers:.link.0.bit-exact.*FAILED
 
+# Planted faults of the link cases, as fault:group:time limit in ms:check. The runs stop
+# at the limit once the check has failed.
+TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.not.performed.*FAILED \
+	42:links_pairs:60:pair.3.back.in.place:.link.lost.and.holdover.*FAILED \
+	43:links_pairs:90:pair.0.broken:.link.lost.and.holdover.*FAILED \
+	44:links_range:60:locked.*after.the.return.*FAILED \
+	45:links_aligner:20:aligner.slipped.CLKDIVF.once.*FAILED
+
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)
+	$(call tbtop_cases_run,$(TBTOP_LINKS_FULL),300,2)
+	@echo "tbtop: running $(words $(TBTOP_LINKS_PLANTS)) planted faults of the link cases"
+	@printf '%s\n' $(TBTOP_LINKS_PLANTS) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
+		plant={}; fault=$${plant%%:*}; rest=$${plant#*:}; group=$${rest%%:*}; rest=$${rest#*:}; \
+		limit=$${rest%%:*}; pattern=$${rest#*:}; \
+		timeout 3600 $< +seed=$(TBTOP_SEED) +verilator+seed+$(TBTOP_SEED) +limit_ms=$$limit +plant=$$fault \
+			+scenarios=$$group > $(TBTOP_BUILD)/ci/plant_case$$fault.log 2>&1; \
+		if grep -qE "$$pattern" $(TBTOP_BUILD)/ci/plant_case$$fault.log; then \
+			echo "tbtop: planted fault $$fault caught: $$(grep -m1 -oE "$$pattern" $(TBTOP_BUILD)/ci/plant_case$$fault.log)"; \
+		else echo "tbtop: FAIL planted fault $$fault in $$group not caught"; exit 255; fi'
 	@for plant in $(TBTOP_CASES_PLANTS); do \
 		fault=$${plant%%:*}; rest=$${plant#*:}; group=$${rest%%:*}; pattern=$${rest#*:}; \
 		echo "tbtop: planted fault $$fault in $$group"; \

@@ -247,6 +247,54 @@ integral and drops the proportional term, so the steering word keeps its last
 filtered value, and the raster runs on at the held frequency. The loop, its
 integral and the steering output are reset only at power-on.
 
+A line whose line check fails also counts as a bad line, so that a fault
+that spares the timing words still ends the lock. A slip of data pair 2 by
+one bit, for example, damages every active word but leaves the timing words
+of the vertical blanking lines whole, because their bits 23:16 and those of
+the words before them are zero. Without the rule, whether such a slip ends
+the lock would depend on the picture.
+
+Faults on one data pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A data pair whose bits arrive a whole bit late, because the mixer's
+serializer slipped, fails the timing words or the line check, and the
+receiver declares the data lost within three lines. Genlock holds over, and
+the receiver trains again. The sweep finds the pair's eye a bit (67 taps)
+lower in its DELAYF, where the training bytes are whole again. Part of that
+eye lies below tap 0, so the pair parks in the part that remains, with less
+margin than the receiver budget in :doc:`../interface` derives, and the card
+locks with the slip taken up within the relock budget. When the pair returns
+to its place, the same happens once more.
+
+A pair that slips a whole bit early would need about 164 taps, more than the
+127 that DELAYF has, and a data pair that breaks while the clock pair runs on
+has no eye at all. Either fault ends the lock in the same way, but every
+sweep then finds no eye on that pair. The header search still decides the
+rate, because it accepts a pair one bit off or stuck at zero. STATUS bit 4 is
+set after each failed attempt, and the attempt is retried every 4 ms as given
+in "Lock time". Once the pair is whole again, the next attempt locks, within
+about 7.2 ms of its return.
+
+Pull range
+~~~~~~~~~~
+
+The VCXO pulls +-50 ppm about its own centre over the steering range, and the
+loop needs +-30 ppm of it, as the steering budget in :doc:`../interface`
+derives. A link anywhere inside the pull locks as it would at the centre,
+with the steering word further from 32,768 (about 655 steps a ppm).
+
+A link beyond the pull cannot be followed. The integral and the steering word
+stop at their limits (GENLOCK reads 65,535 for a fast link and 0 for a slow
+one), the clock pair's edge keeps moving through the word, and genlock never
+reports phase lock. A pull-in that has not reached phase lock 4 ms after it
+started therefore counts as a failed training attempt. STATUS bit 4 is set,
+genlock holds over at the limit, and the attempt is retried as given in "Lock
+time". The outputs keep their raster at the limit of the pull. Link locked
+stays low, and bit 11 stays clear because the rate is supported. When the
+link comes back inside the pull, the next attempt locks without any action
+from the host.
+
 Program delay
 -------------
 

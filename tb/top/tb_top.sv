@@ -885,6 +885,7 @@ module tb_top #(
 `ifndef TBTOP_FAST
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
+    `include "scenarios_links.svh"
 `else
     bit case_group = 1'b0;
 
@@ -897,6 +898,10 @@ module tb_top #(
     endtask
 
     task automatic run_coverage();
+        run_cases();
+    endtask
+
+    task automatic run_links();
         run_cases();
     endtask
 `endif
@@ -927,6 +932,7 @@ module tb_top #(
         power_up();
         if (scenarios.substr(0, 4) == "cases") run_cases();
         else if (scenarios.substr(0, 5) == "chroma") run_chroma();
+        else if (scenarios.substr(0, 4) == "links") run_links();
         else if (scenarios == "coverage") run_coverage();
         else if (scenarios == "delay") begin
             link_lock();
