@@ -49,6 +49,16 @@ worst path was 7.42 to 7.45 ns on three seeds with the region (run F of the
 same record). You can remove the region from ``REGIONS`` without any other
 change.
 
+The keyer layers share the region with the controller. The placer puts most
+of their multipliers on the multiplier row 10, which crosses the region, and
+530 to 940 of their LUTs follow them in, which fills the region's logic tiles
+to 71 to 73% against 61% for the die. Keeping the keyer layers, or only
+their multipliers, out of the region was tried on four seeds each, and so was
+moving the region above row 10 (run record "Routing time runs"). The first
+two made the memory clock fail on most seeds, and the slow routes were traced
+to a reset net on the other side of the die (see "Reading a slow route"), so
+the keyer layers stay free.
+
 Replicated registers
 --------------------
 
@@ -103,3 +113,39 @@ Checking the regions
 and fails the run if a region matches no cell, so a renamed unit cannot leave
 its region empty without notice. The placement picture of every run in
 ``runs/`` shows where the units lie.
+
+Reading a slow route
+--------------------
+
+Router1 prints one progress line per 1,000 arcs. A seed that routes slowly
+spends its time in batches where most arcs need a rip-up and the count of
+remaining arcs stops falling. The log does not say where those rip-ups are.
+To find them, place the same netlist on the same seed again (the placement is
+the same, step for step) with ``--debug-router``, and summarize the output as
+it is written, because it runs to many gigabytes::
+
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/top/top.json \
+       --lpf constraints/clipstore.lpf --placer static \
+       --pre-place scripts/floorplan.py --seed 2 --debug-router 2>&1 \
+       | python3 scripts/ripup_summary.py build/ripups_seed2.jsonl
+
+``scripts/ripup_summary.py`` writes one line per batch with the nets that were
+routed and the tiles (in bins of four by four) where wires were ripped up, and
+prints each heavy batch as it passes. You can stop the run once the first
+stalls have been seen.
+
+On the two slow placements read this way, nearly every arc routed in the
+stalled batches belonged to ``pixel_reset``, and the rip-ups lay in the corner
+of the clean transmitters (columns 88 to 123, rows 0 to 31). That reset net
+has 2,288 users on general routing, and a rip-up of one wire of its tree sends
+every arc below that wire back to the router.
+
+To see which units fill a rectangle of a routed seed, and how much of its
+general routing is in use, run ``scripts/region_usage.py`` on the routed
+netlist, for example::
+
+   python3 scripts/region_usage.py build/release/pnr/seed1/routed.json \
+       --box controller=26,2,46,18 --box corner=104,2,124,31
+
+The LUT fill counts only logic tiles, so the multiplier row 10 and the block
+RAM row 22 do not dilute it.
