@@ -1,0 +1,123 @@
+# Routing time runs
+
+Seed 2 of the card took 5,315 s to place and route in the release run of commit 4016f43, 4,776 s of it in router1, and the same seed was stopped unrouted at the 90-minute limit in the release run of commit bf685b4. These runs read where router1 spends that time and try three floorplans against it. Every run uses the netlist of commit 4016f43, synthesized again with `make synth` (its `top.json` has the same sha256 as that of the release run), nextpnr-ecp5 0.11.1 and the options of `scripts/pnr.sh`, on seeds 1 to 4 side by side with `scripts/release/run_seeds.sh`. The release run had the machine to itself. These runs shared it with other place-and-route and simulation jobs, at a load average of 20 to 42 on 15 cores, so their times are about 1.5 to 2 times those of an idle machine (placement alone took 427 to 963 s against 315 to 372 s).
+
+## Reading the slow seed
+
+Router1 prints a line per 1,000 arcs. In a heavy batch more than 500 of them need a rip-up, and the count of arcs left stops falling. Seed 2 spent almost all of its router time in such batches:
+
+| Seed (release run of 4016f43) | Place and route (s) | Router1 (s) | Heavy batches | Their time (s) |
+|---|---|---|---|---|
+| 1 | 1,044 | 444 | 4 | 80 |
+| 2 | 5,315 | 4,776 | 29 | 3,909 |
+| 3 | 1,948 | 1,411 | 9 | 636 |
+| 4 | 818 | 285 | 0 | 0 |
+
+```
+Info:      42000 |     9035      32964 |  700   300 |    186648|      53.07     245.20|
+Info:      45000 |    11164      33835 |  709   291 |    186699|     149.05     565.68|
+Info:      60000 |    19452      40547 |  763   237 |    183019|     234.74    2151.87|
+```
+
+Known issue 1 of the README placed the last overused wires of a slow seed in the controller region's corner (X24-31, Y8-15), from a router2 diagnosis of another seed and commit. The placement of the four release seeds, read with `scripts/region_usage.py`, shows why that corner is full. The die has three multiplier rows (10, 34 and 58), and the placer puts 20 of the 24 keyer multipliers on row 10 between columns 18 and 63, ten of them under the controller region (columns 26 to 46, rows 2 to 18). The keyer logic follows its multipliers, so the region holds 532 to 944 LUTs of the keyer layers (`core.video.layers`) beside the controller's 918, a LUT fill of 71 to 73% against 61% for the die. The README calls these cells the raster and totals logic, but they are the keyer layers.
+
+```
+region_usage: controller X26-46 Y2-18: 1965 LUTs on 336 logic tiles (73%), 10 multipliers, routing wires 50% in use
+region_usage:      918  core.memory
+region_usage:      853  core.video.layers[]
+```
+
+The keyer LUTs in the region do not follow the routing time, though (532, 712, 853 and 944 LUTs on seeds 4, 1, 2 and 3), so seed 2 was placed again with the release floorplan and routed with `--debug-router`, its output summarized by `scripts/ripup_summary.py` (the command is in the floorplan guide, "Reading a slow route"). The placement was that of the release run at every placer step (the same wire length from the first legalisation to the last refinement). The run was stopped at iteration 44,000, in the first long stall. In its heavy batches, 7,690 of the 7,909 arcs routed were arcs of `pixel_reset`, and 4,301 of the 5,346 rip-ups in the 60 most used bins lay in columns 104 to 123 and rows 0 to 31, the corner of the clean transmitters at the right edge. None lay in the controller's corner.
+
+```
+{"iteration": 42000, "with_ripup": 700, "seconds": 120.05, "remaining": 186648,
+ "ripup_bins": [[[120, 12], 135], [[116, 12], 126], [[120, 20], 82], ...], "routed_nets": [["pixel_reset", 1000]]}
+```
+
+`pixel_reset` comes from one flip-flop of the pixel clock's reset synchronizer and has 2,288 users across the top third of the die (the keyer layers, the link receiver, the three transmitters), all on general routing, because nextpnr promotes only clocks to the global network. When another net takes a wire of its tree, every arc below that wire goes back into the queue, and router1 routes the same few hundred reset arcs into the right-hand corner over and over. `memory_reset` is built the same way, with 3,247 users.
+
+## Floorplans tried
+
+Three floorplans aimed at the controller's corner were run while the reading went on. Each is described here by the regions of its `scripts/floorplan.py`. None of them is committed, and the release floorplan stays.
+
+- Run A put the keyer layers' logic cells, flip-flops and multipliers in a region of their own, columns 48 to 104 and rows 2 to 44 (48 multiplier sites on rows 10 and 34 for 24 cells), beside the unchanged controller region.
+- Run B held only the 24 keyer multipliers in that rectangle and left the keyer logic free, so that no hard edge would form around it.
+- Run C moved the controller region above the multiplier row (columns 18 to 46, rows 2 to 9, 232 logic tiles) and left the keyers free.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Release run of 4016f43, idle machine, place and route (s) | 1,044 | 5,315 | 1,948 | 818 |
+| Release, heavy batches (their time, s) | 4 (80) | 29 (3,909) | 9 (636) | 0 |
+| Release, memory clock (MHz) | 134.77 | 134.41 | 129.43 | 128.60 |
+| A, place and route (s) | 2,314 | 2,133 | 1,731 | 2,324 |
+| A, heavy batches (their time, s) | 2 (134) | 0 | 4 (147) | 1 (199) |
+| A, memory clock (MHz) | 105.93 FAIL | 115.67 FAIL | 119.03 FAIL | 121.51 FAIL |
+| B, place and route (s) | 1,954 | 2,098 | stopped at 3,512 | 2,292 |
+| B, heavy batches (their time, s) | 0 | 0 | 7 (1,196) | 0 |
+| B, memory clock (MHz) | 119.88 FAIL | 113.33 FAIL | not routed | 125.05 |
+| C, place and route (s) | 2,274 | still routing at 4,100 | 1,392 | 1,356 |
+| C, heavy batches (their time, s) | 0 | 8 (1,028) so far | 0 | 0 |
+| C, memory clock (MHz) | 126.50 | not routed | 131.67 | 126.14 |
+
+Runs A and B took the keyer logic out of the controller region, whose LUT fill fell to 63 to 69% (the freed tiles took the loop filter and the program transmitter instead), and its routing wires in use fell from 45 to 50% to 35 to 38%. Other clocks met on every routed seed. The memory clock failed on two paths that met the period on the release placements. Neither lies in the corner, and both lengthened with the placement as a whole.
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.flash.held_opcode_TRELLIS_FF_Q_2.Q     (A seed 3, 13 LUTs, 8.40 ns)
+Info: 2.39 ns logic, 6.01 ns routing
+Info:   clk-to-q  0.40  0.40 Source clocks.memory_reset_TRELLIS_FF_Q.Q           (A seed 1, 9.44 ns)
+Info:    routing  4.60  5.00 Net memory_reset (42,40) -> (99,89)
+Info:      logic  0.18  5.18 Source core.bridge.answer_fifo.either_reset_LUT4_Z.F
+Info:    routing  3.98  9.15 Net core.bridge.crossing_reset (99,89) -> (57,47)
+```
+
+The first is the flash writer's opcode decode into its sequencer, which known issue 1 already lists (7.72 ns at best before) and which commit b3c5684 takes apart with registered flags. The second is the memory reset, taken through a LUT beside the bridge pins to form the answer FIFO's crossing reset, and sent back to that FIFO's memory-side flip-flops in the middle of the die, all in one memory clock. The crossing reset reached its farthest user in 5.50 to 6.50 ns on release seeds 1, 2 and 4, and in 9.15 and 8.54 ns on seed 1 of run A and seed 2 of run B.
+
+A router1 debug run on the placement of run B's seed 3, stopped at iteration 80,000, showed the same stall as the release seed 2: 2,982 of the 3,000 arcs in its heavy batches were `pixel_reset` arcs, and 1,192 of the 1,246 rip-ups in the listed bins lay in columns 88 to 123 and rows 0 to 31.
+
+Run C met every clock with no hold violation on seeds 1, 3 and 4, with less memory-clock margin than the release seeds (126.14 to 131.67 MHz against 128.60 to 134.77 MHz), and its seed 2 stalled as the release seed 2 did. The region above row 10 does not keep the keyers out either. Their logic fills the rows next to their multipliers, and the new region held 228 to 505 keyer LUTs at a LUT fill of 72 to 83%.
+
+```
+region_usage: controller X18-46 Y2-9: 1539 LUTs on 232 logic tiles (83%), 0 multipliers, routing wires 47% in use   (C seed 3)
+region_usage:      918  core.memory
+region_usage:      505  core.video.layers[]
+```
+
+## Cause and fix
+
+The stalls come from `pixel_reset`, not from the controller's corner. It is a synchronous reset with 2,288 users, driven by one flip-flop on general routing, and its tree crosses the die to the clean transmitters' corner. Whether router1 falls into it changes from seed to seed. One seed in four stalled for long with the release floorplan and in runs B and C alike, so a floorplan that moves logic only moves the draw. The fix is to take the net off general routing: drive `pixel_reset` through a DCCA onto one of the eight global lines that can reach the fabric (the card uses seven for its clocks), which is a change of `rtl/clock_reset.sv`. `memory_reset` (3,247 users) is built the same way. nextpnr gives the clocks globals 0 to 6, which leaves only global 7 for a net that reaches the fabric, so the two resets cannot both be moved this way.
+
+### Trial with the reset on a global line
+
+To test that fix before it is made, a scratch copy of the sources was changed in one place: the output of the pixel clock's reset synchronizer goes through a DCCA (`pixel_reset_buffer`), whose output keeps the name `pixel_reset`. The copy was synthesized with `scripts/synth.tcl` and placed and routed on seed 2, the release run's slow seed, with the release floorplan and `scripts/pnr.sh`, at a load average of 11 to 15. nextpnr put the net on global 7.
+
+```
+Info:     routing clock net pixel_reset using global 7
+Info: Router1 time 269.72s
+Info: Max frequency for clock        '$glbnet$memory_clk': 132.17 MHz (PASS at 125.00 MHz)
+```
+
+| Seed 2 | Release run of 4016f43 | Reset on a global line |
+|---|---|---|
+| Place and route (s) | 5,315 | 969 |
+| Router1 (s) | 4,776 | 270 |
+| Heavy batches | 29 | 0 |
+| `memory_clk` (MHz) | 134.41 | 132.17 |
+| `decode_clk` (MHz) | 99.22 | 104.93 |
+| `pixel_clk` (MHz) | 112.45 | 97.62 |
+| `left_sclk` (MHz) | 288.85 | 252.78 |
+| `right_sclk` (MHz) | 187.30 | 209.38 |
+| `bridge_clk_global` (MHz) | 145.20 | 136.18 |
+| Hold violations | 0 | 0 |
+
+The change is not in the repository. The netlist differs from the release one, so its seed 2 is a new placement, and one seed shows only that the stall is gone for it.
+
+## Not run or not checked
+
+- The committed floorplan is the release one, so the routing time of the card is not fixed by this work. Seed 2 still takes about 90 minutes on router1.
+- The reset on a global line was not simulated. The pixel-domain reset then reaches its flip-flops through the clock tree, and the reset recovery of the pixel clock, the crossing check, the four-state run and the top-level testbench were not run on it.
+- The crossing check, the pin, clock and I/O register checks and the bitstream were not run on any seed of runs A to C.
+- Seed 3 of run B was stopped by hand at 3,512 s. Seed 2 of run C was still routing when this record was written.
+- The times of runs A to C and of the trial were taken on a shared machine and are not comparable one for one with the idle release run. The load average is given with each run.
+- The debug runs were stopped at iterations 44,000 (release seed 2) and 80,000 (run B seed 3), so the later stalls of those seeds were not read.
+
+The placement of seed 1 of run A, with the keyer multipliers right of column 48 on rows 10 and 34, is in `routing_time_a_seed1.png`.
