@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Router1 rip-up summary per batch
-#
-# Reads the output of nextpnr-ecp5 --debug-router on standard input. Where the
-# debug output lists wires, the tile counts use bins of four by four tiles.
 import argparse
 import collections
 import json
@@ -16,7 +13,7 @@ BIN = 4
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Reads nextpnr-ecp5 --debug-router output on standard input.")
     parser.add_argument("output", help="JSON lines, one per batch of 1,000 arcs")
     parser.add_argument("--heavy", type=int, default=500,
                         help="arcs with rip-up in a batch that make it a heavy batch")

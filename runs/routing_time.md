@@ -1,6 +1,6 @@
 # Routing time runs
 
-Seed 2 of the card took 5,315 s to place and route in the release run of commit 4016f43, 4,776 s of it in router1, and the same seed was stopped unrouted at the 90-minute limit in the release run of commit bf685b4. These runs read where router1 spends that time and try three floorplans against it. Every run uses the netlist of commit 4016f43, synthesized again with `make synth` (its `top.json` has the same sha256 as that of the release run), nextpnr-ecp5 0.11.1 and the options of `scripts/pnr.sh`, on seeds 1 to 4 side by side with `scripts/release/run_seeds.sh`. The release run had the machine to itself. These runs shared it with other place-and-route and simulation jobs, at a load average of 20 to 42 on 15 cores, so their times are about 1.5 to 2 times those of an idle machine (placement alone took 427 to 963 s against 315 to 372 s).
+Seed 2 of the card took 5,315 s to place and route in the release run of commit 4016f43, 4,776 s of it in router1, and the same seed was stopped unrouted at the 90-minute limit in the release run of commit bf685b4. These runs read where router1 spends that time and try three floorplans against it. Every run uses the netlist of commit 4016f43, synthesized again with `make synth` (its `top.json` has the same sha256 as that of the release run), nextpnr-ecp5 0.11.1 and the options of `scripts/pnr.sh`, on seeds 1 to 4 side by side with `scripts/release/run_seeds.sh`. The release run had the machine to itself. These runs shared it with other place-and-route and simulation jobs, at a load average of 20 to 42 on 15 cores, so their times are about 1.5 to 2 times those of an idle machine (placement alone took 399 to 1,166 s against 315 to 372 s).
 
 ## Reading the slow seed
 
@@ -59,7 +59,7 @@ Three floorplans aimed at the controller's corner were run while the reading wen
 | C, heavy batches (their time, s) | 0 | 8 (1,028) so far | 0 | 0 |
 | C, memory clock (MHz) | 126.50 | not routed | 131.67 | 126.14 |
 
-Runs A and B took the keyer logic out of the controller region, whose LUT fill fell to 63 to 69% (the freed tiles took the loop filter and the program transmitter instead), and its routing wires in use fell from 45 to 50% to 35 to 38%. Other clocks met on every routed seed. The memory clock failed on two paths that met the period on the release placements. Neither lies in the corner, and both lengthened with the placement as a whole.
+Runs A and B moved most of the keyer logic out of the controller region, whose LUT fill fell to 63 to 69% (the freed tiles took the loop filter and the program transmitter instead), and its routing wires in use fell from 45 to 50% to 35 to 38%. Other clocks met on every routed seed. The memory clock failed on two paths that met the period on the release placements. Neither lies in the corner, and both lengthened with the placement as a whole.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source core.flash.held_opcode_TRELLIS_FF_Q_2.Q     (A seed 3, 13 LUTs, 8.40 ns)
@@ -113,11 +113,11 @@ The change is not in the repository. The netlist differs from the release one, s
 
 ## Not run or not checked
 
-- The committed floorplan is the release one, so the routing time of the card is not fixed by this work. Seed 2 still takes about 90 minutes on router1.
+- The committed floorplan is the release one, so the routing time of the card is not fixed by this work. Seed 2 of the release netlist still takes 5,315 s on an idle machine, 4,776 s of it in router1.
 - The reset on a global line was not simulated. The pixel-domain reset then reaches its flip-flops through the clock tree, and the reset recovery of the pixel clock, the crossing check, the four-state run and the top-level testbench were not run on it.
 - The crossing check, the pin, clock and I/O register checks and the bitstream were not run on any seed of runs A to C.
 - Seed 3 of run B was stopped by hand at 3,512 s. Seed 2 of run C was still routing when this record was written.
-- The times of runs A to C and of the trial were taken on a shared machine and are not comparable one for one with the idle release run. The load average is given with each run.
+- The times of runs A to C and of the trial were taken on a shared machine and are not comparable one for one with the idle release run. Their load averages are given in the introduction and with the trial.
 - The debug runs were stopped at iterations 44,000 (release seed 2) and 80,000 (run B seed 3), so the later stalls of those seeds were not read.
 
 The placement of seed 1 of run A, with the keyer multipliers right of column 48 on rows 10 and 34, is in `routing_time_a_seed1.png`.
