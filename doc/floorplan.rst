@@ -138,7 +138,9 @@ On the two slow placements read this way, nearly every arc routed in the
 stalled batches belonged to ``pixel_reset``, and the rip-ups lay in the corner
 of the clean transmitters (columns 88 to 123, rows 0 to 31). That reset net
 has 2,288 users on general routing, and a rip-up of one wire of its tree sends
-every arc below that wire back to the router.
+every arc below that wire back to the router. In a trial with the net driven
+through a DCCA onto a global line, all four seeds routed without a stall and
+met every clock (run record "Routing time runs"), but that change is not made.
 
 To see which units fill a rectangle of a routed seed, and how much of its
 general routing is in use, run ``scripts/region_usage.py`` on the routed

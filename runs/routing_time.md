@@ -55,9 +55,9 @@ Three floorplans aimed at the controller's corner were run while the reading wen
 | B, place and route (s) | 1,954 | 2,098 | stopped at 3,512 | 2,292 |
 | B, heavy batches (their time, s) | 0 | 0 | 7 (1,196) | 0 |
 | B, memory clock (MHz) | 119.88 FAIL | 113.33 FAIL | not routed | 125.05 |
-| C, place and route (s) | 2,274 | still routing at 4,100 | 1,392 | 1,356 |
-| C, heavy batches (their time, s) | 0 | 8 (1,028) so far | 0 | 0 |
-| C, memory clock (MHz) | 126.50 | not routed | 131.67 | 126.14 |
+| C, place and route (s) | 2,274 | 4,873 | 1,392 | 1,356 |
+| C, heavy batches (their time, s) | 0 | 14 (1,886) | 0 | 0 |
+| C, memory clock (MHz) | 126.50 | 123.15 FAIL | 131.67 | 126.14 |
 
 Runs A and B moved most of the keyer logic out of the controller region, whose LUT fill fell to 63 to 69% (the freed tiles took the loop filter and the program transmitter instead), and its routing wires in use fell from 45 to 50% to 35 to 38%. Other clocks met on every routed seed. The memory clock failed on two paths that met the period on the release placements. Neither lies in the corner, and both lengthened with the placement as a whole.
 
@@ -74,7 +74,7 @@ The first is the flash writer's opcode decode into its sequencer, which known is
 
 A router1 debug run on the placement of run B's seed 3, stopped at iteration 80,000, showed the same stall as the release seed 2: 2,982 of the 3,000 arcs in its heavy batches were `pixel_reset` arcs, and 1,192 of the 1,246 rip-ups in the listed bins lay in columns 88 to 123 and rows 0 to 31.
 
-Run C met every clock with no hold violation on seeds 1, 3 and 4, with less memory-clock margin than the release seeds (126.14 to 131.67 MHz against 128.60 to 134.77 MHz), and its seed 2 stalled as the release seed 2 did. The region above row 10 does not keep the keyers out either. Their logic fills the rows next to their multipliers, and the new region held 228 to 505 keyer LUTs at a LUT fill of 72 to 83%.
+Run C met every clock with no hold violation on seeds 1, 3 and 4, with less memory-clock margin than the release seeds (126.14 to 131.67 MHz against 128.60 to 134.77 MHz). Its seed 2 stalled as the release seed 2 did, routed after 4,873 s, and missed the memory clock on the flash writer's opcode decode (123.15 MHz). The region above row 10 does not keep the keyers out either. Their logic fills the rows next to their multipliers, and the new region held 228 to 505 keyer LUTs at a LUT fill of 72 to 83%.
 
 ```
 region_usage: controller X18-46 Y2-9: 1539 LUTs on 232 logic tiles (83%), 0 multipliers, routing wires 47% in use   (C seed 3)
@@ -88,36 +88,39 @@ The stalls come from `pixel_reset`, not from the controller's corner. It is a sy
 
 ### Trial with the reset on a global line
 
-To test that fix before it is made, a scratch copy of the sources was changed in one place: the output of the pixel clock's reset synchronizer goes through a DCCA (`pixel_reset_buffer`), whose output keeps the name `pixel_reset`. The copy was synthesized with `scripts/synth.tcl` and placed and routed on seed 2, the release run's slow seed, with the release floorplan and `scripts/pnr.sh`, at a load average of 11 to 15. nextpnr put the net on global 7.
+To test that fix before it is made, a scratch copy of the sources was changed in one place: the output of the pixel clock's reset synchronizer goes through a DCCA (`pixel_reset_buffer`), whose output keeps the name `pixel_reset`. The copy was synthesized with `scripts/synth.tcl` and placed and routed with the release floorplan, seed 2 first with `scripts/pnr.sh` and then seeds 1, 3 and 4 side by side with `scripts/release/run_seeds.sh`, at a load average of 8 to 15. nextpnr put the net on global 7.
 
 ```
 Info:     routing clock net pixel_reset using global 7
 Info: Router1 time 269.72s
 Info: Max frequency for clock        '$glbnet$memory_clk': 132.17 MHz (PASS at 125.00 MHz)
+timing_summary: PASS, committed seed 1 and seed(s) 3, 4 meet every clock with no hold violation
 ```
 
-| Seed 2 | Release run of 4016f43 | Reset on a global line |
-|---|---|---|
-| Place and route (s) | 5,315 | 969 |
-| Router1 (s) | 4,776 | 270 |
-| Heavy batches | 29 | 0 |
-| `memory_clk` (MHz) | 134.41 | 132.17 |
-| `decode_clk` (MHz) | 99.22 | 104.93 |
-| `pixel_clk` (MHz) | 112.45 | 97.62 |
-| `left_sclk` (MHz) | 288.85 | 252.78 |
-| `right_sclk` (MHz) | 187.30 | 209.38 |
-| `bridge_clk_global` (MHz) | 145.20 | 136.18 |
-| Hold violations | 0 | 0 |
+| Clock or figure | Target | Release seed 1 | Seed 2 | Seed 3 | Seed 4 | Global reset seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| Place and route (s) | | 1,044 | 5,315 | 1,948 | 818 | 784 | 969 | 863 | 873 |
+| Router1 (s) | | 444 | 4,776 | 1,411 | 285 | 257 | 270 | 299 | 280 |
+| Heavy batches | | 4 | 29 | 9 | 0 | 0 | 0 | 0 | 0 |
+| `memory_clk` (MHz) | 125.00 | 134.77 | 134.41 | 129.43 | 128.60 | 138.41 | 132.17 | 137.27 | 139.20 |
+| `decode_clk` (MHz) | 90.00 | 103.79 | 99.22 | 102.85 | 104.85 | 104.19 | 104.93 | 106.34 | 105.12 |
+| `pixel_clk` (MHz) | 74.25 | 106.84 | 112.45 | 108.73 | 97.30 | 96.14 | 97.62 | 92.77 | 112.30 |
+| `left_sclk` (MHz) | 148.50 | 280.82 | 288.85 | 246.00 | 253.68 | 254.32 | 252.78 | 286.78 | 228.36 |
+| `right_sclk` (MHz) | 148.50 | 211.51 | 187.30 | 199.04 | 191.72 | 227.58 | 209.38 | 185.53 | 209.25 |
+| `bridge_clk_global` (MHz) | 100.00 | 147.45 | 145.20 | 148.26 | 136.31 | 145.24 | 136.18 | 115.35 | 150.67 |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-The change is not in the repository. The netlist differs from the release one, so its seed 2 is a new placement, and one seed shows only that the stall is gone for it.
+Every seed routed in 13 to 16 minutes on a loaded machine, with no heavy batch, and met every clock with no hold violation. The memory clock gained 3.6 to 10.6 MHz on seeds 1, 3 and 4 and lost 2.2 MHz on seed 2.
+
+The change is not in the repository, because it changes the clock and reset unit and has not been simulated. The netlist differs from the release one, so every seed is a new placement.
 
 ## Not run or not checked
 
-- The committed floorplan is the release one, so the routing time of the card is not fixed by this work. Seed 2 of the release netlist still takes 5,315 s on an idle machine, 4,776 s of it in router1.
+- The committed floorplan is the release one, and the committed RTL still drives `pixel_reset` on general routing, so the routing time of the card is not fixed in the repository. Seed 2 of the release netlist still takes 5,315 s on an idle machine, 4,776 s of it in router1.
 - The reset on a global line was not simulated. The pixel-domain reset then reaches its flip-flops through the clock tree, and the reset recovery of the pixel clock, the crossing check, the four-state run and the top-level testbench were not run on it.
 - The crossing check, the pin, clock and I/O register checks and the bitstream were not run on any seed of runs A to C.
-- Seed 3 of run B was stopped by hand at 3,512 s. Seed 2 of run C was still routing when this record was written.
+- Seed 3 of run B was stopped by hand at 3,512 s.
 - The times of runs A to C and of the trial were taken on a shared machine and are not comparable one for one with the idle release run. Their load averages are given in the introduction and with the trial.
 - The debug runs were stopped at iterations 44,000 (release seed 2) and 80,000 (run B seed 3), so the later stalls of those seeds were not read.
 
-The placement of seed 1 of run A, with the keyer multipliers right of column 48 on rows 10 and 34, is in `routing_time_a_seed1.png`.
+The placement of seed 1 of the trial with the reset on a global line is in `routing_time_trial_seed1.png`.
