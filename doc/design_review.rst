@@ -321,3 +321,117 @@ says so.
        ms, against no decision within 40 ms on the old RTL) and ``make
        link-header-check``, which finds no false header at 2,200 and 2,640
        clocks (run record "Link rate decision").
+
+Field update review
+-------------------
+
+Release 1.1 adds a chroma-key source to every keyer layer, two keyer
+registers per layer and a second image in the configuration flash. The plan of
+that change was reviewed from the requirements and the whole plan (U1 to U5),
+and the specification of the chroma key was then reviewed in the same way
+before its RTL was written (C1 to C3), with the 1.0 keyer RTL read for the
+timing of the player samples. The second review found the sizes, widths,
+latencies, pair phases, commits, flash map and boot addresses sound, and the
+three faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 25 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - U1
+     - serious
+     - The player leads the video below by 9 clocks, and the interpolated Cb
+       and Cr are valid only there. A chroma key formed from them reaches
+       alpha about 5 clocks after the mix needs it, and delaying the video
+       below instead would move the program delay by 20 or more clocks and
+       make it differ between the two images.
+     - The distance is formed from the co-sited 4:2:2 pair at the layer
+       input. The stored key is delayed four clocks in place of the alpha
+       delay, so both sources reach alpha on the clock of release 1.0.
+     - Group ``chroma`` of ``make tbtop-cases``: program delay 3,460,407 ps
+       with chroma keys on four layers against 3,460,330 ps with stored keys
+       in the same frame (release 1.0: 3,460,401 ps), clean EAVs 6,739 to
+       6,742 ps after the program's with either source (run record
+       "Chroma-key tests of release 1.1").
+   * - U2
+     - serious
+     - A keyed-out player shows black fill (Cb 512, Cr 512), which lies at a
+       distance of 579 from a green key colour, so a clip of 60 and a gain of
+       2.0 would send opaque black to air for the rest of the field.
+     - The key of either source is zero unless the pixel path took the
+       player's samples (the registered take flag of each pixel).
+     - Group ``chroma``: a stop and a mid-line underrun from a decode-domain
+       reset under green chroma keys, exact at all three links. Keyer bench:
+       a keyed-out player under a green key with clip 60 and gain 512.
+   * - U3
+     - serious
+     - The larger difference plus half the smaller reaches 1,534 and wraps in
+       a 10-bit key: magenta over a green key colour gives 1,159, which
+       wraps to 135. Saturating it costs more LUTs than a tenth of a layer.
+     - The distance enters a 12-bit clip subtraction whole (-1,023 to
+       1,534). The magnitudes are one's complement and share one subtractor.
+       Each mix output rounds in one carry chain, which a Yosys proof shows
+       equal to the rounding of 1.0 and which saves the LUTs of the
+       distance.
+     - Distance bench (corners of the CbCr plane, seven key colours, a
+       two's complement plant caught), keyer bench (clip stage from -1,023
+       to 1,534, a distance cut to ten bits caught), ``make pixel-proof``.
+       Out of context the layer is 687 LUT4, 773 FF, 6 MULT18X18D, no block
+       RAM and 182.8 MHz, against 710 LUT4 in 1.0 and a bar of 781 (run
+       record "Pixel path out-of-context runs").
+   * - U4
+     - moderate
+     - The configuration model read a stand-in image format, so a real
+       bitstream would fall back to the golden image, and a real update takes
+       about 3.5 s of simulated SPI time.
+     - The update tool and the configuration model walk the real ECP5
+       command stream, check every CRC-16, decode compressed frames and read
+       the boot address. The release bench writes the release's own update
+       bitstream through the flash writer outside CI, and the CI bench boots
+       short bitstreams of the same format.
+     - ``make release-field-update`` with the update bitstream of the 1.1
+       RTL (run record "Field update runs"), ``make flash-test`` and ``make
+       flash-image-test`` in CI, each with a planted fault caught.
+   * - U5
+     - moderate
+     - A PROGRAMN button pressed during an erase or page program makes the
+       device read nothing, the jump table included, so it stays
+       unconfigured with every output stopped.
+     - The board has no button on PROGRAMN. FLASH_RELOAD is the only reload,
+       and the writer refuses its key while the flash may be busy.
+     - Release bench: a reload asked for during an erase and during a page
+       program is refused, then taken once a status read shows the flash
+       idle.
+   * - C1
+     - moderate
+     - The field update specification still said that a PROGRAMN button
+       could share the reload line, while the plan made a button a user
+       input to the guarded reload for which neither image has a pin. A
+       board built from the specification would fail as in U5.
+     - The field update specification says that the board has no button on
+       PROGRAMN and that FLASH_RELOAD is the only reload.
+     - As U5.
+   * - C2
+     - minor
+     - An underrun that begins on the odd pixel of a pair left the even
+       pixel with the pair's distance formed with Cr 512. On a green backing
+       with clip 60 and gain 512 that pixel went to air 68% opaque in an off
+       colour.
+     - Both pixels of a pair are gated by the take flags of both pixels.
+     - Distance bench (a per-pixel gate planted, caught in 4 of 23 checks),
+       pixel path bench (a row that stops player 0 on pixel 1,919 under a
+       chroma key), keyer bench (samples that stop on pixel 1,001).
+   * - C3
+     - minor
+     - The crossing table gave the keyer settings as 225 bits, but the
+       holding register also carries 16-bit gain ports and the 8-bit commit
+       count, so a bound taken from the table would miss bits of the
+       netlist. Release 1.0 already crossed 165 bits against 141 documented.
+     - The register map and the crossing list give the real width, 249 bits.
+     - Crossing check of the routed seeds, which takes every endpoint of the
+       holding register.
