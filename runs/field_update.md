@@ -2,6 +2,33 @@
 
 The flash writer (`rtl/flash_writer.sv`) was run through its register ports in Verilator 5.046 against the flash model in `tb/unit/flash`, with register sequences written by `scripts/update_image.py`. The bitstream figures come from `ecppack` and `ecpmulti` (Project Trellis 1.4-12-ge821bcb) on the routed whole card, seed 1, from the `top` snapshot in the build folder.
 
+## Release 1.1 update image in the release bench (commit 4a26912)
+
+`make release-golden`, then `make release-images release-field-update FIELD_UPDATE_JOBS=2
+FIELD_UPDATE_CONFIG=<seed 1 of run U1>/top.config` in the main checkout with an empty image folder.
+The second image is seed 1 of run U1 of "Release 1.1 update image runs" (the 1.1 RTL of commit
+8f5cc3e, VERSION 0x00010001), packed with `--bootaddr 0x000000`. The load average was 8 to 13.
+
+The golden step exported commit 4016f43, synthesized it and routed seed 1 in 1,597 s, and its plain
+pack was release 1.0's 1,259,363-byte bitstream. The update bitstream is 1,269,768 bytes (13,294
+compressed frames, 81 block RAM writes, 4,961 pages in 20 blocks of 64 KB at 0x810100 to 0x946107,
+CRC-32 0x36fce308). The whole 16 MB flash image passed every range of the flash map and the three
+read-backs, and the four planted faults were caught again.
+
+| Case | Tests | Wall time |
+|---|---|---|
+| complete | 8 passed | 949 s |
+| erase | 7 passed | 426 s |
+| program | 7 passed | 476 s |
+| record | 7 passed | 867 s |
+| reload | 4 passed | 565 s |
+
+After each complete update the whole flash equalled `flash.bin` (0 bytes differ), the boot check
+passed and the reload booted the update. Each interruption (a memory reset in a block erase and in a
+page program, the host stopping before the boot record, and after it before the reload) left a card
+that booted the golden image at the next power cycle and fallback, and each retry booted the update.
+A reload asked for while the flash erased or programmed was refused and taken once it was idle.
+
 ## Release images and the real bitstream format (commits 4c2c7e5 to the record)
 
 These runs rebuilt release 1.0 as the golden image, taught the update tool and the configuration model the real ECP5 bitstream, and ran the field update bench on whole images. Tools were Yosys 0.69, nextpnr-ecp5 0.11.1, `ecppack` 1.4-12-ge821bcb and Verilator 5.046, on a machine shared with other jobs at a load average of 22 to 35 on 15 cores.
@@ -96,7 +123,7 @@ The first run failed the byte compare in its first complete update, with 65,280 
 
 ### Not run
 
-The second image of release 1.1 was not built: the chroma-key RTL and VERSION 0x00010001 are not in this branch, so `make release-images` stops at the VERSION check here and the bench ran on the stand-in. The full `make release` was not run. No image was loaded into an ECP5, so the boot address, the multiboot flag, the jump table fallback, the CRC-16 reaction and the PROGRAMN acceptance remain assumptions. The configuration model's limit of 4,096 dummy bytes and its refusal of unknown commands are its own choices. The meaning of configuration bits other than the boot address was not checked, and a bitstream with an IDCODE or frame count other than the LFE5U-85F's is refused by design.
+At these commits the second image of release 1.1 was not built: the chroma-key RTL and VERSION 0x00010001 are not in this branch, so `make release-images` stops at the VERSION check here and the bench ran on the stand-in. The full `make release` was not run. No image was loaded into an ECP5, so the boot address, the multiboot flag, the jump table fallback, the CRC-16 reaction and the PROGRAMN acceptance remain assumptions. The configuration model's limit of 4,096 dummy bytes and its refusal of unknown commands are its own choices. The meaning of configuration bits other than the boot address was not checked, and a bitstream with an IDCODE or frame count other than the LFE5U-85F's is refused by design.
 
 ## Boot path and reload pin (commits 3eecf56 to 94ac7d1)
 

@@ -1,0 +1,47 @@
+# Release 1.1 update image runs
+
+The update image is the card with the chroma-key source in every keyer layer,
+built by the release flow on the pins, I/O standards and clock targets of
+release 1.0 (`constraints/clipstore.lpf` is unchanged). Each run below placed
+and routed the whole card on seeds 1 to 4 side by side with
+`scripts/release/run_seeds.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
+`scripts/floorplan.py`) and judged it with `scripts/release/timing_summary.py`.
+
+## Run U1: RTL of commit 8f5cc3e, floorplan of release 1.0
+
+`make release-summary` in a checkout of commit 8f5cc3e, started at 06:49 UTC
+while other simulations and place-and-route runs shared the machine (load
+average 19 to 48). Seed 3 was stopped by another job at 680 s and run again
+alone from 07:23. Synthesis gave 50,884 of 83,640 logic cells (60%), 81
+DP16KD and 25 MULT18X18D, against 50,835 cells at commit bf685b4.
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: bridge_clk_global  100.00        138.83  145.65  149.68  126.09
+timing_summary: decode_clk         90.00         101.63  102.99  100.48  104.07
+timing_summary: left_sclk          148.50        257.20  286.53  282.25  290.61
+timing_summary: memory_clk         125.00        131.51  127.68  130.79  133.74
+timing_summary: pixel_clk          74.25         107.11  113.58  102.41  103.43
+timing_summary: right_sclk         148.50        210.97  169.64  175.25  207.04
+timing_summary: Hold violations                  0       0       0       0
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+```
+
+| Seed | Place and route (s) | Router1 (s) |
+|---|---|---|
+| 1 | 2,447 | 1,086 |
+| 2 | 2,331 | 948 |
+| 3 | 1,512 | 553 |
+| 4 | 5,232 | 3,847 |
+
+Every clock is met with no hold violation on all four seeds, so the release
+timing rule holds for the update image. The memory clock keeps 2.1% on seed 2
+(127.68 MHz). Seed 4 spent 3,847 s in the router, the stall on the pixel
+reset tree that the run record "Routing time runs" describes. The times are
+those of a loaded machine and do not compare one for one with release 1.0.
+Seed 1 of this run is the update bitstream of the field update bench (run
+record "Field update runs").
+
+The crossing, pin, clock and I/O register checks were not run on this run.
+
+![Placement of seed 1](update_image_8f5cc3e_seed1.png)
