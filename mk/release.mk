@@ -12,14 +12,14 @@ RELEASE_MODELS := $(filter-out %/EHXPLLL.sv,$(sort $(wildcard tb/models/ecp5/*.s
 NETLIST_MODELS := $(filter-out %/BB.sv,$(RELEASE_MODELS))
 
 .PHONY: release release-timing release-seeds release-summary release-crossings release-checks \
-	endpoint-report release-bitstream release-xcheck release-xcheck-bad release-netlist release-netlist-bad \
+	release-crossings-bad endpoint-report release-bitstream release-xcheck release-xcheck-bad release-netlist release-netlist-bad \
 	release-coverage coverage-runs release-selftest
 
 FULL_TARGETS += release
 TEST_TARGETS += release-selftest
 
-RELEASE_STEPS := release-summary release-crossings release-checks release-bitstream release-xcheck \
-	release-xcheck-bad release-netlist release-netlist-bad release-coverage
+RELEASE_STEPS := release-summary release-crossings release-crossings-bad release-checks release-bitstream \
+	release-xcheck release-xcheck-bad release-netlist release-netlist-bad release-coverage
 
 # The full-length simulations take hours, so they run side by side and beside the other steps
 RELEASE_SIMULATIONS := tbtop-full tbtop-acceptance
@@ -64,27 +64,45 @@ release-summary: release-seeds
 	@python3 scripts/release/timing_summary.py --committed $(RELEASE_SEED) --clocks $(RELEASE_CLOCKS) \
 		--markdown $(RELEASE_PNR)/summary.md $(addprefix $(RELEASE_PNR)/seed,$(RELEASE_SEEDS))
 
-# Bound every clock crossing in the committed seed, the fixed-phase ones with
-# the clock arrival times of the routed design
-RELEASE_ARRIVAL := $(RELEASE_COMMITTED)/clock_arrival.json
-
+# Bound every clock crossing on every routed seed, the fixed-phase ones with the
+# clock arrival times of each routed design
 release-crossings: release-seeds
-	@{ sha256sum $(RELEASE_COMMITTED)/routed.json scripts/clock_arrival.py; nextpnr-ecp5 --version 2>&1; } \
-		> $(RELEASE_ARRIVAL).sha256.new
-	@if cmp -s $(RELEASE_ARRIVAL).sha256.new $(RELEASE_ARRIVAL).sha256 && [ -f $(RELEASE_ARRIVAL) ]; then \
-		echo "release: clock arrival times are up to date"; rm $(RELEASE_ARRIVAL).sha256.new; \
-	else \
-		echo "release: reading the clock arrival times from the routed seed $(RELEASE_SEED)"; \
-		rm -f $(RELEASE_ARRIVAL); \
-		CLOCK_ARRIVAL_OUT=$(RELEASE_ARRIVAL) nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-			--json $(RELEASE_COMMITTED)/routed.json --run scripts/clock_arrival.py \
-			> $(RELEASE_COMMITTED)/clock_arrival.log 2>&1; \
-		grep '^clock_arrival' $(RELEASE_COMMITTED)/clock_arrival.log; \
-		[ -f $(RELEASE_ARRIVAL) ] || { echo "release: FAIL no clock arrival times"; exit 1; }; \
-		mv $(RELEASE_ARRIVAL).sha256.new $(RELEASE_ARRIVAL).sha256; \
-	fi
-	@set -o pipefail; python3 scripts/check_crossings.py $(RELEASE_COMMITTED)/report.json \
-		constraints/crossings.tsv --clock-arrival $(RELEASE_ARRIVAL) | tee $(RELEASE_PNR)/crossings.log
+	@set -o pipefail; scripts/release/check_crossings_seeds.sh $(RELEASE_PNR) constraints/crossings.tsv \
+		$(RELEASE_SEED) $(filter-out $(RELEASE_SEED),$(RELEASE_SEEDS)) | tee $(RELEASE_PNR)/crossings.log
+
+# Plant an unsynchronized pixel-to-memory path in a copy of the card, route it on
+# the committed seed and expect the crossing check to name it. The copy's status
+# word skips its holding register, so its capture flops take the pixel-domain
+# status straight on the memory clock.
+CROSSING_FAULT_BUILD := $(RELEASE_BUILD)/crossing_fault
+CROSSING_FAULT_RTL := $(filter-out rtl/register_bus.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(CROSSING_FAULT_BUILD)/register_bus.sv
+CROSSING_FAULT_SEED := $(CROSSING_FAULT_BUILD)/seed$(RELEASE_SEED)
+
+$(CROSSING_FAULT_BUILD)/register_bus.sv: rtl/register_bus.sv
+	@mkdir -p $(@D)
+	@sed 's/status_memory <= status_holding;/status_memory <= status_vector;/' $< > $@
+	@! cmp -s $< $@ || { echo "release: FAIL crossing fault not planted"; rm $@; exit 1; }
+
+$(CROSSING_FAULT_BUILD)/synth.sha256: build-force $(CROSSING_FAULT_BUILD)/register_bus.sv
+	$(call build_stamp,$(CROSSING_FAULT_RTL) scripts/synth.tcl,crossing fault)
+
+$(CROSSING_FAULT_BUILD)/top.json: $(CROSSING_FAULT_BUILD)/synth.sha256
+	@echo "release: synthesizing the card with the planted crossing"
+	@SYNTH_TOP=top SYNTH_JSON=$@ SYNTH_FILES="$(CROSSING_FAULT_RTL)" \
+		yosys -q -l $(CROSSING_FAULT_BUILD)/synth.log -c scripts/synth.tcl
+
+release-crossings-bad: $(CROSSING_FAULT_BUILD)/top.json
+	@scripts/release/run_seeds.sh $< $(CROSSING_FAULT_BUILD) $(RELEASE_SEED)
+	@test -s $(CROSSING_FAULT_SEED)/report.json \
+		|| { echo "release: FAIL the planted copy left no routed report"; exit 1; }
+	@scripts/release/check_crossings_seeds.sh $(CROSSING_FAULT_BUILD) constraints/crossings.tsv $(RELEASE_SEED) \
+		> $(CROSSING_FAULT_BUILD)/crossings.log 2>&1; status=$$?; \
+	grep -E 'FAIL|PASS' $(CROSSING_FAULT_SEED)/crossings.log | sed 's/^/release:   /'; \
+	if [ $$status -eq 0 ]; then echo "release: FAIL the crossing check passed the planted path"; exit 1; fi
+	@grep -q 'FAIL unlisted crossing pixel_clk -> memory_clk' $(CROSSING_FAULT_SEED)/crossings.log \
+		|| { echo "release: FAIL the planted path was not reported as an unlisted pixel-to-memory crossing"; exit 1; }
+	@echo "release: caught: $$(grep -m1 'unlisted crossing pixel_clk -> memory_clk' $(CROSSING_FAULT_SEED)/crossings.log)"
 
 # Check pins, clocks and I/O registers, and draw the committed placement
 release-checks: release-seeds

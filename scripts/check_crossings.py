@@ -24,6 +24,10 @@ PERIODS = {
 # Assumed, not measured.
 UNMODELED_SKEW_NS = 0.5
 
+# Cell names that no crossing of the card has. A row whose pattern finds one of
+# them would take every new endpoint between its clocks, so the list is refused.
+PROBES = ["unlisted.probe_TRELLIS_FF_Q.M", "core.unlisted.probe_TRELLIS_FF_Q.M"]
+
 
 def clock_of(event):
     if not event or event == "<async>":
@@ -58,7 +62,13 @@ def read_list(path):
         row["count"] = 0
         row["fallbacks"] = 0
         rows.append(row)
-    return rows
+
+    # Refuse a row that takes any endpoint between its clocks
+    broad = [(row, probe) for row in rows for probe in PROBES if row["pattern"].search(probe)]
+    for row, probe in broad:
+        print(f"check_crossings: FAIL row {row['source']} -> {row['destination']} {row['cell']} "
+              f"takes any endpoint (it finds {probe})")
+    return None if broad else rows
 
 
 def read_arrival(path, clocks):
@@ -85,12 +95,20 @@ def arrival_range(arrival, clock, cell):
 
 
 def main(report_path, list_path, arrival_path):
+    if report_path is None:
+        rows = read_list(list_path)
+        if rows is None:
+            return 1
+        print(f"check_crossings: PASS, {len(rows)} listed crossings, no row takes any endpoint")
+        return 0
     report = json.load(open(report_path))
     if "detailed_net_timings" not in report:
         print("check_crossings: FAIL, the report has no detailed_net_timings section "
               "(run nextpnr with --detailed-timing-report)")
         return 1
     rows = read_list(list_path)
+    if rows is None:
+        return 1
     unlisted = defaultdict(list)
     over = []
     seen = 0
@@ -182,8 +200,11 @@ def main(report_path, list_path, arrival_path):
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Check every clock crossing against the routed delays")
-    parser.add_argument("report", help="nextpnr report with --detailed-timing-report")
+    parser.add_argument("report", nargs="?", help="nextpnr report with --detailed-timing-report")
     parser.add_argument("crossings", help="constraints/crossings.tsv")
     parser.add_argument("--clock-arrival", help="clock arrival times from scripts/clock_arrival.py")
+    parser.add_argument("--list-only", action="store_true", help="check the list alone, with no report")
     arguments = parser.parse_args()
+    if arguments.list_only == (arguments.report is not None):
+        parser.error("give a report, or --list-only without one")
     sys.exit(main(arguments.report, arguments.crossings, arguments.clock_arrival))

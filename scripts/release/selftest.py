@@ -85,6 +85,32 @@ def crossings(case, sclk_arrival=None, toggle_delay=1.0, arrival=True):
     return subprocess.run(command, capture_output=True, text=True).returncode
 
 
+def crossing_list(case, catch_all=False, unlisted=False, committed=False):
+    """Run the crossing check on the committed list or a made-up one and return its exit status."""
+    base = os.path.join(WORK, case)
+    os.makedirs(base, exist_ok=True)
+    listed = os.path.join(ROOT, "constraints/crossings.tsv")
+    if committed:
+        command = [sys.executable, os.path.join(ROOT, "scripts/check_crossings.py"), "--list-only", listed]
+        return subprocess.run(command, capture_output=True, text=True).returncode
+    path = os.path.join(base, "crossings.tsv")
+    with open(path, "w") as handle:
+        handle.write("source\tdestination\tcell\tkind\tbound\tminimum\n")
+        handle.write("pixel_clk\tmemory_clk\tcore\\.deadlines\\.line_meta\tgray pointer\tperiod\t-\n")
+        if catch_all:
+            handle.write("pixel_clk\tmemory_clk\t^(?!core\\.video\\.settings_holding)core\\.\tholding register\tperiod\t-\n")
+    endpoints = [("core.deadlines.line_meta_TRELLIS_FF_Q", 1.4)]
+    if unlisted:
+        endpoints.append(("core.registers.status_memory_TRELLIS_FF_Q", 1.9))
+    nets = [{"driver": "core.timing.line_gray", "event": "posedge $glbnet$pixel_clk", "net": "line", "port": "Q",
+             "endpoints": [{"cell": cell, "port": "M", "event": "posedge $glbnet$memory_clk", "delay": [delay, delay]}]}
+            for cell, delay in endpoints]
+    with open(os.path.join(base, "report.json"), "w") as handle:
+        json.dump({"detailed_net_timings": nets}, handle)
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_crossings.py"), os.path.join(base, "report.json"), path]
+    return subprocess.run(command, capture_output=True, text=True).returncode
+
+
 def main():
     good = {}
     cases = [
@@ -110,6 +136,10 @@ def main():
         ("fixed-phase transfer ahead of a late SCLK edge", crossings("crossing skew", sclk_arrival=1.0), 1),
         ("fixed-phase transfer with no arrival times", crossings("crossing no file", arrival=False), 1),
         ("fixed-phase transfer with no SCLK arrival", crossings("crossing no clock"), 1),
+        ("committed crossing list, no row takes any endpoint", crossing_list("crossing list", committed=True), 0),
+        ("pixel-to-memory endpoint that its row names", crossing_list("crossing named"), 0),
+        ("crossing list with a catch-all pixel-to-memory row", crossing_list("crossing catch-all", catch_all=True), 1),
+        ("pixel-to-memory endpoint that no row names", crossing_list("crossing unlisted", unlisted=True), 1),
     ]
 
     # Report each case
