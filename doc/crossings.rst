@@ -11,8 +11,17 @@ clock and captured on another against that list, and fails on an endpoint that
 no row names, on a row that matches nothing, and on a routed delay above the
 row's bound.
 
+Every crossing has its own row. The check refuses a list in which any row's
+pattern finds a cell name that no crossing of the card has
+(``core.unlisted.probe``), because such a row would take every new endpoint
+between its two clocks.
+
 You run the check with ``make release-crossings``, which places and routes the
-seeds first if they are not up to date. The committed seed is seed 1.
+seeds first if they are not up to date. It reads the clock arrival times and
+checks the crossings of every seed that routed, reports each seed's result,
+and passes when every routed seed passes and the committed seed (seed 1) and
+at least one other were checked. A seed that did not route is reported as not
+checked.
 
 Synchronizers and bounds
 ------------------------
@@ -183,8 +192,9 @@ edge and a missing arrival file both fail.
      - pixel, memory
      - toggle handshake, holding register, reset
      - period
-     - 1.54, and 1.49 with the renamed capture registers and 2.54 for the
-       pixel reset synchronizer at 309dd8b
+     - 1.54, and 1.49 with the renamed capture registers at 309dd8b, and
+       1.75 to 4.10 for the pixel reset synchronizer on the four seeds of
+       release 1.0
    * - Register settings (``register_bus``), request, acknowledge, holding
        register, pixel reset flag
      - memory, pixel
@@ -199,7 +209,9 @@ edge and a missing arrival file both fail.
      - period
      - 1.30
 
-The routed worst delays are those of seed 1 in the run record "Release runs",
+The check passes on all four seeds of release 1.0 with this list, with the
+same 1,181 endpoints on each seed (run record "Clock crossings on every
+seed"). The routed worst delays are those of seed 1 in the run record "Release runs",
 on the card as assembled at commit d56bbb8. The four fixed-phase rows include
 the clock skew and its allowance, and come from seed 1 of the card at commit
 f6cc485 (run record "Clock crossings with clock skew"), in which the whole
@@ -219,11 +231,13 @@ the underrun counts sampled on the pixel clock from the memory clock, and the
 keyer settings captured on the memory clock from the pixel clock. The run of
 commit f6cc485 shows neither, and no other endpoint outside the list.
 
-Because synthesis renames the memory-side capture registers of the status
-words, the last row of the list takes every other pixel-to-memory endpoint as
-that holding register. You should give those registers kept names, so that
-the row can name them and a new crossing in that direction cannot hide
-behind it.
+Synthesis names the second flop of the pixel reset synchronizer in
+``pixel_path`` after the port that it drives (``totals.reset_counts``), so the
+reset row of that synchronizer names both flops. Until release 1.0 the list
+ended with a row that took every other pixel-to-memory endpoint as a holding
+register, and that row took exactly this flop. The row is gone, so a new
+crossing between the pixel and memory clocks fails the check until it gets a
+row of its own.
 
 Synthesis also renames capture registers after their loads, for example the
 keyer settings capture after the layers' registers and the status capture
@@ -234,6 +248,21 @@ driver of each endpoint. On seed 1 of the card at commit 309dd8b (run record
 "Whole-card runs of the merged tree") the check passed all 32 rows with
 these names, where the endpoint names alone left 93 keyer, 2 LED and 3 lane
 restart endpoints unlisted.
+
+Checks of the check
+-------------------
+
+``make release-selftest`` (in CI) runs the check on made-up reports. It must
+pass the committed list on its own and a pixel-to-memory endpoint that its row
+names, and it must fail a list with a catch-all pixel-to-memory row and an
+endpoint that no row names.
+
+``make release-crossings-bad`` (in ``make release``) plants an unsynchronized
+path in a copy of the card. The copy's status word skips its holding register,
+so the memory-side status register takes the pixel-domain status straight on
+the memory clock. The copy is synthesized, placed and routed on the committed
+seed, and the check must report an unlisted pixel-to-memory crossing. The run
+record "Clock crossings on every seed" gives its result.
 
 The memory reset used to preset the bridge strobes' I/O cells directly, which
 released the preset asynchronously to the bridge clock. Seed 1 of run H in the
