@@ -29,11 +29,12 @@ of each routed seed, runs the check on it and keeps its log.
 ## What was run
 
 The check ran on the routed designs of the four seeds of the release run of
-commit 4016f43 (release 1.0), with `scripts/release/check_crossings_seeds.sh`
-on a build folder that links those seeds' reports. The seeds were not placed
-and routed again, so `make release-crossings` itself did not run end to end.
-Seeds 2 to 4 had no clock arrival times, and the script read them from their
-routed designs. nextpnr gives the same clock tree delays on all four seeds.
+commit 4016f43 (release 1.0), through `make -o release-seeds
+release-crossings` on a build folder that links those seeds' reports. The
+seeds were not placed and routed again, so the step did not run after a
+`release-seeds` of its own. Seeds 2 to 4 had no clock arrival times, and the
+script read them from their routed designs. nextpnr gives the same clock tree
+delays on all four seeds.
 
 ```
 crossings: seed 1 PASS, 32 listed crossings within their bounds
@@ -81,6 +82,18 @@ finds `core.unlisted.probe`.
 The planted copy also removes the holding register's own path, so the list of
 release 1.0 failed on it through the missing row. A planted path added beside
 an existing one would have passed it.
+
+Two runs of the per-seed script by hand show its decisions. With seed 4 left
+unrouted (exit status 124) it checked seeds 1 to 3, reported seed 4 as not
+checked and passed. With the aligner bound cut from 3.37 to 1.93 ns it failed
+seeds 1 and 2 (1.96 and 1.95 ns) and passed seed 3 (1.90 ns), which a check of
+seed 1 alone would not have told apart.
+
+```
+crossings: seed 1 FAIL clocks.left_align.rise_sample_TRELLIS_FF_Q.M at 1.96 ns exceeds 1.93 ns
+crossings: checked seeds: 1 2 3, failed: 1 2, not routed: 4
+crossings: FAIL on seed(s) 1 2
+```
 
 `make release-selftest` passed all 21 cases, among them the committed list
 alone, a pixel-to-memory endpoint that its row names, a list with the old
