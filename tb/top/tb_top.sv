@@ -974,6 +974,7 @@ module tb_top #(
     `include "scenarios_acceptance.svh"
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
+    `include "assertions.svh"
 
     // Run the CI scenario
     string scenarios;
@@ -1036,6 +1037,7 @@ module tb_top #(
             program_delay();
         end
 
+        assertions_report();
         $display("tb_top: bridge moved %0d words to the card and %0d to the host, %0d waiting", bridge.words_to_card,
                  bridge.words_to_host, bridge.to_card.size());
         $display("tb_top: %0d SDRAM violations, %0d bridge errors at %0.3f ms", sdram_violations(), bridge.errors,
