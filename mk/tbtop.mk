@@ -77,7 +77,7 @@ TBTOP_GROUPS := play resets_bd resets_mp resets_first link cueloop
 TBTOP_DELAY_SEEDS := 2 3
 TBTOP_PLANTS := scoreboard:play:1:playback.*link.0.bit-exact.*FAILED memory:bringup:2:SDRAM.holds.the.image.*FAILED \
 	resetport:bringup:3:transfer.in.reset..bridge.bus.active flush:play:21:assertion..lane.flush.with \
-	spacing:bringup:22:assertion..register.writes
+	spacing:bringup:22:assertion..register.writes queue:cases_commands:23:assertion..register.bus.command.queue
 
 # TBTOP_FLAVOUR=cifast runs the same scenario on the fast models, with its logs in
 # their own folder, to compare the two

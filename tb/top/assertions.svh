@@ -15,7 +15,7 @@
         assertion_reported[which] = 1'b1;
 
         // End a planted run at its first catch, because the rest of its scenarios prove nothing
-        if (assertion_plant == 21 || assertion_plant == 22) begin
+        if (assertion_plant >= 21 && assertion_plant <= 23) begin
             foreach (failures[i]) $display("tb_top: failed check: %s", failures[i]);
             $display("tb_top: planted fault %0d caught, run ended", assertion_plant);
             $display("%0d passed, %0d failed", passed, failed + 1);
@@ -125,8 +125,10 @@
     endfunction
 
     // Plant 21 takes a raster jump while reads are in flight and flushes the lanes in the
-    // clock after it. Plant 22 holds every register write for a second memory clock. Each
-    // force starts just after a falling edge, so that the checks above see it on the next one.
+    // clock after it. Plant 22 holds every register write for a second memory clock. Plant 23
+    // holds the guard window's tail open for 256 memory clocks from the first direct command,
+    // so that the commands written behind it queue. Each force starts just after a falling
+    // edge, so that the checks above see it on the next one.
     initial begin
         if (assertion_plant == 21) begin
             wait (card.core.deadlines.player_on_air != 4'd0);
@@ -140,6 +142,13 @@
             @(posedge card.memory_clk);
             #1 release card.core.deadlines.rephase;
             release card.core.deadlines.lane_flush;
+        end
+        if (assertion_plant == 23) begin
+            @(negedge card.memory_clk iff card.core.register_write && card.core.registers.write_is_command
+                                         && !card.core.registers.write_is_held);
+            #1 force card.core.registers.window_tail = 1'b1;
+            repeat (256) @(negedge card.memory_clk);
+            #1 release card.core.registers.window_tail;
         end
         if (assertion_plant == 22) forever begin
             @(negedge card.memory_clk iff card.core.register_write);

@@ -114,16 +114,16 @@ The testbench passes `ACTIVE_LINES` to the top, which hands it to every unit tha
 | Rule | What is watched | Planted fault |
 |---|---|---|
 | The packet decoder issues at most one register write every four memory clocks | `register_write` into the register bus | `+plant=22` holds every register write for a second clock (group bringup) |
-| The register bus's direct-command queue never holds more than one command | `waiting_count` of the register bus | `+plant=22` in a group that queues a command (see below) |
+| The register bus's direct-command queue never holds more than one command | `waiting_count` of the register bus | `+plant=23` holds the guard window's tail open for 256 memory clocks from the first direct command, so that the commands behind it queue (group cases_commands) |
 | Every read issued before a raster jump has landed in its prefetch buffer before the lane flush two lines later | the scheduler's issue and return counts at `rephase`, and `lane_flush`. A read's last word must be counted at least two memory clocks before the flush, because it reaches the buffer a clock after the count | `+plant=21` forces a jump while reads are in flight and the flush in the next clock (group play) |
 
-A planted run ends at its first assertion failure, and `make tbtop-test` runs both faults beside the other three.
+A planted run ends at its first assertion failure, and `make tbtop-test` runs the three faults beside the other three.
 
 ## Running
 
 | Target | What it does | In CI |
 |---|---|---|
-| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with five planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
+| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with six planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
 | `make tbtop-links` | Checks the link source, sinks and gearbox cells word for word, and fails on a skewed pair and on swapped gearbox bits | yes |
 | `make tbtop-test TBTOP_FLAVOUR=cifast` | The same groups on the fast build, with their logs in `build/tbtop/cifast` | no |
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
@@ -131,7 +131,7 @@ A planted run ends at its first assertion failure, and `make tbtop-test` runs bo
 | `make tbtop-cases` | The CI case groups and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
 | `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, and the rate group | no |
 
-A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, and the two assertion faults above.
+A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, and the three assertion faults above.
 
 `make release-coverage` builds the bench with `--coverage-line` and runs every
 group of `tbtop-test` (the delay group with seeds 2 and 3), every CI case group
