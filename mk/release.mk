@@ -19,10 +19,11 @@ FULL_TARGETS += release
 TEST_TARGETS += release-selftest
 
 RELEASE_STEPS := release-summary release-crossings release-crossings-bad release-checks release-bitstream \
-	release-xcheck release-xcheck-bad release-netlist release-netlist-bad release-coverage
+	release-xcheck-bad release-netlist release-netlist-bad release-coverage
 
-# The full-length simulations take hours, so they run side by side and beside the other steps
-RELEASE_SIMULATIONS := tbtop-full tbtop-acceptance
+# The full-length simulations and the four-state run take hours, so they run side by
+# side and beside the other steps
+RELEASE_SIMULATIONS := tbtop-full tbtop-acceptance release-xcheck
 RELEASE_SIMULATION_LOG := $(RELEASE_BUILD)/simulations.log
 
 # Run every step even when an earlier one fails, then list the failures
@@ -31,7 +32,7 @@ release:
 	@$(MAKE) --no-print-directory $(TBTOP_LIBS)
 	@echo "release: starting $(RELEASE_SIMULATIONS) beside the other steps, log $(RELEASE_SIMULATION_LOG)"
 	@{ rm -f $(RELEASE_BUILD)/simulation.*.status; \
-		$(MAKE) --no-print-directory $(TBTOP_BUILD)/full/tb_top; \
+		$(MAKE) --no-print-directory $(TBTOP_BUILD)/full/tb_top $(XCHECK_BUILD)/card.v; \
 		for run in $(RELEASE_SIMULATIONS); do \
 			{ $(MAKE) --no-print-directory -o $(TBTOP_BUILD)/full/tb_top $$run; echo $$? > $(RELEASE_BUILD)/simulation.$$run.status; } & \
 		done; wait; \
@@ -46,7 +47,8 @@ release:
 	done; \
 	echo "release: === $(RELEASE_SIMULATIONS), waiting"; \
 	wait $$simulations; \
-	grep -E '^tbtop: (.* took|FAIL)|^tb_top: .*(passed|failed)|^[0-9]+ passed' $(RELEASE_SIMULATION_LOG); \
+	grep -E '^tbtop: (.* took|FAIL)|^tb_top: .*(passed|failed)|^[0-9]+ passed|^release: four-state|^tb_xcheck: (PASS|FAIL)' \
+		$(RELEASE_SIMULATION_LOG); \
 	if [ ! -s $(RELEASE_BUILD)/simulations.failed ]; then failed="$$failed simulations(no result)"; \
 	elif [ "$$(cat $(RELEASE_BUILD)/simulations.failed)" != "none" ]; then \
 		failed="$$failed $$(cut -d' ' -f2- $(RELEASE_BUILD)/simulations.failed)"; fi; \
@@ -130,30 +132,46 @@ release-bitstream: release-seeds
 	@ecppack --compress $(RELEASE_COMMITTED)/top.config $(RELEASE_COMMITTED)/top.bit
 	@echo "release: wrote $(RELEASE_COMMITTED)/top.bit ($$(stat -c %s $(RELEASE_COMMITTED)/top.bit) bytes)"
 
-# Elaborate the card for Icarus, which cannot read every source file directly
+# Elaborate the card for Icarus, which cannot read every source file directly.
+# Short fields keep the run from reset to the end of the first field after link lock
+# to about 6 ms of simulated time, which Icarus takes hours to run. The release runs
+# it beside the full-length simulations. The scratch stamp is named per process,
+# because the planted runs check it at the same time.
 XCHECK_BUILD := $(RELEASE_BUILD)/xcheck
 XCHECK_SOURCES = $(sort $(wildcard rtl/*.sv))
+XCHECK_ACTIVE_LINES := 4
+XCHECK_BENCH := tb/xcheck/tb_xcheck.sv tb/xcheck/xcheck_link.sv tb/models/vcxo.sv
 
 $(XCHECK_BUILD)/inputs.sha256: build-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(XCHECK_SOURCES) tb/xcheck/* $(RELEASE_MODELS); yosys -V; iverilog -V 2>&1 | head -1; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "release: inputs of the four-state run changed"; fi
+	@{ sha256sum $(XCHECK_SOURCES) tb/xcheck/* $(RELEASE_MODELS) tb/models/vcxo.sv; yosys -V; iverilog -V 2>&1 | head -1; \
+		echo "$(XCHECK_ACTIVE_LINES) active lines"; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "release: inputs of the four-state run changed"; fi
 
 $(XCHECK_BUILD)/card.v: $(XCHECK_BUILD)/inputs.sha256
 	@echo "release: elaborating $(words $(XCHECK_SOURCES)) files for the four-state run"
-	@XCHECK_FILES="$(XCHECK_SOURCES)" XCHECK_VERILOG=$@ \
+	@XCHECK_FILES="$(XCHECK_SOURCES)" XCHECK_VERILOG=$@ XCHECK_ACTIVE_LINES=$(XCHECK_ACTIVE_LINES) \
 		yosys -q -l $(XCHECK_BUILD)/elaborate.log -c tb/xcheck/elaborate.tcl
 
-# Compile one copy of the card with the testbench and run it
+# Compile one copy of the card with the testbench and run it with the given options
 define xcheck_run
 	rm -f $(XCHECK_BUILD)/$(1).log; \
-	iverilog -g2012 -s tb_xcheck -o $(XCHECK_BUILD)/$(1) tb/xcheck/tb_xcheck.sv $(2) $(RELEASE_MODELS) \
-		&& timeout 1800 vvp -n $(XCHECK_BUILD)/$(1) +pll_lock_cycles=50 > $(XCHECK_BUILD)/$(1).log 2>&1
+	iverilog -g2012 -s tb_xcheck -P tb_xcheck.ACTIVE_LINES=$(XCHECK_ACTIVE_LINES) -o $(XCHECK_BUILD)/$(1) \
+		$(XCHECK_BENCH) $(2) $(RELEASE_MODELS) \
+		&& timeout $(3) vvp -n $(XCHECK_BUILD)/$(1) +pll_lock_cycles=50 $(4) > $(XCHECK_BUILD)/$(1).log 2>&1
 endef
 
+# Run from reset through link lock, training and the first output field
 release-xcheck: $(XCHECK_BUILD)/card.v
-	@echo "release: four-state run of the card"
-	@$(call xcheck_run,tb,$<); status=$$?; grep '^tb_xcheck' $(XCHECK_BUILD)/tb.log; exit $$status
+	@echo "release: four-state run of the card through link lock, training and the first field"
+	@start=$$(date +%s); \
+	$(call xcheck_run,tb,$<,14400) & run=$$!; \
+	while kill -0 $$run 2> /dev/null; do \
+		sleep 60; grep '^tb_xcheck' $(XCHECK_BUILD)/tb.log 2> /dev/null | tail -1; \
+	done; \
+	wait $$run; status=$$?; \
+	grep '^tb_xcheck' $(XCHECK_BUILD)/tb.log; \
+	echo "release: four-state run took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # An uninitialized power-on counter must show as an unknown output
 release-xcheck-bad: $(XCHECK_BUILD)/card.v
@@ -161,16 +179,17 @@ release-xcheck-bad: $(XCHECK_BUILD)/card.v
 	@sed 's/reg \[10:0\] \\clocks.power_on_count  = 11.h000;/reg [10:0] \\clocks.power_on_count ;/' $< \
 		> $(XCHECK_BUILD)/card_bad.v
 	@! cmp -s $< $(XCHECK_BUILD)/card_bad.v || { echo "release: FAIL fault not planted"; exit 1; }
-	@if $(call xcheck_run,tb_bad,$(XCHECK_BUILD)/card_bad.v); then \
+	@if $(call xcheck_run,tb_bad,$(XCHECK_BUILD)/card_bad.v,1800,+through=reset); then \
 		echo "release: FAIL the four-state run passed a planted unknown"; exit 1; fi
 	@grep -q 'vcxo_steer .* FAIL' $(XCHECK_BUILD)/tb_bad.log \
 		|| { echo "release: FAIL the planted unknown was not seen on vcxo_steer"; exit 1; }
 	@echo "release: caught: $$(grep -m1 'vcxo_steer' $(XCHECK_BUILD)/tb_bad.log | sed 's/  */ /g')"
-	@echo "release: four-state run with the reset requests taken straight from the register bus"
-	@sed 's/\\clocks\.request_q  <= _[0-9]*_;/\\clocks.request_q  <= \\core.registers.reset_request ;/' $< \
-		> $(XCHECK_BUILD)/card_bad_request.v
+	@echo "release: four-state run with the reset requests taken straight from a register bus output left out of reset"
+	@sed -e 's/\\clocks\.request_q  <= _[0-9]*_;/\\clocks.request_q  <= \\core.registers.reset_request ;/' \
+		-e 's/if (\\clocks\.memory_sync\.chain \[2\]) \\core\.registers\.reset_request  <=/if (1 == 0) \\core.registers.reset_request  <=/' \
+		$< > $(XCHECK_BUILD)/card_bad_request.v
 	@! cmp -s $< $(XCHECK_BUILD)/card_bad_request.v || { echo "release: FAIL request fault not planted"; exit 1; }
-	@if $(call xcheck_run,tb_bad_request,$(XCHECK_BUILD)/card_bad_request.v); then \
+	@if $(call xcheck_run,tb_bad_request,$(XCHECK_BUILD)/card_bad_request.v,1800,+through=reset); then \
 		echo "release: FAIL the four-state run passed unknown reset requests"; exit 1; fi
 	@grep -q 'request_q .* FAIL' $(XCHECK_BUILD)/tb_bad_request.log \
 		|| { echo "release: FAIL the planted unknown was not seen on request_q"; exit 1; }

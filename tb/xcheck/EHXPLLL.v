@@ -61,54 +61,62 @@ module EHXPLLL #(
                               (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :
                               (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
 
-    // Measure the input period and lock after steady cycles; +pll_lock_cycles overrides
+    // VCO periods in one input period, and each output's phase in VCO periods
+    localparam real RATIO = (CLKFB_DIV * FEEDBACK_DIV * 1.0) / CLKI_DIV;
+    localparam real FEEDBACK_PHASE = (FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS") ?
+                                         (CLKOS_CPHASE - CLKOS_DIV + 1) + CLKOS_FPHASE / 8.0 :
+                                     (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ?
+                                         (CLKOS2_CPHASE - CLKOS2_DIV + 1) + CLKOS2_FPHASE / 8.0 :
+                                     (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ?
+                                         (CLKOS3_CPHASE - CLKOS3_DIV + 1) + CLKOS3_FPHASE / 8.0 :
+                                     (CLKOP_CPHASE - CLKOP_DIV + 1) + CLKOP_FPHASE / 8.0;
+
+    // Measure the input period and lock after steady cycles; +pll_lock_cycles overrides.
+    // Every input edge anchors the VCO timebase, so the outputs follow a steered input.
     integer lock_cycles = 200;
     initial if ($value$plusargs("pll_lock_cycles=%d", lock_cycles)) ;
-    realtime last_edge = 0, input_period = 0;
+    real last_edge = -1.0, input_period = 0.0, vco = 0.0;
+    real anchor_time = 0.0, anchor_position = 0.0;
+    real input_edges = 0.0;
     integer steady = 0;
-    real vco = 0;
 
     always @(posedge CLKI) begin
-        if (last_edge > 0) begin
-            if (input_period > 0 && ($realtime - last_edge - input_period > 10.0 ||
-                                     input_period - ($realtime - last_edge) > 10.0))
+        if (last_edge >= 0.0) begin
+            if (input_period > 0.0 && ($realtime - last_edge > 1.01 * input_period
+                                       || $realtime - last_edge < 0.99 * input_period))
                 steady = 0;
             else
                 steady = steady + 1;
             input_period = $realtime - last_edge;
+            vco = input_period / RATIO;
         end
         last_edge = $realtime;
+        input_edges = input_edges + 1.0;
+        anchor_time = $realtime;
+        anchor_position = input_edges * RATIO;
         if (!LOCK && steady >= lock_cycles) begin
-            vco = input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
             LOCK <= 1'b1;
             $display("%m: locked, VCO %0.2f MHz", 1.0e6 / vco);
         end
     end
 
-    // Run each enabled output from the VCO, shifted by its phase setting
+    // Run each enabled output from the common VCO timebase, shifted by its phase setting
     task automatic run_output(input integer index, input integer divider, input integer cphase,
                               input integer fphase);
-        real period, offset;
+        real phase, position, at;
         begin
-            period = vco * divider;
-            offset = ((cphase - divider + 1) + fphase / 8.0) * vco;
-            while (offset < 0) offset = offset + period;
-            #(offset);
+            phase = (cphase - divider + 1) + fphase / 8.0 - FEEDBACK_PHASE;
+            position = $ceil((anchor_position - phase) / divider + 1.0) * divider + phase;
             forever begin
+                at = anchor_time + (position - anchor_position) * vco;
+                if (at > $realtime) #(at - $realtime);
                 case (index)
-                    0: CLKOP = 1'b1;
-                    1: CLKOS = 1'b1;
-                    2: CLKOS2 = 1'b1;
-                    default: CLKOS3 = 1'b1;
+                    0: CLKOP = !CLKOP;
+                    1: CLKOS = !CLKOS;
+                    2: CLKOS2 = !CLKOS2;
+                    default: CLKOS3 = !CLKOS3;
                 endcase
-                #(period / 2);
-                case (index)
-                    0: CLKOP = 1'b0;
-                    1: CLKOS = 1'b0;
-                    2: CLKOS2 = 1'b0;
-                    default: CLKOS3 = 1'b0;
-                endcase
-                #(period - period / 2);
+                position = position + divider / 2.0;
             end
         end
     endtask
