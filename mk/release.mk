@@ -133,10 +133,10 @@ release-bitstream: release-seeds
 	@echo "release: wrote $(RELEASE_COMMITTED)/top.bit ($$(stat -c %s $(RELEASE_COMMITTED)/top.bit) bytes)"
 
 # Elaborate the card for Icarus, which cannot read every source file directly.
-# Short fields keep the run from reset to the end of the first field after link lock
-# to about 6 ms of simulated time, which Icarus takes hours to run. The release runs
-# it beside the full-length simulations. The scratch stamp is named per process,
-# because the planted runs check it at the same time.
+# Short fields keep the run from reset to the active lines of the first field after
+# link lock to about 5.5 ms of simulated time, which Icarus takes hours to run, so
+# the release runs it beside the full-length simulations. The scratch stamp is named
+# per process, because the planted runs check it at the same time.
 XCHECK_BUILD := $(RELEASE_BUILD)/xcheck
 XCHECK_SOURCES = $(sort $(wildcard rtl/*.sv))
 XCHECK_ACTIVE_LINES := 4
