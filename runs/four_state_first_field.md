@@ -80,7 +80,7 @@ and simulation jobs.
 |---|---|---|---|---|---|
 | Release 1.0, 40 us | random link, fixed VCXO | 44 us | 28 s | not reported | none |
 | Trial without the reset edge | this bench | 3.40 ms | 62 min | SWEEP (RATE_WAIT and PULL_IN at 2,003 us, genlock locked at 2,445 us) | program output from 598 us (82,871 samples) |
-| Trial with the reset edge | this bench | TRIAL3_TIME | TRIAL3_WALL | TRIAL3_STATE | TRIAL3_UNKNOWN |
+| Trial with the reset edge | this bench | 1.10 ms | 24 min | QUALIFY, still running when this was written | none |
 | `make release-xcheck-bad`, planted power-on counter | this bench, 40 us | 44 us | about 1 min | QUALIFY | both link outputs, `vcxo_rate_select`, `vcxo_steer` and the lock flags from 4,067 ns |
 | `make release-xcheck-bad`, planted reset requests | this bench, 40 us | 44 us | about 1 min | QUALIFY | `request_q` for one memory clock at 2,036 ns |
 
@@ -91,7 +91,8 @@ release: caught: tb_xcheck: request_q (internal, every memory clock) 1 - FAIL
 
 In the trial without the reset edge every group but the program output stayed
 known through qualification, the rate decision, genlock pull-in and the first
-half of the training sweep. TRIAL3_TEXT
+half of the training sweep. With the reset edge the program output stays known
+through the active lines of the first two fields after power-up.
 
 ## Speed
 
