@@ -249,6 +249,14 @@ driver of each endpoint. On seed 1 of the card at commit 309dd8b (run record
 these names, where the endpoint names alone left 93 keyer, 2 LED and 3 lane
 restart endpoints unlisted.
 
+The memory reset used to preset the bridge strobes' I/O cells directly, which
+released the preset asynchronously to the bridge clock. Seed 1 of run H in the
+run record "Whole-card closure runs" showed it as an unlisted crossing (6
+endpoints such as ``bridge_wr_n$tr_io$IOL.LSR``, 6.60 ns). The preset now
+passes ``strobe_preset_sync`` on the bridge clock, so the memory reset reaches
+only that synchronizer's two stages. On seed 1 of run I in the same record the
+check passed all 33 rows.
+
 Checks of the check
 -------------------
 
@@ -264,10 +272,7 @@ the memory clock. The copy is synthesized, placed and routed on the committed
 seed, and the check must report an unlisted pixel-to-memory crossing. The run
 record "Clock crossings on every seed" gives its result.
 
-The memory reset used to preset the bridge strobes' I/O cells directly, which
-released the preset asynchronously to the bridge clock. Seed 1 of run H in the
-run record "Whole-card closure runs" showed it as an unlisted crossing (6
-endpoints such as ``bridge_wr_n$tr_io$IOL.LSR``, 6.60 ns). The preset now
-passes ``strobe_preset_sync`` on the bridge clock, so the memory reset reaches
-only that synchronizer's two stages. On seed 1 of run I in the same record the
-check passed all 33 rows.
+A row that names a launching register (``from:``) still takes every endpoint
+that the register drives, and the receiver row takes every receiver flop fed
+from the left SCLK. A new load of the status or settings holding register is
+therefore taken as a holding register without a row of its own.
