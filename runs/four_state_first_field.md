@@ -114,4 +114,6 @@ change, no training failure and no link pull. The players stay stopped and the
 bridge idle, so no clip is played and no host packet arrives, and the SDRAM
 sees only its initialization and refresh. The PLL stand-in locks once and
 never loses lock. The change of the PLL stand-in also reaches
-`make release-netlist`, which uses the same model.
+`make release-netlist`, which uses the same model. That smoke test passed
+with it (5 passed, 0 failed, after a 32-minute compile on the shared
+machine), and `make release-netlist-bad` was not run again.
