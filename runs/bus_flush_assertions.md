@@ -30,10 +30,11 @@ tb_top: assertions: 2 lane flushes, at most 0 reads in flight at a jump, least m
 ## Runs
 
 The groups resets_mp and cases_commands ran on the CI build (4 active lines,
-seed 1) with the three checks, and play, link and cases_rephase on the build
-with the final planted faults. Each planted fault ran on its own, and the planted runs end at their
-first catch. The tally of these logs against `tb/top/known_misses.txt` gave
-16 passed and 0 failed, with all three planted faults caught.
+seed 1) with the three checks, and play, link, cases_rephase, resets_first and
+resets_bd on the build with the final planted faults. Each planted fault ran on its own, and the planted runs end at their
+first catch. A tally of the resets_mp and cases_commands logs and the three planted
+runs against `tb/top/known_misses.txt` gave 16 passed and 0 failed, with all
+three planted faults caught.
 
 | Run | Result | Register writes, least spacing | Commands queued, most held | Lane flushes, reads in flight at a jump, least margin |
 |---|---|---|---|---|
@@ -42,6 +43,8 @@ first catch. The tally of these logs against `tb/top/known_misses.txt` gave
 | play | 6 passed, 0 failed | 34, 4 clocks | 0, 0 | 0 |
 | link | 8 passed, 0 failed | 34, 4 clocks | 0, 0 | 0 |
 | cases_rephase, two returns | 6 passed, 0 failed | 38, 4 clocks | 0, 0 | 2, 0, 20,663 clocks |
+| resets_first | 10 passed, 0 failed | 50, 4 clocks | 0, 0 | 2, 0, 13,850 clocks |
+| resets_bd | 8 passed, 0 failed | 38, 4 clocks | 0, 0 | 0 |
 | bringup, `+plant=22` (write held a second clock) | caught at 0.111 ms | 1 clock apart | | |
 | play, `+plant=21` (jump with reads in flight, flush in the next clock) | caught at 7.863 ms | | | 2 reads in flight at the flush |
 | cases_commands, `+plant=23` (tail held open 256 clocks) | caught at 6.497 ms | | 2 commands held | |
@@ -55,8 +58,8 @@ tb_top: assertion failed at 6.497 ms: register bus command queue holds 2 command
 ## Not checked
 
 `make tbtop-test` and `make tbtop-cases` were not run as a whole, and the
-other CI groups (resets_bd, resets_first, cueloop, the delay seeds and the
-other case groups) ran without these checks. The link group restores the
+other CI groups (cueloop, the delay seeds and the other case groups) ran
+without these checks. The link group restores the
 link in step with its own timeline, so its raster never jumps. In the runs above no jump came with
 a read in flight and no direct command was queued, so the two bounds were met
 with room and the queue rule was seen only through its planted fault. With 4
