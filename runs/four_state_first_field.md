@@ -80,7 +80,7 @@ and simulation jobs.
 |---|---|---|---|---|---|
 | Release 1.0, 40 us | random link, fixed VCXO | 44 us | 28 s | not reported | none |
 | Trial without the reset edge | this bench | 3.40 ms | 62 min | SWEEP (RATE_WAIT and PULL_IN at 2,003 us, genlock locked at 2,445 us) | program output from 598 us (82,871 samples) |
-| Trial with the reset edge | this bench | 1.10 ms | 24 min | QUALIFY, still running when this was written | none |
+| Trial with the reset edge | this bench | 5.20 ms | 138 min | LOCKED at 4,745 us (genlock locked at 2,445 us, SWEEP to 4,588 us, PARK, VERIFY from 4,593 us), raster in step with the input, still running when this was written | none |
 | `make release-xcheck-bad`, planted power-on counter | this bench, 40 us | 44 us | about 1 min | QUALIFY | both link outputs, `vcxo_rate_select`, `vcxo_steer` and the lock flags from 4,067 ns |
 | `make release-xcheck-bad`, planted reset requests | this bench, 40 us | 44 us | about 1 min | QUALIFY | `request_q` for one memory clock at 2,036 ns |
 
@@ -91,8 +91,18 @@ release: caught: tb_xcheck: request_q (internal, every memory clock) 1 - FAIL
 
 In the trial without the reset edge every group but the program output stayed
 known through qualification, the rate decision, genlock pull-in and the first
-half of the training sweep. With the reset edge the program output stays known
-through the active lines of the first two fields after power-up.
+half of the training sweep. With the reset edge every group, the program output
+included, stayed known in every sample from 2 us after reset through
+qualification, pull-in, the whole training sweep, PARK, VERIFY and link lock,
+and on through 5.2 ms, with the output raster in step with the input.
+
+```
+tb_xcheck: receiver PARK at 4588 us
+tb_xcheck: receiver VERIFY at 4593 us
+tb_xcheck: receiver LOCKED at 4745 us
+tb_xcheck: link locked at 4745 us
+tb_xcheck: 5204 us, input line 17, output line 17, 0 unknown samples so far
+```
 
 ## Speed
 
@@ -106,8 +116,9 @@ simulations, which take close to six hours, with a time-out of four hours.
 ## Not checked
 
 `make release-xcheck` itself, with its four-hour time-out, was not run to its
-end, and no run has yet reached the receiver's LOCKED state, the re-phase of
-the raster or the first output field after lock in four-state simulation.
+end. The trial reached link lock, but the session ended before it reached the
+active lines of the first output field after lock (about 6.2 ms), so its pass
+line was not seen.
 The bench was built and run on the elaborated card by hand with the same
 commands as the target. The link runs at 59.94 fields only, with no rate
 change, no training failure and no link pull. The players stay stopped and the
