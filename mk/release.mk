@@ -134,7 +134,7 @@ release-bitstream: release-seeds
 
 # Elaborate the card for Icarus, which cannot read every source file directly.
 # Short fields keep the run from reset to the active lines of the first field after
-# link lock to about 5.5 ms of simulated time, which Icarus takes hours to run, so
+# link lock to about 6.2 ms of simulated time, which Icarus takes hours to run, so
 # the release runs it beside the full-length simulations. The scratch stamp is named
 # per process, because the planted runs check it at the same time.
 XCHECK_BUILD := $(RELEASE_BUILD)/xcheck

@@ -80,7 +80,7 @@ and simulation jobs.
 |---|---|---|---|---|---|
 | Release 1.0, 40 us | random link, fixed VCXO | 44 us | 28 s | not reported | none |
 | Trial without the reset edge | this bench | 3.40 ms | 62 min | SWEEP (RATE_WAIT and PULL_IN at 2,003 us, genlock locked at 2,445 us) | program output from 598 us (82,871 samples) |
-| Trial with the reset edge | this bench | 5.20 ms | 138 min | LOCKED at 4,745 us (genlock locked at 2,445 us, SWEEP to 4,588 us, PARK, VERIFY from 4,593 us), raster in step with the input, still running when this was written | none |
+| Trial with the reset edge | this bench | 6.23 ms | 155 min | PASS: LOCKED at 4,745 us (genlock locked at 2,445 us, SWEEP to 4,588 us, PARK, VERIFY from 4,593 us), first output field from line 28 at 5,519 us, its active lines shown at 6,231 us | none in 1,245,542 samples |
 | `make release-xcheck-bad`, planted power-on counter | this bench, 40 us | 44 us | about 1 min | QUALIFY | both link outputs, `vcxo_rate_select`, `vcxo_steer` and the lock flags from 4,067 ns |
 | `make release-xcheck-bad`, planted reset requests | this bench, 40 us | 44 us | about 1 min | QUALIFY | `request_q` for one memory clock at 2,036 ns |
 
@@ -94,14 +94,16 @@ known through qualification, the rate decision, genlock pull-in and the first
 half of the training sweep. With the reset edge every group, the program output
 included, stayed known in every sample from 2 us after reset through
 qualification, pull-in, the whole training sweep, PARK, VERIFY and link lock,
-and on through 5.2 ms, with the output raster in step with the input.
+and through the active lines of the first output field after lock.
 
 ```
 tb_xcheck: receiver PARK at 4588 us
 tb_xcheck: receiver VERIFY at 4593 us
 tb_xcheck: receiver LOCKED at 4745 us
 tb_xcheck: link locked at 4745 us
-tb_xcheck: 5204 us, input line 17, output line 17, 0 unknown samples so far
+tb_xcheck: first output field starts at line 28 at 5519 us
+tb_xcheck: active lines of the first output field shown at 6231 us
+tb_xcheck: PASS, 17 output groups known in all 1245542 samples, 6227 us checked
 ```
 
 ## Speed
@@ -109,16 +111,14 @@ tb_xcheck: 5204 us, input line 17, output line 17, 0 unknown samples so far
 Icarus runs the whole card at about 1 us of simulated time per second of
 wall time once the link is active, and at half that on a machine with a load
 of about 30 on 15 cores. The run from reset to the first field after lock is
-about 5.5 ms, so it takes one and a half to three hours, beyond the hour
+6.23 ms, so it takes one and a half to three hours, beyond the hour
 aimed for. `make release` therefore starts it beside the full-length
 simulations, which take close to six hours, with a time-out of four hours.
 
 ## Not checked
 
 `make release-xcheck` itself, with its four-hour time-out, was not run to its
-end. The trial reached link lock, but the session ended before it reached the
-active lines of the first output field after lock (about 6.2 ms), so its pass
-line was not seen.
+end. The passing trial ran the same bench, card and plusargs by hand, once.
 The bench was built and run on the elaborated card by hand with the same
 commands as the target. The link runs at 59.94 fields only, with no rate
 change, no training failure and no link pull. The players stay stopped and the
