@@ -231,7 +231,7 @@ A planted run ends at its first assertion failure, and `make tbtop-test` runs th
 | `make tbtop-cases` | The CI case groups, the chroma group and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
 | `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the chroma_links group, the three link groups and the planted faults of the case, chroma and link groups | no |
 
-| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with four planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
+A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, a flipped program bit on holdover (`+plant=14`), which the comparison through the link pull must report, and the three assertion faults above.
 
 `make release-coverage` builds the bench with `--coverage-line` and runs every
 group of `tbtop-test` (the delay group with seeds 2 and 3), every CI case group
