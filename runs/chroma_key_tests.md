@@ -14,6 +14,7 @@ The chroma key was checked at three levels against the model, which was written 
 | `tb_top +scenarios=chroma +limit_ms=40` | 10 passed, 0 failed, 33 ms simulated in 511 s of CPU |
 | `tb_top +scenarios=chroma_links +limit_ms=160 +returns=4` (commit 5ea22b3) | 10 passed, 0 failed, 50 ms simulated in 832 s |
 | `make tbtop-cases TBTOP_CASES_JOBS=3` | 52 passed, 0 failed, no listed miss, 1,596 s of runs three at a time on a shared machine, the chroma group among them |
+| The acceptance run on the full-field build (`tb_top +scenarios=acceptance +preload +clip_fields=8 +noise_fields=23`), stopped at 461 ms | input fields 0 to 24 exact at all three links with no mismatch. Chroma keys on layers 0 and 2 were committed in input field 20 for line 564 and applied there (SETTINGS_COMMIT 0x00000200), and fields 21 to 24 were compared with them on (30,907,756 program words compared in all) |
 | The groups, planted faults and delay seeds of `make tbtop-test`, run three at a time from the same build and tallied with `tb/top/tally.py` | 50 passed, 0 failed, no listed miss, three planted faults caught, program delay 3,460,402 to 3,460,420 ps over three power-ups (spread 18 ps) |
 
 The keyer bench drives rows of the `keygreen`, `keyskin`, bars, zone plate and noise clips through the chroma key, key colours and fills at the corners of the CbCr plane, clip, gain and opacity at their limits, samples that stop on pixel 700 and on pixel 1001, a keyed-out player under a green key with clip 60 and gain 512, and source and colour changes one and three clocks before a line. The pixel path bench adds four fields with chroma keys: all four layers, a starved and a stopped player, a short luma row that stops player 0 on pixel 1,919 under a chroma key, and the sources swapped at each boundary, the last set loaded a few clocks before the scheduler's latch.
@@ -58,4 +59,4 @@ The chroma group was first run on the release 1.0 layer, which ignores KEY_SOURC
 
 ## Not run or not checked
 
-The acceptance run with chroma keys on layers 0 and 2 from input field 20 to 104 was built but not run, because it needs the full-field build and many hours. `make tbtop-test` was not run as a target, because it starts eleven simulations at once, and `make tbtop-cases-full` and `make release-coverage` were not run on this branch. The chroma_links group and plant 21 were run directly from the CI build instead. The chroma_links group ran one link return, not four, because the group calls `case_return` once. The clean outputs' alignment was measured at 59.94 only, and at 50 fields the chroma_links group compares the words but does not measure the delay.
+The acceptance run was stopped by hand after input field 24, about an hour into the run, because the whole run takes about six hours. Its raw stretch, link pull, the return to stored keys at input field 104 and its end checks were not reached with the chroma keys. `make tbtop-test` was not run as a target, because it starts eleven simulations at once, and `make tbtop-cases-full` and `make release-coverage` were not run on this branch. The chroma_links group and plant 21 were run directly from the CI build instead. The chroma_links group ran one link return, not four, because the group calls `case_return` once. The clean outputs' alignment was measured at 59.94 only, and at 50 fields the chroma_links group compares the words but does not measure the delay.
