@@ -538,10 +538,11 @@ module link_rx #(
     logic        eav_ok, line_ok, sav_ok, training_ok, check_ok;
     logic [10:0] line_number, line_expected;
     logic        line_known;
-    logic        line_done, line_good;
+    logic        line_done, line_good, line_sound;
 
     assign line_done = in_synced && at_last;
     assign line_good = eav_ok && line_ok && sav_ok;
+    assign line_sound = line_good && check_ok;
     assign line_expected = line_number == LAST_LINE ? 11'd1 : line_number + 11'd1;
 
     // Register the payload ahead of the line check, which then runs a clock late
@@ -641,7 +642,7 @@ module link_rx #(
     logic [17:0] qualify_count;
     logic [18:0] retry_count, rate_timer;
     logic [12:0] window_length;
-    logic        data_settled, target_written;
+    logic        data_settled, target_written, pull_entry;
     logic        qualify_done, retry_due, window_done, rate_timer_done;
 
     // Count down and register the ends, to keep the compares off the state paths
@@ -693,11 +694,13 @@ module link_rx #(
             bad_lines <= '0;
             training_failed <= 1'b0;
             target_written <= 1'b0;
+            pull_entry <= 1'b0;
             data_load <= '0;
             for (int p = 0; p < 4; p++) data_target[p] <= 7'd64;
         end else begin
             data_load <= '0;
             target_written <= 1'b0;
+            pull_entry <= 1'b0;
             measure_restart <= 1'b0;
             if (retry_count != '0) retry_count <= retry_count - 19'd1;
             if (rate_timer != '0) rate_timer <= rate_timer - 19'd1;
@@ -733,7 +736,11 @@ module link_rx #(
                             rate_decided <= 1'b1;
                             link_rate <= class_rate;
                             rate_unsupported <= 1'b0;
-                            if (class_rate == local_rate) state <= PULL_IN;
+                            if (class_rate == local_rate) begin
+                                state <= PULL_IN;
+                                retry_count <= 19'(RETRY_CLOCKS);
+                                pull_entry <= 1'b1;
+                            end
                         end else if (rate_timer_done) begin
                             training_failed <= 1'b1;
                             measure_restart <= 1'b1;
@@ -749,6 +756,8 @@ module link_rx #(
                         end
                     end
 
+                    // Give up a pull-in that outlasts the retry interval,
+                    // since a link beyond the VCXO pull never locks
                     PULL_IN: begin
                         if (rate_mismatch) begin
                             state <= RATE_WAIT;
@@ -763,6 +772,9 @@ module link_rx #(
                             data_load <= '1;
                             target_written <= 1'b1;
                             for (int p = 0; p < 4; p++) data_target[p] <= '0;
+                        end else if (retry_due && !pull_entry) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
                         end
                     end
 
@@ -883,11 +895,13 @@ module link_rx #(
                         end
                     end
 
+                    // Count a failed line check as a bad line, because a
+                    // slipped pair can spare every timing word
                     LOCKED: begin
                         if (line_done) begin
-                            if (line_good) bad_lines <= '0;
-                            else           bad_lines <= bad_lines + 2'd1;
-                            if (!line_good && bad_lines == 2'(LOSS_LINES - 1)) state <= LOST;
+                            if (line_sound) bad_lines <= '0;
+                            else            bad_lines <= bad_lines + 2'd1;
+                            if (!line_sound && bad_lines == 2'(LOSS_LINES - 1)) state <= LOST;
                         end
                         if (!phase_locked || rate_mismatch) state <= LOST;
                     end

@@ -66,6 +66,7 @@ struct LinkSource {
     int64_t flipped_index = -1;
     int imitation_column = -1;
     int imitation_every = 1;
+    uint32_t payload_mask = 0x3FFFFFFFu;
     std::deque<std::pair<int64_t, int>> eavs;
     uint32_t seed = 1;
 
@@ -117,7 +118,7 @@ struct LinkSource {
         } else if (position == length - 1921) {
             word = control_word(0, uint32_t(field) << 27 | uint32_t(blank) << 26 | 1u << 25);
         } else {
-            uint32_t payload = blank ? (64u << 20 | 512u << 10 | 64u) : noise() & 0x3FFFFFFFu;
+            uint32_t payload = blank ? (64u << 20 | 512u << 10 | 64u) : noise() & payload_mask;
             int column = position - (length - 1920) - imitation_column;
             if (!blank && imitation_column >= 0 && line % imitation_every == 0 && column >= 0 && column < 3)
                 payload = imitation(column);
@@ -825,6 +826,97 @@ bool test_same_bit_any_phase(uint64_t seed) {
     return result.pass;
 }
 
+// Slip data pair 2 by one bit late. With bit 23 clear in every active word the
+// EAV, line number and SAV still read whole, so only the line check sees it.
+bool test_pair_slip(uint64_t seed) {
+    Result result;
+    Bench bench(seed);
+    set_skew(bench);
+    bench.link.payload_mask = 0x3F7FFFFFu;
+    bench.link.start(1, 2, 650.0);
+    double lock_ms;
+    result.expect(lock_from(bench, lock_ms), "receiver locks");
+    bench.run_ps(4 * 29.66e6);
+    bench.timing_pulses = 0;
+
+    // Delay pair 2 by one unit interval
+    double line_ps = line_length(1) * bench.pixel_ps();
+    bench.link.skew_ps[2] += bench.link.period_ps / 8;
+    double slipped = bench.now_ps;
+    bool lost = bench.run_until([&] { return !bench.top->rx_locked; }, 12 * line_ps);
+    double lines = (bench.now_ps - slipped) / line_ps;
+    std::printf("    lock %s %.2f lines after the slip, %ld timing errors, %ld line check errors\n",
+                lost ? "lost" : "kept", lines, bench.timing_pulses, bench.crc_pulses);
+    result.expect(lost && lines <= 4.2, "slipped pair ends the lock within a partial line and three more");
+    bench.run_ps(0.2e9);
+    result.expect(bench.top->holdover != 0, "genlock holds over");
+
+    // Train again with the slip in place
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks again with the slip taken up");
+    std::printf("    relock %.2f ms after the loss, pair 2 tap %d\n", lock_ms, (bench.top->data_tap >> 14) & 0x7F);
+    result.expect(lock_ms <= 10.0, "relock within the 10 ms train and pull-in budget");
+    long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
+    bench.run_ps(10 * line_ps);
+    result.expect(bench.rx_mismatches == mismatches && bench.rx_checked > checked + 10000,
+                  "received words equal the sent words");
+    return result.pass;
+}
+
+// Hold the link beyond the VCXO pull, then bring it back to the centre, which
+// is a pull-in step of about 50 ppm. The lock must hold once it is reported.
+bool test_beyond_pull(uint64_t seed) {
+    Result result;
+    Bench bench(seed);
+    set_skew(bench);
+    bench.link.start(1, 0, 1300.0);
+    double lock_ms;
+    result.expect(lock_from(bench, lock_ms), "receiver locks at the centre");
+    for (double beyond : {-56.0, 56.0}) {
+        bool locked = false, phase = false, unsupported = false;
+        auto watch = [&] {
+            locked |= bench.top->rx_locked != 0;
+            phase |= bench.top->phase_locked != 0;
+            unsupported |= bench.top->rate_unsupported != 0;
+        };
+        std::printf("    link at %+.0f ppm\n", beyond);
+        bench.link.start(1, beyond, bench.now_ps + 430.0);
+        double moved = bench.now_ps;
+        bench.run_until([&] { return !bench.top->rx_locked; }, 1e9);
+        bool told = bench.run_until([&] { watch(); return bench.top->training_failed != 0; }, 12e9);
+        double told_ms = ms(bench.now_ps - moved);
+        std::printf("    training failed %s %.2f ms after the move, steering %u\n", told ? "reported" : "not reported",
+                    told_ms, bench.top->steering);
+        result.expect(told && told_ms <= 2.0 + 2.1 + 4.0 + 0.1, "failed pull-in reported within qualify, rate and 4 ms");
+
+        // Count the attempts over 12 ms
+        int attempts = 0;
+        bool pulling_before = bench.top->holdover == 0;
+        bench.run_until([&] {
+            watch();
+            bool pulling = bench.top->holdover == 0;
+            if (pulling && !pulling_before) attempts++;
+            pulling_before = pulling;
+            return false;
+        }, 12e9);
+        std::printf("    %d pull-in attempts in 12 ms, steering %u\n", attempts, bench.top->steering);
+        result.expect(attempts >= 2, "pull-in retried while the link stays beyond the pull");
+        result.expect(bench.top->steering == (beyond > 0 ? 65535 : 0), "steering at its limit on the side of the link");
+        result.expect(!locked && !phase && !unsupported && bench.top->training_failed,
+                      "no lock, no phase lock, rate supported, failure still reported");
+
+        // Return to the centre
+        bench.link.start(1, 0, bench.now_ps + 430.0);
+        result.expect(lock_from(bench, lock_ms, 20), "receiver locks at the centre again");
+        std::printf("    locked %.2f ms after the return, steering %u\n", lock_ms, bench.top->steering);
+        result.expect(lock_ms <= 12.03, "lock within 2 ms qualify, 10 ms pull-in and one line");
+        result.expect(!bench.top->training_failed, "training failure cleared");
+        bool dropped = bench.run_until([&] { return !bench.top->rx_locked; }, 10e9);
+        std::printf("    %s, steering %u\n", dropped ? "lock lost again" : "lock held for 10 ms", bench.top->steering);
+        result.expect(!dropped, "lock held for 10 ms after the pull-in step");
+    }
+    return result.pass;
+}
+
 // Feed the output checker a corrupted line check so that its failure is seen
 bool test_checker_catches_errors(uint64_t seed) {
     Result result;
@@ -858,6 +950,8 @@ int main(int argc, char** argv) {
         {"imitated_eav_every_line", test_imitated_eav_every_line},
         {"imitated_eav_every_fourth_line", test_imitated_eav_every_fourth_line},
         {"same_bit_any_phase", test_same_bit_any_phase},
+        {"pair_slip", test_pair_slip},
+        {"beyond_pull", test_beyond_pull},
         {"checker_catches_errors", test_checker_catches_errors},
     };
     uint64_t seed = 1;
