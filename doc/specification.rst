@@ -597,8 +597,8 @@ supported rate, and is decided again every 4 ms. The rules and figures are in
 :doc:`spec/genlock`, "Link rate".
 
 When the clock pair stops (fewer than 60 or more than 68 edges in 64 pixel
-clocks) or three lines in a row have bad timing words, the receiver declares
-the link lost. Genlock then holds its integral and drops the proportional
+clocks) or three lines in a row have bad timing words or a failed line check,
+the receiver declares the link lost. Genlock then holds its integral and drops the proportional
 term, so the steering word keeps its last filtered value, the background is
 replaced by black with key zero, and the raster runs on. When the link
 returns, the sequence below runs against a budget of 2 ms to qualify, 10 ms to
@@ -614,14 +614,17 @@ train and pull in, and one line to re-phase, which is well inside two fields
    Rate                              One window of 65,536 clocks and five    2.1 ms
                                      lines, repeated once after a change of
                                      rate select
-   Pull in                           Phase lock, including 0.22 ms quiet     2.9 ms
+   Pull in                           Phase lock, including 0.22 ms quiet,    2.9 ms
+                                     given up after 4 ms
    Sweep the data delays             64 steps of 2 taps                      2.5 ms at 50
    Park and verify                   4 good lines                            0.2 ms
    Re-phase                          Next input line number                  one line
    ================================  ======================================  ===============
 
 A training attempt that fails is retried 4 ms after the start of the previous
-attempt for as long as the clock pair stays qualified. The interval is fixed,
+attempt for as long as the clock pair stays qualified. A pull-in that has not
+reached phase lock after 4 ms, as with a link beyond the VCXO pull, is a failed
+attempt and is retried at once with a new rate decision. The interval is fixed,
 so a link whose clock returns long before its data still relocks within two
 fields of the data's return. STATUS bit 4 (training failed) is set after
 every failed attempt and cleared by a lock.

@@ -88,7 +88,8 @@ sequence after the clock pair returns.
    Rate                              One window of 65,536 clocks and five    2.1 ms
                                      lines, repeated once after a change of
                                      rate select
-   Pull in                           Phase lock, including 0.22 ms quiet     2.9 ms
+   Pull in                           Phase lock, including 0.22 ms quiet,    2.9 ms
+                                     given up after 4 ms
    Sweep the data delays             64 steps of 2 taps, each a line and     2.5 ms at 50
                                      a training burst long
    Park and verify                   4 good lines                            0.2 ms
@@ -102,9 +103,11 @@ ppm between the link and the free-running VCXO. The unit tests below measure
 the whole sequence on the RTL.
 
 A training attempt that fails (no eye on some pair, bad timing words while
-verifying, or verification still running 4 ms after the attempt started) is
-retried 4 ms after the start of the previous attempt, for as long as the clock
-pair stays qualified. Every retry decides the rate again first, so a line
+verifying, or verification still running 4 ms after the sweep started) is
+retried 4 ms after the start of the sweep, for as long as the clock pair stays
+qualified. A pull-in that has not reached phase lock 4 ms after it started is
+a failed attempt too. It is retried at once, and the rate is decided again
+first, with genlock on holdover for that time. Every retry decides the rate again first, so a line
 length that changed during training is caught. The interval is fixed, never
 growing, because a link whose clock returns long before its data must still
 relock within two fields of the data's return. The worst case is 4 ms to the
@@ -241,18 +244,20 @@ Holdover and loss
 
 The receiver declares the clock lost when a window of 64 pixel clocks holds
 fewer than 60 or more than 68 rising edges, which takes less than 2 us. It
-declares the data lost after three lines in a row with a bad EAV, line number
-or SAV, or when genlock loses phase lock. On either loss, genlock holds its
-integral and drops the proportional term, so the steering word keeps its last
-filtered value, and the raster runs on at the held frequency. The loop, its
-integral and the steering output are reset only at power-on.
+declares the data lost after three lines in a row with a bad EAV, line
+number, SAV or line check, or when genlock loses phase lock. On either loss,
+genlock holds its integral and drops the proportional term, so the steering
+word keeps its last filtered value, and the raster runs on at the held
+frequency. The loop, its integral and the steering output are reset only at
+power-on.
 
-A line whose line check fails also counts as a bad line, so that a fault
-that spares the timing words still ends the lock. A slip of data pair 2 by
-one bit, for example, damages every active word but leaves the timing words
-of the vertical blanking lines whole, because their bits 23:16 and those of
-the words before them are zero. Without the rule, whether such a slip ends
-the lock would depend on the picture.
+The line check counts because a fault can spare the timing words. A slip of
+data pair 2 by one bit, for example, damages every active word but leaves the
+timing words of the vertical blanking lines whole, because their bits 23:16
+and those of the words before them are zero. Without the line check, whether
+such a slip ends the lock would depend on the picture. The check word of a
+line covers the active words of the line before, so a slip ends the lock at
+the end of the third line after the one in which it happened.
 
 Faults on one data pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,8 +294,8 @@ stop at their limits (GENLOCK reads 65,535 for a fast link and 0 for a slow
 one), the clock pair's edge keeps moving through the word, and genlock never
 reports phase lock. A pull-in that has not reached phase lock 4 ms after it
 started therefore counts as a failed training attempt. STATUS bit 4 is set,
-genlock holds over at the limit, and the attempt is retried as given in "Lock
-time". The outputs keep their raster at the limit of the pull. Link locked
+genlock holds over at the limit while the rate is decided again, and the next
+pull-in starts about 1 ms later, as given in "Lock time". The outputs keep their raster at the limit of the pull. Link locked
 stays low, and bit 11 stays clear because the rate is supported. When the
 link comes back inside the pull, the next attempt locks without any action
 from the host.
