@@ -387,8 +387,9 @@ pixel path. A C++ model serializes the mixer's link bit by bit with skews of
 +120, -210, +330 and -60 ps on the data pairs and 25 ps of sampling jitter,
 models the DELAYF taps, the VCXO with its RC filter, and a right SCLK at its
 own phase, and rebuilds and checks both transmitters' words. The figures below
-come from that run on seed 1 at commit 2e866ea, and those of the two imitation
-tests from commit 8faa8e8, where every other test gave the same figures.
+come from that run on seed 1 at commit 2e866ea, those of the two imitation
+tests from commit 8faa8e8 and those of ``pair_slip`` and ``beyond_pull`` from
+commit a24b3bf, where every other test gave the same figures.
 
 .. table:: Unit test results
 
@@ -431,6 +432,14 @@ tests from commit 8faa8e8, where every other test gave the same figures.
    same_bit_any_phase                Six starts across the word and VCXO offsets of -18 to
                                      +15 ppm, every lock at bit 0 and tap 96 to 97, delay
                                      spread 11 ps, clean lag 0.9 to 6.1 ns
+   pair_slip                         Pair 2 one bit late with every timing word whole: lock
+                                     lost 4.0 lines after the slip on the line check alone,
+                                     relock 4.34 ms after the loss with pair 2 at tap 7,
+                                     words equal to the source
+   beyond_pull                       Link at -56 and +56 ppm for 12 ms each: training failed
+                                     6.01 ms after the move, 3 pull-in attempts in 12 ms,
+                                     steering at the limit, no lock. Back at the centre:
+                                     lock 5.93 and 6.05 ms after the return, held for 10 ms
    checker_catches_errors            A planted line check fault in the output checker is
                                      reported
    ================================  ===========================================================

@@ -69,3 +69,52 @@ The returns from a limit are the largest pull-in steps of the group (50 to 95 pp
 ## Not run or not checked
 
 `make tbtop-cases-full` was not run as a whole, because its other groups take several hours on the shared machine. The three link groups and the plants were run alone from the same binary with the target's arguments, and `tb/top/tally.py` was run over their logs. The fast build was not run with the new source faults. The header search with pair 3 one bit off, which the early slip relies on, was seen to decide the rate but was not checked apart.
+
+## Receiver fixes
+
+Two of the misses above were faults of `link_rx`, and both are fixed in the receiver alone. In the locked state a line now counts as bad when its EAV, line number, SAV or line check fails, so a fault that spares the timing words still ends the lock three lines later. The pull-in state loads the retry counter on entry, and a pull-in that has not reached phase lock 4 ms later is a failed training attempt. It sets STATUS bit 4 and goes through the retry wait, which at once decides the rate again with genlock on holdover and then pulls in once more. A link beyond the VCXO pull is therefore retried about every 4.9 ms, and a link that comes back inside the pull is taken by the next attempt. Genlock is unchanged, and `crc_error` and `parity_error` still reach no register.
+
+The link unit bench gained two cases, seen to fail on the receiver of commit 85bc91e and to pass on the fixed one. `pair_slip` delays pair 2 by one bit in a link whose active words have bit 23 clear, so that every timing word stays whole. `beyond_pull` holds the link at -56 and then +56 ppm for 12 ms each and returns it to the centre after each.
+
+```
+    lock kept 12.00 lines after the slip, 0 timing errors, 11 line check errors
+    slipped pair ends the lock within a partial line and three more FAILED
+    training failed not reported 12.00 ms after the move, steering 0
+    failed pull-in reported within qualify, rate and 4 ms      FAILED
+```
+
+| Unit case | Receiver of 85bc91e | Fixed receiver |
+|---|---|---|
+| pair_slip: loss after the slip | kept over 12 lines | 4.00 lines |
+| pair_slip: relock with the slip in place | not reached | 4.34 ms, pair 2 at tap 7 |
+| beyond_pull: training failed at -56 ppm | never | 6.01 ms after the move |
+| beyond_pull: pull-in attempts in 12 ms | 0 | 3 |
+| beyond_pull: lock after the return from -56 ppm | 12.25 ms | 5.93 ms |
+| beyond_pull: lock after the return from +56 ppm | 6.41 ms | 6.05 ms |
+
+Every other unit case gave the same figures as before (lock 6.70 ms, relock 5.76 ms, clock before data 6.01 ms and 2.67 ms, rate change 7.08 ms and 6.91 ms). `make link-test link-test-planted link-lint clock-skew-test` passed.
+
+At the top level, on the CI build of the fixed receiver, seed 1, the slip of pair 2 now ends the lock, and the rest of the case runs. The card lost the lock, relocked 5.56 ms after the slip with pair 2 moved from tap 42 to tap 8, compared two fields exact, and relocked once more when the pair was put back. `links_pairs` gave 8 passed and 0 failed.
+
+```
+tb_top:   pair 2 late by a bit: link lost and holdover (STATUS 0x0000030e)     ok
+tb_top:   pair 2 late by a bit: locked 5.56 ms after the change (STATUS 0x00000707)     ok
+tb_top:   pair 2 late by a bit: link 0 bit-exact (0 wrong)                     ok
+tb_top:   training failed reported beyond the pull range (STATUS 0x00000316)     ok
+```
+
+In `links_range` every beyond-the-pull case now reports the failed attempts with STATUS bit 4, and the outputs stay inside the pull. The return from the upper limit to -45 ppm locked after 10.77 ms instead of 17.01 ms, because the attempt no longer waits in pull-in for the integral to come back from the limit.
+
+## Loss after the return from the lower limit
+
+The return from the lower steering limit to the VCXO centre at 59.94 still loses the lock, with the fixed receiver too. Genlock reported phase lock 62.967 ms into the run, the receiver locked 7.36 ms after the return, and it lost the lock 2.22 ms later.
+
+```
+tb_top:   genlock phase locked at 62.967 ms, error 1 taps, steering 31816
+tb_top:   receiver locked at 65.280 ms
+tb_top:   receiver lost at 67.504 ms
+tb_top:   genlock phase unlocked at 67.504 ms, error -13 taps, steering 34148
+harness: link 0 word 44280: got 0x3c14ce2b, expected 0xbc14be03
+```
+
+The log does not support the earlier reading that the error passed 32 taps. At the loss the error was -13 taps, and the steering (34,148) matches a settled integral near 32,650 plus the proportional term of -13 taps. The first wrong words of the comparison differ from the expected ones only in bits 15:0 and in their parity. That points to data pairs 0 and 1 sampled wrongly while the receiver was still locked, not to the black of a lost link. The likely cause is that the data delays were swept while the clock phase still moved after the large pull-in step, so the pairs were parked off the centres of their eyes, and the later wander of the clock phase (the mixer drifts ±3 ppm over 3 ms) took pairs 0 and 1 out of their eyes. The line checks then failed and the receiver declared the data lost. This was not confirmed with a trace of the data taps, and no change to the lock qualification was tried, because a test of it needs the whole `links_range` group again. The miss stays listed with this cause.

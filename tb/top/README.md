@@ -117,7 +117,7 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 
 The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
 
-Three of the cases miss the specification and are listed in `known_misses.txt`: the slip of pair 2 keeps the lock, no failed attempt is reported beyond the pull range, and the lock is lost again after the return from the lower steering limit. The run record "Link limit case runs" gives their causes.
+One of the cases misses the specification and is listed in `known_misses.txt`: the lock is lost again about 2.2 ms after the return from the lower steering limit. The run record "Link limit case runs" gives its cause and the fixes of the two misses that were listed before it.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
