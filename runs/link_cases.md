@@ -103,7 +103,22 @@ tb_top:   pair 2 late by a bit: link 0 bit-exact (0 wrong)                     o
 tb_top:   training failed reported beyond the pull range (STATUS 0x00000316)     ok
 ```
 
-In `links_range` every beyond-the-pull case now reports the failed attempts with STATUS bit 4, and the outputs stay inside the pull. The return from the upper limit to -45 ppm locked after 10.77 ms instead of 17.01 ms, because the attempt no longer waits in pull-in for the integral to come back from the limit.
+In `links_range` every beyond-the-pull case now reports the failed attempts with STATUS bit 4, and the outputs stay inside the pull. The return from the upper limit to -45 ppm locked after 10.77 ms instead of 17.01 ms, because the attempt no longer waits in pull-in for the integral to come back from the limit. The change to 50 fields no longer meets a receiver that is still relocking, and it passed. The group gave 11 passed and 1 failed, and the two failed checks are those of the return from the lower limit below.
+
+| Case | Rate | Lock before the fix | Lock with the fix | Compared |
+|---|---|---|---|---|
+| +45 ppm | 59.94 | 7.16 ms | 7.16 ms | exact |
+| +56 ppm, then -45 ppm | 59.94 | 17.01 ms after the return | 10.77 ms after the return | exact |
+| -56 ppm, then centre | 59.94 | 7.20 ms, lost 2.22 ms later | 7.36 ms, lost 2.22 ms later | 15,153 words wrong on the program |
+| Rate change to 50 | 50 | still relocking at the change (miss) | 12.70 ms | exact |
+| -45 ppm | 50 | 8.39 ms | 11.59 ms | exact |
+| -56 ppm, then +45 ppm | 50 | 11.49 ms after the return | 11.59 ms after the return | exact |
+| +56 ppm, then centre | 50 | not recorded | 8.28 ms after the return | exact |
+| Rate change to 59.94 | 59.94 | not recorded | 7.28 ms | exact |
+
+The lock at -45 ppm at 50 took 3.2 ms longer than before. That fits a first pull-in that ran past the 4 ms limit and a second attempt that locked, but the run logs no receiver state, so this is not shown. The 2.9 ms pull-in figure of the genlock guide comes from a model at 45 ppm, and the top-level VCXO starts such a step from further away, so the 4 ms limit may be short for the largest steps inside the pull. Every lock stayed within two fields.
+
+`tb/top/tally.py` over `links_pairs` and `links_range` gave 19 passed and 0 failed with 2 known misses. The groups ran from one CI build with the arguments of `make tbtop-cases-full` and took 72 and 162 ms of simulated time.
 
 ## Loss after the return from the lower limit
 
@@ -118,3 +133,15 @@ harness: link 0 word 44280: got 0x3c14ce2b, expected 0xbc14be03
 ```
 
 The log does not support the earlier reading that the error passed 32 taps. At the loss the error was -13 taps, and the steering (34,148) matches a settled integral near 32,650 plus the proportional term of -13 taps. The first wrong words of the comparison differ from the expected ones only in bits 15:0 and in their parity. That points to data pairs 0 and 1 sampled wrongly while the receiver was still locked, not to the black of a lost link. The likely cause is that the data delays were swept while the clock phase still moved after the large pull-in step, so the pairs were parked off the centres of their eyes, and the later wander of the clock phase (the mixer drifts ±3 ppm over 3 ms) took pairs 0 and 1 out of their eyes. The line checks then failed and the receiver declared the data lost. This was not confirmed with a trace of the data taps, and no change to the lock qualification was tried, because a test of it needs the whole `links_range` group again. The miss stays listed with this cause.
+
+The receiver was placed and routed alone as `make link-ooc` does it (seed 1, 200 MHz target), before and after the fixes. It grows by 27 LUTs and one flip-flop and stays at the 180 MHz that the README lists as short of its target.
+
+| `link_rx` out of context | Commit 85bc91e | Fixed receiver |
+|---|---|---|
+| TRELLIS_COMB | 2,514 | 2,541 |
+| TRELLIS_FF | 1,171 | 1,172 |
+| Pixel clock | 180.05 MHz | 179.21 MHz |
+
+### Not run or not checked
+
+The CI groups and CI case groups were run one by one from the same build, not through `make tbtop-test` and `make tbtop-cases`. Those that ran are listed in the tally below. The other groups of `make tbtop-cases-full` (the random returns of `cases_rephase_2` to `_4`, `cases_rate` and `links_aligner`) were not run, and of its link plants only 42 and 44 were. The whole card was not synthesized or placed with the fixes.
