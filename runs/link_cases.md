@@ -144,4 +144,13 @@ The receiver was placed and routed alone as `make link-ooc` does it (seed 1, 200
 
 ### Not run or not checked
 
-The CI groups and CI case groups were run one by one from the same build, not through `make tbtop-test` and `make tbtop-cases`. Those that ran are listed in the tally below. The other groups of `make tbtop-cases-full` (the random returns of `cases_rephase_2` to `_4`, `cases_rate` and `links_aligner`) were not run, and of its link plants only 42 and 44 were. The whole card was not synthesized or placed with the fixes.
+The CI groups, the two delay seeds, the three CI plants and the CI case groups were run one at a time from the same CI build with the arguments of `make tbtop-test` and `make tbtop-cases`, three at once, and `tb/top/tally.py` was run over their logs as the targets run it. The targets themselves were not run.
+
+| Groups | Tally |
+|---|---|
+| play, resets_bd, resets_mp, resets_first, link, cueloop, delay seeds 2 and 3, plants scoreboard, memory and resetport | 50 passed, 0 failed, every plant caught, program delay spread 18 ps |
+| cases_commands, cases_faults, cases_protocol, cases_rephase, cases_commit, cases_unsupported, coverage | 43 passed, 0 failed |
+| links_pairs, links_range | 19 passed, 0 failed, 2 known misses |
+| Link plants 42 and 44 | both caught (pair 3 back in place: link lost and holdover, locked after the return at +45 ppm) |
+
+The other groups of `make tbtop-cases-full` (`cases_rephase_2` to `_4`, `cases_rate` and `links_aligner`) and the link plants 41, 43 and 45 were not run. The whole card was not synthesized or placed with the fixes.
