@@ -106,9 +106,9 @@ A training attempt that fails (no eye on some pair, bad timing words while
 verifying, or verification still running 4 ms after the sweep started) is
 retried 4 ms after the start of the sweep, for as long as the clock pair stays
 qualified. A pull-in that has not reached phase lock 4 ms after it started is
-a failed attempt too. It is retried at once, and the rate is decided again
-first, with genlock on holdover for that time. Every retry decides the rate again first, so a line
-length that changed during training is caught. The interval is fixed, never
+a failed attempt too, and it is retried at once. Every retry decides the rate
+again first, with genlock on holdover, so a line length that changed during
+training is caught. The interval is fixed, never
 growing, because a link whose clock returns long before its data must still
 relock within two fields of the data's return. The worst case is 4 ms to the
 next attempt, five lines for the rate, the pull-in quiet time and one attempt
@@ -295,8 +295,8 @@ one), the clock pair's edge keeps moving through the word, and genlock never
 reports phase lock. A pull-in that has not reached phase lock 4 ms after it
 started therefore counts as a failed training attempt. STATUS bit 4 is set,
 genlock holds over at the limit while the rate is decided again, and the next
-pull-in starts about 1 ms later, as given in "Lock time". The outputs keep their raster at the limit of the pull. Link locked
-stays low, and bit 11 stays clear because the rate is supported. When the
+pull-in starts about 1 ms later, as given in "Lock time". The outputs keep
+their raster at the limit of the pull. Link locked stays low, and bit 11 stays clear because the rate is supported. When the
 link comes back inside the pull, the next attempt locks without any action
 from the host.
 
