@@ -69,10 +69,15 @@ module flash_writer #(
     // Decode the held address and data a clock before the write
     // The packet decoder holds both for at least two clocks before it strobes a
     // write, so these registers already see the write's own address and data,
-    // and the decode stays off the path from the decoder across the die.
+    // and the sequencer's start and refusal take only their decoded flags.
     logic       command_selected, address_selected, reload_selected, key_matched;
     logic [7:0] held_opcode;
     logic [8:0] held_length;
+    logic       opcode_known;
+    logic       opcode_has_address;
+    logic       opcode_writes_data;
+    logic       opcode_reads_data;
+    logic       opcode_modifies;
 
     always_ff @(posedge clk_memory) begin
         command_selected <= flash_register_address == ADDRESS_COMMAND;
@@ -82,36 +87,42 @@ module flash_writer #(
         held_opcode      <= flash_register_write_data[7:0];
         held_length      <= flash_register_write_data[24:16] > 9'd256 ? 9'd256
                                                                      : flash_register_write_data[24:16];
+        known_opcode     <= opcode_known;
+        new_has_address  <= opcode_has_address;
+        new_writes_data  <= opcode_writes_data;
+        new_reads_data   <= opcode_reads_data;
+        new_modifies     <= opcode_modifies;
     end
 
     assign new_opcode = held_opcode;
     assign new_length = held_length;
 
+    // Classify the opcode on its way into the held registers
     always_comb begin
-        known_opcode    = 1'b1;
-        new_has_address = 1'b0;
-        new_writes_data = 1'b0;
-        new_reads_data  = 1'b0;
-        new_modifies    = 1'b0;
-        case (new_opcode)
+        opcode_known       = 1'b1;
+        opcode_has_address = 1'b0;
+        opcode_writes_data = 1'b0;
+        opcode_reads_data  = 1'b0;
+        opcode_modifies    = 1'b0;
+        case (flash_register_write_data[7:0])
             OPCODE_READ: begin
-                new_has_address = 1'b1;
-                new_reads_data  = 1'b1;
+                opcode_has_address = 1'b1;
+                opcode_reads_data  = 1'b1;
             end
             OPCODE_READ_STATUS, OPCODE_READ_ID:
-                new_reads_data = 1'b1;
+                opcode_reads_data = 1'b1;
             OPCODE_WRITE_ENABLE, OPCODE_WRITE_DISABLE, OPCODE_RELEASE: ;
             OPCODE_PAGE_PROGRAM: begin
-                new_has_address = 1'b1;
-                new_writes_data = 1'b1;
-                new_modifies    = 1'b1;
+                opcode_has_address = 1'b1;
+                opcode_writes_data = 1'b1;
+                opcode_modifies    = 1'b1;
             end
             OPCODE_ERASE_4K, OPCODE_ERASE_32K, OPCODE_ERASE_64K: begin
-                new_has_address = 1'b1;
-                new_modifies    = 1'b1;
+                opcode_has_address = 1'b1;
+                opcode_modifies    = 1'b1;
             end
             default:
-                known_opcode = 1'b0;
+                opcode_known = 1'b0;
         endcase
     end
 
