@@ -148,9 +148,16 @@ module clock_reset (
     logic board_reset;
     assign board_reset = ~reset_n;
 
+    // Drive the pixel reset on a global line
+    // The reset reaches 2,288 flip-flops across the top of the die, and on
+    // general routing its tree stalled the router on some seeds. Its release
+    // is bounded from the routed delays, because the clock tree hides it from
+    // the timing analysis.
+    logic pixel_reset_local;
     reset_synchronizer pixel_sync (
-        .clk(pixel_clk), .async_reset(board_reset | ~left_locked | request_q[0]), .sync_reset(pixel_reset)
+        .clk(pixel_clk), .async_reset(board_reset | ~left_locked | request_q[0]), .sync_reset(pixel_reset_local)
     );
+    DCCA pixel_reset_buffer (.CLKI(pixel_reset_local), .CE(1'b1), .CLKO(pixel_reset));
     reset_synchronizer left_sclk_sync (
         .clk(left_sclk), .async_reset(board_reset | ~left_locked), .sync_reset(left_sclk_reset)
     );
