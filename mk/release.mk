@@ -11,7 +11,7 @@ ECP5_SHARE := $(shell yosys-config --datdir)/ecp5
 RELEASE_MODELS := $(filter-out %/EHXPLLL.sv,$(sort $(wildcard tb/models/ecp5/*.sv))) tb/xcheck/EHXPLLL.v
 NETLIST_MODELS := $(filter-out %/BB.sv,$(RELEASE_MODELS))
 
-.PHONY: release release-timing release-seeds release-summary release-crossings release-checks \
+.PHONY: release release-timing release-seeds release-summary release-crossings release-reset release-reset-bad release-checks \
 	endpoint-report release-bitstream release-xcheck release-xcheck-bad release-netlist release-netlist-bad \
 	release-coverage coverage-runs release-selftest release-golden release-update-image release-images \
 	release-field-update
@@ -19,7 +19,7 @@ NETLIST_MODELS := $(filter-out %/BB.sv,$(RELEASE_MODELS))
 FULL_TARGETS += release
 TEST_TARGETS += release-selftest
 
-RELEASE_STEPS := release-summary release-crossings release-checks release-bitstream release-xcheck \
+RELEASE_STEPS := release-summary release-crossings release-reset release-reset-bad release-checks release-bitstream release-xcheck \
 	release-xcheck-bad release-netlist release-netlist-bad release-coverage release-images release-field-update
 
 # The full-length simulations take hours, so they run side by side and beside the other steps
@@ -54,7 +54,7 @@ release:
 	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
 	echo "release: PASS, every step passed"
 
-release-timing: release-summary release-crossings release-checks release-bitstream
+release-timing: release-summary release-crossings release-reset release-reset-bad release-checks release-bitstream
 
 # Place and route every seed side by side
 release-seeds: $(RELEASE_NETLIST)
@@ -86,6 +86,47 @@ release-crossings: release-seeds
 	fi
 	@set -o pipefail; python3 scripts/check_crossings.py $(RELEASE_COMMITTED)/report.json \
 		constraints/crossings.tsv --clock-arrival $(RELEASE_ARRIVAL) | tee $(RELEASE_PNR)/crossings.log
+
+# Bound the release of the pixel reset on every seed. The net runs on a global
+# line, which nextpnr times as zero delay, so the routed pips are read instead.
+RESET_CELLS := $(dir $(shell command -v ecppack))../share/trellis/database/ECP5/timing/speed_8/cells.json
+RESET_SEED_DIRS := $(addprefix $(RELEASE_PNR)/seed,$(RELEASE_SEEDS))
+
+define reset_arrival
+	{ sha256sum $(1)/routed.json scripts/reset_arrival.py; nextpnr-ecp5 --version 2>&1; } > $(1)/reset_arrival.sha256.new; \
+	if cmp -s $(1)/reset_arrival.sha256.new $(1)/reset_arrival.sha256 && [ -f $(1)/reset_arrival.json ]; then \
+		rm $(1)/reset_arrival.sha256.new; \
+	else \
+		rm -f $(1)/reset_arrival.json; \
+		RESET_ARRIVAL_OUT=$(1)/reset_arrival.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+			--json $(1)/routed.json --run scripts/reset_arrival.py > $(1)/reset_arrival.log 2>&1; \
+		grep '^reset_arrival' $(1)/reset_arrival.log; \
+		[ -f $(1)/reset_arrival.json ] && mv $(1)/reset_arrival.sha256.new $(1)/reset_arrival.sha256; \
+	fi
+endef
+
+release-reset: release-seeds
+	@failed=""; for seed in $(RELEASE_SEEDS); do \
+		directory=$(RELEASE_PNR)/seed$$seed; \
+		echo "release: pixel reset release on seed $$seed"; \
+		if [ ! -s $$directory/routed.json ]; then echo "release: FAIL seed $$seed has no routed netlist"; \
+			failed="$$failed $$seed"; continue; fi; \
+		$(call reset_arrival,$$directory); \
+		python3 scripts/check_reset_release.py $$directory/reset_arrival.json $$directory/report.json \
+			--cells $(RESET_CELLS) | tee $$directory/reset_release.log | grep -v 'FAIL .* misses'; \
+		grep -q '^check_reset_release: PASS' $$directory/reset_release.log || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL pixel reset release on seed(s)$$failed"; exit 1; fi
+
+# A period of 2 ns must fail the check on the committed seed
+release-reset-bad: release-reset
+	@echo "release: pixel reset release on seed $(RELEASE_SEED) with a planted 2 ns period"
+	@if python3 scripts/check_reset_release.py $(RELEASE_COMMITTED)/reset_arrival.json $(RELEASE_COMMITTED)/report.json \
+		--cells $(RESET_CELLS) --period 2.0 > $(RELEASE_PNR)/reset_release_bad.log; then \
+		echo "release: FAIL the reset check passed a 2 ns period"; exit 1; fi
+	@grep -q 'FAIL .* misses recovery' $(RELEASE_PNR)/reset_release_bad.log \
+		|| { echo "release: FAIL the planted period gave no recovery miss"; cat $(RELEASE_PNR)/reset_release_bad.log; exit 1; }
+	@echo "release: caught: $$(grep -m1 'worst recovery' $(RELEASE_PNR)/reset_release_bad.log | sed 's/^check_reset_release: //')"
 
 # Check pins, clocks and I/O registers, and draw the committed placement
 release-checks: release-seeds
