@@ -113,3 +113,50 @@ FIFO is flushed on both sides when either side is reset.
 
 The CLKDIVF dividers are held in reset while their PLL is out of lock, and the
 SCLK aligner runs again after each release of the left SCLK reset.
+
+Pixel reset on a global line
+----------------------------
+
+``pixel_reset`` reaches about 2,400 flip-flops across the top of the die, and
+on general routing its tree stalled the router on some seeds. Its synchronizer
+output (``pixel_reset_local``) therefore drives a DCCA
+(``clocks.pixel_reset_buffer``), and nextpnr puts the DCCA output on global
+line 7. The clocks take globals 0 to 6, so no other reset can be moved the
+same way. Almost every user takes the reset on the LSR pin of its flip-flop
+as a synchronous reset, and two LUT inputs form the flush of a lane output
+FIFO and the decode-domain lane reset.
+
+nextpnr still times the path from the synchronizer through the DCCA to every
+LSR pin, but it counts the DCCA and the global line as zero delay. The release
+flow bounds the path on every routed seed instead (``make release-reset``).
+``scripts/reset_arrival.py`` reloads the routed netlist in nextpnr and adds
+the pip delays of every leg, and ``scripts/check_reset_release.py`` judges
+each user against the pixel clock's arrival at that user. nextpnr gives one
+estimate of 1.45 ns for every endpoint of a global line, against 0.1 to 0.6 ns
+of routed pips, so the check takes the larger figure late and the smaller one
+early. The DCCA gets an allowance of 0.5 ns, the same as the crossing check
+takes for the clock cells. The flip-flop figures come from the Trellis timing
+database of speed grade 8 (clock to output 0.33 to 0.40 ns, LSR setup
+0.29 ns, LSR hold 0 ns).
+
+.. table:: Reset release bounds
+
+   ==========  ============================================================
+   Bound       Rule at every user flip-flop
+   ==========  ============================================================
+   Recovery    synchronizer clock arrival + clock to output + route to the
+               DCCA + 0.5 ns + global line + setup must not exceed
+               13.468 ns + the user's clock arrival
+   Removal     synchronizer clock arrival + clock to output + route to the
+               DCCA - 0.5 ns + global line must not fall below the user's
+               clock arrival + hold
+   ==========  ============================================================
+
+The path through a LUT goes on through logic that nextpnr times with the
+global line at zero, so for those users the global leg, the allowance and the
+synchronizer's clock arrival must fit within the slack of the pixel clock's
+critical path. Users on another clock (the two stages of
+``core.video.pixel_reset_sync`` on the memory clock) are crossings and are
+bounded by the crossing check. ``make release-reset-bad`` runs the check on the
+committed seed with a period of 2 ns and fails unless it reports a recovery
+miss.

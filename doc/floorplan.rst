@@ -137,10 +137,13 @@ stalls have been seen.
 On the two slow placements read this way, nearly every arc routed in the
 stalled batches belonged to ``pixel_reset``, and the rip-ups lay in the corner
 of the clean transmitters (columns 88 to 123, rows 0 to 31). That reset net
-has 2,288 users on general routing, and a rip-up of one wire of its tree sends
-every arc below that wire back to the router. In a trial with the net driven
-through a DCCA onto a global line, all four seeds routed without a stall and
-met every clock (run record "Routing time runs"), but that change is not made.
+had 2,288 users on general routing, and a rip-up of one wire of its tree sent
+every arc below that wire back to the router. The net is now driven through a
+DCCA onto global line 7 (see "Resets" in the clock and reset plan), and all
+four seeds route without a stall and meet every clock (run record "Routing
+time runs", section "Pixel reset on a global line"). ``memory_reset`` is built
+the same way with 3,247 users, but the clocks take globals 0 to 6, so no
+global line is left for it.
 
 To see which units fill a rectangle of a routed seed, and how much of its
 general routing is in use, run ``scripts/region_usage.py`` on the routed

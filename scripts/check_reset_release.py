@@ -114,6 +114,12 @@ def main(arguments):
                 continue
             recovery = period + user["clock_ns"] - setup[pin] - late
             removal = early - user["clock_ns"] - hold[pin]
+        elif user["flip_flops"] and all(flop["port"] == "LSR" and flop["srmode"] == "ASYNC"
+                                        for flop in user["flip_flops"]):
+            # Logic that forms the asynchronous reset of other synchronizers
+            # is a reset crossing, and each synchronizer takes the release.
+            crossings.append(f"{name} (asynchronous reset of {len(user['flip_flops'])} flip-flops)")
+            continue
         else:
             # The path goes on through logic that nextpnr times with the
             # global line at zero, so the global leg must fit in the slack of
@@ -141,7 +147,8 @@ def main(arguments):
         print(f"check_reset_release: {len(unreported)} users not in the report, given the net's estimate "
               f"of {net_estimate[1]:.3f} ns: {', '.join(unreported)}")
     if crossings:
-        print(f"check_reset_release: {len(crossings)} users on other clocks, left to the crossing check: "
+        print(f"check_reset_release: {len(crossings)} users on other clocks or resets of synchronizers, "
+              f"left to the crossing check: "
               f"{', '.join(crossings)}")
     for problem in problems[:10]:
         print(f"check_reset_release: FAIL {problem}")

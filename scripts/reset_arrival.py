@@ -75,6 +75,28 @@ def clock_leaf(cell):
     return None, None
 
 
+# Flip-flops that a logic user drives, through other logic
+def flip_flops_after(cell, depth=8):
+    found = []
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None or net.driver.cell.name != cell.name:
+            continue
+        if str(net.driver.port) != str(port_name):
+            continue
+        for user in net_users(net):
+            if str(user.cell.type) == "TRELLIS_FF":
+                clock, _ = clock_leaf(user.cell)
+                mode = user.cell.params["SRMODE"] if "SRMODE" in user.cell.params else ""
+                found.append({"cell": str(user.cell.name), "port": str(user.port), "clock": clock,
+                              "srmode": str(mode)})
+            elif depth == 0:
+                fail("logic after %s is deeper than the walk" % cell.name)
+            else:
+                found.extend(flip_flops_after(user.cell, depth - 1))
+    return found
+
+
 # Find the buffer and the synchronizer behind it
 reset = find_net(RESET)
 buffer = reset.driver.cell
@@ -98,8 +120,11 @@ if source_clock is None:
 users = []
 for user in net_users(reset):
     clock, clock_ns = clock_leaf(user.cell)
-    users.append({"cell": str(user.cell.name), "port": str(user.port), "type": str(user.cell.type),
-                  "route_ns": walk_ns(reset, user.cell, user.port), "clock": clock, "clock_ns": clock_ns})
+    entry = {"cell": str(user.cell.name), "port": str(user.port), "type": str(user.cell.type),
+             "route_ns": walk_ns(reset, user.cell, user.port), "clock": clock, "clock_ns": clock_ns}
+    if str(user.cell.type) != "TRELLIS_FF":
+        entry["flip_flops"] = flip_flops_after(user.cell)
+    users.append(entry)
 if not users:
     fail("%s has no users" % RESET)
 
