@@ -152,11 +152,16 @@ database of speed grade 8 (clock to output 0.33 to 0.40 ns, LSR setup
                clock arrival + hold
    ==========  ============================================================
 
-The path through a LUT goes on through logic that nextpnr times with the
-global line at zero, so for those users the global leg, the allowance and the
-synchronizer's clock arrival must fit within the slack of the pixel clock's
-critical path. Users on another clock (the two stages of
-``core.video.pixel_reset_sync`` on the memory clock) are crossings and are
-bounded by the crossing check. ``make release-reset-bad`` runs the check on the
-committed seed with a period of 2 ns and fails unless it reports a recovery
-miss.
+Users on another clock (the two stages of ``core.video.pixel_reset_sync`` on
+the memory clock) are crossings and are bounded by the crossing check. So are
+the two LUT inputs, because each forms the asynchronous reset of other
+synchronizers (the lane FIFO flush and ``core.lane_reset_sync``), and each
+synchronizer takes the release on its own clock. The check follows every LUT
+user to its flip-flops and treats it this way only when all of them take it
+on an asynchronous LSR. Any other LUT user goes on through logic that nextpnr
+times with the global line at zero, so its global leg, the allowance and the
+synchronizer's clock arrival must then fit within the slack of the pixel
+clock's critical path.
+
+``make release-reset-bad`` runs the check on the committed seed with a period
+of 2 ns and fails unless it reports a recovery miss.
