@@ -112,15 +112,93 @@ timing_summary: PASS, committed seed 1 and seed(s) 3, 4 meet every clock with no
 
 Every seed routed in 13 to 16 minutes on a loaded machine, with no heavy batch, and met every clock with no hold violation. The memory clock gained 3.6 to 10.6 MHz on seeds 1, 3 and 4 and lost 2.2 MHz on seed 2.
 
-The change is not in the repository, because it changes the clock and reset unit and has not been simulated. The netlist differs from the release one, so every seed is a new placement.
+The trial was made on a scratch copy of the 1.0 sources. The netlist differs from the release one, so every seed is a new placement. The committed change and its tests follow in "Pixel reset on a global line".
 
-## Not run or not checked
+## Not run or not checked in these runs
 
-- The committed floorplan is the release one, and the committed RTL still drives `pixel_reset` on general routing, so the routing time of the card is not fixed in the repository. Seed 2 of the release netlist still takes 5,315 s on an idle machine, 4,776 s of it in router1.
-- The reset on a global line was not simulated. The pixel-domain reset then reaches its flip-flops through the clock tree, and the reset recovery of the pixel clock, the crossing check, the four-state run and the top-level testbench were not run on it.
+- The floorplan runs and the trial left the committed RTL unchanged. The trial netlist was not simulated, and its reset release, crossings and four-state run were not checked. These are taken up in the next section for the committed change.
 - The crossing check, the pin, clock and I/O register checks and the bitstream were not run on any seed of runs A to C.
 - Seed 3 of run B was stopped by hand at 3,512 s.
 - The times of runs A to C and of the trial were taken on a shared machine and are not comparable one for one with the idle release run. Their load averages are given in the introduction and with the trial.
 - The debug runs were stopped at iterations 44,000 (release seed 2) and 80,000 (run B seed 3), so the later stalls of those seeds were not read.
 
 The placement of seed 1 of the trial with the reset on a global line is in `routing_time_trial_seed1.png`.
+
+## Pixel reset on a global line
+
+The change of the trial is now in `rtl/clock_reset.sv`. The pixel reset synchronizer drives `pixel_reset_local`, and a DCCA (`pixel_reset_buffer`) puts it on the global line as `pixel_reset`. The same commit series also restores the flash writer's registered opcode flags of commit b3c5684, which had been taken back only because the committed seed 1 stalled in routing. The netlist is that of the release 1.1 sources with both changes. It was synthesized with `make synth` and placed and routed with `make release-summary` on seeds 1 to 4 side by side, at a load average of 7 to 13 on 15 cores (8.7 when the seeds started, 12.8 while they routed, 7.3 when they finished).
+
+```
+Info:     routing clock net pixel_reset using global 7
+Info: Router1 time 309.18s                                                                          (seed 2)
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+```
+
+Every seed routed in 12.5 to 14.7 minutes without a heavy batch. The most rip-ups in any batch of 1,000 arcs was 465, on seed 2. The earlier columns are on other netlists (release 1.0 on an idle machine, and the trial on the 1.0 sources), so they show the routing time and not a like-for-like clock comparison.
+
+| Clock or figure | Target | Release 1.0, seeds 1 to 4 | Trial, seeds 1 to 4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| Place and route (s) | | 818 to 5,315 | 784 to 969 | 881 | 855 | 750 | 827 |
+| Placement (s) | | | | 396 | 329 | 265 | 341 |
+| Router1 (s) | | 285 to 4,776 | 257 to 299 | 265 | 309 | 270 | 274 |
+| Heavy batches | | 0 to 29 | 0 | 0 | 0 | 0 | 0 |
+| `memory_clk` (MHz) | 125.00 | 128.60 to 134.77 | 132.17 to 139.20 | 132.19 | 135.15 | 136.17 | 125.08 |
+| `decode_clk` (MHz) | 90.00 | 99.22 to 104.85 | 104.19 to 106.34 | 103.44 | 109.35 | 103.31 | 103.92 |
+| `pixel_clk` (MHz) | 74.25 | 97.30 to 112.45 | 92.77 to 112.30 | 104.44 | 86.16 | 100.76 | 98.64 |
+| `left_sclk` (MHz) | 148.50 | 246.00 to 288.85 | 228.36 to 286.78 | 264.90 | 265.96 | 270.12 | 247.89 |
+| `right_sclk` (MHz) | 148.50 | 187.30 to 211.51 | 185.53 to 227.58 | 191.57 | 207.81 | 212.40 | 181.36 |
+| `bridge_clk_global` (MHz) | 100.00 | 136.31 to 148.26 | 115.35 to 150.67 | 150.08 | 136.00 | 126.97 | 127.78 |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Seed 4 meets the memory clock by 0.08 MHz. Its critical path is the underrun totals' Gray decode of lane 9 (`core.video.totals.lanes[9].gray_second`), ten LUTs in 7.99 ns, and not the flash writer.
+
+### Release of the reset
+
+nextpnr still times the path from the synchronizer through the DCCA to every LSR pin, but it counts the DCCA and the global line as zero. This was seen first on a small design of one synchronizer, a DCCA and eight flip-flops, whose critical path read `routing 0.00 ... Net global_reset`, and `getNetinfoRouteDelay` gives zero for every user of the global line on the card. The new step `make release-reset` reads the routed pips of each leg on every seed and checks recovery and removal at each user, as the clock and reset plan describes. nextpnr's own figure for a global endpoint (1.09 to 1.48 ns, one value per seed) is larger than the routed pips (0.10 to 0.61 ns), and the check takes it late.
+
+```
+check_reset_release: worst recovery slack 9.723 ns at clocks.left_align.pixel_aligned_TRELLIS_FF_Q.LSR, period 13.468 ns   (seed 2)
+check_reset_release: worst removal slack 0.624 ns at clocks.left_align.pixel_aligned_TRELLIS_FF_Q.LSR                        (seed 4)
+release: caught: worst recovery slack -1.689 ns at clocks.left_align.pixel_aligned_TRELLIS_FF_Q.LSR, period 2.000 ns
+```
+
+| Seed | Users judged | Worst recovery slack (ns) | Worst removal slack (ns) | Left to the crossing check |
+|---|---|---|---|---|
+| 1 | 2,392 | 9.779 | 0.986 | 4 |
+| 2 | 2,392 | 9.723 | 1.014 | 4 |
+| 3 | 2,392 | 9.779 | 0.986 | 4 |
+| 4 | 2,392 | 10.503 | 0.624 | 4 |
+
+The four users left to the crossing check are the two memory-clock stages of `core.video.pixel_reset_sync` and two LUTs that form the asynchronous reset of the lane FIFO flush synchronizers and of `core.lane_reset_sync`. The first version of the check judged those two LUTs against the slack of the pixel clock's critical path and failed seed 2 (11.61 ns critical path, recovery short by 0.25 ns). Their flip-flops all take them on an asynchronous LSR, as synchronizers, so the check now leaves such users to the crossing list.
+
+### Crossing check
+
+The crossing check fails on every seed with one unlisted crossing. The reset cause `request_q[0]` is launched on the memory clock and reaches the pixel reset synchronizer through the LUT that forms its asynchronous reset. nextpnr labelled that LUT's net `<async>` in the routed 1.0 seed and labels it `posedge memory_clk` here, so the crossing was present before and is now reported. It is an asynchronous assertion released by the synchronizer, and a row for it was added to a scratch copy of the crossing list only. With it, all 34 rows pass on all four seeds (worst 5.47 to 7.87 ns against 13.47 ns). The committed list does not have the row yet.
+
+```
+check_crossings: FAIL unlisted crossing memory_clk -> pixel_clk: 6 endpoints, for example clocks.pixel_reset_local_TRELLIS_FF_Q.LSR at 7.87 ns
+check_crossings: memory_clk -> pixel_clk reset: 6 endpoints, worst 7.87 ns of 13.47 ns at clocks.pixel_reset_local_TRELLIS_FF_Q.LSR   (scratch list, seed 1)
+```
+
+### Tests
+
+A behavioural DCCA model in `tb/models/ecp5/` passes CLKI while CE is high and holds the output low otherwise. The top-level build, the four-state run and the netlist smoke test take every model in that folder.
+
+| Test | Command | Result |
+|---|---|---|
+| Flash writer | `make flash-test` | 40 passed, 0 failed |
+| Pixel, memory, bridge and decode resets alone, first access after each | groups `resets_mp`, `resets_first`, `resets_bd` of `make tbtop-test` | 8, 10 and 8 passed, 0 failed |
+| Pack and I/O registers | `make pack check-ioregs-card` | PASS, all 171 SDRAM pins registered |
+| Pins, clocks, placement picture | `make release-checks` | PASS |
+| Four-state run | `make release-xcheck`, `make release-xcheck-bad` | PASS, 16 groups known in all 8,000 samples, both planted faults caught |
+| Reset release | `make release-reset release-reset-bad` | PASS on seeds 1 to 4, planted period caught |
+| Crossings | `make release-crossings` | FAIL, one unlisted crossing (above) |
+
+The placement of seed 1 is in `routing_time_global_seed1.png`.
+
+### Not run or not checked
+
+- The 1.1 sources without the DCCA were not placed and routed in this session, so there is no like-for-like comparison of the clocks on one netlist.
+- The DCCA allowance of 0.5 ns is assumed, not measured, and the global line's delay is nextpnr's model.
+- The crossing list lacks the `request_q[0]` row, so `make release-crossings` fails as committed.
+- The planted faults and delay seeds of `make tbtop-test`, the case groups, the bitstream, the full-length runs and the coverage run were not run on this netlist.
