@@ -131,10 +131,10 @@ LSR pin, but it counts the DCCA and the global line as zero delay. The release
 flow bounds the path on every routed seed instead (``make release-reset``).
 ``scripts/reset_arrival.py`` reloads the routed netlist in nextpnr and adds
 the pip delays of every leg, and ``scripts/check_reset_release.py`` judges
-each user against the pixel clock's arrival at that user. nextpnr gives one
-estimate of 1.45 ns for every endpoint of a global line, against 0.1 to 0.6 ns
-of routed pips, so the check takes the larger figure late and the smaller one
-early. The DCCA gets an allowance of 0.5 ns, the same as the crossing check
+each user against the pixel clock's arrival at that user. nextpnr reports one
+figure for every endpoint of a global line (1.09 to 1.48 ns on the seeds in the
+run record "Routing time runs"), against 0.10 to 0.61 ns of routed pips, so the
+check takes the larger figure late and the smaller one early. The DCCA gets an allowance of 0.5 ns, the same as the crossing check
 takes for the clock cells. The flip-flop figures come from the Trellis timing
 database of speed grade 8 (clock to output 0.33 to 0.40 ns, LSR setup
 0.29 ns, LSR hold 0 ns).
