@@ -134,8 +134,9 @@ the pip delays of every leg, and ``scripts/check_reset_release.py`` judges
 each user against the pixel clock's arrival at that user. nextpnr reports one
 figure for every endpoint of a global line (1.09 to 1.48 ns on the seeds in the
 run record "Routing time runs"), against 0.10 to 0.61 ns of routed pips, so the
-check takes the larger figure late and the smaller one early. The DCCA gets an allowance of 0.5 ns, the same as the crossing check
-takes for the clock cells. The flip-flop figures come from the Trellis timing
+check takes the larger figure late and the smaller one early. The DCCA gets
+an allowance of 0.5 ns, the same as the crossing check takes for the clock
+cells. The flip-flop figures come from the Trellis timing
 database of speed grade 8 (clock to output 0.33 to 0.40 ns, LSR setup
 0.29 ns, LSR hold 0 ns).
 
