@@ -182,7 +182,7 @@ check_crossings: memory_clk -> pixel_clk reset: 6 endpoints, worst 7.87 ns of 13
 
 ### Tests
 
-A behavioural DCCA model in `tb/models/ecp5/` passes CLKI while CE is high and holds the output low otherwise. The top-level build, the four-state run and the netlist smoke test take every model in that folder.
+A behavioural DCCA model in `tb/models/ecp5/` passes CLKI while CE is high and holds the output low otherwise. The top-level build, the four-state run and the netlist smoke test take every model in that folder. To see that a wrong model is noticed, the four-state run was compiled once by hand with a copy of the model whose output is tied low, so that the pixel reset never reaches its users. It failed as it must (`tb_xcheck: FAIL, 5 output groups unknown after reset in 8000 samples`, the program and clean links, the VCXO controls and the LEDs). That run is not a make target.
 
 | Test | Command | Result |
 |---|---|---|
