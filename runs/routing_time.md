@@ -194,6 +194,7 @@ A behavioural DCCA model in `tb/models/ecp5/` passes CLKI while CE is high and h
 | Four-state run | `make release-xcheck`, `make release-xcheck-bad` | PASS, 16 groups known in all 8,000 samples, both planted faults caught |
 | Reset release | `make release-reset release-reset-bad` | PASS on seeds 1 to 4, planted period caught |
 | Crossings | `make release-crossings` | FAIL, one unlisted crossing (above) |
+| Netlist smoke test | `make release-netlist` | FAIL, 4 passed, 1 failed: VERSION reads 0x00010001 (release 1.1) and the bench still expects 0x00010000. The card came out of reset through the DCCA model and the other register checks passed. |
 
 The placement of seed 1 is in `routing_time_global_seed1.png`.
 
