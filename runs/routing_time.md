@@ -188,6 +188,7 @@ A behavioural DCCA model in `tb/models/ecp5/` passes CLKI while CE is high and h
 |---|---|---|
 | Flash writer | `make flash-test` | 40 passed, 0 failed |
 | Top-level testbench, every CI group | the six groups, four planted faults and two delay seeds of `make tbtop-test`, run three at a time by hand with the target's command lines, then `tb/top/tally.py` | 53 passed, 0 failed, 4 planted faults caught, program delay spread 18 ps over 3 power-ups |
+| Top-level case groups | `make tbtop-cases TBTOP_CASES_JOBS=3` (seven case groups and the coverage group) | 53 passed, 0 failed, no known miss |
 | Resets alone and first access after each | groups `resets_mp`, `resets_first`, `resets_bd` of the above | 8, 10 and 8 passed, 0 failed |
 | Pack and I/O registers | `make pack check-ioregs-card` | PASS, all 171 SDRAM pins registered |
 | Pins, clocks, placement picture | `make release-checks` | PASS |
@@ -203,4 +204,4 @@ The placement of seed 1 is in `routing_time_global_seed1.png`.
 - The 1.1 sources without the DCCA were not placed and routed in this session, so there is no like-for-like comparison of the clocks on one netlist.
 - The DCCA allowance of 0.5 ns is assumed, not measured, and the global line's delay is nextpnr's model.
 - The crossing list lacks the `request_q[0]` row, so `make release-crossings` fails as committed.
-- The case groups of `make tbtop-test+tbtop-cases`, the full-length runs, the coverage run, the golden and update images and `make release-netlist-bad` were not run on this netlist. The bitstream of seed 1 was packed (`make release-bitstream`, 1,263,409 bytes).
+- The planted faults of the case groups, the full-length runs, the coverage run, the golden and update images and `make release-netlist-bad` were not run on this netlist. The bitstream of seed 1 was packed (`make release-bitstream`, 1,263,409 bytes).
