@@ -190,6 +190,7 @@ A behavioural DCCA model in `tb/models/ecp5/` passes CLKI while CE is high and h
 | Top-level testbench, every CI group | the six groups, four planted faults and two delay seeds of `make tbtop-test`, run three at a time by hand with the target's command lines, then `tb/top/tally.py` | 53 passed, 0 failed, 4 planted faults caught, program delay spread 18 ps over 3 power-ups |
 | Top-level case groups | `make tbtop-cases TBTOP_CASES_JOBS=3` (seven case groups and the coverage group) | 53 passed, 0 failed, no known miss |
 | Resets alone and first access after each | groups `resets_mp`, `resets_first`, `resets_bd` of the above | 8, 10 and 8 passed, 0 failed |
+| SCLK aligner and release checks' self-test | `make clock-test release-selftest` | PASS, all 8 aligner cases and all 17 self-test cases |
 | Pack and I/O registers | `make pack check-ioregs-card` | PASS, all 171 SDRAM pins registered |
 | Pins, clocks, placement picture | `make release-checks` | PASS |
 | Four-state run | `make release-xcheck`, `make release-xcheck-bad` | PASS, 16 groups known in all 8,000 samples, both planted faults caught |
