@@ -383,7 +383,7 @@ three faults below.
        to 1,534, a distance cut to ten bits caught), ``make pixel-proof``.
        Out of context the layer is 687 LUT4, 773 FF, 6 MULT18X18D, no block
        RAM and 182.8 MHz, against 710 LUT4 in 1.0 and a bar of 781 (run
-       record "Pixel path out-of-context runs").
+       record "Pixel units out of context").
    * - U4
      - moderate
      - The configuration model read a stand-in image format, so a real

@@ -1440,7 +1440,8 @@ Test plan
 
 The table lists every test that the requirements and the design review call
 for, where it runs, and its status. Unless a row names another run, the status
-is that of the CI run and the release run of commit 24c50ed. "Not run" means
+is that of the CI run of commit 8922a4b and, for the full-size runs, of the
+release run of commit 4016f43 (release 1.0). "Not run" means
 that the target exists and was not run, and "not built" that the test does not
 exist.
 
@@ -1480,7 +1481,10 @@ exist.
        no re-phase happened at 540 lines, and the lines from the pull to
        the relock were not judged. The scenario now adds a pull of one to
        one and a half frames returned at a random line and pixel and
-       compares every word through both pulls. It has not run at 540 lines.
+       compares every word through both pulls. Run 14 on commit 47bce49 passed
+       it at 540 lines: 11 passed, 0 failed, every word of all three links
+       exact with 299 program words unknown, re-phase from line 246 to line
+       783 and relock 22.10 ms after the return, no underrun, 2 h 53 min.
        At 4 active lines and 60 fields (seed 2) every word of all three
        links was exact with 253 program words unknown, and no player underran
        (run record "Link pull runs")
@@ -1527,10 +1531,10 @@ exist.
        others
      - Requirements
      - ``make release-summary``
-     - Failing. The memory clock misses 125 MHz on all four seeds
-       (111.28, 92.11, 101.76 and 112.87 MHz) and the decode clock on seed 3
-       (86.17 MHz). Every other clock is met, with no hold violation (run
-       record "Release runs")
+     - Passing. Release 1.0 met every clock with no hold violation on all
+       four seeds (run record "Release 1.0 runs"). The update image of
+       release 1.1 met them on all four seeds at commit 8f5cc3e (run U1) and
+       at commit 8922a4b (run U2), each seed placed and routed in 721 to 760 s (run record "Release 1.1 update image runs")
    * - Every port has its pin and I/O standard
      - Requirements
      - ``make check-pins`` (CI)
@@ -1542,12 +1546,16 @@ exist.
    * - Every clock crossing listed, synchronized and bounded in the routed
        delays
      - Requirements
-     - ``make release-crossings``
-     - Passing on seed 1 of commit f6cc485, 28 listed crossings, the
-       fixed-phase transfers with the clock skew of the routed design and an
-       assumed 0.5 ns for the clock cells that nextpnr does not model. The
-       aligner's toggle lies 0.84 to 1.95 ns into its 3.37 ns window (run
-       record "Clock crossings with clock skew")
+     - ``make release-crossings`` on every routed seed, ``make
+       release-crossings-bad``, ``make release-reset``
+     - Passing. Every crossing has its own row, and a row that takes an
+       endpoint of no listed crossing fails the list check. Run U2 of "Release 1.1 update image runs" passed 33 rows on each of seeds 1 to 4. The
+       fixed-phase transfers are bounded with the clock skew of each routed
+       design and an assumed 0.5 ns for the clock cells that nextpnr does not
+       model. An unsynchronized status path planted in a copy of the card
+       fails with 46 unlisted endpoints (run record "Clock crossings on every
+       seed"). The pixel reset's release through its DCCA is bounded on every
+       seed for recovery and removal (run record "Routing time runs")
    * - Timing budget of each external interface, assumed figures marked
      - Requirements
      - Run record "I/O ring runs", :doc:`interface`
@@ -1558,21 +1566,23 @@ exist.
    * - 90% line coverage of the RTL by the top-level testbench
      - Requirements
      - ``make release-coverage``
-     - Passing, 95.9% (658 of 686 line points) over the fifteen CI groups
-       of the testbench, merged, at commit 97ed9c0 (run record "Line
-       coverage of the top-level testbench")
+     - Passing, 96.1% (688 of 716 line points) over the fifteen CI groups
+       of the testbench, merged, in the release run of commit 4016f43. Not
+       run on the RTL of release 1.1
    * - Smoke test on the synthesized netlist
      - Requirements
      - ``make release-netlist``
-     - Passing on the card's netlist, five register checks and the bus
-       check
+     - Passing on the card's netlist in the release run of commit 4016f43,
+       five register checks and the bus check, and failing on its planted
+       fault. On commit 8922a4b it passed again (VERSION 0x00010001) and failed on its planted fault
    * - Four-state run with no unknown control output after reset
      - Requirements
      - ``make release-xcheck``, ``make release-xcheck-bad``
-     - Passing, every output group and the registered reset requests known in
-       every sample (run record "Four-state run of the card"). The flash chip
-       select is known since the bridge flush chain powers up set. Both
-       planted unknowns are reported
+     - Passing from reset through link qualification, training, lock and
+       the active lines of the first output field, 17 output groups known in
+       1,245,542 samples, in 155 minutes of Icarus (run record "Four-state
+       run to the first field"). Both planted unknowns are reported. Not run
+       on the RTL of commit 8922a4b
    * - Reset of each domain alone in mid-traffic, and an access in the first
        cycle after each reset ends
      - Requirements, R5, R6
@@ -1700,10 +1710,66 @@ exist.
      - Passing
    * - Field update: complete, interrupted and retried, golden area and
        jump table refused, booting through the reload pin
-     - S3
-     - ``make flash-test`` (CI)
-     - Passing against a testbench model of the ECP5 configuration logic,
-       whose multiboot behaviour is assumed and untested on hardware
+     - S3, U4, U5
+     - ``make flash-test`` and ``make flash-image-test`` (CI), ``make
+       release-images release-field-update``
+     - Passing against a testbench model of the ECP5 configuration logic
+       that reads the real bitstream, whose multiboot behaviour is assumed
+       and untested on hardware. The release bench wrote the real update
+       bitstream of release 1.1 through the flash writer, the flash equalled
+       the flash image byte for byte, every interruption booted the golden
+       image and every retry the update, and a reload asked for during an
+       erase or a page program was refused until the flash was idle (run
+       record "Field update runs")
+   * - Golden image rebuilt from release 1.0 and the 16 MB flash image laid
+       out and checked against the flash map
+     - Plan
+     - ``make release-golden``, ``make release-images``
+     - Passing. The rebuild of commit 4016f43 packs to release 1.0's
+       1,259,363-byte bitstream, and the flash image passes every range of
+       the map and the read-back of both boot addresses, with four planted
+       misplacements caught (run record "Field update runs")
+   * - Chroma key: both sources, switches at and before a field boundary,
+       every setting at its limits, key colours and fills at the corners of
+       the CbCr plane, the valid gate
+     - U2, U3, C2
+     - ``make pixel-test``, ``make pixel-chroma-planted``, ``make
+       pixel-proof`` (CI), ``make model-cpp-test``
+     - Passing against the model, 366 unit checks, three planted faults in
+       copies of the RTL caught, the one-chain mix rounding proved equal to
+       that of 1.0 (run record "Chroma-key tests of release 1.1")
+   * - Chroma keys at the top level: four layers, mixed sources, switches,
+       clean outputs, a stop and an underrun, program delay and clean
+       alignment with each source, a rate change and a link pull
+     - U1, U2
+     - ``make tbtop-cases`` (group ``chroma``), ``make tbtop-cases-full``
+       (group ``chroma_links``, plant 21)
+     - Passing, every word of all three links exact, program delay 3,460,407
+       ps with chroma keys and 3,460,330 ps with stored keys in one frame
+       (release 1.0: 3,460,401 ps), clean EAVs 6,739 to 6,742 ps after the
+       program's with either source (run record "Chroma-key tests of release
+       1.1")
+   * - Keyer layer size with the chroma key within a tenth of release 1.0
+     - Requirements, U3
+     - ``make pixel-ooc``
+     - Passing, 687 LUT4, 773 FF, 6 MULT18X18D and no block RAM a layer at
+       182.8 MHz, against 710 LUT4, 725 FF and 6 MULT18X18D in 1.0 and a bar
+       of 781 LUT4 (run record "Pixel units out of context")
+   * - Partial host words, a link word slip and a training failure with
+       recovery, the genlock pull range at both ends at both rates
+     - Requirements, R3
+     - ``make tbtop-cases`` (partial words in ``cases_protocol``), ``make
+       tbtop-cases-full`` (groups ``links_aligner``, ``links_pairs`` and
+       ``links_range``, plants 41 to 45)
+     - Passing except two listed misses of ``links_range``: after the return
+       from the lower steering limit the lock is lost again about 2 ms after
+       it is taken (run record "Link limit case runs")
+   * - Bounds of the lane flush, the register write spacing and the command
+       queue
+     - Plan
+     - ``make tbtop-test`` (assertions, plants 31 to 33)
+     - Passing, each planted fault caught (run record "Bus and flush
+       assertions")
    * - Memory-domain reset in mid-import
      - S6
      - Murphi clip publication model, bridge unit tests PC1 and PC3

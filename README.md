@@ -16,16 +16,16 @@ make test
 CI runs `.ci/run`, which installs the Debian packages it needs, checks that the
 tools are on the path and calls `make test`. That runs the `TEST_TARGETS` of
 every file in `mk/`: each file's targets in order, up to seven files side by
-side, and closes with a line `N passed, N failed`. At commit bf685b4 it took
-22 min 40 s in a fresh clone with an empty HOME, with 42 passed and 0 failed,
-while a release run shared the machine. `make test-serial` runs the same
+side, and closes with a line `N passed, N failed`. At commit 8922a4b it took
+19 min 57 s in a fresh clone with an empty HOME, with 46 passed and 0 failed,
+while place and route and the acceptance run shared the machine. `make test-serial` runs the same
 targets one after the other.
 
 Outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check, pin, clock and I/O register checks, bitstream, four-state run, netlist smoke test, line coverage, and beside them the full field pair (`tbtop-full`) and the 120-field acceptance run (`tbtop-acceptance`). The acceptance run sets the time: 5 h 51 min for the whole release run of 4016f43 with no other job on the machine (run record "Release 1.0 runs") |
+| `make release` | Synthesis, place and route of the whole card on seeds 1 to 4 side by side, timing summary with hold, clock crossing check on every seed with its planted fault, the pixel reset release check, pin, clock and I/O register checks, bitstream, netlist smoke test, line coverage, the golden image rebuilt from release 1.0, the update and flash images and the field update bench, and beside them the full field pair (`tbtop-full`), the 120-field acceptance run (`tbtop-acceptance`) and the four-state run, which set the time |
 | `make full` | Every area's full-size target (full 540-line fields, out-of-context runs, coverage) |
 | `make model` | The two Murphi models and their failing variants (needs the Debian package `rumur`) |
 | `make tbtop-full`, `make tbtop-acceptance` | One full 1080i field, and the 120-field acceptance run, in the top-level testbench |
@@ -63,144 +63,188 @@ inputs changes.
 
 Release 1.0 is the release run of commit 4016f43 (run record "Release 1.0
 runs", "Release run of commit 4016f43"): `make release` ran to its end in a
-clean clone with an empty build folder and every step passed. Place and route
-on seeds 1 to 4 met every clock with no hold violation on all four seeds;
-crossings, pins, clocks, I/O registers, bitstream, four-state run, netlist
-smoke test, line coverage, the full field pair and the 120-field acceptance
-run passed. The RTL of commit 4016f43 is that of commit 98f4f94; the commits
-after bf685b4 change only records and documents. The figures below come from
-the runs named with them.
+clean clone with an empty build folder and every step passed. Its RTL is
+that of commit 98f4f94.
+
+The main branch now carries release 1.1, the update image with a chroma-key
+source in every keyer layer, and the changes that the reading of release 1.0
+called for. Its figures come from the runs named with them, on commits
+8f5cc3e (the chroma-key RTL), 47bce49 (the acceptance bench) and 8922a4b
+(the RTL of this branch: the pixel reset on a global line, the flash
+writer's registered opcode flags and the receiver's line-check loss and
+pull-in limit on top of the chroma key). `make release` has not been run
+from a clean checkout of release 1.1, so release 1.1 is not released.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Bit-exact C++ model and host encoder; every test clip (noise stored raw on all four players, bars, zone plate, key shapes, text, still) round-trips at full size | `make model-cpp-test` (CI, 109 passed at 2292c30), run record "Full-size clip round trips" |
+| Bit-exact C++ model and host encoder, with the chroma key; every test clip (noise stored raw on all four players, bars, zone plate, key shapes, text, still, and the keyed clips `keygreen` and `keyskin`) round-trips at full size | `make model-cpp-test` (CI, 136 passed), run records "Full-size clip round trips" and "Chroma-key tests of release 1.1" |
 | Both Murphi models clean, every failing variant stops on its property | `make model`, run record "Protocol model runs" |
-| Every port of the top level has its pin and I/O standard (250 package pins, the reload pin among them), checked against the Trellis database; the pin and bank plan is written from the constraints and checked against them | `make check-pins check-pin-plan` (CI), planted pin faults caught, `doc/pin_plan.rst` |
-| All four PLLs with real dividers, ECLKSYNCB, CLKDIVF with the ALIGNWD phase check, IDDRX2F, ODDRX2F, DELAYF | `make clock-test clock-skew-test` (CI), `doc/clock_reset_plan.rst` |
+| Every port of the top level has its pin and I/O standard (250 package pins, the reload pin among them), checked against the Trellis database; the pin and bank plan is written from the constraints and checked against them; the constraints are those of release 1.0 | `make check-pins check-pin-plan` (CI), planted pin faults caught, `doc/pin_plan.rst` |
+| All four PLLs with real dividers, ECLKSYNCB, CLKDIVF with the ALIGNWD phase check, IDDRX2F, ODDRX2F, DELAYF, and the DCCA of the pixel reset | `make clock-test clock-skew-test` (CI), `doc/clock_reset_plan.rst` |
 | All 171 SDRAM pins and the flash SPI pins registered in their I/O cells | `make check-ioregs-card` (CI) |
 | Whole card synthesizes and packs for the device | `make pack` (CI) |
-| Top-level testbench, CI groups: main path bit-exact at the pins with four players, twelve lanes and three channels, host writes, link pull and restore, every domain reset alone with accesses in the first cycle after it, no transfer taken in reset at the watched ports | `make tbtop-test` (CI, 50 passed, 0 failed, no listed miss, three planted faults caught, at 2292c30), run records "Top-level testbench runs", "Domain reset runs", "Re-phase runs" |
-| Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI, 42 passed, 0 failed at 2292c30), `make tbtop-cases-full` (14 link returns at seeds 1 to 4 exact, at b928a09), run records "Top-level case runs", "Host write rate runs" |
+| Chroma-key source in every keyer layer: specified, modelled bit-exactly, reviewed before its RTL (findings C1 to C3 in the design review), and within the size bar: 687 LUT4, 773 FF, 6 MULT18X18D, no block RAM and 182.8 MHz a layer out of context, against 710 LUT4 in 1.0 and a bar of 781 | `make pixel-ooc`, run records "Pixel units out of context" and "Chroma-key tests of release 1.1" |
+| Chroma key tested against the model: both sources, switches at and a few clocks before a boundary, every setting at its limits, the corners of the CbCr plane, the valid gate, and at the top level chroma keys on four layers, mixed sources, the clean outputs, a stop and an underrun, with the program delay (3,460,407 ps with chroma keys, 3,460,330 ps with stored keys, 3,460,401 ps in release 1.0) and the clean alignment equal with each source; planted faults in the chroma path caught | `make pixel-test pixel-chroma-planted pixel-proof tbtop-cases` (CI), `make tbtop-cases-full` (group `chroma_links`, plant 21) |
+| Top-level testbench, CI groups: main path bit-exact at the pins with four players, twelve lanes and three channels, host writes, two link pulls compared word for word through the holdover, the lock and the re-phase, every domain reset alone with accesses in the first cycle after it, no transfer taken in reset at the watched ports, assertions on the lane flush, the register write spacing and the command queue | `make tbtop-test` (CI, seven planted faults caught), run records "Top-level testbench runs", "Domain reset runs", "Link pull runs", "Bus and flush assertions" |
+| Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
+| A link word slip, a slipped and a broken data pair with training failures and recovery, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, plants 41 to 45), run record "Link limit case runs"; two listed misses remain (known issue 6) |
 | Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase | group `resets_mp`, scheduler bench run `scheduler_rephase`, run record "Re-phase runs" |
-| One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full`, run record "Top-level testbench runs" |
-| Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases | `make tbtop-test` at 2292c30 |
-| Relock within two fields: 5.0 to 6.7 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups (`cases_rate` at b928a09) |
+| One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full`, run records "Top-level testbench runs" and "Acceptance run speed" |
+| Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases | `make tbtop-test` |
+| Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs" |
 | SDRAM budget at the worst case: four raw players, a page crossing in every row, host writes at 200 MB/s, 540 lines, no underrun | `make memory-path-full`, run record "Memory path runs" |
-| Field update boots: a complete update boots the second image through the reload pin, an interrupted one boots the golden image, a retry boots the update, golden area and jump table refused | `make flash-test` (CI), run record "Field update runs" |
+| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 721 to 760 s | `make release-timing` on commit 8922a4b, run U2 of "Release 1.1 update image runs"; run U1 on commit 8f5cc3e also met every clock on all four seeds |
+| Clock crossings: every crossing has its own row, checked on every routed seed (33 rows on seeds 1 to 4 of run U2), a planted unsynchronized path caught; the pixel reset release bounded for recovery and removal on every seed | `make release-crossings release-crossings-bad release-reset release-reset-bad`, run records "Clock crossings on every seed", "Routing time runs", "Release 1.1 update image runs" |
+| Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images`, `make flash-image-test` (CI), run record "Field update runs" |
+| Field update with the real update bitstream of release 1.1: written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle; CI boots short bitstreams of the real format | `make release-field-update`, `make flash-test flash-test-planted` (CI), run record "Field update runs" |
 | Planted faults drawn by a script from a fixed list of operators, one in the constraints, each caught | `make faults` (CI), table `tests/cases/faults.tsv` |
-| Four-state run: no unknown control output after reset | `make release-xcheck` in the release runs of bf685b4 and 4016f43 (16 output groups known in 8,000 samples), and its planted unknown caught |
-| Netlist smoke test passes on the synthesized netlist (5 passed, 0 failed) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release runs of bf685b4 and 4016f43 |
-| Line coverage of the top-level testbench: 96.1% (688 of 716 line points) over fifteen CI groups | `make release-coverage` in the release runs of bf685b4 and 4016f43 |
-| Release timing rule: all four seeds meet every clock with no hold violation (memory clock 134.77, 134.41, 129.43 and 128.60 MHz, decode clock 103.79, 99.22, 102.85 and 104.85 MHz on seeds 1 to 4) | release run of 4016f43 (`scripts/release/run_seeds.sh`, `scripts/release/timing_summary.py`); seeds 1, 3 and 4 give the figures of run J of "Whole-card closure runs" on commit 98f4f94 |
-| 120-field acceptance run: every word of all three outputs exact in 120 fields at 59.94 (144,656,591 words on the program link, 144,656,590 on each clean link), no lane underrun, 24 fields with four raw noise players at once, 183 uploads through the bridge (33,392,676 words) with 48 cued and played, the link pulled and restored with relock after 5.12 ms and the program delay unchanged after the return | `make tbtop-acceptance` in the release run of 4016f43, 8 passed, 0 failed, run 13 of "Acceptance runs" |
-| Clock crossings bounded from the routed seed 1 with the clock trees' arrival times; pins, 13 clocks and 171 SDRAM I/O registers checked; bitstream packed (1,259,363 bytes) | release runs of bf685b4 and 4016f43 |
-| One full 1080i field pair bit-exact on all three links on the release commit | `make tbtop-full` in the release run of 4016f43, 5 passed, 0 failed |
+| Four-state run from reset through link lock, training and the first field: no unknown control output | run record "Four-state run to the first field" (17 output groups known in 1,245,542 samples), its planted unknowns caught; on commit 8922a4b `make release-xcheck` was not run to its end |
+| Netlist smoke test passes on the synthesized netlist and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of 4016f43; on commit 8922a4b 5 passed, 0 failed (VERSION 0x00010001) and the planted fault gave 2 passed, 3 failed |
+| Line coverage of the top-level testbench: 96.1% (688 of 716 line points) over fifteen CI groups | `make release-coverage` in the release run of 4016f43; not run on release 1.1 |
+| 120-field acceptance run with a real link pull: every word of all three links exact from the first cue (149,763,126 words a link, 141,865,126 in the checked fields), 299 program words and 1 word on each clean link left unknown as the specification states, no lane underrun, four raw noise players, chroma keys on layers 0 and 2 from field 20 to 104, 185 uploads (33,585,856 words) with 46 cued, the link pulled for 1,639 lines and returned at line 246, position 325 (active video), re-phased to line 783 and relocked 22.10 ms after the return, a second 12-line in-step pull, the program delay unchanged after both; 11 passed, 0 failed in 10,394 s (2 h 53 min) | `make tbtop-acceptance` on commit 47bce49 (the chroma-key RTL of 8f5cc3e, before the receiver fixes, the DCCA and the flash flags), run 14 of "Acceptance runs" |
 | I/O budgets for the SDRAM, bridge, LVDS receiver and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs", on the receive FIFO's block RAM output and the import DMA's buffer), `link_rx` 180 MHz against 200, and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds in the release run of 4016f43 all the same. |
-| Link restored at a random phase across the frame in the 540-line acceptance run | The acceptance run restores the link 0 to 13 ns from its own timeline, so the raster stays in step and no re-phase happens at 540 lines (run 13 of "Acceptance runs"); returns at random phases across the frame pass only in the case groups at 4 active lines (`make tbtop-cases-full`, 14 returns) |
+| Release 1.1 from a clean checkout | `make release` has not been run on release 1.1. Its steps were run one by one on the commits named above, except line coverage and the four-state run on commit 8922a4b |
+| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 179 MHz against 200 (run record "Link limit case runs"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
+| Lock held after a return from the lower steering limit | Two listed misses of `links_range`: the lock is lost about 2 ms after it is taken, with data pairs 0 and 1 wrong (known issue 6) |
+| Acceptance run on the RTL of commit 8922a4b | Run 14 ran on the RTL of commit 8f5cc3e; the receiver's line-check loss, the pull-in limit, the DCCA of the pixel reset and the flash flags came after it |
 
 ## Known issues
 
 Each entry gives the weakness, what shows it, and its state. Entries found by
 tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 
-1. The release timing rule is met at commit 98f4f94 on all four seeds
-   (release run of 4016f43), but seed 2 took 5,315 s, 85 s inside the
-   90-minute limit of `scripts/release/run_seeds.sh`, with 4,776 s in the
-   router, on an otherwise idle machine; in the release run of bf685b4, with
-   other jobs on the machine, it was stopped unrouted at that limit with
-   183,019 of 212,816 arcs left, and seed 3 took 50 minutes. Some seeds
-   route slowly or not at all under router1. On seed 3 of commit 57d3abe
-   (1,531 s against 683 to 759 s for the other seeds) a
-   router2 diagnosis put the last overused wires in the controller region's
-   corner (X24-31, Y8-15), which the raster and totals logic shares with the
-   controller, and beside the bridge receive FIFO. The memory clock's worst
-   endpoints still sit within 0.7 ns of the period on every routed seed: the
-   flash writer's opcode decode into its sequencer (7.72 ns), the
-   controller's column and bank decision into its scan index (7.56 ns) and the
-   underrun totals' gray conversion (7.48 ns). With the opcode decoded into
-   registered flags (commit b3c5684, run K) seeds 2 to 4 met the memory clock
-   at 138.58 to 141.24 MHz, but the committed seed did not finish routing in
-   45 minutes, so the change was reverted (commit 4b3758e). The register bus's guard
-   window still takes the scheduler's line flags and boundary, and its commit
-   the decoder's write strobe, through logic without a register of its own,
-   because a register there would move the window's tail or every write by a
-   clock.
+1. Slow routing came from the pixel-domain reset net, not from the controller
+   region. In the release runs of 4016f43 seed 2 took 5,315 s, 3,909 s of its
+   router time in batches where most arcs needed a rip-up, and a debug route
+   of its placement showed 7,690 of 7,909 arcs in those batches on
+   `pixel_reset` (2,288 users on general routing) and most rip-ups in the
+   clean transmitters' corner (X104-123, Y0-31) (run record "Routing time
+   runs"). Three floorplans did not remove the stall. Since commit 8922a4b
+   the net runs through a DCCA on a global line, and every seed placed and
+   routed in 721 to 760 s (run U2 of "Release 1.1 update image runs"). The memory
+   reset (3,247 users) stays on general routing, because no global line is
+   left for a net that reaches logic. The controller region is crowded by the
+   keyer layers (532 to 944 LUTs) and ten keyer multipliers under it, and
+   carry cells escape every region because nextpnr renames them
+   (`$nextpnr_CCU2C_*`). The bridge's `memory_reset` reaches `crossing_reset`
+   through the `either_reset` LUT with no register between, and passes only
+   by placement. The register bus's guard window still takes the
+   scheduler's line flags and boundary, and its commit the decoder's write
+   strobe, through logic without a register of its own, because a register
+   there would move the window's tail or every write by a clock.
 2. Out of context, the scheduler reaches 151 to 161 MHz, the bridge
-   memory-side group 155 to 167 MHz and `link_rx` 180 MHz, short of the
+   memory-side group 155 to 167 MHz and `link_rx` 179 MHz, short of the
    third above their clocks that the flow aims for, and one lane run
    (chroma, seed 3) 111.53 MHz against 120. `make bridge-ooc` stops at the
    flash writer, whose MISO register in its I/O cell cannot be packed out of
    context.
-3. The 120-field acceptance run passed once (run 13 of "Acceptance runs",
-   release run of 4016f43) and took 5 h 48 min, more than the five hours
-   aimed for, so it fits a session only
-   when started at its beginning on an idle machine; Verilator 5.046 refuses
-   `--savable` with `--timing`, so it cannot be run in pieces. Its link pull
-   restores the input 0 to 13 ns from its own timeline, so the raster stayed
-   in step and no re-phase happened at 540 lines; the bench that tells a
-   re-phase onto the same raster line from a jump (commit 8764c98) was
-   therefore not exercised by it, and returns at random phases across the
-   frame run only in the case groups at 4 active lines. The words between
-   the pull and the relock are counted but not compared. Uploads are cued at
-   most every other field, paused while a cue waits, and read back only where
-   no later upload covered them (5 uploads, 915,774 words in run 13).
-4. The case groups see a re-phase only when the raster line number changes,
-   so after a re-phase that keeps the line number the model does not key its
-   players out for the rest of that active field. Those lines lie outside
-   every compared field. After a pixel-domain reset the harness takes every
-   re-phase for a jump (`model_rephase`), so a re-phase onto the same or the
-   next line there would hold the model's players 40 lines while the card's
-   players play on. No run has hit that case.
-5. A re-phase after a link pull is compared from a field start after the
-   relock, and the active words between the lock and the re-phase that ends a
-   free-running raster are not compared, because the background then carries
-   the input at no known phase. A re-phase by less than a line keeps the
-   raster's line number or moves it on by one, which the scheduler takes for
-   a normal line, so the players are keyed out only up to the next first
-   active line. The bound of two lines for reads in flight at
-   the lane flush has no testbench assertion.
+3. The acceptance run 14 took 10,394 s (2 h 53 min) on the profile-guided
+   fast build with other jobs on the machine (run record "Acceptance run
+   speed": 3.71 s of CPU a simulated millisecond against 11.45 s before, and
+   about 2 h 11 min projected on an idle machine). Verilator 5.046 refuses
+   `--savable` with `--timing`, so it cannot be run in pieces. It ran on the
+   bench of commit 47bce49 without the new assertions, and the relock after
+   its random-phase return took 22.10 ms, longer than the 4.6 to 8.3 ms of the
+   short runs, which was not traced. Uploads are cued at most every other
+   field, paused while a cue waits or the link is away, and read back only
+   where no later upload covered them (5 uploads, 495,086 words).
+4. The link pull is compared word for word, with a few program words left
+   unknown by the specification ("Link loss and relock"), but some of its
+   predictions rest on reading rather than on a run. Player 1's keyed-out tail
+   of a re-phase cut (2 words) is derived from the RTL and never seen, and the
+   program's tails always fall in the open stretch after the lock, so only
+   the clean links check tails. The torn word at the loss is placed 4 words
+   back (`kTornBack`) from the mixer model's lead over its pins. The check of
+   unknown words allows 2 x 1,920 + 2 x 136 program words a pull. No cue lands
+   while the link is away. The held VCXO drifts about a pixel in 5 ms, so a
+   return "in step" often re-phases onto the same line. A line check after
+   open words is taken from the words sent. A re-phase onto the same line
+   after the first active pixel of a field's first active line probably makes
+   the pixel path count an underrun, because it starts reading again from a
+   partly read row; this was neither run nor specified. After a pixel-domain
+   reset the harness takes every re-phase for a jump (`model_rephase`).
+5. The lane flush's bound of two lines for reads in flight, the decoder's
+   spacing of register writes and the register bus's one-command queue have
+   testbench assertions (`tb/top/assertions.svh`), but at 4 active lines no
+   run met a read in flight at a jump or queued a command, so the bounds are
+   shown kept with room and the queue rule only through its planted fault.
+   Two of the three plants force signals inside the card from the testbench.
 6. The rate decision keys on header words that active video cannot imitate.
    A one-bit slip of pair 3 between the last two header words can still let
    imitating words pass for one line, and if pair 3 samples within the
    jitter of a bit edge for a long time no rate is decided until it moves.
-   Neither case was run. STATUS bit 11 clears when the clock pair goes, so a
-   host can miss it on a flapping link. Genlock pull-in was tested to 25 ppm.
+   STATUS bit 11 clears when the clock pair goes, so a host can miss it on a
+   flapping link. After a return from the lower steering limit to the VCXO
+   centre (a step of about 50 ppm) the lock is lost again about 2 ms after it
+   is taken, with data pairs 0 and 1 wrong; the cause is not confirmed (two
+   listed misses of `links_range`). The 4 ms pull-in limit leaves little room
+   for the largest steps inside the pull (-45 ppm at 50 fields locks in 11.59
+   ms, within the 12.03 ms budget). Genlock's integral winds up to four times
+   the steering range while the link is beyond the pull. CRC and parity
+   errors of the link end the lock as bad lines but are counted in no
+   register, and damaged words go on air for up to three lines before the
+   loss. The VCXO model of every other group pulls ±100 ppm, twice the ±50
+   ppm that the loop gains are designed for. A pair one bit late trains on
+   the part of its eye above tap 0, with less margin than the receiver budget
+   in the interface guide derives. The aligner slip of `links_aligner` is
+   forced by holding the divider model, not by a real start in the wrong
+   phase.
 7. The fixed-phase crossing bounds add an assumed 0.5 ns for the clock cells
-   that nextpnr does not model, and the crossing check reads seed 1 only.
+   that nextpnr does not model, and the reset release bound adds an assumed
+   0.5 ns for the DCCA, whose global line nextpnr gives as 1.09 to 1.48 ns
+   against 0.10 to 0.61 ns from the routed pips. The worst removal slack of
+   the pixel reset is 0.62 ns (seed 4 of the run in "Pixel reset on a global
+   line"). Crossing rows that name a launching register take every endpoint
+   that it drives, and the receiver row any receiver flop fed from the left
+   SCLK, so a new load of such a register passes without a row of its own.
+   The check compares each endpoint's delay from nextpnr's report, which may
+   be the delay of the last net only on paths through logic; this was not
+   confirmed. The reset requests into the decode and bridge reset
+   synchronizers have no rows, because nextpnr labels their LUT nets
+   asynchronous.
 8. Every SDRAM, FT600, DELAYF, VCXO, flash and board figure is assumed, not
    taken from a data sheet, and the I/O budgets rest on the Trellis cell
-   model. The ECP5 multiboot behaviour of the field update (reload from the
-   boot address, fallback through the jump table, a 10 us PROGRAMN pulse) is
-   assumed; the configuration model of the bench is not the device. The bank
-   8 I/O cell registers of the flash pins were not checked on a device.
+   model. The ECP5 multiboot behaviour of the field update is assumed: a
+   reload from PROGRAMN starts at the running image's boot address only with
+   the multiboot flag set, the device finds a bitstream behind an erased
+   page, a missing preamble, bad CRC-16, wrong IDCODE, unknown command or
+   erased tail sends it to the jump table, address 0 is accepted there, and
+   a 10 us pulse is taken. The configuration model's limit of 4,096 dummy
+   bytes and its refusal of unknown commands are its own choices. No image
+   was loaded into an ECP5, and the bank 8 I/O cell registers of the flash
+   pins were not checked on a device.
 9. A reload takes the card off air while the device loads (about 0.27 s at
    62 MHz), so it belongs to maintenance. The update boots only when the host
    runs the boot check after power-on. The golden image cannot be changed in
    the field, WP_N is tied high, and the board must pull PROGRAMN up itself.
+   The golden rebuild checks the SHA-256 of release 1.0's bitstream, so it
+   stops with other Yosys or nextpnr versions.
 10. The program delay measures 256.68 pixel clocks in the testbench, with an
     18 ps spread over three power-ups. The fraction comes from the
     testbench's gearbox cell latencies and clock position, which are
-    assumptions; only its constancy is shown.
+    assumptions; only its constancy is shown. The delay with chroma keys was
+    measured at 59.94 only.
 11. After a mid-line underrun the missing samples are black and the chroma of
     the last pixels before it is interpolated from black. A decode-domain
     reset in mid-field counts as an underrun. A memory-domain reset returns
     the keyer settings to their defaults and stops every player.
 12. The settings commit applies the committed set when it reaches the pixel
     path, within the first line of a field, so a raster jump in those 0.3 us
-    would apply it in another line. A commit held in the guard window takes
-    the staged values and held commands written until it is performed. The
-    register bus queues direct commands in two entries, which relies on the
-    decoder's spacing between register writes. After a memory-domain reset
-    SETTINGS_COMMIT shows the old count until the first field boundary. No
-    bench checks how many clocks the window's tail stays open in the card.
+    would apply it in another line. Since release 1.1 clip, gain, opacity and
+    enable act four clocks later along the pixel stream than in 1.0, which
+    shows only when a set is applied in an active line after a pixel reset;
+    no test compares that. A commit held in the guard window takes the staged
+    values and held commands written until it is performed. After a
+    memory-domain reset SETTINGS_COMMIT shows the old count until the first
+    field boundary. No bench checks how many clocks the window's tail stays
+    open in the card.
 13. The LEDs see an underrun only as a rise of UNDERRUN_COUNT, so a saturated
     count starts no blink, and an underrun during a memory-domain reset
     starts none either.
@@ -218,11 +262,21 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 16. The link units use about 3,900 LUTs against 3,200 planned, the bridge
     unit 8 block RAMs against 4 and about 3,300 LUTs against 2,500, and the
     scheduler with its buffers about 7,000 LUTs against 3,000. The whole card
-    uses 50,835 of 83,640 logic cells (60%) and 81 block RAMs at commit
-    bf685b4 (release run of bf685b4). The figure of 46,550 LUT4 given before
-    for commit 2292c30 was the netlist's wire count, not its LUTs.
-17. The field upgrade may grow a keyer layer by a tenth, about 70 LUTs of its
-    710, which looks too small for a chroma keyer.
+    uses 50,884 of 83,640 logic cells (60%), 81 block RAMs and 25
+    multipliers at commit 8f5cc3e (run U1 of "Release 1.1 update image
+    runs").
+17. The chroma key fits the size bar (687 LUT4 a layer against 781) only
+    because each mix output now rounds in one carry chain, which saves 70
+    LUT4; the distance alone takes 90. The key is formed once a co-sited
+    pair, so its edges step two pixels at a time. The negative clamp of
+    `keyer_mix` is never hit and looks unreachable. The settings crossing
+    carries the 16 unused upper gain bits (249 bits). The layer reads its key
+    source and colour every clock, and nothing checks that the applied set
+    changes only outside active lines. Plant 21 of the chroma path runs in
+    `make tbtop-cases-full`, not in CI, and `chroma_links` runs one link
+    return. The acceptance scenario's chroma task reads SETTINGS_COMMIT from a
+    forked process, which is safe only because nothing else reads registers
+    at fields 20 and 104.
 18. The host encoder's default banked placement holds 100 raw fields
     (1.67 s at 59.94) instead of 102; the packed placement gives 102.
 19. The scheduler's Murphi model is scaled down (two lanes, three rows,
@@ -230,24 +284,33 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     the RTL takes four clocks. The models check no deadline.
 20. Verilator 5.046 counts no line points inside functions, so 14 of the 29
     points that coverage misses are in functions that the benches exercise.
-    The bridge chip model always drives both byte enables, so no top-level
-    test sends a partial word, and the aligner's slip, a training failure and
-    the genlock limits are not reached by the CI groups.
-21. The four-state run lasts 40 us and never reaches lock or training. The
-    memory units' four-state bench once showed an unknown output that went
-    away with an unrelated edit of the bench; the cause was not found.
+    The link slip, training failure and genlock limit groups run outside CI
+    (`make tbtop-cases-full`), and only the partial host words run in CI.
+21. The four-state run now goes through link lock, training and the first
+    field's active lines, but takes 1.5 to 3 hours in Icarus (155 minutes in
+    run record "Four-state run to the first field"), at 59.94 only, with the
+    players stopped, the bridge idle and no loss of lock. Each domain reset is
+    raised at 1 ps, which assumes that the power-up reset leaves every
+    asynchronous-reset flop at its reset value. The memory units' four-state
+    bench once showed an unknown output that went away with an unrelated edit
+    of the bench; the cause was not found.
 22. The fast build of the top-level testbench leaves out the link pins
     between edge-clock edges, edges in flight during a tap step, the SDRAM
     access time and the bridge output time. The bit-level DELAYF model drops
     pulses shorter than its delay, so the CI bench is wrong above 67 taps.
+    The fast builds run without zero-delay scheduling, so a computed wait
+    that reaches zero stops them with a ZERODLY error, and they leave out the
+    case, coverage, chroma and link groups. The full build is optimized with
+    the profile of the first 12 ms of the acceptance run and fails when that
+    run stops early; the cifast build has no profile.
 23. `make memory-equiv` proves the restructured SDRAM controller equal to the
     controller of commit 309dd8b, which needs that commit in the clone, so it
     is not part of `make test`.
 24. Besides the drawn faults, each area plants hand-picked faults in its own
     tests. Two drawn faults were shown equivalent and are listed in the table.
-25. CI took 22 min 40 s at commit bf685b4 while a release run shared
-    the machine, against an aim of 20. The top-level area (its CI groups and case groups side by
-    side) sets that time.
+25. CI took 19 min 57 s at commit 8922a4b while place and route and the
+    acceptance run shared the machine, against an aim of 20. The top-level
+    area (its CI groups and case groups side by side) sets that time.
 26. `scripts/endpoint_paths.py` names a group after the cells that synthesis
     named. Yosys recodes a state machine into one-hot flip-flops named after
     neighbouring nets, so the packet decoder's state showed as `last_word`,
@@ -258,6 +321,9 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     clock later, and the prefetch buffers report room one memory clock after
     each pop. The first host word after a memory reset is taken after 16.0
     memory clocks (14.0 before).
-28. The crossing list ends with a catch-all row for pixel-to-memory
-    endpoints, so a new crossing between those two clocks would pass the
-    check under that row without a row of its own.
+28. The CI flash bench takes about 6 minutes, because every power-on reads a
+    real 280,428-byte bitstream. Its update images are short bitstreams (99
+    and 741 frames) that the model and the tool accept only with
+    `+short_images` and `--short`, and the model's path for uncompressed
+    frames runs in no bench. `make release` runs `release-images` twice, as
+    a step and as a prerequisite of the bench.

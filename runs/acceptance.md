@@ -133,3 +133,31 @@ re-phase word for word, as the specification's "Link loss and relock" says,
 and the run prints the words that the specification leaves unknown. No full
 run of the new scenario has been made. Its runs at 4 active lines are in
 runs/link_pull.md.
+
+## Run 14: commit 47bce49, a real link pull
+
+`make tbtop-acceptance` on the profile-guided fast build of commit 47bce49 (the
+chroma-key RTL of commit 8f5cc3e, the word-for-word link pull and the chroma
+keys on layers 0 and 2 from field 20 to 104), started at 07:50 UTC with other
+jobs on the machine. It ended with 11 passed, 0 failed after 10,394 s for
+2,090.9 simulated ms.
+
+```
+tb_top: link pull for 1639 lines, returned at a random phase
+tb_top:   relocked 22.10 ms after the return                                   ok
+tb_top:   re-phased from raster line 246 position 325 (field 1, active video) to line 783 (active)
+tb_top:   link 0: 141865126 words compared in the checked fields, 0 wrong; 149763126 since the first cue, 0 wrong, 299 unknown
+tb_top:   link 1: 141865126 words compared in the checked fields, 0 wrong; 149763126 since the first cue, 0 wrong, 1 unknown
+tb_top:   185 uploads sent (33585856 memory words), 46 cued, 119 input fields
+tb_top: 0 SDRAM violations, 0 bridge errors at 2090.916 ms
+```
+
+Every word of all three links since the first cue was compared, through
+both pulls (1,639 lines returned at a random phase in active video, and 12
+lines returned in step), with 299 program words and one word on each clean
+link left unknown. No lane underran, the least slack was 6,900, 6,397, 5,791
+and 5,177 memory clocks, the program delay measured after each return was
+unchanged, and 495,086 words of the 5 uploads left whole were found in the
+parts. The relock took 22.10 ms, longer than in the short runs, and was not
+traced. The run did not include the assertions or the RTL changes of commit
+8922a4b.

@@ -7,6 +7,49 @@ and routed the whole card on seeds 1 to 4 side by side with
 `scripts/release/run_seeds.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
 `scripts/floorplan.py`) and judged it with `scripts/release/timing_summary.py`.
 
+## Run U2: commit 8922a4b
+
+`make release-timing` in a fresh clone of commit 8922a4b with an empty build
+folder, started at 09:25 UTC beside the acceptance run and a CI run (load
+average 1 at the start, 8 to 19 while the seeds routed). This commit adds to
+run U1's RTL the pixel reset on a global line through a DCCA, the flash
+writer's registered opcode flags and the receiver's line-check loss and
+pull-in limit. Synthesis gave 50,918 of 83,640 logic cells (60%), 81 DP16KD
+and 25 MULT18X18D.
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: bridge_clk_global  100.00        152.28  149.28  158.25  151.22
+timing_summary: decode_clk         90.00         104.13  102.50  95.87   101.16
+timing_summary: left_sclk          148.50        256.67  240.27  258.93  250.56
+timing_summary: memory_clk         125.00        138.97  133.94  131.82  138.43
+timing_summary: pixel_clk          74.25         94.03   103.14  106.43  100.68
+timing_summary: right_sclk         148.50        203.29  178.06  184.23  171.67
+timing_summary: Hold violations                  0       0       0       0
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+crossings: PASS on seed(s) 1 2 3 4
+```
+
+| Seed | Place and route (s) | Router1 (s) | Worst removal slack of the pixel reset (ns) |
+|---|---|---|---|
+| 1 | 760 | 201 | 1.073 |
+| 2 | 721 | 203 | 1.173 |
+| 3 | 733 | 193 | 0.986 |
+| 4 | 749 | 212 | 0.954 |
+
+Every seed routed in under 13 minutes, against 818 to 5,315 s for release
+1.0 and 1,512 to 5,232 s for run U1, and every clock is met with no hold
+violation on all four. The memory clock keeps 5.5% on its worst seed
+(131.82 MHz), against 2.1% in run U1. The decode clock keeps 6.5% on seed 3
+(95.87 MHz). The crossing check passed all 33 listed crossings on every seed,
+the pixel reset release passed on every seed (worst recovery slack 9.405 ns)
+and its planted 2 ns period failed (`release: caught: worst recovery slack
+-1.863 ns`). The pin check (250 package pins, 13 clocks), the clock check and
+the I/O register check (171 of 171 SDRAM pins) passed, and seed 1 packed to a
+1,265,236-byte bitstream. `constraints/clipstore.lpf` is that of release 1.0.
+
+![Placement of seed 1](update_image_8922a4b_seed1.png)
+
 ## Run U1: RTL of commit 8f5cc3e, floorplan of release 1.0
 
 `make release-summary` in a checkout of commit 8f5cc3e, started at 06:49 UTC
