@@ -1062,6 +1062,19 @@ abandoned and no player is held off. The pixel path still keys every player
 out from the re-phase to the next first active line of a field, and from that
 line the players show the fields that the scheduler latched as usual.
 
+A re-phase onto the same line is the one case in which that next first active
+line can be the cut line itself. A player that took the first sample of a
+field's first active line before the cut has already read part of the field's
+first rows from its lanes, and those samples can't be read again. The pixel
+path therefore keeps that player keyed out to the end of the field and drops
+its lanes' samples up to the first sample of the next field, which it then
+shows as usual. No underrun is counted. Player p has taken that first sample
+when the cut comes after word A + 3p - 1 of the line or later (after word A
+for player 0), where A is the first active word (280 at 59.94 and 720 at 50).
+A player whose window had not reached the first active sample shows the
+whole line again from its start. No player starts a field in the keyed-out
+tail of a cut line.
+
 Host bridge and import
 ----------------------
 

@@ -209,25 +209,26 @@ module pixel_path #(
     assign first_pixel = raster_active && !previous_active;
     assign first_line = (raster_line == 11'd21 || raster_line == FIELD_2_ACTIVE);
 
-    // Stagger the reading window of each player
+    // Stagger the reading window of each player. The restart marks the first
+    // position of the new line in each window.
     localparam int WINDOW_DEPTH = 3 * LAYER_STEP;
-    logic [2:0] window_delay [WINDOW_DEPTH];
-    logic [3:0] window_active, window_first_pixel, window_first_line;
+    logic [3:0] window_delay [WINDOW_DEPTH];
+    logic [3:0] window_active, window_first_pixel, window_first_line, window_restart;
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
             for (int i = 0; i < WINDOW_DEPTH; i++) window_delay[i] <= '0;
         end else begin
-            window_delay[0] <= {first_line, first_pixel, raster_active};
+            window_delay[0] <= {restart_seen, first_line, first_pixel, raster_active};
             for (int i = 1; i < WINDOW_DEPTH; i++) window_delay[i] <= window_delay[i - 1];
         end
     end
 
     always_comb begin
-        {window_first_line[0], window_first_pixel[0], window_active[0]} =
-            {first_line, first_pixel, raster_active};
+        {window_restart[0], window_first_line[0], window_first_pixel[0], window_active[0]} =
+            {restart_seen, first_line, first_pixel, raster_active};
         for (int p = 1; p < 4; p++) begin
-            {window_first_line[p], window_first_pixel[p], window_active[p]} =
+            {window_restart[p], window_first_line[p], window_first_pixel[p], window_active[p]} =
                 window_delay[LAYER_STEP * p - 1];
         end
     end
@@ -259,13 +260,16 @@ module pixel_path #(
         logic [2:0][17:0] head;
         logic [2:0]       head_valid, head_good, head_stale;
         logic             field_start, reading_now;
+        logic             in_tail, field_begun, field_cut;
 
         assign head = lane_data[3 * p +: 3];
         assign head_valid = lane_valid[3 * p +: 3];
 
-        // Read only at this player's field start if it plays this field
+        // Read only at this player's field start if it plays this field. Start no
+        // field in the tail of a cut line, nor again in a first active line that a
+        // re-phase cut after this player began it.
         assign field_start = window_active[p] && window_first_pixel[p] && window_first_line[p];
-        assign reading_now = field_start ? playing_second[p] : reading[p];
+        assign reading_now = field_start ? playing_second[p] && !in_tail && !field_cut : reading[p];
 
         // Check each head for presence and the expected row and field marks
         for (genvar c = 0; c < 3; c++) begin : lanes
@@ -280,6 +284,30 @@ module pixel_path #(
 
         // Drop stale entries up to the next first-of-field mark while not reading
         assign lane_pop[3 * p +: 3] = take[p] ? 3'b111 : (running && !reading_now) ? head_stale : 3'b000;
+
+        // Track a re-phase through this player's window. A re-phase onto the same
+        // first active line after the player began it leaves its lanes past the
+        // field's first samples, which can't be read again, so that field start is
+        // skipped without an underrun and the stale entries are dropped up to the
+        // next field's mark.
+        always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+            if (reset_pixel) begin
+                in_tail <= 1'b0;
+                field_begun <= 1'b0;
+                field_cut <= 1'b0;
+            end else begin
+                if (window_restart[p])                 in_tail <= 1'b0;
+                else if (restart_seen)                 in_tail <= 1'b1;
+
+                if (field_start)                       field_begun <= reading_now;
+                else if (!window_first_line[p])        field_begun <= 1'b0;
+
+                if (restart_seen && (field_begun || (field_start && reading_now)))
+                    field_cut <= 1'b1;
+                else if (field_start && !in_tail)
+                    field_cut <= 1'b0;
+            end
+        end
 
         always_ff @(posedge clk_pixel or posedge reset_pixel) begin
             if (reset_pixel) begin

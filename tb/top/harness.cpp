@@ -83,9 +83,10 @@ struct Harness {
     std::vector<Upload> uploads;
     uint32_t cued_base[kPlayers][2] = {};
 
-    // Raster line from which every player is keyed out to the end of its field
+    // Raster line from which the players in the mask are keyed out to the end of their field
     int key_out_line = -1;
-    bool keyed_out = false;
+    unsigned key_out_players = 0;
+    unsigned keyed_out = 0;
 
     // The model follows the input, waits to finish the line that a pixel reset cut,
     // or runs the raster free until the relock, from line 1 after a pixel reset and
@@ -105,6 +106,10 @@ struct Harness {
     // Words of the input line in progress and of the line before, for the re-phase
     std::vector<uint32_t> input_words[2];
     int input_number[2] = {0, 0};
+
+    // Line numbers above the frame, sent in place of the real ones while asked
+    bool numbers_hidden = false;
+    int hidden_lines = 0;
 };
 
 Harness* harness = nullptr;
@@ -139,16 +144,16 @@ void build_model()
     h.model = std::make_unique<ProgramModel>(
         h.rate,
         [](int player, int line, Line422& samples) {
-            if (harness->keyed_out || cases_keyed_out(player, line))
+            if (((harness->keyed_out >> player) & 1) != 0 || cases_keyed_out(player, line))
                 return false;
             return harness->players->line(player, line, samples);
         },
         h.active_lines);
     h.model->line_hook = [](int line) {
         if (line == 1 || line == harness->active_lines + 24)
-            harness->keyed_out = false;
+            harness->keyed_out = 0;
         if (line == harness->key_out_line) {
-            harness->keyed_out = true;
+            harness->keyed_out = harness->key_out_players;
             harness->key_out_line = -1;
         }
         if (cases_line(line))
@@ -163,7 +168,8 @@ void build_model()
     h.skip_to_line = false;
     h.raster = Harness::Raster::following;
     h.key_out_line = -1;
-    h.keyed_out = false;
+    h.key_out_players = 0;
+    h.keyed_out = 0;
 }
 
 void place_reset_cut();
@@ -575,6 +581,11 @@ unsigned int mixer_word(int* line, int* position)
     *position = static_cast<int>(h.line_position);
     uint32_t word = h.line_words[h.line_position++];
 
+    // The receiver checks line numbers only for continuity, and the raster takes none
+    // above the frame, so a count from 1,024 keeps the lock without a line check
+    if (h.numbers_hidden && *position == 1)
+        word = line_number_word(1024 + h.hidden_lines++ % 1000);
+
     // Keep this line and the one before for a re-phase
     if (*position == 0) {
         h.input_words[1].swap(h.input_words[0]);
@@ -665,15 +676,36 @@ void model_rephase(int from_line, int from_position, int to_line)
 
     // The scheduler takes a re-phase onto the same or the next line for a line step,
     // so only the pixel path keys the players out, up to the next first active line.
-    // A re-phase onto a field's first active line keys nothing out, because the players
-    // start reading again at its first active pixel.
+    // A re-phase onto a field's first active line keys out only the players that took
+    // the first sample of that line before the cut, for the rest of the field, because
+    // their lanes have moved past it. The others start reading at its first active pixel.
     bool step = to_line == from_line || to_line == next_line(from_line, h.active_lines);
     int first_active = to_line < h.active_lines + 24 ? 21 : h.active_lines + 44;
-    if (!step)
+    unsigned begun = 0;
+    if (from_line == first_active)
+        for (int player = 0; player < kPlayers; ++player)
+            if (keyed_from[player] >= 1 && sent > active_start(h.rate))
+                begun |= 1u << player;
+    // Let the players read the cut first active line again, so that the comparison is
+    // seen to catch it
+    if (h.plant == 51 && begun != 0) {
+        std::printf("harness: planted fault 51, no player keyed out after the cut first active line\n");
+        begun = 0;
+    }
+    if (!step) {
         h.players->rephase();
-    else if (to_line > first_active)
+    } else if (to_line > first_active) {
         h.key_out_line = to_line;
-    std::printf("harness: re-phase from line %d to line %d%s\n", from_line, to_line, step ? ", a line step" : "");
+        h.key_out_players = (1u << kPlayers) - 1;
+    } else if (to_line == first_active && begun != 0) {
+        h.key_out_line = to_line;
+        h.key_out_players = begun;
+    }
+    std::printf("harness: re-phase from line %d position %d to line %d%s", from_line, from_position, to_line,
+                step ? ", a line step" : "");
+    if (step && to_line == first_active && begun != 0)
+        std::printf(", players 0x%x keyed out to the end of the field", begun);
+    std::printf("\n");
 
     // Follow the input again from the start of the new line
     if (h.input_number[1] == to_line)
@@ -740,6 +772,13 @@ void model_in_step(int line)
     if (h.input_number[1] == line || h.input_number[0] == line)
         for (uint32_t word : h.input_words[0])
             h.model->push_input(word);
+}
+
+// Send line numbers above the frame from the next line on, or the real ones again
+void mixer_hide_line_numbers(int hide)
+{
+    harness->numbers_hidden = hide != 0;
+    harness->hidden_lines = 0;
 }
 
 // Start comparing at the next input line

@@ -886,6 +886,7 @@ module tb_top #(
     `include "scenarios_cases.svh"
     `include "scenarios_coverage.svh"
     `include "scenarios_links.svh"
+    `include "scenarios_rephase.svh"
 `else
     bit case_group = 1'b0;
 
@@ -902,6 +903,10 @@ module tb_top #(
     endtask
 
     task automatic run_links();
+        run_cases();
+    endtask
+
+    task automatic run_rephase_points();
         run_cases();
     endtask
 `endif
@@ -936,6 +941,7 @@ module tb_top #(
         else if (scenarios.substr(0, 5) == "chroma") run_chroma();
         else if (scenarios.substr(0, 4) == "links") run_links();
         else if (scenarios == "coverage") run_coverage();
+        else if (scenarios == "rephase_points") run_rephase_points();
         else if (scenarios == "delay") begin
             link_lock();
             program_delay();
