@@ -1693,6 +1693,17 @@ exist.
        re-phase. The returns of the link group and of ``cases_rephase`` are
        now compared word for word from the pull on (run record "Link pull
        runs")
+   * - Re-phase placed onto the same first active line after, between and
+       before the players' first samples, onto the same second and last
+       active line, and one line back into the first and the last active
+       line, with no underrun and every word compared
+     - S1
+     - ``make tbtop-cases`` (group ``rephase_first``), ``make
+       tbtop-cases-full`` (group ``rephase_points``, plant 51)
+     - Passing on the fixed pixel path. Before the fix every playing player
+       counted three lane underruns at a same-line re-phase that cut a
+       field's first active line (run record "Re-phase runs", "Re-phase
+       points")
    * - Settings commit: staged keyer settings and held commands at one
        boundary, commits inside and outside the guard window, two commits
        before one boundary

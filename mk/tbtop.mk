@@ -201,7 +201,11 @@ TEST_TARGETS += tbtop-links
 # take a few minutes each; the full set adds random link returns and the rate changes.
 # The chroma group is the longest, so it starts first
 TBTOP_CASES := chroma cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported
+# The first point of the re-phase group: the same first active line cut after its first samples
+TBTOP_CASES += rephase_first
 TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate chroma_links
+# Re-phases placed at the first, a middle and the last active line, about 25 minutes
+TBTOP_CASES_FULL += rephase_points
 # Register reads, crosspoint selections, malformed packets and the flash writer at the pins
 TBTOP_COVERAGE_GROUPS := coverage
 TBTOP_CASES_JOBS ?= 4
@@ -237,13 +241,15 @@ TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED
 	12:cases_protocol:fenced.clip:.link.0.bit-exact.*FAILED \
 	21:chroma:chroma.keys.on.four.layers:.link.0.bit-exact.*FAILED
 
-# Planted faults of the link cases, as fault:group:time limit in ms:check. The runs stop
-# at the limit once the check has failed.
+# Planted faults of the link and re-phase cases, as fault:group:time limit in ms:check. The
+# runs stop at the limit once the check has failed. Fault 51 lets the model's players read
+# a first active line again after a same-line re-phase cut it.
 TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.not.performed.*FAILED \
 	42:links_pairs:60:pair.3.back.in.place:.link.lost.and.holdover.*FAILED \
 	43:links_pairs:90:pair.0.broken:.link.lost.and.holdover.*FAILED \
 	44:links_range:60:locked.*after.the.return.*FAILED \
-	45:links_aligner:20:aligner.slipped.CLKDIVF.once.*FAILED
+	45:links_aligner:20:aligner.slipped.CLKDIVF.once.*FAILED \
+	51:rephase_points:20:same.line,.first.active.line:.link.1.bit-exact.*FAILED
 
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)

@@ -8,6 +8,9 @@
     // the frame from the pull until the line before that check. The receiver locks on
     // them, because it checks only that they follow on, and the raster waits for a
     // number inside the frame.
+    // Points of the group to run, as a range (`+points=first:last`, counted from 1)
+    int point_index = 0, point_first = 1, point_last = 100;
+
     task automatic rephase_point(string label, int target, int position, int back);
         int start_failures, to_line;
         real restored;
@@ -15,6 +18,8 @@
         bit placed;
         string where;
         longint start_compared [3], start_mismatches [3], start_unknown [3];
+        point_index++;
+        if (point_index < point_first || point_index > point_last) return;
         start_failures = failures.size();
         to_line = (target - back - 1 + FRAME_LINES) % FRAME_LINES + 1;
         $display("tb_top: re-phase %s: from line %0d after word %0d onto line %0d", label, target, position, to_line);
@@ -96,7 +101,10 @@
 
     task automatic run_rephase_points();
         int field_two;
+        string points;
         case_group = 1'b1;
+        if (scenarios == "rephase_first") point_last = 1;
+        if ($value$plusargs("points=%s", points)) void'($sscanf(points, "%d:%d", point_first, point_last));
         if (cases_setup(ACTIVE_LINES) != 0) begin
             failures.push_back("case clips could not be built");
             return;
@@ -108,9 +116,12 @@
 
         // Same line inside the first active line of each field after its first active
         // pixel, in its blanking, in a later active line and in the last active line,
-        // then one line back into the first and into the last active line
+        // then one line back into the first and into the last active line. A cut after
+        // word 283 comes after the first samples of players 0 and 1, while the windows of
+        // players 2 and 3 reach the first active pixel in the keyed-out tail.
         field_two = ACTIVE_LINES + 44;
         rephase_point("same line, first active line", 21, 1100, 0);
+        rephase_point("same line, first active line between the players' first samples", 21, 283, 0);
         rephase_point("same line, first active line of field 2", field_two, 1500, 0);
         rephase_point("same line, blanking of the first active line", 21, 150, 0);
         rephase_point("same line, second active line", 22, 1000, 0);

@@ -941,7 +941,7 @@ module tb_top #(
         else if (scenarios.substr(0, 5) == "chroma") run_chroma();
         else if (scenarios.substr(0, 4) == "links") run_links();
         else if (scenarios == "coverage") run_coverage();
-        else if (scenarios == "rephase_points") run_rephase_points();
+        else if (scenarios == "rephase_points" || scenarios == "rephase_first") run_rephase_points();
         else if (scenarios == "delay") begin
             link_lock();
             program_delay();

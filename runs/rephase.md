@@ -60,3 +60,47 @@ The "before" column is the run of the branch's starting tree, which compared onl
 - No place and route ran on these changes, so the lane flush and the strobe preset have no routed delay. The flush reuses the buffer and lane reset synchronizers, and the crossing list gained one row for it.
 - `make tbtop-test` itself was not run, because it starts eleven simulations at once. Its six groups, three planted faults and two delay seeds were run alone from the same binary, and `tb/top/tally.py` over those logs gave 50 passed and 0 failed with no known miss, every planted fault caught and a program delay spread of 6 ps over three power-ups. Both delay seeds fail the check "left SCLK phase aligned" in their own logs, as they do in other branches' runs of the same seeds, and the tally does not count it.
 - `make memory-path-test` (9 passed, 0 failed) needed the bench's new lane flush connection. `make pixel-test` and `make bridge-test` were not run, because none of their sources changed.
+
+## Re-phase points
+
+A re-phase onto the same line cuts the raster line and starts it again from word 0, and the scheduler does not see it. The pixel path keyed every player out from the cut and started reading again at the next first active pixel of a field. When the cut line was itself a field's first active line and a player had already taken its first sample, that next first active pixel was the restarted line's own. The player's lanes were then part way into the field's first row, the head samples did not carry the field's first-sample mark, and all three lanes of every playing player counted an underrun. A player whose window reached the first active pixel in the keyed-out tail of the cut line (a cut within 3p - 1 words after the first active pixel) started to read there, against the specification's "Re-phase".
+
+The fix is in `rtl/pixel_path.sv`. The raster restart now travels through each player's window delay, so that no field start is taken in the tail of a cut line. A player that began the first active line before the cut skips the restarted line's field start without an underrun, stays keyed out to the end of the field and drops its lanes' samples up to the next field's mark, which it shows as usual. The specification's "Re-phase" gives the rule and the word after which each player counts as begun.
+
+The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `build/tbtop/ci/tb_top +seed=1 +verilator+seed+1 +limit_ms=200 +scenarios=rephase_points` on the fixed tree, and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix).
+
+| Re-phase | Before the fix | After |
+|---|---|---|
+| Same line 21, cut after word 1,100 | players 0 to 3 underran at words 281, 284, 287 and 290 of the restarted line, 3 lane underruns each | no underrun, every player keyed out to line 27, all three links exact |
+| Same line 48, cut after word 1,500 | the same, at line 48 | no underrun, all three links exact |
+| Same line 21, cut after word 150 (blanking) | exact, no underrun | exact, no underrun |
+| Same line 22, cut after word 1,000 | exact, no underrun | exact, no underrun |
+| Same line 24 (last active), cut after word 1,000 | exact, no underrun | exact, no underrun |
+| Line 22 back to line 21, cut after word 1,000 | exact, no underrun | exact, no underrun |
+| Line 25 back to line 24, cut after word 700 | exact, no underrun | exact, no underrun |
+| Tally | 9 passed, 2 failed | 11 passed, 0 failed |
+
+```
+harness: re-phase from line 21 position 1100 to line 21, a line step, players 0xf keyed out to the end of the field
+tb_top:   player 0 underran at line 21, position 281
+tb_top:   same line, first active line: player 0 underruns 3               FAILED
+```
+
+After the fix:
+
+```
+tb_top:   same line, first active line: re-phase from line 21 after word 1100 onto line 21     ok
+tb_top:   same line, first active line: link 1 bit-exact from the pull on, 663323 words (0 wrong, 0 unknown)     ok
+tb_top:   same line, first active line: player 0 underruns 0                   ok
+```
+
+Before the fix the links still compared exact, because the testbench keys an underrun player out of the model and leaves the underrun line out of the comparison. The underrun counts are the check that fails. Every placed re-phase came exactly at its chosen line and word. The program's active words from the lock to the re-phase are left open (up to 8,501 words a point), and no word of the clean links was left open. `LEAST_SLACK` stayed at 32,767 for players 0 to 2 and 7,021 for the raw player 3, so at 4 active lines it shows only that no row landed late. The run took 72 ms of simulated time and 988 s of wall time beside one other simulation.
+
+Every unit of `make pixel-ooc` was run again on the fixed tree, and the pixel path of commit 84ebb18 was placed and routed alone with the same script and seed as the baseline.
+
+| pixel_path, seed 1 | LUT4 | FF | Pixel clock (MHz) | Memory clock (MHz) |
+|---|---|---|---|---|
+| Before the fix | 4,829 | 6,136 | 125.1 | 171.2 |
+| After | 4,855 | 6,156 | 116.6 | 151.9 |
+
+The targets are 100 and 125 MHz. The memory side is unchanged in logic, so its drop is placement. The keyer layer is not affected (687 LUT4, 773 FF, 6 MULT18X18D, 182.8 MHz).

@@ -138,6 +138,7 @@ The packets that the case groups build stuff every 0xF5A5 after the header with 
 | 43 | Pair 0 is never broken | links_pairs: pair 0 broken, link lost and holdover |
 | 44 | The VCXO pulls only ±40 ppm | links_range: locked after the return at +45 ppm |
 | 45 | The left divider is not moved | links_aligner: aligner slipped CLKDIVF once |
+| 51 | The model lets the players read a first active line again after a same-line re-phase cut it | rephase_points: same line, first active line: link 1 bit-exact |
 
 ### Link, bridge and genlock limits
 
@@ -160,6 +161,23 @@ The wall times are those of seed 1 with three simulations sharing a loaded machi
 One of the cases misses the specification and is listed in `known_misses.txt`: the lock is lost again about 2.2 ms after the return from the lower steering limit. The run record "Link limit case runs" gives its cause and the fixes of the two misses that were listed before it.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
+
+### Re-phase points
+
+The group `rephase_points` (`tb/top/scenarios_rephase.svh`) starts like the case groups and places the raster's re-phase after a link pull exactly, where `cases_rephase` places it at random. The pull moves the input by the chosen number of words, so that every line check falls at the chosen word of a raster line, and by a whole line when the re-phase is to go one line back. The input carries line numbers above the frame (a count from 1,024) from the pull until the line before the chosen one. The receiver locks on them, because it checks only that each number follows the one before, and the raster takes no line number outside the frame, so its first line check after the lock comes exactly at the chosen line. The program's active words stay open from the lock to that check, as they do up to the first line check of any relock, and the clean outputs are compared throughout.
+
+| Re-phase | From raster line, after word | Onto input line |
+|---|---|---|
+| Same line, first active line | 21, 1,100 | 21 |
+| Same line, first active line between the players' first samples | 21, 283 | 21 |
+| Same line, first active line of field 2 | 48, 1,500 | 48 |
+| Same line, blanking of the first active line | 21, 150 | 21 |
+| Same line, second active line | 22, 1,000 | 22 |
+| Same line, last active line | 24, 1,000 | 24 |
+| One line back into the first active line | 22, 1,000 | 21 |
+| One line back into the last active line | 25, 700 | 24 |
+
+Each re-phase must come exactly where it was placed (within 12 words), and is followed by three compared fields. Every word of the three links is compared from the pull on, every player's underrun count must stay unchanged and every player's `LEAST_SLACK` must not be negative. The model keys a player out to the end of the field when a same-line re-phase cuts a field's first active line after that player took its first sample, as the specification's "Re-phase" describes, and lets the other players show the line again from its start.
 
 ### Acceptance
 
@@ -229,7 +247,7 @@ A planted run ends at its first assertion failure, and `make tbtop-test` runs th
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
 | `make tbtop-acceptance` | The acceptance scenario on the fast build | no |
 | `make tbtop-cases` | The CI case groups, the chroma group and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
-| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the chroma_links group, the three link groups and the planted faults of the case, chroma and link groups | no |
+| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the chroma_links group, the re-phase points, the three link groups and the planted faults of the case, chroma, link and re-phase groups | no |
 
 A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, a flipped program bit on holdover (`+plant=14`), which the comparison through the link pull must report, and the three assertion faults above.
 
@@ -242,4 +260,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
