@@ -1694,9 +1694,10 @@ exist.
        now compared word for word from the pull on (run record "Link pull
        runs")
    * - Re-phase placed onto the same first active line after, between and
-       before the players' first samples, onto the same second and last
-       active line, and one line back into the first and the last active
-       line, with no underrun and every word compared
+       before the players' first samples, onto the next line from there,
+       onto the same second and last active line, and one line back into
+       the first and the last active line, with no underrun and every word
+       compared
      - S1
      - ``make tbtop-cases`` (group ``rephase_first``), ``make
        tbtop-cases-full`` (group ``rephase_points``, plant 51)

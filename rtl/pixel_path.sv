@@ -289,7 +289,8 @@ module pixel_path #(
         // first active line after the player began it leaves its lanes past the
         // field's first samples, which can't be read again, so that field start is
         // skipped without an underrun and the stale entries are dropped up to the
-        // next field's mark.
+        // next field's mark. A re-phase onto any other line forgets the cut as the
+        // window leaves the line.
         always_ff @(posedge clk_pixel or posedge reset_pixel) begin
             if (reset_pixel) begin
                 in_tail <= 1'b0;
@@ -304,7 +305,7 @@ module pixel_path #(
 
                 if (restart_seen && (field_begun || (field_start && reading_now)))
                     field_cut <= 1'b1;
-                else if (field_start && !in_tail)
+                else if ((field_start && !in_tail) || !window_first_line[p])
                     field_cut <= 1'b0;
             end
         end

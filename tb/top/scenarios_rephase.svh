@@ -115,14 +115,17 @@
         wait_lines(FRAME_LINES + 4);
 
         // Same line inside the first active line of each field after its first active
-        // pixel, in its blanking, in a later active line and in the last active line,
-        // then one line back into the first and into the last active line. A cut after
-        // word 283 comes after the first samples of players 0 and 1, while the windows of
-        // players 2 and 3 reach the first active pixel in the keyed-out tail.
+        // pixel, the next line from there, the same line in the blanking, in a later
+        // active line and in the last active line, then one line back into the first
+        // and into the last active line. Going one line on, the input is moved by a
+        // frame less a line. A cut after word 283 comes after the first samples of
+        // players 0 and 1, while the windows of players 2 and 3 reach the first active
+        // pixel in the keyed-out tail.
         field_two = ACTIVE_LINES + 44;
         rephase_point("same line, first active line", 21, 1100, 0);
         rephase_point("same line, first active line between the players' first samples", 21, 283, 0);
         rephase_point("same line, first active line of field 2", field_two, 1500, 0);
+        rephase_point("next line from the first active line", 21, 1100, FRAME_LINES - 1);
         rephase_point("same line, blanking of the first active line", 21, 150, 0);
         rephase_point("same line, second active line", 22, 1000, 0);
         rephase_point("same line, last active line", ACTIVE_LINES + 20, 1000, 0);

@@ -164,20 +164,21 @@ Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 
 
 ### Re-phase points
 
-The group `rephase_points` (`tb/top/scenarios_rephase.svh`) starts like the case groups and places the raster's re-phase after a link pull exactly, where `cases_rephase` places it at random. The pull moves the input by the chosen number of words, so that every line check falls at the chosen word of a raster line, and by a whole line when the re-phase is to go one line back. The input carries line numbers above the frame (a count from 1,024) from the pull until the line before the chosen one. The receiver locks on them, because it checks only that each number follows the one before, and the raster takes no line number outside the frame, so its first line check after the lock comes exactly at the chosen line. The program's active words stay open from the lock to that check, as they do up to the first line check of any relock, and the clean outputs are compared throughout.
+The group `rephase_points` (`tb/top/scenarios_rephase.svh`) starts like the case groups and places the raster's re-phase after a link pull exactly, where `cases_rephase` places it at random. The pull moves the input by the chosen number of words, so that every line check falls at the chosen word of a raster line, and by a whole line when the re-phase is to go one line back (by a frame less a line to go one line on). The input carries line numbers above the frame (a count from 1,024) from the pull until the line before the chosen one. The receiver locks on them, because it checks only that each number follows the one before, and the raster takes no line number outside the frame, so its first line check after the lock comes exactly at the chosen line. The program's active words stay open from the lock to that check, as they do up to the first line check of any relock, and the clean outputs are compared throughout.
 
 | Re-phase | From raster line, after word | Onto input line |
 |---|---|---|
 | Same line, first active line | 21, 1,100 | 21 |
 | Same line, first active line between the players' first samples | 21, 283 | 21 |
 | Same line, first active line of field 2 | 48, 1,500 | 48 |
+| Next line from the first active line | 21, 1,100 | 22 |
 | Same line, blanking of the first active line | 21, 150 | 21 |
 | Same line, second active line | 22, 1,000 | 22 |
 | Same line, last active line | 24, 1,000 | 24 |
 | One line back into the first active line | 22, 1,000 | 21 |
 | One line back into the last active line | 25, 700 | 24 |
 
-Each re-phase must come exactly where it was placed (within 12 words), and is followed by three compared fields. Every word of the three links is compared from the pull on, every player's underrun count must stay unchanged and every player's `LEAST_SLACK` must not be negative. The model keys a player out to the end of the field when a same-line re-phase cuts a field's first active line after that player took its first sample, as the specification's "Re-phase" describes, and lets the other players show the line again from its start.
+Each re-phase must come exactly where it was placed (within 12 words), and is followed by three compared fields. `+points=first:last` runs only some of the points, counted from 1, and the CI group `rephase_first` runs the first. Every word of the three links is compared from the pull on, every player's underrun count must stay unchanged and every player's `LEAST_SLACK` must not be negative. The model keys a player out to the end of the field when a same-line re-phase cuts a field's first active line after that player took its first sample, as the specification's "Re-phase" describes, and lets the other players show the line again from its start.
 
 ### Acceptance
 
