@@ -57,9 +57,11 @@
         restored = $realtime;
         poll_status(0, 40000, ready, status);
         check(ready, $sformatf("%s: relocked after %0.2f ms", label, ($realtime - restored) * 1.0e-9));
-        wait_lines(1);
+        // Wait for the start of the input line before that one, because the lock can
+        // come in any line
+        wait_input_line((to_line + FRAME_LINES - 3) % FRAME_LINES + 1);
         wait_input_line((to_line + FRAME_LINES - 2) % FRAME_LINES + 1);
-        #(longint'(LINE_PS / 2.0));
+        #(longint'(LINE_PS / 4.0));
         mixer_hide_line_numbers(0);
         for (int wait_count = 0; wait_count < 300 && !return_seen; wait_count++)
             #(longint'(LINE_PS / 100.0));
