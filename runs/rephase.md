@@ -63,27 +63,29 @@ The "before" column is the run of the branch's starting tree, which compared onl
 
 ## Re-phase points
 
-A re-phase onto the same line cuts the raster line and starts it again from word 0, and the scheduler does not see it. The pixel path keyed every player out from the cut and started reading again at the next first active pixel of a field. When the cut line was itself a field's first active line and a player had already taken its first sample, that next first active pixel was the restarted line's own. The player's lanes were then part way into the field's first row, the head samples did not carry the field's first-sample mark, and all three lanes of every playing player counted an underrun. A player whose window reached the first active pixel in the keyed-out tail of the cut line (a cut within 3p - 1 words after the first active pixel) started to read there, against the specification's "Re-phase".
+A re-phase onto the same line cuts the raster line and starts it again from word 0, and the scheduler does not see it. The pixel path keyed every player out from the cut and started reading again at the next first active pixel of a field. When the cut line was itself a field's first active line and a player had already taken its first sample, that next first active pixel was the restarted line's own. The player's lanes were then part way into the field's first row, the head samples did not carry the field's first-sample mark, and all three lanes of every playing player counted an underrun. A player whose window reached the first active pixel in the keyed-out tail of the cut line (a cut within 3p - 1 words after the first active pixel) also started to read there and showed its first samples, against the specification's "Re-phase".
 
-The fix is in `rtl/pixel_path.sv`. The raster restart now travels through each player's window delay, so that no field start is taken in the tail of a cut line. A player that began the first active line before the cut skips the restarted line's field start without an underrun, stays keyed out to the end of the field and drops its lanes' samples up to the next field's mark, which it shows as usual. The specification's "Re-phase" gives the rule and the word after which each player counts as begun.
+The fix is in `rtl/pixel_path.sv`. The raster restart now travels through each player's window delay, so that no field start is taken in the tail of a cut line. A player that began the first active line before the cut skips the restarted line's field start without an underrun, stays keyed out to the end of the field and drops its lanes' samples up to the next field's mark, which it shows as usual. The cut is forgotten as soon as the player's window leaves the line, so a re-phase onto any other line behaves as before. The first version of the fix kept the cut until the next field start, which would have kept a player keyed out for a whole extra field after a re-phase from a first active line onto the next line. That was found by reading before any run, and the point "next line from the first active line" was added to show it. The specification's "Re-phase" gives the rule and the word after which each player counts as begun.
 
-The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `build/tbtop/ci/tb_top +seed=1 +verilator+seed+1 +limit_ms=200 +scenarios=rephase_points` on the fixed tree, and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix).
+The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `build/tbtop/ci/tb_top +seed=1 +verilator+seed+1 +limit_ms=160 +scenarios=rephase_points` on the fixed tree (96 ms simulated, 1,308 s of wall time beside two other simulations), and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix). The run before the last bench change missed the blanking point by one line, because the lock fell in the line before the placed one and the real numbers came back a line late. The bench now waits for the start of that line, and every comparison of the missed run had passed.
 
 | Re-phase | Before the fix | After |
 |---|---|---|
 | Same line 21, cut after word 1,100 | players 0 to 3 underran at words 281, 284, 287 and 290 of the restarted line, 3 lane underruns each | no underrun, every player keyed out to line 27, all three links exact |
-| Same line 48, cut after word 1,500 | the same, at line 48 | no underrun, all three links exact |
+| Same line 21, cut after word 283 | the same underruns, and players 2 and 3 showed 4 samples in the keyed-out tail (4 wrong words on each clean link) | no underrun, players 0 and 1 keyed out to line 27, players 2 and 3 show line 21 again from its start, all three links exact |
+| Same line 48, cut after word 1,500 | as at line 21 | no underrun, all three links exact |
+| Line 21 on to line 22, cut after word 1,100 | not run | no underrun, every player keyed out to line 27 and shown again from line 48, all three links exact |
 | Same line 21, cut after word 150 (blanking) | exact, no underrun | exact, no underrun |
 | Same line 22, cut after word 1,000 | exact, no underrun | exact, no underrun |
 | Same line 24 (last active), cut after word 1,000 | exact, no underrun | exact, no underrun |
 | Line 22 back to line 21, cut after word 1,000 | exact, no underrun | exact, no underrun |
 | Line 25 back to line 24, cut after word 700 | exact, no underrun | exact, no underrun |
-| Tally | 9 passed, 2 failed | 11 passed, 0 failed |
 
 ```
 harness: re-phase from line 21 position 1100 to line 21, a line step, players 0xf keyed out to the end of the field
 tb_top:   player 0 underran at line 21, position 281
 tb_top:   same line, first active line: player 0 underruns 3               FAILED
+harness: link 1 word 609680: got 0x1e08c05a, expected 0x80080040
 ```
 
 After the fix:
@@ -92,15 +94,23 @@ After the fix:
 tb_top:   same line, first active line: re-phase from line 21 after word 1100 onto line 21     ok
 tb_top:   same line, first active line: link 1 bit-exact from the pull on, 663323 words (0 wrong, 0 unknown)     ok
 tb_top:   same line, first active line: player 0 underruns 0                   ok
+13 passed, 0 failed
 ```
 
-Before the fix the links still compared exact, because the testbench keys an underrun player out of the model and leaves the underrun line out of the comparison. The underrun counts are the check that fails. Every placed re-phase came exactly at its chosen line and word. The program's active words from the lock to the re-phase are left open (up to 8,501 words a point), and no word of the clean links was left open. `LEAST_SLACK` stayed at 32,767 for players 0 to 2 and 7,021 for the raw player 3, so at 4 active lines it shows only that no row landed late. The run took 72 ms of simulated time and 988 s of wall time beside one other simulation.
+Before the fix the links at word 1,100 still compared exact, because the testbench keys an underrun player out of the model and leaves the underrun line out of the comparison. The underrun counts are the check that fails there. Every placed re-phase came exactly at its chosen line and word. The program's active words from the lock to the re-phase are left open (up to 8,901 words a point), and no word of the clean links was left open. `LEAST_SLACK` stayed at 32,767 for players 0 to 2, and the raw player 3 read 6,956 to 7,022 memory clocks, and 1,479 after the longer outage of the point that goes one line on. At 4 active lines the figure shows only that no row landed late.
+
+The planted fault 51 lets the model's players read the cut first active line again. It was caught by the first point in 20 ms of simulated time (`+plant=51 +limit_ms=20`, 254 s):
+
+```
+harness: planted fault 51, no player keyed out after the cut first active line
+tb_top:   same line, first active line: link 1 bit-exact (3862 wrong)      FAILED
+```
 
 Every unit of `make pixel-ooc` was run again on the fixed tree, and the pixel path of commit 84ebb18 was placed and routed alone with the same script and seed as the baseline.
 
 | pixel_path, seed 1 | LUT4 | FF | Pixel clock (MHz) | Memory clock (MHz) |
 |---|---|---|---|---|
 | Before the fix | 4,829 | 6,136 | 125.1 | 171.2 |
-| After | 4,855 | 6,156 | 116.6 | 151.9 |
+| After | 4,849 | 6,156 | 114.7 | 156.3 |
 
-The targets are 100 and 125 MHz. The memory side is unchanged in logic, so its drop is placement. The keyer layer is not affected (687 LUT4, 773 FF, 6 MULT18X18D, 182.8 MHz).
+The targets are 100 and 125 MHz. The memory side is unchanged in logic, so its drop is placement. The keyer layer is not affected (687 LUT4, 773 FF, 6 MULT18X18D, 182.8 MHz). `make pixel-test` passed 366 checks with 0 failed (test_pixel_path 100 passed), but its pixel path test restarts the raster only in the horizontal blanking, so it does not reach the new logic.
