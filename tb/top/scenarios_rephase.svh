@@ -101,6 +101,99 @@
         scenario_end($sformatf("re-phase %s", label), start_failures);
     endtask
 
+    // Reset the pixel domain alone, move the input against the raster that restarts from
+    // line 1, and place the re-phase at the relock from output line `target` after word
+    // `position` onto the same line, which the scheduler takes for a line step
+    task automatic rephase_after_reset(string label, int target, int position);
+        int start_failures, raster_line, input_line;
+        real in_step_delay, raster_start, frame_ps, input_eav, wanted, jump;
+        logic [31:0] status, slack;
+        bit got, placed;
+        string where;
+        longint start_compared [3], start_mismatches [3];
+        point_index++;
+        if (point_index < point_first || point_index > point_last) return;
+        start_failures = failures.size();
+        $display("tb_top: re-phase %s: pixel reset, then from line %0d after word %0d onto the same line", label,
+                 target, position);
+        for (int p = 0; p < 4; p++) register_read(12'h014 + 16 * p, slack, answered);
+        for (int link = 0; link < 3; link++) scoreboard_totals(link, start_compared[link], start_mismatches[link]);
+
+        // Measure the raster's delay behind the input's EAV at the pins while in step
+        @(card.core.timing.line iff card.core.timing.line == 11'd10);
+        in_step_delay = $realtime - mixer.eav_time[10];
+
+        // Reset the pixel domain with the players following the card
+        wait_input_line(30);
+        follow_card();
+        register_write(12'h009, 32'h1);
+        status_after_loss(status, got);
+        check(got, $sformatf("%s: STATUS answered after the reset (0x%08x)", label, status));
+        return_seen = 1'b0;
+        link_returned = 1'b1;
+        link_away = 1'b1;
+        underruns_seen = '{0, 0, 0, 0};
+        wait_lines(4);
+
+        // Move the input so that its line n starts `position` words after the free
+        // raster's line n, and hide its line numbers until the placed line
+        mixer_hide_line_numbers(1);
+        @(card.core.timing.line);
+        raster_start = $realtime;
+        raster_line = int'(card.core.timing.line);
+        input_line = mixer.current_line;
+        input_eav = mixer.eav_time[input_line];
+        frame_ps = real'(FRAME_LINES) * LINE_PS;
+        wanted = raster_start + real'((input_line - raster_line + FRAME_LINES) % FRAME_LINES) * LINE_PS
+                 + real'(position + 1) * PIXEL_PS - in_step_delay;
+        jump = wanted - input_eav;
+        while (jump < 0.0) jump += frame_ps;
+        while (jump >= frame_ps) jump -= frame_ps;
+        mixer.jump_ps = jump;
+        $display("tb_top:   input moved by %0.1f lines after the reset", jump / LINE_PS);
+
+        // Wait for the lock and send the real numbers from the placed line
+        poll_status(0, 40000, ready, status);
+        check(ready, $sformatf("%s: link locked again (STATUS 0x%08x)", label, status));
+        wait_input_line((target + FRAME_LINES - 3) % FRAME_LINES + 1);
+        wait_input_line((target + FRAME_LINES - 2) % FRAME_LINES + 1);
+        #(longint'(LINE_PS / 4.0));
+        mixer_hide_line_numbers(0);
+        for (int wait_count = 0; wait_count < 300 && !return_seen; wait_count++)
+            #(longint'(LINE_PS / 100.0));
+        check(return_seen, $sformatf("%s: line check after the lock", label));
+        wait_lines(2);
+        link_away = 1'b0;
+        if (!case_rephased) begin
+            following = 1'b0;
+            cases_card_in_step();
+        end
+        where = $sformatf("from line %0d after word %0d onto line %0d", return_from_line, return_from_position,
+                          return_to_line);
+        if (return_in_step) where = $sformatf("in step at line %0d", return_to_line);
+        placed = return_seen && !return_in_step && return_from_line == target && return_to_line == target &&
+                 return_from_position >= position - 12 && return_from_position <= position + 12;
+        check(placed, $sformatf("%s: re-phase %s", label, where));
+
+        // Compare the next three fields, and every word from before the reset on
+        run_and_check(3, label, longint'(1100) * FRAME_LINES * 3 * 9 / 10);
+        check_underruns(0, 0, label);
+        for (int link = 0; link < 3; link++) begin
+            longint compared, mismatches;
+            scoreboard_totals(link, compared, mismatches);
+            check(mismatches == start_mismatches[link],
+                  $sformatf("%s: link %0d bit-exact from before the reset on, %0d words (%0d wrong, %0d cuts)", label,
+                            link, compared - start_compared[link], mismatches - start_mismatches[link],
+                            scoreboard_cuts(link)));
+        end
+        for (int p = 0; p < 4; p++) begin
+            register_read(12'h014 + 16 * p, slack, answered);
+            check(answered && $signed(slack[15:0]) >= 0,
+                  $sformatf("%s: player %0d least slack %0d memory clocks", label, p, $signed(slack[15:0])));
+        end
+        scenario_end($sformatf("re-phase %s", label), start_failures);
+    endtask
+
     task automatic run_rephase_points();
         int field_two;
         string points;
@@ -133,4 +226,5 @@
         rephase_point("same line, last active line", ACTIVE_LINES + 20, 1000, 0);
         rephase_point("one line back into the first active line", 22, 1000, 1);
         rephase_point("one line back into the last active line", ACTIVE_LINES + 21, 700, 1);
+        rephase_after_reset("same line after a pixel reset, first active line", 21, 1100);
     endtask
