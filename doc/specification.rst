@@ -1695,9 +1695,9 @@ exist.
        runs")
    * - Re-phase placed onto the same first active line after, between and
        before the players' first samples, onto the next line from there,
-       onto the same second and last active line, and one line back into
-       the first and the last active line, with no underrun and every word
-       compared
+       onto the same second and last active line, one line back into the
+       first and the last active line, and onto the same first active line
+       after a pixel-domain reset, with no underrun and every word compared
      - S1
      - ``make tbtop-cases`` (group ``rephase_first``), ``make
        tbtop-cases-full`` (group ``rephase_points``, plant 51)

@@ -204,7 +204,8 @@ TBTOP_CASES := chroma cases_commands cases_faults cases_protocol cases_rephase c
 # The first point of the re-phase group: the same first active line cut after its first samples
 TBTOP_CASES += rephase_first
 TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate chroma_links
-# Re-phases placed at the first, a middle and the last active line, about 25 minutes
+# Re-phases placed at the first, a middle and the last active line, and after a pixel
+# reset, about 25 minutes
 TBTOP_CASES_FULL += rephase_points
 # Register reads, crosspoint selections, malformed packets and the flash writer at the pins
 TBTOP_COVERAGE_GROUPS := coverage

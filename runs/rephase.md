@@ -80,6 +80,7 @@ The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) pla
 | Same line 24 (last active), cut after word 1,000 | exact, no underrun | exact, no underrun |
 | Line 22 back to line 21, cut after word 1,000 | exact, no underrun | exact, no underrun |
 | Line 25 back to line 24, cut after word 700 | exact, no underrun | exact, no underrun |
+| Pixel-domain reset, then same line 21, cut after word 1,100 | not run | no underrun, taken for a line step, every player keyed out to line 27, all three links exact through both cuts |
 
 ```
 harness: re-phase from line 21 position 1100 to line 21, a line step, players 0xf keyed out to the end of the field
@@ -99,6 +100,14 @@ tb_top:   same line, first active line: player 0 underruns 0                   o
 
 Before the fix the links at word 1,100 still compared exact, because the testbench keys an underrun player out of the model and leaves the underrun line out of the comparison. The underrun counts are the check that fails there. Every placed re-phase came exactly at its chosen line and word. The program's active words from the lock to the re-phase are left open (up to 8,901 words a point), and no word of the clean links was left open. `LEAST_SLACK` stayed at 32,767 for players 0 to 2, and the raw player 3 read 6,956 to 7,022 memory clocks, and 1,479 after the longer outage of the point that goes one line on. At 4 active lines the figure shows only that no row landed late.
 
+The last point answers whether the model takes every re-phase after a pixel-domain reset for a jump. The input was moved 29.4 lines against the raster that restarted from line 1, and the relock then re-phased from line 21 after word 1,100 onto line 21. The harness took it for a line step, kept the players' fields and keyed out the four players that had begun the line, and every word of the three links from before the reset to three fields after the re-phase was exact (843,627 program words, 2 cuts). It ran alone with `+points=10:10` in 19.6 ms of simulated time (269 s).
+
+```
+harness: free-running raster from line 1, raster line 29 and output line 29 cut
+harness: re-phase from line 21 position 1100 to line 21, a line step, players 0xf keyed out to the end of the field
+tb_top: re-phase same line after a pixel reset, first active line passed at 19.564 ms
+```
+
 The planted fault 51 lets the model's players read the cut first active line again. It was caught by the first point in 20 ms of simulated time (`+plant=51 +limit_ms=20`, 254 s):
 
 ```
@@ -114,3 +123,19 @@ Every unit of `make pixel-ooc` was run again on the fixed tree, and the pixel pa
 | After | 4,849 | 6,156 | 114.7 | 156.3 |
 
 The targets are 100 and 125 MHz. The memory side is unchanged in logic, so its drop is placement. The keyer layer is not affected (687 LUT4, 773 FF, 6 MULT18X18D, 182.8 MHz). `make pixel-test` passed 366 checks with 0 failed (test_pixel_path 100 passed), but its pixel path test restarts the raster only in the horizontal blanking, so it does not reach the new logic.
+
+The CI targets that the change touches were run on the fixed tree. The groups of `make tbtop-cases` (with `rephase_first`) and of `make tbtop-test` were started by a script with their make targets' arguments, two or three at a time to keep within the machine's share, and each set was tallied with `tb/top/tally.py` as its target does. They ran on the bench of commit d776570, which differs from the final bench only in `tb/top/scenarios_rephase.svh`.
+
+| Run | Result |
+|---|---|
+| Groups of `make tbtop-cases` (nine, `rephase_first` among them) | 58 passed, 0 failed, no listed miss. `rephase_first` took 243 s, the longest group (`chroma`) 435 s |
+| Groups, planted faults and delay seeds of `make tbtop-test` | 56 passed, 0 failed, no listed miss, seven planted faults caught, program delay spread 18 ps over three power-ups |
+| `make pixel-test` | 366 passed, 0 failed |
+
+### Not run or not checked
+
+- `make tbtop-test` and `make tbtop-cases` were not run as make targets, because the first starts fifteen simulations at once. `make tbtop-cases-full` was not run, apart from its new group and plant 51.
+- The pixel path's unit test restarts the raster only in the horizontal blanking, so the new logic is tested only at the top level, at 4 active lines, on seed 1 and at 59.94. No re-phase was placed at 50 fields or at 540 lines.
+- The placement holds back the first line check after the lock with line numbers above the frame, so the stretch from the lock to the re-phase is longer than the specification's "less than a line and 217 pixel clocks", and the program's active words are open over it. The cut within 3p - 1 words of the first active pixel was placed only at word 283.
+- The pixel path was placed and routed alone on seed 1 only, and the whole card was not placed and routed with the fix.
+

@@ -177,8 +177,9 @@ The group `rephase_points` (`tb/top/scenarios_rephase.svh`) starts like the case
 | Same line, last active line | 24, 1,000 | 24 |
 | One line back into the first active line | 22, 1,000 | 21 |
 | One line back into the last active line | 25, 700 | 24 |
+| Same line after a pixel-domain reset | 21, 1,100 | 21 |
 
-Each re-phase must come exactly where it was placed (within 12 words), and is followed by three compared fields. `+points=first:last` runs only some of the points, counted from 1, and the CI group `rephase_first` runs the first. Every word of the three links is compared from the pull on, every player's underrun count must stay unchanged and every player's `LEAST_SLACK` must not be negative. The model keys a player out to the end of the field when a same-line re-phase cuts a field's first active line after that player took its first sample, as the specification's "Re-phase" describes, and lets the other players show the line again from its start.
+For the last point the pixel domain is reset alone, the input is moved against the raster that restarts from line 1 by the delay measured while in step, and the relock is placed in the same way. Each re-phase must come exactly where it was placed (within 12 words), and is followed by three compared fields. `+points=first:last` runs only some of the points, counted from 1, and the CI group `rephase_first` runs the first (about 4 minutes). The whole group takes about 25 minutes and runs in `make tbtop-cases-full`. Every word of the three links is compared from the pull on, every player's underrun count must stay unchanged and every player's `LEAST_SLACK` must not be negative. The model keys a player out to the end of the field when a same-line re-phase cuts a field's first active line after that player took its first sample, as the specification's "Re-phase" describes, and lets the other players show the line again from its start.
 
 ### Acceptance
 
