@@ -67,7 +67,7 @@ A re-phase onto the same line cuts the raster line and starts it again from word
 
 The fix is in `rtl/pixel_path.sv`. The raster restart now travels through each player's window delay, so that no field start is taken in the tail of a cut line. A player that began the first active line before the cut skips the restarted line's field start without an underrun, stays keyed out to the end of the field and drops its lanes' samples up to the next field's mark, which it shows as usual. The cut is forgotten as soon as the player's window leaves the line, so a re-phase onto any other line behaves as before. The first version of the fix kept the cut until the next field start, which would have kept a player keyed out for a whole extra field after a re-phase from a first active line onto the next line. That was found by reading before any run, and the point "next line from the first active line" was added to show it. The specification's "Re-phase" gives the rule and the word after which each player counts as begun.
 
-The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `build/tbtop/ci/tb_top +seed=1 +verilator+seed+1 +limit_ms=160 +scenarios=rephase_points` on the fixed tree (96 ms simulated, 1,308 s of wall time beside two other simulations), and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix). The run before the last bench change missed the blanking point by one line, because the lock fell in the line before the placed one and the real numbers came back a line late. The bench now waits for the start of that line, and every comparison of the missed run had passed.
+The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `build/tbtop/ci/tb_top +seed=1 +verilator+seed+1 +limit_ms=160 +scenarios=rephase_points` on the fixed tree (14 passed, 0 failed, 106 ms simulated, 1,561 s of wall time beside two other simulations), and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix). The run before the last bench change missed the blanking point by one line, because the lock fell in the line before the placed one and the real numbers came back a line late. The bench now waits for the start of that line, and every comparison of the missed run had passed.
 
 | Re-phase | Before the fix | After |
 |---|---|---|
@@ -95,12 +95,12 @@ After the fix:
 tb_top:   same line, first active line: re-phase from line 21 after word 1100 onto line 21     ok
 tb_top:   same line, first active line: link 1 bit-exact from the pull on, 663323 words (0 wrong, 0 unknown)     ok
 tb_top:   same line, first active line: player 0 underruns 0                   ok
-13 passed, 0 failed
+14 passed, 0 failed
 ```
 
 Before the fix the links at word 1,100 still compared exact, because the testbench keys an underrun player out of the model and leaves the underrun line out of the comparison. The underrun counts are the check that fails there. Every placed re-phase came exactly at its chosen line and word. The program's active words from the lock to the re-phase are left open (up to 8,901 words a point), and no word of the clean links was left open. `LEAST_SLACK` stayed at 32,767 for players 0 to 2, and the raw player 3 read 6,956 to 7,022 memory clocks, and 1,479 after the longer outage of the point that goes one line on. At 4 active lines the figure shows only that no row landed late.
 
-The last point answers whether the model takes every re-phase after a pixel-domain reset for a jump. The input was moved 29.4 lines against the raster that restarted from line 1, and the relock then re-phased from line 21 after word 1,100 onto line 21. The harness took it for a line step, kept the players' fields and keyed out the four players that had begun the line, and every word of the three links from before the reset to three fields after the re-phase was exact (843,627 program words, 2 cuts). It ran alone with `+points=10:10` in 19.6 ms of simulated time (269 s).
+The last point answers whether the model takes every re-phase after a pixel-domain reset for a jump. The input was moved 29.4 lines against the raster that restarted from line 1, and the relock then re-phased from line 21 after word 1,100 onto line 21. The harness took it for a line step, kept the players' fields and keyed out the four players that had begun the line, and every word of the three links from before the reset to three fields after the re-phase was exact (843,627 program words, 2 cuts). It ran alone with `+points=10:10` in 19.6 ms of simulated time (269 s), and again as the last point of the whole group.
 
 ```
 harness: free-running raster from line 1, raster line 29 and output line 29 cut
@@ -108,7 +108,7 @@ harness: re-phase from line 21 position 1100 to line 21, a line step, players 0x
 tb_top: re-phase same line after a pixel reset, first active line passed at 19.564 ms
 ```
 
-The planted fault 51 lets the model's players read the cut first active line again. It was caught by the first point in 20 ms of simulated time (`+plant=51 +limit_ms=20`, 254 s):
+The planted fault 51 lets the model's players read the cut first active line again. It was caught by the first point in 20 ms of simulated time (`+plant=51 +limit_ms=20`, 254 s), on the final bench as before it:
 
 ```
 harness: planted fault 51, no player keyed out after the cut first active line
