@@ -67,7 +67,7 @@ A re-phase onto the same line cuts the raster line and starts it again from word
 
 The fix is in `rtl/pixel_path.sv`. The raster restart now travels through each player's window delay, so that no field start is taken in the tail of a cut line. A player that began the first active line before the cut skips the restarted line's field start without an underrun, stays keyed out to the end of the field and drops its lanes' samples up to the next field's mark, which it shows as usual. The cut is forgotten as soon as the player's window leaves the line, so a re-phase onto any other line behaves as before. The first version of the fix kept the cut until the next field start, which would have kept a player keyed out for a whole extra field after a re-phase from a first active line onto the next line. That was found by reading before any run, and the point "next line from the first active line" was added to show it. The specification's "Re-phase" gives the rule and the word after which each player counts as begun.
 
-The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `build/tbtop/ci/tb_top +seed=1 +verilator+seed+1 +limit_ms=160 +scenarios=rephase_points` on the fixed tree (14 passed, 0 failed, 106 ms simulated, 1,561 s of wall time beside two other simulations), and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix). The run before the last bench change missed the blanking point by one line, because the lock fell in the line before the placed one and the real numbers came back a line late. The bench now waits for the start of that line, and every comparison of the missed run had passed.
+The new group `rephase_points` (top-level testbench, 4 active lines, seed 1) places each re-phase at a chosen raster line and word by sending line numbers above the frame until the chosen line, as `tb/top/README.md` describes. A first attempt that aimed the return time at a measured lock time missed by up to seven lines, because the time from the return to the receiver's verify state varied between 4.868 and 5.081 ms. The group was run with `tb_top +seed=1 +verilator+seed+1 +limit_ms=160 +scenarios=rephase_points`, built by `make` from the fixed tree in a build folder of its own, (14 passed, 0 failed, 106 ms simulated, 1,561 s of wall time beside two other simulations), and with the same bench built against the pixel path of commit 84ebb18 (the tree before the fix). The run before the last bench change missed the blanking point by one line, because the lock fell in the line before the placed one and the real numbers came back a line late. The bench now waits for the start of that line, and every comparison of the missed run had passed.
 
 | Re-phase | Before the fix | After |
 |---|---|---|
