@@ -61,19 +61,18 @@ inputs changes.
 
 ## Status
 
-Release 1.0 is the release run of commit 4016f43 (run record "Release 1.0
-runs", "Release run of commit 4016f43"): `make release` ran to its end in a
-clean clone with an empty build folder and every step passed. Its RTL is
-that of commit 98f4f94.
+Release 1.1 is the release run of commit 84ebb18 (run record "Release 1.1
+run"): `make release` ran to its end in a clean clone with an empty build
+folder and every step passed. Its RTL is that of commit 8922a4b, the update
+image with a chroma-key source in every keyer layer, and its flash image
+holds release 1.0 as the golden image. Release 1.0 is the release run of
+commit 4016f43 (run record "Release 1.0 runs").
 
-The main branch now carries release 1.1, the update image with a chroma-key
-source in every keyer layer, and the changes that the reading of release 1.0
-called for. Its figures come from the runs named with them, on commits
-8f5cc3e (the chroma-key RTL), 47bce49 (the acceptance bench) and 8922a4b
-(the RTL of this branch: the pixel reset on a global line, the flash
-writer's registered opcode flags and the receiver's line-check loss and
-pull-in limit on top of the chroma key). `make release` has not been run
-from a clean checkout of release 1.1, so release 1.1 is not released.
+The main branch after release 1.1 carries fixes that the release does not:
+a re-phase onto the first active line of a field no longer counts lane
+underruns ("Re-phase runs"), and the bench's delay-line model no longer loses
+edges, which showed a receiver fault ("Link limit case runs"). They are not
+released. Figures below name their run and commit.
 
 ### Met
 
@@ -91,29 +90,28 @@ from a clean checkout of release 1.1, so release 1.1 is not released.
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
 | A link word slip, a slipped and a broken data pair with training failures and recovery, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, plants 41 to 45), run record "Link limit case runs"; two listed misses remain (known issue 6) |
 | Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase | group `resets_mp`, scheduler bench run `scheduler_rephase`, run record "Re-phase runs" |
-| One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full`, run records "Top-level testbench runs" and "Acceptance run speed" |
+| One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
 | Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases | `make tbtop-test` |
 | Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs" |
 | SDRAM budget at the worst case: four raw players, a page crossing in every row, host writes at 200 MB/s, 540 lines, no underrun | `make memory-path-full`, run record "Memory path runs" |
-| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 721 to 760 s | `make release-timing` on commit 8922a4b, run U2 of "Release 1.1 update image runs"; run U1 on commit 8f5cc3e also met every clock on all four seeds |
-| Clock crossings: every crossing has its own row, checked on every routed seed (33 rows on seeds 1 to 4 of run U2), a planted unsynchronized path caught; the pixel reset release bounded for recovery and removal on every seed | `make release-crossings release-crossings-bad release-reset release-reset-bad`, run records "Clock crossings on every seed", "Routing time runs", "Release 1.1 update image runs" |
-| Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images`, `make flash-image-test` (CI), run record "Field update runs" |
-| Field update with the real update bitstream of release 1.1: written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle; CI boots short bitstreams of the real format | `make release-field-update`, `make flash-test flash-test-planted` (CI), run record "Field update runs" |
+| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs" |
+| Clock crossings: every crossing has its own row, checked on every routed seed (33 rows on seeds 1 to 4), a planted unsynchronized path caught; the pixel reset release bounded for recovery and removal on every seed (worst removal slack 0.954 ns) | `make release-crossings release-crossings-bad release-reset release-reset-bad` in the release run of 84ebb18, run records "Release 1.1 run", "Clock crossings on every seed", "Routing time runs" |
+| Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream (1,265,236 bytes) and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images` in the release run of 84ebb18, `make flash-image-test` (CI), run records "Release 1.1 run" and "Field update runs" |
+| Field update with the real update bitstream of release 1.1: written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Planted faults drawn by a script from a fixed list of operators, one in the constraints, each caught | `make faults` (CI), table `tests/cases/faults.tsv` |
-| Four-state run from reset through link lock, training and the first field: no unknown control output | run record "Four-state run to the first field" (17 output groups known in 1,245,542 samples), its planted unknowns caught; on commit 8922a4b `make release-xcheck` was not run to its end |
-| Netlist smoke test passes on the synthesized netlist and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of 4016f43; on commit 8922a4b 5 passed, 0 failed (VERSION 0x00010001) and the planted fault gave 2 passed, 3 failed |
-| Line coverage of the top-level testbench: 96.1% (688 of 716 line points) over fifteen CI groups | `make release-coverage` in the release run of 4016f43; not run on release 1.1 |
-| 120-field acceptance run with a real link pull: every word of all three links exact from the first cue (149,763,126 words a link, 141,865,126 in the checked fields), 299 program words and 1 word on each clean link left unknown as the specification states, no lane underrun, four raw noise players, chroma keys on layers 0 and 2 from field 20 to 104, 185 uploads (33,585,856 words) with 46 cued, the link pulled for 1,639 lines and returned at line 246, position 325 (active video), re-phased to line 783 and relocked 22.10 ms after the return, a second 12-line in-step pull, the program delay unchanged after both; 11 passed, 0 failed in 10,394 s (2 h 53 min) | `make tbtop-acceptance` on commit 47bce49 (the chroma-key RTL of 8f5cc3e, before the receiver fixes, the DCCA and the flash flags), run 14 of "Acceptance runs" |
+| Four-state run from reset through link lock, training and the first field: no unknown control output (17 output groups known in all 1,245,542 samples, 3,900 s), both planted unknowns caught | `make release-xcheck release-xcheck-bad` in the release run of 84ebb18, run records "Release 1.1 run" and "Four-state run to the first field" |
+| Netlist smoke test passes on the synthesized netlist (5 passed, VERSION 0x00010001) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of 84ebb18 |
+| Line coverage of the top-level testbench: 96.0% (695 of 724 line points) over sixteen CI groups, whose checks gave 107 passed, 0 failed | `make release-coverage` in the release run of 84ebb18 |
+| 120-field acceptance run with a real link pull: every word of all three links exact from the first cue (149,763,126 words a link, 141,865,126 in the checked fields), 299 program words and 1 word on each clean link left unknown as the specification states, no lane underrun, four raw noise players, chroma keys on layers 0 and 2 from field 20 to 104, 185 uploads (33,585,856 words) with 46 cued, the link pulled for 1,639 lines and returned at line 246, position 325 (active video), re-phased to line 783 and relocked 22.10 ms after the return (17.44 ms of it the link model's silence while it moves its timeline), a second 12-line in-step pull, the program delay unchanged after both; 11 passed, 0 failed in 11,106 s | `make tbtop-acceptance` in the release run of 84ebb18 (RTL of 8922a4b), run record "Release 1.1 run"; run 14 of "Acceptance runs" on commit 47bce49 gave the same figures |
 | I/O budgets for the SDRAM, bridge, LVDS receiver and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| Release 1.1 from a clean checkout | `make release` has not been run on release 1.1. Its steps were run one by one on the commits named above, except line coverage and the four-state run on commit 8922a4b |
 | Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 179 MHz against 200 (run record "Link limit case runs"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
+| Fixes on main after release 1.1 | The re-phase fix in the pixel path is in no release run. Its top-level groups and the CI groups passed on its branch ("Re-phase runs"); the whole card was not yet placed and routed with it |
 | Lock held after a return from the lower steering limit | Two listed misses of `links_range`: the lock is lost about 2 ms after it is taken, with data pairs 0 and 1 wrong (known issue 6) |
-| Acceptance run on the RTL of commit 8922a4b | Run 14 ran on the RTL of commit 8f5cc3e; the receiver's line-check loss, the pull-in limit, the DCCA of the pixel reset and the flash flags came after it |
 
 ## Known issues
 
