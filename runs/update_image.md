@@ -7,6 +7,45 @@ and routed the whole card on seeds 1 to 4 side by side with
 `scripts/release/run_seeds.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
 `scripts/floorplan.py`) and judged it with `scripts/release/timing_summary.py`.
 
+## Run U3: commit e450068, the re-phase fix after release 1.1
+
+`make release-timing` in a fresh clone of commit e450068 with an empty build
+folder, started at 15:36 UTC beside a CI run and two testbench jobs (load
+average 11 to 17 while the seeds routed). This commit adds to the RTL of
+release 1.1 the pixel path's handling of a same-line re-phase of the first
+active line ("Re-phase runs"). Synthesis gave 50,943 of 83,640 logic cells
+(60%, 25 more than release 1.1), 32,735 flip-flops, 81 DP16KD and 25
+MULT18X18D.
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: bridge_clk_global  100.00        140.75  123.96  144.45  149.08
+timing_summary: decode_clk         90.00         103.59  98.66   100.80  96.21
+timing_summary: left_sclk          148.50        226.24  252.53  242.01  251.32
+timing_summary: memory_clk         125.00        137.78  134.99  136.39  131.42
+timing_summary: pixel_clk          74.25         97.79   100.57  106.11  85.43
+timing_summary: right_sclk         148.50        205.59  210.97  223.46  233.70
+timing_summary: Hold violations                  0       0       0       0
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+crossings: PASS on seed(s) 1 2 3 4
+```
+
+| Seed | Place and route (s) | Router1 (s) | Worst removal slack of the pixel reset (ns) |
+|---|---|---|---|
+| 1 | 1,211 | 478 | 0.986 |
+| 2 | 1,160 | 464 | 0.986 |
+| 3 | 1,171 | 455 | 1.261 |
+| 4 | 1,138 | 461 | 0.986 |
+
+Every clock is met with no hold violation on all four seeds. The pixel
+clock's worst seed is 85.43 MHz (seed 4, 15% above 74.25), against 94.03
+MHz in release 1.1. The seeds took about 19 minutes each against 11 in the
+release run, with the machine about twice as loaded. The 33 crossings, the
+pixel reset release (2,413 users) and its planted period, the pin, clock and
+I/O register checks passed, and seed 1 packed to 1,264,389 bytes.
+
+![Placement of seed 1](update_image_e450068_seed1.png)
+
 ## Run U2: commit 8922a4b
 
 `make release-timing` in a fresh clone of commit 8922a4b with an empty build
