@@ -40,6 +40,9 @@ module link_source #(
     // Source faults, all off by default. A broken data pair stays low while the
     // clock pair runs, and a positive slip makes a pair's bits late.
     real        extra_ppm = 0.0;
+    real        drift_ppm = DRIFT_PPM;
+    real        drift_period_us = DRIFT_PERIOD_US;
+    real        ppm_now = OFFSET_PPM;
     int         slip_bits [4] = '{0, 0, 0, 0};
     logic [3:0] broken = 4'b0000;
 
@@ -53,8 +56,9 @@ module link_source #(
             int line, position;
             int slot;
             nominal = rate ? 74.25e6 / 1.001 : 74.25e6;
-            ppm = OFFSET_PPM + extra_ppm + DRIFT_PPM * $sin(start_phase + 6.2831853 * edge_time / (DRIFT_PERIOD_US * 1.0e6));
+            ppm = OFFSET_PPM + extra_ppm + drift_ppm * $sin(start_phase + 6.2831853 * edge_time / (drift_period_us * 1.0e6));
             period = 1.0e12 / (nominal * (1.0 + ppm * 1.0e-6));
+            ppm_now = ppm;
             slot = int'(made % RING);
             ring_word[slot] = mixer_word(line, position);
             ring_time[slot] = edge_time;

@@ -16,6 +16,58 @@
                      card.core.phase_locked ? "locked" : "unlocked", $realtime * 1.0e-9,
                      $signed(card.core.loop.phase_error), card.core.loop.steering);
 
+    // Trace the receiver and genlock on request
+    int trace_us = 0;
+    localparam string STATE_NAMES [10] = '{"lost", "qualify", "rate wait", "rate hold", "pull-in", "sweep", "park",
+                                           "verify", "locked", "retry wait"};
+
+    function automatic string receiver_state();
+        int state;
+        state = int'(card.core.receiver.state);
+        if (state > 9) return "unknown";
+        return STATE_NAMES[state];
+    endfunction
+
+    initial begin
+        real drift;
+        void'($value$plusargs("genlock_trace=%d", trace_us));
+        if ($value$plusargs("mixer_drift_ppm=%f", drift)) mixer.drift_ppm = drift;
+        if ($value$plusargs("mixer_drift_period_us=%f", drift)) mixer.drift_period_us = drift;
+        if (trace_us > 0) forever begin
+            #(longint'(trace_us) * 1_000_000);
+            $display("tb_top:   trace %0.3f ms %0s: error %0d taps, bit %0d tap %0d, steering %0d, data taps %0d %0d %0d %0d, VCXO %0.3f ppm, mixer %0.3f ppm",
+                     $realtime * 1.0e-9, receiver_state(), $signed(card.core.loop.phase_error),
+                     $signed(card.core.receiver.track_bit), card.core.receiver.clock_target, card.core.loop.steering,
+                     card.core.receiver.delay_tap[0], card.core.receiver.delay_tap[1], card.core.receiver.delay_tap[2],
+                     card.core.receiver.delay_tap[3], vcxo_ppm, mixer.ppm_now);
+        end
+    end
+
+    // Log every state change, the sweep's passing steps and the parked taps
+    always @(card.core.receiver.state)
+        if (trace_us > 0) begin
+            $display("tb_top:   trace %0.3f ms receiver %0s, error %0d taps, VCXO %0.3f ppm, mixer %0.3f ppm",
+                     $realtime * 1.0e-9, receiver_state(), $signed(card.core.loop.phase_error), vcxo_ppm, mixer.ppm_now);
+            if (receiver_state() == "park")
+                for (int pair = 0; pair < 4; pair++)
+                    $display("tb_top:   trace pair %0d passing steps %064b", pair, card.core.receiver.step_passed[pair]);
+            if (receiver_state() == "verify")
+                $display("tb_top:   trace parked at taps %0d %0d %0d %0d", card.core.receiver.data_target[0],
+                         card.core.receiver.data_target[1], card.core.receiver.data_target[2],
+                         card.core.receiver.data_target[3]);
+        end
+
+    // Log line errors while locked
+    always @(posedge card.core.receiver.crc_error)
+        if (trace_us > 0)
+            $display("tb_top:   trace %0.3f ms line check error, error %0d taps", $realtime * 1.0e-9,
+                     $signed(card.core.loop.phase_error));
+
+    always @(posedge card.core.receiver.timing_error)
+        if (trace_us > 0)
+            $display("tb_top:   trace %0.3f ms timing word error, error %0d taps", $realtime * 1.0e-9,
+                     $signed(card.core.loop.phase_error));
+
     // Read STATUS after any loss
     task automatic read_status(output logic [31:0] status);
         bit got;

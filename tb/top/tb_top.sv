@@ -967,9 +967,12 @@ module tb_top #(
             reset_first_access(1);
         end
         if (scenarios == "link") begin
+            int away_lines;
+            away_lines = FRAME_LINES;
+            void'($value$plusargs("pull_lines=%d", away_lines));
             link_pull_return(12, 1'b1);
             program_delay();
-            link_pull_return(FRAME_LINES, 1'b0);
+            link_pull_return(away_lines, 1'b0);
             program_delay();
         end
 
