@@ -93,11 +93,9 @@ module tb_link_models;
     end
 
     // Step each pair's tap every 61 SCLK cycles, from a different start, and wrap
-    // after tap 63. Words within two cycles of a step are counted apart, because
+    // after tap 127. Words within two cycles of a step are counted apart, because
     // an edge in flight through the delay line may take either tap there. Taps
-    // above one bit (67) are left out, because Verilator gives the bit-level
-    // DELAYF's delayed assignment inertial timing, so it swallows any pulse
-    // shorter than its delay.
+    // above one bit (67) hold more than one edge in the delay line at a time.
     int  sclk_count = 0;
     int  since_move = 0;
     int  tap_count [5] = '{0, 12, 24, 36, 48};
@@ -110,8 +108,8 @@ module tb_link_models;
         if (sclk_count % 61 == 60) begin
             since_move <= 0;
             for (int p = 0; p < 5; p++) begin
-                tap_count[p] <= tap_count[p] == 63 ? 0 : tap_count[p] + 1;
-                if (tap_count[p] == 63) loadn[p] <= 1'b0;
+                tap_count[p] <= tap_count[p] == 127 ? 0 : tap_count[p] + 1;
+                if (tap_count[p] == 127) loadn[p] <= 1'b0;
                 else move[p] <= 1'b1;
             end
         end

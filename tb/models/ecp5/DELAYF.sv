@@ -41,7 +41,27 @@ module DELAYF #(
     // testbench already samples each pair at the delayed time
     assign Z = A;
 `else
-    always @(A) Z <= #(insertion_ps + tap * tap_ps) A;
+    // Schedule each edge in its own process. Verilator runs an intra-assignment
+    // delay as a wait in the always block, which lost every edge that came
+    // within the delay of the one before, so a tap above one bit broke the data.
+    // An edge never overtakes one already in the line, so that the output ends
+    // at the input's level after LOADN shortens the delay.
+    longint last_due = 0;
+
+    always @(A) begin
+        automatic logic value = A;
+        automatic longint due = longint'($time) + longint'(delay_ps);
+        automatic longint wait_ps;
+        if (due < last_due) due = last_due;
+        last_due = due;
+        wait_ps = due - longint'($time);
+        fork
+            begin
+                if (wait_ps > 0) #(wait_ps);
+                Z <= value;
+            end
+        join_none
+    end
 `endif
 
 endmodule

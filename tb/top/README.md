@@ -20,7 +20,7 @@ The ECP5 cells that the top instantiates have models of their own in `tb/models/
 |---|---|
 | `EHXPLLL` | Locks after 200 steady input periods (`+pll_lock_cycles`). All outputs run from one VCO timebase that follows every input edge, with CPHASE and FPHASE applied. At every lock each output that is not the feedback output starts at a random one of its possible phases: a random feedback period when its divider is a multiple of the feedback divider, else a random VCO period |
 | `CLKDIVF` | Divide by 2, starting on a random ECLK edge after every reset release, and holding one ECLK cycle on each rising edge of ALIGNWD |
-| `DELAYF` | 128 taps of 25 ps (`+delay_tap_ps`). DIRECTION low adds a tap on a rising edge of MOVE, LOADN low returns to DEL_VALUE. Verilator gives its delayed assignment inertial timing, so above 67 taps (one bit) the bit-level model swallows single-bit pulses, which the real delay line passes |
+| `DELAYF` | 128 taps of 25 ps (`+delay_tap_ps`). DIRECTION low adds a tap on a rising edge of MOVE, LOADN low returns to DEL_VALUE. Every input edge is delayed in its own process, so the line holds several edges above 67 taps (one bit) as the real delay line does |
 | `IDDRX2F`, `ODDRX2F` | Sample or drive on both ECLK edges, four bits per SCLK cycle, bit 0 first |
 | `ECLKSYNCB`, `ODDRX1F`, `BB`, `USRMCLK` | Clock gate, forwarded SDRAM clock, tristate pad, configuration clock |
 
@@ -42,14 +42,13 @@ The fast build leaves out the following, so a run on it shows none of them:
 
 - the link pins between ECLK edges. The sampled levels equal what the bit-level
   DELAYF and IDDRX2F sample, except within two SCLK cycles after a tap step,
-  where an edge in flight may take either tap, and above 67 taps, where the
-  fast build passes the single-bit pulses that the bit-level model swallows.
-  A pulled link goes low at the next sample rather than at the next bit.
+  where an edge in flight may take either tap. A pulled link goes low at the
+  next sample rather than at the next bit.
 - the 6.85 ns SDRAM access time and the 3 ns bridge clock-to-output time.
   Both are assumed figures, and the CI build keeps them.
 
 `make tbtop-links` compares the sampled receiver path with the bit-level DELAYF
-and IDDRX2F over taps 0 to 63 while the source drifts through every sampling
+and IDDRX2F over taps 0 to 127 while the source drifts through every sampling
 phase. Outside the cycles next to a tap step every word must match, and a
 sampling point planted one bit late must fail. `make tbtop-test
 TBTOP_FLAVOUR=cifast` runs the CI scenario on the fast models.
@@ -63,7 +62,7 @@ link skips a wait that rounds to zero, and the link pull skips a pause of
 zero). A `#0` reached at run time stops the run with a `ZERODLY` error, so it
 can never pass unnoticed. If you add a computed delay to a scenario of the fast
 build, make sure it can never be zero. The bit-level build keeps the zero-delay
-scheduling, because its DELAYF waits zero time at tap 0.
+scheduling.
 
 The fast builds leave out the case and coverage groups, whose watchers and
 waits are evaluated in every time step whether a case group runs or not.
@@ -242,4 +241,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, or a case group), `+seed=`, `+returns=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us).
