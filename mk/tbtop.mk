@@ -224,8 +224,9 @@ define tbtop_cases_run
 endef
 
 # Link and genlock limit cases, outside CI: the SCLK aligner's slip, slipped and broken data
-# pairs, and the genlock pull range. The partial host words run in cases_protocol.
-TBTOP_LINKS_FULL := links_aligner links_pairs links_range
+# pairs, the genlock pull range and a long pull returned on a moved timeline. The partial
+# host words run in cases_protocol.
+TBTOP_LINKS_FULL := links_aligner links_pairs links_range links_jump
 
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),40,2)

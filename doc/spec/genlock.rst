@@ -72,6 +72,16 @@ and moves the edge by about 1 ps, well under a tap.
 Genlock reports phase lock when the error stays within 8 taps for 4,096
 updates (0.22 ms), and drops it when the error exceeds 32 taps.
 
+The data pairs are sampled on the local clock, so the phase error moves the
+sampling point of every data pair by the same number of taps. The loop follows
+slow wander of the link's clock and leaves fast wander as error. A frequency
+that swings 3 ppm either way in a sine of 3 ms, as the top-level testbench's
+mixer does, gives an error of 15 taps either way (370 ps) at 59.94, and the
+same swing over 30 ms gives 2.5 taps. A sweep of 2.1 ms spans most of a 3 ms
+swing, so it sees each eye widened by the error and parks a few taps off the
+eye's centre. You must leave room for both in the data eye, together with the
+items of the receiver budget in :doc:`../interface`.
+
 Lock time
 ---------
 
@@ -272,14 +282,20 @@ margin than the receiver budget in :doc:`../interface` derives, and the card
 locks with the slip taken up within the relock budget. When the pair returns
 to its place, the same happens once more.
 
-A pair that slips a whole bit early would need about 164 taps, more than the
-127 that DELAYF has, and a data pair that breaks while the clock pair runs on
-has no eye at all. Either fault ends the lock in the same way, but every
-sweep then finds no eye on that pair. The header search still decides the
-rate, because it accepts a pair one bit off or stuck at zero. STATUS bit 4 is
-set after each failed attempt, and the attempt is retried every 4 ms as given
-in "Lock time". Once the pair is whole again, the next attempt locks, within
-about 7.2 ms of its return.
+A data pair that breaks while the clock pair runs on has no eye at all. The
+fault ends the lock in the same way, but every sweep then finds no eye on that
+pair. The header search still decides the rate, because it accepts a pair one
+bit off or stuck at zero. STATUS bit 4 is set after each failed attempt, and
+the attempt is retried every 4 ms as given in "Lock time". Once the pair is
+whole again, the next attempt locks, within about 7.2 ms of its return.
+
+A pair that slips a whole bit early has its eye from about tap 97 to tap 164
+at zero skew, so the centre lies beyond the 127 taps of DELAYF and outside the
+usable skew of the receiver budget. Such a pair must fail training as a
+broken pair does. The receiver takes any passing run of 4 steps, however,
+so it parks the pair in the part of the eye below tap 127 and locks, as it
+does for a late pair at the other end of the range. The top-level testbench
+lists this as a miss.
 
 Pull range
 ~~~~~~~~~~
@@ -388,8 +404,9 @@ pixel path. A C++ model serializes the mixer's link bit by bit with skews of
 models the DELAYF taps, the VCXO with its RC filter, and a right SCLK at its
 own phase, and rebuilds and checks both transmitters' words. The figures below
 come from that run on seed 1 at commit 2e866ea, those of the two imitation
-tests from commit 8faa8e8 and those of ``pair_slip`` and ``beyond_pull`` from
-commit a24b3bf, where every other test gave the same figures.
+tests from commit 8faa8e8, those of ``pair_slip`` and ``beyond_pull`` from
+commit a24b3bf, where every other test gave the same figures, and those of
+``wander_return`` from the receiver of commit 84ebb18.
 
 .. table:: Unit test results
 
@@ -440,6 +457,11 @@ commit a24b3bf, where every other test gave the same figures.
                                      6.01 ms after the move, 3 pull-in attempts in 12 ms,
                                      steering at the limit, no lock. Back at the centre:
                                      lock 5.93 and 6.05 ms after the return, held for 10 ms
+   wander_return                     The mixer's clock wandering 3 ppm either way in a sine
+                                     of 3 ms, six returns from -56 ppm to the centre at
+                                     different phases of the wander: locks 5.49 to 7.24 ms
+                                     after each return, each held for 10 ms with every word
+                                     exact. A wander of 9 ppm never locks
    checker_catches_errors            A planted line check fault in the output checker is
                                      reported
    ================================  ===========================================================

@@ -341,6 +341,10 @@
         real returned;
         start_failures = failures.size();
         $display("tb_top: data pair %0d broken for %0.1f ms with the clock pair running", pair, hold_ms);
+
+        // Start from a lock, so that a relock left by the case before does not end it
+        poll_status(0, 40000, ready, status);
+        if (!ready) $display("tb_top:   no lock before the pair breaks (STATUS 0x%08x)", status);
         note_underruns();
         wait_input_line(12);
         follow_card();
@@ -490,6 +494,33 @@
         scenario_end($sformatf("rate change to %0s", rate_text(to_5994)), start_failures);
     endtask
 
+    // Pull the link for a long stretch and return it on a timeline moved by `jump_ps`, as
+    // the acceptance run does. The mixer sends nothing until its moved timeline reaches its
+    // next word, so time the relock from the return and from the clock pair's first edges.
+    task automatic case_long_pull(int away_lines, real jump_ps);
+        int start_failures;
+        real returned, clock_back;
+        start_failures = failures.size();
+        $display("tb_top: link pulled for %0d lines and returned with its timeline moved by %0.2f ms", away_lines,
+                 jump_ps * 1.0e-9);
+        note_underruns();
+        wait_input_line(1 + $urandom_range(FRAME_LINES - 1));
+        follow_card();
+        link_connected = 1'b0;
+        wait_lines(away_lines);
+        mixer.jump_ps = jump_ps;
+        link_connected = 1'b1;
+        returned = $realtime;
+        wait (card.core.receiver.clock_present);
+        clock_back = $realtime;
+        $display("tb_top:   clock pair back %0.2f ms after the return", (clock_back - returned) * 1.0e-9);
+        relock_and_compare("long pull", returned);
+        check(lock_at > clock_back && lock_at - clock_back < 12.03e9,
+              $sformatf("locked %0.2f ms after the clock pair came back (2 ms qualify, 10 ms and a line)",
+                        (lock_at - clock_back) * 1.0e-9));
+        scenario_end("long link pull", start_failures);
+    endtask
+
     // Groups
     task automatic run_links();
         case_group = 1'b1;
@@ -529,6 +560,12 @@
                 case_pull_beyond(-56.0, 12.0, 45.0);
                 case_pull_beyond(56.0, 12.0, 0.0);
                 change_rate(1'b1);
+            end
+            "links_jump": begin
+                start_model();
+                loop_players();
+                wait_lines(FRAME_LINES + 4);
+                case_long_pull(1639, (588.0 * 2200.0 + 309.0) * LINE_PS / 2200.0);
             end
             default: failures.push_back({"unknown link group ", scenarios});
         endcase

@@ -70,6 +70,17 @@ struct LinkSource {
     std::deque<std::pair<int64_t, int>> eavs;
     uint32_t seed = 1;
 
+    // Sinusoidal frequency wander of the mixer's clock, as the top-level mixer has
+    double wander_ppm = 0;
+    double wander_period_ps = 3e9;
+    double wander_phase = 0;
+
+    double wander_ps(double t) const {
+        if (wander_ppm == 0) return 0;
+        double w = 2 * M_PI / wander_period_ps;
+        return wander_ppm * 1e-6 / w * std::cos(w * t + wander_phase);
+    }
+
     void start(int new_rate, double ppm, double at_ps) { start_format(pixel_hz(new_rate), line_length(new_rate), ppm, at_ps); }
 
     // Any clock and line length, for the unsupported rates
@@ -146,7 +157,7 @@ struct LinkSource {
 
     int value(int pair, double t) {
         if (pair == 4 ? !clock_on : !data_on[pair]) return 0;
-        double bits = (t - start_ps - skew_ps[pair]) / period_ps * 8.0;
+        double bits = (t - wander_ps(t) - start_ps - skew_ps[pair]) / period_ps * 8.0;
         if (bits < 0) return 0;
         int64_t k = int64_t(std::floor(bits));
         int bit = int(k & 7);
@@ -917,6 +928,39 @@ bool test_beyond_pull(uint64_t seed) {
     return result.pass;
 }
 
+// Return from below the pull to the centre with the mixer's clock wandering 3 ppm
+// over 3 ms, as at the top level, at several phases of the wander. Every
+// received word must be exact for 10 ms after each lock.
+bool test_wander_return(uint64_t seed) {
+    Result result;
+    Bench bench(seed);
+    set_skew(bench);
+    bench.link.wander_ppm = 3;
+    bench.link.start(1, 0, 1300.0);
+    double lock_ms;
+    result.expect(lock_from(bench, lock_ms), "receiver locks at the centre with the wander");
+    int losses = 0, late = 0;
+    long wrong = 0;
+    for (int trial = 0; trial < 6; trial++) {
+        bench.link.start(1, -56, bench.now_ps + 430.0);
+        bench.run_until([&] { return !bench.top->rx_locked; }, 1e9);
+        bench.run_ps(12e9 + 0.37e9 * trial);
+        bench.link.start(1, 0, bench.now_ps + 430.0);
+        bool locked = lock_from(bench, lock_ms, 34);
+        long mismatches = bench.rx_mismatches;
+        bool dropped = locked && bench.run_until([&] { return !bench.top->rx_locked; }, 10e9);
+        std::printf("    return %d: %s %.2f ms after the return, %s, %ld words wrong\n", trial,
+                    locked ? "locked" : "not locked", lock_ms, !locked ? "no lock" : dropped ? "lock lost" : "lock held for 10 ms",
+                    bench.rx_mismatches - mismatches);
+        losses += dropped || !locked;
+        late += lock_ms > 12.03;
+        wrong += bench.rx_mismatches - mismatches;
+    }
+    result.expect(losses == 0 && wrong == 0, "every lock held with every word exact");
+    result.expect(late == 0, "every lock within 2 ms qualify, 10 ms pull-in and one line");
+    return result.pass;
+}
+
 // Feed the output checker a corrupted line check so that its failure is seen
 bool test_checker_catches_errors(uint64_t seed) {
     Result result;
@@ -952,6 +996,7 @@ int main(int argc, char** argv) {
         {"same_bit_any_phase", test_same_bit_any_phase},
         {"pair_slip", test_pair_slip},
         {"beyond_pull", test_beyond_pull},
+        {"wander_return", test_wander_return},
         {"checker_catches_errors", test_checker_catches_errors},
     };
     uint64_t seed = 1;

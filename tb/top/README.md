@@ -146,6 +146,7 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 |---|---|
 | links_aligner | The left divider held for one ECLK after the lock, so that the SCLK aligner must slip it back with ALIGNWD, with the program delay measured before and after |
 | links_pairs | Data pair 3 one bit late, which must end the lock within six lines, relock with the slip taken up by the pair's delay and compare two fields exact, then relock and compare again when the pair is back in place. Data pair 3 one bit early for 8 ms and data pair 0 broken with the clock pair running for 8 ms, each of which must end the lock, fail every training attempt with STATUS bit 4 set and the raster kept, and lock within two fields of the pair's return with two fields compared. Data pair 2 one bit late, which must end the lock through the line check |
+| links_jump | The link pulled for 1,639 lines and returned with the mixer's timeline moved by 588 lines and 309 pixels of a full field (17.44 ms), as in the acceptance run 14. The mixer sends nothing until its moved timeline reaches its next word, so the relock is timed from the return and from the clock pair's first edges, and must come within 12.03 ms of the latter, with two fields compared |
 | links_range | With the VCXO narrowed to ±50 ppm, the link moved to +45 and -45 ppm from the VCXO centre at both rates (the mixer drifts ±3 ppm on top), each locked within two fields and compared over two fields with the VCXO checked against the link. Beyond the pull, at +56 and -56 ppm at both rates for 12 ms each: no lock, STATUS bit 4 set, the output raster unbroken and its clock within the pull, and a lock without host action when a source inside the range returns |
 
 | Group | Simulated | Wall time |
