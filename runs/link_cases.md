@@ -154,3 +154,73 @@ The CI groups, the two delay seeds, the three CI plants and the CI case groups w
 | Link plants 42 and 44 | both caught (pair 3 back in place: link lost and holdover, locked after the return at +45 ppm) |
 
 The other groups of `make tbtop-cases-full` (`cases_rephase_2` to `_4`, `cases_rate` and `links_aligner`) and the link plants 41, 43 and 45 were not run. The whole card was not synthesized or placed with the fixes.
+
+## Delay line model and the loss after the return
+
+The loss after the return from the lower steering limit came from the testbench's DELAYF model, not from the receiver or genlock. The group was run again with `+genlock_trace=50` on the bench of commit 9255683 (seed 1, CI build), which logs the receiver's state changes, the sweep's passing steps and the parked taps. It repeated the earlier run to the clock: locked 65.280 ms into the run, lost at 67.504 ms, 15,153 program words wrong. On all four data pairs the passing steps ended at step 33 (tap 66), whatever the pair's skew, and the pairs were parked in the lower part of their eyes.
+
+```
+tb_top:   trace pair 0 passing steps 0000000000000000000000000000001111111111111111111111110000000000
+tb_top:   trace pair 1 passing steps 0000000000000000000000000000001111111111111111100000000000000000
+tb_top:   trace parked at taps 43 50 39 46
+tb_top:   trace 65.280 ms receiver locked, error -6 taps, VCXO 14.579 ppm, mixer 13.826 ppm
+tb_top:   trace 67.415 ms line check error, error -13 taps
+tb_top:   trace 67.504 ms receiver lost, error -14 taps, VCXO 13.936 ppm, mixer 14.279 ppm
+```
+
+The model delayed its output with `always @(A) Z <= #(delay) A`. Verilator 5.046 runs that delay as a wait inside the always block, so an edge that arrives within the delay of the one before is lost or moved. At tap 72 a single run of the old model put the first output edge 3,484 ps after its input edge instead of 1,800 ps. Above 67 taps (1,675 ps against a bit of 1,684 ps) every single-bit pulse was damaged, and the training byte 0x55 failed at once. `make tbtop-links` had left the taps above 63 out for this reason, so no check covered them.
+
+Every data eye of the CI build therefore ended at tap 67, and the sweep parked each pair in the middle of the part below it. With the model fixed, the same lock of the same run parks the pairs at taps 64, 76, 55 and 70, which is 15 to 26 taps higher. The mixer's clock wanders 3 ppm either way in a sine of 3 ms, and genlock follows it with an error of up to 16 taps either way (the trace shows -17 to +15 taps). Because the data pairs are sampled on the local clock, the error moves every pair's sampling point by the same number of taps. Pair 1, parked at tap 50, left its eye when the error fell below about -12 taps. The same loss happened after the first lock of the group, 7.504 ms into the run, where the next case hid it. It does not depend on the return from the limit. The quiet spell that genlock needs for phase lock comes only near the zero crossings of the wander's error, and at seed 1 both locks came at the crossing that swings the error to -13 taps about 2.2 ms later (they are exactly 60 ms, twenty periods, apart).
+
+The model now delays each edge in a process of its own and never lets an edge overtake one that is still in the line, so the output ends at the input's level after LOADN shortens the delay. `make tbtop-links` now sweeps taps 0 to 127. The old model gives 17,484 of 28,865 words wrong there and the new one none, and the three planted faults of the check are still caught. The fast build is not affected, because its DELAYF passes its input straight through and the link source samples each pair at the delayed time. Neither the receiver nor genlock was changed.
+
+`links_range` and `links_pairs` were run again on the bench of commit ad4f7c9 with the fixed model, with the arguments of `make tbtop-cases-full` (seed 1, CI build). `links_range` gave 12 passed and 0 failed, and its two listed misses are gone. The return from the lower limit locked after 7.36 ms as before and held its lock through both compared fields.
+
+| Case | Rate | Lock, bench of 84ebb18 | Lock, delay line fixed | Compared |
+|---|---|---|---|---|
+| +45 ppm | 59.94 | 7.16 ms | 7.10 ms | exact |
+| +56 ppm, then -45 ppm | 59.94 | 10.77 ms after the return | 10.77 ms after the return | exact |
+| -56 ppm, then centre | 59.94 | 7.36 ms, lost 2.22 ms later | 7.36 ms, held | 15,153 words wrong before, exact now |
+| Rate change to 50 | 50 | 12.70 ms | 8.07 ms | exact |
+| -45 ppm | 50 | 11.59 ms | 7.92 ms | exact |
+| -56 ppm, then +45 ppm | 50 | 11.59 ms after the return | 12.95 ms after the return | exact |
+| +56 ppm, then centre | 50 | 8.28 ms after the return | 8.96 ms after the return | exact |
+| Rate change to 59.94 | 59.94 | 7.28 ms | 6.93 ms | exact |
+
+The two locks at 50 fields that took about 4 ms longer than the others before the fix now take 8 ms, which fits a first attempt that used to fail on a cut eye. The return from the upper limit to +45 ppm at 50 now takes 12.95 ms, 0.92 ms more than the 12.03 ms of qualifying, training and one line, though well inside two fields (40 ms). The run logs no receiver state, so whether a first pull-in ran out at 4 ms there was not traced.
+
+The fixed model also shows a fault that the cut eyes hid. A pair one bit early has its eye from about tap 99 to tap 166, and the sweep now finds its part below tap 127. The receiver takes any passing run of 4 steps, so in `links_pairs` pair 3 parked at tap 112 (in a traced run) and the card locked while the pair slipped, where the genlock guide requires it to fail training because the eye's centre lies outside the usable skew. When the pair came back, the card kept that lock for three lines, lost it during the comparison and relocked. The two checks of the slip and the three of the comparison after the return are listed as misses. The late slips of pairs 3 and 2 still relock on the part of their eyes above tap 0 (pair 3 at tap 13), as the guide describes, although the interface guide's usable skew excludes them too. The broken pair case now waits for a lock before it breaks pair 0, because it started inside the relock left by the early slip and failed its loss check. `links_pairs` gave 7 passed and 1 failed, and the one failed case is made only of listed misses.
+
+The unit bench's delay model never cut the eyes, and its new test `wander_return` gives the mixer's clock the same wander. Six returns from -56 ppm to the centre at different phases of the wander locked after 5.49 to 7.24 ms and held for 10 ms with every word exact, on the receiver and genlock of commit 84ebb18. With a wander of 9 ppm in a copy of the test, no lock was reached.
+
+## Relock after a long pull
+
+The acceptance run 14 relocked 22.10 ms after its return at a random phase, against 4.6 to 8.3 ms in the short runs. The card did not spend that time. The mixer model moves its timeline at a return by delaying its next word (`jump_ps`), and the acceptance scenario sets the move in the same instant as it connects the link again. The source then sends nothing, the clock pair included, until its moved timeline reaches that word. Run 14 moved the timeline by 588 lines and 309 pixels of a full field (17.44 ms), and its log shows the mixer's input line standing still for 16 ms after the return.
+
+```
+tb_top:   returned 48.67 ms after the pull, moved by 588 lines and 309.0 pixels
+tb_top: 1621.0 ms, input line 626, VCXO 8.48 ppm
+tb_top: 1637.0 ms, input line 626, VCXO 8.51 ppm
+tb_top: 1638.0 ms, input line 640, VCXO 8.52 ppm
+tb_top:   relocked 22.10 ms after the return                                   ok
+```
+
+The card therefore relocked 4.66 ms after the link's first edges. A pull of the same length at 4 active lines, with the link group's second pull set to 1,639 lines (`+pull_lines=1639`, bench of commit 9255683, seed 1, traced), returned with a move of 2 lines and 162 pixels and relocked 4.69 ms after the return, with every word of the three links as predicted. The table gives where that time went. The held VCXO was 1.4 ppm from the mixer's mean, so the pull-in was short, and no attempt failed.
+
+| Step | Ends after the return | Length |
+|---|---|---|
+| Mixer silent on its moved timeline | 0.07 ms | 0.07 ms |
+| Qualify, with the rate window beside it | 2.07 ms | 2.00 ms |
+| Pull-in | 2.39 ms | 0.32 ms |
+| Sweep | 4.54 ms | 2.14 ms |
+| Park and verify, then re-phase at the lock | 4.69 ms | 0.16 ms |
+
+The new group `links_jump` repeats run 14's move at 4 active lines (bench of commit ad4f7c9, seed 1, traced). Its link was pulled for 1,639 lines and returned with the timeline moved by 17.44 ms. The clock pair came back 17.45 ms after the return, and the card locked 22.61 ms after the return, which is 5.16 ms after the clock pair, with a pull-in of 0.86 ms and every word of two fields as predicted. The group gave 5 passed and 0 failed in 917 s.
+
+```
+tb_top:   clock pair back 17.45 ms after the return
+tb_top:   long pull: locked 22.61 ms after the change (STATUS 0x00000707)      ok
+tb_top:   locked 5.16 ms after the clock pair came back (2 ms qualify, 10 ms and a line)     ok
+```
+
+A relock can pass two fields only through the mixer model. After the clock pair returns, the card needs at most 2 ms to qualify, a pull-in of up to 4 ms, a sweep of 2.5 ms, the verify lines and one line, which is under 9 ms with the rate window beside the qualifying time. A failed attempt adds at most about 5 ms (the retry interval and a new rate decision), so about five failed attempts in a row would be needed, and no run has shown one. A move of the mixer's timeline, however, can reach 33.36 ms at full size (1,124 lines and 2,199 pixels). Every move above about 28.7 ms (about 970 lines) takes the relock timed from the return past 33.4 ms, so the acceptance run's check of the re-phase within two fields would fail for about one return in seven. At 4 active lines the move stays under 1.6 ms. The case groups' re-phase returns set the move six lines before they connect the link, so the silence falls inside the pull. The acceptance scenario was not changed. It can do the same, because its pull lasts at least a frame and so longer than any move, or time the relock from the clock pair's return.

@@ -157,7 +157,7 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 
 The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
 
-One of the cases misses the specification and is listed in `known_misses.txt`: the lock is lost again about 2.2 ms after the return from the lower steering limit. The run record "Link limit case runs" gives its cause and the fixes of the two misses that were listed before it.
+One of the cases misses the specification and is listed in `known_misses.txt`: a data pair one bit early trains on the part of its eye below tap 127 and locks, where the genlock guide requires it to fail training, and the lock is lost again when the pair comes back. The run record "Link limit case runs" gives its cause, the cause of the loss after the return from the lower steering limit (the DELAYF model, fixed) and the fixes of the misses that were listed before them.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
