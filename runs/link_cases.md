@@ -224,3 +224,22 @@ tb_top:   locked 5.16 ms after the clock pair came back (2 ms qualify, 10 ms and
 ```
 
 A relock can pass two fields only through the mixer model. After the clock pair returns, the card needs at most 2 ms to qualify, a pull-in of up to 4 ms, a sweep of 2.5 ms, the verify lines and one line, which is under 9 ms with the rate window beside the qualifying time. A failed attempt adds at most about 5 ms (the retry interval and a new rate decision), so about five failed attempts in a row would be needed, and no run has shown one. A move of the mixer's timeline, however, can reach 33.36 ms at full size (1,124 lines and 2,199 pixels). Every move above about 28.7 ms (about 970 lines) takes the relock timed from the return past 33.4 ms, so the acceptance run's check of the re-phase within two fields would fail for about one return in seven. At 4 active lines the move stays under 1.6 ms. The case groups' re-phase returns set the move six lines before they connect the link, so the silence falls inside the pull. The acceptance scenario was not changed. It can do the same, because its pull lasts at least a frame and so longer than any move, or time the relock from the clock pair's return.
+
+### Runs of this change
+
+Every run below used the CI build of commit ad4f7c9 (4 active lines, bit-level link, seed 1 unless named), with the arguments of the make targets, and `tb/top/tally.py` was run over the logs as the targets run it. At most three simulations ran at once on a machine shared with a release build, so the targets themselves, which start more runs at once, were not run.
+
+| Groups | Tally |
+|---|---|
+| play, resets_bd, resets_mp, resets_first, link, cueloop, delay seeds 2 and 3, plants scoreboard, memory, resetport, holdover, flush, spacing and queue | 56 passed, 0 failed, every plant caught, program delay spread 18 ps |
+| chroma, cases_commands, cases_faults, cases_protocol, cases_rephase, cases_commit, cases_unsupported, coverage | 53 passed, 0 failed |
+| links_aligner, links_pairs, links_range, links_jump | 31 passed, 0 failed, 5 known misses |
+| Link plants 42 to 45 | each caught by its named check |
+| `make link-test link-test-planted link-lint clock-skew-test` | 14 passed, both planted faults caught, lint clean, every clock-skew case as expected |
+| `tb_link_models` built from the same sources as `make tbtop-links` | 3 passed, planted faults 1 to 3 caught |
+
+Plant 43 is caught again only because the broken-pair case now starts from a lock. Without that wait its check failed in the unplanted run as well.
+
+### Not run or not checked
+
+The groups `cases_rephase_2` to `_4`, `cases_rate` and `chroma_links`, link plant 41 and the case plants 11, 12 and 21 were not run. The fast builds and the acceptance run were not run, because their DELAYF passes its input through and was not changed. `make link-ooc` was not run, because no RTL was changed. The parked taps quoted above come from traced runs of the first version of the fixed model, which lacked the rule that keeps edges in order; that rule acts only when LOADN shortens the delay, not in a sweep, and the untraced runs of the final model gave the same lock times and failed checks. How a real DELAYF behaves for edges in flight at a LOADN was not checked.

@@ -154,6 +154,7 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 | links_aligner | 14 ms | 3.5 min |
 | links_pairs | 75 ms | 20 min |
 | links_range | 169 ms | 48 min |
+| links_jump | 84 ms | 15 min |
 
 The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
 
