@@ -620,7 +620,7 @@ module link_rx #(
     logic [6:0]       park_index;
     logic [3:0][5:0]  run_start, best_start;
     logic [3:0][6:0]  run_steps, best_steps;
-    logic [3:0]       eye_found;
+    logic [3:0]       eye_found, eye_centred;
 
     localparam logic [1:0] STEP_MOVE = 2'd0, STEP_SETTLE = 2'd1, STEP_MEASURE = 2'd2;
     localparam logic [1:0] PARK_SCAN = 2'd0, PARK_CLOSE = 2'd1, PARK_SET = 2'd2, PARK_WAIT = 2'd3;
@@ -628,6 +628,14 @@ module link_rx #(
     logic [1:0] park_phase;
     logic       park_half;
     logic [3:0] run_longer;
+
+    // Check each parked tap against the usable skew. A pair in step with the
+    // clock pair is centred half a bit below CLOCK_TAP, and a pair more than
+    // half a bit from there cannot be told from a slipped serializer.
+    always_ff @(posedge clk_pixel) begin
+        for (int p = 0; p < 4; p++)
+            eye_centred[p] <= data_target[p] >= 7'(CLOCK_TAP - TAPS_PER_BIT) && data_target[p] <= 7'(CLOCK_TAP);
+    end
 
     // Count training transitions in a run
     always_ff @(posedge clk_pixel) begin
@@ -851,13 +859,19 @@ module link_rx #(
                             PARK_SET: begin
                                 park_phase <= PARK_WAIT;
                                 target_written <= 1'b1;
+                                // Refuse a run that reaches either end of the
+                                // delay line, whose centre is not known
                                 for (int p = 0; p < 4; p++) begin
-                                    eye_found[p] <= best_steps[p] >= 7'(MIN_EYE_STEPS);
+                                    eye_found[p] <= best_steps[p] >= 7'(MIN_EYE_STEPS) && best_start[p] != '0 &&
+                                                    7'(best_start[p]) + best_steps[p] != 7'(STEPS);
                                     data_target[p] <= {best_start[p], 1'b0} + best_steps[p] - 7'd1;
                                 end
                             end
                             default: begin
                                 if (!(&eye_found)) begin
+                                    state <= RETRY_WAIT;
+                                    training_failed <= 1'b1;
+                                end else if (data_settled && !target_written && !(&eye_centred)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
                                 end else if (data_settled && !target_written) begin

@@ -274,6 +274,7 @@ struct Bench {
     double filter = 0.5;
     double right_phase = 0.37;
     int tap[5] = {0, 0, 0, 0, 0};
+    double jitter_scale[5] = {1, 1, 1, 1, 1};
     uint8_t move_before[5] = {0, 0, 0, 0, 0};
 
     int64_t rx_count = 0;
@@ -312,7 +313,7 @@ struct Bench {
     uint32_t sample_nibble(int pair, double from_ps, double to_ps) {
         uint32_t nibble = 0;
         for (int j = 0; j < 4; j++) {
-            double at = from_ps + (to_ps - from_ps) * j / 4.0 - tap[pair] * TAP_PS + jitter(random);
+            double at = from_ps + (to_ps - from_ps) * j / 4.0 - tap[pair] * TAP_PS + jitter(random) * jitter_scale[pair];
             nibble |= uint32_t(link.value(pair, at)) << j;
         }
         return nibble;
@@ -477,6 +478,25 @@ bool lock_from(Bench& bench, double& lock_ms, double limit_ms = 20) {
     bool locked = bench.run_until([&] { return bench.top->rx_locked != 0; }, limit_ms * 1e9);
     lock_ms = ms(bench.now_ps - start);
     return locked;
+}
+
+int parked_tap(Bench& bench, int pair) { return int(bench.top->data_tap >> (7 * pair)) & 0x7F; }
+
+// Watch a link that must not train: no lock, the failure reported, and the
+// attempts counted by their entries into the sweep
+void watch_no_lock(Bench& bench, double span_ps, bool& locked, bool& failed, int& attempts) {
+    locked = false;
+    failed = false;
+    attempts = 0;
+    bool sweeping_before = (bench.top->rx_status >> 4) & 1;
+    bench.run_until([&] {
+        bool sweeping = (bench.top->rx_status >> 4) & 1;
+        if (sweeping && !sweeping_before) attempts++;
+        sweeping_before = sweeping;
+        locked |= bench.top->rx_locked != 0;
+        failed |= bench.top->training_failed != 0;
+        return false;
+    }, span_ps);
 }
 
 // Tests
@@ -862,14 +882,70 @@ bool test_pair_slip(uint64_t seed) {
     bench.run_ps(0.2e9);
     result.expect(bench.top->holdover != 0, "genlock holds over");
 
-    // Train again with the slip in place
-    result.expect(lock_from(bench, lock_ms, 20), "receiver locks again with the slip taken up");
-    std::printf("    relock %.2f ms after the loss, pair 2 tap %d\n", lock_ms, (bench.top->data_tap >> 14) & 0x7F);
-    result.expect(lock_ms <= 10.0, "relock within the 10 ms train and pull-in budget");
+    // Expect every attempt to fail while the slip is in place
+    bool locked, failed;
+    int attempts;
+    watch_no_lock(bench, 12e9, locked, failed, attempts);
+    std::printf("    %d training attempts in 12 ms with pair 2 slipped\n", attempts);
+    result.expect(!locked && failed && attempts >= 2, "no lock with the slip, training failed reported and retried");
+
+    // Put the pair back
+    bench.link.skew_ps[2] -= bench.link.period_ps / 8;
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks again with the pair back");
+    std::printf("    relock %.2f ms after the pair came back, pair 2 tap %d\n", lock_ms, parked_tap(bench, 2));
+    result.expect(lock_ms <= 12.03, "relock within 2 ms qualify, 10 ms pull-in and one line");
     long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
     bench.run_ps(10 * line_ps);
     result.expect(bench.rx_mismatches == mismatches && bench.rx_checked > checked + 10000,
                   "received words equal the sent words");
+    return result.pass;
+}
+
+// Train with data pairs at the ends of the usable skew, and outside it by a
+// whole bit or with a narrow eye whose centre lies beyond half a bit. The
+// narrow eye comes from 400 ps of jitter on the data pairs alone.
+bool test_usable_skew(uint64_t seed) {
+    struct Case { const char* name; double skew[4]; double jitter; bool locks; };
+    const double bit = 1684.0;
+    const Case cases[] = {
+        {"pairs 0 and 1 at -700 ps, 2 and 3 at +700 ps", {-700, -700, 700, 700}, 1, true},
+        {"the same with a narrow eye", {-700, -700, 700, 700}, 16, true},
+        {"pair 3 early by a bit", {120, -210, 330, -60 - bit}, 1, false},
+        {"pair 2 late by a bit", {120, -210, 330 + bit, -60}, 1, false},
+        {"pair 1 at -1,000 ps with a narrow eye", {120, -1000, 330, -60}, 16, false},
+        {"pair 2 at +1,000 ps with a narrow eye", {120, -210, 1000, -60}, 16, false},
+    };
+    Result result;
+    int index = 0;
+    for (const Case& test : cases) {
+        Bench bench(seed + 200 + index++);
+        set_skew(bench);
+        for (int p = 0; p < 4; p++) {
+            bench.link.skew_ps[p] = test.skew[p];
+            bench.jitter_scale[p] = test.jitter;
+        }
+        bench.link.start(1, 3, 910.0);
+        std::printf("    %s\n", test.name);
+        if (test.locks) {
+            double lock_ms;
+            bool locked = lock_from(bench, lock_ms);
+            std::printf("      lock %s after %.2f ms, taps %d %d %d %d\n", locked ? "reached" : "not reached", lock_ms,
+                        parked_tap(bench, 0), parked_tap(bench, 1), parked_tap(bench, 2), parked_tap(bench, 3));
+            long mismatches = bench.rx_mismatches;
+            bench.run_ps(10 * 29.66e6);
+            std::printf("      %ld words checked, %ld wrong\n", bench.rx_checked, bench.rx_mismatches - mismatches);
+            result.expect(locked && lock_ms < 12.0 && bench.rx_checked > 10000 && bench.rx_mismatches == mismatches,
+                          "lock within 12 ms and every word exact");
+            continue;
+        }
+        bool locked, failed;
+        int attempts;
+        watch_no_lock(bench, 20e9, locked, failed, attempts);
+        std::printf("      %d training attempts in 20 ms, %s, last taps %d %d %d %d\n", attempts,
+                    locked ? "locked" : "no lock", parked_tap(bench, 0), parked_tap(bench, 1), parked_tap(bench, 2),
+                    parked_tap(bench, 3));
+        result.expect(!locked && failed && attempts >= 3, "no lock, training failed reported and retried");
+    }
     return result.pass;
 }
 
@@ -995,6 +1071,7 @@ int main(int argc, char** argv) {
         {"imitated_eav_every_fourth_line", test_imitated_eav_every_fourth_line},
         {"same_bit_any_phase", test_same_bit_any_phase},
         {"pair_slip", test_pair_slip},
+        {"usable_skew", test_usable_skew},
         {"beyond_pull", test_beyond_pull},
         {"wander_return", test_wander_return},
         {"checker_catches_errors", test_checker_catches_errors},
