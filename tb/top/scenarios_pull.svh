@@ -52,7 +52,7 @@
     task automatic link_pull_return(int away_lines, bit in_phase, int after_fields = 2);
         int start_failures, cuts_before [3];
         logic [31:0] status, genlock_before, genlock_after;
-        real pulled, restored, held_shortest, held_longest, pixel_ps, jump_pixels;
+        real pulled, restored, held_shortest, held_longest, pixel_ps, jump_pixels, silent_until;
         bit got;
         string how;
         longint start_compared [3], start_mismatches [3], start_unknown [3];
@@ -82,6 +82,12 @@
         link_connected = 1'b0;
         pulled = $realtime;
         model_link_pull();
+
+        // Move the mixer's timeline while the link is away. Set at the return, the move
+        // would keep the source silent after it and add itself to the relock time.
+        jump_pixels = in_phase ? real'($urandom_range(13000)) / pixel_ps
+                               : real'($urandom_range(FRAME_LINES - 1) * 2200 + $urandom_range(2199));
+        mixer.jump_ps = jump_pixels * pixel_ps;
         $display("tb_top:   pulled in input line %0d, raster %s", mixer.current_line,
                  raster_place(int'(card.core.timing.line), int'(card.core.timing.position)));
 
@@ -104,10 +110,9 @@
         check(held_longest < 13468.0 * 1.001 * 1.0002 && held_shortest > 13468.0 * 1.001 * 0.9998,
               $sformatf("output clock within the VCXO pull (%0.1f to %0.1f ps)", held_shortest, held_longest));
 
-        // Return at a new phase, or within 13 ns of the old one
-        jump_pixels = in_phase ? real'($urandom_range(13000)) / pixel_ps
-                               : real'($urandom_range(FRAME_LINES - 1) * 2200 + $urandom_range(2199));
-        mixer.jump_ps = jump_pixels * pixel_ps;
+        // Return on the moved timeline once its silence has passed
+        silent_until = pulled + jump_pixels * pixel_ps + LINE_PS;
+        if ($realtime < silent_until) #(longint'(silent_until - $realtime));
         link_connected = 1'b1;
         link_returned = 1'b1;
         restored = $realtime;
