@@ -334,13 +334,15 @@ longest passing run, which must be at least 4 steps long.
    ==================================================  ==========  ========
 
 The word is framed by the clock pair, whose edge genlock holds at tap 97
-(2.43 ns). A data pair is therefore read in the right bit when its skew
-against the clock pair lies within half a unit interval (0.84 ns) either way.
-Its DELAYF can add up to 127 taps, so a pair that arrives early can be
-centred only up to 30 taps (0.75 ns) ahead of the clock pair. The usable
-skew between the clock pair and any data pair is -0.75 to +0.84 ns, and the
-skew between data pairs can take the whole of that range. A pair outside it
-fails training and sets STATUS bit 4.
+(2.43 ns). A data pair in step with it is centred half a unit interval lower,
+at tap 64, and a clean eye can be a whole unit interval wide. The sweep must
+find both edges of that eye between tap 0 and its last step at tap 126, which
+leaves 28.5 taps for a pair that arrives early and 30.5 taps for one that
+arrives late. The usable skew between the clock pair and any data pair is
+-0.70 to +0.70 ns, and the skew between data pairs can take the whole of that
+range. A pair outside it can fail training, which sets STATUS bit 4, and
+every pair beyond half a unit interval (0.84 ns) does. The rule is given in
+:doc:`spec/genlock` ("Data pair training").
 
 Link transmitters
 ~~~~~~~~~~~~~~~~~
@@ -364,8 +366,8 @@ receiver does.
                                                                  6.1 ns)
    ==============================================  ============  ========
 
-The 200 ps of pair skew uses about a quarter of the -0.75 to +0.84 ns that a
-receiver of this design accepts.
+The 200 ps of pair skew uses about a seventh of the 1.40 ns that a receiver of
+this design accepts.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~

@@ -241,7 +241,7 @@ TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED
 # Planted faults of the link cases, as fault:group:time limit in ms:check. The runs stop
 # at the limit once the check has failed.
 TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.not.performed.*FAILED \
-	42:links_pairs:60:pair.3.back.in.place:.link.lost.and.holdover.*FAILED \
+	42:links_pairs:90:pair.3.back.after.slipping.late:.locked.*FAILED \
 	43:links_pairs:90:pair.0.broken:.link.lost.and.holdover.*FAILED \
 	44:links_range:60:locked.*after.the.return.*FAILED \
 	45:links_aligner:20:aligner.slipped.CLKDIVF.once.*FAILED

@@ -112,8 +112,9 @@ figure comes from a model of the loop with the RC filter at offsets up to 45
 ppm between the link and the free-running VCXO. The unit tests below measure
 the whole sequence on the RTL.
 
-A training attempt that fails (no eye on some pair, bad timing words while
-verifying, or verification still running 4 ms after the sweep started) is
+A training attempt that fails (no eye on some pair or one that breaks the
+rule in "Data pair training", bad timing words while verifying, or
+verification still running 4 ms after the sweep started) is
 retried 4 ms after the start of the sweep, for as long as the clock pair stays
 qualified. A pull-in that has not reached phase lock 4 ms after it started is
 a failed attempt too, and it is retried at once. Every retry decides the rate
@@ -272,30 +273,48 @@ the end of the third line after the one in which it happened.
 Faults on one data pair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A data pair whose bits arrive a whole bit late, because the mixer's
+A data pair whose bits arrive a whole bit late or early, because the mixer's
 serializer slipped, fails the timing words or the line check, and the
 receiver declares the data lost within three lines. Genlock holds over, and
 the receiver trains again. The sweep finds the pair's eye a bit (67 taps)
-lower in its DELAYF, where the training bytes are whole again. Part of that
-eye lies below tap 0, so the pair parks in the part that remains, with less
-margin than the receiver budget in :doc:`../interface` derives, and the card
-locks with the slip taken up within the relock budget. When the pair returns
-to its place, the same happens once more.
+lower or higher in its DELAYF, where the training bytes are whole again. That
+eye is cut by an end of the delay line or centred more than half a bit from
+the in-step centre, so every attempt fails by the rule in "Data pair
+training". STATUS bit 4 is set after each failed attempt, and the attempt is
+retried every 4 ms as given in "Lock time". Once the pair is back in its
+place, the next attempt locks.
 
 A data pair that breaks while the clock pair runs on has no eye at all. The
-fault ends the lock in the same way, but every sweep then finds no eye on that
+fault ends the lock in the same way, and every sweep then finds no eye on that
 pair. The header search still decides the rate, because it accepts a pair one
-bit off or stuck at zero. STATUS bit 4 is set after each failed attempt, and
-the attempt is retried every 4 ms as given in "Lock time". Once the pair is
-whole again, the next attempt locks, within about 7.2 ms of its return.
+bit off or stuck at zero. Once the pair is whole again, the next attempt
+locks, within about 7.2 ms of its return.
 
-A pair that slips a whole bit early has its eye from about tap 97 to tap 164
-at zero skew, so the centre lies beyond the 127 taps of DELAYF and outside the
-usable skew of the receiver budget. Such a pair must fail training as a
-broken pair does. The receiver takes any passing run of 4 steps, however,
-so it parks the pair in the part of the eye below tap 127 and locks, as it
-does for a late pair at the other end of the range. The top-level testbench
-lists this as a miss.
+Data pair training
+~~~~~~~~~~~~~~~~~~
+
+The word is framed by the clock pair, whose edge genlock holds at tap 97. A
+data pair in step with the clock pair changes its bits at that edge, so its
+eye is centred half a bit (33 taps) lower, at tap 64, and a pair with a skew
+of s against the clock pair is centred at 64 - s / 25 ps. The receiver
+accepts a pair only when both of the following hold, and otherwise fails the
+attempt as it does for a pair without an eye:
+
+* The longest passing run neither starts at step 0 (tap 0) nor ends at step
+  63 (tap 126). A run that reaches an end of the delay line hides that edge of
+  the eye, so its centre is not known.
+* The parked tap lies from tap 30 to tap 97 (``CLOCK_TAP - TAPS_PER_BIT`` to
+  ``CLOCK_TAP``), which is within half a bit of tap 64. A pair further away
+  cannot be told from a slipped serializer.
+
+A clean eye can be a whole bit wide, and it must then end inside the delay
+line on both sides. Centred at 64 - s / 25 ps with 33.5 taps on either side,
+it stays clear of tap 0 for s up to +0.76 ns and clear of tap 126 for s down
+to -0.71 ns. The usable skew of the receiver budget in :doc:`../interface` is
+therefore -0.70 to +0.70 ns. A narrower eye can train up to half a bit (0.84
+ns) either way, and no eye trains beyond that. Note that the genlock error
+during the sweep widens the eye that the sweep sees, as "Filter and
+steering" describes, and takes from the same room.
 
 Pull range
 ~~~~~~~~~~
@@ -390,9 +409,8 @@ vendor's data: a DELAYF step of 25 ps, DIRECTION low to add delay, a DELAYF that
 takes one step per MOVE pulse held for two pixel clocks, a VCXO pull of +-50
 ppm over the steering range, and an RC filter of 16 us. If the tap is not 25
 ps, change ``TAPS_PER_BIT`` in ``link_rx`` and ``genlock`` to the number of
-taps in 1,684 ps. The data pairs can be centred for a skew against the clock
-pair of -0.75 to +0.84 ns at 25 ps a tap, as the receiver budget in
-:doc:`../interface` derives.
+taps in 1,684 ps. The usable skew of -0.70 to +0.70 ns in "Data pair
+training" holds at 25 ps a tap.
 
 Verification
 ------------
@@ -404,9 +422,10 @@ pixel path. A C++ model serializes the mixer's link bit by bit with skews of
 models the DELAYF taps, the VCXO with its RC filter, and a right SCLK at its
 own phase, and rebuilds and checks both transmitters' words. The figures below
 come from that run on seed 1 at commit 2e866ea, those of the two imitation
-tests from commit 8faa8e8, those of ``pair_slip`` and ``beyond_pull`` from
-commit a24b3bf, where every other test gave the same figures, and those of
-``wander_return`` from the receiver of commit 84ebb18.
+tests from commit 8faa8e8, that of ``beyond_pull`` from commit a24b3bf, where
+every other test gave the same figures, that of ``wander_return`` from the
+receiver of commit 84ebb18, and those of ``pair_slip`` and ``usable_skew``
+from commit 9dd819b, where every other test gave the same figures again.
 
 .. table:: Unit test results
 
@@ -451,8 +470,16 @@ commit a24b3bf, where every other test gave the same figures, and those of
                                      spread 11 ps, clean lag 0.9 to 6.1 ns
    pair_slip                         Pair 2 one bit late with every timing word whole: lock
                                      lost 4.0 lines after the slip on the line check alone,
-                                     relock 4.34 ms after the loss with pair 2 at tap 7,
-                                     words equal to the source
+                                     3 failed attempts in 12 ms with the slip in place, relock
+                                     5.06 ms after the pair came back (tap 50), words equal
+                                     to the source
+   usable_skew                       Pairs 0 and 1 at -700 ps and pairs 2 and 3 at +700 ps:
+                                     lock 6.14 ms at taps 92 and 38, every word exact, and
+                                     the same with 400 ps of jitter on the data pairs. No
+                                     lock and 4 failed attempts in 20 ms each for pair 3 a bit
+                                     early (run up to tap 126), pair 2 a bit late (run from
+                                     tap 0), and with 400 ps of jitter pair 1 at -1,000 ps
+                                     (tap 103) and pair 2 at +1,000 ps (tap 23)
    beyond_pull                       Link at -56 and +56 ppm for 12 ms each: training failed
                                      6.01 ms after the move, 3 pull-in attempts in 12 ms,
                                      steering at the limit, no lock. Back at the centre:

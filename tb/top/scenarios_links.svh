@@ -255,82 +255,39 @@
         check(lost, $sformatf("%0s: link lost and holdover (STATUS 0x%08x)", what, status));
     endtask
 
-    // A data pair late by a whole bit is taken up by its delay at the next training, so the
-    // card locks again with the slip in place and locks once more when the pair is back
-    task automatic case_pair_slip_late(int pair);
-        int start_failures, tap_before;
-        logic [31:0] status;
-        string what;
-        real slipped;
-        bit lost;
-        start_failures = failures.size();
-        what = $sformatf("pair %0d late by a bit", pair);
-        tap_before = int'(card.core.receiver.delay_tap[pair]);
-        $display("tb_top: data pair %0d slips one bit late, delay at tap %0d", pair, tap_before);
-        note_underruns();
-        wait_input_line(ACTIVE_LINES + 30);
-        follow_card();
-        mixer.slip_bits[pair] = 1;
-        slipped = $realtime;
-        loss_seen(what, lost);
-
-        // A card that keeps its lock loses it later at a point that depends on the picture,
-        // so put the pair back, let the link settle and leave the rest of the case out
-        if (!lost) begin
-            $display("tb_top:   lock kept with pair %0d slipped, the rest of the case is not run", pair);
-            mixer.slip_bits[pair] = 0;
-            #20_000_000_000;
-            poll_status(0, 40000, ready, status);
-            check(ready, $sformatf("pair %0d back in place: locked again (STATUS 0x%08x)", pair, status));
-            wait_lines(2);
-            if (following) begin
-                following = 1'b0;
-                cases_card_in_step();
-            end
-            scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
-            return;
-        end
-        relock_and_compare(what, slipped);
-        $display("tb_top:   pair %0d delay moved from tap %0d to tap %0d", pair, tap_before,
-                 card.core.receiver.delay_tap[pair]);
-        check(int'(card.core.receiver.delay_tap[pair]) < tap_before - 16,
-              $sformatf("%0s: delay moved down (%0d taps)", what, tap_before - int'(card.core.receiver.delay_tap[pair])));
-
-        // Put the pair back
-        what = $sformatf("pair %0d back in place", pair);
-        wait_input_line(ACTIVE_LINES + 30);
-        follow_card();
-        if (plant != 42) mixer.slip_bits[pair] = 0;
-        slipped = $realtime;
-        loss_seen(what, lost);
-        relock_and_compare(what, slipped);
-        mixer.slip_bits[pair] = 0;
-        scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
-    endtask
-
-    // A data pair early by a whole bit needs more delay than its DELAYF has, so every
-    // training attempt fails until the pair is back in its place
-    task automatic case_pair_slip_early(int pair, real hold_ms);
+    // A data pair that slips a whole bit either way has its eye centre more than half a
+    // bit from the clock pair, so every training attempt fails until it is back in place
+    task automatic case_pair_slip(int pair, int bits, real hold_ms);
         int start_failures;
         logic [31:0] status;
         bit locked_seen, failed_seen, holdover_seen, lost;
-        string what;
+        string what, way;
         start_failures = failures.size();
-        what = $sformatf("pair %0d early by a bit", pair);
-        $display("tb_top: data pair %0d slips one bit early for %0.1f ms", pair, hold_ms);
+        way = bits > 0 ? "late" : "early";
+        what = $sformatf("pair %0d %0s by a bit", pair, way);
+        $display("tb_top: data pair %0d slips one bit %0s for %0.1f ms, delay at tap %0d", pair, way, hold_ms,
+                 card.core.receiver.delay_tap[pair]);
+
+        // Start from a lock, so that a relock left by the case before does not end it
+        poll_status(0, 40000, ready, status);
+        if (!ready) $display("tb_top:   no lock before the slip (STATUS 0x%08x)", status);
         note_underruns();
         wait_input_line(ACTIVE_LINES + 30);
         follow_card();
-        mixer.slip_bits[pair] = -1;
+        mixer.slip_bits[pair] = bits;
         loss_seen(what, lost);
         watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
         check(!locked_seen, $sformatf("%0s: no lock while it slips", what));
         check(failed_seen, $sformatf("%0s: training failed reported (STATUS 0x%08x)", what, status));
         check(status[1] && !status[11], $sformatf("%0s: link present and rate supported (STATUS 0x%08x)", what, status));
         check(output_breaks() == 0, $sformatf("%0s: outputs keep their raster (%0d breaks)", what, output_breaks()));
+        $display("tb_top:   pair %0d delay at tap %0d as it is put back", pair, card.core.receiver.delay_tap[pair]);
+
+        // Put the pair back
+        if (!(plant == 42 && bits > 0)) mixer.slip_bits[pair] = 0;
+        relock_and_compare($sformatf("pair %0d back after slipping %0s", pair, way), $realtime);
         mixer.slip_bits[pair] = 0;
-        relock_and_compare($sformatf("after pair %0d came back", pair), $realtime);
-        scenario_end($sformatf("data pair %0d one bit early", pair), start_failures);
+        scenario_end($sformatf("data pair %0d one bit %0s", pair, way), start_failures);
     endtask
 
     // Break one data pair
@@ -543,10 +500,10 @@
                 start_model();
                 loop_players();
                 wait_lines(FRAME_LINES + 4);
-                case_pair_slip_late(3);
-                case_pair_slip_early(3, 8.0);
+                case_pair_slip(3, 1, 8.0);
+                case_pair_slip(3, -1, 8.0);
                 case_broken_pair(0, 8.0);
-                case_pair_slip_late(2);
+                case_pair_slip(2, 1, 8.0);
             end
             "links_range": begin
                 start_model();

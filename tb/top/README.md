@@ -133,7 +133,7 @@ The packets that the case groups build stuff every 0xF5A5 after the header with 
 | 12 | The fenced word is left stale | cases_protocol: fenced clip, link 0 bit-exact |
 | 21 | The model keys layer 1 on a colour one Cb code off the card's | chroma: chroma keys on four layers, link 0 bit-exact |
 | 41 | The bridge chip sends its partial words with both byte enables set | cases_protocol: register write with a partial word not performed |
-| 42 | Pair 3 stays one bit late when it should be put back | links_pairs: pair 3 back in place, link lost and holdover |
+| 42 | Pair 3 stays one bit late when it should be put back | links_pairs: pair 3 back after slipping late, locked within two fields |
 | 43 | Pair 0 is never broken | links_pairs: pair 0 broken, link lost and holdover |
 | 44 | The VCXO pulls only ±40 ppm | links_range: locked after the return at +45 ppm |
 | 45 | The left divider is not moved | links_aligner: aligner slipped CLKDIVF once |
@@ -145,7 +145,7 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 | Group | Cases |
 |---|---|
 | links_aligner | The left divider held for one ECLK after the lock, so that the SCLK aligner must slip it back with ALIGNWD, with the program delay measured before and after |
-| links_pairs | Data pair 3 one bit late, which must end the lock within six lines, relock with the slip taken up by the pair's delay and compare two fields exact, then relock and compare again when the pair is back in place. Data pair 3 one bit early for 8 ms and data pair 0 broken with the clock pair running for 8 ms, each of which must end the lock, fail every training attempt with STATUS bit 4 set and the raster kept, and lock within two fields of the pair's return with two fields compared. Data pair 2 one bit late, which must end the lock through the line check |
+| links_pairs | Data pair 3 one bit late, data pair 3 one bit early and data pair 0 broken with the clock pair running, each for 8 ms from a lock. Each must end the lock, fail every training attempt with STATUS bit 4 set and the raster kept, and lock within two fields of the pair's return with two fields compared. Data pair 2 one bit late, which must end the lock through the line check, then the same |
 | links_jump | The link pulled for 1,639 lines and returned with the mixer's timeline moved by 588 lines and 309 pixels of a full field (17.44 ms), as in the acceptance run 14. The mixer sends nothing until its moved timeline reaches its next word, so the relock is timed from the return and from the clock pair's first edges, and must come within 12.03 ms of the latter, with two fields compared |
 | links_range | With the VCXO narrowed to ±50 ppm, the link moved to +45 and -45 ppm from the VCXO centre at both rates (the mixer drifts ±3 ppm on top), each locked within two fields and compared over two fields with the VCXO checked against the link. Beyond the pull, at +56 and -56 ppm at both rates for 12 ms each: no lock, STATUS bit 4 set, the output raster unbroken and its clock within the pull, and a lock without host action when a source inside the range returns |
 
@@ -158,7 +158,7 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 
 The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
 
-One of the cases misses the specification and is listed in `known_misses.txt`: a data pair one bit early trains on the part of its eye below tap 127 and locks, where the genlock guide requires it to fail training, and the lock is lost again when the pair comes back. The run record "Link limit case runs" gives its cause, the cause of the loss after the return from the lower steering limit (the DELAYF model, fixed) and the fixes of the misses that were listed before them.
+No case of these groups is listed in `known_misses.txt`. The run record "Link limit case runs" gives the causes and fixes of the misses that were listed before, the last being the lock of a slipped data pair on the part of its eye inside the delay line.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
