@@ -243,3 +243,71 @@ Plant 43 is caught again only because the broken-pair case now starts from a loc
 ### Not run or not checked
 
 The groups `cases_rephase_2` to `_4`, `cases_rate` and `chroma_links`, link plant 41 and the case plants 11, 12 and 21 were not run. The fast builds and the acceptance run were not run, because their DELAYF passes its input through and was not changed. `make link-ooc` was not run, because no RTL was changed. The parked taps quoted above come from traced runs of the first version of the fixed model, which lacked the rule that keeps edges in order; that rule acts only when LOADN shortens the delay, not in a sweep, and the untraced runs of the final model gave the same lock times and failed checks. How a real DELAYF behaves for edges in flight at a LOADN was not checked.
+
+## Training outside the usable skew
+
+With every edge through the delay line, a data pair one bit early trained on the part of its eye below the last step and locked, and a pair one bit late locked on the part above tap 0. The receiver took any passing run of 4 steps wherever it lay, so `links_pairs` parked pair 3 at tap 13 while it was a bit late and the early slip locked instead of failing (five listed misses).
+
+The clock pair's edge is held at tap 97 and a data pair changes its bits with it, so a pair in step with the clock pair is centred half a bit lower, at about tap 64. The unit bench confirms it: pairs at -700 and +700 ps park at taps 92 and 38. The receiver now fails an attempt, exactly as for a pair without an eye, when a pair's longest passing run starts at step 0 or ends at step 63, or when its parked tap lies outside taps 30 to 97 (`CLOCK_TAP - TAPS_PER_BIT` to `CLOCK_TAP`). A clean eye can be a whole bit wide, and such an eye stays clear of both ends of the delay line only from -0.71 to +0.76 ns. The usable skew in the interface guide's receiver budget is therefore now -0.70 to +0.70 ns, where it was -0.75 to +0.84 ns, a range that assumed the in-step centre at tap 97. The rule is given in the genlock guide ("Data pair training").
+
+The new unit test `usable_skew` locks with pairs 0 and 1 at -700 ps and pairs 2 and 3 at +700 ps, with and without 400 ps of jitter on the data pairs, and expects four cases outside to fail every attempt. On the receiver of commit e93c86b all four locked (`usable_skew FAILED`), and `pair_slip`, which now expects the late pair to fail until it is back, failed too. A copy of the test swept one pair from 700 to 900 ps either way in steps of 25 ps. Early pairs locked up to -750 ps (the last after one failed attempt) and failed from -775 ps on the run that reached step 63. Late pairs locked up to +875 ps and failed at +900 ps on the centre rule (tap 29). The bench's eye is a bit narrower than a clean one, so both figures lie outside the usable skew.
+
+```
+link: usable_skew
+    pairs 0 and 1 at -700 ps, 2 and 3 at +700 ps
+      lock reached after 6.14 ms, taps 92 92 38 38
+    pair 3 early by a bit
+      4 training attempts in 20 ms, no lock, last taps 58 72 50 114
+    pair 2 at +1,000 ps with a narrow eye
+      4 training attempts in 20 ms, no lock, last taps 59 71 23 65
+```
+
+At the top level both late slips now run like the early one: 8 ms with the pair slipped, no lock, STATUS bit 4 set, then a lock and two compared fields after the pair is back. Plant 42 leaves pair 3 slipped when it should be put back, so the relock after the late slip is the check that must fail.
+
+| `links_pairs` case, seed 1 | Commit e93c86b | This change |
+|---|---|---|
+| Pair 3 a bit late | Relocked with the slip after 4.97 ms, pair at tap 13 | No lock for 8 ms, training failed |
+| Pair 3 back in place | Relocked after 4.75 ms | Locked 5.35 ms after the return |
+| Pair 3 a bit early | Locked on the partial eye (tap 112), 5 misses | No lock for 8 ms, training failed |
+| Pair 3 back in place | Lock lost in the comparison, 15,368 words wrong | Locked after 1.55 ms, exact |
+| Pair 0 broken, then back | Locked 1.53 ms after the return | Locked 1.65 ms after the return |
+| Pair 2 a bit late | Relocked with the slip after 5.56 ms, pair at tap 8 | No lock for 8 ms, training failed |
+| Pair 2 back in place | Relocked after 5.40 ms | Locked 1.61 ms after the return |
+| Group | 7 passed, 1 failed (5 known misses) | 8 passed, 0 failed |
+
+The five miss lines are removed. The receiver alone, placed and routed as `make link-ooc LINK_OOC_UNITS=link_rx:200` does it (seed 1), grows by 131 LUTs and 4 flip-flops for the four range and end checks. Its pixel clock still misses the 200 MHz target, as the README lists.
+
+| `link_rx` out of context | Commit e93c86b | This change |
+|---|---|---|
+| TRELLIS_COMB | 2,541 | 2,672 |
+| TRELLIS_FF | 1,172 | 1,176 |
+| Pixel clock | 179.21 MHz | 184.91 MHz |
+
+## Relock timed from the link's return
+
+The acceptance scenario and the CI group `link` now set the mixer's timeline move when they pull the link, as the case groups' re-phase returns do, and return the link only after the moved timeline's silence has passed and one more line. The relock is then timed from the link's first edges. In the group `link` (seed 1, CI build) the random-phase return moved the timeline by 21 lines and 537 pixels and relocked 4.92 ms after the return, where the bench of commit e93c86b moved it by 44 lines and 230 pixels and relocked 5.96 ms after the return, silence included. A cut-down acceptance on the fast build at 4 active lines (`+scenarios=acceptance +preload +clip_fields=2 +noise_fields=2 +acceptance_fields=15 +limit_ms=120`, seed 1) gave 11 passed and 0 failed, with its random-phase return moved by 30 lines and 633 pixels and relocked 5.49 ms after the return.
+
+```
+tb_top: link pull for 71 lines, returned at a random phase
+tb_top:   returned 2.17 ms after the pull, moved by 30 lines and 633.0 pixels
+tb_top:   relocked 5.49 ms after the return                                    ok
+tb_top:   raster re-phased 5.49 ms after the return (two product fields, 33.4 ms)     ok
+```
+
+### Runs of this change
+
+The unit targets ran on commit 9dd819b and every top-level run on the CI build and the fast build of the sources of commit 29b908d before its last edit, which changed only the log line that gives a slipped pair's delay tap (seed 1 unless named). The groups were started one by one with the arguments of the make targets, at most four at once on a machine shared with other runs, and `tb/top/tally.py` was run over their logs as the targets run it. The targets `tbtop-test`, `tbtop-cases` and `tbtop-cases-full` themselves were not run.
+
+| Groups | Tally |
+|---|---|
+| `make link-test link-test-planted link-lint clock-skew-test` | 15 passed, both planted faults caught, lint clean, every clock-skew case as expected |
+| play, resets_bd, resets_mp, resets_first, link, cueloop, delay seeds 2 and 3, plants scoreboard, memory, resetport, holdover, flush, spacing and queue | 56 passed, 0 failed, every plant caught, program delay spread 18 ps |
+| chroma, cases_commands, cases_faults, cases_protocol, cases_rephase, cases_commit, cases_unsupported, coverage | 53 passed, 0 failed |
+| links_aligner, links_pairs, links_range, links_jump | 32 passed, 0 failed, no known misses |
+| Link plants 42 to 45 | each caught by its named check (plant 42: pair 3 back after slipping late, locked 40.00 ms after the change, FAILED) |
+
+`links_range` gave the same lock times as on commit e93c86b (7.10 ms at +45 ppm, 10.77 ms back inside the pull), and `links_jump` locked 5.16 ms after the clock pair came back, as before.
+
+### Not run or not checked
+
+The groups `cases_rephase_2` to `_4`, `cases_rate` and `chroma_links`, link plant 41 and the case plants 11, 12 and 21 were not run. The cut-down acceptance was not repeated on the old scenario, so its 5.49 ms has no direct before figure; the group `link` gives one. The full-size acceptance was not run. No top-level case puts a data pair at an end of the usable skew, which only the unit bench shows. With the top-level mixer's wander of 3 ppm, genlock's error during a sweep reaches about 15 taps and widens the eye that the sweep sees, so a pair near an end of the usable skew can fail attempts there. The whole card was not synthesized or placed with the change.
