@@ -229,8 +229,9 @@ define tbtop_cases_run
 endef
 
 # Link and genlock limit cases, outside CI: the SCLK aligner's slip, slipped and broken data
-# pairs, and the genlock pull range. The partial host words run in cases_protocol.
-TBTOP_LINKS_FULL := links_aligner links_pairs links_range
+# pairs, the genlock pull range and a long pull returned on a moved timeline. The partial
+# host words run in cases_protocol.
+TBTOP_LINKS_FULL := links_aligner links_pairs links_range links_jump
 
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),40,2)
@@ -246,7 +247,7 @@ TBTOP_CASES_PLANTS := 11:cases_commands:whole.command.sequence.bit-exact.*FAILED
 # runs stop at the limit once the check has failed. Fault 51 lets the model's players read
 # a first active line again after a same-line re-phase cut it.
 TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.not.performed.*FAILED \
-	42:links_pairs:60:pair.3.back.in.place:.link.lost.and.holdover.*FAILED \
+	42:links_pairs:90:pair.3.back.after.slipping.late:.locked.*FAILED \
 	43:links_pairs:90:pair.0.broken:.link.lost.and.holdover.*FAILED \
 	44:links_range:60:locked.*after.the.return.*FAILED \
 	45:links_aligner:20:aligner.slipped.CLKDIVF.once.*FAILED \

@@ -16,6 +16,58 @@
                      card.core.phase_locked ? "locked" : "unlocked", $realtime * 1.0e-9,
                      $signed(card.core.loop.phase_error), card.core.loop.steering);
 
+    // Trace the receiver and genlock on request
+    int trace_us = 0;
+    localparam string STATE_NAMES [10] = '{"lost", "qualify", "rate wait", "rate hold", "pull-in", "sweep", "park",
+                                           "verify", "locked", "retry wait"};
+
+    function automatic string receiver_state();
+        int state;
+        state = int'(card.core.receiver.state);
+        if (state > 9) return "unknown";
+        return STATE_NAMES[state];
+    endfunction
+
+    initial begin
+        real drift;
+        void'($value$plusargs("genlock_trace=%d", trace_us));
+        if ($value$plusargs("mixer_drift_ppm=%f", drift)) mixer.drift_ppm = drift;
+        if ($value$plusargs("mixer_drift_period_us=%f", drift)) mixer.drift_period_us = drift;
+        if (trace_us > 0) forever begin
+            #(longint'(trace_us) * 1_000_000);
+            $display("tb_top:   trace %0.3f ms %0s: error %0d taps, bit %0d tap %0d, steering %0d, data taps %0d %0d %0d %0d, VCXO %0.3f ppm, mixer %0.3f ppm",
+                     $realtime * 1.0e-9, receiver_state(), $signed(card.core.loop.phase_error),
+                     $signed(card.core.receiver.track_bit), card.core.receiver.clock_target, card.core.loop.steering,
+                     card.core.receiver.delay_tap[0], card.core.receiver.delay_tap[1], card.core.receiver.delay_tap[2],
+                     card.core.receiver.delay_tap[3], vcxo_ppm, mixer.ppm_now);
+        end
+    end
+
+    // Log every state change, the sweep's passing steps and the parked taps
+    always @(card.core.receiver.state)
+        if (trace_us > 0) begin
+            $display("tb_top:   trace %0.3f ms receiver %0s, error %0d taps, VCXO %0.3f ppm, mixer %0.3f ppm",
+                     $realtime * 1.0e-9, receiver_state(), $signed(card.core.loop.phase_error), vcxo_ppm, mixer.ppm_now);
+            if (receiver_state() == "park")
+                for (int pair = 0; pair < 4; pair++)
+                    $display("tb_top:   trace pair %0d passing steps %064b", pair, card.core.receiver.step_passed[pair]);
+            if (receiver_state() == "verify")
+                $display("tb_top:   trace parked at taps %0d %0d %0d %0d", card.core.receiver.data_target[0],
+                         card.core.receiver.data_target[1], card.core.receiver.data_target[2],
+                         card.core.receiver.data_target[3]);
+        end
+
+    // Log line errors while locked
+    always @(posedge card.core.receiver.crc_error)
+        if (trace_us > 0)
+            $display("tb_top:   trace %0.3f ms line check error, error %0d taps", $realtime * 1.0e-9,
+                     $signed(card.core.loop.phase_error));
+
+    always @(posedge card.core.receiver.timing_error)
+        if (trace_us > 0)
+            $display("tb_top:   trace %0.3f ms timing word error, error %0d taps", $realtime * 1.0e-9,
+                     $signed(card.core.loop.phase_error));
+
     // Read STATUS after any loss
     task automatic read_status(output logic [31:0] status);
         bit got;
@@ -203,82 +255,39 @@
         check(lost, $sformatf("%0s: link lost and holdover (STATUS 0x%08x)", what, status));
     endtask
 
-    // A data pair late by a whole bit is taken up by its delay at the next training, so the
-    // card locks again with the slip in place and locks once more when the pair is back
-    task automatic case_pair_slip_late(int pair);
-        int start_failures, tap_before;
-        logic [31:0] status;
-        string what;
-        real slipped;
-        bit lost;
-        start_failures = failures.size();
-        what = $sformatf("pair %0d late by a bit", pair);
-        tap_before = int'(card.core.receiver.delay_tap[pair]);
-        $display("tb_top: data pair %0d slips one bit late, delay at tap %0d", pair, tap_before);
-        note_underruns();
-        wait_input_line(ACTIVE_LINES + 30);
-        follow_card();
-        mixer.slip_bits[pair] = 1;
-        slipped = $realtime;
-        loss_seen(what, lost);
-
-        // A card that keeps its lock loses it later at a point that depends on the picture,
-        // so put the pair back, let the link settle and leave the rest of the case out
-        if (!lost) begin
-            $display("tb_top:   lock kept with pair %0d slipped, the rest of the case is not run", pair);
-            mixer.slip_bits[pair] = 0;
-            #20_000_000_000;
-            poll_status(0, 40000, ready, status);
-            check(ready, $sformatf("pair %0d back in place: locked again (STATUS 0x%08x)", pair, status));
-            wait_lines(2);
-            if (following) begin
-                following = 1'b0;
-                cases_card_in_step();
-            end
-            scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
-            return;
-        end
-        relock_and_compare(what, slipped);
-        $display("tb_top:   pair %0d delay moved from tap %0d to tap %0d", pair, tap_before,
-                 card.core.receiver.delay_tap[pair]);
-        check(int'(card.core.receiver.delay_tap[pair]) < tap_before - 16,
-              $sformatf("%0s: delay moved down (%0d taps)", what, tap_before - int'(card.core.receiver.delay_tap[pair])));
-
-        // Put the pair back
-        what = $sformatf("pair %0d back in place", pair);
-        wait_input_line(ACTIVE_LINES + 30);
-        follow_card();
-        if (plant != 42) mixer.slip_bits[pair] = 0;
-        slipped = $realtime;
-        loss_seen(what, lost);
-        relock_and_compare(what, slipped);
-        mixer.slip_bits[pair] = 0;
-        scenario_end($sformatf("data pair %0d one bit late", pair), start_failures);
-    endtask
-
-    // A data pair early by a whole bit needs more delay than its DELAYF has, so every
-    // training attempt fails until the pair is back in its place
-    task automatic case_pair_slip_early(int pair, real hold_ms);
+    // A data pair that slips a whole bit either way has its eye centre more than half a
+    // bit from the clock pair, so every training attempt fails until it is back in place
+    task automatic case_pair_slip(int pair, int bits, real hold_ms);
         int start_failures;
         logic [31:0] status;
         bit locked_seen, failed_seen, holdover_seen, lost;
-        string what;
+        string what, way;
         start_failures = failures.size();
-        what = $sformatf("pair %0d early by a bit", pair);
-        $display("tb_top: data pair %0d slips one bit early for %0.1f ms", pair, hold_ms);
+        way = bits > 0 ? "late" : "early";
+        what = $sformatf("pair %0d %0s by a bit", pair, way);
+        $display("tb_top: data pair %0d slips one bit %0s for %0.1f ms, delay at tap %0d", pair, way, hold_ms,
+                 card.core.receiver.delay_tap[pair]);
+
+        // Start from a lock, so that a relock left by the case before does not end it
+        poll_status(0, 40000, ready, status);
+        if (!ready) $display("tb_top:   no lock before the slip (STATUS 0x%08x)", status);
         note_underruns();
         wait_input_line(ACTIVE_LINES + 30);
         follow_card();
-        mixer.slip_bits[pair] = -1;
+        mixer.slip_bits[pair] = bits;
         loss_seen(what, lost);
         watch_fault(hold_ms, locked_seen, failed_seen, holdover_seen, status);
         check(!locked_seen, $sformatf("%0s: no lock while it slips", what));
         check(failed_seen, $sformatf("%0s: training failed reported (STATUS 0x%08x)", what, status));
         check(status[1] && !status[11], $sformatf("%0s: link present and rate supported (STATUS 0x%08x)", what, status));
         check(output_breaks() == 0, $sformatf("%0s: outputs keep their raster (%0d breaks)", what, output_breaks()));
+        $display("tb_top:   pair %0d delay at tap %0d as it is put back", pair, card.core.receiver.delay_tap[pair]);
+
+        // Put the pair back
+        if (!(plant == 42 && bits > 0)) mixer.slip_bits[pair] = 0;
+        relock_and_compare($sformatf("pair %0d back after slipping %0s", pair, way), $realtime);
         mixer.slip_bits[pair] = 0;
-        relock_and_compare($sformatf("after pair %0d came back", pair), $realtime);
-        scenario_end($sformatf("data pair %0d one bit early", pair), start_failures);
+        scenario_end($sformatf("data pair %0d one bit %0s", pair, way), start_failures);
     endtask
 
     // Break one data pair
@@ -289,6 +298,10 @@
         real returned;
         start_failures = failures.size();
         $display("tb_top: data pair %0d broken for %0.1f ms with the clock pair running", pair, hold_ms);
+
+        // Start from a lock, so that a relock left by the case before does not end it
+        poll_status(0, 40000, ready, status);
+        if (!ready) $display("tb_top:   no lock before the pair breaks (STATUS 0x%08x)", status);
         note_underruns();
         wait_input_line(12);
         follow_card();
@@ -438,6 +451,33 @@
         scenario_end($sformatf("rate change to %0s", rate_text(to_5994)), start_failures);
     endtask
 
+    // Pull the link for a long stretch and return it on a timeline moved by `jump_ps`, as
+    // the acceptance run does. The mixer sends nothing until its moved timeline reaches its
+    // next word, so time the relock from the return and from the clock pair's first edges.
+    task automatic case_long_pull(int away_lines, real jump_ps);
+        int start_failures;
+        real returned, clock_back;
+        start_failures = failures.size();
+        $display("tb_top: link pulled for %0d lines and returned with its timeline moved by %0.2f ms", away_lines,
+                 jump_ps * 1.0e-9);
+        note_underruns();
+        wait_input_line(1 + $urandom_range(FRAME_LINES - 1));
+        follow_card();
+        link_connected = 1'b0;
+        wait_lines(away_lines);
+        mixer.jump_ps = jump_ps;
+        link_connected = 1'b1;
+        returned = $realtime;
+        wait (card.core.receiver.clock_present);
+        clock_back = $realtime;
+        $display("tb_top:   clock pair back %0.2f ms after the return", (clock_back - returned) * 1.0e-9);
+        relock_and_compare("long pull", returned);
+        check(lock_at > clock_back && lock_at - clock_back < 12.03e9,
+              $sformatf("locked %0.2f ms after the clock pair came back (2 ms qualify, 10 ms and a line)",
+                        (lock_at - clock_back) * 1.0e-9));
+        scenario_end("long link pull", start_failures);
+    endtask
+
     // Groups
     task automatic run_links();
         case_group = 1'b1;
@@ -460,10 +500,10 @@
                 start_model();
                 loop_players();
                 wait_lines(FRAME_LINES + 4);
-                case_pair_slip_late(3);
-                case_pair_slip_early(3, 8.0);
+                case_pair_slip(3, 1, 8.0);
+                case_pair_slip(3, -1, 8.0);
                 case_broken_pair(0, 8.0);
-                case_pair_slip_late(2);
+                case_pair_slip(2, 1, 8.0);
             end
             "links_range": begin
                 start_model();
@@ -477,6 +517,12 @@
                 case_pull_beyond(-56.0, 12.0, 45.0);
                 case_pull_beyond(56.0, 12.0, 0.0);
                 change_rate(1'b1);
+            end
+            "links_jump": begin
+                start_model();
+                loop_players();
+                wait_lines(FRAME_LINES + 4);
+                case_long_pull(1639, (588.0 * 2200.0 + 309.0) * LINE_PS / 2200.0);
             end
             default: failures.push_back({"unknown link group ", scenarios});
         endcase

@@ -154,3 +154,160 @@ The CI groups, the two delay seeds, the three CI plants and the CI case groups w
 | Link plants 42 and 44 | both caught (pair 3 back in place: link lost and holdover, locked after the return at +45 ppm) |
 
 The other groups of `make tbtop-cases-full` (`cases_rephase_2` to `_4`, `cases_rate` and `links_aligner`) and the link plants 41, 43 and 45 were not run. The whole card was not synthesized or placed with the fixes.
+
+## Delay line model and the loss after the return
+
+The loss after the return from the lower steering limit came from the testbench's DELAYF model, not from the receiver or genlock. The group was run again with `+genlock_trace=50` on the bench of commit 9255683 (seed 1, CI build), which logs the receiver's state changes, the sweep's passing steps and the parked taps. It repeated the earlier run to the clock: locked 65.280 ms into the run, lost at 67.504 ms, 15,153 program words wrong. On all four data pairs the passing steps ended at step 33 (tap 66), whatever the pair's skew, and the pairs were parked in the lower part of their eyes.
+
+```
+tb_top:   trace pair 0 passing steps 0000000000000000000000000000001111111111111111111111110000000000
+tb_top:   trace pair 1 passing steps 0000000000000000000000000000001111111111111111100000000000000000
+tb_top:   trace parked at taps 43 50 39 46
+tb_top:   trace 65.280 ms receiver locked, error -6 taps, VCXO 14.579 ppm, mixer 13.826 ppm
+tb_top:   trace 67.415 ms line check error, error -13 taps
+tb_top:   trace 67.504 ms receiver lost, error -14 taps, VCXO 13.936 ppm, mixer 14.279 ppm
+```
+
+The model delayed its output with `always @(A) Z <= #(delay) A`. Verilator 5.046 runs that delay as a wait inside the always block, so an edge that arrives within the delay of the one before is lost or moved. At tap 72 a single run of the old model put the first output edge 3,484 ps after its input edge instead of 1,800 ps. Above 67 taps (1,675 ps against a bit of 1,684 ps) every single-bit pulse was damaged, and the training byte 0x55 failed at once. `make tbtop-links` had left the taps above 63 out for this reason, so no check covered them.
+
+Every data eye of the CI build therefore ended at tap 67, and the sweep parked each pair in the middle of the part below it. With the model fixed, the same lock of the same run parks the pairs at taps 64, 76, 55 and 70, which is 15 to 26 taps higher. The mixer's clock wanders 3 ppm either way in a sine of 3 ms, and genlock follows it with an error of up to 16 taps either way (the trace shows -17 to +15 taps). Because the data pairs are sampled on the local clock, the error moves every pair's sampling point by the same number of taps. Pair 1, parked at tap 50, left its eye when the error fell below about -12 taps. The same loss happened after the first lock of the group, 7.504 ms into the run, where the next case hid it. It does not depend on the return from the limit. The quiet spell that genlock needs for phase lock comes only near the zero crossings of the wander's error, and at seed 1 both locks came at the crossing that swings the error to -13 taps about 2.2 ms later (they are exactly 60 ms, twenty periods, apart).
+
+The model now delays each edge in a process of its own and never lets an edge overtake one that is still in the line, so the output ends at the input's level after LOADN shortens the delay. `make tbtop-links` now sweeps taps 0 to 127. The old model gives 17,484 of 28,865 words wrong there and the new one none, and the three planted faults of the check are still caught. The fast build is not affected, because its DELAYF passes its input straight through and the link source samples each pair at the delayed time. Neither the receiver nor genlock was changed.
+
+`links_range` and `links_pairs` were run again on the bench of commit ad4f7c9 with the fixed model, with the arguments of `make tbtop-cases-full` (seed 1, CI build). `links_range` gave 12 passed and 0 failed, and its two listed misses are gone. The return from the lower limit locked after 7.36 ms as before and held its lock through both compared fields.
+
+| Case | Rate | Lock, bench of 84ebb18 | Lock, delay line fixed | Compared |
+|---|---|---|---|---|
+| +45 ppm | 59.94 | 7.16 ms | 7.10 ms | exact |
+| +56 ppm, then -45 ppm | 59.94 | 10.77 ms after the return | 10.77 ms after the return | exact |
+| -56 ppm, then centre | 59.94 | 7.36 ms, lost 2.22 ms later | 7.36 ms, held | 15,153 words wrong before, exact now |
+| Rate change to 50 | 50 | 12.70 ms | 8.07 ms | exact |
+| -45 ppm | 50 | 11.59 ms | 7.92 ms | exact |
+| -56 ppm, then +45 ppm | 50 | 11.59 ms after the return | 12.95 ms after the return | exact |
+| +56 ppm, then centre | 50 | 8.28 ms after the return | 8.96 ms after the return | exact |
+| Rate change to 59.94 | 59.94 | 7.28 ms | 6.93 ms | exact |
+
+The two locks at 50 fields that took about 4 ms longer than the others before the fix now take 8 ms, which fits a first attempt that used to fail on a cut eye. The return from the upper limit to +45 ppm at 50 now takes 12.95 ms, 0.92 ms more than the 12.03 ms of qualifying, training and one line, though well inside two fields (40 ms). The run logs no receiver state, so whether a first pull-in ran out at 4 ms there was not traced.
+
+The fixed model also shows a fault that the cut eyes hid. A pair one bit early has its eye from about tap 99 to tap 166, and the sweep now finds its part below tap 127. The receiver takes any passing run of 4 steps, so in `links_pairs` pair 3 parked at tap 112 (in a traced run) and the card locked while the pair slipped, where the genlock guide requires it to fail training because the eye's centre lies outside the usable skew. When the pair came back, the card kept that lock for three lines, lost it during the comparison and relocked. The two checks of the slip and the three of the comparison after the return are listed as misses. The late slips of pairs 3 and 2 still relock on the part of their eyes above tap 0 (pair 3 at tap 13), as the guide describes, although the interface guide's usable skew excludes them too. The broken pair case now waits for a lock before it breaks pair 0, because it started inside the relock left by the early slip and failed its loss check. `links_pairs` gave 7 passed and 1 failed, and the one failed case is made only of listed misses.
+
+The unit bench's delay model never cut the eyes, and its new test `wander_return` gives the mixer's clock the same wander. Six returns from -56 ppm to the centre at different phases of the wander locked after 5.49 to 7.24 ms and held for 10 ms with every word exact, on the receiver and genlock of commit 84ebb18. With a wander of 9 ppm in a copy of the test, no lock was reached.
+
+## Relock after a long pull
+
+The acceptance run 14 relocked 22.10 ms after its return at a random phase, against 4.6 to 8.3 ms in the short runs. The card did not spend that time. The mixer model moves its timeline at a return by delaying its next word (`jump_ps`), and the acceptance scenario sets the move in the same instant as it connects the link again. The source then sends nothing, the clock pair included, until its moved timeline reaches that word. Run 14 moved the timeline by 588 lines and 309 pixels of a full field (17.44 ms), and its log shows the mixer's input line standing still for 16 ms after the return.
+
+```
+tb_top:   returned 48.67 ms after the pull, moved by 588 lines and 309.0 pixels
+tb_top: 1621.0 ms, input line 626, VCXO 8.48 ppm
+tb_top: 1637.0 ms, input line 626, VCXO 8.51 ppm
+tb_top: 1638.0 ms, input line 640, VCXO 8.52 ppm
+tb_top:   relocked 22.10 ms after the return                                   ok
+```
+
+The card therefore relocked 4.66 ms after the link's first edges. A pull of the same length at 4 active lines, with the link group's second pull set to 1,639 lines (`+pull_lines=1639`, bench of commit 9255683, seed 1, traced), returned with a move of 2 lines and 162 pixels and relocked 4.69 ms after the return, with every word of the three links as predicted. The table gives where that time went. The held VCXO was 1.4 ppm from the mixer's mean, so the pull-in was short, and no attempt failed.
+
+| Step | Ends after the return | Length |
+|---|---|---|
+| Mixer silent on its moved timeline | 0.07 ms | 0.07 ms |
+| Qualify, with the rate window beside it | 2.07 ms | 2.00 ms |
+| Pull-in | 2.39 ms | 0.32 ms |
+| Sweep | 4.54 ms | 2.14 ms |
+| Park and verify, then re-phase at the lock | 4.69 ms | 0.16 ms |
+
+The new group `links_jump` repeats run 14's move at 4 active lines (bench of commit ad4f7c9, seed 1, traced). Its link was pulled for 1,639 lines and returned with the timeline moved by 17.44 ms. The clock pair came back 17.45 ms after the return, and the card locked 22.61 ms after the return, which is 5.16 ms after the clock pair, with a pull-in of 0.86 ms and every word of two fields as predicted. The group gave 5 passed and 0 failed in 917 s.
+
+```
+tb_top:   clock pair back 17.45 ms after the return
+tb_top:   long pull: locked 22.61 ms after the change (STATUS 0x00000707)      ok
+tb_top:   locked 5.16 ms after the clock pair came back (2 ms qualify, 10 ms and a line)     ok
+```
+
+A relock can pass two fields only through the mixer model. After the clock pair returns, the card needs at most 2 ms to qualify, a pull-in of up to 4 ms, a sweep of 2.5 ms, the verify lines and one line, which is under 9 ms with the rate window beside the qualifying time. A failed attempt adds at most about 5 ms (the retry interval and a new rate decision), so about five failed attempts in a row would be needed, and no run has shown one. A move of the mixer's timeline, however, can reach 33.36 ms at full size (1,124 lines and 2,199 pixels). Every move above about 28.7 ms (about 970 lines) takes the relock timed from the return past 33.4 ms, so the acceptance run's check of the re-phase within two fields would fail for about one return in seven. At 4 active lines the move stays under 1.6 ms. The case groups' re-phase returns set the move six lines before they connect the link, so the silence falls inside the pull. The acceptance scenario was not changed. It can do the same, because its pull lasts at least a frame and so longer than any move, or time the relock from the clock pair's return.
+
+### Runs of this change
+
+Every run below used the CI build of commit ad4f7c9 (4 active lines, bit-level link, seed 1 unless named), with the arguments of the make targets, and `tb/top/tally.py` was run over the logs as the targets run it. At most three simulations ran at once on a machine shared with a release build, so the targets themselves, which start more runs at once, were not run.
+
+| Groups | Tally |
+|---|---|
+| play, resets_bd, resets_mp, resets_first, link, cueloop, delay seeds 2 and 3, plants scoreboard, memory, resetport, holdover, flush, spacing and queue | 56 passed, 0 failed, every plant caught, program delay spread 18 ps |
+| chroma, cases_commands, cases_faults, cases_protocol, cases_rephase, cases_commit, cases_unsupported, coverage | 53 passed, 0 failed |
+| links_aligner, links_pairs, links_range, links_jump | 31 passed, 0 failed, 5 known misses |
+| Link plants 42 to 45 | each caught by its named check |
+| `make link-test link-test-planted link-lint clock-skew-test` | 14 passed, both planted faults caught, lint clean, every clock-skew case as expected |
+| `tb_link_models` built from the same sources as `make tbtop-links` | 3 passed, planted faults 1 to 3 caught |
+
+Plant 43 is caught again only because the broken-pair case now starts from a lock. Without that wait its check failed in the unplanted run as well.
+
+### Not run or not checked
+
+The groups `cases_rephase_2` to `_4`, `cases_rate` and `chroma_links`, link plant 41 and the case plants 11, 12 and 21 were not run. The fast builds and the acceptance run were not run, because their DELAYF passes its input through and was not changed. `make link-ooc` was not run, because no RTL was changed. The parked taps quoted above come from traced runs of the first version of the fixed model, which lacked the rule that keeps edges in order; that rule acts only when LOADN shortens the delay, not in a sweep, and the untraced runs of the final model gave the same lock times and failed checks. How a real DELAYF behaves for edges in flight at a LOADN was not checked.
+
+## Training outside the usable skew
+
+With every edge through the delay line, a data pair one bit early trained on the part of its eye below the last step and locked, and a pair one bit late locked on the part above tap 0. The receiver took any passing run of 4 steps wherever it lay, so `links_pairs` parked pair 3 at tap 13 while it was a bit late and the early slip locked instead of failing (five listed misses).
+
+The clock pair's edge is held at tap 97 and a data pair changes its bits with it, so a pair in step with the clock pair is centred half a bit lower, at about tap 64. The unit bench confirms it: pairs at -700 and +700 ps park at taps 92 and 38. The receiver now fails an attempt, exactly as for a pair without an eye, when a pair's longest passing run starts at step 0 or ends at step 63, or when its parked tap lies outside taps 30 to 97 (`CLOCK_TAP - TAPS_PER_BIT` to `CLOCK_TAP`). A clean eye can be a whole bit wide, and such an eye stays clear of both ends of the delay line only from -0.71 to +0.76 ns. The usable skew in the interface guide's receiver budget is therefore now -0.70 to +0.70 ns, where it was -0.75 to +0.84 ns, a range that assumed the in-step centre at tap 97. The rule is given in the genlock guide ("Data pair training").
+
+The new unit test `usable_skew` locks with pairs 0 and 1 at -700 ps and pairs 2 and 3 at +700 ps, with and without 400 ps of jitter on the data pairs, and expects four cases outside to fail every attempt. On the receiver of commit e93c86b all four locked (`usable_skew FAILED`), and `pair_slip`, which now expects the late pair to fail until it is back, failed too. A copy of the test swept one pair from 700 to 900 ps either way in steps of 25 ps. Early pairs locked up to -750 ps (the last after one failed attempt) and failed from -775 ps on the run that reached step 63. Late pairs locked up to +875 ps and failed at +900 ps on the centre rule (tap 29). The bench's eye is a bit narrower than a clean one, so both figures lie outside the usable skew.
+
+```
+link: usable_skew
+    pairs 0 and 1 at -700 ps, 2 and 3 at +700 ps
+      lock reached after 6.14 ms, taps 92 92 38 38
+    pair 3 early by a bit
+      4 training attempts in 20 ms, no lock, last taps 58 72 50 114
+    pair 2 at +1,000 ps with a narrow eye
+      4 training attempts in 20 ms, no lock, last taps 59 71 23 65
+```
+
+At the top level both late slips now run like the early one: 8 ms with the pair slipped, no lock, STATUS bit 4 set, then a lock and two compared fields after the pair is back. Plant 42 leaves pair 3 slipped when it should be put back, so the relock after the late slip is the check that must fail.
+
+| `links_pairs` case, seed 1 | Commit e93c86b | This change |
+|---|---|---|
+| Pair 3 a bit late | Relocked with the slip after 4.97 ms, pair at tap 13 | No lock for 8 ms, training failed |
+| Pair 3 back in place | Relocked after 4.75 ms | Locked 5.35 ms after the return |
+| Pair 3 a bit early | Locked on the partial eye (tap 112), 5 misses | No lock for 8 ms, training failed |
+| Pair 3 back in place | Lock lost in the comparison, 15,368 words wrong | Locked after 1.55 ms, exact |
+| Pair 0 broken, then back | Locked 1.53 ms after the return | Locked 1.65 ms after the return |
+| Pair 2 a bit late | Relocked with the slip after 5.56 ms, pair at tap 8 | No lock for 8 ms, training failed |
+| Pair 2 back in place | Relocked after 5.40 ms | Locked 1.61 ms after the return |
+| Group | 7 passed, 1 failed (5 known misses) | 8 passed, 0 failed |
+
+The five miss lines are removed. The receiver alone, placed and routed as `make link-ooc LINK_OOC_UNITS=link_rx:200` does it (seed 1), grows by 131 LUTs and 4 flip-flops for the four range and end checks. Its pixel clock still misses the 200 MHz target, as the README lists.
+
+| `link_rx` out of context | Commit e93c86b | This change |
+|---|---|---|
+| TRELLIS_COMB | 2,541 | 2,672 |
+| TRELLIS_FF | 1,172 | 1,176 |
+| Pixel clock | 179.21 MHz | 184.91 MHz |
+
+## Relock timed from the link's return
+
+The acceptance scenario and the CI group `link` now set the mixer's timeline move when they pull the link, as the case groups' re-phase returns do, and return the link only after the moved timeline's silence has passed and one more line. The relock is then timed from the link's first edges. In the group `link` (seed 1, CI build) the random-phase return moved the timeline by 21 lines and 537 pixels and relocked 4.92 ms after the return, where the bench of commit e93c86b moved it by 44 lines and 230 pixels and relocked 5.96 ms after the return, silence included. A cut-down acceptance on the fast build at 4 active lines (`+scenarios=acceptance +preload +clip_fields=2 +noise_fields=2 +acceptance_fields=15 +limit_ms=120`, seed 1) gave 11 passed and 0 failed, with its random-phase return moved by 30 lines and 633 pixels and relocked 5.49 ms after the return.
+
+```
+tb_top: link pull for 71 lines, returned at a random phase
+tb_top:   returned 2.17 ms after the pull, moved by 30 lines and 633.0 pixels
+tb_top:   relocked 5.49 ms after the return                                    ok
+tb_top:   raster re-phased 5.49 ms after the return (two product fields, 33.4 ms)     ok
+```
+
+### Runs of this change
+
+The unit targets ran on commit 9dd819b and every top-level run on the CI build and the fast build of the sources of commit 29b908d before its last edit, which changed only the log line that gives a slipped pair's delay tap (seed 1 unless named). The groups were started one by one with the arguments of the make targets, at most four at once on a machine shared with other runs, and `tb/top/tally.py` was run over their logs as the targets run it. The targets `tbtop-test`, `tbtop-cases` and `tbtop-cases-full` themselves were not run.
+
+| Groups | Tally |
+|---|---|
+| `make link-test link-test-planted link-lint clock-skew-test` | 15 passed, both planted faults caught, lint clean, every clock-skew case as expected |
+| play, resets_bd, resets_mp, resets_first, link, cueloop, delay seeds 2 and 3, plants scoreboard, memory, resetport, holdover, flush, spacing and queue | 56 passed, 0 failed, every plant caught, program delay spread 18 ps |
+| chroma, cases_commands, cases_faults, cases_protocol, cases_rephase, cases_commit, cases_unsupported, coverage | 53 passed, 0 failed |
+| links_aligner, links_pairs, links_range, links_jump | 32 passed, 0 failed, no known misses |
+| Link plants 42 to 45 | each caught by its named check (plant 42: pair 3 back after slipping late, locked 40.00 ms after the change, FAILED) |
+
+`links_range` gave the same lock times as on commit e93c86b (7.10 ms at +45 ppm, 10.77 ms back inside the pull), and `links_jump` locked 5.16 ms after the clock pair came back, as before.
+
+### Not run or not checked
+
+The groups `cases_rephase_2` to `_4`, `cases_rate` and `chroma_links`, link plant 41 and the case plants 11, 12 and 21 were not run. The cut-down acceptance was not repeated on the old scenario, so its 5.49 ms has no direct before figure; the group `link` gives one. The full-size acceptance was not run. No top-level case puts a data pair at an end of the usable skew, which only the unit bench shows. With the top-level mixer's wander of 3 ppm, genlock's error during a sweep reaches about 15 taps and widens the eye that the sweep sees, so a pair near an end of the usable skew can fail attempts there. The whole card was not synthesized or placed with the change.

@@ -20,7 +20,7 @@ The ECP5 cells that the top instantiates have models of their own in `tb/models/
 |---|---|
 | `EHXPLLL` | Locks after 200 steady input periods (`+pll_lock_cycles`). All outputs run from one VCO timebase that follows every input edge, with CPHASE and FPHASE applied. At every lock each output that is not the feedback output starts at a random one of its possible phases: a random feedback period when its divider is a multiple of the feedback divider, else a random VCO period |
 | `CLKDIVF` | Divide by 2, starting on a random ECLK edge after every reset release, and holding one ECLK cycle on each rising edge of ALIGNWD |
-| `DELAYF` | 128 taps of 25 ps (`+delay_tap_ps`). DIRECTION low adds a tap on a rising edge of MOVE, LOADN low returns to DEL_VALUE. Verilator gives its delayed assignment inertial timing, so above 67 taps (one bit) the bit-level model swallows single-bit pulses, which the real delay line passes |
+| `DELAYF` | 128 taps of 25 ps (`+delay_tap_ps`). DIRECTION low adds a tap on a rising edge of MOVE, LOADN low returns to DEL_VALUE. Every input edge is delayed in its own process, so the line holds several edges above 67 taps (one bit) as the real delay line does |
 | `IDDRX2F`, `ODDRX2F` | Sample or drive on both ECLK edges, four bits per SCLK cycle, bit 0 first |
 | `ECLKSYNCB`, `ODDRX1F`, `BB`, `USRMCLK` | Clock gate, forwarded SDRAM clock, tristate pad, configuration clock |
 
@@ -42,14 +42,13 @@ The fast build leaves out the following, so a run on it shows none of them:
 
 - the link pins between ECLK edges. The sampled levels equal what the bit-level
   DELAYF and IDDRX2F sample, except within two SCLK cycles after a tap step,
-  where an edge in flight may take either tap, and above 67 taps, where the
-  fast build passes the single-bit pulses that the bit-level model swallows.
-  A pulled link goes low at the next sample rather than at the next bit.
+  where an edge in flight may take either tap. A pulled link goes low at the
+  next sample rather than at the next bit.
 - the 6.85 ns SDRAM access time and the 3 ns bridge clock-to-output time.
   Both are assumed figures, and the CI build keeps them.
 
 `make tbtop-links` compares the sampled receiver path with the bit-level DELAYF
-and IDDRX2F over taps 0 to 63 while the source drifts through every sampling
+and IDDRX2F over taps 0 to 127 while the source drifts through every sampling
 phase. Outside the cycles next to a tap step every word must match, and a
 sampling point planted one bit late must fail. `make tbtop-test
 TBTOP_FLAVOUR=cifast` runs the CI scenario on the fast models.
@@ -63,7 +62,7 @@ link skips a wait that rounds to zero, and the link pull skips a pause of
 zero). A `#0` reached at run time stops the run with a `ZERODLY` error, so it
 can never pass unnoticed. If you add a computed delay to a scenario of the fast
 build, make sure it can never be zero. The bit-level build keeps the zero-delay
-scheduling, because its DELAYF waits zero time at tap 0.
+scheduling.
 
 The fast builds leave out the case and coverage groups, whose watchers and
 waits are evaluated in every time step whether a case group runs or not.
@@ -134,7 +133,7 @@ The packets that the case groups build stuff every 0xF5A5 after the header with 
 | 12 | The fenced word is left stale | cases_protocol: fenced clip, link 0 bit-exact |
 | 21 | The model keys layer 1 on a colour one Cb code off the card's | chroma: chroma keys on four layers, link 0 bit-exact |
 | 41 | The bridge chip sends its partial words with both byte enables set | cases_protocol: register write with a partial word not performed |
-| 42 | Pair 3 stays one bit late when it should be put back | links_pairs: pair 3 back in place, link lost and holdover |
+| 42 | Pair 3 stays one bit late when it should be put back | links_pairs: pair 3 back after slipping late, locked within two fields |
 | 43 | Pair 0 is never broken | links_pairs: pair 0 broken, link lost and holdover |
 | 44 | The VCXO pulls only ±40 ppm | links_range: locked after the return at +45 ppm |
 | 45 | The left divider is not moved | links_aligner: aligner slipped CLKDIVF once |
@@ -147,7 +146,8 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 | Group | Cases |
 |---|---|
 | links_aligner | The left divider held for one ECLK after the lock, so that the SCLK aligner must slip it back with ALIGNWD, with the program delay measured before and after |
-| links_pairs | Data pair 3 one bit late, which must end the lock within six lines, relock with the slip taken up by the pair's delay and compare two fields exact, then relock and compare again when the pair is back in place. Data pair 3 one bit early for 8 ms and data pair 0 broken with the clock pair running for 8 ms, each of which must end the lock, fail every training attempt with STATUS bit 4 set and the raster kept, and lock within two fields of the pair's return with two fields compared. Data pair 2 one bit late, which must end the lock through the line check |
+| links_pairs | Data pair 3 one bit late, data pair 3 one bit early and data pair 0 broken with the clock pair running, each for 8 ms from a lock. Each must end the lock, fail every training attempt with STATUS bit 4 set and the raster kept, and lock within two fields of the pair's return with two fields compared. Data pair 2 one bit late, which must end the lock through the line check, then the same |
+| links_jump | The link pulled for 1,639 lines and returned with the mixer's timeline moved by 588 lines and 309 pixels of a full field (17.44 ms), as in the acceptance run 14. The mixer sends nothing until its moved timeline reaches its next word, so the relock is timed from the return and from the clock pair's first edges, and must come within 12.03 ms of the latter, with two fields compared |
 | links_range | With the VCXO narrowed to ±50 ppm, the link moved to +45 and -45 ppm from the VCXO centre at both rates (the mixer drifts ±3 ppm on top), each locked within two fields and compared over two fields with the VCXO checked against the link. Beyond the pull, at +56 and -56 ppm at both rates for 12 ms each: no lock, STATUS bit 4 set, the output raster unbroken and its clock within the pull, and a lock without host action when a source inside the range returns |
 
 | Group | Simulated | Wall time |
@@ -155,10 +155,11 @@ The link groups (`tb/top/scenarios_links.svh`) start like the case groups, with 
 | links_aligner | 14 ms | 3.5 min |
 | links_pairs | 75 ms | 20 min |
 | links_range | 169 ms | 48 min |
+| links_jump | 84 ms | 15 min |
 
 The wall times are those of seed 1 with three simulations sharing a loaded machine. The partial words add 0.8 ms (about 15 s) to `cases_protocol`.
 
-One of the cases misses the specification and is listed in `known_misses.txt`: the lock is lost again about 2.2 ms after the return from the lower steering limit. The run record "Link limit case runs" gives its cause and the fixes of the two misses that were listed before it.
+No case of these groups is listed in `known_misses.txt`. The run record "Link limit case runs" gives the causes and fixes of the misses that were listed before, the last being the lock of a slipped data pair on the part of its eye inside the delay line.
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
@@ -262,4 +263,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`.
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us).
