@@ -7,6 +7,46 @@ and routed the whole card on seeds 1 to 4 side by side with
 `scripts/release/run_seeds.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
 `scripts/floorplan.py`) and judged it with `scripts/release/timing_summary.py`.
 
+## Run U4: the training rule of link_rx on top of run U3
+
+`make release-timing` in a fresh clone of commit 6277aac with branch
+`rxlock` (commit 29b908d) merged into the working tree, started at 16:21 UTC
+beside other testbench jobs (load average 6 to 8). Its `rtl/`,
+`constraints/` and `scripts/` are byte for byte those of commit 4d544fc on
+main. The receiver now refuses a data pair whose eye reaches an end of the
+delay line or whose parked tap lies more than half a bit from the in-step
+centre ("Link limit case runs"). Synthesis gave 51,059 of 83,640 logic cells
+(61%, 116 more than run U3), 32,739 flip-flops, 81 DP16KD and 25
+MULT18X18D.
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: bridge_clk_global  100.00        134.92  149.48  144.43  156.91
+timing_summary: decode_clk         90.00         98.47   103.30  104.29  94.61
+timing_summary: left_sclk          148.50        256.21  276.17  249.75  263.64
+timing_summary: memory_clk         125.00        145.86  135.94  136.07  138.95
+timing_summary: pixel_clk          74.25         101.06  102.76  85.68   102.67
+timing_summary: right_sclk         148.50        210.93  180.31  190.62  180.47
+timing_summary: Hold violations                  0       0       0       0
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+crossings: PASS on seed(s) 1 2 3 4
+```
+
+| Seed | Place and route (s) | Router1 (s) | Worst removal slack of the pixel reset (ns) |
+|---|---|---|---|
+| 1 | 915 | 333 | 0.986 |
+| 2 | 944 | 319 | 0.986 |
+| 3 | 901 | 330 | 0.986 |
+| 4 | 902 | 303 | 1.118 |
+
+Every clock is met with no hold violation on all four seeds. The decode
+clock's worst seed is 94.61 MHz (5.1% above 90) and the pixel clock's 85.68
+MHz. The 33 crossings, the pixel reset release and its planted period, the
+pin, clock and I/O register checks passed, and seed 1 packed to 1,264,001
+bytes.
+
+![Placement of seed 1](update_image_4d544fc_seed1.png)
+
 ## Run U3: commit e450068, the re-phase fix after release 1.1
 
 `make release-timing` in a fresh clone of commit e450068 with an empty build
