@@ -1784,11 +1784,11 @@ exist.
        recovery, the genlock pull range at both ends at both rates
      - Requirements, R3
      - ``make tbtop-cases`` (partial words in ``cases_protocol``), ``make
-       tbtop-cases-full`` (groups ``links_aligner``, ``links_pairs`` and
-       ``links_range``, plants 41 to 45)
-     - Passing except two listed misses of ``links_range``: after the return
-       from the lower steering limit the lock is lost again about 2 ms after
-       it is taken (run record "Link limit case runs")
+       tbtop-cases-full`` (groups ``links_aligner``, ``links_pairs``,
+       ``links_range`` and ``links_jump``, plants 41 to 45)
+     - Passing on the groups of commit 4d544fc, with no listed miss; a pair
+       one bit early or late fails training until it is back (run record
+       "Link limit case runs")
    * - Bounds of the lane flush, the register write spacing and the command
        queue
      - Plan

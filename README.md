@@ -70,9 +70,10 @@ commit 4016f43 (run record "Release 1.0 runs").
 
 The main branch after release 1.1 carries fixes that the release does not:
 a re-phase onto the first active line of a field no longer counts lane
-underruns ("Re-phase runs"), and the bench's delay-line model no longer loses
-edges, which showed a receiver fault ("Link limit case runs"). They are not
-released. Figures below name their run and commit.
+underruns ("Re-phase runs"), and a data pair one bit early or late now fails
+training, a receiver fault that the bench's delay-line model hid until it
+was corrected ("Link limit case runs"). They are not released. Figures below
+name their run and commit.
 
 ### Met
 
@@ -88,7 +89,7 @@ released. Figures below name their run and commit.
 | Chroma key tested against the model: both sources, switches at and a few clocks before a boundary, every setting at its limits, the corners of the CbCr plane, the valid gate, and at the top level chroma keys on four layers, mixed sources, the clean outputs, a stop and an underrun, with the program delay (3,460,407 ps with chroma keys, 3,460,330 ps with stored keys, 3,460,401 ps in release 1.0) and the clean alignment equal with each source; planted faults in the chroma path caught | `make pixel-test pixel-chroma-planted pixel-proof tbtop-cases` (CI), `make tbtop-cases-full` (group `chroma_links`, plant 21) |
 | Top-level testbench, CI groups: main path bit-exact at the pins with four players, twelve lanes and three channels, host writes, two link pulls compared word for word through the holdover, the lock and the re-phase, every domain reset alone with accesses in the first cycle after it, no transfer taken in reset at the watched ports, assertions on the lane flush, the register write spacing and the command queue | `make tbtop-test` (CI, seven planted faults caught), run records "Top-level testbench runs", "Domain reset runs", "Link pull runs", "Bus and flush assertions" |
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
-| A link word slip, a slipped and a broken data pair with training failures and recovery, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, plants 41 to 45), run record "Link limit case runs"; two listed misses remain (known issue 6) |
+| A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target |
 | Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase | group `resets_mp`, scheduler bench run `scheduler_rephase`, run record "Re-phase runs" |
 | One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
 | Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases | `make tbtop-test` |
@@ -109,9 +110,8 @@ released. Figures below name their run and commit.
 
 | Item | Best figure and cause |
 |---|---|
-| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 179 MHz against 200 (run record "Link limit case runs"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
-| Fixes on main after release 1.1 | The re-phase fix in the pixel path is in no release run. Its top-level groups and the CI groups passed on its branch ("Re-phase runs"); the whole card was not yet placed and routed with it |
-| Lock held after a return from the lower steering limit | Two listed misses of `links_range`: the lock is lost about 2 ms after it is taken, with data pairs 0 and 1 wrong (known issue 6) |
+| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 184.91 MHz against 200 at commit 4d544fc (run record "Link limit case runs"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
+| Fixes on main after release 1.1 | Main carries two RTL fixes that no release run includes: the pixel path skips a first active line that a same-line re-phase cut after a player began it, without counting underruns ("Re-phase runs"), and `link_rx` fails the training of a data pair one bit early or late ("Link limit case runs"). Every clock is met with hold 0 on all four seeds with both (run U4 of "Release 1.1 update image runs", commit 4d544fc) and CI passes, but the acceptance run, the four-state run, coverage and the field update bench were not run on them |
 
 ## Known issues
 
@@ -143,16 +143,22 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    (chroma, seed 3) 111.53 MHz against 120. `make bridge-ooc` stops at the
    flash writer, whose MISO register in its I/O cell cannot be packed out of
    context.
-3. The acceptance run 14 took 10,394 s (2 h 53 min) on the profile-guided
-   fast build with other jobs on the machine (run record "Acceptance run
-   speed": 3.71 s of CPU a simulated millisecond against 11.45 s before, and
-   about 2 h 11 min projected on an idle machine). Verilator 5.046 refuses
-   `--savable` with `--timing`, so it cannot be run in pieces. It ran on the
-   bench of commit 47bce49 without the new assertions, and the relock after
-   its random-phase return took 22.10 ms, longer than the 4.6 to 8.3 ms of the
-   short runs, which was not traced. Uploads are cued at most every other
-   field, paused while a cue waits or the link is away, and read back only
-   where no later upload covered them (5 uploads, 495,086 words).
+3. The acceptance run took 11,106 s in the release run of 84ebb18 and
+   10,394 s as run 14, on the profile-guided fast build with other jobs on
+   the machine (run record "Acceptance run speed": 3.71 s of CPU a simulated
+   millisecond, about 2 h 11 min projected on an idle machine). Verilator
+   5.046 refuses `--savable` with `--timing`, so it cannot be run in pieces.
+   Of the 22.10 ms relock after its random-phase return, 17.44 ms is the
+   link source model's silence: it applies the move of its timeline by
+   delaying its next word and sends nothing, not even the clock pair, so the
+   card locks about 4.66 ms after the link's first edges (group `links_jump`
+   in "Link limit case runs"). Since commit 4d544fc the scenario sets the move
+   when the link is pulled and returns the link after the moved timeline's
+   silence, so the relock is timed from the link's return (5.49 ms in a
+   cut-down acceptance run); the full run was not repeated with it. Uploads are cued
+   at most every other field, paused while a cue waits or the link is away,
+   and read back only where no later upload covered them (5 uploads, 495,086
+   words).
 4. The link pull is compared word for word, with a few program words left
    unknown by the specification ("Link loss and relock"), but some of its
    predictions rest on reading rather than on a run. Player 1's keyed-out tail
@@ -163,11 +169,18 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    unknown words allows 2 x 1,920 + 2 x 136 program words a pull. No cue lands
    while the link is away. The held VCXO drifts about a pixel in 5 ms, so a
    return "in step" often re-phases onto the same line. A line check after
-   open words is taken from the words sent. A re-phase onto the same line
-   after the first active pixel of a field's first active line probably makes
-   the pixel path count an underrun, because it starts reading again from a
-   partly read row; this was neither run nor specified. After a pixel-domain
-   reset the harness takes every re-phase for a jump (`model_rephase`).
+   open words is taken from the words sent. In release 1.1 a re-phase onto the
+   same first active line after the players began it makes every playing
+   player count three lane underruns; main fixes this after the release
+   (group `rephase_points`, "Re-phase runs"), and the fix is tested only at
+   the top level, at 59.94 and 4 active lines, with the tail case (a cut
+   within 3p - 1 words of the first active pixel) placed only at word 283.
+   To place a re-phase exactly, that group sends line numbers above the frame
+   until the chosen line, so the program's active words stay open from the
+   lock to the re-phase (up to 8,901 words a point), longer than the
+   specified stretch, and the hidden count gives one bad line each time it
+   wraps. The bench still masks lines that underran, so an underrun shows
+   only in the counts.
 5. The lane flush's bound of two lines for reads in flight, the decoder's
    spacing of register writes and the register bus's one-command queue have
    testbench assertions (`tb/top/assertions.svh`), but at 4 active lines no
@@ -179,19 +192,31 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    imitating words pass for one line, and if pair 3 samples within the
    jitter of a bit edge for a long time no rate is decided until it moves.
    STATUS bit 11 clears when the clock pair goes, so a host can miss it on a
-   flapping link. After a return from the lower steering limit to the VCXO
-   centre (a step of about 50 ppm) the lock is lost again about 2 ms after it
-   is taken, with data pairs 0 and 1 wrong; the cause is not confirmed (two
-   listed misses of `links_range`). The 4 ms pull-in limit leaves little room
+   flapping link. In release 1.1 a data pair one bit early or late trains on
+   the part of its eye inside the delay line and locks, where it must fail
+   training; the fault was hidden in the bench by the DELAYF model (known
+   issue 22) and is fixed on main after the release. The fix refuses a pair
+   whose eye reaches an end of the delay line or whose parked tap lies more
+   than half a bit from the in-step centre (taps 30 to 97), which narrows the
+   usable skew in the interface guide from -0.75 to +0.84 ns to ±0.70 ns. The
+   rule rests on an assumed 25 ps tap and an in-step centre near tap 64 (61.5
+   to 66 in the models), the ends of the usable skew are shown only in the
+   link unit bench, and `link_rx` grew by 131 LUT4. The receiver eye budget
+   has no item for genlock's tracking error, although the bench's 3 ppm
+   wander alone moves the sampling point by up to 15 taps (370 ps), more
+   than the margin that the budget leaves, and the specification sets no
+   wander tolerance for the input link (9 ppm over 3 ms never locks). The
+   return from the upper steering limit to +45 ppm at 50 fields took 12.95
+   ms, over the 12.03 ms budget for qualify, pull-in and one line but well
+   inside two fields; it was not traced. Tap figures in run records before
+   commit c1a3106 were measured with eyes cut at tap 67. The 4 ms pull-in limit leaves little room
    for the largest steps inside the pull (-45 ppm at 50 fields locks in 11.59
    ms, within the 12.03 ms budget). Genlock's integral winds up to four times
    the steering range while the link is beyond the pull. CRC and parity
    errors of the link end the lock as bad lines but are counted in no
    register, and damaged words go on air for up to three lines before the
    loss. The VCXO model of every other group pulls ±100 ppm, twice the ±50
-   ppm that the loop gains are designed for. A pair one bit late trains on
-   the part of its eye above tap 0, with less margin than the receiver budget
-   in the interface guide derives. The aligner slip of `links_aligner` is
+   ppm that the loop gains are designed for. The aligner slip of `links_aligner` is
    forced by holding the divider model, not by a real start in the wrong
    phase.
 7. The fixed-phase crossing bounds add an assumed 0.5 ns for the clock cells
@@ -260,9 +285,9 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
 16. The link units use about 3,900 LUTs against 3,200 planned, the bridge
     unit 8 block RAMs against 4 and about 3,300 LUTs against 2,500, and the
     scheduler with its buffers about 7,000 LUTs against 3,000. The whole card
-    uses 50,884 of 83,640 logic cells (60%), 81 block RAMs and 25
-    multipliers at commit 8f5cc3e (run U1 of "Release 1.1 update image
-    runs").
+    uses 50,918 of 83,640 logic cells (60%), 81 block RAMs and 25
+    multipliers in release 1.1, and 51,059 at commit 4d544fc (run record
+    "Release 1.1 run" and run U4 of "Release 1.1 update image runs").
 17. The chroma key fits the size bar (687 LUT4 a layer against 781) only
     because each mix output now rounds in one carry chain, which saves 70
     LUT4; the distance alone takes 90. The key is formed once a co-sited
@@ -294,8 +319,12 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     of the bench; the cause was not found.
 22. The fast build of the top-level testbench leaves out the link pins
     between edge-clock edges, edges in flight during a tap step, the SDRAM
-    access time and the bridge output time. The bit-level DELAYF model drops
-    pulses shorter than its delay, so the CI bench is wrong above 67 taps.
+    access time and the bridge output time. Before commit c1a3106 the
+    bit-level DELAYF model lost every edge that came within its delay of the
+    one before, so every data eye of the CI bench ended at tap 67; it now
+    delays each edge in its own process and keeps them in order, which is
+    checked up to tap 127, but how a real DELAYF treats edges in flight when
+    its tap is loaded is not known.
     The fast builds run without zero-delay scheduling, so a computed wait
     that reaches zero stops them with a ZERODLY error, and they leave out the
     case, coverage, chroma and link groups. The full build is optimized with
