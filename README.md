@@ -16,9 +16,10 @@ make test
 CI runs `.ci/run`, which installs the Debian packages it needs, checks that the
 tools are on the path and calls `make test`. That runs the `TEST_TARGETS` of
 every file in `mk/`: each file's targets in order, up to seven files side by
-side, and closes with a line `N passed, N failed`. At commit 8922a4b it took
-19 min 57 s in a fresh clone with an empty HOME, with 46 passed and 0 failed,
-while place and route and the acceptance run shared the machine. `make test-serial` runs the same
+side, and closes with a line `N passed, N failed`. At commit 4d544fc it took
+30 min 27 s in a fresh clone with an empty HOME, with 46 passed and 0 failed,
+while the full case groups (six to eight simulations) shared the machine; at
+commit 8922a4b it took 19 min 57 s. `make test-serial` runs the same
 targets one after the other.
 
 Outside CI:
@@ -335,8 +336,10 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     is not part of `make test`.
 24. Besides the drawn faults, each area plants hand-picked faults in its own
     tests. Two drawn faults were shown equivalent and are listed in the table.
-25. CI took 19 min 57 s at commit 8922a4b while place and route and the
-    acceptance run shared the machine, against an aim of 20. The top-level
+25. CI took 30 min 27 s at commit 4d544fc beside the full case groups and
+    19 min 57 s at commit 8922a4b beside place and route and the acceptance
+    run, against an aim of 20. The group `rephase_first` added about 4
+    minutes to the top-level cases. The top-level
     area (its CI groups and case groups side by side) sets that time.
 26. `scripts/endpoint_paths.py` names a group after the cells that synthesis
     named. Yosys recodes a state machine into one-hot flip-flops named after
