@@ -110,3 +110,21 @@ the link's first edges ("Link limit case runs", group `links_jump`).
   (`make tbtop-cases-full`) are not part of `make release`.
 - Every figure comes from simulation and from nextpnr's timing model. No
   image was loaded into a device.
+
+## After the release
+
+Two faults that the release carries were fixed on main after it, each with
+a test that fails on the release's RTL: the pixel path's handling of a
+same-line re-phase of the first active line ("Re-phase runs") and the
+training rule of `link_rx` ("Link limit case runs"). They are in no release
+run.
+
+| Run | Commit | Result |
+|---|---|---|
+| `make release-timing` (run U3 of "Release 1.1 update image runs") | e450068, re-phase fix | every clock met with hold 0 on seeds 1 to 4, crossings and reset release pass |
+| `make release-timing` (run U4) | RTL of 4d544fc, both fixes | every clock met with hold 0 on seeds 1 to 4 (decode clock 94.61 MHz, pixel clock 85.68 MHz at worst), crossings and reset release pass |
+| `.ci/run` in a fresh clone with an empty HOME | 4d544fc | 46 passed, 0 failed in 1,827 s, beside the full case groups |
+| `make tbtop-cases-full TBTOP_CASES_JOBS=8`, first six groups | 63a774e | 57 passed, 0 failed in 1,846 s (`cases_rephase_2` to `_4`, `cases_rate`, `chroma_links`, `rephase_points`) |
+
+The acceptance run, the four-state run, line coverage, the netlist smoke
+test and the field update bench were not run on the fixed RTL.
