@@ -125,6 +125,7 @@ run.
 | `make release-timing` (run U4) | RTL of 4d544fc, both fixes | every clock met with hold 0 on seeds 1 to 4 (decode clock 94.61 MHz, pixel clock 85.68 MHz at worst), crossings and reset release pass |
 | `.ci/run` in a fresh clone with an empty HOME | 4d544fc | 46 passed, 0 failed in 1,827 s, beside the full case groups |
 | `make tbtop-cases-full TBTOP_CASES_JOBS=8`, first six groups | 63a774e | 57 passed, 0 failed in 1,846 s (`cases_rephase_2` to `_4`, `cases_rate`, `chroma_links`, `rephase_points`) |
+| The same run, link groups | 63a774e | `links_aligner` 7 passed, `links_pairs` 8 passed, `links_jump` 5 passed, 0 failed and no listed miss; `links_range` had passed every section up to "beyond the pull range +56 ppm at 50" at 145 ms when this record was written and had not ended; the planted faults of the target had not started |
 
 The acceptance run, the four-state run, line coverage, the netlist smoke
 test and the field update bench were not run on the fixed RTL.
