@@ -69,18 +69,126 @@ which costs about 7 degrees of phase margin. The sigma-delta error after the
 RC filter is bounded by one step in 1,190 pixel clocks, which is below 0.1 ppm
 and moves the edge by about 1 ps, well under a tap.
 
-Genlock reports phase lock when the error stays within 8 taps for 4,096
-updates (0.22 ms), and drops it when the error exceeds 32 taps.
+Genlock reports phase lock when the error stays within 24 taps for 4,096
+updates (0.22 ms), and drops it when the error exceeds 30 taps in any update.
+"Lock and loss thresholds" below derives both.
 
-The data pairs are sampled on the local clock, so the phase error moves the
-sampling point of every data pair by the same number of taps. The loop follows
-slow wander of the link's clock and leaves fast wander as error. A frequency
-that swings 3 ppm either way in a sine of 3 ms, as the top-level testbench's
-mixer does, gives an error of 15 taps either way (370 ps) at 59.94, and the
-same swing over 30 ms gives 2.5 taps. A sweep of 2.1 ms spans most of a 3 ms
-swing, so it sees each eye widened by the error and parks a few taps off the
-eye's centre. You must leave room for both in the data eye, together with the
-items of the receiver budget in :doc:`../interface`.
+The tracked bit and the clock tap are registered together, and a hop at an
+end of the tap range changes both in the same clock. The error is formed from
+that pair, so it never reads a bit off across a hop and moves by one tap at
+most in every decision of the tracker. Genlock's bit count and the error that
+the data tap follower uses are the same signal, the one that the GENLOCK
+register shows in bits 31:16.
+
+Data tap follower
+-----------------
+
+Every data pair is sampled through its own DELAYF, and the word is framed by
+the clock pair. The loop follows slow wander of the link's clock and leaves
+fast wander as phase error, which moves the edge of every pair against the
+local word alike. Each data pair's DELAYF is therefore kept at its parked tap
+minus the phase error, so that every pair keeps sampling the same bit at the
+centre of its eye while the error moves. The receiver uses the error, not the
+clock tap, because the tracker hops a bit at the ends of its range.
+
+The error carries the tracker's dither around an edge that has the
+transmitter's jitter on it, so the follower uses its average over one line.
+
+.. table:: Follower rules
+
+   ========================  ==============================================================
+   Item                      Rule
+   ========================  ==============================================================
+   Average                   The sum of the error in each of the 2,048 pixel clocks that end
+                             with the last clock before the move window, one sample a clock.
+                             The average is (sum + 1,024) >> 11, shifted arithmetically, so
+                             it is rounded to the nearest tap with halves rounded up
+   Target                    Parked tap minus the average, formed once a line
+   Move window               Only while filler words 260 to T-1923 are at the DELAYF (18
+                             words at 59.94, 458 at 50). The first and last filler words
+                             are kept clear because a control edge can touch the word on
+                             either side of it
+   Cap                       3 taps a line at both rates. A larger change of the target is
+                             finished in the lines after
+   Range                     A target below 0 or above 127 declares the data lost
+   Jump                      A spread of more than 20 taps between the largest and the
+                             smallest error in the 2,048 clocks of one average declares the
+                             data lost
+   Active                    From the first sweep step to the loss. While the rate is
+                             measured every data delay is parked at tap 0
+   ========================  ==============================================================
+
+The stepper in ``link_rx_delay`` holds LOADN or MOVE for two pixel clocks and
+leaves two clocks between steps, and it spends one clock choosing the next
+step, so a move of k taps occupies 5k pixel clocks. Three taps take 15 of the
+18 words of the window at 59.94, and four would take 20. The window at 50
+would hold 91 taps, but the cap is the same, so both rates follow alike. No
+data tap moves while a training burst, a timing word, a line check or an
+active word is in the delay line, because how the cell treats bits in flight
+during a step is not known. Parity is therefore not checked in the filler
+words.
+
+The largest change of the error at the stated wander (3 ppm peak in a sine of
+3 ms, see "Input link tolerance" in :doc:`../specification`) is 31,200 taps a
+second, which is 0.92 taps a line at 59.94 and 1.11 taps a line at 50. The cap
+exceeds it, so a follower that is behind closes on its target by at least
+1.89 taps a line and its lag never grows. A capped line leaves the sampling
+point no further from the edge than the target of that line would.
+
+Within one line the sampling point departs from the true edge by the change
+of the error since the middle of the average, by what is left of the dither,
+and by the rounding. The oldest value is used at the end of the next line's
+check word, 2,967 pixel clocks (40.0 us) after the middle of its average at
+59.94 and 3,407 (45.9 us) at 50. The receiver budget in :doc:`../interface`
+carries these items.
+
+.. table:: Tracking residual of the follower, peak either way
+
+   ====================================================  ===========  ===========  =========
+   Item                                                  59.94        50           Source
+   ====================================================  ===========  ===========  =========
+   Change of the error over the age of the average       1.25 taps    1.43 taps    derived
+   Dither and clock-pair jitter left by the average      2 taps       2 taps       assumed
+   Rounding of the average                               0.5 tap      0.5 tap      design
+   Lag of a capped move                                  0            0            derived
+   ====================================================  ===========  ===========  =========
+
+The dither figure comes from a bang-bang model of the tracker. With 300 ps of
+jitter spread evenly over 12 taps and a decision every 12 pixel clocks, the
+tap wanders 1.7 taps (one sigma) about the edge with a correlation of about
+six decisions, and the average of the 170 decisions in 2,048 clocks has a
+sigma of 0.44 taps. The 2 taps are four and a half of those and must be
+confirmed by the link unit bench with 300 ps on the clock pair.
+
+A jump of the error that the tracker cannot make in normal operation shows
+as a spread. At the tolerance the error spans at most the 12 taps of the
+jitter, a tap of tracking on either side and 0.9 taps of wander in 2,048
+clocks (14.9 taps), so the limit of 20 taps leaves 5 taps. A whole bit (67
+taps) or a phase step of the input beyond 20 taps declares the loss in the
+filler of the line in which it is seen, so the active words of at most one
+line after the jump reach the program.
+
+Lock and loss thresholds
+------------------------
+
+At the tolerance the error is the wander's 14.9 taps, the tracker's dither of
+6 taps either way and the tracker's own step of one tap, 21.9 taps in all. The
+lock threshold must admit that for 0.22 ms, and it is set to 24 taps. A lock
+within 8 taps, as in release 1.1, would never come with 300 ps of jitter on
+the clock pair at 3 ms of wander.
+
+The loss threshold of 30 taps follows from the tap ranges. At bit 0 the clock
+tap is 97 minus the error, so from -30 to +30 taps the tracker stays between
+taps 67 and 127 and never hops while the link is locked. Every parked tap
+lies from 30 to 97 (see "Data pair training"), so every data pair's target
+stays inside the delay line over the same range of the average. The limit
+leaves 8 taps above the tolerance.
+
+A pull-in ends with a transient of the loop's slow pole (time constant
+0.73 ms), which the lock window does not exclude, because the wander can mask
+up to 33 taps of it. The receiver therefore starts the sweep 111,375 pixel
+clocks (1.50 ms) after phase lock, and the transient is then at most 4.2
+taps. Phase lock that is lost in that time fails the attempt.
 
 Lock time
 ---------
@@ -98,22 +206,37 @@ sequence after the clock pair returns.
    Rate                              One window of 65,536 clocks and five    2.1 ms
                                      lines, repeated once after a change of
                                      rate select
-   Pull in                           Phase lock, including 0.22 ms quiet,    2.9 ms
+   Pull in                           Phase lock, including 0.22 ms quiet,    3.4 ms
                                      given up after 4 ms
-   Sweep the data delays             64 steps of 2 taps, each a line and     2.5 ms at 50
-                                     a training burst long
+   Settle                            111,375 pixel clocks after phase lock   1.5 ms
+   Sweep the data delays             64 steps of 2 taps relative to the      2.3 ms at 50
+                                     error, one line each, and one more line
+                                     for each step whose move the cap holds
+                                     back
    Park and verify                   4 good lines                            0.2 ms
    Re-phase                          Next input line number                  one line
    ================================  ======================================  ===============
 
 The rate window overlaps the qualifying time unless the rate changes, so the
-sum is at most 7.7 ms after qualifying, inside the 10 ms budget. The pull-in
-figure comes from a model of the loop with the RC filter at offsets up to 45
-ppm between the link and the free-running VCXO. The unit tests below measure
-the whole sequence on the RTL.
+sum is at most 7.4 ms after qualifying, and 9.5 ms with a change of rate
+select, inside the 10 ms budget. The pull-in figure is that of the linear
+loop of "Filter and steering" for a step of 30 ppm (the mixer's 10 ppm and
+the VCXO centre's 20 ppm), with the wander at the phase that hides most of
+the transient: the error must fall to 3 taps before the wander and the dither
+fit in the lock window. The same step without wander takes 1.9 ms, and a
+step of 80 ppm from a steering limit 2.6 ms. The tests in the specification's
+test plan measure the whole sequence on the RTL.
+
+The relock budget from either steering limit is the same sum: 2 ms to
+qualify, 10 ms to train and pull in and one line, 12.03 ms at 59.94 and
+12.04 ms at 50. A return from a limit to a link at the far corner of the
+tolerance is a step of up to 80 ppm. With the wander at its worst phase that
+pull-in can outlast 4 ms and take a second attempt, which still ends within
+two fields.
 
 A training attempt that fails (no eye on some pair or one that breaks the
-rule in "Data pair training", bad timing words while verifying, or
+rule in "Data pair training", phase lock lost while settling or sweeping, a
+follower fault while verifying, bad timing words while verifying, or
 verification still running 4 ms after the sweep started) is
 retried 4 ms after the start of the sweep, for as long as the clock pair stays
 qualified. A pull-in that has not reached phase lock 4 ms after it started is
@@ -296,44 +419,65 @@ Data pair training
 The word is framed by the clock pair, whose edge genlock holds at tap 97. A
 data pair in step with the clock pair changes its bits at that edge, so its
 eye is centred half a bit (33 taps) lower, at tap 64, and a pair with a skew
-of s against the clock pair is centred at 64 - s / 25 ps. The receiver
-accepts a pair only when both of the following hold, and otherwise fails the
-attempt as it does for a pair without an eye:
+of s against the clock pair is centred at 64 - s / 25 ps.
+
+The sweep is taken relative to the follower's average, so that the error no
+longer widens the eye that the sweep sees. Step k (0 to 63) measures relative
+tap 2k, and the data pair's DELAYF is set to 2k minus the average. Each step
+lasts one line: the move is made in the move window of "Data tap follower",
+and the training burst of the next line is counted. A step whose move the cap
+holds back is measured one line later. A step whose tap would leave 0 to 127
+is not measured and is marked so. The parked tap and the taps of the rule
+below are relative taps, and after parking the follower keeps each pair at
+its parked tap minus the average. The receiver accepts a pair only when both
+of the following hold, and otherwise fails the attempt as it does for a pair
+without an eye:
 
 * The longest passing run neither starts at step 0 (tap 0) nor ends at step
-  63 (tap 126). A run that reaches an end of the delay line hides that edge of
+  63 (tap 126), and neither step beside it was left unmeasured. A run that
+  reaches an end of the delay line or an unmeasured step hides that edge of
   the eye, so its centre is not known.
 * The parked tap lies from tap 30 to tap 97 (``CLOCK_TAP - TAPS_PER_BIT`` to
   ``CLOCK_TAP``), which is within half a bit of tap 64. A pair further away
   cannot be told from a slipped serializer.
 
-A clean eye can be a whole bit wide, and it must then end inside the delay
-line on both sides. Centred at 64 - s / 25 ps with 33.5 taps on either side,
-it stays clear of tap 0 for s up to +0.76 ns and clear of tap 126 for s down
-to -0.71 ns. The usable skew of the receiver budget in :doc:`../interface` is
-therefore -0.70 to +0.70 ns. A narrower eye can train up to half a bit (0.84
-ns) either way, and no eye trains beyond that. Note that the genlock error
-during the sweep widens the eye that the sweep sees, as "Filter and
-steering" describes, and takes from the same room.
+A clean eye can be a whole bit wide, and it must then end inside the measured
+steps on both sides. Centred at 64 - s / 25 ps with 33.5 taps on either side,
+it has 30.5 taps below it and 28.5 taps above it at an error of zero. During
+a sweep at the tolerance the average reaches 21 taps either way: the wander's
+14.9, the follower's 2 taps of dither and the 4.2 taps left of the pull-in
+transient after the settling time. That leaves 9.5 taps for a pair that
+arrives early and 7.5 taps for one that arrives late, so the usable skew
+between the clock pair and any data pair is -0.18 to +0.18 ns at the
+tolerance. With the link at its nominal frequency and no wander the whole
+range of -0.70 to +0.70 ns of release 1.1 trains. A pair between the two
+limits trains when the sweep meets the error near zero, and otherwise fails
+the attempt and is tried again after 4 ms. A narrower eye can train up to
+half a bit (0.84 ns) either way, and no eye trains beyond that.
 
 Pull range
 ~~~~~~~~~~
 
 The VCXO pulls +-50 ppm about its own centre over the steering range, and the
-loop needs +-30 ppm of it, as the steering budget in :doc:`../interface`
+input tolerance needs +-33 ppm of it (the mixer's 10 ppm, the VCXO centre's 20
+ppm and 3 ppm of wander), as the steering budget in :doc:`../interface`
 derives. A link anywhere inside the pull locks as it would at the centre,
 with the steering word further from 32,768 (about 655 steps a ppm).
 
-A link beyond the pull cannot be followed. The integral and the steering word
-stop at their limits (GENLOCK reads 65,535 for a fast link and 0 for a slow
-one), the clock pair's edge keeps moving through the word, and genlock never
-reports phase lock. A pull-in that has not reached phase lock 4 ms after it
-started therefore counts as a failed training attempt. STATUS bit 4 is set,
-genlock holds over at the limit while the rate is decided again, and the next
-pull-in starts about 1 ms later, as given in "Lock time". The outputs keep
-their raster at the limit of the pull. Link locked stays low, and bit 11 stays clear because the rate is supported. When the
-link comes back inside the pull, the next attempt locks without any action
-from the host.
+A link beyond the pull cannot be followed. The steering word stops at its
+limit (GENLOCK reads 65,535 for a fast link and 0 for a slow one), and the
+integral stops with it: an update that would carry the steering word past a
+limit leaves the integral unchanged, so the integral never winds up beyond
+the steering range. The clock pair's edge keeps moving through the word, and
+genlock never reports phase lock. A pull-in that has not reached phase lock 4
+ms after it started therefore counts as a failed training attempt. STATUS
+bit 4 is set, genlock holds over at the limit while the rate is decided
+again, and the next pull-in starts about 1 ms later, as given in "Lock time".
+The outputs keep their raster at the limit of the pull. Link locked stays
+low, and bit 11 stays clear because the rate is supported. When the link
+comes back inside the pull, the next attempt starts from the limit with no
+stored excess and locks within the relock budget of "Lock time", without any
+action from the host.
 
 Program delay
 -------------
@@ -377,7 +521,7 @@ Ports
    ``link_rate_valid``
    ``vcxo_steer``          out    Sigma-delta bit to the RC filter
    ``rate_select``         out    1 for 59.94, to the VCXO and the raster
-   ``phase_locked``        out    Error within 8 taps for 0.22 ms
+   ``phase_locked``        out    Error within 24 taps for 0.22 ms, dropped beyond 30
    ``holdover``            out    Integral held
    ``steering[15:0]``      out    Steering word, for status
    ======================  =====  ==================================================
@@ -399,7 +543,10 @@ Ports
 
 The receiver also pulses ``crc_error``, ``parity_error`` and ``timing_error``
 while locked, one clock for each bad line check, word parity and line, and
-holds ``rate_unsupported`` (STATUS bit 11) as given in "Link rate".
+holds ``rate_unsupported`` (STATUS bit 11) as given in "Link rate". Parity is
+checked in the EAV, the line number, the line check, the SAV and the active
+words, and not in the training burst or the filler. The six link counts that
+these events feed are given in "Link counts" in :doc:`registers`.
 
 Assumed figures
 ---------------
@@ -409,11 +556,18 @@ vendor's data: a DELAYF step of 25 ps, DIRECTION low to add delay, a DELAYF that
 takes one step per MOVE pulse held for two pixel clocks, a VCXO pull of +-50
 ppm over the steering range, and an RC filter of 16 us. If the tap is not 25
 ps, change ``TAPS_PER_BIT`` in ``link_rx`` and ``genlock`` to the number of
-taps in 1,684 ps. The usable skew of -0.70 to +0.70 ns in "Data pair
-training" holds at 25 ps a tap.
+taps in 1,684 ps. The usable skew in "Data pair training" and the thresholds
+in "Lock and loss thresholds" hold at 25 ps a tap. The follower's dither
+residual of 2 taps rests on a model of the tracker, and a DELAYF is assumed
+to damage at most the words in the delay line while a step is made.
 
 Verification
 ------------
+
+The results below are those of the receiver of release 1.1, before the data
+tap follower, the new thresholds and the link counts. The tests of the
+follower and the tolerance are listed with their pass criteria in the test
+plan of :doc:`../specification`, and have not been run.
 
 ``make link-test`` builds a Verilator testbench of ``link_rx``, ``genlock``,
 ``raster`` and both kinds of ``link_tx``, with a 40-clock delay in place of the
