@@ -314,33 +314,56 @@ LVDS receiver
 
 Each pair runs at 594 Mb/s (593.4 Mb/s at 59.94), so a unit interval lasts
 1.684 ns. The receiver samples every pair once per bit with the left ECLK
-behind its own DELAYF and centres each data pair in its eye during training.
-The sweep steps 2 taps (50 ps) at a time and parks in the middle of the
-longest passing run, which must be at least 4 steps long.
+behind its own DELAYF. The clock pair's DELAYF follows the edge for genlock,
+and each data pair's DELAYF is kept at its parked tap minus genlock's phase
+error averaged over a line, as "Data tap follower" in :doc:`spec/genlock`
+gives. The sweep steps 2 taps (50 ps) at a time relative to that average and
+parks in the middle of the longest passing run, which must be at least 4
+steps long.
 
-.. table:: Data eye at the IDDRX2F sampler
+.. table:: Data eye at the IDDRX2F sampler, widths in ps
 
-   ==================================================  ==========  ========
-   Item                                                Width (ps)  Source
-   ==================================================  ==========  ========
-   Unit interval                                       1,684
-   Mixer transmitter jitter, peak to peak              300         assumed
-   Cable and board intersymbol interference            250         assumed
-   Sampler setup and hold window                       250         assumed
-   ECLK jitter at the sampler                          100         assumed
-   DELAYF drift between trainings                      100         assumed
-   Parking error, one sweep step                       50          design
-   Left for margin                                     634
-   ==================================================  ==========  ========
+   ==================================================  =======  =======  ========
+   Item                                                59.94    50       Source
+   ==================================================  =======  =======  ========
+   Unit interval                                       1,684    1,684
+   Mixer transmitter jitter, peak to peak              300      300      assumed
+   Cable and board intersymbol interference            250      250      assumed
+   Sampler setup and hold window                       250      250      assumed
+   ECLK jitter at the sampler                          100      100      assumed
+   DELAYF drift between trainings                      100      100      assumed
+   Parking error, one sweep step                       50       50       design
+   Parking error from the tracking residual in the     188      197      derived
+   sweep
+   Change of the error over the age of the average     62       72       derived
+   Dither and clock-pair jitter left by the average    100      100      assumed
+   Tap quantization of the follower                    25       25       design
+   Lag of a capped move                                0        0        derived
+   Left for margin                                     259      240
+   ==================================================  =======  =======  ========
+
+Each tracking item is twice its peak either way from the table "Tracking
+residual of the follower" in :doc:`spec/genlock`, at 25 ps a tap and at the
+stated input tolerance ("Input link tolerance" in :doc:`specification`). The
+change of the error is the wander's 31,200 taps a second over 40.0 us at 59.94
+and 45.9 us at 50. The sweep sees each edge of the eye through the same
+residual (3.75 taps at 59.94, 3.93 at 50), so the parked tap can lie that far
+from the eye's centre. The lag is zero because the cap of 3 taps a line
+exceeds the largest change of the average at the wander (1.11 taps a line at
+50). Release 1.1 had no tracking items, because its data pairs did not follow
+the error, and the wander alone moved its sampling points by up to 15 taps.
 
 The word is framed by the clock pair, whose edge genlock holds at tap 97
 (2.43 ns). A data pair in step with it is centred half a unit interval lower,
 at tap 64, and a clean eye can be a whole unit interval wide. The sweep must
-find both edges of that eye between tap 0 and its last step at tap 126, which
-leaves 28.5 taps for a pair that arrives early and 30.5 taps for one that
-arrives late. The usable skew between the clock pair and any data pair is
--0.70 to +0.70 ns, and the skew between data pairs can take the whole of that
-range. A pair outside it can fail training, which sets STATUS bit 4, and
+find both edges of that eye between tap 0 and its last step at tap 126,
+relative to an average that reaches 21 taps either way during a sweep at the
+tolerance. That leaves 9.5 taps for a pair that arrives early and 7.5 taps
+for one that arrives late. The usable skew between the clock pair and any data
+pair is therefore -0.18 to +0.18 ns at the tolerance, and the skew between
+data pairs can take the whole of that range. A link at its nominal frequency
+without wander trains from -0.70 to +0.70 ns. A pair outside the usable skew
+can fail training, which sets STATUS bit 4 and counts in LINK_TRAINING, and
 every pair beyond half a unit interval (0.84 ns) does. The rule is given in
 :doc:`spec/genlock` ("Data pair training").
 
@@ -366,8 +389,9 @@ receiver does.
                                                                  6.1 ns)
    ==============================================  ============  ========
 
-The 200 ps of pair skew uses about a seventh of the 1.40 ns that a receiver of
-this design accepts.
+The 200 ps of pair skew uses more than half of the 0.36 ns that a receiver of
+this design accepts at the input tolerance, and a seventh of the 1.40 ns that
+it accepts from a link at its nominal frequency without wander.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
@@ -420,9 +444,15 @@ voltage. The pin is LVCMOS33, so the control voltage spans the I/O supply.
    I/O supply tolerance, 3.3 V                         +-5%           assumed
    Mixer clock tolerance                               +-10 ppm       assumed
    VCXO centre tolerance and ageing                    +-20 ppm       assumed
+   Mixer clock wander, sine of 3 ms or longer          3 ppm peak     assumed
    ==================================================  =============  ========
 
-The loop needs +-30 ppm of the +-50 ppm, which leaves 20 ppm for temperature.
+The input tolerance needs +-33 ppm of the +-50 ppm: the mixer's 10 ppm of
+nominal, the VCXO centre anywhere in its 20 ppm, and 3 ppm of wander on top.
+That leaves 17 ppm for temperature and the supply. A mixer 20 ppm off nominal
+with the VCXO 20 ppm off the other way, or any offset beyond the pull, is
+outside the tolerance, and "Input link tolerance" in :doc:`specification`
+gives what the card then does.
 A supply step of 5% moves the control voltage in proportion and so the
 frequency by up to 2.5 ppm at mid range. The integrator removes that while
 the link is locked, but on holdover it becomes a frequency error. The RC
@@ -661,6 +691,34 @@ does not name reads zero. Reset values are those after a memory-domain reset.
      - Write bit 0 set to commit the staged keyer settings and release the
        held commands. Reads commit pending (0) and the count of commits
        applied by the pixel path, modulo 256 (15:8)
+   * - 0x00B
+     - LINK_CHECKS
+     - R
+     - 15:0, 31:16
+     - 0
+     - Failed line checks (15:0) and words with bad parity (31:16),
+       saturating. The rules of all six link counts are in "Link counts" in
+       :doc:`spec/registers`
+   * - 0x00C
+     - LINK_TIMING
+     - R
+     - 15:0, 31:16
+     - 0
+     - Lines with a bad EAV, line number or SAV (15:0) and losses of a
+       locked link (31:16), saturating
+   * - 0x00D
+     - LINK_TRAINING
+     - R
+     - 15:0, 31:16
+     - 0
+     - Failed training attempts (15:0) and re-phases of the raster onto the
+       input (31:16), saturating
+   * - 0x00E
+     - LINK_COUNT_CLEAR
+     - W
+     - 0
+     - 0
+     - Write 1 to clear all six link counts, reads zero
    * - 0x010+16p
      - CLIP_ADDRESS
      - RW
@@ -791,13 +849,15 @@ does not name reads zero. Reset values are those after a memory-domain reset.
    11      rate unsupported      The input link's frequency class and line length are not a
                                  supported rate. Cleared by a supported decision or when the
                                  clock pair is absent
+   12      rate unsupported      Sticky. Set while the memory copy of bit 11 is set, cleared by
+           seen                  STICKY_CLEAR bit 12 and by a memory-domain reset
    23:16   loss count            Incremented by every loss that sets bit 5, zero at power-on
    ======  ====================  =============================================================
 
-Bits 0 to 4, 9 to 11 and the GENLOCK register come from the pixel domain
-through a holding register and a toggle handshake, so they lag the pixel
-domain by about ten memory clocks and read zero until the first transfer after
-a memory-domain reset. The other bits are current.
+Bits 0 to 4, 9 to 11, the GENLOCK register and the link counts come from the
+pixel domain through a holding register and a toggle handshake, so they lag
+the pixel domain by about ten memory clocks and read zero until the first
+transfer after a memory-domain reset. The other bits are current.
 
 .. table:: STICKY_CLEAR (0x003)
 
@@ -806,6 +866,7 @@ a memory-domain reset. The other bits are current.
    ======  ==============================================================================
    5       Clears import lost and cue refused, only when bits 23:16 equal the loss count
    7       Clears protocol error
+   12      Clears rate unsupported seen. While bit 11 is set, bit 12 is set again at once
    23:16   Loss count that you read from STATUS
    ======  ==============================================================================
 
