@@ -128,6 +128,13 @@ Register map
                                                                 release the held commands
                                   R       0       0             Commit pending
                                           15:8    0             Commits applied by the pixel path, modulo 256
+   0x00B      LINK_CHECKS         R       15:0    0             Failed line checks, saturating
+                                          31:16   0             Parity errors, saturating
+   0x00C      LINK_TIMING         R       15:0    0             Lines with a bad timing word, saturating
+                                          31:16   0             Link losses, saturating
+   0x00D      LINK_TRAINING       R       15:0    0             Failed training attempts, saturating
+                                          31:16   0             Re-phases onto the input, saturating
+   0x00E      LINK_COUNT_CLEAR    W       0       0             Write 1 to clear all six link counts
    0x010+16p  CLIP_ADDRESS        RW      23:0    0             Even-word address of the clip descriptor of
                                                                 player p (0 to 3)
    0x011+16p  COMMAND             RW      2:0     0             Command of player p: 1 cue, 2 play, 3 loop,
@@ -179,12 +186,14 @@ Bits that a register does not name read zero.
    11      rate unsupported      The input link's frequency class and line length are not a
                                  supported rate. Cleared by a supported decision or when the
                                  clock pair is absent
+   12      rate unsupported      Sticky. Set while the memory copy of bit 11 is set, cleared by
+           seen                  STICKY_CLEAR bit 12 and by a memory-domain reset
    23:16   loss count            Incremented by every loss that sets bit 5, zero at power-on
    ======  ====================  =============================================================
 
 Bits 0 to 4 and 9 to 11 come from the pixel domain through a holding register
-and reach the memory domain within about ten clocks. Bits 5, 6, 8 and the loss
-count are in the memory domain and are current.
+and reach the memory domain within about ten clocks. Bits 5, 6, 8, 12 and the
+loss count are in the memory domain and are current.
 
 .. table:: STICKY_CLEAR (0x003)
 
@@ -193,6 +202,7 @@ count are in the memory domain and are current.
    ======  ==============================================================================
    5       Clears import lost and cue refused, only when bits 23:16 equal the loss count
    7       Clears protocol error
+   12      Clears rate unsupported seen. While bit 11 is set, bit 12 is set again at once
    23:16   Loss count that you read from STATUS
    ======  ==============================================================================
 
@@ -200,6 +210,98 @@ The import-lost flag and the loss count are reset only at power-on. A reset
 of the memory domain sets the flag and increments the count like any other
 loss. The refused-cue and protocol-error flags return to zero with a memory
 reset.
+
+Link counts
+-----------
+
+The receiver counts what it sees on the input link in six counts of 16 bits.
+Each count saturates at 65,535 and never wraps. The counts are kept in the
+pixel domain beside ``link_rx``, where each event is a pulse of one pixel
+clock, and they reach the memory domain in the pixel status holding register
+with the other receiver status.
+
+.. table:: Link counts
+
+   ==============  =====  ===================================================  ================
+   Register        Bits   One count for each                                   Counted
+   ==============  =====  ===================================================  ================
+   LINK_CHECKS     15:0   Line whose check word differs from the CRC of the    While locked
+                          line before
+   LINK_CHECKS     31:16  Word with bad parity among the EAV, line number,     While locked
+                          line check, SAV and active words
+   LINK_TIMING     15:0   Line with a bad EAV, line number or SAV              While locked
+   LINK_TIMING     31:16  Declared loss of a locked link, of the clock or the  At the loss
+                          data, for any cause
+   LINK_TRAINING   15:0   Setting of the training-failed bit (STATUS bit 4),   In training
+                          also when it was already set
+   LINK_TRAINING   31:16  Re-phase of the raster onto the input                At the re-phase
+   ==============  =====  ===================================================  ================
+
+"While locked" means while the receiver is in its locked state, as for the
+pulses of ``link_rx``. A line that is bad in more than one way counts once in
+each count that it meets, and a line with one flipped bit in an active word
+counts one parity error and one failed line check, the latter in the next
+line. The causes of a loss are the clock check, three bad lines in a row, the
+loss of phase lock, the follower's range and jump rules and a change of rate.
+A failed attempt counts once whatever its cause, including a rate decision
+that does not come within 4 ms. A line check that finds the raster in step
+is not a re-phase, and neither is the restart of the raster after a
+pixel-domain reset.
+
+.. table:: Link counts by state
+
+   =============================  ============================================================
+   State                          What the counts do
+   =============================  ============================================================
+   Locked                         Line checks, parity and timing count their events
+   At a loss                      Link losses counts one. The bad lines that led to a loss of
+                                  the data have each been counted as they ended, and no line
+                                  after the loss counts
+   Holdover and training          Only failed training attempts count, once every attempt,
+                                  which is at least every 4 ms while the link stays qualified
+   Clock pair absent              Nothing counts. The rate-unsupported bit clears, and STATUS
+                                  bit 12 keeps what it saw
+   Re-phase after a lock          Re-phases counts one if the raster moves
+   =============================  ============================================================
+
+.. table:: Link counts at each reset
+
+   ======================  ===================================================================
+   Reset                   Effect
+   ======================  ===================================================================
+   Pixel domain            All six counts are zero, because they are pixel state
+   Memory domain           The counts are kept. Their memory copy reads zero until the first
+                           status transfer after the reset and then reads the kept counts.
+                           STATUS bit 12 is cleared
+   Decode domain, bridge   No effect
+   ======================  ===================================================================
+
+A write of 1 to LINK_COUNT_CLEAR bit 0 toggles a request that is synchronized
+into the pixel domain, where all six counts are cleared in one pixel clock. An
+event in that clock is counted after the clear, so its count reads one. A
+write with bit 0 clear does nothing. A read returns the counts as they stood
+in the pixel domain no more than 32 memory clocks before the read, so a read
+that follows the clear by at least 32 memory clocks returns no event from
+before the clear. A clear written while the pixel domain is in reset is taken
+when the reset ends, and the counts are zero then anyway.
+
+STATUS bit 12 is memory-domain state. It is set in every memory clock in which
+the memory copy of bit 11 is set, so a host that polls a flapping link still
+sees an unsupported rate that came and went between two reads. It is cleared
+by a write of STICKY_CLEAR with bit 12 set and by a memory-domain reset, and
+it is set again at once while bit 11 stays set. The golden image has neither
+the counts nor bit 12, so they read zero there.
+
+A damaged line can reach the program before the loss. The check word of a
+line covers the active words of the line before it, so a fault that spares
+the timing words, such as a data pair slipped by one bit, is first seen in
+the line after it, and the data is declared lost at the end of the third bad
+line. The active words from the fault to the end of that third line, at most
+the rest of the line in which the fault came and the three lines after it
+(7,680 words), go on air before the background turns black. Every one of
+those lines counts in LINK_CHECKS. A jump of the phase error or a data tap out
+of range is declared in the filler of the line in which it is seen, so at
+most the active words of one line go on air.
 
 Player commands and settings
 ----------------------------
