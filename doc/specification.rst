@@ -582,8 +582,10 @@ bit. A proportional-integral filter updates every fourth pixel clock and drives
 a 16-bit steering word through a first-order sigma-delta modulator on
 ``vcxo_steer``, which the board's RC filter (16 us) smooths for the VCXO. The
 loop is of type two with a natural frequency of 472 Hz and a damping of 1.31.
-Genlock reports phase lock when the error stays within 8 taps for 4,096
-updates (0.22 ms).
+Genlock reports phase lock when the error stays within 24 taps for 4,096
+updates (0.22 ms), and drops it beyond 30 taps. Each data pair's DELAYF
+follows the same error, averaged over a line, as "Input link tolerance"
+describes.
 
 The receiver decides the link rate from the frequency class of the clock pair
 (edges counted over 65,536 local pixel clocks) and the line length between the
@@ -597,8 +599,9 @@ supported rate, and is decided again every 4 ms. The rules and figures are in
 :doc:`spec/genlock`, "Link rate".
 
 When the clock pair stops (fewer than 60 or more than 68 edges in 64 pixel
-clocks) or three lines in a row have bad timing words or a failed line check,
-the receiver declares the link lost. Genlock then holds its integral and drops the proportional
+clocks), three lines in a row have bad timing words or a failed line check,
+genlock loses phase lock, or the data tap follower sees a jump or a tap out
+of range, the receiver declares the link lost. Genlock then holds its integral and drops the proportional
 term, so the steering word keeps its last filtered value, the background is
 replaced by black with key zero, and the raster runs on. When the link
 returns, the sequence below runs against a budget of 2 ms to qualify, 10 ms to
@@ -614,9 +617,10 @@ train and pull in, and one line to re-phase, which is well inside two fields
    Rate                              One window of 65,536 clocks and five    2.1 ms
                                      lines, repeated once after a change of
                                      rate select
-   Pull in                           Phase lock, including 0.22 ms quiet,    2.9 ms
+   Pull in                           Phase lock, including 0.22 ms quiet,    3.4 ms
                                      given up after 4 ms
-   Sweep the data delays             64 steps of 2 taps                      2.5 ms at 50
+   Settle                            1.5 ms after phase lock                 1.5 ms
+   Sweep the data delays             64 steps of 2 taps, one line each       2.3 ms at 50
    Park and verify                   4 good lines                            0.2 ms
    Re-phase                          Next input line number                  one line
    ================================  ======================================  ===============
@@ -628,6 +632,82 @@ attempt and is retried at once with a new rate decision. The interval is fixed,
 so a link whose clock returns long before its data still relocks within two
 fields of the data's return. STATUS bit 4 (training failed) is set after
 every failed attempt and cleared by a lock.
+
+Input link tolerance
+~~~~~~~~~~~~~~~~~~~~
+
+The card shows every word of the input link exactly while the link stays
+inside the tolerance below, at both rates. The mixer's clock and the local
+VCXO are taken separately, because genlock pulls the VCXO about its own
+centre.
+
+.. table:: Input link tolerance
+
+   ================================================  ============================================
+   Item                                              Tolerance
+   ================================================  ============================================
+   Mixer clock                                       Within 10 ppm of nominal
+   VCXO centre                                       Anywhere within 20 ppm of nominal
+   Frequency wander of the mixer clock               One sine of 3 ppm peak, at any period of
+                                                     3 ms or longer, on top of the offset
+   Jitter on the clock pair and every data pair      300 ps peak to peak
+   Intersymbol interference                          250 ps
+   Skew between the clock pair and any data pair     -0.18 to +0.18 ns
+   ================================================  ============================================
+
+The offset and the wander together need 33 ppm of the VCXO's 50 ppm pull,
+inside the part that the steering budget in :doc:`interface` leaves for them,
+so genlock always locks inside the tolerance. The wander leaves a phase error
+of up to 14.9 taps (372 ps) at 3 ms, falling to 2.8 taps at 30 ms, and every
+longer period gives less. The data pairs follow that error, so it does not
+move their sampling points, and the receiver budget in :doc:`interface`
+carries what the following leaves, with a positive margin at both rates.
+
+Each data pair's DELAYF is kept at its parked tap minus the phase error
+averaged over 2,048 pixel clocks of each line, rounded to the nearest tap.
+The taps move only in the filler words between the training burst and the
+SAV, by at most 3 taps a line, and the training sweep is taken relative to the
+same average. A jump of the error by more than 20 taps within one average, or
+a data tap that would leave 0 to 127, declares the link lost rather than
+clamping or following. The rules and their derivation are in "Data tap
+follower" in :doc:`spec/genlock`. The filler holds 20 words at 59.94 (words
+259 to 278) and 460 at 50 (words 259 to 718), and the taps move in all but
+the first and last of them.
+
+Beyond the tolerance the card either keeps every word exact or declares the
+link lost, holds over and relocks, and the link counts in
+:doc:`spec/registers` record what it saw.
+
+.. table:: Beyond the tolerance
+
+   ===========================================  ===================================================
+   Input                                        What the card does, and what you read
+   ===========================================  ===================================================
+   More wander than 3 ppm at 3 ms               Exact while the error stays within 30 taps and
+                                                within the jump limit. Beyond that a loss
+                                                (LINK_TIMING 31:16), holdover and a relock when
+                                                the wander falls back
+   A phase step of the input                    Up to 20 taps, followed at 3 taps a line, and
+                                                words can be damaged while the taps catch up,
+                                                which LINK_CHECKS counts. A larger step is a jump
+                                                and a loss
+   A tracker hop at an end of the clock tap     The error is continuous across the hop, so the
+   range                                        follower is not disturbed. In lock a hop cannot
+                                                come before the 30-tap loss
+   Offset beyond the pull                       Steering at its limit, no phase lock, a failed
+                                                attempt every 4 ms (STATUS bit 4, LINK_TRAINING
+                                                15:0), outputs on the held raster
+   Skew beyond the usable skew                  Training can fail (STATUS bit 4, LINK_TRAINING
+                                                15:0), and always fails beyond 0.84 ns
+   Unsupported rate                             STATUS bit 11 while it lasts and bit 12 until you
+                                                clear it
+   ===========================================  ===================================================
+
+The program delay and its constancy are those of release 1.1, for either key
+source and in either image. The word framing is unchanged: the clock pair's
+edge is still held at bit 0 and tap 97, and a data tap moves only within the
+eye of the bit that the pair was parked on, so no pair is ever read a bit
+early or late and no word is rotated.
 
 Link loss and relock
 ~~~~~~~~~~~~~~~~~~~~
@@ -1365,9 +1445,14 @@ Relock time
 ~~~~~~~~~~~
 
 The budget is 2 ms to qualify, 10 ms to train and pull in and one line, 12.03
-ms in all, against two fields (2 x 16.68 ms = 33.4 ms at 59.94). The link unit
-test measured relock and re-phase 5.76 ms after the link returned, and 6.91 to
-7.08 ms after a change of rate (:doc:`spec/genlock`, "Verification", seed 1).
+ms in all at 59.94 and 12.04 ms at 50, against two fields (2 x 16.68 ms =
+33.4 ms at 59.94). The same budget holds for a return from either steering
+limit. With the settling time and the one-line sweep steps of release 1.2,
+the sequence after qualifying takes at most 7.4 ms, and 9.5 ms with a change
+of rate select (:doc:`spec/genlock`, "Lock time"). The link unit test of
+release 1.1 measured relock and re-phase 5.76 ms after the link returned, and
+6.91 to 7.08 ms after a change of rate (:doc:`spec/genlock`, "Verification",
+seed 1).
 
 Pins
 ~~~~
