@@ -1910,3 +1910,69 @@ exist.
      - Passing with shortened times through the real underrun count
        crossing, with a memory reset and a pixel reset that splits a gray
        word, a planted fault caught. Not run at the top level.
+   * - Input tolerance at both rates: the four corners of the mixer at 10
+       ppm either way and the VCXO centre at 20 ppm either way, each with 3
+       ppm of wander at 3 ms and at 30 ms and 300 ps of jitter on the clock
+       pair and every data pair, for at least three periods of the wander
+       after the lock (one period at 30 ms)
+     - Input link tolerance
+     - Link unit bench, ``make tbtop-cases-full`` (tolerance groups)
+     - Not built. Passes when every run locks at the first attempt within
+       12.03 ms at 59.94 and 12.04 ms at 50, every word after the lock is
+       exact, LINK_CHECKS, LINK_TIMING and LINK_TRAINING stay zero, and no
+       data tap moves outside the move window or by more than 3 taps in a
+       line
+   * - Usable skew at both ends with the wander on: data pairs at -0.18 and
+       +0.18 ns, 3 ppm of wander at 3 ms and 300 ps of jitter, at both
+       rates, with the link returned at eight phases of the wander
+     - Input link tolerance, L4
+     - Link unit bench, ``make tbtop-cases-full``
+     - Not built. Passes when every return trains at the first attempt and
+       every word is exact. A pair at -0.90 or +0.90 ns must fail every
+       attempt, with LINK_TRAINING counting each
+   * - Beyond the tolerance: 6 ppm of wander at 3 ms, a tracker hop at
+       either end of the clock tap range, phase steps of 10 and 40 taps
+     - Input link tolerance, L3
+     - Link unit bench, ``make tbtop-cases-full``
+     - Not built. Passes when every word is exact, or each loss is counted
+       in LINK_TIMING 31:16 and the damaged words before it stay within
+       the stated allowance (the rest of a line and three lines for a bad
+       line check, one line for a jump or a tap out of range). Across a
+       hop the error changes by at most one tap in an update. The 40-tap
+       step must be a loss in the line in which it comes
+   * - Offset beyond the pull (56 ppm either way) and the return from each
+       steering limit at both rates, to the centre and to the far corner
+       of the tolerance
+     - Input link tolerance, R3
+     - Link unit bench, ``make tbtop-cases-full``
+     - Not built. Passes when beyond the pull there is no lock, LINK_TRAINING
+       counts one failed attempt about every 4 ms, GENLOCK reads 0 or 65,535
+       and the integral never exceeds the steering range, and when each
+       return without wander relocks within 12.03 ms at 59.94 and 12.04 ms
+       at 50 from the link's return
+   * - Link counts: a flipped data bit, a flipped parity bit in every active
+       word (saturation at 65,535 without a loss), a bad SAV, three bad
+       lines, a dead pair, a re-phase, a clear in the clock of an event,
+       each domain reset, and an unsupported rate for less than one read
+       interval
+     - Register map
+     - Link unit bench, ``make tbtop-cases`` (link count group)
+     - Not built. Passes when each count moves exactly as "Link counts" in
+       :doc:`spec/registers` gives, a read 32 memory clocks after a clear
+       shows no earlier event, a pixel reset zeroes the counts and a memory
+       reset keeps them, and STATUS bit 12 stays set after bit 11 clears
+       until STICKY_CLEAR bit 12
+   * - Program delay with the follower at the tolerance, both rates, after
+       every lock
+     - Requirements, R8
+     - ``make tbtop-cases-full`` (tolerance groups)
+     - Not built. Passes when the delay equals that of release 1.1 within
+       its spread of 18 ps with either key source
+   * - Planted faults in the follower and the counts: a move outside the
+       move window, no cap, the clock tap in place of the error, the jump
+       rule removed, the tracked bit changed a clock after the tap, a count
+       that wraps, a clear that is lost, counts cleared by a memory reset,
+       a bit 12 that is not sticky
+     - Requirements
+     - Plants in copies of the RTL under ``build/``
+     - Not built. Passes when a test above fails on each plant

@@ -210,9 +210,8 @@ sequence after the clock pair returns.
                                      given up after 4 ms
    Settle                            111,375 pixel clocks after phase lock   1.5 ms
    Sweep the data delays             64 steps of 2 taps relative to the      2.3 ms at 50
-                                     error, one line each, and one more line
-                                     for each step whose move the cap holds
-                                     back
+                                     error, one line each, and a line more
+                                     for each step that the cap holds back
    Park and verify                   4 good lines                            0.2 ms
    Re-phase                          Next input line number                  one line
    ================================  ======================================  ===============
