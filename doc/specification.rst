@@ -665,11 +665,12 @@ carries what the following leaves, with a positive margin at both rates.
 
 Each data pair's DELAYF is kept at its parked tap minus the phase error
 averaged over 2,048 pixel clocks of each line, rounded to the nearest tap.
-The taps move only in the filler words between the training burst and the
-SAV, by at most 3 taps a line, and the training sweep is taken relative to the
-same average. A jump of the error by more than 20 taps within one average, or
-a data tap that would leave 0 to 127, declares the link lost rather than
-clamping or following. The rules and their derivation are in "Data tap
+Once words can go on air (from the start of verification), the taps move only
+in the filler words between the training burst and the SAV, by at most 3
+taps a line, and the training sweep is taken relative to the same average.
+Two line averages in a row that differ by more than 8 taps, or a data tap
+that would leave 0 to 127, then declare the link lost rather than clamping
+or following. The rules and their derivation are in "Data tap
 follower" in :doc:`spec/genlock`. The filler holds 20 words at 59.94 (words
 259 to 278) and 460 at 50 (words 259 to 718), and the taps move in all but
 the first and last of them.
@@ -687,10 +688,11 @@ link lost, holds over and relocks, and the link counts in
                                                 within the jump limit. Beyond that a loss
                                                 (LINK_TIMING 31:16), holdover and a relock when
                                                 the wander falls back
-   A phase step of the input                    Up to 20 taps, followed at 3 taps a line, and
-                                                words can be damaged while the taps catch up,
-                                                which LINK_CHECKS counts. A larger step is a jump
-                                                and a loss
+   A phase step of the input                    Up to 7 taps on a clean link, followed at 3 taps
+                                                a line with every word exact. More than 20 taps,
+                                                a loss by the second move window. Between the
+                                                two, either, as "Data tap follower" gives, with
+                                                damaged lines counted in LINK_CHECKS
    A tracker hop at an end of the clock tap     The error is continuous across the hop, so the
    range                                        follower is not disturbed. In lock a hop cannot
                                                 come before the 30-tap loss
@@ -1931,15 +1933,21 @@ exist.
        every word is exact. A pair at -0.90 or +0.90 ns must fail every
        attempt, with LINK_TRAINING counting each
    * - Beyond the tolerance: 6 ppm of wander at 3 ms, a tracker hop at
-       either end of the clock tap range, phase steps of 10 and 40 taps
+       either end of the clock tap range, phase steps of 6, 12, 24 and 40
+       taps on a link without wander, each placed between two averages and
+       inside one
      - Input link tolerance, L3
      - Link unit bench, ``make tbtop-cases-full``
      - Not built. Passes when every word is exact, or each loss is counted
        in LINK_TIMING 31:16 and the damaged words before it stay within
        the stated allowance (the rest of a line and three lines for a bad
-       line check, one line for a jump or a tap out of range). Across a
-       hop the error changes by at most one tap in an update. The 40-tap
-       step must be a loss in the line in which it comes
+       line check, the rest of the step's line and the next line for a jump,
+       the rest of its line for a tap out of range). Across a
+       hop the error changes by at most one tap in an update. The 6-tap
+       step must be followed with every word exact, a 12-tap step between
+       two averages must be a loss at the next move window, the 24-tap step
+       a loss by the second move window, and the 40-tap step a loss of phase
+       lock within 360 pixel clocks
    * - Offset beyond the pull (56 ppm either way) and the return from each
        steering limit at both rates, to the centre and to the far corner
        of the tolerance

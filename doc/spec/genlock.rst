@@ -104,29 +104,36 @@ transmitter's jitter on it, so the follower uses its average over one line.
                              The average is (sum + 1,024) >> 11, shifted arithmetically, so
                              it is rounded to the nearest tap with halves rounded up
    Target                    Parked tap minus the average, formed once a line
-   Move window               Only while filler words 260 to T-1923 are at the DELAYF (18
-                             words at 59.94, 458 at 50). The first and last filler words
-                             are kept clear because a control edge can touch the word on
-                             either side of it
-   Cap                       3 taps a line at both rates. A larger change of the target is
-                             finished in the lines after
-   Range                     A target below 0 or above 127 declares the data lost
-   Jump                      A spread of more than 20 taps between the largest and the
-                             smallest error in the 2,048 clocks of one average declares the
-                             data lost
-   Active                    From the first sweep step to the loss. While the rate is
-                             measured every data delay is parked at tap 0
+   Move window               From the start of verification, only while filler words 260
+                             to T-1923 are at the DELAYF (18 words at 59.94, 458 at 50).
+                             The first and last filler words are kept clear because a
+                             control edge can touch the word on either side of it. During
+                             the sweep and the park a move can be made anywhere outside
+                             the training burst that the step counts
+   Cap                       From the start of verification, 3 taps a line at both rates.
+                             A larger change of the target is finished in the lines
+                             after. No cap applies during the sweep and the park
+   Range                     From the start of verification, a target below 0 or above 127
+                             declares the data lost. During the sweep such a tap is held
+                             at 0 or 127 and its step is marked unmeasured
+   Jump                      From the start of verification, two averages of lines in a
+                             row that differ by more than 8 taps declare the data lost
+   Active                    From the approach to sweep step 0 until the loss. While the
+                             rate is measured every data delay is parked at tap 0
    ========================  ==============================================================
 
 The stepper in ``link_rx_delay`` holds LOADN or MOVE for two pixel clocks and
 leaves two clocks between steps, and it spends one clock choosing the next
 step, so a move of k taps occupies 5k pixel clocks. Three taps take 15 of the
 18 words of the window at 59.94, and four would take 20. The window at 50
-would hold 91 taps, but the cap is the same, so both rates follow alike. No
-data tap moves while a training burst, a timing word, a line check or an
-active word is in the delay line, because how the cell treats bits in flight
-during a step is not known. Parity is therefore not checked in the filler
-words.
+would hold 91 taps, but the cap is the same, so both rates follow alike. Once
+verification has started, no data tap moves while a training burst, a timing
+word, a line check or an active word is in the delay line, because how the
+cell treats bits in flight during a step is not known. Parity is therefore
+not checked in the filler words. Before verification no word goes on air, so
+the sweep and the park only keep the counted burst clear. A move across the
+whole delay line (127 taps) then takes 635 pixel clocks, which fits in the
+1,944 clocks outside the burst at 59.94.
 
 The largest change of the error at the stated wander (3 ppm peak in a sine of
 3 ms, see "Input link tolerance" in :doc:`../specification`) is 31,200 taps a
@@ -160,13 +167,49 @@ six decisions, and the average of the 170 decisions in 2,048 clocks has a
 sigma of 0.44 taps. The 2 taps are four and a half of those and must be
 confirmed by the link unit bench with 300 ps on the clock pair.
 
-A jump of the error that the tracker cannot make in normal operation shows
-as a spread. At the tolerance the error spans at most the 12 taps of the
-jitter, a tap of tracking on either side and 0.9 taps of wander in 2,048
-clocks (14.9 taps), so the limit of 20 taps leaves 5 taps. A whole bit (67
-taps) or a phase step of the input beyond 20 taps declares the loss in the
-filler of the line in which it is seen, so the active words of at most one
-line after the jump reach the program.
+Two line averages in a row differ at the tolerance by at most the wander's
+change in one line, twice the dither left in an average and a tap of rounding
+(0.5 tap in each). That is 0.92 + 4 + 1 = 5.9 taps at 59.94 and 1.11 + 4 + 1 =
+6.1 taps at 50, so the jump limit of 8 taps leaves 1.9 taps. The rule is
+checked against the average that the next move would use, and a loss that it
+declares is declared in the move window, before any active word of that line.
+
+An input phase step reaches the error at one tap per tracker decision (12
+pixel clocks a tap), and the loop then draws the error back towards zero with
+time constants of 0.16 and 0.73 ms. A step that comes while words 260 to
+T-1789 of a line are at the sampler (260 to 411 at 59.94, 260 to 851 at 50)
+falls between two averages and shows whole in one difference. A step that
+comes inside an average is shared between two differences in proportion to
+the part of the average that follows it. The residual below is the largest
+difference that the link itself adds, 6.1 taps at the tolerance and about 1
+tap (the rounding) on a link without wander or jitter.
+
+.. table:: Phase step of a locked input of s taps
+
+   ===================================  ====================================  ============================
+   Step                                 Outcome                               Words that can go on air
+                                                                              damaged
+   ===================================  ====================================  ============================
+   s + residual of 8 taps or less       Followed at 3 taps a line, no loss    None. A lag of 8 taps (200
+                                                                              ps) lies inside the
+                                                                              receiver budget's margin
+   s + residual over 8 taps, between    Loss at the next move window          The active words after the
+   two averages                                                               step in its own line
+   s over 2.25 x (8 taps + residual)    Loss at the first or second move      The rest of the step's line
+                                        window after the step                 and the next line (3,840
+                                                                              words)
+   s + residual over 8 taps, shared     Loss at either move window, or        The rest of the step's line
+   between two differences of 8 taps    followed with a lag that the line     and three lines (7,680
+   or less                              check ends after three bad lines      words)
+   Error reaching 30 taps               Loss of phase lock in that update     The words sampled while the
+                                                                              error ramped to 30 taps,
+                                                                              at most 360 pixel clocks
+   ===================================  ====================================  ============================
+
+The factor 2.25 allows for the loop drawing back up to a fifth of the step
+(the 0.16 ms pole over one line at 50) before the second average. On a link
+without wander or jitter a step of up to 7 taps is therefore always followed,
+and a step of more than 20 taps is always a loss by the second move window. A whole bit (67 taps) always reaches 30 taps and ends the lock.
 
 Lock and loss thresholds
 ------------------------
@@ -378,7 +421,8 @@ Holdover and loss
 The receiver declares the clock lost when a window of 64 pixel clocks holds
 fewer than 60 or more than 68 rising edges, which takes less than 2 us. It
 declares the data lost after three lines in a row with a bad EAV, line
-number, SAV or line check, or when genlock loses phase lock. On either loss,
+number, SAV or line check, when genlock loses phase lock, or when the
+follower's range or jump rule trips while verifying or locked. On either loss,
 genlock holds its integral and drops the proportional term, so the steering
 word keeps its last filtered value, and the raster runs on at the held
 frequency. The loop, its integral and the steering output are reset only at
@@ -422,13 +466,14 @@ of s against the clock pair is centred at 64 - s / 25 ps.
 
 The sweep is taken relative to the follower's average, so that the error no
 longer widens the eye that the sweep sees. Step k (0 to 63) measures relative
-tap 2k, and the data pair's DELAYF is set to 2k minus the average. Each step
-lasts one line: the move is made in the move window of "Data tap follower",
-and the training burst of the next line is counted. A step whose move the cap
-holds back is measured one line later. A step whose tap would leave 0 to 127
-is not measured and is marked so. The parked tap and the taps of the rule
-below are relative taps, and after parking the follower keeps each pair at
-its parked tap minus the average. The receiver accepts a pair only when both
+tap 2k, and the data pair's DELAYF is set to 2k minus the average. The
+approach to step 0, each step and the park take one line each: the move is
+made outside the training burst, and the burst of the next line is counted.
+A step whose tap would leave 0 to 127 is held at 0 or 127, is not measured
+and is marked unmeasured. Verification starts once every pair has reached
+its parked tap minus the average, and the follower then keeps it there under
+the rules of "Data tap follower". The parked tap and the taps of the rule
+below are relative taps. The receiver accepts a pair only when both
 of the following hold, and otherwise fails the attempt as it does for a pair
 without an eye:
 

@@ -299,9 +299,11 @@ the line after it, and the data is declared lost at the end of the third bad
 line. The active words from the fault to the end of that third line, at most
 the rest of the line in which the fault came and the three lines after it
 (7,680 words), go on air before the background turns black. Every one of
-those lines counts in LINK_CHECKS. A jump of the phase error or a data tap out
-of range is declared in the filler of the line in which it is seen, so at
-most the active words of one line go on air.
+those lines counts in LINK_CHECKS. A jump of the phase error between two
+line averages, or a data tap out of range, is declared in the move window of
+a line, before its active words. A phase step of the input can damage the
+rest of its own line and, when it is shared between two averages, the next
+line, as "Data tap follower" in :doc:`genlock` gives.
 
 Player commands and settings
 ----------------------------
