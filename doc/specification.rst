@@ -583,9 +583,9 @@ a 16-bit steering word through a first-order sigma-delta modulator on
 ``vcxo_steer``, which the board's RC filter (16 us) smooths for the VCXO. The
 loop is of type two with a natural frequency of 472 Hz and a damping of 1.31.
 Genlock reports phase lock when the error stays within 24 taps for 4,096
-updates (0.22 ms), and drops it beyond 30 taps. Each data pair's DELAYF
-follows the same error, averaged over a line, as "Input link tolerance"
-describes.
+updates (0.22 ms), and drops it when the error reaches 30 taps either way.
+Each data pair's DELAYF follows the same error, averaged over a line, as
+"Input link tolerance" describes.
 
 The receiver decides the link rate from the frequency class of the clock pair
 (edges counted over 65,536 local pixel clocks) and the line length between the
@@ -684,7 +684,7 @@ link lost, holds over and relocks, and the link counts in
    ===========================================  ===================================================
    Input                                        What the card does, and what you read
    ===========================================  ===================================================
-   More wander than 3 ppm at 3 ms               Exact while the error stays within 30 taps and
+   More wander than 3 ppm at 3 ms               Exact while the error stays below 30 taps and
                                                 within the jump limit. Beyond that a loss
                                                 (LINK_TIMING 31:16), holdover and a relock when
                                                 the wander falls back
@@ -695,7 +695,8 @@ link lost, holds over and relocks, and the link counts in
                                                 damaged lines counted in LINK_CHECKS
    A tracker hop at an end of the clock tap     The error is continuous across the hop, so the
    range                                        follower is not disturbed. In lock a hop cannot
-                                                come before the 30-tap loss
+                                                come, because lock is dropped at 30 taps (tap
+                                                127). The tap-0 end is reached only in a pull-in
    Offset beyond the pull                       Steering at its limit, no phase lock, a failed
                                                 attempt every 4 ms (STATUS bit 4, LINK_TRAINING
                                                 15:0), outputs on the held raster
@@ -1933,7 +1934,9 @@ exist.
        every word is exact. A pair at -0.90 or +0.90 ns must fail every
        attempt, with LINK_TRAINING counting each
    * - Beyond the tolerance: 6 ppm of wander at 3 ms, a tracker hop at
-       either end of the clock tap range, phase steps of 6, 12, 24 and 40
+       either end of the clock tap range (the tap-0 end during a pull-in,
+       because a locked error never reaches it, the tap-127 end both in a
+       pull-in and by driving a locked error to -30), phase steps of 6, 12, 24 and 40
        taps on a link without wander, each placed between two averages and
        inside one
      - Input link tolerance, L3
@@ -1943,7 +1946,9 @@ exist.
        the stated allowance (the rest of a line and three lines for a bad
        line check, the rest of the step's line and the next line for a jump,
        the rest of its line for a tap out of range). Across a
-       hop the error changes by at most one tap in an update. The 6-tap
+       hop the error changes by at most one tap in an update, and a locked
+       error driven to -30 drops lock in the update in which it reaches -30,
+       before the clock tap hops. The 6-tap
        step must be followed with every word exact, a 12-tap step between
        two averages must be a loss at the next move window, the 24-tap step
        a loss by the second move window, and the 40-tap step a loss of phase
@@ -1954,8 +1959,9 @@ exist.
      - Input link tolerance, R3
      - Link unit bench, ``make tbtop-cases-full``
      - Not built. Passes when beyond the pull there is no lock, LINK_TRAINING
-       counts one failed attempt about every 4 ms, GENLOCK reads 0 or 65,535
-       and the integral never exceeds the steering range, and when each
+       counts one failed attempt about every 6 ms, GENLOCK reads 0 or 65,535
+       while the loop pulls and on the holdover between attempts (the
+       integral alone at its limit), and when each
        return without wander relocks within 12.03 ms at 59.94 and 12.04 ms
        at 50 from the link's return
    * - Link counts: a flipped data bit, a flipped parity bit in every active

@@ -70,7 +70,8 @@ RC filter is bounded by one step in 1,190 pixel clocks, which is below 0.1 ppm
 and moves the edge by about 1 ps, well under a tap.
 
 Genlock reports phase lock when the error stays within 24 taps for 4,096
-updates (0.22 ms), and drops it when the error exceeds 30 taps in any update.
+updates (0.22 ms), and drops it in any update in which the error reaches 30
+taps either way.
 "Lock and loss thresholds" below derives both.
 
 The tracked bit and the clock tap are registered together, and a hop at an
@@ -209,7 +210,8 @@ tap (the rounding) on a link without wander or jitter.
 The factor 2.25 allows for the loop drawing back up to a fifth of the step
 (the 0.16 ms pole over one line at 50) before the second average. On a link
 without wander or jitter a step of up to 7 taps is therefore always followed,
-and a step of more than 20 taps is always a loss by the second move window. A whole bit (67 taps) always reaches 30 taps and ends the lock.
+and a step of more than 20 taps is always a loss by the second move window.
+A whole bit (67 taps) always reaches 30 taps and ends the lock.
 
 Lock and loss thresholds
 ------------------------
@@ -220,12 +222,15 @@ lock threshold must admit that for 0.22 ms, and it is set to 24 taps. A lock
 within 8 taps, as in release 1.1, would never come with 300 ps of jitter on
 the clock pair at 3 ms of wander.
 
-The loss threshold of 30 taps follows from the tap ranges. At bit 0 the clock
-tap is 97 minus the error, so from -30 to +30 taps the tracker stays between
-taps 67 and 127 and never hops while the link is locked. Every parked tap
-lies from 30 to 97 (see "Data pair training"), so every data pair's target
-stays inside the delay line over the same range of the average. The limit
-leaves 8 taps above the tolerance.
+The loss threshold follows from the tap ranges. At bit 0 the clock tap is 97
+minus the error, and the tracker can hop at an error of -30 (tap 127). Lock is
+therefore dropped when the error reaches 30 taps either way, so that while the
+link is locked the error lies from -29 to +29 taps, the clock tap from 68 to
+126, and no hop can happen. The hop at the tap-0 end needs an error of +97 and
+can come only during a pull-in. Every parked tap lies from 30 to 97 (see "Data
+pair training"), so every data pair's target stays from 1 to 126 over the
+same range of the average. The error at the tolerance stays 8.1 taps below
+the threshold.
 
 A pull-in ends with a transient of the loop's slow pole (time constant
 0.73 ms), which the lock window does not exclude, because the wander can mask
@@ -508,13 +513,18 @@ ppm and 3 ppm of wander), as the steering budget in :doc:`../interface`
 derives. A link anywhere inside the pull locks as it would at the centre,
 with the steering word further from 32,768 (about 655 steps a ppm).
 
-A link beyond the pull cannot be followed. The steering word stops at its
-limit (GENLOCK reads 65,535 for a fast link and 0 for a slow one), and the
-integral stops with it: an update that would carry the steering word past a
-limit leaves the integral unchanged, so the integral never winds up beyond
-the steering range. The clock pair's edge keeps moving through the word, and
-genlock never reports phase lock. A pull-in that has not reached phase lock 4
-ms after it started therefore counts as a failed training attempt. STATUS
+A link beyond the pull cannot be followed. The integral saturates at the
+values that alone give the steering limits (-32,768 and +32,767 steps about
+the centre of 32,768), and the sum of the integral and the proportional term
+is clamped to the steering range. The integral keeps integrating until it
+reaches its own limit, so a large error near a limit never freezes it short
+of the limit, and it never winds up beyond the steering range. Beyond the
+pull the steering word stops at its limit, GENLOCK reads 65,535 for a fast
+link and 0 for a slow one while the loop pulls, and on holdover it reads the
+same, because the integral alone is at the limit. The clock pair's edge
+keeps moving through the word, and genlock never reports phase lock. A
+pull-in that has not reached phase lock 5 ms after it started therefore
+counts as a failed training attempt. STATUS
 bit 4 is set, genlock holds over at the limit while the rate is decided
 again, and the next pull-in starts about 1 ms later, as given in "Lock time".
 The outputs keep their raster at the limit of the pull. Link locked stays
@@ -565,7 +575,7 @@ Ports
    ``link_rate_valid``
    ``vcxo_steer``          out    Sigma-delta bit to the RC filter
    ``rate_select``         out    1 for 59.94, to the VCXO and the raster
-   ``phase_locked``        out    Error within 24 taps for 0.22 ms, dropped beyond 30
+   ``phase_locked``        out    Error within 24 taps for 0.22 ms, dropped at 30
    ``holdover``            out    Integral held
    ``steering[15:0]``      out    Steering word, for status
    ======================  =====  ==================================================
