@@ -618,17 +618,20 @@ train and pull in, and one line to re-phase, which is well inside two fields
                                      lines, repeated once after a change of
                                      rate select
    Pull in                           Phase lock, including 0.22 ms quiet,    3.4 ms
-                                     given up after 4 ms
+                                     given up after 5 ms
    Settle                            1.5 ms after phase lock                 1.5 ms
-   Sweep the data delays             64 steps of 2 taps, one line each       2.3 ms at 50
-   Park and verify                   4 good lines                            0.2 ms
-   Re-phase                          Next input line number                  one line
+   Approach to sweep step 0          One line, and up to one line to reach   2 lines
+                                     a training burst
+   Sweep the data delays             64 steps of 2 taps, one line each       64 lines
+   Park                              Every pair at its parked tap            1 line
+   Verify                            4 good lines                            4 lines
+   Re-phase                          Next input line number                  1 line
    ================================  ======================================  ===============
 
-A training attempt that fails is retried 4 ms after the start of the previous
-attempt for as long as the clock pair stays qualified. A pull-in that has not
-reached phase lock after 4 ms, as with a link beyond the VCXO pull, is a failed
-attempt and is retried at once with a new rate decision. The interval is fixed,
+A training attempt that fails is retried 4 ms after the start of its sweep
+for as long as the clock pair stays qualified. A pull-in that has not reached
+phase lock 5 ms after it started, as with a link beyond the VCXO pull, is a
+failed attempt and is retried at once with a new rate decision. The interval is fixed,
 so a link whose clock returns long before its data still relocks within two
 fields of the data's return. STATUS bit 4 (training failed) is set after
 every failed attempt and cleared by a lock.
@@ -698,7 +701,7 @@ link lost, holds over and relocks, and the link counts in
                                                 come, because lock is dropped at 30 taps (tap
                                                 127). The tap-0 end is reached only in a pull-in
    Offset beyond the pull                       Steering at its limit, no phase lock, a failed
-                                                attempt every 4 ms (STATUS bit 4, LINK_TRAINING
+                                                attempt about every 6 ms (STATUS bit 4, LINK_TRAINING
                                                 15:0), outputs on the held raster
    Skew beyond the usable skew                  Training can fail (STATUS bit 4, LINK_TRAINING
                                                 15:0), and always fails beyond 0.84 ns
@@ -1450,9 +1453,11 @@ Relock time
 The budget is 2 ms to qualify, 10 ms to train and pull in and one line, 12.03
 ms in all at 59.94 and 12.04 ms at 50, against two fields (2 x 16.68 ms =
 33.4 ms at 59.94). The same budget holds for a return from either steering
-limit. With the settling time and the one-line sweep steps of release 1.2,
-the sequence after qualifying takes at most 7.4 ms, and 9.5 ms with a change
-of rate select (:doc:`spec/genlock`, "Lock time"). The link unit test of
+limit. With the settling time and the one-line approach, sweep steps and
+park of release 1.2, the sequence after qualifying takes at most 7.5 ms at 50,
+and 9.6 ms with a change of rate select. A return from a steering limit with
+the wander at its worst phase takes up to 10.2 ms from the link's return
+(:doc:`spec/genlock`, "Lock time"). The link unit test of
 release 1.1 measured relock and re-phase 5.76 ms after the link returned, and
 6.91 to 7.08 ms after a change of rate (:doc:`spec/genlock`, "Verification",
 seed 1).
@@ -1956,14 +1961,16 @@ exist.
    * - Offset beyond the pull (56 ppm either way) and the return from each
        steering limit at both rates, to the centre and to the far corner
        of the tolerance
-     - Input link tolerance, R3
+     - Input link tolerance, T2, T4
      - Link unit bench, ``make tbtop-cases-full``
      - Not built. Passes when beyond the pull there is no lock, LINK_TRAINING
-       counts one failed attempt about every 6 ms, GENLOCK reads 0 or 65,535
-       while the loop pulls and on the holdover between attempts (the
-       integral alone at its limit), and when each
-       return without wander relocks within 12.03 ms at 59.94 and 12.04 ms
-       at 50 from the link's return
+       counts one failed attempt about every 6 ms, and GENLOCK reads 0 or
+       65,535 while the loop pulls and on the holdover between attempts (the
+       integral alone at its limit). Each return, without wander and with 3
+       ppm of wander at 3 ms at its worst phase, must relock at the first
+       attempt after the return, within 12.03 ms at 59.94 and 12.04 ms at
+       50 of the link's return, with LINK_TRAINING 15:0 unchanged from the
+       return to the lock
    * - Link counts: a flipped data bit, a flipped parity bit in every active
        word (saturation at 65,535 without a loss), a bad SAV, three bad
        lines, a dead pair, a re-phase, a clear in the clock of an event,

@@ -254,46 +254,73 @@ sequence after the clock pair returns.
    Rate                              One window of 65,536 clocks and five    2.1 ms
                                      lines, repeated once after a change of
                                      rate select
-   Pull in                           Phase lock, including 0.22 ms quiet,    3.4 ms
-                                     given up after 4 ms
+   Pull in                           Phase lock, including 0.22 ms quiet,    3.4 ms, 4.1 ms
+                                     given up 5 ms after the pull-in         from a steering
+                                     started                                 limit
    Settle                            111,375 pixel clocks after phase lock   1.5 ms
-   Sweep the data delays             64 steps of 2 taps relative to the      2.3 ms at 50
-                                     error, one line each, and a line more
-                                     for each step that the cap holds back
-   Park and verify                   4 good lines                            0.2 ms
-   Re-phase                          Next input line number                  one line
+   Approach to sweep step 0          One line, and up to one line before     2 lines
+                                     it to reach a training burst
+   Sweep the data delays             64 steps of 2 taps relative to the      64 lines
+                                     error, one line each
+   Park                              Every pair at its parked tap, one line  1 line
+   Verify                            4 good lines                            4 lines
+   Re-phase                          Next input line number                  1 line
    ================================  ======================================  ===============
 
-The rate window overlaps the qualifying time unless the rate changes, so the
-sum is at most 7.4 ms after qualifying, and 9.5 ms with a change of rate
-select, inside the 10 ms budget. The pull-in figure is that of the linear
-loop of "Filter and steering" for a step of 30 ppm (the mixer's 10 ppm and
-the VCXO centre's 20 ppm), with the wander at the phase that hides most of
-the transient: the error must fall to 3 taps before the wander and the dither
-fit in the lock window. The same step without wander takes 1.9 ms, and a
-step of 80 ppm from a steering limit 2.6 ms. The tests in the specification's
-test plan measure the whole sequence on the RTL.
+The rows from the approach to the re-phase take at most 72 lines, 2.56 ms at
+50 and 2.14 ms at 59.94. The rate window overlaps the qualifying time unless
+the rate changes, so the sum is at most 7.5 ms after qualifying at 50 (7.0 ms
+at 59.94), and 9.6 ms with a change of rate select (9.1 ms at 59.94), inside
+the 10 ms budget by 0.4 ms. Verification ends at most 71 lines (2.52 ms at
+50) after the sweep starts, 1.48 ms inside the limit of 4 ms that fails an
+attempt.
 
-The relock budget from either steering limit is the same sum: 2 ms to
-qualify, 10 ms to train and pull in and one line, 12.03 ms at 59.94 and
-12.04 ms at 50. A return from a limit to a link at the far corner of the
-tolerance is a step of up to 80 ppm. With the wander at its worst phase that
-pull-in can outlast 4 ms and take a second attempt, which still ends within
-two fields.
+The pull-in figure is that of the linear loop of "Filter and steering" for a
+step of 30 ppm (the mixer's 10 ppm and the VCXO centre's 20 ppm), with the
+wander at the phase that hides most of the transient: the error must fall to
+3 taps before the wander and the dither fit in the lock window. The same step
+without wander takes 1.9 ms. A return from a steering limit to a link at the
+far corner of the tolerance is a step of 80 ppm, which takes 2.6 ms without
+wander and 3.9 ms plus the 0.22 ms quiet time (4.1 ms) with the wander at its
+worst phase. The pull-in is given up after 5 ms so that this return locks at
+the first attempt. The tests in the specification's test plan measure the
+whole sequence on the RTL.
 
-A training attempt that fails (no eye on some pair or one that breaks the
-rule in "Data pair training", phase lock lost while settling or sweeping, a
-follower fault while verifying, bad timing words while verifying, or
-verification still running 4 ms after the sweep started) is
-retried 4 ms after the start of the sweep, for as long as the clock pair stays
-qualified. A pull-in that has not reached phase lock 4 ms after it started is
-a failed attempt too, and it is retried at once. Every retry decides the rate
-again first, with genlock on holdover, so a line length that changed during
-training is caught. The interval is fixed, never
-growing, because a link whose clock returns long before its data must still
-relock within two fields of the data's return. The worst case is 4 ms to the
-next attempt, five lines for the rate, the pull-in quiet time and one attempt
-(about 7.2 ms). The ``training_failed`` status bit is set
+The relock budget from either steering limit is the same sum as from
+holdover: 2 ms to qualify, 10 ms to train and pull in and one line, 12.03 ms
+at 59.94 and 12.04 ms at 50. With the wander at its worst phase the return
+from a limit takes 2.0 + 4.1 + 1.5 + 2.56 = 10.2 ms at 50 and 2.0 + 4.1 + 1.5
++ 2.14 = 9.7 ms at 59.94. A return from a limit that also changes the rate
+select adds 2.1 ms and can reach 12.3 ms, which is inside two fields but not
+inside the budget.
+
+A training attempt fails for one of these causes:
+
+* no eye on some pair, or an eye that breaks the rule in "Data pair
+  training" (a run at an end of the delay line or beside an unmeasured step,
+  or a parked tap outside 30 to 97),
+* phase lock lost while settling, sweeping, parking or verifying,
+* the follower's range or jump rule while verifying,
+* bad timing words or a failed line check while verifying,
+* verification still running 4 ms after the sweep started,
+* a pull-in that has not reached phase lock 5 ms after it started,
+* a rate decision that has not come 4 ms after the measurement started.
+
+An attempt that fails in the pull-in or the rate decision is retried at
+once. Any other failed attempt is retried 4 ms after the start of its sweep.
+Retries go on for as long as the clock pair stays qualified, and every retry
+decides the rate again first, with genlock on holdover, so a line length that
+changed during training is caught. The interval is fixed, never growing,
+because a link whose clock returns long before its data must still relock
+within two fields of the data's return.
+
+The worst case for a data pair that returns just after a sweep started is
+4 ms to the next attempt, the rate decision (1.06 ms at 50), the pull-in
+quiet time (0.22 ms), the settling time (1.5 ms) and 72 lines (2.56 ms), 9.3
+ms at 50 and 8.9 ms at 59.94. With the wander on, the phase moves during the
+rate decision on holdover and the pull-in can take up to its 3.4 ms, which
+gives 12.5 ms at 50. Both leave more than 20 ms of the two fields, so the
+relock still fits after one retry. The ``training_failed`` status bit is set
 after every failed attempt and cleared by a lock, so the host can see a link
 that does not train.
 
@@ -459,7 +486,8 @@ A data pair that breaks while the clock pair runs on has no eye at all. The
 fault ends the lock in the same way, and every sweep then finds no eye on that
 pair. The header search still decides the rate, because it accepts a pair one
 bit off or stuck at zero. Once the pair is whole again, the next attempt
-locks, within about 7.2 ms of its return.
+locks, within about 9.3 ms of its return (12.5 ms with the wander at its
+worst phase), as "Lock time" derives.
 
 Data pair training
 ~~~~~~~~~~~~~~~~~~

@@ -257,8 +257,9 @@ pixel-domain reset.
    At a loss                      Link losses counts one. The bad lines that led to a loss of
                                   the data have each been counted as they ended, and no line
                                   after the loss counts
-   Holdover and training          Only failed training attempts count, once every attempt,
-                                  which is at least every 4 ms while the link stays qualified
+   Holdover and training          Only failed training attempts count, once every failed
+                                  attempt. A link that stays qualified and does not train
+                                  fails every 4 to 6 ms
    Clock pair absent              Nothing counts. The rate-unsupported bit clears, and STATUS
                                   bit 12 keeps what it saw
    Re-phase after a lock          Re-phases counts one if the raster moves
