@@ -358,10 +358,11 @@ The word is framed by the clock pair, whose edge genlock holds at tap 97
 at tap 64, and a clean eye can be a whole unit interval wide. The sweep must
 find both edges of that eye between tap 0 and its last step at tap 126,
 relative to an average that reaches 21 taps either way during a sweep at the
-tolerance. That leaves 9.5 taps for a pair that arrives early and 7.5 taps
-for one that arrives late. The usable skew between the clock pair and any data
-pair is therefore -0.18 to +0.18 ns at the tolerance, and the skew between
-data pairs can take the whole of that range. A link at its nominal frequency
+tolerance (the wander's 14.9 taps, 2 taps of dither and 4.2 taps left of the
+pull-in transient). That leaves 9.5 taps for a pair that arrives late and 7.5
+taps for one that arrives early. The usable skew between the clock pair and
+any data pair is therefore -0.18 to +0.18 ns at the tolerance, and the skew
+between data pairs can take the whole of that range. A link at its nominal frequency
 without wander trains from -0.70 to +0.70 ns. A pair outside the usable skew
 can fail training, which sets STATUS bit 4 and counts in LINK_TRAINING, and
 every pair beyond half a unit interval (0.84 ns) does. The rule is given in
@@ -389,9 +390,18 @@ receiver does.
                                                                  6.1 ns)
    ==============================================  ============  ========
 
-The 200 ps of pair skew uses more than half of the 0.36 ns that a receiver of
-this design accepts at the input tolerance, and a seventh of the 1.40 ns that
-it accepts from a link at its nominal frequency without wander.
+A source must keep every data pair within 0.18 ns of the clock pair at the
+card's connector, its own pads and the cable included, to be inside the
+input tolerance. A transmitter built like this card's can put a data pair up
+to 200 ps from the clock pair (the assumed 100 ps of pads and 100 ps of
+board), which is beyond what this receiver accepts at the tolerance. Such a
+link trains when its wander is small, because from a link at its nominal
+frequency without wander the receiver accepts -0.70 to +0.70 ns, but with 3
+ppm of wander at 3 ms an attempt can fail and is retried after 4 ms. This
+release does not change that. The 2 taps of dither in the usable skew come
+from a model of the tracker and must be confirmed by the link unit bench with
+300 ps of jitter on the clock pair. Every tap less widens the usable skew by
+25 ps either way.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~

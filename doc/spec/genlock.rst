@@ -524,7 +524,7 @@ it has 30.5 taps below it and 28.5 taps above it at an error of zero. During
 a sweep at the tolerance the average reaches 21 taps either way: the wander's
 14.9, the follower's 2 taps of dither and the 4.2 taps left of the pull-in
 transient after the settling time. That leaves 9.5 taps for a pair that
-arrives early and 7.5 taps for one that arrives late, so the usable skew
+arrives late and 7.5 taps for one that arrives early, so the usable skew
 between the clock pair and any data pair is -0.18 to +0.18 ns at the
 tolerance. With the link at its nominal frequency and no wander the whole
 range of -0.70 to +0.70 ns of release 1.1 trains. A pair between the two
