@@ -867,7 +867,9 @@ does not name reads zero. Reset values are those after a memory-domain reset.
 Bits 0 to 4, 9 to 11, the GENLOCK register and the link counts come from the
 pixel domain through a holding register and a toggle handshake, so they lag
 the pixel domain by about ten memory clocks and read zero until the first
-transfer after a memory-domain reset. The other bits are current.
+transfer after a memory-domain reset. The link counts also read zero from the
+fourth memory clock of a pixel-domain reset, as "Link counts" in
+:doc:`spec/registers` gives. The other bits are current.
 
 .. table:: STICKY_CLEAR (0x003)
 

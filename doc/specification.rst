@@ -1973,16 +1973,23 @@ exist.
        return to the lock
    * - Link counts: a flipped data bit, a flipped parity bit in every active
        word (saturation at 65,535 without a loss), a bad SAV, three bad
-       lines, a dead pair, a re-phase, a clear in the clock of an event,
-       each domain reset, and an unsupported rate for less than one read
-       interval
-     - Register map
+       lines, a dead pair, a slip of data pair 2, the clock pair stopped
+       at eight places in a line, a re-phase, a clear in the clock of an
+       event, each domain reset, a memory reset between a clear's write and
+       its arrival, reads during a pixel reset and in the 32 memory clocks
+       after it, and an unsupported rate for less than one read interval
+     - Register map, T6, T8, T9, T10
      - Link unit bench, ``make tbtop-cases`` (link count group)
      - Not built. Passes when each count moves exactly as "Link counts" in
        :doc:`spec/registers` gives, a read 32 memory clocks after a clear
-       shows no earlier event, a pixel reset zeroes the counts and a memory
-       reset keeps them, and STATUS bit 12 stays set after bit 11 clears
-       until STICKY_CLEAR bit 12
+       shows no earlier event, the slip counts exactly 3 in LINK_CHECKS
+       15:0, each clock stop adds exactly 0 to LINK_CHECKS and LINK_TIMING
+       15:0 and 1 to LINK_TIMING 31:16, a pixel reset zeroes the counts
+       and every read from the fourth memory clock of the reset to 32
+       memory clocks after it returns zero, a memory reset alone never
+       clears a count and the clear written before it is carried out, and
+       STATUS bit 12 stays set after bit 11 clears until STICKY_CLEAR bit
+       12
    * - Program delay with the follower at the tolerance, both rates, after
        every lock
      - Requirements, R8

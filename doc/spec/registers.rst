@@ -225,11 +225,11 @@ with the other receiver status.
    ==============  =====  ===================================================  ================
    Register        Bits   One count for each                                   Counted
    ==============  =====  ===================================================  ================
-   LINK_CHECKS     15:0   Line whose check word differs from the CRC of the    While locked
+   LINK_CHECKS     15:0   Line whose check word differs from the CRC of the    Valid words
                           line before
-   LINK_CHECKS     31:16  Word with bad parity among the EAV, line number,     While locked
+   LINK_CHECKS     31:16  Word with bad parity among the EAV, line number,     Valid words
                           line check, SAV and active words
-   LINK_TIMING     15:0   Line with a bad EAV, line number or SAV              While locked
+   LINK_TIMING     15:0   Line with a bad EAV, line number or SAV              Valid words
    LINK_TIMING     31:16  Declared loss of a locked link, of the clock or the  At the loss
                           data, for any cause
    LINK_TRAINING   15:0   Setting of the training-failed bit (STATUS bit 4),   In training
@@ -237,8 +237,11 @@ with the other receiver status.
    LINK_TRAINING   31:16  Re-phase of the raster onto the input                At the re-phase
    ==============  =====  ===================================================  ================
 
-"While locked" means while the receiver is in its locked state, as for the
-pulses of ``link_rx``. A line that is bad in more than one way counts once in
+"Valid words" means words that the receiver marks valid, which it does only
+in its locked state and only for a word in which the clock pair toggled and
+also in the next word. A parity error counts when its word is valid, a failed
+line check when the check word is valid, and a bad timing word when the EAV,
+the line number word and the SAV of the line are all valid. A line that is bad in more than one way counts once in
 each count that it meets, and a line with one flipped bit in an active word
 counts one parity error and one failed line check, the latter in the next
 line. The causes of a loss are the clock check, three bad lines in a row, the
@@ -247,6 +250,14 @@ A failed attempt counts once whatever its cause, including a rate decision
 that does not come within 4 ms. A line check that finds the raster in step
 is not a re-phase, and neither is the restart of the raster after a
 pixel-domain reset.
+
+When the clock pair stops, the receiver declares the clock lost within 128
+pixel clocks. The word with the last edge and every word after it are not
+valid, so between the clock pair stopping and the declared loss LINK_CHECKS
+(both counts) and LINK_TIMING 15:0 gain nothing, LINK_TIMING 31:16 gains
+exactly one, and LINK_TRAINING is unchanged. When the data pairs fail while
+the clock pair runs, every word stays valid, and each bad word and bad line
+counts until the loss after the third bad line.
 
 .. table:: Link counts by state
 
@@ -271,8 +282,9 @@ pixel-domain reset.
    Reset                   Effect
    ======================  ===================================================================
    Pixel domain            All six counts are zero, because they are pixel state
-   Memory domain           The counts are kept. Their memory copy reads zero until the first
-                           status transfer after the reset and then reads the kept counts.
+   Memory domain           The counts are never cleared. Their memory copy reads zero until
+                           the first status transfer after the reset and then reads the kept
+                           counts. A clear written before the reset is still carried out.
                            STATUS bit 12 is cleared
    Decode domain, bridge   No effect
    ======================  ===================================================================
@@ -283,8 +295,18 @@ event in that clock is counted after the clear, so its count reads one. A
 write with bit 0 clear does nothing. A read returns the counts as they stood
 in the pixel domain no more than 32 memory clocks before the read, so a read
 that follows the clear by at least 32 memory clocks returns no event from
-before the clear. A clear written while the pixel domain is in reset is taken
-when the reset ends, and the counts are zero then anyway.
+before the clear. The request keeps its level through a memory-domain reset,
+so that reset neither drops a clear nor makes one.
+
+A pixel-domain reset clears the counts in the pixel domain at once, and its
+synchronized copy clears the memory copy of the counts within three memory
+clocks. A read in those three clocks can return the counts from before the
+reset, and every later read during the reset returns zero in all six counts.
+After the reset the counts stay zero until the clock pair has qualified again
+(2 ms), so every read in the first 32 memory clocks after the reset ends also
+returns zero. A clear written during a pixel-domain reset or in the 2 ms after
+it finds the counts at zero, so its outcome is the same whether it is carried
+out then or not.
 
 STATUS bit 12 is memory-domain state. It is set in every memory clock in which
 the memory copy of bit 11 is set, so a host that polls a flapping link still
@@ -299,8 +321,11 @@ the timing words, such as a data pair slipped by one bit, is first seen in
 the line after it, and the data is declared lost at the end of the third bad
 line. The active words from the fault to the end of that third line, at most
 the rest of the line in which the fault came and the three lines after it
-(7,680 words), go on air before the background turns black. Every one of
-those lines counts in LINK_CHECKS. A jump of the phase error between two
+(7,680 words), go on air before the background turns black. For a slip in
+line n the check words of lines n+1, n+2 and n+3 fail, so LINK_CHECKS 15:0
+counts 3, and the loss is declared at the end of line n+3. The damage to the
+active words of line n+3 is never checked, because the check word of line
+n+4 comes after the loss. A jump of the phase error between two
 line averages, or a data tap out of range, is declared in the move window of
 a line, before its active words. A phase step of the input can damage the
 rest of its own line and, when it is shared between two averages, the next
