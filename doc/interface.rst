@@ -639,9 +639,9 @@ does not name reads zero. Reset values are those after a memory-domain reset.
      - VERSION
      - R
      - 31:0
-     - 0x00010001
-     - Major version in 31:16, minor in 15:0. The golden image reads
-       0x00010000
+     - 0x00010002
+     - Major version in 31:16, minor in 15:0. The update image of release
+       1.2 reads 0x00010002 and the golden image 0x00010000
    * - 0x002
      - STATUS
      - R

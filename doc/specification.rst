@@ -1927,17 +1927,22 @@ exist.
      - Link unit bench, ``make tbtop-cases-full`` (tolerance groups)
      - Not built. Passes when every run locks at the first attempt within
        12.03 ms at 59.94 and 12.04 ms at 50, every word after the lock is
-       exact, LINK_CHECKS, LINK_TIMING and LINK_TRAINING stay zero, and no
-       data tap moves outside the move window or by more than 3 taps in a
-       line
+       exact, LINK_CHECKS and LINK_TIMING read zero, LINK_TRAINING 15:0
+       reads zero and 31:16 exactly 1 (the first lock re-phases), and from
+       the start of verification no data tap moves outside the move window
+       or by more than 3 taps in a line. The bench also reports the largest
+       departure of a line average from the error's true mean over its
+       clocks, which must stay within the 2 taps of the budget's dither
+       item with 300 ps of jitter on the clock pair
    * - Usable skew at both ends with the wander on: data pairs at -0.18 and
        +0.18 ns, 3 ppm of wander at 3 ms and 300 ps of jitter, at both
        rates, with the link returned at eight phases of the wander
      - Input link tolerance, L4
      - Link unit bench, ``make tbtop-cases-full``
      - Not built. Passes when every return trains at the first attempt and
-       every word is exact. A pair at -0.90 or +0.90 ns must fail every
-       attempt, with LINK_TRAINING counting each
+       every word is exact, with LINK_TRAINING 15:0 reading zero and 31:16
+       at most one more for each return. A pair at -0.90 or +0.90 ns must
+       fail every attempt, with LINK_TRAINING 15:0 counting each
    * - Beyond the tolerance: 6 ppm of wander at 3 ms, a tracker hop at
        either end of the clock tap range (the tap-0 end during a pull-in,
        because a locked error never reaches it, the tap-127 end both in a

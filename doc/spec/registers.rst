@@ -111,8 +111,9 @@ Register map
    Address    Name                Access  Bits    Reset         Meaning
    =========  ==================  ======  ======  ============  =================================================
    0x000      IDENTIFICATION      R       31:0    0x434C5053    Constant ("CLPS")
-   0x001      VERSION             R       31:0    0x00010001    Major version in 31:16, minor in 15:0.
-                                                                0x00010000 in the golden image
+   0x001      VERSION             R       31:0    0x00010002    Major version in 31:16, minor in 15:0.
+                                                                0x00010002 in the update image of release
+                                                                1.2, 0x00010000 in the golden image
    0x002      STATUS              R       31:0    see below     Card status
    0x003      STICKY_CLEAR        W       31:0    0             Clears sticky flags (see below), reads zero
    0x004      CONTROL             RW      0       0             Background enable (staged)
