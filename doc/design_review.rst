@@ -435,3 +435,217 @@ three faults below.
      - The register map and the crossing list give the real width, 249 bits.
      - Crossing check of the routed seeds, which takes every endpoint of the
        holding register.
+
+Input link review
+-----------------
+
+Release 1.2 gives the input link a stated tolerance, data pairs that follow
+genlock's phase error and six link counts. The plan of that change was
+reviewed from the requirements and the whole plan against the link
+specification, the receiver budget and the receiver RTL (L1 to L5). The
+specification of release 1.2 was then reviewed in the same way before its RTL
+was written (T1 to T14). The last column names the row of the test plan in
+the specification that covers each finding. None of those rows has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 25 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - L1
+     - serious
+     - A VCXO 20 ppm low and a link at +45 ppm with 3 ppm of wander need +68
+       ppm from the VCXO centre, 18 ppm past the pull. Phase lock never comes,
+       and the program stays on black with a valid link present.
+     - The tolerance is the mixer's 10 ppm of nominal with the VCXO centre
+       anywhere in its 20 ppm and 3 ppm of wander, 33 ppm of the 50 ppm pull.
+     - Test plan row "Input tolerance at both rates" (off-centre VCXOs at all
+       four corners), not yet run.
+   * - L2
+     - serious
+     - A sweep step passes only on 250 good transitions of the 255 in a
+       256-word burst, and one tap move takes 5 pixel clocks. A move anywhere
+       but the first or last 5 words of the burst fails every step, so the link
+       never trains.
+     - No move is made in the burst that a step counts. From the start of
+       verification the data taps move only in filler words 260 to T-1923 (18
+       words at 59.94, 458 at 50), by at most 3 taps a line.
+     - Test plan rows "Input tolerance at both rates" and "Planted faults in
+       the follower and the counts" (a sweep move inside the counted burst),
+       not yet run.
+   * - L3
+     - serious
+     - At an error of -30 the clock tap reaches 127 and hops to bit 7 and tap
+       60, but the bit offset changed one update later, so the error read +37
+       for up to 4 clocks. A follower sampling it moves every data pair a whole
+       bit, and wrong words go on air for three lines.
+     - The tracked bit and the clock tap are registered together, and lock is
+       dropped at 30 taps (T13), so no hop comes while locked.
+     - Test plan rows "Beyond the tolerance" (a hop at either end) and "Planted
+       faults in the follower and the counts" (the tracked bit a clock after
+       the tap), not yet run.
+   * - L4
+     - moderate
+     - A sweep that starts near a zero crossing of a 15-tap wander ends 2.1 to
+       2.5 ms later at about 13.7 taps. A pair at -0.70 ns then needs absolute
+       tap 140 to see its eye's edge, so about half of all attempts fail, or
+       the pair parks 175 ps off centre.
+     - The sweep is taken relative to the line average, and the usable skew is
+       stated at the tolerance, -0.18 to +0.18 ns (T14).
+     - Test plan row "Usable skew at both ends with the wander on", not yet
+       run.
+   * - L5
+     - moderate
+     - With 300 ps of jitter (12 taps) on the clock pair, a tap sampled once a
+       line wanders up to 6 taps either way, four times the tracking item, and
+       a 5-tap move takes 25 clocks, more than the 20 filler words at 59.94.
+     - The data taps follow the error averaged over 2,048 pixel clocks, moved
+       by at most 3 taps (15 clocks) a line. The budget carries 2 taps of
+       dither, the change of the error over the average's age and the rounding.
+     - Test plan row "Input tolerance at both rates", which also checks the
+       average's dither against its 2 taps, not yet run.
+   * - T1
+     - serious
+     - The jump rule took the spread of the error within one average. A step
+       while words 260 to 851 at 50 (260 to 411 at 59.94) were at the sampler
+       lay outside every average and was never seen, and the spread that 300 ps
+       of jitter gives could exceed the limit of 20 taps inside the tolerance.
+     - Two line averages in a row that differ by more than 8 taps declare the
+       data lost. At the tolerance they differ by at most 1.11 + 4 + 1 = 6.1
+       taps at 50. The outcome of a step is given by its size and place, with
+       the lines that can reach the program for each.
+     - Test plan rows "Input tolerance at both rates" (no loss) and "Beyond the
+       tolerance" (steps of 6, 12, 24 and 40 taps), not yet run.
+   * - T2
+     - moderate
+     - The integral stopped whenever the whole steering word would pass a
+       limit. The proportional term alone passes a limit beyond 256 taps of
+       error, so the integral froze far from the limit, and on holdover the
+       steering left the limit.
+     - The integral saturates at the values that alone give the steering
+       limits, so on holdover after a link beyond the pull GENLOCK reads 0 or
+       65,535.
+     - Test plan rows "Offset beyond the pull" and "Planted faults in the
+       follower and the counts" (the integral frozen by the clamp of the whole
+       word), not yet run.
+   * - T3
+     - moderate
+     - The lock-time table left out the approach to step 0 and the park. Moved
+       at 3 taps a line, the park of 55 to 69 taps after step 63 takes 19 to 23
+       lines, and verification had to wait for it.
+     - The cap and the move window apply only from the start of verification.
+       The approach, each step and the park take one line each, and
+       verification starts once every pair is parked. The sequence is 72 lines,
+       7.5 ms after qualifying at 50 and 9.6 ms with a change of rate select,
+       and verification ends 1.48 ms inside the 4 ms limit.
+     - Test plan rows "Input tolerance at both rates" (first attempt within
+       12.04 ms) and "Planted faults in the follower and the counts"
+       (verification before the park), not yet run.
+   * - T4
+     - moderate
+     - A return from a steering limit to the far corner (80 ppm) with the
+       wander at its worst phase takes 3.9 + 0.22 = 4.1 ms to phase lock, past
+       the pull-in give-up of 4 ms, and the second attempt ends at about 12.6
+       ms, past the relock budget of 12.04 ms.
+     - The pull-in is given up 5 ms after it starts and is retried at once. The
+       return from a limit locks at the first attempt, 10.2 ms at 50 and 9.7 ms
+       at 59.94. A return from a limit that also changes the rate select can
+       reach 12.3 ms, which is inside two fields only.
+     - Test plan rows "Offset beyond the pull" and "Planted faults in the
+       follower and the counts" (a pull-in given up after 4 ms), not yet run.
+   * - T5
+     - moderate
+     - The range rule applied during the sweep. Step 0 with an average of +1
+       gives a target of -1, so half of all attempts failed.
+     - The range and jump rules apply from the start of verification. During
+       the sweep a tap out of range is held at 0 or 127, its step is
+       unmeasured, and a run beside an unmeasured step is refused. The causes
+       of a failed attempt are listed once.
+     - Test plan rows "Input tolerance at both rates" and "Planted faults in
+       the follower and the counts" (the range rule during the sweep), not yet
+       run.
+   * - T6
+     - moderate
+     - A memory-domain reset returned the clear request to zero, so a request
+       at one read as a toggle and cleared the counts.
+     - A memory-domain reset never clears the counts. The request keeps its
+       level through it, and a clear written before the reset is carried out.
+     - Test plan rows "Link counts" (a memory reset between a clear's write and
+       its arrival) and "Planted faults in the follower and the counts", not
+       yet run.
+   * - T7
+     - minor
+     - The worst case for a data pair that returns during an attempt, about 7.2
+       ms, had no settling time and no one-line steps.
+     - Derived again: 9.3 ms at 50 and 8.9 ms at 59.94, and 12.5 ms with the
+       wander at its worst phase, so one retry still fits in two fields.
+     - Test plan row "Link counts" (a dead pair) counts the attempts, but no
+       row takes the relock time after the pair's return as a criterion.
+   * - T8
+     - minor
+     - The counts during the up to 128 pixel clocks of dead words before a
+       clock loss were not defined.
+     - Only words marked valid are counted. Between the clock pair stopping and
+       the loss, LINK_CHECKS and LINK_TIMING 15:0 gain nothing and LINK_TIMING
+       31:16 gains exactly one.
+     - Test plan rows "Link counts" (the clock pair stopped at eight places in
+       a line) and "Planted faults in the follower and the counts" (parity
+       counted on words not marked valid), not yet run.
+   * - T9
+     - minor
+     - A read during a pixel-domain reset could return the counts from before
+       it for as long as the reset lasted.
+     - The synchronized pixel reset clears the memory copy of the counts within
+       three memory clocks. Every read from the fourth memory clock of the
+       reset to 32 memory clocks after it returns zero.
+     - Test plan row "Link counts", not yet run.
+   * - T10
+     - minor
+     - A slip in line n damages lines n to n+3, but LINK_CHECKS counts only the
+       check words of lines n+1 to n+3, while the register map said that every
+       damaged line counts.
+     - The count reaches 3, and the damage to line n+3 is never checked,
+       because the check word of line n+4 comes after the loss.
+     - Test plan row "Link counts" (a slip of data pair 2), not yet run.
+   * - T11
+     - minor
+     - Early and late were swapped in the usable skew, which leaves 9.5 taps
+       for a late pair and 7.5 for an early one.
+     - Corrected. The usable skew of -0.18 to +0.18 ns is unchanged.
+     - Test plan row "Usable skew at both ends with the wander on", not yet
+       run.
+   * - T12
+     - minor
+     - The tolerance test passed only if LINK_TRAINING stayed zero, but the
+       first lock re-phases the raster, so every correct run would fail.
+     - LINK_TRAINING 15:0 must read zero and 31:16 exactly one, and every such
+       criterion was corrected.
+     - Test plan rows "Input tolerance at both rates" and "Usable skew at both
+       ends with the wander on", not yet run.
+   * - T13
+     - minor
+     - With lock dropped only beyond 30 taps, a locked error of -30 puts the
+       clock tap at 127 at bit 0, where the tracker can hop.
+     - Lock is dropped when the error reaches 30 taps either way, so a locked
+       error lies from -29 to +29 and the clock tap from 68 to 126. The hop at
+       the tap-0 end is tested during a pull-in.
+     - Test plan rows "Beyond the tolerance" (a locked error driven to -30) and
+       "Planted faults in the follower and the counts" (lock dropped only
+       beyond 30 taps), not yet run.
+   * - T14
+     - minor
+     - The usable skew at the tolerance is -0.18 to +0.18 ns, half the plan's
+       estimate of about 0.35 ns, because the dither (2 taps) and the pull-in
+       transient (4.2 taps) are budgeted. A transmitter like the card's own
+       (100 ps of pads and 100 ps of board, assumed) can put a data pair 200 ps
+       from the clock pair, beyond what the receiver accepts at the tolerance.
+     - None in this release. The interface guide states what a source must
+       meet, and the 2 taps of dither must be confirmed by the link unit bench
+       with 300 ps of jitter on the clock pair.
+     - Test plan rows "Usable skew at both ends with the wander on" and "Input
+       tolerance at both rates" (the dither), not yet run.

@@ -2005,7 +2005,12 @@ exist.
        move window, no cap, the clock tap in place of the error, the jump
        rule removed, the tracked bit changed a clock after the tap, a count
        that wraps, a clear that is lost, counts cleared by a memory reset,
-       a bit 12 that is not sticky
-     - Requirements
+       a bit 12 that is not sticky, the range rule applied during the
+       sweep, a sweep move inside the counted
+       burst, verification started before every pair is parked, the
+       integral frozen by the clamp of the whole steering word, lock
+       dropped only beyond 30 taps, a pull-in given up after 4 ms, parity
+       counted on words not marked valid
+     - Requirements, T1 to T13
      - Plants in copies of the RTL under ``build/``
      - Not built. Passes when a test above fails on each plant
