@@ -1453,10 +1453,12 @@ Relock time
 The budget is 2 ms to qualify, 10 ms to train and pull in and one line, 12.03
 ms in all at 59.94 and 12.04 ms at 50, against two fields (2 x 16.68 ms =
 33.4 ms at 59.94). The same budget holds for a return from either steering
-limit. With the settling time and the one-line approach, sweep steps and
-park of release 1.2, the sequence after qualifying takes at most 7.5 ms at 50,
-and 9.6 ms with a change of rate select. A return from a steering limit with
-the wander at its worst phase takes up to 10.2 ms from the link's return
+limit at the same rate. With the settling time and the one-line approach,
+sweep steps and park of release 1.2, the sequence after qualifying takes at
+most 7.5 ms at 50, and 9.6 ms with a change of rate select. A return from a
+steering limit with the wander at its worst phase takes up to 10.2 ms from
+the link's return. A return from a limit that also changes the rate select
+can take 12.3 ms, which is inside two fields but not inside the budget
 (:doc:`spec/genlock`, "Lock time"). The link unit test of
 release 1.1 measured relock and re-phase 5.76 ms after the link returned, and
 6.91 to 7.08 ms after a change of rate (:doc:`spec/genlock`, "Verification",
