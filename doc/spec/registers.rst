@@ -242,8 +242,8 @@ with the other receiver status.
 in its locked state and only for a word in which the clock pair toggled and
 also in the next word. A parity error counts when its word is valid, a failed
 line check when the check word is valid, and a bad timing word when the EAV,
-the line number word and the SAV of the line are all valid. A line that is bad in more than one way counts once in
-each count that it meets, and a line with one flipped bit in an active word
+the line number word and the SAV of the line are all valid. A line that is
+bad in more than one way counts once in each count that it meets, and a line with one flipped bit in an active word
 counts one parity error and one failed line check, the latter in the next
 line. The causes of a loss are the clock check, three bad lines in a row, the
 loss of phase lock, the follower's range and jump rules and a change of rate.
@@ -326,9 +326,9 @@ the rest of the line in which the fault came and the three lines after it
 line n the check words of lines n+1, n+2 and n+3 fail, so LINK_CHECKS 15:0
 counts 3, and the loss is declared at the end of line n+3. The damage to the
 active words of line n+3 is never checked, because the check word of line
-n+4 comes after the loss. A jump of the phase error between two
-line averages, or a data tap out of range, is declared in the move window of
-a line, before its active words. A phase step of the input can damage the
+n+4 comes after the loss. A jump of the phase error between two line
+averages, or a data tap out of range, is declared in the move window of a
+line, before its active words. A phase step of the input can damage the
 rest of its own line and, when it is shared between two averages, the next
 line, as "Data tap follower" in :doc:`genlock` gives.
 
