@@ -582,8 +582,10 @@ bit. A proportional-integral filter updates every fourth pixel clock and drives
 a 16-bit steering word through a first-order sigma-delta modulator on
 ``vcxo_steer``, which the board's RC filter (16 us) smooths for the VCXO. The
 loop is of type two with a natural frequency of 472 Hz and a damping of 1.31.
-Genlock reports phase lock when the error stays within 8 taps for 4,096
-updates (0.22 ms).
+Genlock reports phase lock when the error stays within 24 taps for 4,096
+updates (0.22 ms), and drops it when the error reaches 30 taps either way.
+Each data pair's DELAYF follows the same error, averaged over a line, as
+"Input link tolerance" describes.
 
 The receiver decides the link rate from the frequency class of the clock pair
 (edges counted over 65,536 local pixel clocks) and the line length between the
@@ -597,8 +599,9 @@ supported rate, and is decided again every 4 ms. The rules and figures are in
 :doc:`spec/genlock`, "Link rate".
 
 When the clock pair stops (fewer than 60 or more than 68 edges in 64 pixel
-clocks) or three lines in a row have bad timing words or a failed line check,
-the receiver declares the link lost. Genlock then holds its integral and drops the proportional
+clocks), three lines in a row have bad timing words or a failed line check,
+genlock loses phase lock, or the data tap follower sees a jump or a tap out
+of range, the receiver declares the link lost. Genlock then holds its integral and drops the proportional
 term, so the steering word keeps its last filtered value, the background is
 replaced by black with key zero, and the raster runs on. When the link
 returns, the sequence below runs against a budget of 2 ms to qualify, 10 ms to
@@ -614,20 +617,103 @@ train and pull in, and one line to re-phase, which is well inside two fields
    Rate                              One window of 65,536 clocks and five    2.1 ms
                                      lines, repeated once after a change of
                                      rate select
-   Pull in                           Phase lock, including 0.22 ms quiet,    2.9 ms
-                                     given up after 4 ms
-   Sweep the data delays             64 steps of 2 taps                      2.5 ms at 50
-   Park and verify                   4 good lines                            0.2 ms
-   Re-phase                          Next input line number                  one line
+   Pull in                           Phase lock, including 0.22 ms quiet,    3.4 ms
+                                     given up after 5 ms
+   Settle                            1.5 ms after phase lock                 1.5 ms
+   Approach to sweep step 0          One line, and up to one line to reach   2 lines
+                                     a training burst
+   Sweep the data delays             64 steps of 2 taps, one line each       64 lines
+   Park                              Every pair at its parked tap            1 line
+   Verify                            4 good lines                            4 lines
+   Re-phase                          Next input line number                  1 line
    ================================  ======================================  ===============
 
-A training attempt that fails is retried 4 ms after the start of the previous
-attempt for as long as the clock pair stays qualified. A pull-in that has not
-reached phase lock after 4 ms, as with a link beyond the VCXO pull, is a failed
-attempt and is retried at once with a new rate decision. The interval is fixed,
+A training attempt that fails is retried 4 ms after the start of its sweep
+for as long as the clock pair stays qualified. A pull-in that has not reached
+phase lock 5 ms after it started, as with a link beyond the VCXO pull, is a
+failed attempt and is retried at once with a new rate decision. The interval is fixed,
 so a link whose clock returns long before its data still relocks within two
 fields of the data's return. STATUS bit 4 (training failed) is set after
 every failed attempt and cleared by a lock.
+
+Input link tolerance
+~~~~~~~~~~~~~~~~~~~~
+
+The card shows every word of the input link exactly while the link stays
+inside the tolerance below, at both rates. The mixer's clock and the local
+VCXO are taken separately, because genlock pulls the VCXO about its own
+centre.
+
+.. table:: Input link tolerance
+
+   ================================================  ============================================
+   Item                                              Tolerance
+   ================================================  ============================================
+   Mixer clock                                       Within 10 ppm of nominal
+   VCXO centre                                       Anywhere within 20 ppm of nominal
+   Frequency wander of the mixer clock               One sine of 3 ppm peak, at any period of
+                                                     3 ms or longer, on top of the offset
+   Jitter on the clock pair and every data pair      300 ps peak to peak
+   Intersymbol interference                          250 ps
+   Skew between the clock pair and any data pair     -0.18 to +0.18 ns
+   ================================================  ============================================
+
+The offset and the wander together need 33 ppm of the VCXO's 50 ppm pull,
+inside the part that the steering budget in :doc:`interface` leaves for them,
+so genlock always locks inside the tolerance. The wander leaves a phase error
+of up to 14.9 taps (372 ps) at 3 ms, falling to 2.8 taps at 30 ms, and every
+longer period gives less. The data pairs follow that error, so it does not
+move their sampling points, and the receiver budget in :doc:`interface`
+carries what the following leaves, with a positive margin at both rates.
+
+Each data pair's DELAYF is kept at its parked tap minus the phase error
+averaged over 2,048 pixel clocks of each line, rounded to the nearest tap.
+Once words can go on air (from the start of verification), the taps move only
+in the filler words between the training burst and the SAV, by at most 3
+taps a line, and the training sweep is taken relative to the same average.
+Two line averages in a row that differ by more than 8 taps, or a data tap
+that would leave 0 to 127, then declare the link lost rather than clamping
+or following. The rules and their derivation are in "Data tap
+follower" in :doc:`spec/genlock`. The filler holds 20 words at 59.94 (words
+259 to 278) and 460 at 50 (words 259 to 718), and the taps move in all but
+the first and last of them.
+
+Beyond the tolerance the card either keeps every word exact or declares the
+link lost, holds over and relocks, and the link counts in
+:doc:`spec/registers` record what it saw.
+
+.. table:: Beyond the tolerance
+
+   ===========================================  ===================================================
+   Input                                        What the card does, and what you read
+   ===========================================  ===================================================
+   More wander than 3 ppm at 3 ms               Exact while the error stays below 30 taps and
+                                                within the jump limit. Beyond that a loss
+                                                (LINK_TIMING 31:16), holdover and a relock when
+                                                the wander falls back
+   A phase step of the input                    Up to 7 taps on a clean link, followed at 3 taps
+                                                a line with every word exact. More than 20 taps,
+                                                a loss by the second move window. Between the
+                                                two, either, as "Data tap follower" gives, with
+                                                damaged lines counted in LINK_CHECKS
+   A tracker hop at an end of the clock tap     The error is continuous across the hop, so the
+   range                                        follower is not disturbed. In lock a hop cannot
+                                                come, because lock is dropped at 30 taps (tap
+                                                127). The tap-0 end is reached only in a pull-in
+   Offset beyond the pull                       Steering at its limit, no phase lock, a failed
+                                                attempt about every 6 ms (STATUS bit 4, LINK_TRAINING
+                                                15:0), outputs on the held raster
+   Skew beyond the usable skew                  Training can fail (STATUS bit 4, LINK_TRAINING
+                                                15:0), and always fails beyond 0.84 ns
+   Unsupported rate                             STATUS bit 11 while it lasts and bit 12 until you
+                                                clear it
+   ===========================================  ===================================================
+
+The program delay and its constancy are those of release 1.1, for either key
+source and in either image. The word framing is unchanged: the clock pair's
+edge is still held at bit 0 and tap 97, and a data tap moves only within the
+eye of the bit that the pair was parked on, so no pair is ever read a bit
+early or late and no word is rotated.
 
 Link loss and relock
 ~~~~~~~~~~~~~~~~~~~~
@@ -1365,9 +1451,18 @@ Relock time
 ~~~~~~~~~~~
 
 The budget is 2 ms to qualify, 10 ms to train and pull in and one line, 12.03
-ms in all, against two fields (2 x 16.68 ms = 33.4 ms at 59.94). The link unit
-test measured relock and re-phase 5.76 ms after the link returned, and 6.91 to
-7.08 ms after a change of rate (:doc:`spec/genlock`, "Verification", seed 1).
+ms in all at 59.94 and 12.04 ms at 50, against two fields (2 x 16.68 ms =
+33.4 ms at 59.94). The same budget holds for a return from either steering
+limit at the same rate. With the settling time and the one-line approach,
+sweep steps and park of release 1.2, the sequence after qualifying takes at
+most 7.5 ms at 50, and 9.6 ms with a change of rate select. A return from a
+steering limit with the wander at its worst phase takes up to 10.2 ms from
+the link's return. A return from a limit that also changes the rate select
+can take 12.3 ms, which is inside two fields but not inside the budget
+(:doc:`spec/genlock`, "Lock time"). The link unit test of
+release 1.1 measured relock and re-phase 5.76 ms after the link returned, and
+6.91 to 7.08 ms after a change of rate (:doc:`spec/genlock`, "Verification",
+seed 1).
 
 Pins
 ~~~~
@@ -1825,3 +1920,99 @@ exist.
      - Passing with shortened times through the real underrun count
        crossing, with a memory reset and a pixel reset that splits a gray
        word, a planted fault caught. Not run at the top level.
+   * - Input tolerance at both rates: the four corners of the mixer at 10
+       ppm either way and the VCXO centre at 20 ppm either way, each with 3
+       ppm of wander at 3 ms and at 30 ms and 300 ps of jitter on the clock
+       pair and every data pair, for at least three periods of the wander
+       after the lock (one period at 30 ms)
+     - Input link tolerance
+     - Link unit bench, ``make tbtop-cases-full`` (tolerance groups)
+     - Not built. Passes when every run locks at the first attempt within
+       12.03 ms at 59.94 and 12.04 ms at 50, every word after the lock is
+       exact, LINK_CHECKS and LINK_TIMING read zero, LINK_TRAINING 15:0
+       reads zero and 31:16 exactly 1 (the first lock re-phases), and from
+       the start of verification no data tap moves outside the move window
+       or by more than 3 taps in a line. The bench also reports the largest
+       departure of a line average from the error's true mean over its
+       clocks, which must stay within the 2 taps of the budget's dither
+       item with 300 ps of jitter on the clock pair
+   * - Usable skew at both ends with the wander on: data pairs at -0.18 and
+       +0.18 ns, 3 ppm of wander at 3 ms and 300 ps of jitter, at both
+       rates, with the link returned at eight phases of the wander
+     - Input link tolerance, L4
+     - Link unit bench, ``make tbtop-cases-full``
+     - Not built. Passes when every return trains at the first attempt and
+       every word is exact, with LINK_TRAINING 15:0 reading zero and 31:16
+       at most one more for each return. A pair at -0.90 or +0.90 ns must
+       fail every attempt, with LINK_TRAINING 15:0 counting each
+   * - Beyond the tolerance: 6 ppm of wander at 3 ms, a tracker hop at
+       either end of the clock tap range (the tap-0 end during a pull-in,
+       because a locked error never reaches it, the tap-127 end both in a
+       pull-in and by driving a locked error to -30), phase steps of 6, 12, 24 and 40
+       taps on a link without wander, each placed between two averages and
+       inside one
+     - Input link tolerance, L3
+     - Link unit bench, ``make tbtop-cases-full``
+     - Not built. Passes when every word is exact, or each loss is counted
+       in LINK_TIMING 31:16 and the damaged words before it stay within
+       the stated allowance (the rest of a line and three lines for a bad
+       line check, the rest of the step's line and the next line for a jump,
+       the rest of its line for a tap out of range). Across a
+       hop the error changes by at most one tap in an update, and a locked
+       error driven to -30 drops lock in the update in which it reaches -30,
+       before the clock tap hops. The 6-tap
+       step must be followed with every word exact, a 12-tap step between
+       two averages must be a loss at the next move window, the 24-tap step
+       a loss by the second move window, and the 40-tap step a loss of phase
+       lock within 360 pixel clocks
+   * - Offset beyond the pull (56 ppm either way) and the return from each
+       steering limit at both rates, to the centre and to the far corner
+       of the tolerance
+     - Input link tolerance, T2, T4
+     - Link unit bench, ``make tbtop-cases-full``
+     - Not built. Passes when beyond the pull there is no lock, LINK_TRAINING
+       counts one failed attempt about every 6 ms, and GENLOCK reads 0 or
+       65,535 while the loop pulls and on the holdover between attempts (the
+       integral alone at its limit). Each return, without wander and with 3
+       ppm of wander at 3 ms at its worst phase, must relock at the first
+       attempt after the return, within 12.03 ms at 59.94 and 12.04 ms at
+       50 of the link's return, with LINK_TRAINING 15:0 unchanged from the
+       return to the lock
+   * - Link counts: a flipped data bit, a flipped parity bit in every active
+       word (saturation at 65,535 without a loss), a bad SAV, three bad
+       lines, a dead pair, a slip of data pair 2, the clock pair stopped
+       at eight places in a line, a re-phase, a clear in the clock of an
+       event, each domain reset, a memory reset between a clear's write and
+       its arrival, reads during a pixel reset and in the 32 memory clocks
+       after it, and an unsupported rate for less than one read interval
+     - Register map, T6, T8, T9, T10
+     - Link unit bench, ``make tbtop-cases`` (link count group)
+     - Not built. Passes when each count moves exactly as "Link counts" in
+       :doc:`spec/registers` gives, a read 32 memory clocks after a clear
+       shows no earlier event, the slip counts exactly 3 in LINK_CHECKS
+       15:0, each clock stop adds exactly 0 to LINK_CHECKS and LINK_TIMING
+       15:0 and 1 to LINK_TIMING 31:16, a pixel reset zeroes the counts
+       and every read from the fourth memory clock of the reset to 32
+       memory clocks after it returns zero, a memory reset alone never
+       clears a count and the clear written before it is carried out, and
+       STATUS bit 12 stays set after bit 11 clears until STICKY_CLEAR bit
+       12
+   * - Program delay with the follower at the tolerance, both rates, after
+       every lock
+     - Requirements, R8
+     - ``make tbtop-cases-full`` (tolerance groups)
+     - Not built. Passes when the delay equals that of release 1.1 within
+       its spread of 18 ps with either key source
+   * - Planted faults in the follower and the counts: a move outside the
+       move window, no cap, the clock tap in place of the error, the jump
+       rule removed, the tracked bit changed a clock after the tap, a count
+       that wraps, a clear that is lost, counts cleared by a memory reset,
+       a bit 12 that is not sticky, the range rule applied during the
+       sweep, a sweep move inside the counted
+       burst, verification started before every pair is parked, the
+       integral frozen by the clamp of the whole steering word, lock
+       dropped only beyond 30 taps, a pull-in given up after 4 ms, parity
+       counted on words not marked valid
+     - Requirements, T1 to T13
+     - Plants in copies of the RTL under ``build/``
+     - Not built. Passes when a test above fails on each plant

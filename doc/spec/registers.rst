@@ -111,8 +111,9 @@ Register map
    Address    Name                Access  Bits    Reset         Meaning
    =========  ==================  ======  ======  ============  =================================================
    0x000      IDENTIFICATION      R       31:0    0x434C5053    Constant ("CLPS")
-   0x001      VERSION             R       31:0    0x00010001    Major version in 31:16, minor in 15:0.
-                                                                0x00010000 in the golden image
+   0x001      VERSION             R       31:0    0x00010002    Major version in 31:16, minor in 15:0.
+                                                                0x00010002 in the update image of release
+                                                                1.2, 0x00010000 in the golden image
    0x002      STATUS              R       31:0    see below     Card status
    0x003      STICKY_CLEAR        W       31:0    0             Clears sticky flags (see below), reads zero
    0x004      CONTROL             RW      0       0             Background enable (staged)
@@ -128,6 +129,13 @@ Register map
                                                                 release the held commands
                                   R       0       0             Commit pending
                                           15:8    0             Commits applied by the pixel path, modulo 256
+   0x00B      LINK_CHECKS         R       15:0    0             Failed line checks, saturating
+                                          31:16   0             Parity errors, saturating
+   0x00C      LINK_TIMING         R       15:0    0             Lines with a bad timing word, saturating
+                                          31:16   0             Link losses, saturating
+   0x00D      LINK_TRAINING       R       15:0    0             Failed training attempts, saturating
+                                          31:16   0             Re-phases onto the input, saturating
+   0x00E      LINK_COUNT_CLEAR    W       0       0             Write 1 to clear all six link counts
    0x010+16p  CLIP_ADDRESS        RW      23:0    0             Even-word address of the clip descriptor of
                                                                 player p (0 to 3)
    0x011+16p  COMMAND             RW      2:0     0             Command of player p: 1 cue, 2 play, 3 loop,
@@ -179,12 +187,14 @@ Bits that a register does not name read zero.
    11      rate unsupported      The input link's frequency class and line length are not a
                                  supported rate. Cleared by a supported decision or when the
                                  clock pair is absent
+   12      rate unsupported      Sticky. Set while the memory copy of bit 11 is set, cleared by
+           seen                  STICKY_CLEAR bit 12 and by a memory-domain reset
    23:16   loss count            Incremented by every loss that sets bit 5, zero at power-on
    ======  ====================  =============================================================
 
 Bits 0 to 4 and 9 to 11 come from the pixel domain through a holding register
-and reach the memory domain within about ten clocks. Bits 5, 6, 8 and the loss
-count are in the memory domain and are current.
+and reach the memory domain within about ten clocks. Bits 5, 6, 8, 12 and the
+loss count are in the memory domain and are current.
 
 .. table:: STICKY_CLEAR (0x003)
 
@@ -193,6 +203,7 @@ count are in the memory domain and are current.
    ======  ==============================================================================
    5       Clears import lost and cue refused, only when bits 23:16 equal the loss count
    7       Clears protocol error
+   12      Clears rate unsupported seen. While bit 11 is set, bit 12 is set again at once
    23:16   Loss count that you read from STATUS
    ======  ==============================================================================
 
@@ -200,6 +211,126 @@ The import-lost flag and the loss count are reset only at power-on. A reset
 of the memory domain sets the flag and increments the count like any other
 loss. The refused-cue and protocol-error flags return to zero with a memory
 reset.
+
+Link counts
+-----------
+
+The receiver counts what it sees on the input link in six counts of 16 bits.
+Each count saturates at 65,535 and never wraps. The counts are kept in the
+pixel domain beside ``link_rx``, where each event is a pulse of one pixel
+clock, and they reach the memory domain in the pixel status holding register
+with the other receiver status.
+
+.. table:: Link counts
+
+   ==============  =====  ===================================================  ================
+   Register        Bits   One count for each                                   Counted
+   ==============  =====  ===================================================  ================
+   LINK_CHECKS     15:0   Line whose check word differs from the CRC of the    Valid words
+                          line before
+   LINK_CHECKS     31:16  Word with bad parity among the EAV, line number,     Valid words
+                          line check, SAV and active words
+   LINK_TIMING     15:0   Line with a bad EAV, line number or SAV              Valid words
+   LINK_TIMING     31:16  Declared loss of a locked link, of the clock or the  At the loss
+                          data, for any cause
+   LINK_TRAINING   15:0   Setting of the training-failed bit (STATUS bit 4),   In training
+                          also when it was already set
+   LINK_TRAINING   31:16  Re-phase of the raster onto the input                At the re-phase
+   ==============  =====  ===================================================  ================
+
+"Valid words" means words that the receiver marks valid, which it does only
+in its locked state and only for a word in which the clock pair toggled and
+also in the next word. A parity error counts when its word is valid, a failed
+line check when the check word is valid, and a bad timing word when the EAV,
+the line number word and the SAV of the line are all valid. A line that is
+bad in more than one way counts once in each count that it meets, and a line with one flipped bit in an active word
+counts one parity error and one failed line check, the latter in the next
+line. The causes of a loss are the clock check, three bad lines in a row, the
+loss of phase lock, the follower's range and jump rules and a change of rate.
+A failed attempt counts once whatever its cause, including a rate decision
+that does not come within 4 ms. A line check that finds the raster in step
+is not a re-phase, and neither is the restart of the raster after a
+pixel-domain reset.
+
+When the clock pair stops, the receiver declares the clock lost within 128
+pixel clocks. The word with the last edge and every word after it are not
+valid, so between the clock pair stopping and the declared loss LINK_CHECKS
+(both counts) and LINK_TIMING 15:0 gain nothing, LINK_TIMING 31:16 gains
+exactly one, and LINK_TRAINING is unchanged. When the data pairs fail while
+the clock pair runs, every word stays valid, and each bad word and bad line
+counts until the loss after the third bad line.
+
+.. table:: Link counts by state
+
+   =============================  ============================================================
+   State                          What the counts do
+   =============================  ============================================================
+   Locked                         Line checks, parity and timing count their events
+   At a loss                      Link losses counts one. The bad lines that led to a loss of
+                                  the data have each been counted as they ended, and no line
+                                  after the loss counts
+   Holdover and training          Only failed training attempts count, once every failed
+                                  attempt. A link that stays qualified and does not train
+                                  fails every 4 to 6 ms
+   Clock pair absent              Nothing counts. The rate-unsupported bit clears, and STATUS
+                                  bit 12 keeps what it saw
+   Re-phase after a lock          Re-phases counts one if the raster moves
+   =============================  ============================================================
+
+.. table:: Link counts at each reset
+
+   ======================  ===================================================================
+   Reset                   Effect
+   ======================  ===================================================================
+   Pixel domain            All six counts are zero, because they are pixel state
+   Memory domain           The counts are never cleared. Their memory copy reads zero until
+                           the first status transfer after the reset and then reads the kept
+                           counts. A clear written before the reset is still carried out.
+                           STATUS bit 12 is cleared
+   Decode domain, bridge   No effect
+   ======================  ===================================================================
+
+A write of 1 to LINK_COUNT_CLEAR bit 0 toggles a request that is synchronized
+into the pixel domain, where all six counts are cleared in one pixel clock. An
+event in that clock is counted after the clear, so its count reads one. A
+write with bit 0 clear does nothing. A read returns the counts as they stood
+in the pixel domain no more than 32 memory clocks before the read, so a read
+that follows the clear by at least 32 memory clocks returns no event from
+before the clear. The request keeps its level through a memory-domain reset,
+so that reset neither drops a clear nor makes one.
+
+A pixel-domain reset clears the counts in the pixel domain at once, and its
+synchronized copy clears the memory copy of the counts within three memory
+clocks. A read in those three clocks can return the counts from before the
+reset, and every later read during the reset returns zero in all six counts.
+After the reset the counts stay zero until the clock pair has qualified again
+(2 ms), so every read in the first 32 memory clocks after the reset ends also
+returns zero. A clear written during a pixel-domain reset or in the 2 ms after
+it finds the counts at zero, so its outcome is the same whether it is carried
+out then or not.
+
+STATUS bit 12 is memory-domain state. It is set in every memory clock in which
+the memory copy of bit 11 is set, so a host that polls a flapping link still
+sees an unsupported rate that came and went between two reads. It is cleared
+by a write of STICKY_CLEAR with bit 12 set and by a memory-domain reset, and
+it is set again at once while bit 11 stays set. The golden image has neither
+the counts nor bit 12, so they read zero there.
+
+A damaged line can reach the program before the loss. The check word of a
+line covers the active words of the line before it, so a fault that spares
+the timing words, such as a data pair slipped by one bit, is first seen in
+the line after it, and the data is declared lost at the end of the third bad
+line. The active words from the fault to the end of that third line, at most
+the rest of the line in which the fault came and the three lines after it
+(7,680 words), go on air before the background turns black. For a slip in
+line n the check words of lines n+1, n+2 and n+3 fail, so LINK_CHECKS 15:0
+counts 3, and the loss is declared at the end of line n+3. The damage to the
+active words of line n+3 is never checked, because the check word of line
+n+4 comes after the loss. A jump of the phase error between two line
+averages, or a data tap out of range, is declared in the move window of a
+line, before its active words. A phase step of the input can damage the
+rest of its own line and, when it is shared between two averages, the next
+line, as "Data tap follower" in :doc:`genlock` gives.
 
 Player commands and settings
 ----------------------------
