@@ -366,7 +366,7 @@ release-golden:
 # The second image is the committed seed of this release. FIELD_UPDATE_CONFIG can point
 # at another routed configuration, such as the golden one, to try the bench without it.
 FIELD_UPDATE_CONFIG ?= $(RELEASE_COMMITTED)/top.config
-FIELD_UPDATE_VERSION ?= 00010001
+FIELD_UPDATE_VERSION ?= 00010002
 
 release-update-image:
 	@mkdir -p $(IMAGE_BUILD)

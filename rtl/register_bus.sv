@@ -73,7 +73,7 @@ module register_bus #(
 );
 
     localparam logic [31:0] IDENTIFICATION = 32'h434C5053;
-    localparam logic [31:0] VERSION        = 32'h0001_0001;
+    localparam logic [31:0] VERSION        = 32'h0001_0002;
 
     localparam logic [9:0] ADDRESS_ID             = 10'h000;
     localparam logic [9:0] ADDRESS_VERSION        = 10'h001;

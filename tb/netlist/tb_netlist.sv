@@ -105,7 +105,7 @@ module tb_netlist;
         bridge.send(16'hF5A5);
         bridge.send(16'hC3C3);
         expect_register("IDENTIFICATION", 12'h000, 32'h434C5053);
-        expect_register("VERSION", 12'h001, 32'h00010001);
+        expect_register("VERSION", 12'h001, 32'h00010002);
         expect_register("KEY_GAIN of player 2", 12'h036, 32'd256);
         bridge.send(16'h1010);
         bridge.send(16'hBCDE);

@@ -25,7 +25,7 @@
 
         // Fixed registers
         expect_register(12'h000, 32'h434C5053, "IDENTIFICATION");
-        expect_register(12'h001, 32'h00010001, "VERSION");
+        expect_register(12'h001, 32'h00010002, "VERSION");
         register_read(12'h002, status, got);
         check(got && status[0] && status[8] && status[10] && !status[5],
               $sformatf("STATUS shows link, memory ready and genlock (0x%08x)", status));

@@ -425,7 +425,7 @@ module tb_top #(
         register_read_early();
         check(answered && value == 32'h434C5053, $sformatf("IDENTIFICATION reads 0x434C5053 (0x%08x)", value));
         register_read(12'h001, value, answered);
-        check(answered && value == 32'h00010001, $sformatf("VERSION reads 0x00010001 (0x%08x)", value));
+        check(answered && value == 32'h00010002, $sformatf("VERSION reads 0x00010002 (0x%08x)", value));
         scenario_end("power-up", start_failures);
     endtask
 

@@ -565,7 +565,7 @@ module bridge_tb;
             check(from_card[0] == 16'h2000, "identification header");
             check({from_card[2], from_card[1]} == 32'h434C5053, "identification value");
             check(from_card[3] == 16'h2001, "version header");
-            check({from_card[5], from_card[4]} == 32'h0001_0001, "version value");
+            check({from_card[5], from_card[4]} == 32'h0001_0002, "version value");
         end
         drain_host_input();
         expect_register(STATUS, 32'h0000_0120, 32'h0000_01E0);
