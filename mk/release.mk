@@ -14,7 +14,7 @@ NETLIST_MODELS := $(filter-out %/BB.sv,$(RELEASE_MODELS))
 .PHONY: release release-timing release-seeds release-summary release-crossings release-checks \
 	release-crossings-bad release-reset release-reset-bad endpoint-report release-bitstream release-xcheck \
 	release-xcheck-bad release-netlist release-netlist-bad release-coverage coverage-runs release-selftest \
-	release-golden release-update-image release-images release-field-update
+	release-golden release-previous-image release-update-image release-images release-field-update
 
 FULL_TARGETS += release
 TEST_TARGETS += release-selftest
@@ -363,6 +363,35 @@ release-golden:
 	@ecppack --compress --bootaddr 0x810000 $(GOLDEN_ROUTED)/top.config $(IMAGE_BUILD)/golden.bit
 	@python3 scripts/update_image.py $(IMAGE_BUILD)/golden.bit --inspect
 
+# A card in the field holds release 1.1 (commit 84ebb18) in its second image area. It is rebuilt
+# like the golden image and packed as that release's update image. The record of release 1.1
+# keeps its bitstream's size and the first and last digits of its SHA-256, which the plain
+# pack must match.
+PREVIOUS_COMMIT := 84ebb18
+PREVIOUS_VERSION := 00010001
+PREVIOUS_PLAIN_BYTES := 1265236
+PREVIOUS_PLAIN_SHA256 := ^b9920624[0-9a-f]{49}4f7709c$$
+PREVIOUS_SOURCE := $(IMAGE_BUILD)/previous_source
+PREVIOUS_ROUTED := $(PREVIOUS_SOURCE)/build/release/pnr/seed1
+
+release-previous-image:
+	@mkdir -p $(PREVIOUS_SOURCE)
+	@echo "release: exporting commit $(PREVIOUS_COMMIT) and running its place and route of seed 1"
+	@find $(PREVIOUS_SOURCE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	@git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS_SOURCE)
+	@$(MAKE) --no-print-directory -C $(PREVIOUS_SOURCE) release-seeds RELEASE_SEEDS=1 BUILD=build
+	@[ "$$(cat $(PREVIOUS_ROUTED)/status 2>/dev/null)" = 0 ] || { echo "release: FAIL the previous release's seed did not route"; exit 1; }
+	@version=$(call version_of,$(PREVIOUS_SOURCE)/rtl/register_bus.sv); [ "$$version" = $(PREVIOUS_VERSION) ] \
+		|| { echo "release: FAIL the previous release's sources give VERSION $$version"; exit 1; }
+	@ecppack --compress $(PREVIOUS_ROUTED)/top.config $(IMAGE_BUILD)/previous_plain.bit
+	@digest=$$(sha256sum $(IMAGE_BUILD)/previous_plain.bit | cut -d' ' -f1); \
+	echo "release: the previous release packs to $$(stat -c %s $(IMAGE_BUILD)/previous_plain.bit) bytes, SHA-256 $$digest"; \
+	[ "$$(stat -c %s $(IMAGE_BUILD)/previous_plain.bit)" = $(PREVIOUS_PLAIN_BYTES) ] && echo "$$digest" | grep -Eq '$(PREVIOUS_PLAIN_SHA256)' \
+		|| { echo "release: FAIL the rebuilt previous release does not pack to release 1.1's bitstream"; exit 1; }
+	@echo "release: the rebuild packs to release 1.1's $(PREVIOUS_PLAIN_BYTES)-byte bitstream"
+	@ecppack --compress --bootaddr 0x000000 $(PREVIOUS_ROUTED)/top.config $(IMAGE_BUILD)/previous.bit
+	@python3 scripts/update_image.py $(IMAGE_BUILD)/previous.bit --inspect
+
 # The second image is the committed seed of this release. FIELD_UPDATE_CONFIG can point
 # at another routed configuration, such as the golden one, to try the bench without it.
 FIELD_UPDATE_CONFIG ?= $(RELEASE_COMMITTED)/top.config
@@ -377,13 +406,22 @@ release-update-image:
 	@ecppack --compress --bootaddr 0x000000 $(FIELD_UPDATE_CONFIG) $(IMAGE_BUILD)/update.bit
 	@python3 scripts/update_image.py $(IMAGE_BUILD)/update.bit --inspect
 
-# Write the whole flash, check it against the flash map and catch its planted faults
-release-images: release-golden release-update-image
+# Write the whole flash, check it against the flash map and catch its planted faults. Then
+# write the flash of a card that runs the previous release, and the flash that updating it leaves.
+release-images: release-golden release-previous-image release-update-image
 	$(call flash_image_check,$(IMAGE_BUILD)/golden.bit,$(IMAGE_BUILD)/update.bit,$(IMAGE_BUILD))
+	@echo "release: writing the flash of a card that runs the previous release"
+	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/previous.bit --flash-image $(IMAGE_BUILD)/golden.bit -o $(IMAGE_BUILD)/field.bin
+	@set -o pipefail; python3 $(FLASH_TOOL) $(IMAGE_BUILD)/previous.bit --check-flash $(IMAGE_BUILD)/field.bin \
+		--golden $(IMAGE_BUILD)/golden.bit | tee $(IMAGE_BUILD)/field_check.log
+	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --flash-image $(IMAGE_BUILD)/golden.bit \
+		--previous $(IMAGE_BUILD)/previous.bit -o $(IMAGE_BUILD)/field_updated.bin
 
-# Write the second image through the flash writer from a card that holds the golden image,
-# one case a run, three at a time by default
-FIELD_UPDATE_CASES := complete erase program record reload
+# Write the second image through the flash writer, one case a run, three at a time by default.
+# The first cases start from a card that holds the golden image alone, the over cases from a
+# card that runs the previous release.
+FIELD_UPDATE_CASES := complete erase program record reload \
+	over_complete over_erase over_program over_record over_reload
 FIELD_UPDATE_BUILD := $(abspath $(IMAGE_BUILD))/bench
 FIELD_UPDATE_JOBS ?= 3
 
@@ -392,11 +430,17 @@ release-field-update: release-images $(FLASH_BUILD)/unit/flash_tb
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/golden.bit --factory -o $(FIELD_UPDATE_BUILD)/factory.bin
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --reload -o $(FIELD_UPDATE_BUILD)/sequence.txt
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --boot -o $(FIELD_UPDATE_BUILD)/boot.txt
+	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/previous.bit --boot -o $(FIELD_UPDATE_BUILD)/boot_previous.txt
 	@echo "release: running the field update bench, cases $(FIELD_UPDATE_CASES)"
 	@printf '%s\n' $(FIELD_UPDATE_CASES) | xargs -P $(FIELD_UPDATE_JOBS) -I{} sh -c 'start=$$(date +%s); \
-		$(FLASH_BUILD)/unit/flash_tb +whole_image={} +limit_ms=30000 +factory=$(FIELD_UPDATE_BUILD)/factory.bin \
+		case {} in \
+		over_*) start_flash=$(abspath $(IMAGE_BUILD))/field.bin; final_flash=$(abspath $(IMAGE_BUILD))/field_updated.bin; \
+			previous_inputs="+image_p=$(abspath $(IMAGE_BUILD))/previous.bit +boot_p=$(FIELD_UPDATE_BUILD)/boot_previous.txt";; \
+		*) start_flash=$(FIELD_UPDATE_BUILD)/factory.bin; final_flash=$(abspath $(IMAGE_BUILD))/flash.bin; previous_inputs="";; \
+		esac; \
+		$(FLASH_BUILD)/unit/flash_tb +whole_image={} +limit_ms=30000 +factory=$$start_flash $$previous_inputs \
 		+image_a=$(abspath $(IMAGE_BUILD))/update.bit +sequence_a=$(FIELD_UPDATE_BUILD)/sequence.txt \
-		+boot_a=$(FIELD_UPDATE_BUILD)/boot.txt +flash_image=$(abspath $(IMAGE_BUILD))/flash.bin \
+		+boot_a=$(FIELD_UPDATE_BUILD)/boot.txt +flash_image=$$final_flash \
 		> $(FIELD_UPDATE_BUILD)/{}.log 2>&1; \
 		echo "release: field update case {} took $$(( $$(date +%s) - start )) s, $$(grep -E "^[0-9]+ passed" $(FIELD_UPDATE_BUILD)/{}.log || echo "no tally")"'
 	@failed=""; for name in $(FIELD_UPDATE_CASES); do \

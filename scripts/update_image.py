@@ -379,6 +379,22 @@ def whole_flash(golden, image):
     return flash
 
 
+# Flash of a card that held PREVIOUS after the update sequence has written IMAGE over it. Bytes
+# of PREVIOUS beyond the blocks that the update erases stay in the flash.
+def updated_flash(golden, previous, image):
+    flash = whole_flash(golden, previous)
+    flash[RECORD_ADDRESS:RECORD_ADDRESS + 0x1000] = b"\xff" * 0x1000
+    erase_end = BOOT_ADDRESS + -(-(IMAGE_ADDRESS + len(image) - BOOT_ADDRESS) // BLOCK_BYTES) * BLOCK_BYTES
+    flash[BOOT_ADDRESS:erase_end] = b"\xff" * (erase_end - BOOT_ADDRESS)
+    record = boot_record(image, IMAGE_ADDRESS)
+    flash[IMAGE_ADDRESS:IMAGE_ADDRESS + len(image)] = image
+    flash[RECORD_ADDRESS:RECORD_ADDRESS + len(record)] = record
+    remaining = sum(value != 0xFF for value in flash[erase_end:JUMP_TABLE_BLOCK])
+    print(f"update_image: update over the previous image erases {BOOT_ADDRESS:#08x} to {erase_end - 1:#08x}, "
+          f"{remaining} bytes of the previous image stay beyond it")
+    return flash
+
+
 # Byte ranges of the flash map with their contents, None for erased
 def flash_map(golden, image):
     record = boot_record(image, IMAGE_ADDRESS)
@@ -486,12 +502,17 @@ def main():
                       help="check FLASH against the flash map with IMAGE and the --golden bitstream")
     mode.add_argument("--inspect", action="store_true", help="check the bitstream and print what it holds")
     parser.add_argument("--golden", help="golden bitstream for --check-flash")
+    parser.add_argument("--previous", metavar="IMAGE",
+                        help="with --flash-image, start from a card that holds this second image and write "
+                             "the flash that the update leaves")
     parser.add_argument("--reload", action="store_true", help="start a reload after the update")
     arguments = parser.parse_args()
     if arguments.output is None and not (arguments.check_flash or arguments.inspect):
         parser.error("-o is required")
     if arguments.check_flash and not arguments.golden:
         parser.error("--check-flash needs --golden")
+    if arguments.previous and not arguments.flash_image:
+        parser.error("--previous needs --flash-image")
 
     image = read_file(arguments.image)
     if not image:
@@ -519,6 +540,13 @@ def main():
     if arguments.flash_image or arguments.check_flash:
         golden = read_file(arguments.flash_image or arguments.golden)
         read_bitstream(golden, BOOT_ADDRESS)
+        if arguments.flash_image and arguments.previous:
+            previous = read_file(arguments.previous)
+            read_bitstream(previous, 0x000000, full_device=not arguments.short)
+            if IMAGE_ADDRESS + len(previous) > JUMP_TABLE_BLOCK:
+                sys.exit("update_image: the previous image reaches the jump table block")
+            write_flash(updated_flash(golden, previous, image), arguments.output)
+            return
         if arguments.flash_image:
             write_flash(whole_flash(golden, image), arguments.output)
             return

@@ -4,8 +4,10 @@ Field update
 The card keeps two bitstreams in its 128 Mbit configuration flash. The golden
 image sits at the bottom, is written when the card is built, and is what the
 ECP5 loads at every power-on. It is release 1.0 (VERSION reads 0x00010000),
-rebuilt from its own sources. The second image is release 1.1 (VERSION reads
-0x00010001), which adds the chroma-key source. It sits above the golden image
+rebuilt from its own sources. The second image is release 1.2 (VERSION reads
+0x00010002). Cards in the field hold release 1.1 (VERSION reads 0x00010001),
+which added the chroma-key source, as their second image, and release 1.2 is
+written over it. The second image sits above the golden image
 and is the only bitstream that you write in the field, through the flash
 writer registers (FLASH_COMMAND, FLASH_ADDRESS, FLASH_BOUNDARY, FLASH_RELOAD
 and FLASH_PAGE in "Host interface and register map"). A short boot record,
@@ -109,7 +111,8 @@ address 0 ("Invalid offset: 0x0").
 Building the images
 -------------------
 
-The release builds both images and the whole flash contents:
+The release builds the golden image, the update image of this release, the
+update image of the previous release and the flash contents:
 
 .. code-block:: sh
 
@@ -127,9 +130,16 @@ This step runs the following, and you can run each command by hand:
    0x00010000.
 #. It packs the golden image with the boot address of the second image area:
    ``ecppack --compress --bootaddr 0x810000``.
+#. It rebuilds release 1.1 (commit 84ebb18) in the same way, in its own
+   export and with that tree's own ``make release-seeds`` on seed 1. It
+   checks that the exported register bus gives VERSION 0x00010001 and that
+   the plain pack is release 1.1's bitstream of 1,265,236 bytes, whose
+   SHA-256 starts with b9920624 and ends with 4f7709c. It then packs the
+   image that cards in the field hold (``previous.bit``) with
+   ``ecppack --compress --bootaddr 0x000000``.
 #. It packs the second image from seed 1 of this release's own place and
    route: ``ecppack --compress --bootaddr 0x000000``, after checking that
-   the register bus gives VERSION 0x00010001. This file (``update.bit``) is
+   the register bus gives VERSION 0x00010002. This file (``update.bit``) is
    the one that the host loads.
 #. It writes the whole flash (``flash.bin``) and checks it against the flash
    map, range by range:
@@ -142,6 +152,18 @@ This step runs the following, and you can run each command by hand:
 #. It plants four faults and expects the check to refuse each one: the second
    image one page early, the golden image at address 0, a corrupted second
    image and a golden image packed without the boot address.
+#. It writes and checks the flash of a card that runs release 1.1, and the
+   flash that an update to this release leaves on that card:
+
+   .. code-block:: sh
+
+      scripts/update_image.py previous.bit --flash-image golden.bit -o field.bin
+      scripts/update_image.py previous.bit --check-flash field.bin --golden golden.bit
+      scripts/update_image.py update.bit --flash-image golden.bit --previous previous.bit -o field_updated.bin
+
+   The update erases only the 64 KB blocks that the new image needs, so
+   bytes of the old image beyond them stay in the flash. The boot record
+   gives the length of the new image, so nothing reads them.
 
 Program ``flash.bin`` with a flash programmer when the card is built.
 ``scripts/update_image.py golden.bit --factory -o factory.bin`` writes the
@@ -151,15 +173,18 @@ The outputs are in ``build/release/images``:
 
 .. table:: Image files
 
-   ==================  ================================================================
-   File                Contents
-   ==================  ================================================================
-   ``golden.bit``      Release 1.0, boot address 0x810000
-   ``update.bit``      This release, boot address 0x000000, for the host to load
-   ``flash.bin``       The whole 16 MB flash: golden image, boot record, second image
-                       and jump table
-   ``check.log``       The flash map check, one line a range
-   ==================  ================================================================
+   ======================  ================================================================
+   File                    Contents
+   ======================  ================================================================
+   ``golden.bit``          Release 1.0, boot address 0x810000
+   ``update.bit``          This release, boot address 0x000000, for the host to load
+   ``previous.bit``        Release 1.1, boot address 0x000000, as cards in the field hold it
+   ``flash.bin``           The whole 16 MB flash: golden image, boot record, second image
+                           and jump table
+   ``field.bin``           The flash of a card that runs release 1.1
+   ``field_updated.bin``   The flash of that card after the update to this release
+   ``check.log``           The flash map check, one line a range
+   ======================  ================================================================
 
 ``ecppack`` refuses a boot address that is not a multiple of 64 KB. The boot
 address adds one byte to the release 1.0 bitstream, because control register
@@ -345,6 +370,28 @@ blocks takes at most 40 s to erase and 15 s to program. Shifting the pages
 out and back takes another 1.3 s at 15.6 MHz. The time spent in the bridge and in the host's USB
 stack is not included.
 
+Updating a card that runs release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A card in the field runs release 1.1 from its second image area, and you load
+release 1.2 over it with the same two sequences:
+
+.. code-block:: sh
+
+   scripts/update_image.py update.bit --reload -o update.txt
+   scripts/update_image.py update.bit --boot -o boot.txt
+
+You can send ``update.txt`` while release 1.1 runs, because its flash writer
+and register addresses are those of release 1.2. The Invalidate step erases
+the boot record of release 1.1 before the first byte of its image changes.
+From then on the boot check refuses the second image, and every power-on
+stays on the golden image until the new record has been written. The reload
+at the end of ``update.txt`` starts from release 1.1, whose reload goes to
+0x000000, so the card comes up on the golden image. Send ``boot.txt`` from
+there to start release 1.2, which then reads VERSION 0x00010002. A power
+cycle also brings the card up on the golden image, and ``boot.txt`` then
+starts release 1.2 in the same way.
+
 When a step fails
 ~~~~~~~~~~~~~~~~~
 
@@ -418,25 +465,37 @@ flash image check of section "Building the images" on the small design with
 its four planted faults.
 
 ``make release-field-update`` runs the same testbench on the release's own
-images, outside CI. The flash starts as the factory contents of the golden
-image, the host writes ``update.bit`` through the writer, and after every
-complete update the whole flash is compared byte for byte with ``flash.bin``.
-The cases run as five simulations, three at a time:
+images, outside CI. The host writes ``update.bit`` through the writer onto one
+of two flashes. In the first five cases the flash starts as the factory
+contents of the golden image, and after every complete update the whole flash
+is compared byte for byte with ``flash.bin``. In the five ``over`` cases it
+starts as ``field.bin``, a card that holds release 1.1 (``previous.bit``) and
+its boot record, and the testbench first runs the boot check of release 1.1
+from the golden image and checks that release 1.1 loads. The update then runs
+from release 1.1, and the whole flash is compared with ``field_updated.bin``.
+The testbench protects only the golden area and the jump table block, so the
+update may change every byte of release 1.1. The cases run as ten
+simulations, three at a time:
 
 .. table:: Field update cases on the release images
 
-   ============  ======================================================================
-   Case          Tests
-   ============  ======================================================================
-   complete      Complete update, reload from the second image, reload refused during
-                 an erase and a page program and taken once idle, corrupted image,
-                 retry
-   erase         Memory reset 800 clocks into the third block erase, then a retry
-   program       Memory reset 5,000 clocks into the 1,000th page program, then a retry
-   record        Host stops before the boot record, then a retry
-   reload        Host stops after the boot record, before the reload, then the boot
-                 check
-   ============  ======================================================================
+   ==============  ======================================================================
+   Case            Tests
+   ==============  ======================================================================
+   complete        Complete update, reload from the second image, reload refused during
+                   an erase and a page program and taken once idle, corrupted image,
+                   retry
+   erase           Memory reset 800 clocks into the third block erase, then a retry
+   program         Memory reset 5,000 clocks into the 1,000th page program, then a retry
+   record          Host stops before the boot record, then a retry
+   reload          Host stops after the boot record, before the reload, then the boot
+                   check
+   over_complete   As complete, over release 1.1
+   over_erase      As erase, over release 1.1
+   over_program    As program, over release 1.1
+   over_record     As record, over release 1.1
+   over_reload     As reload, over release 1.1
+   ==============  ======================================================================
 
 .. table:: Field update tests (run record "Field update runs")
 

@@ -158,7 +158,8 @@ module flash_tb;
     endtask
 
     // Factory contents: golden image and jump table, with a pattern just below the boundary
-    // on the short images. The release images leave it out to compare the whole flash.
+    // on the short images. The release images leave it out to compare the whole flash. A card
+    // from the field also holds a boot record and a second image, which the update may change.
     bit guard_pattern = 1'b1;
     byte unsigned factory_bytes [FLASH_BYTES];
     byte unsigned protected_bytes [int];
@@ -181,14 +182,18 @@ module flash_tb;
         chip.memory.delete();
         protected_bytes.delete();
         for (int location = 0; location < FLASH_BYTES; location++)
-            if (factory_bytes[location] != 8'hFF)
-                protected_bytes[location] = factory_bytes[location];
+            if (factory_bytes[location] != 8'hFF) begin
+                chip.memory[location] = factory_bytes[location];
+                if (location < int'(BOUNDARY) || location >= JUMP_BLOCK)
+                    protected_bytes[location] = factory_bytes[location];
+            end
         if (guard_pattern)
-            for (int location = 'h7F_0000; location < 'h80_0000; location++)
+            for (int location = 'h7F_0000; location < 'h80_0000; location++) begin
                 protected_bytes[location] = pattern_byte(location);
-        foreach (protected_bytes[location])
-            chip.memory[location] = protected_bytes[location];
-        $display("loaded factory image %s, %0d protected bytes", path, protected_bytes.size());
+                chip.memory[location]     = pattern_byte(location);
+            end
+        $display("loaded factory image %s, %0d protected bytes, %0d bytes above the boundary", path,
+                 protected_bytes.size(), chip.memory.size() - protected_bytes.size());
     endtask
 
     // Count changed bytes below the boundary and in the jump table block
@@ -704,6 +709,24 @@ module flash_tb;
         end_test();
     endtask
 
+    // A card from the field runs its second image after the boot check
+    task automatic test_field_card(input string name);
+        logic completed;
+        begin_test($sformatf("card from the field holds image %s and boots it", name));
+        clear_model_counts();
+        check(record_valid(), "no valid boot record");
+        check(boot_choice() == IMAGE_ADDRESS, "boot record does not start the second image");
+        check(image_mismatches(name) == 0, $sformatf("%0d image bytes differ", image_mismatches(name)));
+        run_sequence({"boot ", name}, RUN_COMPLETE, "", 0, 0, 0, completed);
+        check(completed, "boot check did not complete");
+        check_loaded(BOOT_ADDRESS, "after the boot check");
+        check_signature(name);
+        check(configuration.boot_address == 0, "second image does not return to address 0");
+        check(golden_damage() == 0, "golden area changed");
+        check_model_clean(0);
+        end_test();
+    endtask
+
     task automatic test_jump_table_refused();
         logic [31:0] status;
         int          selects_before;
@@ -961,6 +984,7 @@ module flash_tb;
                 "corrupted":         test_corrupted(name);
                 "stopped":           test_stopped_before_reload(name);
                 "boot":              test_boot_sequence(name);
+                "field":             test_field_card(name);
                 "after":             test_after_interruption(name, 1'b1);
                 "after_complete":    test_after_interruption(name, 1'b0);
                 "interrupted": begin
@@ -1040,13 +1064,20 @@ module flash_tb;
         "boot A"
     };
 
-    // The release's own second image, one case a run because each update takes minutes
+    // The release's own second image, one case a run because each update takes minutes. The
+    // over cases start from a card that runs the previous release (image P) and update it from there.
     string whole_plans [string][$] = '{
-        "complete": '{"power_on", "complete U", "return", "reload_busy", "return", "corrupted U", "complete U"},
-        "erase":    '{"power_on", "interrupted U erase", "after U", "complete U"},
-        "program":  '{"power_on", "interrupted U program", "after U", "complete U"},
-        "record":   '{"power_on", "interrupted U before_record", "after_complete U", "complete U"},
-        "reload":   '{"power_on", "stopped U", "boot U"}
+        "complete":      '{"power_on", "complete U", "return", "reload_busy", "return", "corrupted U", "complete U"},
+        "erase":         '{"power_on", "interrupted U erase", "after U", "complete U"},
+        "program":       '{"power_on", "interrupted U program", "after U", "complete U"},
+        "record":        '{"power_on", "interrupted U before_record", "after_complete U", "complete U"},
+        "reload":        '{"power_on", "stopped U", "boot U"},
+        "over_complete": '{"power_on", "field P", "complete U", "return", "reload_busy", "return", "corrupted U",
+                           "complete U"},
+        "over_erase":    '{"power_on", "field P", "interrupted U erase", "after U", "complete U"},
+        "over_program":  '{"power_on", "field P", "interrupted U program", "after U", "complete U"},
+        "over_record":   '{"power_on", "field P", "interrupted U before_record", "after_complete U", "complete U"},
+        "over_reload":   '{"power_on", "field P", "stopped U", "boot U"}
     };
 
     initial begin
@@ -1077,6 +1108,12 @@ module flash_tb;
             if (!whole_plans.exists(name))
                 $fatal(1, "unknown whole image case %s", name);
             load_inputs("U", "a");
+            if (name.substr(0, 4) == "over_") begin
+                if (!$value$plusargs("image_p=%s", path)) $fatal(1, "+image_p= missing");
+                load_image("P", path);
+                if (!$value$plusargs("boot_p=%s", path)) $fatal(1, "+boot_p= missing");
+                load_sequence("boot P", path);
+            end
             run_plan(whole_plans[name]);
         end else begin
             load_inputs("A", "a");
