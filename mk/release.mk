@@ -448,3 +448,14 @@ release-field-update: release-images $(FLASH_BUILD)/unit/flash_tb
 	if [ -n "$$failed" ]; then echo "release: FAIL field update cases:$$failed"; \
 		grep -h "^FAILED" $(addprefix $(FIELD_UPDATE_BUILD)/,$(addsuffix .log,$(FIELD_UPDATE_CASES))) | head -20; exit 1; fi
 	@echo "release: every field update case passed"
+	@echo "release: field update bench on a card from the field with one bit of its boot record inverted"
+	@python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[0x800008] ^= 0x01; \
+		open(sys.argv[2], 'wb').write(data)" $(IMAGE_BUILD)/field.bin $(FIELD_UPDATE_BUILD)/field_bad_record.bin
+	@$(FLASH_BUILD)/unit/flash_tb +whole_image=over_reload +limit_ms=30000 +stop_after_failure \
+		+factory=$(FIELD_UPDATE_BUILD)/field_bad_record.bin +image_p=$(abspath $(IMAGE_BUILD))/previous.bit \
+		+boot_p=$(FIELD_UPDATE_BUILD)/boot_previous.txt +image_a=$(abspath $(IMAGE_BUILD))/update.bit \
+		+sequence_a=$(FIELD_UPDATE_BUILD)/sequence.txt +boot_a=$(FIELD_UPDATE_BUILD)/boot.txt \
+		> $(FIELD_UPDATE_BUILD)/bad_record.log 2>&1 || true
+	@grep -q "^FAILED card from the field holds image P and boots it: no valid boot record" $(FIELD_UPDATE_BUILD)/bad_record.log \
+		|| { echo "release: FAIL the damaged boot record of the field card was not reported"; exit 1; }
+	@echo "release: caught: $$(grep -m1 '^FAILED card from the field' $(FIELD_UPDATE_BUILD)/bad_record.log)"

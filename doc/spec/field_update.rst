@@ -505,6 +505,10 @@ simulations, three at a time:
    Boundary register                                 FLASH_BOUNDARY reads 0x800000                 pass
    Power-on boots the golden image                   Golden image loaded, boot address 0x810000,   pass
                                                      FLASH_RELOAD reads 0
+   Card from the field boots release 1.1             Valid record of release 1.1, image bytes      pass
+                                                     equal to ``previous.bit``, the boot check
+                                                     starts it (signature of the file), which
+                                                     points back at 0. Over cases only
    Jump table block refused                          Program at 0xFF0000, 0xFFFF00 and 0xFFFFFF,   pass
                                                      erase 4 KB, 32 KB and 64 KB in the block,
                                                      each behind a write enable: refused, never
@@ -515,8 +519,12 @@ simulations, three at a time:
                                                      refused during it, bit 3 set after it
    Complete update                                   Image bytes, valid record, reload boots the   pass
                                                      second image (signature of the file), which
-                                                     points back at 0, whole flash equal to the
-                                                     flash image on the release images
+                                                     points back at 0, whole flash equal to
+                                                     ``flash.bin`` or, over release 1.1, to
+                                                     ``field_updated.bin`` on the release images.
+                                                     Over release 1.1 the reload at the end runs
+                                                     from release 1.1 and loads the golden image,
+                                                     and the boot check then starts the update
    Reload from the second image                      Golden image loaded without the jump table    pass
    Reload refused while the flash is busy            Key refused during a block erase and during   pass
                                                      a page program, no pulse, then taken after
@@ -567,4 +575,7 @@ four-state run of the card), the real ECP5 configuration logic, the meaning
 of any configuration bit other than the boot address, the delay of the SPI
 clock through ``USRMCLK`` and the board, the flash's real timing, flashes with
 4-byte addresses, a power loss in the middle of a page program, and any test
-on hardware.
+on hardware. The testbench runs the flash writer of this release whichever
+image the configuration model has loaded. Release 1.1 has the same writer
+source, while the writer of the golden image (release 1.0) registers its
+opcode flags at another point and is not simulated.
