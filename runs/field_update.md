@@ -2,6 +2,120 @@
 
 The flash writer (`rtl/flash_writer.sv`) was run through its register ports in Verilator 5.046 against the flash model in `tb/unit/flash`, with register sequences written by `scripts/update_image.py`. The bitstream figures come from `ecppack` and `ecpmulti` (Project Trellis 1.4-12-ge821bcb) on the routed whole card, seed 1, from the `top` snapshot in the build folder.
 
+## Release 1.2 update over release 1.1 (commits 7928cf1 to 1b4cc85)
+
+Three place-and-route runs went side by side on seed 1: `make release-golden` (commit 4016f43),
+`make release-previous-image` (commit 84ebb18, release 1.1) and `make release-seeds RELEASE_SEEDS=1`
+on the RTL of commit 7928cf1, which is main after release 1.1 with VERSION 0x00010002. Then
+`make release-images release-field-update RELEASE_SEEDS=1` ran with the testbench built by
+Verilator at `-j 1` (`FLASH_VERILATOR` given on the command line), three cases at a time. Tools
+were Yosys 0.69, nextpnr-ecp5 0.11.1, `ecppack` 1.4-12-ge821bcb and Verilator 5.046, at a load
+average of 3 to 5.
+
+### Images
+
+| Image | Commit | Logic cells | Place and route | Plain pack | Result |
+|---|---|---|---|---|---|
+| Golden, release 1.0 | 4016f43 | 50,835 | 725 s | 1,259,363 bytes | SHA-256 equal to release 1.0's |
+| Field card, release 1.1 | 84ebb18 | 50,918 | 606 s | 1,265,236 bytes | size and recorded SHA-256 digits equal to release 1.1's |
+| Update, release 1.2 | 7928cf1 | 51,081 | 620 s | | 1,266,438 bytes with boot address 0 |
+
+```
+release: the previous release packs to 1265236 bytes, SHA-256 b9920624430f22788a1164fc7c2f57b9397a93cfea1c55f4879244aa14f7709c
+release: the rebuild packs to release 1.1's 1265236-byte bitstream
+update_image: image at 0x810100 to 0x944f53, 20 blocks of 64 KB, 4943 pages
+update_image: image CRC-32 0x52053725, boot record 434c50550100000000018100544e130025370552a471337a
+update_image: image at 0x810100 to 0x945405, 20 blocks of 64 KB, 4948 pages
+update_image: image CRC-32 0x85042eb4, boot record 434c5055010000000001810006531300b42e048519109e7c
+```
+
+The rebuilt release 1.1 is byte for byte release 1.1's bitstream as far as the records show. The
+record of the release run keeps the size and 15 of the 64 digits of the SHA-256 (b9920624 at the
+start, 4f7709c at the end), and both match. Its update image (boot address 0) ends at 0x944f53 with
+CRC-32 0x52053725, which are the figures of the release 1.1 flash image. Its clock figures on seed 1
+equal those of release 1.1 (memory clock 138.97 MHz, pixel clock 94.03 MHz).
+
+The release 1.2 card meets every clock on seed 1 with no hold violation. Its memory clock keeps
+1.8%, against 11.2% for release 1.1 on the same seed, and the other seeds were not run.
+
+| Clock | Target (MHz) | Release 1.1, seed 1 | Release 1.2, seed 1 |
+|---|---|---|---|
+| `memory_clk` | 125.00 | 138.97 | 127.28 |
+| `decode_clk` | 90.00 | 104.13 | 104.61 |
+| `pixel_clk` | 74.25 | 94.03 | 83.71 |
+| `left_sclk` | 148.50 | 256.67 | 262.88 |
+| `right_sclk` | 148.50 | 203.29 | 175.50 |
+| `bridge_clk_global` | 100.00 | 152.28 | 124.49 |
+
+![Release 1.2 card, seed 1, commit 7928cf1](field_update_1_2_seed1.png)
+
+The flash of the field card (`field.bin`, golden image, release 1.1 and its record) passed every
+range of the flash map check. The update erases 0x810000 to 0x94ffff, which covers all of release
+1.1, so `field_updated.bin` equals `flash.bin`. The flash image check caught its four planted faults
+again.
+
+### Field update bench
+
+| Case | Starts from | Tests | Simulated | Wall time |
+|---|---|---|---|---|
+| complete | golden image only | 8 passed | 4 s | 616 s |
+| erase | golden image only | 7 passed | 2 s | 288 s |
+| program | golden image only | 7 passed | 2 s | 308 s |
+| record | golden image only | 7 passed | 4 s | 607 s |
+| reload | golden image only | 4 passed | 3 s | 410 s |
+| over_complete | release 1.1 | 9 passed | 6 s | 964 s |
+| over_erase | release 1.1 | 8 passed | 3 s | 444 s |
+| over_program | release 1.1 | 8 passed | 3 s | 524 s |
+| over_record | release 1.1 | 8 passed | 5 s | 764 s |
+| over_reload | release 1.1 | 5 passed | 3 s | 506 s |
+
+The whole step took 32 min 42 s. Every over case first ran the boot check of release 1.1 from the
+golden image and loaded release 1.1 (signature of `previous.bit`). After every complete update the
+whole flash equalled `field_updated.bin` (0 bytes differ), the reload from release 1.1 loaded the
+golden image and the boot check then loaded release 1.2. A memory reset in the third block erase and
+in the 1,000th page program, a host that stopped before the boot record and one that stopped after
+it each left a card that loaded the golden image at the next power cycle, and each retry booted
+release 1.2. The corrupted image fell back to the golden image:
+
+```
+       bit 4 of the flash byte at 8aaa83 inverted
+       sequence boot U stops at line 165744 in step check-image
+       configuration: CRC-16 of frame 7731 at 8aa97d is 33fe, stored d59b, reading the jump table
+       memory reset 5000 clocks into opcode 02, line 70142
+       configuration: CRC-16 of frame 3242 at 84e72b is 2285, stored ffff, reading the jump table
+release: every field update case passed
+```
+
+### Planted faults
+
+| Planted fault | Result |
+|---|---|
+| SHA-256 of release 1.1 expected to end in 4f7709d | `release: FAIL the rebuilt previous release does not pack to release 1.1's bitstream` |
+| Release 1.1 expected at 1,265,237 bytes | the same message |
+| Release 1.1 expected to give VERSION 0x00010002 | `release: FAIL the previous release's sources give VERSION 00010001` |
+| Update image expected to give VERSION 0x00010001 | `release: FAIL the sources give VERSION 00010002, the second image must give 00010001` |
+| One bit of the field card's boot record inverted (now part of `make release-field-update`) | `FAILED card from the field holds image P and boots it: no valid boot record`, 30 s |
+
+The first four were given on the command line (`PREVIOUS_PLAIN_SHA256`, `PREVIOUS_PLAIN_BYTES`,
+`PREVIOUS_VERSION`, `FIELD_UPDATE_VERSION`).
+
+### CI targets
+
+`make flash-test` gave 40 passed, 0 failed in 2 min 31 s with the testbench that now loads a card
+from the field, and `make flash-image-test` passed in 8 s. The six faults of
+`make flash-test-planted` were each caught at their named test, run two at a time in 5 min 1 s.
+
+### Not run
+
+The full `make release` was not run, and the release 1.2 card was routed on seed 1 only. Its RTL is
+main after release 1.1, without the input link changes of release 1.2, so its image and clock
+figures will change. VERSION 0x00010002 is checked in the register bus source of the image, and the
+bench checks that the bytes loaded are those of `update.bit`; no simulation reads VERSION from the
+routed image. The identity of the rebuilt release 1.1 rests on its size, 15 digits of its SHA-256
+and the CRC-32 of its update image, because the full SHA-256 of release 1.1 was not recorded. The
+bench runs this release's flash writer whichever image is loaded (the writer source of release 1.1
+is the same, that of release 1.0 was not simulated), and no image was loaded into a device.
+
 ## Release 1.1 update image in the release bench (commit 4a26912)
 
 `make release-golden`, then `make release-images release-field-update FIELD_UPDATE_JOBS=2
