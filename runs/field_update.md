@@ -104,6 +104,10 @@ The first four were given on the command line (`PREVIOUS_PLAIN_SHA256`, `PREVIOU
 `make flash-test` gave 40 passed, 0 failed in 2 min 31 s with the testbench that now loads a card
 from the field, and `make flash-image-test` passed in 8 s. The six faults of
 `make flash-test-planted` were each caught at their named test, run two at a time in 5 min 1 s.
+The benches that read VERSION expect 0x00010002 and pass with it: `make bridge-test` gave 16 passed,
+and the top-level testbench (CI build, seed 1) gave 6 passed in group `play` and 9 passed in group
+`coverage`, each showing `VERSION reads 0x00010002`. The rest of `make tbtop-test` and the netlist
+smoke test, which also reads VERSION, were not run.
 
 ### Not run
 
