@@ -426,6 +426,7 @@ FIELD_UPDATE_BUILD := $(abspath $(IMAGE_BUILD))/bench
 FIELD_UPDATE_JOBS ?= 3
 
 release-field-update: release-images $(FLASH_BUILD)/unit/flash_tb
+	@test -n "$(strip $(FIELD_UPDATE_CASES))" || { echo "release: FAIL no field update case given"; exit 1; }
 	@mkdir -p $(FIELD_UPDATE_BUILD)
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/golden.bit --factory -o $(FIELD_UPDATE_BUILD)/factory.bin
 	@python3 $(FLASH_TOOL) $(IMAGE_BUILD)/update.bit --reload -o $(FIELD_UPDATE_BUILD)/sequence.txt
