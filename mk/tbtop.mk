@@ -27,8 +27,9 @@ TBTOP_VERILATOR = verilator --binary --timing -j $(TBTOP_BUILD_JOBS) -O2 --times
 .PHONY: tbtop-test tbtop-full tbtop-acceptance tbtop-force
 tbtop-force:
 
-# The CI groups and the case groups share one build and run side by side
-TEST_TARGETS += tbtop-test+tbtop-cases
+# The CI groups and the case groups share one build and run side by side, and the
+# planted copy of the RTL builds beside them
+TEST_TARGETS += tbtop-test+tbtop-cases+tbtop-planted
 # tbtop-full and tbtop-acceptance run within the release target
 
 # Model libraries, built in this area with the model's own makefile
@@ -102,9 +103,7 @@ $(TBTOP_BUILD)/full/tb_top: $(TBTOP_BUILD)/full/inputs.sha256
 TBTOP_GROUPS := play resets_bd resets_mp resets_first link cueloop
 TBTOP_DELAY_SEEDS := 2 3
 TBTOP_PLANTS := scoreboard:play:1:playback.*link.0.bit-exact.*FAILED memory:bringup:2:SDRAM.holds.the.image.*FAILED \
-	resetport:bringup:3:transfer.in.reset..bridge.bus.active holdover:link:14:link.0.bit-exact.through.the.pull.*FAILED \
-	flush:play:31:assertion..lane.flush.with spacing:bringup:32:assertion..register.writes \
-	queue:cases_commands:33:assertion..register.bus.command.queue
+	resetport:bringup:3:transfer.in.reset..bridge.bus.active holdover:link:14:link.0.bit-exact.through.the.pull.*FAILED
 
 # TBTOP_FLAVOUR=cifast runs the same scenario on the fast models, with its logs in
 # their own folder, to compare the two
@@ -203,6 +202,8 @@ TEST_TARGETS += tbtop-links
 TBTOP_CASES := chroma cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported
 # The first point of the re-phase group: the same first active line cut after its first samples
 TBTOP_CASES += rephase_first
+# Register writes, the command queue, a commit and a lane flush at their limits
+TBTOP_CASES += limits
 TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate chroma_links
 # Re-phases placed at the first, a middle and the last active line, and after a pixel
 # reset, about 25 minutes
@@ -274,3 +275,58 @@ tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 			|| { echo "tbtop: FAIL planted fault $$fault not caught"; exit 1; }; \
 		echo "tbtop: planted fault $$fault caught: $$(grep -m1 -oE "$$pattern" $(TBTOP_BUILD)/ci/plant_case$$fault.log)"; \
 	done
+
+# Assertion faults planted in a copy of the RTL, each live only under its own +plant=
+# number, so that one build serves all four runs:
+#   31  the lane flush comes in the clock after a raster jump
+#   32  the decoder's write strobe stays high a second clock when the next packet waits
+#   33  the guard window's tail closes on a copy of the scheduler's boundary two clocks late
+#   34  the pixel path takes and applies the committed set as soon as a commit is performed
+# Each must be caught by its assertion in the limits group.
+TBTOP_PLANTED := $(TBTOP_BUILD)/planted
+TBTOP_PLANTED_RTL = $(addprefix $(TBTOP_PLANTED)/rtl/,$(notdir $(TBTOP_RTL)))
+TBTOP_PLANTED_FAULT := int planted_fault; initial if (!$$value$$plusargs("plant=%d", planted_fault)) planted_fault = 0;
+TBTOP_LIMIT_PLANTS := 31:assertion..lane.flush.with 32:assertion..register.writes.1.memory \
+	33:assertion..register.bus.command.queue.holds.2 34:assertion..keyer.set.of.layer
+
+.PHONY: tbtop-planted
+
+$(TBTOP_PLANTED)/tb_top: $(TBTOP_PLANTED)/inputs.sha256
+	@echo "tbtop: planting the assertion faults in a copy of the RTL"
+	@rm -rf $(@D)/rtl $(@D)/obj && mkdir -p $(@D)/rtl && cp $(TBTOP_RTL) $(@D)/rtl/
+	@sed -i -e '/^  logic        rephase;$$/a\  $(TBTOP_PLANTED_FAULT)' \
+		-e 's/lane_flush <= held_off && line_changed/lane_flush <= planted_fault == 31 ? rephase : held_off \&\& line_changed/' \
+		$(@D)/rtl/scheduler.sv
+	@sed -i -e '/^    state_t      state;$$/a\    $(TBTOP_PLANTED_FAULT)' \
+		-e "s/^            register_write <= 1'b0;$$/            register_write <= planted_fault == 32 \&\& register_write \&\& state == HEADER \&\& rx_valid;/" \
+		$(@D)/rtl/packet_decoder.sv
+	@sed -i -e '/^    logic last_line, first_line, guard, window, window_tail;$$/a\    $(TBTOP_PLANTED_FAULT) logic [1:0] boundary_late; always_ff @(posedge clk_memory) boundary_late <= {boundary_late[0], field_boundary};' \
+		-e 's/first_line ? !field_boundary : last_line;/first_line ? !(planted_fault == 33 ? boundary_late[1] : field_boundary) : last_line;/' \
+		$(@D)/rtl/register_bus.sv
+	@sed -i -e '/^    logic       send_now;$$/a\    $(TBTOP_PLANTED_FAULT) logic commit_changed; assign commit_changed = planted_fault == 34 \&\& committed_count != settings_boundary.count;' \
+		-e 's/^            if (field_latched)$$/            if (field_latched || commit_changed)/' \
+		-e 's/^            if (field_latched || reset_ended) begin$$/            if (field_latched || reset_ended || commit_changed) begin/' \
+		$(@D)/rtl/pixel_path.sv
+	@for planted in scheduler:2 packet_decoder:2 register_bus:2 pixel_path:3; do \
+		file=$${planted%%:*}; expected=$${planted##*:}; \
+		changed=$$(diff rtl/$$file.sv $(@D)/rtl/$$file.sv | grep -c '^>'); \
+		[ "$$changed" = "$$expected" ] || { echo "tbtop: FAIL $$file.sv has $$changed planted lines, $$expected expected"; exit 1; }; \
+	done
+	@echo "tbtop: building the testbench on the planted RTL"
+	@start=$$(date +%s); \
+	$(call TBTOP_VERILATOR,$(TBTOP_ACTIVE_LINES),$(TBTOP_FRAMES)) -Mdir $(@D)/obj -o $@ \
+		$(TBTOP_PLANTED_RTL) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }; \
+	echo "tbtop: planted build took $$(( $$(date +%s) - start )) s"
+
+# Run the limits group once for each planted fault, side by side. A planted run ends at
+# its first assertion failure, which must be the one named for its fault.
+tbtop-planted: $(TBTOP_PLANTED)/tb_top
+	@echo "tbtop: running $(words $(TBTOP_LIMIT_PLANTS)) planted assertion faults in the limits group"
+	@printf '%s\n' $(TBTOP_LIMIT_PLANTS) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
+		plant={}; fault=$${plant%%:*}; pattern=$${plant#*:}; log=$(TBTOP_PLANTED)/plant$$fault.log; \
+		timeout 3600 $< +seed=$(TBTOP_SEED) +verilator+seed+$(TBTOP_SEED) +limit_ms=60 +plant=$$fault \
+			+scenarios=limits > $$log 2>&1; \
+		if grep -q "^tb_top: planted fault $$fault caught, run ended" $$log && grep -qE "failed check: $$pattern" $$log; then \
+			echo "tbtop: planted fault $$fault caught: $$(grep -m1 -oE "assertion failed at .*" $$log)"; \
+		else echo "tbtop: FAIL planted fault $$fault not caught by its assertion, see $$log"; exit 255; fi'

@@ -913,6 +913,15 @@ module tb_top #(
 
     `include "assertions.svh"
 
+    // Bounds at their limits, after the assertions whose counts they read
+`ifndef TBTOP_FAST
+    `include "scenarios_limits.svh"
+`else
+    task automatic run_limits();
+        run_cases();
+    endtask
+`endif
+
     // Run the CI scenario
     string scenarios;
     int clip_fields;
@@ -941,6 +950,7 @@ module tb_top #(
         else if (scenarios.substr(0, 5) == "chroma") run_chroma();
         else if (scenarios.substr(0, 4) == "links") run_links();
         else if (scenarios == "coverage") run_coverage();
+        else if (scenarios.substr(0, 5) == "limits") run_limits();
         else if (scenarios == "rephase_points" || scenarios == "rephase_first") run_rephase_points();
         else if (scenarios == "delay") begin
             link_lock();
