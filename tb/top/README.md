@@ -230,29 +230,51 @@ link group.
 
 ### Assertions
 
-`tb/top/assertions.svh` watches three rules of the specification in every group, on the falling edge of the memory clock. A broken rule is reported once as a failed check (`assertion: ...`), and the end of each run prints how close every rule came.
+`tb/top/assertions.svh` watches four rules of the specification in every group. The first three are sampled on the falling edge of the memory clock and the keyer set on the falling edge of the pixel clock. A broken rule is reported once as a failed check (`assertion: ...`), and the end of each run prints how close every rule came.
 
-| Rule | What is watched | Planted fault |
+| Rule | What is watched |
+|---|---|
+| The packet decoder issues at most one register write every four memory clocks | `register_write` into the register bus |
+| The register bus's direct-command queue never holds more than one command | `waiting_count` of the register bus, with the room from the queue's emptying to the next direct command |
+| Every read issued before a raster jump has landed in its prefetch buffer before the lane flush two lines later | The scheduler's issue and return counts at `rephase`, and `lane_flush`. A read's last word must be counted at least two memory clocks before the flush, because it reaches the buffer a clock after the count |
+| The applied keyer set changes only outside active video | The settings at the inputs of each keyer layer, which may change only in a clock in which the layer's player window, its input and its output are all inactive, and the background enable and clean selects, which may change only while no stage of the pixel path is active |
+
+### Limits
+
+The group `limits` (`tb/top/scenarios_limits.svh`) starts like the case groups, loops the four raw noise clips and drives each rule to its limit. Each case fails when the limit was not reached, so a rule can never pass on traffic that left it room.
+
+| Case | Limit reached |
+|---|---|
+| 64 register writes queued behind a memory write | Every write 4 memory clocks after the one before |
+| A commit held in the guard window and a train of 16 direct loop commands aimed at the window's tail, moved by the clocks it missed by and sent again at each boundary (up to 12) | A command queued in the tail's first clock beside the held commit, and the next one written in the first clock after the queue sent it (room 0) |
+| Staged settings for every layer and a commit written in the middle of active line 22 | The commit performed while a layer holds active video, the set applied at the next boundary, two fields compared |
+| A frame watched for the longest stretch in which row reads of all three lanes of a player are in flight, with the most reads in flight that such a stretch reaches, and a link return placed to re-phase the raster there, 5 lines back | The jump meets those reads, and the lanes are flushed only after every one has landed, with three fields compared from the pull |
+
+The whole group takes 29 ms of simulated time. The scheduler measures the slack of a row that was in flight at the jump against the new raster line, so the jump case reports a negative `LEAST_SLACK` for the players whose rows were in flight, a miss that `known_misses.txt` lists.
+
+Four faults are planted in a copy of the RTL under `build/tbtop/planted`, each live only under its own `+plant=` number, so that one build serves all four runs. `make tbtop-planted` builds the copy, checks that each fault was planted, and runs the limits group once for each fault. A planted run ends at its first assertion failure, which must be the one named for its fault.
+
+| Fault | Planted in | Caught by |
 |---|---|---|
-| The packet decoder issues at most one register write every four memory clocks | `register_write` into the register bus | `+plant=32` holds every register write for a second clock (group bringup) |
-| The register bus's direct-command queue never holds more than one command | `waiting_count` of the register bus | `+plant=33` holds the guard window's tail open for 256 memory clocks from the first direct command, so that the commands behind it queue (group cases_commands) |
-| Every read issued before a raster jump has landed in its prefetch buffer before the lane flush two lines later | the scheduler's issue and return counts at `rephase`, and `lane_flush`. A read's last word must be counted at least two memory clocks before the flush, because it reaches the buffer a clock after the count | `+plant=31` forces a jump while reads are in flight and the flush in the next clock (group play) |
-
-A planted run ends at its first assertion failure, and `make tbtop-test` runs the three faults beside the other three.
+| 31: the lane flush comes in the clock after a raster jump | `scheduler.sv` | The flush rule, at the jump with reads in flight |
+| 32: the write strobe stays high a second clock when the next packet is already waiting | `packet_decoder.sv` | The write spacing rule |
+| 33: the guard window's tail closes on a copy of the scheduler's boundary that is two clocks late | `register_bus.sv` | The queue rule, when a command comes in the tail's first clock and the next one four clocks later |
+| 34: the pixel path takes and applies the committed set as soon as a commit is performed | `pixel_path.sv` | The keyer set rule, at the commit in an active line |
 
 ## Running
 
 | Target | What it does | In CI |
 |---|---|---|
-| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with seven planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
+| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with four planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
 | `make tbtop-links` | Checks the link source, sinks and gearbox cells word for word, and fails on a skewed pair and on swapped gearbox bits | yes |
 | `make tbtop-test TBTOP_FLAVOUR=cifast` | The same groups on the fast build, with their logs in `build/tbtop/cifast` | no |
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
 | `make tbtop-acceptance` | The acceptance scenario on the fast build | no |
-| `make tbtop-cases` | The CI case groups, the chroma group and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
+| `make tbtop-cases` | The CI case groups, the chroma group, the limits group and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
+| `make tbtop-planted` | Builds the testbench on a copy of the RTL with the four assertion faults and runs the limits group once for each | yes |
 | `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the chroma_links group, the re-phase points, the three link groups and the planted faults of the case, chroma, link and re-phase groups | no |
 
-A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, a flipped program bit on holdover (`+plant=14`), which the comparison through the link pull must report, and the three assertion faults above.
+A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, a flipped program bit on holdover (`+plant=14`), which the comparison through the link pull must report. The assertion faults run in `make tbtop-planted`.
 
 `make release-coverage` builds the bench with `--coverage-line` and runs every
 group of `tbtop-test` (the delay group with seeds 2 and 3), every CI case group
@@ -263,4 +285,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us).
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, limits, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us).

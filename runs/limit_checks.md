@@ -1,0 +1,89 @@
+# Limit checks
+
+The assertions on the register write spacing, the direct-command queue and the
+lane flush had held in every group, but only with room. No run had queued a
+command or met a read in flight at a raster jump, and two of the three planted
+faults forced signals inside the card from the testbench. Nothing checked that
+the applied keyer set changes only outside active lines.
+
+## Cause and fix
+
+At 4 active lines the rows of a field are fetched in the first lines after the
+boundary, and the only jumps came from link returns at random lines, so a jump
+never met a read. Direct commands were written a few at a time, never in the
+three clocks of the guard window's tail. The limits group now aims each case at
+its limit and fails when the limit is not reached. The write train waits at the
+decoder's fence behind a memory write, so the rest of it leaves at the
+decoder's own pace. The command train is aimed at the tail from the register
+bus's view of the last line and moved by the clocks it missed by, at most 12
+times. The jump case watches a frame for the longest stretch in which row
+reads of all three lanes of a player are in flight, and places a re-phase there
+with the machinery of the re-phase points.
+
+The forced plants were replaced by four faults planted with `sed` in one copy
+of the RTL (`make tbtop-planted`), each live only under its own `+plant=`
+number, and the keyer set is now asserted at the inputs of every layer.
+
+## Runs
+
+All runs are on the CI build (4 active lines, seed 1) of commit 16bafc1, three
+at a time on a loaded machine. The limits group took 29.1 ms of simulated time
+in 442 s.
+
+```
+tb_top:   64 writes, 63 of them 4 memory clocks after the one before
+tb_top:   attempt 2: a command 0 clocks after the tail opened, queued beside the held commit
+tb_top:   commit 5 written at memory-domain line 22, due at line 28
+tb_top:   4 reads in flight with a whole player at most, for 107 memory clocks from line 1 word 494
+tb_top:   raster jump with 4 reads in flight, row reads of lanes 0x078
+tb_top: assertions: 153 register writes, least spacing 4 memory clocks (at least 4), 142 at 4
+tb_top: assertions: 2 direct commands queued (1 in the tail's first clock, 2 beside a held commit), queue held at most 1 (at most 1), least room 0 memory clocks
+tb_top: assertions: 1 lane flushes, at most 4 reads in flight at a jump (4 at any time), 1 jumps with every lane of a player in flight, least margin 6756 memory clocks
+tb_top: assertions: 9 keyer set changes, 1 commits performed during active video
+```
+
+| Rule | Before (run record "Bus and flush assertions") | Limits group |
+|---|---|---|
+| Register write spacing | Least 4 clocks, never required | 63 of 63 train writes 4 clocks apart |
+| Command queue | 0 commands queued, at most 0 held | 2 queued, one in the tail's first clock beside a held commit, at most 1 held, next command in the first clock after the send (room 0) |
+| Lane flush | At most 0 reads in flight at a jump, least margin 14,426 clocks | 4 reads in flight at the jump (the most seen at any time in the run), row reads of lanes 3 to 6, so every lane of player 1, least margin 6,756 clocks |
+| Keyer set | Not checked | 9 changes, all outside active video, one commit performed during an active line and applied at the next boundary |
+
+Every planted fault was caught by its own assertion in the limits group.
+
+| Fault | Caught at | Report |
+|---|---|---|
+| 31, flush in the clock after the jump | 26.733 ms | lane flush with 4 reads from before the jump in flight |
+| 32, write strobe held while the next packet waits | 0.111 ms | register writes 1 memory clocks apart, at least 4 expected |
+| 33, tail closed two clocks late | 9.435 ms, second attempt | register bus command queue holds 2 commands, at most 1 expected |
+| 34, set applied when the commit is performed | 13.215 ms | keyer set of layer 0 changed during active video of line 22 |
+
+The planted build took 653 s with one compile job, and the four runs took 398,
+2, 140 and 213 s one after the other.
+
+## Failed
+
+The jump case fails its least slack check for the players whose rows were in
+flight:
+
+```
+tb_top:   jump of 5 lines back with reads in flight: player 1 least slack -4163 memory clocks FAILED
+tb_top:   jump of 5 lines back with reads in flight: player 2 least slack -4365 memory clocks FAILED
+```
+
+A row issued before the jump lands after it, and the scheduler measures its
+slack against the new raster line (line 49, the second active line of field
+2), so a first row reads one line and a few hundred clocks late. Every such
+row landed in time and was flushed, and all three links stayed bit-exact, but
+the host reads a negative `LEAST_SLACK`. The miss is listed in
+`tb/top/known_misses.txt`. The scheduler is left unchanged here.
+
+## Not checked
+
+Plant 32 is caught at power-up, where the packets that the host queues before
+the reset ends already follow each other at once, so it does not need the
+write train. The queue case covers the window's tail and a held commit, but not
+a command written in the clock in which a commit releases the mode behind its
+player's held cue. The keyer set rule is sampled once a pixel clock, at the
+inputs of each layer, and does not follow a setting down a layer's pipeline.
+The limits group runs at 59.94 with 4 active lines only.
