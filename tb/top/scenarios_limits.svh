@@ -133,18 +133,18 @@
         scenario_end("commit in an active line", start_failures);
     endtask
 
-    // A raster jump that meets row reads of every lane of a player. The reads of one frame
-    // are watched first to find the raster word where they are most in flight, and the
-    // re-phase of a link return is placed there.
-    task automatic limit_flush_in_flight(int back);
+    // A raster jump that meets the most reads in flight. The reads of one frame are
+    // watched first to find the longest stretch with the most reads in flight, among them
+    // row reads of all three lanes of a player when `whole` is set, and the re-phase of a
+    // link return is placed in the middle of that stretch.
+    task automatic limit_flush_in_flight(int back, bit whole, string label);
         int start_failures, stretch_line, stretch_position, best_length, length, most, jumps_before;
         int line_at_start, position_at_start;
         start_failures = failures.size();
-        $display("tb_top: raster jump with reads in flight on every lane of a player");
+        $display("tb_top: raster jump with %s", label);
         jumps_before = jump_whole_players;
 
-        // Find the longest stretch with the most reads in flight and all three lanes of a
-        // player among them
+        // Find the most reads in flight in one frame, then the longest stretch with that many
         most = 0;
         for (int pass = 0; pass < 2; pass++) begin
             best_length = 0;
@@ -152,14 +152,14 @@
             wait_input_line(1);
             repeat (int'(LINE_PS * real'(FRAME_LINES) / MEMORY_PS)) begin
                 int in_flight;
-                bit whole;
+                bit wanted;
                 @(negedge card.memory_clk);
                 in_flight = int'(5'(card.core.deadlines.return_write + 5'(card.core.deadlines.return_push)
                                     - card.core.deadlines.return_read));
-                whole = whole_player(lanes_in_flight());
+                wanted = !whole || whole_player(lanes_in_flight());
                 if (pass == 0) begin
-                    if (whole && in_flight > most) most = in_flight;
-                end else if (whole && in_flight == most) begin
+                    if (wanted && in_flight > most) most = in_flight;
+                end else if (wanted && in_flight == most) begin
                     if (length == 0) begin
                         line_at_start = int'(card.core.timing.line);
                         position_at_start = int'(card.core.timing.position);
@@ -175,9 +175,9 @@
                 end
             end
         end
-        $display("tb_top:   %0d reads in flight with a whole player at most, for %0d memory clocks from line %0d word %0d",
-                 most, best_length, stretch_line, stretch_position);
-        check(most >= 3 && best_length > 0, $sformatf("reads of every lane of a player in flight together (%0d)", most));
+        $display("tb_top:   %0d reads in flight at most%s, for %0d memory clocks from line %0d word %0d", most,
+                 whole ? " with a whole player" : "", best_length, stretch_line, stretch_position);
+        check(most >= 3 && best_length > 0, $sformatf("%s: %0d reads in flight together", label, most));
 
         // Place the re-phase in the middle of that stretch, with the scheduler's few clocks of lag
         stretch_position += int'(real'(best_length) * MEMORY_PS / PIXEL_PS / 2.0) - 4;
@@ -185,15 +185,15 @@
             stretch_position -= 2200;
             stretch_line = stretch_line % FRAME_LINES + 1;
         end
-        rephase_point($sformatf("jump of %0d lines back with reads in flight", back), stretch_line, stretch_position, back);
+        rephase_point($sformatf("jump of %0d lines back with %s", back, label), stretch_line, stretch_position, back);
 
-        check(jump_whole_players > jumps_before && reads_at_jump_last >= most,
-              $sformatf("jump met row reads of every lane of a player, %0d reads in flight (%0d expected)",
-                        reads_at_jump_last, most));
+        check(reads_at_jump_last >= most && (!whole || jump_whole_players > jumps_before),
+              $sformatf("%s: jump met %0d reads in flight, row reads of %0d lanes (%0d expected)", label,
+                        reads_at_jump_last, jump_lanes_last, most));
         check(lane_flushes > 0 && flush_margin_least >= 0,
-              $sformatf("lane flush after every read from before the jump landed (margin %0d memory clocks)",
-                        flush_margin_least));
-        scenario_end("lane flush with reads in flight", start_failures);
+              $sformatf("%s: lane flush after every read from before the jump landed (margin %0d memory clocks)",
+                        label, flush_margin_least));
+        scenario_end($sformatf("lane flush with %s", label), start_failures);
     endtask
 
     task automatic run_limits();
@@ -210,5 +210,5 @@
         limit_write_spacing(64);
         limit_command_queue(12);
         limit_commit_in_active_line();
-        limit_flush_in_flight(5);
+        limit_flush_in_flight(5, 1'b1, "reads in flight on every lane of a player");
     endtask

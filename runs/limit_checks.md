@@ -26,9 +26,10 @@ number, and the keyer set is now asserted at the inputs of every layer.
 
 ## Runs
 
-All runs are on the CI build (4 active lines, seed 1) of commit 16bafc1, three
-at a time on a loaded machine. The limits group took 29.1 ms of simulated time
-in 442 s.
+The limits group and the planted faults ran on the CI build (4 active lines,
+seed 1) of the commit that adds this record, and the other groups on that of
+commit 16bafc1, whose bench differs only in the limits group, three at a time
+on a loaded machine. The limits group took 29.1 ms of simulated time in 442 s.
 
 ```
 tb_top:   64 writes, 63 of them 4 memory clocks after the one before
@@ -61,6 +62,19 @@ Every planted fault was caught by its own assertion in the limits group.
 The planted build took 653 s with one compile job, and the four runs took 398,
 2, 140 and 213 s one after the other.
 
+Every other CI group ran with the new keyer set rule and none of the four rules
+failed. Tallied against `known_misses.txt`, the groups of `make tbtop-test`
+gave 51 passed and 0 failed (with the memory and reset port plants and the
+program delay over three power-ups), and the other case groups 58 passed and 0
+failed. Outside the limits group no direct command was queued and no jump met a
+read in flight, and the most reads in flight at any time was 5.
+
+| Group | Passed | Simulated | Wall time |
+|---|---|---|---|
+| play, resets_bd, resets_mp, resets_first, link, cueloop | 6, 8, 8, 10, 8, 6 | 14 to 32 ms | 174 to 473 s |
+| delay, seeds 2 and 3 | 3, 3 | 7 ms | 97 and 105 s |
+| chroma, cases_commands, cases_faults, cases_protocol, cases_rephase, cases_commit, cases_unsupported, rephase_first, coverage | 10, 5, 7, 8, 6, 5, 3, 5, 9 | 11 to 33 ms | 170 to 483 s |
+
 ## Failed
 
 The jump case fails its least slack check for the players whose rows were in
@@ -76,7 +90,25 @@ slack against the new raster line (line 49, the second active line of field
 2), so a first row reads one line and a few hundred clocks late. Every such
 row landed in time and was flushed, and all three links stayed bit-exact, but
 the host reads a negative `LEAST_SLACK`. The miss is listed in
-`tb/top/known_misses.txt`. The scheduler is left unchanged here.
+`tb/top/known_misses.txt`.
+
+A fix was tried in a copy of the RTL under `build/fixcheck`, where the
+scheduler measures no row while the players are held off after a jump:
+
+```
+slack_valid <= {slack_valid[2:0], back_valid && back_last && back.kind == RETURN_ROW && !held_off};
+```
+
+The limits group then passed with 9 passed and 0 failed, every player's least
+slack between 5,218 and 7,036 clocks and the same assertion figures. Only the
+limits group ran on that copy, and the scheduler in `rtl/` is unchanged.
+
+A second jump case was tried with the shorter clips of the other groups, aimed
+at the most reads in flight of any kind. Five reads were in flight for only 5
+memory clocks of the frame, while a re-phase is placed to within 12 words, so
+the jump met 4 of them and the case failed. It was taken out, and it showed the
+same negative slack for the players whose rows were in flight (-5 and -127
+clocks).
 
 ## Not checked
 
@@ -86,4 +118,12 @@ write train. The queue case covers the window's tail and a held commit, but not
 a command written in the clock in which a commit releases the mode behind its
 player's held cue. The keyer set rule is sampled once a pixel clock, at the
 inputs of each layer, and does not follow a setting down a layer's pipeline.
-The limits group runs at 59.94 with 4 active lines only.
+The jump meets 4 reads in flight, the most that a stretch with every lane of a
+player reaches, but the card holds 5 for a few clocks at a time, when a short
+index or entry read is still in flight beside the rows, and no jump has met 5.
+The limits group runs at 59.94 with 4 active lines only. `make test` was not
+run as a whole, so the added CI time is estimated. The limits group adds about
+7 minutes of one core to the case groups, which run four at a time, and
+`make tbtop-planted` needs a build of about 7 to 11 minutes and 7 minutes of
+runs, beside `make tbtop-test` and `make tbtop-cases` in one make. The plants of
+the scoreboard and of the holdover (`+plant=1` and `+plant=14`) were not run.
