@@ -27,9 +27,10 @@ number, and the keyer set is now asserted at the inputs of every layer.
 ## Runs
 
 The limits group and the planted faults ran on the CI build (4 active lines,
-seed 1) of the commit that adds this record, and the other groups on that of
-commit 16bafc1, whose bench differs only in the limits group, three at a time
-on a loaded machine. The limits group took 29.1 ms of simulated time in 442 s.
+seed 1) of commit 8a89c86, and the other groups on that of commit 16bafc1,
+whose bench differs only in the limits group, three at a time on a loaded
+machine. The limits group took 29.1 ms of simulated time in 485 s (442 s on
+16bafc1, with the same figures).
 
 ```
 tb_top:   64 writes, 63 of them 4 memory clocks after the one before
@@ -59,8 +60,9 @@ Every planted fault was caught by its own assertion in the limits group.
 | 33, tail closed two clocks late | 9.435 ms, second attempt | register bus command queue holds 2 commands, at most 1 expected |
 | 34, set applied when the commit is performed | 13.215 ms | keyer set of layer 0 changed during active video of line 22 |
 
-The planted build took 653 s with one compile job, and the four runs took 398,
-2, 140 and 213 s one after the other.
+The planted build took 689 s with one compile job. `make tbtop-planted`, with
+two runs at a time and the build in place, took 7 min 32 s, and the runs of
+plants 31 to 34 took 451, 3, 175 and 237 s.
 
 Every other CI group ran with the new keyer set rule and none of the four rules
 failed. Tallied against `known_misses.txt`, the groups of `make tbtop-test`
