@@ -36,7 +36,7 @@ machine. The limits group took 29.1 ms of simulated time in 485 s (442 s on
 tb_top:   64 writes, 63 of them 4 memory clocks after the one before
 tb_top:   attempt 2: a command 0 clocks after the tail opened, queued beside the held commit
 tb_top:   commit 5 written at memory-domain line 22, due at line 28
-tb_top:   4 reads in flight with a whole player at most, for 107 memory clocks from line 1 word 494
+tb_top:   4 reads in flight at most with a whole player, for 107 memory clocks from line 1 word 494
 tb_top:   raster jump with 4 reads in flight, row reads of lanes 0x078
 tb_top: assertions: 153 register writes, least spacing 4 memory clocks (at least 4), 142 at 4
 tb_top: assertions: 2 direct commands queued (1 in the tail's first clock, 2 beside a held commit), queue held at most 1 (at most 1), least room 0 memory clocks
