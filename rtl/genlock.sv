@@ -86,9 +86,13 @@ module genlock #(
     // Report the error in taps, sign-extended
     assign clock_phase = 16'(phase_error);
 
-    // Filter the error, holding the integral on holdover. The integral
-    // saturates on its top bits, which is cheaper than a compare.
+    // Filter the error, holding the integral on holdover. Clamp the integral
+    // where its own term alone drives the steering word to 0 or 65,535, so that
+    // a link beyond the pull winds nothing up and the integral leaves the limit
+    // in the first update after the error changes sign.
     localparam int INTEGRAL_WIDTH = 18 + KI_SHIFT;
+    localparam logic signed [INTEGRAL_WIDTH-1:0] INTEGRAL_HIGH = INTEGRAL_WIDTH'(32768) <<< KI_SHIFT;
+    localparam logic signed [INTEGRAL_WIDTH-1:0] INTEGRAL_LOW  = -(INTEGRAL_WIDTH'(32767) <<< KI_SHIFT);
 
     logic signed [INTEGRAL_WIDTH-1:0] integral, integral_next;
     logic signed [23:0] proportional, control;
@@ -99,12 +103,9 @@ module genlock #(
         if (power_on_reset) begin
             integral <= '0;
         end else if (pulling && started && update) begin
-            if (integral_next[INTEGRAL_WIDTH-1 -: 2] == 2'b01)
-                integral <= {2'b00, {(INTEGRAL_WIDTH - 2){1'b1}}};
-            else if (integral_next[INTEGRAL_WIDTH-1 -: 2] == 2'b10)
-                integral <= {2'b11, {(INTEGRAL_WIDTH - 2){1'b0}}};
-            else
-                integral <= integral_next;
+            if (integral_next > INTEGRAL_HIGH)     integral <= INTEGRAL_HIGH;
+            else if (integral_next < INTEGRAL_LOW) integral <= INTEGRAL_LOW;
+            else                                   integral <= integral_next;
         end
     end
 
