@@ -73,9 +73,9 @@ module core #(
 
     // Link receiver and genlock
     logic [31:0] rx_word; logic rx_word_valid, rx_locked;
-    logic clock_present, link_qualified, pull_enable, link_rate, link_rate_valid, track_valid, training_failed;
+    logic clock_present, link_qualified, pull_enable, link_rate, link_rate_valid, training_failed;
     logic rate_unsupported;
-    logic [2:0] track_bit; logic [6:0] clock_tap;
+    logic signed [13:0] phase_error;
     logic local_rate, phase_locked, holdover; logic [15:0] steering, clock_phase;
 
     link_rx #(.ACTIVE_LINES(ACTIVE_LINES)) receiver (
@@ -84,14 +84,14 @@ module core #(
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
         .rx_word(rx_word), .rx_word_valid(rx_word_valid), .rx_locked(rx_locked),
         .clock_present(clock_present), .link_qualified(link_qualified), .pull_enable(pull_enable),
-        .link_rate(link_rate), .link_rate_valid(link_rate_valid), .track_valid(track_valid), .track_bit(track_bit),
-        .clock_tap(clock_tap), .data_tap(), .training_failed(training_failed),
+        .link_rate(link_rate), .link_rate_valid(link_rate_valid), .track_valid(), .track_bit(),
+        .clock_tap(), .phase_error(phase_error), .data_tap(), .training_failed(training_failed),
         .rate_unsupported(rate_unsupported), .rx_status(),
         .crc_error(), .parity_error(), .timing_error());
 
     genlock loop (
         .clk_pixel(clk_pixel), .power_on_reset(reset_genlock), .pull_enable(pull_enable),
-        .track_valid(track_valid), .track_bit(track_bit), .clock_tap(clock_tap),
+        .phase_error(phase_error),
         .link_qualified(link_qualified), .link_rate(link_rate), .link_rate_valid(link_rate_valid),
         .vcxo_steer(vcxo_steer), .rate_select(local_rate), .phase_locked(phase_locked),
         .holdover(holdover), .steering(steering), .clock_phase(clock_phase));

@@ -1,8 +1,6 @@
 // Genlock loop
 
 module genlock #(
-    parameter int TAPS_PER_BIT = 67,
-    parameter int CLOCK_TAP = 97,
     parameter int KP_SHIFT = 7,
     parameter int KI_SHIFT = 7,
     parameter int LOCK_UPDATES = 4096
@@ -10,9 +8,7 @@ module genlock #(
     input  logic        clk_pixel,
     input  logic        power_on_reset,
     input  logic        pull_enable,
-    input  logic        track_valid,
-    input  logic [2:0]  track_bit,
-    input  logic [6:0]  clock_tap,
+    input  logic signed [13:0] phase_error,
     input  logic        link_qualified,
     input  logic        link_rate,
     input  logic        link_rate_valid,
@@ -25,62 +21,34 @@ module genlock #(
     output logic [15:0] clock_phase
 );
 
-    localparam int BIT_LIMIT = 16;
     localparam int LOCK_ENTER = 8;
     localparam int LOCK_LEAVE = 32;
 
     // Update the loop every fourth pixel clock
     logic [1:0] update_count;
     logic       update;
-    logic       pulling;
 
-    assign update  = update_count == 2'd3;
-    assign pulling = pull_enable && track_valid;
+    assign update = update_count == 2'd3;
 
     always_ff @(posedge clk_pixel or posedge power_on_reset) begin
         if (power_on_reset) update_count <= '0;
         else                update_count <= update_count + 2'd1;
     end
 
-    // Unwrap the edge's bit position across word boundaries
-    logic               started;
-    logic [2:0]         previous_bit;
-    logic signed [5:0]  bit_offset;
-    logic signed [2:0]  bit_step;
-    logic signed [6:0]  bit_sum;
-
-    assign bit_step = $signed(track_bit - previous_bit);
-    assign bit_sum  = 7'(bit_offset) + 7'(bit_step);
+    // Start the filter at the first update of a pull-in
+    logic started;
 
     always_ff @(posedge clk_pixel or posedge power_on_reset) begin
-        if (power_on_reset) begin
-            started <= 1'b0;
-            previous_bit <= '0;
-            bit_offset <= '0;
-        end else if (!pulling) begin
-            started <= 1'b0;
-        end else if (update) begin
-            started <= 1'b1;
-            previous_bit <= track_bit;
-            if (!started)                    bit_offset <= 6'(signed'(track_bit));
-            else if (bit_sum > 7'sd16)       bit_offset <= 6'(BIT_LIMIT);
-            else if (bit_sum < -7'sd16)      bit_offset <= 6'(-BIT_LIMIT);
-            else                             bit_offset <= 6'(bit_sum);
-        end
+        if (power_on_reset)   started <= 1'b0;
+        else if (!pull_enable) started <= 1'b0;
+        else if (update)      started <= 1'b1;
     end
 
-    // Form the phase error in taps, positive when the edge is late
-    logic signed [13:0] phase_error;
-    logic [13:0]        error_magnitude;
+    logic [13:0] error_magnitude;
 
     always_ff @(posedge clk_pixel or posedge power_on_reset) begin
-        if (power_on_reset) begin
-            phase_error <= '0;
-            error_magnitude <= '0;
-        end else begin
-            phase_error <= 14'(bit_offset * TAPS_PER_BIT) - 14'($signed({1'b0, clock_tap})) + 14'(CLOCK_TAP);
-            error_magnitude <= phase_error < 0 ? 14'(-phase_error) : 14'(phase_error);
-        end
+        if (power_on_reset) error_magnitude <= '0;
+        else                error_magnitude <= phase_error < 0 ? 14'(-phase_error) : 14'(phase_error);
     end
 
     // Report the error in taps, sign-extended
@@ -102,7 +70,7 @@ module genlock #(
     always_ff @(posedge clk_pixel or posedge power_on_reset) begin
         if (power_on_reset) begin
             integral <= '0;
-        end else if (pulling && started && update) begin
+        end else if (pull_enable && started && update) begin
             if (integral_next > INTEGRAL_HIGH)     integral <= INTEGRAL_HIGH;
             else if (integral_next < INTEGRAL_LOW) integral <= INTEGRAL_LOW;
             else                                   integral <= integral_next;
@@ -114,7 +82,7 @@ module genlock #(
             proportional <= '0;
             control <= 24'sd32768;
         end else begin
-            proportional <= pulling && started ? 24'(phase_error) <<< KP_SHIFT : '0;
+            proportional <= pull_enable && started ? 24'(phase_error) <<< KP_SHIFT : '0;
             control <= 24'sd32768 - 24'(integral >>> KI_SHIFT) - proportional;
         end
     end
@@ -145,7 +113,7 @@ module genlock #(
         if (power_on_reset) begin
             quiet_updates <= '0;
             phase_locked <= 1'b0;
-        end else if (!pulling || !started) begin
+        end else if (!pull_enable || !started) begin
             quiet_updates <= '0;
             phase_locked <= 1'b0;
         end else if (update) begin
@@ -162,6 +130,6 @@ module genlock #(
         else if (link_qualified && link_rate_valid)         rate_select <= link_rate;
     end
 
-    assign holdover = !pulling;
+    assign holdover = !pull_enable;
 
 endmodule

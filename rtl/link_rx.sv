@@ -33,6 +33,7 @@ module link_rx #(
     output logic            track_valid,
     output logic [2:0]      track_bit,
     output logic [6:0]      clock_tap,
+    output logic signed [13:0] phase_error,
     output logic [3:0][6:0] data_tap,
     output logic            training_failed,
     output logic            rate_unsupported,
@@ -384,6 +385,57 @@ module link_rx #(
 
     assign track_decide = delay_settled[4] && track_wait == 4'(SETTLE_CLOCKS) && edge_single && clock_present;
 
+    logic       track_valid_next;
+    logic [2:0] track_bit_next;
+    logic [6:0] clock_target_next;
+
+    always_comb begin
+        track_valid_next = track_valid;
+        track_bit_next = track_bit;
+        clock_target_next = clock_target;
+        if (measuring) begin
+            track_valid_next = 1'b0;
+            clock_target_next = '0;
+        end else if (!clock_present) begin
+            track_valid_next = 1'b0;
+        end else if (track_decide) begin
+            track_valid_next = 1'b1;
+            if (!track_valid) begin
+                track_bit_next = edge_position;
+            end else if (edge_position == track_bit) begin
+                // Delay an early edge more, or hop one bit earlier at the
+                // end of the range
+                if (clock_target == 7'd127) begin
+                    track_bit_next = track_bit - 3'd1;
+                    clock_target_next = 7'(127 - TAPS_PER_BIT);
+                end else begin
+                    clock_target_next = clock_target + 7'd1;
+                end
+            end else if (edge_position == track_bit + 3'd1) begin
+                if (clock_target == 7'd0) begin
+                    track_bit_next = track_bit + 3'd1;
+                    clock_target_next = 7'(TAPS_PER_BIT);
+                end else begin
+                    clock_target_next = clock_target - 7'd1;
+                end
+            end else begin
+                track_bit_next = edge_position;
+            end
+
+            // Prefer bit 0 where the range allows, with margin so that the
+            // hops at the ends of the range do not undo it
+            if (track_valid && edge_position == track_bit && track_bit == 3'd7 &&
+                    clock_target <= 7'(127 - TAPS_PER_BIT - 8)) begin
+                track_bit_next = 3'd0;
+                clock_target_next = clock_target + 7'(TAPS_PER_BIT);
+            end else if (track_valid && edge_position == track_bit + 3'd1 && track_bit == 3'd1 &&
+                    clock_target >= 7'(TAPS_PER_BIT + 8)) begin
+                track_bit_next = 3'd0;
+                clock_target_next = clock_target - 7'(TAPS_PER_BIT);
+            end
+        end
+    end
+
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
             track_wait <= '0;
@@ -394,48 +446,35 @@ module link_rx #(
             if (!delay_settled[4] || track_decide) track_wait <= '0;
             else if (track_wait != 4'(SETTLE_CLOCKS)) track_wait <= track_wait + 4'd1;
 
-            if (measuring) begin
-                track_valid <= 1'b0;
-                clock_target <= '0;
-            end else if (!clock_present) begin
-                track_valid <= 1'b0;
-            end else if (track_decide) begin
-                track_valid <= 1'b1;
-                if (!track_valid) begin
-                    track_bit <= edge_position;
-                end else if (edge_position == track_bit) begin
-                    // Delay an early edge more, or hop one bit earlier at
-                    // the end of the range
-                    if (clock_target == 7'd127) begin
-                        track_bit <= track_bit - 3'd1;
-                        clock_target <= 7'(127 - TAPS_PER_BIT);
-                    end else begin
-                        clock_target <= clock_target + 7'd1;
-                    end
-                end else if (edge_position == track_bit + 3'd1) begin
-                    if (clock_target == 7'd0) begin
-                        track_bit <= track_bit + 3'd1;
-                        clock_target <= 7'(TAPS_PER_BIT);
-                    end else begin
-                        clock_target <= clock_target - 7'd1;
-                    end
-                end else begin
-                    track_bit <= edge_position;
-                end
-
-                // Prefer bit 0 where the range allows, with margin so that
-                // the hops at the ends of the range do not undo it
-                if (track_valid && edge_position == track_bit && track_bit == 3'd7 &&
-                        clock_target <= 7'(127 - TAPS_PER_BIT - 8)) begin
-                    track_bit <= 3'd0;
-                    clock_target <= clock_target + 7'(TAPS_PER_BIT);
-                end else if (track_valid && edge_position == track_bit + 3'd1 && track_bit == 3'd1 &&
-                        clock_target >= 7'(TAPS_PER_BIT + 8)) begin
-                    track_bit <= 3'd0;
-                    clock_target <= clock_target - 7'(TAPS_PER_BIT);
-                end
-            end
+            track_valid <= track_valid_next;
+            track_bit <= track_bit_next;
+            clock_target <= clock_target_next;
         end
+    end
+
+    // Unwrap the tracked bit across word boundaries in the clock in which the
+    // tracker moves, so that the bit and the tap never disagree across a hop.
+    // The count saturates 16 bits either way and starts again at every
+    // pull-in from the tracked bit, taken as -4 to 3.
+    logic signed [5:0] edge_bits;
+    logic signed [2:0] bit_step;
+    logic signed [6:0] bit_sum;
+
+    assign bit_step = $signed(track_bit_next - track_bit);
+    assign bit_sum  = 7'(edge_bits) + 7'(bit_step);
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel)                      edge_bits <= '0;
+        else if (!pull_enable)                edge_bits <= 6'($signed(track_bit_next));
+        else if (bit_sum > 7'sd16)            edge_bits <= 6'sd16;
+        else if (bit_sum < -7'sd16)           edge_bits <= -6'sd16;
+        else                                  edge_bits <= 6'(bit_sum);
+    end
+
+    // Form the phase error in taps, positive when the edge is late
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) phase_error <= '0;
+        else             phase_error <= 14'(edge_bits * TAPS_PER_BIT) - 14'({1'b0, clock_target}) + 14'(CLOCK_TAP);
     end
 
     // Assemble the word and classify it a clock later

@@ -47,6 +47,7 @@ module link_chain #(
 );
 
     logic clock_present, pull_enable, link_rate, track_valid;
+    logic signed [13:0] phase_error;
 
     link_rx receiver (
         .clk_sclk, .reset_sclk, .sclk_phase, .rx_bits,
@@ -56,13 +57,13 @@ module link_chain #(
         .delay_loadn, .delay_move, .delay_direction,
         .rx_word, .rx_word_valid, .rx_locked,
         .clock_present, .link_qualified, .pull_enable, .link_rate, .link_rate_valid,
-        .track_valid, .track_bit, .clock_tap, .data_tap,
+        .track_valid, .track_bit, .clock_tap, .phase_error, .data_tap,
         .training_failed, .rate_unsupported, .rx_status, .crc_error, .parity_error, .timing_error
     );
 
     genlock loop (
         .clk_pixel, .power_on_reset,
-        .pull_enable, .track_valid, .track_bit, .clock_tap,
+        .pull_enable, .phase_error,
         .link_qualified, .link_rate, .link_rate_valid,
         .vcxo_steer, .rate_select, .phase_locked, .holdover, .steering, .clock_phase()
     );
