@@ -76,18 +76,20 @@ module core #(
     logic clock_present, link_qualified, pull_enable, link_rate, link_rate_valid, training_failed;
     logic rate_unsupported;
     logic signed [13:0] phase_error;
+    logic [5:0][15:0] link_counts; logic link_count_clear, restart;
     logic local_rate, phase_locked, holdover; logic [15:0] steering, clock_phase;
 
     link_rx #(.ACTIVE_LINES(ACTIVE_LINES)) receiver (
         .clk_sclk(clk_left_sclk), .reset_sclk(reset_left_sclk), .sclk_phase(left_sclk_phase), .rx_bits(rx_bits),
         .clk_pixel(clk_pixel), .reset_pixel(reset_pixel), .local_rate(local_rate), .phase_locked(phase_locked),
+        .rephase(restart), .count_clear(link_count_clear),
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
         .rx_word(rx_word), .rx_word_valid(rx_word_valid), .rx_locked(rx_locked),
         .clock_present(clock_present), .link_qualified(link_qualified), .pull_enable(pull_enable),
         .link_rate(link_rate), .link_rate_valid(link_rate_valid), .track_valid(), .track_bit(),
         .clock_tap(), .phase_error(phase_error), .data_tap(), .training_failed(training_failed),
         .rate_unsupported(rate_unsupported), .rx_status(),
-        .crc_error(), .parity_error(), .timing_error());
+        .crc_error(), .parity_error(), .timing_error(), .link_counts(link_counts));
 
     genlock loop (
         .clk_pixel(clk_pixel), .power_on_reset(reset_genlock), .pull_enable(pull_enable),
@@ -106,7 +108,7 @@ module core #(
     // longer than the countdown.
     localparam int BACKGROUND_DELAY = PROGRAM_DELAY - LINK_LATENCY - PIXEL_LATENCY + 1;
 
-    logic [10:0] line, raster_line; logic active, line_start, field, restart;
+    logic [10:0] line, raster_line; logic active, line_start, field;
     raster #(.ACTIVE_LINES(ACTIVE_LINES), .DELAY(PROGRAM_DELAY), .LINK_LATENCY(LINK_LATENCY)) timing (
         .clk_pixel(clk_pixel), .reset_pixel(reset_pixel), .rate(local_rate),
         .rx_word(rx_word), .rx_word_valid(rx_word_valid), .rx_locked(rx_locked),
@@ -311,7 +313,8 @@ module core #(
     logic [31:0] flash_register_write_data, flash_register_read_data;
     logic seen_link_locked, seen_holdover, seen_genlock_locked;
     register_bus registers (
-        .clk_memory(clk_memory), .reset_memory(reset_memory), .clk_pixel(clk_pixel), .reset_pixel(reset_pixel),
+        .clk_memory(clk_memory), .reset_memory(reset_memory), .reset_power_on(reset_power_on_memory),
+        .clk_pixel(clk_pixel), .reset_pixel(reset_pixel),
         .register_write(register_write), .register_read(register_read), .register_address(register_address),
         .register_write_data(register_write_data), .register_read_data(register_read_data),
         .register_read_valid(register_read_valid), .memory_ready(init_done), .protocol_error(protocol_error),
@@ -330,7 +333,8 @@ module core #(
         .training_failed(training_failed), .rate_unsupported(rate_unsupported),
         .sclk_aligned(left_sclk_aligned), .genlock_locked(phase_locked),
         .genlock_steering(steering), .genlock_phase(clock_phase), .underrun_count(player_underruns),
-        .commits_applied(commits_applied), .seen_link_locked(seen_link_locked), .seen_holdover(seen_holdover),
+        .commits_applied(commits_applied), .link_counts(link_counts), .link_count_clear(link_count_clear),
+        .seen_link_locked(seen_link_locked), .seen_holdover(seen_holdover),
         .seen_genlock_locked(seen_genlock_locked),
         .background_enable(background_enable), .clean1_select(clean1_select), .clean2_select(clean2_select),
         .key_clip(key_clip), .key_gain(key_gain), .key_opacity(key_opacity), .layer_enable(layer_enable),

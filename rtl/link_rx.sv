@@ -17,6 +17,8 @@ module link_rx #(
     input  logic            reset_pixel,
     input  logic            local_rate,
     input  logic            phase_locked,
+    input  logic            rephase,
+    input  logic            count_clear,
     output logic [4:0]      delay_loadn,
     output logic [4:0]      delay_move,
     output logic [4:0]      delay_direction,
@@ -40,7 +42,8 @@ module link_rx #(
     output logic [7:0]      rx_status,
     output logic            crc_error,
     output logic            parity_error,
-    output logic            timing_error
+    output logic            timing_error,
+    output logic [5:0][15:0] link_counts
 );
 
     // Raster line layout
@@ -705,6 +708,7 @@ module link_rx #(
     logic [1:0]  bad_lines;
     logic        rate_mismatch;
     logic        verify_pass;
+    logic        attempt_failed;
 
     assign verify_pass = line_good && training_ok && check_ok;
 
@@ -740,12 +744,14 @@ module link_rx #(
             good_lines <= '0;
             bad_lines <= '0;
             training_failed <= 1'b0;
+            attempt_failed <= 1'b0;
             target_written <= 1'b0;
             pull_entry <= 1'b0;
             data_load <= '0;
             for (int p = 0; p < 4; p++) data_target[p] <= 7'd64;
         end else begin
             data_load <= '0;
+            attempt_failed <= 1'b0;
             target_written <= 1'b0;
             pull_entry <= 1'b0;
             measure_restart <= 1'b0;
@@ -790,6 +796,7 @@ module link_rx #(
                             end
                         end else if (rate_timer_done) begin
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                             measure_restart <= 1'b1;
                             rate_timer <= 19'(RETRY_CLOCKS);
                         end
@@ -822,6 +829,7 @@ module link_rx #(
                         end else if (retry_due && !pull_entry) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                         end
                     end
 
@@ -910,9 +918,11 @@ module link_rx #(
                                 if (!(&eye_found)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
+                                    attempt_failed <= 1'b1;
                                 end else if (data_settled && !target_written && !(&eye_centred)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
+                                    attempt_failed <= 1'b1;
                                 end else if (data_settled && !target_written) begin
                                     state <= VERIFY;
                                     verify_lines <= '0;
@@ -928,6 +938,7 @@ module link_rx #(
                         if (retry_due) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                         end
                         if (line_done) begin
                             verify_lines <= verify_lines + 4'd1;
@@ -944,6 +955,7 @@ module link_rx #(
                             if (verify_lines == 4'(VERIFY_LIMIT - 1) && !(verify_pass && good_lines == 4'(VERIFY_LINES - 1))) begin
                                 state <= RETRY_WAIT;
                                 training_failed <= 1'b1;
+                                attempt_failed <= 1'b1;
                             end
                         end
                     end
@@ -1007,6 +1019,22 @@ module link_rx #(
             rx_word_valid <= state == LOCKED && clock_seen;
             rx_locked <= state == LOCKED;
         end
+    end
+
+    // Count the link's errors and events while the host reads them. A
+    // loss is the clock after the state leaves LOCKED.
+    logic [5:0] count_event;
+
+    assign count_event = {rephase, attempt_failed, rx_locked && state != LOCKED, timing_error, parity_error, crc_error};
+
+    for (genvar c = 0; c < 6; c++) begin : g_count
+        link_rx_count counter (
+            .clk(clk_pixel),
+            .reset(reset_pixel),
+            .clear(count_clear),
+            .event_seen(count_event[c]),
+            .count(link_counts[c])
+        );
     end
 
     assign link_qualified  = !(state == LOST || state == QUALIFY);
@@ -1075,5 +1103,24 @@ module link_rx_delay #(
     end
 
     assign settled = phase == '0 && !loading && !load && tap == target;
+
+endmodule
+
+// Saturating event count
+
+module link_rx_count (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        clear,
+    input  logic        event_seen,
+    output logic [15:0] count
+);
+
+    // Keep an event in the clock of a clear, which then counts as the first
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)                                 count <= '0;
+        else if (clear)                            count <= {15'd0, event_seen};
+        else if (event_seen && count != 16'hFFFF)  count <= count + 16'd1;
+    end
 
 endmodule

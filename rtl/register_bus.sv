@@ -5,6 +5,7 @@ module register_bus #(
 ) (
     input  logic        clk_memory,
     input  logic        reset_memory,
+    input  logic        reset_power_on,
     input  logic        clk_pixel,
     input  logic        reset_pixel,
 
@@ -55,6 +56,8 @@ module register_bus #(
     input  logic [15:0] genlock_phase,
     input  logic [PLAYERS-1:0][15:0] underrun_count,
     input  logic [7:0]  commits_applied,
+    input  logic [5:0][15:0] link_counts,
+    output logic        link_count_clear,
 
     output logic        seen_link_locked,
     output logic        seen_holdover,
@@ -86,6 +89,10 @@ module register_bus #(
     localparam logic [9:0] ADDRESS_IMPORT_PENDING = 10'h008;
     localparam logic [9:0] ADDRESS_RESET_REQUEST  = 10'h009;
     localparam logic [9:0] ADDRESS_COMMIT         = 10'h00A;
+    localparam logic [9:0] ADDRESS_LINK_CHECKS    = 10'h00B;
+    localparam logic [9:0] ADDRESS_LINK_TIMING    = 10'h00C;
+    localparam logic [9:0] ADDRESS_LINK_TRAINING  = 10'h00D;
+    localparam logic [9:0] ADDRESS_COUNT_CLEAR    = 10'h00E;
 
     // BT.709 100% green at 10 bits, Cr0 above Cb0
     localparam logic [19:0] KEY_COLOUR_RESET = {10'd105, 10'd167};
@@ -95,7 +102,7 @@ module register_bus #(
     localparam logic [2:0] COMMAND_STOP = 3'd5;
 
 
-    localparam int STATUS_WIDTH = 8 + 32 + 8;
+    localparam int STATUS_WIDTH = 6 * 16 + 8 + 32 + 8;
 
     // Memory-domain register file, keyer settings staged
     logic                      control_background;
@@ -153,6 +160,7 @@ module register_bus #(
     logic               select_control;
     logic               select_output;
     logic               select_commit;
+    logic               select_count_clear;
     logic               data_cue;
     logic               data_stop;
     logic               data_code_valid;
@@ -174,6 +182,7 @@ module register_bus #(
         select_control       <= register_address == ADDRESS_CONTROL;
         select_output        <= register_address == ADDRESS_OUTPUT_SELECT;
         select_commit        <= register_address == ADDRESS_COMMIT;
+        select_count_clear   <= register_address == ADDRESS_COUNT_CLEAR;
         data_cue             <= register_write_data[2:0] == COMMAND_CUE;
         data_stop            <= register_write_data[2:0] == COMMAND_STOP;
         data_code_valid      <= register_write_data[2:0] != 3'd0 && register_write_data[2:0] <= 3'd5;
@@ -210,8 +219,9 @@ module register_bus #(
     logic [15:0]             status_steering;
     logic [15:0]             status_phase;
     logic [7:0]              status_commits_applied;
+    logic [5:0][15:0]        status_link_counts;
 
-    assign {status_commits_applied, status_phase, status_steering, status_rate_unsupported, status_genlock_locked,
+    assign {status_link_counts, status_commits_applied, status_phase, status_steering, status_rate_unsupported, status_genlock_locked,
             status_sclk_aligned, status_training_failed, status_holdover,
             status_link_rate, status_link_present, status_link_locked} = status_memory;
 
@@ -243,10 +253,34 @@ module register_bus #(
     end
 
     logic [31:0] status_word;
-    assign status_word = {8'd0, import_loss_count, 4'd0, status_rate_unsupported, status_genlock_locked, status_sclk_aligned, memory_ready_held,
+    logic        unsupported_seen;
+    assign status_word = {8'd0, import_loss_count, 3'd0, unsupported_seen, status_rate_unsupported, status_genlock_locked, status_sclk_aligned, memory_ready_held,
                           protocol_error_seen, cue_refused, import_lost,
                           status_training_failed, status_holdover, status_link_rate,
                           status_link_present, status_link_locked};
+
+    // Keep a sticky copy of the unsupported rate, which wins over a clear
+    always_ff @(posedge clk_memory or posedge reset_memory) begin
+        if (reset_memory) begin
+            unsupported_seen <= 1'b0;
+        end else begin
+            if (register_write && select_sticky_clear && register_write_data[12])
+                unsupported_seen <= 1'b0;
+            if (status_rate_unsupported)
+                unsupported_seen <= 1'b1;
+        end
+    end
+
+    // Toggle the clear of the link counts. Only a power-on reset may return
+    // the toggle to zero, because the pixel side takes any change for a clear.
+    logic count_clear_toggle;
+
+    always_ff @(posedge clk_memory or posedge reset_power_on) begin
+        if (reset_power_on)
+            count_clear_toggle <= 1'b0;
+        else if (register_write && select_count_clear && register_write_data[0])
+            count_clear_toggle <= !count_clear_toggle;
+    end
 
     // Clear the import-lost flag in the same cycle, so that a read right behind sees it
     assign import_lost_clear  = register_write && select_sticky_clear && register_write_data[5];
@@ -505,7 +539,7 @@ module register_bus #(
     // Decode the read address into one select per register as it is taken,
     // so that the read mux only ORs the selected values and no address
     // compare comes in front of it
-    localparam int FIXED_REGISTERS = 11;
+    localparam int FIXED_REGISTERS = 14;
     localparam int PLAYER_REGISTERS = 11;
 
     logic [FIXED_REGISTERS-1:0]  read_fixed;
@@ -571,6 +605,9 @@ module register_bus #(
         fixed_value[ADDRESS_IMPORT_PENDING] = {16'd0, writes_outstanding_held};
         fixed_value[ADDRESS_COMMIT]         = {16'd0, status_commits_applied, 7'd0,
                                                status_commits_applied != commits_written};
+        fixed_value[ADDRESS_LINK_CHECKS]    = {status_link_counts[1], status_link_counts[0]};
+        fixed_value[ADDRESS_LINK_TIMING]    = {status_link_counts[3], status_link_counts[2]};
+        fixed_value[ADDRESS_LINK_TRAINING]  = {status_link_counts[5], status_link_counts[4]};
 
         index = read_player_index;
         player_value[0] = {8'd0, clip_address[index]};
@@ -634,7 +671,7 @@ module register_bus #(
 
     // Bring pixel-domain status to the memory domain
     logic [STATUS_WIDTH-1:0] status_vector;
-    assign status_vector = {commits_applied, genlock_phase, genlock_steering, rate_unsupported, genlock_locked,
+    assign status_vector = {link_counts, commits_applied, genlock_phase, genlock_steering, rate_unsupported, genlock_locked,
                             sclk_aligned, training_failed, holdover, link_rate,
                             link_present, link_locked};
 
@@ -669,6 +706,24 @@ module register_bus #(
                 status_memory <= status_holding;
                 status_ack    <= status_request_sync[2];
             end
+        end
+    end
+
+    // Take the count clear into the pixel domain. The chain refills for three
+    // clocks after a pixel-domain reset, and no clear is taken while it does,
+    // because the toggle keeps its level through that reset.
+    logic [2:0] count_clear_sync;
+    logic [1:0] count_clear_fill;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) begin
+            count_clear_sync <= '0;
+            count_clear_fill <= '0;
+            link_count_clear <= 1'b0;
+        end else begin
+            count_clear_sync <= {count_clear_sync[1:0], count_clear_toggle};
+            if (count_clear_fill != 2'd3) count_clear_fill <= count_clear_fill + 2'd1;
+            link_count_clear <= count_clear_fill == 2'd3 && count_clear_sync[2] != count_clear_sync[1];
         end
     end
 

@@ -43,7 +43,9 @@ module link_chain #(
     output logic            restart_hold,
     output logic [10:0]     raster_line,
     output logic            raster_rate,
-    output logic            right_underflow
+    output logic            right_underflow,
+    input  logic            count_clear,
+    output logic [5:0][15:0] link_counts
 );
 
     logic clock_present, pull_enable, link_rate, track_valid;
@@ -53,12 +55,12 @@ module link_chain #(
         .clk_sclk, .reset_sclk, .sclk_phase, .rx_bits,
         .clk_pixel, .reset_pixel,
         .local_rate(rate_select),
-        .phase_locked,
+        .phase_locked, .rephase(restart), .count_clear,
         .delay_loadn, .delay_move, .delay_direction,
         .rx_word, .rx_word_valid, .rx_locked,
         .clock_present, .link_qualified, .pull_enable, .link_rate, .link_rate_valid,
         .track_valid, .track_bit, .clock_tap, .phase_error, .data_tap,
-        .training_failed, .rate_unsupported, .rx_status, .crc_error, .parity_error, .timing_error
+        .training_failed, .rate_unsupported, .rx_status, .crc_error, .parity_error, .timing_error, .link_counts
     );
 
     genlock loop (
