@@ -3,7 +3,9 @@
 module genlock #(
     parameter int KP_SHIFT = 7,
     parameter int KI_SHIFT = 7,
-    parameter int LOCK_UPDATES = 4096
+    parameter int LOCK_UPDATES = 4096,
+    parameter int LOCK_ENTER = 24,
+    parameter int LOCK_LEAVE = 30
 ) (
     input  logic        clk_pixel,
     input  logic        power_on_reset,
@@ -20,9 +22,6 @@ module genlock #(
     output logic [15:0] steering,
     output logic [15:0] clock_phase
 );
-
-    localparam int LOCK_ENTER = 8;
-    localparam int LOCK_LEAVE = 32;
 
     // Update the loop every fourth pixel clock
     logic [1:0] update_count;

@@ -6,6 +6,7 @@ module link_rx #(
     parameter int CLOCK_TAP = 97,
     parameter int QUALIFY_CLOCKS = 148_500,
     parameter int RETRY_CLOCKS = 297_000,
+    parameter int SETTLE_PULL_CLOCKS = 111_375,
     parameter bit DELAY_INCREASE = 1'b0
 ) (
     input  logic            clk_sclk,
@@ -56,6 +57,8 @@ module link_rx #(
     localparam int VERIFY_LINES = 4;
     localparam int VERIFY_LIMIT = 8;
     localparam int LOSS_LINES = 3;
+    localparam int FOLLOW_CAP = 3;
+    localparam int JUMP_LIMIT = 20;
 
     // Pair nibbles into bytes on the SCLK side
     logic [4:0][3:0] previous_nibble;
@@ -147,7 +150,7 @@ module link_rx #(
     end
 
     typedef enum logic [3:0] {
-        LOST, QUALIFY, RATE_WAIT, RATE_HOLD, PULL_IN, SWEEP, PARK, VERIFY, LOCKED, RETRY_WAIT
+        LOST, QUALIFY, RATE_WAIT, RATE_HOLD, PULL_IN, SWEEP, PARK, VERIFY, LOCKED, RETRY_WAIT, SETTLE
     } state_t;
 
     // Measure the clock pair's frequency class against the local pixel clock
@@ -520,15 +523,22 @@ module link_rx #(
     logic [11:0] line_length, sav_position, last_but_one;
     logic [11:0] in_position;
     logic        in_synced, searching;
-    logic        at_zero, at_one, at_two, at_last, in_training, in_active;
+    logic        at_zero, at_one, at_two, at_last, in_training, in_filler, in_active;
+    logic [11:0] sav_before, average_start;
     logic        resync, start_of_line;
+    logic        flywheel, resync_request, settle_synced;
 
     assign line_length = local_rate ? 12'd2200 : 12'd2640;
 
     // Resynchronize on any EAV until the link is locked, then flywheel. The
     // position decodes are registered, so that no path runs from the word
-    // through the counter.
+    // through the counter. While the pull-in settles, take the line from the
+    // header search instead, which reports a header at input word 7 and
+    // tolerates a bit of skew on every pair.
+    logic header_sync;
+
     assign resync = is_eav && searching && !(in_synced && at_zero);
+    assign header_sync = eav_found && state == SETTLE && !settle_synced && &delay_settled[3:0];
     assign start_of_line = resync || at_zero;
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
@@ -543,24 +553,30 @@ module link_rx #(
             at_two <= 1'b0;
             at_last <= 1'b0;
             in_training <= 1'b0;
+            in_filler <= 1'b0;
             in_active <= 1'b0;
             training_index <= '0;
+            sav_before <= 12'd278;
+            average_start <= 12'd406;
         end else begin
             sav_position <= line_length - 12'd1921;
+            sav_before <= line_length - 12'd1922;
+            average_start <= line_length - 12'd1794;
             last_but_one <= line_length - 12'd2;
-            searching <= state != LOCKED;
+            searching <= state != LOCKED && state != SETTLE && !flywheel;
             at_one <= start_of_line;
             at_two <= at_one && !resync;
             training_index <= at_one ? 2'd0 : training_index + 2'd1;
 
-            if (state == LOST || state == QUALIFY) in_synced <= 1'b0;
-            else if (resync)                       in_synced <= 1'b1;
+            if (state == LOST || state == QUALIFY || resync_request) in_synced <= 1'b0;
+            else if (resync || header_sync)        in_synced <= 1'b1;
 
-            if (resync) begin
-                in_position <= 12'd1;
+            if (resync || header_sync) begin
+                in_position <= header_sync ? 12'd8 : 12'd1;
                 at_zero <= 1'b0;
                 at_last <= 1'b0;
                 in_training <= 1'b0;
+                in_filler <= 1'b0;
                 in_active <= 1'b0;
             end else begin
                 in_position <= at_last ? 12'd0 : in_position + 12'd1;
@@ -568,6 +584,8 @@ module link_rx #(
                 at_last <= in_position == last_but_one;
                 if (at_two)                         in_training <= 1'b1;
                 else if (in_position == 12'd258)    in_training <= 1'b0;
+                if (in_position == 12'd258)         in_filler <= 1'b1;
+                else if (in_position == sav_before) in_filler <= 1'b0;
                 if (in_position == sav_position)    in_active <= 1'b1;
                 else if (at_last)                   in_active <= 1'b0;
             end
@@ -640,7 +658,8 @@ module link_rx #(
             if (at_last) crc_complete <= in_synced;
             if (!in_synced) crc_complete <= 1'b0;
 
-            if (state == LOCKED && !in_training && !parity_ok) parity_error <= 1'b1;
+            // Skip the filler, where the data delays may move
+            if (state == LOCKED && !in_training && !in_filler && !parity_ok) parity_error <= 1'b1;
             if (state == LOCKED && line_done && !line_good) timing_error <= 1'b1;
 
             // Start the line last, so that its resets win
@@ -654,17 +673,67 @@ module link_rx #(
         end
     end
 
-    // Sweep the data delays over the training and park in the eyes
-    logic [5:0]       step;
-    logic [1:0]       step_phase;
-    logic [12:0]      window_clocks;
+    // Average the phase error over the 2,048 clocks that end three clocks
+    // before the follow point at input word 256, one sample a clock
+    logic signed [24:0] error_sum;
+    logic signed [13:0] error_high, error_low, error_average;
+    logic [10:0]        average_count;
+    logic               averaging, average_done, average_ready, follow_point, error_jump;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) begin
+            error_sum <= '0;
+            error_high <= '0;
+            error_low <= '0;
+            error_average <= '0;
+            average_count <= '0;
+            averaging <= 1'b0;
+            average_done <= 1'b0;
+            average_ready <= 1'b0;
+            error_jump <= 1'b0;
+        end else begin
+            average_done <= 1'b0;
+            average_ready <= average_done;
+
+            if (!in_synced) begin
+                averaging <= 1'b0;
+            end else if (in_position == average_start && !averaging) begin
+                averaging <= 1'b1;
+                average_count <= 11'd1;
+                error_sum <= 25'(phase_error);
+                error_high <= phase_error;
+                error_low <= phase_error;
+            end else if (averaging) begin
+                average_count <= average_count + 11'd1;
+                error_sum <= error_sum + 25'(phase_error);
+                if (phase_error > error_high) error_high <= phase_error;
+                if (phase_error < error_low)  error_low <= phase_error;
+                if (average_count == 11'd2047) begin
+                    averaging <= 1'b0;
+                    average_done <= 1'b1;
+                end
+            end
+
+            // Round to the nearest tap, halves up
+            if (average_done) begin
+                error_average <= 14'((error_sum + 25'sd1024) >>> 11);
+                error_jump <= 15'(error_high) - 15'(error_low) > 15'(JUMP_LIMIT);
+            end
+        end
+    end
+
+    // Sweep the data delays over the training relative to the error, and
+    // park in the eyes
+    logic [5:0]       step, step_now;
     logic [3:0][63:0] step_passed;
+    logic [63:0]      step_unmeasured;
+    logic             sweep_reached, sweep_skipped;
     logic [6:0]       park_index;
     logic [3:0][5:0]  run_start, best_start;
     logic [3:0][6:0]  run_steps, best_steps;
+    logic [3:0][6:0]  parked_tap;
     logic [3:0]       eye_found, eye_centred;
 
-    localparam logic [1:0] STEP_MOVE = 2'd0, STEP_SETTLE = 2'd1, STEP_MEASURE = 2'd2;
     localparam logic [1:0] PARK_SCAN = 2'd0, PARK_CLOSE = 2'd1, PARK_SET = 2'd2, PARK_WAIT = 2'd3;
 
     logic [1:0] park_phase;
@@ -676,7 +745,34 @@ module link_rx #(
     // half a bit from there cannot be told from a slipped serializer.
     always_ff @(posedge clk_pixel) begin
         for (int p = 0; p < 4; p++)
-            eye_centred[p] <= data_target[p] >= 7'(CLOCK_TAP - TAPS_PER_BIT) && data_target[p] <= 7'(CLOCK_TAP);
+            eye_centred[p] <= parked_tap[p] >= 7'(CLOCK_TAP - TAPS_PER_BIT) && parked_tap[p] <= 7'(CLOCK_TAP);
+    end
+
+    // Form each pair's target a clock ahead of the follow point: the sweep's
+    // relative tap, or the parked tap, less the average error
+    logic [3:0]         target_outside, target_capped;
+    logic [3:0][6:0]    target_next;
+
+    assign step_now = sweep_reached || sweep_skipped ? step + 6'd1 : step;
+
+    always_ff @(posedge clk_pixel) begin
+        for (int p = 0; p < 4; p++) begin
+            logic signed [14:0] desired, change;
+            desired = (state == SWEEP || state == SETTLE ? 15'({step_now, 1'b0}) : 15'(parked_tap[p])) - 15'(error_average);
+            target_outside[p] <= desired < 0 || desired > 15'sd127;
+            if (desired < 0)                desired = '0;
+            else if (desired > 15'sd127)    desired = 15'sd127;
+            change = desired - 15'(data_target[p]);
+            target_capped[p] <= change > 15'(FOLLOW_CAP) || change < -15'(FOLLOW_CAP);
+            if (change > 15'(FOLLOW_CAP))       target_next[p] <= data_target[p] + 7'(FOLLOW_CAP);
+            else if (change < -15'(FOLLOW_CAP)) target_next[p] <= data_target[p] - 7'(FOLLOW_CAP);
+            else                                target_next[p] <= 7'(desired);
+        end
+    end
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) follow_point <= 1'b0;
+        else             follow_point <= average_ready && in_synced;
     end
 
     // Count training transitions in a run
@@ -691,17 +787,46 @@ module link_rx #(
     // Step the training state machine
     logic [17:0] qualify_count;
     logic [18:0] retry_count, rate_timer;
-    logic [12:0] window_length;
-    logic        data_settled, target_written, pull_entry;
-    logic        qualify_done, retry_due, window_done, rate_timer_done;
+    logic        pull_entry;
+    logic        qualify_done, retry_due, rate_timer_done;
+    logic        follow_fault;
+    logic [3:0]  eye_bounded;
 
     // Count down and register the ends, to keep the compares off the state paths
     always_ff @(posedge clk_pixel) begin
-        window_length <= {1'b0, line_length} + 13'd264;
-        data_settled <= &delay_settled[3:0] && !data_load[0];
         qualify_done <= qualify_count == 18'd1;
         retry_due <= retry_count == 19'd1 || retry_count == '0;
-        window_done <= window_clocks == 13'd1;
+    end
+
+    // Hold the line position from the settling time to the end of parking
+    logic [6:0] centre_target;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) flywheel <= 1'b0;
+        else             flywheel <= (state == SETTLE && settle_synced) || state == SWEEP || state == PARK;
+    end
+
+    // Place the pairs at the in-step centre less the error for the settling time
+    always_ff @(posedge clk_pixel) begin
+        logic signed [14:0] centre;
+        centre = 15'(CLOCK_TAP - TAPS_PER_BIT / 2) - 15'(phase_error);
+        if (centre < 0)               centre_target <= '0;
+        else if (centre > 15'sd127)   centre_target <= 7'd127;
+        else                          centre_target <= 7'(centre);
+    end
+
+    // Declare a follower fault for a target outside the delay line or an
+    // error that jumped within the average
+    assign follow_fault = |target_outside || error_jump;
+
+    // Find whether a step beside each pair's longest run was left unmeasured
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            logic [6:0] after;
+            after = 7'(best_start[p]) + best_steps[p];
+            eye_bounded[p] = !(best_start[p] != '0 && step_unmeasured[best_start[p] - 6'd1]) &&
+                             !(after < 7'(STEPS) && step_unmeasured[after[5:0]]);
+        end
     end
     logic [3:0]  verify_lines;
     logic [3:0]  good_lines;
@@ -727,9 +852,11 @@ module link_rx #(
             rate_unsupported <= 1'b0;
             measuring_before <= 1'b0;
             step <= '0;
-            step_phase <= STEP_MOVE;
-            window_clocks <= '0;
             step_passed <= '0;
+            step_unmeasured <= '0;
+            sweep_reached <= 1'b0;
+            sweep_skipped <= 1'b0;
+            parked_tap <= '0;
             run_passed <= '0;
             park_index <= '0;
             park_phase <= PARK_SCAN;
@@ -745,14 +872,20 @@ module link_rx #(
             bad_lines <= '0;
             training_failed <= 1'b0;
             attempt_failed <= 1'b0;
-            target_written <= 1'b0;
             pull_entry <= 1'b0;
+            resync_request <= 1'b0;
+            settle_synced <= 1'b0;
             data_load <= '0;
             for (int p = 0; p < 4; p++) data_target[p] <= 7'd64;
         end else begin
             data_load <= '0;
             attempt_failed <= 1'b0;
-            target_written <= 1'b0;
+            resync_request <= 1'b0;
+
+            // Look for a passing run in the burst after each follow point
+            for (int p = 0; p < 4; p++)
+                if (follow_point)                        run_passed[p] <= 1'b0;
+                else if (run_length[p] >= 8'(RUN_PASS))  run_passed[p] <= 1'b1;
             pull_entry <= 1'b0;
             measure_restart <= 1'b0;
             if (retry_count != '0) retry_count <= retry_count - 19'd1;
@@ -819,13 +952,15 @@ module link_rx #(
                             rate_timer <= 19'(RETRY_CLOCKS);
                             rate_timer_done <= 1'b0;
                         end else if (phase_locked) begin
-                            state <= SWEEP;
-                            retry_count <= 19'(RETRY_CLOCKS);
+                            state <= SETTLE;
+                            retry_count <= 19'(SETTLE_PULL_CLOCKS);
+                            pull_entry <= 1'b1;
+                            resync_request <= 1'b1;
+                            settle_synced <= 1'b0;
                             step <= '0;
-                            step_phase <= STEP_MOVE;
-                            data_load <= '1;
-                            target_written <= 1'b1;
-                            for (int p = 0; p < 4; p++) data_target[p] <= '0;
+                            sweep_reached <= 1'b0;
+                            sweep_skipped <= 1'b0;
+                            for (int p = 0; p < 4; p++) data_target[p] <= centre_target;
                         end else if (retry_due && !pull_entry) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
@@ -833,49 +968,69 @@ module link_rx #(
                         end
                     end
 
+                    // Let the pull-in transient die away before the sweep.
+                    // Meanwhile find the line with every pair near the in-step
+                    // centre, then flywheel and walk the pairs to the first
+                    // step, because words read off the eye can imitate an EAV.
+                    SETTLE: begin
+                        if (header_sync) settle_synced <= 1'b1;
+                        if (follow_point && settle_synced)
+                            for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                        if (!phase_locked) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (retry_due && !pull_entry && !settle_synced) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (retry_due && !pull_entry) begin
+                            state <= SWEEP;
+                            retry_count <= 19'(RETRY_CLOCKS);
+                            pull_entry <= 1'b1;
+                            step <= '0;
+                            step_unmeasured <= '0;
+                            sweep_reached <= 1'b0;
+                            sweep_skipped <= 1'b0;
+                        end
+                    end
+
+                    // Take one step a line. A step whose move the cap holds
+                    // back is measured a line later, and a step outside the
+                    // delay line is marked and skipped.
                     SWEEP: begin
-                        case (step_phase)
-                            STEP_MOVE: begin
-                                window_clocks <= 13'(SETTLE_CLOCKS);
-                                // Ignore the settled flag for a clock after
-                                // new targets, because it was registered
-                                // against the old ones
-                                if (data_settled && !target_written) step_phase <= STEP_SETTLE;
-                            end
-                            STEP_SETTLE: begin
-                                window_clocks <= window_clocks - 13'd1;
-                                run_passed <= '0;
-                                if (window_done) begin
-                                    window_clocks <= window_length;
-                                    step_phase <= STEP_MEASURE;
-                                end
-                            end
-                            default: begin
-                                // Measure for a line and a training burst, so
-                                // that one whole burst always falls inside
-                                window_clocks <= window_clocks - 13'd1;
+                        if (!phase_locked || (retry_due && !pull_entry)) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (follow_point) begin
+                            if (sweep_reached)
                                 for (int p = 0; p < 4; p++)
-                                    if (run_length[p] >= 8'(RUN_PASS)) run_passed[p] <= 1'b1;
-                                if (window_done) begin
-                                    for (int p = 0; p < 4; p++) step_passed[p][step] <= run_passed[p];
-                                    step_phase <= STEP_MOVE;
-                                    step <= step + 6'd1;
-                                    for (int p = 0; p < 4; p++) data_target[p] <= {step + 6'd1, 1'b0};
-                                    target_written <= 1'b1;
-                                    if (step == 6'(STEPS - 1)) begin
-                                        state <= PARK;
-                                        park_phase <= PARK_SCAN;
-                                        park_half <= 1'b0;
-                                        park_index <= '0;
-                                        run_steps <= '0;
-                                        best_steps <= '0;
-                                    end
-                                end
+                                    step_passed[p][step] <= run_passed[p] || run_length[p] >= 8'(RUN_PASS);
+                            if ((sweep_reached || sweep_skipped) && step == 6'(STEPS - 1)) begin
+                                state <= PARK;
+                                park_phase <= PARK_SCAN;
+                                park_half <= 1'b0;
+                                park_index <= '0;
+                                run_steps <= '0;
+                                best_steps <= '0;
+                                sweep_reached <= 1'b0;
+                            end else begin
+                                step <= step_now;
+                                sweep_skipped <= target_outside[0];
+                                sweep_reached <= !target_outside[0] && !target_capped[0];
+                                if (target_outside[0]) step_unmeasured[step_now] <= 1'b1;
+                                else for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
                             end
-                        endcase
+                        end
                     end
 
                     PARK: begin
+                        if (!phase_locked || (retry_due && !pull_entry)) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end
                         case (park_phase)
                             PARK_SCAN, PARK_CLOSE: begin
                                 // Shift out the passing steps and keep the
@@ -905,28 +1060,36 @@ module link_rx #(
                             end
                             PARK_SET: begin
                                 park_phase <= PARK_WAIT;
-                                target_written <= 1'b1;
                                 // Refuse a run that reaches either end of the
-                                // delay line, whose centre is not known
+                                // delay line or a step left unmeasured, whose
+                                // centre is not known
                                 for (int p = 0; p < 4; p++) begin
                                     eye_found[p] <= best_steps[p] >= 7'(MIN_EYE_STEPS) && best_start[p] != '0 &&
-                                                    7'(best_start[p]) + best_steps[p] != 7'(STEPS);
-                                    data_target[p] <= {best_start[p], 1'b0} + best_steps[p] - 7'd1;
+                                                    7'(best_start[p]) + best_steps[p] != 7'(STEPS) && eye_bounded[p];
+                                    parked_tap[p] <= {best_start[p], 1'b0} + best_steps[p] - 7'd1;
                                 end
                             end
                             default: begin
+                                // Bring every pair to its parked tap less the
+                                // error, capped a line like the follower
                                 if (!(&eye_found)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
                                     attempt_failed <= 1'b1;
-                                end else if (data_settled && !target_written && !(&eye_centred)) begin
-                                    state <= RETRY_WAIT;
-                                    training_failed <= 1'b1;
-                                    attempt_failed <= 1'b1;
-                                end else if (data_settled && !target_written) begin
-                                    state <= VERIFY;
-                                    verify_lines <= '0;
-                                    good_lines <= '0;
+                                end else if (follow_point) begin
+                                    if (!(&eye_centred) || |target_outside) begin
+                                        state <= RETRY_WAIT;
+                                        training_failed <= 1'b1;
+                                        attempt_failed <= 1'b1;
+                                    end else begin
+                                        for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                                        sweep_reached <= !(|target_capped);
+                                        if (sweep_reached) begin
+                                            state <= VERIFY;
+                                            verify_lines <= '0;
+                                            good_lines <= '0;
+                                        end
+                                    end
                                 end
                             end
                         endcase
@@ -935,10 +1098,12 @@ module link_rx #(
                     VERIFY: begin
                         // Give up when the attempt outlasts the retry
                         // interval, since lines of another length never end
-                        if (retry_due) begin
+                        if (retry_due || (follow_point && follow_fault)) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
                             attempt_failed <= 1'b1;
+                        end else if (follow_point) begin
+                            for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
                         end
                         if (line_done) begin
                             verify_lines <= verify_lines + 4'd1;
@@ -968,6 +1133,10 @@ module link_rx #(
                             else            bad_lines <= bad_lines + 2'd1;
                             if (!line_sound && bad_lines == 2'(LOSS_LINES - 1)) state <= LOST;
                         end
+                        if (follow_point) begin
+                            for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                            if (follow_fault) state <= LOST;
+                        end
                         if (!phase_locked || rate_mismatch) state <= LOST;
                     end
 
@@ -992,7 +1161,6 @@ module link_rx #(
             measuring_before <= measuring;
             if (measuring && !measuring_before) begin
                 data_load <= '1;
-                target_written <= 1'b1;
                 for (int p = 0; p < 4; p++) data_target[p] <= '0;
             end
         end
@@ -1021,11 +1189,29 @@ module link_rx #(
         end
     end
 
-    // Count the link's errors and events while the host reads them. A
-    // loss is the clock after the state leaves LOCKED.
+    // Note whether the EAV, line number and SAV of the line were marked valid
+    logic timing_word, timing_first, timing_valid;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) begin
+            timing_word <= 1'b0;
+            timing_first <= 1'b0;
+            timing_valid <= 1'b0;
+        end else begin
+            timing_word <= start_of_line || at_one || in_position == sav_position;
+            timing_first <= start_of_line;
+            if (timing_word) timing_valid <= (timing_first || timing_valid) && rx_word_valid;
+        end
+    end
+
+    // Count the link's errors and events while the host reads them. Errors
+    // count only in words marked valid, so that the words after the clock
+    // pair stops add nothing before the loss. A loss is the clock after the
+    // state leaves LOCKED.
     logic [5:0] count_event;
 
-    assign count_event = {rephase, attempt_failed, rx_locked && state != LOCKED, timing_error, parity_error, crc_error};
+    assign count_event = {rephase, attempt_failed, rx_locked && state != LOCKED, timing_error && timing_valid,
+                          parity_error && rx_word_valid, crc_error && rx_word_valid};
 
     for (genvar c = 0; c < 6; c++) begin : g_count
         link_rx_count counter (
