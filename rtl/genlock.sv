@@ -119,7 +119,7 @@ module genlock #(
             if (error_magnitude > 14'(LOCK_ENTER)) quiet_updates <= '0;
             else if (quiet_updates != 13'(LOCK_UPDATES)) quiet_updates <= quiet_updates + 13'd1;
             if (quiet_updates == 13'(LOCK_UPDATES)) phase_locked <= 1'b1;
-            if (error_magnitude > 14'(LOCK_LEAVE)) phase_locked <= 1'b0;
+            if (error_magnitude >= 14'(LOCK_LEAVE)) phase_locked <= 1'b0;
         end
     end
 

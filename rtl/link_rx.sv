@@ -6,6 +6,7 @@ module link_rx #(
     parameter int CLOCK_TAP = 97,
     parameter int QUALIFY_CLOCKS = 148_500,
     parameter int RETRY_CLOCKS = 297_000,
+    parameter int PULL_IN_CLOCKS = 371_250,
     parameter int SETTLE_PULL_CLOCKS = 111_375,
     parameter bit DELAY_INCREASE = 1'b0
 ) (
@@ -58,7 +59,7 @@ module link_rx #(
     localparam int VERIFY_LIMIT = 8;
     localparam int LOSS_LINES = 3;
     localparam int FOLLOW_CAP = 3;
-    localparam int JUMP_LIMIT = 20;
+    localparam int JUMP_LIMIT = 8;
 
     // Pair nibbles into bytes on the SCLK side
     logic [4:0][3:0] previous_nibble;
@@ -676,15 +677,13 @@ module link_rx #(
     // Average the phase error over the 2,048 clocks that end three clocks
     // before the follow point at input word 256, one sample a clock
     logic signed [24:0] error_sum;
-    logic signed [13:0] error_high, error_low, error_average;
+    logic signed [13:0] error_average, average_next;
     logic [10:0]        average_count;
     logic               averaging, average_done, average_ready, follow_point, error_jump;
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
             error_sum <= '0;
-            error_high <= '0;
-            error_low <= '0;
             error_average <= '0;
             average_count <= '0;
             averaging <= 1'b0;
@@ -701,26 +700,26 @@ module link_rx #(
                 averaging <= 1'b1;
                 average_count <= 11'd1;
                 error_sum <= 25'(phase_error);
-                error_high <= phase_error;
-                error_low <= phase_error;
             end else if (averaging) begin
                 average_count <= average_count + 11'd1;
                 error_sum <= error_sum + 25'(phase_error);
-                if (phase_error > error_high) error_high <= phase_error;
-                if (phase_error < error_low)  error_low <= phase_error;
                 if (average_count == 11'd2047) begin
                     averaging <= 1'b0;
                     average_done <= 1'b1;
                 end
             end
 
-            // Round to the nearest tap, halves up
+            // Compare each average with the one of the line before
             if (average_done) begin
-                error_average <= 14'((error_sum + 25'sd1024) >>> 11);
-                error_jump <= 15'(error_high) - 15'(error_low) > 15'(JUMP_LIMIT);
+                error_average <= average_next;
+                error_jump <= 15'(average_next) - 15'(error_average) > 15'(JUMP_LIMIT) ||
+                              15'(error_average) - 15'(average_next) > 15'(JUMP_LIMIT);
             end
         end
     end
+
+    // Round to the nearest tap, halves up
+    assign average_next = 14'((error_sum + 25'sd1024) >>> 11);
 
     // Sweep the data delays over the training relative to the error, and
     // park in the eyes
@@ -749,8 +748,12 @@ module link_rx #(
     end
 
     // Form each pair's target a clock ahead of the follow point: the sweep's
-    // relative tap, or the parked tap, less the average error
-    logic [3:0]         target_outside, target_capped;
+    // relative tap, or the parked tap, less the average error. Hold a target
+    // outside the delay line at its end, and cap a move from verification on.
+    logic [3:0]         target_outside;
+    logic               following;
+
+    assign following = state == VERIFY || state == LOCKED;
     logic [3:0][6:0]    target_next;
 
     assign step_now = sweep_reached || sweep_skipped ? step + 6'd1 : step;
@@ -763,10 +766,9 @@ module link_rx #(
             if (desired < 0)                desired = '0;
             else if (desired > 15'sd127)    desired = 15'sd127;
             change = desired - 15'(data_target[p]);
-            target_capped[p] <= change > 15'(FOLLOW_CAP) || change < -15'(FOLLOW_CAP);
-            if (change > 15'(FOLLOW_CAP))       target_next[p] <= data_target[p] + 7'(FOLLOW_CAP);
-            else if (change < -15'(FOLLOW_CAP)) target_next[p] <= data_target[p] - 7'(FOLLOW_CAP);
-            else                                target_next[p] <= 7'(desired);
+            if (following && change > 15'(FOLLOW_CAP))       target_next[p] <= data_target[p] + 7'(FOLLOW_CAP);
+            else if (following && change < -15'(FOLLOW_CAP)) target_next[p] <= data_target[p] - 7'(FOLLOW_CAP);
+            else                                             target_next[p] <= 7'(desired);
         end
     end
 
@@ -816,7 +818,7 @@ module link_rx #(
     end
 
     // Declare a follower fault for a target outside the delay line or an
-    // error that jumped within the average
+    // average that jumped from the line before
     assign follow_fault = |target_outside || error_jump;
 
     // Find whether a step beside each pair's longest run was left unmeasured
@@ -924,7 +926,7 @@ module link_rx #(
                             rate_unsupported <= 1'b0;
                             if (class_rate == local_rate) begin
                                 state <= PULL_IN;
-                                retry_count <= 19'(RETRY_CLOCKS);
+                                retry_count <= 19'(PULL_IN_CLOCKS);
                                 pull_entry <= 1'b1;
                             end
                         end else if (rate_timer_done) begin
@@ -943,7 +945,7 @@ module link_rx #(
                         end
                     end
 
-                    // Give up a pull-in that outlasts the retry interval,
+                    // Give up a pull-in after 5 ms,
                     // since a link beyond the VCXO pull never locks
                     PULL_IN: begin
                         if (rate_mismatch) begin
@@ -1018,9 +1020,9 @@ module link_rx #(
                             end else begin
                                 step <= step_now;
                                 sweep_skipped <= target_outside[0];
-                                sweep_reached <= !target_outside[0] && !target_capped[0];
+                                sweep_reached <= !target_outside[0];
                                 if (target_outside[0]) step_unmeasured[step_now] <= 1'b1;
-                                else for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                                for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
                             end
                         end
                     end
@@ -1071,7 +1073,7 @@ module link_rx #(
                             end
                             default: begin
                                 // Bring every pair to its parked tap less the
-                                // error, capped a line like the follower
+                                // error, and verify from the next line
                                 if (!(&eye_found)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
@@ -1083,7 +1085,7 @@ module link_rx #(
                                         attempt_failed <= 1'b1;
                                     end else begin
                                         for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
-                                        sweep_reached <= !(|target_capped);
+                                        sweep_reached <= 1'b1;
                                         if (sweep_reached) begin
                                             state <= VERIFY;
                                             verify_lines <= '0;
@@ -1098,7 +1100,7 @@ module link_rx #(
                     VERIFY: begin
                         // Give up when the attempt outlasts the retry
                         // interval, since lines of another length never end
-                        if (retry_due || (follow_point && follow_fault)) begin
+                        if (retry_due || !phase_locked || (follow_point && follow_fault)) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
                             attempt_failed <= 1'b1;
