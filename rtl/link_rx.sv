@@ -478,10 +478,21 @@ module link_rx #(
         else                                  edge_bits <= 6'(bit_sum);
     end
 
-    // Form the phase error in taps, positive when the edge is late
+    // Form the phase error in taps, positive when the edge is late. Build the
+    // product of the bit count from shifted constants, because synthesis
+    // otherwise takes a multiplier and its delay for it.
+    logic signed [13:0] edge_taps;
+
+    always_comb begin
+        edge_taps = '0;
+        for (int i = 0; i < 5; i++)
+            if (edge_bits[i]) edge_taps = edge_taps + 14'(TAPS_PER_BIT << i);
+        if (edge_bits[5]) edge_taps = edge_taps - 14'(TAPS_PER_BIT << 5);
+    end
+
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) phase_error <= '0;
-        else             phase_error <= 14'(edge_bits * TAPS_PER_BIT) - 14'({1'b0, clock_target}) + 14'(CLOCK_TAP);
+        else             phase_error <= edge_taps - 14'({1'b0, clock_target}) + 14'(CLOCK_TAP);
     end
 
     // Assemble the word and classify it a clock later
@@ -536,11 +547,15 @@ module link_rx #(
     // through the counter. While the pull-in settles, take the line from the
     // header search instead, which reports a header at input word 7 and
     // tolerates a bit of skew on every pair.
-    logic header_sync;
+    logic header_sync, data_settled;
 
     assign resync = is_eav && searching && !(in_synced && at_zero);
-    assign header_sync = eav_found && state == SETTLE && !settle_synced && &delay_settled[3:0];
+    assign header_sync = eav_found && state == SETTLE && !settle_synced && data_settled;
     assign start_of_line = resync || at_zero;
+
+    always_ff @(posedge clk_pixel) begin
+        data_settled <= &delay_settled[3:0];
+    end
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
@@ -558,11 +573,11 @@ module link_rx #(
             in_active <= 1'b0;
             training_index <= '0;
             sav_before <= 12'd278;
-            average_start <= 12'd406;
+            average_start <= 12'd405;
         end else begin
             sav_position <= line_length - 12'd1921;
             sav_before <= line_length - 12'd1922;
-            average_start <= line_length - 12'd1794;
+            average_start <= line_length - 12'd1795;
             last_but_one <= line_length - 12'd2;
             searching <= state != LOCKED && state != SETTLE && !flywheel;
             at_one <= start_of_line;
@@ -674,10 +689,11 @@ module link_rx #(
         end
     end
 
-    // Average the phase error over the 2,048 clocks that end three clocks
+    // Average the phase error over the 2,048 clocks that end four clocks
     // before the follow point at input word 256, one sample a clock
     logic signed [24:0] error_sum;
     logic signed [13:0] error_average, average_next;
+    logic signed [9:0]  average_limited;
     logic [10:0]        average_count;
     logic               averaging, average_done, average_ready, follow_point, error_jump;
 
@@ -685,6 +701,7 @@ module link_rx #(
         if (reset_pixel) begin
             error_sum <= '0;
             error_average <= '0;
+            average_limited <= '0;
             average_count <= '0;
             averaging <= 1'b0;
             average_done <= 1'b0;
@@ -710,8 +727,14 @@ module link_rx #(
             end
 
             // Compare each average with the one of the line before
+            // Limit the average to a byte either way for the targets, which
+            // keeps their compares short and still puts any target that it
+            // moves outside the delay line
             if (average_done) begin
                 error_average <= average_next;
+                if (average_next > 14'sd255)       average_limited <= 10'sd255;
+                else if (average_next < -14'sd255) average_limited <= -10'sd255;
+                else                               average_limited <= 10'(average_next);
                 error_jump <= 15'(average_next) - 15'(error_average) > 15'(JUMP_LIMIT) ||
                               15'(error_average) - 15'(average_next) > 15'(JUMP_LIMIT);
             end
@@ -747,34 +770,47 @@ module link_rx #(
             eye_centred[p] <= parked_tap[p] >= 7'(CLOCK_TAP - TAPS_PER_BIT) && parked_tap[p] <= 7'(CLOCK_TAP);
     end
 
-    // Form each pair's target a clock ahead of the follow point: the sweep's
-    // relative tap, or the parked tap, less the average error. Hold a target
-    // outside the delay line at its end, and cap a move from verification on.
+    // Form each pair's target two clocks ahead of the follow point: the
+    // sweep's relative tap, or the parked tap, less the average error, held
+    // at the ends of the delay line. Cap a move from verification on.
     logic [3:0]         target_outside;
-    logic               following;
+    logic [3:0][6:0]    target_held, target_next, target_base;
+    logic               following, target_ready;
 
     assign following = state == VERIFY || state == LOCKED;
-    logic [3:0][6:0]    target_next;
-
     assign step_now = sweep_reached || sweep_skipped ? step + 6'd1 : step;
+
+    // Register each pair's relative tap, which changes only at a follow point
+    always_ff @(posedge clk_pixel) begin
+        for (int p = 0; p < 4; p++)
+            target_base[p] <= state == SWEEP || state == SETTLE ? {step_now, 1'b0} : parked_tap[p];
+    end
 
     always_ff @(posedge clk_pixel) begin
         for (int p = 0; p < 4; p++) begin
-            logic signed [14:0] desired, change;
-            desired = (state == SWEEP || state == SETTLE ? 15'({step_now, 1'b0}) : 15'(parked_tap[p])) - 15'(error_average);
-            target_outside[p] <= desired < 0 || desired > 15'sd127;
-            if (desired < 0)                desired = '0;
-            else if (desired > 15'sd127)    desired = 15'sd127;
-            change = desired - 15'(data_target[p]);
-            if (following && change > 15'(FOLLOW_CAP))       target_next[p] <= data_target[p] + 7'(FOLLOW_CAP);
-            else if (following && change < -15'(FOLLOW_CAP)) target_next[p] <= data_target[p] - 7'(FOLLOW_CAP);
-            else                                             target_next[p] <= 7'(desired);
+            logic signed [9:0] desired;
+            logic signed [8:0] change;
+            desired = 10'(target_base[p]) - average_limited;
+            target_outside[p] <= desired < 0 || desired > 10'sd127;
+            if (desired < 0)              target_held[p] <= '0;
+            else if (desired > 10'sd127)  target_held[p] <= 7'd127;
+            else                          target_held[p] <= 7'(desired);
+
+            change = 9'(target_held[p]) - 9'(data_target[p]);
+            if (following && change > 9'(FOLLOW_CAP))       target_next[p] <= data_target[p] + 7'(FOLLOW_CAP);
+            else if (following && change < -9'(FOLLOW_CAP)) target_next[p] <= data_target[p] - 7'(FOLLOW_CAP);
+            else                                            target_next[p] <= target_held[p];
         end
     end
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) target_ready <= 1'b0;
+        else             target_ready <= average_ready && in_synced;
+    end
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) follow_point <= 1'b0;
-        else             follow_point <= average_ready && in_synced;
+        else             follow_point <= target_ready && in_synced;
     end
 
     // Count training transitions in a run
