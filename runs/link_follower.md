@@ -26,7 +26,8 @@ At the corner of the stated tolerance at 59.94 (mixer +10 ppm, VCXO centre -20 p
 | `unsupported_from_5994`, relock at 50 | 9.14 ms | 13.19 ms |
 | `usable_skew`, pairs at -700 and +700 ps | 6.14 ms | 12.31 ms (one failed attempt) |
 | `make link-test` | 15 passed | 14 passed, 1 failed |
-| `make tbtop-test` | 56 passed at 3c53028 and ba90ec0 | 55 passed, 2 failed at e5704be |
+| `make tbtop-test` | 56 passed at 3c53028 and ba90ec0 | 55 passed, 2 failed |
+| `make tbtop-test`, program delay spread over three power-ups | 18 ps | 94 ps |
 
 The pixel clock of `link_rx` runs at 74.25 MHz, so 122.29 MHz is above the third over that clock but below the 200 MHz that `make link-ooc` asks of both clocks of the word logic, which release 1.1 missed as well. Its worst path runs from `clock_present` through the tracker's next bit and tap to the saturating bit count:
 
@@ -39,11 +40,15 @@ ERROR: Max frequency for clock 'clk_pixel': 122.29 MHz (FAIL at 200.00 MHz)
 
 Before f9cbb4b the same unit reached 82.13 MHz, limited by the target arithmetic and by a multiplier that synthesis took for the bit count times 67. The growth of 1,576 LUT4 comes from the average, the four target paths with their caps and ends, the unmeasured-step marks beside each run and the six counts.
 
+`make pack` on f9cbb4b synthesized and packed the whole card with 34,567 LUT4, 33,706 flip-flops, 81 DP16KD and 24 MULT18X18D. Release 1.1 had 25 multipliers, and the one fewer is the bit count that genlock formed with a multiplier before.
+
 ## What failed
 
 `usable_skew` fails its first case. A pair at -700 ps has the upper edge of its eye half a tap below relative tap 126. When the average near the end of the sweep is -1 or -2 taps, the last step lands on tap 127 or is held there and marked unmeasured, the run then reaches the end and the attempt fails, and the retry locks 12.31 ms after the start against the test's limit of 12 ms. The narrow-eye case and the four cases that must not train pass.
 
-At e5704be the in-step return of group `link` relocked 0.56 ms later than before and re-phased from line 50 position 0 onto line 50, the first active line of the short field. The clean links then showed 4 and 7 words of black (0x80080040) where the bench expected player samples, so `link 1` and `link 2 bit-exact through the pull and the return` failed. The run on f9cbb4b is recorded below when it ends.
+At e5704be the in-step return of group `link` relocked 0.56 ms later than before and re-phased from line 50 position 0 onto line 50, the first active line of the short field. The clean links then showed 4 and 7 words of black (0x80080040) where the bench expected player samples, so `link 1` and `link 2 bit-exact through the pull and the return` failed. The run on f9cbb4b failed the same two checks with the same words, and every planted fault of the target was caught. The cause was not traced, and the two checks are not listed as known misses.
+
+The program delay stayed within the target's check, but its spread over three power-ups grew from 18 ps to 94 ps (3,460,344 to 3,460,438 ps), about four taps. The likely cause is the wider lock window of 24 taps, which lets the delay be measured while the clock tap is still a few taps from 97. This was not confirmed.
 
 ## Not run or not checked
 
