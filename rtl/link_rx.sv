@@ -6,6 +6,8 @@ module link_rx #(
     parameter int CLOCK_TAP = 97,
     parameter int QUALIFY_CLOCKS = 148_500,
     parameter int RETRY_CLOCKS = 297_000,
+    parameter int PULL_IN_CLOCKS = 371_250,
+    parameter int SETTLE_PULL_CLOCKS = 111_375,
     parameter bit DELAY_INCREASE = 1'b0
 ) (
     input  logic            clk_sclk,
@@ -17,6 +19,8 @@ module link_rx #(
     input  logic            reset_pixel,
     input  logic            local_rate,
     input  logic            phase_locked,
+    input  logic            rephase,
+    input  logic            count_clear,
     output logic [4:0]      delay_loadn,
     output logic [4:0]      delay_move,
     output logic [4:0]      delay_direction,
@@ -33,13 +37,15 @@ module link_rx #(
     output logic            track_valid,
     output logic [2:0]      track_bit,
     output logic [6:0]      clock_tap,
+    output logic signed [13:0] phase_error,
     output logic [3:0][6:0] data_tap,
     output logic            training_failed,
     output logic            rate_unsupported,
     output logic [7:0]      rx_status,
     output logic            crc_error,
     output logic            parity_error,
-    output logic            timing_error
+    output logic            timing_error,
+    output logic [5:0][15:0] link_counts
 );
 
     // Raster line layout
@@ -52,6 +58,8 @@ module link_rx #(
     localparam int VERIFY_LINES = 4;
     localparam int VERIFY_LIMIT = 8;
     localparam int LOSS_LINES = 3;
+    localparam int FOLLOW_CAP = 3;
+    localparam int JUMP_LIMIT = 8;
 
     // Pair nibbles into bytes on the SCLK side
     logic [4:0][3:0] previous_nibble;
@@ -143,7 +151,7 @@ module link_rx #(
     end
 
     typedef enum logic [3:0] {
-        LOST, QUALIFY, RATE_WAIT, RATE_HOLD, PULL_IN, SWEEP, PARK, VERIFY, LOCKED, RETRY_WAIT
+        LOST, QUALIFY, RATE_WAIT, RATE_HOLD, PULL_IN, SWEEP, PARK, VERIFY, LOCKED, RETRY_WAIT, SETTLE
     } state_t;
 
     // Measure the clock pair's frequency class against the local pixel clock
@@ -384,6 +392,57 @@ module link_rx #(
 
     assign track_decide = delay_settled[4] && track_wait == 4'(SETTLE_CLOCKS) && edge_single && clock_present;
 
+    logic       track_valid_next;
+    logic [2:0] track_bit_next;
+    logic [6:0] clock_target_next;
+
+    always_comb begin
+        track_valid_next = track_valid;
+        track_bit_next = track_bit;
+        clock_target_next = clock_target;
+        if (measuring) begin
+            track_valid_next = 1'b0;
+            clock_target_next = '0;
+        end else if (!clock_present) begin
+            track_valid_next = 1'b0;
+        end else if (track_decide) begin
+            track_valid_next = 1'b1;
+            if (!track_valid) begin
+                track_bit_next = edge_position;
+            end else if (edge_position == track_bit) begin
+                // Delay an early edge more, or hop one bit earlier at the
+                // end of the range
+                if (clock_target == 7'd127) begin
+                    track_bit_next = track_bit - 3'd1;
+                    clock_target_next = 7'(127 - TAPS_PER_BIT);
+                end else begin
+                    clock_target_next = clock_target + 7'd1;
+                end
+            end else if (edge_position == track_bit + 3'd1) begin
+                if (clock_target == 7'd0) begin
+                    track_bit_next = track_bit + 3'd1;
+                    clock_target_next = 7'(TAPS_PER_BIT);
+                end else begin
+                    clock_target_next = clock_target - 7'd1;
+                end
+            end else begin
+                track_bit_next = edge_position;
+            end
+
+            // Prefer bit 0 where the range allows, with margin so that the
+            // hops at the ends of the range do not undo it
+            if (track_valid && edge_position == track_bit && track_bit == 3'd7 &&
+                    clock_target <= 7'(127 - TAPS_PER_BIT - 8)) begin
+                track_bit_next = 3'd0;
+                clock_target_next = clock_target + 7'(TAPS_PER_BIT);
+            end else if (track_valid && edge_position == track_bit + 3'd1 && track_bit == 3'd1 &&
+                    clock_target >= 7'(TAPS_PER_BIT + 8)) begin
+                track_bit_next = 3'd0;
+                clock_target_next = clock_target - 7'(TAPS_PER_BIT);
+            end
+        end
+    end
+
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
             track_wait <= '0;
@@ -394,48 +453,46 @@ module link_rx #(
             if (!delay_settled[4] || track_decide) track_wait <= '0;
             else if (track_wait != 4'(SETTLE_CLOCKS)) track_wait <= track_wait + 4'd1;
 
-            if (measuring) begin
-                track_valid <= 1'b0;
-                clock_target <= '0;
-            end else if (!clock_present) begin
-                track_valid <= 1'b0;
-            end else if (track_decide) begin
-                track_valid <= 1'b1;
-                if (!track_valid) begin
-                    track_bit <= edge_position;
-                end else if (edge_position == track_bit) begin
-                    // Delay an early edge more, or hop one bit earlier at
-                    // the end of the range
-                    if (clock_target == 7'd127) begin
-                        track_bit <= track_bit - 3'd1;
-                        clock_target <= 7'(127 - TAPS_PER_BIT);
-                    end else begin
-                        clock_target <= clock_target + 7'd1;
-                    end
-                end else if (edge_position == track_bit + 3'd1) begin
-                    if (clock_target == 7'd0) begin
-                        track_bit <= track_bit + 3'd1;
-                        clock_target <= 7'(TAPS_PER_BIT);
-                    end else begin
-                        clock_target <= clock_target - 7'd1;
-                    end
-                end else begin
-                    track_bit <= edge_position;
-                end
-
-                // Prefer bit 0 where the range allows, with margin so that
-                // the hops at the ends of the range do not undo it
-                if (track_valid && edge_position == track_bit && track_bit == 3'd7 &&
-                        clock_target <= 7'(127 - TAPS_PER_BIT - 8)) begin
-                    track_bit <= 3'd0;
-                    clock_target <= clock_target + 7'(TAPS_PER_BIT);
-                end else if (track_valid && edge_position == track_bit + 3'd1 && track_bit == 3'd1 &&
-                        clock_target >= 7'(TAPS_PER_BIT + 8)) begin
-                    track_bit <= 3'd0;
-                    clock_target <= clock_target - 7'(TAPS_PER_BIT);
-                end
-            end
+            track_valid <= track_valid_next;
+            track_bit <= track_bit_next;
+            clock_target <= clock_target_next;
         end
+    end
+
+    // Unwrap the tracked bit across word boundaries in the clock in which the
+    // tracker moves, so that the bit and the tap never disagree across a hop.
+    // The count saturates 16 bits either way and starts again at every
+    // pull-in from the tracked bit, taken as -4 to 3.
+    logic signed [5:0] edge_bits;
+    logic signed [2:0] bit_step;
+    logic signed [6:0] bit_sum;
+
+    assign bit_step = $signed(track_bit_next - track_bit);
+    assign bit_sum  = 7'(edge_bits) + 7'(bit_step);
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel)                      edge_bits <= '0;
+        else if (!pull_enable)                edge_bits <= 6'($signed(track_bit_next));
+        else if (bit_sum > 7'sd16)            edge_bits <= 6'sd16;
+        else if (bit_sum < -7'sd16)           edge_bits <= -6'sd16;
+        else                                  edge_bits <= 6'(bit_sum);
+    end
+
+    // Form the phase error in taps, positive when the edge is late. Build the
+    // product of the bit count from shifted constants, because synthesis
+    // otherwise takes a multiplier and its delay for it.
+    logic signed [13:0] edge_taps;
+
+    always_comb begin
+        edge_taps = '0;
+        for (int i = 0; i < 5; i++)
+            if (edge_bits[i]) edge_taps = edge_taps + 14'(TAPS_PER_BIT << i);
+        if (edge_bits[5]) edge_taps = edge_taps - 14'(TAPS_PER_BIT << 5);
+    end
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) phase_error <= '0;
+        else             phase_error <= edge_taps - 14'({1'b0, clock_target}) + 14'(CLOCK_TAP);
     end
 
     // Assemble the word and classify it a clock later
@@ -478,16 +535,27 @@ module link_rx #(
     logic [11:0] line_length, sav_position, last_but_one;
     logic [11:0] in_position;
     logic        in_synced, searching;
-    logic        at_zero, at_one, at_two, at_last, in_training, in_active;
+    logic        at_zero, at_one, at_two, at_last, in_training, in_filler, in_active;
+    logic [11:0] sav_before, average_start;
     logic        resync, start_of_line;
+    logic        flywheel, resync_request, settle_synced;
 
     assign line_length = local_rate ? 12'd2200 : 12'd2640;
 
     // Resynchronize on any EAV until the link is locked, then flywheel. The
     // position decodes are registered, so that no path runs from the word
-    // through the counter.
+    // through the counter. While the pull-in settles, take the line from the
+    // header search instead, which reports a header at input word 7 and
+    // tolerates a bit of skew on every pair.
+    logic header_sync, data_settled;
+
     assign resync = is_eav && searching && !(in_synced && at_zero);
+    assign header_sync = eav_found && state == SETTLE && !settle_synced && data_settled;
     assign start_of_line = resync || at_zero;
+
+    always_ff @(posedge clk_pixel) begin
+        data_settled <= &delay_settled[3:0];
+    end
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
@@ -501,24 +569,30 @@ module link_rx #(
             at_two <= 1'b0;
             at_last <= 1'b0;
             in_training <= 1'b0;
+            in_filler <= 1'b0;
             in_active <= 1'b0;
             training_index <= '0;
+            sav_before <= 12'd278;
+            average_start <= 12'd405;
         end else begin
             sav_position <= line_length - 12'd1921;
+            sav_before <= line_length - 12'd1922;
+            average_start <= line_length - 12'd1795;
             last_but_one <= line_length - 12'd2;
-            searching <= state != LOCKED;
+            searching <= state != LOCKED && state != SETTLE && !flywheel;
             at_one <= start_of_line;
             at_two <= at_one && !resync;
             training_index <= at_one ? 2'd0 : training_index + 2'd1;
 
-            if (state == LOST || state == QUALIFY) in_synced <= 1'b0;
-            else if (resync)                       in_synced <= 1'b1;
+            if (state == LOST || state == QUALIFY || resync_request) in_synced <= 1'b0;
+            else if (resync || header_sync)        in_synced <= 1'b1;
 
-            if (resync) begin
-                in_position <= 12'd1;
+            if (resync || header_sync) begin
+                in_position <= header_sync ? 12'd8 : 12'd1;
                 at_zero <= 1'b0;
                 at_last <= 1'b0;
                 in_training <= 1'b0;
+                in_filler <= 1'b0;
                 in_active <= 1'b0;
             end else begin
                 in_position <= at_last ? 12'd0 : in_position + 12'd1;
@@ -526,6 +600,8 @@ module link_rx #(
                 at_last <= in_position == last_but_one;
                 if (at_two)                         in_training <= 1'b1;
                 else if (in_position == 12'd258)    in_training <= 1'b0;
+                if (in_position == 12'd258)         in_filler <= 1'b1;
+                else if (in_position == sav_before) in_filler <= 1'b0;
                 if (in_position == sav_position)    in_active <= 1'b1;
                 else if (at_last)                   in_active <= 1'b0;
             end
@@ -598,7 +674,8 @@ module link_rx #(
             if (at_last) crc_complete <= in_synced;
             if (!in_synced) crc_complete <= 1'b0;
 
-            if (state == LOCKED && !in_training && !parity_ok) parity_error <= 1'b1;
+            // Skip the filler, where the data delays may move
+            if (state == LOCKED && !in_training && !in_filler && !parity_ok) parity_error <= 1'b1;
             if (state == LOCKED && line_done && !line_good) timing_error <= 1'b1;
 
             // Start the line last, so that its resets win
@@ -612,17 +689,73 @@ module link_rx #(
         end
     end
 
-    // Sweep the data delays over the training and park in the eyes
-    logic [5:0]       step;
-    logic [1:0]       step_phase;
-    logic [12:0]      window_clocks;
+    // Average the phase error over the 2,048 clocks that end four clocks
+    // before the follow point at input word 256, one sample a clock
+    logic signed [24:0] error_sum;
+    logic signed [13:0] error_average, average_next;
+    logic signed [9:0]  average_limited;
+    logic [10:0]        average_count;
+    logic               averaging, average_done, average_ready, follow_point, error_jump;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) begin
+            error_sum <= '0;
+            error_average <= '0;
+            average_limited <= '0;
+            average_count <= '0;
+            averaging <= 1'b0;
+            average_done <= 1'b0;
+            average_ready <= 1'b0;
+            error_jump <= 1'b0;
+        end else begin
+            average_done <= 1'b0;
+            average_ready <= average_done;
+
+            if (!in_synced) begin
+                averaging <= 1'b0;
+            end else if (in_position == average_start && !averaging) begin
+                averaging <= 1'b1;
+                average_count <= 11'd1;
+                error_sum <= 25'(phase_error);
+            end else if (averaging) begin
+                average_count <= average_count + 11'd1;
+                error_sum <= error_sum + 25'(phase_error);
+                if (average_count == 11'd2047) begin
+                    averaging <= 1'b0;
+                    average_done <= 1'b1;
+                end
+            end
+
+            // Compare each average with the one of the line before
+            // Limit the average to a byte either way for the targets, which
+            // keeps their compares short and still puts any target that it
+            // moves outside the delay line
+            if (average_done) begin
+                error_average <= average_next;
+                if (average_next > 14'sd255)       average_limited <= 10'sd255;
+                else if (average_next < -14'sd255) average_limited <= -10'sd255;
+                else                               average_limited <= 10'(average_next);
+                error_jump <= 15'(average_next) - 15'(error_average) > 15'(JUMP_LIMIT) ||
+                              15'(error_average) - 15'(average_next) > 15'(JUMP_LIMIT);
+            end
+        end
+    end
+
+    // Round to the nearest tap, halves up
+    assign average_next = 14'((error_sum + 25'sd1024) >>> 11);
+
+    // Sweep the data delays over the training relative to the error, and
+    // park in the eyes
+    logic [5:0]       step, step_now;
     logic [3:0][63:0] step_passed;
+    logic [63:0]      step_unmeasured;
+    logic             sweep_reached, sweep_skipped;
     logic [6:0]       park_index;
     logic [3:0][5:0]  run_start, best_start;
     logic [3:0][6:0]  run_steps, best_steps;
+    logic [3:0][6:0]  parked_tap;
     logic [3:0]       eye_found, eye_centred;
 
-    localparam logic [1:0] STEP_MOVE = 2'd0, STEP_SETTLE = 2'd1, STEP_MEASURE = 2'd2;
     localparam logic [1:0] PARK_SCAN = 2'd0, PARK_CLOSE = 2'd1, PARK_SET = 2'd2, PARK_WAIT = 2'd3;
 
     logic [1:0] park_phase;
@@ -634,7 +767,50 @@ module link_rx #(
     // half a bit from there cannot be told from a slipped serializer.
     always_ff @(posedge clk_pixel) begin
         for (int p = 0; p < 4; p++)
-            eye_centred[p] <= data_target[p] >= 7'(CLOCK_TAP - TAPS_PER_BIT) && data_target[p] <= 7'(CLOCK_TAP);
+            eye_centred[p] <= parked_tap[p] >= 7'(CLOCK_TAP - TAPS_PER_BIT) && parked_tap[p] <= 7'(CLOCK_TAP);
+    end
+
+    // Form each pair's target two clocks ahead of the follow point: the
+    // sweep's relative tap, or the parked tap, less the average error, held
+    // at the ends of the delay line. Cap a move from verification on.
+    logic [3:0]         target_outside;
+    logic [3:0][6:0]    target_held, target_next, target_base;
+    logic               following, target_ready;
+
+    assign following = state == VERIFY || state == LOCKED;
+    assign step_now = sweep_reached || sweep_skipped ? step + 6'd1 : step;
+
+    // Register each pair's relative tap, which changes only at a follow point
+    always_ff @(posedge clk_pixel) begin
+        for (int p = 0; p < 4; p++)
+            target_base[p] <= state == SWEEP || state == SETTLE ? {step_now, 1'b0} : parked_tap[p];
+    end
+
+    always_ff @(posedge clk_pixel) begin
+        for (int p = 0; p < 4; p++) begin
+            logic signed [9:0] desired;
+            logic signed [8:0] change;
+            desired = 10'(target_base[p]) - average_limited;
+            target_outside[p] <= desired < 0 || desired > 10'sd127;
+            if (desired < 0)              target_held[p] <= '0;
+            else if (desired > 10'sd127)  target_held[p] <= 7'd127;
+            else                          target_held[p] <= 7'(desired);
+
+            change = 9'(target_held[p]) - 9'(data_target[p]);
+            if (following && change > 9'(FOLLOW_CAP))       target_next[p] <= data_target[p] + 7'(FOLLOW_CAP);
+            else if (following && change < -9'(FOLLOW_CAP)) target_next[p] <= data_target[p] - 7'(FOLLOW_CAP);
+            else                                            target_next[p] <= target_held[p];
+        end
+    end
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) target_ready <= 1'b0;
+        else             target_ready <= average_ready && in_synced;
+    end
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) follow_point <= 1'b0;
+        else             follow_point <= target_ready && in_synced;
     end
 
     // Count training transitions in a run
@@ -649,23 +825,53 @@ module link_rx #(
     // Step the training state machine
     logic [17:0] qualify_count;
     logic [18:0] retry_count, rate_timer;
-    logic [12:0] window_length;
-    logic        data_settled, target_written, pull_entry;
-    logic        qualify_done, retry_due, window_done, rate_timer_done;
+    logic        pull_entry;
+    logic        qualify_done, retry_due, rate_timer_done;
+    logic        follow_fault;
+    logic [3:0]  eye_bounded;
 
     // Count down and register the ends, to keep the compares off the state paths
     always_ff @(posedge clk_pixel) begin
-        window_length <= {1'b0, line_length} + 13'd264;
-        data_settled <= &delay_settled[3:0] && !data_load[0];
         qualify_done <= qualify_count == 18'd1;
         retry_due <= retry_count == 19'd1 || retry_count == '0;
-        window_done <= window_clocks == 13'd1;
+    end
+
+    // Hold the line position from the settling time to the end of parking
+    logic [6:0] centre_target;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) flywheel <= 1'b0;
+        else             flywheel <= (state == SETTLE && settle_synced) || state == SWEEP || state == PARK;
+    end
+
+    // Place the pairs at the in-step centre less the error for the settling time
+    always_ff @(posedge clk_pixel) begin
+        logic signed [14:0] centre;
+        centre = 15'(CLOCK_TAP - TAPS_PER_BIT / 2) - 15'(phase_error);
+        if (centre < 0)               centre_target <= '0;
+        else if (centre > 15'sd127)   centre_target <= 7'd127;
+        else                          centre_target <= 7'(centre);
+    end
+
+    // Declare a follower fault for a target outside the delay line or an
+    // average that jumped from the line before
+    assign follow_fault = |target_outside || error_jump;
+
+    // Find whether a step beside each pair's longest run was left unmeasured
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            logic [6:0] after;
+            after = 7'(best_start[p]) + best_steps[p];
+            eye_bounded[p] = !(best_start[p] != '0 && step_unmeasured[best_start[p] - 6'd1]) &&
+                             !(after < 7'(STEPS) && step_unmeasured[after[5:0]]);
+        end
     end
     logic [3:0]  verify_lines;
     logic [3:0]  good_lines;
     logic [1:0]  bad_lines;
     logic        rate_mismatch;
     logic        verify_pass;
+    logic        attempt_failed;
 
     assign verify_pass = line_good && training_ok && check_ok;
 
@@ -684,9 +890,11 @@ module link_rx #(
             rate_unsupported <= 1'b0;
             measuring_before <= 1'b0;
             step <= '0;
-            step_phase <= STEP_MOVE;
-            window_clocks <= '0;
             step_passed <= '0;
+            step_unmeasured <= '0;
+            sweep_reached <= 1'b0;
+            sweep_skipped <= 1'b0;
+            parked_tap <= '0;
             run_passed <= '0;
             park_index <= '0;
             park_phase <= PARK_SCAN;
@@ -701,13 +909,21 @@ module link_rx #(
             good_lines <= '0;
             bad_lines <= '0;
             training_failed <= 1'b0;
-            target_written <= 1'b0;
+            attempt_failed <= 1'b0;
             pull_entry <= 1'b0;
+            resync_request <= 1'b0;
+            settle_synced <= 1'b0;
             data_load <= '0;
             for (int p = 0; p < 4; p++) data_target[p] <= 7'd64;
         end else begin
             data_load <= '0;
-            target_written <= 1'b0;
+            attempt_failed <= 1'b0;
+            resync_request <= 1'b0;
+
+            // Look for a passing run in the burst after each follow point
+            for (int p = 0; p < 4; p++)
+                if (follow_point)                        run_passed[p] <= 1'b0;
+                else if (run_length[p] >= 8'(RUN_PASS))  run_passed[p] <= 1'b1;
             pull_entry <= 1'b0;
             measure_restart <= 1'b0;
             if (retry_count != '0) retry_count <= retry_count - 19'd1;
@@ -746,11 +962,12 @@ module link_rx #(
                             rate_unsupported <= 1'b0;
                             if (class_rate == local_rate) begin
                                 state <= PULL_IN;
-                                retry_count <= 19'(RETRY_CLOCKS);
+                                retry_count <= 19'(PULL_IN_CLOCKS);
                                 pull_entry <= 1'b1;
                             end
                         end else if (rate_timer_done) begin
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                             measure_restart <= 1'b1;
                             rate_timer <= 19'(RETRY_CLOCKS);
                         end
@@ -764,7 +981,7 @@ module link_rx #(
                         end
                     end
 
-                    // Give up a pull-in that outlasts the retry interval,
+                    // Give up a pull-in after 5 ms,
                     // since a link beyond the VCXO pull never locks
                     PULL_IN: begin
                         if (rate_mismatch) begin
@@ -773,62 +990,85 @@ module link_rx #(
                             rate_timer <= 19'(RETRY_CLOCKS);
                             rate_timer_done <= 1'b0;
                         end else if (phase_locked) begin
-                            state <= SWEEP;
-                            retry_count <= 19'(RETRY_CLOCKS);
+                            state <= SETTLE;
+                            retry_count <= 19'(SETTLE_PULL_CLOCKS);
+                            pull_entry <= 1'b1;
+                            resync_request <= 1'b1;
+                            settle_synced <= 1'b0;
                             step <= '0;
-                            step_phase <= STEP_MOVE;
-                            data_load <= '1;
-                            target_written <= 1'b1;
-                            for (int p = 0; p < 4; p++) data_target[p] <= '0;
+                            sweep_reached <= 1'b0;
+                            sweep_skipped <= 1'b0;
+                            for (int p = 0; p < 4; p++) data_target[p] <= centre_target;
                         end else if (retry_due && !pull_entry) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                         end
                     end
 
+                    // Let the pull-in transient die away before the sweep.
+                    // Meanwhile find the line with every pair near the in-step
+                    // centre, then flywheel and walk the pairs to the first
+                    // step, because words read off the eye can imitate an EAV.
+                    SETTLE: begin
+                        if (header_sync) settle_synced <= 1'b1;
+                        if (follow_point && settle_synced)
+                            for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                        if (!phase_locked) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (retry_due && !pull_entry && !settle_synced) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (retry_due && !pull_entry) begin
+                            state <= SWEEP;
+                            retry_count <= 19'(RETRY_CLOCKS);
+                            pull_entry <= 1'b1;
+                            step <= '0;
+                            step_unmeasured <= '0;
+                            sweep_reached <= 1'b0;
+                            sweep_skipped <= 1'b0;
+                        end
+                    end
+
+                    // Take one step a line. A step whose move the cap holds
+                    // back is measured a line later, and a step outside the
+                    // delay line is marked and skipped.
                     SWEEP: begin
-                        case (step_phase)
-                            STEP_MOVE: begin
-                                window_clocks <= 13'(SETTLE_CLOCKS);
-                                // Ignore the settled flag for a clock after
-                                // new targets, because it was registered
-                                // against the old ones
-                                if (data_settled && !target_written) step_phase <= STEP_SETTLE;
-                            end
-                            STEP_SETTLE: begin
-                                window_clocks <= window_clocks - 13'd1;
-                                run_passed <= '0;
-                                if (window_done) begin
-                                    window_clocks <= window_length;
-                                    step_phase <= STEP_MEASURE;
-                                end
-                            end
-                            default: begin
-                                // Measure for a line and a training burst, so
-                                // that one whole burst always falls inside
-                                window_clocks <= window_clocks - 13'd1;
+                        if (!phase_locked || (retry_due && !pull_entry)) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (follow_point) begin
+                            if (sweep_reached)
                                 for (int p = 0; p < 4; p++)
-                                    if (run_length[p] >= 8'(RUN_PASS)) run_passed[p] <= 1'b1;
-                                if (window_done) begin
-                                    for (int p = 0; p < 4; p++) step_passed[p][step] <= run_passed[p];
-                                    step_phase <= STEP_MOVE;
-                                    step <= step + 6'd1;
-                                    for (int p = 0; p < 4; p++) data_target[p] <= {step + 6'd1, 1'b0};
-                                    target_written <= 1'b1;
-                                    if (step == 6'(STEPS - 1)) begin
-                                        state <= PARK;
-                                        park_phase <= PARK_SCAN;
-                                        park_half <= 1'b0;
-                                        park_index <= '0;
-                                        run_steps <= '0;
-                                        best_steps <= '0;
-                                    end
-                                end
+                                    step_passed[p][step] <= run_passed[p] || run_length[p] >= 8'(RUN_PASS);
+                            if ((sweep_reached || sweep_skipped) && step == 6'(STEPS - 1)) begin
+                                state <= PARK;
+                                park_phase <= PARK_SCAN;
+                                park_half <= 1'b0;
+                                park_index <= '0;
+                                run_steps <= '0;
+                                best_steps <= '0;
+                                sweep_reached <= 1'b0;
+                            end else begin
+                                step <= step_now;
+                                sweep_skipped <= target_outside[0];
+                                sweep_reached <= !target_outside[0];
+                                if (target_outside[0]) step_unmeasured[step_now] <= 1'b1;
+                                for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
                             end
-                        endcase
+                        end
                     end
 
                     PARK: begin
+                        if (!phase_locked || (retry_due && !pull_entry)) begin
+                            state <= RETRY_WAIT;
+                            training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end
                         case (park_phase)
                             PARK_SCAN, PARK_CLOSE: begin
                                 // Shift out the passing steps and keep the
@@ -858,26 +1098,36 @@ module link_rx #(
                             end
                             PARK_SET: begin
                                 park_phase <= PARK_WAIT;
-                                target_written <= 1'b1;
                                 // Refuse a run that reaches either end of the
-                                // delay line, whose centre is not known
+                                // delay line or a step left unmeasured, whose
+                                // centre is not known
                                 for (int p = 0; p < 4; p++) begin
                                     eye_found[p] <= best_steps[p] >= 7'(MIN_EYE_STEPS) && best_start[p] != '0 &&
-                                                    7'(best_start[p]) + best_steps[p] != 7'(STEPS);
-                                    data_target[p] <= {best_start[p], 1'b0} + best_steps[p] - 7'd1;
+                                                    7'(best_start[p]) + best_steps[p] != 7'(STEPS) && eye_bounded[p];
+                                    parked_tap[p] <= {best_start[p], 1'b0} + best_steps[p] - 7'd1;
                                 end
                             end
                             default: begin
+                                // Bring every pair to its parked tap less the
+                                // error, and verify from the next line
                                 if (!(&eye_found)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
-                                end else if (data_settled && !target_written && !(&eye_centred)) begin
-                                    state <= RETRY_WAIT;
-                                    training_failed <= 1'b1;
-                                end else if (data_settled && !target_written) begin
-                                    state <= VERIFY;
-                                    verify_lines <= '0;
-                                    good_lines <= '0;
+                                    attempt_failed <= 1'b1;
+                                end else if (follow_point) begin
+                                    if (!(&eye_centred) || |target_outside) begin
+                                        state <= RETRY_WAIT;
+                                        training_failed <= 1'b1;
+                                        attempt_failed <= 1'b1;
+                                    end else begin
+                                        for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                                        sweep_reached <= 1'b1;
+                                        if (sweep_reached) begin
+                                            state <= VERIFY;
+                                            verify_lines <= '0;
+                                            good_lines <= '0;
+                                        end
+                                    end
                                 end
                             end
                         endcase
@@ -886,9 +1136,12 @@ module link_rx #(
                     VERIFY: begin
                         // Give up when the attempt outlasts the retry
                         // interval, since lines of another length never end
-                        if (retry_due) begin
+                        if (retry_due || !phase_locked || (follow_point && follow_fault)) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
+                        end else if (follow_point) begin
+                            for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
                         end
                         if (line_done) begin
                             verify_lines <= verify_lines + 4'd1;
@@ -905,6 +1158,7 @@ module link_rx #(
                             if (verify_lines == 4'(VERIFY_LIMIT - 1) && !(verify_pass && good_lines == 4'(VERIFY_LINES - 1))) begin
                                 state <= RETRY_WAIT;
                                 training_failed <= 1'b1;
+                                attempt_failed <= 1'b1;
                             end
                         end
                     end
@@ -916,6 +1170,10 @@ module link_rx #(
                             if (line_sound) bad_lines <= '0;
                             else            bad_lines <= bad_lines + 2'd1;
                             if (!line_sound && bad_lines == 2'(LOSS_LINES - 1)) state <= LOST;
+                        end
+                        if (follow_point) begin
+                            for (int p = 0; p < 4; p++) data_target[p] <= target_next[p];
+                            if (follow_fault) state <= LOST;
                         end
                         if (!phase_locked || rate_mismatch) state <= LOST;
                     end
@@ -941,7 +1199,6 @@ module link_rx #(
             measuring_before <= measuring;
             if (measuring && !measuring_before) begin
                 data_load <= '1;
-                target_written <= 1'b1;
                 for (int p = 0; p < 4; p++) data_target[p] <= '0;
             end
         end
@@ -968,6 +1225,40 @@ module link_rx #(
             rx_word_valid <= state == LOCKED && clock_seen;
             rx_locked <= state == LOCKED;
         end
+    end
+
+    // Note whether the EAV, line number and SAV of the line were marked valid
+    logic timing_word, timing_first, timing_valid;
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) begin
+            timing_word <= 1'b0;
+            timing_first <= 1'b0;
+            timing_valid <= 1'b0;
+        end else begin
+            timing_word <= start_of_line || at_one || in_position == sav_position;
+            timing_first <= start_of_line;
+            if (timing_word) timing_valid <= (timing_first || timing_valid) && rx_word_valid;
+        end
+    end
+
+    // Count the link's errors and events while the host reads them. Errors
+    // count only in words marked valid, so that the words after the clock
+    // pair stops add nothing before the loss. A loss is the clock after the
+    // state leaves LOCKED.
+    logic [5:0] count_event;
+
+    assign count_event = {rephase, attempt_failed, rx_locked && state != LOCKED, timing_error && timing_valid,
+                          parity_error && rx_word_valid, crc_error && rx_word_valid};
+
+    for (genvar c = 0; c < 6; c++) begin : g_count
+        link_rx_count counter (
+            .clk(clk_pixel),
+            .reset(reset_pixel),
+            .clear(count_clear),
+            .event_seen(count_event[c]),
+            .count(link_counts[c])
+        );
     end
 
     assign link_qualified  = !(state == LOST || state == QUALIFY);
@@ -1036,5 +1327,24 @@ module link_rx_delay #(
     end
 
     assign settled = phase == '0 && !loading && !load && tap == target;
+
+endmodule
+
+// Saturating event count
+
+module link_rx_count (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        clear,
+    input  logic        event_seen,
+    output logic [15:0] count
+);
+
+    // Keep an event in the clock of a clear, which then counts as the first
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)                                 count <= '0;
+        else if (clear)                            count <= {15'd0, event_seen};
+        else if (event_seen && count != 16'hFFFF)  count <= count + 16'd1;
+    end
 
 endmodule
