@@ -75,6 +75,21 @@ struct LinkSource {
     double wander_period_ps = 3e9;
     double wander_phase = 0;
 
+    // Transmitter jitter moves every bit boundary of every pair by its own
+    // amount, uniform over jitter_pp_ps and fixed by the boundary's index
+    double jitter_pp_ps = 0;
+    uint64_t jitter_seed = 1;
+
+    double edge_shift_ps(int pair, int64_t boundary) const {
+        uint64_t x = uint64_t(boundary) * 0x9E3779B97F4A7C15ull ^ (uint64_t(pair) << 56) ^ jitter_seed;
+        x ^= x >> 30;
+        x *= 0xBF58476D1CE4E5B9ull;
+        x ^= x >> 27;
+        x *= 0x94D049BB133111EBull;
+        x ^= x >> 31;
+        return (double(x >> 11) / double(1ull << 53) - 0.5) * jitter_pp_ps;
+    }
+
     double wander_ps(double t) const {
         if (wander_ppm == 0) return 0;
         double w = 2 * M_PI / wander_period_ps;
@@ -155,14 +170,58 @@ struct LinkSource {
         return ring[index & (ring.size() - 1)];
     }
 
+    // Intersymbol interference delays a transition after a run of two or more
+    // equal bits and advances one after a single bit, each by half of isi_pp_ps.
+    // A sample within half of window_ps of a transition reads a random bit, as
+    // a sampler whose setup or hold time is broken does.
+    double isi_pp_ps = 0;
+    double window_ps = 0;
+    uint64_t metastable = 0x2545F4914F6CDD1Dull;
+
+    int bit_value(int pair, int64_t k) {
+        if (k < 0) return 0;
+        if (pair == 4) return (k & 7) < 4;
+        return int(word(k >> 3) >> (8 * pair + int(k & 7))) & 1;
+    }
+
+    double boundary_shift_ps(int pair, int64_t k) {
+        double shift = jitter_pp_ps > 0 ? edge_shift_ps(pair, k) : 0;
+        if (isi_pp_ps > 0) shift += bit_value(pair, k - 1) == bit_value(pair, k - 2) ? isi_pp_ps / 2 : -isi_pp_ps / 2;
+        return shift;
+    }
+
     int value(int pair, double t) {
         if (pair == 4 ? !clock_on : !data_on[pair]) return 0;
         double bits = (t - wander_ps(t) - start_ps - skew_ps[pair]) / period_ps * 8.0;
         if (bits < 0) return 0;
         int64_t k = int64_t(std::floor(bits));
-        int bit = int(k & 7);
-        if (pair == 4) return bit < 4;
-        return int(word(k >> 3) >> (8 * pair + bit)) & 1;
+        if (jitter_pp_ps == 0 && isi_pp_ps == 0) return bit_value(pair, k);
+
+        // Find the bit between the shifted boundaries, measured from bit k
+        double unit = period_ps / 8.0;
+        double into = (bits - double(k)) * unit;
+        double before = boundary_shift_ps(pair, k), after = unit + boundary_shift_ps(pair, k + 1);
+        if (k > 0 && into < before) {
+            after = before;
+            before = -unit + boundary_shift_ps(pair, k - 1);
+            k--;
+        } else if (into >= after) {
+            before = after;
+            after = 2 * unit + boundary_shift_ps(pair, k + 2);
+            k++;
+        }
+        int bit = bit_value(pair, k);
+        if (window_ps > 0) {
+            bool near_before = into - before < window_ps / 2 && bit_value(pair, k - 1) != bit;
+            bool near_after = after - into < window_ps / 2 && bit_value(pair, k + 1) != bit;
+            if (near_before || near_after) {
+                metastable ^= metastable << 13;
+                metastable ^= metastable >> 7;
+                metastable ^= metastable << 17;
+                return int(metastable >> 63);
+            }
+        }
+        return bit;
     }
 
     double word_time(int64_t index) const { return start_ps + double(index) * period_ps; }
@@ -286,12 +345,19 @@ struct Bench {
     long crc_pulses = 0, parity_pulses = 0, timing_pulses = 0, restarts = 0;
     std::vector<double> delays;
 
+    // Lock, phase error and data taps seen while locked
+    long losses = 0;
+    bool locked_before = false;
+    int error_low = 0, error_high = 0;
+    int tap_low[4] = {127, 127, 127, 127}, tap_high[4] = {0, 0, 0, 0};
+
     explicit Bench(uint64_t seed) : random(seed) {
         context = std::make_unique<VerilatedContext>();
         top = std::make_unique<Vlink_chain>(context.get());
         program.rate = [this] { return int(top->raster_rate); };
         clean.rate = [this] { return int(top->raster_rate); };
         link.seed = uint32_t(seed * 2654435761u + 7);
+        link.jitter_seed = seed * 0xD1B54A32D192ED03ull;
         link.start(1, 0, 0);
         top->power_on_reset = 1;
         top->reset_pixel = 1;
@@ -302,6 +368,23 @@ struct Bench {
         top->reset_pixel = 0;
         top->reset_sclk = 0;
         top->reset_right = 0;
+    }
+
+    // Genlock's phase error in taps, with the tracked bit signed
+    int phase_error() const {
+        int bit = int(top->track_bit);
+        if (bit >= 4) bit -= 8;
+        return 67 * bit - int(top->clock_tap) + CLOCK_TAP;
+    }
+
+    void clear_watch() {
+        losses = 0;
+        error_low = error_high = phase_error();
+        for (int p = 0; p < 4; p++) {
+            tap_low[p] = 127;
+            tap_high[p] = 0;
+        }
+        crc_pulses = parity_pulses = timing_pulses = 0;
     }
 
     double local_hz() const {
@@ -382,6 +465,21 @@ struct Bench {
 
         // Filter the steering bit
         filter += (double(top->vcxo_steer) - filter) * (2 * period / RC_PS);
+
+        // Watch the lock, the error and the data taps
+        bool locked = top->rx_locked;
+        if (locked_before && !locked) losses++;
+        locked_before = locked;
+        if (locked) {
+            int error = phase_error();
+            error_low = std::min(error_low, error);
+            error_high = std::max(error_high, error);
+            for (int p = 0; p < 4; p++) {
+                int data = int(top->data_tap >> (7 * p)) & 0x7F;
+                tap_low[p] = std::min(tap_low[p], data);
+                tap_high[p] = std::max(tap_high[p], data);
+            }
+        }
 
         crc_pulses += top->crc_error;
         parity_pulses += top->parity_error;
@@ -1037,6 +1135,153 @@ bool test_wander_return(uint64_t seed) {
     return result.pass;
 }
 
+// Input link tolerance
+
+struct Tolerance {
+    int rate;
+    double mixer_ppm;
+    double vcxo_ppm;
+    double wander_ppm;
+    double wander_period_ms;
+    double jitter_pp_ps;
+    double skew_ps[4];
+};
+
+constexpr double USABLE_SKEW_PS = 350.0;
+constexpr double TOLERANCE_JITTER_PS = 300.0;
+
+// Close the eye by the other items of the receiver budget: intersymbol
+// interference, the sampler window and 100 ps of ECLK jitter
+void set_budget_eye(Bench& bench) {
+    bench.link.isi_pp_ps = 250;
+    bench.link.window_ps = 250;
+    for (int p = 0; p < 5; p++) bench.jitter_scale[p] = 50.0 / JITTER_PS;
+}
+
+// Print the error and tap ranges seen while locked
+void report_watch(Bench& bench) {
+    std::printf("      phase error %+d to %+d taps, data taps %d-%d %d-%d %d-%d %d-%d\n", bench.error_low,
+                bench.error_high, bench.tap_low[0], bench.tap_high[0], bench.tap_low[1], bench.tap_high[1],
+                bench.tap_low[2], bench.tap_high[2], bench.tap_low[3], bench.tap_high[3]);
+}
+
+// Lock at one point of the tolerance and run for a number of wander periods.
+// The link is then pulled for part of a line and returned at a new phase of
+// the wander, so that a second sweep is taken with the wander on.
+void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& result) {
+    Bench bench(seed);
+    std::mt19937_64 random(seed * 7919 + 3);
+    std::uniform_real_distribution<double> unit(0, 1);
+    bench.vcxo_offset_ppm = test.vcxo_ppm;
+    for (int p = 0; p < 4; p++) bench.link.skew_ps[p] = test.skew_ps[p];
+    bench.link.jitter_pp_ps = test.jitter_pp_ps;
+    set_budget_eye(bench);
+    bench.link.wander_ppm = test.wander_ppm;
+    bench.link.wander_period_ps = test.wander_period_ms * 1e9;
+    bench.link.wander_phase = 2 * M_PI * unit(random);
+    bench.link.start(test.rate, test.mixer_ppm, unit(random) * 1e12 / pixel_hz(test.rate));
+    std::printf("    %s, mixer %+.0f ppm, VCXO centre %+.0f ppm, wander %.0f ppm at %.0f ms, jitter %.0f ps, skew %+.0f %+.0f %+.0f %+.0f ps\n",
+                test.rate ? "59.94" : "50", test.mixer_ppm, test.vcxo_ppm, test.wander_ppm, test.wander_period_ms,
+                test.jitter_pp_ps, test.skew_ps[0], test.skew_ps[1], test.skew_ps[2], test.skew_ps[3]);
+    std::fflush(stdout);
+
+    double line_ps = line_length(test.rate) * 1e12 / pixel_hz(test.rate);
+    double span_ps = std::max(periods * test.wander_period_ms * 1e9, 200 * line_ps);
+    for (int pass = 0; pass < 2; pass++) {
+        double lock_ms, from_ps = bench.now_ps;
+        double limit_ms = pass == 0 && test.rate == 0 ? 2 * field_ms(0) : 12.03;
+        bool locked = lock_from(bench, lock_ms, 40) &&
+                      bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_ps);
+        lock_ms = ms(bench.now_ps - from_ps);
+        bench.run_ps(2 * line_ps);
+        std::printf("      %s: lock %s after %.2f ms, taps %d %d %d %d\n", pass ? "after the pull" : "from power-on",
+                    locked ? "reached" : "not reached", lock_ms, parked_tap(bench, 0), parked_tap(bench, 1),
+                    parked_tap(bench, 2), parked_tap(bench, 3));
+        result.expect(locked && lock_ms <= limit_ms, pass ? "relock within 12.03 ms" : "lock within its budget");
+        if (!locked) return;
+
+        // Run the wander periods and count everything that went wrong
+        bench.clear_watch();
+        long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
+        long program_errors = bench.program.errors, clean_errors = bench.clean.errors;
+        long program_breaks = bench.program.breaks, clean_breaks = bench.clean.breaks;
+        long program_lines = bench.program.lines, clean_lines = bench.clean.lines;
+        bench.run_ps(span_ps);
+        long lines = long(span_ps / line_ps);
+        std::printf("      %.1f ms: %ld words checked, %ld wrong, %ld losses, pulses %ld line check %ld parity %ld timing\n",
+                    ms(span_ps), bench.rx_checked - checked, bench.rx_mismatches - mismatches, bench.losses,
+                    bench.crc_pulses, bench.parity_pulses, bench.timing_pulses);
+        std::printf("      program %ld lines %ld errors %ld breaks, clean %ld lines %ld errors %ld breaks\n",
+                    bench.program.lines - program_lines, bench.program.errors - program_errors,
+                    bench.program.breaks - program_breaks, bench.clean.lines - clean_lines,
+                    bench.clean.errors - clean_errors, bench.clean.breaks - clean_breaks);
+        report_watch(bench);
+        result.expect(bench.losses == 0 && bench.top->rx_locked && bench.top->raster_locked, "no loss declared");
+        result.expect(bench.rx_mismatches == mismatches && bench.rx_checked - checked > 1000 * lines,
+                      "every received word exact");
+        result.expect(bench.crc_pulses == 0 && bench.parity_pulses == 0 && bench.timing_pulses == 0,
+                      "no line check, parity or timing error");
+        result.expect(bench.program.errors == program_errors && bench.program.breaks == program_breaks &&
+                          bench.program.lines - program_lines >= lines - 1,
+                      "program words exact");
+        result.expect(bench.clean.errors == clean_errors && bench.clean.breaks == clean_breaks &&
+                          bench.clean.lines - clean_lines >= lines - 1,
+                      "clean words exact");
+        if (pass == 1) break;
+
+        // Pull the link for part of a line and return it at a new phase
+        bench.link.clock_on = false;
+        for (auto& on : bench.link.data_on) on = false;
+        bench.run_until([&] { return !bench.top->rx_locked; }, 3 * line_ps);
+        bench.run_ps((0.2 + unit(random)) * line_ps);
+        int line = bench.link.line;
+        bench.link.start(test.rate, test.mixer_ppm, bench.now_ps + unit(random) * 1e12 / pixel_hz(test.rate));
+        bench.link.line = line;
+        bench.link.wander_phase = 2 * M_PI * unit(random);
+        bench.link.clock_on = true;
+        for (auto& on : bench.link.data_on) on = true;
+    }
+}
+
+// The four corners of the mixer and VCXO offsets at one rate and wander period
+bool tolerance_corners(uint64_t seed, int rate, double period_ms, int periods) {
+    Result result;
+    const double corners[4][2] = {{10, -20}, {-10, 20}, {10, 20}, {-10, -20}};
+    int index = 0;
+    for (const auto& corner : corners) {
+        double sign = index % 2 ? -1 : 1;
+        Tolerance test{rate, corner[0], corner[1], 3.0, period_ms, TOLERANCE_JITTER_PS,
+                       {-sign * USABLE_SKEW_PS, -sign * USABLE_SKEW_PS, sign * USABLE_SKEW_PS, sign * USABLE_SKEW_PS}};
+        tolerance_run(seed + 300 + index++, test, periods, result);
+    }
+    return result.pass;
+}
+
+bool test_tolerance_5994_3ms(uint64_t seed) { return tolerance_corners(seed, 1, 3, 4); }
+bool test_tolerance_50_3ms(uint64_t seed) { return tolerance_corners(seed, 0, 3, 4); }
+bool test_tolerance_5994_30ms(uint64_t seed) { return tolerance_corners(seed, 1, 30, 2); }
+bool test_tolerance_50_30ms(uint64_t seed) { return tolerance_corners(seed, 0, 30, 2); }
+
+// Check the bench's eye without the wander, which the receiver of release
+// 1.1 already passes, so that a failure with the wander is the wander's
+bool test_eye_without_wander(uint64_t seed) {
+    Result result;
+    Tolerance test{1, 10, -20, 0, 3, TOLERANCE_JITTER_PS,
+                   {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
+    tolerance_run(seed + 290, test, 3, result);
+    return result.pass;
+}
+
+// The cheapest point of the tolerance for CI: the corner that takes the most
+// pull, with the wander at 3 ms and the skew at both ends
+bool test_tolerance_quick(uint64_t seed) {
+    Result result;
+    Tolerance test{1, 10, -20, 3.0, 3, TOLERANCE_JITTER_PS,
+                   {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
+    tolerance_run(seed + 290, test, 3, result);
+    return result.pass;
+}
+
 // Feed the output checker a corrupted line check so that its failure is seen
 bool test_checker_catches_errors(uint64_t seed) {
     Result result;
@@ -1058,7 +1303,7 @@ bool test_checker_catches_errors(uint64_t seed) {
 } // namespace
 
 int main(int argc, char** argv) {
-    struct Test { const char* name; bool (*run)(uint64_t); };
+    struct Test { const char* name; bool (*run)(uint64_t); bool full = false; };
     const Test tests[] = {
         {"lock_and_words", test_lock_and_words},
         {"line_errors", test_line_errors},
@@ -1075,16 +1320,24 @@ int main(int argc, char** argv) {
         {"beyond_pull", test_beyond_pull},
         {"wander_return", test_wander_return},
         {"checker_catches_errors", test_checker_catches_errors},
+        {"tolerance_quick", test_tolerance_quick},
+        {"eye_without_wander", test_eye_without_wander, true},
+        {"tolerance_5994_3ms", test_tolerance_5994_3ms, true},
+        {"tolerance_50_3ms", test_tolerance_50_3ms, true},
+        {"tolerance_5994_30ms", test_tolerance_5994_30ms, true},
+        {"tolerance_50_30ms", test_tolerance_50_30ms, true},
     };
     uint64_t seed = 1;
+    bool full = false;
     std::vector<std::string> only;
     for (int i = 1; i < argc; i++) {
         if (std::strncmp(argv[i], "--seed=", 7) == 0) seed = std::strtoull(argv[i] + 7, nullptr, 10);
+        else if (std::strcmp(argv[i], "--full") == 0) full = true;
         else if (argv[i][0] != '+') only.emplace_back(argv[i]);
     }
     int passed = 0, failed = 0;
     for (const Test& test : tests) {
-        if (!only.empty() && std::find(only.begin(), only.end(), test.name) == only.end()) continue;
+        if (only.empty() ? test.full != full : std::find(only.begin(), only.end(), test.name) == only.end()) continue;
         std::printf("link: %s\n", test.name);
         std::fflush(stdout);
         bool ok = test.run(seed);
