@@ -2,14 +2,14 @@
 
 LINK_BUILD := $(BUILD)/link
 LINK_RTL := rtl/link_rx.sv rtl/link_tx.sv rtl/raster.sv rtl/genlock.sv
-LINK_TB := tb/unit/link/link_chain.sv tb/unit/link/link_test.cpp
+LINK_TB := tb/unit/link/link_chain.vlt tb/unit/link/link_chain.sv tb/unit/link/link_test.cpp
 LINK_VERILATOR_FLAGS := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
   --x-assign unique --x-initial unique -O3 -CFLAGS "-O2 -std=c++17"
 
-.PHONY: link-test link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
+.PHONY: link-test link-test-full link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
 TEST_TARGETS += link-lint link-header-check link-test
 LINT_TARGETS += link-lint
-FULL_TARGETS += link-ooc
+FULL_TARGETS += link-ooc link-test-full
 
 # Rebuild on content, not dates: the stamp only changes when a hash does
 $(LINK_BUILD)/inputs.sha: FORCE
@@ -19,12 +19,29 @@ $(LINK_BUILD)/inputs.sha: FORCE
 
 $(LINK_BUILD)/obj/Vlink_chain: $(LINK_BUILD)/inputs.sha
 	@echo "link: building the unit testbench"
-	verilator --cc --exe --build -j 8 $(LINK_VERILATOR_FLAGS) --top-module link_chain \
+	verilator --cc --exe --build -j 3 $(LINK_VERILATOR_FLAGS) --top-module link_chain \
 	  -Mdir $(LINK_BUILD)/obj $(LINK_RTL) $(LINK_TB)
 
 link-test: $(LINK_BUILD)/obj/Vlink_chain
 	@echo "link: running the unit tests"
 	$(LINK_BUILD)/obj/Vlink_chain
+
+# Run the long tolerance tests three at a time, one log each. A test without
+# its own line "1 passed, 0 failed" counts as failed, a crash included.
+LINK_FULL := $(LINK_BUILD)/full
+
+link-test-full: $(LINK_BUILD)/obj/Vlink_chain
+	@rm -rf $(LINK_FULL) && mkdir -p $(LINK_FULL)
+	@$(LINK_BUILD)/obj/Vlink_chain --list-full > $(LINK_FULL)/tests.txt
+	@test -s $(LINK_FULL)/tests.txt || { echo "link-full: FAIL no tests listed"; exit 1; }
+	@echo "link-full: running $$(wc -l < $(LINK_FULL)/tests.txt) tests three at a time"
+	@xargs -P 3 -I{} sh -c 'start=$$(date +%s); $(LINK_BUILD)/obj/Vlink_chain {} > $(LINK_FULL)/{}.log 2>&1; \
+	  echo "link-full: {} finished in $$(( $$(date +%s) - start )) s, $$(tail -n 1 $(LINK_FULL)/{}.log)"' < $(LINK_FULL)/tests.txt
+	@failed=0; while read -r test; do \
+	  if grep -qx "1 passed, 0 failed" $(LINK_FULL)/$$test.log; then echo "link-full: $$test passed"; \
+	  else echo "link-full: $$test FAILED"; grep FAILED $(LINK_FULL)/$$test.log | head -n 5; failed=1; fi; \
+	done < $(LINK_FULL)/tests.txt; \
+	if [ $$failed = 0 ]; then echo "link-full: every test passed"; else exit 1; fi
 
 # Try the receiver's header pattern at every start and offset of pair 3
 link-header-check:

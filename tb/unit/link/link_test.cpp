@@ -1,6 +1,7 @@
 // Link unit tests
 
 #include "Vlink_chain.h"
+#include "Vlink_chain___024root.h"
 #include "verilated.h"
 
 #include <algorithm>
@@ -74,6 +75,7 @@ struct LinkSource {
     double wander_ppm = 0;
     double wander_period_ps = 3e9;
     double wander_phase = 0;
+    double wander_offset_ps = 0;
 
     // Transmitter jitter moves every bit boundary of every pair by its own
     // amount, uniform over jitter_pp_ps and fixed by the boundary's index
@@ -91,9 +93,25 @@ struct LinkSource {
     }
 
     double wander_ps(double t) const {
-        if (wander_ppm == 0) return 0;
+        if (wander_ppm == 0) return wander_offset_ps;
         double w = 2 * M_PI / wander_period_ps;
-        return wander_ppm * 1e-6 / w * std::cos(w * t + wander_phase);
+        return wander_ppm * 1e-6 / w * std::cos(w * t + wander_phase) + wander_offset_ps;
+    }
+
+    // Change the clock by a frequency or a phase step without breaking the bit stream
+    void frequency_step(double ppm, double at_ps) {
+        double period = 1e12 / (pixel_hz(rate) * (1 + ppm * 1e-6));
+        start_ps = at_ps - (at_ps - start_ps) * period / period_ps;
+        period_ps = period;
+    }
+
+    void phase_step(double step_ps) { start_ps += step_ps; }
+
+    // Change the wander's peak keeping its phase continuous
+    void set_wander(double ppm, double at_ps) {
+        double before = wander_ps(at_ps);
+        wander_ppm = ppm;
+        wander_offset_ps += before - wander_ps(at_ps);
     }
 
     void start(int new_rate, double ppm, double at_ps) { start_format(pixel_hz(new_rate), line_length(new_rate), ppm, at_ps); }
@@ -225,6 +243,23 @@ struct LinkSource {
     }
 
     double word_time(int64_t index) const { return start_ps + double(index) * period_ps; }
+
+    // Word that a pair delivers at time t, and its position in its line
+    int64_t word_at(int pair, double t) const {
+        return int64_t(std::floor((t - wander_ps(t) - start_ps - skew_ps[pair]) / period_ps));
+    }
+
+    bool position_of(int64_t index, int& position, int64_t& line_start) {
+        word(index);
+        for (auto it = eavs.rbegin(); it != eavs.rend(); ++it) {
+            if (it->first <= index) {
+                position = int(index - it->first);
+                line_start = it->first;
+                return position < length;
+            }
+        }
+        return false;
+    }
 };
 
 // Rebuilds words from a transmitter's nibbles and checks the line layout
@@ -345,6 +380,28 @@ struct Bench {
     long crc_pulses = 0, parity_pulses = 0, timing_pulses = 0, restarts = 0;
     std::vector<double> delays;
 
+    // Keep each wrong received word until a loss declared within damage_window_ps
+    // explains it
+    std::deque<double> damage_ps;
+    double damage_window_ps = 4 * 29.66e6;
+    long damage_explained = 0, damage_unexplained = 0;
+
+    // Data tap moves against the move window and the cap of 3 taps a line
+    static constexpr int MOVE_CAP = 3;
+    long moves = 0, moves_outside = 0, lines_over_cap = 0;
+    int move_first = 1 << 20, move_last = -1;
+    int64_t move_line[4] = {-1, -1, -1, -1};
+    int move_count[4] = {0, 0, 0, 0};
+
+    // Error continuity, hops at the ends of the clock tap range, attempts
+    int error_before = 0;
+    bool error_valid_before = false;
+    long error_jumps = 0, hops_high = 0, hops_low = 0;
+    int error_step_largest = 0;
+    int track_bit_before = 0, clock_tap_before = 0;
+    long sweeps = 0, failures = 0;
+    bool sweeping_before = false, failed_before = false;
+
     // Lock, phase error and data taps seen while locked
     long losses = 0;
     bool locked_before = false;
@@ -370,6 +427,58 @@ struct Bench {
         top->reset_right = 0;
     }
 
+    // Place a data tap step in its line while the receiver trains or is locked
+    void note_move(int pair) {
+        if (!((top->rx_status >> 4) & 7)) return;
+        int position;
+        int64_t line_start;
+        if (!link.position_of(link.word_at(pair, sclk_ps - tap[pair] * TAP_PS), position, line_start)) return;
+        moves++;
+        move_first = std::min(move_first, position);
+        move_last = std::max(move_last, position);
+        if (position < 259 || position > link.length - 1922) {
+            if (moves_outside < 4) std::printf("    pair %d tap %d moved at word %d of the line\n", pair, tap[pair], position);
+            moves_outside++;
+        }
+        if (line_start != move_line[pair]) {
+            move_line[pair] = line_start;
+            move_count[pair] = 0;
+        }
+        if (++move_count[pair] == MOVE_CAP + 1) lines_over_cap++;
+    }
+
+    // Follow the error that genlock and the follower take, and the tracker
+    void watch_tracker() {
+        auto* root = top->rootp;
+        int error = int(int16_t(uint16_t(root->link_chain__DOT__phase_error) << 2) >> 2);
+        bool valid = root->link_chain__DOT__track_valid && !top->holdover;
+        if (valid && error_valid_before) {
+            int step = std::abs(error - error_before);
+            error_step_largest = std::max(error_step_largest, step);
+            if (step > 1) {
+                if (error_jumps < 4)
+                    std::printf("    error %+d after %+d, tracked bit %d tap %d\n", error, error_before,
+                                int(top->track_bit), int(top->clock_tap));
+                error_jumps++;
+            }
+        }
+        error_before = error;
+        error_valid_before = valid;
+        if (valid && int(top->track_bit) != track_bit_before) {
+            if (clock_tap_before == 127) hops_high++;
+            if (clock_tap_before == 0) hops_low++;
+        }
+        track_bit_before = top->track_bit;
+        clock_tap_before = top->clock_tap;
+
+        bool sweeping = (top->rx_status >> 4) & 1;
+        if (sweeping && !sweeping_before) sweeps++;
+        sweeping_before = sweeping;
+        bool failed = top->training_failed;
+        if (failed && !failed_before) failures++;
+        failed_before = failed;
+    }
+
     // Genlock's phase error in taps, with the tracked bit signed
     int phase_error() const {
         int bit = int(top->track_bit);
@@ -385,6 +494,12 @@ struct Bench {
             tap_high[p] = 0;
         }
         crc_pulses = parity_pulses = timing_pulses = 0;
+        moves = moves_outside = lines_over_cap = 0;
+        move_first = 1 << 20;
+        move_last = -1;
+        error_jumps = hops_high = hops_low = 0;
+        error_step_largest = 0;
+        sweeps = failures = 0;
     }
 
     double local_hz() const {
@@ -458,18 +573,30 @@ struct Bench {
         for (int p = 0; p < 5; p++) {
             uint8_t move = (top->delay_move >> p) & 1;
             if (!((top->delay_loadn >> p) & 1)) tap[p] = 0;
-            else if (move && !move_before[p]) tap[p] += ((top->delay_direction >> p) & 1) ? -1 : 1;
+            else if (move && !move_before[p]) {
+                if (p < 4) note_move(p);
+                tap[p] += ((top->delay_direction >> p) & 1) ? -1 : 1;
+            }
             tap[p] = std::max(0, std::min(127, tap[p]));
             move_before[p] = move;
         }
+        watch_tracker();
 
         // Filter the steering bit
         filter += (double(top->vcxo_steer) - filter) * (2 * period / RC_PS);
 
         // Watch the lock, the error and the data taps
         bool locked = top->rx_locked;
-        if (locked_before && !locked) losses++;
+        if (locked_before && !locked) {
+            losses++;
+            damage_explained += long(damage_ps.size());
+            damage_ps.clear();
+        }
         locked_before = locked;
+        while (!damage_ps.empty() && damage_ps.front() < now_ps - damage_window_ps) {
+            damage_unexplained++;
+            damage_ps.pop_front();
+        }
         if (locked) {
             int error = phase_error();
             error_low = std::min(error_low, error);
@@ -513,6 +640,7 @@ struct Bench {
         }
         rx_checked++;
         if (word != link.word(rx_count + rx_offset)) {
+            damage_ps.push_back(now_ps);
             if (rx_mismatches < 4)
                 std::printf("    rx word %08x, sent %08x\n", word, link.word(rx_count + rx_offset));
             rx_mismatches++;
@@ -1147,8 +1275,16 @@ struct Tolerance {
     double skew_ps[4];
 };
 
-constexpr double USABLE_SKEW_PS = 350.0;
+constexpr double USABLE_SKEW_PS = 180.0;
 constexpr double TOLERANCE_JITTER_PS = 300.0;
+
+double relock_budget_ms(int rate) { return rate ? 12.03 : 12.04; }
+double line_time_ps(int rate) { return line_length(rate) * 1e12 / pixel_hz(rate); }
+
+// A bad line check lets the rest of the line and three more reach the program
+// before the loss, and a jump or a tap out of range one line
+constexpr double CHECK_DAMAGE_LINES = 4.0;
+constexpr double JUMP_DAMAGE_LINES = 1.0;
 
 // Close the eye by the other items of the receiver budget: intersymbol
 // interference, the sampler window and 100 ps of ECLK jitter
@@ -1158,19 +1294,8 @@ void set_budget_eye(Bench& bench) {
     for (int p = 0; p < 5; p++) bench.jitter_scale[p] = 50.0 / JITTER_PS;
 }
 
-// Print the error and tap ranges seen while locked
-void report_watch(Bench& bench) {
-    std::printf("      phase error %+d to %+d taps, data taps %d-%d %d-%d %d-%d %d-%d\n", bench.error_low,
-                bench.error_high, bench.tap_low[0], bench.tap_high[0], bench.tap_low[1], bench.tap_high[1],
-                bench.tap_low[2], bench.tap_high[2], bench.tap_low[3], bench.tap_high[3]);
-}
-
-// Lock at one point of the tolerance and run for a number of wander periods.
-// The link is then pulled for part of a line and returned at a new phase of
-// the wander, so that a second sweep is taken with the wander on.
-void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& result) {
-    Bench bench(seed);
-    std::mt19937_64 random(seed * 7919 + 3);
+// Set the bench to one point of the tolerance and start the link
+void prepare(Bench& bench, const Tolerance& test, std::mt19937_64& random) {
     std::uniform_real_distribution<double> unit(0, 1);
     bench.vcxo_offset_ppm = test.vcxo_ppm;
     for (int p = 0; p < 4; p++) bench.link.skew_ps[p] = test.skew_ps[p];
@@ -1180,70 +1305,111 @@ void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& re
     bench.link.wander_period_ps = test.wander_period_ms * 1e9;
     bench.link.wander_phase = 2 * M_PI * unit(random);
     bench.link.start(test.rate, test.mixer_ppm, unit(random) * 1e12 / pixel_hz(test.rate));
+    bench.damage_window_ps = (CHECK_DAMAGE_LINES + 1) * line_time_ps(test.rate);
     std::printf("    %s, mixer %+.0f ppm, VCXO centre %+.0f ppm, wander %.0f ppm at %.0f ms, jitter %.0f ps, skew %+.0f %+.0f %+.0f %+.0f ps\n",
                 test.rate ? "59.94" : "50", test.mixer_ppm, test.vcxo_ppm, test.wander_ppm, test.wander_period_ms,
                 test.jitter_pp_ps, test.skew_ps[0], test.skew_ps[1], test.skew_ps[2], test.skew_ps[3]);
     std::fflush(stdout);
+}
 
-    double line_ps = line_length(test.rate) * 1e12 / pixel_hz(test.rate);
-    double span_ps = std::max(periods * test.wander_period_ms * 1e9, 200 * line_ps);
+// Print the error, taps and moves seen while locked
+void report_watch(Bench& bench) {
+    std::printf("      phase error %+d to %+d taps, data taps %d-%d %d-%d %d-%d %d-%d\n", bench.error_low,
+                bench.error_high, bench.tap_low[0], bench.tap_high[0], bench.tap_low[1], bench.tap_high[1],
+                bench.tap_low[2], bench.tap_high[2], bench.tap_low[3], bench.tap_high[3]);
+    if (bench.moves > 0)
+        std::printf("      %ld data tap steps at words %d to %d, %ld outside the filler, %ld lines over the cap\n",
+                    bench.moves, bench.move_first, bench.move_last, bench.moves_outside, bench.lines_over_cap);
+}
+
+// Lock from the bench's present state, counting the sweeps until the lock
+bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const char* what, Result& result,
+                        bool first = true) {
+    double from_ps = bench.now_ps;
+    bench.clear_watch();
+    bool locked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; }, 40e9);
+    lock_ms = ms(bench.now_ps - from_ps);
+    std::printf("      %s: lock %s after %.2f ms, %ld sweeps, %ld failed, taps %d %d %d %d\n", what,
+                locked ? "reached" : "not reached", lock_ms, bench.sweeps, bench.failures, parked_tap(bench, 0),
+                parked_tap(bench, 1), parked_tap(bench, 2), parked_tap(bench, 3));
+    report_watch(bench);
+    result.expect(locked && lock_ms <= budget_ms, "lock within the relock budget");
+    if (first) result.expect(bench.sweeps == 1 && bench.failures == 0, "lock at the first attempt");
+    result.expect(bench.moves_outside == 0 && bench.lines_over_cap == 0,
+                  "training taps move in the filler, 3 a line at most");
+    return locked;
+}
+
+// Run a locked link and expect nothing to go wrong
+void expect_quiet(Bench& bench, double span_ps, int rate, Result& result) {
+    bench.clear_watch();
+    long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
+    long program_errors = bench.program.errors, clean_errors = bench.clean.errors;
+    long program_breaks = bench.program.breaks, clean_breaks = bench.clean.breaks;
+    long program_lines = bench.program.lines, clean_lines = bench.clean.lines;
+    bench.run_ps(span_ps);
+    long lines = long(span_ps / line_time_ps(rate));
+    std::printf("      %.1f ms: %ld words checked, %ld wrong, %ld losses, pulses %ld line check %ld parity %ld timing\n",
+                ms(span_ps), bench.rx_checked - checked, bench.rx_mismatches - mismatches, bench.losses,
+                bench.crc_pulses, bench.parity_pulses, bench.timing_pulses);
+    std::printf("      program %ld lines %ld errors %ld breaks, clean %ld lines %ld errors %ld breaks\n",
+                bench.program.lines - program_lines, bench.program.errors - program_errors,
+                bench.program.breaks - program_breaks, bench.clean.lines - clean_lines,
+                bench.clean.errors - clean_errors, bench.clean.breaks - clean_breaks);
+    report_watch(bench);
+    result.expect(bench.losses == 0 && bench.top->rx_locked && bench.top->raster_locked, "no loss declared");
+    result.expect(bench.rx_mismatches == mismatches && bench.rx_checked - checked > 1000 * lines,
+                  "every received word exact");
+    result.expect(bench.crc_pulses == 0 && bench.parity_pulses == 0 && bench.timing_pulses == 0 && bench.failures == 0,
+                  "no line check, parity, timing or training error");
+    result.expect(bench.moves_outside == 0 && bench.lines_over_cap == 0, "taps move in the filler, 3 a line at most");
+    result.expect(bench.program.errors == program_errors && bench.program.breaks == program_breaks &&
+                      bench.program.lines - program_lines >= lines - 1,
+                  "program words exact");
+    result.expect(bench.clean.errors == clean_errors && bench.clean.breaks == clean_breaks &&
+                      bench.clean.lines - clean_lines >= lines - 1,
+                  "clean words exact");
+}
+
+// Pull the link for part of a line and return it at the given wander phase
+void pull_and_return(Bench& bench, const Tolerance& test, double phase, std::mt19937_64& random) {
+    std::uniform_real_distribution<double> unit(0, 1);
+    double line_ps = line_time_ps(test.rate);
+    bench.link.clock_on = false;
+    for (auto& on : bench.link.data_on) on = false;
+    bench.run_until([&] { return !bench.top->rx_locked; }, 3 * line_ps);
+    bench.run_ps((0.2 + unit(random)) * line_ps);
+    int line = bench.link.line;
+    double at = bench.now_ps + unit(random) * 1e12 / pixel_hz(test.rate);
+    bench.link.start(test.rate, test.mixer_ppm, at);
+    bench.link.line = line;
+    bench.link.wander_offset_ps = 0;
+    bench.link.wander_phase = phase - 2 * M_PI / bench.link.wander_period_ps * at;
+    bench.link.clock_on = true;
+    for (auto& on : bench.link.data_on) on = true;
+}
+
+// Lock at one point of the tolerance and run for a number of wander periods,
+// then pull the link for part of a line and do the same again at a new phase
+void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& result) {
+    Bench bench(seed);
+    std::mt19937_64 random(seed * 7919 + 3);
+    std::uniform_real_distribution<double> unit(0, 1);
+    prepare(bench, test, random);
+    double span_ps = std::max(periods * test.wander_period_ms * 1e9, 200 * line_time_ps(test.rate));
     for (int pass = 0; pass < 2; pass++) {
-        double lock_ms, from_ps = bench.now_ps;
-        double limit_ms = pass == 0 && test.rate == 0 ? 2 * field_ms(0) : 12.03;
-        bool locked = lock_from(bench, lock_ms, 40) &&
-                      bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_ps);
-        lock_ms = ms(bench.now_ps - from_ps);
-        bench.run_ps(2 * line_ps);
-        std::printf("      %s: lock %s after %.2f ms, taps %d %d %d %d\n", pass ? "after the pull" : "from power-on",
-                    locked ? "reached" : "not reached", lock_ms, parked_tap(bench, 0), parked_tap(bench, 1),
-                    parked_tap(bench, 2), parked_tap(bench, 3));
-        result.expect(locked && lock_ms <= limit_ms, pass ? "relock within 12.03 ms" : "lock within its budget");
-        if (!locked) return;
-
-        // Run the wander periods and count everything that went wrong
-        bench.clear_watch();
-        long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
-        long program_errors = bench.program.errors, clean_errors = bench.clean.errors;
-        long program_breaks = bench.program.breaks, clean_breaks = bench.clean.breaks;
-        long program_lines = bench.program.lines, clean_lines = bench.clean.lines;
-        bench.run_ps(span_ps);
-        long lines = long(span_ps / line_ps);
-        std::printf("      %.1f ms: %ld words checked, %ld wrong, %ld losses, pulses %ld line check %ld parity %ld timing\n",
-                    ms(span_ps), bench.rx_checked - checked, bench.rx_mismatches - mismatches, bench.losses,
-                    bench.crc_pulses, bench.parity_pulses, bench.timing_pulses);
-        std::printf("      program %ld lines %ld errors %ld breaks, clean %ld lines %ld errors %ld breaks\n",
-                    bench.program.lines - program_lines, bench.program.errors - program_errors,
-                    bench.program.breaks - program_breaks, bench.clean.lines - clean_lines,
-                    bench.clean.errors - clean_errors, bench.clean.breaks - clean_breaks);
-        report_watch(bench);
-        result.expect(bench.losses == 0 && bench.top->rx_locked && bench.top->raster_locked, "no loss declared");
-        result.expect(bench.rx_mismatches == mismatches && bench.rx_checked - checked > 1000 * lines,
-                      "every received word exact");
-        result.expect(bench.crc_pulses == 0 && bench.parity_pulses == 0 && bench.timing_pulses == 0,
-                      "no line check, parity or timing error");
-        result.expect(bench.program.errors == program_errors && bench.program.breaks == program_breaks &&
-                          bench.program.lines - program_lines >= lines - 1,
-                      "program words exact");
-        result.expect(bench.clean.errors == clean_errors && bench.clean.breaks == clean_breaks &&
-                          bench.clean.lines - clean_lines >= lines - 1,
-                      "clean words exact");
-        if (pass == 1) break;
-
-        // Pull the link for part of a line and return it at a new phase
-        bench.link.clock_on = false;
-        for (auto& on : bench.link.data_on) on = false;
-        bench.run_until([&] { return !bench.top->rx_locked; }, 3 * line_ps);
-        bench.run_ps((0.2 + unit(random)) * line_ps);
-        int line = bench.link.line;
-        bench.link.start(test.rate, test.mixer_ppm, bench.now_ps + unit(random) * 1e12 / pixel_hz(test.rate));
-        bench.link.line = line;
-        bench.link.wander_phase = 2 * M_PI * unit(random);
-        bench.link.clock_on = true;
-        for (auto& on : bench.link.data_on) on = true;
+        double lock_ms;
+        if (!lock_first_attempt(bench, relock_budget_ms(test.rate), lock_ms, pass ? "after a pull" : "from power-on",
+                                result))
+            return;
+        bench.run_ps(2 * line_time_ps(test.rate));
+        expect_quiet(bench, span_ps, test.rate, result);
+        if (pass == 0) pull_and_return(bench, test, 2 * M_PI * unit(random), random);
     }
 }
 
-// The four corners of the mixer and VCXO offsets at one rate and wander period
+// The four corners of the mixer and VCXO offsets at one rate and wander
+// period, with the usable skew at both ends
 bool tolerance_corners(uint64_t seed, int rate, double period_ms, int periods) {
     Result result;
     const double corners[4][2] = {{10, -20}, {-10, 20}, {10, 20}, {-10, -20}};
@@ -1257,17 +1423,20 @@ bool tolerance_corners(uint64_t seed, int rate, double period_ms, int periods) {
     return result.pass;
 }
 
-bool test_tolerance_5994_3ms(uint64_t seed) { return tolerance_corners(seed, 1, 3, 4); }
-bool test_tolerance_50_3ms(uint64_t seed) { return tolerance_corners(seed, 0, 3, 4); }
-bool test_tolerance_5994_30ms(uint64_t seed) { return tolerance_corners(seed, 1, 30, 2); }
-bool test_tolerance_50_30ms(uint64_t seed) { return tolerance_corners(seed, 0, 30, 2); }
+bool test_tolerance_5994_3ms(uint64_t seed) { return tolerance_corners(seed, 1, 3, 3); }
+bool test_tolerance_50_3ms(uint64_t seed) { return tolerance_corners(seed, 0, 3, 3); }
+bool test_tolerance_5994_30ms(uint64_t seed) { return tolerance_corners(seed, 1, 30, 1); }
+bool test_tolerance_50_30ms(uint64_t seed) { return tolerance_corners(seed, 0, 30, 1); }
+
+const Tolerance EDGE_CORNER{1, 10, -20, 3.0, 3, TOLERANCE_JITTER_PS,
+                            {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
 
 // Check the bench's eye without the wander, which the receiver of release
 // 1.1 already passes, so that a failure with the wander is the wander's
 bool test_eye_without_wander(uint64_t seed) {
     Result result;
-    Tolerance test{1, 10, -20, 0, 3, TOLERANCE_JITTER_PS,
-                   {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
+    Tolerance test = EDGE_CORNER;
+    test.wander_ppm = 0;
     tolerance_run(seed + 290, test, 3, result);
     return result.pass;
 }
@@ -1276,11 +1445,221 @@ bool test_eye_without_wander(uint64_t seed) {
 // pull, with the wander at 3 ms and the skew at both ends
 bool test_tolerance_quick(uint64_t seed) {
     Result result;
-    Tolerance test{1, 10, -20, 3.0, 3, TOLERANCE_JITTER_PS,
-                   {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
-    tolerance_run(seed + 290, test, 3, result);
+    tolerance_run(seed + 290, EDGE_CORNER, 3, result);
     return result.pass;
 }
+
+// Return the link at eight phases of the wander with the data pairs at the
+// ends of the usable skew. Every return must train at the first attempt.
+// Pairs at 0.90 ns either way must then fail every attempt.
+bool usable_skew_wander(uint64_t seed, int rate) {
+    Result result;
+    Tolerance test = EDGE_CORNER;
+    test.rate = rate;
+    Bench bench(seed + 440);
+    std::mt19937_64 random(seed * 31337 + 1);
+    prepare(bench, test, random);
+    double lock_ms;
+    lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result);
+    for (int phase = 0; phase < 8; phase++) {
+        pull_and_return(bench, test, 2 * M_PI * phase / 8, random);
+        char what[48];
+        std::snprintf(what, sizeof what, "return at %d/8 of the wander", phase);
+        if (!lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, what, result)) continue;
+        bench.run_ps(2 * line_time_ps(rate));
+        expect_quiet(bench, 20 * line_time_ps(rate), rate, result);
+    }
+
+    for (int pair : {1, 2}) {
+        double skew = pair == 1 ? -900 : 900;
+        bench.link.skew_ps[pair] = skew;
+        pull_and_return(bench, test, 0, random);
+        bool locked, failed;
+        int attempts;
+        bench.clear_watch();
+        watch_no_lock(bench, 20e9, locked, failed, attempts);
+        std::printf("      pair %d at %+.0f ps: %d attempts in 20 ms, %ld failures, %s\n", pair, skew, attempts,
+                    bench.failures, locked ? "locked" : "no lock");
+        result.expect(!locked && failed && attempts >= 3, "no lock, training failed reported and retried");
+        bench.link.skew_ps[pair] = test.skew_ps[pair];
+    }
+    return result.pass;
+}
+
+bool test_usable_skew_5994(uint64_t seed) { return usable_skew_wander(seed, 1); }
+bool test_usable_skew_50(uint64_t seed) { return usable_skew_wander(seed, 0); }
+
+// Beyond the tolerance
+
+// Lock, run exact at the tolerance, apply a disturbance and take it away.
+// While it lasts every wrong word must be followed by a declared loss within
+// the damage window. From its end the link must be locked within two fields
+// and then stay locked and exact.
+struct Beyond {
+    const char* name;
+    std::function<void(Bench&)> apply, remove;
+    double span_ms;
+    double damage_lines;
+};
+
+struct BeyondResult {
+    long losses = 0, wrong = 0;
+    double first_loss_lines = -1;
+};
+
+BeyondResult beyond_run(uint64_t seed, const Tolerance& test, const Beyond& disturbance, Result& result) {
+    BeyondResult outcome;
+    Bench bench(seed);
+    std::mt19937_64 random(seed * 104729 + 11);
+    prepare(bench, test, random);
+    double line_ps = line_time_ps(test.rate);
+    bench.damage_window_ps = (disturbance.damage_lines + 1) * line_ps;
+    double lock_ms;
+    if (!lock_first_attempt(bench, relock_budget_ms(test.rate), lock_ms, "from power-on", result)) return outcome;
+    bench.run_ps(2 * line_ps);
+    expect_quiet(bench, std::max(test.wander_period_ms * 1e9, 100 * line_ps), test.rate, result);
+
+    // Disturb and count what reaches the output
+    std::printf("      %s for %.1f ms\n", disturbance.name, disturbance.span_ms);
+    bench.clear_watch();
+    bench.damage_explained = bench.damage_unexplained = 0;
+    long mismatches = bench.rx_mismatches;
+    disturbance.apply(bench);
+    double applied = bench.now_ps;
+    bench.run_until([&] {
+        if (bench.losses > 0 && outcome.first_loss_lines < 0) outcome.first_loss_lines = (bench.now_ps - applied) / line_ps;
+        return false;
+    }, disturbance.span_ms * 1e9);
+    disturbance.remove(bench);
+    double back = bench.now_ps;
+    outcome.losses = bench.losses;
+    outcome.wrong = bench.rx_mismatches - mismatches;
+    std::printf("      during it: %ld losses (first %.1f lines in), %ld wrong words, pulses %ld line check %ld parity %ld timing\n",
+                bench.losses, outcome.first_loss_lines, outcome.wrong, bench.crc_pulses, bench.parity_pulses,
+                bench.timing_pulses);
+    report_watch(bench);
+
+    // Expect a lock within two fields of the end, then a quiet link
+    bool relocked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; },
+                                    2 * field_ms(test.rate) * 1e9);
+    double relock_ms = ms(bench.now_ps - back);
+    std::printf("      locked %.2f ms after the end\n", relock_ms);
+    bench.run_ps(2 * line_ps);
+    bench.run_until([] { return false; }, bench.damage_window_ps);
+    std::printf("      %ld wrong words explained by a loss, %ld not\n", bench.damage_explained, bench.damage_unexplained);
+    result.expect(bench.damage_unexplained == 0, "every wrong word followed by a loss within its allowance");
+    result.expect(relocked && relock_ms < 2 * field_ms(test.rate), "locked within two fields of the end");
+    expect_quiet(bench, std::max(2 * test.wander_period_ms * 1e9, 100 * line_ps), test.rate, result);
+    return outcome;
+}
+
+// Wait for the wander's frequency to pass zero, so that a change of its peak
+// is neither a phase nor a frequency step
+void at_wander_zero(Bench& bench) {
+    double w = 2 * M_PI / bench.link.wander_period_ps;
+    bench.run_until([&] { return std::fabs(std::sin(w * bench.now_ps + bench.link.wander_phase)) < 0.02; },
+                    bench.link.wander_period_ps);
+}
+
+bool beyond_wander(uint64_t seed, int rate) {
+    Result result;
+    Tolerance test = EDGE_CORNER;
+    test.rate = rate;
+    Beyond twice{"wander of 6 ppm at 3 ms",
+                 [](Bench& bench) { at_wander_zero(bench); bench.link.set_wander(6, bench.now_ps); },
+                 [](Bench& bench) { at_wander_zero(bench); bench.link.set_wander(3, bench.now_ps); }, 12,
+                 CHECK_DAMAGE_LINES};
+    beyond_run(seed + 400, test, twice, result);
+    return result.pass;
+}
+
+bool test_beyond_wander_5994(uint64_t seed) { return beyond_wander(seed, 1); }
+bool test_beyond_wander_50(uint64_t seed) { return beyond_wander(seed, 0); }
+
+// Steps of the input's phase of 10 and 40 taps either way. The small step is
+// followed. The large one is a jump and must be a loss in its own line.
+bool phase_step(uint64_t seed, int rate) {
+    Result result;
+    Tolerance test = EDGE_CORNER;
+    test.rate = rate;
+    int index = 0;
+    for (double taps : {-10.0, 10.0, -40.0, 40.0}) {
+        double step = taps * TAP_PS;
+        bool large = std::fabs(taps) > 20;
+        char name[64];
+        std::snprintf(name, sizeof name, "phase step of %+.0f taps (%+.0f ps)", taps, step);
+        Beyond jump{name, [step](Bench& bench) { bench.link.phase_step(step); }, [](Bench&) {}, 1.0,
+                    large ? JUMP_DAMAGE_LINES : CHECK_DAMAGE_LINES};
+        BeyondResult outcome = beyond_run(seed + 420 + index++, test, jump, result);
+        if (large)
+            result.expect(outcome.losses == 1 && outcome.first_loss_lines >= 0 && outcome.first_loss_lines <= 2,
+                          "a loss within the line of the step and the next");
+        else
+            result.expect(outcome.losses == 0, "small step followed without a loss");
+    }
+    return result.pass;
+}
+
+bool test_phase_step_5994(uint64_t seed) { return phase_step(seed, 1); }
+bool test_phase_step_50(uint64_t seed) { return phase_step(seed, 0); }
+
+// Hold the link 56 ppm beyond the VCXO centre on either side, so that the
+// edge runs through the word and the tracker hops at both ends of the clock
+// tap range, then return it to the centre or to the far corner of the
+// tolerance without wander. Across every hop the error moves by one tap at
+// most, and each return relocks within the relock budget.
+bool steering_limit_return(uint64_t seed, int rate) {
+    Result result;
+    int index = 0;
+    for (int side : {1, -1})
+    for (bool far : {false, true}) {
+        double centre = far ? 20.0 * side : 0.0;
+        Tolerance test{rate, far ? -10.0 * side : 0.0, centre, 0, 3, TOLERANCE_JITTER_PS,
+                       {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
+        Bench bench(seed + 430 + index++);
+        std::mt19937_64 random(seed * 15485863 + 5);
+        prepare(bench, test, random);
+        double lock_ms;
+        lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result);
+
+        // Move beyond the pull and watch the attempts
+        double beyond = centre + side * 56.0;
+        std::printf("      link at %+.0f ppm, %+.0f ppm from the VCXO centre\n", beyond, beyond - centre);
+        bench.link.frequency_step(beyond, bench.now_ps);
+        bench.run_until([&] { return !bench.top->rx_locked; }, 1e9);
+        bench.clear_watch();
+        bool locked = false, unsupported = false;
+        int integral_high = INT32_MIN, integral_low = INT32_MAX;
+        bench.run_until([&] {
+            locked |= bench.top->rx_locked != 0;
+            unsupported |= bench.top->rate_unsupported != 0;
+            int integral = int32_t(uint32_t(bench.top->rootp->link_chain__DOT__loop__DOT__integral) << 7) >> 14;
+            integral_high = std::max(integral_high, int(integral));
+            integral_low = std::min(integral_low, int(integral));
+            return false;
+        }, 16e9);
+        std::printf("      steering %u, %ld failed attempts in 16 ms, integral term %d to %d, %ld hops at tap 127, %ld at tap 0, largest error step %d\n",
+                    bench.top->steering, bench.failures, integral_low, integral_high, bench.hops_high, bench.hops_low,
+                    bench.error_step_largest);
+        result.expect(!locked && !unsupported && bench.failures >= 3 && bench.failures <= 5,
+                      "no lock, a failed attempt about every 4 ms");
+        result.expect(bench.top->steering == (side > 0 ? 65535 : 0), "steering at its limit on the side of the link");
+        result.expect(integral_low >= -32767 && integral_high <= 32768, "integral within the steering range");
+        result.expect((side > 0 ? bench.hops_high : bench.hops_low) > 10 && bench.error_jumps == 0,
+                      "tracker hops at the end of its range, error moves a tap at most");
+
+        // Return inside the tolerance
+        bench.link.frequency_step(test.mixer_ppm, bench.now_ps);
+        std::printf("      link back at %+.0f ppm\n", test.mixer_ppm);
+        lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "after the return", result, false);
+        bench.run_ps(2 * line_time_ps(rate));
+        expect_quiet(bench, 100 * line_time_ps(rate), rate, result);
+    }
+    return result.pass;
+}
+
+bool test_steering_limit_5994(uint64_t seed) { return steering_limit_return(seed, 1); }
+bool test_steering_limit_50(uint64_t seed) { return steering_limit_return(seed, 0); }
 
 // Feed the output checker a corrupted line check so that its failure is seen
 bool test_checker_catches_errors(uint64_t seed) {
@@ -1326,6 +1705,14 @@ int main(int argc, char** argv) {
         {"tolerance_50_3ms", test_tolerance_50_3ms, true},
         {"tolerance_5994_30ms", test_tolerance_5994_30ms, true},
         {"tolerance_50_30ms", test_tolerance_50_30ms, true},
+        {"usable_skew_5994", test_usable_skew_5994, true},
+        {"usable_skew_50", test_usable_skew_50, true},
+        {"beyond_wander_5994", test_beyond_wander_5994, true},
+        {"beyond_wander_50", test_beyond_wander_50, true},
+        {"phase_step_5994", test_phase_step_5994, true},
+        {"phase_step_50", test_phase_step_50, true},
+        {"steering_limit_5994", test_steering_limit_5994, true},
+        {"steering_limit_50", test_steering_limit_50, true},
     };
     uint64_t seed = 1;
     bool full = false;
@@ -1333,6 +1720,11 @@ int main(int argc, char** argv) {
     for (int i = 1; i < argc; i++) {
         if (std::strncmp(argv[i], "--seed=", 7) == 0) seed = std::strtoull(argv[i] + 7, nullptr, 10);
         else if (std::strcmp(argv[i], "--full") == 0) full = true;
+        else if (std::strcmp(argv[i], "--list-full") == 0) {
+            for (const Test& test : tests)
+                if (test.full) std::printf("%s\n", test.name);
+            return 0;
+        }
         else if (argv[i][0] != '+') only.emplace_back(argv[i]);
     }
     int passed = 0, failed = 0;

@@ -1,0 +1,6 @@
+`verilator_config
+
+// Let the bench read the phase error, the tracker state and the integral
+public_flat_rd -module "link_chain" -var "phase_error"
+public_flat_rd -module "link_chain" -var "track_valid"
+public_flat_rd -module "genlock" -var "integral"
