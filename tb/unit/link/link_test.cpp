@@ -397,10 +397,11 @@ struct Bench {
     int error_before = 0;
     bool error_valid_before = false;
     long error_jumps = 0, hops_high = 0, hops_low = 0;
-    int error_step_largest = 0;
+    int error_step_largest = 0, hop_step_largest = 0;
+    int hop_reference = 0, hop_clocks = 0;
     int track_bit_before = 0, clock_tap_before = 0;
-    long sweeps = 0, failures = 0;
-    bool sweeping_before = false, failed_before = false;
+    long sweeps = 0, failures = 0, pull_ins = 0;
+    bool sweeping_before = false, failed_before = false, pulling_before = false;
 
     // Lock, phase error and data taps seen while locked
     long losses = 0;
@@ -447,27 +448,40 @@ struct Bench {
         if (++move_count[pair] == MOVE_CAP + 1) lines_over_cap++;
     }
 
-    // Follow the error that genlock and the follower take, and the tracker
+    // Follow the error that genlock and the follower take, and the tracker.
+    // A hop at an end of the clock tap range must leave the error within a
+    // tap of its value before the hop for the next four clocks. Hops with the
+    // bit count near its 16-bit limit are left out, because the count clips.
     void watch_tracker() {
         auto* root = top->rootp;
         int error = int(int16_t(uint16_t(root->link_chain__DOT__phase_error) << 2) >> 2);
         bool valid = root->link_chain__DOT__track_valid && !top->holdover;
-        if (valid && error_valid_before) {
-            int step = std::abs(error - error_before);
-            error_step_largest = std::max(error_step_largest, step);
+        if (valid && error_valid_before) error_step_largest = std::max(error_step_largest, std::abs(error - error_before));
+        if (hop_clocks > 0) {
+            int step = std::abs(error - hop_reference);
+            hop_step_largest = std::max(hop_step_largest, step);
             if (step > 1) {
                 if (error_jumps < 4)
-                    std::printf("    error %+d after %+d, tracked bit %d tap %d\n", error, error_before,
+                    std::printf("    error %+d after a hop from %+d, tracked bit %d tap %d\n", error, hop_reference,
                                 int(top->track_bit), int(top->clock_tap));
                 error_jumps++;
+                hop_clocks = 0;
+            } else {
+                hop_clocks--;
+            }
+        }
+        if (valid && error_valid_before && int(top->track_bit) != track_bit_before && std::abs(error) < 900) {
+            bool high = clock_tap_before == 127 && top->clock_tap == 127 - 67;
+            bool low = clock_tap_before == 0 && top->clock_tap == 67;
+            hops_high += high;
+            hops_low += low;
+            if (high || low) {
+                hop_reference = error;
+                hop_clocks = 4;
             }
         }
         error_before = error;
         error_valid_before = valid;
-        if (valid && int(top->track_bit) != track_bit_before) {
-            if (clock_tap_before == 127) hops_high++;
-            if (clock_tap_before == 0) hops_low++;
-        }
         track_bit_before = top->track_bit;
         clock_tap_before = top->clock_tap;
 
@@ -477,6 +491,9 @@ struct Bench {
         bool failed = top->training_failed;
         if (failed && !failed_before) failures++;
         failed_before = failed;
+        bool pulling = !top->holdover;
+        if (pulling && !pulling_before) pull_ins++;
+        pulling_before = pulling;
     }
 
     // Genlock's phase error in taps, with the tracked bit signed
@@ -498,8 +515,8 @@ struct Bench {
         move_first = 1 << 20;
         move_last = -1;
         error_jumps = hops_high = hops_low = 0;
-        error_step_largest = 0;
-        sweeps = failures = 0;
+        error_step_largest = hop_step_largest = 0;
+        sweeps = failures = pull_ins = 0;
     }
 
     double local_hz() const {
@@ -1638,10 +1655,11 @@ bool steering_limit_return(uint64_t seed, int rate) {
             integral_low = std::min(integral_low, int(integral));
             return false;
         }, 16e9);
-        std::printf("      steering %u, %ld failed attempts in 16 ms, integral term %d to %d, %ld hops at tap 127, %ld at tap 0, largest error step %d\n",
-                    bench.top->steering, bench.failures, integral_low, integral_high, bench.hops_high, bench.hops_low,
-                    bench.error_step_largest);
-        result.expect(!locked && !unsupported && bench.failures >= 3 && bench.failures <= 5,
+        std::printf("      steering %u, %ld pull-ins in 16 ms, integral term %d to %d\n", bench.top->steering,
+                    bench.pull_ins, integral_low, integral_high);
+        std::printf("      %ld hops at tap 127, %ld at tap 0, error within %d taps across them, largest step %d\n",
+                    bench.hops_high, bench.hops_low, bench.hop_step_largest, bench.error_step_largest);
+        result.expect(!locked && !unsupported && bench.top->training_failed && bench.pull_ins >= 3 && bench.pull_ins <= 5,
                       "no lock, a failed attempt about every 4 ms");
         result.expect(bench.top->steering == (side > 0 ? 65535 : 0), "steering at its limit on the side of the link");
         result.expect(integral_low >= -32767 && integral_high <= 32768, "integral within the steering range");
