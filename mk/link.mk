@@ -6,7 +6,7 @@ LINK_TB := tb/unit/link/link_chain.vlt tb/unit/link/link_chain.sv tb/unit/link/l
 LINK_VERILATOR_FLAGS := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
   --x-assign unique --x-initial unique -O3 -CFLAGS "-O2 -std=c++17"
 
-.PHONY: link-test link-test-full link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
+.PHONY: link-test link-test-full link-plants link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
 TEST_TARGETS += link-lint link-header-check link-test
 LINT_TARGETS += link-lint
 FULL_TARGETS += link-ooc link-test-full
@@ -92,6 +92,41 @@ link-test-planted: $(LINK_BUILD)/inputs.sha
 	fi
 
 TEST_TARGETS += link-test-planted
+
+# Plant one fault in a copy of link_rx and expect one check of one test to
+# fail: name, variable holding the sed script, test, check, lines changed
+define link_plant
+	@echo "link: planting $(1)"
+	@rm -rf $(LINK_PLANTED)/$(1) && mkdir -p $(LINK_PLANTED)/$(1)
+	@sed $($(2)) rtl/link_rx.sv > $(LINK_PLANTED)/$(1)/link_rx.sv
+	@test "$$(diff rtl/link_rx.sv $(LINK_PLANTED)/$(1)/link_rx.sv | grep -c '^>')" = $(5) || { echo "link: FAIL $(1) not planted"; exit 1; }
+	@verilator --cc --exe --build -j 3 $(LINK_VERILATOR_FLAGS) --top-module link_chain -Mdir $(LINK_PLANTED)/$(1)/obj \
+	  $(LINK_PLANTED)/$(1)/link_rx.sv $(filter-out rtl/link_rx.sv,$(LINK_RTL)) $(LINK_TB) > $(LINK_PLANTED)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(LINK_PLANTED)/$(1)/build.log; exit 1; }
+	@$(LINK_PLANTED)/$(1)/obj/Vlink_chain $(3) > $(LINK_PLANTED)/$(1)/run.log 2>&1 || true
+	@if grep -q "$(4) .*FAILED" $(LINK_PLANTED)/$(1)/run.log; then \
+		echo "link: planted $(1) caught by $(3)"; \
+	else \
+		echo "link: FAIL planted $(1) not caught by $(3)"; tail -5 $(LINK_PLANTED)/$(1)/run.log; exit 1; \
+	fi
+endef
+
+# Let a count wrap past 65,535
+LINK_PLANT_WRAP := -e 's/else if (event_seen \&\& count != 16.hFFFF)  count/else if (event_seen) count/'
+
+# Drop the event that comes in the clock of a clear
+LINK_PLANT_CLEAR := -e 's/else if (clear)                            count <= {15.d0, event_seen};/else if (clear) count <= 16'"'"'d0;/'
+
+# Form the error from the tap a clock before the bit count follows it
+LINK_PLANT_HOP := -e 's/- 14.({1.b0, clock_target}) + 14.(CLOCK_TAP)/- 14'"'"'({1'"'"'b0, clock_target_next}) + 14'"'"'(CLOCK_TAP)/'
+
+link-plants: $(LINK_BUILD)/inputs.sha
+	$(call link_plant,count_wrap,LINK_PLANT_WRAP,link_counts,parity saturates at 65.535 without a loss,1)
+	$(call link_plant,clear_event,LINK_PLANT_CLEAR,link_counts,the event in the clock of a clear counts one,1)
+	$(call link_plant,hop_error,LINK_PLANT_HOP,beyond_pull,tracker hops at the end of its range,1)
+	@echo "link: every planted fault caught"
+
+TEST_TARGETS += link-plants
 
 # Run the SCLK aligner with routing on its toggle and skew on its SCLK. It must
 # settle on the specified phase while the toggle reaches the samplers 0 to

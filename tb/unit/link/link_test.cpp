@@ -65,6 +65,8 @@ struct LinkSource {
     double skew_ps[5] = {0, 0, 0, 0, 0};
     int flip_bits = 0;
     int64_t flipped_index = -1;
+    bool flip_every_parity = false;
+    int bad_sav_lines = 0;
     int imitation_column = -1;
     int imitation_every = 1;
     uint32_t payload_mask = 0x3FFFFFFFu;
@@ -161,6 +163,12 @@ struct LinkSource {
             word = control_word(1, 0);
         } else if (position == length - 1921) {
             word = control_word(0, uint32_t(field) << 27 | uint32_t(blank) << 26 | 1u << 25);
+
+            // Turn the SAV into a filler word with its parity kept
+            if (bad_sav_lines > 0) {
+                word ^= 0x10000001u;
+                bad_sav_lines--;
+            }
         } else {
             uint32_t payload = blank ? (64u << 20 | 512u << 10 | 64u) : noise() & payload_mask;
             int column = position - (length - 1920) - imitation_column;
@@ -168,6 +176,9 @@ struct LinkSource {
                 payload = imitation(column);
             word = with_parity(payload);
             crc_running = crc_step(position == length - 1920 ? 0xFFFF : crc_running, word);
+
+            // Flip the parity bit, which the line check does not cover
+            if (flip_every_parity && !blank) word ^= 0x80000000u;
             if (flip_bits > 0 && !blank) {
                 word ^= flip_bits == 1 ? 0x00000010u : 0x00000030u;
                 flipped_index = words_made;
@@ -494,6 +505,27 @@ struct Bench {
         bool pulling = !top->holdover;
         if (pulling && !pulling_before) pull_ins++;
         pulling_before = pulling;
+    }
+
+    // Link counts: line checks, parity, timing, losses, training, re-phases
+    int count(int index) const { return int(top->link_counts[index / 2] >> (16 * (index % 2))) & 0xFFFF; }
+
+    void clear_counts() {
+        top->count_clear = 1;
+        step();
+        step();
+        top->count_clear = 0;
+    }
+
+    bool counts_zero() const {
+        for (int c = 0; c < 6; c++)
+            if (count(c)) return false;
+        return true;
+    }
+
+    void print_counts(const char* when) const {
+        std::printf("      counts %s: line checks %d, parity %d, timing %d, losses %d, training %d, re-phases %d\n", when,
+                    count(0), count(1), count(2), count(3), count(4), count(5));
     }
 
     // Genlock's phase error in taps, with the tracked bit signed
@@ -1219,6 +1251,7 @@ bool test_beyond_pull(uint64_t seed) {
         result.expect(told && told_ms <= 2.0 + 2.1 + 4.0 + 0.1, "failed pull-in reported within qualify, rate and 4 ms");
 
         // Count the attempts over 12 ms
+        bench.clear_watch();
         int attempts = 0;
         bool pulling_before = bench.top->holdover == 0;
         bench.run_until([&] {
@@ -1231,6 +1264,10 @@ bool test_beyond_pull(uint64_t seed) {
         std::printf("    %d pull-in attempts in 12 ms, steering %u\n", attempts, bench.top->steering);
         result.expect(attempts >= 2, "pull-in retried while the link stays beyond the pull");
         result.expect(bench.top->steering == (beyond > 0 ? 65535 : 0), "steering at its limit on the side of the link");
+        std::printf("    %ld hops at tap 127, %ld at tap 0, error within %d taps across them\n", bench.hops_high,
+                    bench.hops_low, bench.hop_step_largest);
+        result.expect((beyond > 0 ? bench.hops_high : bench.hops_low) > 10 && bench.error_jumps == 0,
+                      "tracker hops at the end of its range, error moves a tap at most");
         result.expect(!locked && !phase && !unsupported && bench.top->training_failed,
                       "no lock, no phase lock, rate supported, failure still reported");
 
@@ -1344,6 +1381,7 @@ bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const c
                         bool first = true) {
     double from_ps = bench.now_ps;
     bench.clear_watch();
+    if (first) bench.clear_counts();
     bool locked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; }, 40e9);
     lock_ms = ms(bench.now_ps - from_ps);
     std::printf("      %s: lock %s after %.2f ms, %ld sweeps, %ld failed, taps %d %d %d %d\n", what,
@@ -1351,7 +1389,7 @@ bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const c
                 parked_tap(bench, 1), parked_tap(bench, 2), parked_tap(bench, 3));
     report_watch(bench);
     result.expect(locked && lock_ms <= budget_ms, "lock within the relock budget");
-    if (first) result.expect(bench.sweeps == 1 && bench.failures == 0, "lock at the first attempt");
+    if (first) result.expect(bench.sweeps == 1 && bench.failures == 0 && bench.count(4) == 0, "lock at the first attempt");
     result.expect(bench.moves_outside == 0 && bench.lines_over_cap == 0,
                   "training taps move in the filler, 3 a line at most");
     return locked;
@@ -1360,6 +1398,7 @@ bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const c
 // Run a locked link and expect nothing to go wrong
 void expect_quiet(Bench& bench, double span_ps, int rate, Result& result) {
     bench.clear_watch();
+    bench.clear_counts();
     long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
     long program_errors = bench.program.errors, clean_errors = bench.clean.errors;
     long program_breaks = bench.program.breaks, clean_breaks = bench.clean.breaks;
@@ -1374,6 +1413,8 @@ void expect_quiet(Bench& bench, double span_ps, int rate, Result& result) {
                 bench.program.breaks - program_breaks, bench.clean.lines - clean_lines,
                 bench.clean.errors - clean_errors, bench.clean.breaks - clean_breaks);
     report_watch(bench);
+    bench.print_counts("after the run");
+    result.expect(bench.counts_zero(), "every link count zero");
     result.expect(bench.losses == 0 && bench.top->rx_locked && bench.top->raster_locked, "no loss declared");
     result.expect(bench.rx_mismatches == mismatches && bench.rx_checked - checked > 1000 * lines,
                   "every received word exact");
@@ -1679,6 +1720,130 @@ bool steering_limit_return(uint64_t seed, int rate) {
 bool test_steering_limit_5994(uint64_t seed) { return steering_limit_return(seed, 1); }
 bool test_steering_limit_50(uint64_t seed) { return steering_limit_return(seed, 0); }
 
+// Link counts at the receiver outputs
+
+// Run a number of lines and print what the counts saw
+void run_lines(Bench& bench, double lines) { bench.run_ps(lines * line_time_ps(bench.link.rate)); }
+
+bool expect_counts(Bench& bench, const int (&expected)[6], const char* what, Result& result) {
+    bench.print_counts(what);
+    bool equal = true;
+    for (int c = 0; c < 6; c++)
+        if (expected[c] >= 0 && bench.count(c) != expected[c]) equal = false;
+    result.expect(equal, what);
+    return equal;
+}
+
+bool test_link_counts(uint64_t seed) {
+    Result result;
+    Bench bench(seed + 500);
+    set_skew(bench);
+    bench.link.start(1, 3, 1700.0);
+    double lock_ms;
+    result.expect(lock_from(bench, lock_ms), "receiver locks");
+    bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+    run_lines(bench, 3);
+    expect_counts(bench, {0, 0, 0, 0, 0, 1}, "one re-phase at the first lock, nothing else", result);
+
+    // Clear, then one flipped data bit
+    bench.clear_counts();
+    expect_counts(bench, {0, 0, 0, 0, 0, 0}, "all six zero after a clear", result);
+    bench.link.flip_bits = 1;
+    bench.run_until([&] { return bench.link.flip_bits == 0; }, 60 * line_time_ps(1));
+    run_lines(bench, 3);
+    expect_counts(bench, {1, 1, 0, 0, 0, 0}, "a flipped bit counts one parity error and one line check", result);
+
+    // Damage one SAV, then three in a row
+    bench.clear_counts();
+    bench.link.bad_sav_lines = 1;
+    run_lines(bench, 60);
+    expect_counts(bench, {0, 0, 1, 0, 0, 0}, "a bad SAV counts one timing line", result);
+    result.expect(bench.top->rx_locked, "one bad line keeps the lock");
+    bench.clear_counts();
+    bench.restarts = 0;
+    bench.link.bad_sav_lines = 3;
+    bool lost = bench.run_until([&] { return !bench.top->rx_locked; }, 60 * line_time_ps(1));
+    result.expect(lost, "three bad lines end the lock");
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks again");
+    bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+    run_lines(bench, 3);
+    std::printf("      relock %.2f ms, %ld raster restarts\n", lock_ms, bench.restarts);
+    expect_counts(bench, {0, 0, 3, 1, 0, int(bench.restarts)}, "three timing lines and one loss", result);
+
+    // Flip the parity bit of every active word until the count saturates
+    bench.clear_counts();
+    bench.link.flip_every_parity = true;
+    run_lines(bench, 40);
+    expect_counts(bench, {0, 65535, 0, 0, 0, 0}, "parity saturates at 65,535 without a loss", result);
+    result.expect(bench.top->rx_locked, "lock kept with every parity bit wrong");
+
+    // Clear in the middle of an active line, in the clock of a parity error
+    bench.run_until([&] { return bench.top->parity_error != 0; }, 2 * line_time_ps(1));
+    run_lines(bench, 0.01);
+    bench.clear_counts();
+    std::printf("      parity count %d in the clock after a clear taken with an error\n", bench.count(1));
+    result.expect(bench.count(1) == 1 && bench.top->parity_error, "the event in the clock of a clear counts one");
+    bench.link.flip_every_parity = false;
+    run_lines(bench, 2);
+
+    // Kill data pair 2 until several attempts have failed
+    bench.clear_counts();
+    bench.link.data_on[2] = false;
+    bench.run_until([&] { return !bench.top->rx_locked; }, 6 * line_time_ps(1));
+    bool locked, failed;
+    int attempts;
+    watch_no_lock(bench, 14e9, locked, failed, attempts);
+    run_lines(bench, 1);
+    bench.print_counts("with pair 2 dead");
+    std::printf("      %d sweeps in 14 ms\n", attempts);
+    result.expect(!locked && bench.count(3) == 1, "a dead pair counts one loss");
+    result.expect(bench.count(4) >= attempts && bench.count(4) <= attempts + 1 && attempts >= 2,
+                  "every failed attempt counts once");
+    bench.link.data_on[2] = true;
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks with the pair back");
+    bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+
+    // Flap the clock pair: a loss counts once, nothing counts while it is away
+    run_lines(bench, 4);
+    bench.clear_counts();
+    for (int flap = 0; flap < 5; flap++) {
+        bench.link.clock_on = false;
+        bench.run_ps(10e6);
+        bench.link.clock_on = true;
+        bench.run_ps(200e6);
+    }
+    run_lines(bench, 2);
+    expect_counts(bench, {-1, -1, -1, 1, 0, 0}, "a flapping clock pair counts one loss", result);
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks after the flapping");
+    bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+
+    // Send 60.00 fields for 3 ms and return
+    run_lines(bench, 4);
+    bench.clear_counts();
+    bench.link.start_format(74.25e6, 2200, 1, bench.now_ps + 555.0);
+    bool unsupported = false;
+    bench.run_until([&] { unsupported |= bench.top->rate_unsupported != 0; return false; }, 4e9);
+    bench.link.start(1, 3, bench.now_ps + 321.0);
+    bench.restarts = 0;
+    bool cleared = bench.run_until([&] { return !bench.top->rate_unsupported; }, 10e9);
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks after the unsupported rate");
+    bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+    run_lines(bench, 2);
+    std::printf("      unsupported %s and %s, relock %.2f ms, %ld raster restarts\n", unsupported ? "reported" : "not reported",
+                cleared ? "cleared" : "still set", lock_ms, bench.restarts);
+    result.expect(unsupported && cleared, "unsupported rate reported while it lasts");
+    expect_counts(bench, {-1, -1, -1, 1, -1, int(bench.restarts)}, "an unsupported rate that comes and goes counts one loss",
+                  result);
+
+    // Reset the pixel domain
+    result.expect(!bench.counts_zero(), "counts hold events before the reset");
+    bench.top->reset_pixel = 1;
+    for (int i = 0; i < 8; i++) bench.step();
+    expect_counts(bench, {0, 0, 0, 0, 0, 0}, "a pixel-domain reset zeroes every count", result);
+    bench.top->reset_pixel = 0;
+    return result.pass;
+}
+
 // Feed the output checker a corrupted line check so that its failure is seen
 bool test_checker_catches_errors(uint64_t seed) {
     Result result;
@@ -1717,6 +1882,7 @@ int main(int argc, char** argv) {
         {"beyond_pull", test_beyond_pull},
         {"wander_return", test_wander_return},
         {"checker_catches_errors", test_checker_catches_errors},
+        {"link_counts", test_link_counts},
         {"tolerance_quick", test_tolerance_quick},
         {"eye_without_wander", test_eye_without_wander, true},
         {"tolerance_5994_3ms", test_tolerance_5994_3ms, true},
