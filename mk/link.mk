@@ -123,7 +123,7 @@ LINK_PLANT_HOP := -e 's/- 14.({1.b0, clock_target}) + 14.(CLOCK_TAP)/- 14'"'"'({
 link-plants: $(LINK_BUILD)/inputs.sha
 	$(call link_plant,count_wrap,LINK_PLANT_WRAP,link_counts,parity saturates at 65.535 without a loss,1)
 	$(call link_plant,clear_event,LINK_PLANT_CLEAR,link_counts,the event in the clock of a clear counts one,1)
-	$(call link_plant,hop_error,LINK_PLANT_HOP,beyond_pull,tracker hops at the end of its range,1)
+	$(call link_plant,hop_error,LINK_PLANT_HOP,beyond_pull,tracker hops at the end of its range. error moves a tap at most,1)
 	@echo "link: every planted fault caught"
 
 TEST_TARGETS += link-plants
