@@ -1535,10 +1535,12 @@ bool usable_skew_wander(uint64_t seed, int rate) {
         bool locked, failed;
         int attempts;
         bench.clear_watch();
+        bench.clear_counts();
         watch_no_lock(bench, 20e9, locked, failed, attempts);
-        std::printf("      pair %d at %+.0f ps: %d attempts in 20 ms, %ld failures, %s\n", pair, skew, attempts,
-                    bench.failures, locked ? "locked" : "no lock");
+        std::printf("      pair %d at %+.0f ps: %d sweeps in 20 ms, %d failed attempts counted, %s\n", pair, skew,
+                    attempts, bench.count(4), locked ? "locked" : "no lock");
         result.expect(!locked && failed && attempts >= 3, "no lock, training failed reported and retried");
+        result.expect(bench.count(4) >= attempts - 1 && bench.count(4) <= attempts + 1, "every failed attempt counted");
         bench.link.skew_ps[pair] = test.skew_ps[pair];
     }
     return result.pass;
