@@ -396,6 +396,7 @@ struct Bench {
     std::deque<double> damage_ps;
     double damage_window_ps = 4 * 29.66e6;
     long damage_explained = 0, damage_unexplained = 0;
+    double damage_last_ps = -1;
 
     // Data tap moves against the move window and the cap of 3 taps a line
     static constexpr int MOVE_CAP = 3;
@@ -410,6 +411,9 @@ struct Bench {
     long error_jumps = 0, hops_high = 0, hops_low = 0;
     int error_step_largest = 0, hop_step_largest = 0;
     int hop_reference = 0, hop_clocks = 0;
+    long hops_locked = 0, lock_drops = 0;
+    int lock_drop_error = 0;
+    bool phase_locked_before = false;
     int track_bit_before = 0, clock_tap_before = 0;
     long sweeps = 0, failures = 0, pull_ins = 0;
     bool sweeping_before = false, failed_before = false, pulling_before = false;
@@ -439,9 +443,10 @@ struct Bench {
         top->reset_right = 0;
     }
 
-    // Place a data tap step in its line while the receiver trains or is locked
+    // Place a data tap step in its line from the start of verification, when
+    // words can go on air. The sweep and the park may move anywhere.
     void note_move(int pair) {
-        if (!((top->rx_status >> 4) & 7)) return;
+        if (!((top->rx_status >> 5) & 3)) return;
         int position;
         int64_t line_start;
         if (!link.position_of(link.word_at(pair, sclk_ps - tap[pair] * TAP_PS), position, line_start)) return;
@@ -486,11 +491,17 @@ struct Bench {
             bool low = clock_tap_before == 0 && top->clock_tap == 67;
             hops_high += high;
             hops_low += low;
+            if ((high || low) && phase_locked_before) hops_locked++;
             if (high || low) {
                 hop_reference = error;
                 hop_clocks = 4;
             }
         }
+        if (phase_locked_before && !top->phase_locked) {
+            lock_drop_error = error;
+            lock_drops++;
+        }
+        phase_locked_before = top->phase_locked;
         error_before = error;
         error_valid_before = valid;
         track_bit_before = top->track_bit;
@@ -546,7 +557,8 @@ struct Bench {
         moves = moves_outside = lines_over_cap = 0;
         move_first = 1 << 20;
         move_last = -1;
-        error_jumps = hops_high = hops_low = 0;
+        error_jumps = hops_high = hops_low = hops_locked = lock_drops = 0;
+        damage_last_ps = -1;
         error_step_largest = hop_step_largest = 0;
         sweeps = failures = pull_ins = 0;
     }
@@ -690,6 +702,7 @@ struct Bench {
         rx_checked++;
         if (word != link.word(rx_count + rx_offset)) {
             damage_ps.push_back(now_ps);
+            damage_last_ps = now_ps;
             if (rx_mismatches < 4)
                 std::printf("    rx word %08x, sent %08x\n", word, link.word(rx_count + rx_offset));
             rx_mismatches++;
@@ -1327,6 +1340,7 @@ struct Tolerance {
     double wander_period_ms;
     double jitter_pp_ps;
     double skew_ps[4];
+    bool clean = false;
 };
 
 constexpr double USABLE_SKEW_PS = 180.0;
@@ -1354,7 +1368,7 @@ void prepare(Bench& bench, const Tolerance& test, std::mt19937_64& random) {
     bench.vcxo_offset_ppm = test.vcxo_ppm;
     for (int p = 0; p < 4; p++) bench.link.skew_ps[p] = test.skew_ps[p];
     bench.link.jitter_pp_ps = test.jitter_pp_ps;
-    set_budget_eye(bench);
+    if (!test.clean) set_budget_eye(bench);
     bench.link.wander_ppm = test.wander_ppm;
     bench.link.wander_period_ps = test.wander_period_ms * 1e9;
     bench.link.wander_phase = 2 * M_PI * unit(random);
@@ -1389,9 +1403,12 @@ bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const c
                 parked_tap(bench, 1), parked_tap(bench, 2), parked_tap(bench, 3));
     report_watch(bench);
     result.expect(locked && lock_ms <= budget_ms, "lock within the relock budget");
+    bench.print_counts("at the lock");
     if (first) result.expect(bench.sweeps == 1 && bench.failures == 0 && bench.count(4) == 0, "lock at the first attempt");
+    result.expect(bench.count(5) <= 1 && (bench.count(5) == 1 || std::string(what) != "from power-on"),
+                  "one re-phase at most, exactly one from power-on");
     result.expect(bench.moves_outside == 0 && bench.lines_over_cap == 0,
-                  "training taps move in the filler, 3 a line at most");
+                  "verify taps move in the filler, 3 a line at most");
     return locked;
 }
 
@@ -1636,29 +1653,122 @@ bool beyond_wander(uint64_t seed, int rate) {
 bool test_beyond_wander_5994(uint64_t seed) { return beyond_wander(seed, 1); }
 bool test_beyond_wander_50(uint64_t seed) { return beyond_wander(seed, 0); }
 
-// Steps of the input's phase of 10 and 40 taps either way. The small step is
-// followed. The large one is a jump and must be a loss in its own line.
+// Steps of the input's phase on a clean link, each placed between two line
+// averages (word 300) and inside one (word 1200). The outcome and the words
+// that may be damaged depend on the size of the step.
+void run_to_position(Bench& bench, int position) {
+    bench.run_until([&] {
+        int at;
+        int64_t line_start;
+        return bench.link.position_of(bench.link.word_at(4, bench.now_ps), at, line_start) && at == position;
+    }, 2 * line_time_ps(bench.link.rate));
+}
+
 bool phase_step(uint64_t seed, int rate) {
     Result result;
-    Tolerance test = EDGE_CORNER;
-    test.rate = rate;
+    Tolerance test{rate, 3, -5, 0, 3, 0, {120, -210, 330, -60}, true};
     int index = 0;
-    for (double taps : {-10.0, 10.0, -40.0, 40.0}) {
-        double step = taps * TAP_PS;
-        bool large = std::fabs(taps) > 20;
-        char name[64];
-        std::snprintf(name, sizeof name, "phase step of %+.0f taps (%+.0f ps)", taps, step);
-        Beyond jump{name, [step](Bench& bench) { bench.link.phase_step(step); }, [](Bench&) {}, 1.0,
-                    large ? JUMP_DAMAGE_LINES : CHECK_DAMAGE_LINES};
-        BeyondResult outcome = beyond_run(seed + 420 + index++, test, jump, result);
-        if (large)
-            result.expect(outcome.losses == 1 && outcome.first_loss_lines >= 0 && outcome.first_loss_lines <= 2,
-                          "a loss within the line of the step and the next");
-        else
-            result.expect(outcome.losses == 0, "small step followed without a loss");
+    for (double taps : {6.0, 12.0, 24.0, 40.0})
+    for (int position : {300, 1200}) {
+        double sign = position == 300 ? 1 : -1;
+        double step = sign * taps * TAP_PS;
+        Bench bench(seed + 420 + index++);
+        std::mt19937_64 random(seed * 7 + index);
+        std::printf("    phase step of %+.0f taps at word %d\n", sign * taps, position);
+        prepare(bench, test, random);
+        double line_ps = line_time_ps(rate), pixel_ps = 1e12 / pixel_hz(rate);
+        double lock_ms;
+        if (!lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result)) continue;
+        bench.run_ps(20 * line_ps);
+
+        // Step at the chosen word and watch until the loss or for ten lines
+        bench.clear_watch();
+        bench.clear_counts();
+        run_to_position(bench, position);
+        bench.link.phase_step(step);
+        double stepped = bench.now_ps;
+        long mismatches = bench.rx_mismatches;
+        bool phase_dropped = false;
+        double phase_drop_ps = 0;
+        bool lost = bench.run_until([&] {
+            if (!phase_dropped && !bench.top->phase_locked) {
+                phase_dropped = true;
+                phase_drop_ps = bench.now_ps;
+            }
+            return !bench.top->rx_locked;
+        }, 10 * line_ps);
+        double loss_lines = (bench.now_ps - stepped) / line_ps;
+        double rest_ps = (line_length(rate) - position) * pixel_ps;
+        long wrong = bench.rx_mismatches - mismatches;
+        double last_lines = wrong ? (bench.damage_last_ps - stepped) / line_ps : 0;
+        std::printf("      %s %.2f lines after the step, phase lock %s %.0f clocks after it, %ld wrong words up to %.2f lines after it\n",
+                    lost ? "loss" : "no loss in", loss_lines, phase_dropped ? "dropped" : "kept",
+                    phase_dropped ? (phase_drop_ps - stepped) / pixel_ps : 0.0, wrong, last_lines);
+        bench.print_counts("after the step");
+
+        // Judge the outcome by the size and the place of the step
+        double allowance_ps = 0;
+        if (taps <= 7) {
+            result.expect(!lost && wrong == 0, "a small step followed with every word exact");
+        } else if (taps >= 30) {
+            result.expect(phase_dropped && phase_drop_ps - stepped <= 360 * pixel_ps && lost,
+                          "phase lock lost within 360 pixel clocks");
+            allowance_ps = 360 * pixel_ps;
+        } else if (taps > 20) {
+            result.expect(lost && bench.now_ps - stepped <= rest_ps + line_ps, "a loss by the second move window");
+            allowance_ps = rest_ps + line_ps;
+        } else if (position == 300) {
+            result.expect(lost && bench.now_ps - stepped <= rest_ps + 280 * pixel_ps, "a loss at the next move window");
+            allowance_ps = rest_ps;
+        } else {
+            result.expect(lost || wrong == 0, "a loss, or followed with every word exact");
+            allowance_ps = rest_ps + 3 * line_ps;
+        }
+        if (wrong > 0)
+            result.expect(bench.damage_last_ps - stepped <= allowance_ps + 64 * pixel_ps,
+                          "damaged words only within the allowance");
+        if (lost) result.expect(bench.count(3) == 1, "the loss counted once");
+
+        // Expect a relock and a quiet link
+        bool relocked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; },
+                                        2 * field_ms(rate) * 1e9);
+        std::printf("      locked %.2f ms after the step\n", ms(bench.now_ps - stepped));
+        result.expect(relocked, "locked within two fields");
+        bench.run_ps(2 * line_ps);
+        expect_quiet(bench, 30 * line_ps, rate, result);
     }
     return result.pass;
 }
+
+// Drive a locked error towards -30 taps with a step of the mixer's clock.
+// Lock must drop in the update that reaches -30, before the clock tap hops.
+bool locked_hop(uint64_t seed, int rate) {
+    Result result;
+    Tolerance test{rate, 0, 0, 0, 3, 0, {120, -210, 330, -60}, true};
+    Bench bench(seed + 450);
+    std::mt19937_64 random(seed * 3 + 1);
+    prepare(bench, test, random);
+    double lock_ms;
+    if (!lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result)) return false;
+    bench.run_ps(20 * line_time_ps(rate));
+    bench.clear_watch();
+    bench.link.frequency_step(8, bench.now_ps);
+    double stepped = bench.now_ps;
+    bench.run_until([&] { return !bench.top->phase_locked; }, 2e9);
+    bench.run_ps(0.5e9);
+    std::printf("      phase lock dropped %.1f us after a step of 8 ppm at an error of %+d taps, %ld hops while phase locked, %ld hops at tap 127 after\n",
+                (bench.now_ps - stepped) * 1e-6, bench.lock_drop_error, bench.hops_locked, bench.hops_high);
+    result.expect(bench.lock_drops >= 1 && (bench.lock_drop_error == -30 || bench.lock_drop_error == -31),
+                  "phase lock dropped as the error reaches -30");
+    result.expect(bench.hops_locked == 0, "no hop while phase locked");
+    bench.link.frequency_step(0, bench.now_ps);
+    bool relocked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; }, 2 * field_ms(rate) * 1e9);
+    result.expect(relocked, "locked within two fields of the step back");
+    return result.pass;
+}
+
+bool test_locked_hop_5994(uint64_t seed) { return locked_hop(seed, 1); }
+bool test_locked_hop_50(uint64_t seed) { return locked_hop(seed, 0); }
 
 bool test_phase_step_5994(uint64_t seed) { return phase_step(seed, 1); }
 bool test_phase_step_50(uint64_t seed) { return phase_step(seed, 0); }
@@ -1666,8 +1776,9 @@ bool test_phase_step_50(uint64_t seed) { return phase_step(seed, 0); }
 // Hold the link 56 ppm beyond the VCXO centre on either side, so that the
 // edge runs through the word and the tracker hops at both ends of the clock
 // tap range, then return it to the centre or to the far corner of the
-// tolerance without wander. Across every hop the error moves by one tap at
-// most, and each return relocks within the relock budget.
+// tolerance, without wander and with the wander at two opposite phases.
+// Across every hop the error moves by one tap at most, the steering stays at
+// its limit, and each return relocks at its first attempt within the budget.
 bool steering_limit_return(uint64_t seed, int rate) {
     Result result;
     int index = 0;
@@ -1682,39 +1793,68 @@ bool steering_limit_return(uint64_t seed, int rate) {
         double lock_ms;
         lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result);
 
-        // Move beyond the pull and watch the attempts
-        double beyond = centre + side * 56.0;
-        std::printf("      link at %+.0f ppm, %+.0f ppm from the VCXO centre\n", beyond, beyond - centre);
-        bench.link.frequency_step(beyond, bench.now_ps);
-        bench.run_until([&] { return !bench.top->rx_locked; }, 1e9);
-        bench.clear_watch();
-        bool locked = false, unsupported = false;
-        int integral_high = INT32_MIN, integral_low = INT32_MAX;
-        bench.run_until([&] {
-            locked |= bench.top->rx_locked != 0;
-            unsupported |= bench.top->rate_unsupported != 0;
-            int integral = int32_t(uint32_t(bench.top->rootp->link_chain__DOT__loop__DOT__integral) << 7) >> 14;
-            integral_high = std::max(integral_high, int(integral));
-            integral_low = std::min(integral_low, int(integral));
-            return false;
-        }, 16e9);
-        std::printf("      steering %u, %ld pull-ins in 16 ms, integral term %d to %d\n", bench.top->steering,
-                    bench.pull_ins, integral_low, integral_high);
-        std::printf("      %ld hops at tap 127, %ld at tap 0, error within %d taps across them, largest step %d\n",
-                    bench.hops_high, bench.hops_low, bench.hop_step_largest, bench.error_step_largest);
-        result.expect(!locked && !unsupported && bench.top->training_failed && bench.pull_ins >= 3 && bench.pull_ins <= 5,
-                      "no lock, a failed attempt about every 4 ms");
-        result.expect(bench.top->steering == (side > 0 ? 65535 : 0), "steering at its limit on the side of the link");
-        result.expect(integral_low >= -32767 && integral_high <= 32768, "integral within the steering range");
-        result.expect((side > 0 ? bench.hops_high : bench.hops_low) > 10 && bench.error_jumps == 0,
-                      "tracker hops at the end of its range, error moves a tap at most");
+        for (double wander_phase : {-1.0, 0.0, M_PI}) {
+            // Move beyond the pull and watch the attempts
+            double beyond = centre + side * 56.0;
+            bench.link.set_wander(0, bench.now_ps);
+            bench.link.frequency_step(beyond, bench.now_ps);
+            bench.run_until([&] { return !bench.top->rx_locked; }, 1e9);
+            bool first = wander_phase < 0;
+            double span_ps = first ? 18e9 : 8e9;
+            std::printf("      link at %+.0f ppm, %+.0f ppm from the VCXO centre, for %.0f ms\n", beyond, beyond - centre,
+                        ms(span_ps));
+            bench.clear_watch();
+            bench.clear_counts();
+            bool locked = false, unsupported = false, limit_seen = false, limit_left = false;
+            int integral_high = INT32_MIN, integral_low = INT32_MAX;
+            uint16_t limit = side > 0 ? 65535 : 0;
+            bench.run_until([&] {
+                locked |= bench.top->rx_locked != 0;
+                unsupported |= bench.top->rate_unsupported != 0;
+                if (bench.top->steering == limit) limit_seen = true;
+                else if (limit_seen && bench.top->holdover) limit_left = true;
+                int integral = int32_t(uint32_t(bench.top->rootp->link_chain__DOT__loop__DOT__integral) << 7) >> 14;
+                integral_high = std::max(integral_high, integral);
+                integral_low = std::min(integral_low, integral);
+                return false;
+            }, span_ps);
+            std::printf("      steering %u, %ld pull-ins, %d failed attempts counted, integral term %d to %d\n",
+                        bench.top->steering, bench.pull_ins, bench.count(4), integral_low, integral_high);
+            std::printf("      %ld hops at tap 127, %ld at tap 0, error within %d taps across them, largest step %d\n",
+                        bench.hops_high, bench.hops_low, bench.hop_step_largest, bench.error_step_largest);
+            result.expect(!locked && !unsupported && bench.top->training_failed, "no lock beyond the pull, rate supported");
+            if (first) {
+                result.expect(bench.count(4) >= 2 && bench.count(4) <= 4, "a failed attempt counted about every 6 ms");
+                result.expect(integral_low >= -32767 && integral_high <= 32768, "integral within the steering range");
+                result.expect((side > 0 ? bench.hops_high : bench.hops_low) > 10 && bench.error_jumps == 0,
+                              "tracker hops at the end of its range, error moves a tap at most");
+            }
+            result.expect(limit_seen && !limit_left && bench.top->steering == limit,
+                          "steering held at its limit on holdover");
 
-        // Return inside the tolerance
-        bench.link.frequency_step(test.mixer_ppm, bench.now_ps);
-        std::printf("      link back at %+.0f ppm\n", test.mixer_ppm);
-        lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "after the return", result, false);
-        bench.run_ps(2 * line_time_ps(rate));
-        expect_quiet(bench, 100 * line_time_ps(rate), rate, result);
+            // Return inside the tolerance
+            if (wander_phase >= 0) {
+                bench.link.wander_period_ps = 3e9;
+                bench.link.wander_phase = wander_phase - 2 * M_PI / 3e9 * bench.now_ps;
+                bench.link.wander_offset_ps = 0;
+                bench.link.wander_ppm = 3;
+                bench.link.wander_offset_ps = -bench.link.wander_ps(bench.now_ps);
+            }
+            bench.link.frequency_step(test.mixer_ppm, bench.now_ps);
+            std::printf("      link back at %+.0f ppm, %s\n", test.mixer_ppm, wander_phase < 0 ? "no wander" :
+                        wander_phase == 0 ? "wander from phase 0" : "wander from phase 180 degrees");
+            int failed_before = bench.count(4);
+            bench.clear_watch();
+            double back = bench.now_ps;
+            bool relocked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; }, 40e9);
+            double relock_ms = ms(bench.now_ps - back);
+            std::printf("      locked %.2f ms after the return, %ld sweeps, %d failed attempts counted since\n", relock_ms,
+                        bench.sweeps, bench.count(4) - failed_before);
+            result.expect(relocked && relock_ms <= relock_budget_ms(rate), "relock within the budget of the return");
+            result.expect(bench.sweeps == 1 && bench.count(4) == failed_before, "relock at the first attempt after the return");
+            bench.run_ps(2 * line_time_ps(rate));
+            expect_quiet(bench, 50 * line_time_ps(rate), rate, result);
+        }
     }
     return result.pass;
 }
@@ -1897,6 +2037,8 @@ int main(int argc, char** argv) {
         {"beyond_wander_50", test_beyond_wander_50, true},
         {"phase_step_5994", test_phase_step_5994, true},
         {"phase_step_50", test_phase_step_50, true},
+        {"locked_hop_5994", test_locked_hop_5994, true},
+        {"locked_hop_50", test_locked_hop_50, true},
         {"steering_limit_5994", test_steering_limit_5994, true},
         {"steering_limit_50", test_steering_limit_50, true},
     };
