@@ -1403,7 +1403,8 @@ bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const c
                 parked_tap(bench, 1), parked_tap(bench, 2), parked_tap(bench, 3));
     report_watch(bench);
     result.expect(locked && lock_ms <= budget_ms, "lock within the relock budget");
-    bench.print_counts("at the lock");
+    bench.run_ps(2 * line_time_ps(bench.link.rate));
+    bench.print_counts("two lines after the lock");
     if (first) result.expect(bench.sweeps == 1 && bench.failures == 0 && bench.count(4) == 0, "lock at the first attempt");
     result.expect(bench.count(5) <= 1 && (bench.count(5) == 1 || std::string(what) != "from power-on"),
                   "one re-phase at most, exactly one from power-on");
@@ -1915,13 +1916,26 @@ bool test_link_counts(uint64_t seed) {
     // Flip the parity bit of every active word until the count saturates
     bench.clear_counts();
     bench.link.flip_every_parity = true;
-    run_lines(bench, 40);
+    bench.parity_pulses = 0;
+    long checked = bench.rx_checked;
+    int active_lines = 0, source_line = bench.link.line;
+    bench.run_until([&] {
+        if (bench.link.line != source_line) {
+            active_lines += active_line(source_line);
+            source_line = bench.link.line;
+        }
+        return active_lines >= 40;
+    }, 200 * line_time_ps(1));
+    run_lines(bench, 1);
+    std::printf("      %ld parity pulses, %ld valid words\n", bench.parity_pulses, bench.rx_checked - checked);
     expect_counts(bench, {0, 65535, 0, 0, 0, 0}, "parity saturates at 65,535 without a loss", result);
     result.expect(bench.top->rx_locked, "lock kept with every parity bit wrong");
 
     // Clear in the middle of an active line, in the clock of a parity error
-    bench.run_until([&] { return bench.top->parity_error != 0; }, 2 * line_time_ps(1));
+    bench.run_until([&] { return bench.top->parity_error != 0; }, 100 * line_time_ps(1));
     run_lines(bench, 0.01);
+    bench.run_until([&] { return bench.top->parity_error && bench.top->rx_word_valid && (bench.cycle & 1); },
+                    line_time_ps(1));
     bench.clear_counts();
     std::printf("      parity count %d in the clock after a clear taken with an error\n", bench.count(1));
     result.expect(bench.count(1) == 1 && bench.top->parity_error, "the event in the clock of a clear counts one");
