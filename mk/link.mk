@@ -120,10 +120,14 @@ LINK_PLANT_CLEAR := -e 's/else if (clear)                            count <= {1
 # Form the error from the tap a clock before the bit count follows it
 LINK_PLANT_HOP := -e 's/- 14.({1.b0, clock_target}) + 14.(CLOCK_TAP)/- 14'"'"'({1'"'"'b0, clock_target_next}) + 14'"'"'(CLOCK_TAP)/'
 
+# Add the averaged error to the parked tap instead of subtracting it
+LINK_PLANT_SIGN := -e "s/\(parked_tap\[p\])) \)- 15'(error_average)/\1+ 15'(error_average)/"
+
 link-plants: $(LINK_BUILD)/inputs.sha
 	$(call link_plant,count_wrap,LINK_PLANT_WRAP,link_counts,parity saturates at 65.535 without a loss,1)
 	$(call link_plant,clear_event,LINK_PLANT_CLEAR,link_counts,the event in the clock of a clear counts one,1)
 	$(call link_plant,hop_error,LINK_PLANT_HOP,beyond_pull,tracker hops at the end of its range. error moves a tap at most,1)
+	$(call link_plant,follower_sign,LINK_PLANT_SIGN,tolerance_quick,every received word exact,1)
 	@echo "link: every planted fault caught"
 
 TEST_TARGETS += link-plants
