@@ -418,6 +418,18 @@ struct Bench {
     long sweeps = 0, failures = 0, pull_ins = 0;
     bool sweeping_before = false, failed_before = false, pulling_before = false;
 
+    // Line averages against the true error. The true error is the distance
+    // of the clock pair's edge without its jitter from the local word, known
+    // here up to a constant, so each average is compared with the mean of
+    // (measured - true) over its 2,048 clocks, less that mean over the run.
+    static constexpr int AVERAGE_CLOCKS = 2048;
+    std::vector<double> offset_ring = std::vector<double>(AVERAGE_CLOCKS);
+    std::vector<double> error_ring = std::vector<double>(AVERAGE_CLOCKS);
+    int64_t ring_index = 0, locked_clocks = 0;
+    bool average_before = false;
+    std::vector<double> window_offsets;
+    double average_arithmetic = 0;
+
     // Lock, phase error and data taps seen while locked
     long losses = 0;
     bool locked_before = false;
@@ -502,6 +514,7 @@ struct Bench {
             lock_drops++;
         }
         phase_locked_before = top->phase_locked;
+        watch_average(error);
         error_before = error;
         error_valid_before = valid;
         track_bit_before = top->track_bit;
@@ -539,6 +552,42 @@ struct Bench {
                     count(0), count(1), count(2), count(3), count(4), count(5));
     }
 
+    void watch_average(int error) {
+        double word_taps = link.period_ps / TAP_PS;
+        double edges = (sclk_ps - link.wander_ps(sclk_ps) - link.start_ps - link.skew_ps[4]) / link.period_ps;
+        double edge_ps = link.start_ps + std::round(edges) * link.period_ps + link.skew_ps[4] + link.wander_ps(sclk_ps);
+        double offset = error - (edge_ps - sclk_ps) / TAP_PS;
+        offset -= word_taps * std::round(offset / word_taps);
+        offset_ring[ring_index % AVERAGE_CLOCKS] = offset;
+        error_ring[ring_index % AVERAGE_CLOCKS] = error;
+        ring_index++;
+        locked_clocks = top->rx_locked ? locked_clocks + 1 : 0;
+
+        bool ready = top->rootp->link_chain__DOT__receiver__DOT__average_ready;
+        if (ready && !average_before && locked_clocks > 2 * AVERAGE_CLOCKS) {
+            double offset_sum = 0, error_sum = 0;
+            for (int i = 0; i < AVERAGE_CLOCKS; i++) {
+                offset_sum += offset_ring[i];
+                error_sum += error_ring[i];
+            }
+            int average = int(int16_t(uint16_t(top->rootp->link_chain__DOT__receiver__DOT__error_average) << 2) >> 2);
+            window_offsets.push_back(offset_sum / AVERAGE_CLOCKS);
+            average_arithmetic = std::max(average_arithmetic, std::fabs(average - error_sum / AVERAGE_CLOCKS));
+        }
+        average_before = ready;
+    }
+
+    // Largest departure of a line average from the true mean, net of the
+    // constant between the measured and the true error
+    double average_departure() const {
+        if (window_offsets.empty()) return 1e9;
+        double mean = 0, largest = 0;
+        for (double offset : window_offsets) mean += offset;
+        mean /= double(window_offsets.size());
+        for (double offset : window_offsets) largest = std::max(largest, std::fabs(offset - mean));
+        return largest;
+    }
+
     // Genlock's phase error in taps, with the tracked bit signed
     int phase_error() const {
         int bit = int(top->track_bit);
@@ -559,6 +608,8 @@ struct Bench {
         move_last = -1;
         error_jumps = hops_high = hops_low = hops_locked = lock_drops = 0;
         damage_last_ps = -1;
+        window_offsets.clear();
+        average_arithmetic = 0;
         error_step_largest = hop_step_largest = 0;
         sweeps = failures = pull_ins = 0;
     }
@@ -1414,7 +1465,7 @@ bool lock_first_attempt(Bench& bench, double budget_ms, double& lock_ms, const c
 }
 
 // Run a locked link and expect nothing to go wrong
-void expect_quiet(Bench& bench, double span_ps, int rate, Result& result) {
+void expect_quiet(Bench& bench, double span_ps, int rate, Result& result, bool dither_check = false) {
     bench.clear_watch();
     bench.clear_counts();
     long mismatches = bench.rx_mismatches, checked = bench.rx_checked;
@@ -1431,6 +1482,10 @@ void expect_quiet(Bench& bench, double span_ps, int rate, Result& result) {
                 bench.program.breaks - program_breaks, bench.clean.lines - clean_lines,
                 bench.clean.errors - clean_errors, bench.clean.breaks - clean_breaks);
     report_watch(bench);
+    std::printf("      %zu line averages: largest departure from the true mean %.2f taps, from the mean of the error samples %.2f taps\n",
+                bench.window_offsets.size(), bench.average_departure(), bench.average_arithmetic);
+    if (dither_check)
+        result.expect(bench.average_departure() <= 2.0, "line averages within 2 taps of the true mean");
     bench.print_counts("after the run");
     result.expect(bench.counts_zero(), "every link count zero");
     result.expect(bench.losses == 0 && bench.top->rx_locked && bench.top->raster_locked, "no loss declared");
@@ -1467,7 +1522,7 @@ void pull_and_return(Bench& bench, const Tolerance& test, double phase, std::mt1
 
 // Lock at one point of the tolerance and run for a number of wander periods,
 // then pull the link for part of a line and do the same again at a new phase
-void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& result) {
+void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& result, bool dither_check = true) {
     Bench bench(seed);
     std::mt19937_64 random(seed * 7919 + 3);
     std::uniform_real_distribution<double> unit(0, 1);
@@ -1479,7 +1534,7 @@ void tolerance_run(uint64_t seed, const Tolerance& test, int periods, Result& re
                                 result))
             return;
         bench.run_ps(2 * line_time_ps(test.rate));
-        expect_quiet(bench, span_ps, test.rate, result);
+        expect_quiet(bench, span_ps, test.rate, result, dither_check);
         if (pass == 0) pull_and_return(bench, test, 2 * M_PI * unit(random), random);
     }
 }
@@ -1518,10 +1573,11 @@ bool test_eye_without_wander(uint64_t seed) {
 }
 
 // The cheapest point of the tolerance for CI: the corner that takes the most
-// pull, with the wander at 3 ms and the skew at both ends
+// pull, with the wander at 3 ms and the skew at both ends. The departure of
+// the line averages is reported here and judged in the corner tests.
 bool test_tolerance_quick(uint64_t seed) {
     Result result;
-    tolerance_run(seed + 290, EDGE_CORNER, 3, result);
+    tolerance_run(seed + 290, EDGE_CORNER, 3, result, false);
     return result.pass;
 }
 
