@@ -1559,6 +1559,25 @@ bool test_tolerance_50_3ms(uint64_t seed) { return tolerance_corners(seed, 0, 3,
 bool test_tolerance_5994_30ms(uint64_t seed) { return tolerance_corners(seed, 1, 30, 1); }
 bool test_tolerance_50_30ms(uint64_t seed) { return tolerance_corners(seed, 0, 30, 1); }
 
+// A link at exactly 50 fields against a VCXO at exactly 59.94 has the exact
+// ratio of 1.001, which exact_ratio tests on its own. The tests of the centre
+// put the mixer half a ppm off so that they reach their own checks.
+constexpr double NEAR_CENTRE_PPM = 0.5;
+
+bool test_exact_ratio(uint64_t seed) {
+    Result result;
+    for (int rate : {0, 1})
+    for (int start = 0; start < 6; start++) {
+        Tolerance test{rate, 0, 0, 0, 3, 0, {120, -210, 330, -60}, true};
+        Bench bench(seed + 460 + 10 * rate + start);
+        std::mt19937_64 random(seed * 5 + 10 * rate + start);
+        prepare(bench, test, random);
+        double lock_ms;
+        lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result);
+    }
+    return result.pass;
+}
+
 const Tolerance EDGE_CORNER{1, 10, -20, 3.0, 3, TOLERANCE_JITTER_PS,
                             {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
 
@@ -1797,11 +1816,12 @@ bool phase_step(uint64_t seed, int rate) {
     return result.pass;
 }
 
-// Drive a locked error towards -30 taps with a step of the mixer's clock.
-// Lock must drop in the update that reaches -30, before the clock tap hops.
+// Drive a locked error past 30 taps with a wander of 8 ppm at 3 ms, whose
+// error changes by about 2 taps a line, well inside the jump rule. Lock must
+// drop in the update that reaches 30 taps, before the clock tap can hop.
 bool locked_hop(uint64_t seed, int rate) {
     Result result;
-    Tolerance test{rate, 0, 0, 0, 3, 0, {120, -210, 330, -60}, true};
+    Tolerance test{rate, NEAR_CENTRE_PPM, 0, 0, 3, 0, {120, -210, 330, -60}, true};
     Bench bench(seed + 450);
     std::mt19937_64 random(seed * 3 + 1);
     prepare(bench, test, random);
@@ -1809,18 +1829,23 @@ bool locked_hop(uint64_t seed, int rate) {
     if (!lock_first_attempt(bench, relock_budget_ms(rate), lock_ms, "from power-on", result)) return false;
     bench.run_ps(20 * line_time_ps(rate));
     bench.clear_watch();
-    bench.link.frequency_step(8, bench.now_ps);
-    double stepped = bench.now_ps;
-    bench.run_until([&] { return !bench.top->phase_locked; }, 2e9);
-    bench.run_ps(0.5e9);
-    std::printf("      phase lock dropped %.1f us after a step of 8 ppm at an error of %+d taps, %ld hops while phase locked, %ld hops at tap 127 after\n",
-                (bench.now_ps - stepped) * 1e-6, bench.lock_drop_error, bench.hops_locked, bench.hops_high);
-    result.expect(bench.lock_drops >= 1 && (bench.lock_drop_error == -30 || bench.lock_drop_error == -31),
-                  "phase lock dropped as the error reaches -30");
+    bench.link.wander_period_ps = 3e9;
+    at_wander_zero(bench);
+    bench.link.set_wander(8, bench.now_ps);
+    double started = bench.now_ps;
+    bench.run_until([&] { return !bench.top->phase_locked; }, 6e9);
+    bench.run_ps(0.2e9);
+    std::printf("      phase lock dropped %.2f ms into a wander of 8 ppm at an error of %+d taps, %ld hops while phase locked, %ld hops in all\n",
+                ms(bench.now_ps - started), bench.lock_drop_error, bench.hops_locked, bench.hops_high + bench.hops_low);
+    result.expect(bench.lock_drops >= 1 && std::abs(bench.lock_drop_error) >= 30 && std::abs(bench.lock_drop_error) <= 31,
+                  "phase lock dropped as the error reaches 30 taps");
     result.expect(bench.hops_locked == 0, "no hop while phase locked");
-    bench.link.frequency_step(0, bench.now_ps);
+    at_wander_zero(bench);
+    bench.link.set_wander(0, bench.now_ps);
+    double back = bench.now_ps;
     bool relocked = bench.run_until([&] { return bench.top->rx_locked && bench.top->raster_locked; }, 2 * field_ms(rate) * 1e9);
-    result.expect(relocked, "locked within two fields of the step back");
+    std::printf("      locked %.2f ms after the wander stopped\n", ms(bench.now_ps - back));
+    result.expect(relocked, "locked within two fields of the end of the wander");
     return result.pass;
 }
 
@@ -1842,7 +1867,7 @@ bool steering_limit_return(uint64_t seed, int rate) {
     for (int side : {1, -1})
     for (bool far : {false, true}) {
         double centre = far ? 20.0 * side : 0.0;
-        Tolerance test{rate, far ? -10.0 * side : 0.0, centre, 0, 3, TOLERANCE_JITTER_PS,
+        Tolerance test{rate, far ? -10.0 * side : NEAR_CENTRE_PPM, centre, 0, 3, TOLERANCE_JITTER_PS,
                        {-USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, USABLE_SKEW_PS}};
         Bench bench(seed + 430 + index++);
         std::mt19937_64 random(seed * 15485863 + 5);
@@ -2107,6 +2132,7 @@ int main(int argc, char** argv) {
         {"beyond_wander_50", test_beyond_wander_50, true},
         {"phase_step_5994", test_phase_step_5994, true},
         {"phase_step_50", test_phase_step_50, true},
+        {"exact_ratio", test_exact_ratio, true},
         {"locked_hop_5994", test_locked_hop_5994, true},
         {"locked_hop_50", test_locked_hop_50, true},
         {"steering_limit_5994", test_steering_limit_5994, true},
