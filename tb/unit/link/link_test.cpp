@@ -597,7 +597,8 @@ struct Bench {
 
     void clear_watch() {
         losses = 0;
-        error_low = error_high = phase_error();
+        error_low = INT32_MAX;
+        error_high = INT32_MIN;
         for (int p = 0; p < 4; p++) {
             tap_low[p] = 127;
             tap_high[p] = 0;
@@ -1433,9 +1434,10 @@ void prepare(Bench& bench, const Tolerance& test, std::mt19937_64& random) {
 
 // Print the error, taps and moves seen while locked
 void report_watch(Bench& bench) {
-    std::printf("      phase error %+d to %+d taps, data taps %d-%d %d-%d %d-%d %d-%d\n", bench.error_low,
-                bench.error_high, bench.tap_low[0], bench.tap_high[0], bench.tap_low[1], bench.tap_high[1],
-                bench.tap_low[2], bench.tap_high[2], bench.tap_low[3], bench.tap_high[3]);
+    if (bench.error_low <= bench.error_high)
+        std::printf("      phase error %+d to %+d taps while locked, data taps %d-%d %d-%d %d-%d %d-%d\n", bench.error_low,
+                    bench.error_high, bench.tap_low[0], bench.tap_high[0], bench.tap_low[1], bench.tap_high[1],
+                    bench.tap_low[2], bench.tap_high[2], bench.tap_low[3], bench.tap_high[3]);
     if (bench.moves > 0)
         std::printf("      %ld data tap steps at words %d to %d, %ld outside the filler, %ld lines over the cap\n",
                     bench.moves, bench.move_first, bench.move_last, bench.moves_outside, bench.lines_over_cap);
