@@ -6,7 +6,7 @@ LINK_TB := tb/unit/link/link_chain.vlt tb/unit/link/link_chain.sv tb/unit/link/l
 LINK_VERILATOR_FLAGS := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
   --x-assign unique --x-initial unique -O3 -CFLAGS "-O2 -std=c++17"
 
-.PHONY: link-test link-test-full link-plants link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
+.PHONY: link-test link-test-full link-plants link-plants-full link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
 TEST_TARGETS += link-lint link-header-check link-test
 LINT_TARGETS += link-lint
 FULL_TARGETS += link-ooc link-test-full
@@ -123,14 +123,30 @@ LINK_PLANT_HOP := -e 's/- 14.({1.b0, clock_target}) + 14.(CLOCK_TAP)/- 14'"'"'({
 # Add the averaged error to the parked tap instead of subtracting it
 LINK_PLANT_SIGN := -e "s/\(parked_tap\[p\])) \)- 15'(error_average)/\1+ 15'(error_average)/"
 
+# Start the line average a thousand words late, which moves the follow point
+# and the data tap steps into the active words
+LINK_PLANT_WINDOW := -e "s/average_start <= line_length - 12'd1794;/average_start <= line_length - 12'd794;/"
+
 link-plants: $(LINK_BUILD)/inputs.sha
 	$(call link_plant,count_wrap,LINK_PLANT_WRAP,link_counts,parity saturates at 65.535 without a loss,1)
 	$(call link_plant,clear_event,LINK_PLANT_CLEAR,link_counts,the event in the clock of a clear counts one,1)
 	$(call link_plant,hop_error,LINK_PLANT_HOP,beyond_pull,tracker hops at the end of its range. error moves a tap at most,1)
 	$(call link_plant,follower_sign,LINK_PLANT_SIGN,tolerance_quick,every received word exact,1)
+	$(call link_plant,move_window,LINK_PLANT_WINDOW,tolerance_quick,taps move in the filler. 3 a line at most,1)
 	@echo "link: every planted fault caught"
 
 TEST_TARGETS += link-plants
+
+# Follower faults that only the phase steps of the full tests reach
+LINK_PLANT_CAP := -e "s/localparam int FOLLOW_CAP = 3;/localparam int FOLLOW_CAP = 6;/"
+LINK_PLANT_JUMP := -e "s/localparam int JUMP_LIMIT = 8;/localparam int JUMP_LIMIT = 80;/"
+
+link-plants-full: $(LINK_BUILD)/inputs.sha
+	$(call link_plant,no_cap,LINK_PLANT_CAP,phase_step_5994,the step followed in the filler at 3 taps a line,1)
+	$(call link_plant,no_jump,LINK_PLANT_JUMP,phase_step_5994,a loss at the next move window,1)
+	@echo "link: every planted follower fault caught"
+
+FULL_TARGETS += link-plants-full
 
 # Run the SCLK aligner with routing on its toggle and skew on its SCLK. It must
 # settle on the specified phase while the toggle reaches the samplers 0 to

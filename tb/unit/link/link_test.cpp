@@ -1787,7 +1787,10 @@ bool phase_step(uint64_t seed, int rate) {
         // Judge the outcome by the size and the place of the step
         double allowance_ps = 0;
         if (taps <= 7) {
+            report_watch(bench);
             result.expect(!lost && wrong == 0, "a small step followed with every word exact");
+            result.expect(bench.lines_over_cap == 0 && bench.moves_outside == 0 && bench.moves >= 4 * taps,
+                          "the step followed in the filler at 3 taps a line");
         } else if (taps >= 30) {
             result.expect(phase_dropped && phase_drop_ps - stepped <= 360 * pixel_ps && lost,
                           "phase lock lost within 360 pixel clocks");
