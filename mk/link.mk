@@ -118,14 +118,14 @@ LINK_PLANT_WRAP := -e 's/else if (event_seen \&\& count != 16.hFFFF)  count/else
 LINK_PLANT_CLEAR := -e 's/else if (clear)                            count <= {15.d0, event_seen};/else if (clear) count <= 16'"'"'d0;/'
 
 # Form the error from the tap a clock before the bit count follows it
-LINK_PLANT_HOP := -e 's/- 14.({1.b0, clock_target}) + 14.(CLOCK_TAP)/- 14'"'"'({1'"'"'b0, clock_target_next}) + 14'"'"'(CLOCK_TAP)/'
+LINK_PLANT_HOP := -e "s/phase_error <= edge_taps - 14'({1'b0, clock_target})/phase_error <= edge_taps - 14'({1'b0, clock_target_next})/"
 
 # Add the averaged error to the parked tap instead of subtracting it
-LINK_PLANT_SIGN := -e "s/\(parked_tap\[p\])) \)- 15'(error_average)/\1+ 15'(error_average)/"
+LINK_PLANT_SIGN := -e "s/desired = 10'(target_base\[p\]) - average_limited;/desired = 10'(target_base[p]) + average_limited;/"
 
 # Start the line average a thousand words late, which moves the follow point
 # and the data tap steps into the active words
-LINK_PLANT_WINDOW := -e "s/average_start <= line_length - 12'd1794;/average_start <= line_length - 12'd794;/"
+LINK_PLANT_WINDOW := -e "s/average_start <= line_length - 12'd1795;/average_start <= line_length - 12'd795;/"
 
 link-plants: $(LINK_BUILD)/inputs.sha
 	$(call link_plant,count_wrap,LINK_PLANT_WRAP,link_counts,parity saturates at 65.535 without a loss,1)
