@@ -2086,6 +2086,49 @@ bool test_link_counts(uint64_t seed) {
     return result.pass;
 }
 
+// Slip data pair 2 by a bit with the timing words kept whole, then stop the
+// clock pair at eight places in a line. The slip must count exactly three
+// line checks, and each clock stop one loss and nothing else.
+bool test_counts_slip_and_stops(uint64_t seed) {
+    Result result;
+    Bench bench(seed + 510);
+    set_skew(bench);
+    bench.link.payload_mask = 0x3F7FFFFFu;
+    bench.link.start(1, 3, 1100.0);
+    double lock_ms;
+    result.expect(lock_from(bench, lock_ms), "receiver locks");
+    bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+    run_lines(bench, 4);
+
+    // Slip and restore pair 2
+    bench.clear_counts();
+    bench.link.skew_ps[2] += bench.link.period_ps / 8;
+    bool lost = bench.run_until([&] { return !bench.top->rx_locked; }, 12 * line_time_ps(1));
+    run_lines(bench, 1);
+    result.expect(lost, "the slip ends the lock");
+    expect_counts(bench, {3, 0, 0, 1, -1, 0}, "a slip counts three line checks and one loss", result);
+    bench.link.skew_ps[2] -= bench.link.period_ps / 8;
+    result.expect(lock_from(bench, lock_ms, 20), "receiver locks with the pair back");
+
+    // Stop the clock pair at eight places in the line
+    for (int place = 0; place < 8; place++) {
+        bench.run_until([&] { return bench.top->raster_locked != 0; }, 2 * line_time_ps(1));
+        run_lines(bench, 4);
+        run_to_position(bench, place * 275);
+        bench.clear_counts();
+        bench.link.clock_on = false;
+        bool gone = bench.run_until([&] { return !bench.top->rx_locked; }, 1e6);
+        bench.run_ps(20e6);
+        char what[64];
+        std::snprintf(what, sizeof what, "clock stopped at word %d counts one loss and nothing else", place * 275);
+        result.expect(gone, "loss declared within 1 us");
+        expect_counts(bench, {0, 0, 0, 1, 0, 0}, what, result);
+        bench.link.clock_on = true;
+        result.expect(lock_from(bench, lock_ms, 20), "receiver locks with the clock back");
+    }
+    return result.pass;
+}
+
 // Feed the output checker a corrupted line check so that its failure is seen
 bool test_checker_catches_errors(uint64_t seed) {
     Result result;
@@ -2125,6 +2168,7 @@ int main(int argc, char** argv) {
         {"wander_return", test_wander_return},
         {"checker_catches_errors", test_checker_catches_errors},
         {"link_counts", test_link_counts},
+        {"counts_slip_and_stops", test_counts_slip_and_stops},
         {"tolerance_quick", test_tolerance_quick},
         {"eye_without_wander", test_eye_without_wander, true},
         {"tolerance_5994_3ms", test_tolerance_5994_3ms, true},

@@ -55,8 +55,8 @@ link-full: tolerance_5994_30ms finished in 153 s, 0 passed, 1 failed
 
 ## CI cost
 
-`make link-test` took 2 min 47 s with its build on d9d1352 and 3 min 27 s on 62e5457 with the machine at a load of 15 (136.6 s for the run alone on main), of which `tolerance_quick` and `link_counts` take about 12 s and 10 s. The new target `link-plants` builds five planted copies of `link_rx` and took 2 min 4 s. The link file's CI targets therefore grow by about 2 min 30 s. Outside CI, `make link-test-full` runs 16 tests three at a time in 5 min 29 s, and `make link-plants-full` plants a follower without its cap and one without its jump rule in 51 s, both caught by `phase_step_5994`. You can run a single test with `build/link/obj/Vlink_chain <test>`, and `--list-full` names the long ones.
+`make link-test` took 2 min 47 s with its build on d9d1352 and 3 min 27 s on 62e5457 with the machine at a load of 15 (136.6 s for the run alone on main), of which `tolerance_quick` and `link_counts` take about 12 s and 10 s. The CI test `counts_slip_and_stops`, added on 62e5457, takes 13 s more: a slip of data pair 2 counts exactly 3 line checks and one loss, and the clock pair stopped at eight places in a line (every 275 words) counts one loss and nothing else each time. The new target `link-plants` builds five planted copies of `link_rx` and took 2 min 4 s. The link file's CI targets therefore grow by about 2 min 30 s. Outside CI, `make link-test-full` runs 16 tests three at a time in 5 min 29 s, and `make link-plants-full` plants a follower without its cap and one without its jump rule in 51 s, both caught by `phase_step_5994`. You can run a single test with `build/link/obj/Vlink_chain <test>`, and `--list-full` names the long ones.
 
 ## Not run
 
-The counts at the register bus (reads 32 memory clocks after a clear, a memory reset between a clear's write and its arrival, STATUS bit 12) belong to the top-level bench and were not run here. The slip of data pair 2 with its three line checks and the clock pair stopped at eight places in a line are not in the unit bench. Of the follower faults in the test plan, the sign of the error, a follow point in the active words, no cap, no jump rule and an error formed from the tap a clock before the bit count are planted. The clock tap in place of the error was not planted.
+The counts at the register bus (reads 32 memory clocks after a clear, a memory reset between a clear's write and its arrival, STATUS bit 12) belong to the top-level bench and were not run here. Of the follower faults in the test plan, the sign of the error, a follow point in the active words, no cap, no jump rule and an error formed from the tap a clock before the bit count are planted. The clock tap in place of the error was not planted.
