@@ -1677,6 +1677,7 @@ BeyondResult beyond_run(uint64_t seed, const Tolerance& test, const Beyond& dist
     // Disturb and count what reaches the output
     std::printf("      %s for %.1f ms\n", disturbance.name, disturbance.span_ms);
     bench.clear_watch();
+    bench.clear_counts();
     bench.damage_explained = bench.damage_unexplained = 0;
     long mismatches = bench.rx_mismatches;
     disturbance.apply(bench);
@@ -1703,6 +1704,8 @@ BeyondResult beyond_run(uint64_t seed, const Tolerance& test, const Beyond& dist
     bench.run_until([] { return false; }, bench.damage_window_ps);
     std::printf("      %ld wrong words explained by a loss, %ld not\n", bench.damage_explained, bench.damage_unexplained);
     result.expect(bench.damage_unexplained == 0, "every wrong word followed by a loss within its allowance");
+    bench.print_counts("after the disturbance");
+    result.expect(bench.count(3) == bench.losses, "every loss counted in LINK_TIMING 31:16");
     result.expect(relocked && relock_ms < 2 * field_ms(test.rate), "locked within two fields of the end");
     expect_quiet(bench, std::max(2 * test.wander_period_ms * 1e9, 100 * line_ps), test.rate, result);
     return outcome;
