@@ -55,7 +55,7 @@ link-full: tolerance_5994_30ms finished in 153 s, 0 passed, 1 failed
 
 ## CI cost
 
-`make link-test` took 2 min 47 s with its build on d9d1352 and 3 min 27 s on 62e5457 with the machine at a load of 15 (136.6 s for the run alone on main), of which `tolerance_quick` and `link_counts` take about 12 s and 10 s. The CI test `counts_slip_and_stops`, added on 62e5457, takes 13 s more: a slip of data pair 2 counts exactly 3 line checks and one loss, and the clock pair stopped at eight places in a line (every 275 words) counts one loss and nothing else each time. The new target `link-plants` builds five planted copies of `link_rx` and took 2 min 4 s. The link file's CI targets therefore grow by about 2 min 30 s. Outside CI, `make link-test-full` runs 16 tests three at a time in 5 min 29 s, and `make link-plants-full` plants a follower without its cap and one without its jump rule in 51 s, both caught by `phase_step_5994`. You can run a single test with `build/link/obj/Vlink_chain <test>`, and `--list-full` names the long ones.
+`make link-test` took 2 min 47 s with its build on d9d1352 and 3 min 27 s on 62e5457 with the machine at a load of 15 (136.6 s for the run alone on main), of which `tolerance_quick` and `link_counts` take about 12 s and 10 s. The CI test `counts_slip_and_stops`, added on 62e5457, takes 13 s more: a slip of data pair 2 counts exactly 3 line checks and one loss, and the clock pair stopped at eight places in a line (every 275 words) counts one loss and nothing else each time. The new target `link-plants` builds five planted copies of `link_rx` and took 2 min 4 s. On commit 8983cb4 the link file's CI targets ran one after the other in 6 min 17 s: `link-test` 207 s (17 passed, 1 failed, the miss of `usable_skew` below), `link-test-planted` 62 s and `link-plants` 106 s, about 2 min 30 s more than before. Outside CI, `make link-test-full` runs 16 tests three at a time in 5 min 29 s, and `make link-plants-full` plants a follower without its cap and one without its jump rule in 51 s, both caught by `phase_step_5994`. You can run a single test with `build/link/obj/Vlink_chain <test>`, and `--list-full` names the long ones.
 
 ## Not run
 
