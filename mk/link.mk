@@ -2,14 +2,14 @@
 
 LINK_BUILD := $(BUILD)/link
 LINK_RTL := rtl/link_rx.sv rtl/link_tx.sv rtl/raster.sv rtl/genlock.sv
-LINK_TB := tb/unit/link/link_chain.sv tb/unit/link/link_test.cpp
+LINK_TB := tb/unit/link/link_chain.vlt tb/unit/link/link_chain.sv tb/unit/link/link_test.cpp
 LINK_VERILATOR_FLAGS := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
   --x-assign unique --x-initial unique -O3 -CFLAGS "-O2 -std=c++17"
 
-.PHONY: link-test link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
+.PHONY: link-test link-test-full link-plants link-plants-full link-lint link-ooc link-inputs link-test-planted link-header-check clock-skew-test FORCE
 TEST_TARGETS += link-lint link-header-check link-test
 LINT_TARGETS += link-lint
-FULL_TARGETS += link-ooc
+FULL_TARGETS += link-ooc link-test-full
 
 # Rebuild on content, not dates: the stamp only changes when a hash does
 $(LINK_BUILD)/inputs.sha: FORCE
@@ -19,12 +19,29 @@ $(LINK_BUILD)/inputs.sha: FORCE
 
 $(LINK_BUILD)/obj/Vlink_chain: $(LINK_BUILD)/inputs.sha
 	@echo "link: building the unit testbench"
-	verilator --cc --exe --build -j 8 $(LINK_VERILATOR_FLAGS) --top-module link_chain \
+	verilator --cc --exe --build -j 3 $(LINK_VERILATOR_FLAGS) --top-module link_chain \
 	  -Mdir $(LINK_BUILD)/obj $(LINK_RTL) $(LINK_TB)
 
 link-test: $(LINK_BUILD)/obj/Vlink_chain
 	@echo "link: running the unit tests"
 	$(LINK_BUILD)/obj/Vlink_chain
+
+# Run the long tolerance tests three at a time, one log each. A test without
+# its own line "1 passed, 0 failed" counts as failed, a crash included.
+LINK_FULL := $(LINK_BUILD)/full
+
+link-test-full: $(LINK_BUILD)/obj/Vlink_chain
+	@rm -rf $(LINK_FULL) && mkdir -p $(LINK_FULL)
+	@$(LINK_BUILD)/obj/Vlink_chain --list-full > $(LINK_FULL)/tests.txt
+	@test -s $(LINK_FULL)/tests.txt || { echo "link-full: FAIL no tests listed"; exit 1; }
+	@echo "link-full: running $$(wc -l < $(LINK_FULL)/tests.txt) tests three at a time"
+	@xargs -P 3 -I{} sh -c 'start=$$(date +%s); $(LINK_BUILD)/obj/Vlink_chain {} > $(LINK_FULL)/{}.log 2>&1; \
+	  echo "link-full: {} finished in $$(( $$(date +%s) - start )) s, $$(tail -n 1 $(LINK_FULL)/{}.log)"' < $(LINK_FULL)/tests.txt
+	@failed=0; while read -r test; do \
+	  if grep -qx "1 passed, 0 failed" $(LINK_FULL)/$$test.log; then echo "link-full: $$test passed"; \
+	  else echo "link-full: $$test FAILED"; grep FAILED $(LINK_FULL)/$$test.log | head -n 5; failed=1; fi; \
+	done < $(LINK_FULL)/tests.txt; \
+	if [ $$failed = 0 ]; then echo "link-full: every test passed"; else exit 1; fi
 
 # Try the receiver's header pattern at every start and offset of pair 3
 link-header-check:
@@ -75,6 +92,61 @@ link-test-planted: $(LINK_BUILD)/inputs.sha
 	fi
 
 TEST_TARGETS += link-test-planted
+
+# Plant one fault in a copy of link_rx and expect one check of one test to
+# fail: name, variable holding the sed script, test, check, lines changed
+define link_plant
+	@echo "link: planting $(1)"
+	@rm -rf $(LINK_PLANTED)/$(1) && mkdir -p $(LINK_PLANTED)/$(1)
+	@sed $($(2)) rtl/link_rx.sv > $(LINK_PLANTED)/$(1)/link_rx.sv
+	@test "$$(diff rtl/link_rx.sv $(LINK_PLANTED)/$(1)/link_rx.sv | grep -c '^>')" = $(5) || { echo "link: FAIL $(1) not planted"; exit 1; }
+	@verilator --cc --exe --build -j 3 $(LINK_VERILATOR_FLAGS) --top-module link_chain -Mdir $(LINK_PLANTED)/$(1)/obj \
+	  $(LINK_PLANTED)/$(1)/link_rx.sv $(filter-out rtl/link_rx.sv,$(LINK_RTL)) $(LINK_TB) > $(LINK_PLANTED)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(LINK_PLANTED)/$(1)/build.log; exit 1; }
+	@$(LINK_PLANTED)/$(1)/obj/Vlink_chain $(3) > $(LINK_PLANTED)/$(1)/run.log 2>&1 || true
+	@if grep -q "$(4) .*FAILED" $(LINK_PLANTED)/$(1)/run.log; then \
+		echo "link: planted $(1) caught by $(3)"; \
+	else \
+		echo "link: FAIL planted $(1) not caught by $(3)"; tail -5 $(LINK_PLANTED)/$(1)/run.log; exit 1; \
+	fi
+endef
+
+# Let a count wrap past 65,535
+LINK_PLANT_WRAP := -e 's/else if (event_seen \&\& count != 16.hFFFF)  count/else if (event_seen) count/'
+
+# Drop the event that comes in the clock of a clear
+LINK_PLANT_CLEAR := -e 's/else if (clear)                            count <= {15.d0, event_seen};/else if (clear) count <= 16'"'"'d0;/'
+
+# Form the error from the tap a clock before the bit count follows it
+LINK_PLANT_HOP := -e "s/phase_error <= edge_taps - 14'({1'b0, clock_target})/phase_error <= edge_taps - 14'({1'b0, clock_target_next})/"
+
+# Add the averaged error to the parked tap instead of subtracting it
+LINK_PLANT_SIGN := -e "s/desired = 10'(target_base\[p\]) - average_limited;/desired = 10'(target_base[p]) + average_limited;/"
+
+# Start the line average a thousand words late, which moves the follow point
+# and the data tap steps into the active words
+LINK_PLANT_WINDOW := -e "s/average_start <= line_length - 12'd1795;/average_start <= line_length - 12'd795;/"
+
+link-plants: $(LINK_BUILD)/inputs.sha
+	$(call link_plant,count_wrap,LINK_PLANT_WRAP,link_counts,parity saturates at 65.535 without a loss,1)
+	$(call link_plant,clear_event,LINK_PLANT_CLEAR,link_counts,the event in the clock of a clear counts one,1)
+	$(call link_plant,hop_error,LINK_PLANT_HOP,beyond_pull,tracker hops at the end of its range. error moves a tap at most,1)
+	$(call link_plant,follower_sign,LINK_PLANT_SIGN,tolerance_quick,every received word exact,1)
+	$(call link_plant,move_window,LINK_PLANT_WINDOW,tolerance_quick,taps move in the filler. 3 a line at most,1)
+	@echo "link: every planted fault caught"
+
+TEST_TARGETS += link-plants
+
+# Follower faults that only the phase steps of the full tests reach
+LINK_PLANT_CAP := -e "s/localparam int FOLLOW_CAP = 3;/localparam int FOLLOW_CAP = 6;/"
+LINK_PLANT_JUMP := -e "s/localparam int JUMP_LIMIT = 8;/localparam int JUMP_LIMIT = 80;/"
+
+link-plants-full: $(LINK_BUILD)/inputs.sha
+	$(call link_plant,no_cap,LINK_PLANT_CAP,phase_step_5994,the step followed in the filler at 3 taps a line,1)
+	$(call link_plant,no_jump,LINK_PLANT_JUMP,phase_step_5994,a loss at the next move window,1)
+	@echo "link: every planted follower fault caught"
+
+FULL_TARGETS += link-plants-full
 
 # Run the SCLK aligner with routing on its toggle and skew on its SCLK. It must
 # settle on the specified phase while the toggle reaches the samplers 0 to
