@@ -79,6 +79,8 @@ module bridge_tb;
     logic [15:0] genlock_steering = 16'h0000, genlock_phase = 16'h0000;
     logic [PLAYERS-1:0][15:0] underrun_count;
     logic [7:0]  commits_applied = 8'd0;
+    logic [5:0][15:0] link_counts = '0;
+    logic        link_count_clear;
     logic        seen_link_locked, seen_holdover, seen_genlock_locked;
 
     logic        background_enable;
