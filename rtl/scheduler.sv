@@ -734,7 +734,7 @@ module scheduler #(
       end else if (line_clocks != '1) begin
         line_clocks <= line_clocks + 1'b1;
       end
-      slack_valid <= {slack_valid[2:0], back_valid && back_last && back.kind == RETURN_ROW};
+      slack_valid <= {slack_valid[2:0], back_valid && back_last && back.kind == RETURN_ROW && !held_off};
     end
   end
 
