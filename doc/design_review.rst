@@ -496,7 +496,8 @@ yet.
        tap 140 to see its eye's edge, so about half of all attempts fail, or
        the pair parks 175 ps off centre.
      - The sweep is taken relative to the line average, and the usable skew is
-       stated at the tolerance, -0.18 to +0.18 ns (T14).
+       stated at the tolerance, -0.16 to +0.16 ns with the measured dither
+       (T14).
      - Test plan row "Usable skew at both ends with the wander on", not yet
        run.
    * - L5
@@ -505,8 +506,9 @@ yet.
        line wanders up to 6 taps either way, four times the tracking item, and
        a 5-tap move takes 25 clocks, more than the 20 filler words at 59.94.
      - The data taps follow the error averaged over 2,048 pixel clocks, moved
-       by at most 3 taps (15 clocks) a line. The budget carries 2 taps of
-       dither, the change of the error over the average's age and the rounding.
+       by at most 3 taps (15 clocks) a line. The budget carries the dither
+       (3 taps, measured), the change of the error over the average's age and
+       the rounding.
      - Test plan row "Input tolerance at both rates", which also checks the
        average's dither against its 2 taps, not yet run.
    * - T1
@@ -516,8 +518,9 @@ yet.
        lay outside every average and was never seen, and the spread that 300 ps
        of jitter gives could exceed the limit of 20 taps inside the tolerance.
      - Two line averages in a row that differ by more than 8 taps declare the
-       data lost. At the tolerance they differ by at most 1.11 + 4 + 1 = 6.1
-       taps at 50. The outcome of a step is given by its size and place, with
+       data lost. With the measured dither of 3 taps they differ at the
+       tolerance by at most 1.11 + 6 + 1 = 8.1 taps at 50, which exceeds the
+       limit by 0.1 tap and is not resolved. The outcome of a step is given by its size and place, with
        the lines that can reach the program for each.
      - Test plan rows "Input tolerance at both rates" (no loss) and "Beyond the
        tolerance" (steps of 6, 12, 24 and 40 taps), not yet run.
@@ -616,7 +619,8 @@ yet.
      - minor
      - Early and late were swapped in the usable skew, which leaves 9.5 taps
        for a late pair and 7.5 for an early one.
-     - Corrected. The usable skew of -0.18 to +0.18 ns is unchanged.
+     - Corrected. The usable skew was unchanged by it, and it is now -0.16 to
+       +0.16 ns with the measured dither (T14).
      - Test plan row "Usable skew at both ends with the wander on", not yet
        run.
    * - T12
@@ -639,13 +643,13 @@ yet.
        beyond 30 taps), not yet run.
    * - T14
      - minor
-     - The usable skew at the tolerance is -0.18 to +0.18 ns, half the plan's
-       estimate of about 0.35 ns, because the dither (2 taps) and the pull-in
-       transient (4.2 taps) are budgeted. A transmitter like the card's own
+     - The usable skew at the tolerance is -0.16 to +0.16 ns, under half the
+       plan's estimate of about 0.35 ns, because the dither (3 taps, measured)
+       and the pull-in transient (4.2 taps) are budgeted. A transmitter like the card's own
        (100 ps of pads and 100 ps of board, assumed) can put a data pair 200 ps
        from the clock pair, beyond what the receiver accepts at the tolerance.
      - None in this release. The interface guide states what a source must
-       meet, and the 2 taps of dither must be confirmed by the link unit bench
-       with 300 ps of jitter on the clock pair.
+       meet. The dither item, first assumed at 2 taps, was measured at up to
+       2.77 taps in the link unit bench and raised to 3 taps.
      - Test plan rows "Usable skew at both ends with the wander on" and "Input
        tolerance at both rates" (the dither), not yet run.

@@ -333,22 +333,25 @@ steps long.
    ECLK jitter at the sampler                          100      100      assumed
    DELAYF drift between trainings                      100      100      assumed
    Parking error, one sweep step                       50       50       design
-   Parking error from the tracking residual in the     188      197      derived
+   Parking error from the tracking residual in the     238      247      derived
    sweep
    Change of the error over the age of the average     62       72       derived
-   Dither and clock-pair jitter left by the average    100      100      assumed
+   Dither and clock-pair jitter left by the average    150      150      measured
    Tap quantization of the follower                    25       25       design
    Lag of a capped move                                0        0        derived
-   Left for margin                                     259      240
+   Left for margin                                     159      140
    ==================================================  =======  =======  ========
 
 Each tracking item is twice its peak either way from the table "Tracking
 residual of the follower" in :doc:`spec/genlock`, at 25 ps a tap and at the
 stated input tolerance ("Input link tolerance" in :doc:`specification`). The
 change of the error is the wander's 31,200 taps a second over 40.0 us at 59.94
-and 45.9 us at 50. The sweep sees each edge of the eye through the same
-residual (3.75 taps at 59.94, 3.93 at 50), so the parked tap can lie that far
-from the eye's centre. The lag is zero because the cap of 3 taps a line
+and 45.9 us at 50. The dither item is the largest departure of a line
+average from the error's true mean that the link unit bench measured at the
+tolerance (2.77 taps, run record "Link unit bench at the input tolerance",
+commit f9cbb4b), raised to 3 taps. The sweep sees each edge of the eye
+through the same residual (4.75 taps at 59.94, 4.93 at 50), so the parked
+tap can lie that far from the eye's centre. The lag is zero because the cap of 3 taps a line
 exceeds the largest change of the average at the wander (1.11 taps a line at
 50). Release 1.1 had no tracking items, because its data pairs did not follow
 the error, and the wander alone moved its sampling points by up to 15 taps.
@@ -357,11 +360,11 @@ The word is framed by the clock pair, whose edge genlock holds at tap 97
 (2.43 ns). A data pair in step with it is centred half a unit interval lower,
 at tap 64, and a clean eye can be a whole unit interval wide. The sweep must
 find both edges of that eye between tap 0 and its last step at tap 126,
-relative to an average that reaches 21 taps either way during a sweep at the
-tolerance (the wander's 14.9 taps, 2 taps of dither and 4.2 taps left of the
-pull-in transient). That leaves 9.5 taps for a pair that arrives late and 7.5
-taps for one that arrives early. The usable skew between the clock pair and
-any data pair is therefore -0.18 to +0.18 ns at the tolerance, and the skew
+relative to an average that reaches 22.1 taps either way during a sweep at
+the tolerance (the wander's 14.9 taps, 3 taps of dither and 4.2 taps left of
+the pull-in transient). That leaves 8.4 taps for a pair that arrives late and
+6.4 taps for one that arrives early. The usable skew between the clock pair
+and any data pair is therefore -0.16 to +0.16 ns at the tolerance, and the skew
 between data pairs can take the whole of that range. A link at its nominal frequency
 without wander trains from -0.70 to +0.70 ns. A pair outside the usable skew
 can fail training, which sets STATUS bit 4 and counts in LINK_TRAINING, and
@@ -390,7 +393,7 @@ receiver does.
                                                                  6.1 ns)
    ==============================================  ============  ========
 
-A source must keep every data pair within 0.18 ns of the clock pair at the
+A source must keep every data pair within 0.16 ns of the clock pair at the
 card's connector, its own pads and the cable included, to be inside the
 input tolerance. A transmitter built like this card's can put a data pair up
 to 200 ps from the clock pair (the assumed 100 ps of pads and 100 ps of
@@ -398,10 +401,9 @@ board), which is beyond what this receiver accepts at the tolerance. Such a
 link trains when its wander is small, because from a link at its nominal
 frequency without wander the receiver accepts -0.70 to +0.70 ns, but with 3
 ppm of wander at 3 ms an attempt can fail and is retried after 4 ms. This
-release does not change that. The 2 taps of dither in the usable skew come
-from a model of the tracker and must be confirmed by the link unit bench with
-300 ps of jitter on the clock pair. Every tap less widens the usable skew by
-25 ps either way.
+release does not change that. The 3 taps of dither in the usable skew are
+measured in the link unit bench with 300 ps of jitter on the clock pair.
+Every tap less widens the usable skew by 25 ps either way.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~

@@ -655,7 +655,7 @@ centre.
                                                      3 ms or longer, on top of the offset
    Jitter on the clock pair and every data pair      300 ps peak to peak
    Intersymbol interference                          250 ps
-   Skew between the clock pair and any data pair     -0.18 to +0.18 ns
+   Skew between the clock pair and any data pair     -0.16 to +0.16 ns
    ================================================  ============================================
 
 The offset and the wander together need 33 ppm of the VCXO's 50 ppm pull,
@@ -1934,10 +1934,10 @@ exist.
        the start of verification no data tap moves outside the move window
        or by more than 3 taps in a line. The bench also reports the largest
        departure of a line average from the error's true mean over its
-       clocks, which must stay within the 2 taps of the budget's dither
+       clocks, which must stay within the 3 taps of the budget's dither
        item with 300 ps of jitter on the clock pair
-   * - Usable skew at both ends with the wander on: data pairs at -0.18 and
-       +0.18 ns, 3 ppm of wander at 3 ms and 300 ps of jitter, at both
+   * - Usable skew at both ends with the wander on: data pairs at -0.16 and
+       +0.16 ns, 3 ppm of wander at 3 ms and 300 ps of jitter, at both
        rates, with the link returned at eight phases of the wander
      - Input link tolerance, L4
      - Link unit bench, ``make tbtop-cases-full``

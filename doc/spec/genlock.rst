@@ -156,22 +156,33 @@ carries these items.
    Item                                                  59.94        50           Source
    ====================================================  ===========  ===========  =========
    Change of the error over the age of the average       1.25 taps    1.43 taps    derived
-   Dither and clock-pair jitter left by the average      2 taps       2 taps       assumed
+   Dither and clock-pair jitter left by the average      3 taps       3 taps       measured
    Rounding of the average                               0.5 tap      0.5 tap      design
    Lag of a capped move                                  0            0            derived
    ====================================================  ===========  ===========  =========
 
-The dither figure comes from a bang-bang model of the tracker. With 300 ps of
-jitter spread evenly over 12 taps and a decision every 12 pixel clocks, the
-tap wanders 1.7 taps (one sigma) about the edge with a correlation of about
-six decisions, and the average of the 170 decisions in 2,048 clocks has a
-sigma of 0.44 taps. The 2 taps are four and a half of those and must be
-confirmed by the link unit bench with 300 ps on the clock pair.
+The dither figure is measured. A bang-bang model of the tracker, with 300 ps
+of jitter spread evenly over 12 taps and a decision every 12 pixel clocks,
+gives a tap that wanders 1.7 taps (one sigma) about the edge with a
+correlation of about six decisions, and an average of the 170 decisions in
+2,048 clocks with a sigma of 0.44 taps. The link unit bench, whose link model
+carries the whole eye closure of the receiver budget, measured the line
+average 1.76 to 2.77 taps from the error's true mean in every corner test of
+the tolerance (run record "Link unit bench at the input tolerance", receiver
+of commit f9cbb4b). That is more than the model predicts, because the
+sampler's setup and hold window adds random reads around the edge on which
+the tracker dithers. The item is therefore 3 taps, and the rounding of the
+average is carried on its own row.
 
 Two line averages in a row differ at the tolerance by at most the wander's
 change in one line, twice the dither left in an average and a tap of rounding
-(0.5 tap in each). That is 0.92 + 4 + 1 = 5.9 taps at 59.94 and 1.11 + 4 + 1 =
-6.1 taps at 50, so the jump limit of 8 taps leaves 1.9 taps. The rule is
+(0.5 tap in each). That is 0.92 + 6 + 1 = 7.9 taps at 59.94 and 1.11 + 6 + 1 =
+8.1 taps at 50. The jump limit of 8 taps therefore leaves 0.1 tap at 59.94,
+and at 50 this bound exceeds it by 0.1 tap. The bound adds two extreme
+departures of opposite sign in successive lines, which the link unit bench
+did not produce: none of its 8 runs of ``tolerance_50_3ms`` declared a loss.
+Note that a jump loss at 50 inside the tolerance is not excluded by this
+derivation. The rule is
 checked against the average that the next move would use, and a loss that it
 declares is declared in the move window, before any active word of that line.
 
@@ -182,7 +193,7 @@ T-1789 of a line are at the sampler (260 to 411 at 59.94, 260 to 851 at 50)
 falls between two averages and shows whole in one difference. A step that
 comes inside an average is shared between two differences in proportion to
 the part of the average that follows it. The residual below is the largest
-difference that the link itself adds, 6.1 taps at the tolerance and about 1
+difference that the link itself adds, 8.1 taps at the tolerance and about 1
 tap (the rounding) on a link without wander or jitter.
 
 .. table:: Phase step of a locked input of s taps
@@ -521,11 +532,11 @@ without an eye:
 A clean eye can be a whole bit wide, and it must then end inside the measured
 steps on both sides. Centred at 64 - s / 25 ps with 33.5 taps on either side,
 it has 30.5 taps below it and 28.5 taps above it at an error of zero. During
-a sweep at the tolerance the average reaches 21 taps either way: the wander's
-14.9, the follower's 2 taps of dither and the 4.2 taps left of the pull-in
-transient after the settling time. That leaves 9.5 taps for a pair that
-arrives late and 7.5 taps for one that arrives early, so the usable skew
-between the clock pair and any data pair is -0.18 to +0.18 ns at the
+a sweep at the tolerance the average reaches 22.1 taps either way: the
+wander's 14.9, the follower's 3 taps of dither and the 4.2 taps left of the
+pull-in transient after the settling time. That leaves 8.4 taps for a pair
+that arrives late and 6.4 taps for one that arrives early, so the usable skew
+between the clock pair and any data pair is -0.16 to +0.16 ns at the
 tolerance. With the link at its nominal frequency and no wander the whole
 range of -0.70 to +0.70 ns of release 1.1 trains. A pair between the two
 limits trains when the sweep meets the error near zero, and otherwise fails
@@ -640,7 +651,8 @@ ppm over the steering range, and an RC filter of 16 us. If the tap is not 25
 ps, change ``TAPS_PER_BIT`` in ``link_rx`` and ``genlock`` to the number of
 taps in 1,684 ps. The usable skew in "Data pair training" and the thresholds
 in "Lock and loss thresholds" hold at 25 ps a tap. The follower's dither
-residual of 2 taps rests on a model of the tracker, and a DELAYF is assumed
+residual of 3 taps is measured in the link unit bench against its own model
+of the eye, not on hardware, and a DELAYF is assumed
 to damage at most the words in the delay line while a step is made.
 
 Verification
