@@ -365,9 +365,11 @@ the tolerance (the wander's 14.9 taps, 3 taps of dither and 4.2 taps left of
 the pull-in transient). That leaves 8.4 taps for a pair that arrives late and
 6.4 taps for one that arrives early. The usable skew between the clock pair
 and any data pair is therefore -0.16 to +0.16 ns at the tolerance, and the skew
-between data pairs can take the whole of that range. A link at its nominal frequency
-without wander trains from -0.70 to +0.70 ns. A pair outside the usable skew
-can fail training, which sets STATUS bit 4 and counts in LINK_TRAINING, and
+between data pairs can take the whole of that range. A link at its nominal
+frequency without wander trains at the first attempt from -0.58 to +0.58 ns,
+because only the dither and 2.2 taps of the pull-in transient move the
+average then. A pair outside the usable skew can fail training and be
+retried, which sets STATUS bit 4 and counts in LINK_TRAINING, and
 every pair beyond half a unit interval (0.84 ns) does. The rule is given in
 :doc:`spec/genlock` ("Data pair training").
 
@@ -399,8 +401,9 @@ input tolerance. A transmitter built like this card's can put a data pair up
 to 200 ps from the clock pair (the assumed 100 ps of pads and 100 ps of
 board), which is beyond what this receiver accepts at the tolerance. Such a
 link trains when its wander is small, because from a link at its nominal
-frequency without wander the receiver accepts -0.70 to +0.70 ns, but with 3
-ppm of wander at 3 ms an attempt can fail and is retried after 4 ms. This
+frequency without wander the receiver accepts -0.58 to +0.58 ns at the first
+attempt, but with 3 ppm of wander at 3 ms an attempt can fail and is retried
+after 4 ms. This
 release does not change that. The 3 taps of dither in the usable skew are
 measured in the link unit bench with 300 ps of jitter on the clock pair.
 Every tap less widens the usable skew by 25 ps either way.

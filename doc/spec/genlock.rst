@@ -537,11 +537,29 @@ wander's 14.9, the follower's 3 taps of dither and the 4.2 taps left of the
 pull-in transient after the settling time. That leaves 8.4 taps for a pair
 that arrives late and 6.4 taps for one that arrives early, so the usable skew
 between the clock pair and any data pair is -0.16 to +0.16 ns at the
-tolerance. With the link at its nominal frequency and no wander the whole
-range of -0.70 to +0.70 ns of release 1.1 trains. A pair between the two
-limits trains when the sweep meets the error near zero, and otherwise fails
-the attempt and is tried again after 4 ms. A narrower eye can train up to
-half a bit (0.84 ns) either way, and no eye trains beyond that.
+tolerance.
+
+A link at its nominal frequency without wander leaves only the pull-in
+transient and the dither. Phase lock admits a transient while it stays
+within 24 taps less the tracker's dither of 6 taps and its step of one tap,
+so at most 17 taps, and the settling time of 1.5 ms leaves 17 x
+exp(-1.5 / 0.73) = 2.2 taps of it. The average then reaches 2.2 + 3 = 5.2
+taps during the sweep, which leaves 25.3 taps for a late pair and 23.3 taps
+for an early one. Such a link trains at the first attempt from -0.58 to
++0.58 ns. This replaces the -0.70 to +0.70 ns of release 1.1, whose data
+taps did not follow the error. A pair at 0.70 ns has the far edge of its eye
+half a tap inside the last step, so an average of -1 or -2 taps near the end
+of the sweep holds that step at tap 127 or leaves it unmeasured.
+
+A clean eye between the first-attempt range and half a bit (0.84 ns) trains
+only when the average is small at the steps that find its far edge.
+Otherwise the run reaches an end of the sweep or an unmeasured step, the
+attempt fails by the rule above, STATUS bit 4 is set, LINK_TRAINING 15:0
+counts it, and the attempt is retried 4 ms after its sweep started, as
+"Lock time" gives. Each retry adds 4 ms, so the lock can come after the
+relock budget. A pair between the stated range at the tolerance and 0.84 ns
+behaves in the same way with the wander on. A narrower eye can train up to
+half a bit either way, and no eye trains beyond that.
 
 Pull range
 ~~~~~~~~~~
