@@ -1964,7 +1964,7 @@ exist.
        step must be followed with every word exact, a 12-tap step between
        two averages must be a loss at the next move window, the 24-tap step
        a loss by the second move window, and the 40-tap step a loss of phase
-       lock within 360 pixel clocks
+       lock within 380 pixel clocks
    * - Offset beyond the pull (56 ppm either way) and the return from each
        steering limit at both rates, to the centre and to the far corner
        of the tolerance

@@ -213,9 +213,10 @@ tap (the rounding) on a link without wander or jitter.
    s + residual over 8 taps, shared     Loss at either move window, or        The rest of the step's line
    between two differences of 8 taps    followed with a lag that the line     and three lines (7,680
    or less                              check ends after three bad lines      words)
-   Error reaching 30 taps               Loss of phase lock in that update     The words sampled while the
-                                                                              error ramped to 30 taps,
-                                                                              at most 360 pixel clocks
+   Error reaching 30 taps               Loss of phase lock in that update     The words sampled from the
+                                                                              step until phase lock
+                                                                              drops, at most 380 pixel
+                                                                              clocks
    ===================================  ====================================  ============================
 
 The factor 2.25 allows for the loop drawing back up to a fifth of the step
@@ -223,6 +224,21 @@ The factor 2.25 allows for the loop drawing back up to a fifth of the step
 without wander or jitter a step of up to 7 taps is therefore always followed,
 and a step of more than 20 taps is always a loss by the second move window.
 A whole bit (67 taps) always reaches 30 taps and ends the lock.
+
+The time from a large step at the pins to the loss of phase lock is the
+receiver's latency plus 30 decisions of the tracker. The step reaches
+``edge_position`` after the gearbox, the byte transfer into the pixel domain
+and the ``sample`` register, about 2.5 pixel clocks. The next decision of the
+tracker comes 0 to 11 clocks later, because the tracker decides every 12
+clocks (one clock to choose, a move of 5 clocks and 6 clocks to settle). On a
+clean link the locked error lies within one tap of zero, so 29 to 31
+decisions take the error to 30 taps, 12 clocks apart. The last one reaches
+``phase_error`` a clock later and genlock's registered magnitude a clock after
+that, and the next filter update, 1 to 4 clocks later, drops phase lock. The
+loss therefore comes 2.5 + 12 x 28 + 3 = 341 to 2.5 + 11 + 12 x 30 + 6 = 380
+pixel clocks after the step (4.6 to 5.1 us). The loop's own pull on the edge
+in that time is about half a tap and leaves the edge ahead of the tracker, so
+it does not change the count.
 
 Lock and loss thresholds
 ------------------------
