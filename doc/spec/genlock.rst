@@ -136,6 +136,18 @@ the sweep and the park only keep the counted burst clear. A move across the
 whole delay line (127 taps) then takes 635 pixel clocks, which fits in the
 1,944 clocks outside the burst at 59.94.
 
+One move is made outside these rules, in the clock in which genlock reports
+phase lock. Every data pair's target is then set to the in-step centre less
+the phase error of that clock (64 - e, limited to 0 to 127), which lies from
+tap 35 to tap 93 while the error is within 30 taps. The pairs have stood at
+tap 0 since the rate measurement, so this move takes up to 465 pixel clocks
+and is made wherever in the line it falls. No word is on air then, because
+verification has not started and the outputs are on holdover. The move
+brings every pair near its eye for the header search, and the line position
+from before the move is dropped. The search takes the line again once every
+data delay has settled, and from the next follow point the pairs walk to
+sweep step 0 less the average.
+
 The largest change of the error at the stated wander (3 ppm peak in a sine of
 3 ms, see "Input link tolerance" in :doc:`../specification`) is 31,200 taps a
 second, which is 0.92 taps a line at 59.94 and 1.11 taps a line at 50. The cap
