@@ -541,6 +541,20 @@ longer widens the eye that the sweep sees. Step k (0 to 63) measures relative
 tap 2k, and the data pair's DELAYF is set to 2k minus the average. The
 approach to step 0, each step and the park take one line each: the move is
 made outside the training burst, and the burst of the next line is counted.
+
+The line position by which every step finds its burst comes from the header
+search. It is taken once during the settling time, after the move to the
+in-step centre, and then runs on without resynchronizing until parking ends,
+because words read off the eye during the sweep often pass for an EAV. If
+no header is found in the settling time, the attempt fails at its end. A
+false header, which a pair sampled at the edge of its eye can give, would
+misplace every step of that attempt. Each step would then count words other
+than the burst, which fail unless they happen to hold 250 good transitions of
+the training pattern, so no pair shows an accepted eye, and the attempt fails
+and is retried 4 ms after its sweep started. Verification takes the line
+again from every EAV and needs four good lines, so an attempt that still
+parks from a misplaced line cannot lock. No test plants a false header in
+the settling time.
 A step whose tap would leave 0 to 127 is held at 0 or 127, is not measured
 and is marked unmeasured. Verification starts once every pair has reached
 its parked tap minus the average, and the follower then keeps it there under
