@@ -718,24 +718,119 @@ to damage at most the words in the delay line while a step is made.
 Verification
 ------------
 
-The results below are those of the receiver of release 1.1, before the data
-tap follower, the new thresholds and the link counts. The tests of the
-follower and the tolerance are listed with their pass criteria in the test
-plan of :doc:`../specification`, and have not been run.
-
 ``make link-test`` builds a Verilator testbench of ``link_rx``, ``genlock``,
 ``raster`` and both kinds of ``link_tx``, with a 40-clock delay in place of the
 pixel path. A C++ model serializes the mixer's link bit by bit with skews of
 +120, -210, +330 and -60 ps on the data pairs and 25 ps of sampling jitter,
 models the DELAYF taps, the VCXO with its RC filter, and a right SCLK at its
-own phase, and rebuilds and checks both transmitters' words. The figures below
-come from that run on seed 1 at commit 2e866ea, those of the two imitation
+own phase, and rebuilds and checks both transmitters' words. For the tests of
+the input tolerance the model also carries the eye closure of the receiver
+budget (300 ps of transmitter jitter on every pair, the clock pair included,
+250 ps of intersymbol interference, the sampler's 250 ps window and 100 ps of
+ECLK jitter). DELAYF drift and uneven taps are not modelled. The CI tests run
+in ``make link-test`` and the others in ``make link-test-full``.
+
+Release 1.2
+~~~~~~~~~~~
+
+The figures below come from the run record "Link unit bench at the input
+tolerance", seed 1, with the receiver of commit f9cbb4b and the bench of
+commit 62e5457. The CI targets were run again on commit 8983cb4, where
+``make link-test`` gave 17 passed and 1 failed (``usable_skew``). The
+figures of the earlier tests that changed come from the run record "Data tap
+follower and link counts" (commit f9cbb4b), and the lock times of
+``beyond_pull`` from the run record "Genlock return from a steering limit"
+(commit a517c3c). The failed tests have not been run again against the
+figures that this guide now derives. The limits of 2 taps for the line average and of 360
+clocks for the 40-tap step are those of the bench, and this guide now gives
+3 taps and 380 clocks.
+
+.. table:: Unit tests of the input tolerance, release 1.2
+
+   ========================================  ===========================================================
+   Test                                      Result
+   ========================================  ===========================================================
+   link_counts                               Passed in CI on commit 8983cb4
+   counts_slip_and_stops                     A slip of data pair 2 counts exactly 3 line checks and one
+                                             loss. The clock pair stopped at eight places in a line
+                                             (every 275 words) counts one loss and nothing else each
+                                             time. Passed (test commit 62e5457)
+   tolerance_quick                           Mixer at +10 ppm, VCXO centre at -20 ppm, 3 ppm of wander
+                                             at 3 ms: every word exact over 2 x 667,589 words, no loss,
+                                             counts zero, line averages within 1.68 taps of the true
+                                             mean. Passed. The planted follower sign is caught (two
+                                             losses, 3,226 wrong words)
+   eye_without_wander                        The eye closure of the receiver budget without wander:
+                                             passed on every receiver compared
+   tolerance_5994_3ms                        Four corners, 8 runs exact over 5,340,660 words with no
+                                             loss. Line averages up to 2.77 taps from the true mean
+                                             against the test's limit of 2 taps. Over this test,
+                                             tolerance_50_3ms and usable_skew_5994, 4 of 32 locks need a
+                                             second attempt, all within 12.03 ms, for a cause not
+                                             traced. Failed
+   tolerance_50_3ms                          8 runs exact over 5,346,000 words with no loss. Failed on
+                                             the limit of the line average and on the locks at a second
+                                             attempt
+   tolerance_5994_30ms, tolerance_50_30ms    16 runs exact over 35,622,196 words. Failed on the same
+                                             limit of the line average
+   usable_skew_5994                          Pairs at -0.18 and +0.18 ns, 8 returns at phases of the
+                                             wander: 7 of 8 train at the first attempt, all within 8.22
+                                             ms. A pair at +0.90 ns trains and locks at the first
+                                             attempt. Failed
+   usable_skew_50                            A pair at +0.90 ns trains and locks at the first attempt.
+                                             Failed
+   beyond_wander_5994, beyond_wander_50      6 ppm of wander at 3 ms: passed
+   phase_step_5994, phase_step_50            Steps of 6, 12 and 24 taps as stated. The 40-tap step at
+                                             word 300 drops phase lock 364 clocks after the step at
+                                             59.94 and 374 at 50, and at word 1200 after 356 and 358.
+                                             Failed against the test's limit of 360 clocks, inside the
+                                             380 derived above (not run with that limit)
+   exact_ratio                               A link at 50 against a VCXO at exactly 59.94: one of six
+                                             starts locks only after 34.14 ms, because the exact ratio
+                                             repeats the phase of every EAV against the local word. Half
+                                             a ppm off, every start locks. Failed
+   locked_hop_5994, locked_hop_50            8 ppm of wander drives the locked error past 30 taps: lock
+                                             dropped at -30 taps at both rates, no hop. Passed
+   steering_limit_5994, steering_limit_50    Returns from both steering limits, with and without wander:
+                                             each relocks at its first attempt, 5.68 to 6.96 ms after
+                                             the return. Passed
+   ========================================  ===========================================================
+
+.. table:: Earlier unit tests whose figures changed in release 1.2
+
+   ========================================  ===========================================================
+   Test                                      Result
+   ========================================  ===========================================================
+   lock_and_words                            Lock 7.15 ms after power-on
+   unsupported_from_5994                     Lock at 50 13.19 ms after the mixer changes to 50
+   usable_skew                               Pairs at -0.70 and +0.70 ns, outside the first-attempt
+                                             range of "Data pair training": the first attempt fails and
+                                             the lock comes 12.31 ms after power-on. Failed against the
+                                             test's limit of 12 ms
+   beyond_pull                               The error moves 0 taps across every hop, 29 hops at each
+                                             end. Lock 5.34 and 5.52 ms after the return (commit
+                                             a517c3c)
+   wander_return                             Six returns lock 5.55 to 6.67 ms after the return
+   ========================================  ===========================================================
+
+The counts at the register bus (reads after a clear, a memory reset between a
+clear's write and its arrival, STATUS bit 12) belong to the top-level
+testbench and were not run in this bench. The tests of the test plan in
+:doc:`../specification` at the top level have not been run.
+
+Release 1.1
+~~~~~~~~~~~
+
+The results below are those of the receiver of release 1.1, before the data
+tap follower, the new thresholds and the link counts, with the bench's
+sampling jitter of 25 ps alone. They
+come from the run on seed 1 at commit 2e866ea, those of the two imitation
 tests from commit 8faa8e8, that of ``beyond_pull`` from commit a24b3bf, where
 every other test gave the same figures, that of ``wander_return`` from the
 receiver of commit 84ebb18, and those of ``pair_slip`` and ``usable_skew``
 from commit 9dd819b, where every other test gave the same figures again.
 
-.. table:: Unit test results
+.. table:: Unit test results of release 1.1
 
    ================================  ===========================================================
    Test                              Result
