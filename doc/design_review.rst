@@ -443,10 +443,15 @@ Release 1.2 gives the input link a stated tolerance, data pairs that follow
 genlock's phase error and six link counts. The plan of that change was
 reviewed from the requirements and the whole plan against the link
 specification, the receiver budget and the receiver RTL (L1 to L5). The
-specification of release 1.2 was then reviewed in the same way before its RTL
-was written (T1 to T14). The last column names the row of the test plan in
-the specification that covers each finding. None of those rows has been run
-yet.
+specification of release 1.2 was then reviewed in the same way (T1 to T14).
+The RTL of the link counts, the integral clamp and the phase error had been
+written beside the specification, and it was brought to the reviewed rules
+after the review. The RTL of the data tap follower was written from the
+reviewed specification. The last column names the row of the test plan in
+the specification that covers each finding and, where the link unit bench
+ran it, the unit test and its result (run record "Link unit bench at the
+input tolerance", receiver of commit f9cbb4b). No row has been run at the
+top level.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +469,11 @@ yet.
        and the program stays on black with a valid link present.
      - The tolerance is the mixer's 10 ppm of nominal with the VCXO centre
        anywhere in its 20 ppm and 3 ppm of wander, 33 ppm of the 50 ppm pull.
-     - Test plan row "Input tolerance at both rates" (off-centre VCXOs at all
-       four corners), not yet run.
+     - Test plan row "Input tolerance at both rates". Unit tests
+       tolerance_5994_3ms, tolerance_50_3ms and the two 30 ms tests, with off-
+       centre VCXOs at all four corners: every word exact, but each test fails
+       on the bench's limit of 2 taps for the line average, and 4 of 32 locks
+       need a second attempt. Not yet run at the top level.
    * - L2
      - serious
      - A sweep step passes only on 250 good transitions of the 255 in a
@@ -476,8 +484,11 @@ yet.
        verification the data taps move only in filler words 260 to T-1923 (18
        words at 59.94, 458 at 50), by at most 3 taps a line.
      - Test plan rows "Input tolerance at both rates" and "Planted faults in
-       the follower and the counts" (a sweep move inside the counted burst),
-       not yet run.
+       the follower and the counts". In the unit tests of the tolerance every
+       move reaches the DELAYF in filler words 262 to 272 and every word is
+       exact. A follow point in the active words is planted and caught by
+       tolerance_quick. A sweep move inside the counted burst is not planted.
+       Not yet run at the top level.
    * - L3
      - serious
      - At an error of -30 the clock tap reaches 127 and hops to bit 7 and tap
@@ -486,9 +497,13 @@ yet.
        bit, and wrong words go on air for three lines.
      - The tracked bit and the clock tap are registered together, and lock is
        dropped at 30 taps (T13), so no hop comes while locked.
-     - Test plan rows "Beyond the tolerance" (a hop at either end) and "Planted
-       faults in the follower and the counts" (the tracked bit a clock after
-       the tap), not yet run.
+     - Test plan rows "Beyond the tolerance" and "Planted faults in the
+       follower and the counts". Unit tests: the error moves 0 taps across
+       each of 29 hops at either end in beyond_pull, and locked_hop_5994 and
+       locked_hop_50 drop lock at -30 taps with no hop, all passed. An error
+       formed from the tap a clock before the bit count is planted in make
+       link-plants, and the run record gives no result for it. Not yet run at
+       the top level.
    * - L4
      - moderate
      - A sweep that starts near a zero crossing of a 15-tap wander ends 2.1 to
@@ -498,8 +513,10 @@ yet.
      - The sweep is taken relative to the line average, and the usable skew is
        stated at the tolerance, -0.16 to +0.16 ns with the measured dither
        (T14).
-     - Test plan row "Usable skew at both ends with the wander on", not yet
-       run.
+     - Test plan row "Usable skew at both ends with the wander on". Unit test
+       usable_skew_5994 at -0.18 and +0.18 ns, which lies outside the -0.16 to
+       +0.16 ns now stated: 7 of 8 returns train at the first attempt, failed.
+       Not yet run at the stated skew or at the top level.
    * - L5
      - moderate
      - With 300 ps of jitter (12 taps) on the clock pair, a tap sampled once a
@@ -509,8 +526,10 @@ yet.
        by at most 3 taps (15 clocks) a line. The budget carries the dither
        (3 taps, measured), the change of the error over the average's age and
        the rounding.
-     - Test plan row "Input tolerance at both rates", which also checks the
-       average's dither against its 2 taps, not yet run.
+     - Test plan row "Input tolerance at both rates". The unit tests of the
+       tolerance measured line averages 1.76 to 2.77 taps from the true mean,
+       over the 2 taps first budgeted, and the item is now 3 taps. Those tests
+       fail on the bench's limit of 2 taps. Not yet run at the top level.
    * - T1
      - serious
      - The jump rule took the spread of the error within one average. A step
@@ -522,8 +541,14 @@ yet.
        tolerance by at most 1.11 + 6 + 1 = 8.1 taps at 50, which exceeds the
        limit by 0.1 tap and is not resolved. The outcome of a step is given by its size and place, with
        the lines that can reach the program for each.
-     - Test plan rows "Input tolerance at both rates" (no loss) and "Beyond the
-       tolerance" (steps of 6, 12, 24 and 40 taps), not yet run.
+     - Test plan rows "Input tolerance at both rates" and "Beyond the
+       tolerance". Unit tests: every tolerance run at either rate is
+       exact. In
+       phase_step_5994 and phase_step_50 the steps of 6, 12 and 24 taps behave
+       as stated, and the 40-tap step drops phase lock after 364 and 374
+       clocks against the bench's limit of 360, failed. A follower without its
+       jump rule is planted and caught by phase_step_5994 (make link-plants-
+       full). Not yet run at the top level.
    * - T2
      - moderate
      - The integral stopped whenever the whole steering word would pass a
@@ -534,8 +559,11 @@ yet.
        limits, so on holdover after a link beyond the pull GENLOCK reads 0 or
        65,535.
      - Test plan rows "Offset beyond the pull" and "Planted faults in the
-       follower and the counts" (the integral frozen by the clamp of the whole
-       word), not yet run.
+       follower and the counts". Unit tests: the integral stays from -32,767
+       to 32,768 at a steering limit, and steering_limit_5994 and
+       steering_limit_50 relock at the first attempt 5.68 to 6.96 ms after
+       each return, passed. The integral frozen by the clamp of the whole word
+       is not planted. Not yet run at the top level.
    * - T3
      - moderate
      - The lock-time table left out the approach to step 0 and the park. Moved
@@ -546,9 +574,11 @@ yet.
        verification starts once every pair is parked. The sequence is 72 lines,
        7.5 ms after qualifying at 50 and 9.6 ms with a change of rate select,
        and verification ends 1.48 ms inside the 4 ms limit.
-     - Test plan rows "Input tolerance at both rates" (first attempt within
-       12.04 ms) and "Planted faults in the follower and the counts"
-       (verification before the park), not yet run.
+     - Test plan rows "Input tolerance at both rates" and "Planted faults in
+       the follower and the counts". Unit tests: 4 of 32 locks in the 3 ms
+       tests and usable_skew_5994 need a second attempt, all within 12.03 ms,
+       for a cause not traced. Verification before the park is not planted.
+       Not yet run at the top level.
    * - T4
      - moderate
      - A return from a steering limit to the far corner (80 ppm) with the
@@ -560,7 +590,11 @@ yet.
        at 59.94. A return from a limit that also changes the rate select can
        reach 12.3 ms, which is inside two fields only.
      - Test plan rows "Offset beyond the pull" and "Planted faults in the
-       follower and the counts" (a pull-in given up after 4 ms), not yet run.
+       follower and the counts". Unit tests steering_limit_5994 and
+       steering_limit_50: each return from either limit, with and without
+       wander, relocks at its first attempt 5.68 to 6.96 ms after the return,
+       passed. A pull-in given up after 4 ms is not planted. Not yet run at
+       the top level.
    * - T5
      - moderate
      - The range rule applied during the sweep. Step 0 with an average of +1
@@ -570,17 +604,18 @@ yet.
        unmeasured, and a run beside an unmeasured step is refused. The causes
        of a failed attempt are listed once.
      - Test plan rows "Input tolerance at both rates" and "Planted faults in
-       the follower and the counts" (the range rule during the sweep), not yet
-       run.
+       the follower and the counts". In the unit tests of the tolerance every
+       word is exact. The range rule during the sweep is not planted.
+       Not yet run at the top level.
    * - T6
      - moderate
      - A memory-domain reset returned the clear request to zero, so a request
        at one read as a toggle and cleared the counts.
      - A memory-domain reset never clears the counts. The request keeps its
        level through it, and a clear written before the reset is carried out.
-     - Test plan rows "Link counts" (a memory reset between a clear's write and
-       its arrival) and "Planted faults in the follower and the counts", not
-       yet run.
+     - Test plan rows "Link counts" (a memory reset between a clear's write
+       and its arrival) and "Planted faults in the follower and the counts".
+       This belongs to the top-level testbench and is not yet run.
    * - T7
      - minor
      - The worst case for a data pair that returns during an attempt, about 7.2
@@ -588,7 +623,8 @@ yet.
      - Derived again: 9.3 ms at 50 and 8.9 ms at 59.94, and 12.5 ms with the
        wander at its worst phase, so one retry still fits in two fields.
      - Test plan row "Link counts" (a dead pair) counts the attempts, but no
-       row takes the relock time after the pair's return as a criterion.
+       row takes the relock time after the pair's return as a criterion. Not
+       yet run.
    * - T8
      - minor
      - The counts during the up to 128 pixel clocks of dead words before a
@@ -596,9 +632,11 @@ yet.
      - Only words marked valid are counted. Between the clock pair stopping and
        the loss, LINK_CHECKS and LINK_TIMING 15:0 gain nothing and LINK_TIMING
        31:16 gains exactly one.
-     - Test plan rows "Link counts" (the clock pair stopped at eight places in
-       a line) and "Planted faults in the follower and the counts" (parity
-       counted on words not marked valid), not yet run.
+     - Test plan rows "Link counts" and "Planted faults in the follower and
+       the counts". Unit test counts_slip_and_stops: the clock pair stopped at
+       eight places in a line counts one loss and nothing else each time,
+       passed. Parity counted on words not marked valid is not planted. Not
+       yet run at the top level.
    * - T9
      - minor
      - A read during a pixel-domain reset could return the counts from before
@@ -606,7 +644,10 @@ yet.
      - The synchronized pixel reset clears the memory copy of the counts within
        three memory clocks. Every read from the fourth memory clock of the
        reset to 32 memory clocks after it returns zero.
-     - Test plan row "Link counts", not yet run.
+     - Test plan row "Link counts", which belongs to the top-level testbench
+       and is not yet run. The RTL of commit f9cbb4b does not clear the memory
+       copy of the counts during a pixel-domain reset (run record "Data tap
+       follower and link counts").
    * - T10
      - minor
      - A slip in line n damages lines n to n+3, but LINK_CHECKS counts only the
@@ -614,15 +655,17 @@ yet.
        damaged line counts.
      - The count reaches 3, and the damage to line n+3 is never checked,
        because the check word of line n+4 comes after the loss.
-     - Test plan row "Link counts" (a slip of data pair 2), not yet run.
+     - Test plan row "Link counts". Unit test counts_slip_and_stops: a slip of
+       data pair 2 counts exactly 3 line checks and one loss, passed. Not yet
+       run at the top level.
    * - T11
      - minor
      - Early and late were swapped in the usable skew, which leaves 9.5 taps
        for a late pair and 7.5 for an early one.
      - Corrected. The usable skew was unchanged by it, and it is now -0.16 to
        +0.16 ns with the measured dither (T14).
-     - Test plan row "Usable skew at both ends with the wander on", not yet
-       run.
+     - Test plan row "Usable skew at both ends with the wander on". Unit test
+       usable_skew_5994 as in L4, failed. Not yet run at the top level.
    * - T12
      - minor
      - The tolerance test passed only if LINK_TRAINING stayed zero, but the
@@ -630,7 +673,10 @@ yet.
      - LINK_TRAINING 15:0 must read zero and 31:16 exactly one, and every such
        criterion was corrected.
      - Test plan rows "Input tolerance at both rates" and "Usable skew at both
-       ends with the wander on", not yet run.
+       ends with the wander on". Unit test tolerance_quick passed with its
+       counts as required. In the 4 of 32 locks at a second attempt
+       LINK_TRAINING 15:0 reads 1, which fails the criterion. Not yet run at
+       the top level.
    * - T13
      - minor
      - With lock dropped only beyond 30 taps, a locked error of -30 puts the
@@ -638,9 +684,10 @@ yet.
      - Lock is dropped when the error reaches 30 taps either way, so a locked
        error lies from -29 to +29 and the clock tap from 68 to 126. The hop at
        the tap-0 end is tested during a pull-in.
-     - Test plan rows "Beyond the tolerance" (a locked error driven to -30) and
-       "Planted faults in the follower and the counts" (lock dropped only
-       beyond 30 taps), not yet run.
+     - Test plan rows "Beyond the tolerance" and "Planted faults in the
+       follower and the counts". Unit tests locked_hop_5994 and locked_hop_50:
+       lock dropped at -30 taps with no hop, passed. Lock dropped only beyond
+       30 taps is not planted. Not yet run at the top level.
    * - T14
      - minor
      - The usable skew at the tolerance is -0.16 to +0.16 ns, under half the
@@ -652,4 +699,5 @@ yet.
        meet. The dither item, first assumed at 2 taps, was measured at up to
        2.77 taps in the link unit bench and raised to 3 taps.
      - Test plan rows "Usable skew at both ends with the wander on" and "Input
-       tolerance at both rates" (the dither), not yet run.
+       tolerance at both rates". Unit tests: the dither measured as in L5 and
+       the skew as in L4. Not yet run at the top level.
