@@ -539,16 +539,15 @@ top level.
      - Two line averages in a row that differ by more than 8 taps declare the
        data lost. With the measured dither of 3 taps they differ at the
        tolerance by at most 1.11 + 6 + 1 = 8.1 taps at 50, which exceeds the
-       limit by 0.1 tap and is not resolved. The outcome of a step is given by its size and place, with
-       the lines that can reach the program for each.
+       limit by 0.1 tap and is not resolved. The outcome of a step is given by
+       its size and place, with the lines that can reach the program for each.
      - Test plan rows "Input tolerance at both rates" and "Beyond the
-       tolerance". Unit tests: every tolerance run at either rate is
-       exact. In
+       tolerance". Unit tests: every tolerance run at either rate is exact. In
        phase_step_5994 and phase_step_50 the steps of 6, 12 and 24 taps behave
-       as stated, and the 40-tap step drops phase lock after 364 and 374
-       clocks against the bench's limit of 360, failed. A follower without its
-       jump rule is planted and caught by phase_step_5994 (make link-plants-
-       full). Not yet run at the top level.
+       as stated, and the 40-tap step drops phase lock after 364 and 374 clocks
+       against the bench's limit of 360, failed. A follower without its jump
+       rule is planted and caught by phase_step_5994 (make link-plants- full).
+       Not yet run at the top level.
    * - T2
      - moderate
      - The integral stopped whenever the whole steering word would pass a
@@ -692,9 +691,10 @@ top level.
      - minor
      - The usable skew at the tolerance is -0.16 to +0.16 ns, under half the
        plan's estimate of about 0.35 ns, because the dither (3 taps, measured)
-       and the pull-in transient (4.2 taps) are budgeted. A transmitter like the card's own
-       (100 ps of pads and 100 ps of board, assumed) can put a data pair 200 ps
-       from the clock pair, beyond what the receiver accepts at the tolerance.
+       and the pull-in transient (4.2 taps) are budgeted. A transmitter like
+       the card's own (100 ps of pads and 100 ps of board, assumed) can put a
+       data pair 200 ps from the clock pair, beyond what the receiver accepts
+       at the tolerance.
      - None in this release. The interface guide states what a source must
        meet. The dither item, first assumed at 2 taps, was measured at up to
        2.77 taps in the link unit bench and raised to 3 taps.
