@@ -346,12 +346,12 @@ Each tracking item is twice its peak either way from the table "Tracking
 residual of the follower" in :doc:`spec/genlock`, at 25 ps a tap and at the
 stated input tolerance ("Input link tolerance" in :doc:`specification`). The
 change of the error is the wander's 31,200 taps a second over 40.0 us at 59.94
-and 45.9 us at 50. The dither item is the largest departure of a line
-average from the error's true mean that the link unit bench measured at the
-tolerance (2.77 taps, run record "Link unit bench at the input tolerance",
-commit f9cbb4b), raised to 3 taps. The sweep sees each edge of the eye
-through the same residual (4.75 taps at 59.94, 4.93 at 50), so the parked
-tap can lie that far from the eye's centre. The lag is zero because the cap of 3 taps a line
+and 45.9 us at 50. The dither item is the largest departure of a line average
+from the error's true mean that the link unit bench measured at the tolerance
+(2.77 taps, run record "Link unit bench at the input tolerance", commit
+f9cbb4b), raised to 3 taps. The sweep sees each edge of the eye through the
+same residual (4.75 taps at 59.94, 4.93 at 50), so the parked tap can lie that
+far from the eye's centre. The lag is zero because the cap of 3 taps a line
 exceeds the largest change of the average at the wander (1.11 taps a line at
 50). Release 1.1 had no tracking items, because its data pairs did not follow
 the error, and the wander alone moved its sampling points by up to 15 taps.

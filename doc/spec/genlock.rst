@@ -735,15 +735,14 @@ Release 1.2
 
 The figures below come from the run record "Link unit bench at the input
 tolerance", seed 1, with the receiver of commit f9cbb4b and the bench of
-commit 62e5457. The CI targets were run again on commit 8983cb4, where
-``make link-test`` gave 17 passed and 1 failed (``usable_skew``). The
-figures of the earlier tests that changed come from the run record "Data tap
-follower and link counts" (commit f9cbb4b), and the lock times of
-``beyond_pull`` from the run record "Genlock return from a steering limit"
-(commit a517c3c). The failed tests have not been run again against the
-figures that this guide now derives. The limits of 2 taps for the line average and of 360
-clocks for the 40-tap step are those of the bench, and this guide now gives
-3 taps and 380 clocks.
+commit 62e5457. The CI targets were run again on commit 8983cb4, where ``make
+link-test`` gave 17 passed and 1 failed (``usable_skew``). The figures of the
+earlier tests that changed come from the run record "Data tap follower and
+link counts" (commit f9cbb4b), and the lock times of ``beyond_pull`` from the
+run record "Genlock return from a steering limit" (commit a517c3c). The failed
+tests have not been run again against the figures that this guide now derives.
+The limits of 2 taps for the line average and of 360 clocks for the 40-tap
+step are those of the bench, and this guide now gives 3 taps and 380 clocks.
 
 .. table:: Unit tests of the input tolerance, release 1.2
 
