@@ -1927,24 +1927,30 @@ exist.
        after the lock (one period at 30 ms)
      - Input link tolerance
      - Link unit bench, ``make tbtop-cases-full`` (tolerance groups)
-     - Not built. Passes when every run locks at the first attempt within
-       12.03 ms at 59.94 and 12.04 ms at 50, every word after the lock is
-       exact, LINK_CHECKS and LINK_TIMING read zero, LINK_TRAINING 15:0
-       reads zero and 31:16 exactly 1 (the first lock re-phases), and from
-       the start of verification no data tap moves outside the move window
-       or by more than 3 taps in a line. The bench also reports the largest
-       departure of a line average from the error's true mean over its
-       clocks, which must stay within the 3 taps of the budget's dither
-       item with 300 ps of jitter on the clock pair
+     - Run in the link unit bench ("Verification" in :doc:`spec/genlock`):
+       every word exact, but the tests fail on the bench's limit of 2 taps
+       for the line average and 4 of 32 locks need a second attempt. Not
+       built at the top level. Passes when every run locks at the first
+       attempt within 12.03 ms at 59.94 and 12.04 ms at 50, every word after
+       the lock is exact, LINK_CHECKS and LINK_TIMING read zero,
+       LINK_TRAINING 15:0 reads zero and 31:16 exactly 1 (the first lock
+       re-phases), and from the start of verification no data tap moves
+       outside the move window or by more than 3 taps in a line. The bench
+       also reports the largest departure of a line average from the error's
+       true mean over its clocks, which must stay within the 3 taps of the
+       budget's dither item with 300 ps of jitter on the clock pair
    * - Usable skew at both ends with the wander on: data pairs at -0.16 and
        +0.16 ns, 3 ppm of wander at 3 ms and 300 ps of jitter, at both
        rates, with the link returned at eight phases of the wander
      - Input link tolerance, L4
      - Link unit bench, ``make tbtop-cases-full``
-     - Not built. Passes when every return trains at the first attempt and
-       every word is exact, with LINK_TRAINING 15:0 reading zero and 31:16
-       at most one more for each return. A pair at -0.90 or +0.90 ns must
-       fail every attempt, with LINK_TRAINING 15:0 counting each
+     - Run in the link unit bench at -0.18 and +0.18 ns: 7 of 8 returns at
+       the first attempt, and a pair at +0.90 ns trains, failed. Not run at
+       the stated skew, not built at the top level. Passes when every return
+       trains at the first attempt and every word is exact, with
+       LINK_TRAINING 15:0 reading zero and 31:16 at most one more for each
+       return. A pair at -0.90 or +0.90 ns must fail every attempt, with
+       LINK_TRAINING 15:0 counting each
    * - Beyond the tolerance: 6 ppm of wander at 3 ms, a tracker hop at
        either end of the clock tap range (the tap-0 end during a pull-in,
        because a locked error never reaches it, the tap-127 end both in a
@@ -1953,31 +1959,34 @@ exist.
        inside one
      - Input link tolerance, L3
      - Link unit bench, ``make tbtop-cases-full``
-     - Not built. Passes when every word is exact, or each loss is counted
-       in LINK_TIMING 31:16 and the damaged words before it stay within
-       the stated allowance (the rest of a line and three lines for a bad
-       line check, the rest of the step's line and the next line for a jump,
-       the rest of its line for a tap out of range). Across a
-       hop the error changes by at most one tap in an update, and a locked
+     - The link unit tests beyond_wander_*, locked_hop_* and beyond_pull
+       passed, and phase_step_* failed only on the 40-tap step, which drops
+       phase lock after 364 and 374 clocks against the bench's older limit of
+       360. Not built at the top level. Passes when every word is exact, or
+       each loss is counted in LINK_TIMING 31:16 and the damaged words before
+       it stay within the stated allowance (the rest of a line and three
+       lines for a bad line check, the rest of the step's line and the next
+       line for a jump, the rest of its line for a tap out of range). Across
+       a hop the error changes by at most one tap in an update, and a locked
        error driven to -30 drops lock in the update in which it reaches -30,
-       before the clock tap hops. The 6-tap
-       step must be followed with every word exact, a 12-tap step between
-       two averages must be a loss at the next move window, the 24-tap step
-       a loss by the second move window, and the 40-tap step a loss of phase
-       lock within 380 pixel clocks
+       before the clock tap hops. The 6-tap step must be followed with every
+       word exact, a 12-tap step between two averages must be a loss at the
+       next move window, the 24-tap step a loss by the second move window,
+       and the 40-tap step a loss of phase lock within 380 pixel clocks
    * - Offset beyond the pull (56 ppm either way) and the return from each
        steering limit at both rates, to the centre and to the far corner
        of the tolerance
      - Input link tolerance, T2, T4
      - Link unit bench, ``make tbtop-cases-full``
-     - Not built. Passes when beyond the pull there is no lock, LINK_TRAINING
-       counts one failed attempt about every 6 ms, and GENLOCK reads 0 or
-       65,535 while the loop pulls and on the holdover between attempts (the
-       integral alone at its limit). Each return, without wander and with 3
-       ppm of wander at 3 ms at its worst phase, must relock at the first
-       attempt after the return, within 12.03 ms at 59.94 and 12.04 ms at
-       50 of the link's return, with LINK_TRAINING 15:0 unchanged from the
-       return to the lock
+     - The link unit tests beyond_pull, steering_limit_5994 and
+       steering_limit_50 passed. Not built at the top level. Passes when
+       beyond the pull there is no lock, LINK_TRAINING counts one failed
+       attempt about every 6 ms, and GENLOCK reads 0 or 65,535 while the loop
+       pulls and on the holdover between attempts (the integral alone at its
+       limit). Each return, without wander and with 3 ppm of wander at 3 ms
+       at its worst phase, must relock at the first attempt after the return,
+       within 12.03 ms at 59.94 and 12.04 ms at 50 of the link's return, with
+       LINK_TRAINING 15:0 unchanged from the return to the lock
    * - Link counts: a flipped data bit, a flipped parity bit in every active
        word (saturation at 65,535 without a loss), a bad SAV, three bad
        lines, a dead pair, a slip of data pair 2, the clock pair stopped
@@ -1987,16 +1996,16 @@ exist.
        after it, and an unsupported rate for less than one read interval
      - Register map, T6, T8, T9, T10
      - Link unit bench, ``make tbtop-cases`` (link count group)
-     - Not built. Passes when each count moves exactly as "Link counts" in
-       :doc:`spec/registers` gives, a read 32 memory clocks after a clear
-       shows no earlier event, the slip counts exactly 3 in LINK_CHECKS
-       15:0, each clock stop adds exactly 0 to LINK_CHECKS and LINK_TIMING
-       15:0 and 1 to LINK_TIMING 31:16, a pixel reset zeroes the counts
-       and every read from the fourth memory clock of the reset to 32
-       memory clocks after it returns zero, a memory reset alone never
-       clears a count and the clear written before it is carried out, and
-       STATUS bit 12 stays set after bit 11 clears until STICKY_CLEAR bit
-       12
+     - The slip and the clock stops passed in the link unit bench. Not built
+       at the top level. Passes when each count moves exactly as "Link
+       counts" in :doc:`spec/registers` gives, a read 32 memory clocks after
+       a clear shows no earlier event, the slip counts exactly 3 in
+       LINK_CHECKS 15:0, each clock stop adds exactly 0 to LINK_CHECKS and
+       LINK_TIMING 15:0 and 1 to LINK_TIMING 31:16, a pixel reset zeroes the
+       counts and every read from the fourth memory clock of the reset to 32
+       memory clocks after it returns zero, a memory reset alone never clears
+       a count and the clear written before it is carried out, and STATUS bit
+       12 stays set after bit 11 clears until STICKY_CLEAR bit 12
    * - Program delay with the follower at the tolerance, both rates, after
        every lock
      - Requirements, R8
@@ -2015,4 +2024,7 @@ exist.
        counted on words not marked valid
      - Requirements, T1 to T13
      - Plants in copies of the RTL under ``build/``
-     - Not built. Passes when a test above fails on each plant
+     - In the link unit bench, the sign of the error, a follow point in the
+       active words, no cap, no jump rule and an error formed from the tap a
+       clock before the bit count are planted. Not built at the top level.
+       Passes when a test above fails on each plant
