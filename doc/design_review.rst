@@ -470,10 +470,11 @@ top level.
      - The tolerance is the mixer's 10 ppm of nominal with the VCXO centre
        anywhere in its 20 ppm and 3 ppm of wander, 33 ppm of the 50 ppm pull.
      - Test plan row "Input tolerance at both rates". Unit tests
-       tolerance_5994_3ms, tolerance_50_3ms and the two 30 ms tests, with off-
-       centre VCXOs at all four corners: every word exact, but each test fails
-       on the bench's limit of 2 taps for the line average, and 4 of 32 locks
-       need a second attempt. Not yet run at the top level.
+       tolerance_5994_3ms, tolerance_50_3ms and the two 30 ms tests, with
+       off-centre VCXOs at all four corners: every word exact, but the line
+       average departs up to 2.77 taps against the bench's limit of 2 taps
+       (tolerance_5994_30ms failed on it), and 4 of 32 locks need a second
+       attempt. Not yet run at the top level.
    * - L2
      - serious
      - A sweep step passes only on 250 good transitions of the 255 in a
@@ -528,8 +529,9 @@ top level.
        the rounding.
      - Test plan row "Input tolerance at both rates". The unit tests of the
        tolerance measured line averages 1.76 to 2.77 taps from the true mean,
-       over the 2 taps first budgeted, and the item is now 3 taps. Those tests
-       fail on the bench's limit of 2 taps. Not yet run at the top level.
+       over the 2 taps first budgeted, and the item is now 3 taps. The bench
+       still checks 2 taps, on which tolerance_5994_30ms failed. Not yet run
+       at the top level.
    * - T1
      - serious
      - The jump rule took the spread of the error within one average. A step

@@ -1928,8 +1928,8 @@ exist.
      - Input link tolerance
      - Link unit bench, ``make tbtop-cases-full`` (tolerance groups)
      - Run in the link unit bench ("Verification" in :doc:`spec/genlock`):
-       every word exact, but the tests fail on the bench's limit of 2 taps
-       for the line average and 4 of 32 locks need a second attempt. Not
+       every word exact, but the line average departs up to 2.77 taps against
+       the bench's limit of 2 taps and 4 of 32 locks need a second attempt. Not
        built at the top level. Passes when every run locks at the first
        attempt within 12.03 ms at 59.94 and 12.04 ms at 50, every word after
        the lock is exact, LINK_CHECKS and LINK_TIMING read zero,

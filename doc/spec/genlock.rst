@@ -761,17 +761,18 @@ step are those of the bench, and this guide now gives 3 taps and 380 clocks.
                                              losses, 3,226 wrong words)
    eye_without_wander                        The eye closure of the receiver budget without wander:
                                              passed on every receiver compared
-   tolerance_5994_3ms                        Four corners, 8 runs exact over 5,340,660 words with no
-                                             loss. Line averages up to 2.77 taps from the true mean
-                                             against the test's limit of 2 taps. Over this test,
-                                             tolerance_50_3ms and usable_skew_5994, 4 of 32 locks need a
-                                             second attempt, all within 12.03 ms, for a cause not
-                                             traced. Failed
-   tolerance_50_3ms                          8 runs exact over 5,346,000 words with no loss. Failed on
-                                             the limit of the line average and on the locks at a second
-                                             attempt
-   tolerance_5994_30ms, tolerance_50_30ms    16 runs exact over 35,622,196 words. Failed on the same
-                                             limit of the line average
+   tolerance_5994_3ms                        Four corners, 8 runs exact over 5,340,660 words. Over the
+                                             corner tests the line average departs 1.76 to 2.77 taps
+                                             from the true mean, and a departure over the bench's limit
+                                             of 2 taps fails the test. Over this test, tolerance_50_3ms
+                                             and usable_skew_5994, 4 of 32 locks need a second attempt,
+                                             all within 12.03 ms, for a cause not traced, which also
+                                             fails the test
+   tolerance_50_3ms                          8 runs exact over 5,346,000 words. The same limits of the
+                                             line average and of the first attempt apply
+   tolerance_5994_30ms, tolerance_50_30ms    16 runs exact over 35,622,196 words. The same limit of the
+                                             line average applies, and tolerance_5994_30ms failed on it
+                                             (153 s)
    usable_skew_5994                          Pairs at -0.18 and +0.18 ns, 8 returns at phases of the
                                              wander: 7 of 8 train at the first attempt, all within 8.22
                                              ms. A pair at +0.90 ns trains and locks at the first
@@ -811,6 +812,7 @@ step are those of the bench, and this guide now gives 3 taps and 380 clocks.
                                              a517c3c)
    wander_return                             Six returns lock 5.55 to 6.67 ms after the return
    ========================================  ===========================================================
+
 
 The counts at the register bus (reads after a clear, a memory reset between a
 clear's write and its arrival, STATUS bit 12) belong to the top-level
