@@ -142,7 +142,7 @@ the phase error of that clock (64 - e, limited to 0 to 127), which lies from
 tap 35 to tap 93 while the error is within 30 taps. The pairs have stood at
 tap 0 since the rate measurement, so this move takes up to 465 pixel clocks
 and is made wherever in the line it falls. No word is on air then, because
-verification has not started and the outputs are on holdover. The move
+verification has not started, as for the moves of the sweep. The move
 brings every pair near its eye for the header search, and the line position
 from before the move is dropped. The search takes the line again once every
 data delay has settled, and from the next follow point the pairs walk to
@@ -239,8 +239,8 @@ A whole bit (67 taps) always reaches 30 taps and ends the lock.
 
 The time from a large step at the pins to the loss of phase lock is the
 receiver's latency plus 30 decisions of the tracker. The step reaches
-``edge_position`` after the gearbox, the byte transfer into the pixel domain
-and the ``sample`` register, about 2.5 pixel clocks. The next decision of the
+``edge_position`` after the gearbox, the byte transfer into the pixel domain,
+the ``sample`` register and its own register, about 2.5 pixel clocks. The next decision of the
 tracker comes 0 to 11 clocks later, because the tracker decides every 12
 clocks (one clock to choose, a move of 5 clocks and 6 clocks to settle). On a
 clean link the locked error lies within one tap of zero, so 29 to 31
