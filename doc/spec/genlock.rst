@@ -240,14 +240,14 @@ A whole bit (67 taps) always reaches 30 taps and ends the lock.
 The time from a large step at the pins to the loss of phase lock is the
 receiver's latency plus 30 decisions of the tracker. The step reaches
 ``edge_position`` after the gearbox, the byte transfer into the pixel domain,
-the ``sample`` register and its own register, about 2.5 pixel clocks. The next decision of the
+the ``sample`` register and its own register, about 3 pixel clocks. The next decision of the
 tracker comes 0 to 11 clocks later, because the tracker decides every 12
 clocks (one clock to choose, a move of 5 clocks and 6 clocks to settle). On a
 clean link the locked error lies within one tap of zero, so 29 to 31
 decisions take the error to 30 taps, 12 clocks apart. The last one reaches
 ``phase_error`` a clock later and genlock's registered magnitude a clock after
 that, and the next filter update, 1 to 4 clocks later, drops phase lock. The
-loss therefore comes 2.5 + 12 x 28 + 3 = 341 to 2.5 + 11 + 12 x 30 + 6 = 380
+loss therefore comes 3 + 12 x 28 + 3 = 342 to 3 + 11 + 12 x 30 + 6 = 380
 pixel clocks after the step (4.6 to 5.1 us). The loop's own pull on the edge
 in that time is about half a tap and leaves the edge ahead of the tracker, so
 it does not change the count.
