@@ -136,6 +136,18 @@ the sweep and the park only keep the counted burst clear. A move across the
 whole delay line (127 taps) then takes 635 pixel clocks, which fits in the
 1,944 clocks outside the burst at 59.94.
 
+One move is made outside these rules, in the clock in which genlock reports
+phase lock. Every data pair's target is then set to the in-step centre less
+the phase error of that clock (64 - e, limited to 0 to 127), which lies from
+tap 35 to tap 93 while the error is within 30 taps. The pairs have stood at
+tap 0 since the rate measurement, so this move takes up to 465 pixel clocks
+and is made wherever in the line it falls. No word is on air then, because
+verification has not started, as for the moves of the sweep. The move
+brings every pair near its eye for the header search, and the line position
+from before the move is dropped. The search takes the line again once every
+data delay has settled, and from the next follow point the pairs walk to
+sweep step 0 less the average.
+
 The largest change of the error at the stated wander (3 ppm peak in a sine of
 3 ms, see "Input link tolerance" in :doc:`../specification`) is 31,200 taps a
 second, which is 0.92 taps a line at 59.94 and 1.11 taps a line at 50. The cap
@@ -156,22 +168,33 @@ carries these items.
    Item                                                  59.94        50           Source
    ====================================================  ===========  ===========  =========
    Change of the error over the age of the average       1.25 taps    1.43 taps    derived
-   Dither and clock-pair jitter left by the average      2 taps       2 taps       assumed
+   Dither and clock-pair jitter left by the average      3 taps       3 taps       measured
    Rounding of the average                               0.5 tap      0.5 tap      design
    Lag of a capped move                                  0            0            derived
    ====================================================  ===========  ===========  =========
 
-The dither figure comes from a bang-bang model of the tracker. With 300 ps of
-jitter spread evenly over 12 taps and a decision every 12 pixel clocks, the
-tap wanders 1.7 taps (one sigma) about the edge with a correlation of about
-six decisions, and the average of the 170 decisions in 2,048 clocks has a
-sigma of 0.44 taps. The 2 taps are four and a half of those and must be
-confirmed by the link unit bench with 300 ps on the clock pair.
+The dither figure is measured. A bang-bang model of the tracker, with 300 ps
+of jitter spread evenly over 12 taps and a decision every 12 pixel clocks,
+gives a tap that wanders 1.7 taps (one sigma) about the edge with a
+correlation of about six decisions, and an average of the 170 decisions in
+2,048 clocks with a sigma of 0.44 taps. The link unit bench, whose link model
+carries the whole eye closure of the receiver budget, measured the line
+average 1.76 to 2.77 taps from the error's true mean in every corner test of
+the tolerance (run record "Link unit bench at the input tolerance", receiver
+of commit f9cbb4b). That is more than the model predicts, because the
+sampler's setup and hold window adds random reads around the edge on which
+the tracker dithers. The item is therefore 3 taps, and the rounding of the
+average is carried on its own row.
 
 Two line averages in a row differ at the tolerance by at most the wander's
 change in one line, twice the dither left in an average and a tap of rounding
-(0.5 tap in each). That is 0.92 + 4 + 1 = 5.9 taps at 59.94 and 1.11 + 4 + 1 =
-6.1 taps at 50, so the jump limit of 8 taps leaves 1.9 taps. The rule is
+(0.5 tap in each). That is 0.92 + 6 + 1 = 7.9 taps at 59.94 and 1.11 + 6 + 1 =
+8.1 taps at 50. The jump limit of 8 taps therefore leaves 0.1 tap at 59.94,
+and at 50 this bound exceeds it by 0.1 tap. The bound adds two extreme
+departures of opposite sign in successive lines, which the link unit bench
+did not produce: none of its 8 runs of ``tolerance_50_3ms`` declared a loss.
+Note that a jump loss at 50 inside the tolerance is not excluded by this
+derivation. The rule is
 checked against the average that the next move would use, and a loss that it
 declares is declared in the move window, before any active word of that line.
 
@@ -182,7 +205,7 @@ T-1789 of a line are at the sampler (260 to 411 at 59.94, 260 to 851 at 50)
 falls between two averages and shows whole in one difference. A step that
 comes inside an average is shared between two differences in proportion to
 the part of the average that follows it. The residual below is the largest
-difference that the link itself adds, 6.1 taps at the tolerance and about 1
+difference that the link itself adds, 8.1 taps at the tolerance and about 1
 tap (the rounding) on a link without wander or jitter.
 
 .. table:: Phase step of a locked input of s taps
@@ -202,9 +225,10 @@ tap (the rounding) on a link without wander or jitter.
    s + residual over 8 taps, shared     Loss at either move window, or        The rest of the step's line
    between two differences of 8 taps    followed with a lag that the line     and three lines (7,680
    or less                              check ends after three bad lines      words)
-   Error reaching 30 taps               Loss of phase lock in that update     The words sampled while the
-                                                                              error ramped to 30 taps,
-                                                                              at most 360 pixel clocks
+   Error reaching 30 taps               Loss of phase lock in that update     The words sampled from the
+                                                                              step until phase lock
+                                                                              drops, at most 380 pixel
+                                                                              clocks
    ===================================  ====================================  ============================
 
 The factor 2.25 allows for the loop drawing back up to a fifth of the step
@@ -212,6 +236,21 @@ The factor 2.25 allows for the loop drawing back up to a fifth of the step
 without wander or jitter a step of up to 7 taps is therefore always followed,
 and a step of more than 20 taps is always a loss by the second move window.
 A whole bit (67 taps) always reaches 30 taps and ends the lock.
+
+The time from a large step at the pins to the loss of phase lock is the
+receiver's latency plus 30 decisions of the tracker. The step reaches
+``edge_position`` after the gearbox, the byte transfer into the pixel domain,
+the ``sample`` register and its own register, about 3 pixel clocks. The next decision of the
+tracker comes 0 to 11 clocks later, because the tracker decides every 12
+clocks (one clock to choose, a move of 5 clocks and 6 clocks to settle). On a
+clean link the locked error lies within one tap of zero, so 29 to 31
+decisions take the error to 30 taps, 12 clocks apart. The last one reaches
+``phase_error`` a clock later and genlock's registered magnitude a clock after
+that, and the next filter update, 1 to 4 clocks later, drops phase lock. The
+loss therefore comes 3 + 12 x 28 + 3 = 342 to 3 + 11 + 12 x 30 + 6 = 380
+pixel clocks after the step (4.6 to 5.1 us). The loop's own pull on the edge
+in that time is about half a tap and leaves the edge ahead of the tracker, so
+it does not change the count.
 
 Lock and loss thresholds
 ------------------------
@@ -502,6 +541,20 @@ longer widens the eye that the sweep sees. Step k (0 to 63) measures relative
 tap 2k, and the data pair's DELAYF is set to 2k minus the average. The
 approach to step 0, each step and the park take one line each: the move is
 made outside the training burst, and the burst of the next line is counted.
+
+The line position by which every step finds its burst comes from the header
+search. It is taken once during the settling time, after the move to the
+in-step centre, and then runs on without resynchronizing until parking ends,
+because words read off the eye during the sweep often pass for an EAV. If
+no header is found in the settling time, the attempt fails at its end. A
+false header, which a pair sampled at the edge of its eye can give, would
+misplace every step of that attempt. Each step would then count words other
+than the burst, which fail unless they happen to hold 250 good transitions of
+the training pattern, so no pair shows an accepted eye, and the attempt fails
+and is retried 4 ms after its sweep started. Verification takes the line
+again from every EAV and needs four good lines, so an attempt that still
+parks from a misplaced line cannot lock. No test plants a false header in
+the settling time.
 A step whose tap would leave 0 to 127 is held at 0 or 127, is not measured
 and is marked unmeasured. Verification starts once every pair has reached
 its parked tap minus the average, and the follower then keeps it there under
@@ -521,16 +574,34 @@ without an eye:
 A clean eye can be a whole bit wide, and it must then end inside the measured
 steps on both sides. Centred at 64 - s / 25 ps with 33.5 taps on either side,
 it has 30.5 taps below it and 28.5 taps above it at an error of zero. During
-a sweep at the tolerance the average reaches 21 taps either way: the wander's
-14.9, the follower's 2 taps of dither and the 4.2 taps left of the pull-in
-transient after the settling time. That leaves 9.5 taps for a pair that
-arrives late and 7.5 taps for one that arrives early, so the usable skew
-between the clock pair and any data pair is -0.18 to +0.18 ns at the
-tolerance. With the link at its nominal frequency and no wander the whole
-range of -0.70 to +0.70 ns of release 1.1 trains. A pair between the two
-limits trains when the sweep meets the error near zero, and otherwise fails
-the attempt and is tried again after 4 ms. A narrower eye can train up to
-half a bit (0.84 ns) either way, and no eye trains beyond that.
+a sweep at the tolerance the average reaches 22.1 taps either way: the
+wander's 14.9, the follower's 3 taps of dither and the 4.2 taps left of the
+pull-in transient after the settling time. That leaves 8.4 taps for a pair
+that arrives late and 6.4 taps for one that arrives early, so the usable skew
+between the clock pair and any data pair is -0.16 to +0.16 ns at the
+tolerance.
+
+A link at its nominal frequency without wander leaves only the pull-in
+transient and the dither. Phase lock admits a transient while it stays
+within 24 taps less the tracker's dither of 6 taps and its step of one tap,
+so at most 17 taps, and the settling time of 1.5 ms leaves 17 x
+exp(-1.5 / 0.73) = 2.2 taps of it. The average then reaches 2.2 + 3 = 5.2
+taps during the sweep, which leaves 25.3 taps for a late pair and 23.3 taps
+for an early one. Such a link trains at the first attempt from -0.58 to
++0.58 ns. This replaces the -0.70 to +0.70 ns of release 1.1, whose data
+taps did not follow the error. A pair at 0.70 ns has the far edge of its eye
+half a tap inside the last step, so an average of -1 or -2 taps near the end
+of the sweep holds that step at tap 127 or leaves it unmeasured.
+
+A clean eye between the first-attempt range and half a bit (0.84 ns) trains
+only when the average is small at the steps that find its far edge.
+Otherwise the run reaches an end of the sweep or an unmeasured step, the
+attempt fails by the rule above, STATUS bit 4 is set, LINK_TRAINING 15:0
+counts it, and the attempt is retried 4 ms after its sweep started, as
+"Lock time" gives. Each retry adds 4 ms, so the lock can come after the
+relock budget. A pair between the stated range at the tolerance and 0.84 ns
+behaves in the same way with the wander on. A narrower eye can train up to
+half a bit either way, and no eye trains beyond that.
 
 Pull range
 ~~~~~~~~~~
@@ -640,30 +711,127 @@ ppm over the steering range, and an RC filter of 16 us. If the tap is not 25
 ps, change ``TAPS_PER_BIT`` in ``link_rx`` and ``genlock`` to the number of
 taps in 1,684 ps. The usable skew in "Data pair training" and the thresholds
 in "Lock and loss thresholds" hold at 25 ps a tap. The follower's dither
-residual of 2 taps rests on a model of the tracker, and a DELAYF is assumed
+residual of 3 taps is measured in the link unit bench against its own model
+of the eye, not on hardware, and a DELAYF is assumed
 to damage at most the words in the delay line while a step is made.
 
 Verification
 ------------
-
-The results below are those of the receiver of release 1.1, before the data
-tap follower, the new thresholds and the link counts. The tests of the
-follower and the tolerance are listed with their pass criteria in the test
-plan of :doc:`../specification`, and have not been run.
 
 ``make link-test`` builds a Verilator testbench of ``link_rx``, ``genlock``,
 ``raster`` and both kinds of ``link_tx``, with a 40-clock delay in place of the
 pixel path. A C++ model serializes the mixer's link bit by bit with skews of
 +120, -210, +330 and -60 ps on the data pairs and 25 ps of sampling jitter,
 models the DELAYF taps, the VCXO with its RC filter, and a right SCLK at its
-own phase, and rebuilds and checks both transmitters' words. The figures below
-come from that run on seed 1 at commit 2e866ea, those of the two imitation
+own phase, and rebuilds and checks both transmitters' words. For the tests of
+the input tolerance the model also carries the eye closure of the receiver
+budget (300 ps of transmitter jitter on every pair, the clock pair included,
+250 ps of intersymbol interference, the sampler's 250 ps window and 100 ps of
+ECLK jitter). DELAYF drift and uneven taps are not modelled. The CI tests run
+in ``make link-test`` and the others in ``make link-test-full``.
+
+Release 1.2
+~~~~~~~~~~~
+
+The figures below come from the run record "Link unit bench at the input
+tolerance", seed 1, with the receiver of commit f9cbb4b and the bench of
+commit 62e5457. The CI targets were run again on commit 8983cb4, where ``make
+link-test`` gave 17 passed and 1 failed (``usable_skew``). The figures of the
+earlier tests that changed come from the run record "Data tap follower and
+link counts" (commit f9cbb4b), and the lock times of ``beyond_pull`` from the
+run record "Genlock return from a steering limit" (commit a517c3c). The failed
+tests have not been run again against the figures that this guide now derives.
+The limits of 2 taps for the line average and of 360 clocks for the 40-tap
+step are those of the bench, and this guide now gives 3 taps and 380 clocks.
+
+.. table:: Unit tests of the input tolerance, release 1.2
+
+   ========================================  ===========================================================
+   Test                                      Result
+   ========================================  ===========================================================
+   link_counts                               Passed in CI on commit 8983cb4
+   counts_slip_and_stops                     A slip of data pair 2 counts exactly 3 line checks and one
+                                             loss. The clock pair stopped at eight places in a line
+                                             (every 275 words) counts one loss and nothing else each
+                                             time. Passed (test commit 62e5457)
+   tolerance_quick                           Mixer at +10 ppm, VCXO centre at -20 ppm, 3 ppm of wander
+                                             at 3 ms: every word exact over 2 x 667,589 words, no loss,
+                                             counts zero, line averages within 1.68 taps of the true
+                                             mean. Passed. The planted follower sign is caught (two
+                                             losses, 3,226 wrong words)
+   eye_without_wander                        The eye closure of the receiver budget without wander:
+                                             passed on every receiver compared
+   tolerance_5994_3ms                        Four corners, 8 runs exact over 5,340,660 words. Over the
+                                             corner tests the line average departs 1.76 to 2.77 taps
+                                             from the true mean, and a departure over the bench's limit
+                                             of 2 taps fails the test. Over this test, tolerance_50_3ms
+                                             and usable_skew_5994, 4 of 32 locks need a second attempt,
+                                             all within 12.03 ms, for a cause not traced, which also
+                                             fails the test
+   tolerance_50_3ms                          8 runs exact over 5,346,000 words. The same limits of the
+                                             line average and of the first attempt apply
+   tolerance_5994_30ms, tolerance_50_30ms    16 runs exact over 35,622,196 words. The same limit of the
+                                             line average applies, and tolerance_5994_30ms failed on it
+                                             (153 s)
+   usable_skew_5994                          Pairs at -0.18 and +0.18 ns, 8 returns at phases of the
+                                             wander: 7 of 8 train at the first attempt, all within 8.22
+                                             ms. A pair at +0.90 ns trains and locks at the first
+                                             attempt. Failed
+   usable_skew_50                            A pair at +0.90 ns trains and locks at the first attempt.
+                                             Failed
+   beyond_wander_5994, beyond_wander_50      6 ppm of wander at 3 ms: passed
+   phase_step_5994, phase_step_50            Steps of 6, 12 and 24 taps as stated. The 40-tap step at
+                                             word 300 drops phase lock 364 clocks after the step at
+                                             59.94 and 374 at 50, and at word 1200 after 356 and 358.
+                                             Failed against the test's limit of 360 clocks, inside the
+                                             380 derived above (not run with that limit)
+   exact_ratio                               A link at 50 against a VCXO at exactly 59.94: one of six
+                                             starts locks only after 34.14 ms, because the exact ratio
+                                             repeats the phase of every EAV against the local word. Half
+                                             a ppm off, every start locks. Failed
+   locked_hop_5994, locked_hop_50            8 ppm of wander drives the locked error past 30 taps: lock
+                                             dropped at -30 taps at both rates, no hop. Passed
+   steering_limit_5994, steering_limit_50    Returns from both steering limits, with and without wander:
+                                             each relocks at its first attempt, 5.68 to 6.96 ms after
+                                             the return. Passed
+   ========================================  ===========================================================
+
+.. table:: Earlier unit tests whose figures changed in release 1.2
+
+   ========================================  ===========================================================
+   Test                                      Result
+   ========================================  ===========================================================
+   lock_and_words                            Lock 7.15 ms after power-on
+   unsupported_from_5994                     Lock at 50 13.19 ms after the mixer changes to 50
+   usable_skew                               Pairs at -0.70 and +0.70 ns, outside the first-attempt
+                                             range of "Data pair training": the first attempt fails and
+                                             the lock comes 12.31 ms after power-on. Failed against the
+                                             test's limit of 12 ms
+   beyond_pull                               The error moves 0 taps across every hop, 29 hops at each
+                                             end. Lock 5.34 and 5.52 ms after the return (commit
+                                             a517c3c)
+   wander_return                             Six returns lock 5.55 to 6.67 ms after the return
+   ========================================  ===========================================================
+
+
+The counts at the register bus (reads after a clear, a memory reset between a
+clear's write and its arrival, STATUS bit 12) belong to the top-level
+testbench and were not run in this bench. The tests of the test plan in
+:doc:`../specification` at the top level have not been run.
+
+Release 1.1
+~~~~~~~~~~~
+
+The results below are those of the receiver of release 1.1, before the data
+tap follower, the new thresholds and the link counts, with the bench's
+sampling jitter of 25 ps alone. They
+come from the run on seed 1 at commit 2e866ea, those of the two imitation
 tests from commit 8faa8e8, that of ``beyond_pull`` from commit a24b3bf, where
 every other test gave the same figures, that of ``wander_return`` from the
 receiver of commit 84ebb18, and those of ``pair_slip`` and ``usable_skew``
 from commit 9dd819b, where every other test gave the same figures again.
 
-.. table:: Unit test results
+.. table:: Unit test results of release 1.1
 
    ================================  ===========================================================
    Test                              Result
