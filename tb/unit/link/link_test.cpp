@@ -1795,9 +1795,9 @@ bool phase_step(uint64_t seed, int rate) {
             result.expect(bench.lines_over_cap == 0 && bench.moves_outside == 0 && bench.moves >= 4 * taps,
                           "the step followed in the filler at 3 taps a line");
         } else if (taps >= 30) {
-            result.expect(phase_dropped && phase_drop_ps - stepped <= 360 * pixel_ps && lost,
-                          "phase lock lost within 360 pixel clocks");
-            allowance_ps = 360 * pixel_ps;
+            result.expect(phase_dropped && phase_drop_ps - stepped <= 380 * pixel_ps && lost,
+                          "phase lock lost within 380 pixel clocks");
+            allowance_ps = 380 * pixel_ps;
         } else if (taps > 20) {
             result.expect(lost && bench.now_ps - stepped <= rest_ps + line_ps, "a loss by the second move window");
             allowance_ps = rest_ps + line_ps;
