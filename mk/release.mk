@@ -176,39 +176,73 @@ release-bitstream: release-seeds
 	@echo "release: wrote $(RELEASE_COMMITTED)/top.bit ($$(stat -c %s $(RELEASE_COMMITTED)/top.bit) bytes)"
 
 # Elaborate the card for Icarus, which cannot read every source file directly.
-# Short fields keep the run from reset to the active lines of the first field after
-# link lock to about 6.2 ms of simulated time, which Icarus takes hours to run, so
-# the release runs it beside the full-length simulations. The scratch stamp is named
+# Short fields keep the run from reset through the first lock, a link pull and the
+# relock to about 9 ms of simulated time, which Icarus takes hours to run, so the
+# release runs it beside the full-length simulations. The scratch stamp is named
 # per process, because the planted runs check it at the same time.
 XCHECK_BUILD := $(RELEASE_BUILD)/xcheck
 XCHECK_SOURCES = $(sort $(wildcard rtl/*.sv))
 XCHECK_ACTIVE_LINES := 4
-XCHECK_BENCH := tb/xcheck/tb_xcheck.sv tb/xcheck/xcheck_link.sv tb/models/vcxo.sv
+# Icarus cannot run the bench's own DELAYF model, which starts a process for every edge
+XCHECK_MODELS := $(filter-out %/EHXPLLL.sv %/DELAYF.sv,$(sort $(wildcard tb/models/ecp5/*.sv))) tb/xcheck/EHXPLLL.v \
+	tb/xcheck/DELAYF.v
+XCHECK_BENCH := tb/xcheck/tb_xcheck.sv tb/xcheck/xcheck_link.sv tb/xcheck/xcheck_memory.sv tb/models/vcxo.sv \
+	tb/models/sdram_part.sv tb/models/sdram_channel.sv tb/models/bridge_chip.sv tb/models/oscillator.sv
 
 $(XCHECK_BUILD)/inputs.sha256: build-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(XCHECK_SOURCES) tb/xcheck/* $(RELEASE_MODELS) tb/models/vcxo.sv; yosys -V; iverilog -V 2>&1 | head -1; \
+	@{ sha256sum $(XCHECK_SOURCES) tb/xcheck/* $(XCHECK_MODELS) $(XCHECK_BENCH); yosys -V; iverilog -V 2>&1 | head -1; \
 		echo "$(XCHECK_ACTIVE_LINES) active lines"; } > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "release: inputs of the four-state run changed"; fi
 
 $(XCHECK_BUILD)/card.v: $(XCHECK_BUILD)/inputs.sha256
 	@echo "release: elaborating $(words $(XCHECK_SOURCES)) files for the four-state run"
-	@XCHECK_FILES="$(XCHECK_SOURCES)" XCHECK_VERILOG=$@ XCHECK_ACTIVE_LINES=$(XCHECK_ACTIVE_LINES) \
-		yosys -q -l $(XCHECK_BUILD)/elaborate.log -c tb/xcheck/elaborate.tcl
+	@XCHECK_FILES="$(XCHECK_SOURCES) tb/xcheck/xcheck_parameters.sv" XCHECK_VERILOG=$@ \
+		XCHECK_ACTIVE_LINES=$(XCHECK_ACTIVE_LINES) yosys -q -l $(XCHECK_BUILD)/elaborate.log -c tb/xcheck/elaborate.tcl
+
+# Clips of two short fields as type:seed:base, loaded through the bridge before the
+# players start, and a fifth clip uploaded while they play. Each file is remade when
+# the encoder's output changes.
+XCHECK_CLIPS := keyshapes:11:1000 bars:12:3000 text:13:5000 noise:14:7000
+XCHECK_UPLOAD := noise:15:a000
+XCHECK_ENCODER := $(abspath $(XCHECK_BUILD))/model/clipenc
+
+$(XCHECK_BUILD)/packets.hex: build-force
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory -s -C model BUILD=$(abspath $(XCHECK_BUILD))/model $(XCHECK_ENCODER)
+	@rm -f $(@D)/clips.hex $(@D)/upload.hex; \
+	for clip in $(XCHECK_CLIPS); do \
+		set -- $$(echo $$clip | tr : ' '); \
+		$(XCHECK_ENCODER) --generate $$1 --seed $$2 --fields 2 --rows $(XCHECK_ACTIVE_LINES) --base 0x$$3 \
+			$$([ -f $(@D)/clips.hex ] && echo --append $(@D)/clips.hex) --out $(@D)/clips.hex \
+			--packets $@.$$$$ | tail -1 || exit 1; \
+	done; \
+	set -- $$(echo $(XCHECK_UPLOAD) | tr : ' '); \
+	$(XCHECK_ENCODER) --generate $$1 --seed $$2 --fields 2 --rows $(XCHECK_ACTIVE_LINES) --base 0x$$3 \
+		--out $(@D)/upload.hex --packets $(@D)/upload_packets.hex.$$$$ | tail -1 || exit 1; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi; \
+	if cmp -s $(@D)/upload_packets.hex.$$$$ $(@D)/upload_packets.hex; then rm $(@D)/upload_packets.hex.$$$$; \
+	else mv $(@D)/upload_packets.hex.$$$$ $(@D)/upload_packets.hex; fi
+
+XCHECK_EMPTY :=
+XCHECK_BASES := $(subst $(XCHECK_EMPTY) $(XCHECK_EMPTY),$(comma),$(strip \
+	$(foreach clip,$(XCHECK_CLIPS) $(XCHECK_UPLOAD),$(word 3,$(subst :, ,$(clip))))))
+XCHECK_HOST := +packets=$(XCHECK_BUILD)/packets.hex +upload=$(XCHECK_BUILD)/upload_packets.hex +clips=$(XCHECK_BASES)
 
 # Compile one copy of the card with the testbench and run it with the given options
 define xcheck_run
 	rm -f $(XCHECK_BUILD)/$(1).log; \
 	iverilog -g2012 -s tb_xcheck -P tb_xcheck.ACTIVE_LINES=$(XCHECK_ACTIVE_LINES) -o $(XCHECK_BUILD)/$(1) \
-		$(XCHECK_BENCH) $(2) $(RELEASE_MODELS) \
+		$(XCHECK_BENCH) $(2) $(XCHECK_MODELS) \
 		&& timeout $(3) vvp -n $(XCHECK_BUILD)/$(1) +pll_lock_cycles=50 $(4) > $(XCHECK_BUILD)/$(1).log 2>&1
 endef
 
-# Run from reset through link lock, training and the first output field
-release-xcheck: $(XCHECK_BUILD)/card.v
-	@echo "release: four-state run of the card through link lock, training and the first field"
+# Run from reset through link lock, the first field, a link pull, holdover and the relock,
+# with the players playing and host packets throughout
+release-xcheck: $(XCHECK_BUILD)/card.v $(XCHECK_BUILD)/packets.hex
+	@echo "release: four-state run of the card through link lock, a link pull and the relock, players playing"
 	@start=$$(date +%s); \
-	$(call xcheck_run,tb,$<,14400) & run=$$!; \
+	$(call xcheck_run,tb,$<,10800,$(XCHECK_HOST)) & run=$$!; \
 	while kill -0 $$run 2> /dev/null; do \
 		sleep 60; grep '^tb_xcheck' $(XCHECK_BUILD)/tb.log 2> /dev/null | tail -1; \
 	done; \

@@ -9,7 +9,7 @@ set active_lines $::env(XCHECK_ACTIVE_LINES)
 puts "elaborate: reading [llength $files] source files, $active_lines active lines"
 read_verilog -lib +/ecp5/cells_sim.v
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
-read_slang --top top -G ACTIVE_LINES=$active_lines --empty-blackboxes --allow-use-before-declare -v $cells {*}$files
+read_slang --top top --top xcheck_parameters -G ACTIVE_LINES=$active_lines --empty-blackboxes --allow-use-before-declare -v $cells {*}$files
 
 # Turn processes into registers and multiplexers, with no optimization
 hierarchy -top top

@@ -7,6 +7,7 @@ module xcheck_link #(
     parameter real OFFSET_PPM = 7.0
 ) (
     input  logic       rate,
+    input  logic       connected,
     output logic       clock_pair,
     output logic [3:0] data_pairs,
     output int         current_line
@@ -76,14 +77,18 @@ module xcheck_link #(
         return with_parity(32'(luma) | (32'(chroma) << 10) | (32'(key) << 20));
     endfunction
 
+    // Hold every pair low while the cable is pulled. The timeline runs on, so the link
+    // returns at whatever point of its line it has reached.
+    logic [4:0] pins;
+    assign {clock_pair, data_pairs} = connected ? pins : 5'b00000;
+
     // Send the words, each pair changing only when its bit changes
     initial begin
         real edge_time, period, at;
         int line_clocks, sav;
         logic [31:0] word;
-        logic [4:0] pins, value;
+        logic [4:0] value;
         pins = '0;
-        {clock_pair, data_pairs} = '0;
         current_line = 1;
         edge_time = 1000.0;
         forever begin
@@ -101,7 +106,6 @@ module xcheck_link #(
                         at = edge_time + bit_index * period / 8.0;
                         if (at > $realtime) #(at - $realtime);
                         pins = value;
-                        {clock_pair, data_pairs} = pins;
                     end
                 end
                 edge_time = edge_time + period;
