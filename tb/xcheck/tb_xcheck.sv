@@ -501,11 +501,13 @@ module tb_xcheck;
     string through;
     int progress_us = 500;
     int pull_lines = 10;
+    int skip_lines = 7;
     initial begin
         void'($value$plusargs("settle_ns=%d", settle_ns));
         void'($value$plusargs("run_ns=%d", run_ns));
         void'($value$plusargs("progress_us=%d", progress_us));
         void'($value$plusargs("pull_lines=%d", pull_lines));
+        void'($value$plusargs("skip_lines=%d", skip_lines));
         through = "pull";
         void'($value$plusargs("through=%s", through));
         $display("tb_xcheck: %0d active lines, checking through %s", ACTIVE_LINES,
@@ -551,7 +553,9 @@ module tb_xcheck;
                     // Pull the link, hold over, then return it and wait for the relock
                     stage = 2;
                     link_connected = 1'b0;
-                    $display("tb_xcheck: link pulled at %0d us", $time / 1000000);
+                    mixer.skip_lines = skip_lines;
+                    $display("tb_xcheck: link pulled at %0d us, the mixer moves its timeline by %0d lines",
+                             $time / 1000000, skip_lines);
                     $fflush;
                     wait (holdover_seen && card.\core.rx_locked  === 1'b0);
                     #(longint'(LINE_PS) * pull_lines);

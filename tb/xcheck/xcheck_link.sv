@@ -77,6 +77,10 @@ module xcheck_link #(
         return with_parity(32'(luma) | (32'(chroma) << 10) | (32'(key) << 20));
     endfunction
 
+    // Lines to skip at the next line end, set by the testbench, so that a returning link
+    // carries other line numbers than the held raster expects and the card must re-phase
+    int skip_lines = 0;
+
     // Hold every pair low while the cable is pulled. The timeline runs on, so the link
     // returns at whatever point of its line it has reached.
     logic [4:0] pins;
@@ -111,7 +115,8 @@ module xcheck_link #(
                 edge_time = edge_time + period;
             end
             previous_crc = line_crc;
-            current_line = current_line % FRAME_LINES + 1;
+            current_line = (current_line + skip_lines) % FRAME_LINES + 1;
+            skip_lines = 0;
         end
     end
 
