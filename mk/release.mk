@@ -177,7 +177,7 @@ release-bitstream: release-seeds
 
 # Elaborate the card for Icarus, which cannot read every source file directly.
 # Short fields keep the run from reset through the first lock, a link pull and the
-# relock to about 9 ms of simulated time, which Icarus takes hours to run, so the
+# relock to about 10.7 ms of simulated time, which Icarus takes hours to run, so the
 # release runs it beside the full-length simulations. The scratch stamp is named
 # per process, because the planted runs check it at the same time.
 XCHECK_BUILD := $(RELEASE_BUILD)/xcheck
