@@ -8,7 +8,7 @@ RELEASE_NETLIST := $(TOP_BUILD)/top.json
 RELEASE_PNR := $(RELEASE_BUILD)/pnr
 RELEASE_COMMITTED := $(RELEASE_PNR)/seed$(RELEASE_SEED)
 ECP5_SHARE := $(shell yosys-config --datdir)/ecp5
-RELEASE_MODELS := $(filter-out %/EHXPLLL.sv,$(sort $(wildcard tb/models/ecp5/*.sv))) tb/xcheck/EHXPLLL.v
+RELEASE_MODELS := $(filter-out %/EHXPLLL.sv %/DELAYF.sv,$(sort $(wildcard tb/models/ecp5/*.sv))) tb/xcheck/EHXPLLL.v tb/xcheck/DELAYF.v
 NETLIST_MODELS := $(filter-out %/BB.sv,$(RELEASE_MODELS))
 
 .PHONY: release release-timing release-seeds release-summary release-crossings release-checks \
