@@ -7,6 +7,44 @@ and routed the whole card on seeds 1 to 4 side by side with
 `scripts/release/run_seeds.sh` (nextpnr-ecp5 0.11.1, `--placer static`,
 `scripts/floorplan.py`) and judged it with `scripts/release/timing_summary.py`.
 
+## Run U5: the receiver of release 1.2 on commit fe09bfd
+
+`make release-summary` in a fresh clone of commit fe09bfd with an empty
+build folder, started at 22:58 UTC beside testbench jobs (load average 7 to
+14). The RTL adds to run U4 the receiver of release 1.2 (data tap follower,
+sweep relative to the line average, settling time, link counts and STATUS bit
+12, genlock integral clamped at the steering limits, VERSION 0x00010002) and
+the scheduler's least-slack fix after a raster jump. Synthesis gave 52,779 of
+83,640 logic cells (63%, 1,720 more than run U4, nearly all in `link_rx`),
+33,283 flip-flops placed, 81 DP16KD and 24 MULT18X18D.
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: bridge_clk_global  100.00        128.73  138.62  156.49  148.15
+timing_summary: decode_clk         90.00         100.90  97.57   106.36  106.43
+timing_summary: left_sclk          148.50        224.72  247.34  225.07  247.46
+timing_summary: memory_clk         125.00        142.63  128.72  136.05  134.63
+timing_summary: pixel_clk          74.25         83.17   95.97   99.83   91.88
+timing_summary: right_sclk         148.50        221.53  204.16  193.54  198.65
+timing_summary: Hold violations                  0       0       0       0
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+```
+
+| Seed | Place and route (s) | Router1 (s) |
+|---|---|---|
+| 1 | 718 | 251 |
+| 2 | 809 | 253 |
+| 3 | 777 | 250 |
+| 4 | 730 | 253 |
+
+Every clock is met with no hold violation on all four seeds. The pixel
+clock's worst seed is 83.17 MHz (12% above 74.25, against 85.68 MHz in run
+U4), and the memory clock's 128.72 MHz (3.0% above 125). The crossing check,
+the reset release and the pin and I/O checks were not part of this run; the
+run that follows the bridge synchronizer change takes them.
+
+![Placement of seed 1](update_image_fe09bfd_seed1.png)
+
 ## Run U4: the training rule of link_rx on top of run U3
 
 `make release-timing` in a fresh clone of commit 6277aac with branch
