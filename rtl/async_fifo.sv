@@ -3,7 +3,8 @@
 module async_fifo #(
     parameter int WIDTH = 18,
     parameter int ADDRESS_WIDTH = 10,
-    parameter bit REGISTER_POP_POINTER = 1'b0
+    parameter bit REGISTER_POP_POINTER = 1'b0,
+    parameter bit EXTERNAL_FLUSH = 1'b0
 ) (
     input  logic                     write_clk,
     input  logic                     write_reset,
@@ -24,34 +25,43 @@ module async_fifo #(
 
   // Flush both sides when either is reset. Each side's flush is asserted at
   // once by either reset and released on its own clock.
-  logic       either_reset;
-  logic [1:0] write_flush_sync;
-  logic [1:0] read_flush_sync;
-  logic       write_flush;
-  logic       read_flush;
+  logic write_flush;
+  logic read_flush;
 
-  assign either_reset = write_reset | read_reset;
+  // Take each side's flush as given when the caller synchronizes both resets
+  // on each side itself. The OR of the two resets below would otherwise carry
+  // the far domain's reset through a LUT into this side's flush registers.
+  if (EXTERNAL_FLUSH) begin : external_flush
+    assign write_flush = write_reset;
+    assign read_flush = read_reset;
+  end else begin : local_flush
+    logic       either_reset;
+    logic [1:0] write_flush_sync;
+    logic [1:0] read_flush_sync;
 
-  // Keep each FIFO's own flush registers. FIFOs on the same clocks and resets
-  // would otherwise share one pair, routed to all of them across the die.
-  (* keep *)
-  always_ff @(posedge write_clk or posedge either_reset) begin
-    if (either_reset)
-      write_flush_sync <= 2'b11;
-    else
-      write_flush_sync <= {write_flush_sync[0], 1'b0};
+    assign either_reset = write_reset | read_reset;
+
+    // Keep each FIFO's own flush registers. FIFOs on the same clocks and resets
+    // would otherwise share one pair, routed to all of them across the die.
+    (* keep *)
+    always_ff @(posedge write_clk or posedge either_reset) begin
+      if (either_reset)
+        write_flush_sync <= 2'b11;
+      else
+        write_flush_sync <= {write_flush_sync[0], 1'b0};
+    end
+
+    (* keep *)
+    always_ff @(posedge read_clk or posedge either_reset) begin
+      if (either_reset)
+        read_flush_sync <= 2'b11;
+      else
+        read_flush_sync <= {read_flush_sync[0], 1'b0};
+    end
+
+    assign write_flush = write_flush_sync[1];
+    assign read_flush = read_flush_sync[1];
   end
-
-  (* keep *)
-  always_ff @(posedge read_clk or posedge either_reset) begin
-    if (either_reset)
-      read_flush_sync <= 2'b11;
-    else
-      read_flush_sync <= {read_flush_sync[0], 1'b0};
-  end
-
-  assign write_flush = write_flush_sync[1];
-  assign read_flush = read_flush_sync[1];
 
   function automatic logic [ADDRESS_WIDTH:0] to_gray(logic [ADDRESS_WIDTH:0] value);
     return value ^ (value >> 1);

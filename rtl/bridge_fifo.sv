@@ -43,13 +43,17 @@ module bridge_fifo #(
     assign bridge_reset_n = 1'b1;
 
     // Flush both sides when either side is reset
-    logic crossing_reset;
-    assign crossing_reset = reset_bridge | reset_memory;
+    // Each side has its own synchronizer, set at once by either reset and
+    // released on its own clock, and everything on that side, the two FIFOs
+    // included, is reset from its last stage. The far domain's reset then
+    // reaches only these four flops through the OR, never the wide flush nets.
+    logic crossing_request;
+    assign crossing_request = reset_bridge | reset_memory;
 
     logic [1:0] bridge_flush_chain;
     logic       bridge_flush;
-    always_ff @(posedge clk_bridge or posedge crossing_reset) begin
-        if (crossing_reset)
+    always_ff @(posedge clk_bridge or posedge crossing_request) begin
+        if (crossing_request)
             bridge_flush_chain <= 2'b11;
         else
             bridge_flush_chain <= {bridge_flush_chain[0], 1'b0};
@@ -57,11 +61,15 @@ module bridge_fifo #(
     assign bridge_flush = bridge_flush_chain[1];
 
     logic memory_flush_seed;
-    always_ff @(posedge clk_memory or posedge crossing_reset) begin
-        if (crossing_reset)
+    logic memory_flush;
+    always_ff @(posedge clk_memory or posedge crossing_request) begin
+        if (crossing_request) begin
             memory_flush_seed <= 1'b1;
-        else
+            memory_flush      <= 1'b1;
+        end else begin
             memory_flush_seed <= 1'b0;
+            memory_flush      <= memory_flush_seed;
+        end
     end
 
     // Tell the memory side with a synchronous level that outlasts the FIFO flush
@@ -113,16 +121,17 @@ module bridge_fifo #(
 
     async_fifo #(
         .WIDTH(20),
-        .ADDRESS_WIDTH(RX_DEPTH_LOG2)
+        .ADDRESS_WIDTH(RX_DEPTH_LOG2),
+        .EXTERNAL_FLUSH(1'b1)
     ) receive_fifo (
         .write_clk   (clk_bridge),
-        .write_reset (reset_bridge),
+        .write_reset (bridge_flush),
         .write_valid (rx_write),
         .write_ready (rx_write_ready),
         .write_data  (rx_write_data),
         .write_level (rx_level),
         .read_clk    (clk_memory),
-        .read_reset  (reset_memory),
+        .read_reset  (memory_flush),
         .read_valid  (rx_fifo_valid),
         .read_data   (rx_fifo_data),
         .read_pop    (rx_fifo_pop),
@@ -134,8 +143,8 @@ module bridge_fifo #(
     // decoder, which on the card lies about 50 columns away. Each stage has a
     // skid register, so the ready that crosses that distance is a flop and
     // the decoder's ready reaches only the second stage. Every stage is
-    // cleared at once by either reset, and the FIFO's read side stays empty
-    // while it is flushed, so the reset release is safe on the memory clock.
+    // cleared at once by either reset and released with the FIFO's read side
+    // on the memory clock.
     logic        skid_valid;
     logic [19:0] skid_data;
     logic        staged_valid;
@@ -153,8 +162,8 @@ module bridge_fifo #(
     assign output_free = !rx_valid || rx_ready;
 
     // Hold the popped word beside the block RAMs
-    always_ff @(posedge clk_memory or posedge crossing_reset) begin
-        if (crossing_reset) begin
+    always_ff @(posedge clk_memory or posedge memory_flush) begin
+        if (memory_flush) begin
             staged_valid <= 1'b0;
             skid_valid   <= 1'b0;
         end else if (staged_free) begin
@@ -196,8 +205,8 @@ module bridge_fifo #(
     assign staged_word[26]   = staged_data[15:9] == 7'h00;
 
     // Hand the word to the decoder
-    always_ff @(posedge clk_memory or posedge crossing_reset) begin
-        if (crossing_reset) begin
+    always_ff @(posedge clk_memory or posedge memory_flush) begin
+        if (memory_flush) begin
             rx_valid    <= 1'b0;
             spare_valid <= 1'b0;
         end else if (output_free) begin
@@ -262,16 +271,17 @@ module bridge_fifo #(
 
     async_fifo #(
         .WIDTH(16),
-        .ADDRESS_WIDTH(TX_DEPTH_LOG2)
+        .ADDRESS_WIDTH(TX_DEPTH_LOG2),
+        .EXTERNAL_FLUSH(1'b1)
     ) answer_fifo (
         .write_clk   (clk_memory),
-        .write_reset (reset_memory),
+        .write_reset (memory_flush),
         .write_valid (answer_valid),
         .write_ready (answer_fifo_ready),
         .write_data  (answer_data),
         .write_level (tx_write_level_unused),
         .read_clk    (clk_bridge),
-        .read_reset  (reset_bridge),
+        .read_reset  (bridge_flush),
         .read_valid  (tx_word_valid),
         .read_data   (tx_word),
         .read_pop    (tx_pop),
