@@ -74,39 +74,67 @@ release-crossings: release-seeds
 	@set -o pipefail; scripts/release/check_crossings_seeds.sh $(RELEASE_PNR) constraints/crossings.tsv \
 		$(RELEASE_SEED) $(filter-out $(RELEASE_SEED),$(RELEASE_SEEDS)) | tee $(RELEASE_PNR)/crossings.log
 
-# Plant an unsynchronized pixel-to-memory path in a copy of the card, route it on
-# the committed seed and expect the crossing check to name it. The copy's status
-# word skips its holding register, so its capture flops take the pixel-domain
-# status straight on the memory clock.
+# Plant crossing faults in copies of the card, route each on the committed seed and
+# expect the crossing check to name it. In status_skip the memory-side status register
+# takes the pixel-domain status straight on the memory clock. In reset_bypass the
+# registered decode reset request reaches the decode domain beside its synchronizer,
+# through a LUT whose launch clock nextpnr may report as the decode clock. In
+# holding_load a new memory-domain load takes the status holding register.
 CROSSING_FAULT_BUILD := $(RELEASE_BUILD)/crossing_fault
-CROSSING_FAULT_RTL := $(filter-out rtl/register_bus.sv,$(sort $(wildcard rtl/*.sv))) \
-	$(CROSSING_FAULT_BUILD)/register_bus.sv
-CROSSING_FAULT_SEED := $(CROSSING_FAULT_BUILD)/seed$(RELEASE_SEED)
+CROSSING_PLANTS := status_skip reset_bypass holding_load
 
-$(CROSSING_FAULT_BUILD)/register_bus.sv: rtl/register_bus.sv
-	@mkdir -p $(@D)
-	@sed 's/status_memory <= status_holding;/status_memory <= status_vector;/' $< > $@
-	@! cmp -s $< $@ || { echo "release: FAIL crossing fault not planted"; rm $@; exit 1; }
+status_skip_FILE := rtl/register_bus.sv
+status_skip_EDIT := -e 's/status_memory <= status_holding;/status_memory <= status_vector;/'
+status_skip_EXPECT := FAIL unlisted crossing pixel_clk -> memory_clk
 
-$(CROSSING_FAULT_BUILD)/synth.sha256: build-force $(CROSSING_FAULT_BUILD)/register_bus.sv
-	$(call build_stamp,$(CROSSING_FAULT_RTL) scripts/synth.tcl,crossing fault)
+reset_bypass_FILE := rtl/clock_reset.sv
+reset_bypass_EDIT := -e 's/\.sync_reset(decode_reset)/.sync_reset(decode_sync_reset)/' \
+	-e 's/^    logic board_reset;/&\n    logic decode_sync_reset;\n    assign decode_reset = decode_sync_reset | request_q[2];/'
+reset_bypass_EXPECT := FAIL unlisted crossing memory_clk -> decode_clk
 
-$(CROSSING_FAULT_BUILD)/top.json: $(CROSSING_FAULT_BUILD)/synth.sha256
-	@echo "release: synthesizing the card with the planted crossing"
-	@SYNTH_TOP=top SYNTH_JSON=$@ SYNTH_FILES="$(CROSSING_FAULT_RTL)" \
-		yosys -q -l $(CROSSING_FAULT_BUILD)/synth.log -c scripts/synth.tcl
+holding_load_FILE := rtl/register_bus.sv
+holding_load_EDIT := -e 's/assign seen_holdover       = status_holdover;/assign seen_holdover       = status_holding[3];/'
+holding_load_EXPECT := FAIL unlisted crossing pixel_clk -> memory_clk
 
-release-crossings-bad: $(CROSSING_FAULT_BUILD)/top.json
-	@scripts/release/run_seeds.sh $< $(CROSSING_FAULT_BUILD) $(RELEASE_SEED)
-	@test -s $(CROSSING_FAULT_SEED)/report.json \
-		|| { echo "release: FAIL the planted copy left no routed report"; exit 1; }
-	@scripts/release/check_crossings_seeds.sh $(CROSSING_FAULT_BUILD) constraints/crossings.tsv $(RELEASE_SEED) \
-		> $(CROSSING_FAULT_BUILD)/crossings.log 2>&1; status=$$?; \
-	grep -E 'FAIL|PASS' $(CROSSING_FAULT_SEED)/crossings.log | sed 's/^/release:   /'; \
-	if [ $$status -eq 0 ]; then echo "release: FAIL the crossing check passed the planted path"; exit 1; fi
-	@grep -q 'FAIL unlisted crossing pixel_clk -> memory_clk' $(CROSSING_FAULT_SEED)/crossings.log \
-		|| { echo "release: FAIL the planted path was not reported as an unlisted pixel-to-memory crossing"; exit 1; }
-	@echo "release: caught: $$(grep -m1 'unlisted crossing pixel_clk -> memory_clk' $(CROSSING_FAULT_SEED)/crossings.log)"
+define crossing_plant
+$(CROSSING_FAULT_BUILD)/$(1)/$(notdir $($(1)_FILE)): $($(1)_FILE)
+	@mkdir -p $$(@D)
+	@sed $($(1)_EDIT) $$< > $$@
+	@! cmp -s $$< $$@ || { echo "release: FAIL crossing fault $(1) not planted"; rm $$@; exit 1; }
+
+$(CROSSING_FAULT_BUILD)/$(1)/synth.sha256: build-force $(CROSSING_FAULT_BUILD)/$(1)/$(notdir $($(1)_FILE))
+	$$(call build_stamp,$$(filter-out $($(1)_FILE),$$(sort $$(wildcard rtl/*.sv))) \
+		$(CROSSING_FAULT_BUILD)/$(1)/$(notdir $($(1)_FILE)) scripts/synth.tcl,crossing fault $(1))
+
+$(CROSSING_FAULT_BUILD)/$(1)/top.json: $(CROSSING_FAULT_BUILD)/$(1)/synth.sha256
+	@echo "release: synthesizing the card with crossing fault $(1)"
+	@SYNTH_TOP=top SYNTH_JSON=$$@ \
+		SYNTH_FILES="$$(filter-out $($(1)_FILE),$$(sort $$(wildcard rtl/*.sv))) $(CROSSING_FAULT_BUILD)/$(1)/$(notdir $($(1)_FILE))" \
+		yosys -q -l $(CROSSING_FAULT_BUILD)/$(1)/synth.log -c scripts/synth.tcl
+
+crossing-fault-$(1): $(CROSSING_FAULT_BUILD)/$(1)/top.json
+	@scripts/release/run_seeds.sh $$< $(CROSSING_FAULT_BUILD)/$(1) $(RELEASE_SEED)
+	@test -s $(CROSSING_FAULT_BUILD)/$(1)/seed$(RELEASE_SEED)/report.json \
+		|| { echo "release: FAIL the copy with crossing fault $(1) left no routed report"; exit 1; }
+	@scripts/release/check_crossings_seeds.sh $(CROSSING_FAULT_BUILD)/$(1) constraints/crossings.tsv $(RELEASE_SEED) \
+		> $(CROSSING_FAULT_BUILD)/$(1)/crossings.log 2>&1; status=$$$$?; \
+	grep -E 'FAIL|PASS' $(CROSSING_FAULT_BUILD)/$(1)/seed$(RELEASE_SEED)/crossings.log | sed 's/^/release:   /'; \
+	if [ $$$$status -eq 0 ]; then echo "release: FAIL the crossing check passed crossing fault $(1)"; exit 1; fi
+	@grep -q '$($(1)_EXPECT)' $(CROSSING_FAULT_BUILD)/$(1)/seed$(RELEASE_SEED)/crossings.log \
+		|| { echo "release: FAIL crossing fault $(1) was not reported as: $($(1)_EXPECT)"; exit 1; }
+	@echo "release: caught $(1): $$$$(grep -m1 '$($(1)_EXPECT)' $(CROSSING_FAULT_BUILD)/$(1)/seed$(RELEASE_SEED)/crossings.log)"
+endef
+
+$(foreach plant,$(CROSSING_PLANTS),$(eval $(call crossing_plant,$(plant))))
+.PHONY: $(addprefix crossing-fault-,$(CROSSING_PLANTS))
+
+# Run every crossing fault, each to its end, and fail if any was not caught
+release-crossings-bad:
+	@failed=""; for plant in $(CROSSING_PLANTS); do \
+		echo "release: crossing fault $$plant"; \
+		$(MAKE) --no-print-directory crossing-fault-$$plant || failed="$$failed $$plant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL crossing faults not caught:$$failed"; exit 1; fi
 
 # Bound the release of the pixel reset on every seed. The net runs on a global
 # line, which nextpnr times as zero delay, so the routed pips are read instead.
