@@ -46,7 +46,7 @@ for seed in "$@"; do
         continue
     fi
     python3 scripts/check_crossings.py "$directory/report.json" "$crossings" \
-        --clock-arrival "$directory/clock_arrival.json" > "$directory/crossings.log" 2>&1
+        --clock-arrival "$directory/clock_arrival.json" --netlist "$directory/routed.json" > "$directory/crossings.log" 2>&1
     status=$?
     grep -E 'FAIL|PASS' "$directory/crossings.log" | sed "s/^check_crossings: /crossings: seed $seed /"
     checked="$checked $seed"

@@ -61,6 +61,27 @@ def coverage(case, hits):
     return subprocess.run(command, capture_output=True, text=True).returncode
 
 
+def write_netlist(path, cells):
+    """Write a routed netlist of flip-flops and LUTs, each given as (type, clock, inputs, src)."""
+    bits = {name: index + 10 for index, name in enumerate(cells)}
+    clocks = {clock: index + 1000 for index, clock in enumerate(sorted({cell[1] for cell in cells.values() if cell[1]}))}
+    module = {"cells": {}, "netnames": {clock: {"bits": [bit]} for clock, bit in clocks.items()}}
+    for name, (kind, clock, inputs, src) in cells.items():
+        output = "Q" if kind == "TRELLIS_FF" else "F"
+        connections = {output: [bits[name]]}
+        directions = {output: "output"}
+        if clock:
+            connections["CLK"] = [clocks[clock]]
+            directions["CLK"] = "input"
+        for port, driver in zip("ABCD" if kind == "TRELLIS_COMB" else ["M"], inputs):
+            connections[port] = [bits[driver]] if driver in bits else []
+            directions[port] = "input"
+        module["cells"][name] = {"type": kind, "parameters": {}, "attributes": {"src": src},
+                                 "port_directions": directions, "connections": connections}
+    with open(path, "w") as handle:
+        json.dump({"modules": {"top": module}}, handle)
+
+
 def crossings(case, sclk_arrival=None, toggle_delay=1.0, arrival=True):
     """Run the crossing check on a made-up fixed-phase transfer and return its exit status."""
     base = os.path.join(WORK, case)
@@ -78,14 +99,17 @@ def crossings(case, sclk_arrival=None, toggle_delay=1.0, arrival=True):
         clocks["left_sclk"] = {"cells": {"sampler": sclk_arrival}}
     with open(os.path.join(base, "arrival.json"), "w") as handle:
         json.dump({"clocks": clocks}, handle)
+    write_netlist(os.path.join(base, "routed.json"), {"toggle": ("TRELLIS_FF", "pixel_clk", [], ""),
+                                                      "sampler": ("TRELLIS_FF", "left_sclk", ["toggle"], "")})
     command = [sys.executable, os.path.join(ROOT, "scripts/check_crossings.py"),
-               os.path.join(base, "report.json"), os.path.join(base, "crossings.tsv")]
+               os.path.join(base, "report.json"), os.path.join(base, "crossings.tsv"),
+               "--netlist", os.path.join(base, "routed.json")]
     if arrival:
         command += ["--clock-arrival", os.path.join(base, "arrival.json")]
     return subprocess.run(command, capture_output=True, text=True).returncode
 
 
-def crossing_list(case, catch_all=False, unlisted=False, committed=False):
+def crossing_list(case, catch_all=False, unlisted=False, committed=False, request=None, new_load=False):
     """Run the crossing check on the committed list or a made-up one and return its exit status."""
     base = os.path.join(WORK, case)
     os.makedirs(base, exist_ok=True)
@@ -94,20 +118,54 @@ def crossing_list(case, catch_all=False, unlisted=False, committed=False):
         command = [sys.executable, os.path.join(ROOT, "scripts/check_crossings.py"), "--list-only", listed]
         return subprocess.run(command, capture_output=True, text=True).returncode
     path = os.path.join(base, "crossings.tsv")
+    with open(os.path.join(base, "capture.sv"), "w") as handle:
+        handle.write("always_ff @(posedge clk_memory)\n    status_memory <= status_holding;\n")
     with open(path, "w") as handle:
-        handle.write("source\tdestination\tcell\tkind\tbound\tminimum\n")
-        handle.write("pixel_clk\tmemory_clk\tcore\\.deadlines\\.line_meta\tgray pointer\tperiod\t-\n")
+        handle.write("source\tdestination\tlaunch\tcell\tkind\tbound\tminimum\n")
+        handle.write("pixel_clk\tmemory_clk\t-\tcore\\.deadlines\\.line_meta\tgray pointer\tperiod\t-\n")
         if catch_all:
-            handle.write("pixel_clk\tmemory_clk\t^(?!core\\.video\\.settings_holding)core\\.\tholding register\tperiod\t-\n")
-    endpoints = [("core.deadlines.line_meta_TRELLIS_FF_Q", 1.4)]
+            handle.write("pixel_clk\tmemory_clk\t-\t^(?!core\\.video\\.settings_holding)core\\.\tholding register\tperiod\t-\n")
+        if request == "listed":
+            handle.write("memory_clk\tdecode_clk\tclocks\\.decode_sync\\.async_reset\tclocks\\.decode_sync\\.chain"
+                         "\treset\tperiod\t-\n")
+        if new_load:
+            handle.write("pixel_clk\tmemory_clk\tcore\\.registers\\.status_holding"
+                         "\tblock:capture.sv:status_memory <= status_holding;\tholding register\tperiod\t-\n")
+    capture = os.path.join(base, "capture.sv") + ":1.1"
+    cells = {"core.timing.line_gray": ("TRELLIS_FF", "pixel_clk", [], ""),
+             "core.deadlines.line_meta_TRELLIS_FF_Q": ("TRELLIS_FF", "memory_clk", ["core.timing.line_gray"], "")}
+    endpoints = [("core.timing.line_gray", "core.deadlines.line_meta_TRELLIS_FF_Q", "M", "pixel_clk", 1.4)]
     if unlisted:
-        endpoints.append(("core.registers.status_memory_TRELLIS_FF_Q", 1.9))
-    nets = [{"driver": "core.timing.line_gray", "event": "posedge $glbnet$pixel_clk", "net": "line", "port": "Q",
-             "endpoints": [{"cell": cell, "port": "M", "event": "posedge $glbnet$memory_clk", "delay": [delay, delay]}]}
-            for cell, delay in endpoints]
+        cells["core.registers.status_memory_TRELLIS_FF_Q"] = ("TRELLIS_FF", "memory_clk", ["core.timing.line_gray"], "")
+        endpoints.append(("core.timing.line_gray", "core.registers.status_memory_TRELLIS_FF_Q", "M", "pixel_clk", 1.9))
+
+    # A reset request from the memory domain passes a LUT beside the PLL lock, which nextpnr reports as asynchronous
+    if request:
+        cells["clocks.request_q"] = ("TRELLIS_FF", "memory_clk", [], "")
+        cells["system_pll"] = ("EHXPLLL", None, [], "")
+        cells["clocks.decode_sync.async_reset_LUT4_Z"] = ("TRELLIS_COMB", None, ["clocks.request_q", "system_pll"], "")
+        cells["clocks.decode_sync.chain_TRELLIS_FF_Q"] = ("TRELLIS_FF", "decode_clk", [], "")
+        endpoints.append(("clocks.decode_sync.async_reset_LUT4_Z", "clocks.decode_sync.chain_TRELLIS_FF_Q", "LSR",
+                          None, 3.2))
+
+    # The holding register feeds its capture block and one register outside it
+    if new_load:
+        cells["core.registers.status_holding_TRELLIS_FF_Q"] = ("TRELLIS_FF", "pixel_clk", [], "")
+        cells["led_TRELLIS_FF_Q"] = ("TRELLIS_FF", "memory_clk", ["core.registers.status_holding_TRELLIS_FF_Q"], capture)
+        cells["core.leds.holdover_TRELLIS_FF_Q"] = ("TRELLIS_FF", "memory_clk",
+                                                    ["core.registers.status_holding_TRELLIS_FF_Q"], "rtl/status_leds.sv:40.5")
+        for cell, delay in (("led_TRELLIS_FF_Q", 1.2), ("core.leds.holdover_TRELLIS_FF_Q", 1.6)):
+            endpoints.append(("core.registers.status_holding_TRELLIS_FF_Q", cell, "M", "pixel_clk", delay))
+    write_netlist(os.path.join(base, "routed.json"), cells)
+    nets = [{"driver": driver, "event": f"posedge $glbnet${launch}" if launch else "<async>", "net": driver,
+             "port": "Q" if cells[driver][0] == "TRELLIS_FF" else "F",
+             "endpoints": [{"cell": cell, "port": port, "event": f"posedge $glbnet${cells[cell][1]}",
+                            "delay": [delay, delay]}]}
+            for driver, cell, port, launch, delay in endpoints]
     with open(os.path.join(base, "report.json"), "w") as handle:
         json.dump({"detailed_net_timings": nets}, handle)
-    command = [sys.executable, os.path.join(ROOT, "scripts/check_crossings.py"), os.path.join(base, "report.json"), path]
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_crossings.py"), os.path.join(base, "report.json"), path,
+               "--netlist", os.path.join(base, "routed.json")]
     return subprocess.run(command, capture_output=True, text=True).returncode
 
 
@@ -140,6 +198,11 @@ def main():
         ("pixel-to-memory endpoint that its row names", crossing_list("crossing named"), 0),
         ("crossing list with a catch-all pixel-to-memory row", crossing_list("crossing catch-all", catch_all=True), 1),
         ("pixel-to-memory endpoint that no row names", crossing_list("crossing unlisted", unlisted=True), 1),
+        ("reset request through a LUT that nextpnr reports as asynchronous, no row",
+         crossing_list("crossing request", request="unlisted"), 1),
+        ("reset request through a LUT that nextpnr reports as asynchronous, with its row",
+         crossing_list("crossing request listed", request="listed"), 0),
+        ("new load of a holding register outside its capture block", crossing_list("crossing load", new_load=True), 1),
     ]
 
     # Report each case
