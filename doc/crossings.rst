@@ -6,15 +6,10 @@ and right SCLK, the memory clock, the decode clock and the bridge clock.
 nextpnr times no path between two clock nets, so every transfer between them is
 designed as a synchronized crossing and listed in ``constraints/crossings.tsv``.
 After place and route, ``scripts/check_crossings.py`` reads the detailed net
-timing of the routed report, matches every endpoint that is launched on one
-clock and captured on another against that list, and fails on an endpoint that
-no row names, on a row that matches nothing, and on a routed delay above the
-row's bound.
-
-Every crossing has its own row. The check refuses a list in which any row's
-pattern finds a cell name that no crossing of the card has
-(``core.unlisted.probe``), because such a row would take every new endpoint
-between its two clocks.
+timing of the routed report and the routed netlist, matches every endpoint
+that is launched on one clock and captured on another against that list, and
+fails on an endpoint that no row takes, on a row that takes nothing, and on a
+routed delay above the row's bound.
 
 You run the check with ``make release-crossings``, which places and routes the
 seeds first if they are not up to date. It reads the clock arrival times and
@@ -23,12 +18,80 @@ and passes when every routed seed passes and the committed seed (seed 1) and
 at least one other were checked. A seed that did not route is reported as not
 checked.
 
+Rows
+----
+
+Each row names its source and destination clock, the launching cell, the
+capturing cells, the kind of synchronizer and the bound on the routed delay.
+
+.. list-table:: Columns of the crossing list
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Contents
+   * - ``source``, ``destination``
+     - Launch and capture clock. A FIFO flush is set by the OR of both domain
+       resets, so its rows give both clocks (``decode_clk|memory_clk``) and
+       take both directions, bounded by the shorter period.
+   * - ``launch``
+     - Pattern on the cell that drives the net into the endpoint (the
+       holding register, or the LUT that forms a reset request), or ``-`` for
+       any driver.
+   * - ``cell``
+     - Pattern on the capturing cell and port, or ``block:FILE:STATEMENT``
+       for every register of the always block in ``FILE`` that holds
+       ``STATEMENT``.
+   * - ``kind``
+     - Synchronizer: gray pointer, FIFO memory, holding register, toggle
+       handshake, two-flop level, reset or fixed phase.
+   * - ``bound``, ``minimum``
+     - Largest and least routed delay in ns, or ``period`` for one period of
+       the destination clock. ``minimum`` is ``-`` except for the aligner.
+
+Synthesis names many capture registers after their loads, and the routed
+netlist keeps only one name per net, so the keyer settings capture is found as
+``core.video.layers[0].layer.chroma_key.odd_in_LUT4_D_C_TRELLIS_FF_Q`` and the
+status capture as ``led_TRELLIS_FF_Q_1_DI_...``. The source position that
+synthesis gives every cell (``rtl/register_bus.sv:661.5``) survives, so a
+``block:`` row takes exactly the registers of one always block. The check
+finds the block in the source file that synthesis read, so a copy of the file
+with other line numbers is judged by its own lines. A holding register is
+named in ``launch`` and its capture block in ``cell``, so a new load of the
+register anywhere else has no row and fails the check.
+
+The check refuses a ``cell`` pattern that finds a cell name that no crossing
+of the card has (``core.unlisted.probe``), because such a row would take every
+new endpoint between its two clocks. It also refuses the older ``from:`` form,
+which named only the launching register.
+
+Launch clocks from the netlist
+------------------------------
+
+nextpnr reports one launch event for each net. For a net driven by logic it
+is the clock of the last launch it recorded, and ``<async>`` when any input of
+the logic is asynchronous. A reset request that passes a LUT beside the PLL
+lock or the reset pin, such as ``request_q[2]`` into the decode reset
+synchronizer, therefore showed no crossing at all, and a LUT fed from two
+clocks showed only one of them. The check therefore traces every net whose
+driver is a LUT, a carry, a distributed RAM or a DCCA back through the routed
+netlist to the registers, block RAMs, I/O registers, pins and PLL outputs that
+feed it, and counts a crossing for every launch clock that differs from the
+endpoint's clock. A distributed RAM read counts as launched by its write
+clock, which is how the data of the clean transmitter FIFOs and the bridge
+answer FIFO are found. Pins and PLL outputs are asynchronous and start no
+crossing. The check fails when nextpnr's launch clock is not among the traced
+ones, or when the trace reaches a cell type that it does not know.
+
+Each endpoint is taken once, with the largest of nextpnr's arrival times over
+all its launches, because the report does not say which launch each arrival
+belongs to. Every delay is the arrival time at the endpoint from the
+launching clock edge, which includes the clock to output delay and any logic.
+
 Synchronizers and bounds
 ------------------------
 
-Each row names its source and destination clock, a pattern on the capturing
-cell and port, the kind of synchronizer and the bound on the routed delay. The
-bounds follow from the synchronizer:
+The bounds follow from the synchronizer:
 
 * A gray pointer may skew by no more than one period of the faster clock, so
   its bits are bounded by the shorter of the two periods (8.0 ns between the
@@ -47,37 +110,59 @@ bounds follow from the synchronizer:
   its own synchronizer, so its routed delay is bounded by one destination
   period.
 
+Bridge reset synchronizers
+--------------------------
+
+A reset of either the memory or the bridge domain flushes both sides of the
+bridge FIFOs. Each side has its own two-flop synchronizer in ``bridge_fifo``,
+set at once by the OR of the two resets (``crossing_request``) and released
+on its own clock: ``bridge_flush_chain`` on the bridge clock and
+``memory_flush_seed`` and ``memory_flush`` on the memory clock. Everything on
+one side is reset from the last stage of that side, the receive and answer
+FIFOs included, which take these flushes as they are (``EXTERNAL_FLUSH`` of
+``async_fifo``) instead of forming their own. The memory reset therefore
+reaches only the four synchronizer flops through the LUT, and the wide flush
+nets start at a flip-flop. The release times are those of the FIFO flushes
+before, two clocks of each side, and the decoder's flush level still follows
+``memory_flush_seed``.
+
 Fixed-phase transfers and clock skew
 ------------------------------------
 
 The fixed-phase bounds hold only if the two clock trees deliver their edges
 together, so the check adds the skew of the trees to every fixed-phase
 transfer. ``scripts/clock_arrival.py`` runs inside nextpnr on the routed JSON
-of the committed seed and sums the pip delays of the routed clock path from
-the PLL output to the clock pin of every cell on the pixel clock and the left
-SCLK, through the DCCA, the ECLKSYNCB, the edge clock buffer and the CLKDIVF.
-It adds the phase of each PLL output from its divider and its CPHASE and
-FPHASE settings, so the pixel clock's four FPHASE steps (0.84 ns) count.
-For each endpoint the check then takes
+of each seed and sums the pip delays of the routed clock path from the PLL
+output to the clock pin of every cell on the pixel clock and the left SCLK,
+through the DCCA, the ECLKSYNCB, the edge clock buffer and the CLKDIVF. It
+adds the phase of each PLL output from its divider and its CPHASE and FPHASE
+settings, so the pixel clock's four FPHASE steps (0.84 ns) count. For each
+endpoint the check then takes
 
    routed data delay + launch clock arrival - capture clock arrival
 
 and adds 0.5 ns either way for the parts that nextpnr does not model (the
 delays of the DCCA, ECLKSYNCB and CLKDIVF cells and of the global spines).
 That allowance is assumed. Where the launching cell is not a load of the
-clock, for a path that starts at a LUT, the whole range of the tree is
-taken. The check fails when the arrival file is missing or lacks either
-clock.
+clock, for a path that starts at a LUT, the whole range of the tree is taken.
+The check fails when the arrival file is missing or lacks either clock.
 
-The aligner's samples have a lower bound too. The pixel toggle must reach
-the sampler after the coincident SCLK rising edge, or the aligner settles one
-ECLK away from the specified phase, so the least delay with skew must stay
-above zero. ``make clock-skew-test`` (in CI) shows both edges of that window
-in simulation: with 1.0 ns on the toggle and 0.4 ns of SCLK skew, or 3.0 ns
-and none, the aligner settles on the specified phase, and with 1.0 ns and
-1.5 ns of skew, or 3.7 ns and none, it settles one ECLK away on every edge. ``make release-crossings`` runs both steps, and
-``make release-selftest`` (in CI) checks that a transfer ahead of a late SCLK
-edge and a missing arrival file both fail.
+The aligner's samples have a lower bound too. The pixel toggle must reach the
+sampler after the coincident SCLK rising edge, or the aligner settles one ECLK
+away from the specified phase, so the least delay with skew must stay above
+zero. ``make clock-skew-test`` (in CI) shows both edges of that window in
+simulation: with 1.0 ns on the toggle and 0.4 ns of SCLK skew, or 3.0 ns and
+none, the aligner settles on the specified phase, and with 1.0 ns and 1.5 ns
+of skew, or 3.7 ns and none, it settles one ECLK away on every edge.
+
+Crossing list
+-------------
+
+The routed worst delays are the largest of the four seeds of the run record
+"Crossings without exceptions", placed and routed from the RTL of commit
+5c546c9, in which the check passed all 37 rows on every seed with 1,347
+endpoints, 139 of them with a launch clock that only the netlist shows. The
+fixed-phase figures include the clock skew and its allowance.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -94,49 +179,52 @@ edge and a missing arrival file both fail.
      - left SCLK
      - fixed phase
      - 0 to 3.37
-     - 0.84 to 1.95
+     - 0.69 to 2.18
    * - Aligned flag to the pixel domain
      - left SCLK
      - pixel
      - two-flop level
      - 13.47
-     - 1.12
-   * - Reset requests into the pixel, decode and bridge reset synchronizers
-     - memory
-     - pixel, decode, bridge
-     - reset
-     - period
-     - no timed path (asynchronous cause)
-   * - Receiver bytes (``link_rx`` sample)
+     - 0.97
+   * - Receiver bytes (``byte_hold`` into the ``sample`` block of
+       ``link_rx``)
      - left SCLK
      - pixel
      - fixed phase
      - 6.73
-     - 1.13
+     - 1.39
    * - DELAYF controls of the receiver pairs
      - pixel
      - left SCLK
      - fixed phase
      - 6.73
-     - 2.37
+     - 2.32
    * - Program transmitter words (``sclk_word``)
      - pixel
      - left SCLK
      - fixed phase
      - 6.73
-     - 2.10
-   * - Clean transmitter word FIFOs, pointers and data
+     - 2.15
+   * - Clean transmitter word FIFOs, pointers and distributed RAM data
      - pixel, right SCLK
      - right SCLK, pixel
-     - gray pointer
-     - 6.73, period
-     - 0.91, 0.97
-   * - Bridge receive and answer FIFOs, pointers, data and flush
+     - gray pointer, FIFO memory
+     - 6.73
+     - 1.25, data 2.14
+   * - Bridge receive and answer FIFOs, pointers and answer FIFO data
      - bridge, memory
      - memory, bridge
-     - gray pointer, reset
+     - gray pointer, FIFO memory
      - 8.0, period
-     - 1.38 (flush 1.92)
+     - 1.51, data 2.16
+   * - Memory and bridge resets into the bridge side synchronizers
+       (``crossing_request`` into ``bridge_flush_chain`` and
+       ``memory_flush_seed``)
+     - memory, bridge
+     - bridge, memory
+     - reset
+     - period
+     - 6.54, 6.46
    * - Memory reset into the bridge strobe preset synchronizer
        (``strobe_preset_sync``), which presets RD_N, WR_N and OE_N in their
        I/O cells
@@ -144,135 +232,121 @@ edge and a missing arrival file both fail.
      - bridge
      - reset
      - period
-     - 3.94 (seed 1 of run I)
-   * - Prefetch buffers, pointers, data and flush
+     - 5.13
+   * - Reset requests into the pixel, decode and bridge reset synchronizers
+       (``request_q`` through each ``async_reset`` LUT)
+     - memory
+     - pixel, decode, bridge
+     - reset
+     - period
+     - 7.23, 6.89, 5.47
+   * - Prefetch buffers, pointers and flush
      - memory, decode
      - decode, memory
      - gray pointer, reset
      - 8.0, period
-     - 1.43 (flush 3.11)
-   * - Lane output FIFOs, pointers, data and flush
+     - 1.73 (flush 5.67)
+   * - Lane output FIFOs, pointers and flush
      - decode, pixel
      - pixel, decode
      - gray pointer, reset
      - 11.1, period
-     - 1.39 (flush 2.96)
+     - 1.82 (flush 3.70)
    * - Player restart toggle into the lanes
      - pixel
      - decode
      - toggle handshake
      - 11.1
-     - 1.65
+     - 2.41
    * - Memory and pixel resets and the scheduler's lane flush into the lane
-       restart synchronizer (``lane_reset_sync``), and the lane flush into the
-       prefetch buffers' read-side flush
+       restart synchronizer (``lane_reset_sync``)
      - memory, pixel
      - decode
      - reset
      - period
-     - 3.04 (seed 1 at 309dd8b)
+     - 2.68
    * - Raster line to the scheduler
      - pixel
      - memory
      - gray pointer
      - 8.0
-     - 1.18
-   * - Lane underrun counters to the memory domain (``underrun_counter``
-       to ``underrun_totals`` in ``pixel_path``), cleared on the memory side
-       by the pixel reset synchronizer
+     - 1.69
+   * - Lane underrun counters to the memory domain (``underrun_counter`` to
+       ``underrun_totals`` in ``pixel_path``), cleared on the memory side by
+       the pixel reset synchronizer
      - pixel
      - memory
      - gray pointer, reset
-     - 8.0
-     - 1.53 (the clear by the pixel reset synchronizer was added after that
-       run and is not yet measured)
-   * - Keyer settings and commit count (``pixel_path``, 249 bits), request,
-       acknowledge, holding register, pixel reset synchronizer
+     - 8.0, period
+     - 1.41 (reset 1.48)
+   * - Keyer settings and commit count (``settings_holding`` into the
+       ``settings_applied`` block of ``pixel_path``), request, acknowledge
      - memory, pixel
      - pixel, memory
-     - toggle handshake, holding register, reset
+     - holding register, toggle handshake
      - period
-     - 1.54, and 1.49 with the renamed capture registers at 309dd8b, and
-       1.75 to 4.10 for the pixel reset synchronizer on the four seeds of
-       release 1.0
-   * - Register settings (``register_bus``), request, acknowledge, holding
-       register, pixel reset flag
-     - memory, pixel
-     - pixel, memory
-     - toggle handshake, holding register, reset
+     - 1.59 (request 1.37, acknowledge 1.12)
+   * - Player on-air levels (``playing_first``)
+     - memory
+     - pixel
+     - two-flop level
      - period
-     - 1.65 (pixel reset flag 1.58)
-   * - Status words (``register_bus``), request, acknowledge, holding register
+     - 2.03
+   * - Status words (``status_holding`` into the ``status_memory`` block of
+       ``register_bus``), request, acknowledge
      - pixel, memory
      - memory, pixel
-     - toggle handshake, holding register
+     - holding register, toggle handshake
      - period
-     - 1.30
+     - 1.57 (request 1.12, acknowledge 1.10)
 
-The check passes on all four seeds of release 1.0 with this list, with the
-same 1,181 endpoints on each seed (run record "Clock crossings on every
-seed"). The routed worst delays are those of seed 1 in the run record "Release runs",
-on the card as assembled at commit d56bbb8. The four fixed-phase rows include
-the clock skew and its allowance, and come from seed 1 of the card at commit
-f6cc485 (run record "Clock crossings with clock skew"), in which the whole
-list passed. The aligned flag also reaches the
-clock status register through a two-flop synchronizer, which synthesis removes
-because nothing reads it. The reset causes into the domain reset synchronizers
-combine the PLL lock, which nextpnr treats as asynchronous, so they have no
-timed path. The memory-to-pixel rows of the player on-air levels (two-flop
-level, 1.71 ns) and of the renamed background-enable capture (holding
-register, 1.36 ns) are part of the register and keyer settings above.
-
-Unsynchronized crossings
-------------------------
-
-The run of commit d56bbb8 showed two crossings that were not synchronized:
-the underrun counts sampled on the pixel clock from the memory clock, and the
-keyer settings captured on the memory clock from the pixel clock. The run of
-commit f6cc485 shows neither, and no other endpoint outside the list.
-
-Synthesis names the second flop of the pixel reset synchronizer in
-``pixel_path`` after the port that it drives (``totals.reset_counts``), so the
-reset row of that synchronizer names both flops. Until release 1.0 the list
-ended with a row that took every other pixel-to-memory endpoint as a holding
-register, and that row took exactly this flop. The row is gone, so a new
-crossing between the pixel and memory clocks fails the check until it gets a
-row of its own.
-
-Synthesis also renames capture registers after their loads, for example the
-keyer settings capture after the layers' registers and the status capture
-after the LED registers. A row whose cell begins with ``from:`` therefore
-names the launching register (the holding register, or the OR of the resets
-into the lane restart synchronizer), and the check matches it against the
-driver of each endpoint. On seed 1 of the card at commit 309dd8b (run record
-"Whole-card runs of the merged tree") the check passed all 32 rows with
-these names, where the endpoint names alone left 93 keyer, 2 LED and 3 lane
-restart endpoints unlisted.
-
-The memory reset used to preset the bridge strobes' I/O cells directly, which
-released the preset asynchronously to the bridge clock. Seed 1 of run H in the
-run record "Whole-card closure runs" showed it as an unlisted crossing (6
-endpoints such as ``bridge_wr_n$tr_io$IOL.LSR``, 6.60 ns). The preset now
-passes ``strobe_preset_sync`` on the bridge clock, so the memory reset reaches
-only that synchronizer's two stages. On seed 1 of run I in the same record the
-check passed all 33 rows.
+The aligned flag also reaches the clock status register through a two-flop
+synchronizer, which synthesis removes because nothing reads it.
 
 Checks of the check
 -------------------
 
-``make release-selftest`` (in CI) runs the check on made-up reports. It must
-pass the committed list on its own and a pixel-to-memory endpoint that its row
-names, and it must fail a list with a catch-all pixel-to-memory row and an
-endpoint that no row names.
+``make release-selftest`` (in CI) runs the check on made-up reports and
+netlists. It must pass the committed list on its own, a pixel-to-memory
+endpoint that its row names and a reset request with its row, and it must fail
+a list with a catch-all pixel-to-memory row, an endpoint that no row names, a
+reset request through a LUT that nextpnr reports as asynchronous with no row,
+and a new load of a holding register outside its capture block.
 
-``make release-crossings-bad`` (in ``make release``) plants an unsynchronized
-path in a copy of the card. The copy's status word skips its holding register,
-so the memory-side status register takes the pixel-domain status straight on
-the memory clock. The copy is synthesized, placed and routed on the committed
-seed, and the check must report an unlisted pixel-to-memory crossing. The run
-record "Clock crossings on every seed" gives its result.
+``make release-crossings-bad`` (in ``make release``) plants three faults, each
+in a copy of one RTL file under the build folder. Each copy is synthesized,
+placed and routed on the committed seed, and the check must report the named
+unlisted crossing.
 
-A row that names a launching register (``from:``) still takes every endpoint
-that the register drives, and the receiver row takes every receiver flop fed
-from the left SCLK. A new load of the status or settings holding register is
-therefore taken as a holding register without a row of its own.
+.. list-table:: Planted crossing faults
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Fault
+     - Change in the copy
+     - Expected failure
+   * - ``status_skip``
+     - The memory-side status register takes ``status_vector`` instead of
+       ``status_holding``
+     - unlisted pixel-to-memory crossing
+   * - ``reset_bypass``
+     - The decode reset is the OR of its synchronizer output and
+       ``request_q[2]``, so the request reaches the decode domain beside the
+       synchronizer
+     - unlisted memory-to-decode crossing
+   * - ``holding_load``
+     - ``seen_holdover`` takes bit 3 of ``status_holding`` instead of the
+       memory-side copy
+     - unlisted pixel-to-memory crossing
+
+The run record "Crossings without exceptions" gives their results.
+
+Limits of the check
+-------------------
+
+A ``block:`` row takes every register of its always block, so a new load of
+the holding register inside the capture block itself passes. The bound of a
+traced endpoint is the worst arrival over all its launches, which may belong
+to a same-clock launch and overstate the crossing's delay. Rows without a
+launch pattern (the gray pointers, toggles and most resets) still take any
+driver of their capture cells.

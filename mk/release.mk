@@ -77,9 +77,10 @@ release-crossings: release-seeds
 # Plant crossing faults in copies of the card, route each on the committed seed and
 # expect the crossing check to name it. In status_skip the memory-side status register
 # takes the pixel-domain status straight on the memory clock. In reset_bypass the
-# registered decode reset request reaches the decode domain beside its synchronizer,
-# through a LUT whose launch clock nextpnr may report as the decode clock. In
-# holding_load a new memory-domain load takes the status holding register.
+# registered pixel reset request reaches the pixel domain beside its synchronizer,
+# through a LUT whose launch clock nextpnr may report as the pixel clock. In
+# holding_load a new memory-domain register outside the capture block takes a bit
+# of the status holding register.
 CROSSING_FAULT_BUILD := $(RELEASE_BUILD)/crossing_fault
 CROSSING_PLANTS := status_skip reset_bypass holding_load
 
@@ -88,12 +89,12 @@ status_skip_EDIT := -e 's/status_memory <= status_holding;/status_memory <= stat
 status_skip_EXPECT := FAIL unlisted crossing pixel_clk -> memory_clk
 
 reset_bypass_FILE := rtl/clock_reset.sv
-reset_bypass_EDIT := -e 's/\.sync_reset(decode_reset)/.sync_reset(decode_sync_reset)/' \
-	-e 's/^    logic board_reset;/&\n    logic decode_sync_reset;\n    assign decode_reset = decode_sync_reset | request_q[2];/'
-reset_bypass_EXPECT := FAIL unlisted crossing memory_clk -> decode_clk
+reset_bypass_EDIT := -e 's/DCCA pixel_reset_buffer (.CLKI(pixel_reset_local),/DCCA pixel_reset_buffer (.CLKI(pixel_reset_local | request_q[0]),/'
+reset_bypass_EXPECT := FAIL unlisted crossing memory_clk -> pixel_clk
 
 holding_load_FILE := rtl/register_bus.sv
-holding_load_EDIT := -e 's/assign seen_holdover       = status_holdover;/assign seen_holdover       = status_holding[3];/'
+holding_load_EDIT := -e '/assign seen_holdover       = status_holdover;/d' \
+	-e 's/^    logic \[2:0\] status_request_sync;/&\n    logic holdover_copy;\n    always_ff @(posedge clk_memory) holdover_copy <= status_holding[3];\n    assign seen_holdover = holdover_copy;/'
 holding_load_EXPECT := FAIL unlisted crossing pixel_clk -> memory_clk
 
 define crossing_plant

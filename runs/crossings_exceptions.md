@@ -1,0 +1,128 @@
+# Crossings without exceptions
+
+Three gaps were left in the crossing check after release 1.1. The reset
+requests into the decode and bridge reset synchronizers had no rows, because
+nextpnr reports the net out of each request LUT as `<async>` (the LUT also
+takes the PLL lock and the reset pin). The rows that named a launching
+register (`from:`) took every endpoint that it drives. And the bridge's
+`memory_reset` reached `crossing_reset` through the `either_reset` LUT and was
+sent from there to about a hundred memory-side flip-flops in one memory clock,
+which met the period only where the placement kept the LUT near its loads
+(9.15 ns on seed 1 of run A in "Routing time runs").
+
+## Cause and fix
+
+nextpnr keeps one launch event per net in its report. For a net driven by
+logic it is the clock of the last launch it recorded, and `<async>` as soon as
+any input is asynchronous. The check now reads the routed netlist of each
+seed and traces every net whose driver is a LUT, carry, distributed RAM or
+DCCA back to its registers, pins and PLL outputs, and counts a crossing for
+each launch clock that differs from the endpoint's clock. This found the two
+reset requests and also the data of the three distributed-RAM FIFOs (the
+clean transmitters and the bridge answer FIFO), whose reads were never seen
+before, and the second direction of every FIFO flush LUT.
+
+Each row now has a `launch` column for the driving cell. The three `from:` rows
+became a launch pattern plus a capture pattern, and the check refuses the
+`from:` form. Synthesis names most capture registers after their loads and
+the routed netlist keeps one name per net, so the holding-register rows and
+the receiver row take the registers of one always block, found from the
+source position of each cell (`block:register_bus.sv:status_memory <=
+status_holding;`).
+
+In `rtl/bridge_fifo.sv` each side of the crossing has its own two-flop
+synchronizer, set by the OR of the two resets and released on its own clock,
+and both FIFOs take those flushes directly (`EXTERNAL_FLUSH` of `async_fifo`).
+The memory reset now reaches four synchronizer flops through the LUT, and the
+memory-side flush leaves a flip-flop.
+
+```
+check_crossings: 1347 endpoints launched and captured on different clocks, 139 of them with a launch clock that only the netlist shows
+check_crossings: memory_clk -> decode_clk reset: 3 endpoints, worst 6.37 ns of 11.11 ns at clocks.decode_sync.chain_TRELLIS_FF_DI.LSR (3 with a launch clock found only in the netlist)
+check_crossings: bridge_clk_global -> memory_clk reset: 2 endpoints, worst 6.46 ns of 8.00 ns at core.bridge.memory_flush_seed_TRELLIS_FF_Q.LSR (2 with a launch clock found only in the netlist)
+crossings: PASS on seed(s) 1 2 3 4
+```
+
+## What was run
+
+The card was synthesized and placed and routed on seeds 1 to 4 side by side
+from the RTL of commit 5c546c9 (`make release-seeds`, 557 to 590 s a seed on a
+shared machine), and `make -o release-seeds release-crossings` ran the check
+of commit 7c757d6 and later on every seed. The same 1,347 endpoints were
+found on every seed.
+
+| Figure | Check of release 1.1 on its own routes | This check, seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| Rows | 33 | 37 | 37 | 37 | 37 |
+| Endpoints on different clocks | 1,181 | 1,347 | 1,347 | 1,347 | 1,347 |
+| Of them, launch found only in the netlist | not traced | 139 | 139 | 139 | 139 |
+| Decode reset request (ns, bound 11.11) | no row | 6.37 | 5.99 | 6.89 | 5.31 |
+| Bridge reset request (ns, bound 10.00) | no row | 5.34 | 5.47 | 5.16 | 5.32 |
+| Pixel reset request (ns, bound 13.47) | row, no figure recorded | 6.50 | 7.23 | 6.58 | 6.50 |
+| Memory reset into the bridge-side synchronizer (ns, bound 10.00) | part of the FIFO flush row | 6.54 | 5.50 | 6.07 | 5.81 |
+| Bridge reset into the memory-side synchronizer (ns, bound 8.00) | part of the FIFO flush row | 6.46 | 5.34 | 6.13 | 6.04 |
+| Memory-side flush flop to its 102 loads (ns, same clock) | LUT, 5.50 to 6.50, 9.15 on run A | 4.80 | 4.38 | 4.61 | 4.86 |
+| Distributed-RAM FIFO data, worst (ns) | not seen | 2.16 | 2.14 | 2.05 | 1.95 |
+| Largest share of a bound (ns of 8.00) | 5.14 (a FIFO flush) | 6.46 | 5.34 | 6.13 | 6.04 |
+
+Each figure is nextpnr's arrival time at the endpoint from the launching
+clock edge, which includes the clock to output delay and the request LUT. On
+a flop-to-flop net beside its load the report gives 0.71 ns
+(`bridge_flush_chain` into its second stage), which is the clock to output
+delay and one short route, so no clock insertion is in it.
+
+The check of main with its flush patterns adapted to the new names
+(`local_flush.` and the bridge chains) passes seed 1 of this run with 33 rows.
+It does not see the 139 endpoints above.
+
+The timing summary of the same run fails the committed seed. Seed 1 reaches
+124.29 MHz on the memory clock (8.05 ns on a scheduler path from
+`core.memory.bank_event` through `core.deadlines.jump_soon`), and seeds 2 to 4
+meet every clock with no hold violation (memory clock 133.16 to 135.67 MHz).
+The path does not touch the bridge, and the same RTL outside the bridge met
+131 to 146 MHz on seed 1 in earlier runs, so the change moved the placement
+draw of seed 1. The release rule needs the committed seed, so this is a miss
+of the release timing, not of the crossings.
+
+```
+timing_summary: memory_clk         125.00        124.29 FAIL   135.67  133.16  135.17
+timing_summary: FAIL, committed seed 1 fails, 3 of 3 other seeds pass
+```
+
+The placement of seed 1 is in `crossings_exceptions_seed1.png`.
+
+## Planted faults
+
+`make release-crossings-bad` builds each fault in a copy of one RTL file under
+`build/release/crossing_fault`, routes it on seed 1 and expects the named
+failure.
+
+| Fault | Change in the copy | Check of main, names adapted | This check |
+|---|---|---|---|
+| `status_skip` | status capture takes `status_vector` | FAIL, 46 unlisted pixel-to-memory endpoints | FAIL, the same 46 |
+| `reset_bypass` | pixel reset DCCA takes `pixel_reset_local \| request_q[0]` | RESULT_RESET | RESULT_RESET_NEW |
+| `holding_load` | new register `holdover_copy` outside the capture block takes `status_holding[3]` | RESULT_LOAD_OLD | RESULT_LOAD_NEW |
+
+Two earlier drafts of these faults did not test what they were meant to. The
+decode reset taken as the OR of its synchronizer output and `request_q[2]`
+passed the check, and it is equivalent: `decode_reset` reaches only the
+prefetch FIFO flushes and `lane_reset_sync`, which are synchronizers whose
+rows already take a memory launch, and the copy showed the same 1,347
+endpoints as the card. A `seen_holdover` taken straight from `status_holding[3]`
+was caught by both checks, because synthesis then named the holding flop
+after its new load (`core.leds.holdover_TRELLIS_FF_Q`), so the old `from:`
+row no longer matched it either.
+
+`make release-selftest` passed all 24 cases, among them a reset request
+through a LUT that the report gives as `<async>` (fails without its row,
+passes with it) and a new load of a holding register outside its capture
+block (fails).
+
+## Not checked
+
+The bound of a traced endpoint is the largest arrival over all its launches,
+because the report does not say which arrival belongs to which launch. A
+`block:` row takes every register of its always block, so a new load inside
+the capture block passes. Rows without a launch pattern still take any driver
+of their capture cells. The row for the link count clear toggle of the
+register bus was not added, because that crossing is not on this branch.
