@@ -94,14 +94,14 @@ The placement of seed 1 is in `crossings_exceptions_seed1.png`.
 ## Planted faults
 
 `make release-crossings-bad` builds each fault in a copy of one RTL file under
-`build/release/crossing_fault`, routes it on seed 1 and expects the named
-failure.
+`build/release/crossing_fault`, routes it on seed 1 (709 to 789 s) and expects
+the named failure. All three were caught.
 
 | Fault | Change in the copy | Check of main, names adapted | This check |
 |---|---|---|---|
 | `status_skip` | status capture takes `status_vector` | FAIL, 46 unlisted pixel-to-memory endpoints | FAIL, the same 46 |
-| `reset_bypass` | pixel reset DCCA takes `pixel_reset_local \| request_q[0]` | RESULT_RESET | RESULT_RESET_NEW |
-| `holding_load` | new register `holdover_copy` outside the capture block takes `status_holding[3]` | RESULT_LOAD_OLD | RESULT_LOAD_NEW |
+| `reset_bypass` | pixel reset DCCA takes `pixel_reset_local \| request_q[0]` | FAIL, 4,772 unlisted memory-to-pixel entries, because nextpnr gave the DCCA net the memory clock here | FAIL, 2,429 unlisted memory-to-pixel and 24 memory-to-decode endpoints |
+| `holding_load` | new register `holdover_copy` outside the capture block takes `status_holding[3]` | PASS, the new register taken as one of 47 endpoints of the `from:` row | FAIL, 1 unlisted endpoint (`core.registers.holdover_copy_TRELLIS_FF_Q.M`, 0.93 ns) |
 
 Two earlier drafts of these faults did not test what they were meant to. The
 decode reset taken as the OR of its synchronizer output and `request_q[2]`
