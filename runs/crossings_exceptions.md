@@ -118,11 +118,30 @@ through a LUT that the report gives as `<async>` (fails without its row,
 passes with it) and a new load of a holding register outside its capture
 block (fails).
 
+## Link count clear toggle
+
+The clear of the link counts is a toggle in the memory domain
+(`count_clear_toggle` in `register_bus`) taken into the pixel domain by
+`count_clear_sync`. It is not on this branch, so its row is not in the list
+here. A tree of the register bus, receiver and core of commit ba90ec0 with the
+bridge, FIFO, check and list of this branch and the row below added was
+synthesized and routed on seed 1 (801 s). Every clock met (memory clock
+130.65 MHz, decode clock 90.23 MHz), and the check passed all 38 rows with
+1,444 endpoints. The widened status word gave its capture block 142
+endpoints.
+
+```
+memory_clk	pixel_clk	core\.registers\.count_clear_toggle	block:register_bus.sv:count_clear_sync <= {count_clear_sync[1:0], count_clear_toggle};	toggle	period	-
+check_crossings: memory_clk -> pixel_clk toggle: 1 endpoints, worst 1.01 ns of 13.47 ns at core.registers.count_clear_sync_TRELLIS_FF_Q_1.M
+check_crossings: pixel_clk -> memory_clk holding register: 142 endpoints, worst 1.33 ns of 8.00 ns at core.registers.status_rate_unsupported_TRELLIS_FF_Q.M
+crossings: seed 1 PASS, 38 listed crossings within their bounds
+```
+
 ## Not checked
 
 The bound of a traced endpoint is the largest arrival over all its launches,
 because the report does not say which arrival belongs to which launch. A
 `block:` row takes every register of its always block, so a new load inside
 the capture block passes. Rows without a launch pattern still take any driver
-of their capture cells. The row for the link count clear toggle of the
-register bus was not added, because that crossing is not on this branch.
+of their capture cells. The combined tree with the link counts was routed on
+seed 1 only, and its other seeds and its planted faults were not run.
