@@ -91,6 +91,29 @@ timing_summary: FAIL, committed seed 1 fails, 3 of 3 other seeds pass
 
 The placement of seed 1 is in `crossings_exceptions_seed1.png`.
 
+## Bridge and reset tests
+
+After the synchronizer change `make bridge-test` passed 16 of 16 and `make
+bridge-test-planted` caught all ten of its faults, among them `noflush`
+(bridge reset in mid-traffic). The top-level bench was built as `make
+tbtop-test` builds it, and its six groups, seven planted faults and two delay
+seeds were run two at a time with the options of `make tbtop-test`, then
+judged by `tb/top/tally.py` as that target does.
+
+```
+tbtop: planted fault resetport caught: transfer in reset: bridge bus active
+tbtop: program delay the same after 3 power-ups (spread 18 ps)
+tbtop: 0 known misses, listed in tb/top/known_misses.txt
+56 passed, 0 failed
+```
+
+| Group | Checks passed | Failed |
+|---|---|---|
+| `resets_bd` (bridge and decode resets in mid-traffic) | 8 | 0 |
+| `resets_mp` (memory and pixel resets) | 8 | 0 |
+| `resets_first` (first access after each reset) | 10 | 0 |
+| `play`, `link`, `cueloop` | 6, 10, 6 | 0 |
+
 ## Planted faults
 
 `make release-crossings-bad` builds each fault in a copy of one RTL file under
