@@ -46,7 +46,7 @@ module bridge_fifo #(
     // Each side has its own synchronizer, set at once by either reset and
     // released on its own clock, and everything on that side, the two FIFOs
     // included, is reset from its last stage. The far domain's reset then
-    // reaches only these four flops through the OR, never the wide flush nets.
+    // reaches only these six flops through the OR, never the wide flush nets.
     logic crossing_request;
     assign crossing_request = reset_bridge | reset_memory;
 
@@ -62,6 +62,7 @@ module bridge_fifo #(
 
     logic memory_flush_seed;
     logic memory_flush;
+    (* keep *)
     always_ff @(posedge clk_memory or posedge crossing_request) begin
         if (crossing_request) begin
             memory_flush_seed <= 1'b1;
@@ -71,6 +72,19 @@ module bridge_fifo #(
             memory_flush      <= memory_flush_seed;
         end
     end
+
+    // Keep a memory-side copy for the answer FIFO, which sits beside the bridge
+    // pins, far from the receive FIFO's read side and the decoder
+    logic [1:0] answer_flush_chain;
+    logic       answer_flush;
+    (* keep *)
+    always_ff @(posedge clk_memory or posedge crossing_request) begin
+        if (crossing_request)
+            answer_flush_chain <= 2'b11;
+        else
+            answer_flush_chain <= {answer_flush_chain[0], 1'b0};
+    end
+    assign answer_flush = answer_flush_chain[1];
 
     // Tell the memory side with a synchronous level that outlasts the FIFO flush
     // The chain and the level power up set, because the memory reset can end
@@ -275,7 +289,7 @@ module bridge_fifo #(
         .EXTERNAL_FLUSH(1'b1)
     ) answer_fifo (
         .write_clk   (clk_memory),
-        .write_reset (memory_flush),
+        .write_reset (answer_flush),
         .write_valid (answer_valid),
         .write_ready (answer_fifo_ready),
         .write_data  (answer_data),
