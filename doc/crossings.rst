@@ -117,12 +117,14 @@ A reset of either the memory or the bridge domain flushes both sides of the
 bridge FIFOs. Each side has its own two-flop synchronizer in ``bridge_fifo``,
 set at once by the OR of the two resets (``crossing_request``) and released
 on its own clock: ``bridge_flush_chain`` on the bridge clock and
-``memory_flush_seed`` and ``memory_flush`` on the memory clock. Everything on
-one side is reset from the last stage of that side, the receive and answer
-FIFOs included, which take these flushes as they are (``EXTERNAL_FLUSH`` of
-``async_fifo``) instead of forming their own. The memory reset therefore
-reaches only the four synchronizer flops through the LUT, and the wide flush
-nets start at a flip-flop. The release times are those of the FIFO flushes
+``memory_flush_seed`` and ``memory_flush`` on the memory clock. The answer
+FIFO, which sits beside the bridge pins, has a memory-side chain of its own
+(``answer_flush_chain``), kept apart by ``keep`` because synthesis would merge
+the two identical chains. Everything on one side is reset from the last stage
+of its chain, the receive and answer FIFOs included, which take these flushes
+as they are (``EXTERNAL_FLUSH`` of ``async_fifo``) instead of forming their
+own. The memory reset therefore reaches only the six synchronizer flops
+through the LUT, and the wide flush nets start at a flip-flop. The release times are those of the FIFO flushes
 before, two clocks of each side, and the decoder's flush level still follows
 ``memory_flush_seed``.
 
@@ -160,8 +162,8 @@ Crossing list
 
 The routed worst delays are the largest of the four seeds of the run record
 "Crossings without exceptions", placed and routed from the RTL of commit
-5c546c9, in which the check passed all 37 rows on every seed with 1,347
-endpoints, 139 of them with a launch clock that only the netlist shows. The
+4834def, in which the check passed all 38 rows on every seed with 1,349
+endpoints, 141 of them with a launch clock that only the netlist shows. The
 fixed-phase figures include the clock skew and its allowance.
 
 .. list-table:: Crossings
@@ -179,52 +181,52 @@ fixed-phase figures include the clock skew and its allowance.
      - left SCLK
      - fixed phase
      - 0 to 3.37
-     - 0.69 to 2.18
+     - 0.83 to 1.96
    * - Aligned flag to the pixel domain
      - left SCLK
      - pixel
      - two-flop level
      - 13.47
-     - 0.97
+     - 1.14
    * - Receiver bytes (``byte_hold`` into the ``sample`` block of
        ``link_rx``)
      - left SCLK
      - pixel
      - fixed phase
      - 6.73
-     - 1.39
+     - 1.41
    * - DELAYF controls of the receiver pairs
      - pixel
      - left SCLK
      - fixed phase
      - 6.73
-     - 2.32
+     - 2.37
    * - Program transmitter words (``sclk_word``)
      - pixel
      - left SCLK
      - fixed phase
      - 6.73
-     - 2.15
+     - 2.18
    * - Clean transmitter word FIFOs, pointers and distributed RAM data
      - pixel, right SCLK
      - right SCLK, pixel
      - gray pointer, FIFO memory
      - 6.73
-     - 1.25, data 2.14
+     - 1.27, data 2.10
    * - Bridge receive and answer FIFOs, pointers and answer FIFO data
      - bridge, memory
      - memory, bridge
      - gray pointer, FIFO memory
      - 8.0, period
-     - 1.51, data 2.16
+     - 1.43, data 2.04
    * - Memory and bridge resets into the bridge side synchronizers
-       (``crossing_request`` into ``bridge_flush_chain`` and
-       ``memory_flush_seed``)
+       (``crossing_request`` into ``bridge_flush_chain``,
+       ``memory_flush_seed`` and ``answer_flush_chain``)
      - memory, bridge
      - bridge, memory
      - reset
      - period
-     - 6.54, 6.46
+     - 6.15, 6.42 and 6.12
    * - Memory reset into the bridge strobe preset synchronizer
        (``strobe_preset_sync``), which presets RD_N, WR_N and OE_N in their
        I/O cells
@@ -232,45 +234,45 @@ fixed-phase figures include the clock skew and its allowance.
      - bridge
      - reset
      - period
-     - 5.13
+     - 5.41
    * - Reset requests into the pixel, decode and bridge reset synchronizers
        (``request_q`` through each ``async_reset`` LUT)
      - memory
      - pixel, decode, bridge
      - reset
      - period
-     - 7.23, 6.89, 5.47
+     - 8.06, 6.77, 5.93
    * - Prefetch buffers, pointers and flush
      - memory, decode
      - decode, memory
      - gray pointer, reset
      - 8.0, period
-     - 1.73 (flush 5.67)
+     - 2.01 (flush 4.87)
    * - Lane output FIFOs, pointers and flush
      - decode, pixel
      - pixel, decode
      - gray pointer, reset
      - 11.1, period
-     - 1.82 (flush 3.70)
+     - 1.62 (flush 3.55)
    * - Player restart toggle into the lanes
      - pixel
      - decode
      - toggle handshake
      - 11.1
-     - 2.41
+     - 2.17
    * - Memory and pixel resets and the scheduler's lane flush into the lane
        restart synchronizer (``lane_reset_sync``)
      - memory, pixel
      - decode
      - reset
      - period
-     - 2.68
+     - 2.61
    * - Raster line to the scheduler
      - pixel
      - memory
      - gray pointer
      - 8.0
-     - 1.69
+     - 1.51
    * - Lane underrun counters to the memory domain (``underrun_counter`` to
        ``underrun_totals`` in ``pixel_path``), cleared on the memory side by
        the pixel reset synchronizer
@@ -278,27 +280,27 @@ fixed-phase figures include the clock skew and its allowance.
      - memory
      - gray pointer, reset
      - 8.0, period
-     - 1.41 (reset 1.48)
+     - 1.48 (reset 1.88)
    * - Keyer settings and commit count (``settings_holding`` into the
        ``settings_applied`` block of ``pixel_path``), request, acknowledge
      - memory, pixel
      - pixel, memory
      - holding register, toggle handshake
      - period
-     - 1.59 (request 1.37, acknowledge 1.12)
+     - 1.62 (request 1.41, acknowledge 1.11)
    * - Player on-air levels (``playing_first``)
      - memory
      - pixel
      - two-flop level
      - period
-     - 2.03
+     - 2.07
    * - Status words (``status_holding`` into the ``status_memory`` block of
        ``register_bus``), request, acknowledge
      - pixel, memory
      - memory, pixel
      - holding register, toggle handshake
      - period
-     - 1.57 (request 1.12, acknowledge 1.10)
+     - 1.34 (request 0.97, acknowledge 1.12)
 
 The aligned flag also reaches the clock status register through a two-flop
 synchronizer, which synthesis removes because nothing reads it.

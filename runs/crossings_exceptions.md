@@ -92,12 +92,33 @@ four seeds (memory clock 140.57, 137.46, 144.55 and 138.16 MHz). The miss of
 seed 1 is therefore a placement draw of this netlist, not a path that the
 change lengthened.
 
+Commit 4834def keeps the answer FIFO's chain apart with `keep`, so the answer
+FIFO's write side, beside the bridge pins, is flushed from a chain of its own
+and the shared memory-side flush no longer crosses the die to it. Its four
+seeds were placed and routed side by side (638 to 742 s), and every clock met
+with no hold violation on all four. The check passed 38 rows on every seed
+with 1,349 endpoints, 141 of them traced.
+
 ```
-timing_summary: memory_clk         125.00        124.29 FAIL   135.67  133.16  135.17
-timing_summary: FAIL, committed seed 1 fails, 3 of 3 other seeds pass
+timing_summary: memory_clk         125.00        132.24  142.43  135.26  140.00
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+crossings: PASS on seed(s) 1 2 3 4
 ```
 
-The placement of seed 1 is in `crossings_exceptions_seed1.png`.
+| Figure (4834def) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Memory clock (MHz, target 125.00) | 132.24 | 142.43 | 135.26 | 140.00 |
+| Decode clock (MHz, target 90.00) | 107.98 | 109.46 | 112.18 | 104.58 |
+| Pixel clock (MHz, target 74.25) | 98.79 | 87.86 | 97.55 | 89.02 |
+| Bridge reset into `memory_flush_seed` (ns, bound 8.00) | 6.42 | 5.76 | 5.71 | 5.54 |
+| Bridge reset into `answer_flush_chain` (ns, bound 8.00) | 6.12 | 5.69 | 5.71 | 5.31 |
+| Memory reset into `bridge_flush_chain` (ns, bound 10.00) | 6.15 | 5.80 | 5.63 | 5.32 |
+| `memory_flush` to its 82 loads (ns, same clock) | 4.74 | 4.26 | 4.59 | 4.48 |
+| Answer FIFO flush to its 20 loads (ns, same clock) | 2.09 | 1.59 | 2.47 | 1.50 |
+| Decode reset request (ns, bound 11.11) | 6.24 | 6.77 | 6.19 | 6.67 |
+| Pixel reset request (ns, bound 13.47) | 8.06 | 6.42 | 6.21 | 7.07 |
+
+The placement of seed 1 at 4834def is in `crossings_exceptions_seed1.png`.
 
 ## Bridge and reset tests
 
@@ -170,7 +191,11 @@ crossings: seed 1 PASS, 38 listed crossings within their bounds
 
 ## Not checked
 
-The bound of a traced endpoint is the largest arrival over all its launches,
+The three planted faults, the check of main and the test runs below were run
+on the RTL of 5c546c9, before the answer FIFO got its own chain. After 4834def
+`make bridge-test` passed 16 of 16 and the reset groups were run again (see
+"Bridge and reset tests"). The bound of a traced endpoint is the largest
+arrival over all its launches,
 because the report does not say which arrival belongs to which launch. A
 `block:` row takes every register of its always block, so a new load inside
 the capture block passes. Rows without a launch pattern still take any driver
