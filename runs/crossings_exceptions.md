@@ -143,6 +143,12 @@ tbtop: 0 known misses, listed in tb/top/known_misses.txt
 | `resets_first` (first access after each reset) | 10 | 0 |
 | `play`, `link`, `cueloop` | 6, 10, 6 | 0 |
 
+On the RTL of 4834def the bench was built again and `resets_bd` (8 passed),
+`resets_mp` (8 passed) and `resets_first` (10 passed) ran with no failure, and
+the planted fault `resetport` was caught (transfer in reset, bridge bus
+active). The other groups, plants and delay seeds were not run again on that
+commit.
+
 ## Planted faults
 
 `make release-crossings-bad` builds each fault in a copy of one RTL file under
