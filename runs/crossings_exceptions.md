@@ -146,8 +146,9 @@ tbtop: 0 known misses, listed in tb/top/known_misses.txt
 On the RTL of 4834def the bench was built again and `resets_bd` (8 passed),
 `resets_mp` (8 passed) and `resets_first` (10 passed) ran with no failure, and
 the planted fault `resetport` was caught (transfer in reset, bridge bus
-active). The other groups, plants and delay seeds were not run again on that
-commit.
+active). `play` (6), `link` (10) and `cueloop` (6) passed with no failure too.
+The other six planted faults and the two delay seeds were not run again on
+that commit.
 
 ## Planted faults
 
