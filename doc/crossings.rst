@@ -301,6 +301,13 @@ fixed-phase figures include the clock skew and its allowance.
      - holding register, toggle handshake
      - period
      - 1.34 (request 0.97, acknowledge 1.12)
+   * - Link count clear (``count_clear_toggle`` into ``count_clear_sync`` of
+       ``register_bus``)
+     - memory
+     - pixel
+     - toggle handshake
+     - period
+     - 1.01 (seed 1 only)
 
 The aligned flag also reaches the clock status register through a two-flop
 synchronizer, which synthesis removes because nothing reads it.
