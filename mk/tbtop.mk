@@ -164,7 +164,8 @@ tbtop-acceptance: $(TBTOP_BUILD)/full/tb_top
 	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(TBTOP_BUILD)/full/acceptance.log \
 		|| { echo "tbtop: FAIL, see $(TBTOP_BUILD)/full/acceptance.log"; exit 1; }
 
-# Link and gearbox models: words must pass intact, and each planted fault must be caught
+# Link and gearbox models with 300 ps of jitter on every pair: words must pass intact,
+# and each planted fault must be caught
 TBTOP_LINK_SOURCES := tb/models/ecp5/EHXPLLL.sv tb/models/ecp5/ECLKSYNCB.sv tb/models/ecp5/CLKDIVF.sv \
 	tb/models/ecp5/ODDRX2F.sv tb/models/ecp5/DELAYF.sv tb/models/ecp5/IDDRX2F.sv tb/models/vcxo.sv \
 	tb/models/link_source.sv tb/models/link_sink.sv \
@@ -187,7 +188,7 @@ tbtop-links: $(TBTOP_BUILD)/links/tb_link_models
 	@$< +verilator+seed+3 > $(TBTOP_BUILD)/links/run.log 2>&1; \
 	grep '^tb_link_models\|passed' $(TBTOP_BUILD)/links/run.log | sed 's/^/  /'; \
 	grep -q '^3 passed, 0 failed$$' $(TBTOP_BUILD)/links/run.log || { echo "tbtop: FAIL link model check"; exit 1; }
-	@for fault in 1 2 3; do \
+	@for fault in 1 2 3 4; do \
 		$< +verilator+seed+3 +plant=$$fault > $(TBTOP_BUILD)/links/plant$$fault.log 2>&1; \
 		if grep -q '^3 passed, 0 failed$$' $(TBTOP_BUILD)/links/plant$$fault.log; then \
 			echo "tbtop: FAIL planted fault $$fault passed the link model check"; exit 1; fi; \

@@ -39,6 +39,7 @@ module link_source #(
 
     // Source faults, all off by default. A broken data pair stays low while the
     // clock pair runs, and a positive slip makes a pair's bits late.
+    real        offset_ppm = OFFSET_PPM;
     real        extra_ppm = 0.0;
     real        drift_ppm = DRIFT_PPM;
     real        drift_period_us = DRIFT_PERIOD_US;
@@ -46,8 +47,28 @@ module link_source #(
     int         slip_bits [4] = '{0, 0, 0, 0};
     logic [3:0] broken = 4'b0000;
 
+    // Edge jitter, peak to peak, drawn uniformly and independently for every bit of
+    // every pair. The draw is a hash of the pair, word and bit, so that the sampled
+    // pairs of the fast build see the same edges as the bit-level pins.
+    real         jitter_ps = 0.0;
+    int unsigned jitter_seed;
+    bit          sampled_jitter = 1'b1;
+
+    function automatic real edge_jitter(int pair, longint index, int bit_index);
+        int unsigned mixed;
+        if (jitter_ps == 0.0) return 0.0;
+        mixed = jitter_seed ^ (32'(index) * 32'h9E3779B1) ^ (32'(pair * 8 + bit_index) * 32'h85EBCA77);
+        mixed ^= mixed >> 15;
+        mixed *= 32'h2C1B3C6D;
+        mixed ^= mixed >> 12;
+        mixed *= 32'h297A2D39;
+        mixed ^= mixed >> 15;
+        return jitter_ps * (real'(mixed) / 4294967295.0 - 0.5);
+    endfunction
+
     initial begin
         real edge_time;
+        jitter_seed = $urandom;
         start_phase = 6.2831853 * real'($urandom_range(1000)) / 1000.0;
         edge_time = 1000.0 + real'($urandom_range(20000));
         forever begin
@@ -56,7 +77,7 @@ module link_source #(
             int line, position;
             int slot;
             nominal = rate ? 74.25e6 / 1.001 : 74.25e6;
-            ppm = OFFSET_PPM + extra_ppm + drift_ppm * $sin(start_phase + 6.2831853 * edge_time / (drift_period_us * 1.0e6));
+            ppm = offset_ppm + extra_ppm + drift_ppm * $sin(start_phase + 6.2831853 * edge_time / (drift_period_us * 1.0e6));
             period = 1.0e12 / (nominal * (1.0 + ppm * 1.0e-6));
             ppm_now = ppm;
             slot = int'(made % RING);
@@ -101,7 +122,8 @@ module link_source #(
                     else           value = pair_bit(pair, index, bit_index);
                     value = value & connected;
                     if (value != pin) begin
-                        at = ring_time[slot] + real'(skew_ps[pair]) + real'(bit_index) * ring_period[slot] / 8.0;
+                        at = ring_time[slot] + real'(skew_ps[pair]) + real'(bit_index) * ring_period[slot] / 8.0
+                             + edge_jitter(pair, index, bit_index);
                         if (at > $realtime) #(longint'(at) - longint'($realtime));
                         pin = value;
                     end
@@ -119,8 +141,26 @@ module link_source #(
         return ring_word[int'((place / 8) % RING)][8 * pair + int'(place % 8)];
     endfunction
 
+    // Time at which the lane changes a pin to a bit, rounded as its wait is. The
+    // model check clears sampled_jitter to show that the comparison sees the jitter.
+    function automatic real edge_at(int pair, longint index, int bit_index);
+        int slot;
+        real jitter;
+        slot = int'(index % RING);
+        jitter = sampled_jitter ? edge_jitter(pair, index, bit_index) : 0.0;
+        return real'(longint'(ring_time[slot] + real'(skew_ps[pair]) + real'(bit_index) * ring_period[slot] / 8.0
+                              + jitter));
+    endfunction
+
+    function automatic logic bit_of(int pair, longint index, int bit_index);
+        if (pair == 4) return bit_index < 4 && connected;
+        return pair_bit(pair, index, bit_index) & connected;
+    endfunction
+
     // Level of a pair at a time, as the bit-level lane would have driven it. The
-    // lane changes a pin at the rounded start time of each bit.
+    // jitter is below half a bit, so the bit at a time is the one that its
+    // unjittered position gives or a neighbour, and the first bit of the next word
+    // may already have started.
     function automatic logic level_at(int pair, real at);
         longint oldest;
         oldest = made > RING ? made - RING : 0;
@@ -130,13 +170,16 @@ module link_source #(
             slot = int'(index % RING);
             start = ring_time[slot] + real'(skew_ps[pair]);
             if (real'(longint'(start)) < at) begin
+                if (index + 1 < made && edge_at(pair, index + 1, 0) < at) return bit_of(pair, index + 1, 0);
                 step = ring_period[slot] / 8.0;
                 bit_index = int'($floor((at - start) / step));
                 if (bit_index > 7) bit_index = 7;
-                if (bit_index < 7 && real'(longint'(start + real'(bit_index + 1) * step)) < at) bit_index++;
-                while (bit_index > 0 && real'(longint'(start + real'(bit_index) * step)) >= at) bit_index--;
-                if (pair == 4) return bit_index < 4 && connected;
-                return pair_bit(pair, index, bit_index) & connected;
+                if (bit_index < 0) bit_index = 0;
+                while (bit_index < 7 && edge_at(pair, index, bit_index + 1) < at) bit_index++;
+                while (bit_index >= 0 && edge_at(pair, index, bit_index) >= at) bit_index--;
+                if (bit_index >= 0) return bit_of(pair, index, bit_index);
+                if (index > oldest) return bit_of(pair, index - 1, 7);
+                return 1'b0;
             end
         end
         return 1'b0;

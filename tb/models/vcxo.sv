@@ -1,7 +1,7 @@
 // Dual-rate VCXO steered through an RC filter
 
 module vcxo #(
-    parameter real PULL_PPM = 100.0,
+    parameter real PULL_PPM = 50.0,
     parameter real RC_US = 16.0,
     parameter real OFFSET_PPM = 0.0
 ) (
@@ -15,9 +15,10 @@ module vcxo #(
     timeprecision 1ps;
 
     // Filter the steering bit once a half period and pull linearly, so that
-    // control 0 gives -pull_ppm and 1 gives +pull_ppm. A testbench may narrow
-    // the pull at time zero.
+    // control 0 gives -pull_ppm and 1 gives +pull_ppm around the centre. A
+    // testbench may move the centre or narrow the pull at time zero.
     real pull_ppm = PULL_PPM;
+    real centre_ppm = OFFSET_PPM;
     real edge_time;
     initial begin
         control = 0.5;
@@ -26,7 +27,7 @@ module vcxo #(
         forever begin
             real nominal, half;
             nominal = rate_select ? 74.25e6 / 1.001 : 74.25e6;
-            offset_ppm = OFFSET_PPM + pull_ppm * (2.0 * control - 1.0);
+            offset_ppm = centre_ppm + pull_ppm * (2.0 * control - 1.0);
             half = 0.5e12 / (nominal * (1.0 + offset_ppm * 1.0e-6));
             control += (real'(steer) - control) * half / (RC_US * 1.0e6);
             edge_time += half;

@@ -5,7 +5,8 @@ module tb_link_models;
     timeprecision 1ps;
 
     // Planted faults: 1 skews one source pair by most of a bit, 2 swaps two gearbox
-    // bits, 3 samples the fast receiver path one bit late
+    // bits, 3 samples the fast receiver path one bit late, 4 leaves the jitter out of
+    // the fast receiver path
     int plant = 0;
     initial void'($value$plusargs("plant=%d", plant));
 
@@ -13,7 +14,7 @@ module tb_link_models;
     logic vcxo_clock, pll_eclk, pixel_clk, eclk, sclk, locked;
     real  control, ppm;
 
-    vcxo #(.PULL_PPM(100.0), .RC_US(16.0), .OFFSET_PPM(5.0)) oscillator (
+    vcxo #(.PULL_PPM(50.0), .RC_US(16.0), .OFFSET_PPM(5.0)) oscillator (
         .steer(1'b0), .rate_select(1'b1), .clock(vcxo_clock), .control(control), .offset_ppm(ppm)
     );
 
@@ -71,6 +72,13 @@ module tb_link_models;
         .sample_delay_ps(sample_delay), .clock_pair(source_clock), .data_pairs(source_data),
         .sampled_pairs(sampled_pairs)
     );
+
+    // Put the specified 300 ps of jitter on every pair of the source
+    initial begin
+        source.jitter_ps = 300.0;
+        void'($value$plusargs("jitter_ps=%f", source.jitter_ps));
+        source.sampled_jitter = plant != 4;
+    end
 
     link_sink #(.LINK(8)) source_sink (.clock_pair(source_clock), .data_pairs(source_data), .enable(1'b1));
 

@@ -37,7 +37,7 @@ module tb_top #(
     logic vcxo_rate_select, vcxo_steer;
     real  vcxo_control, vcxo_ppm;
 
-    vcxo #(.PULL_PPM(100.0), .RC_US(16.0), .OFFSET_PPM(12.0)) card_vcxo (
+    vcxo #(.PULL_PPM(50.0), .RC_US(16.0), .OFFSET_PPM(12.0)) card_vcxo (
         .steer(vcxo_steer), .rate_select(vcxo_rate_select), .clock(vcxo_clock),
         .control(vcxo_control), .offset_ppm(vcxo_ppm)
     );
