@@ -153,7 +153,11 @@ tbtop-full: $(TBTOP_BUILD)/full/tb_top
 
 # The acceptance run: 120 full fields from the first cue, with the clips of
 # 93% of the memory preloaded and uploads through the bridge throughout
-TBTOP_ACCEPTANCE_ARGS := +scenarios=acceptance +preload +clip_fields=8 +noise_fields=23 +limit_ms=2300
+# The mixer runs at a corner of the input tolerance for the whole run
+TBTOP_ACCEPTANCE_LINK := +mixer_offset_ppm=-10 +vcxo_centre_ppm=20 +mixer_drift_ppm=3 +mixer_drift_period_us=3000 \
+	+link_jitter_ps=300 +link_skew_ps=180,-180,120,-60,0
+TBTOP_ACCEPTANCE_ARGS := +scenarios=acceptance +preload +clip_fields=8 +noise_fields=23 +limit_ms=2300 \
+	$(TBTOP_ACCEPTANCE_LINK)
 
 tbtop-acceptance: $(TBTOP_BUILD)/full/tb_top
 	@echo "tbtop: running the 120-field acceptance"
@@ -208,6 +212,13 @@ TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate c
 # Re-phases placed at the first, a middle and the last active line, and after a pixel
 # reset, about 25 minutes
 TBTOP_CASES_FULL += rephase_points
+# Input link tolerance: the cheapest corner (mixer -10 ppm, VCXO centre +20 ppm, 3 ppm of
+# wander at 3 ms, 300 ps of jitter) and the link counts in CI, the other corners at both
+# rates and wander periods, the usable skew ends, the cases beyond the tolerance, the
+# steering limits and the sticky unsupported rate outside it
+TBTOP_CASES += tolerance_corner tolerance_counts
+TBTOP_TOLERANCE_FULL := tolerance_5994_30ms tolerance_50_30ms tolerance_5994_3ms tolerance_50_3ms \
+	tolerance_skew_5994 tolerance_skew_50 tolerance_limits_5994 tolerance_limits_50 tolerance_beyond tolerance_sticky
 # Register reads, crosspoint selections, malformed packets and the flash writer at the pins
 TBTOP_COVERAGE_GROUPS := coverage
 TBTOP_CASES_JOBS ?= 4
@@ -257,6 +268,7 @@ TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.no
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)
 	$(call tbtop_cases_run,$(TBTOP_LINKS_FULL),300,2)
+	$(call tbtop_cases_run,$(TBTOP_TOLERANCE_FULL),300,2)
 	@echo "tbtop: running $(words $(TBTOP_LINKS_PLANTS)) planted faults of the link cases"
 	@printf '%s\n' $(TBTOP_LINKS_PLANTS) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
 		plant={}; fault=$${plant%%:*}; rest=$${plant#*:}; group=$${rest%%:*}; rest=$${rest#*:}; \

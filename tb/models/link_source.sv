@@ -26,6 +26,8 @@ module link_source #(
     int unsigned ring_word [RING];
     real         ring_time [RING];
     real         ring_period [RING];
+    int          ring_position [RING];
+    int          ring_line [RING];
     longint      made = 0;
 
     // Input EAV times at the pins by line number, for the program delay
@@ -46,6 +48,14 @@ module link_source #(
     real        ppm_now = OFFSET_PPM;
     int         slip_bits [4] = '{0, 0, 0, 0};
     logic [3:0] broken = 4'b0000;
+    bit         clock_stopped = 1'b0;
+
+    // Damaged words: from the next line start, for `flip_lines` lines, every word
+    // from `flip_first` to `flip_last` of the line is sent with `flip_mask` flipped
+    int unsigned flip_mask = 0;
+    int          flip_first = 0, flip_last = -1;
+    int          flip_lines = 0;
+    bit          flipping = 1'b0;
 
     // Edge jitter, peak to peak, drawn uniformly and independently for every bit of
     // every pair. The draw is a hash of the pair, word and bit, so that the sampled
@@ -82,6 +92,13 @@ module link_source #(
             ppm_now = ppm;
             slot = int'(made % RING);
             ring_word[slot] = mixer_word(line, position);
+            if (position == 0) begin
+                flipping = flip_lines > 0;
+                if (flipping) flip_lines--;
+            end
+            if (flipping && position >= flip_first && position <= flip_last) ring_word[slot] ^= flip_mask;
+            ring_position[slot] = position;
+            ring_line[slot] = line;
             ring_time[slot] = edge_time;
             ring_period[slot] = period;
             if (position == 0) eav_time[line] = edge_time + real'(skew_ps[4]);
@@ -118,7 +135,7 @@ module link_source #(
                 for (int bit_index = 0; bit_index < 8; bit_index++) begin
                     logic value;
                     real at;
-                    if (pair == 4) value = bit_index < 4;
+                    if (pair == 4) value = bit_index < 4 && !clock_stopped;
                     else           value = pair_bit(pair, index, bit_index);
                     value = value & connected;
                     if (value != pin) begin
@@ -153,7 +170,7 @@ module link_source #(
     endfunction
 
     function automatic logic bit_of(int pair, longint index, int bit_index);
-        if (pair == 4) return bit_index < 4 && connected;
+        if (pair == 4) return bit_index < 4 && !clock_stopped && connected;
         return pair_bit(pair, index, bit_index) & connected;
     endfunction
 
@@ -183,6 +200,23 @@ module link_source #(
             end
         end
         return 1'b0;
+    endfunction
+
+    // Line and word at a pair's pin at a time
+    function automatic void word_at(int pair, real at, output int line, output int position);
+        longint oldest;
+        oldest = made > RING ? made - RING : 0;
+        line = 0;
+        position = -1;
+        for (longint index = made - 1; index >= oldest; index--) begin
+            int slot;
+            slot = int'(index % RING);
+            if (ring_time[slot] + real'(skew_ps[pair]) <= at) begin
+                line = ring_line[slot];
+                position = ring_position[slot];
+                return;
+            end
+        end
     endfunction
 
     // Sampled pairs for a receiver that reads the pairs only on the edges of its

@@ -201,11 +201,13 @@
         check_underruns(0, 0, "before the link pull");
         program_delay();
         link_pull_return(FRAME_LINES + $urandom_range(FRAME_LINES / 2), 1'b0);
+        check_relock_budget("random-phase return");
         program_delay();
 
         // A short pull returned in step, then the rest of the fields
         if (in_step_field > input_fields) run_and_check(in_step_field - input_fields, "after the first return", 0);
         link_pull_return(12, 1'b1);
+        check_relock_budget("in-step return");
         program_delay();
         fields_left = acceptance_fields - input_fields;
         if (fields_left > 0)
@@ -222,6 +224,7 @@
                                                    link, mismatches[link]));
         end
         check_underruns(0, 0, "acceptance");
+        acceptance_link_counts(2);
         for (int p = 0; p < 4; p++) begin
             register_read(12'h014 + 16 * p, slack, answered);
             $display("tb_top:   player %0d least slack %0d memory clocks", p, slack[15:0]);

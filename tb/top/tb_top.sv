@@ -879,6 +879,7 @@ module tb_top #(
     `include "scenarios_pull.svh"
     `include "scenarios_acceptance.svh"
     `include "scenarios_chroma.svh"
+    `include "scenarios_tolerance.svh"
 
     // Leave the case and coverage groups out of the fast builds, which never run
     // them, because their watchers and waits cost a fifth of every time step
@@ -940,6 +941,7 @@ module tb_top #(
         if (scenarios.substr(0, 4) == "cases") run_cases();
         else if (scenarios.substr(0, 5) == "chroma") run_chroma();
         else if (scenarios.substr(0, 4) == "links") run_links();
+        else if (scenarios.substr(0, 8) == "tolerance") run_tolerance();
         else if (scenarios == "coverage") run_coverage();
         else if (scenarios == "rephase_points" || scenarios == "rephase_first") run_rephase_points();
         else if (scenarios == "delay") begin

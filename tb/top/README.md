@@ -6,10 +6,10 @@ The testbench runs the whole card (`rtl/top.sv` and everything under it) in Veri
 
 | Model | File | Behaviour |
 |---|---|---|
-| VCXO | `tb/models/vcxo.sv` | 74.25 or 74.25/1.001 MHz from `vcxo_rate_select`, +12 ppm at mid steering, pulled linearly by ±100 ppm from `vcxo_steer` through an RC filter of 16 us (±50 ppm in `links_range`, set through `pull_ppm` at time zero). Feeds both video PLL inputs |
+| VCXO | `tb/models/vcxo.sv` | 74.25 or 74.25/1.001 MHz from `vcxo_rate_select`, +12 ppm at mid steering, pulled linearly by ±50 ppm from `vcxo_steer` through an RC filter of 16 us. A scenario can move the centre (`centre_ppm`, `+vcxo_centre_ppm=`) or narrow the pull (`pull_ppm`). Feeds both video PLL inputs |
 | System oscillator | `tb/models/oscillator.sv` | 25 MHz at -20 ppm, drifting ±15 ppm on a 900 us sine |
 | Bridge chip | `tb/models/bridge_chip.sv` | FT600-class 245 synchronous FIFO, 100 MHz at +35 ppm drifting ±10 ppm, outputs 3 ns after its clock edge, random stalls of RXF_N and TXE_N, flags strobes that break the bus cycles of the interface guide. `send_partial` queues a word with one byte enable low, as the chip sends the last word of an odd number of bytes |
-| Mixer link | `tb/models/link_source.sv` | Bit-level transmitter of the background link at 594 Mb/s a pair from its own clock (+7 ppm, drifting ±3 ppm), skews of 120, -210, 330, -60 and 0 ps on data pairs 0 to 3 and the clock pair. Words come from the model's `LinkFramer`. A scenario can add a frequency offset (`extra_ppm`), make a data pair's bits come whole bits late (`slip_bits`) and break a data pair, which then stays low (`broken`) |
+| Mixer link | `tb/models/link_source.sv` | Bit-level transmitter of the background link at 594 Mb/s a pair from its own clock (+7 ppm, drifting ±3 ppm in a sine of 3 ms), skews of 120, -210, 330, -60 and 0 ps on data pairs 0 to 3 and the clock pair. Words come from the model's `LinkFramer`. A scenario can set the offset from nominal (`offset_ppm`, `+mixer_offset_ppm=`), the wander (`drift_ppm`, `drift_period_us`), the skews (`+link_skew_ps=` with five figures) and a uniform edge jitter on every pair (`jitter_ps`, `+link_jitter_ps=`, peak to peak, drawn afresh for every bit of every pair), add a frequency offset (`extra_ppm`), make a data pair's bits come whole bits late (`slip_bits`), break a data pair, which then stays low (`broken`), stop the clock pair (`clock_stopped`) and flip bits in chosen words of chosen lines (`flip_mask`, `flip_first`, `flip_last`, `flip_lines`) |
 | Output receivers | `tb/models/link_sink.sv` | Rebuild each word of the program and clean links from the bit centres that follow each rising edge of the clock pair, check the line length and record EAV times |
 | SDRAM | `tb/models/sdram_part.sv`, `sdram_channel.sv` | Three channels of two x16 parts that check every command against the part's timing. Read data returns 6.85 ns after the part's clock edge (assumed access time, trace and input buffer) |
 | Configuration flash | `tb/unit/flash/flash_memory_model.sv` | SPI NOR flash with JEDEC identification 0xEF4018, write enable latch, page program of 20 us and erases of 100 to 300 us, clocked from the `USRMCLK` model's output. Counts selects, programs, erases, aborted and unknown commands and changes below 0x800000 or in the jump table. `reload_n` has the board's pull-up |
@@ -37,6 +37,11 @@ edges of the left ECLK, which are time steps anyway.
 | Mixer link into the card | Every bit edge of the five pairs at its own time, then delayed by DELAYF | At each left ECLK edge, each pin takes the level that its pair shows at the next ECLK edge, earlier by the pair's DELAYF delay. DELAYF passes its input straight through |
 | SDRAM read data | Returns 6.85 ns after the part's clock edge | Returns at the part's next clock edge (8 ns). The card captures it on the same memory clock edge as after 6.85 ns |
 | Bridge chip outputs | 3 ns after its clock edge | At its falling clock edge (5 ns). The card samples them at the next rising edge in both builds |
+
+The jitter of the mixer link is a hash of the pair, the word and the bit, so
+the fast build's sampled pairs see every jittered edge where the bit-level pins
+have it, and `make tbtop-links` checks that with 300 ps on every pair. What the
+fast build cannot carry is listed below.
 
 The fast build leaves out the following, so a run on it shows none of them:
 
