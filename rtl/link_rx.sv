@@ -17,6 +17,8 @@ module link_rx #(
     input  logic            reset_pixel,
     input  logic            local_rate,
     input  logic            phase_locked,
+    input  logic            rephase,
+    input  logic            count_clear,
     output logic [4:0]      delay_loadn,
     output logic [4:0]      delay_move,
     output logic [4:0]      delay_direction,
@@ -33,13 +35,15 @@ module link_rx #(
     output logic            track_valid,
     output logic [2:0]      track_bit,
     output logic [6:0]      clock_tap,
+    output logic signed [13:0] phase_error,
     output logic [3:0][6:0] data_tap,
     output logic            training_failed,
     output logic            rate_unsupported,
     output logic [7:0]      rx_status,
     output logic            crc_error,
     output logic            parity_error,
-    output logic            timing_error
+    output logic            timing_error,
+    output logic [5:0][15:0] link_counts
 );
 
     // Raster line layout
@@ -384,6 +388,57 @@ module link_rx #(
 
     assign track_decide = delay_settled[4] && track_wait == 4'(SETTLE_CLOCKS) && edge_single && clock_present;
 
+    logic       track_valid_next;
+    logic [2:0] track_bit_next;
+    logic [6:0] clock_target_next;
+
+    always_comb begin
+        track_valid_next = track_valid;
+        track_bit_next = track_bit;
+        clock_target_next = clock_target;
+        if (measuring) begin
+            track_valid_next = 1'b0;
+            clock_target_next = '0;
+        end else if (!clock_present) begin
+            track_valid_next = 1'b0;
+        end else if (track_decide) begin
+            track_valid_next = 1'b1;
+            if (!track_valid) begin
+                track_bit_next = edge_position;
+            end else if (edge_position == track_bit) begin
+                // Delay an early edge more, or hop one bit earlier at the
+                // end of the range
+                if (clock_target == 7'd127) begin
+                    track_bit_next = track_bit - 3'd1;
+                    clock_target_next = 7'(127 - TAPS_PER_BIT);
+                end else begin
+                    clock_target_next = clock_target + 7'd1;
+                end
+            end else if (edge_position == track_bit + 3'd1) begin
+                if (clock_target == 7'd0) begin
+                    track_bit_next = track_bit + 3'd1;
+                    clock_target_next = 7'(TAPS_PER_BIT);
+                end else begin
+                    clock_target_next = clock_target - 7'd1;
+                end
+            end else begin
+                track_bit_next = edge_position;
+            end
+
+            // Prefer bit 0 where the range allows, with margin so that the
+            // hops at the ends of the range do not undo it
+            if (track_valid && edge_position == track_bit && track_bit == 3'd7 &&
+                    clock_target <= 7'(127 - TAPS_PER_BIT - 8)) begin
+                track_bit_next = 3'd0;
+                clock_target_next = clock_target + 7'(TAPS_PER_BIT);
+            end else if (track_valid && edge_position == track_bit + 3'd1 && track_bit == 3'd1 &&
+                    clock_target >= 7'(TAPS_PER_BIT + 8)) begin
+                track_bit_next = 3'd0;
+                clock_target_next = clock_target - 7'(TAPS_PER_BIT);
+            end
+        end
+    end
+
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
             track_wait <= '0;
@@ -394,48 +449,35 @@ module link_rx #(
             if (!delay_settled[4] || track_decide) track_wait <= '0;
             else if (track_wait != 4'(SETTLE_CLOCKS)) track_wait <= track_wait + 4'd1;
 
-            if (measuring) begin
-                track_valid <= 1'b0;
-                clock_target <= '0;
-            end else if (!clock_present) begin
-                track_valid <= 1'b0;
-            end else if (track_decide) begin
-                track_valid <= 1'b1;
-                if (!track_valid) begin
-                    track_bit <= edge_position;
-                end else if (edge_position == track_bit) begin
-                    // Delay an early edge more, or hop one bit earlier at
-                    // the end of the range
-                    if (clock_target == 7'd127) begin
-                        track_bit <= track_bit - 3'd1;
-                        clock_target <= 7'(127 - TAPS_PER_BIT);
-                    end else begin
-                        clock_target <= clock_target + 7'd1;
-                    end
-                end else if (edge_position == track_bit + 3'd1) begin
-                    if (clock_target == 7'd0) begin
-                        track_bit <= track_bit + 3'd1;
-                        clock_target <= 7'(TAPS_PER_BIT);
-                    end else begin
-                        clock_target <= clock_target - 7'd1;
-                    end
-                end else begin
-                    track_bit <= edge_position;
-                end
-
-                // Prefer bit 0 where the range allows, with margin so that
-                // the hops at the ends of the range do not undo it
-                if (track_valid && edge_position == track_bit && track_bit == 3'd7 &&
-                        clock_target <= 7'(127 - TAPS_PER_BIT - 8)) begin
-                    track_bit <= 3'd0;
-                    clock_target <= clock_target + 7'(TAPS_PER_BIT);
-                end else if (track_valid && edge_position == track_bit + 3'd1 && track_bit == 3'd1 &&
-                        clock_target >= 7'(TAPS_PER_BIT + 8)) begin
-                    track_bit <= 3'd0;
-                    clock_target <= clock_target - 7'(TAPS_PER_BIT);
-                end
-            end
+            track_valid <= track_valid_next;
+            track_bit <= track_bit_next;
+            clock_target <= clock_target_next;
         end
+    end
+
+    // Unwrap the tracked bit across word boundaries in the clock in which the
+    // tracker moves, so that the bit and the tap never disagree across a hop.
+    // The count saturates 16 bits either way and starts again at every
+    // pull-in from the tracked bit, taken as -4 to 3.
+    logic signed [5:0] edge_bits;
+    logic signed [2:0] bit_step;
+    logic signed [6:0] bit_sum;
+
+    assign bit_step = $signed(track_bit_next - track_bit);
+    assign bit_sum  = 7'(edge_bits) + 7'(bit_step);
+
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel)                      edge_bits <= '0;
+        else if (!pull_enable)                edge_bits <= 6'($signed(track_bit_next));
+        else if (bit_sum > 7'sd16)            edge_bits <= 6'sd16;
+        else if (bit_sum < -7'sd16)           edge_bits <= -6'sd16;
+        else                                  edge_bits <= 6'(bit_sum);
+    end
+
+    // Form the phase error in taps, positive when the edge is late
+    always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+        if (reset_pixel) phase_error <= '0;
+        else             phase_error <= 14'(edge_bits * TAPS_PER_BIT) - 14'({1'b0, clock_target}) + 14'(CLOCK_TAP);
     end
 
     // Assemble the word and classify it a clock later
@@ -666,6 +708,7 @@ module link_rx #(
     logic [1:0]  bad_lines;
     logic        rate_mismatch;
     logic        verify_pass;
+    logic        attempt_failed;
 
     assign verify_pass = line_good && training_ok && check_ok;
 
@@ -701,12 +744,14 @@ module link_rx #(
             good_lines <= '0;
             bad_lines <= '0;
             training_failed <= 1'b0;
+            attempt_failed <= 1'b0;
             target_written <= 1'b0;
             pull_entry <= 1'b0;
             data_load <= '0;
             for (int p = 0; p < 4; p++) data_target[p] <= 7'd64;
         end else begin
             data_load <= '0;
+            attempt_failed <= 1'b0;
             target_written <= 1'b0;
             pull_entry <= 1'b0;
             measure_restart <= 1'b0;
@@ -751,6 +796,7 @@ module link_rx #(
                             end
                         end else if (rate_timer_done) begin
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                             measure_restart <= 1'b1;
                             rate_timer <= 19'(RETRY_CLOCKS);
                         end
@@ -783,6 +829,7 @@ module link_rx #(
                         end else if (retry_due && !pull_entry) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                         end
                     end
 
@@ -871,9 +918,11 @@ module link_rx #(
                                 if (!(&eye_found)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
+                                    attempt_failed <= 1'b1;
                                 end else if (data_settled && !target_written && !(&eye_centred)) begin
                                     state <= RETRY_WAIT;
                                     training_failed <= 1'b1;
+                                    attempt_failed <= 1'b1;
                                 end else if (data_settled && !target_written) begin
                                     state <= VERIFY;
                                     verify_lines <= '0;
@@ -889,6 +938,7 @@ module link_rx #(
                         if (retry_due) begin
                             state <= RETRY_WAIT;
                             training_failed <= 1'b1;
+                            attempt_failed <= 1'b1;
                         end
                         if (line_done) begin
                             verify_lines <= verify_lines + 4'd1;
@@ -905,6 +955,7 @@ module link_rx #(
                             if (verify_lines == 4'(VERIFY_LIMIT - 1) && !(verify_pass && good_lines == 4'(VERIFY_LINES - 1))) begin
                                 state <= RETRY_WAIT;
                                 training_failed <= 1'b1;
+                                attempt_failed <= 1'b1;
                             end
                         end
                     end
@@ -968,6 +1019,22 @@ module link_rx #(
             rx_word_valid <= state == LOCKED && clock_seen;
             rx_locked <= state == LOCKED;
         end
+    end
+
+    // Count the link's errors and events while the host reads them. A
+    // loss is the clock after the state leaves LOCKED.
+    logic [5:0] count_event;
+
+    assign count_event = {rephase, attempt_failed, rx_locked && state != LOCKED, timing_error, parity_error, crc_error};
+
+    for (genvar c = 0; c < 6; c++) begin : g_count
+        link_rx_count counter (
+            .clk(clk_pixel),
+            .reset(reset_pixel),
+            .clear(count_clear),
+            .event_seen(count_event[c]),
+            .count(link_counts[c])
+        );
     end
 
     assign link_qualified  = !(state == LOST || state == QUALIFY);
@@ -1036,5 +1103,24 @@ module link_rx_delay #(
     end
 
     assign settled = phase == '0 && !loading && !load && tap == target;
+
+endmodule
+
+// Saturating event count
+
+module link_rx_count (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        clear,
+    input  logic        event_seen,
+    output logic [15:0] count
+);
+
+    // Keep an event in the clock of a clear, which then counts as the first
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)                                 count <= '0;
+        else if (clear)                            count <= {15'd0, event_seen};
+        else if (event_seen && count != 16'hFFFF)  count <= count + 16'd1;
+    end
 
 endmodule
