@@ -155,7 +155,7 @@ tbtop-full: $(TBTOP_BUILD)/full/tb_top
 # 93% of the memory preloaded and uploads through the bridge throughout
 # The mixer runs at a corner of the input tolerance for the whole run
 TBTOP_ACCEPTANCE_LINK := +mixer_offset_ppm=-10 +vcxo_centre_ppm=20 +mixer_drift_ppm=3 +mixer_drift_period_us=3000 \
-	+link_jitter_ps=300 +link_skew_ps=180,-180,120,-60,0
+	+link_jitter_ps=300 +link_isi_ps=250 +link_closure_ps=450 +link_skew_ps=180,-180,120,-60,0
 TBTOP_ACCEPTANCE_ARGS := +scenarios=acceptance +preload +clip_fields=8 +noise_fields=23 +limit_ms=2300 \
 	$(TBTOP_ACCEPTANCE_LINK)
 
@@ -287,3 +287,29 @@ tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 			|| { echo "tbtop: FAIL planted fault $$fault not caught"; exit 1; }; \
 		echo "tbtop: planted fault $$fault caught: $$(grep -m1 -oE "$$pattern" $(TBTOP_BUILD)/ci/plant_case$$fault.log)"; \
 	done
+
+# Planted fault in the link counts, in a copy of the RTL: a clear is taken only in a clock
+# with an event, so it is lost. The count group must fail its check of the clear.
+TBTOP_COUNTS_PLANT := $(TBTOP_BUILD)/plant_counts
+
+$(TBTOP_COUNTS_PLANT)/tb_top: $(TBTOP_BUILD)/ci/inputs.sha256
+	@echo "tbtop: building the testbench with a lost link count clear"
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@cp $(TBTOP_RTL) $(@D)/rtl/
+	@sed -i 's/else if (clear) /else if (clear \&\& event_seen) /' $(@D)/rtl/link_rx.sv
+	@test "$$(grep -c 'else if (clear && event_seen)' $(@D)/rtl/link_rx.sv)" = 1 \
+		|| { echo "tbtop: FAIL the count clear to plant is not in rtl/link_rx.sv"; exit 1; }
+	@$(call TBTOP_VERILATOR,$(TBTOP_ACTIVE_LINES),$(TBTOP_FRAMES)) -Mdir $(@D)/obj -o $@ \
+		$(sort $(wildcard $(@D)/rtl/*.sv)) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+
+.PHONY: tbtop-tolerance-plant
+tbtop-tolerance-plant: $(TBTOP_COUNTS_PLANT)/tb_top
+	@echo "tbtop: planted fault in the link counts, tolerance_counts"
+	@timeout 3600 $< +seed=$(TBTOP_SEED) +verilator+seed+$(TBTOP_SEED) +limit_ms=40 +scenarios=tolerance_counts \
+		> $(TBTOP_COUNTS_PLANT)/run.log 2>&1; \
+	if grep -qE 'a clear write: .*FAILED' $(TBTOP_COUNTS_PLANT)/run.log; then \
+		echo "tbtop: planted fault caught: $$(grep -m1 -oE 'a clear write: .*FAILED' $(TBTOP_COUNTS_PLANT)/run.log)"; \
+	else echo "tbtop: FAIL the lost count clear was not caught, see $(TBTOP_COUNTS_PLANT)/run.log"; exit 1; fi
+
+tbtop-cases-full: tbtop-tolerance-plant

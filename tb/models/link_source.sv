@@ -64,16 +64,46 @@ module link_source #(
     int unsigned jitter_seed;
     bit          sampled_jitter = 1'b1;
 
+    // Intersymbol interference, peak to peak: a transition after a single bit comes
+    // early by half of it and one after a run of three or more late by half. The
+    // data pairs can also carry an extra uniform jitter (`closure_ps`) that stands in
+    // for eye items the bench has no model of, such as the sampler's setup and hold.
+    real         isi_ps = 0.0;
+    real         closure_ps = 0.0;
+
     function automatic real edge_jitter(int pair, longint index, int bit_index);
         int unsigned mixed;
-        if (jitter_ps == 0.0) return 0.0;
-        mixed = jitter_seed ^ (32'(index) * 32'h9E3779B1) ^ (32'(pair * 8 + bit_index) * 32'h85EBCA77);
-        mixed ^= mixed >> 15;
-        mixed *= 32'h2C1B3C6D;
-        mixed ^= mixed >> 12;
-        mixed *= 32'h297A2D39;
-        mixed ^= mixed >> 15;
-        return jitter_ps * (real'(mixed) / 4294967295.0 - 0.5);
+        real spread, shift;
+        spread = pair == 4 ? jitter_ps : jitter_ps + closure_ps;
+        shift = 0.0;
+        if (spread != 0.0) begin
+            mixed = jitter_seed ^ (32'(index) * 32'h9E3779B1) ^ (32'(pair * 8 + bit_index) * 32'h85EBCA77);
+            mixed ^= mixed >> 15;
+            mixed *= 32'h2C1B3C6D;
+            mixed ^= mixed >> 12;
+            mixed *= 32'h297A2D39;
+            mixed ^= mixed >> 15;
+            shift = spread * (real'(mixed) / 4294967295.0 - 0.5);
+        end
+        if (isi_ps != 0.0 && pair != 4) shift += isi_shift(pair, index * 8 + longint'(bit_index));
+        return shift;
+    endfunction
+
+    // Shift of the edge that starts bit `place` of a data pair, from the run before it
+    function automatic real isi_shift(int pair, longint place);
+        logic last;
+        int run;
+        last = place_bit(pair, place - 1);
+        run = 1;
+        while (run < 3 && place_bit(pair, place - 1 - longint'(run)) == last) run++;
+        if (run == 1) return -isi_ps / 2.0;
+        if (run == 3) return isi_ps / 2.0;
+        return 0.0;
+    endfunction
+
+    function automatic logic place_bit(int pair, longint place);
+        if (place < 0) return 1'b0;
+        return pair_bit(pair, place / 8, int'(place % 8));
     endfunction
 
     initial begin

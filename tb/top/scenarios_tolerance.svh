@@ -5,6 +5,18 @@
     localparam real TOLERANCE_CENTRE_PPM = 20.0;
     localparam real TOLERANCE_WANDER_PPM = 3.0;
     localparam real TOLERANCE_JITTER_PS = 300.0;
+    localparam real TOLERANCE_ISI_PS = 250.0;
+
+    // Close the data eyes further by the receiver budget's items that the bench does not
+    // model (sampler setup and hold 250 ps, ECLK jitter 100 ps, DELAYF drift 100 ps), so
+    // that the bench's eye is the budget's
+    localparam real UNMODELLED_EYE_PS = 450.0;
+
+    task automatic tolerance_link_on();
+        mixer.jitter_ps = TOLERANCE_JITTER_PS;
+        mixer.isi_ps = TOLERANCE_ISI_PS;
+        mixer.closure_ps = UNMODELLED_EYE_PS;
+    endtask
     localparam int  USABLE_SKEW_PS = 180;
 
     // Relock budget from the link's return: 2 ms to qualify, 10 ms and a line
@@ -24,12 +36,14 @@
             card_vcxo.centre_ppm = TOLERANCE_CENTRE_PPM;
             mixer.drift_ppm = TOLERANCE_WANDER_PPM;
             mixer.drift_period_us = 3000.0;
-            mixer.jitter_ps = TOLERANCE_JITTER_PS;
+            tolerance_link_on();
             link_skew = '{USABLE_SKEW_PS, -USABLE_SKEW_PS, 120, -60, 0};
         end
         if ($value$plusargs("mixer_offset_ppm=%f", setting)) mixer.offset_ppm = setting;
         if ($value$plusargs("vcxo_centre_ppm=%f", setting)) card_vcxo.centre_ppm = setting;
         if ($value$plusargs("link_jitter_ps=%f", setting)) mixer.jitter_ps = setting;
+        if ($value$plusargs("link_isi_ps=%f", setting)) mixer.isi_ps = setting;
+        if ($value$plusargs("link_closure_ps=%f", setting)) mixer.closure_ps = setting;
         if ($value$plusargs("link_skew_ps=%s", text)) begin
             skew = link_skew;
             void'($sscanf(text, "%d,%d,%d,%d,%d", skew[0], skew[1], skew[2], skew[3], skew[4]));
@@ -39,8 +53,9 @@
         if ($value$plusargs("mixer_drift_ppm=%f", setting)) mixer.drift_ppm = setting;
         if ($value$plusargs("mixer_drift_period_us=%f", setting)) mixer.drift_period_us = setting;
 `endif
-        $display("tb_top: mixer %0.1f ppm with %0.1f ppm of wander over %0.0f us, VCXO centre %0.1f ppm, %0.0f ps of jitter, skews %0d %0d %0d %0d %0d ps",
+        $display("tb_top: mixer %0.1f ppm with %0.1f ppm of wander over %0.0f us, VCXO centre %0.1f ppm, %0.0f ps of jitter, %0.0f ps of ISI, %0.0f ps more on the data eyes, skews %0d %0d %0d %0d %0d ps",
                  mixer.offset_ppm, mixer.drift_ppm, mixer.drift_period_us, card_vcxo.centre_ppm, mixer.jitter_ps,
+                 mixer.isi_ps, mixer.closure_ps,
                  link_skew[0], link_skew[1], link_skew[2], link_skew[3], link_skew[4]);
     end
 
@@ -313,7 +328,7 @@
         slowest = 0.0;
         $display("tb_top: usable skew ends, pairs at %0d and -%0d ps, %0d returns at random phases of a 3 ms wander",
                  USABLE_SKEW_PS, USABLE_SKEW_PS, returns);
-        mixer.jitter_ps = TOLERANCE_JITTER_PS;
+        tolerance_link_on();
         for (int index = 0; index < returns; index++) begin
             string what;
             if (index % 2 == 0) link_skew = '{USABLE_SKEW_PS, -USABLE_SKEW_PS, USABLE_SKEW_PS, -USABLE_SKEW_PS, 0};
@@ -643,7 +658,7 @@
                 start_model();
                 loop_players();
                 wait_lines(FRAME_LINES + 4);
-                mixer.jitter_ps = TOLERANCE_JITTER_PS;
+                tolerance_link_on();
                 if (scenarios == "tolerance_50_3ms" || scenarios == "tolerance_50_30ms" ||
                     scenarios == "tolerance_skew_50" || scenarios == "tolerance_limits_50")
                     case_rate_change(1'b0);
@@ -666,6 +681,8 @@
                     end
                     "tolerance_limits_5994", "tolerance_limits_50": begin
                         mixer.jitter_ps = 0.0;
+                        mixer.isi_ps = 0.0;
+                        mixer.closure_ps = 0.0;
                         tolerance_limit(56.0, TOLERANCE_CENTRE_PPM, -TOLERANCE_MIXER_PPM);
                         tolerance_limit(-56.0, -TOLERANCE_CENTRE_PPM, TOLERANCE_MIXER_PPM);
                         tolerance_limit(56.0, 0.0, 0.0);

@@ -73,9 +73,10 @@ module tb_link_models;
         .sampled_pairs(sampled_pairs)
     );
 
-    // Put the specified 300 ps of jitter on every pair of the source
+    // Put the specified 300 ps of jitter and 250 ps of intersymbol interference on the source
     initial begin
         source.jitter_ps = 300.0;
+        source.isi_ps = 250.0;
         void'($value$plusargs("jitter_ps=%f", source.jitter_ps));
         source.sampled_jitter = plant != 4;
     end
