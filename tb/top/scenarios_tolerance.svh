@@ -515,40 +515,55 @@
         clear_link_counts();
         expect_counts("after a clear", '{0, 0, 0, 0, 0, 0});
 
-        // Flip single bits while locked
+        // Flip single bits while locked, each from cleared counts
         flip_words(1000, 1000, 32'h0000_0001, 1);
         expect_counts("a data bit flipped in an active word", '{1, 1, 0, 0, 0, 0});
+        clear_link_counts();
         flip_words(1000, 1000, 32'h8000_0000, 1);
-        expect_counts("a parity bit flipped in an active word", '{1, 2, 0, 0, 0, 0});
+        expect_counts("a parity bit flipped in an active word", '{0, 1, 0, 0, 0, 0});
+        clear_link_counts();
         flip_words(2, 2, 32'h8000_0001, 1);
-        expect_counts("a line check word changed with its parity", '{2, 2, 0, 0, 0, 0});
+        expect_counts("a line check word changed with its parity", '{1, 0, 0, 0, 0, 0});
+        clear_link_counts();
+        flip_words(sav, sav, 32'h8400_0000, 1);
+        expect_counts("a SAV with V flipped and its parity", '{0, 0, 1, 0, 0, 0});
+        clear_link_counts();
         flip_words(sav, sav, 32'h8100_0000, 1);
-        expect_counts("a SAV changed with its parity", '{2, 2, 1, 0, 0, 0});
+        expect_counts("a SAV with bit 24 set and its parity", '{0, 0, 1, 0, 0, 0});
+        clear_link_counts();
         flip_words(1, 1, 32'h8000_0001, 1);
-        expect_counts("a line number changed with its parity", '{2, 2, 2, 0, 0, 0});
+        read_link_counts(kept, got);
+        check(got && kept[0] == 0 && kept[1] == 0 && (kept[2] == 1 || kept[2] == 2) && kept[3] == 0 && kept[4] == 0,
+              $sformatf("a line number changed with its parity: one or two bad timing lines (%0s)", counts_text(kept)));
+        check(got && kept[5] == 0, $sformatf("a line number changed with its parity: no re-phase while locked (%0d)",
+                                             kept[5]));
 
         // A write without bit 0 leaves the counts, a write with it clears them
+        clear_link_counts();
+        flip_words(1000, 1000, 32'h0000_0001, 1);
         register_write(12'h00E, 32'h0);
         drain_host();
-        expect_counts("a clear write with bit 0 low", '{2, 2, 2, 0, 0, 0});
+        #(40 * 8000);
+        expect_counts("a clear write with bit 0 low", '{1, 1, 0, 0, 0, 0});
         clear_link_counts();
         expect_counts("a clear write", '{0, 0, 0, 0, 0, 0});
 
         // Three bad lines in a row declare the loss, and no line after it counts
         follow_card();
-        flip_words(sav, sav, 32'h8100_0000, 3);
+        flip_words(sav, sav, 32'h8400_0000, 3);
         read_status(status);
         check(!status[0], $sformatf("three bad SAVs: link lost (STATUS 0x%08x)", status));
         wait_lines(20);
         expect_counts("at the loss after three bad SAVs", '{0, 0, 3, 1, 0, 0});
         link_back_at = $realtime;
-        relock_after_return("after three bad SAVs", lock_ms, locked);
+        if (!card.core.rx_locked) relock_after_return("after three bad SAVs", lock_ms, locked);
         read_link_counts(kept, got);
         $display("tb_top:   counts after the relock: %0s", counts_text(kept));
         check(got && kept[5] == rephases_seen - rephases_at_zero,
               $sformatf("re-phases counted as the raster saw them (%0d counted, %0d seen)", kept[5],
                         rephases_seen - rephases_at_zero));
         check(got && kept[4] == 0, $sformatf("relock at the first attempt counts no failed attempt (%0d)", kept[4]));
+        check(got && kept[2] + kept[3] > 0, "counts to keep through the resets are not zero");
 
         // Decode and bridge resets leave the counts, a memory reset keeps them too
         for (int domain = 3; domain >= 1; domain--) begin

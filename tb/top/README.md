@@ -168,6 +168,26 @@ No case of these groups is listed in `known_misses.txt`. The run record "Link li
 
 Short fields of 4 active lines are used in CI, so a frame has 53 lines of 2,200 clocks (1.57 ms).
 
+### Input link tolerance
+
+The tolerance groups (`tb/top/scenarios_tolerance.svh`) start like the case groups and run the link at the specification's "Input link tolerance": the mixer up to 10 ppm from nominal, the VCXO centre up to 20 ppm from nominal, a 3 ppm sine of wander at 3 ms or 30 ms, 300 ps of jitter on every pair and 250 ps of intersymbol interference, with data pairs at the usable skew of ±0.18 ns. The data pairs also carry 450 ps more jitter, which stands in for the receiver budget's sampler setup and hold, ECLK jitter and DELAYF drift, so the bench's data eye is the budget's. A corner is set by pulling the link, moving the mixer and the VCXO centre, and returning the link at a random phase of the wander, within 13 ns of its own timeline.
+
+At a corner the return must lock at the first attempt within the relock budget (12.03 ms at 59.94, 12.04 ms at 50), and then, over three periods of a 3 ms wander or one period of a 30 ms wander, every word of all three links must be exact, every link count must stay zero and no loss may come. A watcher sees every data tap move at the DELAYF model while locked. Each move must fall while filler word 260 to T-1923 is at the pair's pin, and no pair may move by more than 3 taps in one input line. A second watcher sees every hop of the clock tracker (a move of the clock tap by more than 30 taps) and records the largest change of genlock's phase error in the eight clocks from the hop.
+
+| Group | Cases |
+|---|---|
+| tolerance_corner | From power-up at the mixer -10 ppm and the VCXO centre +20 ppm, 3 ms wander, pairs 0 and 1 at +0.18 and -0.18 ns: trained at the first attempt, program delay within 500 ps of release 1.1, 12 compared fields with the counts and the taps checked |
+| tolerance_counts | Single words damaged on a locked link (a data bit, a parity bit, a line check word, a SAV and a line number, each with good parity where the word is a control word), a clear with bit 0 low and with it set, three bad SAVs in a row (read at the loss and after the relock), resets of the bridge, decode and memory domains (counts kept) and of the pixel domain (counts zero), each against the counts that "Link counts" in the register map gives |
+| tolerance_5994_3ms, tolerance_50_3ms, tolerance_5994_30ms, tolerance_50_30ms | The four corners (mixer ±10 ppm, VCXO centre ±20 ppm) at one rate and one wander period |
+| tolerance_skew_5994, tolerance_skew_50 | Four returns at random phases of a 3 ms wander with the data pairs at +0.18 and -0.18 ns in turn, each trained at the first attempt and compared over a field, then a pair at +0.90 ns for 14 ms, which must fail every attempt with LINK_TRAINING counting them |
+| tolerance_beyond | Twice the wander (6 ppm at 3 ms) for 9 ms, then phase steps of the input of 10 and 40 taps. Each is exact or declares losses that LINK_TIMING counts, the 40-tap step within two lines, and relocks with two compared fields |
+| tolerance_limits_5994, tolerance_limits_50 | Without wander or jitter, the link 56 ppm above and below the VCXO centre for 16 ms: no lock, steering at its limit, a failed attempt about every 4 ms, the tracker hopping with the phase error moving at most a tap across a hop. Each is returned to the far corner of the tolerance and to the centre, and must relock within the budget |
+| tolerance_sticky | A clock pair that flaps four times (one loss), a 60.00-field input with STATUS bits 11 and 12 and STICKY_CLEAR bit 12 while bit 11 holds, bit 12 kept after the return and cleared by STICKY_CLEAR, then a short unsupported stretch that no read sees, kept in bit 12 and cleared by a memory-domain reset with the counts kept |
+
+`tolerance_corner` and `tolerance_counts` run in `make tbtop-cases`. The other groups and a planted fault in the counts (`tbtop-tolerance-plant`, a copy of the RTL under `build/` in which a clear is taken only in a clock with an event) run in `make tbtop-cases-full`. The plant must fail the check "a clear write". The acceptance run uses the same link as `tolerance_corner` for its whole length (`TBTOP_ACCEPTANCE_LINK` in `mk/tbtop.mk`), times each relock from the link's return against the budget and reads the link counts at its end.
+
+What the top level does not check: the words that reach the program between a fault and the loss it causes are not compared (the model is not told of a loss that the card declares on its own), so the specification's allowance for damaged words before a loss is left to the link unit bench. The counts' saturation at 65,535 and a clear in the clock of an event run only in the link unit bench.
+
 ### Re-phase points
 
 The group `rephase_points` (`tb/top/scenarios_rephase.svh`) starts like the case groups and places the raster's re-phase after a link pull exactly, where `cases_rephase` places it at random. The pull moves the input by the chosen number of words, so that every line check falls at the chosen word of a raster line, and by a whole line when the re-phase is to go one line back (by a frame less a line to go one line on). The input carries line numbers above the frame (a count from 1,024) from the pull until the line before the chosen one. The receiver locks on them, because it checks only that each number follows the one before, and the raster takes no line number outside the frame, so its first line check after the lock comes exactly at the chosen line. The program's active words stay open from the lock to that check, as they do up to the first line check of any relock, and the clean outputs are compared throughout.
@@ -268,4 +288,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us).
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us). `+mixer_offset_ppm=`, `+vcxo_centre_ppm=`, `+link_jitter_ps=`, `+link_isi_ps=`, `+link_closure_ps=` and `+link_skew_ps=` (five figures, data pairs 0 to 3 and the clock pair) set the link at time zero in every build.
