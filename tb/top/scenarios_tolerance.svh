@@ -144,8 +144,8 @@
     endtask
 
 `ifndef TBTOP_FAST
-    // Watch every data tap move while locked: only in filler words 260 to T-1923 of the
-    // line at the pair's pin, and at most 3 taps in one input line
+    // Watch every data tap move from the start of verification: only in filler words 260
+    // to T-1923 of the line at the pair's pin, and at most 3 taps in one input line
     bit tap_watch = 1'b0;
     int tap_moves = 0, moves_outside = 0, moves_over_cap = 0, most_moves_in_line = 0;
 
@@ -164,7 +164,7 @@
             int line, position, step, last_filler;
             step = card.link_rx_pads.pair[pair].delay.tap - last_tap;
             last_tap = card.link_rx_pads.pair[pair].delay.tap;
-            if (tap_watch && card.core.rx_locked) begin
+            if (tap_watch && (card.core.rx_locked || card.core.receiver.state == 4'd7)) begin
                 mixer.word_at(pair, $realtime, line, position);
                 last_filler = program_sink.line_clocks - 1923;
                 tap_moves++;
@@ -284,6 +284,9 @@
         check(got && counts[4] == 0, $sformatf("%0s: trained at the first attempt (%0d failed)", what, counts[4]));
         if (!from_power_up)
             check(got && counts[3] == 1, $sformatf("%0s: the pull counted as one loss (%0d)", what, counts[3]));
+        check(got && counts[5] == rephases_seen - rephases_at_zero,
+              $sformatf("%0s: re-phases counted as the raster saw them (%0d counted, %0d seen)", what, counts[5],
+                        rephases_seen - rephases_at_zero));
         program_delay();
         if (vcxo_rate_select)
             check(delays[$] > 3_459_830.0 && delays[$] < 3_460_830.0,
@@ -468,7 +471,7 @@
         check(steering[15:0] == (against_centre_ppm > 0.0 ? 16'd65535 : 16'd0),
               $sformatf("%0s: steering at its limit (%0d)", what, steering[15:0]));
         check(got && counts[4] >= 2 && counts[4] <= 5,
-              $sformatf("%0s: a failed attempt about every 4 ms (%0d in 16 ms)", what, counts[4]));
+              $sformatf("%0s: a failed attempt about every 6 ms (%0d in 16 ms)", what, counts[4]));
         check(hops_seen[0] + hops_seen[1] > hops_before[0] + hops_before[1] && hop_error_step <= 1,
               $sformatf("%0s: error moves at most a tap across every hop (%0d hops, largest step %0d)", what,
                         hops_seen[0] + hops_seen[1] - hops_before[0] - hops_before[1], hop_error_step));
