@@ -507,6 +507,27 @@
                                                    counts_text(expected)));
     endtask
 
+    task automatic three_bad_lines(string what, int position, int unsigned mask, output int kept [6]);
+        logic [31:0] status;
+        bit got, locked;
+        real lock_ms;
+        follow_card();
+        flip_words(position, position, mask, 3);
+        read_status(status);
+        check(!status[0], $sformatf("%0s: link lost (STATUS 0x%08x)", what, status));
+        wait_lines(20);
+        expect_counts({"at the loss after ", what}, '{0, 0, 3, 1, 0, 0});
+        link_back_at = $realtime;
+        if (!card.core.rx_locked) relock_after_return({"after ", what}, lock_ms, locked);
+        read_link_counts(kept, got);
+        $display("tb_top:   counts after the relock: %0s", counts_text(kept));
+        check(got && kept[5] == rephases_seen - rephases_at_zero,
+              $sformatf("%0s: re-phases counted as the raster saw them (%0d counted, %0d seen)", what, kept[5],
+                        rephases_seen - rephases_at_zero));
+        check(got && kept[4] == 0, $sformatf("%0s: relock at the first attempt counts no failed attempt (%0d)", what,
+                                             kept[4]));
+    endtask
+
     task automatic tolerance_counts();
         int start_failures, sav, kept [6];
         bit got, locked;
@@ -534,6 +555,9 @@
         flip_words(sav, sav, 32'h8100_0000, 1);
         expect_counts("a SAV with bit 24 set and its parity", '{0, 0, 1, 0, 0, 0});
         clear_link_counts();
+        flip_words(sav, sav, 32'h8200_0000, 1);
+        expect_counts("a SAV with H cleared and its parity", '{0, 0, 1, 0, 0, 0});
+        clear_link_counts();
         flip_words(1, 1, 32'h8000_0001, 1);
         read_link_counts(kept, got);
         check(got && kept[0] == 0 && kept[1] == 0 && (kept[2] == 1 || kept[2] == 2) && kept[3] == 0 && kept[4] == 0,
@@ -552,21 +576,10 @@
         expect_counts("a clear write", '{0, 0, 0, 0, 0, 0});
 
         // Three bad lines in a row declare the loss, and no line after it counts
-        follow_card();
-        flip_words(sav, sav, 32'h8400_0000, 3);
-        read_status(status);
-        check(!status[0], $sformatf("three bad SAVs: link lost (STATUS 0x%08x)", status));
-        wait_lines(20);
-        expect_counts("at the loss after three bad SAVs", '{0, 0, 3, 1, 0, 0});
-        link_back_at = $realtime;
-        if (!card.core.rx_locked) relock_after_return("after three bad SAVs", lock_ms, locked);
-        read_link_counts(kept, got);
-        $display("tb_top:   counts after the relock: %0s", counts_text(kept));
-        check(got && kept[5] == rephases_seen - rephases_at_zero,
-              $sformatf("re-phases counted as the raster saw them (%0d counted, %0d seen)", kept[5],
-                        rephases_seen - rephases_at_zero));
-        check(got && kept[4] == 0, $sformatf("relock at the first attempt counts no failed attempt (%0d)", kept[4]));
-        check(got && kept[2] + kept[3] > 0, "counts to keep through the resets are not zero");
+        three_bad_lines("three SAVs with V flipped", sav, 32'h8400_0000, kept);
+        clear_link_counts();
+        three_bad_lines("three SAVs with H cleared", sav, 32'h8200_0000, kept);
+        check(kept[2] + kept[3] > 0, "counts to keep through the resets are not zero");
 
         // Decode and bridge resets leave the counts, a memory reset keeps them too
         for (int domain = 3; domain >= 1; domain--) begin

@@ -48,7 +48,9 @@ The fast build leaves out the following, so a run on it shows none of them:
 - the link pins between ECLK edges. The sampled levels equal what the bit-level
   DELAYF and IDDRX2F sample, except within two SCLK cycles after a tap step,
   where an edge in flight may take either tap. A pulled link goes low at the
-  next sample rather than at the next bit.
+  next sample rather than at the next bit. The data tap follower steps its
+  taps in the filler words of every line, so the filler words next to each
+  step can differ between the builds, and the receiver checks no parity there.
 - the 6.85 ns SDRAM access time and the 3 ns bridge clock-to-output time.
   Both are assumed figures, and the CI build keeps them.
 
@@ -275,7 +277,7 @@ A planted run ends at its first assertion failure, and `make tbtop-test` runs th
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
 | `make tbtop-acceptance` | The acceptance scenario on the fast build | no |
 | `make tbtop-cases` | The CI case groups, the chroma group and the coverage group, four at a time (`TBTOP_CASES_JOBS`), tallied against `known_misses.txt` | yes |
-| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the chroma_links group, the re-phase points, the three link groups and the planted faults of the case, chroma, link and re-phase groups | no |
+| `make tbtop-cases-full` | Three more link-return groups with seeds 2 to 4 and four returns each, the rate group, the chroma_links group, the re-phase points, the three link groups, the tolerance groups, the planted faults of the case, chroma, link and re-phase groups and the planted fault in the link counts | no |
 
 A failed check must match a line of `known_misses.txt` (group, check and reason), and a listed miss that no longer occurs fails the target, so the list always shows what is open. The planted faults are a flipped bit in one program word, which the scoreboard must report, a wrong word in the expected memory image, which the memory check must report, an idle window of 200 bridge clocks after a memory reset, which the check of the bridge bus must report at power-up, a flipped program bit on holdover (`+plant=14`), which the comparison through the link pull must report, and the three assertion faults above.
 

@@ -1,0 +1,56 @@
+# Input link tolerance at the top level
+
+The mixer link model now carries the input tolerance of the specification: a settable offset from nominal, a settable VCXO centre, a sine of wander, a uniform jitter of 300 ps peak to peak drawn for every bit of every pair, 250 ps of intersymbol interference, and skews at the usable skew of ±0.18 ns. Every VCXO of the top-level bench pulls ±50 ppm. The ideal sampler of the bench has no setup and hold window, no ECLK jitter and no DELAYF drift, which together take 450 ps of the receiver budget's eye. With them left out, the release 1.1 receiver kept every word exact at the corner (mixer -10 ppm, VCXO centre +20 ppm, 3 ppm of wander at 3 ms, pairs at ±0.18 ns), although the wander moved its sampling points by up to 15 taps. The tolerance runs therefore put 450 ps more jitter on the data pairs, so that the bench's data eye is the budget's.
+
+All runs are on the CI build (4 active lines, bit-level link), seed 1, with at most three simulations at a time on a loaded machine.
+
+## Before and after the data tap follower
+
+The "before" run is the testbench of commit f54320d built on the RTL of main (commit cc89c6a, release 1.1 with the two later fixes). The "after" run is the same testbench at commit e99ff2f, which carries the follower, the sweep relative to the line average and the link counts.
+
+```
+before  tb_top: link lock passed at 29.958 ms
+before  tb_top:   52 lines, delay 3459859 to 3465699 ps, 256.638 to 257.071 pixel clocks
+before  tb_top:   field 11: program 684200 words 67574 wrong, clean 684200/684200 words 0/0 wrong, shown 2 2 2 2
+after   tb_top:   counts after 12 fields: line checks 0, parity 0, timing 0, losses 0, failed attempts 0, re-phases 0; 980 tap moves, at most 3 taps in a line
+after   tb_top: tolerance corner: mixer -10 ppm, VCXO centre +20 ppm, 3 ms wander at 59.94 passed at 22.633 ms
+```
+
+| Figure, group `tolerance_corner` | Before (RTL of cc89c6a) | After (e99ff2f) |
+|---|---|---|
+| Lock after power-up | 29.96 ms, after failed attempts | 8.56 ms, first attempt |
+| Program delay over a frame | 3,459,859 to 3,465,699 ps (5.8 ns, over a bit) | 3,460,092 to 3,460,715 ps |
+| Program words wrong in 12 fields | 67,574 of 684,200 | 0 |
+| Losses while compared | 2 | 0 |
+| Data tap moves while locked | 0 | 980, at most 3 taps in a line, none outside the filler window |
+| Checks | 4 passed, 2 failed | 6 passed, 0 failed |
+
+The link counts read zero in the "before" run because release 1.1 has no count registers, so only the words, the losses and the tap watcher show the fault there.
+
+The run of commit b8f84e3 (the follower rules after review) gave the same figures: locked 7.93 ms after power-up at the first attempt, 980 tap moves with at most 3 taps in a line and none outside the filler window, every word of 12 fields exact and every count zero, 6 passed and 0 failed in 455 s of wall time for 22.6 ms of simulated time.
+
+## Link counts
+
+`tolerance_counts` damages single words on a locked link with `flip_mask`, clearing the counts before each case. At commit b8f84e3 a flipped data bit counted one parity error and one failed line check, a flipped parity bit one parity error, a changed line check word one failed line check, and a clear write with bit 0 low changed nothing. The bridge, decode and memory resets kept the counts and the pixel reset zeroed them. Three checks show faults of the receiver and stay in as listed misses.
+
+```
+tb_top:   a SAV with V flipped and its parity: line checks 0, parity 0, timing 0, losses 0, failed attempts 0, re-phases 0 (expected line checks 0, parity 0, timing 1, losses 0, failed attempts 0, re-phases 0) FAILED
+tb_top:   a line number changed with its parity: no re-phase while locked (2) FAILED
+tb_top:   three bad SAVs: link lost (STATUS 0x00000707)                    FAILED
+```
+
+`link_rx` takes as its SAV any control word of type 0 with H set and good parity. It compares neither F and V with the line's EAV nor the reserved bits, so a SAV with V or bit 24 flipped (and its parity bit, to keep parity good) is a good SAV, and three such lines in a row declare no loss. A line number with two bits flipped is counted as a bad timing line, but the raster still takes it at its line check while locked and re-phases onto it, and back at the next line. One damaged word thus re-phases the on-air raster twice, which keys out every player and abandons the fields in progress, where the specification re-phases only when the link locks again after a loss. Because the three bad SAVs declared no loss, the reset checks of that run compared zero counts. The group now also damages the SAV's H bit, once and on three lines in a row, so that the loss and the counts kept through the resets are seen with counts that are not zero.
+
+## VCXO pull of ±50 ppm
+
+The VCXO of every top-level group now pulls ±50 ppm instead of ±100 ppm. The link group, on the RTL of main, locks and relocks as before. The draws of the two runs differ, because the link source now takes a jitter seed from the random stream, so the pulls come at other points.
+
+| Group `link`, seed 1, RTL of cc89c6a | Pull ±100 ppm | Pull ±50 ppm |
+|---|---|---|
+| Lock after power-up | 4.93 ms, VCXO 10.2 ppm | 4.83 ms, VCXO 8.6 ppm |
+| Relock after the in-step return | 5.39 ms | 4.79 ms |
+| Relock after the return at a random phase | 4.92 ms | 5.27 ms |
+| Program delay, middle of the first frame | 3,460,455 ps | 3,460,406 ps |
+| Checks | 10 passed, 0 failed | 10 passed, 0 failed |
+
+`links_range` already ran at ±50 ppm, so its figures are unchanged. The other CI groups (play, resets_bd, resets_mp, resets_first, cueloop, delay and the case groups) lock once from power-up and were not run again here.
