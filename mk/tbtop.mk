@@ -300,7 +300,7 @@ $(TBTOP_COUNTS_PLANT)/tb_top: $(TBTOP_BUILD)/ci/inputs.sha256
 	@test "$$(grep -c 'else if (clear && event_seen)' $(@D)/rtl/link_rx.sv)" = 1 \
 		|| { echo "tbtop: FAIL the count clear to plant is not in rtl/link_rx.sv"; exit 1; }
 	@$(call TBTOP_VERILATOR,$(TBTOP_ACTIVE_LINES),$(TBTOP_FRAMES)) -Mdir $(@D)/obj -o $@ \
-		$(sort $(wildcard $(@D)/rtl/*.sv)) $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
+		$(@D)/rtl/*.sv $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
 		|| { tail -40 $(@D)/build.log; exit 1; }
 
 .PHONY: tbtop-tolerance-plant

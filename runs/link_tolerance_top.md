@@ -39,7 +39,32 @@ tb_top:   a line number changed with its parity: no re-phase while locked (2) FA
 tb_top:   three bad SAVs: link lost (STATUS 0x00000707)                    FAILED
 ```
 
-`link_rx` takes as its SAV any control word of type 0 with H set and good parity. It compares neither F and V with the line's EAV nor the reserved bits, so a SAV with V or bit 24 flipped (and its parity bit, to keep parity good) is a good SAV, and three such lines in a row declare no loss. A line number with two bits flipped is counted as a bad timing line, but the raster still takes it at its line check while locked and re-phases onto it, and back at the next line. One damaged word thus re-phases the on-air raster twice, which keys out every player and abandons the fields in progress, where the specification re-phases only when the link locks again after a loss. Because the three bad SAVs declared no loss, the reset checks of that run compared zero counts. The group now also damages the SAV's H bit, once and on three lines in a row, so that the loss and the counts kept through the resets are seen with counts that are not zero.
+`link_rx` takes as its SAV any control word of type 0 with H set and good parity. It compares neither F and V with the line's EAV nor the reserved bits, so a SAV with V or bit 24 flipped (and its parity bit, to keep parity good) is a good SAV, and three such lines in a row declare no loss. A line number with two bits flipped is counted as a bad timing line, but the raster still takes it at its line check while locked and re-phases onto it, and back at the next line. One damaged word thus re-phases the on-air raster twice, which keys out every player and abandons the fields in progress, where the specification re-phases only when the link locks again after a loss. Because the three bad SAVs declared no loss, the reset checks of that run compared zero counts. The group now also damages the SAV's H bit, once and on three lines in a row. At commit 09666e5 a SAV with H cleared counted one bad timing line, and three of them in a row declared the loss with LINK_TIMING reading 3 bad lines and 1 loss at the loss and after the relock (5.19 ms after the last bad line, first attempt). Those counts were kept through the bridge, decode and memory resets. The pixel reset zeroed them, and the relock after it counted one re-phase, as the raster saw. The group gave 4 passed and 1 failed, the failure being its five listed misses, in 511 s for 33.9 ms of simulated time.
+
+## Beyond the tolerance
+
+`tolerance_beyond` at commit 09666e5 (59.94, mixer +7 ppm, VCXO centre +12 ppm, jitter, ISI and the 450 ps stand-in on, pairs at ±0.18 ns) gave 7 passed and 0 failed in 636 s for 40.1 ms.
+
+| Case | Outcome | Counts |
+|---|---|---|
+| 6 ppm of wander at 3 ms for 9 ms | One loss, relocked 3.88 ms after the wander fell back to 3 ppm, two fields exact | 1 loss, 1 failed attempt |
+| Phase step of 10 taps | No loss, two fields exact | all zero |
+| Phase step of 40 taps | Loss declared 0.10 lines after the step, relocked, two fields exact | 102 parity errors, 1 loss |
+
+The words between the 6 ppm wander's fault and its loss were not compared, because the model is not told of a loss that the card declares on its own (74,813 words differed in that stretch), so the damaged-word allowance before a loss is not checked at the top level.
+
+## Acceptance at the corner
+
+The acceptance run takes the link of `tolerance_corner` for its whole length (`TBTOP_ACCEPTANCE_LINK`). A shortened copy on the full build (540 lines, 8 fields, commit b8f84e3) was exact on all three links through the first cue, two fields and the first seven fields of the raw stretch, when it was stopped at 191 ms of simulated time after 26 minutes. The raw stretch lasts `+noise_fields` plus one fields whatever `+acceptance_fields` gives, and the setup refuses fewer than 23 noise fields at full size because the clips must fill 90% of the memory, so a shortened copy at full size still runs about 34 fields. The full-size pull and relock were therefore not reached.
+
+The same scenario on the cifast build (4 active lines, `+acceptance_fields=8 +noise_fields=3 +clip_fields=4`) passed with 11 passed and 0 failed in 247 s for 40.6 ms. Both returns relocked 6.06 ms (random phase, re-phased from raster line 39 to line 46) and 6.04 ms (in step) after the link's return, within the 12.03 ms budget, every word of all three links was exact through both pulls, and the link counts read 2 losses, no failed attempt and 3 re-phases, as the raster saw them, with no line check, parity or timing error.
+
+## CI time and what was not run
+
+The two CI groups took 455 s (`tolerance_corner`, 22.6 ms) and 511 s (`tolerance_counts`, 33.9 ms) of wall time each, with at most three simulations on the machine. Running four at a time in `make tbtop-cases`, they add about 16 minutes of job time to the eleven groups, which is about 4 minutes of wall time. `make test` as a whole was not run.
+
+Not run: the other corner groups (`tolerance_50_3ms`, `tolerance_5994_30ms`, `tolerance_50_30ms`), `tolerance_skew_5994`, `tolerance_skew_50`, `tolerance_limits_50` and `tolerance_sticky`, the CI groups of `tbtop-test` and `tbtop-cases` other than `link` on the ±50 ppm VCXO, and the 120-field acceptance run.
+
 
 ## VCXO pull of ±50 ppm
 
