@@ -53,6 +53,16 @@ tb_top:   three bad SAVs: link lost (STATUS 0x00000707)                    FAILE
 
 The words between the 6 ppm wander's fault and its loss were not compared, because the model is not told of a loss that the card declares on its own (74,813 words differed in that stretch), so the damaged-word allowance before a loss is not checked at the top level.
 
+## Steering limits and tracker hops
+
+`tolerance_limits_5994` at commit 09666e5 took the link 56 ppm above a VCXO centre of +20 ppm for 16 ms. The steering word stayed at 65,535, no lock came and two failed attempts were counted, and the return to the far corner of the tolerance (mixer -10 ppm) relocked 8.29 ms after the link's return, within the budget. The hop watcher saw 55 hops at the upper end of the tap range with a jump of the phase error of 67 taps, a whole bit.
+
+```
+tb_top:   after 16 ms: STATUS 0x00000316, steering 65535, line checks 0, parity 0, timing 0, losses 0, failed attempts 2, re-phases 0, hops 55 down 0 up, error step at a hop 67
+```
+
+`link_rx` holds its bit count (`edge_bits`) at 16 bits either way. Beyond the pull the edge moves on through the word, so after 16 bits every hop moves the clock tap by a bit while the count stays, and the error jumps. Inside the pull the count never reaches its hold, so the lock and the follower are not affected, but the specification's statement that the error is continuous across a hop holds only within 16 bits of the edge. The check stays in as a listed miss.
+
 ## Acceptance at the corner
 
 The acceptance run takes the link of `tolerance_corner` for its whole length (`TBTOP_ACCEPTANCE_LINK`). A shortened copy on the full build (540 lines, 8 fields, commit b8f84e3) was exact on all three links through the first cue, two fields and the first seven fields of the raw stretch, when it was stopped at 191 ms of simulated time after 26 minutes. The raw stretch lasts `+noise_fields` plus one fields whatever `+acceptance_fields` gives, and the setup refuses fewer than 23 noise fields at full size because the clips must fill 90% of the memory, so a shortened copy at full size still runs about 34 fields. The full-size pull and relock were therefore not reached.
@@ -63,7 +73,7 @@ The same scenario on the cifast build (4 active lines, `+acceptance_fields=8 +no
 
 The two CI groups took 455 s (`tolerance_corner`, 22.6 ms) and 511 s (`tolerance_counts`, 33.9 ms) of wall time each, with at most three simulations on the machine. Running four at a time in `make tbtop-cases`, they add about 16 minutes of job time to the eleven groups, which is about 4 minutes of wall time. `make test` as a whole was not run.
 
-Not run: the other corner groups (`tolerance_50_3ms`, `tolerance_5994_30ms`, `tolerance_50_30ms`), `tolerance_skew_5994`, `tolerance_skew_50`, `tolerance_limits_50` and `tolerance_sticky`, the CI groups of `tbtop-test` and `tbtop-cases` other than `link` on the ±50 ppm VCXO, and the 120-field acceptance run.
+Not run to their end: `tolerance_5994_3ms` (its first two corners passed, +10 ppm with the VCXO centre at +20 and at -20 ppm, locked 6.08 and 7.62 ms after the return, 976 and 972 tap moves with at most 3 taps in a line, every word exact and every count zero) and `tolerance_limits_5994` (its first case above). Not run: `tolerance_50_3ms`, `tolerance_5994_30ms`, `tolerance_50_30ms`, `tolerance_skew_5994`, `tolerance_skew_50`, `tolerance_limits_50` and `tolerance_sticky`, the CI groups of `tbtop-test` and `tbtop-cases` other than `link` on the ±50 ppm VCXO, and the 120-field acceptance run.
 
 
 ## VCXO pull of ±50 ppm
