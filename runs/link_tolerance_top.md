@@ -41,6 +41,12 @@ tb_top:   three bad SAVs: link lost (STATUS 0x00000707)                    FAILE
 
 `link_rx` takes as its SAV any control word of type 0 with H set and good parity. It compares neither F and V with the line's EAV nor the reserved bits, so a SAV with V or bit 24 flipped (and its parity bit, to keep parity good) is a good SAV, and three such lines in a row declare no loss. A line number with two bits flipped is counted as a bad timing line, but the raster still takes it at its line check while locked and re-phases onto it, and back at the next line. One damaged word thus re-phases the on-air raster twice, which keys out every player and abandons the fields in progress, where the specification re-phases only when the link locks again after a loss. Because the three bad SAVs declared no loss, the reset checks of that run compared zero counts. The group now also damages the SAV's H bit, once and on three lines in a row. At commit 09666e5 a SAV with H cleared counted one bad timing line, and three of them in a row declared the loss with LINK_TIMING reading 3 bad lines and 1 loss at the loss and after the relock (5.19 ms after the last bad line, first attempt). Those counts were kept through the bridge, decode and memory resets. The pixel reset zeroed them, and the relock after it counted one re-phase, as the raster saw. The group gave 4 passed and 1 failed, the failure being its five listed misses, in 511 s for 33.9 ms of simulated time.
 
+The planted fault of `make tbtop-tolerance-plant` (a copy of the RTL of commit 09666e5 under `build/` in which a count takes a clear only in a clock with an event) was caught by its named check:
+
+```
+tbtop: planted fault caught: a clear write: line checks 3, parity 3, timing 3, losses 0, failed attempts 0, re-phases 3 (expected line checks 0, parity 0, timing 0, losses 0, failed attempts 0, re-phases 0) FAILED
+```
+
 ## Beyond the tolerance
 
 `tolerance_beyond` at commit 09666e5 (59.94, mixer +7 ppm, VCXO centre +12 ppm, jitter, ISI and the 450 ps stand-in on, pairs at ±0.18 ns) gave 7 passed and 0 failed in 636 s for 40.1 ms.
