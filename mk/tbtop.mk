@@ -152,7 +152,11 @@ tbtop-full: $(TBTOP_BUILD)/full/tb_top
 
 # The acceptance run: 120 full fields from the first cue, with the clips of
 # 93% of the memory preloaded and uploads through the bridge throughout
-TBTOP_ACCEPTANCE_ARGS := +scenarios=acceptance +preload +clip_fields=8 +noise_fields=23 +limit_ms=2300
+# The mixer runs at a corner of the input tolerance for the whole run
+TBTOP_ACCEPTANCE_LINK := +mixer_offset_ppm=-10 +vcxo_centre_ppm=20 +mixer_drift_ppm=3 +mixer_drift_period_us=3000 \
+	+link_jitter_ps=300 +link_isi_ps=250 +link_closure_ps=450 +link_skew_ps=180,-180,120,-60,0
+TBTOP_ACCEPTANCE_ARGS := +scenarios=acceptance +preload +clip_fields=8 +noise_fields=23 +limit_ms=2300 \
+	$(TBTOP_ACCEPTANCE_LINK)
 
 tbtop-acceptance: $(TBTOP_BUILD)/full/tb_top
 	@echo "tbtop: running the 120-field acceptance"
@@ -163,7 +167,8 @@ tbtop-acceptance: $(TBTOP_BUILD)/full/tb_top
 	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(TBTOP_BUILD)/full/acceptance.log \
 		|| { echo "tbtop: FAIL, see $(TBTOP_BUILD)/full/acceptance.log"; exit 1; }
 
-# Link and gearbox models: words must pass intact, and each planted fault must be caught
+# Link and gearbox models with 300 ps of jitter on every pair: words must pass intact,
+# and each planted fault must be caught
 TBTOP_LINK_SOURCES := tb/models/ecp5/EHXPLLL.sv tb/models/ecp5/ECLKSYNCB.sv tb/models/ecp5/CLKDIVF.sv \
 	tb/models/ecp5/ODDRX2F.sv tb/models/ecp5/DELAYF.sv tb/models/ecp5/IDDRX2F.sv tb/models/vcxo.sv \
 	tb/models/link_source.sv tb/models/link_sink.sv \
@@ -186,7 +191,7 @@ tbtop-links: $(TBTOP_BUILD)/links/tb_link_models
 	@$< +verilator+seed+3 > $(TBTOP_BUILD)/links/run.log 2>&1; \
 	grep '^tb_link_models\|passed' $(TBTOP_BUILD)/links/run.log | sed 's/^/  /'; \
 	grep -q '^3 passed, 0 failed$$' $(TBTOP_BUILD)/links/run.log || { echo "tbtop: FAIL link model check"; exit 1; }
-	@for fault in 1 2 3; do \
+	@for fault in 1 2 3 4; do \
 		$< +verilator+seed+3 +plant=$$fault > $(TBTOP_BUILD)/links/plant$$fault.log 2>&1; \
 		if grep -q '^3 passed, 0 failed$$' $(TBTOP_BUILD)/links/plant$$fault.log; then \
 			echo "tbtop: FAIL planted fault $$fault passed the link model check"; exit 1; fi; \
@@ -208,6 +213,13 @@ TBTOP_CASES_FULL := cases_rephase_2 cases_rephase_3 cases_rephase_4 cases_rate c
 # Re-phases placed at the first, a middle and the last active line, and after a pixel
 # reset, about 25 minutes
 TBTOP_CASES_FULL += rephase_points
+# Input link tolerance: the cheapest corner (mixer -10 ppm, VCXO centre +20 ppm, 3 ppm of
+# wander at 3 ms, 300 ps of jitter) and the link counts in CI, the other corners at both
+# rates and wander periods, the usable skew ends, the cases beyond the tolerance, the
+# steering limits and the sticky unsupported rate outside it
+TBTOP_CASES += tolerance_corner tolerance_counts
+TBTOP_TOLERANCE_FULL := tolerance_5994_30ms tolerance_50_30ms tolerance_5994_3ms tolerance_50_3ms \
+	tolerance_skew_5994 tolerance_skew_50 tolerance_limits_5994 tolerance_limits_50 tolerance_beyond tolerance_sticky
 # Register reads, crosspoint selections, malformed packets and the flash writer at the pins
 TBTOP_COVERAGE_GROUPS := coverage
 TBTOP_CASES_JOBS ?= 4
@@ -257,6 +269,7 @@ TBTOP_LINKS_PLANTS := 41:cases_protocol:40:register.write.with.a.partial.word.no
 tbtop-cases-full: $(TBTOP_BUILD)/ci/tb_top
 	$(call tbtop_cases_run,$(TBTOP_CASES_FULL),160,4)
 	$(call tbtop_cases_run,$(TBTOP_LINKS_FULL),300,2)
+	$(call tbtop_cases_run,$(TBTOP_TOLERANCE_FULL),300,2)
 	@echo "tbtop: running $(words $(TBTOP_LINKS_PLANTS)) planted faults of the link cases"
 	@printf '%s\n' $(TBTOP_LINKS_PLANTS) | xargs -P $(TBTOP_CASES_JOBS) -I{} sh -c '\
 		plant={}; fault=$${plant%%:*}; rest=$${plant#*:}; group=$${rest%%:*}; rest=$${rest#*:}; \
@@ -330,3 +343,29 @@ tbtop-planted: $(TBTOP_PLANTED)/tb_top
 		if grep -q "^tb_top: planted fault $$fault caught, run ended" $$log && grep -qE "failed check: $$pattern" $$log; then \
 			echo "tbtop: planted fault $$fault caught: $$(grep -m1 -oE "assertion failed at .*" $$log)"; \
 		else echo "tbtop: FAIL planted fault $$fault not caught by its assertion, see $$log"; exit 255; fi'
+
+# Planted fault in the link counts, in a copy of the RTL: a clear is taken only in a clock
+# with an event, so it is lost. The count group must fail its check of the clear.
+TBTOP_COUNTS_PLANT := $(TBTOP_BUILD)/plant_counts
+
+$(TBTOP_COUNTS_PLANT)/tb_top: $(TBTOP_BUILD)/ci/inputs.sha256
+	@echo "tbtop: building the testbench with a lost link count clear"
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@cp $(TBTOP_RTL) $(@D)/rtl/
+	@sed -i 's/else if (clear) /else if (clear \&\& event_seen) /' $(@D)/rtl/link_rx.sv
+	@test "$$(grep -c 'else if (clear && event_seen)' $(@D)/rtl/link_rx.sv)" = 1 \
+		|| { echo "tbtop: FAIL the count clear to plant is not in rtl/link_rx.sv"; exit 1; }
+	@$(call TBTOP_VERILATOR,$(TBTOP_ACTIVE_LINES),$(TBTOP_FRAMES)) -Mdir $(@D)/obj -o $@ \
+		$(@D)/rtl/*.sv $(TBTOP_MODELS) $(TBTOP_BENCH) > $(@D)/build.log 2>&1 \
+		|| { tail -40 $(@D)/build.log; exit 1; }
+
+.PHONY: tbtop-tolerance-plant
+tbtop-tolerance-plant: $(TBTOP_COUNTS_PLANT)/tb_top
+	@echo "tbtop: planted fault in the link counts, tolerance_counts"
+	@timeout 3600 $< +seed=$(TBTOP_SEED) +verilator+seed+$(TBTOP_SEED) +limit_ms=40 +scenarios=tolerance_counts \
+		> $(TBTOP_COUNTS_PLANT)/run.log 2>&1; \
+	if grep -qE 'a clear write: .*FAILED' $(TBTOP_COUNTS_PLANT)/run.log; then \
+		echo "tbtop: planted fault caught: $$(grep -m1 -oE 'a clear write: .*FAILED' $(TBTOP_COUNTS_PLANT)/run.log)"; \
+	else echo "tbtop: FAIL the lost count clear was not caught, see $(TBTOP_COUNTS_PLANT)/run.log"; exit 1; fi
+
+tbtop-cases-full: tbtop-tolerance-plant

@@ -37,7 +37,7 @@ module tb_top #(
     logic vcxo_rate_select, vcxo_steer;
     real  vcxo_control, vcxo_ppm;
 
-    vcxo #(.PULL_PPM(100.0), .RC_US(16.0), .OFFSET_PPM(12.0)) card_vcxo (
+    vcxo #(.PULL_PPM(50.0), .RC_US(16.0), .OFFSET_PPM(12.0)) card_vcxo (
         .steer(vcxo_steer), .rate_select(vcxo_rate_select), .clock(vcxo_clock),
         .control(vcxo_control), .offset_ppm(vcxo_ppm)
     );
@@ -879,6 +879,7 @@ module tb_top #(
     `include "scenarios_pull.svh"
     `include "scenarios_acceptance.svh"
     `include "scenarios_chroma.svh"
+    `include "scenarios_tolerance.svh"
 
     // Leave the case and coverage groups out of the fast builds, which never run
     // them, because their watchers and waits cost a fifth of every time step
@@ -949,6 +950,7 @@ module tb_top #(
         if (scenarios.substr(0, 4) == "cases") run_cases();
         else if (scenarios.substr(0, 5) == "chroma") run_chroma();
         else if (scenarios.substr(0, 4) == "links") run_links();
+        else if (scenarios.substr(0, 8) == "tolerance") run_tolerance();
         else if (scenarios == "coverage") run_coverage();
         else if (scenarios.substr(0, 5) == "limits") run_limits();
         else if (scenarios == "rephase_points" || scenarios == "rephase_first") run_rephase_points();
