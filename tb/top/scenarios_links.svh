@@ -18,13 +18,13 @@
 
     // Trace the receiver and genlock on request
     int trace_us = 0;
-    localparam string STATE_NAMES [10] = '{"lost", "qualify", "rate wait", "rate hold", "pull-in", "sweep", "park",
-                                           "verify", "locked", "retry wait"};
+    localparam string STATE_NAMES [11] = '{"lost", "qualify", "rate wait", "rate hold", "pull-in", "sweep", "park",
+                                           "verify", "locked", "retry wait", "settle"};
 
     function automatic string receiver_state();
         int state;
         state = int'(card.core.receiver.state);
-        if (state > 9) return "unknown";
+        if (state > 10) return "unknown";
         return STATE_NAMES[state];
     endfunction
 
