@@ -212,23 +212,23 @@ module pixel_path #(
     // Stagger the reading window of each player. The restart marks the first
     // position of the new line in each window.
     localparam int WINDOW_DEPTH = 3 * LAYER_STEP;
-    logic [3:0] window_delay [WINDOW_DEPTH];
-    logic [3:0] window_active, window_first_pixel, window_first_line, window_restart;
+    logic [4:0] window_delay [WINDOW_DEPTH];
+    logic [3:0] window_active, window_first_pixel, window_first_line, window_restart, window_line_start;
 
     always_ff @(posedge clk_pixel or posedge reset_pixel) begin
         if (reset_pixel) begin
             for (int i = 0; i < WINDOW_DEPTH; i++) window_delay[i] <= '0;
         end else begin
-            window_delay[0] <= {restart_seen, first_line, first_pixel, raster_active};
+            window_delay[0] <= {raster_line_start, restart_seen, first_line, first_pixel, raster_active};
             for (int i = 1; i < WINDOW_DEPTH; i++) window_delay[i] <= window_delay[i - 1];
         end
     end
 
     always_comb begin
-        {window_restart[0], window_first_line[0], window_first_pixel[0], window_active[0]} =
-            {restart_seen, first_line, first_pixel, raster_active};
+        {window_line_start[0], window_restart[0], window_first_line[0], window_first_pixel[0], window_active[0]} =
+            {raster_line_start, restart_seen, first_line, first_pixel, raster_active};
         for (int p = 1; p < 4; p++) begin
-            {window_restart[p], window_first_line[p], window_first_pixel[p], window_active[p]} =
+            {window_line_start[p], window_restart[p], window_first_line[p], window_first_pixel[p], window_active[p]} =
                 window_delay[LAYER_STEP * p - 1];
         end
     end
@@ -261,6 +261,7 @@ module pixel_path #(
         logic [2:0]       head_valid, head_good, head_stale;
         logic             field_start, reading_now;
         logic             in_tail, field_begun, field_cut;
+        logic             window_behind, key_out_pending, key_out;
 
         assign head = lane_data[3 * p +: 3];
         assign head_valid = lane_valid[3 * p +: 3];
@@ -310,6 +311,25 @@ module pixel_path #(
             end
         end
 
+        // Key the player out at the re-phase, or, while its window is still in
+        // the line before the cut, when the window reaches the cut. A cut in the
+        // first 3p words of a line would otherwise black the last active words
+        // of the line before it, which the cut does not touch.
+        assign key_out = (restart_seen && !window_behind) || (key_out_pending && window_restart[p]);
+
+        always_ff @(posedge clk_pixel or posedge reset_pixel) begin
+            if (reset_pixel) begin
+                window_behind <= 1'b0;
+                key_out_pending <= 1'b0;
+            end else begin
+                if (window_line_start[p])   window_behind <= 1'b0;
+                else if (raster_line_start) window_behind <= 1'b1;
+
+                if (window_restart[p])                      key_out_pending <= 1'b0;
+                else if (restart_seen && window_behind)     key_out_pending <= 1'b1;
+            end
+        end
+
         always_ff @(posedge clk_pixel or posedge reset_pixel) begin
             if (reset_pixel) begin
                 reading[p] <= 1'b0;
@@ -318,7 +338,7 @@ module pixel_path #(
                 player_valid[p] <= 1'b0;
             end else begin
                 // Key every player out when the raster is re-phased
-                reading[p] <= reading_now && !underrun[p] && !restart_seen;
+                reading[p] <= reading_now && !underrun[p] && !key_out;
                 if (underrun[p]) player_restart[p] <= ~player_restart[p];
                 player_active[p] <= window_active[p];
                 player_valid[p] <= take[p];
