@@ -694,6 +694,17 @@ module register_bus #(
         end
     end
 
+    // Follow the pixel reset level on the memory clock
+    logic [1:0] counts_reset_sync;
+
+    always_ff @(posedge clk_memory or posedge reset_memory) begin
+        if (reset_memory) counts_reset_sync <= '0;
+        else              counts_reset_sync <= {counts_reset_sync[0], reset_pixel};
+    end
+
+    // Take each status transfer. Zero the memory copy of the link counts while
+    // the pixel domain is in reset, because a transfer may not land until the
+    // reset ends and the copy would keep the counts from before it.
     logic [2:0] status_request_sync;
     always_ff @(posedge clk_memory or posedge reset_memory) begin
         if (reset_memory) begin
@@ -706,6 +717,8 @@ module register_bus #(
                 status_memory <= status_holding;
                 status_ack    <= status_request_sync[2];
             end
+            if (counts_reset_sync[1])
+                status_memory[STATUS_WIDTH-1 -: 6 * 16] <= '0;
         end
     end
 
