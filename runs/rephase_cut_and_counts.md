@@ -41,6 +41,8 @@ The eye of a pair in step with the clock pair is centred at relative tap 69 in t
 |---|---|---|
 | Group `link` | 9 passed, 1 failed (`link pull and in-step return`: 4 and 7 wrong words on clean 1 and 2) | 10 passed, 0 failed |
 | Groups `play`, `resets_bd`, `resets_mp`, `resets_first` | not run | 6, 8, 8 and 10 passed, 0 failed |
+| The CI set of `make tbtop-test` (6 groups, 4 planted faults, 2 delay seeds), tallied by `tb/top/tally.py` | 55 passed, 2 failed | 53 passed, 0 failed, every planted fault caught, no known miss |
+| Program delay over three power-ups | 3,460,344 to 3,460,438 ps (94 ps) | the same figures |
 | `make link-lint link-test` | | lint clean, 17 passed, 1 failed (`usable_skew`, lock after 12.31 ms) |
 | `make link-test-planted link-plants` | | every planted fault caught (7) |
 
@@ -51,7 +53,9 @@ tb_top:   link 2 bit-exact through the pull and the return (0 wrong)           o
 tb_top: link pull and in-step return passed at 20.305 ms
 ```
 
-The before run is the same bench built from the tree of 8f7332e, and it is the failing case for the new key-out rule. The program delay after the first lock in group `link` was 3,460,456 ps in both runs.
+The before run is the same bench built from the tree of 8f7332e, and it is the failing case for the new key-out rule. The CI set was run as `make tbtop-test` runs it, but five simulations at a time rather than twelve at once, and the tally was taken over those logs.
+
+The spread of the program delay did not change, because neither fix acts before the first re-phase of a power-up. Within one run the delay moves by 194 to 327 ps over a frame, with the mixer wandering between about 4 and 10 ppm in this bench, so the three single measurements differ by the loop's phase error at the moment each was taken (94 ps is about 4 taps). That this is the whole cause, and why release 1.1 gave 18 ps, was not confirmed.
 
 ## Not run or not checked
 
