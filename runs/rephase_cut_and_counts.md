@@ -16,7 +16,7 @@ tb_top:   link 2 bit-exact through the pull and the return (7 wrong)       FAILE
 
 The wrong words came from the pixel path. Every player was keyed out in the clock in which the re-phase reached the pixel path, but layer p runs 3p clocks behind the raster. For a cut within the first 3p words of a line, the window of player p is then still in the last active words of the line before, which the cut does not touch. Player 1 lost the last 4 words of line 49 on clean 1 and player 2 the last 7 on clean 2, while the specification keys out only words of the cut line. Each player now notes, through its window delay, whether its window has left the line before the cut. If it has not, the player is keyed out when its window reaches the cut, which lies in the blanking. A cut later in the line keys every player out at once as before, so the 3p - 1 keyed-out words of the specification's "Re-phase" are unchanged.
 
-The tracker's choice of bit also explains the later relock (0.56 ms in the record of the follower). A pull of about 3 bits against the earlier 1.1 behaviour takes longer and is followed by the 1.5 ms settling time. Whether the same 0.9-pixel move locked in step before the follower was not run again.
+The tracker's choice of bit also explains the later relock (0.56 ms in the record of the follower). The pull of about 3 bits and the 1.5 ms settling time that follows it make up that time. Whether the same 0.9-pixel move locked in step before the follower was not run again.
 
 ## Parked tap of a pair at +0.90 ns
 
