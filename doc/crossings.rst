@@ -308,6 +308,14 @@ fixed-phase figures include the clock skew and its allowance.
      - toggle handshake
      - period
      - 1.01 (seed 1 only)
+   * - Pixel reset level into the link counts (``reset_pixel`` into
+       ``counts_reset_sync`` of ``register_bus``), which zeroes the memory
+       copy of the counts while it is set
+     - pixel
+     - memory
+     - two-flop level
+     - period
+     - not yet routed
 
 The aligned flag also reaches the clock status register through a two-flop
 synchronizer, which synthesis removes because nothing reads it.

@@ -1110,6 +1110,9 @@ higher layers still work on the cut line, because layer p runs 3p pixel
 clocks behind the raster. The last 3p - 1 words of the cut line therefore
 show player p keyed out (none for player 0, and 2, 5 and 8 words for players
 1 to 3), on the program and on a clean output that carries that player.
+When the cut comes within the first 3p words of a line, the window of player
+p is still in the line before, which is shown whole, and the player is keyed
+out from the cut.
 
 The program's active words between the lock and the re-phase are not
 specified, as "Link loss and relock" says.

@@ -603,6 +603,14 @@ relock budget. A pair between the stated range at the tolerance and 0.84 ns
 behaves in the same way with the wander on. A narrower eye can train up to
 half a bit either way, and no eye trains beyond that.
 
+These skew limits hold when the in-step centre lies at relative tap 64. The
+window of parked taps (30 to 97) is fixed, so anything that delays the clock
+pair's edge against the data, such as intersymbol interference on the clock
+pair, moves the in-step centre and shifts the limits with it. In the link unit
+bench the budget's interference delays every rising edge of the clock pair by
+about 5 taps, the in-step centre lies near tap 69, and a pair at +0.90 ns
+parks at tap 32 and trains.
+
 Pull range
 ~~~~~~~~~~
 
