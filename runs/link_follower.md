@@ -52,4 +52,4 @@ The program delay stayed within the target's check, but its spread over three po
 
 ## Not run or not checked
 
-The move window was measured only in the unit bench. The top-level tolerance scenarios, the limit scenarios, the full case groups, the acceptance run, the four-state run and place and route of the whole card were not run on these commits. The memory copy of the counts is not cleared during a pixel-domain reset: it keeps what the last status transfer brought, or zero if the handshake was mid-transfer, until the first transfer after the reset.
+The move window was measured only in the unit bench. The top-level tolerance scenarios, the limit scenarios, the full case groups, the acceptance run, the four-state run and place and route of the whole card were not run on these commits. On these commits the memory copy of the counts was not cleared during a pixel-domain reset: it kept what the last status transfer brought, or zero if the handshake was mid-transfer, until the first transfer after the reset. Commit a8cae6b zeroes it while a synchronized copy of the pixel reset is set (run record "Re-phase at a line start and the counts in a pixel reset").
