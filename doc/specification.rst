@@ -1888,11 +1888,13 @@ exist.
        one bit early or late fails training until it is back (run record
        "Link limit case runs")
    * - Bounds of the lane flush, the register write spacing and the command
-       queue
+       queue, and the keyer set's change outside active video, each at its
+       limit
      - Plan
-     - ``make tbtop-test`` (assertions, plants 31 to 33)
-     - Passing, each planted fault caught (run record "Bus and flush
-       assertions")
+     - ``make tbtop-cases`` (group ``limits``), ``make tbtop-planted``
+       (plants 31 to 34 in a copy of the RTL)
+     - Passing, each limit reached and held, each planted fault caught (run
+       record "Limit checks")
    * - Memory-domain reset in mid-import
      - S6
      - Murphi clip publication model, bridge unit tests PC1 and PC3

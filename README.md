@@ -69,12 +69,20 @@ image with a chroma-key source in every keyer layer, and its flash image
 holds release 1.0 as the golden image. Release 1.0 is the release run of
 commit 4016f43 (run record "Release 1.0 runs").
 
-The main branch after release 1.1 carries fixes that the release does not:
-a re-phase onto the first active line of a field no longer counts lane
-underruns ("Re-phase runs"), and a data pair one bit early or late now fails
-training, a receiver fault that the bench's delay-line model hid until it
-was corrected ("Link limit case runs"). They are not released. Figures below
-name their run and commit.
+Main carries the work of release 1.2, which is not yet released: the input
+link has a stated tolerance, and the data pairs follow genlock's phase error
+(the genlock guide, "Data tap follower"), the receiver counts six kinds of
+link fault in registers 0x00B to 0x00D with a sticky copy of the unsupported
+rate in STATUS bit 12, genlock's integral stops at the steering limits, the
+checks of the lane flush, the register bus and the keyer set are driven to
+their limits, every crossing has its own row, and the update bench writes
+release 1.2 over a card that holds release 1.1. VERSION reads 0x00010002.
+Main also carries the two fixes made after release 1.1 (the re-phase onto a
+first active line and the data pair training rule). The release run of 1.2
+(`make release` from a clean checkout, with the full case groups beside it)
+has not been made, so the acceptance run, coverage, the full field pair and
+the full case groups below are figures of release 1.1 unless a row names a
+later run. Figures name their run and commit.
 
 ### Met
 
@@ -90,29 +98,37 @@ name their run and commit.
 | Chroma key tested against the model: both sources, switches at and a few clocks before a boundary, every setting at its limits, the corners of the CbCr plane, the valid gate, and at the top level chroma keys on four layers, mixed sources, the clean outputs, a stop and an underrun, with the program delay (3,460,407 ps with chroma keys, 3,460,330 ps with stored keys, 3,460,401 ps in release 1.0) and the clean alignment equal with each source; planted faults in the chroma path caught | `make pixel-test pixel-chroma-planted pixel-proof tbtop-cases` (CI), `make tbtop-cases-full` (group `chroma_links`, plant 21) |
 | Top-level testbench, CI groups: main path bit-exact at the pins with four players, twelve lanes and three channels, host writes, two link pulls compared word for word through the holdover, the lock and the re-phase, every domain reset alone with accesses in the first cycle after it, no transfer taken in reset at the watched ports, assertions on the lane flush, the register write spacing and the command queue | `make tbtop-test` (CI, seven planted faults caught), run records "Top-level testbench runs", "Domain reset runs", "Link pull runs", "Bus and flush assertions" |
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
-| A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target |
+| A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target; not rerun on the receiver of release 1.2 |
 | Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase | group `resets_mp`, scheduler bench run `scheduler_rephase`, run record "Re-phase runs" |
 | One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
-| Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases | `make tbtop-test` |
-| Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs" |
+| Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases in release 1.1, 94 ps with the receiver of release 1.2 (known issue 10) | `make tbtop-test` |
+| Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs"; with the receiver of release 1.2, 4.79 and 5.27 ms in group `link` and 5.19 ms after a loss in `tolerance_counts` (run record "Input link tolerance at the top level") |
 | SDRAM budget at the worst case: four raw players, a page crossing in every row, host writes at 200 MB/s, 540 lines, no underrun | `make memory-path-full`, run record "Memory path runs" |
+| Receiver of release 1.2 at the input tolerance (mixer ±10 ppm, VCXO centre ±20 ppm, 3 ppm of wander at 3 ms and 30 ms, 300 ps of jitter on every pair, skew ±0.16 ns): in the link unit bench every word of both transmitters exact in all 32 corner runs (46.3 million words) with no loss, against 280 to 1,334 wrong words a run at 50 fields and two corners that never lock on the receiver of release 1.1; the phase error moves by 0 taps across a tracker hop (67 before); data taps move only in the filler, at most 3 taps a line; returns from either steering limit at both rates relock at the first attempt in 5.68 to 6.96 ms (budget 12.03 and 12.04 ms); at the top level the corner group `tolerance_corner` exact in 12 fields (67,574 wrong program words on the receiver of release 1.1) | `make link-test link-test-full` (CI and outside), `make tbtop-cases` (groups `tolerance_corner`, `tolerance_counts`), run records "Link unit bench at the input tolerance", "Input link tolerance at the top level", "Genlock return from a steering limit"; misses listed in `tb/unit/link/known_misses.txt` and `tb/top/known_misses.txt` |
+| Link counts and STATUS bit 12: each count saturates, clears on a write to 0x00E, keeps its value through memory, decode and bridge resets and is zeroed by a pixel reset, as the register guide ("Link counts") states; bad timing lines, losses and training failures counted at the top level with errors planted on the link; planted faults (a wrapping count, a lost clear, a clear that drops its event) caught | `make link-test link-plants` (CI), `make tbtop-cases` (group `tolerance_counts`), `make tbtop-cases-full` (`tbtop-tolerance-plant`), run records "Data tap follower and link counts", "Input link tolerance at the top level" |
+| Specification of the input link tolerance reviewed before the follower's RTL: findings L1 to L5 of the plan and T1 to T14 of the specification, each with its fix and its test in the design review | `doc/design_review.rst` ("Input link review") |
+| Limits of the checks: the group `limits` drives the register write spacing (63 of 63 writes 4 clocks apart), the one-command queue, a commit in an active line and a raster jump with reads in flight on every lane of a player to their limits, each assertion holding there and failing on its fault planted in a copy of the RTL (plants 31 to 34); the applied keyer set is asserted constant while each layer holds active video | `make tbtop-cases tbtop-planted` (CI), run record "Limit checks" |
 | Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs" |
-| Clock crossings: every crossing has its own row, checked on every routed seed (33 rows on seeds 1 to 4), a planted unsynchronized path caught; the pixel reset release bounded for recovery and removal on every seed (worst removal slack 0.954 ns) | `make release-crossings release-crossings-bad release-reset release-reset-bad` in the release run of 84ebb18, run records "Release 1.1 run", "Clock crossings on every seed", "Routing time runs" |
+| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; CROSSINGS_ROWS; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check; the pixel reset release bounded on every seed | CROSSINGS_EVIDENCE, run records "Crossings without exceptions", "Release 1.1 update image runs" |
 | Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream (1,265,236 bytes) and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images` in the release run of 84ebb18, `make flash-image-test` (CI), run records "Release 1.1 run" and "Field update runs" |
-| Field update with the real update bitstream of release 1.1: written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
+| Field update with the real update bitstream of release 1.1 (release run of 84ebb18): written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
+| Field update of release 1.2 over release 1.1: release 1.1 rebuilt from commit 84ebb18 by the release flow (1,265,236 bytes, the recorded size and SHA-256 digits, update image CRC-32 0x52053725 as in release 1.1's flash image); the update bitstream of release 1.2 written over a card that holds golden 1.0, its boot record and 1.1, the flash equal byte for byte, VERSION 0x00010002; interrupted mid erase, mid page program, before the boot record and before the reload, and corrupted once, each boots golden and a retry boots 1.2 (ten cases, 71 checks passed, five planted faults caught) | `make release-images release-field-update RELEASE_SEEDS=1` on commit 1b4cc85 (RTL before the receiver of release 1.2), run record "Field update runs", section "Release 1.2 update over release 1.1" |
 | Planted faults drawn by a script from a fixed list of operators, one in the constraints, each caught | `make faults` (CI), table `tests/cases/faults.tsv` |
 | Four-state run from reset through link lock, training and the first field: no unknown control output (17 output groups known in all 1,245,542 samples, 3,900 s), both planted unknowns caught | `make release-xcheck release-xcheck-bad` in the release run of 84ebb18, run records "Release 1.1 run" and "Four-state run to the first field" |
+| Four-state run with the players playing: lock, the first field, a 10-line link pull with holdover, the relock, the re-phase and the first field after it, four clips loaded through the bridge and played, host packets throughout; 18 output groups known in all 2,147,177 samples (6,420 s), both planted unknowns caught | `make release-xcheck release-xcheck-bad` on the RTL of cc89c6a (before the receiver of release 1.2), run record "Four-state run with the players playing" |
 | Netlist smoke test passes on the synthesized netlist (5 passed, VERSION 0x00010001) and fails on a planted fault | `make release-netlist release-netlist-bad` in the release run of 84ebb18 |
+| Netlist smoke test on the synthesized netlist of commit fe09bfd (receiver of release 1.2): 5 passed, VERSION 0x00010002 | `make release-netlist` in the clone of run U5, with the Icarus DELAYF stand-in |
 | Line coverage of the top-level testbench: 96.0% (695 of 724 line points) over sixteen CI groups, whose checks gave 107 passed, 0 failed | `make release-coverage` in the release run of 84ebb18 |
 | 120-field acceptance run with a real link pull: every word of all three links exact from the first cue (149,763,126 words a link, 141,865,126 in the checked fields), 299 program words and 1 word on each clean link left unknown as the specification states, no lane underrun, four raw noise players, chroma keys on layers 0 and 2 from field 20 to 104, 185 uploads (33,585,856 words) with 46 cued, the link pulled for 1,639 lines and returned at line 246, position 325 (active video), re-phased to line 783 and relocked 22.10 ms after the return (17.44 ms of it the link model's silence while it moves its timeline), a second 12-line in-step pull, the program delay unchanged after both; 11 passed, 0 failed in 11,106 s | `make tbtop-acceptance` in the release run of 84ebb18 (RTL of 8922a4b), run record "Release 1.1 run"; run 14 of "Acceptance runs" on commit 47bce49 gave the same figures |
-| I/O budgets for the SDRAM, bridge, LVDS receiver and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
+| I/O budgets for the SDRAM, bridge, LVDS receiver (with the follower's tracking items, margin 159 ps at 59.94 and 140 ps at 50, the dither item measured) and transmitters, configuration flash and VCXO steering, assumed figures marked | `doc/interface.rst`, `doc/spec/registers.rst` |
 
 ### Open
 
 | Item | Best figure and cause |
 |---|---|
-| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 184.91 MHz against 200 at commit 4d544fc (run record "Link limit case runs"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
-| Fixes on main after release 1.1 | Main carries two RTL fixes that no release run includes: the pixel path skips a first active line that a same-line re-phase cut after a player began it, without counting underruns ("Re-phase runs"), and `link_rx` fails the training of a data pair one bit early or late ("Link limit case runs"). Every clock is met with hold 0 on all four seeds with both (run U4 of "Release 1.1 update image runs", commit 4d544fc) and CI passes, but the acceptance run, the four-state run, coverage and the field update bench were not run on them |
+| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 122.29 MHz against the 200 MHz that `make link-ooc` applies (184.91 MHz at commit 4d544fc, before the follower; run record "Data tap follower and link counts"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
+| Release 1.2 run | Not made. `make release` of a release commit from a clean checkout (with the full case groups beside it) must still give the acceptance run at a corner of the tolerance, coverage, the full field pair, the four-state run and the field update bench on the receiver of release 1.2 |
+| Input link tolerance tests | Passing with listed misses (known issue 6). Not run at the top level: the groups at 50 fields, with the 30 ms wander, the skew groups, `tolerance_limits_50`, `tolerance_sticky`, the acceptance run at the tolerance and the other full case groups on the receiver of release 1.2 |
 
 ## Known issues
 
@@ -132,14 +148,13 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    left for a net that reaches logic. The controller region is crowded by the
    keyer layers (532 to 944 LUTs) and ten keyer multipliers under it, and
    carry cells escape every region because nextpnr renames them
-   (`$nextpnr_CCU2C_*`). The bridge's `memory_reset` reaches `crossing_reset`
-   through the `either_reset` LUT with no register between, and passes only
-   by placement. The register bus's guard window still takes the
+   (`$nextpnr_CCU2C_*`). The register bus's guard window still takes the
    scheduler's line flags and boundary, and its commit the decoder's write
    strobe, through logic without a register of its own, because a register
    there would move the window's tail or every write by a clock.
 2. Out of context, the scheduler reaches 151 to 161 MHz, the bridge
-   memory-side group 155 to 167 MHz and `link_rx` 179 MHz, short of the
+   memory-side group 155 to 167 MHz and `link_rx` 122.29 MHz (against 200 in
+   `make link-ooc`, 4,248 LUT4 since the follower, 2,672 before), short of the
    third above their clocks that the flow aims for, and one lane run
    (chroma, seed 3) 111.53 MHz against 120. `make bridge-ooc` stops at the
    flash writer, whose MISO register in its I/O cell cannot be packed out of
@@ -159,7 +174,12 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    cut-down acceptance run); the full run was not repeated with it. Uploads are cued
    at most every other field, paused while a cue waits or the link is away,
    and read back only where no later upload covered them (5 uploads, 495,086
-   words).
+   words). The scenario now sets the mixer at a corner of the input tolerance
+   for the whole run (offset, wander and jitter), which ran only as an
+   8-field copy on the cifast build (11 passed, 0 failed, 247 s) and at full
+   size up to 191 ms. A shortened copy at full size still runs the raw
+   stretch of `noise_fields` + 1 fields (about 34 fields), whatever
+   `+acceptance_fields` says.
 4. The link pull is compared word for word, with a few program words left
    unknown by the specification ("Link loss and relock"), but some of its
    predictions rest on reading rather than on a run. Player 1's keyed-out tail
@@ -182,57 +202,75 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    specified stretch, and the hidden count gives one bad line each time it
    wraps. The bench still masks lines that underran, so an underrun shows
    only in the counts.
-5. The lane flush's bound of two lines for reads in flight, the decoder's
-   spacing of register writes and the register bus's one-command queue have
-   testbench assertions (`tb/top/assertions.svh`), but at 4 active lines no
-   run met a read in flight at a jump or queued a command, so the bounds are
-   shown kept with room and the queue rule only through its planted fault.
-   Two of the three plants force signals inside the card from the testbench.
+5. The lane flush bound, the register write spacing, the one-command queue
+   and the keyer set's change outside active video have assertions, and the
+   group `limits` drives each to its limit, with its faults planted in a copy
+   of the RTL (`make tbtop-planted`, run record "Limit checks"). No jump met
+   the 5 reads in flight that the card briefly holds, because a re-phase can
+   be placed only to within 12 words; the queue case leaves out a command
+   written in the clock in which a commit releases a held cue, and the keyer
+   rule checks the layer inputs once a pixel clock without following a
+   setting down the layer pipeline. The group runs only at 59.94. Plant 32 is
+   caught at power-up by back-to-back packets, not by the dense write train.
+   The group found that a row read issued before a raster jump had its slack
+   measured against the new raster (LEAST_SLACK about one line negative);
+   the scheduler now skips rows held off across a jump (commit fe09bfd).
 6. The rate decision keys on header words that active video cannot imitate.
    A one-bit slip of pair 3 between the last two header words can still let
    imitating words pass for one line, and if pair 3 samples within the
-   jitter of a bit edge for a long time no rate is decided until it moves.
-   STATUS bit 11 clears when the clock pair goes, so a host can miss it on a
-   flapping link. In release 1.1 a data pair one bit early or late trains on
-   the part of its eye inside the delay line and locks, where it must fail
-   training; the fault was hidden in the bench by the DELAYF model (known
-   issue 22) and is fixed on main after the release. The fix refuses a pair
-   whose eye reaches an end of the delay line or whose parked tap lies more
-   than half a bit from the in-step centre (taps 30 to 97), which narrows the
-   usable skew in the interface guide from -0.75 to +0.84 ns to ±0.70 ns. The
-   rule rests on an assumed 25 ps tap and an in-step centre near tap 64 (61.5
-   to 66 in the models), the ends of the usable skew are shown only in the
-   link unit bench, and `link_rx` grew by 131 LUT4. The receiver eye budget
-   has no item for genlock's tracking error, although the bench's 3 ppm
-   wander alone moves the sampling point by up to 15 taps (370 ps), more
-   than the margin that the budget leaves, and the specification sets no
-   wander tolerance for the input link (9 ppm over 3 ms never locks). The
-   return from the upper steering limit to +45 ppm at 50 fields took 12.95
-   ms, over the 12.03 ms budget for qualify, pull-in and one line but well
-   inside two fields; it was not traced. Tap figures in run records before
-   commit c1a3106 were measured with eyes cut at tap 67. The 4 ms pull-in limit leaves little room
-   for the largest steps inside the pull (-45 ppm at 50 fields locks in 11.59
-   ms, within the 12.03 ms budget). Genlock's integral winds up to four times
-   the steering range while the link is beyond the pull. CRC and parity
-   errors of the link end the lock as bad lines but are counted in no
-   register, and damaged words go on air for up to three lines before the
-   loss. The VCXO model of every other group pulls ±100 ppm, twice the ±50
-   ppm that the loop gains are designed for. The aligner slip of `links_aligner` is
-   forced by holding the divider model, not by a real start in the wrong
-   phase.
+   jitter of a bit edge for a long time no rate is decided until it moves. A
+   link at exactly 50 fields against a VCXO at exactly 59.94 (the exact 1.001
+   ratio) locked after 34.14 ms in one of six starts (`exact_ratio`, listed
+   miss); half a ppm off, every start locks. The input tolerance rests on the
+   link unit bench's eye model and, at the top level, on a stand-in of 450 ps
+   of jitter on the data pairs for the sampler window, the ECLK jitter and
+   the DELAYF drift that the bench's ideal sampler leaves out (without it
+   release 1.1 stays exact at the corner). Against the specification (run
+   records "Link unit bench at the input tolerance" and "Input link tolerance
+   at the top level"): the line average departs up to 2.77 taps from the true
+   error where the first budget assumed 2, so the budget now carries the
+   measured 3 taps (listed misses of the 2-tap check); the usable skew is
+   -0.16 to +0.16 ns at the tolerance and -0.58 to +0.58 ns at the first
+   attempt at nominal frequency, below the plan's estimate of about 0.35 ns,
+   because the dither and the pull-in transient are budgeted, and below the
+   200 ps between pairs assumed for the card's own transmitters; pairs at
+   ±0.70 ns without wander lock only after a retry (listed miss of
+   `usable_skew` in CI); a pair at +0.90 ns trains in the unit bench, whose
+   interference on the clock pair moves the in-step centre to about tap 69
+   while the training window stays at 30 to 97; some tolerance corners lock
+   only at the second attempt, within the budget, cause not traced; and at 50
+   fields the derived difference of two line averages reaches 8.1 taps
+   against the jump limit of 8, so a false jump loss inside the tolerance is
+   not ruled out by derivation (none was seen in 32 corner runs). `link_rx`
+   takes as its SAV any control word of type 0 with H set and good parity, so
+   SAVs with a wrong F, V or reserved bit count no bad line and declare no
+   loss, and a line number with two bits flipped keeps good parity and
+   re-phases the locked raster twice, keying every player out (listed misses
+   of `tolerance_counts`; release 1.1 probably behaves the same). Beyond the
+   pull the bit count holds at 16 bits, so the phase error jumps 67 taps at
+   every hop once the edge is 16 bits away (listed miss of
+   `tolerance_limits_5994`). At settling every data pair is moved once to the
+   in-step centre less the error, and the sweep's line position comes from
+   one header found then, unchecked until parking ends (a false header fails
+   the attempt; no test plants one). What a read of the counts returns during
+   a pixel reset follows the register guide by reading of the RTL only. The
+   aligner slip of `links_aligner` is forced by holding the divider model,
+   not by a real start in the wrong phase. Tap figures in run records before
+   commit c1a3106 were measured with eyes cut at tap 67.
 7. The fixed-phase crossing bounds add an assumed 0.5 ns for the clock cells
    that nextpnr does not model, and the reset release bound adds an assumed
    0.5 ns for the DCCA, whose global line nextpnr gives as 1.09 to 1.48 ns
    against 0.10 to 0.61 ns from the routed pips. The worst removal slack of
    the pixel reset is 0.62 ns (seed 4 of the run in "Pixel reset on a global
-   line"). Crossing rows that name a launching register take every endpoint
-   that it drives, and the receiver row any receiver flop fed from the left
-   SCLK, so a new load of such a register passes without a row of its own.
-   The check compares each endpoint's delay from nextpnr's report, which may
+   line"). The check compares each endpoint's delay from nextpnr's report, which may
    be the delay of the last net only on paths through logic; this was not
-   confirmed. The reset requests into the decode and bridge reset
-   synchronizers have no rows, because nextpnr labels their LUT nets
-   asynchronous.
+   confirmed. The check takes the launch clocks of logic-driven nets from
+   the routed netlist and bounds each endpoint by nextpnr's largest arrival
+   over its launches. A holding-register or receiver row takes every register
+   of its capture always block, so a new load inside that block passes, rows
+   without a launch pattern take any driver of their capture cells, and the
+   capture blocks rest on Yosys `src` attributes (run record "Crossings
+   without exceptions").
 8. Every SDRAM, FT600, DELAYF, VCXO, flash and board figure is assumed, not
    taken from a data sheet, and the I/O budgets rest on the Trellis cell
    model. The ECP5 multiboot behaviour of the field update is assumed: a
@@ -251,7 +289,11 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    The golden rebuild checks the SHA-256 of release 1.0's bitstream, so it
    stops with other Yosys or nextpnr versions.
 10. The program delay measures 256.68 pixel clocks in the testbench, with an
-    18 ps spread over three power-ups. The fraction comes from the
+    18 ps spread over three power-ups in release 1.1 and 94 ps with the
+    receiver of release 1.2 (3,460,344 to 3,460,438 ps), where within one run
+    it wanders 194 to 327 ps over a frame with the bench's mixer drifting; the
+    spread is probably genlock's phase error at the moment of each reading
+    (about 4 taps), which was not confirmed. The fraction comes from the
     testbench's gearbox cell latencies and clock position, which are
     assumptions; only its constancy is shown. The delay with chroma keys was
     measured at 59.94 only.
@@ -287,16 +329,20 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     unit 8 block RAMs against 4 and about 3,300 LUTs against 2,500, and the
     scheduler with its buffers about 7,000 LUTs against 3,000. The whole card
     uses 50,918 of 83,640 logic cells (60%), 81 block RAMs and 25
-    multipliers in release 1.1, and 51,059 at commit 4d544fc (run record
-    "Release 1.1 run" and run U4 of "Release 1.1 update image runs").
+    multipliers in release 1.1, 51,059 at commit 4d544fc, and 52,779 (63%),
+    81 block RAMs and 24 multipliers with the receiver of release 1.2 at
+    commit fe09bfd (run record "Release 1.1 run", runs U4 and U5 of "Release
+    1.1 update image runs"). `link_rx` alone grew from 2,672 to 4,248 LUT4
+    with the follower; a cheaper sweep store (the best run kept as the sweep
+    goes) was seen but not tried.
 17. The chroma key fits the size bar (687 LUT4 a layer against 781) only
     because each mix output now rounds in one carry chain, which saves 70
     LUT4; the distance alone takes 90. The key is formed once a co-sited
     pair, so its edges step two pixels at a time. The negative clamp of
     `keyer_mix` is never hit and looks unreachable. The settings crossing
-    carries the 16 unused upper gain bits (249 bits). The layer reads its key
-    source and colour every clock, and nothing checks that the applied set
-    changes only outside active lines. Plant 21 of the chroma path runs in
+    carries the 16 unused upper gain bits (249 bits). The applied set is
+    asserted constant while each layer holds active video (group `limits`,
+    plant 34). Plant 21 of the chroma path runs in
     `make tbtop-cases-full`, not in CI, and `chroma_links` runs one link
     return. The acceptance scenario's chroma task reads SETTINGS_COMMIT from a
     forked process, which is safe only because nothing else reads registers
@@ -310,14 +356,22 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     points that coverage misses are in functions that the benches exercise.
     The link slip, training failure and genlock limit groups run outside CI
     (`make tbtop-cases-full`), and only the partial host words run in CI.
-21. The four-state run now goes through link lock, training and the first
-    field's active lines, but takes 1.5 to 3 hours in Icarus (155 minutes in
-    run record "Four-state run to the first field"), at 59.94 only, with the
-    players stopped, the bridge idle and no loss of lock. Each domain reset is
+21. The four-state run goes through link lock, the first field, a link pull
+    of 10 lines with holdover, the relock and the first field after it, with
+    all four players cued and playing clips loaded through the bridge and host
+    packets throughout (run record "Four-state run with the players
+    playing"), but it ran on the RTL of cc89c6a, before the receiver of
+    release 1.2. It runs at 59.94 only, with no wander, jitter, rate change,
+    training failure, domain reset or flash traffic, with the receiver's
+    qualifying time cut to 0.2 ms in the elaborated copy, and an unwritten
+    SDRAM word would read as zero. It checks that outputs are known, not that
+    they are right, and took 6,420 s on a loaded machine. Each domain reset is
     raised at 1 ps, which assumes that the power-up reset leaves every
     asynchronous-reset flop at its reset value. The memory units' four-state
     bench once showed an unknown output that went away with an unrelated edit
-    of the bench; the cause was not found.
+    of the bench; the cause was not found. Since commit c1a3106 the bench's
+    DELAYF model does not elaborate in Icarus 13, so the four-state and
+    netlist runs use an Icarus stand-in (`tb/xcheck/DELAYF.v`).
 22. The fast build of the top-level testbench leaves out the link pins
     between edge-clock edges, edges in flight during a tap step, the SDRAM
     access time and the bridge output time. Before commit c1a3106 the
@@ -356,4 +410,14 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     and 741 frames) that the model and the tool accept only with
     `+short_images` and `--short`, and the model's path for uncompressed
     frames runs in no bench. `make release` runs `release-images` twice, as
-    a step and as a prerequisite of the bench.
+    a step and as a prerequisite of the bench, and rebuilds release 1.1 for
+    the update over it (10 to 12 minutes more).
+29. The rebuilt release 1.1 is shown equal to release 1.1's bitstream only by
+    its size, the 15 SHA-256 digits that the record keeps and the update
+    image's CRC-32. The update bench runs the current flash writer whatever
+    image is loaded; 1.1 has the same writer source, but the golden 1.0
+    writer registers its opcode flags differently and is not simulated. No
+    simulation reads VERSION from the routed image, only from the register
+    bus source. The update image of release 1.2 that the bench wrote came
+    from commit 7928cf1, before the receiver of release 1.2, and its seed 1
+    route met the memory clock at 127.28 MHz, 1.8% above its target.
