@@ -56,7 +56,15 @@ def read_list(path):
             refused = True
             continue
         launch = row.get("launch") or "-"
-        row["launch_pattern"] = None if launch == "-" else re.compile(launch)
+        row["launch_pattern"] = None
+        row["launch_block"] = None
+        if launch.startswith("block:"):
+            file_name, _, statement = launch[6:].partition(":")
+            if not file_name or not statement:
+                sys.exit(f"check_crossings: {path}: launch block without a file and a statement: {launch}")
+            row["launch_block"] = (file_name, statement)
+        elif launch != "-":
+            row["launch_pattern"] = re.compile(launch)
 
         # A cell of the form block:FILE:STATEMENT takes the registers of the
         # always block in FILE that holds STATEMENT, for capture registers that
@@ -203,6 +211,29 @@ class Netlist:
         self.memo[bit] = found
         return found
 
+    # Every register of one clock behind a bit, through the same cells as launches
+    def launchers(self, bit, clock, seen=None):
+        seen = set() if seen is None else seen
+        if bit in seen or bit not in self.driver:
+            return set()
+        seen.add(bit)
+        cell, port = self.driver[bit]
+        info = self.cells[cell]
+        kind = info["type"]
+        if kind == "TRELLIS_FF":
+            return {cell} if self.clock(cell, "CLK") == clock else set()
+        if kind == "TRELLIS_COMB" and info.get("parameters", {}).get("MODE", "") == "DPRAM":
+            found = {cell} if self.clock(cell, "WCK") == clock else set()
+            sources = self.inputs(cell, {"A", "B", "C", "D"})
+        elif kind in PASS_THROUGH:
+            found = set()
+            sources = self.inputs(cell)
+        else:
+            return {cell}
+        for source in sources:
+            found |= self.launchers(source, clock, seen)
+        return found
+
     # Source files and lines that synthesis gives a cell, such as rtl/link_rx.sv:79.5
     def sources(self, cell):
         info = self.cells.get(cell)
@@ -225,6 +256,24 @@ class Netlist:
         if not bits:
             raise ValueError(f"the netlist has no net on {driver}.{port}")
         return self.launches(bits[0])
+
+
+# Whether a launch matches the row: a register name pattern on the report's
+# driver, or an always block that must hold every launching register of the
+# source clock, for holding registers that synthesis names after their loads
+def launch_matches(row, net, source, traced_launch, netlist):
+    if row["launch_block"] is None:
+        return row["launch_pattern"] is None or bool(row["launch_pattern"].search(net["driver"]))
+    file_name, statement = row["launch_block"]
+    if traced_launch:
+        bits = netlist.cells[net["driver"]]["connections"].get(net["port"]) or []
+        cells = netlist.launchers(bits[0], source) if bits else set()
+    else:
+        cells = {net["driver"]}
+    return bool(cells) and all(
+        any(os.path.basename(path) == file_name and line == block_line(path, statement)
+            for path, line in netlist.sources(cell))
+        for cell in cells)
 
 
 # Whether an endpoint is one of the row's capture cells
@@ -342,7 +391,7 @@ def main(report_path, list_path, arrival_path, netlist_path):
                 least = min(leasts)
                 try:
                     row = next((row for row in rows if source in row["sources"] and destination in row["destinations"]
-                                and (row["launch_pattern"] is None or row["launch_pattern"].search(net["driver"]))
+                                and launch_matches(row, net, source, launches is not None, netlist)
                                 and captures(row, name, cell, netlist)), None)
                 except ValueError as error:
                     print(f"check_crossings: FAIL, cannot find a capture block: {error}")
