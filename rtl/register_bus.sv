@@ -7,7 +7,10 @@ module register_bus #(
     input  logic        reset_memory,
     input  logic        reset_power_on,
     input  logic        clk_pixel,
+    // The link counts follow the pixel reset level as data on purpose
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        reset_pixel,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  logic        register_write,
     input  logic        register_read,
