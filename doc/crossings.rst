@@ -36,8 +36,9 @@ capturing cells, the kind of synchronizer and the bound on the routed delay.
        take both directions, bounded by the shorter period.
    * - ``launch``
      - Pattern on the cell that drives the net into the endpoint (the
-       holding register, or the LUT that forms a reset request), or ``-`` for
-       any driver.
+       holding register, or the LUT that forms a reset request),
+       ``block:FILE:STATEMENT`` for an always block that must hold every
+       register of the source clock behind the net, or ``-`` for any driver.
    * - ``cell``
      - Pattern on the capturing cell and port, or ``block:FILE:STATEMENT``
        for every register of the always block in ``FILE`` that holds
@@ -59,6 +60,11 @@ finds the block in the source file that synthesis read, so a copy of the file
 with other line numbers is judged by its own lines. A holding register is
 named in ``launch`` and its capture block in ``cell``, so a new load of the
 register anywhere else has no row and fails the check.
+
+The status holding register is named by its always block in ``launch`` as
+well. Synthesis names its count bits after the receiver's counters, and the
+zeroing of the counts in a pixel reset puts a LUT between the holding register
+and its capture, so a pattern on the report's driver would find only that LUT.
 
 The check refuses a ``cell`` pattern that finds a cell name that no crossing
 of the card has (``core.unlisted.probe``), because such a row would take every
@@ -307,7 +313,7 @@ fixed-phase figures include the clock skew and its allowance.
      - pixel
      - toggle handshake
      - period
-     - 1.01 (seed 1 only)
+     - 0.94 (run U6, seeds 1 to 4)
    * - Pixel reset level into the link counts (``reset_pixel`` into
        ``counts_reset_sync`` of ``register_bus``), which zeroes the memory
        copy of the counts while it is set
@@ -315,7 +321,7 @@ fixed-phase figures include the clock skew and its allowance.
      - memory
      - two-flop level
      - period
-     - not yet routed
+     - 1.57 (run U6, seeds 1 to 4)
 
 The aligned flag also reaches the clock status register through a two-flop
 synchronizer, which synthesis removes because nothing reads it.
