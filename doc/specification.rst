@@ -1934,8 +1934,11 @@ exist.
      - Link unit bench, ``make tbtop-cases-full`` (tolerance groups)
      - Run in the link unit bench ("Verification" in :doc:`spec/genlock`):
        every word exact, but the line average departs up to 2.77 taps against
-       the bench's limit of 2 taps and 4 of 32 locks need a second attempt. Not
-       built at the top level. Passes when every run locks at the first
+       the bench's limit of 2 taps and 4 of 32 locks need a second attempt. At
+       the top level the group ``tolerance_corner`` (59.94, one corner, 3 ms
+       of wander) locked at the first attempt in 7.93 ms and stayed exact for
+       12 fields; the other corners, 50 fields and the 30 ms wander were not
+       run there (run record "Input link tolerance at the top level"). Passes when every run locks at the first
        attempt within 12.03 ms at 59.94 and 12.04 ms at 50, every word after
        the lock is exact, LINK_CHECKS and LINK_TIMING read zero,
        LINK_TRAINING 15:0 reads zero and 31:16 exactly 1 (the first lock
@@ -1951,7 +1954,7 @@ exist.
      - Link unit bench, ``make tbtop-cases-full``
      - Run in the link unit bench at -0.18 and +0.18 ns: 7 of 8 returns at
        the first attempt, and a pair at +0.90 ns trains, failed. Not run at
-       the stated skew, not built at the top level. Passes when every return
+       the stated skew, not run at the top level. Passes when every return
        trains at the first attempt and every word is exact, with
        LINK_TRAINING 15:0 reading zero and 31:16 at most one more for each
        return. A pair at -0.90 or +0.90 ns must fail every attempt, with
@@ -1965,9 +1968,10 @@ exist.
      - Input link tolerance, L3
      - Link unit bench, ``make tbtop-cases-full``
      - The link unit tests beyond_wander_*, locked_hop_* and beyond_pull
-       passed, and phase_step_* failed only on the 40-tap step, which drops
-       phase lock after 364 and 374 clocks against the bench's older limit of
-       360. Not built at the top level. Passes when every word is exact, or
+       passed, and phase_step_* passed once the bench took the limit of 380
+       clocks (the 40-tap step drops phase lock after 364 and 374). At the
+       top level the group ``tolerance_beyond`` passed (6 ppm of wander, a
+       10-tap and a 40-tap step). Passes when every word is exact, or
        each loss is counted in LINK_TIMING 31:16 and the damaged words before
        it stay within the stated allowance (the rest of a line and three
        lines for a bad line check, the rest of the step's line and the next
@@ -1984,7 +1988,9 @@ exist.
      - Input link tolerance, T2, T4
      - Link unit bench, ``make tbtop-cases-full``
      - The link unit tests beyond_pull, steering_limit_5994 and
-       steering_limit_50 passed. Not built at the top level. Passes when
+       steering_limit_50 passed. At the top level ``tolerance_limits_5994``
+       relocked 7.78 to 8.29 ms after three returns, and the error jumps a
+       bit at hops beyond the pull (listed miss). Passes when
        beyond the pull there is no lock, LINK_TRAINING counts one failed
        attempt about every 6 ms, and GENLOCK reads 0 or 65,535 while the loop
        pulls and on the holdover between attempts (the integral alone at its
@@ -2001,8 +2007,10 @@ exist.
        after it, and an unsupported rate for less than one read interval
      - Register map, T6, T8, T9, T10
      - Link unit bench, ``make tbtop-cases`` (link count group)
-     - The slip and the clock stops passed in the link unit bench. Not built
-       at the top level. Passes when each count moves exactly as "Link
+     - The slip and the clock stops passed in the link unit bench. At the top
+       level the group ``tolerance_counts`` passed with five listed misses (SAVs
+       with a wrong F, V or reserved bit, and a damaged line number with good
+       parity that re-phases the locked raster). Passes when each count moves exactly as "Link
        counts" in :doc:`spec/registers` gives, a read 32 memory clocks after
        a clear shows no earlier event, the slip counts exactly 3 in
        LINK_CHECKS 15:0, each clock stop adds exactly 0 to LINK_CHECKS and
@@ -2015,8 +2023,11 @@ exist.
        every lock
      - Requirements, R8
      - ``make tbtop-cases-full`` (tolerance groups)
-     - Not built. Passes when the delay equals that of release 1.1 within
-       its spread of 18 ps with either key source
+     - Failed. At the tolerance corner the delay moves with genlock's phase
+       error, 3,460,092 to 3,460,715 ps over a frame (group
+       ``tolerance_corner``), and without the tolerance it spreads 94 ps over
+       three power-ups (group ``delay``). Passes when the delay equals that of
+       release 1.1 within its spread of 18 ps with either key source
    * - Planted faults in the follower and the counts: a move outside the
        move window, no cap, the clock tap in place of the error, the jump
        rule removed, the tracked bit changed a clock after the tap, a count
