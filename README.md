@@ -293,7 +293,10 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     receiver of release 1.2 (3,460,344 to 3,460,438 ps), where within one run
     it wanders 194 to 327 ps over a frame with the bench's mixer drifting; the
     spread is probably genlock's phase error at the moment of each reading
-    (about 4 taps), which was not confirmed. The fraction comes from the
+    (about 4 taps), which was not confirmed. At the tolerance corner the
+    delay moves with the phase error, 3,460,092 to 3,460,715 ps over a frame
+    (group `tolerance_corner`), so the test plan's criterion of release
+    1.1's 18 ps spread fails there; whole pixel clocks never change. The fraction comes from the
     testbench's gearbox cell latencies and clock position, which are
     assumptions; only its constancy is shown. The delay with chroma keys was
     measured at 59.94 only.
