@@ -547,7 +547,8 @@ top level.
        tolerance". Unit tests: every tolerance run at either rate is exact. In
        phase_step_5994 and phase_step_50 the steps of 6, 12 and 24 taps behave
        as stated, and the 40-tap step drops phase lock after 364 and 374 clocks
-       against the bench's limit of 360, failed. A follower without its jump
+       against the bench's first limit of 360, and passed against the derived
+       380 on commit 05c6b3e. A follower without its jump
        rule is planted and caught by phase_step_5994 (make link-plants- full).
        Not yet run at the top level.
    * - T2

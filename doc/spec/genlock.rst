@@ -749,8 +749,10 @@ earlier tests that changed come from the run record "Data tap follower and
 link counts" (commit f9cbb4b), and the lock times of ``beyond_pull`` from the
 run record "Genlock return from a steering limit" (commit a517c3c). The failed
 tests have not been run again against the figures that this guide now derives.
-The limits of 2 taps for the line average and of 360 clocks for the 40-tap
-step are those of the bench, and this guide now gives 3 taps and 380 clocks.
+The limit of 2 taps for the line average is the bench's, and this guide now
+gives 3 taps. The bench now takes the 380 clocks of the 40-tap step (commit
+ea1c50d), and ``phase_step_5994`` and ``phase_step_50`` passed with it on
+commit 05c6b3e.
 
 .. table:: Unit tests of the input tolerance, release 1.2
 
@@ -791,8 +793,8 @@ step are those of the bench, and this guide now gives 3 taps and 380 clocks.
    phase_step_5994, phase_step_50            Steps of 6, 12 and 24 taps as stated. The 40-tap step at
                                              word 300 drops phase lock 364 clocks after the step at
                                              59.94 and 374 at 50, and at word 1200 after 356 and 358.
-                                             Failed against the test's limit of 360 clocks, inside the
-                                             380 derived above (not run with that limit)
+                                             Failed against the test's first limit of 360 clocks,
+                                             passed against the 380 derived above (05c6b3e)
    exact_ratio                               A link at 50 against a VCXO at exactly 59.94: one of six
                                              starts locks only after 34.14 ms, because the exact ratio
                                              repeats the phase of every EAV against the local word. Half
