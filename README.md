@@ -16,7 +16,9 @@ make test
 CI runs `.ci/run`, which installs the Debian packages it needs, checks that the
 tools are on the path and calls `make test`. That runs the `TEST_TARGETS` of
 every file in `mk/`: each file's targets in order, up to seven files side by
-side, and closes with a line `N passed, N failed`. At commit 4d544fc it took
+side, and closes with a line `N passed, N failed`. At commit 3260b73 it took
+40 min 30 s in a fresh clone with an empty HOME, with 47 passed and 0 failed,
+while the crossing faults of run U6 were routed beside it. At commit 4d544fc it took
 30 min 27 s in a fresh clone with an empty HOME, with 46 passed and 0 failed,
 while the full case groups (six to eight simulations) shared the machine; at
 commit 8922a4b it took 19 min 57 s. `make test-serial` runs the same
@@ -109,7 +111,7 @@ later run. Figures name their run and commit.
 | Specification of the input link tolerance reviewed before the follower's RTL: findings L1 to L5 of the plan and T1 to T14 of the specification, each with its fix and its test in the design review | `doc/design_review.rst` ("Input link review") |
 | Limits of the checks: the group `limits` drives the register write spacing (63 of 63 writes 4 clocks apart), the one-command queue, a commit in an active line and a raster jump with reads in flight on every lane of a player to their limits, each assertion holding there and failing on its fault planted in a copy of the RTL (plants 31 to 34); the applied keyer set is asserted constant while each layer holds active video | `make tbtop-cases tbtop-planted` (CI), run record "Limit checks" |
 | Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs"; on main with the receiver of release 1.2 every clock met with hold 0 on all four seeds (pixel clock 92.97 MHz, memory clock 132.66 MHz, bridge clock 102.95 MHz, decode clock 96.57 MHz at worst), run U6 on commit bb982c1 |
-| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 40 rows checked on every routed seed of run U6 (commit bb982c1, seeds 1 to 4) after the status row took its launch by the holding register's always block; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check; the pixel reset release bounded on every seed | `make release-crossings release-crossings-bad release-reset release-reset-bad` in run U6 of "Release 1.1 update image runs"; the plants on seed 1 at 5c546c9, run records "Crossings without exceptions", "Release 1.1 update image runs" |
+| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 40 rows checked on every routed seed of run U6 (commit bb982c1, seeds 1 to 4) after the status row took its launch by the holding register's always block; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check on seed 1 of run U6; the pixel reset release bounded on every seed | `make release-crossings release-crossings-bad release-reset release-reset-bad` in run U6 of "Release 1.1 update image runs"; the plants on seed 1 at 5c546c9, run records "Crossings without exceptions", "Release 1.1 update image runs" |
 | Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream (1,265,236 bytes) and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images` in the release run of 84ebb18, `make flash-image-test` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update with the real update bitstream of release 1.1 (release run of 84ebb18): written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update of release 1.2 over release 1.1: release 1.1 rebuilt from commit 84ebb18 by the release flow (1,265,236 bytes, the recorded size and SHA-256 digits, update image CRC-32 0x52053725 as in release 1.1's flash image); the update bitstream of release 1.2 written over a card that holds golden 1.0, its boot record and 1.1, the flash equal byte for byte, VERSION 0x00010002; interrupted mid erase, mid page program, before the boot record and before the reload, and corrupted once, each boots golden and a retry boots 1.2 (ten cases, 71 checks passed, five planted faults caught) | `make release-images release-field-update RELEASE_SEEDS=1` on commit 1b4cc85 (RTL before the receiver of release 1.2), run record "Field update runs", section "Release 1.2 update over release 1.1" |
@@ -393,10 +395,14 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     is not part of `make test`.
 24. Besides the drawn faults, each area plants hand-picked faults in its own
     tests. Two drawn faults were shown equivalent and are listed in the table.
-25. CI took 30 min 27 s at commit 4d544fc beside the full case groups and
+25. CI took 40 min 30 s at commit 3260b73 beside the routing of three
+    crossing faults, 30 min 27 s at commit 4d544fc beside the full case groups and
     19 min 57 s at commit 8922a4b beside place and route and the acceptance
     run, against an aim of 20. The group `rephase_first` added about 4
-    minutes to the top-level cases. The top-level
+    minutes to the top-level cases, and the groups `limits`,
+    `tolerance_corner` and `tolerance_counts` with the planted build of
+    `tbtop-planted` brought the top-level chain to 2,289 s at commit bb982c1
+    on a loaded machine. The top-level
     area (its CI groups and case groups side by side) sets that time.
 26. `scripts/endpoint_paths.py` names a group after the cells that synthesis
     named. Yosys recodes a state machine into one-hot flip-flops named after

@@ -64,7 +64,16 @@ pixel reset level reached `counts_reset_sync` in 1.30 to 1.57 ns over the
 four seeds, against the 13.47 and 8.00 ns periods. The pixel reset release,
 its planted 2 ns period, the pin, clock and I/O register checks passed, and
 seed 1 packed to 1,287,225 bytes. Commit 3260b73 adds only a lint comment to
-`register_bus`. RELEASE_CROSSING_BAD
+`register_bus`.
+
+The three crossing faults, each synthesized and routed on seed 1 from a copy
+of the card, were caught with the new rows:
+
+```
+release: caught status_skip: check_crossings: FAIL unlisted crossing pixel_clk -> memory_clk: 142 endpoints
+release: caught reset_bypass: check_crossings: FAIL unlisted crossing memory_clk -> pixel_clk: 2807 endpoints
+release: caught holding_load: check_crossings: FAIL unlisted crossing pixel_clk -> memory_clk: 1 endpoints, for example core.registers.holdover_copy_TRELLIS_FF_Q.M
+```
 
 ![Placement of seed 1](update_image_bb982c1_seed1.png)
 
