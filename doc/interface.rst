@@ -511,6 +511,11 @@ specification. What the transmitters send depends on the state of the card.
        raster, and again after the re-phase.
    * - SCLK reset (board reset or loss of PLL lock)
      - Every pair of the affected side low, clock pair included
+   * - After power-up or an SCLK reset, until STATUS bit 9 (SCLK aligned)
+       is set
+     - Not specified. The program link's clock pair and words can slip.
+   * - The line in progress when the rate select changes
+     - No specified length or layout. The next line has the new rate's.
 
 The receiver ignores the link words while the pixel domain is in reset and
 until the link has qualified, trained and passed four lines of timing words.
@@ -541,15 +546,27 @@ compared with a data sheet.
    Power-up   12,500     100 us wait before the first command
    =========  =========  =====================================
 
-After each memory-domain reset, including power-on, the pins show:
+After configuration the pins show:
 
-#. Deselect (CS_N high) with DQM high and DQ released for 12,500 clocks. CKE
-   is high from the first memory clock after configuration.
+#. Deselect (CS_N high) with DQM high while the memory reset lasts, then NOP
+   (CS_N low, RAS_N, CAS_N and WE_N high) with DQM high and DQ released for
+   12,500 clocks. CKE is high from the first memory clock after
+   configuration.
 #. PRECHARGE with A10 high (all banks).
 #. After tRP, AUTO REFRESH, and after tRFC a second AUTO REFRESH.
 #. After tRFC, LOAD MODE REGISTER with BA 0 and A 0x037: CAS latency 3,
    sequential, full-page bursts, burst writes.
 #. After tMRD, DQM goes low and STATUS bit 8 (memory ready) is set.
+
+A later memory-domain reset restarts the parts without the 100 us wait, and
+the clips in them are kept:
+
+#. Deselect with DQM high while the reset lasts, then NOP with DQM high for
+   16 clocks.
+#. PRECHARGE with A10 high.
+#. Eight AUTO REFRESH commands, tRP after the precharge and tRFC apart.
+#. After tRFC, LOAD MODE REGISTER as above.
+#. After tMRD, DQM goes low and STATUS bit 8 is set.
 
 A read or a write is one full-page burst. The controller sends ACTIVE for the
 row, then READ or WRITE with the start column and A10 low (no auto precharge)
@@ -607,8 +624,10 @@ assumed bridge figures and the bus timing budget are in :doc:`spec/registers`.
    * - Reset
      - While the bridge or the memory domain is in reset, from the first
        instant of the reset, and for two bridge clocks after, RD_N, WR_N and
-       OE_N are high and the card does not drive the bus. RESET_N is always high, because the bridge stops its clock in
-       reset.
+       OE_N are high and the card does not drive the bus. RESET_N is always
+       high, because the bridge stops its clock in reset. The bridge domain
+       runs from that clock, so no word moves while it is stopped, and the
+       bridge must hold RXF_N and TXE_N high until its clock runs again.
 
 The packets that you send are given in "Host bridge and import" of the
 specification. Every 0xF5A5 after a packet's header must be followed by the
@@ -755,7 +774,11 @@ does not name reads zero. Reset values are those after a memory-domain reset.
      - 2:0, 31:16
      - 0
      - Player state (0 stopped, 1 playing, 2 looping, 3 still, 4 cued and
-       waiting for its first field) and the current field of the clip
+       waiting for its first field) in 2:0 and the field of the clip on air
+       in 31:16. A new field's number is in place before its first active
+       line, so a read in the vertical blanking after a boundary can return
+       the field before. While the player is stopped, cued or keyed out
+       waiting for a field of its parity, 31:16 is not specified.
    * - 0x013+16p
      - UNDERRUN_COUNT
      - R
@@ -918,7 +941,7 @@ significant bit first, with a clock of the memory clock divided by 8
    Bits    Access  Meaning
    ======  ======  ==============================================================
    7:0     W       Opcode. A write starts the command.
-   24:16   RW      Data length in bytes, 0 to 256 (larger values are taken as 256)
+   24:16   RW      Data length in bytes, 0 to 256 (larger values are taken and read back as 256)
    0       R       Busy
    1       R       Refused: the last command written was refused
    15:8    R       Opcode of the last command

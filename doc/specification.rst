@@ -124,7 +124,8 @@ dual-clock FIFO is flushed on both sides when either side is reset, and both
 sides report themselves not ready (no room, no data) until the flush has
 ended on their own clock. A reset of one domain alone has the effects below.
 A memory or bridge reset still sets the import-lost flag and increments the
-loss count, because it flushes the bridge crossing. Because the genlock loop is never reset after power-on, no
+loss count, because it flushes the bridge crossing. The ``reset_n`` pin resets
+both domains at once and counts one loss. Because the genlock loop is never reset after power-on, no
 domain reset moves the on-air clock.
 
 .. list-table:: Effect of a reset of one domain alone
@@ -783,9 +784,11 @@ Program delay
 The program delay D is the time from the first bit of an input EAV at the
 receiver pins to the first bit of the matching program EAV at the transmitter
 pins. It is 256 pixel clocks at both rates (3.45 us), far inside the limit of
-two lines. At the pins the delay is 256 pixel clocks plus the clock pair's 97
-DELAYF taps (2.4 ns at 25 ps a tap), and both parts are the same after every
-lock.
+two lines. At the pins the delay is 256 whole pixel clocks plus a fixed
+fraction that the I/O cells and the clock pair's 97 DELAYF taps set, and both
+parts are the same after every lock. The top-level testbench measures 256.68
+pixel clocks at 59.94 fields (3,460,344 to 3,460,438 ps over three power-ups,
+run record "Re-phase at a line start and the counts in a pixel reset").
 
 Three things hold D constant. Genlock pulls the clock-pair edge to bit 0 and
 tap 97, never to another bit, so the receiver never rotates words. The SCLK
@@ -935,6 +938,13 @@ a raster field of the same parity as the clip field it shows:
   parity.
 * A one-field clip shows its field on its own parity and is keyed out on the
   other.
+
+After a still, a stop or the end of a play, play and loop continue with the
+field after the last one shown, under the parity rule. Play, loop and still
+act on the clip of the last cue that took effect at a boundary. Until a cue
+has taken effect after a memory-domain reset, a player has no clip, and you
+must not send it play, loop or still (the outputs are then not specified). A
+cue that a stop replaced before its boundary has not taken effect.
 
 Two commands to one player before one boundary combine as they do in the
 scheduler: the later command sets the mode, and a cue stays pending until a

@@ -647,9 +647,12 @@ The raster starts output line L exactly 256 - 13 - (pixel path latency) pixel
 clocks after the receiver delivers the EAV of input line L. The constant 13
 (``LINK_LATENCY``) is the latency of ``link_rx`` and ``link_tx`` together with
 gearboxes of one SCLK each, as the unit testbench models them. At the pins the
-delay is then 256 pixel clocks plus the clock pair's 97 taps (2.4 ns at 25 ps
-a tap), because the edge that genlock aligns to bit 0 has passed through those
-taps. The remainder is the same after every lock. The top level must add the
+delay is then 256 whole pixel clocks plus a fixed fraction, which the I/O
+cells set together with the clock pair's 97 taps that the edge aligned to
+bit 0 has passed through. The fraction is the same after every lock, and the
+top-level testbench measures the whole delay as 256.68 pixel clocks at 59.94
+fields (run record "Re-phase at a line start and the counts in a pixel
+reset"). The top level must add the
 latencies of the real IDDRX2F and ODDRX2F cells beyond one SCLK to
 ``LINK_LATENCY``.
 

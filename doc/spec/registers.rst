@@ -52,7 +52,8 @@ clocks after its own logic issues it.
                  drives the bus. After it stops driving it waits one clock
                  before OE_N goes low.
    RESET_N       Held high. The bridge chip stops its clock in reset, and the
-                 bridge domain of the card runs from that clock.
+                 bridge domain of the card runs from that clock. The bridge
+                 must hold RXF_N and TXE_N high while its clock is stopped.
    ============  ==============================================================
 
 .. table:: Bus timing budget at 100 MHz (all bridge figures assumed)
@@ -405,7 +406,7 @@ first.
    Bits    Access  Meaning
    ======  ======  ==============================================================
    7:0     W       Opcode. A write starts the command.
-   24:16   RW      Data length in bytes, 0 to 256 (larger values are taken as 256)
+   24:16   RW      Data length in bytes, 0 to 256 (larger values are taken and read back as 256)
    0       R       Busy
    1       R       Refused: the last command written was refused
    15:8    R       Opcode of the last command
