@@ -227,6 +227,8 @@ module scheduler #(
   logic              wrapped [PLAYERS];
   logic              repeating [PLAYERS];
   logic              resuming [PLAYERS];
+  logic              none_shown [PLAYERS];
+  logic              restarting [PLAYERS];
   logic [15:0]       advance_field [PLAYERS];
   logic              advance_end [PLAYERS];
   logic [15:0]       advance_offset [PLAYERS];
@@ -286,11 +288,18 @@ module scheduler #(
   // Form each player's next field numbers and entry offsets a clock ahead,
   // so that a field start only selects among them. The entry word of field
   // f lies 1 + f words after the descriptor.
+  // After a still, a stop or an ended play, step on from the field last
+  // shown, because planned then holds the still's first field or a field
+  // that never went on air. A cued clip with nothing shown steps from all
+  // ones to field 0.
   always_ff @(posedge clk_memory) begin
     for (int p = 0; p < PLAYERS; p++) begin
-      advance_field[p] <= planned[p] + 16'd1;
-      advance_end[p] <= planned[p] + 16'd1 >= field_count[p];
-      advance_offset[p] <= planned[p] + 16'd2;
+      logic [15:0] current;
+      current = !restarting[p] ? planned[p] : none_shown[p] ? '1 : field[p];
+      restarting[p] <= mode[p] != MODE_PLAY && mode[p] != MODE_LOOP;
+      advance_field[p] <= current + 16'd1;
+      advance_end[p] <= current + 16'd1 >= field_count[p];
+      advance_offset[p] <= current + 16'd2;
       still_pair[p] <= {field[p][15:1], 1'b1} < field_count[p];
       repeat_field[p] <= field_count[p] - 16'd2;
       last_field[p] <= field_count[p] - 16'd1;
@@ -924,6 +933,7 @@ module scheduler #(
         wrapped[p] <= 1'b0;
         repeating[p] <= 1'b0;
         resuming[p] <= 1'b0;
+        none_shown[p] <= 1'b1;
         entry_state[p] <= ENTRY_IDLE;
         entry_kind[p] <= FETCH_CUE;
         entry_offset[p] <= '0;
@@ -1016,6 +1026,7 @@ module scheduler #(
               end else if (entry_on_parity) begin
                 active[p] <= 1'b1;
                 cued[p] <= 1'b0;
+                none_shown[p] <= 1'b0;
                 field[p] <= '0;
                 index_base[p] <= {entry_data[23:0], 1'b0};
               end
@@ -1024,6 +1035,7 @@ module scheduler #(
               if (entry_on_parity || repeating[p]) begin
                 active[p] <= 1'b1;
                 resuming[p] <= 1'b0;
+                none_shown[p] <= 1'b0;
                 field[p] <= planned[p];
                 index_base[p] <= {entry_data[23:0], 1'b0};
                 if (repeating[p])
@@ -1041,6 +1053,7 @@ module scheduler #(
             default: begin
               if (entry_on_parity) begin
                 active[p] <= 1'b1;
+                none_shown[p] <= 1'b0;
                 field[p] <= planned[p] + 16'(entry_word[p]);
                 index_base[p] <= {entry_data[23:0], 1'b0};
               end
@@ -1183,6 +1196,7 @@ module scheduler #(
             cued[p] <= 1'b0;
           end else if (latch_cue[p]) begin
             cued[p] <= 1'b1;
+            none_shown[p] <= 1'b1;
             planned[p] <= '0;
             entry_kind[p] <= FETCH_CUE;
             entry_offset[p] <= '0;
@@ -1207,7 +1221,9 @@ module scheduler #(
             entry_kind[p] <= FETCH_ONE;
             entry_length[p] <= 2'd1;
             entry_state[p] <= ENTRY_WANTED;
-            resuming[p] <= held_off;
+            // Take a start from a still or a stop as a resume, so that a
+            // field off parity waits a field and a wrap repeats no field N-2
+            resuming[p] <= held_off || restarting[p];
             if (advance_end[p]) begin
               planned[p] <= '0;
               wrapped[p] <= 1'b1;
