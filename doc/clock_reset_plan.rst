@@ -109,7 +109,12 @@ The genlock loop and the import-lost flag have no reset input after power-on,
 so neither the pin nor a later loss of lock moves the VCXO steering or clears
 the record of a lost import. What a reset of each domain alone does at the
 ports and registers is given in "Resets" of the specification. A dual-clock
-FIFO is flushed on both sides when either side is reset.
+FIFO is flushed on both sides when either side is reset. The one exception is
+the word FIFO of each clean transmitter, which only ``right_sclk_reset``
+flushes. The reset reaches the FIFO's pixel side through a two-flop
+synchronizer (``write_reset_sync``), so the writer starts after the reader
+whichever reset ends last, and a pixel reset leaves the FIFO's latency as it
+was.
 
 The CLKDIVF dividers are held in reset while their PLL is out of lock, and the
 SCLK aligner runs again after each release of the left SCLK reset.

@@ -134,6 +134,16 @@ through the LUT, and the wide flush nets start at a flip-flop. The release times
 before, two clocks of each side, and the decoder's flush level still follows
 ``memory_flush_seed``.
 
+Clean transmitter FIFO reset
+----------------------------
+
+Only the right SCLK reset flushes the word FIFOs of the clean transmitters. It
+sets both sides at once and reaches the pixel side through
+``write_reset_sync``, two flops released on the pixel clock. Synthesis merges
+the identical chains of the two FIFOs into one pair of flops and names each
+after either FIFO (``reset_write`` or ``write_reset_sync``), so the row takes
+both names under ``clean1_tx`` and ``clean2_tx``.
+
 Fixed-phase transfers and clock skew
 ------------------------------------
 
@@ -219,6 +229,13 @@ fixed-phase figures include the clock skew and its allowance.
      - gray pointer, FIFO memory
      - 6.73
      - 1.27, data 2.10
+   * - Right SCLK reset into the pixel side of the clean transmitter word
+       FIFOs (``write_reset_sync``)
+     - right SCLK
+     - pixel
+     - reset
+     - period
+     - not yet routed
    * - Bridge receive and answer FIFOs, pointers and answer FIFO data
      - bridge, memory
      - memory, bridge

@@ -212,9 +212,11 @@ module link_tx #(
             logic fifo_valid;
             logic [31:0] fifo_word;
 
+            // Keep the pixel reset away from the FIFO. Its training words
+            // then reach the clean link at the program's latency, and only a
+            // right SCLK reset restarts the FIFO.
             link_word_fifo fifo (
                 .clk_write(clk_pixel),
-                .reset_write(reset_pixel),
                 .write_data(word),
                 .clk_read(clk_sclk),
                 .reset_read(reset_sclk),
@@ -263,7 +265,6 @@ module link_word_fifo #(
     parameter int START_LEVEL = 2
 ) (
     input  logic        clk_write,
-    input  logic        reset_write,
     input  logic [31:0] write_data,
     input  logic        clk_read,
     input  logic        reset_read,
@@ -290,6 +291,20 @@ module link_word_fifo #(
         for (int i = DEPTH_LOG2 - 1; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
         return result;
     endfunction
+
+    // Release the writer two clocks after the reader
+    // The read side's reset sets both sides at once. The writer then starts
+    // only after the reader has left reset, so the reader always starts at
+    // the same level whichever reset of the card ends last.
+    (* async_reg = "true" *) logic [1:0] write_reset_sync;
+    logic                reset_write;
+
+    always_ff @(posedge clk_write or posedge reset_read) begin
+        if (reset_read) write_reset_sync <= '1;
+        else            write_reset_sync <= {write_reset_sync[0], 1'b0};
+    end
+
+    assign reset_write = write_reset_sync[1];
 
     // Write every pixel clock while there is room
     logic [DEPTH_LOG2:0] read_pointer_seen;
@@ -338,18 +353,11 @@ module link_word_fifo #(
         end else begin
             write_gray_sync[0] <= write_gray;
             write_gray_sync[1] <= write_gray_sync[0];
-            // Resynchronize when a reset of one side alone left the
-            // pointers further apart than the depth.
-            if (level > DEPTH[DEPTH_LOG2:0]) begin
-                read_pointer <= write_pointer_seen;
-                read_gray <= to_gray(write_pointer_seen);
-                running <= 1'b0;
-            end else if (level >= START_LEVEL[DEPTH_LOG2:0]) begin
+            if (level >= START_LEVEL[DEPTH_LOG2:0])
                 running <= 1'b1;
-            end else if (level == '0) begin
+            else if (level == '0)
                 running <= 1'b0;
-            end
-            if (read_enable && read_valid && level <= DEPTH[DEPTH_LOG2:0]) begin
+            if (read_enable && read_valid) begin
                 read_pointer <= read_pointer + 1'b1;
                 read_gray <= to_gray(read_pointer + 1'b1);
             end
