@@ -124,7 +124,7 @@ dual-clock FIFO is flushed on both sides when either side is reset, and both
 sides report themselves not ready (no room, no data) until the flush has
 ended on their own clock. The word FIFOs of the clean transmitters are the
 exception. Only the right SCLK reset flushes them, and their pixel side leaves
-the flush two pixel clocks after their SCLK side. A pixel reset does not reach
+the flush on the second pixel clock after their SCLK side. A pixel reset does not reach
 them, so its training words pass through them at the latency of every other
 word. A reset of one domain alone has the effects below.
 A memory or bridge reset still sets the import-lost flag and increments the
