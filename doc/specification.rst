@@ -1701,12 +1701,16 @@ exist.
    * - Reset of each domain alone in mid-traffic, and an access in the first
        cycle after each reset ends
      - Requirements, R5, R6
-     - Unit tests of every area, top-level testbench
+     - Unit tests of every area, ``make link-clean-reset``, top-level
+       testbench
      - Unit tests passing. At the top level the bridge, decode and memory
        resets pass bit-exact, every domain passes the first accesses and
        the checks of its ports in ``resets_first``, and the pixel reset is
        followed word for word through the free-running raster and the
-       re-phase. The SCLK domains are not reset alone at the top level.
+       re-phase. The SCLK domains are not reset alone at the top level. In
+       the clean link reset bench the clean words equal the program's after
+       every pixel reset, right SCLK reset and power-up order (run record
+       "Clean transmitter FIFO reset runs")
    * - Protocol models of clip publication and the scheduler pipeline
      - Requirements
      - ``make model`` (outside CI)

@@ -174,6 +174,45 @@ clock-skew-test:
 
 TEST_TARGETS += clock-skew-test
 
+# Reset the pixel domain, the right SCLK domain and both left clocks beside a
+# program and a clean transmitter, at six right SCLK phases and five power-up
+# orders. The clean words must equal the program's and their EAVs stay within
+# a pixel clock of it.
+CLEAN_RESET_BUILD := $(LINK_BUILD)/clean_reset
+CLEAN_RESET_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2
+
+.PHONY: link-clean-reset link-clean-reset-planted
+TEST_TARGETS += link-clean-reset link-clean-reset-planted
+
+$(CLEAN_RESET_BUILD)/obj/Vclean_reset: rtl/link_tx.sv tb/unit/link/clean_reset.sv
+	@echo "link: building the clean link reset testbench"
+	@mkdir -p $(CLEAN_RESET_BUILD)
+	verilator $(CLEAN_RESET_FLAGS) -j 4 --top-module clean_reset -Mdir $(CLEAN_RESET_BUILD)/obj \
+	  tb/unit/link/clean_reset.sv rtl/link_tx.sv > $(CLEAN_RESET_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(CLEAN_RESET_BUILD)/build.log; exit 1; }
+
+link-clean-reset: $(CLEAN_RESET_BUILD)/obj/Vclean_reset
+	@python3 tb/unit/link/clean_reset.py $< $(CLEAN_RESET_BUILD)/runs
+
+# Flush the FIFO with the pixel reset as well, and expect the clean links to
+# lose the training words of a pixel reset
+link-clean-reset-planted:
+	@echo "link: planting a clean FIFO that the pixel reset flushes"
+	@rm -rf $(CLEAN_RESET_BUILD)/planted && mkdir -p $(CLEAN_RESET_BUILD)/planted
+	@sed 's/\.reset_read(reset_sclk),/.reset_read(reset_sclk | reset_pixel),/' rtl/link_tx.sv > $(CLEAN_RESET_BUILD)/planted/link_tx.sv
+	@test "$$(diff rtl/link_tx.sv $(CLEAN_RESET_BUILD)/planted/link_tx.sv | grep -c '^>')" = 1 || { echo "link: FAIL fault not planted"; exit 1; }
+	@verilator $(CLEAN_RESET_FLAGS) -j 4 --top-module clean_reset -Mdir $(CLEAN_RESET_BUILD)/planted/obj \
+	  tb/unit/link/clean_reset.sv $(CLEAN_RESET_BUILD)/planted/link_tx.sv > $(CLEAN_RESET_BUILD)/planted/build.log 2>&1 \
+	  || { tail -20 $(CLEAN_RESET_BUILD)/planted/build.log; exit 1; }
+	@python3 tb/unit/link/clean_reset.py $(CLEAN_RESET_BUILD)/planted/obj/Vclean_reset $(CLEAN_RESET_BUILD)/planted/runs \
+	  > $(CLEAN_RESET_BUILD)/planted/run.log 2>&1 || true
+	@if grep -q "clean training words .* against the program's" $(CLEAN_RESET_BUILD)/planted/run.log \
+	  && grep -q "^clean-reset: 0 passed" $(CLEAN_RESET_BUILD)/planted/run.log; then \
+		echo "link: planted FIFO flush caught in every case"; \
+	else \
+		echo "link: FAIL planted FIFO flush not caught in every case"; tail -5 $(CLEAN_RESET_BUILD)/planted/run.log; exit 1; \
+	fi
+
 FORCE:
 
 # Out-of-context place and route: word logic at 200 MHz, raster and genlock at 100 MHz

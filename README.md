@@ -94,6 +94,7 @@ later run. Figures name their run and commit.
 | Both Murphi models clean, every failing variant stops on its property | `make model`, run record "Protocol model runs" |
 | Every port of the top level has its pin and I/O standard (250 package pins, the reload pin among them), checked against the Trellis database; the pin and bank plan is written from the constraints and checked against them; the constraints are those of release 1.0 | `make check-pins check-pin-plan` (CI), planted pin faults caught, `doc/pin_plan.rst` |
 | All four PLLs with real dividers, ECLKSYNCB, CLKDIVF with the ALIGNWD phase check, IDDRX2F, ODDRX2F, DELAYF, and the DCCA of the pixel reset | `make clock-test clock-skew-test` (CI), `doc/clock_reset_plan.rst` |
+| Clean transmitters at every reset: after each pixel reset (1 to 40 clocks, seven points of a line), a right SCLK reset alone, stopped left clocks and power-up in five reset orders, at six right SCLK phases, both clean links send the program's count of 0x55555555 words and then its words exactly, and their EAVs trail the program's by 0 to 0.5 pixel clocks (commit d6d1b32); a copy whose FIFO the pixel reset flushes fails every case | `make link-clean-reset link-clean-reset-planted` (CI), run record "Clean transmitter FIFO reset runs" |
 | All 171 SDRAM pins and the flash SPI pins registered in their I/O cells | `make check-ioregs-card` (CI) |
 | Whole card synthesizes and packs for the device | `make pack` (CI) |
 | Chroma-key source in every keyer layer: specified, modelled bit-exactly, reviewed before its RTL (findings C1 to C3 in the design review), and within the size bar: 687 LUT4, 773 FF, 6 MULT18X18D, no block RAM and 182.8 MHz a layer out of context, against 710 LUT4 in 1.0 and a bar of 781 | `make pixel-ooc`, run records "Pixel units out of context" and "Chroma-key tests of release 1.1" |

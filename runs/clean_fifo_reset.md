@@ -1,6 +1,8 @@
 # Clean transmitter FIFO reset runs
 
-These runs drive one program and one clean `link_tx` from a stand-in raster in a scratch Verilator 5.046 bench, which is not in the repository. The clocks are ideal. The pixel clock has a period of 13,468 ps, the left SCLK rises on every pixel edge, and the right SCLK rises 50 to 6,684 ps after it (18 offsets). Each run powers up in one of five ways: both resets ending together, the pixel reset ending 3 or 40 pixel clocks before the right SCLK reset, or ending 3 or 40 clocks after it. The right SCLK reset is released on either of two neighbouring right SCLK edges. Each run then resets the pixel domain seven times (at line positions 0, 2, 13, 26, 40, 700 and 2,150, for 1 to 40 clocks), resets the right SCLK domain alone, resets the pixel domain once more, and last stands in for a loss of left PLL lock. For that it asserts the pixel and left SCLK resets, stops both left clocks for 700 ns and starts them again at another phase. That gives 180 runs per design. For every reset the bench counts the 0x55555555 words on each link, checks that 0x33333333 follows, compares the clean words with the program words from 40 clocks before the reset to 3,000 after, and takes the distance of every clean EAV from the program's.
+These runs drive one program and one clean `link_tx` from a stand-in raster in the clean link reset testbench (`tb/unit/link/clean_reset.sv`, Verilator 5.046). The clocks are ideal. The pixel clock has a period of 13,468 ps, the left SCLK rises on every pixel edge, and the right SCLK rises 50 to 6,684 ps after it. Each run powers up in one of five ways: both resets ending together, the pixel reset ending 3 or 40 pixel clocks before the right SCLK reset, or ending 3 or 40 clocks after it. The right SCLK reset is released on either of two neighbouring right SCLK edges. Each run then resets the pixel domain seven times (at line positions 0, 2, 13, 26, 40, 700 and 2,150, for 1 to 40 clocks), resets the right SCLK domain alone, resets the pixel domain once more, and last stands in for a loss of left PLL lock. For that it asserts the pixel and left SCLK resets, stops both left clocks for 700 ns and starts them again at another phase. For every reset the judge (`clean_reset.py`) counts the 0x55555555 words on each link, checks that 0x33333333 follows, compares the clean words with the program words from 40 clocks before the reset to 3,000 after, and takes the distance of every clean EAV from the program's.
+
+`make link-clean-reset` runs 30 cases (six offsets, five power-ups, alternate release edges). The table below comes from a wider sweep of the same bench, 18 offsets with every power-up and both release edges (180 runs per design), run from a copy outside the repository.
 
 ## Cause
 
@@ -36,6 +38,15 @@ After the fix the clean EAV trails the program's by the offset of the right SCLK
 
 Synthesis of the card merges the chains of the two clean FIFOs into one pair of flops, named `core.clean1_tx.g_fifo.fifo.reset_write_TRELLIS_FF_Q` and `core.clean2_tx.g_fifo.fifo.write_reset_sync_TRELLIS_FF_Q`, and the crossing list takes both names. Out of context with `FIXED_PHASE` 0 at 200 MHz on seed 1, `link_tx` reached 302.5 MHz on the SCLK (250.3 MHz before) and 198.1 MHz on the pixel clock (198.0 MHz before), against the right SCLK's 148.5 MHz with a third of margin (198 MHz).
 
+`make link-clean-reset` on the RTL of commit d6d1b32 passed 30 cases with none failed, and the same bench on the FIFO of commit b14df77 failed all 30:
+
+```
+clean-reset: clean EAV +0.00 to +0.50 pixel clocks after the program's over every case
+clean-reset: 30 passed, 0 failed
+```
+
+`make link-clean-reset-planted` flushes the FIFO with the pixel reset as well (`reset_sclk | reset_pixel` on its read reset) and must fail every case on the training count. It did, with one clean 0x55555555 word against the program's five after the reset at line position 0.
+
 ## Not checked
 
-The bench has no jitter and no metastability model, and it is not committed, so no CI target repeats these runs. The top-level testbench was not run on the fix. The bench's loss of left PLL lock stops the pixel clock, and the FIFO recovers from the underflow by starting again at its level of two. A pixel clock that runs faster than the right SCLK while its PLL is out of lock was not modelled. It could fill the FIFO, which no longer sees the pixel reset, and leave the clean links late until the next right SCLK reset.
+The bench has no jitter and no metastability model. The top-level testbench was not run on the fix. The bench's loss of left PLL lock stops the pixel clock, and the FIFO recovers from the underflow by starting again at its level of two. A pixel clock that runs faster than the right SCLK while its PLL is out of lock was not modelled. It could fill the FIFO, which no longer sees the pixel reset, and leave the clean links late until the next right SCLK reset.
