@@ -235,7 +235,7 @@ fixed-phase figures include the clock skew and its allowance.
      - pixel
      - reset
      - period
-     - not yet routed
+     - 1.62 (seed 1 only, RTL of commit d6d1b32)
    * - Bridge receive and answer FIFOs, pointers and answer FIFO data
      - bridge, memory
      - memory, bridge

@@ -47,6 +47,18 @@ clean-reset: 30 passed, 0 failed
 
 `make link-clean-reset-planted` flushes the FIFO with the pixel reset as well (`reset_sclk | reset_pixel` on its read reset) and must fail every case on the training count. It did, with one clean 0x55555555 word against the program's five after the reset at line position 0.
 
+## Whole card
+
+The card with the RTL of commit d6d1b32 was placed and routed on seed 1 only (768 s, on a machine shared with other runs). Every clock met with no hold violation, and the crossing check passed all 41 rows, the new reset row among them:
+
+```
+check_crossings: right_sclk -> pixel_clk reset: 2 endpoints, worst 1.62 ns of 13.47 ns at core.clean1_tx.g_fifo.fifo.reset_write_TRELLIS_FF_Q.LSR
+crossings: seed 1 PASS, 41 listed crossings within their bounds
+check_reset_release: PASS, 2761 users released within the period
+```
+
+The right SCLK reached 181.85 MHz, against 148.5 MHz and short of the 198 MHz that a third of margin asks. Its critical path runs from the second stage of the write pointer synchronizer through the Gray decode and the level to the clock enable of the read pointer, 5.50 ns with 3.83 ns of routing. That path was there before the fix, and earlier routed runs gave the right SCLK 181.36 to 227.58 MHz (run record "Routing time runs").
+
 ## Not checked
 
 The bench has no jitter and no metastability model. The top-level testbench was not run on the fix. The bench's loss of left PLL lock stops the pixel clock, and the FIFO recovers from the underflow by starting again at its level of two. A pixel clock that runs faster than the right SCLK while its PLL is out of lock was not modelled. It could fill the FIFO, which no longer sees the pixel reset, and leave the clean links late until the next right SCLK reset.
