@@ -123,10 +123,11 @@ No port accepts a transfer while the logic behind it is in reset. A
 dual-clock FIFO is flushed on both sides when either side is reset, and both
 sides report themselves not ready (no room, no data) until the flush has
 ended on their own clock. The word FIFOs of the clean transmitters are the
-exception. Only the right SCLK reset flushes them, and their pixel side leaves
-the flush on the second pixel clock after their SCLK side. A pixel reset does not reach
-them, so its training words pass through them at the latency of every other
-word. A reset of one domain alone has the effects below.
+exception. Only the right SCLK reset flushes them, and their pixel side
+leaves the flush on the second pixel clock after their SCLK side. A pixel
+reset does not reach them, so its training words pass through them at the
+latency of every other word. A reset of one domain alone has the effects
+below.
 A memory or bridge reset still sets the import-lost flag and increments the
 loss count, because it flushes the bridge crossing. Because the genlock loop is never reset after power-on, no
 domain reset moves the on-air clock.
