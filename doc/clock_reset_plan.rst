@@ -90,7 +90,7 @@ domain is in reset, so that it is never unknown.
    ``pixel_reset``        pin, left PLL lock,             ``pixel_clk``
                           RESET_REQUEST bit 0
    ``left_sclk_reset``    pin, left PLL lock              ``left_sclk``
-   ``right_sclk_reset``   pin, right PLL lock             ``right_sclk``
+   ``right_sclk_reset``   pin, left and right PLL lock    ``right_sclk``
    ``memory_reset``       pin, system PLL lock,           ``memory_clk``
                           RESET_REQUEST bit 1
    ``decode_reset``       pin, system PLL lock,           ``decode_clk``
@@ -114,7 +114,9 @@ the word FIFO of each clean transmitter, which only ``right_sclk_reset``
 flushes. The reset reaches the FIFO's pixel side through a two-flop
 synchronizer (``write_reset_sync``), so the writer starts after the reader
 whichever reset ends last, and a pixel reset leaves the FIFO's latency as it
-was.
+was. The left PLL's lock is among the causes of ``right_sclk_reset``
+because the FIFO's writer runs on the pixel clock, which has no set rate
+while that PLL is out of lock.
 
 The CLKDIVF dividers are held in reset while their PLL is out of lock, and the
 SCLK aligner runs again after each release of the left SCLK reset.

@@ -510,7 +510,8 @@ specification. What the transmitters send depends on the state of the card.
        resume over black at the first eligible field start of the free-running
        raster, and again after the re-phase.
    * - SCLK reset (board reset or loss of PLL lock)
-     - Every pair of the affected side low, clock pair included
+     - Every pair of the affected side low, clock pair included. A loss of
+       the left PLL's lock resets both sides.
    * - After power-up or an SCLK reset, until STATUS bit 9 (SCLK aligned)
        is set
      - Not specified. The program link's clock pair and words can slip.

@@ -100,7 +100,7 @@ RESET_REQUEST, which asserts the reset for one memory clock.
      - ``reset_n`` pin, left video PLL out of lock
      - RESET_REQUEST
    * - Right SCLK
-     - ``reset_n`` pin, right video PLL out of lock
+     - ``reset_n`` pin, either video PLL out of lock
      - RESET_REQUEST
    * - Memory
      - ``reset_n`` pin, system PLL out of lock, RESET_REQUEST bit 1

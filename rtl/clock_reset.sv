@@ -161,8 +161,11 @@ module clock_reset (
     reset_synchronizer left_sclk_sync (
         .clk(left_sclk), .async_reset(board_reset | ~left_locked), .sync_reset(left_sclk_reset)
     );
+    // Reset the right SCLK domain on a loss of either video PLL's lock
+    // The clean word FIFOs are written on the pixel clock, which an unlocked
+    // left PLL leaves at no set rate, and only this reset flushes them.
     reset_synchronizer right_sclk_sync (
-        .clk(right_sclk), .async_reset(board_reset | ~right_locked), .sync_reset(right_sclk_reset)
+        .clk(right_sclk), .async_reset(board_reset | ~right_locked | ~left_locked), .sync_reset(right_sclk_reset)
     );
     reset_synchronizer memory_sync (
         .clk(memory_clk), .async_reset(board_reset | ~system_locked | request_q[1]), .sync_reset(memory_reset)
