@@ -160,6 +160,51 @@ Info: 1.48 ns logic, 4.73 ns routing
 
 On seed 1 of whole-card run I, with this change, the memory clock reached 129.18 MHz against 119.46 MHz in run H. Its worst paths were not listed by group, so the field latch's place among them was not read.
 
+## Play and loop after a still or a stop
+
+A play or loop that followed a still stepped on from `planned`, which the still had set to the first field of its frame (2j), while the still itself moved `field` between 2j and 2j+1. After a still showing 2j+1 the player therefore scheduled 2j+1 again, on the wrong parity. The FETCH_ONE path skipped a field off parity outside a resume instead of waiting for it, so every later boundary missed its parity as well and the player stayed dark until the clip ended, its state reading play and then stop. A stop after such a still, followed by a play or loop, failed the same way. A loop after an ended play met a second fault. Its wrap found field 0 off parity and forced field N-2 on air whatever its parity, because the wrap rule holds only when field N-1 was on air in the raster field before.
+
+The scheduler now takes the advance from the field last shown (`field`) whenever the player was neither playing nor looping at the boundary (`restarting`, registered from `mode`), and it starts such a play or loop as a resume. A field off parity then waits one field keyed out, and the wrap repeats no field N-2. A clip that was cued and stopped before field 0 went on air has nothing shown (`none_shown`), and its play or loop starts from field 0. A loop that plays on, a cue and a resume after a raster jump are unchanged.
+
+A scratch copy of the scheduler testbench, outside the repository, sampled each player's on-air flag, field and state in every raster field. The clips alternate in parity with field 0 on parity 0. Fields are listed from the boundary that takes the command, and `-` is keyed out.
+
+| Case | Due | Commit b14df77 | Commit 78e6d2e |
+|---|---|---|---|
+| 8 fields, still showing 3, play | 4 5 6 7 - | - - - - - | 4 5 6 7 - |
+| 8 fields, still showing 3, loop | 4 5 6 7 0 | - - - - - 6 (6 on parity 1) | 4 5 6 7 0 |
+| 8 fields, still showing 2j, play | 2j+1 to 7, then - | 1 to 7, then - (j = 0) | 3 to 7, then - (j = 1) |
+| 8 fields, still showing 2j+1, stop, loop into parity 0 | 2j+2 onward | - - - - (j = 1) | 0 1 2 3 (j = 3) |
+| 8 fields, stopped after 3, play into parity 1 | - 4 5 6 | - - - - | - 4 5 6 |
+| 2 fields, ended play, loop into parity 1 | - 0 1 0 | 0 (on parity 1) 0 1 0 | - 0 1 0 |
+| 3 fields, ended play, loop into parity 1 | - 0 1 2 1 0 | 1 0 1 2 1 0 | - 0 1 2 1 0 |
+| 3 fields, cued, stopped before field 0, play into parity 1 | - 0 1 2 - | 1 2 - | - 0 1 2 - |
+| 1 field, ended play, loop into parity 1 | - 0 - 0 | - 0 - 0 | - 0 - 0 |
+
+On commit 78e6d2e a raster jump while a restarted play waited for its parity held the player off for 40 lines, and the player then showed the waiting field on its parity.
+
+`make memory-test` printed the same 191 result lines on both commits (compared with `diff`). `make memory-test-faults` caught both scheduler plants, `make memory-four-state` passed, `make memory-path-test` passed 9 of 9, and `make memory-lint` is clean. On commit 78e6d2e the top-level groups `cases_commands` (5 of 5), `cases_rephase`, `rephase_first`, `cases_commit` and `coverage` (25 of 25 together) passed with no known misses. The other groups of `make tbtop-cases` were not run.
+
+Runs of `make memory-ooc-scheduler`:
+
+| Seed | Fmax (MHz), commit b14df77 | Fmax (MHz), commit 78e6d2e |
+|---|---|---|
+| 1 (committed) | 156.35 | 174.25 |
+| 2 | 159.54 | 159.08 |
+| 3 | 158.35 | 175.35 |
+| 4 | 165.65 | 163.11 |
+
+| Commit | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|
+| b14df77 | 3,784 | 1,056 | 2,858 |
+| 78e6d2e | 3,854 | 1,056 | 2,866 |
+
+```
+ooc: build/memory/ooc/scheduler/seed1.report.json: clk_memory 174.25 MHz, meets 167 MHz
+ooc: PASS, 2 of 4 seeds meet 167 MHz
+```
+
+A first version decoded `mode` in front of the advance adders, and seed 4 was then limited at 152.16 MHz by `mode` through the select and both carry chains into `advance_end`. The select now takes the registered `restarting` flag, which adds one LUT in front of the adders. Seeds 2 and 4 are limited by the field latch into the player tables and by the picked request into the issue register, as before the change, so the spread between the commits is placement.
+
 ## Failed or not checked
 
-Before commit 4acdeb3 the scheduler missed the 167 MHz out-of-context target (see "Closure of the memory clock"), and it now meets it on all four seeds. The LUT budget is exceeded. Full-rate host writes during the worst case are not met with the import DMA's present handshake. No hold analysis was run. The prefetch buffers were synthesized but not placed and routed, and their decode side was not timed at 90 MHz. The runs used 6 or 60 active lines at 59.94 only, so product-size fields and the 50 field rate were not simulated. The testbench drives the raster line in the memory clock domain, so the gray-code crossing of the line number was not exercised with a separate pixel clock.
+The scheduler meets the 167 MHz out-of-context target on seeds 1 and 3 of commit 78e6d2e and misses it on seeds 2 and 4, at 159.08 and 163.11 MHz. Play and loop after a still, a stop or an ended play were checked only in a scratch testbench outside the repository, because neither the scheduler testbench nor the top-level cases drive them, and the C++ model has no play or loop command after a still. A clip whose fields do not alternate in parity still skips a field off parity while it plays on. A field entry landing in the clock before a field latch would be missed by the advance, as it was before. The LUT budget is exceeded. Full-rate host writes during the worst case are not met with the import DMA's present handshake. No hold analysis was run. The prefetch buffers were synthesized but not placed and routed, and their decode side was not timed at 90 MHz. The runs used 6 or 60 active lines at 59.94 only, so product-size fields and the 50 field rate were not simulated. The testbench drives the raster line in the memory clock domain, so the gray-code crossing of the line number was not exercised with a separate pixel clock.
