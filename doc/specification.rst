@@ -945,7 +945,8 @@ a raster field of the same parity as the clip field it shows:
   other.
 
 After a still, a stop or the end of a play, play and loop continue with the
-field after the last one shown, under the parity rule. Play, loop and still
+field after the last one shown, or with field 0 when the clip has shown none,
+under the parity rule. Play, loop and still
 act on the clip of the last cue that took effect at a boundary. Until a cue
 has taken effect after a memory-domain reset, a player has no clip, and you
 must not send it play, loop or still (the outputs are then not specified). A
