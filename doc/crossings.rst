@@ -235,7 +235,7 @@ fixed-phase figures include the clock skew and its allowance.
      - pixel
      - reset
      - period
-     - 1.62 (seed 1 only, RTL of commit d6d1b32)
+     - 1.90 (run record "Player and clean link mends", seeds 1 to 4)
    * - Bridge receive and answer FIFOs, pointers and answer FIFO data
      - bridge, memory
      - memory, bridge
