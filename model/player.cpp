@@ -13,9 +13,58 @@ void FieldSequencer::command(PlayerCommand command, const std::vector<int>& pari
         throw std::runtime_error("a cue or still needs the clip's field parities");
     if (command == PlayerCommand::still && static_cast<int>(parities.size()) < 2 * frame + 2)
         throw std::runtime_error("the still frame is not in the clip");
-    pending_ = command;
-    pending_parities_ = parities;
-    pending_frame_ = frame;
+    switch (command) {
+    case PlayerCommand::cue:
+        pending_cue_ = true;
+        pending_parities_ = parities;
+        pending_ = PlayerCommand::play;
+        break;
+    case PlayerCommand::still:
+        if (!pending_cue_)
+            pending_parities_ = parities;
+        pending_frame_ = frame;
+        pending_ = command;
+        break;
+    case PlayerCommand::stop:
+        pending_cue_ = false;
+        pending_ = command;
+        break;
+    case PlayerCommand::none:
+        break;
+    default:
+        pending_ = command;
+        break;
+    }
+}
+
+uint32_t FieldSequencer::state() const
+{
+    uint32_t mode = 0;
+    switch (mode_) {
+    case Mode::stopped: mode = 0; break;
+    case Mode::waiting: mode = 4; break;
+    case Mode::still: mode = 3; break;
+    case Mode::playing:
+    case Mode::resuming: mode = looping_ ? 2 : 1; break;
+    }
+    return static_cast<uint32_t>(last_shown_ < 0 ? 0 : last_shown_) << 16 | mode;
+}
+
+// Go on from a still or a stop with the field after the one last shown, which waits
+// keyed out for a boundary of its own parity
+void FieldSequencer::continue_play()
+{
+    int fields = static_cast<int>(parities_.size());
+    mode_ = Mode::stopped;
+    if (last_shown_ < 0 || fields == 0)
+        return;
+    if (last_shown_ + 1 < fields)
+        resume_field_ = last_shown_ + 1;
+    else if (looping_)
+        resume_field_ = 0;
+    else
+        return;
+    mode_ = Mode::resuming;
 }
 
 void FieldSequencer::abandon()
@@ -24,7 +73,7 @@ void FieldSequencer::abandon()
         int fields = static_cast<int>(parities_.size());
         resume_field_ = repeat_then_wrap_ || shown_ + 1 >= fields ? 0 : shown_ + 1;
         repeat_then_wrap_ = false;
-        mode_ = Mode::resuming;
+        mode_ = looping_ || shown_ + 1 < fields ? Mode::resuming : Mode::stopped;
     }
     shown_ = -1;
 }
@@ -32,12 +81,21 @@ void FieldSequencer::abandon()
 int FieldSequencer::boundary(int raster_parity, bool held)
 {
     // Take the latched command
-    switch (pending_) {
-    case PlayerCommand::cue:
+    if (pending_cue_) {
         mode_ = Mode::waiting;
         parities_ = pending_parities_;
+        last_shown_ = -1;
+    }
+    switch (pending_) {
+    case PlayerCommand::play:
+    case PlayerCommand::loop:
+        looping_ = pending_ == PlayerCommand::loop;
+        if (!pending_cue_ && (mode_ == Mode::stopped || mode_ == Mode::still))
+            continue_play();
         break;
     case PlayerCommand::still:
+        if (pending_cue_)
+            break;
         mode_ = Mode::still;
         parities_ = pending_parities_;
         frame_ = pending_frame_;
@@ -45,10 +103,11 @@ int FieldSequencer::boundary(int raster_parity, bool held)
     case PlayerCommand::stop:
         mode_ = Mode::stopped;
         break;
-    case PlayerCommand::none:
+    default:
         break;
     }
     pending_ = PlayerCommand::none;
+    pending_cue_ = false;
     int fields = static_cast<int>(parities_.size());
     if (held) {
         shown_ = -1;
@@ -75,10 +134,15 @@ int FieldSequencer::boundary(int raster_parity, bool held)
         break;
     case Mode::playing:
         if (repeat_then_wrap_) {
-            shown_ = 0;
+            shown_ = looping_ ? 0 : -1;
+            if (!looping_)
+                mode_ = Mode::stopped;
             repeat_then_wrap_ = false;
         } else if (shown_ < fields - 1) {
             shown_ += 1;
+        } else if (!looping_) {
+            mode_ = Mode::stopped;
+            shown_ = -1;
         } else if (parities_[0] == raster_parity) {
             shown_ = 0;
         } else if (fields >= 2) {
@@ -86,13 +150,16 @@ int FieldSequencer::boundary(int raster_parity, bool held)
             repeat_then_wrap_ = true;
         } else {
             // A one-field clip waits out the other parity
-            mode_ = Mode::waiting;
+            mode_ = Mode::resuming;
+            resume_field_ = 0;
             shown_ = -1;
         }
         break;
     }
     if (shown_ >= 0 && parities_[static_cast<size_t>(shown_)] != raster_parity)
         throw std::runtime_error("clip field " + std::to_string(shown_) + " lands on the wrong parity");
+    if (shown_ >= 0)
+        last_shown_ = shown_;
     return shown_;
 }
 

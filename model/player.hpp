@@ -11,14 +11,15 @@
 
 namespace clipstore {
 
-enum class PlayerCommand { none, cue, still, stop };
+enum class PlayerCommand { none, cue, play, loop, still, stop };
 
 // Which clip field a player shows in each raster field, under the parity rules of the
 // field boundary
 class FieldSequencer {
 public:
     // Latch a command; it takes effect at the next boundary. A still shows frame `frame`
-    // (fields 2 frame and 2 frame + 1) of the clip.
+    // (fields 2 frame and 2 frame + 1) of the clip. Commands before one boundary combine:
+    // the later one sets the mode, and a cue stays until a stop replaces it.
     void command(PlayerCommand command, const std::vector<int>& parities = {}, int frame = 0);
 
     // Enter a raster field of the given parity; returns the clip field shown, or -1 when
@@ -31,10 +32,19 @@ public:
 
     int shown() const { return shown_; }
 
+    // Field last on air, or -1 before the first
+    int last_shown() const { return last_shown_; }
+
+    // STATE register: mode in bits 2:0, field last on air in bits 31:16
+    uint32_t state() const;
+
 private:
     enum class Mode { stopped, waiting, playing, still, resuming };
 
+    void continue_play();
+
     PlayerCommand pending_ = PlayerCommand::none;
+    bool pending_cue_ = false;
     std::vector<int> pending_parities_;
     int pending_frame_ = 0;
 
@@ -42,6 +52,8 @@ private:
     std::vector<int> parities_;
     int frame_ = 0;
     int shown_ = -1;
+    int last_shown_ = -1;
+    bool looping_ = false;
     bool repeat_then_wrap_ = false;
     int resume_field_ = 0;
 };
@@ -62,6 +74,8 @@ public:
     bool line(int player, int line, Line422& samples);
 
     int shown(int player) const { return sequencer_[player].shown(); }
+    int last_shown(int player) const { return sequencer_[player].last_shown(); }
+    uint32_t state(int player) const { return sequencer_[player].state(); }
 
     // True from a cue or still command until the field boundary that takes its clip
     bool cue_pending(int player) const { return base_pending_[player]; }

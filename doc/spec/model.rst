@@ -353,7 +353,18 @@ Player sequencing
 field under the parity rules of the field boundary. A cue waits for field 0's
 parity, a loop that would put field 0 on the wrong parity shows field N-2 once
 more, a still alternates the two fields of its frame, and a stop keys the
-player out. A command is latched and takes effect at the next boundary.
+player out. A cue alone plays the clip once and keys the player out after the
+last field. A command is latched and takes effect at the next boundary, and
+commands before one boundary combine as in the scheduler.
+
+A play or loop that reaches a player that shows a still, was stopped or has
+ended its play continues with the field after the one last shown (field 0 under
+a loop after the last field). When that field's parity does not fit the next
+raster field, the player stays keyed out for one field and shows it at the
+boundary after. Field N-2 is repeated only when field N-1 was on air in the
+raster field before. A play after the end of a play leaves the player keyed
+out. ``FieldSequencer::state`` gives the STATE register that goes with this,
+the mode in bits 2:0 and the field last on air in bits 31:16.
 ``ClipPlayers`` runs four sequencers over clips in a memory image, decodes
 each field that it needs, and serves as the stream model's player source. Set
 ``ProgramModel::line_hook`` to its ``raster_line`` so that it sees the field
@@ -550,6 +561,11 @@ a script from a list of operators.
                                           parity
    ``player_odd_loop_repeats``            Field N-2 repeated in an odd loop, one-field clip     ``loop_repeat``
    ``player_still_and_stop``              Still frame alternation, stop at the boundary         ``still_parity``
+   ``player_play_ends_and_continues``     A cue alone keys out after the last field, a play     ``play_end``
+                                          after the end stays out, loops after the end of
+                                          clips of 2, 3 and 4 fields on either parity
+   ``player_after_still_and_stop``        Play and loop after a still on either field of its    ``continue_field``
+                                          frame, after a stop, and after a still and a stop
    ``player_clips_through_stream_model``  Two players from one image through the stream         ``boundary_line``
                                           model, checked against generated fields
    ``player_rephase_resumes``             Abandoned field, held boundary, resume on parity      ``resume_field``

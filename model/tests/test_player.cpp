@@ -25,11 +25,13 @@ TEST_CASE(player_cue_waits_for_parity)
 {
     FieldSequencer sequencer;
     sequencer.command(PlayerCommand::cue, {0, 1, 0, 1});
+    sequencer.command(PlayerCommand::loop);
     CHECK(run_fields(sequencer, 1, 7) == std::vector<int>({-1, 0, 1, 2, 3, 0, 1}));
 
     // A clip that starts on the second field of a frame
     FieldSequencer late;
     late.command(PlayerCommand::cue, {1, 0, 1, 0});
+    late.command(PlayerCommand::loop);
     CHECK(run_fields(late, 1, 3) == std::vector<int>({0, 1, 2}));
 }
 
@@ -38,10 +40,12 @@ TEST_CASE(player_odd_loop_repeats)
     // Five fields end on parity 0, so field 3 is shown again before field 0
     FieldSequencer sequencer;
     sequencer.command(PlayerCommand::cue, {0, 1, 0, 1, 0});
+    sequencer.command(PlayerCommand::loop);
     CHECK(run_fields(sequencer, 0, 10) == std::vector<int>({0, 1, 2, 3, 4, 3, 0, 1, 2, 3}));
 
     FieldSequencer single;
     single.command(PlayerCommand::cue, {1});
+    single.command(PlayerCommand::loop);
     CHECK(run_fields(single, 0, 5) == std::vector<int>({-1, 0, -1, 0, -1}));
 }
 
@@ -55,10 +59,95 @@ TEST_CASE(player_still_and_stop)
     // Keep showing until the boundary after the stop
     FieldSequencer playing;
     playing.command(PlayerCommand::cue, {0, 1, 0, 1});
+    playing.command(PlayerCommand::loop);
     run_fields(playing, 0, 2);
     playing.command(PlayerCommand::stop);
     CHECK_EQUAL(playing.shown(), 1);
     CHECK(run_fields(playing, 0, 2) == std::vector<int>({-1, -1}));
+}
+
+TEST_CASE(player_play_ends_and_continues)
+{
+    // A cue alone plays once and keys out after the last field
+    FieldSequencer sequencer;
+    sequencer.command(PlayerCommand::cue, {0, 1, 0, 1});
+    CHECK(run_fields(sequencer, 1, 7) == std::vector<int>({-1, 0, 1, 2, 3, -1, -1}));
+    CHECK_EQUAL(sequencer.state(), 0x00030000u);
+
+    // A play after the end stays keyed out, and a loop goes on with field 0 on its parity
+    sequencer.command(PlayerCommand::play);
+    CHECK(run_fields(sequencer, 0, 1) == std::vector<int>({-1}));
+    sequencer.command(PlayerCommand::loop);
+    CHECK_EQUAL(sequencer.boundary(1), -1);
+    CHECK_EQUAL(sequencer.state(), 0x00030002u);
+    CHECK(run_fields(sequencer, 0, 3) == std::vector<int>({0, 1, 2}));
+
+    // A two-field clip: field 0 and field N-2 have the same parity, so neither is forced
+    FieldSequencer pair;
+    pair.command(PlayerCommand::cue, {0, 1});
+    CHECK(run_fields(pair, 0, 3) == std::vector<int>({0, 1, -1}));
+    pair.command(PlayerCommand::loop);
+    CHECK(run_fields(pair, 1, 4) == std::vector<int>({-1, 0, 1, 0}));
+
+    // A three-field clip looped on the boundary after its end, and one field later
+    FieldSequencer odd;
+    odd.command(PlayerCommand::cue, {0, 1, 0});
+    CHECK(run_fields(odd, 0, 4) == std::vector<int>({0, 1, 2, -1}));
+    odd.command(PlayerCommand::loop);
+    CHECK(run_fields(odd, 0, 5) == std::vector<int>({0, 1, 2, 1, 0}));
+    FieldSequencer later;
+    later.command(PlayerCommand::cue, {0, 1, 0});
+    CHECK(run_fields(later, 0, 5) == std::vector<int>({0, 1, 2, -1, -1}));
+    later.command(PlayerCommand::loop);
+    CHECK(run_fields(later, 1, 4) == std::vector<int>({-1, 0, 1, 2}));
+}
+
+TEST_CASE(player_after_still_and_stop)
+{
+    const std::vector<int> eight = {0, 1, 0, 1, 0, 1, 0, 1};
+
+    // Still on frame 1, then play from field 3 and from field 2
+    for (int last : {3, 2}) {
+        FieldSequencer sequencer;
+        sequencer.command(PlayerCommand::still, eight, 1);
+        int parity = last & 1;
+        CHECK_EQUAL(sequencer.boundary(parity), last);
+        CHECK_EQUAL(sequencer.state(), static_cast<uint32_t>(last) << 16 | 3u);
+        sequencer.command(PlayerCommand::play);
+        std::vector<int> expected;
+        for (int field = last + 1; field < 8; ++field)
+            expected.push_back(field);
+        expected.push_back(-1);
+        CHECK(run_fields(sequencer, parity ^ 1, 8 - last) == expected);
+        CHECK_EQUAL(sequencer.state(), 0x00070000u);
+    }
+
+    // A loop after the still wraps under the loop rule
+    FieldSequencer looped;
+    looped.command(PlayerCommand::still, eight, 1);
+    looped.boundary(1);
+    looped.command(PlayerCommand::loop);
+    CHECK(run_fields(looped, 0, 6) == std::vector<int>({4, 5, 6, 7, 0, 1}));
+
+    // A stop, then a play two fields later: field 4 waits one field for its parity
+    FieldSequencer stopped;
+    stopped.command(PlayerCommand::cue, eight);
+    stopped.command(PlayerCommand::loop);
+    CHECK(run_fields(stopped, 0, 4) == std::vector<int>({0, 1, 2, 3}));
+    stopped.command(PlayerCommand::stop);
+    CHECK_EQUAL(stopped.boundary(0), -1);
+    CHECK_EQUAL(stopped.state(), 0x00030000u);
+    stopped.command(PlayerCommand::play);
+    CHECK(run_fields(stopped, 1, 6) == std::vector<int>({-1, 4, 5, 6, 7, -1}));
+
+    // A stop after the still, then a loop on the matching parity
+    FieldSequencer still_stop;
+    still_stop.command(PlayerCommand::still, eight, 1);
+    still_stop.boundary(1);
+    still_stop.command(PlayerCommand::stop);
+    CHECK_EQUAL(still_stop.boundary(0), -1);
+    still_stop.command(PlayerCommand::loop);
+    CHECK(run_fields(still_stop, 1, 3) == std::vector<int>({-1, 4, 5}));
 }
 
 TEST_CASE(player_clips_through_stream_model)
@@ -81,6 +170,7 @@ TEST_CASE(player_clips_through_stream_model)
 
     ClipPlayers players(image, active);
     players.command(0, PlayerCommand::cue, 0);
+    players.command(0, PlayerCommand::loop);
     players.command(1, PlayerCommand::still, still_base, 0);
     std::vector<int> shown[2];
     ProgramModel model(Rate::fields5994,
@@ -137,6 +227,7 @@ TEST_CASE(player_rephase_resumes)
     // Abandon field 1 and resume with field 2 on the first free boundary of parity 0
     FieldSequencer sequencer;
     sequencer.command(PlayerCommand::cue, {0, 1, 0, 1});
+    sequencer.command(PlayerCommand::loop);
     CHECK(run_fields(sequencer, 0, 2) == std::vector<int>({0, 1}));
     sequencer.abandon();
     CHECK_EQUAL(sequencer.shown(), -1);
@@ -165,6 +256,7 @@ TEST_CASE(program_holdover_and_rephase)
     place_clip(fields, 0, Placement::banked, image);
     ClipPlayers players(image, active);
     players.command(0, PlayerCommand::cue, 0);
+    players.command(0, PlayerCommand::loop);
 
     ProgramModel model(Rate::fields50,
                        [&players](int player, int line, Line422& samples) { return players.line(player, line, samples); },

@@ -57,9 +57,7 @@ struct Glue {
     std::vector<Commit> commits;
     std::vector<KeyOut> key_outs;
     std::vector<Mask> masks;
-    bool play_once[kPlayers] = {};
     uint32_t playing_base[kPlayers] = {};
-    int playing_fields[kPlayers] = {};
 
     // Raster that the players follow: the model's input, or the card's own lines
     bool following_card = false;
@@ -142,17 +140,12 @@ void apply_command(const Command& command)
     case 1:
         players.command(p, PlayerCommand::cue, command.base);
         g.playing_base[p] = command.base;
-        for (const CaseClip& clip : g.clips)
-            if (clip.base == command.base)
-                g.playing_fields[p] = clip.fields;
-        g.play_once[p] = true;
         break;
-    case 2: g.play_once[p] = true; break;
-    case 3: g.play_once[p] = false; break;
+    case 2: players.command(p, PlayerCommand::play); break;
+    case 3: players.command(p, PlayerCommand::loop); break;
     case 4: {
-        int shown = players.shown(p) < 0 ? 0 : players.shown(p);
-        players.command(p, PlayerCommand::still, g.playing_base[p], shown / 2);
-        g.play_once[p] = false;
+        int last = players.last_shown(p) < 0 ? 0 : players.last_shown(p);
+        players.command(p, PlayerCommand::still, g.playing_base[p], last / 2);
         break;
     }
     case 5: players.command(p, PlayerCommand::stop); break;
@@ -168,11 +161,6 @@ void enter_line(int line)
     if (boundary_line(line)) {
         for (auto item = g.key_outs.begin(); item != g.key_outs.end();)
             item = item->active ? g.key_outs.erase(item) : item + 1;
-        for (int p = 0; p < kPlayers; ++p)
-            if (g.play_once[p] && g.playing_fields[p] > 0 && players.shown(p) == g.playing_fields[p] - 1) {
-                players.command(p, PlayerCommand::stop);
-                g.play_once[p] = false;
-            }
         for (auto item = g.commits.begin(); item != g.commits.end();) {
             if (item->line == line) {
                 harness_program().settings = item->settings;
@@ -283,6 +271,10 @@ int cases_setup(int active_lines)
         add_clip("fenced", 2, ClipType::noise, 77, 2, 0x200000, false, true);
         add_clip("stale under fenced", 1, ClipType::noise, 78, 2, 0x200000, false, false);
         add_clip("bridge reset", 3, ClipType::bars, 99, 4, 0x300000, false, true);
+        add_clip("eight fields", 0, ClipType::keyshapes, 61, 8, 0x020000, false, true);
+        add_clip("two fields", 0, ClipType::keyshapes, 62, 2, 0x028000, false, true);
+        add_clip("three fields", 0, ClipType::keyshapes, 63, 3, 0x02C000, false, true);
+        add_clip("five fields", 0, ClipType::keyshapes, 64, 5, 0x030000, false, true);
         for (int set = 0; set < kSets; ++set)
             glue->set_runs[set] = glue->set_image[set].runs();
         std::printf("cases: %u SDRAM rows of worst-case rows from 0x100\n", sdram_row - 0x100);
@@ -389,4 +381,7 @@ void cases_commit_at(int line) { glue->commits.push_back(Commit{glue->staged, li
 void cases_rate(int fields50) { harness_rate(fields50 ? Rate::fields50 : Rate::fields5994); }
 
 int cases_shown(int player) { return harness_players().shown(player); }
+
+// STATE of a player as the model has it, mode in bits 2:0 and the field last on air above
+int cases_state(int player) { return static_cast<int>(harness_players().state(player)); }
 }

@@ -545,6 +545,7 @@ void model_cue(int player, int base)
     Harness& h = *harness;
     try {
         h.players->command(player, PlayerCommand::cue, static_cast<uint32_t>(base));
+        h.players->command(player, PlayerCommand::loop);
     } catch (const std::exception& error) {
         model_failed("model_cue", error);
     }
@@ -796,7 +797,10 @@ void model_command(int player, int command)
     Harness& h = *harness;
     uint32_t base = h.clips.at(static_cast<size_t>(player)).base;
     switch (command) {
-    case 1: h.players->command(player, PlayerCommand::cue, base); break;
+    case 1:
+        h.players->command(player, PlayerCommand::cue, base);
+        h.players->command(player, PlayerCommand::loop);
+        break;
     case 4: h.players->command(player, PlayerCommand::still, base); break;
     case 5: h.players->command(player, PlayerCommand::stop); break;
     default: break;
