@@ -935,6 +935,11 @@ a raster field of the same parity as the clip field it shows:
   parity.
 * A one-field clip shows its field on its own parity and is keyed out on the
   other.
+* After a still, a stop or the end of a play, play and loop continue with the
+  field after the last one shown, under the parity rule. When that field's
+  parity does not fit the next raster field, the player stays keyed out for
+  one field and shows it at the boundary after. Field N-2 is shown again only
+  when field N-1 was on air in the raster field before.
 
 Two commands to one player before one boundary combine as they do in the
 scheduler: the later command sets the mode, and a cue stays pending until a

@@ -205,6 +205,8 @@ TEST_TARGETS += tbtop-links
 # take a few minutes each; the full set adds random link returns and the rate changes.
 # The chroma group is the longest, so it starts first
 TBTOP_CASES := chroma cases_commands cases_faults cases_protocol cases_rephase cases_commit cases_unsupported
+# Play and loop after a still, a stop and an ended play
+TBTOP_CASES += cases_players
 # The first point of the re-phase group: the same first active line cut after its first samples
 TBTOP_CASES += rephase_first
 # Register writes, the command queue, a commit and a lane flush at their limits

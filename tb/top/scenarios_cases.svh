@@ -1263,6 +1263,7 @@
         start_model();
         case (scenarios)
             "cases_commands": case_commands();
+            "cases_players": case_players();
             "cases_commit": begin
                 loop_players();
                 wait_lines(FRAME_LINES + 4);

@@ -885,6 +885,7 @@ module tb_top #(
     // them, because their watchers and waits cost a fifth of every time step
 `ifndef TBTOP_FAST
     `include "scenarios_cases.svh"
+    `include "scenarios_players.svh"
     `include "scenarios_coverage.svh"
     `include "scenarios_links.svh"
     `include "scenarios_rephase.svh"
