@@ -1777,6 +1777,14 @@ exist.
        both raster fields, a play to its end, a loop of three fields, a
        still, a cut and commands 102, 31, 11 and 5 memory clocks before a
        boundary
+   * - Play and loop after a still on either field of its frame, after a
+       stop and after the end of a play, both parities
+     - Player control
+     - Model player tests, ``make tbtop-cases`` (group ``cases_players``)
+     - Passing with the scheduler of commit 78e6d2e: 1,865,600 words of
+       each link exact and 88 STATE reads as due. The RTL of commit
+       b14df77 failed 25 checks (run record "Play and loop after a still, a
+       stop and an ended play")
    * - Index format with rows at the top of memory
      - R10
      - ``make model-cpp-test``
