@@ -943,6 +943,11 @@ a raster field of the same parity as the clip field it shows:
   parity.
 * A one-field clip shows its field on its own parity and is keyed out on the
   other.
+* After a still, a stop or the end of a play, play and loop continue with the
+  field after the last one shown, under the parity rule. When that field's
+  parity does not fit the next raster field, the player stays keyed out for
+  one field and shows it at the boundary after. Field N-2 is shown again only
+  when field N-1 was on air in the raster field before.
 
 After a still, a stop or the end of a play, play and loop continue with the
 field after the last one shown, or with field 0 when the clip has shown none,
@@ -1792,6 +1797,14 @@ exist.
        both raster fields, a play to its end, a loop of three fields, a
        still, a cut and commands 102, 31, 11 and 5 memory clocks before a
        boundary
+   * - Play and loop after a still on either field of its frame, after a
+       stop and after the end of a play, both parities
+     - Player control
+     - Model player tests, ``make tbtop-cases`` (group ``cases_players``)
+     - Passing with the scheduler of commit 78e6d2e: 1,865,600 words of
+       each link exact and 88 STATE reads as due. The RTL of commit
+       b14df77 failed 25 checks (run record "Play and loop after a still, a
+       stop and an ended play")
    * - Index format with rows at the top of memory
      - R10
      - ``make model-cpp-test``
