@@ -944,15 +944,14 @@ a raster field of the same parity as the clip field it shows:
 * A one-field clip shows its field on its own parity and is keyed out on the
   other.
 * After a still, a stop or the end of a play, play and loop continue with the
-  field after the last one shown, under the parity rule. When that field's
-  parity does not fit the next raster field, the player stays keyed out for
-  one field and shows it at the boundary after. Field N-2 is shown again only
-  when field N-1 was on air in the raster field before.
+  field after the last one shown, or with field 0 when the clip has shown
+  none. When that field's parity does not fit the next raster field, the
+  player stays keyed out for one field and shows it at the boundary after.
+  Field N-2 is shown again only when field N-1 was on air in the raster field
+  before.
 
-After a still, a stop or the end of a play, play and loop continue with the
-field after the last one shown, or with field 0 when the clip has shown none,
-under the parity rule. Play, loop and still
-act on the clip of the last cue that took effect at a boundary. Until a cue
+Play, loop and still act on the clip of the last cue that took effect at a
+boundary. Until a cue
 has taken effect after a memory-domain reset, a player has no clip, and you
 must not send it play, loop or still (the outputs are then not specified). A
 cue that a stop replaced before its boundary has not taken effect.
