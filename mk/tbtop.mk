@@ -102,6 +102,10 @@ $(TBTOP_BUILD)/full/tb_top: $(TBTOP_BUILD)/full/inputs.sha256
 # must be caught by its named check.
 TBTOP_GROUPS := play resets_bd resets_mp resets_first link cueloop
 TBTOP_DELAY_SEEDS := 2 3
+# One more power-up in which the right PLL locks 1,000 input periods after the left, so
+# that the pixel reset ends before the right SCLK reset
+TBTOP_DELAY_LATE_SEED := 2
+TBTOP_DELAY_LOGS = $(addprefix delay,$(TBTOP_DELAY_SEEDS)) delay_late
 TBTOP_PLANTS := scoreboard:play:1:playback.*link.0.bit-exact.*FAILED memory:bringup:2:SDRAM.holds.the.image.*FAILED \
 	resetport:bringup:3:transfer.in.reset..bridge.bus.active holdover:link:14:link.0.bit-exact.through.the.pull.*FAILED
 
@@ -125,6 +129,8 @@ tbtop-test: $(TBTOP_BUILD)/$(TBTOP_FLAVOUR)/tb_top
 		timeout 1800 $< +seed=$$seed +verilator+seed+$$seed +limit_ms=$(TBTOP_LIMIT_MS) \
 			+scenarios=delay > $(TBTOP_BUILD)/$(TBTOP_FLAVOUR)/delay$$seed.log 2>&1 & \
 	done; \
+	timeout 1800 $< +seed=$(TBTOP_DELAY_LATE_SEED) +verilator+seed+$(TBTOP_DELAY_LATE_SEED) +limit_ms=$(TBTOP_LIMIT_MS) \
+		+scenarios=delay +right_pll_lock_cycles=1000 > $(TBTOP_BUILD)/$(TBTOP_FLAVOUR)/delay_late.log 2>&1 & \
 	while [ -n "$$(jobs -r)" ]; do \
 		sleep 60; \
 		for group in $(TBTOP_GROUPS); do \
@@ -133,9 +139,10 @@ tbtop-test: $(TBTOP_BUILD)/$(TBTOP_FLAVOUR)/tb_top
 	done; \
 	wait; \
 	echo "tbtop: runs took $$(( $$(date +%s) - start )) s"
-	@python3 tb/top/tally.py --logs $(TBTOP_BUILD)/$(TBTOP_FLAVOUR) --groups $(TBTOP_GROUPS) --misses tb/top/known_misses.txt \
+	@python3 tb/top/tally.py --logs $(TBTOP_BUILD)/$(TBTOP_FLAVOUR) --groups $(TBTOP_GROUPS) $(TBTOP_DELAY_LOGS) \
+		--misses tb/top/known_misses.txt \
 		--plants $(foreach p,$(TBTOP_PLANTS),$(word 1,$(subst :, ,$(p))):$(word 4,$(subst :, ,$(p)))) \
-		--delays play $(foreach s,$(TBTOP_DELAY_SEEDS),delay$(s))
+		--delays play $(TBTOP_DELAY_LOGS)
 
 # One full 1080i field of four players from two-field clips, outside CI. The clips
 # are written straight into the SDRAM models, because loading 949,000 words

@@ -215,6 +215,32 @@ void LinkScoreboard::mismatch(const std::string& what, uint32_t word, uint32_t e
     ++mismatches_;
 }
 
+// Compare the training run that has just ended with the reset's length. When the
+// word before the cut was the cut line's own training word 0x55555555, it may have
+// been the first word of the reset, so the run may be one word longer.
+void LinkScoreboard::check_training_run()
+{
+    char text[128];
+    if (training_due_.empty()) {
+        training_runs_.push_back(gap_count_);
+        std::snprintf(text, sizeof text, "training run of %d words at the reset, whose length was not given",
+                      gap_count_);
+    } else {
+        auto [due, slack] = training_due_.front();
+        training_due_.pop_front();
+        long run = gap_count_;
+        if (shared_training_ && (run < due - slack || run > due + slack))
+            ++run;
+        training_runs_.push_back(run);
+        if (run >= due - slack && run <= due + slack)
+            return;
+        std::snprintf(text, sizeof text, "training run of %d words at the reset, %ld due", gap_count_, due);
+    }
+    if (messages_.size() < 32)
+        messages_.push_back(text);
+    ++mismatches_;
+}
+
 // Start the next segment, after the gap that the cut prescribes
 void LinkScoreboard::start_gap(Cut cut, uint16_t check)
 {
@@ -255,8 +281,7 @@ void LinkScoreboard::compare()
                 actual_.pop_front();
                 continue;
             }
-            if (gap_count_ == 0)
-                mismatch("no training word at the reset, word", word, training_word(0));
+            check_training_run();
             if (word != training_word(1))
                 mismatch("no second training word after the reset, word", word, training_word(1));
             actual_.pop_front();
@@ -334,6 +359,7 @@ void LinkScoreboard::compare()
 
         if (expected.mask == 0)
             ++unknown_;
+        shared_training_ = word == training_word(0) && expected.value == word;
         expected_.pop_front();
         ++expected_taken_;
         actual_.pop_front();

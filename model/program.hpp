@@ -99,10 +99,10 @@ private:
 
 // How the design's stream may leave one segment of lines for the next
 enum class Cut {
-    // Pixel-domain reset: the line in progress stops, at least one training word
-    // 0x55555555 follows, then one training word 0x33333333, then a line of 27 words
-    // (EAV and line number of line 1, line check 0xFFFF, training words 0 to 23),
-    // then the next segment
+    // Pixel-domain reset: the line in progress stops, the training word 0x55555555
+    // follows for as many words as `reset_training` gives, then one training word
+    // 0x33333333, then a line of 27 words (EAV and line number of line 1, line check
+    // 0xFFFF, training words 0 to 23), then the next segment
     reset,
     // Re-phase: the line in progress stops and the next segment starts at once. Its
     // first line check covers the active words sent before the cut.
@@ -125,6 +125,13 @@ public:
     // may cut its last line at any word, and a re-phase cuts it at exactly that point.
     // The design must then continue as the cut prescribes.
     void expect_cut(Cut cut);
+
+    // Give the number of training words 0x55555555 due at the next reset cut, and how
+    // many words the run may differ from it
+    void reset_training(long words, long slack = 0) { training_due_.emplace_back(words, slack); }
+
+    // Training words counted at each reset cut so far
+    const std::vector<long>& training_runs() const { return training_runs_; }
 
     // Take back the expected words after the first `total` given, which the design
     // never sent because it cut the stream before them
@@ -158,6 +165,7 @@ private:
 
     void compare();
     void mismatch(const std::string& what, uint32_t word, uint32_t expected);
+    void check_training_run();
     void start_gap(Cut cut, uint16_t check);
 
     int line_length_;
@@ -167,6 +175,9 @@ private:
     long expected_taken_ = 0;
     long segment_start_ = 0;
     std::deque<std::pair<long, Cut>> cut_at_;
+    std::deque<std::pair<long, long>> training_due_;
+    std::vector<long> training_runs_;
+    bool shared_training_ = false;
     State state_ = State::segment;
     int gap_count_ = 0;
     bool check_pending_ = false;

@@ -418,9 +418,14 @@ line, replaying the words of that line that the mixer has already sent.
 Each ``LinkScoreboard`` is told where a segment of expected lines ends
 (``expect_cut``). The first word that differs before that point is the cut, and
 the rest of the expected segment is dropped. After a reset cut the design must
-send at least one training word 0x55555555, one training word 0x33333333 and
-then the 27-word line of the restarted transmitter (EAV and line number of
-line 1, line check 0xFFFF, training words 0 to 23). After a re-phase cut the
+send the training word 0x55555555 once for every pixel clock that the reset
+spans, counting the clock in which it ends, then one training word 0x33333333
+and the 27-word line of the restarted transmitter (EAV and line number of
+line 1, line check 0xFFFF, training words 0 to 23). The testbench counts the
+clocks and gives the number to the harness (``model_pixel_reset_length``),
+which hands it to each scoreboard (``LinkScoreboard::reset_training``). The
+program must send exactly that many, and each clean output may differ by one
+word. After a re-phase cut the
 next line follows at once. The reset cuts the output line at the transmitters,
 which run 27 pixel clocks behind the raster, so the harness places the cut
 after that output line as soon as it is built and takes back any line built

@@ -282,11 +282,13 @@ TEST_CASE(scoreboard_follows_cuts)
         words.insert(words.end(), line45.begin(), line45.end());
         return words;
     };
-    auto run = [&](const std::vector<uint32_t>& words) {
+    auto run = [&](const std::vector<uint32_t>& words, long due = 5) {
         LinkScoreboard board(clocks);
         for (uint32_t word : old_lines)
             board.expect(ExpectedWord{word});
         board.expect_cut(Cut::reset);
+        if (due > 0)
+            board.reset_training(due);
         for (uint32_t word : free_lines)
             board.expect(ExpectedWord{word});
         board.drop_expected_after(board.expected_total() - (clocks - cut));
@@ -303,9 +305,42 @@ TEST_CASE(scoreboard_follows_cuts)
     CHECK_EQUAL(good.cuts(), 2L);
     CHECK_EQUAL(good.compared(), static_cast<long>(2 * (clocks + cut) + 27 + clocks));
 
-    // No training word, and the re-phased line carrying the check of a whole line
+    CHECK(good.training_runs().size() == 1 && good.training_runs()[0] == 5);
+
+    // No training word, one short or one over, no reset length given, and the
+    // re-phased line carrying the check of a whole line
     CHECK(run(design(0, true)).mismatches() > 0);
+    CHECK(run(design(4, true)).mismatches() > 0);
+    CHECK(run(design(6, true)).mismatches() > 0);
+    CHECK(run(design(5, true), 0).mismatches() > 0);
     CHECK(run(design(5, false)).mismatches() > 0);
+
+    // A reset from word 7 of the cut line, where the line carries its own training
+    // word 0x55555555, so the first reset word matches the line
+    auto from_training = [&](int training) {
+        std::vector<uint32_t> words(old_lines.begin(), old_lines.begin() + clocks + 7);
+        words.insert(words.end(), static_cast<size_t>(training), training_word(0));
+        words.push_back(training_word(1));
+        words.push_back(eav_word(1, active));
+        words.push_back(line_number_word(1));
+        words.push_back(line_check_word(0xFFFF));
+        for (int i = 0; i < 24; ++i)
+            words.push_back(training_word(i));
+        return words;
+    };
+    CHECK_EQUAL(run(from_training(5)).mismatches(), 0L);
+    CHECK(run(from_training(4)).mismatches() > 0);
+    CHECK(run(from_training(7)).mismatches() > 0);
+
+    // A clean link may differ from the reset's length by one word
+    LinkScoreboard slack(clocks);
+    for (uint32_t word : old_lines)
+        slack.expect(ExpectedWord{word});
+    slack.expect_cut(Cut::reset);
+    slack.reset_training(6, 1);
+    for (uint32_t word : design(5, true))
+        slack.actual(word);
+    CHECK_EQUAL(slack.mismatches(), 0L);
 }
 
 TEST_CASE(scoreboard_relocks_in_step)

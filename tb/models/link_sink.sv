@@ -12,8 +12,11 @@ module link_sink #(
 
     import "DPI-C" function void output_word(int link, int unsigned word);
 
-    // Output EAV times by line number
+    // Output EAV times by line number, and the newest EAV
     real    eav_time [int];
+    int     eav_count = 0;
+    int     eav_line = 0;
+    real    eav_at = 0.0;
     longint words = 0;
     logic [31:0] last_word = '0;
     int     last_line = 0;
@@ -27,6 +30,21 @@ module link_sink #(
     longint eavs = 0;
     real    shortest_period = 1.0e9;
     real    longest_period = 0.0;
+
+    // Training run ahead of a restarted transmitter's first line: words 0x55555555,
+    // one word 0x33333333, then the EAV and line number of line 1. A run that starts
+    // where the cut line carries its own training word 0x55555555 may hold that word,
+    // which no receiver can tell from the first word of the reset.
+    int     run_length = 0;
+    longint run_position = 0;
+    int     held_length = 0;
+    bit     held_shared = 1'b0;
+    real    held_end = 0.0;
+    int     since_held = 3;
+    int     reset_runs = 0;
+    int     reset_run_length = 0;
+    bit     reset_run_shared = 1'b0;
+    real    reset_run_end = 0.0;
 
     function automatic void clear_framing();
         breaks = 0;
@@ -100,6 +118,30 @@ module link_sink #(
         if (previous_eav && word[30] && word[29:28] == 2'd2) begin
             last_line = int'(word[10:0]);
             eav_time[last_line] = word_start - word_period;
+            eav_line = last_line;
+            eav_at = word_start - word_period;
+            eav_count++;
+            if (last_line == 1 && since_held == 1) begin
+                reset_runs++;
+                reset_run_length = held_length;
+                reset_run_shared = held_shared;
+                reset_run_end = held_end;
+            end
+        end
+
+        // Hold a training run that 0x33333333 ends, for the two words after it
+        if (since_held < 3) since_held++;
+        if (word == 32'h3333_3333 && run_length > 0) begin
+            held_length = run_length;
+            held_shared = run_position >= 3 && run_position <= 258 && run_position % 4 == 3;
+            held_end = word_start;
+            since_held = 0;
+        end
+        if (word == 32'h5555_5555) begin
+            if (run_length == 0) run_position = since_eav;
+            run_length++;
+        end else begin
+            run_length = 0;
         end
         previous_eav = word[30] && word[29:28] == 2'd0 && !word[25];
         if (enable) output_word(LINK, word);

@@ -94,6 +94,7 @@ struct Harness {
     enum class Raster { following, reset_pending, free_running };
     Raster raster = Raster::following;
     int reset_line = 0;
+    bool reset_length_due = false;
 
     // Expected words fed so far, and the last lines fed with the count at their end
     static constexpr int kFedLines = 4;
@@ -167,6 +168,7 @@ void build_model()
     h.expected_words = 0;
     h.skip_to_line = false;
     h.raster = Harness::Raster::following;
+    h.reset_length_due = false;
     h.key_out_line = -1;
     h.key_out_players = 0;
     h.keyed_out = 0;
@@ -616,12 +618,26 @@ void model_pixel_reset(int line, int output_line)
     if (!h.model_running || h.raster != Harness::Raster::following)
         return;
     h.reset_line = line;
+    h.reset_length_due = true;
     h.cut_line = output_line;
     h.cut_placed = false;
     h.raster = Harness::Raster::reset_pending;
     place_reset_cut();
     if (h.model->last_line() == line || h.model->last_line() == next_line(line, h.active_lines))
         start_free_run();
+}
+
+// The pixel reset that the model follows spanned `clocks` pixel clocks. That many
+// training words are due on the program link, and within a word of it on the clean links.
+void model_pixel_reset_length(int clocks)
+{
+    Harness& h = *harness;
+    if (!h.reset_length_due)
+        return;
+    h.reset_length_due = false;
+    for (int link = 0; link < 3; ++link)
+        h.scoreboard[link].reset_training(clocks, link == 0 ? 0 : 1);
+    std::printf("harness: pixel reset of %d pixel clocks, as many training words due\n", clocks);
 }
 
 // The link locked while the raster runs free, so its background is the input's

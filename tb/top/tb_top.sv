@@ -875,6 +875,7 @@ module tb_top #(
     always @(posedge card.core.rx_locked)
         if (compare) model_link_locked();
 
+    `include "clean_alignment.svh"
     `include "scenarios_resets.svh"
     `include "scenarios_pull.svh"
     `include "scenarios_acceptance.svh"
@@ -995,6 +996,7 @@ module tb_top #(
         end
 
         assertions_report();
+        alignment_report();
         $display("tb_top: bridge moved %0d words to the card and %0d to the host, %0d waiting", bridge.words_to_card,
                  bridge.words_to_host, bridge.to_card.size());
         $display("tb_top: %0d SDRAM violations, %0d bridge errors at %0.3f ms", sdram_violations(), bridge.errors,

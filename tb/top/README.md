@@ -10,7 +10,7 @@ The testbench runs the whole card (`rtl/top.sv` and everything under it) in Veri
 | System oscillator | `tb/models/oscillator.sv` | 25 MHz at -20 ppm, drifting ±15 ppm on a 900 us sine |
 | Bridge chip | `tb/models/bridge_chip.sv` | FT600-class 245 synchronous FIFO, 100 MHz at +35 ppm drifting ±10 ppm, outputs 3 ns after its clock edge, random stalls of RXF_N and TXE_N, flags strobes that break the bus cycles of the interface guide. `send_partial` queues a word with one byte enable low, as the chip sends the last word of an odd number of bytes |
 | Mixer link | `tb/models/link_source.sv` | Bit-level transmitter of the background link at 594 Mb/s a pair from its own clock (+7 ppm, drifting ±3 ppm in a sine of 3 ms), skews of 120, -210, 330, -60 and 0 ps on data pairs 0 to 3 and the clock pair. Words come from the model's `LinkFramer`. A scenario can set the offset from nominal (`offset_ppm`, `+mixer_offset_ppm=`), the wander (`drift_ppm`, `drift_period_us`), the skews (`+link_skew_ps=` with five figures) and a uniform edge jitter on every pair (`jitter_ps`, `+link_jitter_ps=`, peak to peak, drawn afresh for every bit of every pair), add a frequency offset (`extra_ppm`), make a data pair's bits come whole bits late (`slip_bits`), break a data pair, which then stays low (`broken`), stop the clock pair (`clock_stopped`) and flip bits in chosen words of chosen lines (`flip_mask`, `flip_first`, `flip_last`, `flip_lines`) |
-| Output receivers | `tb/models/link_sink.sv` | Rebuild each word of the program and clean links from the bit centres that follow each rising edge of the clock pair, check the line length and record EAV times |
+| Output receivers | `tb/models/link_sink.sv` | Rebuild each word of the program and clean links from the bit centres that follow each rising edge of the clock pair, check the line length, record EAV times and the training run ahead of a restarted transmitter's first line |
 | SDRAM | `tb/models/sdram_part.sv`, `sdram_channel.sv` | Three channels of two x16 parts that check every command against the part's timing. Read data returns 6.85 ns after the part's clock edge (assumed access time, trace and input buffer) |
 | Configuration flash | `tb/unit/flash/flash_memory_model.sv` | SPI NOR flash with JEDEC identification 0xEF4018, write enable latch, page program of 20 us and erases of 100 to 300 us, clocked from the `USRMCLK` model's output. Counts selects, programs, erases, aborted and unknown commands and changes below 0x800000 or in the jump table. `reload_n` has the board's pull-up |
 
@@ -102,8 +102,14 @@ Every group starts from power-up. The host queues a resynchronization and a read
 | resets | A reset of the bridge, decode, memory and pixel domain alone through RESET_REQUEST while clips play, with a resynchronization and STATUS read queued behind it. Checks the outcome given in the interface guide for each domain and compares the outputs again from the next field start. Across the pixel reset the comparison does not restart: the harness is told where the reset cuts the raster and the transmitters, where the link locks and where the raster is re-phased, and every word of the cut, the free-running raster and the re-phase is compared |
 | resets_first | Resets the decode, bridge, pixel and memory domains in turn with host writes running. The host queues a resynchronization, a register write and read, a memory write burst and a STATUS read so that they wait at the port when the reset ends (and a cue after a loss, which must be refused). Checks the answers, the burst in the parts, the registers that the reset changes and the outputs after the decode and bridge resets, and counts every transfer that a port takes in reset |
 | cueloop | As play, with the loop command written in the same field as the cue |
-| delay | Power-up, lock and program delay only, run with seeds 2 and 3 so that the delay is compared over three sets of PLL and divider start phases |
+| delay | Power-up, lock and program delay only, run with seeds 2 and 3 so that the delay is compared over three sets of PLL and divider start phases, and once more with seed 2 and the right PLL locking 1,000 input periods after the left (`+right_pll_lock_cycles=1000`, log `delay_late`), so that the pixel reset ends before the right SCLK reset |
 | link pull and return | Drops all five pairs at a random line and pixel for 12 lines while the players run and returns them 0 to 13 ns later than their own timeline, then pulls the link for one frame and returns it at a random line and pixel of the frame. Checks the loss, holdover, held steering, unbroken raster and output clock period, the relock and the first line check within two product fields, no underrun, and every word of all three links through both pulls (see "Link pull") |
+
+### Clean output alignment
+
+Every group watches the clean outputs against the program (`tb/top/clean_alignment.svh`). Each clean EAV is paired with the program's EAV of the same line, and every pair must lie within one pixel clock (13,468 ps, the shorter period of the two rates). The pairs are gathered in stretches, one from power-up (from the end of both the pixel and the right SCLK reset) and one after each pixel reset, leaving out the first three lines of each. A stretch is checked when the next pixel reset starts or the run ends, and must hold at least 8 pairs on each clean output.
+
+At every pixel reset the watcher counts the pixel clocks that the reset spans, the clock in which it ends included, because the transmitters' word registers hold 0x55555555 until the first clock edge after the release. Two lines after the release it checks the training run ahead of each link's 27-word line. The program must send exactly that many words 0x55555555, and each clean output must be within one word of that number and of the program's run. Each clean run's 0x33333333 must arrive within one pixel clock of the program's. Where the run starts at a word that carries the cut line's own 0x55555555, that word cannot be told from the reset's first word, so the run may be one word longer. The same number goes to the harness, and the scoreboards apply the same rule (see the C++ model guide).
 
 ### Cases from the specification
 
@@ -292,7 +298,7 @@ Four faults are planted in a copy of the RTL under `build/tbtop/planted`, each l
 
 | Target | What it does | In CI |
 |---|---|---|
-| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and two delay seeds side by side, with four planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
+| `make tbtop-test` | Builds the card with 4 active lines and runs the groups play, resets_bd, resets_mp, resets_first, link and cueloop and three delay runs side by side, with four planted faults beside them, and tallies them against `tb/top/known_misses.txt` | yes |
 | `make tbtop-links` | Checks the link source, sinks and gearbox cells word for word, and fails on a skewed pair and on swapped gearbox bits | yes |
 | `make tbtop-test TBTOP_FLAVOUR=cifast` | The same groups on the fast build, with their logs in `build/tbtop/cifast` | no |
 | `make tbtop-full` | One full field of 540 active lines with two-field clips on the fast build, written straight into the SDRAM models (`+preload`) because their 949,000 words take about 100 ms of simulated time through the bridge | no |
@@ -312,4 +318,4 @@ no coverage file. Failed checks in these runs are listed but judged by
 `tbtop-test` and `tbtop-cases`. The lines never hit are written to
 `build/release/coverage/uncovered.txt`.
 
-You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, limits, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us). `+mixer_offset_ppm=`, `+vcxo_centre_ppm=`, `+link_jitter_ps=`, `+link_isi_ps=`, `+link_closure_ps=` and `+link_skew_ps=` (five figures, data pairs 0 to 3 and the clock pair) set the link at time zero in every build.
+You can run a built bench alone, for example `build/tbtop/ci/tb_top +scenarios=play +seed=3 +verilator+seed+3`. The plusargs are `+scenarios=` (bringup, delay, play, resets_bd, resets_mp, resets_first, link, cueloop, full, acceptance, rephase_points, limits, or a case group), `+seed=`, `+returns=`, `+points=`, `+plant=`, `+clip_fields=`, `+noise_fields=`, `+acceptance_fields=`, `+preload`, `+limit_ms=`, `+pll_lock_cycles=` and `+delay_tap_ps=`. In the link group, `+pull_lines=` sets the length of the pull that returns at a random phase (one frame by default). `+genlock_trace=N` prints the receiver state, genlock's phase error, the clock and data taps and both clock offsets every N us, and at every receiver state change, with the sweep's passing steps and the parked taps. `+mixer_drift_ppm=` and `+mixer_drift_period_us=` change the mixer's wander (3 ppm over 3,000 us). `+right_pll_lock_cycles=` makes the right video PLL lock after that many input periods instead of 200. `+mixer_offset_ppm=`, `+vcxo_centre_ppm=`, `+link_jitter_ps=`, `+link_isi_ps=`, `+link_closure_ps=` and `+link_skew_ps=` (five figures, data pairs 0 to 3 and the clock pair) set the link at time zero in every build.
