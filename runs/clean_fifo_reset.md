@@ -61,4 +61,4 @@ The right SCLK reached 181.85 MHz, against 148.5 MHz and short of the 198 MHz th
 
 ## Not checked
 
-The bench has no jitter and no metastability model. The top-level testbench was not run on the fix. The bench's loss of left PLL lock stops the pixel clock, and the FIFO recovers from the underflow by starting again at its level of two. A pixel clock that runs faster than the right SCLK while its PLL is out of lock was not modelled. It could fill the FIFO, which no longer sees the pixel reset, and leave the clean links late until the next right SCLK reset.
+The bench has no jitter and no metastability model. Of the top-level testbench only the groups `resets_first`, `resets_mp` and `link` were run on the RTL of commit d6d1b32 (seed 1, 4 active lines), and they passed 10, 8 and 10 scenarios with none failed. The other groups, the planted faults and the case groups were not run. The top-level scoreboard still takes any nonzero number of training words after a reset cut and checks the clean alignment only from power-up, so these groups do not show the fix. The bench's loss of left PLL lock stops the pixel clock, and the FIFO recovers from the underflow by starting again at its level of two. A pixel clock that runs faster than the right SCLK while its PLL is out of lock was not modelled. It could fill the FIFO, which no longer sees the pixel reset, and leave the clean links late until the next right SCLK reset.
