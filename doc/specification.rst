@@ -122,7 +122,12 @@ RESET_REQUEST, which asserts the reset for one memory clock.
 No port accepts a transfer while the logic behind it is in reset. A
 dual-clock FIFO is flushed on both sides when either side is reset, and both
 sides report themselves not ready (no room, no data) until the flush has
-ended on their own clock. A reset of one domain alone has the effects below.
+ended on their own clock. The word FIFOs of the clean transmitters are the
+exception. Only the right SCLK reset flushes them, and their pixel side
+leaves the flush on the second pixel clock after their SCLK side. A pixel
+reset does not reach them, so its training words pass through them at the
+latency of every other word. A reset of one domain alone has the effects
+below.
 A memory or bridge reset still sets the import-lost flag and increments the
 loss count, because it flushes the bridge crossing. Because the genlock loop is never reset after power-on, no
 domain reset moves the on-air clock.
@@ -1697,12 +1702,16 @@ exist.
    * - Reset of each domain alone in mid-traffic, and an access in the first
        cycle after each reset ends
      - Requirements, R5, R6
-     - Unit tests of every area, top-level testbench
+     - Unit tests of every area, ``make link-clean-reset``, top-level
+       testbench
      - Unit tests passing. At the top level the bridge, decode and memory
        resets pass bit-exact, every domain passes the first accesses and
        the checks of its ports in ``resets_first``, and the pixel reset is
        followed word for word through the free-running raster and the
-       re-phase. The SCLK domains are not reset alone at the top level.
+       re-phase. The SCLK domains are not reset alone at the top level. In
+       the clean link reset bench the clean words equal the program's after
+       every pixel reset, right SCLK reset and power-up order (run record
+       "Clean transmitter FIFO reset runs")
    * - Protocol models of clip publication and the scheduler pipeline
      - Requirements
      - ``make model`` (outside CI)
