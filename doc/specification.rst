@@ -1581,7 +1581,13 @@ exist.
      - ``make tbtop-test`` (CI)
      - Passing, including every word through a pixel-domain reset and its
        re-phase (run records "Top-level testbench runs", "Domain reset runs"
-       and "Re-phase runs")
+       and "Re-phase runs"). At every pixel reset each link must send one
+       0x55555555 for each pixel clock that the reset spans, the program
+       exactly and each clean link within a word, and every clean EAV must
+       stay within one pixel clock of the program's from power-up and after
+       every pixel reset. These checks pass with the clean FIFO of commit
+       d6d1b32 and fail on that of commit b14df77 (run record "Clean output
+       checks at a pixel reset")
    * - One full 1080i field bit-exact
      - Requirements
      - ``make tbtop-full``
@@ -1610,7 +1616,9 @@ exist.
        aligner test (``make clock-test``)
      - Passing. Spread 18 ps over three power-ups with random PLL and
        divider phases at commit 2292c30. The delay measures 256.68 pixel clocks because of the
-       testbench's gearbox model latencies.
+       testbench's gearbox model latencies. The same power-ups, and one in
+       which the right PLL locks 1,000 input periods after the left, check
+       every clean EAV within one pixel clock of the program's
    * - SDRAM budget, worst case with host writes, least slack reported
      - Requirements, R11
      - ``make memory-path-full``, ``make memory-path-test`` (CI),

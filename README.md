@@ -102,7 +102,7 @@ later run. Figures name their run and commit.
 | Top-level testbench, CI groups: main path bit-exact at the pins with four players, twelve lanes and three channels, host writes, two link pulls compared word for word through the holdover, the lock and the re-phase, every domain reset alone with accesses in the first cycle after it, no transfer taken in reset at the watched ports, assertions on the lane flush, the register write spacing and the command queue | `make tbtop-test` (CI, seven planted faults caught), run records "Top-level testbench runs", "Domain reset runs", "Link pull runs", "Bus and flush assertions" |
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
 | A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target; not rerun on the receiver of release 1.2 |
-| Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase | group `resets_mp`, scheduler bench run `scheduler_rephase`, run record "Re-phase runs" |
+| Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase, with one 0x55555555 on every link for each pixel clock that the reset spans (a clean link within a word of it) and every clean EAV within a pixel clock of the program's after power-up and after every pixel reset. Met only with the clean FIFO mend of commit d6d1b32, which this branch merges. On the FIFO of commit b14df77 the clean links send one training word and a power-up with the pixel reset ending first leaves them 47.2 ns late | `make tbtop-test` (groups `resets_mp`, `resets_first`, `delay_late`), `make tbtop-cases` (`tolerance_counts`), scheduler bench run `scheduler_rephase`, run records "Re-phase runs" and "Clean output checks at a pixel reset" |
 | One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
 | Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases in release 1.1, 94 ps with the receiver of release 1.2 (known issue 10) | `make tbtop-test` |
 | Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs"; with the receiver of release 1.2, 4.79 and 5.27 ms in group `link` and 5.19 ms after a loss in `tolerance_counts` (run record "Input link tolerance at the top level") |
