@@ -90,7 +90,7 @@ later run. Figures name their run and commit.
 
 | Item | Evidence |
 |---|---|
-| Bit-exact C++ model and host encoder, with the chroma key; every test clip (noise stored raw on all four players, bars, zone plate, key shapes, text, still, and the keyed clips `keygreen` and `keyskin`) round-trips at full size | `make model-cpp-test` (CI, 136 passed), run records "Full-size clip round trips" and "Chroma-key tests of release 1.1" |
+| Bit-exact C++ model and host encoder, with the chroma key; every test clip (noise stored raw on all four players, bars, zone plate, key shapes, text, still, and the keyed clips `keygreen` and `keyskin`) round-trips at full size | `make model-cpp-test` (CI, 138 passed at commit c45432f), run records "Full-size clip round trips" and "Chroma-key tests of release 1.1" |
 | Both Murphi models clean, every failing variant stops on its property | `make model`, run record "Protocol model runs" |
 | Every port of the top level has its pin and I/O standard (250 package pins, the reload pin among them), checked against the Trellis database; the pin and bank plan is written from the constraints and checked against them; the constraints are those of release 1.0 | `make check-pins check-pin-plan` (CI), planted pin faults caught, `doc/pin_plan.rst` |
 | All four PLLs with real dividers, ECLKSYNCB, CLKDIVF with the ALIGNWD phase check, IDDRX2F, ODDRX2F, DELAYF, and the DCCA of the pixel reset | `make clock-test clock-skew-test` (CI), `doc/clock_reset_plan.rst` |

@@ -40,4 +40,11 @@ The power-ups of the delay runs with seeds 2 to 11 left the clean EAVs 3,369 to 
 
 ## Not checked
 
-The other case groups, the chroma group, `make tbtop-cases-full` (whose `rephase_points` makes a pixel reset at its last point) and the fast builds were not run with the new checks. No reset placed to show the 2.25 pixel clock offset that the card showed after some resets was run at the top level, because the pixel resets of the CI groups left the clean EAVs aligned on both RTLs. The check of the training run's arrival never failed, so it has been seen to pass only. The scoreboard's count rule is seen to fail in the model's unit test and in its planted fault `training_count`.
+`chroma` (11 passed) and `cases_faults` (8 passed) were run with the mend and kept every clean EAV at 6,738 to 6,744 ps from power-up. The other case groups, `make tbtop-cases-full` (whose `rephase_points` makes a pixel reset at its last point) and the fast builds were not run with the new checks. No reset placed to show the 2.25 pixel clock offset that the card showed after some resets was run at the top level, because the pixel resets of the CI groups left the clean EAVs aligned on both RTLs. The check of the training run's arrival never failed on commit b14df77, not even in `resets_first` after a late power-up that left the clean links 47.2 ns behind. It was seen to fail once on a copy of the mended RTL, built outside the repository, whose program path waits five pixel clocks (`ALIGN_CLOCKS`) instead of three. In `resets_first` that copy failed the arrival and both alignment stretches of both clean links, and passed the counts:
+
+```
+tb_top: failed check: pixel reset 1: clean 1 training run ends within a pixel clock of the program's (-20221 ps)
+tb_top: failed check: after pixel reset 1: every clean 1 EAV within a pixel clock of the program's (212 of 212 lines outside)
+```
+
+That copy is not planted in CI. The scoreboard's count rule fails in the model's unit test and in its planted fault `training_count`, which `make model-cpp-test` runs (138 passed, 0 failed).
