@@ -86,6 +86,18 @@ has not been made, so the acceptance run, coverage, the full field pair and
 the full case groups below are figures of release 1.1 unless a row names a
 later run. Figures name their run and commit.
 
+Main also mends three faults found at the pins on commit b14df77 (run record
+"Player and clean link mends"): a play or loop after a still, a stop or an
+ended play now continues with the field after the last one shown, under the
+parity rule, the clean transmitters' word FIFOs are flushed only by the right
+SCLK reset, so a pixel reset sends the program's training words on every link
+and the clean outputs stay within a pixel clock of the program after every
+reset and power-up, and a loss of the left PLL's lock also resets the right
+SCLK domain. The card was laid out again for them: commit 9e25210 meets every
+clock with no hold violation on all four seeds, and its 41 crossing rows pass
+on every seed with the three crossing faults caught. The RTL of main is that
+of commit 9e25210.
+
 ### Met
 
 | Item | Evidence |
@@ -102,7 +114,8 @@ later run. Figures name their run and commit.
 | Top-level testbench, CI groups: main path bit-exact at the pins with four players, twelve lanes and three channels, host writes, two link pulls compared word for word through the holdover, the lock and the re-phase, every domain reset alone with accesses in the first cycle after it, no transfer taken in reset at the watched ports, assertions on the lane flush, the register write spacing and the command queue | `make tbtop-test` (CI, seven planted faults caught), run records "Top-level testbench runs", "Domain reset runs", "Link pull runs", "Bus and flush assertions" |
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
 | A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target; not rerun on the receiver of release 1.2 |
-| Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase, with one 0x55555555 on every link for each pixel clock that the reset spans (a clean link within a word of it) and every clean EAV within a pixel clock of the program's after power-up and after every pixel reset. Met only with the clean FIFO mend of commit d6d1b32, which this branch merges. On the FIFO of commit b14df77 the clean links send one training word and a power-up with the pixel reset ending first leaves them 47.2 ns late | `make tbtop-test` (groups `resets_mp`, `resets_first`, `delay_late`), `make tbtop-cases` (`tolerance_counts`), scheduler bench run `scheduler_rephase`, run records "Re-phase runs" and "Clean output checks at a pixel reset" |
+| Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase, with one 0x55555555 on every link for each pixel clock that the reset spans (a clean link within a word of it) and every clean EAV within a pixel clock of the program's after power-up and after every pixel reset. Met since the clean FIFO mend (commit d6d1b32). On the FIFO of commit b14df77 the clean links send one training word, and a power-up with the pixel reset ending first leaves them 47.2 ns late | `make tbtop-test` (groups `resets_mp`, `resets_first`, `delay_late`), `make tbtop-cases` (`tolerance_counts`), scheduler bench run `scheduler_rephase`, run records "Re-phase runs" and "Clean output checks at a pixel reset" |
+| Play and loop after a still on either field of its frame, after a stop, after a still and a stop, and after the end of a play of 8, 2, 3 and 5 fields: every word of the three links against the model and STATE of every player read 88 times in 22 fields (5 passed, 0 failed on the scheduler mend, commit 78e6d2e; 25 checks fail on the RTL of commit b14df77) | `make tbtop-cases` (group `cases_players`, CI), run records "Play and loop after a still, a stop and an ended play" and "Deadline scheduler runs" |
 | One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
 | Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases in release 1.1, 94 ps with the receiver of release 1.2 (known issue 10) | `make tbtop-test` |
 | Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs"; with the receiver of release 1.2, 4.79 and 5.27 ms in group `link` and 5.19 ms after a loss in `tolerance_counts` (run record "Input link tolerance at the top level") |
@@ -111,8 +124,8 @@ later run. Figures name their run and commit.
 | Link counts and STATUS bit 12: each count saturates, clears on a write to 0x00E, keeps its value through memory, decode and bridge resets and is zeroed by a pixel reset, as the register guide ("Link counts") states; bad timing lines, losses and training failures counted at the top level with errors planted on the link; planted faults (a wrapping count, a lost clear, a clear that drops its event) caught | `make link-test link-plants` (CI), `make tbtop-cases` (group `tolerance_counts`), `make tbtop-cases-full` (`tbtop-tolerance-plant`), run records "Data tap follower and link counts", "Input link tolerance at the top level" |
 | Specification of the input link tolerance reviewed before the follower's RTL: findings L1 to L5 of the plan and T1 to T14 of the specification, each with its fix and its test in the design review | `doc/design_review.rst` ("Input link review") |
 | Limits of the checks: the group `limits` drives the register write spacing (63 of 63 writes 4 clocks apart), the one-command queue, a commit in an active line and a raster jump with reads in flight on every lane of a player to their limits, each assertion holding there and failing on its fault planted in a copy of the RTL (plants 31 to 34); the applied keyer set is asserted constant while each layer holds active video | `make tbtop-cases tbtop-planted` (CI), run record "Limit checks" |
-| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs"; on main with the receiver of release 1.2 every clock met with hold 0 on all four seeds (pixel clock 92.97 MHz, memory clock 132.66 MHz, bridge clock 102.95 MHz, decode clock 96.57 MHz at worst), run U6 on commit bb982c1 |
-| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 40 rows checked on every routed seed of run U6 (commit bb982c1, seeds 1 to 4) after the status row took its launch by the holding register's always block; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check on seed 1 of run U6; the pixel reset release bounded on every seed | `make release-crossings release-crossings-bad release-reset release-reset-bad` in run U6 of "Release 1.1 update image runs"; the plants on seed 1 at 5c546c9, run records "Crossings without exceptions", "Release 1.1 update image runs" |
+| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs"; on main every clock met with hold 0 on all four seeds (pixel clock 93.14 MHz, memory clock 127.50 MHz, bridge clock 131.70 MHz, decode clock 100.69 MHz, right SCLK 196.08 MHz at worst), commit 9e25210 in "Player and clean link mends" |
+| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 41 rows, the clean FIFOs' reset synchronizer among them, checked on every routed seed of commit 9e25210; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check on seed 1; the pixel reset release bounded on every seed | `make release-timing release-crossings-bad` on commit 9e25210, run record "Player and clean link mends"; run records "Crossings without exceptions", "Release 1.1 update image runs" |
 | Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream (1,265,236 bytes) and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images` in the release run of 84ebb18, `make flash-image-test` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update with the real update bitstream of release 1.1 (release run of 84ebb18): written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update of release 1.2 over release 1.1: release 1.1 rebuilt from commit 84ebb18 by the release flow (1,265,236 bytes, the recorded size and SHA-256 digits, update image CRC-32 0x52053725 as in release 1.1's flash image); the update bitstream of release 1.2 written over a card that holds golden 1.0, its boot record and 1.1, the flash equal byte for byte, VERSION 0x00010002; interrupted mid erase, mid page program, before the boot record and before the reload, and corrupted once, each boots golden and a retry boots 1.2 (ten cases, 71 checks passed, five planted faults caught) | `make release-images release-field-update RELEASE_SEEDS=1` on commit 1b4cc85 (RTL before the receiver of release 1.2), run record "Field update runs", section "Release 1.2 update over release 1.1" |
@@ -129,7 +142,7 @@ later run. Figures name their run and commit.
 
 | Item | Best figure and cause |
 |---|---|
-| Out-of-context targets of a third above the clock | The scheduler reaches 151 to 161 MHz against 167 (run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 122.29 MHz against the 200 MHz that `make link-ooc` applies (184.91 MHz at commit 4d544fc, before the follower; run record "Data tap follower and link counts"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
+| Out-of-context targets of a third above the clock | The scheduler reaches 159.08 to 175.35 MHz against 167, two seeds of four short (commit 78e6d2e, run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 122.29 MHz against the 200 MHz that `make link-ooc` applies (184.91 MHz at commit 4d544fc, before the follower; run record "Data tap follower and link counts"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
 | Release 1.2 run | Not made. `make release` of a release commit from a clean checkout (with the full case groups beside it) must still give the acceptance run at a corner of the tolerance, coverage, the full field pair, the four-state run and the field update bench on the receiver of release 1.2 |
 | Input link tolerance tests | Passing with listed misses (known issue 6). Not run at the top level: the groups at 50 fields, with the 30 ms wander, the skew groups, `tolerance_limits_50`, `tolerance_sticky`, the acceptance run at the tolerance and the other full case groups on the receiver of release 1.2 |
 
@@ -155,7 +168,8 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    scheduler's line flags and boundary, and its commit the decoder's write
    strobe, through logic without a register of its own, because a register
    there would move the window's tail or every write by a clock.
-2. Out of context, the scheduler reaches 151 to 161 MHz, the bridge
+2. Out of context, the scheduler reaches 159.08 to 175.35 MHz (seeds 2
+   and 4 short of 167 MHz, on paths that the player mend does not touch), the bridge
    memory-side group 155 to 167 MHz and `link_rx` 122.29 MHz (against 200 in
    `make link-ooc`, 4,248 LUT4 since the follower, 2,672 before), short of the
    third above their clocks that the flow aims for, and one lane run
@@ -338,7 +352,8 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     multipliers in release 1.1, 51,059 at commit 4d544fc, and 52,779 (63%),
     81 block RAMs and 24 multipliers with the receiver of release 1.2 at
     commit fe09bfd (run record "Release 1.1 run", runs U4 and U5 of "Release
-    1.1 update image runs"). `link_rx` alone grew from 2,672 to 4,248 LUT4
+    1.1 update image runs"), and 52,968 at commit 9e25210 (run record
+    "Player and clean link mends"). `link_rx` alone grew from 2,672 to 4,248 LUT4
     with the follower; a cheaper sweep store (the best run kept as the sweep
     goes) was seen but not tried.
 17. The chroma key fits the size bar (687 LUT4 a layer against 781) only
@@ -431,3 +446,27 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     bus source. The update image of release 1.2 that the bench wrote came
     from commit 7928cf1, before the receiver of release 1.2, and its seed 1
     route met the memory clock at 127.28 MHz, 1.8% above its target.
+30. The player and clean link mends rest on these tests and leave these gaps.
+    The group `cases_players` checks play and loop after a still, a stop and
+    an ended play, but not with held commands or commands near a boundary,
+    and by design some of its checks (a still on the frame's first field, a
+    loop started on field 0's parity) pass on the faulty RTL as well. The
+    C++ model leaves a player stopped when a play follows a stop that came
+    before a cue showed field 0, where the specification and the scheduler
+    start field 0, and no test covers that case. A still after such a stop
+    takes its frame from the previous clip's field. A clip whose fields do
+    not alternate in parity still skips a field that is off parity during
+    continuous play. The clean alignment check at the pins was seen to fail
+    only on a copy outside the repository whose program path waits five
+    clocks; the power-up with the pixel reset ending first shows only when
+    the right PLL is forced to lock late (`+right_pll_lock_cycles`, group
+    `delay_late`), because both PLL models lock after the same count; the
+    2.25-clock offset after a pixel reset was shown in the unit bench, never
+    at the top level; a 0x55555555 that the cut line carries itself cannot
+    be told from the first reset word, so the checks allow one word more
+    there; and the EAV pairing skips the first three lines after each cut.
+    The left PLL's lock was added to the right SCLK reset from reasoning,
+    because the testbench's PLL model runs at the locked ratio before it
+    locks. The restored checks did not run in `make tbtop-cases-full` or on
+    the fast builds. The right SCLK meets 196.08 MHz at worst on the card
+    (commit 9e25210), a third above 148.5 MHz only out of context.

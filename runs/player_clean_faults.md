@@ -22,7 +22,7 @@ first left them up to 3.5 pixel clocks late.
 | `clock_reset` | A loss of the left PLL's lock also asserts the right SCLK reset, because the FIFO's writer runs on the pixel clock, which has no set rate while that PLL is out of lock | 9e25210 |
 
 The scheduler's case table and out-of-context figures are in the run record
-"Scheduler runs", and the clean FIFO's unit runs in "Clean transmitter FIFO
+"Deadline scheduler runs", and the clean FIFO's unit runs in "Clean transmitter FIFO
 reset runs". The left PLL cause came from reasoning. The testbench's PLL model
 runs its outputs at the locked ratio before it locks, so no simulation here
 shows it, and the unit bench's stopped left clocks (which return at another
