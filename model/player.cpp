@@ -50,13 +50,14 @@ uint32_t FieldSequencer::state() const
     return static_cast<uint32_t>(last_shown_ < 0 ? 0 : last_shown_) << 16 | mode;
 }
 
-// Go on from a still or a stop with the field after the one last shown, which waits
-// keyed out for a boundary of its own parity
+// Go on from a still or a stop with the field after the one last shown, or with field 0
+// when the cued clip has shown none. That field waits keyed out for a boundary of its own
+// parity.
 void FieldSequencer::continue_play()
 {
     int fields = static_cast<int>(parities_.size());
     mode_ = Mode::stopped;
-    if (last_shown_ < 0 || fields == 0)
+    if (fields == 0)
         return;
     if (last_shown_ + 1 < fields)
         resume_field_ = last_shown_ + 1;

@@ -150,6 +150,48 @@ TEST_CASE(player_after_still_and_stop)
     CHECK(run_fields(still_stop, 1, 3) == std::vector<int>({-1, 4, 5}));
 }
 
+TEST_CASE(player_after_stop_before_field_0)
+{
+    const std::vector<int> eight = {0, 1, 0, 1, 0, 1, 0, 1};
+
+    // Cue on the other parity, stop while field 0 waits, then play or loop on either parity
+    for (PlayerCommand command : {PlayerCommand::play, PlayerCommand::loop}) {
+        uint32_t mode = command == PlayerCommand::play ? 1u : 2u;
+        int after_end = command == PlayerCommand::play ? -1 : 0;
+        for (int parity : {1, 0}) {
+            FieldSequencer sequencer;
+            sequencer.command(PlayerCommand::cue, eight);
+            CHECK_EQUAL(sequencer.boundary(1), -1);
+            CHECK_EQUAL(sequencer.state(), 4u);
+            sequencer.command(PlayerCommand::stop);
+            CHECK_EQUAL(sequencer.boundary(0), -1);
+            CHECK_EQUAL(sequencer.state(), 0u);
+            if (parity == 0)
+                CHECK_EQUAL(sequencer.boundary(1), -1);
+
+            sequencer.command(command);
+            std::vector<int> expected;
+            if (parity == 1) {
+                CHECK_EQUAL(sequencer.boundary(1), -1);
+                CHECK_EQUAL(sequencer.state(), mode);
+            }
+            for (int field = 0; field < 8; ++field)
+                expected.push_back(field);
+            expected.push_back(after_end);
+            CHECK(run_fields(sequencer, 0, 9) == expected);
+        }
+    }
+
+    // A clip that starts on parity 1 waits on parity 0
+    FieldSequencer late;
+    late.command(PlayerCommand::cue, {1, 0, 1, 0});
+    CHECK_EQUAL(late.boundary(0), -1);
+    late.command(PlayerCommand::stop);
+    CHECK_EQUAL(late.boundary(1), -1);
+    late.command(PlayerCommand::loop);
+    CHECK(run_fields(late, 0, 6) == std::vector<int>({-1, 0, 1, 2, 3, 0}));
+}
+
 TEST_CASE(player_clips_through_stream_model)
 {
     // Place a three-field clip and a still of four-row fields in one image
