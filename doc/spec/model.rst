@@ -359,9 +359,10 @@ commands before one boundary combine as in the scheduler.
 
 A play or loop that reaches a player that shows a still, was stopped or has
 ended its play continues with the field after the one last shown (field 0 under
-a loop after the last field). When that field's parity does not fit the next
-raster field, the player stays keyed out for one field and shows it at the
-boundary after. Field N-2 is repeated only when field N-1 was on air in the
+a loop after the last field). A clip that was cued but stopped before its
+field 0 went on air has shown no field, and continues with field 0. When that
+field's parity does not fit the next raster field, the player stays keyed out
+for one field and shows it at the boundary after. Field N-2 is repeated only when field N-1 was on air in the
 raster field before. A play after the end of a play leaves the player keyed
 out. ``FieldSequencer::state`` gives the STATE register that goes with this,
 the mode in bits 2:0 and the field last on air in bits 31:16.
@@ -571,6 +572,9 @@ a script from a list of operators.
                                           clips of 2, 3 and 4 fields on either parity
    ``player_after_still_and_stop``        Play and loop after a still on either field of its    ``continue_field``
                                           frame, after a stop, and after a still and a stop
+   ``player_after_stop_before_field_0``   Play and loop after a stop that came while a cued     ``none_shown``
+                                          field 0 waited for its parity, started on either
+                                          parity, and a clip that starts on parity 1
    ``player_clips_through_stream_model``  Two players from one image through the stream         ``boundary_line``
                                           model, checked against generated fields
    ``player_rephase_resumes``             Abandoned field, held boundary, resume on parity      ``resume_field``
