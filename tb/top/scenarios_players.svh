@@ -37,8 +37,8 @@
 
     // Expected STATE of the four players in the active lines of a field: field shown last in
     // bits 31:16, mode in bits 2:0 (0 stopped, 1 play, 2 loop, 3 still, 4 cued). A field of
-    // 0xFFFF leaves bits 31:16 unchecked, because a cue that waits for its parity still reads
-    // the field of the clip before.
+    // 0xFFFF leaves bits 31:16 unchecked, because a cued clip that has shown no field yet still
+    // reads the field of the clip before.
     function automatic void player_expect(int field, logic [31:0] s0, logic [31:0] s1, logic [31:0] s2,
                                           logic [31:0] s3);
         player_reads_t item;
@@ -137,6 +137,29 @@
         player_expect(29, 'h10002, 'h10002, 'h40002, 'h10002);
         player_expect(30, 'h00002, 'h20002, 'h00002, 'h00002);
         player_expect(31, 'h10002, 'h10002, 'h10002, 'h10002);
+
+        // Cues taken on parity 1 wait for field 0, and a stop comes before it goes on air.
+        // Players 0 and 1 are started on parity 1 and wait one more field, players 2 and 3
+        // start on parity 0.
+        phase.name = "after a stop before field 0";
+        phase.first = 32;
+        phase.last = 36;
+        phase.clean = '{0, 3};
+        phase.label = '{"play on parity 1 after a stop before field 0", "loop on parity 1 after a stop before field 0",
+                        "play on parity 0 after a stop before field 0", "loop on parity 0 after a stop before field 0"};
+        player_phases.push_back(phase);
+        for (int p = 0; p < 4; p++) begin
+            player_step(32, p, PLAYER_CUE, CLIP_EIGHT);
+            player_step(33, p, PLAYER_STOP);
+        end
+        player_step(34, 0, PLAYER_PLAY);
+        player_step(34, 1, PLAYER_LOOP);
+        player_step(35, 2, PLAYER_PLAY);
+        player_step(35, 3, PLAYER_LOOP);
+        player_expect(33, 'hFFFF0004, 'hFFFF0004, 'hFFFF0004, 'hFFFF0004);
+        player_expect(34, 'hFFFF0000, 'hFFFF0000, 'hFFFF0000, 'hFFFF0000);
+        player_expect(35, 'hFFFF0001, 'hFFFF0002, 'hFFFF0000, 'hFFFF0000);
+        player_expect(36, 'h00001, 'h00002, 'h00001, 'h00002);
     endtask
 
     // Read STATE of every player in the active lines of a field
