@@ -89,14 +89,51 @@ The groups `cases_commands`, `play` and `cueloop` ran on b14df77 with the new
 model and passed (5, 6 and 6 passed, 0 failed), because their sequences of
 cue, loop, play, still and stop lead to the same fields as before.
 
+## Play after a stop before field 0
+
+The specification now starts a play or loop with field 0 when a stop came after
+a cue took effect but before field 0 went on air. The scheduler already does
+this, because it steps from all ones while `none_shown` is set. The model left
+the player stopped, because its sequencer continued only from a field last
+shown. Commit cfac872 lets it continue such a clip from field 0 under the
+parity rule. Its unit test `player_after_stop_before_field_0` takes play and
+loop on either parity and a clip that starts on parity 1, and the planted
+fault `none_shown`, which restores the old rule, is caught. `make
+model-cpp-test` gave 144 passed, 0 failed.
+
+Commit d8fc805 adds a fourth stretch to the group (fields 32 to 36). All four
+players are cued to the eight-field clip in field 32, so the cue is taken on
+parity 1 and field 0 waits, and are stopped at the boundary of field 34.
+Players 0 and 1 take a play and a loop on parity 1 (field 35) and wait one
+field, and players 2 and 3 take them on parity 0 (field 36). On main's RTL
+(commit 17ae623, unchanged on this branch) the group passed. The same bench
+linked by hand with the model of the old rule failed:
+
+```
+tb_top:   field 36 (parity 0): card shows 0 0 0 0, model -1 -1 -1 -1
+tb_top:   model STATE of player 0 in field 35 is 0xffff0000, the rule gives 0xffff0001
+tb_top:   after a stop before field 0: link 1 (clean 1, player 0) as the model in fields 32 to 36 (7684 of 299200 words wrong) FAILED
+```
+
+| Check | Old model | Model of cfac872 |
+|---|---|---|
+| Card STATE reads (104 in 26 fields) | all as due | all as due |
+| Model STATE against the rule | 6 differ | all as due |
+| Program, fields 32 to 36 | 1,618 of 299,200 words wrong | 0 wrong |
+| Clean 1 (player 0) and clean 2 (player 3), fields 32 to 36 | 7,684 and 7,684 words wrong | 0 wrong |
+| Each link, fields 0 to 31 | 0 wrong of 1,865,600 | 0 wrong of 1,865,600 |
+| Group result | 5 passed, 1 failed (4 failed checks) | 6 passed, 0 failed |
+| Run time | 500 s for 39 ms | 498 s for 39 ms |
+
+The group now ends at 38.8 ms, so the case runs stop at 45 ms rather than 40.
+
 ## Not checked
 
 The group runs at 59.94 fields with seed 1 only. It sends every command
 directly and in the middle of a field, so a play or loop after a still through
 a held command and a commit, or close to a boundary, is not covered. The
 field bits of STATE during a cue that waits for its parity are left
-unchecked, because the card still reads the field of the clip before there.
-A play after a stop that came before a cue had shown its field 0 is not
-covered, and the specification does not say where such a play starts. The
-model leaves the player stopped. The rest of `make tbtop-cases` and
-`make tbtop-test` was not run on either RTL.
+unchecked, because the card still reads the field of the clip before there,
+and the same holds after a stop that came before field 0 went on air. The
+other groups of `make tbtop-cases` and `make tbtop-test` were not run in any of
+these runs.
