@@ -1805,12 +1805,13 @@ exist.
        still, a cut and commands 102, 31, 11 and 5 memory clocks before a
        boundary
    * - Play and loop after a still on either field of its frame, after a
-       stop and after the end of a play, both parities
+       stop, after the end of a play and after a stop before field 0 went on
+       air, both parities
      - Player control
      - Model player tests, ``make tbtop-cases`` (group ``cases_players``)
-     - Passing with the scheduler of commit 78e6d2e: 1,865,600 words of
-       each link exact and 88 STATE reads as due. The RTL of commit
-       b14df77 failed 25 checks (run record "Play and loop after a still, a
+     - Passing at commit 17ae623 with a stop before a cued clip's field 0
+       went on air added: 2,164,800 words of each link exact and 104 STATE
+       reads as due. The RTL of commit b14df77 failed 25 checks (run record "Play and loop after a still, a
        stop and an ended play")
    * - Index format with rows at the top of memory
      - R10

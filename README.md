@@ -117,7 +117,7 @@ of commit 9e25210.
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
 | A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target; not rerun on the receiver of release 1.2 |
 | Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase, with one 0x55555555 on every link for each pixel clock that the reset spans (a clean link within a word of it) and every clean EAV within a pixel clock of the program's after power-up and after every pixel reset. Met since the clean FIFO mend (commit d6d1b32). On the FIFO of commit b14df77 the clean links send one training word, and a power-up with the pixel reset ending first leaves them 47.2 ns late | `make tbtop-test` (groups `resets_mp`, `resets_first`, `delay_late`), `make tbtop-cases` (`tolerance_counts`), scheduler bench run `scheduler_rephase`, run records "Re-phase runs" and "Clean output checks at a pixel reset" |
-| Play and loop after a still on either field of its frame, after a stop, after a still and a stop, and after the end of a play of 8, 2, 3 and 5 fields: every word of the three links against the model and STATE of every player read 88 times in 22 fields (5 passed, 0 failed on the scheduler mend, commit 78e6d2e; 25 checks fail on the RTL of commit b14df77) | `make tbtop-cases` (group `cases_players`, CI), run records "Play and loop after a still, a stop and an ended play" and "Deadline scheduler runs" |
+| Play and loop after a still on either field of its frame, after a stop, after a still and a stop, after the end of a play of 8, 2, 3 and 5 fields, and after a stop that came before a cued clip's field 0 went on air: every word of the three links against the model and STATE of every player read 104 times in 26 fields (6 passed, 0 failed at commit 17ae623; on the RTL of commit b14df77 the first stretches failed 25 checks) | `make tbtop-cases` (group `cases_players`, CI), run records "Play and loop after a still, a stop and an ended play" and "Deadline scheduler runs" |
 | One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
 | Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases in release 1.1, 94 ps with the receiver of release 1.2 (known issue 10) | `make tbtop-test` |
 | Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs"; with the receiver of release 1.2, 4.79 and 5.27 ms in group `link` and 5.19 ms after a loss in `tolerance_counts` (run record "Input link tolerance at the top level") |
@@ -454,10 +454,10 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     an ended play, but not with held commands or commands near a boundary,
     and by design some of its checks (a still on the frame's first field, a
     loop started on field 0's parity) pass on the faulty RTL as well. The
-    C++ model leaves a player stopped when a play follows a stop that came
-    before a cue showed field 0, where the specification and the scheduler
-    start field 0, and no test covers that case. A still after such a stop
-    takes its frame from the previous clip's field. A clip whose fields do
+    STATE 31:16 still reads the previous clip's field until a new clip's
+    field 0 goes on air, so that group masks it there. A still after a stop
+    that came before a cued clip's field 0 went on air takes its frame from
+    the previous clip's field. A clip whose fields do
     not alternate in parity still skips a field that is off parity during
     continuous play. The clean alignment check at the pins was seen to fail
     only on a copy outside the repository whose program path waits five
