@@ -106,7 +106,7 @@ players are cued to the eight-field clip in field 32, so the cue is taken on
 parity 1 and field 0 waits, and are stopped at the boundary of field 34.
 Players 0 and 1 take a play and a loop on parity 1 (field 35) and wait one
 field, and players 2 and 3 take them on parity 0 (field 36). On main's RTL
-(commit 17ae623, unchanged on this branch) the group passed. The same bench
+(commit 17ae623) the group passed. The same bench
 linked by hand with the model of the old rule failed:
 
 ```
