@@ -472,6 +472,7 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     there; and the EAV pairing skips the first three lines after each cut.
     The left PLL's lock was added to the right SCLK reset from reasoning,
     because the testbench's PLL model runs at the locked ratio before it
-    locks. The restored checks did not run in `make tbtop-cases-full` or on
-    the fast builds. The right SCLK meets 196.08 MHz at worst on the card
+    locks. Of `make tbtop-cases-full`, only the groups `rephase_points` and
+    `tolerance_sticky` ran with the restored checks (both passed, commit
+    3d7d660), and the fast builds did not run them. The right SCLK meets 196.08 MHz at worst on the card
     (commit 9e25210), a third above 148.5 MHz only out of context.

@@ -48,3 +48,20 @@ tb_top: failed check: after pixel reset 1: every clean 1 EAV within a pixel cloc
 ```
 
 That copy is not planted in CI. The scoreboard's count rule fails in the model's unit test and in its planted fault `training_count`, which `make model-cpp-test` runs (138 passed, 0 failed).
+
+## Full groups with the restored checks
+
+Two groups of `make tbtop-cases-full` were run alone with the CI build of
+commit 3d7d660 (seed 1), which carries the restored checks and both mends.
+`rephase_points` passed 15 checks with none failed in 1,728 s of CPU, its
+pixel reset of 4 pixel clocks giving training runs of 4, 4 and 4 words and
+the clean run ending 6,741 ps after the program's, and `tolerance_sticky`
+passed 6 with none failed in 456 s. The other full groups and the fast builds
+were not run with the restored checks.
+
+```
+tb_top:   pixel reset 1 of 4 pixel clocks: training runs of 4, 4 and 4 words
+tb_top: re-phase same line after a pixel reset, first active line passed at 120.303 ms
+tb_top: clean output alignment passed at 120.303 ms
+15 passed, 0 failed
+```
