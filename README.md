@@ -455,7 +455,7 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     The group `cases_players` checks play and loop after a still, a stop and
     an ended play, but not with held commands or commands near a boundary,
     and by design some of its checks (a still on the frame's first field, a
-    loop started on field 0's parity) pass on the faulty RTL as well. The
+    loop started on field 0's parity) pass on the faulty RTL as well.
     STATE 31:16 still reads the previous clip's field until a new clip's
     field 0 goes on air, so that group masks it there. A still after a stop
     that came before a cued clip's field 0 went on air takes its frame from
@@ -474,5 +474,6 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     because the testbench's PLL model runs at the locked ratio before it
     locks. Of `make tbtop-cases-full`, only the groups `rephase_points` and
     `tolerance_sticky` ran with the restored checks (both passed, commit
-    3d7d660), and the fast builds did not run them. The right SCLK meets 196.08 MHz at worst on the card
-    (commit 9e25210), a third above 148.5 MHz only out of context.
+    3d7d660), and the fast builds did not run them. The right SCLK meets
+    196.08 MHz at worst on the card (commit 9e25210), a third above
+    148.5 MHz only out of context.
