@@ -1195,8 +1195,11 @@ module scheduler #(
           if (latch_stop[p]) begin
             cued[p] <= 1'b0;
           end else if (latch_cue[p]) begin
+            // The new clip stands at field 0 until a field goes on air, so a
+            // still, a restart and STATE take no field of the clip before
             cued[p] <= 1'b1;
             none_shown[p] <= 1'b1;
+            field[p] <= '0;
             planned[p] <= '0;
             entry_kind[p] <= FETCH_CUE;
             entry_offset[p] <= '0;
