@@ -233,6 +233,8 @@ module scheduler #(
   logic              advance_end [PLAYERS];
   logic [15:0]       advance_offset [PLAYERS];
   logic              still_pair [PLAYERS];
+  logic [15:0]       still_first [PLAYERS];
+  logic [15:0]       still_second [PLAYERS];
   logic [15:0]       repeat_field [PLAYERS];
   logic [15:0]       last_field [PLAYERS];
   logic              repeat_allowed [PLAYERS];
@@ -291,16 +293,19 @@ module scheduler #(
   // After a still, a stop or an ended play, step on from the field last
   // shown, because planned then holds the still's first field or a field
   // that never went on air. A cued clip with nothing shown steps from all
-  // ones to field 0.
+  // ones to field 0, and its still shows frame 0.
   always_ff @(posedge clk_memory) begin
     for (int p = 0; p < PLAYERS; p++) begin
-      logic [15:0] current;
+      logic [15:0] current, frame_first;
       current = !restarting[p] ? planned[p] : none_shown[p] ? '1 : field[p];
+      frame_first = none_shown[p] ? '0 : {field[p][15:1], 1'b0};
       restarting[p] <= mode[p] != MODE_PLAY && mode[p] != MODE_LOOP;
       advance_field[p] <= current + 16'd1;
       advance_end[p] <= current + 16'd1 >= field_count[p];
       advance_offset[p] <= current + 16'd2;
-      still_pair[p] <= {field[p][15:1], 1'b1} < field_count[p];
+      still_first[p] <= frame_first;
+      still_second[p] <= frame_first | 16'd1;
+      still_pair[p] <= (frame_first | 16'd1) < field_count[p];
       repeat_field[p] <= field_count[p] - 16'd2;
       last_field[p] <= field_count[p] - 16'd1;
       repeat_allowed[p] <= field_count[p] >= 16'd2;
@@ -1195,20 +1200,17 @@ module scheduler #(
           if (latch_stop[p]) begin
             cued[p] <= 1'b0;
           end else if (latch_cue[p]) begin
-            // The new clip stands at field 0 until a field goes on air, so a
-            // still, a restart and STATE take no field of the clip before
             cued[p] <= 1'b1;
             none_shown[p] <= 1'b1;
-            field[p] <= '0;
             planned[p] <= '0;
             entry_kind[p] <= FETCH_CUE;
             entry_offset[p] <= '0;
             entry_length[p] <= 2'd2;
             entry_state[p] <= ENTRY_WANTED;
           end else if (latch_still[p]) begin
-            planned[p] <= {field[p][15:1], 1'b0};
+            planned[p] <= still_first[p];
             entry_kind[p] <= FETCH_PAIR;
-            entry_offset[p] <= {field[p][15:1], 1'b1};
+            entry_offset[p] <= still_second[p];
             entry_length[p] <= still_pair[p] ? 2'd2 : 2'd1;
             entry_state[p] <= ENTRY_WANTED;
           end else if (latch_resume[p]) begin
@@ -1322,7 +1324,7 @@ module scheduler #(
         if (least_slack[3 * p + c] < lowest)
           lowest = least_slack[3 * p + c];
       player_least_slack[p] = lowest;
-      player_field[p] = field[p];
+      player_field[p] = none_shown[p] ? '0 : field[p];
       player_on_air[p] = active[p];
       player_state[p] = cued[p] && !active[p] ? MODE_CUED : mode[p];
     end
