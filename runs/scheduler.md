@@ -205,6 +205,42 @@ ooc: PASS, 2 of 4 seeds meet 167 MHz
 
 A first version decoded `mode` in front of the advance adders, and seed 4 was then limited at 152.16 MHz by `mode` through the select and both carry chains into `advance_end`. The select now takes the registered `restarting` flag, which adds one LUT in front of the adders. Seeds 2 and 4 are limited by the field latch into the player tables and by the picked request into the issue register, as before the change, so the spread between the commits is placement.
 
+## Still after a cued clip's stop
+
+A still that followed a stop taken before a cued clip's field 0 went on air
+latched its frame from `field`, which still held the last field of the clip
+before, so it showed that clip's frame number from the new clip. The first
+mend (commit c4b76cd) set `field` to 0 when a cue took effect. That added a
+term to the field's next-state logic behind the field latch flag. The second
+(commit ab356ad) leaves `field` alone and forms the still's first field, its
+second field and `still_pair` a clock ahead from field 0 while `none_shown` is
+set, as the advance already did, so the latch only selects. STATE 31:16
+reads 0 while `none_shown` is set. `make memory-lint`, `make memory-test`
+(8 benches) and `make memory-test-faults` (6 plants caught) pass on both.
+
+| Seed | Fmax (MHz), commit 78e6d2e | Fmax (MHz), commit c4b76cd | Fmax (MHz), commit ab356ad |
+|---|---|---|---|
+| 1 (committed) | 174.25 | 163.29 | 173.55 |
+| 2 | 159.08 | 153.33 | 170.47 |
+| 3 | 175.35 | 144.80 | 168.41 |
+| 4 | 163.11 | 166.25 | 158.63 |
+
+| Commit | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|
+| c4b76cd | 3,959 | 1,068 | 2,866 |
+| ab356ad | 3,888 | 1,056 | 2,926 |
+
+```
+ooc: /work/main/build/memory/ooc/scheduler/seed1.report.json: clk_memory 173.55 MHz, meets 167 MHz
+ooc: PASS, 3 of 4 seeds meet 167 MHz
+```
+
+On commit c4b76cd seed 3 was limited by the field latch flag through six
+LUTs into the advance inputs, with 5.43 ns of routing in 6.91 ns. Seed 4 of
+commit ab356ad is limited by the same flag through six LUTs into the player
+tables (4.83 ns of routing in 6.30 ns), the path that limited seeds 2 and 4
+of commit 78e6d2e.
+
 ## Failed or not checked
 
 The scheduler meets the 167 MHz out-of-context target on seeds 1 and 3 of commit 78e6d2e and misses it on seeds 2 and 4, at 159.08 and 163.11 MHz. Play and loop after a still, a stop or an ended play were checked only in a scratch testbench outside the repository, because neither the scheduler testbench nor the top-level cases drive them, and the C++ model has no play or loop command after a still. A clip whose fields do not alternate in parity still skips a field off parity while it plays on. A field entry landing in the clock before a field latch would be missed by the advance, as it was before. The LUT budget is exceeded. Full-rate host writes during the worst case are not met with the import DMA's present handshake. No hold analysis was run. The prefetch buffers were synthesized but not placed and routed, and their decode side was not timed at 90 MHz. The runs used 6 or 60 active lines at 59.94 only, so product-size fields and the 50 field rate were not simulated. The testbench drives the raster line in the memory clock domain, so the gray-code crossing of the line number was not exercised with a separate pixel clock.
