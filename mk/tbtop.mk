@@ -255,9 +255,9 @@ endef
 # host words run in cases_protocol.
 TBTOP_LINKS_FULL := links_aligner links_pairs links_range links_jump
 
-# Stop a case group at 45 ms, because cases_players runs to about 39 ms
+# Stop a case group at 60 ms, because cases_players runs to about 53 ms
 tbtop-cases: $(TBTOP_BUILD)/ci/tb_top
-	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),45,2)
+	$(call tbtop_cases_run,$(TBTOP_CASES) $(TBTOP_COVERAGE_GROUPS),60,2)
 
 # Planted faults of the case checks: the model takes every command one boundary late, the
 # fenced word is left stale in the parts, and the model keys layer 1 on a colour one code

@@ -275,6 +275,7 @@ int cases_setup(int active_lines)
         add_clip("two fields", 0, ClipType::keyshapes, 62, 2, 0x028000, false, true);
         add_clip("three fields", 0, ClipType::keyshapes, 63, 3, 0x02C000, false, true);
         add_clip("five fields", 0, ClipType::keyshapes, 64, 5, 0x030000, false, true);
+        add_clip("other eight fields", 0, ClipType::keygreen, 65, 8, 0x034000, false, true);
         for (int set = 0; set < kSets; ++set)
             glue->set_runs[set] = glue->set_image[set].runs();
         std::printf("cases: %u SDRAM rows of worst-case rows from 0x100\n", sdram_row - 0x100);

@@ -2,7 +2,7 @@
 
     import "DPI-C" function int cases_state(int player);
 
-    localparam int CLIP_EIGHT = 9, CLIP_TWO = 10, CLIP_THREE = 11, CLIP_FIVE = 12;
+    localparam int CLIP_EIGHT = 9, CLIP_TWO = 10, CLIP_THREE = 11, CLIP_FIVE = 12, CLIP_OTHER_EIGHT = 13;
     localparam int PLAYER_CUE = 1, PLAYER_PLAY = 2, PLAYER_LOOP = 3, PLAYER_STILL = 4, PLAYER_STOP = 5;
 
     // Raster fields are counted from the first one that a cue of the group plays, which has
@@ -37,8 +37,8 @@
 
     // Expected STATE of the four players in the active lines of a field: field shown last in
     // bits 31:16, mode in bits 2:0 (0 stopped, 1 play, 2 loop, 3 still, 4 cued). A field of
-    // 0xFFFF leaves bits 31:16 unchecked, because a cued clip that has shown no field yet still
-    // reads the field of the clip before.
+    // 0xFFFF leaves bits 31:16 unchecked. It is given where the interface guide leaves those
+    // bits unspecified: a cued clip waiting for field 0, and a stop before field 0 went on air.
     function automatic void player_expect(int field, logic [31:0] s0, logic [31:0] s1, logic [31:0] s2,
                                           logic [31:0] s3);
         player_reads_t item;
@@ -160,6 +160,33 @@
         player_expect(34, 'hFFFF0000, 'hFFFF0000, 'hFFFF0000, 'hFFFF0000);
         player_expect(35, 'hFFFF0001, 'hFFFF0002, 'hFFFF0000, 'hFFFF0000);
         player_expect(36, 'h00001, 'h00002, 'h00001, 'h00002);
+
+        // Player 0 plays the eight-field clip to its end, and the other eight-field clip is
+        // then cued and stopped before its field 0 goes on air. The still that follows must
+        // show frame 0 of the new clip, not the frame of the old clip's last field.
+        phase.name = "still after a stop before field 0";
+        phase.first = 37;
+        phase.last = 54;
+        phase.clean = '{0, 1};
+        phase.label = '{"still after a stop before a cued clip's field 0", "loop beside the still",
+                        "play to its end beside the still", "loop beside the still"};
+        player_phases.push_back(phase);
+        player_step(36, 0, PLAYER_CUE, CLIP_EIGHT);
+        player_step(46, 0, PLAYER_CUE, CLIP_OTHER_EIGHT);
+        player_step(47, 0, PLAYER_STOP);
+        player_step(48, 0, PLAYER_STILL);
+        player_expect(37, 'hFFFF0004, 'h10002, 'h10001, 'h10002);
+        player_expect(38, 'h00001, 'h20002, 'h20001, 'h20002);
+        player_expect(45, 'h70001, 'h10002, 'h70000, 'h10002);
+        player_expect(46, 'h70000, 'h20002, 'h70000, 'h20002);
+        player_expect(47, 'hFFFF0004, 'h30002, 'h70000, 'h30002);
+        player_expect(48, 'hFFFF0000, 'h40002, 'h70000, 'h40002);
+        player_expect(49, 'h10003, 'h50002, 'h70000, 'h50002);
+        player_expect(50, 'h00003, 'h60002, 'h70000, 'h60002);
+        player_expect(51, 'h10003, 'h70002, 'h70000, 'h70002);
+        player_expect(52, 'h00003, 'h00002, 'h70000, 'h00002);
+        player_expect(53, 'h10003, 'h10002, 'h70000, 'h10002);
+        player_expect(54, 'h00003, 'h20002, 'h70000, 'h20002);
     endtask
 
     // Read STATE of every player in the active lines of a field
