@@ -1806,13 +1806,16 @@ exist.
        boundary
    * - Play and loop after a still on either field of its frame, after a
        stop, after the end of a play and after a stop before field 0 went on
-       air, both parities
+       air, both parities, and a still after a stop before a cued clip's
+       field 0 went on air
      - Player control
      - Model player tests, ``make tbtop-cases`` (group ``cases_players``)
-     - Passing at commit 17ae623 with a stop before a cued clip's field 0
-       went on air added: 2,164,800 words of each link exact and 104 STATE
-       reads as due. The RTL of commit b14df77 failed 25 checks (run record "Play and loop after a still, a
-       stop and an ended play")
+     - Passing with the scheduler of commit c4b76cd: 3,214,200 words of
+       each link exact and 152 STATE reads as due. The RTL of commit
+       b14df77 failed 25 checks (run record "Play and loop after a still, a
+       stop and an ended play"), and the RTL of commit 8481168 fails the
+       still's 6 STATE reads and its program and clean 1 words (run record
+       "Still after a stop before a cued clip's field 0")
    * - Index format with rows at the top of memory
      - R10
      - ``make model-cpp-test``

@@ -118,7 +118,7 @@ The case groups (`tb/top/scenarios_cases.svh`, model glue in `tb/top/cases.cpp`)
 | Group | Cases |
 |---|---|
 | cases_commands | Cue in raster field 1 and in field 2, a play that keys out after its last field, a loop of three fields, a still, a cut, and commands that reach the scheduler 100, 30, 10 and 4 memory clocks before a boundary, compared over the whole sequence |
-| cases_players | Play and loop on four players after a still on field 3 and on field 2 of an eight-field clip, after a stop, after a still and a stop, and after the end of a play of 8, 2, 3 and 5 fields with the loop taken on either parity (`tb/top/scenarios_players.svh`). A last stretch cues the eight-field clip on parity 1, so that field 0 waits, and stops it before field 0 goes on air, then plays and loops on parity 1 (players 0 and 1) and on parity 0 (players 2 and 3). Every clip's fields alternate in parity from parity 0. Every word of the three links is compared in four stretches of 13, 9, 10 and 5 fields, with the clean outputs on two players under test, and STATE of all four players is read in the active lines of 26 fields against the value that the specification's "Player control" gives. The group simulates 39 ms and runs in about 8.5 minutes |
+| cases_players | Play and loop on four players after a still on field 3 and on field 2 of an eight-field clip, after a stop, after a still and a stop, and after the end of a play of 8, 2, 3 and 5 fields with the loop taken on either parity (`tb/top/scenarios_players.svh`). A fourth stretch cues the eight-field clip on parity 1, so that field 0 waits, and stops it before field 0 goes on air, then plays and loops on parity 1 (players 0 and 1) and on parity 0 (players 2 and 3). In the last stretch player 0 plays the eight-field clip to its end, a second eight-field clip of other content (keygreen) is cued on parity 0 and stopped before its field 0 goes on air, and a still follows for six fields, which must show frame 0 of the second clip. Every clip's fields alternate in parity from parity 0. Every word of the three links is compared in five stretches of 13, 9, 10, 5 and 18 fields, with the clean outputs on two players under test, and STATE of all four players is read in the active lines of 38 fields against the value that the specification's "Player control" gives. The group simulates 53 ms and runs in about 15 minutes |
 | cases_faults | A decode-domain reset aimed at the middle of an active line (keyed-out lines and the next fields exact), a playing row overwritten through the bridge with a two-word row and put back, then four raw noise players with every row in bank 0 crossing into bank 1 while the host keeps the bridge full of memory writes: the rate that the card takes at the bus against 492 words a line, every word counted at the scheduler, bus and buffer counters and `LEAST_SLACK` reported |
 | cases_protocol | PC2 (a cue right behind the last write of its clip, over stale content, close before a boundary), PC9 (a bridge-domain reset with clip writes in the crossing, the rest sent without a resynchronization), stuffed 0xF5A5 words, a data pair 0xF5A5 0xC3C3 inside a memory write during a discard, a resynchronization inside a packet, and partial host words (from `scenarios_links.svh`): a register write whose high data word has only its low byte enable, a memory write of four words cut by a partial part in the third word (two words written and counted, two not), a register write header with one byte enable, and a partial 0xF5A5 followed by 0xC3C3 inside a discard, each followed by the protocol-error flag and its clear, and one compared field |
 | cases_rephase | The link pulled and returned with the input moved by a random number of lines, `+returns=` times, each compared word for word from the pull on as "Link pull" describes and followed by four compared fields, with the re-phase line, the field and the position of the output recorded |
