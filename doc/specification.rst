@@ -1810,8 +1810,8 @@ exist.
        field 0 went on air
      - Player control
      - Model player tests, ``make tbtop-cases`` (group ``cases_players``)
-     - Passing with the scheduler of commit c4b76cd: 3,214,200 words of
-       each link exact and 152 STATE reads as due. The RTL of commit
+     - Passing at commit 61b1e54 (RTL of commit ab356ad): 3,214,200 words
+       of each link exact and 152 STATE reads as due. The RTL of commit
        b14df77 failed 25 checks (run record "Play and loop after a still, a
        stop and an ended play"), and the RTL of commit 8481168 fails the
        still's 6 STATE reads and its program and clean 1 words (run record

@@ -96,10 +96,16 @@ parity rule, the clean transmitters' word FIFOs are flushed only by the right
 SCLK reset, so a pixel reset sends the program's training words on every link
 and the clean outputs stay within a pixel clock of the program after every
 reset and power-up, and a loss of the left PLL's lock also resets the right
-SCLK domain. The card was laid out again for them: commit 9e25210 meets every
-clock with no hold violation on all four seeds, and its 41 crossing rows pass
-on every seed with the three crossing faults caught. The RTL of main is that
-of commit 9e25210.
+SCLK domain. The card was laid out again for them at commit 9e25210.
+
+A still after a stop that came before a cued clip's field 0 went on air now
+shows frame 0 of that clip, and STATE 31:16 reads 0 while a cued clip has
+shown no field (run record "Still after a stop before a cued clip's field
+0"). On commit 8481168 the still took its frame from the previous clip's last
+field. The card was laid out again for this: commit ab356ad meets every
+clock with no hold violation on all four seeds, and its 41 crossing rows
+pass on every seed with the three crossing faults caught. No ECO was made.
+The RTL of main is that of commit ab356ad.
 
 ### Met
 
@@ -118,7 +124,7 @@ of commit 9e25210.
 | Top-level cases from the specification: commands at field boundaries and parity (R9, S2), mid-line underrun (R4), overwrite of a playing row (R6), four raw players with page crossings and host writes at 493.4 words a line (R11), link returns at random phases compared word for word (S1), 60.00 fields reported as unsupported, settings commit, word stuffing, partial host words, PC2, PC9, every register and crosspoint selection, the flash writer through the pins | `make tbtop-cases` (CI), `make tbtop-cases-full`, run records "Top-level case runs", "Host write rate runs", "Link pull runs", "Link limit case runs" |
 | A link word slip, a data pair slipped a bit early or late and a broken pair, each failing training until it is back and then relocking, the SCLK aligner's slip, and the genlock pull range at ±45 ppm at both rates, each exact after the relock, with no lock and the training failure reported beyond the pull | `make tbtop-cases-full` (groups `links_aligner`, `links_pairs`, `links_range`, `links_jump`, plants 41 to 45), run record "Link limit case runs"; no listed miss since commit 4d544fc, whose groups were run one by one rather than through the target; not rerun on the receiver of release 1.2 |
 | Every word of all three outputs bit-exact through a pixel-domain reset, the free-running raster and the re-phase, with one 0x55555555 on every link for each pixel clock that the reset spans (a clean link within a word of it) and every clean EAV within a pixel clock of the program's after power-up and after every pixel reset. Met since the clean FIFO mend (commit d6d1b32). On the FIFO of commit b14df77 the clean links send one training word, and a power-up with the pixel reset ending first leaves them 47.2 ns late | `make tbtop-test` (groups `resets_mp`, `resets_first`, `delay_late`), `make tbtop-cases` (`tolerance_counts`), scheduler bench run `scheduler_rephase`, run records "Re-phase runs" and "Clean output checks at a pixel reset" |
-| Play and loop after a still on either field of its frame, after a stop, after a still and a stop, after the end of a play of 8, 2, 3 and 5 fields, and after a stop that came before a cued clip's field 0 went on air: every word of the three links against the model and STATE of every player read 104 times in 26 fields (6 passed, 0 failed at commit 17ae623; on the RTL of commit b14df77 the first stretches failed 25 checks) | `make tbtop-cases` (group `cases_players`, CI), run records "Play and loop after a still, a stop and an ended play" and "Deadline scheduler runs" |
+| Play and loop after a still on either field of its frame, after a stop, after a still and a stop, after the end of a play of 8, 2, 3 and 5 fields, and after a stop that came before a cued clip's field 0 went on air, and a still after such a stop: every word of the three links against the model and STATE of every player read 152 times in 38 fields (6 passed, 0 failed at commit 61b1e54, whose RTL is that of commit ab356ad; on the RTL of commit b14df77 the first stretches failed 25 checks, and on the RTL of commit 8481168 the still failed 6 STATE reads and 22,546 program and 45,762 clean words) | `make tbtop-cases` (group `cases_players`, CI), run records "Play and loop after a still, a stop and an ended play", "Still after a stop before a cued clip's field 0" and "Deadline scheduler runs" |
 | One full 1080i field pair (540 active lines) bit-exact on all three links, no underrun, on the bit-level and the fast build | `make tbtop-full` (5 passed, 0 failed, 311 s in the release run of 84ebb18), run records "Release 1.1 run", "Top-level testbench runs" and "Acceptance run speed" |
 | Program delay constant at the pins: 18 ps spread over three power-ups with random PLL and divider phases in release 1.1, 94 ps with the receiver of release 1.2 (known issue 10) | `make tbtop-test` |
 | Relock within two fields: 4.62 to 8.26 ms after a link pull, 6.0 and 6.7 ms after the rate changes 59.94 to 50 and back | top-level link and case groups, run record "Link pull runs"; with the receiver of release 1.2, 4.79 and 5.27 ms in group `link` and 5.19 ms after a loss in `tolerance_counts` (run record "Input link tolerance at the top level") |
@@ -127,7 +133,7 @@ of commit 9e25210.
 | Link counts and STATUS bit 12: each count saturates, clears on a write to 0x00E, keeps its value through memory, decode and bridge resets and is zeroed by a pixel reset, as the register guide ("Link counts") states; bad timing lines, losses and training failures counted at the top level with errors planted on the link; planted faults (a wrapping count, a lost clear, a clear that drops its event) caught | `make link-test link-plants` (CI), `make tbtop-cases` (group `tolerance_counts`), `make tbtop-cases-full` (`tbtop-tolerance-plant`), run records "Data tap follower and link counts", "Input link tolerance at the top level" |
 | Specification of the input link tolerance reviewed before the follower's RTL: findings L1 to L5 of the plan and T1 to T14 of the specification, each with its fix and its test in the design review | `doc/design_review.rst` ("Input link review") |
 | Limits of the checks: the group `limits` drives the register write spacing (63 of 63 writes 4 clocks apart), the one-command queue, a commit in an active line and a raster jump with reads in flight on every lane of a player to their limits, each assertion holding there and failing on its fault planted in a copy of the RTL (plants 31 to 34); the applied keyer set is asserted constant while each layer holds active video | `make tbtop-cases tbtop-planted` (CI), run record "Limit checks" |
-| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs"; on main every clock met with hold 0 on all four seeds (pixel clock 93.14 MHz, memory clock 127.50 MHz, bridge clock 131.70 MHz, decode clock 100.69 MHz, right SCLK 196.08 MHz at worst), commit 9e25210 in "Player and clean link mends" |
+| Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs"; on main every clock met with hold 0 on all four seeds (pixel clock 89.85 MHz, memory clock 128.75 MHz, bridge clock 111.02 MHz, decode clock 98.13 MHz, right SCLK 176.58 MHz at worst), commit ab356ad in "Still after a stop before a cued clip's field 0" |
 | Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 41 rows, the clean FIFOs' reset synchronizer among them, checked on every routed seed of commit 9e25210; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check on seed 1; the pixel reset release bounded on every seed | `make release-timing release-crossings-bad` on commit 9e25210, run record "Player and clean link mends"; run records "Crossings without exceptions", "Release 1.1 update image runs" |
 | Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream (1,265,236 bytes) and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images` in the release run of 84ebb18, `make flash-image-test` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update with the real update bitstream of release 1.1 (release run of 84ebb18): written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
@@ -355,8 +361,9 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     multipliers in release 1.1, 51,059 at commit 4d544fc, and 52,779 (63%),
     81 block RAMs and 24 multipliers with the receiver of release 1.2 at
     commit fe09bfd (run record "Release 1.1 run", runs U4 and U5 of "Release
-    1.1 update image runs"), and 52,968 at commit 9e25210 (run record
-    "Player and clean link mends"). `link_rx` alone grew from 2,672 to 4,248 LUT4
+    1.1 update image runs"), 52,968 at commit 9e25210 (run record
+    "Player and clean link mends") and 52,979 at commit ab356ad (run record
+    "Still after a stop before a cued clip's field 0"). `link_rx` alone grew from 2,672 to 4,248 LUT4
     with the follower; a cheaper sweep store (the best run kept as the sweep
     goes) was seen but not tried.
 17. The chroma key fits the size bar (687 LUT4 a layer against 781) only
@@ -456,10 +463,16 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     an ended play, but not with held commands or commands near a boundary,
     and by design some of its checks (a still on the frame's first field, a
     loop started on field 0's parity) pass on the faulty RTL as well.
-    STATE 31:16 still reads the previous clip's field until a new clip's
-    field 0 goes on air, so that group masks it there. A still after a stop
-    that came before a cued clip's field 0 went on air takes its frame from
-    the previous clip's field. A clip whose fields do
+    The group leaves STATE 31:16 unchecked while a cued clip waits for its
+    field 0 and after a stop before it, where the interface guide leaves
+    those bits unspecified. The still after such a stop is tested only with
+    commands in the middle of a field and a clip whose field 0 has parity 0.
+    The scheduler forms the still's frame, like the next field of a play, a
+    clock ahead of the field latch, so a field entry that landed in the
+    latch clock or the clock before would leave the latch with the field
+    before it. Entries are fetched when their field starts and land long
+    before the next latch. That rests on reasoning, and no assertion checks
+    it. A clip whose fields do
     not alternate in parity still skips a field that is off parity during
     continuous play. The clean alignment check at the pins was seen to fail
     only on a copy outside the repository whose program path waits five
@@ -475,5 +488,5 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     locks. Of `make tbtop-cases-full`, only the groups `rephase_points` and
     `tolerance_sticky` ran with the restored checks (both passed, commit
     3d7d660), and the fast builds did not run them. The right SCLK meets
-    196.08 MHz at worst on the card (commit 9e25210), a third above
+    176.58 MHz at worst on the card (commit ab356ad), a third above
     148.5 MHz only out of context.

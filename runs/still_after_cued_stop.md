@@ -65,6 +65,38 @@ rather than 45. The C++ model needed no change, because its sequencer forgets
 the field last shown when a cue takes effect, and the case glue takes the
 still's frame from that field.
 
+## Mend
+
+The scheduler's still latch took its frame from `field`, and a cue that took
+effect left `field` at the previous clip's last field until a field of the
+new clip went on air. The first mend (commit c4b76cd) set `field` to 0 at the
+cue, which passed the run above. Out of context it left the scheduler at
+144.80 to 166.25 MHz on the four seeds against its 167 MHz target, because
+the new term sat behind the field latch flag (run record "Deadline scheduler
+runs"). The mend that landed (commit ab356ad) keeps `field` as it was and
+forms the still's first and second field and `still_pair` a clock ahead from
+field 0 while `none_shown` is set, beside the advance, which already stepped
+from field 0 in that state. STATE 31:16 reads 0 while `none_shown` is set.
+Out of context the scheduler then met 173.55, 170.47, 168.41 and 158.63 MHz.
+
+## Result on commit 61b1e54
+
+The group was run again in the same way on commit 61b1e54, whose RTL is that
+of commit ab356ad, from a new CI build (1,083 s), beside the routing of a
+crossing fault.
+
+```
+tb_top:   field 49 (parity 1): card shows 1 5 -1 5, model 1 5 -1 5
+tb_top:   field 50 (parity 0): card shows 0 6 -1 6, model 0 6 -1 6
+tb_top:   still after a stop before field 0: link 0 (program) as the model in fields 37 to 54 (0 of 1049400 words wrong)     ok
+tb_top:   still after a stop before field 0: link 1 (clean 1, player 0) as the model in fields 37 to 54 (0 of 1049400 words wrong)     ok
+tbtop: cases_players: play and loop after a still, a stop and an ended play passed at 52.973 ms
+6 passed, 0 failed
+```
+
+All 189 check lines passed, with 152 STATE reads as due and none outside the
+active lines of its field, in 800 s.
+
 ## Not checked
 
 On the RTL of 8481168 the group fails, and `make tbtop-cases` with it, until
