@@ -134,7 +134,7 @@ The RTL of main is that of commit ab356ad.
 | Specification of the input link tolerance reviewed before the follower's RTL: findings L1 to L5 of the plan and T1 to T14 of the specification, each with its fix and its test in the design review | `doc/design_review.rst` ("Input link review") |
 | Limits of the checks: the group `limits` drives the register write spacing (63 of 63 writes 4 clocks apart), the one-command queue, a commit in an active line and a raster jump with reads in flight on every lane of a player to their limits, each assertion holding there and failing on its fault planted in a copy of the RTL (plants 31 to 34); the applied keyer set is asserted constant while each layer holds active video | `make tbtop-cases tbtop-planted` (CI), run record "Limit checks" |
 | Release timing rule for the update image: all four seeds meet every clock with no hold violation (memory clock 138.97, 133.94, 131.82 and 138.43 MHz, decode clock 104.13, 102.50, 95.87 and 101.16 MHz on seeds 1 to 4), each seed placed and routed in 627 to 671 s | `make release` on commit 84ebb18, run record "Release 1.1 run"; the same figures in run U2 of "Release 1.1 update image runs"; on main every clock met with hold 0 on all four seeds (pixel clock 89.85 MHz, memory clock 128.75 MHz, bridge clock 111.02 MHz, decode clock 98.13 MHz, right SCLK 176.58 MHz at worst), commit ab356ad in "Still after a stop before a cued clip's field 0" |
-| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 41 rows, the clean FIFOs' reset synchronizer among them, checked on every routed seed of commit 9e25210; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check on seed 1; the pixel reset release bounded on every seed | `make release-timing release-crossings-bad` on commit 9e25210, run record "Player and clean link mends"; run records "Crossings without exceptions", "Release 1.1 update image runs" |
+| Clock crossings: every crossing has its own row, the reset requests of the decode and bridge domains among them, with launch clocks of logic-driven nets traced through the routed netlist and rows narrowed to their capture blocks; the bridge FIFO's two sides each behind a reset synchronizer of their own; 41 rows, the clean FIFOs' reset synchronizer among them, checked on every routed seed of commit ab356ad; three planted crossing faults (a status path without its holding register, a pixel reset request beside its synchronizer, a new load of the status holding register) each fail the check on seed 1; the pixel reset release bounded on every seed | `make release-timing release-crossings-bad` on commit ab356ad, run record "Still after a stop before a cued clip's field 0"; on commit 9e25210, "Player and clean link mends"; run records "Crossings without exceptions", "Release 1.1 update image runs" |
 | Golden image: release 1.0 rebuilt from commit 4016f43 by the release flow, equal to release 1.0's bitstream, packed with the boot address of the second image; the update bitstream (1,265,236 bytes) and the 16 MB flash image written and checked against the flash map with four planted misplacements caught | `make release-golden release-images` in the release run of 84ebb18, `make flash-image-test` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update with the real update bitstream of release 1.1 (release run of 84ebb18): written through the flash writer and compared byte for byte, the boot check and the reload boot it, every interruption boots the golden image and a retry the update, a reload during an erase or page program is refused until the flash is idle (five cases, 33 checks, all passed); CI boots short bitstreams of the real format | `make release-field-update` in the release run of 84ebb18, `make flash-test flash-test-planted` (CI), run records "Release 1.1 run" and "Field update runs" |
 | Field update of release 1.2 over release 1.1: release 1.1 rebuilt from commit 84ebb18 by the release flow (1,265,236 bytes, the recorded size and SHA-256 digits, update image CRC-32 0x52053725 as in release 1.1's flash image); the update bitstream of release 1.2 written over a card that holds golden 1.0, its boot record and 1.1, the flash equal byte for byte, VERSION 0x00010002; interrupted mid erase, mid page program, before the boot record and before the reload, and corrupted once, each boots golden and a retry boots 1.2 (ten cases, 71 checks passed, five planted faults caught) | `make release-images release-field-update RELEASE_SEEDS=1` on commit 1b4cc85 (RTL before the receiver of release 1.2), run record "Field update runs", section "Release 1.2 update over release 1.1" |

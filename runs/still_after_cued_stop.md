@@ -97,14 +97,94 @@ tbtop: cases_players: play and loop after a still, a stop and an ended play pass
 All 189 check lines passed, with 152 STATE reads as due and none outside the
 active lines of its field, in 800 s.
 
+## Layout
+
+The card was placed and routed again on all four seeds, twice. No ECO was
+made. Both runs are `make release-timing release-crossings-bad` in the
+working checkout, started beside the top-level testbench builds of the new
+test.
+
+The first run, of commit c4b76cd (the field register set to 0 at the cue),
+met every clock with no hold violation on all four seeds and passed the 41
+crossing rows on every seed. It was stopped before the crossing faults,
+because the scheduler out of context had fallen to 144.80 to 166.25 MHz on
+the four seeds against its 167 MHz target (run record "Deadline scheduler
+runs"), and the mend was changed to form the cued clip's field 0 in
+registers a clock ahead (commit ab356ad).
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: memory_clk         125.00        139.37  136.28  130.89  132.73
+timing_summary: Hold violations                  0       0       0       0
+```
+
+The second run, of commit ab356ad, is the layout of main. Synthesis gave
+52,979 of 83,640 logic cells (63%), 33,359 flip-flops, 81 block RAMs and 24
+multipliers.
+
+```
+timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
+timing_summary: bridge_clk_global  100.00        111.02  152.16  114.43  144.13
+timing_summary: decode_clk         90.00         101.81  102.71  98.13   101.74
+timing_summary: left_sclk          148.50        252.91  247.22  245.70  246.91
+timing_summary: memory_clk         125.00        141.58  133.60  128.75  129.55
+timing_summary: pixel_clk          74.25         98.82   102.48  89.85   91.80
+timing_summary: right_sclk         148.50        196.54  221.09  176.58  188.68
+timing_summary: Hold violations                  0       0       0       0
+timing_summary: PASS, committed seed 1 and seed(s) 2, 3, 4 meet every clock with no hold violation
+crossings: checked seeds: 1 2 3 4, failed: none, not routed: none
+```
+
+| Clock | Commit 9e25210, worst seed (MHz) | Commit ab356ad, worst seed (MHz) |
+|---|---|---|
+| `pixel_clk` | 93.14 | 89.85 |
+| `memory_clk` | 127.50 | 128.75 |
+| `bridge_clk_global` | 131.70 | 111.02 |
+| `decode_clk` | 100.69 | 98.13 |
+| `right_sclk` | 196.08 | 176.58 |
+
+| Seed | Place and route (s) | Router1 (s) | Pixel reset, worst recovery / removal slack (ns) |
+|---|---|---|---|
+| 1 | 787 | 267 | 9.125 / 1.313 |
+| 2 | 742 | 277 | 9.525 / 1.113 |
+| 3 | 752 | 273 | 9.723 / 1.014 |
+| 4 | 763 | 269 | 10.159 / 0.796 |
+
+Every clock is met with no hold violation on all four seeds. The memory
+clock's worst seed is 128.75 MHz, 3.0% above 125 MHz, the smallest margin of
+the card. The 41 crossing rows passed on every seed. The pixel reset release
+and its planted 2 ns period (caught at -2.343 ns), the pin, clock and I/O
+register checks passed, and seed 1 packed to 1,289,652 bytes.
+The new crossing row of the clean FIFOs' reset (right SCLK to pixel clock)
+had its worst endpoint at 0.86, 1.35, 1.63 and 0.88 ns of 13.47 ns on seeds 1
+to 4. The three crossing faults, each synthesized and routed on seed 1 from a
+copy of the card, were caught:
+
+```
+release: caught status_skip: check_crossings: FAIL unlisted crossing pixel_clk -> memory_clk: 142 endpoints, for example core.holdover_TRELLIS_FF_DI.DI at 5.14 ns from core.holdover_LUT4_Z
+release: caught reset_bypass: check_crossings: FAIL unlisted crossing memory_clk -> pixel_clk: 2777 endpoints, for example core.lane[9].samples.read_flush_TRELLIS_FF_Q.LSR at 3.73 ns from core.lane[0].samples.local_flush.either_reset_LUT4_Z
+release: caught holding_load: check_crossings: FAIL unlisted crossing pixel_clk -> memory_clk: 1 endpoints, for example core.registers.holdover_copy_TRELLIS_FF_Q.M at 1.38 ns from core.registers.status_holding_TRELLIS_FF_Q_13
+```
+
+The bridge clock's worst seed fell from 131.70 to 111.02 MHz and the right
+SCLK's from 196.08 to 176.58 MHz. Neither clock's logic changed, and both
+still meet their targets with 11% and 19% to spare, so the spread is taken
+as placement. The critical paths of those seeds were not read.
+
+![Placement of seed 1](still_after_cued_stop_ab356ad_seed1.png)
+
 ## Not checked
 
-On the RTL of 8481168 the group fails, and `make tbtop-cases` with it, until
-the scheduler change is merged. Only this group ran, at 59.94 fields with
-seed 1, and the other groups of `make tbtop-cases`, `make tbtop-test` and the
-full case groups were not run on either RTL. STATE 31:16 is left unchecked
-while the second clip is cued and while it is stopped, because the interface
-guide leaves those bits unspecified there. The still is tested only with a
-second clip whose field 0 has parity 0, with commands sent in the middle of a
-field, and not with a held command or a still written before the cue was
-taken.
+On the RTL of 8481168 the group fails, and `make tbtop-cases` with it. The
+runs of this group used 59.94 fields and seed 1 only. Of the other checks,
+only those of `make test` ran on the landed RTL (CI_RESULT), and the full case
+groups, the full field pair, the acceptance run, the netlist test and
+coverage were not run on it. STATE 31:16 is left unchecked while the second
+clip is cued and while it is stopped, because the interface guide leaves
+those bits unspecified there. The still is tested only with a second clip
+whose field 0 has parity 0, with commands sent in the middle of a field, and
+not with a held command or a still written before the cue was taken. The
+still's frame is formed a clock ahead of the field latch, so a field entry
+landing in the latch clock or the clock before would leave the still on the
+field before. Entries are fetched when their field starts and land long
+before the next latch, which rests on reasoning, and no assertion checks it.
