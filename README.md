@@ -16,9 +16,10 @@ make test
 CI runs `.ci/run`, which installs the Debian packages it needs, checks that the
 tools are on the path and calls `make test`. That runs the `TEST_TARGETS` of
 every file in `mk/`: each file's targets in order, up to seven files side by
-side, and closes with a line `N passed, N failed`. At commit 3d7d660 it took
-41 min 23 s in a fresh clone with an empty HOME, with 49 passed and 0 failed,
-with nothing else running (41 min 47 s at commit 5a600ac beside one
+side, and closes with a line `N passed, N failed`. At commit e6f430b it took
+54 min 6 s in a fresh clone with an empty HOME, with 49 passed and 0 failed,
+with nothing else running after its first four minutes. At commit 3d7d660 it
+took 41 min 23 s in the same way with nothing else running (41 min 47 s at commit 5a600ac beside one
 top-level testbench build). At commit 3260b73 it took
 40 min 30 s with 47 passed and 0 failed,
 while the crossing faults of run U6 were routed beside it. At commit 4d544fc it took
@@ -421,7 +422,11 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
     is not part of `make test`.
 24. Besides the drawn faults, each area plants hand-picked faults in its own
     tests. Two drawn faults were shown equivalent and are listed in the table.
-25. CI took 41 min 23 s at commit 3d7d660 with nothing else running, with
+25. CI took 54 min 6 s at commit e6f430b, after the group `cases_players`
+    grew from 39 to 53 ms of simulation and 977 s. The case runs took
+    1,920 s, and their 6,726 s of simulation cannot end sooner than about
+    1,680 s at four groups at a time. It took 41 min
+    23 s at commit 3d7d660 with nothing else running, with
     the group `cases_players` (about 9 minutes of simulation) added to the
     top-level cases, 40 min 30 s at commit 3260b73 beside the routing of three
     crossing faults, 30 min 27 s at commit 4d544fc beside the full case groups and

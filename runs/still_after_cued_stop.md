@@ -177,7 +177,7 @@ as placement. The critical paths of those seeds were not read.
 
 On the RTL of 8481168 the group fails, and `make tbtop-cases` with it. The
 runs of this group used 59.94 fields and seed 1 only. Of the other checks,
-only those of `make test` ran on the landed RTL (CI_RESULT), and the full case
+only those of `make test` ran on the landed RTL (commit e6f430b in a fresh clone with an empty HOME, 49 passed, 0 failed, in 54 min 6 s), and the full case
 groups, the full field pair, the acceptance run, the netlist test and
 coverage were not run on it. STATE 31:16 is left unchecked while the second
 clip is cued and while it is stopped, because the interface guide leaves
