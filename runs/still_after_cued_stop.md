@@ -110,7 +110,10 @@ crossing rows on every seed. It was stopped before the crossing faults,
 because the scheduler out of context had fallen to 144.80 to 166.25 MHz on
 the four seeds against its 167 MHz target (run record "Deadline scheduler
 runs"), and the mend was changed to form the cued clip's field 0 in
-registers a clock ahead (commit ab356ad).
+registers a clock ahead (commit ab356ad). On the card the first mend's
+worst memory clock seed (130.89 MHz) was above that of the landed one
+(128.75 MHz), so the unit's margin out of context, not the card's, decided
+the change.
 
 ```
 timing_summary: Clock              Target (MHz)  Seed 1  Seed 2  Seed 3  Seed 4
@@ -155,7 +158,7 @@ clock's worst seed is 128.75 MHz, 3.0% above 125 MHz, the smallest margin of
 the card. The 41 crossing rows passed on every seed. The pixel reset release
 and its planted 2 ns period (caught at -2.343 ns), the pin, clock and I/O
 register checks passed, and seed 1 packed to 1,289,652 bytes.
-The new crossing row of the clean FIFOs' reset (right SCLK to pixel clock)
+The crossing row of the clean FIFOs' reset (right SCLK to pixel clock)
 had its worst endpoint at 0.86, 1.35, 1.63 and 0.88 ns of 13.47 ns on seeds 1
 to 4. The three crossing faults, each synthesized and routed on seed 1 from a
 copy of the card, were caught:
