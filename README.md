@@ -102,8 +102,7 @@ SCLK domain. The card was laid out again for them at commit 9e25210.
 A still after a stop that came before a cued clip's field 0 went on air now
 shows frame 0 of that clip, and STATE 31:16 reads 0 while a cued clip has
 shown no field (run record "Still after a stop before a cued clip's field
-0"). On commit 8481168 the still took its frame from the previous clip's last
-field. The card was laid out again for this: commit ab356ad meets every
+0"). The card was laid out again for this: commit ab356ad meets every
 clock with no hold violation on all four seeds, and its 41 crossing rows
 pass on every seed with the three crossing faults caught. No ECO was made.
 The RTL of main is that of commit ab356ad.
@@ -152,7 +151,7 @@ The RTL of main is that of commit ab356ad.
 
 | Item | Best figure and cause |
 |---|---|
-| Out-of-context targets of a third above the clock | The scheduler reaches 159.08 to 175.35 MHz against 167, two seeds of four short (commit 78e6d2e, run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 122.29 MHz against the 200 MHz that `make link-ooc` applies (184.91 MHz at commit 4d544fc, before the follower; run record "Data tap follower and link counts"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
+| Out-of-context targets of a third above the clock | The scheduler reaches 158.63 to 173.55 MHz against 167, seed 4 of four short (commit ab356ad, run record "Deadline scheduler runs"), the bridge memory-side group 155.09 to 167 MHz against 167 (run records "Host write rate runs" and run J of "Whole-card closure runs"), `link_rx` 122.29 MHz against the 200 MHz that `make link-ooc` applies (184.91 MHz at commit 4d544fc, before the follower; run record "Data tap follower and link counts"), and one lane run (chroma, seed 3) 111.53 MHz against 120. The whole card meets these clocks on all four seeds all the same |
 | Release 1.2 run | Not made. `make release` of a release commit from a clean checkout (with the full case groups beside it) must still give the acceptance run at a corner of the tolerance, coverage, the full field pair, the four-state run and the field update bench on the receiver of release 1.2 |
 | Input link tolerance tests | Passing with listed misses (known issue 6). Not run at the top level: the groups at 50 fields, with the 30 ms wander, the skew groups, `tolerance_limits_50`, `tolerance_sticky`, the acceptance run at the tolerance and the other full case groups on the receiver of release 1.2 |
 
@@ -178,8 +177,9 @@ tests stay in as listed misses of those tests (`tb/top/known_misses.txt`).
    scheduler's line flags and boundary, and its commit the decoder's write
    strobe, through logic without a register of its own, because a register
    there would move the window's tail or every write by a clock.
-2. Out of context, the scheduler reaches 159.08 to 175.35 MHz (seeds 2
-   and 4 short of 167 MHz, on paths that the player mend does not touch), the bridge
+2. Out of context, the scheduler reaches 158.63 to 173.55 MHz (seed 4
+   short of 167 MHz, on the field latch flag into the player tables; commit
+   ab356ad, run record "Deadline scheduler runs"), the bridge
    memory-side group 155 to 167 MHz and `link_rx` 122.29 MHz (against 200 in
    `make link-ooc`, 4,248 LUT4 since the follower, 2,672 before), short of the
    third above their clocks that the flow aims for, and one lane run
